@@ -9,7 +9,7 @@ ECP5_BB := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
 export TMPDIR := /tmp
 
-.PHONY: ci lint test synth pack pnr release ooc model clean
+.PHONY: ci lint test synth depth pack pnr model clean
 
 ci: lint test synth pack
 
@@ -25,15 +25,22 @@ $(BUILD)/full/$(TOP).json: $(RTL)
 	mkdir -p $(BUILD)/full
 	yosys -q -l $(BUILD)/full/synth.log -p "read_slang --empty-blackboxes $(ECP5_BB) $(RTL); hierarchy -top $(TOP); synth_ecp5 -top $(TOP) -nowidelut -json $@; tee -o $(BUILD)/full/stat.txt stat"
 
+# logic depth per clock and unit, a report only
+depth: $(BUILD)/full/$(TOP).json
+	$(PYTHON) tools/netlist_depth.py $< --paths 6 --list 8 > $(BUILD)/full/depth.txt
+	grep -E '^clock|^  [a-z_(]' $(BUILD)/full/depth.txt | head -60
+
 pack: $(BUILD)/full/$(TOP).json
 	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --lpf $(LPF) --json $< --pack-only -l $(BUILD)/full/pack.log -q
 
 # seeds side by side, one core each; the committed seed is the first
+# MODE=figures keeps the reports of a design that misses a clock
 SEEDS ?= 1 2 3 4
+MODE  ?= signoff
 
 pnr: $(BUILD)/full/$(TOP).json
 	status=0; pids=; \
-	for seed in $(SEEDS); do flow/full.sh $(BUILD)/full $$seed > $(BUILD)/full/seed$$seed.out 2>&1 & pids="$$pids $$!"; done; \
+	for seed in $(SEEDS); do flow/full.sh $(BUILD)/full $$seed $(MODE) > $(BUILD)/full/seed$$seed.out 2>&1 & pids="$$pids $$!"; done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for seed in $(SEEDS); do echo "== seed $$seed"; cat $(BUILD)/full/seed$$seed/summary.txt || status=1; done; \
 	exit $$status

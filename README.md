@@ -40,7 +40,9 @@ Icarus Verilog 13, Python 3.11 with pytest and pytest-xdist, g++, and rumur for 
 ```
 make ci        # the test command that .ci/run calls: lint, every pytest suite, synthesis, packing
 make test      # pytest suites only
-make pnr       # full-size place and route on seed 1 with figures (outside CI)
+make pnr       # full-size place and route, seeds 1 to 4 in sign-off mode (outside CI;
+               # MODE=figures keeps the reports of a missed clock)
+make depth     # logic depth per clock and unit of the synthesized netlist
 make model     # Murphi model checks (outside CI)
 ```
 
