@@ -29,6 +29,7 @@ UNTIMED_INPUTS = {
     "TRELLIS_FF": {"CLK", "LSR"},
     "TRELLIS_DPR16X4": {"WCK"},
     "DP16KD": {"CLKA", "CLKB", "RSTA", "RSTB"},
+    "PDPW16KD": {"CLKW", "CLKR", "RST"},
 }
 
 
@@ -182,7 +183,8 @@ def analyse(module):
         else:
             ports = [port for port, direction in cell.get("port_directions", {}).items()
                      if direction == "input" and port not in skip]
-        clock_port = {"TRELLIS_FF": "CLK", "TRELLIS_DPR16X4": "WCK", "DP16KD": "CLKA"}.get(kind)
+        clock_port = {"TRELLIS_FF": "CLK", "TRELLIS_DPR16X4": "WCK", "DP16KD": "CLKA",
+                      "PDPW16KD": "CLKW"}.get(kind)
         clock = None
         if clock_port and cell["connections"].get(clock_port):
             clock_bit = cell["connections"][clock_port][0]
@@ -192,8 +194,9 @@ def analyse(module):
                 if isinstance(bit, str):
                     continue
                 resolve(bit)
-                if kind == "DP16KD" and port.startswith(("ADB", "CEB", "OCEB", "CSB")):
-                    port_clock = cell["connections"].get("CLKB")
+                read_side = {"DP16KD": ("ADB", "CEB", "OCEB", "CSB"), "PDPW16KD": ("ADR", "CER", "OCER", "CSR")}
+                if kind in read_side and port.startswith(read_side[kind]):
+                    port_clock = cell["connections"].get("CLKB" if kind == "DP16KD" else "CLKR")
                     end_clock = names.get(port_clock[0], str(port_clock[0])) if port_clock else clock
                 else:
                     end_clock = clock
