@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
 """Summarize a nextpnr-ecp5 report: utilization, each clock against its target, the worst path of
-each clock, and every clock crossing against one period of its destination clock.
+each clock, every clock crossing against one period of its destination clock, and the hold slack of
+each clock from flow/hold.py (--hold).
 
-Exits non-zero when a section is missing or a clock or crossing misses its bound."""
+Exits non-zero when a section is missing or a clock, crossing or hold figure misses its bound. Without
+hold figures the hold line reads MISSED, because nextpnr's own report has none."""
 import json
 import sys
 
@@ -11,8 +13,53 @@ def clock_name(edge):
     return edge.split()[-1].replace("$glbnet$", "")
 
 
+def judge_hold(path, targets):
+    print("hold, worst slack of each clock from the routed minimum delays")
+    if path is None:
+        print("  no hold figures given  MISSED")
+        return True
+    try:
+        hold = json.load(open(path))
+    except (OSError, ValueError) as exc:
+        sys.exit(f"cannot read hold figures {path}: {exc}")
+    for section in ("clocks", "unchecked", "cross_clock_endpoints", "report_comparison"):
+        if section not in hold:
+            sys.exit(f"hold figures have no {section} section")
+    if not hold["clocks"]:
+        sys.exit("hold figures name no clock")
+
+    failed = False
+    for name in sorted(set(targets) | set(hold["clocks"])):
+        figures = hold["clocks"].get(name)
+        if not figures or not figures.get("endpoints") or "worst_slack_ns" not in figures:
+            print(f"  {name:10s} no hold figure  MISSED")
+            failed = True
+            continue
+        met = figures["worst_slack_ns"] >= 0 and figures["violations"] == 0
+        failed |= not met
+        print(f"  {name:10s} {figures['worst_slack_ns']:6.3f} ns  {figures['violations']} of {figures['endpoints']}"
+              f" endpoints below zero  {'met' if met else 'MISSED'}")
+        print(f"    to   {figures['endpoint']}")
+    for entry in hold["unchecked"]:
+        print(f"  {entry['type']}: {entry['endpoints']} endpoints not checked, {entry['reason']}  MISSED")
+        failed = True
+    print(f"  {hold['cross_clock_endpoints']} endpoints reached from another clock, not judged for hold")
+
+    # nextpnr's own earliest arrivals bound the walk that made the figures
+    comparison = hold["report_comparison"]
+    agrees = comparison["compared"] > 0 and comparison["earlier_in_report"] == 0
+    failed |= not agrees
+    print(f"  {comparison['earlier_in_report']} of {comparison['compared']} arrivals in nextpnr's report earlier than"
+          f" the walk  {'met' if agrees else 'MISSED'}")
+    return failed
+
+
 def main():
-    report = json.load(open(sys.argv[1]))
+    arguments = sys.argv[1:]
+    hold_path = None
+    if arguments[:1] == ["--hold"]:
+        hold_path, arguments = arguments[1], arguments[2:]
+    report = json.load(open(arguments[0]))
     for section in ("utilization", "fmax", "critical_paths"):
         if section not in report:
             sys.exit(f"report has no {section} section")
@@ -66,6 +113,7 @@ def main():
         print(f"  {source} -> {sink}: {delay:.2f} ns, bound {bound:.2f} ns  {'met' if met else 'MISSED'}")
         print(f"    from {steps[0]['from']['cell']}")
 
+    failed |= judge_hold(hold_path, targets)
     sys.exit(1 if failed else 0)
 
 
