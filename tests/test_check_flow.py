@@ -65,7 +65,8 @@ def test_bad_settings_fail(copy, case):
 
 
 def test_lpf_dropped_from_full_flow(copy):
-    edit(copy / "flow" / "full.sh", "--lpf constraints/camelback_pos.lpf ", "")
+    for script in ("full.sh", "hold.sh"):
+        edit(copy / "flow" / script, "--lpf constraints/camelback_pos.lpf ", "")
     result = run("--root", copy)
     assert result.returncode == 1
     assert "no nextpnr-ecp5 command with the LPF in" in result.stderr
