@@ -121,7 +121,10 @@ class Design:
 
         self.clock_ports, self.checks = defaultdict(set), {}
         for name, cell in cells.items():
-            for port, clock, _, hold in cell["checks"]:
+            for port, clock, edge, hold in cell["checks"]:
+                # launch and capture are taken on the same edge
+                if edge != "posedge":
+                    raise HoldError(f"{name}/{clock} is clocked on the falling edge, which this check does not time")
                 self.clock_ports[name].add(clock)
                 key = (name, port, clock)
                 self.checks[key] = max(self.checks.get(key, hold), hold)
@@ -139,8 +142,8 @@ class Design:
                 self.comb_into[(name, target)].append((source, delay))
                 self.comb_from[(name, source)].append(((name, target), delay))
 
+    # source of a clock pin, and the routes and cells from it as (step, early, late)
     def clock_chain(self, pin, depth=0):
-        """Source of a clock pin and the routes and cells from it, as (step, early, late)."""
         if depth > 64 or pin not in self.driver:
             raise HoldError(f"clock pin {pin[0]}/{pin[1]} has no traceable driver")
         driver = self.driver[pin]
@@ -156,7 +159,6 @@ class Design:
         return root, net or upstream, chain + [(("cell", driver[0], port, driver[1]), *delay)] + step
 
     def earliest(self, starts, corner):
-        """Earliest arrival at every pin from the given register outputs, routes at one corner."""
         arrival, previous, queue = {}, {}, []
         for pin, time, origin in starts:
             if time < arrival.get(pin, float("inf")):
@@ -259,14 +261,14 @@ def analyse(design):
             "unrouted_into_untimed_cells": design.unrouted}
 
 
+# nextpnr's own earliest arrivals take every route at its late value and primary clock pins at 0;
+# the same walk done here must never arrive later, or it has missed a path
 def compare_with_report(design, report):
-    """nextpnr's own earliest arrivals (routes at their late value, primary clocks at 0) must never
-    be earlier than the same walk here, or the walk has missed a path."""
     late_route = {pin: delay[1] for pin, delay in design.reported_route.items()}
     starts = defaultdict(list)
     for pin, clock_pin, (low, _) in design.launch:
         starts[design.driver.get(clock_pin)].append((pin, late_route.get(clock_pin, 0.0) + low, clock_pin))
-    for source, sink, _ in [(design.driver[pin], pin, None) for pin in design.driver]:
+    for source in set(design.driver.values()):
         if design.cells.get(source[0], {}).get("type") == "TRELLIS_IO" and source[1] == "O":
             starts["input"].append((source, 0.0, source))
     arrivals = [design.earliest(group, late_route)[0] for group in starts.values()]

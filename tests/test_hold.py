@@ -195,3 +195,13 @@ def test_missing_routes_section_cannot_run(plain, tmp_path):
     result = hold_run(tmp_path)
     assert result.returncode == 2
     assert "has no gapped section" in result.stderr
+
+
+def test_falling_edge_clock_cannot_run(plain, tmp_path):
+    directory, _ = plain
+    text = (directory / "routed.sdf").read_text()
+    (tmp_path / "routed.sdf").write_text(text.replace("(posedge M) (posedge CLK)", "(posedge M) (negedge CLK)", 1))
+    shutil.copy(directory / "hold_routes.json", tmp_path)
+    result = hold_run(tmp_path)
+    assert result.returncode == 2
+    assert "clocked on the falling edge" in result.stderr
