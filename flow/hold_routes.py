@@ -9,7 +9,7 @@ SPINE_RE = re.compile(r"X\d+/Y\d+/G_VPTX(\d\d)00")
 QUADRANT_RE = re.compile(r"X\d+/Y\d+/G_[UL][LR]PCLK(\d+)")
 
 
-def pip_name(pip):
+def bound_pip(pip):
     return None if pip is None or str(pip) == "" else pip
 
 
@@ -22,20 +22,24 @@ def walk(wires, source, start):
     return wire, low, high
 
 
-# nextpnr binds the tile end of each primary clock row as a wire without a pip, so its own route
-# delay stops there and reads 0; such a route is completed through the row's tap
+# nextpnr leaves the joins of a primary clock route without bound pips, so its own route delay to a
+# clock pin stops at the tile and reads 0; such routes are completed below
 gapped, broken, checked = {}, [], 0
 for name, net in ctx.nets:
     driver = net.driver.cell
-    if driver is None or driver.bel is None or len(list(net.users)) == 0:
+    if driver is None or len(list(net.users)) == 0:
         continue
-    wires = {str(wire): pip_name(entry.pip) for wire, entry in list(net.wires)}
+    if driver.bel is None:
+        broken += [[name, user.cell.name, user.port, "unplaced driver"] for user in list(net.users)]
+        continue
+    wires = {str(wire): bound_pip(entry.pip) for wire, entry in list(net.wires)}
     source = str(ctx.getBelPinWire(driver.bel, net.driver.port))
     users = []
     for user in list(net.users):
-        if user.cell.bel is None:
-            continue
         checked += 1
+        if user.cell.bel is None:
+            broken.append([name, user.cell.name, user.port, "unplaced"])
+            continue
         sink = str(ctx.getBelPinWire(user.cell.bel, user.port))
         if sink not in wires:
             broken.append([name, user.cell.name, user.port, sink])
@@ -45,8 +49,8 @@ for name, net in ctx.nets:
         continue
 
     # a tile's row wire is fed from a tap of that row, the tap's column wire from a spine and the
-    # spine's row wire from a quadrant wire; these joins are bound without pips, so they are made
-    # here by name and the spread over the candidates kept
+    # spine's row wire from a quadrant wire; these joins are made by name, and the spread over the
+    # candidates kept
     joins = defaultdict(list)
     for wire, pip in wires.items():
         if pip is None:
