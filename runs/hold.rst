@@ -4,7 +4,8 @@ Hold check of the full-size place and route
 
 On the routed design of run 4 (commit 77e68cf, seed 1) every register-to-register connection
 within one clock meets hold on all four clocks, with a worst slack of 0.349 ns in nextpnr's delay
-model. The check is not complete. The 181 endpoints in IOLOGIC cells have no real timing in
+model, and seeds 2 to 4 of the same run give the same figure within 2 ps. The check is not
+complete. The 181 endpoints in IOLOGIC cells have no real timing in
 nextpnr-ecp5 and were not checked, so the run summary reads MISSED for them and hold is not yet
 signed off.
 
@@ -68,12 +69,13 @@ section is a miss, and ``flow/report.py`` without ``--hold`` reads MISSED for ho
 Runs
 ====
 
-The seed-1 outputs of run 4 (``routed.json``, ``report.json``) were copied to ``build/run4/seed1``
-and checked with::
+The outputs of run 4 (``routed.json``, ``report.json``) were copied to ``build/run4/seed1`` to
+``seed4`` and each seed was checked in turn with::
 
-    flow/hold.sh build/run4/seed1
+    flow/hold.sh build/run4/seed$SEED
 
-This took 2 minutes 6 seconds, of which 11 seconds were the walk. The hold part of the summary::
+Seed 1 took 2 minutes 6 seconds, of which 11 seconds were the walk, and seeds 2 to 4 took 2 to
+2.7 minutes each. The hold part of the seed-1 summary::
 
   hold, worst slack of each clock from the routed minimum delays
     clk_core    0.349 ns  0 of 29445 endpoints below zero  met
@@ -97,6 +99,19 @@ clk_reg   593        0.349 ns     flip-flop M input
 ========  =========  ===========  ===========================  ===========  ===========
 
 The last two columns are the worst slack at block RAM inputs and at the write ports of slice RAM.
+The other seeds:
+
+======  ========  ========  ========  ========  ===================
+Seed    clk_core  clk_rx    clk_tx    clk_reg   DP16KD, core/rx/tx
+======  ========  ========  ========  ========  ===================
+2       0.349 ns  0.349 ns  0.349 ns  0.349 ns  0.472/0.713/0.837 ns
+3       0.349 ns  0.349 ns  0.349 ns  0.351 ns  0.472/0.537/0.862 ns
+4       0.349 ns  0.349 ns  0.349 ns  0.349 ns  0.529/0.626/1.070 ns
+======  ========  ========  ========  ========  ===================
+
+Every seed had 181 IOLOGIC endpoints unchecked, 498 endpoints reached from another clock and none
+of its 38,812 report arrivals earlier than the walk, and no hold line in its ``pnr.log``.
+
 The worst connection is the same on every clock, one flip-flop straight into the M input of a
 neighbour (``core.writer.buf_waddr_TRELLIS_FF_Q_3`` to ``core.buffer.waddr_a_TRELLIS_FF_Q_8`` on
 ``clk_core``):
@@ -130,6 +145,6 @@ Not checked
 - Paths from input pins and to output pins.
 - 498 endpoints reached from another clock. Hold has no meaning between unrelated clocks, and the
   run summary bounds the crossings against one destination period.
-- Seeds 2 to 4 of run 4, and any run after it.
+- Any run after run 4.
 - ``flow/full.sh`` and ``make pnr`` do not run ``flow/hold.sh`` yet, so their summaries read MISSED
   for hold.
