@@ -1,4 +1,5 @@
 import json
+import os
 import shutil
 import subprocess
 import sys
@@ -21,7 +22,7 @@ def tool(name):
 
 def run(command, timeout=300):
     return subprocess.run([str(part) for part in command], cwd=ROOT, capture_output=True, text=True,
-                          timeout=timeout, env={"TMPDIR": "/tmp", "PATH": subprocess.os.environ["PATH"]})
+                          timeout=timeout, env=dict(os.environ, TMPDIR="/tmp"))
 
 
 def place_and_route(directory, *defines):
