@@ -19,10 +19,18 @@ nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
 ecppack --compress "$dir/$top.config" "$dir/$top.bit"
 python3 flow/placement_png.py "$dir/routed.json" "$dir/placement.png" > "$dir/placement_legend.txt"
 
-# a missed clock fails only the sign-off run; a missing report section fails both
+# hold from the routed minimum delays
+hold=0
+flow/hold.sh "$dir" > "$dir/hold.out" 2>&1 || hold=$?
+
+# a missed clock or hold fails only the sign-off run; a missing report section fails both
 status=0
-python3 flow/report.py "$dir/report.json" > "$dir/summary.txt" || status=$?
+python3 flow/report.py --hold "$dir/hold.json" "$dir/report.json" > "$dir/summary.txt" || status=$?
 cat "$dir/summary.txt"
+if [ "$hold" -ne 0 ] && ! grep -q MISSED "$dir/summary.txt"; then
+  tail -20 "$dir/hold.out"
+  exit "$hold"
+fi
 if [ "$status" -ne 0 ] && { [ "$mode" = signoff ] || ! grep -q MISSED "$dir/summary.txt"; }; then
   exit "$status"
 fi
