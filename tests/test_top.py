@@ -124,6 +124,7 @@ class Scenario:
     limit_us: int = 600
     wall_s: int = 600
     xfail: str = ""
+    controls: tuple = ()
 
 
 CLOCKS = {"rx_ppm": 40, "ref_ppm": -60, "osc_ppm": 25, "skew_seed": 7, "skew_max_ps": 1666, "skew_step_ps": 333}
@@ -134,6 +135,9 @@ DRIFT = {"rx_ppm": 0, "rx_drift_ppm": 100, "rx_drift_us": 23, "ref_ppm": 0, "ref
 # The source uses only part of its allowance after stop, so that most frames behind an event
 # wait for the link to retrain and show that traffic resumes.
 AFTER_EVENT = {"allowance_words": 256}
+
+# every counter, FILL and STATUS read at the end
+ALL_COUNTERS = {"end_counters": "7ff"}
 
 SCENARIOS = [
     Scenario("mixed", "requirement: frames bit-exact, no loss or underrun",
@@ -191,6 +195,50 @@ SCENARIOS = [
              {**CLOCKS, **AFTER_EVENT, "pull0": "1:120:3:4000:3"}, abort_time=True),
     Scenario("late_rx_clock", "DR-6: forwarded clock that starts after configuration",
              ["--mix --count 10 --seed 40"], {**CLOCKS, "rx_start_ns": 30000}),
+    Scenario("stop_force", "STOP_FORCE holds stop while set, traffic whole",
+             ["--mix --count 40 --gap 20 --seed 60"],
+             {**CLOCKS, **AFTER_EVENT, **ALL_COUNTERS, "write0": "10000:02:00000003", "write1": "40000:02:00000001"},
+             controls=("stop_force", "counters")),
+    Scenario("scramble_change", "SCRAMBLE cleared and set in mid-traffic, each at a line word boundary within 1 us",
+             ["--mix --count 60 --gap 4 --seed 61"],
+             {**CLOCKS, **ALL_COUNTERS, "write0": "8000:02:00000000", "write1": "22000:02:00000001"},
+             controls=("scramble", "counters")),
+    Scenario("tx_retrain_frame", "TX_RETRAIN cuts the frame on the line, frames behind it wait and arrive whole",
+             ["--length 9216 --all-escape --count 1 --seed 62", "--mix --count 20 --seed 63"],
+             {**CLOCKS, **ALL_COUNTERS, "tx_retrain_at_ns": 1000}, controls=("retrain_cut", "counters")),
+    Scenario("thresholds_low", "STOP_LEVEL and RELEASE_LEVEL below their defaults, no loss",
+             ["--jumbo --all-escape --count 8 --seed 64", "--mix --count 10 --seed 65"],
+             {**CLOCKS, **ALL_COUNTERS, "stop_level": 1024, "release_level": 256, "allowance_words": 512},
+             controls=("thresholds", "counters")),
+    Scenario("thresholds_limits", "STOP_LEVEL 0 and RELEASE_LEVEL 1 written in mid-traffic, applied within 1 us",
+             ["--jumbo --all-escape --count 6 --seed 66", "--mix --count 20 --seed 67"],
+             {**CLOCKS, **AFTER_EVENT, **ALL_COUNTERS, "write0": "20000:05:00000000", "write1": "27000:06:00000001"},
+             controls=("thresholds", "counters")),
+    Scenario("counters_clear", "every counter cleared by a write in a quiet gap, then counting again",
+             ["--mix --count 12 --gap 4 --bad-crc 3 --skip-seq 6 --seed 68", "--length 200 --count 1 --gap 7000 --seed 69",
+              "--length 1000 --count 4 --gap 4 --bad-check 1 --seed 70", "--mix --count 10 --gap 4 --skip-seq 2 --seed 81"],
+             {**CLOCKS, **ALL_COUNTERS, "tx_retrain_at_ns": 80000,
+              **{f"write{index}": f"{22000 + 5200 * index}:{0x10 + index:02x}:00000000" for index in range(10)}},
+             controls=("counters",)),
+    Scenario("counters_events", "every counter after link CRC errors, a sequence drop, a pulled clock, a tx reset "
+                                "and a tx retrain",
+             ["--mix --count 8 --gap 4 --seed 71", "--length 1000 --count 4 --gap 4 --bad-check 1 --bad-crc 2 "
+              "--skip-seq 3 --seed 72", "--length 3000 --count 2 --gap 200 --seed 73",
+              "--mix --count 16 --gap 300 --seed 74"],
+             {**CLOCKS, **AFTER_EVENT, **ALL_COUNTERS, "pull0": "13:120:3:4000:3", "soft_reset": "tx",
+              "soft_reset_at_ns": 190000, "tx_retrain_at_ns": 240000},
+             controls=("counters",)),
+    Scenario("spi_reset_edges", "board resets inside SPI transactions: writes and reads across the edge ignored",
+             ["--mix --count 30 --gap 2 --seed 75"], {**CLOCKS, **AFTER_EVENT, "spi_reset_at_ns": 6000}),
+    Scenario("core_reset_lead", "LEAD written while the core alone is in reset, the first frame after it uses it",
+             ["--mix --count 10 --gap 4 --seed 76", "--length 100 --count 1 --gap 3000 --seed 79",
+              "--length 9216 --count 2 --gap 300 --seed 77", "--mix --count 6 --seed 78"],
+             {**CLOCKS, **AFTER_EVENT, "soft_reset": "core", "soft_reset_at_ns": 9000,
+              "soft_reset_write": "04:0000012c"}, controls=("lead_after_reset",)),
+    Scenario("tx_reset_scramble", "SCRAMBLE cleared while tx alone is in reset, the line is plain after training",
+             ["--mix --count 60 --gap 30 --seed 80"],
+             {**CLOCKS, "soft_reset": "tx", "soft_reset_at_ns": 3000, "soft_reset_write": "02:00000000",
+              "write0": "60000:02:00000001"}, controls=("scramble",)),
 ]
 
 LONG_SCENARIOS = [
@@ -484,6 +532,9 @@ def apply_windows(expected, events, pulls, stops, raws=()):
             windows.append((kind, start, end, lambda item, r=resume: item.sof_ps < r))
         elif kind == "soft_reset_tx":
             windows.append((kind, start, end, lambda item, s=start: item.sof_ps < s + 1_000_000))
+        elif kind == "tx_retrain":
+            # the frame on the line when the training starts is cut, its SOF before the request
+            windows.append((kind, start, end, lambda item, s=start: item.sof_ps < s))
     for pull in pulls:
         resume = first_fall(stops, pull["end"])
         resume = float("inf") if resume is None else resume
@@ -587,13 +638,25 @@ def analyse(scenario, folder, traffic, scramble=True):
 
     # line frames
     destuffed = folder / "line.lineframes"
-    args = [sys.executable, TOOLS / "destuff.py", folder / "line.words", "-o", destuffed]
-    if not scramble:
+    times = [int(line) for line in (folder / "line.times").read_text().split()]
+    raw, stream = descrambled_stream(folder / "line.words", scramble)
+    # where SCRAMBLE changes, the line is descrambled up to the switch found in it
+    changes = scramble_changes(result, raw, times, scramble)
+    switches = []
+    words = folder / "line.words"
+    if changes:
+        switches, found, said = find_scramble_switches(raw, times, changes, scramble)
+        errors += found
+        notes_switch = said
+        stream = switched_stream(raw, switches, scramble)
+        words = folder / "line.plain.words"
+        plain = plain_line(raw, stream)
+        words.write_text("".join(plain[index:index + 16].hex() + "\n" for index in range(0, len(plain), 16)))
+    args = [sys.executable, TOOLS / "destuff.py", words, "-o", destuffed]
+    if not scramble or changes:
         args.append("--no-scramble")
     destuff = run(args, timeout=600)
     assert destuff.returncode == 0, f"destuff failed\n{destuff.stderr}"
-    times = [int(line) for line in (folder / "line.times").read_text().split()]
-    _, stream = descrambled_stream(folder / "line.words", scramble)
     assert len(times) * 16 == len(stream), "words and times files differ in length"
     received = locate(list(read_lineframes(destuffed)), stream, times)
 
@@ -608,7 +671,7 @@ def analyse(scenario, folder, traffic, scramble=True):
         elif len(after) < 3 or any(item.outcome != "whole" for item in after):
             errors.append(f"{len(after)} frames sent after the link retrained, not all of them whole")
     for kind, start, end, _ in windows:
-        if kind == "soft_reset_tx":
+        if kind in ("soft_reset_tx", "tx_retrain"):
             continue
         resume = first_fall(log["stops"], end)
         after = [item for item in expected if resume is not None and item.sof_ps > resume]
@@ -647,7 +710,12 @@ def analyse(scenario, folder, traffic, scramble=True):
             if register(name) != value:
                 errors.append(f"{name} {register(name)}, {value} {what}")
 
-    notes = []
+    notes = notes_switch if changes else []
+    found, said = control_checks(scenario, folder, traffic, result, log, expected, received, raw, times, switches,
+                                 changes)
+    errors += found
+    notes += said
+
     # first-octet latency of frames that arrive on an idle line
     if scenario.latency:
         latencies = []
@@ -735,6 +803,438 @@ def analyse(scenario, folder, traffic, scramble=True):
     if notes:
         summary += ", " + ", ".join(notes)
     return Outcome(errors, summary, expected, received)
+
+
+# register, control and reset-edge checks
+
+COUNTERS = ("FRAMES_STORED", "FRAMES_SENT", "ABORTS_SENT", "SEQUENCE_ERRORS", "LINK_CRC_ERRORS", "OVERFLOW_DROPS",
+            "LENGTH_ERRORS", "LINK_LOSSES", "UNDERRUNS", "TX_TRAININGS")
+TX_COUNTERS = ("UNDERRUNS", "TX_TRAININGS")
+TRAINING_WORDS = (b"\x2b" * 16, b"\x35" * 16)
+FLAG_WORD = b"\x7e" * 16
+# interface manual: a SCRAMBLE change, STOP_LEVEL or RELEASE_LEVEL write applies within 1 us
+SETTING_LIMIT_PS = 1_000_000
+# a switch of scrambling is looked for this far before and after its write, so that an early
+# or late switch is found and reported rather than missed
+SWITCH_SEARCH_PS = (1_000_000, 4_000_000)
+# Fill is estimated from the pins: octets stored behind the ingress pipeline (lanes, FIFO and
+# writer rows of the latency budget) less octets read, which lead the line by the scheduler to
+# line latency. Words read but not yet on the line (prefetch queue and credit window) set the
+# tolerance.
+INGRESS_LAG_PS = 260_000
+READ_LEAD_PS = 445_000
+FILL_TOLERANCE_WORDS = 18 + 48
+STOP_DEFAULT_WORDS, RELEASE_DEFAULT_WORDS = 7616, 4096
+# STATUS with both links up, both PLLs locked, no stop, no training and no overflow
+STATUS_IDLE = 0x1B
+# an event this close to a counter clear may count on either side of it
+CLEAR_MARGIN_PS = 2_000_000
+
+
+def register_writes(result, address=None):
+    """Register writes of the run in time order, with their 40th SPI edge."""
+    writes = []
+    for kind, start, _ in result["events"]:
+        found = re.fullmatch(r"(reset_)?write_([0-9a-f]{2})_([0-9a-f]{8})", kind)
+        if found and (address is None or int(found[2], 16) == address):
+            writes.append({"time": start, "address": int(found[2], 16), "value": int(found[3], 16),
+                           "in_reset": bool(found[1])})
+    return writes
+
+
+def level_at(stops, time_ps):
+    level = 1
+    for when, value in stops:
+        if when > time_ps:
+            break
+        level = value
+    return level
+
+
+def training_runs(raw):
+    """Start word and length of each run of training words on the line."""
+    runs = []
+    start = None
+    for index in range(len(raw) // 16):
+        training = raw[16 * index:16 * index + 16] in TRAINING_WORDS
+        if training and start is None:
+            start = index
+        elif not training and start is not None:
+            runs.append((start, index - start))
+            start = None
+    if start is not None:
+        runs.append((start, len(raw) // 16 - start))
+    return runs
+
+
+def switched_stream(raw, switches, scramble=True):
+    """Descrambled line with scrambling turned on or off at the given octet offsets."""
+    value = int.from_bytes(raw, "big")
+    descrambled = (value ^ (value >> 43)).to_bytes(len(raw), "big")
+    parts, position, state = [], 0, scramble
+    for offset, on in sorted(switches):
+        parts.append((descrambled if state else raw)[position:offset])
+        position, state = offset, on
+    parts.append((descrambled if state else raw)[position:])
+    return b"".join(parts)
+
+
+def plain_line(raw, stream):
+    """The line as sent without scrambling: training words as they are, the rest descrambled."""
+    words = bytearray(stream)
+    for start, count in training_runs(raw):
+        words[16 * start:16 * (start + count)] = raw[16 * start:16 * (start + count)]
+    return bytes(words)
+
+
+def bad_frames(raw, stream):
+    from destuff import Destuffer
+    states = []
+    destuffer = Destuffer(scramble=False, on_frame=lambda frame: states.append(frame.state))
+    destuffer.feed(plain_line(raw, stream))
+    return sum(1 for state in states if state in ("fcs", "short")) + destuffer.hunted
+
+
+def find_scramble_switches(raw, times, changes, scramble=True):
+    """Find each change of scrambling in the line: the line word from which the descrambled line
+    is clean again. changes holds (write time, new state, earliest, latest) with the times of the
+    window to search. Returns the switches as (octet offset, state) and the errors."""
+    switches, errors, notes = [], [], []
+    for write_ps, on, earliest, latest in changes:
+        candidates = [index for index, when in enumerate(times) if earliest <= when <= latest]
+        if not candidates:
+            errors.append(f"no line words between {earliest} and {latest} ps to find the SCRAMBLE change")
+            continue
+        scores = [(bad_frames(raw, switched_stream(raw, switches + [(16 * index, on)], scramble)), index)
+                  for index in candidates]
+        best = min(score for score, _ in scores)
+        chosen = [index for score, index in scores if score == best]
+        word = chosen[0]
+        delay = times[word] - write_ps
+        switches.append((16 * word, on))
+        notes.append(f"scrambling {'on' if on else 'off'} at line word {word}, {delay / 1000:.0f} ns after the write"
+                     + (f", {len(chosen)} words fit" if len(chosen) > 1 else ""))
+        if best:
+            errors.append(f"SCRAMBLE {'set' if on else 'cleared'}: no line word boundary gives a clean line, "
+                          f"{best} damaged or unframed pieces at best (word {word})")
+    return switches, errors, notes
+
+
+def scramble_changes(result, raw, times, scramble):
+    """The changes of SCRAMBLE in the run, each with the window in which the line must switch."""
+    changes, state = [], scramble
+    runs = training_runs(raw)
+    tx_resets = [(start, end) for kind, start, end in result["events"] if kind in ("soft_reset_tx", "board_reset")]
+    for write in register_writes(result, 0x02):
+        on = bool(write["value"] & 1)
+        if on == state:
+            continue
+        state = on
+        if write["in_reset"]:
+            # a setting written while tx is in reset is sent again after the release, so the
+            # line must switch before the first word after the training that follows
+            reset = [end for start, end in tx_resets if start <= write["time"] <= end]
+            after = [start + count for start, count in runs if reset and times[start] > reset[0]]
+            latest = times[after[0]] if after and after[0] < len(times) else times[-1]
+            changes.append((write["time"], on, write["time"], latest))
+        else:
+            changes.append((write["time"], on, write["time"] - SWITCH_SEARCH_PS[0],
+                            write["time"] + SWITCH_SEARCH_PS[1]))
+    return changes
+
+
+def check_scramble(result, switches, changes, times):
+    errors = []
+    for (offset, on), (write_ps, _, earliest, latest) in zip(switches, changes):
+        when = times[offset // 16]
+        if when < write_ps:
+            errors.append(f"scrambling {'on' if on else 'off'} from {when} ps, before its write at {write_ps} ps")
+        elif latest - earliest == sum(SWITCH_SEARCH_PS) and when - write_ps > SETTING_LIMIT_PS:
+            errors.append(f"scrambling {'on' if on else 'off'} {(when - write_ps) / 1000:.0f} ns after its write, "
+                          f"more than 1 us")
+        elif when > latest:
+            errors.append(f"scrambling {'on' if on else 'off'} from {when} ps, after the first frame due with it")
+    if len(switches) != len(changes):
+        errors.append(f"{len(changes)} SCRAMBLE changes written, {len(switches)} found on the line")
+    return errors
+
+
+def check_stop_force(result, log):
+    errors, notes = [], []
+    writes = [(write["time"], bool(write["value"] & 2)) for write in register_writes(result, 0x02)]
+    starts = [index for index, (_, forced) in enumerate(writes) if forced and (index == 0 or not writes[index - 1][1])]
+    if not starts:
+        return ["STOP_FORCE was never set"], notes
+    for index in starts:
+        set_ps = writes[index][0]
+        clear_ps = next((time_ps for time_ps, forced in writes[index + 1:] if not forced), None)
+        if clear_ps is None:
+            errors.append(f"STOP_FORCE set at {set_ps} ps is never cleared")
+            continue
+        if level_at(log["stops"], set_ps) != 0:
+            errors.append(f"stop_p already high when STOP_FORCE was set at {set_ps} ps, nothing shown")
+            continue
+        rise = next((when for when, value in log["stops"] if set_ps < when < clear_ps and value == 1), None)
+        if rise is None:
+            errors.append(f"stop_p did not rise while STOP_FORCE was set from {set_ps} to {clear_ps} ps")
+            continue
+        fell = [when for when, value in log["stops"] if rise < when <= clear_ps and value != 1]
+        if fell:
+            errors.append(f"stop_p fell at {fell[0]} ps while STOP_FORCE was set")
+        fall = next((when for when, value in log["stops"] if when > clear_ps and value == 0), None)
+        if fall is None:
+            errors.append(f"stop_p did not fall after STOP_FORCE was cleared at {clear_ps} ps")
+            continue
+        notes.append(f"stop_p rose {(rise - set_ps) / 1000:.0f} ns after STOP_FORCE was set and fell "
+                     f"{(fall - clear_ps) / 1000:.0f} ns after it was cleared")
+        started = sum(record["words"] for record in log["frames"].values() if rise <= record["sof"] < fall)
+        notes.append(f"{started} frame words started while forced")
+    return errors, notes
+
+
+def check_retrain_cut(result, expected, raw, times):
+    errors, notes = [], []
+    runs = training_runs(raw)
+    for kind, write_ps, _ in result["events"]:
+        if kind != "tx_retrain":
+            continue
+        run = next(((start, count) for start, count in runs if times[start] > write_ps), None)
+        if run is None:
+            errors.append(f"no training words on the line after the TX_RETRAIN at {write_ps} ps")
+            continue
+        start, count = run
+        octet = 16 * start
+        notes.append(f"training {(times[start] - write_ps) / 1000:.0f} ns after TX_RETRAIN, {count} words")
+        if count < 1024:
+            errors.append(f"TX_RETRAIN gave {count} training words, fewer than 1,024")
+        cut = [item for item in expected if item.received is not None and item.received.start < octet
+               and item.received.end >= octet]
+        if not cut:
+            errors.append("no frame on the line when the training began, the frame cut was not reached")
+            continue
+        if cut[0].outcome != "abort" or cut[0].received.end != octet:
+            errors.append(f"source frame {cut[0].ordinal} on the line at the training is {cut[0].outcome}, "
+                          f"not cut by the training words")
+        behind = [item for item in expected if item.ordinal > cut[0].ordinal]
+        waited = [item for item in behind if item.sof_ps < times[start] and item.received is not None
+                  and item.received.start > 16 * (start + count)]
+        broken = [item.ordinal for item in behind if item.outcome != "whole"]
+        if broken:
+            errors.append(f"frames {broken} behind the cut frame are not whole")
+        if not waited:
+            errors.append("no frame waited for the training, the case of frames behind it was not reached")
+        notes.append(f"frame {cut[0].ordinal} cut after {len(cut[0].received.escaped)} octets, "
+                     f"{len(waited)} frames waited")
+    return errors, notes
+
+
+def threshold_at(result, scenario, address, time_ps):
+    name, default = ("stop_level", STOP_DEFAULT_WORDS) if address == 0x05 else ("release_level", RELEASE_DEFAULT_WORDS)
+    value = int(scenario.plusargs.get(name, default))
+    for write in register_writes(result, address):
+        if write["time"] <= time_ps:
+            value = write["value"]
+    return value
+
+
+def fill_estimate(expected, lengths, time_ps):
+    """Buffer fill in words at a moment, from the frames' times at the pins."""
+    def share(now, start, end):
+        if end is None or end <= start:
+            return 1.0 if now >= start else 0.0
+        return min(max((now - start) / (end - start), 0.0), 1.0)
+    stored = read = 0.0
+    for item in expected:
+        if item.outcome != "whole":
+            continue
+        size = 4 + lengths[item.ordinal]
+        stored += size * share(time_ps - INGRESS_LAG_PS, item.sof_ps, item.eof_ps)
+        read += size * share(time_ps + READ_LEAD_PS, item.received.start_ps, item.received.end_ps)
+    return (stored - read) / 16
+
+
+def check_thresholds(scenario, result, log, expected, lengths):
+    errors, notes = [], []
+    tolerance = FILL_TOLERANCE_WORDS
+    if any(item.outcome != "whole" for item in expected):
+        return ["frames lost, the fill cannot be estimated from the pins"], notes
+    traffic = result["traffic"] or 0
+    edges = [(when, value) for when, value in log["stops"] if when > traffic]
+    writes = register_writes(result, 0x05) + register_writes(result, 0x06)
+    episodes = 0
+    for when, value in edges:
+        fill = fill_estimate(expected, lengths, when)
+        recent = [write for write in writes if 0 <= when - write["time"] <= SETTING_LIMIT_PS]
+        if recent:
+            notes.append(f"stop_p {'rose' if value else 'fell'} {(when - recent[-1]['time']) / 1000:.0f} ns after "
+                         f"the write of {recent[-1]['value']} to 0x{recent[-1]['address']:02x}")
+            continue
+        if value == 1:
+            episodes += 1
+            level = threshold_at(result, scenario, 0x05, when)
+            if abs(fill - level) > tolerance:
+                errors.append(f"stop_p rose at {when} ps with a fill of about {fill:.0f} words, STOP_LEVEL {level}")
+        else:
+            level = threshold_at(result, scenario, 0x06, when)
+            if abs(fill - level) > tolerance:
+                errors.append(f"stop_p fell at {when} ps with a fill of about {fill:.0f} words, RELEASE_LEVEL {level}")
+    if not episodes:
+        errors.append("the fill never reached STOP_LEVEL, stop by fill was not shown")
+    notes.append(f"{episodes} stop episodes by fill")
+
+    # a write that moves a threshold across the fill applies within 1 us
+    for write in writes:
+        fill = fill_estimate(expected, lengths, write["time"])
+        stopped = level_at(log["stops"], write["time"])
+        due = None
+        if write["address"] == 0x05 and not stopped and fill > write["value"] + tolerance:
+            due = 1
+        if write["address"] == 0x06 and stopped and fill < write["value"] - tolerance:
+            due = 0
+        if due is None:
+            continue
+        edge = next((when for when, value in log["stops"] if when > write["time"] and value == due), None)
+        if edge is None or edge - write["time"] > SETTING_LIMIT_PS:
+            errors.append(f"the write of {write['value']} to 0x{write['address']:02x} at {write['time']} ps, "
+                          f"fill about {fill:.0f} words, did not move stop_p within 1 us")
+
+    # stop_p follows the fill between the edges
+    end = max((item.received.end_ps for item in expected if item.received), default=traffic)
+    for when in range(traffic, end, 500_000):
+        fill = fill_estimate(expected, lengths, when)
+        stopped = level_at(log["stops"], when)
+        if not stopped and fill > threshold_at(result, scenario, 0x05, when) + tolerance:
+            errors.append(f"stop_p low at {when} ps with a fill of about {fill:.0f} words")
+            break
+    return errors, notes
+
+
+def check_lead_after_reset(result, expected, lengths):
+    errors, notes = [], []
+    writes = register_writes(result, 0x04)
+    ends = [end for kind, start, end in result["events"] if kind == "soft_reset_core"]
+    if not writes or not ends:
+        return ["no LEAD write inside a core reset"], notes
+    lead = max(writes[-1]["value"], 20)
+    first = next((item for item in expected if item.sof_ps > ends[-1] and item.outcome == "whole"), None)
+    if first is None:
+        return ["no whole frame after the core reset"], notes
+    if lengths[first.ordinal] + 4 < 16 * lead + 16:
+        errors.append(f"the first frame after the reset, {lengths[first.ordinal]} octets, is shorter than the lead")
+    # the lead's octets reach the buffer at the link rate, with one CHECK word every 32 DATA words
+    earliest = (1 + lead + lead // 32) * WORD_PS
+    latency = first.received.start_ps - first.sof_ps
+    notes.append(f"first frame after the reset on the line {latency / 1000:.0f} ns after its SOF, lead {lead} words")
+    if not earliest <= latency <= earliest + LATENCY_LIMIT_NS * 1000:
+        errors.append(f"the first frame after the core reset started {latency / 1000:.0f} ns after its SOF, "
+                      f"outside {earliest / 1000:.0f} to {(earliest + LATENCY_LIMIT_NS * 1000) / 1000:.0f} ns "
+                      f"for a lead of {lead} words")
+    return errors, notes
+
+
+def part_faults(scenario, folder):
+    """Ordinals of the frames that carry a fault of the link generator, by option."""
+    faults = {}
+    offset = 0
+    for number, part in enumerate(scenario.parts):
+        args = part.split()
+        for option in ("--bad-check", "--bad-crc", "--skip-seq", "--replay", "--bad-header"):
+            for position, arg in enumerate(args):
+                if arg == option:
+                    faults.setdefault(option, []).append(offset + int(args[position + 1]))
+        offset += len(parse_link(folder / f"part{number}.link"))
+    return faults
+
+
+def check_counters(scenario, folder, result, log, expected, received, raw, times):
+    """Every counter against the traffic and the events, counting only what follows the last
+    clear of the counter: a write to it or a reset of its domain. An event close to a clear
+    may count on either side."""
+    errors, notes = [], []
+    registers = result["registers"]
+    resets = {"core": [end for kind, _, end in result["events"] if kind in ("soft_reset_core", "board_reset")],
+              "tx": [end for kind, _, end in result["events"] if kind in ("soft_reset_tx", "board_reset")]}
+    tx_windows = [(start, end) for kind, start, end in result["events"] if kind in ("soft_reset_tx", "board_reset")]
+    runs = training_runs(raw)
+    cut = [item for item in expected if item.outcome == "abort" and item.received is not None
+           and raw[item.received.end:item.received.end + 16] in TRAINING_WORDS]
+    uncertain = [item for item in expected if item.outcome != "whole" and item not in cut
+                 and any(window[0] in ("soft_reset_tx", "board_reset") for window in item.windows)]
+    faults = part_faults(scenario, folder)
+    by_ordinal = {item.ordinal: item for item in expected}
+
+    def fault_times(*options):
+        times_ps = []
+        for option in options:
+            for ordinal in faults.get(option, []):
+                record = log["frames"].get(ordinal)
+                if record is not None and (ordinal not in by_ordinal or not by_ordinal[ordinal].windows):
+                    times_ps.append(record["eof"] or record["sof"])
+        return times_ps
+
+    good = [item for item in expected if item.outcome == "whole" and item.state == "ok"]
+    aborted = [item for item in expected if item.received is not None and item.received.state == "abort"
+               and item not in cut]
+    events = {
+        "FRAMES_STORED": ([item.eof_ps for item in good + cut], len(uncertain)),
+        "FRAMES_SENT": ([item.received.end_ps for item in good + cut], len(uncertain)),
+        "ABORTS_SENT": ([item.received.end_ps for item in aborted], len(uncertain)),
+        "SEQUENCE_ERRORS": (fault_times("--skip-seq", "--replay"), 0),
+        "LINK_CRC_ERRORS": (fault_times("--bad-check", "--bad-crc"), 0),
+        "OVERFLOW_DROPS": ([], 0),
+        "LENGTH_ERRORS": ([], 0),
+        "LINK_LOSSES": ([pull["last_edge"] for pull in log["pulls"]] + fault_times("--bad-header") + log["raws"], 0),
+        "UNDERRUNS": ([], 0),
+        "TX_TRAININGS": ([times[start] for start, _ in runs], 0),
+    }
+    for index, name in enumerate(COUNTERS):
+        value = registers.get(("end", name))
+        if value is None:
+            errors.append(f"register {name} not read at the end")
+            continue
+        clears = [write["time"] for write in register_writes(result, 0x10 + index)]
+        clears += resets["tx" if name in TX_COUNTERS else "core"]
+        clear = max(clears, default=None)
+        moments, extra = events[name]
+        if clear is None:
+            low = high = len(moments)
+        else:
+            low = sum(1 for when in moments if when > clear + CLEAR_MARGIN_PS)
+            high = sum(1 for when in moments if when > clear - CLEAR_MARGIN_PS)
+        high += extra
+        if not low <= value <= high:
+            expected_text = f"{low}" if low == high else f"{low} to {high}"
+            errors.append(f"{name} {value}, expected {expected_text}")
+        elif low != high:
+            notes.append(f"{name} {value} of {low} to {high}")
+    for name, wanted in (("FILL", 0), ("STATUS", STATUS_IDLE)):
+        value = registers.get(("end", name))
+        if value is None:
+            errors.append(f"register {name} not read at the end")
+        elif value != wanted:
+            errors.append(f"{name} 0x{value:02x} at the end, expected 0x{wanted:02x}")
+    if tx_windows and not uncertain:
+        notes.append("no frame cut by a tx reset")
+    return errors, notes
+
+
+def control_checks(scenario, folder, traffic, result, log, expected, received, raw, times, switches, changes):
+    errors, notes = [], []
+    lengths = {index: len(frame["payload"]) for index, frame in enumerate(parse_link(traffic.with_suffix(".link")))}
+    checks = {
+        "stop_force": lambda: check_stop_force(result, log),
+        "retrain_cut": lambda: check_retrain_cut(result, expected, raw, times),
+        "thresholds": lambda: check_thresholds(scenario, result, log, expected, lengths),
+        "lead_after_reset": lambda: check_lead_after_reset(result, expected, lengths),
+        "counters": lambda: check_counters(scenario, folder, result, log, expected, received, raw, times),
+        "scramble": lambda: (check_scramble(result, switches, changes, times) if changes
+                             else ["no change of SCRAMBLE in the run"], []),
+    }
+    for name in scenario.controls:
+        found, said = checks[name]()
+        errors += found
+        notes += said
+    return errors, notes
 
 
 def plusarg_list(scenario, folder, traffic):

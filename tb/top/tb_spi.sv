@@ -13,6 +13,8 @@ module tb_spi (
   real last_rise = 0.0;
   integer transfers = 0;
   integer unknown_bits = 0;
+  integer high_bits = 0;
+  integer last_high_bits = 0;
 
   initial begin
     sck = 1'b0;
@@ -35,6 +37,8 @@ module tb_spi (
       last_rise = $realtime;
       if (miso !== 1'b0 && miso !== 1'b1)
         unknown_bits++;
+      if (miso === 1'b1)
+        high_bits++;
       in_bits = {in_bits[30:0], miso === 1'b1};
       #(half_ps);
       sck = 1'b0;
@@ -42,6 +46,7 @@ module tb_spi (
   endtask
 
   task automatic begin_transfer();
+    high_bits = 0;
     cs_n = 1'b0;
     #(half_ps);
   endtask
@@ -51,6 +56,7 @@ module tb_spi (
     cs_n = 1'b1;
     mosi = 1'b0;
     transfers++;
+    last_high_bits = high_bits;
     #(gap_ps);
   endtask
 

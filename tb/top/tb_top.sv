@@ -30,6 +30,7 @@ module tb_top;
   logic [3:0]  status;
 
   logic traffic_enable = 1'b0;
+  logic traffic_started = 1'b0;
   logic source_done;
 
   tb_clock #(.NAME("osc"), .MHZ(25.0), .LIMIT_PPM(50.0)) oscillator (.clk(osc_clk));
@@ -79,6 +80,16 @@ module tb_top;
   integer soft_reset_ns = 2000;
   string soft_reset_domain = "";
   integer tx_retrain_at_ns = -1;
+  integer spi_reset_at_ns = -1;
+  string soft_reset_write = "";
+
+  // scheduled register writes, +writeN=TIME_NS:ADDRESS:VALUE with address and value in hex
+  localparam int WRITES = 16;
+  integer write_count = 0;
+  integer write_at_ns[WRITES];
+  logic [6:0] write_address[WRITES];
+  logic [31:0] write_value[WRITES];
+  integer lead_value = 28;
 
   integer failures = 0;
   real traffic_start = 0.0;
@@ -139,8 +150,11 @@ module tb_top;
   endtask
 
   task automatic configure();
-    if (lead >= 0)
+    lead_value = 28;
+    if (lead >= 0) begin
       write_checked("LEAD", LEAD, lead, lead < 20 ? 20 : lead);
+      lead_value = lead < 20 ? 20 : lead;
+    end
     if (stop_level >= 0)
       write_checked("STOP_LEVEL", STOP_LEVEL, stop_level, stop_level);
     if (release_level >= 0)
@@ -156,7 +170,7 @@ module tb_top;
     check({"id_after_", name}, value === ID_VALUE, $sformatf("read 0x%08h", value));
     spi.read(LEAD, value);
     if (registers_kept)
-      check({"lead_after_", name}, value === ((lead < 0) ? 28 : (lead < 20 ? 20 : lead)), $sformatf("read %0d", value));
+      check({"lead_after_", name}, value === lead_value, $sformatf("read %0d, expected %0d", value, lead_value));
     else
       check({"lead_after_", name}, value === 28, $sformatf("read %0d, default 28", value));
   endtask
@@ -186,7 +200,9 @@ module tb_top;
   task automatic soft_reset();
     logic [31:0] mask;
     logic [31:0] value;
+    logic [6:0] address;
     real start;
+    real release_at;
     mask = (soft_reset_domain == "rx") ? 32'h1 : (soft_reset_domain == "core") ? 32'h2 :
            (soft_reset_domain == "tx") ? 32'h4 : 32'h0;
     if (mask == 0) begin
@@ -195,7 +211,32 @@ module tb_top;
     end
     spi.write(SOFT_RESET, mask);
     start = spi.last_rise;
-    #(longint'(soft_reset_ns) * 1000 - spi.gap_ps);
+    release_at = $realtime;
+    release_at = release_at + soft_reset_ns * 1000.0 - spi.gap_ps;
+
+    // a setting written while its domain alone is in reset
+    if (soft_reset_write != "") begin
+      if ($sscanf(soft_reset_write, "%h:%h", address, value) != 2)
+        check("soft_reset_write", 1'b0, soft_reset_write);
+      else begin
+        spi.write(address, value);
+        note($sformatf("event reset_write_%02h_%08h %0d %0d", address, value, longint'(spi.last_rise),
+                       longint'(spi.last_rise)));
+        if (address == LEAD)
+          lead_value = value < 20 ? 20 : value;
+        if (address == CONTROL) begin
+          scramble = value[0];
+          framer.descramble = value[0];
+        end
+      end
+    end
+    if (soft_reset_domain == "core") begin
+      spi.read(FIRST_COUNTER, value);
+      check("stored_in_core_reset", value === 0, $sformatf("read %0d", value));
+    end
+    if ($realtime < release_at)
+      #(longint'(release_at - $realtime));
+
     spi.read(SOFT_RESET, value);
     check({"soft_reset_readback_", soft_reset_domain}, value === mask, $sformatf("read 0x%01h", value));
     if (soft_reset_domain == "tx") begin
@@ -207,21 +248,93 @@ module tb_top;
     access_after_reset({"soft_reset_", soft_reset_domain}, 1'b1);
   endtask
 
+  // Board resets at the edges of SPI transactions. Each reset is short, so the transaction
+  // around it runs on after the release and must still be ignored. The pulse runs in its own
+  // process while the transaction is shifted.
+  real pulse_start = 0.0;
+  real pulse_stop = 0.0;
+  integer pulse_delay_ps = 0;
+  integer pulse_width_ps = 0;
+  logic pulse_go = 1'b0;
+
+  always @(posedge pulse_go) begin
+    #(pulse_delay_ps);
+    pulse_start = $realtime;
+    reset_n = 1'b0;
+    #(pulse_width_ps);
+    reset_n = 1'b1;
+    pulse_stop = $realtime;
+    pulse_go = 1'b0;
+  end
+
+  task automatic start_pulse(input integer delay_ps, input integer width_ps);
+    pulse_delay_ps = delay_ps;
+    pulse_width_ps = width_ps;
+    pulse_stop = -1.0;
+    pulse_go = 1'b1;
+  endtask
+
+  task automatic spi_reset_edges();
+    logic [31:0] value;
+
+    // reset in mid-write, released before the write's 40th edge
+    start_pulse(48 * spi.half_ps + spi.half_ps, 400000);
+    spi.write(LEAD, 32'd77);
+    note($sformatf("event board_reset %0d %0d", longint'(pulse_start), longint'(pulse_stop)));
+    check("write_after_release", pulse_stop > 0.0 && spi.last_rise > pulse_stop,
+          $sformatf("40th edge %0d ps, release %0d ps", longint'(spi.last_rise), longint'(pulse_stop)));
+    access_after_reset("reset_in_write", 1'b0);
+
+    // write begun during the reset, which ends before the write does
+    start_pulse(0, 1000000);
+    #(100000);
+    spi.write(LEAD, 32'd55);
+    note($sformatf("event board_reset %0d %0d", longint'(pulse_start), longint'(pulse_stop)));
+    access_after_reset("write_begun_in_reset", 1'b0);
+
+    // read begun during the reset
+    start_pulse(0, 1000000);
+    #(100000);
+    spi.read(ID, value);
+    note($sformatf("event board_reset %0d %0d", longint'(pulse_start), longint'(pulse_stop)));
+    check("read_begun_in_reset", value === 0 && spi.last_high_bits == 0,
+          $sformatf("read 0x%08h, spi_miso high on %0d edges", value, spi.last_high_bits));
+    access_after_reset("read_begun_in_reset", 1'b0);
+    configure();
+  endtask
+
   task automatic tx_retrain();
     spi.write(CONTROL, scramble ? 32'h9 : 32'h8);
     note($sformatf("event tx_retrain %0d %0d", longint'(spi.last_rise), longint'(spi.last_rise)));
   endtask
 
+  task automatic scheduled_write(input int index);
+    spi.write(write_address[index], write_value[index]);
+    note($sformatf("event write_%02h_%08h %0d %0d", write_address[index], write_value[index],
+                   longint'(spi.last_rise), longint'(spi.last_rise)));
+    if (write_address[index] == LEAD)
+      lead_value = write_value[index] < 20 ? 20 : write_value[index];
+    // the framer's idle count follows the line's scrambling
+    if (write_address[index] == CONTROL) begin
+      scramble = write_value[index][0];
+      framer.descramble = write_value[index][0];
+    end
+  endtask
+
   // scheduled events, in time order from the start of traffic
   task automatic run_events();
-    integer when[3];
+    localparam int FIXED = 4;
+    integer when[FIXED + WRITES];
     integer next;
     when[0] = board_reset_at_ns;
     when[1] = soft_reset_at_ns;
     when[2] = tx_retrain_at_ns;
+    when[3] = spi_reset_at_ns;
+    for (int i = 0; i < WRITES; i++)
+      when[FIXED + i] = i < write_count ? write_at_ns[i] : -1;
     forever begin
       next = -1;
-      for (int i = 0; i < 3; i++)
+      for (int i = 0; i < FIXED + WRITES; i++)
         if (when[i] >= 0 && (next < 0 || when[i] < when[next]))
           next = i;
       if (next < 0)
@@ -231,10 +344,66 @@ module tb_top;
       case (next)
         0: board_reset();
         1: soft_reset();
-        default: tx_retrain();
+        2: tx_retrain();
+        3: spi_reset_edges();
+        default: scheduled_write(next - FIXED);
       endcase
       when[next] = -1;
     end
+  endtask
+
+  // Ports closed while the logic behind them is in reset: the link FIFO takes no word and the
+  // core reads none, stop is high, the egress FIFO is neither written nor read, and the SPI
+  // target neither decodes nor drives spi_miso. Stop may lag an rx reset by the crossing of
+  // the trained level, a few core cycles.
+  localparam real STOP_LAG_PS = 100000.0;
+  integer link_faults = 0;
+  integer stop_faults = 0;
+  integer line_faults = 0;
+  integer spi_faults = 0;
+  integer rx_resets = 0;
+  integer core_resets = 0;
+  integer tx_resets = 0;
+  integer reg_resets = 0;
+  real rx_reset_rise = 0.0;
+
+  always @(posedge dut.rst_rx) begin
+    rx_resets++;
+    rx_reset_rise = $realtime;
+  end
+  always @(posedge dut.rst_core) core_resets++;
+  always @(posedge dut.rst_tx) tx_resets++;
+  always @(posedge dut.rst_reg) reg_resets++;
+
+  always @(posedge dut.clk_rx)
+    if ((dut.rst_rx === 1'b1 || dut.rx_path.link_fifo.wr_stop === 1'b1) &&
+        dut.rx_path.link_fifo.wr_accept === 1'b1)
+      link_faults++;
+
+  always @(posedge dut.clk_core) begin
+    if (dut.rst_core === 1'b1 && dut.lf_pop === 1'b1 && dut.lf_valid === 1'b1)
+      link_faults++;
+    if ((dut.rst_core === 1'b1 || (dut.rst_rx === 1'b1 && $realtime - rx_reset_rise > STOP_LAG_PS)) &&
+        stop_p !== 1'b1)
+      stop_faults++;
+    if (dut.tx_path.fifo.core_reset === 1'b1 && dut.tx_path.fifo.accepted !== 2'd0)
+      line_faults++;
+  end
+
+  always @(posedge dut.clk_tx)
+    if ((dut.rst_tx === 1'b1 || dut.tx_path.fifo.tx_reset === 1'b1) && dut.tx_path.fifo.pop === 1'b1)
+      line_faults++;
+
+  always @(posedge dut.clk_reg)
+    if (dut.rst_reg === 1'b1 && (spi_miso !== 1'b0 || dut.regs.addr_valid === 1'b1 ||
+                                 dut.regs.write_valid === 1'b1))
+      spi_faults++;
+
+  task automatic check_ports();
+    check("ports_closed_in_reset", link_faults + stop_faults + line_faults + spi_faults == 0,
+          $sformatf("faults link %0d stop %0d line %0d spi %0d, resets rx %0d core %0d tx %0d reg %0d",
+                    link_faults, stop_faults, line_faults, spi_faults, rx_resets, core_resets, tx_resets,
+                    reg_resets));
   endtask
 
   // four-state check of the control outputs
@@ -291,6 +460,18 @@ module tb_top;
     void'($value$plusargs("soft_reset_ns=%d", soft_reset_ns));
     void'($value$plusargs("soft_reset=%s", soft_reset_domain));
     void'($value$plusargs("tx_retrain_at_ns=%d", tx_retrain_at_ns));
+    void'($value$plusargs("spi_reset_at_ns=%d", spi_reset_at_ns));
+    void'($value$plusargs("soft_reset_write=%s", soft_reset_write));
+    for (int i = 0; i < WRITES; i++) begin
+      string text;
+      if (!$value$plusargs($sformatf("write%0d=%%s", i), text))
+        break;
+      if ($sscanf(text, "%d:%h:%h", write_at_ns[i], write_address[i], write_value[i]) != 3) begin
+        $display("FATAL cannot read write%0d=%s", i, text);
+        $finish;
+      end
+      write_count++;
+    end
     early_traffic = $test$plusargs("early_traffic");
     scramble = !$test$plusargs("no_scramble");
     if (result_path != "") begin
@@ -332,24 +513,27 @@ module tb_top;
     traffic_enable = 1'b1;
     note($sformatf("traffic %0d", longint'(traffic_start)));
 
-    fork
-      begin
-        run_events();
-        // the link must be up again after any event
-        wait (source_done);
-        while (framer.idle_run < drain_words || stop_p !== 1'b0 || status[0] !== 1'b1)
-          #(100000);
-        note($sformatf("drained %0d", longint'($realtime)));
-        read_counters("end");
-        check("spi_miso_known", spi.unknown_bits == 0, $sformatf("%0d unknown bits", spi.unknown_bits));
-        finish("done");
-      end
-      begin
-        #(longint'(limit_us) * 1000000);
-        check("time_limit", 1'b0, $sformatf("%0d us", limit_us));
-        finish("timeout");
-      end
-    join
+    traffic_started = 1'b1;
+    run_events();
+
+    // the link must be up again after any event
+    wait (source_done);
+    while (framer.idle_run < drain_words || stop_p !== 1'b0 || status[0] !== 1'b1)
+      #(100000);
+    note($sformatf("drained %0d", longint'($realtime)));
+    read_counters("end");
+    check_ports();
+    check("spi_miso_known", spi.unknown_bits == 0, $sformatf("%0d unknown bits", spi.unknown_bits));
+    finish("done");
+  end
+
+  // Time limit from the start of traffic. It runs as a process of its own because Verilator
+  // splits a large initial block and can lose a fork's join there.
+  initial begin
+    wait (traffic_started === 1'b1);
+    #(longint'(limit_us) * 1000000);
+    check("time_limit", 1'b0, $sformatf("%0d us", limit_us));
+    finish("timeout");
   end
 
 endmodule
