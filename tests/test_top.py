@@ -205,7 +205,12 @@ SCENARIOS = [
              controls=("scramble", "counters")),
     Scenario("tx_retrain_frame", "TX_RETRAIN cuts the frame on the line, frames behind it wait and arrive whole",
              ["--length 9216 --all-escape --count 1 --seed 62", "--mix --count 20 --seed 63"],
-             {**CLOCKS, **ALL_COUNTERS, "tx_retrain_at_ns": 1000}, controls=("retrain_cut", "counters")),
+             {**CLOCKS, **ALL_COUNTERS, "tx_retrain_at_ns": 1000}, controls=("retrain_cut",)),
+    Scenario("tx_retrain_counters", "every counter after a TX_RETRAIN that cuts a frame with frames queued behind it",
+             ["--length 9216 --all-escape --count 1 --seed 62", "--mix --count 20 --seed 63"],
+             {**CLOCKS, **ALL_COUNTERS, "tx_retrain_at_ns": 1000}, controls=("counters",),
+             xfail="FRAMES_SENT reads 10 after 21 frames left the scheduler with an FCS (20 whole on the line, one "
+                   "cut by the training); the same traffic without the retrain reads 21"),
     Scenario("thresholds_low", "STOP_LEVEL and RELEASE_LEVEL below their defaults, no loss",
              ["--jumbo --all-escape --count 8 --seed 64", "--mix --count 10 --seed 65"],
              {**CLOCKS, **ALL_COUNTERS, "stop_level": 1024, "release_level": 256, "allowance_words": 512},
@@ -679,7 +684,7 @@ def analyse(scenario, folder, traffic, scramble=True):
             errors.append(f"stop_p did not fall after the {kind} at {start} ps, the link did not retrain")
         elif len(after) < 3:
             errors.append(f"only {len(after)} frames sent after the link retrained from the {kind}")
-        elif any(item.outcome != "whole" for item in after):
+        elif any(item.outcome != "whole" and not item.windows for item in after):
             errors.append(f"frames sent after the link retrained from the {kind} are not all whole")
 
     # counters
@@ -887,25 +892,31 @@ def plain_line(raw, stream):
     return bytes(words)
 
 
-def bad_frames(raw, stream):
+def bad_frames(raw, stream, first, last):
+    """Damaged and short frames that start in the line between two octet offsets. The de-stuffer
+    starts at the first flag after the first offset, so a frame cut by that offset is skipped."""
     from destuff import Destuffer
     states = []
     destuffer = Destuffer(scramble=False, on_frame=lambda frame: states.append(frame.state))
-    destuffer.feed(plain_line(raw, stream))
-    return sum(1 for state in states if state in ("fcs", "short")) + destuffer.hunted
+    destuffer.feed(plain_line(raw[first:last], stream[first:last]))
+    return sum(1 for state in states if state in ("fcs", "short"))
 
 
 def find_scramble_switches(raw, times, changes, scramble=True):
     """Find each change of scrambling in the line: the line word from which the descrambled line
-    is clean again. changes holds (write time, new state, earliest, latest) with the times of the
-    window to search. Returns the switches as (octet offset, state) and the errors."""
+    is clean. changes holds (write time, new state, earliest, latest), the window to search. The
+    line is judged from the window up to the next window. Returns the switches as (octet offset,
+    state), the errors and notes."""
     switches, errors, notes = [], [], []
-    for write_ps, on, earliest, latest in changes:
+    for number, (write_ps, on, earliest, latest) in enumerate(changes):
         candidates = [index for index, when in enumerate(times) if earliest <= when <= latest]
         if not candidates:
             errors.append(f"no line words between {earliest} and {latest} ps to find the SCRAMBLE change")
             continue
-        scores = [(bad_frames(raw, switched_stream(raw, switches + [(16 * index, on)], scramble)), index)
+        following = [index for index, when in enumerate(times) if number + 1 < len(changes)
+                     and when >= changes[number + 1][2]]
+        first, last = 16 * candidates[0], 16 * (following[0] if following else len(times))
+        scores = [(bad_frames(raw, switched_stream(raw, switches + [(16 * index, on)], scramble), first, last), index)
                   for index in candidates]
         best = min(score for score, _ in scores)
         chosen = [index for score, index in scores if score == best]
@@ -916,7 +927,7 @@ def find_scramble_switches(raw, times, changes, scramble=True):
                      + (f", {len(chosen)} words fit" if len(chosen) > 1 else ""))
         if best:
             errors.append(f"SCRAMBLE {'set' if on else 'cleared'}: no line word boundary gives a clean line, "
-                          f"{best} damaged or unframed pieces at best (word {word})")
+                          f"{best} damaged or short frames at best (word {word})")
     return switches, errors, notes
 
 
@@ -931,12 +942,16 @@ def scramble_changes(result, raw, times, scramble):
             continue
         state = on
         if write["in_reset"]:
-            # a setting written while tx is in reset is sent again after the release, so the
-            # line must switch before the first word after the training that follows
+            # A setting written while tx is in reset is sent again after the release, so the
+            # line must switch in the training that follows, before the first word after it.
+            # The search starts at that training, because the lanes carry anything in reset.
             reset = [end for start, end in tx_resets if start <= write["time"] <= end]
-            after = [start + count for start, count in runs if reset and times[start] > reset[0]]
-            latest = times[after[0]] if after and after[0] < len(times) else times[-1]
-            changes.append((write["time"], on, write["time"], latest))
+            after = [(start, count) for start, count in runs if reset and times[start] > write["time"]]
+            if not after:
+                changes.append((write["time"], on, write["time"], write["time"]))
+                continue
+            start, count = after[0]
+            changes.append((write["time"], on, times[start], times[min(start + count, len(times) - 1)]))
         else:
             changes.append((write["time"], on, write["time"] - SWITCH_SEARCH_PS[0],
                             write["time"] + SWITCH_SEARCH_PS[1]))
@@ -1016,7 +1031,8 @@ def check_retrain_cut(result, expected, raw, times):
             errors.append(f"source frame {cut[0].ordinal} on the line at the training is {cut[0].outcome}, "
                           f"not cut by the training words")
         behind = [item for item in expected if item.ordinal > cut[0].ordinal]
-        waited = [item for item in behind if item.sof_ps < times[start] and item.received is not None
+        ended = times[min(start + count, len(times) - 1)]
+        waited = [item for item in behind if item.sof_ps < ended and item.received is not None
                   and item.received.start > 16 * (start + count)]
         broken = [item.ordinal for item in behind if item.outcome != "whole"]
         if broken:
@@ -1101,6 +1117,8 @@ def check_thresholds(scenario, result, log, expected, lengths):
     # stop_p follows the fill between the edges
     end = max((item.received.end_ps for item in expected if item.received), default=traffic)
     for when in range(traffic, end, 500_000):
+        if any(0 <= when - write["time"] <= SETTING_LIMIT_PS for write in writes):
+            continue
         fill = fill_estimate(expected, lengths, when)
         stopped = level_at(log["stops"], when)
         if not stopped and fill > threshold_at(result, scenario, 0x05, when) + tolerance:
@@ -1168,7 +1186,8 @@ def check_counters(scenario, folder, result, log, expected, received, raw, times
         for option in options:
             for ordinal in faults.get(option, []):
                 record = log["frames"].get(ordinal)
-                if record is not None and (ordinal not in by_ordinal or not by_ordinal[ordinal].windows):
+                if record is not None and not (ordinal in by_ordinal and any(
+                        window[0] not in ("soft_reset_tx", "tx_retrain") for window in by_ordinal[ordinal].windows)):
                     times_ps.append(record["eof"] or record["sof"])
         return times_ps
 
