@@ -893,13 +893,16 @@ def plain_line(raw, stream):
 
 
 def bad_frames(raw, stream, first, last):
-    """Damaged and short frames that start in the line between two octet offsets. The de-stuffer
-    starts at the first flag after the first offset, so a frame cut by that offset is skipped."""
+    """Damaged and short frames, and octets outside any frame, in the line between two octet
+    offsets. The first offset must be on a flag, and the octets of its word before that flag
+    are not counted."""
     from destuff import Destuffer
     states = []
+    word = first - first % 16
     destuffer = Destuffer(scramble=False, on_frame=lambda frame: states.append(frame.state))
-    destuffer.feed(plain_line(raw[first:last], stream[first:last]))
-    return sum(1 for state in states if state in ("fcs", "short"))
+    destuffer.feed(plain_line(raw[word:last], stream[word:last]))
+    ahead = stream[word:first]
+    return sum(1 for state in states if state in ("fcs", "short")) + destuffer.hunted - len(ahead) + ahead.count(0x7E)
 
 
 def find_scramble_switches(raw, times, changes, scramble=True):
@@ -915,7 +918,11 @@ def find_scramble_switches(raw, times, changes, scramble=True):
             continue
         following = [index for index, when in enumerate(times) if number + 1 < len(changes)
                      and when >= changes[number + 1][2]]
-        first, last = 16 * candidates[0], 16 * (following[0] if following else len(times))
+        # the line before the window is the same for every candidate, and the judgement starts
+        # at its last flag, so that a candidate too early shows as octets outside frames
+        before = switched_stream(raw, switches, scramble)[:16 * candidates[0]]
+        first = max(before.rfind(b"\x7e"), 0)
+        last = 16 * (following[0] if following else len(times))
         scores = [(bad_frames(raw, switched_stream(raw, switches + [(16 * index, on)], scramble), first, last), index)
                   for index in candidates]
         best = min(score for score, _ in scores)
@@ -1485,3 +1492,52 @@ def test_checks_catch_planted_faults(posmodel):
     assert not result.errors and "backlog gaps 0" in result.summary, result.errors or result.summary
     result = analyse(backlog, outcome("backlog_gaps", delay_ps=40_000_000, gap=2), traffic)
     assert any("line idle" in error for error in result.errors)
+
+
+def rescramble(data, plain):
+    """Scramble a line of data octets as the egress line does, sending the bit ranges in plain
+    without scrambling while they still feed the state."""
+    bits = len(data) * 8
+    value = int.from_bytes(data, "big")
+    sent, state, position = 0, 0, 0
+    edges = sorted({edge for span in plain for edge in span if 0 < edge < bits})
+    while position < bits:
+        width = min([43, bits - position] + [edge - position for edge in edges if edge > position])
+        chunk = (value >> (bits - position - width)) & ((1 << width) - 1)
+        if not any(first <= position < last for first, last in plain):
+            chunk ^= state >> (43 - width)
+        state = ((state << width) | chunk) & ((1 << 43) - 1)
+        sent = (sent << width) | chunk
+        position += width
+    return sent.to_bytes(len(data), "big")
+
+
+def test_scramble_switch_check_catches_faults(posmodel):
+    folder = BUILD / "checks_scramble"
+    shutil.rmtree(folder, ignore_errors=True)
+    folder.mkdir(parents=True)
+    scenario = Scenario("checks_scramble", "", ["--mix --count 40 --seed 8 --gap 2"])
+    traffic = make_traffic(scenario, folder, posmodel)
+    words = folder / "line.words"
+    result = run([posmodel, "line", traffic.with_suffix(".frames"), "--train", "1024", "--gap", 3, "-o", words],
+                 timeout=120)
+    assert result.returncode == 0, result.stderr
+    raw = b"".join(read_words(words))
+    data = plain_line(raw, switched_stream(raw, []))
+    training = [(128 * start, 128 * (start + count)) for start, count in training_runs(raw)]
+    assert rescramble(data, training) == raw, "the test's own scrambler does not match the model"
+    times = [round(index * WORD_PS) for index in range(len(raw) // 16)]
+    word = 1024 + (len(times) - 1024) // 2
+
+    def judge(plain_from, write_ps):
+        line = rescramble(data, training + [(plain_from, len(data) * 8)])
+        changes = [(write_ps, False, write_ps - SWITCH_SEARCH_PS[0], write_ps + SWITCH_SEARCH_PS[1])]
+        switches, errors, _ = find_scramble_switches(line, times, changes)
+        return switches, errors + check_scramble({"events": []}, switches, changes, times)
+
+    switches, errors = judge(128 * word, times[word] - 300_000)
+    assert not errors and switches == [(16 * word, False)], (switches, errors)
+    _, errors = judge(128 * word + 40, times[word] - 300_000)
+    assert any("no line word boundary" in error for error in errors), errors
+    _, errors = judge(128 * word, times[word] - 1_500_000)
+    assert any("more than 1 us" in error for error in errors), errors
