@@ -280,13 +280,169 @@ with a wrong value, abort time and split escape on recorded runs with a tighter 
 wrong scenario).
 
 
+Registers, control bits and reset edges
+=======================================
+
+These scenarios drive the register map through the SPI pins in mid-traffic and check what the
+interface manual says at the pins. They use three more testbench inputs, and a check of the ports
+that runs in every scenario.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Plusarg
+     - Behaviour
+   * - ``+writeN=TIME:ADDRESS:VALUE``
+     - Register write at TIME ns after the start of traffic (address and value in hex), up to 16,
+       in time order with the other events. The result records ``event write_AA_VVVVVVVV`` at the
+       write's 40th rising edge of ``spi_sck``, where it takes effect.
+   * - ``+soft_reset_write=ADDRESS:VALUE``
+     - A write made while the domain of ``+soft_reset`` alone is in reset. In a core reset
+       ``FRAMES_STORED`` is also read and must be 0.
+   * - ``+spi_reset_at_ns``
+     - Three board resets at the edges of SPI transactions: ``reset_n`` low for 400 ns after 24
+       bits of a write of 77 to ``LEAD``, released before its 40th edge; low for 1 µs with a
+       write of 55 to ``LEAD`` begun 100 ns into it; low for 1 µs with a read of ``ID`` begun
+       100 ns into it. After each, ``LEAD`` must read 28, and the read must return 0 with
+       ``spi_miso`` low on every edge.
+
+Port check. At every clock edge of the domain concerned, and so during every reset of every
+scenario, the testbench counts a transfer taken by a port whose logic is in reset: a word written
+to the link FIFO while its write side is reset, a link FIFO word taken by the core in a core reset,
+a word written to or read from the egress FIFO while that side is reset, and a command decoded or
+``spi_miso`` high while ``reg_clk`` is in reset. ``stop_p`` must be high through a core reset and
+from 100 ns after the start of an rx reset, which covers the crossing of the trained level. The
+count must be zero at the end (check ``ports_closed_in_reset``). The check reads the reset nets and
+these FIFO strobes inside the design by name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 38 46
+
+   * - Scenario
+     - Traffic and stimulus
+     - Checks
+   * - stop_force
+     - 40 mixed frames, ``STOP_FORCE`` set 15 µs into traffic and cleared 30 µs later
+     - ``stop_p`` rises after the set, stays high until the clear and falls after it; every frame
+       whole; every counter
+   * - scramble_change
+     - 60 mixed frames, ``SCRAMBLE`` cleared 13 µs into traffic and set 14 µs later
+     - each switch found in the line, at a line word boundary, no earlier than its write and within
+       1 µs of it; every frame whole in the line descrambled up to each switch; every counter
+   * - tx_retrain_frame
+     - an all-escape jumbo frame, then 20 mixed frames, ``TX_RETRAIN`` written while the jumbo frame
+       is on the line
+     - at least 1,024 training words; the frame on the line ends at the first training word; frames
+       that arrived before the training ended are sent after it, and all whole
+   * - tx_retrain_counters
+     - the traffic and retrain of ``tx_retrain_frame``
+     - every counter
+   * - thresholds_low
+     - ``STOP_LEVEL`` 1,024 and ``RELEASE_LEVEL`` 256 words, 8 all-escape jumbo frames, then 10
+       mixed frames; 512 words after stop
+     - fill at each edge of ``stop_p`` within 66 words of the threshold; ``stop_p`` never low with
+       the fill above ``STOP_LEVEL``; at least one stop by fill; no loss; every counter
+   * - thresholds_limits
+     - 6 all-escape jumbo frames, then 20 mixed frames; ``STOP_LEVEL`` 0 written at a fill of
+       about 875 words, then ``RELEASE_LEVEL`` 1
+     - ``stop_p`` rises within 1 µs of the write; later edges as for ``thresholds_low``; no loss;
+       every counter
+   * - counters_clear
+     - mixed frames with a link CRC error and a sequence drop, then 93 µs without frames in which
+       every counter is cleared by a write and ``TX_RETRAIN`` is written, then frames with a
+       CHECK error and a sequence drop
+     - every counter equal to the events after its clear
+   * - counters_events
+     - mixed frames, a CHECK error, an EOF link CRC error, a sequence drop, a pulled clock, a tx
+       reset and a ``TX_RETRAIN``
+     - every counter
+   * - spi_reset_edges
+     - 30 mixed frames and the three resets of ``+spi_reset_at_ns``
+     - the SPI checks above; frames as for a board reset
+   * - core_reset_lead
+     - ``LEAD`` written 300 while the core alone is in reset, then 9,216-octet frames on an idle
+       line
+     - ``LEAD`` reads 300 after the release; the first frame after the reset starts on the line
+       between the link time of 300 words and 2 µs after it
+   * - tx_reset_scramble
+     - ``SCRAMBLE`` cleared while tx alone is in reset, set again 60 µs into traffic
+     - the line switches to plain in the training after the release, before the first frame; the
+       second switch as in ``scramble_change``
+
+Counters. Each of the ten counters is read at the end with ``FILL`` and ``STATUS``, which must read
+0 and 0x1B. A counter counts only events after its last clear, which is a write to it or a reset of
+its domain. ``FRAMES_STORED`` and ``FRAMES_SENT`` count the good frames whole on the line and those
+cut by training, ``ABORTS_SENT`` the aborts on the line other than those, ``LINK_CRC_ERRORS`` and
+``SEQUENCE_ERRORS`` the faults that the link generator put in frames outside the reach of a link
+event, ``LINK_LOSSES`` the pulls, header check errors and corrupt link words, and ``TX_TRAININGS``
+the training sequences on the line. ``OVERFLOW_DROPS``, ``LENGTH_ERRORS`` and ``UNDERRUNS`` must be
+0. An event within 2 µs of a clear may count on either side of it, and a frame cut by a tx reset
+may count as stored, sent or aborted.
+
+Scrambling changes. The runner finds each change in the line itself. For every line word in a
+window from 1 µs before to 4 µs after the write, it descrambles the line up to that word and sends
+the rest as it is (or the reverse), de-stuffs from the last flag before the window to the next
+window, and counts damaged and short frames and octets outside frames. The word with the fewest
+is the switch, and it must leave none. A change written in a tx reset is looked for in the
+training that follows the release. The whole line is then de-stuffed with scrambling switched at
+the words found. The reference model gives the line with one scrambler setting only, so these
+frames are compared after descrambling. A model option for the word at which the setting changes
+would give the expected line itself.
+
+Fill at the pins. ``thresholds_*`` estimate the fill at each edge of ``stop_p`` from the pins:
+the octets of each frame stored pro rata over its time on the ingress link, 260 ns behind the pins,
+less the octets read pro rata over its time on the line, 445 ns ahead of the line. Words fetched
+but not yet on the line, up to 18 in the prefetch queue and 48 in the credit window, set the
+tolerance of 66 words, so a threshold error smaller than that is not seen.
+
+Behaviour the specification leaves open was observed as follows. ``stop_p`` rose 249 ns after the
+write that set ``STOP_FORCE`` and fell 326 ns after the clear. Training words began 142 ns after the
+write of ``TX_RETRAIN``, and the frame on the line was cut after 6,336 of its octets. The interface
+manual gives no range for ``STOP_LEVEL`` and ``RELEASE_LEVEL``. With ``STOP_LEVEL`` 0 and
+``RELEASE_LEVEL`` 1, stop rose whenever a word was stored and fell when the buffer was empty, and
+the traffic passed in 8 bursts with no loss. ``RELEASE_LEVEL`` 0 can never release stop, because
+the fill is never below 0. With ``RELEASE_LEVEL`` above ``STOP_LEVEL`` the RTL holds stop while the
+fill is above ``STOP_LEVEL``. A pulled clock counted one ``LINK_LOSSES``. The frame cut by a tx
+reset counted neither in ``FRAMES_SENT`` nor in ``ABORTS_SENT``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Scenario
+     - State
+   * - tx_retrain_counters
+     - expected failure: ``FRAMES_SENT`` reads 10 after 21 frames left the scheduler with an FCS
+       (20 whole on the line, one cut by the training). The same traffic without the retrain reads
+       21, and a retrain in ``counters_clear``, with no frame queued, counts right.
+   * - the others
+     - passing
+
+Each of these checks was seen to fail on a bad input. Planted faults in a copy of the RTL, run with
+``POS_TB_DUT``, made them fail as follows: ``STOP_FORCE`` ignored by the writer (``stop_force``);
+settings resent every 256 register cycles instead of 16 (switches 2.6 and 3.9 µs after their
+writes in ``scramble_change``); the scrambler setting not taken during training
+(``tx_reset_scramble``); the stop threshold compared 200 words high (``thresholds_low`` and
+``thresholds_limits``); retrains and link losses not counted (``counters_clear``,
+``counters_events``); ``LEAD`` never taken by the core (``core_reset_lead``, 858 ns); the SPI target
+without a reset (the three SPI checks of ``spi_reset_edges``); and, for the port check, ``stop_p``
+low in a core reset, ``spi_miso`` high in reset, and writes and reads accepted by the link and
+egress FIFOs in reset. ``tx_retrain_frame`` failed with its retrain moved behind the traffic
+(``POS_TB_PLUSARGS=+tx_retrain_at_ns=120000``), where no frame is cut.
+``test_scramble_switch_check_catches_faults`` keeps the scrambling check honest without the design:
+on a model line switched at a word boundary it finds the switch, and it fails on a switch 40 bits
+into a word and on one 1.5 µs after its write.
+
+
 Not covered
 ===========
 
 * DR-7 and DR-16 (FCS-16), because the option is not built.
 * DR-12 is covered by the link generator's own tests, not here.
-* A transaction begun during a reset, ``TX_RETRAIN`` during a frame, ``STOP_FORCE``, a change of
-  ``SCRAMBLE`` and the threshold registers below their defaults are not driven by any scenario.
+* ``RELEASE_LEVEL`` 0, ``STOP_LEVEL`` above 7,616 and ``RELEASE_LEVEL`` above ``STOP_LEVEL`` are
+  not driven (see Registers, control bits and reset edges).
 
 
 Running

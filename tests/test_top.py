@@ -233,6 +233,11 @@ SCENARIOS = [
              {**CLOCKS, **AFTER_EVENT, **ALL_COUNTERS, "pull0": "13:120:3:4000:3", "soft_reset": "tx",
               "soft_reset_at_ns": 190000, "tx_retrain_at_ns": 240000},
              controls=("counters",)),
+    Scenario("tx_reset_escape_backlog", "tx reset alone inside an all-escape jumbo frame with a backlog behind it",
+             ["--jumbo --all-escape --count 6 --gap 40 --seed 83", "--mix --count 8 --gap 4 --seed 84"],
+             {**CLOCKS, **ALL_COUNTERS, "soft_reset": "tx", "soft_reset_at_ns": 20000}, controls=("counters",),
+             xfail="after the tx reset frames 4 to 13 never reach the line and FILL reads 2,370 at the end; the "
+                   "words stayed through 266 us of idle line in a longer run"),
     Scenario("spi_reset_edges", "board resets inside SPI transactions: writes and reads across the edge ignored",
              ["--mix --count 30 --gap 2 --seed 75"], {**CLOCKS, **AFTER_EVENT, "spi_reset_at_ns": 6000}),
     Scenario("core_reset_lead", "LEAD written while the core alone is in reset, the first frame after it uses it",
@@ -1183,7 +1188,7 @@ def check_counters(scenario, folder, result, log, expected, received, raw, times
     runs = training_runs(raw)
     cut = [item for item in expected if item.outcome == "abort" and item.received is not None
            and raw[item.received.end:item.received.end + 16] in TRAINING_WORDS]
-    uncertain = [item for item in expected if item.outcome != "whole" and item not in cut
+    uncertain = [item for item in expected if item.outcome != "whole" and item not in cut and item.tolerance != "cut"
                  and any(window[0] in ("soft_reset_tx", "board_reset") for window in item.windows)]
     faults = part_faults(scenario, folder)
     by_ordinal = {item.ordinal: item for item in expected}
