@@ -356,8 +356,11 @@ these FIFO strobes inside the design by name.
      - every counter equal to the events after its clear
    * - counters_events
      - mixed frames, a CHECK error, an EOF link CRC error, a sequence drop, a pulled clock, a tx
-       reset and a ``TX_RETRAIN``
+       reset and a ``TX_RETRAIN``; in the recorded run neither tx event cut a frame
      - every counter
+   * - tx_reset_escape_backlog
+     - 6 all-escape jumbo frames and 8 mixed frames, tx reset 20 µs into traffic
+     - frames as for a tx reset; every counter
    * - spi_reset_edges
      - 30 mixed frames and the three resets of ``+spi_reset_at_ns``
      - the SPI checks above; frames as for a board reset
@@ -401,11 +404,11 @@ Behaviour the specification leaves open was observed as follows. ``stop_p`` rose
 write that set ``STOP_FORCE`` and fell 326 ns after the clear. Training words began 142 ns after the
 write of ``TX_RETRAIN``, and the frame on the line was cut after 6,336 of its octets. The interface
 manual gives no range for ``STOP_LEVEL`` and ``RELEASE_LEVEL``. With ``STOP_LEVEL`` 0 and
-``RELEASE_LEVEL`` 1, stop rose whenever a word was stored and fell when the buffer was empty, and
-the traffic passed in 8 bursts with no loss. ``RELEASE_LEVEL`` 0 can never release stop, because
-the fill is never below 0. With ``RELEASE_LEVEL`` above ``STOP_LEVEL`` the RTL holds stop while the
-fill is above ``STOP_LEVEL``. A pulled clock counted one ``LINK_LOSSES``. The frame cut by a tx
-reset counted neither in ``FRAMES_SENT`` nor in ``ABORTS_SENT``.
+``RELEASE_LEVEL`` 1, every edge of ``stop_p`` came with the fill estimated within 66 words of
+empty, and the traffic passed in 8 bursts with no loss. ``RELEASE_LEVEL`` 0 can never release stop,
+because the fill is never below 0. With ``RELEASE_LEVEL`` above ``STOP_LEVEL`` the writer's RTL holds
+stop while the fill is above ``STOP_LEVEL``, which was read and not run. A pulled clock counted one
+``LINK_LOSSES``.
 
 .. list-table::
    :header-rows: 1
@@ -417,8 +420,17 @@ reset counted neither in ``FRAMES_SENT`` nor in ``ABORTS_SENT``.
      - expected failure: ``FRAMES_SENT`` reads 10 after 21 frames left the scheduler with an FCS
        (20 whole on the line, one cut by the training). The same traffic without the retrain reads
        21, and a retrain in ``counters_clear``, with no frame queued, counts right.
+   * - tx_reset_escape_backlog
+     - expected failure: after the tx reset frames 4 to 13 never reach the line and ``FILL`` reads
+       2,370 at the end. A longer run of the same case kept 2,801 words in the buffer through
+       266 µs of idle line. ``FRAMES_STORED`` reads 14 and ``FRAMES_SENT`` 1.
    * - the others
      - passing
+
+A run of ``POS_TB_PARALLEL=2 python3 -m pytest -q -rxX tests/test_top.py`` on commit b8aa340 gave
+31 passed, 3 expected failures (``all_escape``, ``tx_retrain_counters``,
+``tx_reset_escape_backlog``) and the 3 full-length runs skipped, in 195 s with the build and the
+four-state run. Each scenario of this section took 8 to 17 s of wall time.
 
 Each of these checks was seen to fail on a bad input. Planted faults in a copy of the RTL, run with
 ``POS_TB_DUT``, made them fail as follows: ``STOP_FORCE`` ignored by the writer (``stop_force``);

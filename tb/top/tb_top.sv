@@ -248,9 +248,9 @@ module tb_top;
     access_after_reset({"soft_reset_", soft_reset_domain}, 1'b1);
   endtask
 
-  // Board resets at the edges of SPI transactions. Each reset is short, so the transaction
-  // around it runs on after the release and must still be ignored. The pulse runs in its own
-  // process while the transaction is shifted.
+  // board resets inside SPI transactions
+  // Each pulse is shorter than the transaction around it, so the transaction runs on after the
+  // release and must still be ignored.
   real pulse_start = 0.0;
   real pulse_stop = 0.0;
   integer pulse_delay_ps = 0;
@@ -352,10 +352,8 @@ module tb_top;
     end
   endtask
 
-  // Ports closed while the logic behind them is in reset: the link FIFO takes no word and the
-  // core reads none, stop is high, the egress FIFO is neither written nor read, and the SPI
-  // target neither decodes nor drives spi_miso. Stop may lag an rx reset by the crossing of
-  // the trained level, a few core cycles.
+  // ports closed in reset
+  // Stop may lag an rx reset by the crossing of the trained level, a few core cycles.
   localparam real STOP_LAG_PS = 100000.0;
   integer link_faults = 0;
   integer stop_faults = 0;
