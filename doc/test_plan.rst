@@ -334,8 +334,8 @@ these FIFO strobes inside the design by name.
    * - tx_retrain_frame
      - an all-escape jumbo frame, then 20 mixed frames, ``TX_RETRAIN`` written while the jumbo frame
        is on the line
-     - at least 1,024 training words; the frame on the line ends at the first training word; frames
-       that arrived before the training ended are sent after it, and all whole
+     - at least 1,024 training words; the frame on the line ends at the first training word; every
+       other frame whole, and frames that arrived before the training ended sent after it
    * - tx_retrain_counters
      - the traffic and retrain of ``tx_retrain_frame``
      - every counter

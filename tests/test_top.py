@@ -1046,9 +1046,11 @@ def check_retrain_cut(result, expected, raw, times):
         ended = times[min(start + count, len(times) - 1)]
         waited = [item for item in behind if item.sof_ps < ended and item.received is not None
                   and item.received.start > 16 * (start + count)]
-        broken = [item.ordinal for item in behind if item.outcome != "whole"]
+        # the retrain excuses only the frame it cuts
+        broken = [item.ordinal for item in expected if item is not cut[0] and item.outcome != "whole"
+                  and all(window[0] == "tx_retrain" for window in item.windows)]
         if broken:
-            errors.append(f"frames {broken} behind the cut frame are not whole")
+            errors.append(f"frames {broken} other than the cut frame are not whole")
         if not waited:
             errors.append("no frame waited for the training, the case of frames behind it was not reached")
         notes.append(f"frame {cut[0].ordinal} cut after {len(cut[0].received.escaped)} octets, "
