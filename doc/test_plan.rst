@@ -307,6 +307,12 @@ that runs in every scenario.
        100 ns into it. After each, ``LEAD`` must read 28, and the read must return 0 with
        ``spi_miso`` low on every edge.
 
+End of run. Every scenario now ends only when ``FILL`` reads 0 after the line has been idle for
+the drain time, and it reads the counters after that. A line idle for 150 words can still have
+frames in the buffer: after ``TX_RETRAIN`` the rest of the cut frame is dropped at the line rate
+and sent as flags, which in ``tx_retrain_frame`` held the queued frames for 9.5 µs after the
+training, and a first version of this scenario read ``FRAMES_SENT`` 10 of 21 for that reason.
+
 Port check. At every clock edge of the domain concerned, and so during every reset of every
 scenario, the testbench counts a transfer taken by a port whose logic is in reset: a word written
 to the link FIFO while its write side is reset, a link FIFO word taken by the core in a core reset,
@@ -335,10 +341,8 @@ these FIFO strobes inside the design by name.
      - an all-escape jumbo frame, then 20 mixed frames, ``TX_RETRAIN`` written while the jumbo frame
        is on the line
      - at least 1,024 training words; the frame on the line ends at the first training word; every
-       other frame whole, and frames that arrived before the training ended sent after it
-   * - tx_retrain_counters
-     - the traffic and retrain of ``tx_retrain_frame``
-     - every counter
+       other frame whole, and frames that arrived before the training ended sent after it; every
+       counter
    * - thresholds_low
      - ``STOP_LEVEL`` 1,024 and ``RELEASE_LEVEL`` 256 words, 8 all-escape jumbo frames, then 10
        mixed frames; 512 words after stop
@@ -416,21 +420,20 @@ stop while the fill is above ``STOP_LEVEL``, which was read and not run. A pulle
 
    * - Scenario
      - State
-   * - tx_retrain_counters
-     - expected failure: ``FRAMES_SENT`` reads 10 after 21 frames left the scheduler with an FCS
-       (20 whole on the line, one cut by the training). The same traffic without the retrain reads
-       21, and a retrain in ``counters_clear``, with no frame queued, counts right.
    * - tx_reset_escape_backlog
-     - expected failure: after the tx reset frames 4 to 13 never reach the line and ``FILL`` reads
-       2,370 at the end. A longer run of the same case kept 2,801 words in the buffer through
-       266 µs of idle line. ``FRAMES_STORED`` reads 14 and ``FRAMES_SENT`` 1.
+     - expected failure: the drain that follows a tx reset never ends. The packer keeps 2 octets
+       of the aborted frame and flushes a partial word only when the scheduler is starved, which
+       it never is with a backlog in the buffer, so the egress FIFO stays stopped, frames 4 to 13
+       stay in the buffer (``FILL`` 2,370 words) and the run reaches its time limit. The existing
+       ``tx_reset`` scenario resets tx at a moment without a backlog.
    * - the others
      - passing
 
-A run of ``POS_TB_PARALLEL=2 python3 -m pytest -q -rxX tests/test_top.py`` on commit b8aa340 gave
-31 passed, 3 expected failures (``all_escape``, ``tx_retrain_counters``,
-``tx_reset_escape_backlog``) and the 3 full-length runs skipped, in 195 s with the build and the
-four-state run. Each scenario of this section took 8 to 17 s of wall time.
+A run of ``POS_TB_PARALLEL=2 python3 -m pytest -q -rxX tests/test_top.py`` on the testbench and
+runner of this section gave 31 passed, 2 expected failures (``all_escape`` and
+``tx_reset_escape_backlog``) and the 3 full-length runs skipped, in 218 s with the build and the
+four-state run. Each scenario of this section took 8 to 16 s of wall time, and
+``tx_reset_escape_backlog`` 22 s to its time limit.
 
 Each of these checks was seen to fail on a bad input. Planted faults in a copy of the RTL, run with
 ``POS_TB_DUT``, made them fail as follows: ``STOP_FORCE`` ignored by the writer (``stop_force``);

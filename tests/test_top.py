@@ -205,12 +205,7 @@ SCENARIOS = [
              controls=("scramble", "counters")),
     Scenario("tx_retrain_frame", "TX_RETRAIN cuts the frame on the line, frames behind it wait and arrive whole",
              ["--length 9216 --all-escape --count 1 --seed 62", "--mix --count 20 --seed 63"],
-             {**CLOCKS, **ALL_COUNTERS, "tx_retrain_at_ns": 1000}, controls=("retrain_cut",)),
-    Scenario("tx_retrain_counters", "every counter after a TX_RETRAIN that cuts a frame with frames queued behind it",
-             ["--length 9216 --all-escape --count 1 --seed 62", "--mix --count 20 --seed 63"],
-             {**CLOCKS, **ALL_COUNTERS, "tx_retrain_at_ns": 1000}, controls=("counters",),
-             xfail="FRAMES_SENT reads 10 after 21 frames left the scheduler with an FCS (20 whole on the line, one "
-                   "cut by the training); the same traffic without the retrain reads 21"),
+             {**CLOCKS, **ALL_COUNTERS, "tx_retrain_at_ns": 1000}, controls=("retrain_cut", "counters")),
     Scenario("thresholds_low", "STOP_LEVEL and RELEASE_LEVEL below their defaults, no loss",
              ["--jumbo --all-escape --count 8 --seed 64", "--mix --count 10 --seed 65"],
              {**CLOCKS, **ALL_COUNTERS, "stop_level": 1024, "release_level": 256, "allowance_words": 512},
@@ -236,8 +231,9 @@ SCENARIOS = [
     Scenario("tx_reset_escape_backlog", "tx reset alone inside an all-escape jumbo frame with a backlog behind it",
              ["--jumbo --all-escape --count 6 --gap 40 --seed 83", "--mix --count 8 --gap 4 --seed 84"],
              {**CLOCKS, **ALL_COUNTERS, "soft_reset": "tx", "soft_reset_at_ns": 20000}, controls=("counters",),
-             xfail="after the tx reset frames 4 to 13 never reach the line and FILL reads 2,370 at the end; the "
-                   "words stayed through 266 us of idle line in a longer run"),
+             xfail="the tx reset drain never ends: the packer keeps 2 octets of the aborted frame, which it "
+                   "flushes only when the scheduler is starved, and with a backlog it never is, so frames 4 to 13 "
+                   "stay in the buffer and the run reaches its time limit"),
     Scenario("spi_reset_edges", "board resets inside SPI transactions: writes and reads across the edge ignored",
              ["--mix --count 30 --gap 2 --seed 75"], {**CLOCKS, **AFTER_EVENT, "spi_reset_at_ns": 6000}),
     Scenario("core_reset_lead", "LEAD written while the core alone is in reset, the first frame after it uses it",

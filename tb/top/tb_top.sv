@@ -516,8 +516,14 @@ module tb_top;
 
     // the link must be up again after any event
     wait (source_done);
-    while (framer.idle_run < drain_words || stop_p !== 1'b0 || status[0] !== 1'b1)
-      #(100000);
+    value = 32'hFFFFFFFF;
+    while (value !== 0) begin
+      while (framer.idle_run < drain_words || stop_p !== 1'b0 || status[0] !== 1'b1)
+        #(100000);
+      // a line idle for the drain time can still have frames in the buffer, for instance while
+      // the rest of a frame cut by training goes out as flags
+      spi.read(FILL, value);
+    end
     note($sformatf("drained %0d", longint'($realtime)));
     read_counters("end");
     check_ports();
