@@ -51,8 +51,8 @@ Testbench
        ``+no_scramble``), wait for ``status`` to show both links up and ``stop_p`` low, then
        traffic. Events at a time after the start of traffic: ``+board_reset_at_ns``,
        ``+soft_reset_at_ns`` with ``+soft_reset=rx|core|tx``, ``+tx_retrain_at_ns``. After the line
-       has sent 150 words of flags behind the last frame it reads the counters in
-       ``+end_counters``. ``+xcheck_us`` makes the four-state run instead.
+       has sent 150 words of flags behind the last frame and ``FILL`` reads 0, it reads the
+       counters in ``+end_counters``. ``+xcheck_us`` makes the four-state run instead.
 
 After every reset event the testbench reads ``ID`` and ``LEAD`` in the first transaction after the
 release: ``ID`` must read 0x504F5301 and ``LEAD`` its written value (28 after the board reset).
@@ -307,11 +307,11 @@ that runs in every scenario.
        100 ns into it. After each, ``LEAD`` must read 28, and the read must return 0 with
        ``spi_miso`` low on every edge.
 
-End of run. Every scenario now ends only when ``FILL`` reads 0 after the line has been idle for
-the drain time, and it reads the counters after that. A line idle for 150 words can still have
-frames in the buffer: after ``TX_RETRAIN`` the rest of the cut frame is dropped at the line rate
-and sent as flags, which in ``tx_retrain_frame`` held the queued frames for 9.5 µs after the
-training, and a first version of this scenario read ``FRAMES_SENT`` 10 of 21 for that reason.
+End of run. Every scenario ends only when ``FILL`` reads 0 after the line has been idle for the
+drain time, and the counters are read after that. A line idle for 150 words can still have frames
+in the buffer. After ``TX_RETRAIN`` the rest of the cut frame is dropped at the line rate and sent
+as flags, which in ``tx_retrain_frame`` held the queued frames for 9.5 µs after the training.
+Counters read at the first idle line gave ``FRAMES_SENT`` 10 of 21 there.
 
 Port check. At every clock edge of the domain concerned, and so during every reset of every
 scenario, the testbench counts a transfer taken by a port whose logic is in reset: a word written
@@ -392,9 +392,10 @@ Scrambling changes. The runner finds each change in the line itself. For every l
 window from 1 µs before to 4 µs after the write, it descrambles the line up to that word and sends
 the rest as it is (or the reverse), de-stuffs from the last flag before the window to the next
 window, and counts damaged and short frames and octets outside frames. The word with the fewest
-is the switch, and it must leave none. A change written in a tx reset is looked for in the
-training that follows the release. The whole line is then de-stuffed with scrambling switched at
-the words found. The reference model gives the line with one scrambler setting only, so these
+is the switch, and it must leave none. In ``scramble_change`` both switches fell inside frames
+(source frames 20 and 37), and both frames are whole in the line descrambled up to the switch. A
+change written in a tx reset is looked for in the training that follows the release. The whole
+line is then de-stuffed with scrambling switched at the words found. The reference model gives the line with one scrambler setting only, so these
 frames are compared after descrambling. A model option for the word at which the setting changes
 would give the expected line itself.
 
