@@ -717,8 +717,7 @@ def analyse(scenario, folder, traffic, scramble=True):
                 errors.append(f"{name} {register(name)}, {value} {what}")
 
     notes = notes_switch if changes else []
-    found, said = control_checks(scenario, folder, traffic, result, log, expected, received, raw, times, switches,
-                                 changes)
+    found, said = control_checks(scenario, folder, traffic, result, log, expected, raw, times, changes)
     errors += found
     notes += said
 
@@ -908,17 +907,19 @@ def bad_frames(raw, stream, first, last):
 
 def find_scramble_switches(raw, times, changes, scramble=True):
     """Find each change of scrambling in the line: the line word from which the descrambled line
-    is clean. changes holds (write time, new state, earliest, latest), the window to search. The
-    line is judged from the window up to the next window. Returns the switches as (octet offset,
-    state), the errors and notes."""
+    is clean. Each change gives its write time, new state and the window to search, and the line
+    is judged from the window up to the next window. Returns the switches as (octet offset, state),
+    the errors and notes."""
     switches, errors, notes = [], [], []
-    for number, (write_ps, on, earliest, latest) in enumerate(changes):
-        candidates = [index for index, when in enumerate(times) if earliest <= when <= latest]
+    for number, change in enumerate(changes):
+        on = change["on"]
+        candidates = [index for index, when in enumerate(times) if change["earliest"] <= when <= change["latest"]]
         if not candidates:
-            errors.append(f"no line words between {earliest} and {latest} ps to find the SCRAMBLE change")
+            errors.append(f"no line words between {change['earliest']} and {change['latest']} ps to find the "
+                          f"SCRAMBLE change")
             continue
         following = [index for index, when in enumerate(times) if number + 1 < len(changes)
-                     and when >= changes[number + 1][2]]
+                     and when >= changes[number + 1]["earliest"]]
         # the line before the window is the same for every candidate, and the judgement starts
         # at its last flag, so that a candidate too early shows as octets outside frames
         before = switched_stream(raw, switches, scramble)[:16 * candidates[0]]
@@ -929,9 +930,10 @@ def find_scramble_switches(raw, times, changes, scramble=True):
         best = min(score for score, _ in scores)
         chosen = [index for score, index in scores if score == best]
         word = chosen[0]
-        delay = times[word] - write_ps
         switches.append((16 * word, on))
-        notes.append(f"scrambling {'on' if on else 'off'} at line word {word}, {delay / 1000:.0f} ns after the write"
+        change["word"] = word
+        notes.append(f"scrambling {'on' if on else 'off'} at line word {word}, "
+                     f"{(times[word] - change['write']) / 1000:.0f} ns after the write"
                      + (f", {len(chosen)} words fit" if len(chosen) > 1 else ""))
         if best:
             errors.append(f"SCRAMBLE {'set' if on else 'cleared'}: no line word boundary gives a clean line, "
@@ -940,7 +942,8 @@ def find_scramble_switches(raw, times, changes, scramble=True):
 
 
 def scramble_changes(result, raw, times, scramble):
-    """The changes of SCRAMBLE in the run, each with the window in which the line must switch."""
+    """The changes of SCRAMBLE in the run, each with the window to search and the time by which
+    the line must have switched."""
     changes, state = [], scramble
     runs = training_runs(raw)
     tx_resets = [(start, end) for kind, start, end in result["events"] if kind in ("soft_reset_tx", "board_reset")]
@@ -949,6 +952,7 @@ def scramble_changes(result, raw, times, scramble):
         if on == state:
             continue
         state = on
+        change = {"write": write["time"], "on": on}
         if write["in_reset"]:
             # A setting written while tx is in reset is sent again after the release, so the
             # line must switch in the training that follows, before the first word after it.
@@ -956,29 +960,33 @@ def scramble_changes(result, raw, times, scramble):
             reset = [end for start, end in tx_resets if start <= write["time"] <= end]
             after = [(start, count) for start, count in runs if reset and times[start] > write["time"]]
             if not after:
-                changes.append((write["time"], on, write["time"], write["time"]))
-                continue
-            start, count = after[0]
-            changes.append((write["time"], on, times[start], times[min(start + count, len(times) - 1)]))
+                change.update(earliest=write["time"], latest=write["time"], due=write["time"],
+                              rule="before the first word after the training that follows the reset")
+            else:
+                start, count = after[0]
+                ready = times[min(start + count, len(times) - 1)]
+                change.update(earliest=times[start], latest=ready, due=ready,
+                              rule="before the first word after the training that follows the reset")
         else:
-            changes.append((write["time"], on, write["time"] - SWITCH_SEARCH_PS[0],
-                            write["time"] + SWITCH_SEARCH_PS[1]))
+            change.update(earliest=write["time"] - SWITCH_SEARCH_PS[0], latest=write["time"] + SWITCH_SEARCH_PS[1],
+                          due=write["time"] + SETTING_LIMIT_PS, rule="within 1 us of the write")
+        changes.append(change)
     return changes
 
 
-def check_scramble(result, switches, changes, times):
+def check_scramble(changes, times):
     errors = []
-    for (offset, on), (write_ps, _, earliest, latest) in zip(switches, changes):
-        when = times[offset // 16]
-        if when < write_ps:
-            errors.append(f"scrambling {'on' if on else 'off'} from {when} ps, before its write at {write_ps} ps")
-        elif latest - earliest == sum(SWITCH_SEARCH_PS) and when - write_ps > SETTING_LIMIT_PS:
-            errors.append(f"scrambling {'on' if on else 'off'} {(when - write_ps) / 1000:.0f} ns after its write, "
-                          f"more than 1 us")
-        elif when > latest:
-            errors.append(f"scrambling {'on' if on else 'off'} from {when} ps, after the first frame due with it")
-    if len(switches) != len(changes):
-        errors.append(f"{len(changes)} SCRAMBLE changes written, {len(switches)} found on the line")
+    for change in changes:
+        if "word" not in change:
+            errors.append(f"SCRAMBLE change written at {change['write']} ps not found on the line")
+            continue
+        when = times[change["word"]]
+        state = "on" if change["on"] else "off"
+        if when < change["write"]:
+            errors.append(f"scrambling {state} from {when} ps, before its write at {change['write']} ps")
+        elif when > change["due"]:
+            errors.append(f"scrambling {state} {(when - change['write']) / 1000:.0f} ns after its write, "
+                          f"not {change['rule']}")
     return errors
 
 
@@ -1174,7 +1182,7 @@ def part_faults(scenario, folder):
     return faults
 
 
-def check_counters(scenario, folder, result, log, expected, received, raw, times):
+def check_counters(scenario, folder, result, log, expected, raw, times):
     """Every counter against the traffic and the events, counting only what follows the last
     clear of the counter: a write to it or a reset of its domain. An event close to a clear
     may count on either side."""
@@ -1247,7 +1255,7 @@ def check_counters(scenario, folder, result, log, expected, received, raw, times
     return errors, notes
 
 
-def control_checks(scenario, folder, traffic, result, log, expected, received, raw, times, switches, changes):
+def control_checks(scenario, folder, traffic, result, log, expected, raw, times, changes):
     errors, notes = [], []
     lengths = {index: len(frame["payload"]) for index, frame in enumerate(parse_link(traffic.with_suffix(".link")))}
     checks = {
@@ -1255,9 +1263,8 @@ def control_checks(scenario, folder, traffic, result, log, expected, received, r
         "retrain_cut": lambda: check_retrain_cut(result, expected, raw, times),
         "thresholds": lambda: check_thresholds(scenario, result, log, expected, lengths),
         "lead_after_reset": lambda: check_lead_after_reset(result, expected, lengths),
-        "counters": lambda: check_counters(scenario, folder, result, log, expected, received, raw, times),
-        "scramble": lambda: (check_scramble(result, switches, changes, times) if changes
-                             else ["no change of SCRAMBLE in the run"], []),
+        "counters": lambda: check_counters(scenario, folder, result, log, expected, raw, times),
+        "scramble": lambda: (check_scramble(changes, times) if changes else ["no change of SCRAMBLE in the run"], []),
     }
     for name in scenario.controls:
         found, said = checks[name]()
@@ -1534,13 +1541,15 @@ def test_scramble_switch_check_catches_faults(posmodel):
 
     def judge(plain_from, write_ps):
         line = rescramble(data, training + [(plain_from, len(data) * 8)])
-        changes = [(write_ps, False, write_ps - SWITCH_SEARCH_PS[0], write_ps + SWITCH_SEARCH_PS[1])]
+        changes = [{"write": write_ps, "on": False, "earliest": write_ps - SWITCH_SEARCH_PS[0],
+                    "latest": write_ps + SWITCH_SEARCH_PS[1], "due": write_ps + SETTING_LIMIT_PS,
+                    "rule": "within 1 us of the write"}]
         switches, errors, _ = find_scramble_switches(line, times, changes)
-        return switches, errors + check_scramble({"events": []}, switches, changes, times)
+        return switches, errors + check_scramble(changes, times)
 
     switches, errors = judge(128 * word, times[word] - 300_000)
     assert not errors and switches == [(16 * word, False)], (switches, errors)
     _, errors = judge(128 * word + 40, times[word] - 300_000)
     assert any("no line word boundary" in error for error in errors), errors
     _, errors = judge(128 * word, times[word] - 1_500_000)
-    assert any("more than 1 us" in error for error in errors), errors
+    assert any("not within 1 us" in error for error in errors), errors
