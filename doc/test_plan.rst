@@ -432,9 +432,9 @@ stop while the fill is above ``STOP_LEVEL``, which was read and not run. A pulle
 
 A run of ``POS_TB_PARALLEL=2 python3 -m pytest -q -rxX tests/test_top.py`` on the testbench and
 runner of this section gave 31 passed, 2 expected failures (``all_escape`` and
-``tx_reset_escape_backlog``) and the 3 full-length runs skipped, in 218 s with the build and the
-four-state run. Each scenario of this section took 8 to 16 s of wall time, and
-``tx_reset_escape_backlog`` 22 s to its time limit.
+``tx_reset_escape_backlog``) and the 3 full-length runs skipped, in 145 s with the four-state run
+and the testbench already built (the build takes about 45 s). Each scenario of this section took
+7 to 15 s of wall time, and ``tx_reset_escape_backlog`` 21 s to its time limit.
 
 Each of these checks was seen to fail on a bad input. Planted faults in a copy of the RTL, run with
 ``POS_TB_DUT``, made them fail as follows: ``STOP_FORCE`` ignored by the writer (``stop_force``);

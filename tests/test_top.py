@@ -385,8 +385,10 @@ def read_result(path):
     return result
 
 
-def descrambled_stream(words_path, scramble=True):
+def descrambled_stream(words_path, scramble=True, switches=()):
     raw = b"".join(read_words(words_path))
+    if switches:
+        return raw, switched_stream(raw, switches, scramble)
     if not scramble:
         return raw, raw
     value = int.from_bytes(raw, "big")
@@ -654,7 +656,7 @@ def analyse(scenario, folder, traffic, scramble=True):
         switches, found, said = find_scramble_switches(raw, times, changes, scramble)
         errors += found
         notes_switch = said
-        stream = switched_stream(raw, switches, scramble)
+        _, stream = descrambled_stream(folder / "line.words", scramble, switches)
         words = folder / "line.plain.words"
         plain = plain_line(raw, stream)
         words.write_text("".join(plain[index:index + 16].hex() + "\n" for index in range(0, len(plain), 16)))
