@@ -441,8 +441,8 @@ Each of these checks was seen to fail on a bad input. Planted faults in a copy o
 settings resent every 256 register cycles instead of 16 (switches 2.6 and 3.9 µs after their
 writes in ``scramble_change``); the scrambler setting not taken during training
 (``tx_reset_scramble``); the stop threshold compared 200 words high (``thresholds_low`` and
-``thresholds_limits``); retrains and link losses not counted (``counters_clear``,
-``counters_events``); ``LEAD`` never taken by the core (``core_reset_lead``, 858 ns); the SPI target
+``thresholds_limits``); retrains and link losses not counted (``tx_retrain_frame``,
+``counters_clear``, ``counters_events``); ``LEAD`` never taken by the core (``core_reset_lead``, 858 ns); the SPI target
 without a reset (the three SPI checks of ``spi_reset_edges``); and, for the port check, ``stop_p``
 low in a core reset, ``spi_miso`` high in reset, and writes and reads accepted by the link and
 egress FIFOs in reset. ``tx_retrain_frame`` failed with its retrain moved behind the traffic
