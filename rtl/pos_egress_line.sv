@@ -132,8 +132,6 @@ module pos_egress_line (
                 (in_drop && !take && !flush_pending) || (in_flag_word && resume_drop && !flush_pending);
   end
 
-  assign fifo_read = turn && take;
-
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       turn         <= 1'b0;
@@ -155,8 +153,15 @@ module pos_egress_line (
       frame_open   <= 1'b0;
       ev_underrun  <= 1'b0;
       ev_training  <= 1'b0;
+      fifo_read    <= 1'b0;
     end else begin
       turn        <= !turn;
+
+      // The read leaves from a register, so that no logic of the decision is on
+      // the route to the fifo. The fifo shows the next head in the cycle that it
+      // arrives, the cycle before the next decision.
+      fifo_read   <= turn && take;
+
       word_load   <= turn;
       ev_underrun <= turn && underrun;
       ev_training <= turn && (retrain_pending ? !in_train : train_first);

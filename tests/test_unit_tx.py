@@ -10,14 +10,14 @@ ROOT = Path(__file__).resolve().parents[1]
 BUILD = ROOT / "build" / "tx" / "pytest"
 RTL_DIR = ROOT / "rtl"
 TB_DIR = ROOT / "tb" / "unit"
-MODELS = [ROOT / "sim" / "ecp5" / "clocking.v", ROOT / "sim" / "ecp5" / "gearing.v"]
+MODELS = {name: ROOT / "sim" / "ecp5" / f"{name}.v" for name in ("clocking", "gearing", "ebr")}
 
 COMMON = ["pos_pkg.sv", "pos_sync2.sv", "pos_reset_sync.sv"]
 BENCHES = {
-    "tb_tx_fifo": {"rtl": ["pos_egress_fifo.sv"], "models": False},
-    "tb_tx_line": {"rtl": ["pos_egress_line.sv", "pos_scrambler.sv"], "models": False},
+    "tb_tx_fifo": {"rtl": ["pos_egress_fifo.sv"], "models": ["ebr"]},
+    "tb_tx_line": {"rtl": ["pos_egress_line.sv", "pos_scrambler.sv"], "models": []},
     "tb_tx_path": {"rtl": ["pos_egress_fifo.sv", "pos_egress_line.sv", "pos_scrambler.sv", "pos_tx_lanes.sv",
-                           "pos_tx_path.sv"], "models": True},
+                           "pos_tx_path.sv"], "models": ["clocking", "gearing", "ebr"]},
 }
 
 # the package carries constants for other units
@@ -32,8 +32,16 @@ FAULTS = {
         ".rst_in(rst_core), .rst_out(core_reset)"),
     "head_read_too_early": (
         "tb_tx_fifo", "pos_egress_fifo.sv",
-        "valid = head_one && popped != 2'b11;",
+        "valid = head_one && !(pop && popped);",
         "valid = head_one;"),
+    "pending_read_not_applied": (
+        "tb_tx_fifo", "pos_egress_fifo.sv",
+        "head_bank = rd_ptr[0] ^ pop;",
+        "head_bank = rd_ptr[0];"),
+    "next_word_addressed_late": (
+        "tb_tx_fifo", "pos_egress_fifo.sv",
+        "assign read_address[0] = pop0 ? rd_bank0_next[4:0] : rd_bank0[4:0];",
+        "assign read_address[0] = rd_bank0[4:0];"),
     "resume_ignored": (
         "tb_tx_fifo", "pos_egress_fifo.sv",
         "else if (core_resume) core_stopped <= 1'b0;",
@@ -91,7 +99,7 @@ def sources(bench, replace=None):
     files = [RTL_DIR / name for name in COMMON + BENCHES[bench]["rtl"]]
     if replace:
         files = [replace.get(path.name, path) for path in files]
-    models = MODELS if BENCHES[bench]["models"] else []
+    models = [MODELS[name] for name in BENCHES[bench]["models"]]
     return [*models, *files, TB_DIR / f"{bench}.sv"]
 
 
@@ -133,7 +141,7 @@ def verilator_tb(request):
 def test_lint(top):
     files = [RTL_DIR / name for name in COMMON + BENCHES["tb_tx_path"]["rtl"]]
     result = run([tool("verilator"), "--lint-only", "-Wall", "--timescale", "1ps/1ps", *WAIVERS,
-                  "--top-module", top, *map(str, MODELS), *map(str, files)], ROOT, 120)
+                  "--top-module", top, *map(str, MODELS.values()), *map(str, files)], ROOT, 120)
     assert result.returncode == 0, result.stderr
 
 
@@ -178,11 +186,12 @@ def test_egress_fifo_maps_to_eight_ebrs():
     stat = BUILD / "fifo_stat.txt"
     files = " ".join(str(RTL_DIR / name)
                      for name in ["pos_pkg.sv", "pos_sync2.sv", "pos_reset_sync.sv", "pos_egress_fifo.sv"])
+    blackboxes = Path(run([tool("yosys-config"), "--datdir"], ROOT, 30).stdout.strip()) / "ecp5" / "cells_bb.v"
     env = dict(os.environ, TMPDIR="/tmp")
     result = run([tool("yosys"), "-q", "-p",
-                  f"read_slang {files}; hierarchy -top pos_egress_fifo; synth_ecp5 -top pos_egress_fifo "
-                  f"-nowidelut; tee -q -o {stat} stat"], BUILD, 600, env=env)
+                  f"read_slang --empty-blackboxes {blackboxes} {files}; hierarchy -top pos_egress_fifo; "
+                  f"synth_ecp5 -top pos_egress_fifo -nowidelut; tee -q -o {stat} stat"], BUILD, 600, env=env)
     assert result.returncode == 0, result.stdout + result.stderr
     cells = dict((name, int(count)) for count, name in re.findall(r"^\s+(\d+)\s+(\w+)$", stat.read_text(), re.M))
-    assert cells.get("DP16KD") == 8, cells
-    assert "TRELLIS_DPR16X4" not in cells, cells
+    assert cells.get("PDPW16KD") == 8, cells
+    assert "DP16KD" not in cells and "TRELLIS_DPR16X4" not in cells, cells

@@ -217,8 +217,18 @@ module tb_tx_fifo;
   end
 
 
-  // tx side: reader and order check, driven on the falling edge
+  // tx side: reader and order check, driven on the falling edge. A valid head
+  // taken there is asked for by rd_en in the next cycle, as the line asks from
+  // its own register. A rogue read in the first cycle after the tx reset has
+  // no valid head behind it and must be ignored while the fifo's tx side is
+  // still in reset.
   bit in_reset_tx = 1'b1;
+  bit take = 1'b0;
+
+  always @(posedge clk_tx or posedge rst_tx) begin
+    if (rst_tx) rd_en <= 1'b0;
+    else        rd_en <= take || (in_reset_tx && rogue_read);
+  end
 
   always @(negedge clk_tx) begin
     logic [31:0] word_sequence;
@@ -227,7 +237,7 @@ module tb_tx_fifo;
 
     if (rst_tx) begin
       in_reset_tx = 1'b1;
-      rd_en = 1'b0;
+      take = 1'b0;
     end else begin
       if (in_reset_tx && rogue_read && rd_valid) fail("word valid in the first cycle after the tx reset");
       if ((^{rd_valid, rd_count, flushed}) === 1'bx) fail("unknown tx-side output after reset");
@@ -238,15 +248,14 @@ module tb_tx_fifo;
         fail($sformatf("rd_count %0d with %0d words written and unread", rd_count, pending));
       if (rd_valid && rd_count == 2'd0) fail("rd_valid with rd_count 0");
 
-      // the head is taken at the next rising edge
-      rd_en = (reading && next_random(TX, 100) < read_percent) || (in_reset_tx && rogue_read);
+      take = reading && rd_valid && next_random(TX, 100) < read_percent;
       if (single_reads > 0 && rd_valid) begin
-        rd_en = 1'b1;
+        take = 1'b1;
         single_reads--;
       end
       in_reset_tx = 1'b0;
 
-      if (rd_en && rd_valid) begin
+      if (take) begin
         word_sequence = rd_data[127:96];
         word_epoch = rd_data[95:88];
         checks++;

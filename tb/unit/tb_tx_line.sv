@@ -8,13 +8,23 @@ module tb_tx_line;
 
   initial forever #3333 clk = ~clk;
 
-  // fifo model
-  logic         fifo_valid = 1'b0;
-  logic [128:0] fifo_data = '0;
-  logic [14:0]  fifo_flag_seen = '0;
-  logic [1:0]   fifo_count = '0;
+  // fifo model: a view of the head and one of the word behind it, for a read
+  // that arrives from the line's register in this cycle
+  logic         fifo_valid, fifo_read;
+  logic [128:0] fifo_data;
+  logic [14:0]  fifo_flag_seen;
+  logic [1:0]   fifo_count;
   logic         fifo_flushed = 1'b0;
-  logic         fifo_read;
+  logic [1:0]   view_valid = '0;
+  logic [1:0][128:0] view_data = '0;
+  logic [1:0][14:0]  view_flag_seen = '0;
+  logic [1:0][1:0]   view_count = '0;
+  logic         shown = 1'b0;
+
+  assign fifo_valid     = view_valid[fifo_read];
+  assign fifo_data      = view_data[fifo_read];
+  assign fifo_flag_seen = view_flag_seen[fifo_read];
+  assign fifo_count     = view_count[fifo_read];
 
   logic settings_toggle = 1'b0;
   logic scramble = 1'b1;
@@ -159,23 +169,27 @@ module tb_tx_line;
   int  flush_window = 0;
   bit  hold_source = 1'b0;
 
-  // a read decided just before a flush meets an empty fifo and is ignored, as
-  // the real fifo ignores a read without valid
+  // A read takes the head shown in the cycle before. One decided just before a
+  // flush meets an empty fifo and is ignored, as the real fifo ignores a read
+  // of a head that was not valid.
   always @(posedge clk) begin
     if (flush_window > 0) flush_window--;
-    if (fifo_read && fifo_valid) begin
+    if (fifo_read && shown && model.size() > 0) begin
       void'(model.pop_front());
       reads++;
     end else if (fifo_read && flush_window == 0) begin
       fail("read with no word valid");
     end
+    shown <= fifo_valid;
     if (!hold_source && below(100) < feed_percent)
       for (int i = 0; i < feed && source.size() > 0 && model.size() < model_limit; i++)
         model.push_back(source.pop_front());
-    fifo_valid     <= model.size() > 0;
-    fifo_data      <= model.size() > 0 ? model[0] : 129'd0;
-    fifo_flag_seen <= model.size() > 0 ? flags_before(model[0]) : 15'd0;
-    fifo_count <= model.size() > 3 ? 2'd3 : 2'(model.size());
+    for (int v = 0; v < 2; v++) begin
+      view_valid[v]     <= model.size() > v;
+      view_data[v]      <= model.size() > v ? model[v] : 129'd0;
+      view_flag_seen[v] <= model.size() > v ? flags_before(model[v]) : 15'd0;
+      view_count[v]     <= model.size() - v > 3 ? 2'd3 : model.size() > v ? 2'(model.size() - v) : 2'd0;
+    end
   end
 
 
@@ -396,9 +410,9 @@ module tb_tx_line;
   task automatic flush;
     @(negedge clk);
     fifo_flushed = 1'b1;
-    fifo_valid = 1'b0;
-    fifo_count = 2'd0;
-    fifo_flag_seen = '0;
+    view_valid = '0;
+    view_count = '0;
+    view_flag_seen = '0;
     flush_window = 3;
     model.delete();
     source.delete();
