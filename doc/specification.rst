@@ -475,8 +475,26 @@ The egress FIFO is asynchronous, 64 words of 144 bits (the word, its open mark a
 where its first 0x7E is, computed on the write side), in two banks of 32 words for even and odd
 word addresses, so the packer can write two words in one core cycle. Each bank has its own gray
 pointer, because two writes in one cycle would move a single gray pointer by two bits. Each bank
-is four 36-bit blocks. The tx side sees up to three words and no more. The line credit keeps at most 48 words of it in use. The other 16
-cover flush charges in flight.
+is four 36-bit blocks with their output registers in use, so a block shows a word two ``tx_clk``
+cycles after its address is set. The tx side sees up to three words and no more. The line credit
+keeps at most 48 words of it in use. The other 16 cover flush charges in flight.
+
+A write is seen on the tx side in two steps, counted in ``tx_clk`` edges from the first edge that
+samples the new write pointer: two synchronizer flip-flops, a decode register and the registered
+count of visible words, so the word is visible after the fourth edge. The block read that shows it
+is made on the third edge, two edges after that sample, so a visible word is never read before its
+write has ended. The first sampling edge comes 0 to 6.67 ns after the write, and a synchronizer that
+meets a changing pointer bit can take one cycle more, so a word becomes visible 3 to 5 ``tx_clk``
+cycles after the core edge that writes it.
+
+The egress line asks for each read from a register, in the cycle after it has decided to take the
+head. In that cycle the FIFO already shows the head and the count that follow the read, and its
+read pointer moves at the end of it. The tx read pointer, and with it the returned line credit,
+therefore moves one ``tx_clk`` cycle (6.67 ns) after the decision. This adds less than one core
+cycle to the credit loop of about 35 cycles (see Line credit window). A read must follow a cycle
+in which the head was shown as valid, and two reads in consecutive cycles leave the head invalid
+for one cycle, which the egress line never meets because it reads at most every second cycle.
+The core side's ports, level, pointer and reset handshake are unchanged by this.
 
 
 Egress line
@@ -503,9 +521,14 @@ The egress line runs on ``tx_clk`` and sends one line word every two cycles.
   first. Training words are sent as they are but still feed the state. At tx reset the state is all
   zeros. The scrambler enable register bit, when clear, sends data as it is.
 
-The start rule covers the crossing jitter. The core writes a word every 11.11 ns, but the write
-pointer reaches the tx domain with up to one ``tx_clk`` cycle of jitter, so a second word of a frame
-can become visible up to 20 ns after the first, later than the 13.33 ns at which it is due.
+The start rule covers the crossing jitter. Inside a frame the core writes a word at least every
+11.11 ns, 1.67 ``tx_clk`` cycles, and a word becomes visible within the spread of one sampling
+edge and one synchronizer cycle given under Egress FIFO. Word k + m is therefore visible at most
+``ceil(1.67 m) + 1`` cycles after word k. The line decides on a word every second cycle from the
+head it registered in the cycle before. A frame started with one visible word needs the second
+within 2 cycles of the first but may see it only after 3. Started with two visible words, word
+2 + m is due ``2m + 2`` cycles after word 2 became visible and arrives after at most
+``ceil(1.67 m) + 1``, so every later word of the frame has at least one cycle of margin.
 
 
 Egress link

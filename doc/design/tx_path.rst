@@ -6,7 +6,8 @@ The egress path takes the packed words that the stuffer writes in the core domai
 on the 16 egress lanes with the forwarded clock. It is built from four modules, which
 ``pos_tx_path`` connects:
 
-* ``pos_egress_fifo`` is the asynchronous egress FIFO, 64 words of 129 bits in two banks.
+* ``pos_egress_fifo`` is the asynchronous egress FIFO, 64 words of 129 bits in two banks of four
+  PDPW16KD blocks.
 * ``pos_egress_line`` chooses each line word: training, flags, a FIFO word, an abort or a word
   whose dropped octets are replaced by flags.
 * ``pos_scrambler`` applies the x^43+1 scrambler to a whole word at once.
@@ -66,26 +67,33 @@ Port              Dir  Width  Meaning
 ``rd_valid``      out  1      the head word is shown on ``rd_data``
 ``rd_data``       out  129    open mark and head word
 ``rd_flag_seen``  out  15     bit k: one of octets 0 to k of the head word is 0x7E
-``rd_en``         in   1      take the head word, ignored without ``rd_valid``
+``rd_en``         in   1      from a register: take the head shown in the cycle before, which
+                              must have had ``rd_valid``
 ``rd_count``      out  2      words visible from the head, 3 meaning three or more
 ``flushed``       out  1      one-cycle pulse when a core reset has emptied the FIFO
 ================  ===  =====  ===================================================================
+
+The outputs of a cycle in which ``rd_en`` is high already show the head and the count after that
+read, and the read pointer moves at the end of that cycle.
 
 
 Egress FIFO
 ===========
 
 Bank 0 holds the even word addresses and bank 1 the odd ones, 32 words each. A write of two words
-puts one in each bank, the earlier word in the bank of the write pointer. Yosys maps each bank to
-four DP16KD in the 36-bit pseudo dual-port mode.
+puts one in each bank, the earlier word in the bank of the write pointer. Each bank is four
+PDPW16KD blocks in the 36-bit pseudo dual-port mode, instantiated with REGMODE "OUTREG". Yosys
+infers blocks only without their output register, and the inferred block's 4.26 ns clock-to-output
+with one routing hop missed 200 MHz on its own. With the register nextpnr gives 0.72 ns (the
+single-block probe in ``runs/ooc_tx.rst``), and the 288 fabric registers that used to follow the
+blocks are gone. The model in ``sim/ecp5/ebr.v`` serves simulation.
 
 Each bank word is 144 bits: the 129 bits of the FIFO word and, in the spare width of the blocks,
 the 15 bits of ``rd_flag_seen``, formed from the word on the write side. The egress line needs
 the position of a word's first 0x7E in the one cycle between a read and its next decision. A search
 there, a 16-way prefix behind the head multiplexer, is mapped by Yosys as a chain of LUTs whose
-length follows the slowest logic elsewhere in the same netlist. It limited ``tx_clk`` to 131.9 MHz
-with the FIFO and line together out of context and to 143.6 MHz in context. On the write side it
-runs at the core clock and off the line's path.
+length follows the slowest logic elsewhere in the same netlist. On the write side it runs at the
+core clock and off the line's path.
 
 A two-word step changes two bits of a gray pointer, and a synchronizer that catches one of them
 can see a pointer beyond the words written. The FIFO therefore crosses one 6-bit gray pointer per
@@ -93,20 +101,40 @@ bank. Each moves by at most one a cycle, and the tx side rebuilds the word count
 which is never more than the words written. The tx read pointer moves by one and crosses as a
 single 7-bit gray pointer.
 
-On the tx side each bank keeps registered flags for at least one and at least two words from its
-read pointer, formed from the decoded write pointer and already adjusted for the read of the
-cycle. The head bank holds words 0, 2 and 4 from the head on and the other bank words 1, 3 and 5,
-which gives ``rd_count`` up to three.
+Read side
+---------
 
-The inferred block RAM has no output register, and its 4.26 ns clock-to-output alone nearly fills
-a 200 MHz cycle. Each bank's output is therefore registered once more in the fabric before the
-multiplexer that selects the head. A head is read two cycles after its address settles, so after
-two reads in consecutive cycles ``rd_valid`` drops for one cycle. The egress line reads at most
-every second cycle and never meets this.
+The read request comes from a register in the egress line, so the route between the two units
+carries no logic of the line's decision. It takes the head that the FIFO showed in the cycle
+before, and in the cycle in which it arrives the FIFO shows what follows the read:
+
+* The head bank is the bank of the read pointer, flipped when ``rd_en`` is high. Its block output
+  is ``rd_data`` and ``rd_flag_seen``, through one LUT per bit.
+* Each bank keeps registered flags for at least one and at least two words from its read pointer,
+  formed from the decoded write pointer and already adjusted for the read of the cycle before. The
+  head bank holds words 0, 2 and 4 from the head on and the other bank words 1, 3 and 5. A bank
+  read in this cycle has lost its first word, so its flag for two words stands for one. This gives
+  ``rd_count`` up to three.
+* A bank read in this cycle is addressed at its next word at once, so its block shows that word
+  two cycles later. After reads in two cycles in a row, the head is in the bank read the cycle
+  before and ``rd_valid`` drops for one cycle. The egress line reads at most every second cycle and
+  never meets this.
+
+``rd_en`` is not checked against ``rd_valid`` inside the FIFO, because it selects the head word in
+the same cycle and a check would add a LUT level to that path. The egress line takes a head only
+from the registered look at ``rd_valid``, and ``tb_tx_line`` fails on any read without it.
 
 A write reaches the tx side in four ``tx_clk`` edges: the synchronizer (two), the decode register
-and the bank flags. The ram read behind the head register is made two cycles after the pointer was
-first sampled, so it never races the write.
+and the bank flags. The block read behind a newly visible head is made on the third of these edges,
+two edges after the pointer was first sampled, so it never races the write. The model returns
+unknown bits for a read less than 1 ns after a write of the same word, so a head shown too early
+would fail the data checks of the testbenches.
+
+In the nextpnr source the packer turns each PDPW16KD into a DP16KD with ``DO0`` to ``DO17`` on
+port B and ``DO18`` to ``DO35`` on port A, while Yosys's own 36-bit mapping of an inferred block
+reads its low half from port A. The RTL and the model take ``DO`` bit k as the ``DI`` bit k
+written. No run here shows which half the silicon returns, so the FIFO's data must be checked on
+the first board.
 
 Reset
 -----
@@ -133,8 +161,9 @@ Egress line
 The line sends one word every two cycles. In the cycle before a decision the FIFO's outputs are
 registered together with the conditions under which the head will be taken, because the state is
 settled then. The decision cycle only has to combine those with the pending flush and retrain
-requests and drive the word multiplexer. The read is issued in the decision cycle, so the FIFO
-shows the next head in the following cycle, which registers it for the next decision.
+requests and drive the word multiplexer. The read leaves the line from a register at the end of the
+decision cycle. In the next cycle the FIFO shows the head that follows the read, which the line
+registers for the next decision.
 
 The flag positions of a dropped word come from the FIFO. Octet k is kept when a flag comes before
 it (the flag itself goes out as a flag either way), and a word holds a flag when one of octets 0
@@ -227,34 +256,58 @@ ODDRX2F to the first bit                  about 1.5     ODDRX2F internal registe
 ========================================  ============  =========================================
 
 In ``tb_tx_path`` a two-word frame written one word per core cycle on an idle line leaves its
-first bit 80.6 ns (Verilator) after the core edge that writes its first word. The second word is
-needed by the start rule and is written 11.1 ns after the first. The specification's budget for
-the egress FIFO, start rule, scrambler and lanes is 115 ns.
+first bit 85.1 ns (Verilator, seeds 1, 2 and 77) after the core edge that writes its first word.
+The second word is needed by the start rule and is written 11.1 ns after the first. Before the read
+request was registered the same check gave 80.6 ns. The cycles above did not change, but the
+measured frame is now written two core cycles later against ``tx_clk`` and meets the tx cycles at
+another phase. The specification's budget for the egress FIFO, start rule, scrambler and lanes is
+115 ns.
 
 
 Resources and timing
 ====================
 
-Yosys (``synth_ecp5 -nowidelut``) on the whole ``pos_tx_path`` gives 1,063 LUT4, 29 CCU2C,
-945 TRELLIS_FF, 8 DP16KD and 17 ODDRX2F. The customer's estimate for the egress lanes and elastic
+Yosys (``synth_ecp5 -nowidelut``) on the whole ``pos_tx_path`` gives 1,099 LUT4, 29 CCU2C,
+659 TRELLIS_FF, 8 PDPW16KD and 17 ODDRX2F, against 1,063 LUT4, 945 TRELLIS_FF and 8 DP16KD before
+the blocks took their output registers. The customer's estimate for the egress lanes and elastic
 FIFO is 4,000 LUTs and 4 block RAMs, and the specification raised the FIFO to 8 blocks for its
 two banks.
 
-===================  ============  ==========  ===  ==============================================
-Unit                 TRELLIS_COMB  TRELLIS_FF  EBR  Fmax MHz out of context, seeds 1/2/3
-===================  ============  ==========  ===  ==============================================
-``pos_egress_fifo``  715           438         8    core 261.8 / 264.1 / 266.8,
-                                                    tx 194.7 / 194.8 / 192.2
-``pos_egress_line``  230           316         0    288.5 / 278.8 / 291.7
-``pos_scrambler``    171           129         0    504.3 / 503.8 / 507.9
-``pos_tx_lanes``     64 LUT4       64          0    not placed out of context (17 ODDRX2F)
-===================  ============  ==========  ===  ==============================================
+=====================  ============  ==========  ===  ==========================================
+Unit                   TRELLIS_COMB  TRELLIS_FF  EBR  Fmax MHz out of context, seeds 1/2
+=====================  ============  ==========  ===  ==========================================
+``pos_egress_fifo``    740           149         8    core 259.4 / 258.8, tx 233.4 / 242.0
+``pos_egress_line``    231           317         0    280.9 / 262.1
+``pos_tx_path``        1,209         675         8    core 282.1 / 234.0, tx 212.9 / 215.4
+=====================  ============  ==========  ===  ==========================================
 
-In context, with ``pos_clocks``, the real pins and a core-side word generator, ``tx_clk`` reaches
-185.8, 184.4 and 186.3 MHz on seeds 1 to 3 against its 150 MHz. The FIFO's tx clock misses the
-200 MHz of the out-of-context rule on the block RAM's clock-to-output alone, which the inferred
-block cannot shorten. ``runs/ooc_tx.rst`` gives the commands, the paths and the two alternatives
-measured.
+The ``pos_tx_path`` run replaces the lanes by a stand-in with the same fabric register, because
+nextpnr packs an ODDRX2F only onto a constrained pin. The scrambler was not changed and keeps its
+earlier figures, 171 TRELLIS_COMB, 129 TRELLIS_FF and 503.8 to 507.9 MHz. ``runs/ooc_tx.rst``
+gives the commands and the paths.
+
+Cells of the tx domain
+----------------------
+
+The tx domain holds the FIFO's read side, the egress line, the scrambler and the lanes. The
+figures are from the same synthesis of ``pos_tx_path``, with each LUT counted in the domain of the
+registers that it feeds.
+
+=====================================  ======  ======  =====  ===============================
+Unit                                   LUT4    CCU2C   FF     Other
+=====================================  ======  ======  =====  ===============================
+egress FIFO, read side                 about   10      96     read ports of 8 PDPW16KD
+                                       210
+egress line                            215     5       317
+scrambler                              171     0       129
+lanes                                  64      0       64     17 ODDRX2F
+tx domain in all                       656     15      606
+egress FIFO, write side (core)         442     14      53     write ports of 8 PDPW16KD
+=====================================  ======  ======  =====  ===============================
+
+The FIFO's read side is the difference between the domain total and the other units, each taken
+from its own synthesis. Most of it is the head multiplexer (144 LUTs). The line's registers are
+mostly the look stage and the word register, 128 bits each.
 
 
 Verification
@@ -263,7 +316,8 @@ Verification
 Three self-checking testbenches in ``tb/unit`` are built and run by ``tests/test_unit_tx.py``.
 
 ``tb_tx_fifo`` drives the FIFO with two drifting, unrelated clocks and random writes of 0, 1 or 2
-words. Every word carries its sequence number, an epoch that changes at every reset and a check
+words. Its reader takes a valid head on the falling edge and raises ``rd_en`` from the next rising
+edge, as the line does from its register, at random rates up to a read in every cycle. Every word carries its sequence number, an epoch that changes at every reset and a check
 pattern, one word in three with a 0x7E in it. The reader checks that no word is damaged, replayed
 or reordered, that its flag positions match its octets, that each epoch starts
 with its first word written, and that the final epoch arrives whole. It checks the credit
@@ -273,7 +327,8 @@ runs ahead of reads), exact counts 0 to 3 with an idle reader, each side reset a
 cycle after each reset, ``stopped`` within five core cycles of a tx reset and never released
 before ``core_resume``, and one ``flushed`` pulse per core reset and none per tx reset.
 
-``tb_tx_line`` runs the egress line and the scrambler against a FIFO model. It checks the training
+``tb_tx_line`` runs the egress line and the scrambler against a FIFO model that follows the
+registered read, and fails on a read whose head was not valid in the cycle before. It checks the training
 length and phase and the flag word after it, with frames queued during training; every frame on
 the line against the frames queued; the start rule with one open word and with one closed word;
 underruns after a word ending in 0x7D (the next word must be 16 flags) and after another octet
@@ -291,5 +346,7 @@ and measures the latency above. The Icarus run of each testbench also fails on a
 output after reset.
 
 The test file also plants faults in copies of the RTL and in the testbenches' own checks and
-requires each to be caught, lints every unit with ``-Wall`` and checks that Yosys maps the FIFO to
-exactly 8 DP16KD and no distributed RAM.
+requires each to be caught, lints every unit with ``-Wall`` and checks that Yosys keeps the FIFO's
+8 PDPW16KD and infers no other block or distributed RAM. Among the planted faults are a head bank
+that ignores the read of the cycle, a bank read addressed at its next word a cycle late and a
+valid head after two reads in a row, each caught by ``tb_tx_fifo``.
