@@ -67,7 +67,7 @@ module pos_egress_fifo (
   logic [5:0]   rd_bank0, rd_bank0_next, rd_bank0_after;
   logic [5:0]   rd_bank1, rd_bank1_next, rd_bank1_after;
   logic [5:0]   wr_gray0_tx, wr_gray1_tx, wr_bank0_tx, wr_bank1_tx;
-  logic [1:0]   bank_one, bank_two;
+  logic [1:0]   at_read, at_next, bank_one, bank_two;
   logic         popped, valid, pop, pop0, pop1, head_bank;
 
   // block ports, bank 0 for even word addresses and bank 1 for odd ones
@@ -217,23 +217,26 @@ module pos_egress_fifo (
   assign pop0 = pop && !rd_ptr[0];
   assign pop1 = pop && rd_ptr[0];
 
-  // at least one and at least two words in each bank from its read pointer,
-  // registered for the pointers that follow this cycle's read
+  // Write pointer equal to the read pointer and to the one after it, in each
+  // bank, registered for the pointers that follow this cycle's read. Each is a
+  // single 6-bit compare behind the read, so the mapper has little to chain.
   always_ff @(posedge clk_tx or posedge tx_reset) begin
     if (tx_reset) begin
-      bank_one <= '0;
-      bank_two <= '0;
-      popped   <= 1'b0;
+      at_read <= 2'b11;
+      at_next <= 2'b00;
+      popped  <= 1'b0;
     end else begin
-      bank_one[0] <= pop0 ? wr_bank0_tx != rd_bank0_next : wr_bank0_tx != rd_bank0;
-      bank_two[0] <= pop0 ? wr_bank0_tx != rd_bank0_next && wr_bank0_tx != rd_bank0_after
-                          : wr_bank0_tx != rd_bank0 && wr_bank0_tx != rd_bank0_next;
-      bank_one[1] <= pop1 ? wr_bank1_tx != rd_bank1_next : wr_bank1_tx != rd_bank1;
-      bank_two[1] <= pop1 ? wr_bank1_tx != rd_bank1_next && wr_bank1_tx != rd_bank1_after
-                          : wr_bank1_tx != rd_bank1 && wr_bank1_tx != rd_bank1_next;
-      popped      <= pop;
+      at_read[0] <= pop0 ? wr_bank0_tx == rd_bank0_next : wr_bank0_tx == rd_bank0;
+      at_next[0] <= pop0 ? wr_bank0_tx == rd_bank0_after : wr_bank0_tx == rd_bank0_next;
+      at_read[1] <= pop1 ? wr_bank1_tx == rd_bank1_next : wr_bank1_tx == rd_bank1;
+      at_next[1] <= pop1 ? wr_bank1_tx == rd_bank1_after : wr_bank1_tx == rd_bank1_next;
+      popped     <= pop;
     end
   end
+
+  // at least one and at least two words in each bank from its read pointer
+  assign bank_one = ~at_read;
+  assign bank_two = ~at_read & ~at_next;
 
   always_ff @(posedge clk_tx or posedge tx_reset) begin
     if (tx_reset) begin

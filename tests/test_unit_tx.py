@@ -132,9 +132,11 @@ def icarus(bench, directory, plusargs=(), replace=None):
     return result.stdout
 
 
+# each xdist worker builds its own copy, so that no run meets a binary being rebuilt
 @pytest.fixture(scope="module", params=sorted(BENCHES))
 def verilator_tb(request):
-    return request.param, verilate(request.param, BUILD / "verilator" / request.param)
+    worker = os.environ.get("PYTEST_XDIST_WORKER", "main")
+    return request.param, verilate(request.param, BUILD / "verilator" / worker / request.param)
 
 
 @pytest.mark.parametrize("top", ["pos_egress_fifo", "pos_egress_line", "pos_scrambler", "pos_tx_path"])
