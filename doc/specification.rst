@@ -479,22 +479,20 @@ is four 36-bit blocks with their output registers in use, so a block shows a wor
 cycles after its address is set. The tx side sees up to three words and no more. The line credit
 keeps at most 48 words of it in use. The other 16 cover flush charges in flight.
 
-A write is seen on the tx side in two steps, counted in ``tx_clk`` edges from the first edge that
-samples the new write pointer: two synchronizer flip-flops, a decode register and the registered
-count of visible words, so the word is visible after the fourth edge. The block read that shows it
-is made on the third edge, two edges after that sample, so a visible word is never read before its
-write has ended. The first sampling edge comes 0 to 6.67 ns after the write, and a synchronizer that
-meets a changing pointer bit can take one cycle more, so a word becomes visible 3 to 5 ``tx_clk``
-cycles after the core edge that writes it.
+A write is seen on the tx side after four ``tx_clk`` edges, counted from the first edge that samples
+the new write pointer: two synchronizer flip-flops, a decode register and a registered compare with
+the read pointers. The block read that shows it is made on the third edge, two edges after that
+sample, so a visible word is never read before its write has ended. The first sampling edge comes 0
+to 6.67 ns after the write, and a synchronizer that meets a changing pointer bit can take one cycle
+more, so a word becomes visible 3 to 5 ``tx_clk`` cycles after the core edge that writes it.
 
 The egress line asks for each read from a register, in the cycle after it has decided to take the
 head. In that cycle the FIFO already shows the head and the count that follow the read, and its
 read pointer moves at the end of it. The tx read pointer, and with it the returned line credit,
-therefore moves one ``tx_clk`` cycle (6.67 ns) after the decision. This adds less than one core
-cycle to the credit loop of about 35 cycles (see Line credit window). A read must follow a cycle
-in which the head was shown as valid, and two reads in consecutive cycles leave the head invalid
-for one cycle, which the egress line never meets because it reads at most every second cycle.
-The core side's ports, level, pointer and reset handshake are unchanged by this.
+therefore moves one ``tx_clk`` cycle (6.67 ns) after the decision, a delay that is part of the
+credit loop of about 35 core cycles (see Line credit window). A read must follow a cycle in which
+the head was shown as valid, and two reads in consecutive cycles leave the head invalid for one
+cycle, which the egress line never meets because it reads at most every second cycle.
 
 
 Egress line

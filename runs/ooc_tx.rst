@@ -2,7 +2,7 @@
 Out-of-context timing of the egress units
 =========================================
 
-Every egress unit meets 200 MHz out of context on seeds 1 and 2, from commit 58d9b0b. The egress
+Every egress unit meets 200 MHz out of context on seeds 1 and 2, from commit 3e7156b. The egress
 FIFO had missed it on ``clk_tx`` (192.2 to 194.8 MHz), limited by the clock-to-output of its
 inferred block RAM, and the full-size run 4 of ``runs/full_pnr.rst`` had its worst ``clk_tx`` path
 from the egress line's decision into the FIFO's read logic.
@@ -12,11 +12,11 @@ Runs
 
 Each unit was run with the project script, two seeds side by side::
 
-    sh flow/ooc.sh pos_egress_fifo 200 build/tx/ooc2/fifo-s$SEED $SEED rtl/pos_pkg.sv rtl/pos_sync2.sv \
+    sh flow/ooc.sh pos_egress_fifo 200 build/tx/ooc4/fifo-s$SEED $SEED rtl/pos_pkg.sv rtl/pos_sync2.sv \
         rtl/pos_reset_sync.sv rtl/pos_egress_fifo.sv
-    sh flow/ooc.sh pos_egress_line 200 build/tx/ooc2/line-s$SEED $SEED rtl/pos_pkg.sv rtl/pos_sync2.sv \
+    sh flow/ooc.sh pos_egress_line 200 build/tx/ooc4/line-s$SEED $SEED rtl/pos_pkg.sv rtl/pos_sync2.sv \
         rtl/pos_egress_line.sv
-    sh flow/ooc.sh pos_tx_path 200 build/tx/ooc2/path-s$SEED $SEED rtl/pos_pkg.sv rtl/pos_sync2.sv \
+    sh flow/ooc.sh pos_tx_path 200 build/tx/ooc4/path-s$SEED $SEED rtl/pos_pkg.sv rtl/pos_sync2.sv \
         rtl/pos_reset_sync.sv rtl/pos_egress_fifo.sv rtl/pos_egress_line.sv rtl/pos_scrambler.sv \
         tb/unit/tb_tx_lanes_stub.sv rtl/pos_tx_path.sv
 
@@ -32,22 +32,22 @@ Results
 =====================  ============  ==========  ===  ==============================================
 Unit                   TRELLIS_COMB  TRELLIS_FF  EBR  Fmax MHz, seeds 1/2 (target 200)
 =====================  ============  ==========  ===  ==============================================
-``pos_egress_fifo``    740           149         8    core 259.4 / 258.8, tx 233.4 / 242.0
+``pos_egress_fifo``    731           149         8    core 253.8 / 258.1, tx 282.2 / 287.1
 ``pos_egress_line``    231           317         0    280.9 / 262.1
-``pos_tx_path``        1,209         675         8    core 282.1 / 234.0, tx 212.9 / 215.4
+``pos_tx_path``        1,203         675         8    core 269.5 / 253.4, tx 219.8 / 215.9
 =====================  ============  ==========  ===  ==============================================
 
-The worst ``clk_tx`` path of the whole path on seed 1 runs from the line's look stage through the
-decision into the word register, 4 LUTs::
+The worst ``clk_tx`` path of the whole path on both seeds runs from the line's state through the
+decision into the word register, 4 LUTs, on seed 1::
 
-    Info: 1.12 ns logic, 3.58 ns routing
-    Info: Max frequency for clock   'clk_tx': 212.91 MHz (PASS at 200.00 MHz)
+    Info: 1.12 ns logic, 3.43 ns routing
+    Info: Max frequency for clock   'clk_tx': 219.80 MHz (PASS at 200.00 MHz)
 
-On seed 2 it runs from a bank flag of the FIFO through the visible-word count into the line's look
-stage, 5 LUTs, 1.29 ns logic and 3.35 ns routing. In the FIFO alone the worst tx path is the bank
-flag update (6 LUTs, 1.48 ns logic and 2.81 ns routing on seed 1), and in the line alone the
+In the FIFO alone the worst tx path starts at the bank bit of the read pointer and goes through the
+read logic on seed 1 (4 LUTs, 1.12 ns logic, 2.43 ns routing), and is the decode of a synchronized
+write pointer on seed 2 (5 LUTs, 1.29 ns logic, 2.19 ns routing). In the line alone it is the
 decision into the word register (3 LUTs). The crossing paths are single gray pointer bits into the
-first synchronizer flip-flop, at most 1.15 ns.
+first synchronizer flip-flop, at most 1.06 ns.
 
 Cause and fix
 =============
@@ -72,13 +72,20 @@ head multiplexer, and its pointers move at the end of that cycle. A read bank is
 next word at once, so the data still arrives in time for the line's next decision, and the
 visibility of new words did not change.
 
+With these two changes (commit 58d9b0b) the FIFO reached 233.4 and 242.0 MHz on ``clk_tx`` and the
+whole path 212.9 and 215.4 MHz, but the FIFO's bank flag update still took 6 LUTs: each flag
+compared the write pointer with two read pointers and chose by the read, 26 inputs that the mapper
+chained. Each bank now registers only whether the write pointer equals the read pointer and the
+one after it, one 6-bit compare each, and forms its flags from those in one LUT, with the same
+number of registers between a write and its visibility.
+
 =============================  ==================================  ==================================
 Unit (seeds)                   Before, MHz                         After, MHz
 =============================  ==================================  ==================================
-FIFO, ``clk_tx`` (1/2/3, 1/2)  194.7 / 194.8 / 192.2               233.4 / 242.0
-FIFO, ``clk_core``             261.8 / 264.1 / 266.8               259.4 / 258.8
+FIFO, ``clk_tx`` (1/2/3, 1/2)  194.7 / 194.8 / 192.2               282.2 / 287.1
+FIFO, ``clk_core``             261.8 / 264.1 / 266.8               253.8 / 258.1
 line                           288.5 / 278.8 / 291.7               280.9 / 262.1
-FIFO, line and scrambler,      190.7 / 186.4 / 190.6 (probe        212.9 / 215.4 (``pos_tx_path``
+FIFO, line and scrambler,      190.7 / 186.4 / 190.6 (probe        219.8 / 215.9 (``pos_tx_path``
 ``clk_tx``                     without the lanes)                  with the lane stand-in)
 =============================  ==================================  ==================================
 
@@ -91,9 +98,9 @@ What was not checked
 * The full-size place and route was not run. Whether ``clk_tx`` now meets 150 MHz in context is for
   the next full-size run. The in-context probe of the previous version (``pos_clocks`` with the
   real pins, 184.4 to 186.3 MHz) was not repeated.
-* The FIFO's tx paths reach 5 and 6 LUT levels where ABC had slack to spend, above the 4 aimed at.
-  The bank flag update compares 6-bit pointers and the mapper chains the comparison. In the full
-  image ABC relaxes every path towards the deepest one in the netlist, so these levels may grow there.
+* The decode of a synchronized write pointer reaches 5 LUT levels in the FIFO alone, above the 4
+  aimed at, where a balanced form needs 2. In the full image ABC relaxes every path towards the
+  deepest one in the netlist, so the levels of the tx logic may grow there whatever its form.
 * The lanes' ODDRX2F and the edge clock domain are not timed by any run here.
 * nextpnr lowers each PDPW16KD to a DP16KD with its ``DO`` halves on the opposite ports from
   Yosys's own 36-bit mapping. The simulation model takes ``DO`` bit k as ``DI`` bit k, which no run

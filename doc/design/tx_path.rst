@@ -110,11 +110,12 @@ before, and in the cycle in which it arrives the FIFO shows what follows the rea
 
 * The head bank is the bank of the read pointer, flipped when ``rd_en`` is high. Its block output
   is ``rd_data`` and ``rd_flag_seen``, through one LUT per bit.
-* Each bank keeps registered flags for at least one and at least two words from its read pointer,
-  formed from the decoded write pointer and already adjusted for the read of the cycle before. The
-  head bank holds words 0, 2 and 4 from the head on and the other bank words 1, 3 and 5. A bank
-  read in this cycle has lost its first word, so its flag for two words stands for one. This gives
-  ``rd_count`` up to three.
+* Each bank registers whether its decoded write pointer equals its read pointer and the pointer
+  after it, already for the pointers that follow the read of the cycle before. Each register is
+  one 6-bit compare behind a two-way choice by the read. The flags for at least one and at least
+  two words in the bank follow from them in one LUT. The head bank holds words 0, 2 and 4 from the
+  head on and the other bank words 1, 3 and 5. A bank read in this cycle has lost its first word,
+  so its flag for two words stands for one. This gives ``rd_count`` up to three.
 * A bank read in this cycle is addressed at its next word at once, so its block shows that word
   two cycles later. After reads in two cycles in a row, the head is in the bank read the cycle
   before and ``rd_valid`` drops for one cycle. The egress line reads at most every second cycle and
@@ -125,7 +126,7 @@ the same cycle and a check would add a LUT level to that path. The egress line t
 from the registered look at ``rd_valid``, and ``tb_tx_line`` fails on any read without it.
 
 A write reaches the tx side in four ``tx_clk`` edges: the synchronizer (two), the decode register
-and the bank flags. The block read behind a newly visible head is made on the third of these edges,
+and the pointer compares. The block read behind a newly visible head is made on the third of these edges,
 two edges after the pointer was first sampled, so it never races the write. The model returns
 unknown bits for a read less than 1 ns after a write of the same word, so a head shown too early
 would fail the data checks of the testbenches.
@@ -246,7 +247,7 @@ Latency
 Step                                      tx cycles     Register
 ========================================  ============  =========================================
 write pointer synchronizer                2             ``wr_ptr_sync``
-decode and bank flags                     2             ``wr_bank*_tx``, ``bank_one``/``bank_two``
+decode and pointer compares               2             ``wr_bank*_tx``, ``at_read``/``at_next``
 look stage                                1             ``look_*``
 wait for the decision cycle               0 or 1
 decision                                  1             ``word``
@@ -267,18 +268,17 @@ another phase. The specification's budget for the egress FIFO, start rule, scram
 Resources and timing
 ====================
 
-Yosys (``synth_ecp5 -nowidelut``) on the whole ``pos_tx_path`` gives 1,099 LUT4, 29 CCU2C,
-659 TRELLIS_FF, 8 PDPW16KD and 17 ODDRX2F, against 1,063 LUT4, 945 TRELLIS_FF and 8 DP16KD before
-the blocks took their output registers. The customer's estimate for the egress lanes and elastic
-FIFO is 4,000 LUTs and 4 block RAMs, and the specification raised the FIFO to 8 blocks for its
-two banks.
+Yosys (``synth_ecp5 -nowidelut``) on the whole ``pos_tx_path`` gives 1,092 LUT4, 29 CCU2C,
+659 TRELLIS_FF, 8 PDPW16KD and 17 ODDRX2F, against 1,063 LUT4, 945 TRELLIS_FF and 8 DP16KD with
+inferred blocks. The customer's estimate for the egress lanes and elastic FIFO is 4,000 LUTs and 4
+block RAMs, and the specification raised the FIFO to 8 blocks for its two banks.
 
 =====================  ============  ==========  ===  ==========================================
 Unit                   TRELLIS_COMB  TRELLIS_FF  EBR  Fmax MHz out of context, seeds 1/2
 =====================  ============  ==========  ===  ==========================================
-``pos_egress_fifo``    740           149         8    core 259.4 / 258.8, tx 233.4 / 242.0
+``pos_egress_fifo``    731           149         8    core 253.8 / 258.1, tx 282.2 / 287.1
 ``pos_egress_line``    231           317         0    280.9 / 262.1
-``pos_tx_path``        1,209         675         8    core 282.1 / 234.0, tx 212.9 / 215.4
+``pos_tx_path``        1,203         675         8    core 269.5 / 253.4, tx 219.8 / 215.9
 =====================  ============  ==========  ===  ==========================================
 
 The ``pos_tx_path`` run replaces the lanes by a stand-in with the same fabric register, because
@@ -289,25 +289,24 @@ gives the commands and the paths.
 Cells of the tx domain
 ----------------------
 
-The tx domain holds the FIFO's read side, the egress line, the scrambler and the lanes. The
-figures are from the same synthesis of ``pos_tx_path``, with each LUT counted in the domain of the
-registers that it feeds.
+The tx domain holds the FIFO's read side, the egress line, the scrambler and the lanes. The totals
+are from one synthesis of ``pos_tx_path``, with each LUT counted in the domain of the registers
+that it feeds. The line, the scrambler and the lanes are from their own synthesis, and the FIFO's
+read side is the rest of the domain.
 
 =====================================  ======  ======  =====  ===============================
 Unit                                   LUT4    CCU2C   FF     Other
 =====================================  ======  ======  =====  ===============================
-egress FIFO, read side                 about   10      96     read ports of 8 PDPW16KD
-                                       210
+egress FIFO, read side                 208     10      96     read ports of 8 PDPW16KD
 egress line                            215     5       317
-scrambler                              171     0       129
+scrambler                              170     0       129
 lanes                                  64      0       64     17 ODDRX2F
-tx domain in all                       656     15      606
-egress FIFO, write side (core)         442     14      53     write ports of 8 PDPW16KD
+tx domain in all                       657     15      606
+egress FIFO, write side (core)         435     14      53     write ports of 8 PDPW16KD
 =====================================  ======  ======  =====  ===============================
 
-The FIFO's read side is the difference between the domain total and the other units, each taken
-from its own synthesis. Most of it is the head multiplexer (144 LUTs). The line's registers are
-mostly the look stage and the word register, 128 bits each.
+Most of the FIFO's read side is the head multiplexer (144 LUTs). Most of the line's registers are
+the look stage and the word register, 128 bits each, and the scrambler's are its output word.
 
 
 Verification
