@@ -38,6 +38,10 @@ FAULTS = {
         "tb_tx_fifo", "pos_egress_fifo.sv",
         "head_bank = rd_ptr[0] ^ pop;",
         "head_bank = rd_ptr[0];"),
+    "two_words_from_one_compare": (
+        "tb_tx_fifo", "pos_egress_fifo.sv",
+        "assign bank_two = ~at_read & ~at_next;",
+        "assign bank_two = ~at_read;"),
     "next_word_addressed_late": (
         "tb_tx_fifo", "pos_egress_fifo.sv",
         "assign read_address[0] = pop0 ? rd_bank0_next[4:0] : rd_bank0[4:0];",
@@ -54,6 +58,10 @@ FAULTS = {
         "tb_tx_fifo", "pos_egress_fifo.sv",
         "any     = any || word[8*k +: 8] == pos_pkg::FLAG;",
         "any     = word[8*k +: 8] == pos_pkg::FLAG;"),
+    "read_without_a_valid_head": (
+        "tb_tx_line", "pos_egress_line.sv",
+        "fifo_read   <= turn && take;",
+        "fifo_read   <= turn;"),
     "abort_after_escape_doubled": (
         "tb_tx_line", "pos_egress_line.sv",
         "if (underrun && !last_escape) pick_word[7:0] = ESCAPE;",

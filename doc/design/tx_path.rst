@@ -128,8 +128,7 @@ from the registered look at ``rd_valid``, and ``tb_tx_line`` fails on any read w
 A write reaches the tx side in four ``tx_clk`` edges: the synchronizer (two), the decode register
 and the pointer compares. The block read behind a newly visible head is made on the third of these edges,
 two edges after the pointer was first sampled, so it never races the write. The model returns
-unknown bits for a read less than 1 ns after a write of the same word, so a head shown too early
-would fail the data checks of the testbenches.
+unknown bits for a read less than 1 ns after a write of the same word.
 
 In the nextpnr source the packer turns each PDPW16KD into a DP16KD with ``DO0`` to ``DO17`` on
 port B and ``DO18`` to ``DO35`` on port A, while Yosys's own 36-bit mapping of an inferred block
@@ -347,5 +346,6 @@ output after reset.
 The test file also plants faults in copies of the RTL and in the testbenches' own checks and
 requires each to be caught, lints every unit with ``-Wall`` and checks that Yosys keeps the FIFO's
 8 PDPW16KD and infers no other block or distributed RAM. Among the planted faults are a head bank
-that ignores the read of the cycle, a bank read addressed at its next word a cycle late and a
-valid head after two reads in a row, each caught by ``tb_tx_fifo``.
+that ignores the read of the cycle, a bank read addressed at its next word a cycle late, a valid
+head after two reads in a row and a two-word flag taken from one compare, each caught by
+``tb_tx_fifo``, and a line that reads without a valid head, caught by ``tb_tx_line``.
