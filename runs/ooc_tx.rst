@@ -49,6 +49,34 @@ write pointer on seed 2 (5 LUTs, 1.29 ns logic, 2.19 ns routing). In the line al
 decision into the word register (3 LUTs). The crossing paths are single gray pointer bits into the
 first synchronizer flip-flop, at most 1.06 ns.
 
+In context
+==========
+
+``tb/unit/tb_tx_probe.sv`` places ``pos_clocks``, ``pos_tx_path`` and a core-side word source on the
+image's own pins and PLLs, with the project LPF (all of its ports have constraints there)::
+
+    yosys -q -p "read_slang --empty-blackboxes $(yosys-config --datdir)/ecp5/cells_bb.v rtl/pos_pkg.sv \
+        rtl/pos_sync2.sv rtl/pos_reset_sync.sv rtl/pos_tx_start.sv rtl/pos_clocks.sv \
+        rtl/pos_egress_fifo.sv rtl/pos_egress_line.sv rtl/pos_scrambler.sv rtl/pos_tx_lanes.sv \
+        rtl/pos_tx_path.sv tb/unit/tb_tx_probe.sv; hierarchy -top tb_tx_probe; \
+        synth_ecp5 -top tb_tx_probe -nowidelut -json build/tx/probe/probe.json"
+    nextpnr-ecp5 --85k --package CABGA756 --speed 8 --lpf constraints/camelback_pos.lpf --placer static \
+        --seed $SEED --timing-allow-fail --json build/tx/probe/probe.json --report build/tx/probe/report-s$SEED.json
+
+============  =====================  =====================  ======
+Clock         Seed 1, MHz            Seed 2, MHz            Target
+============  =====================  =====================  ======
+``clk_tx``    242.6                  256.3                  150
+``clk_core``  179.8                  203.4                  90
+============  =====================  =====================  ======
+
+The worst ``clk_tx`` path on seed 1 runs from the bank bit of the FIFO's read pointer through the
+head multiplexer into the line's look stage (4 LUTs, 1.12 ns logic, 3.01 ns routing), on seed 2 from
+a synchronized write pointer into a pointer compare (4 LUTs). The previous version of this record
+had 184.4 to 186.3 MHz for ``clk_tx`` from a similar probe that is not in the repository. The
+source's words repeat one 32-bit value, so the write side's flag search is smaller than in the image
+and the ``clk_core`` figures say little.
+
 Cause and fix
 =============
 
@@ -95,9 +123,8 @@ combined probe from a wrapper that is not in the repository.
 What was not checked
 ====================
 
-* The full-size place and route was not run. Whether ``clk_tx`` now meets 150 MHz in context is for
-  the next full-size run. The in-context probe of the previous version (``pos_clocks`` with the
-  real pins, 184.4 to 186.3 MHz) was not repeated.
+* The full-size place and route was not run. The probe above has the egress path alone on the
+  die, so whether ``clk_tx`` meets 150 MHz among the core's logic is for the next full-size run.
 * The decode of a synchronized write pointer reaches 5 LUT levels in the FIFO alone, above the 4
   aimed at, where a balanced form needs 2. In the full image ABC relaxes every path towards the
   deepest one in the netlist, so the levels of the tx logic may grow there whatever its form.

@@ -282,8 +282,10 @@ Unit                   TRELLIS_COMB  TRELLIS_FF  EBR  Fmax MHz out of context, s
 
 The ``pos_tx_path`` run replaces the lanes by a stand-in with the same fabric register, because
 nextpnr packs an ODDRX2F only onto a constrained pin. The scrambler was not changed and keeps its
-earlier figures, 171 TRELLIS_COMB, 129 TRELLIS_FF and 503.8 to 507.9 MHz. ``runs/ooc_tx.rst``
-gives the commands and the paths.
+earlier figures, 171 TRELLIS_COMB, 129 TRELLIS_FF and 503.8 to 507.9 MHz. With ``pos_clocks``, the
+real pins and a core-side word source (``tb/unit/tb_tx_probe.sv``), ``clk_tx`` reaches 242.6 and
+256.3 MHz on seeds 1 and 2 against its 150 MHz. ``runs/ooc_tx.rst`` gives the commands and the
+paths.
 
 Cells of the tx domain
 ----------------------
