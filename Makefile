@@ -9,7 +9,7 @@ ECP5_BB := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
 export TMPDIR := /tmp
 
-.PHONY: ci lint test synth pack pnr release ooc model clean
+.PHONY: ci lint test synth pack pnr release ooc model long clean
 
 ci: lint test synth pack
 
@@ -40,6 +40,10 @@ pnr: $(BUILD)/full/$(TOP).json
 
 model:
 	flow/murphi.sh $(BUILD)/model_check
+
+# full-length top-level runs, two simulations side by side
+long:
+	POS_LONG=1 POS_TB_PARALLEL=2 POS_TB_JOBS=2 $(PYTHON) -m pytest -q -p no:cacheprovider -rxX tests/test_top.py -k long
 
 clean:
 	rm -rf $(BUILD)/full

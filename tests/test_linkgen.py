@@ -234,6 +234,21 @@ def test_pattern_13(tmp_path):
     assert {len(value) for kind, value in records[1:] if kind == "words"} == {3}
 
 
+def test_backlog_every(tmp_path):
+    result = run_linkgen(tmp_path / "mixed", "--shortest-b2b", "--count", 25, "--backlog-every", 10, "--seed", 3)
+    assert result.returncode == 0, result.stderr
+    frames = list(read_frames(tmp_path / "mixed.frames"))
+    lengths = [len(frame.payload) for frame in frames]
+    assert lengths == [9216] + [4] * 10 + [9216] + [4] * 10 + [9216] + [4] * 5
+    for index in (0, 11, 22):
+        assert set(frames[index].payload) == {0x7D, 0x7E}
+    assert {len(frame[2]) for frame in link_frames(tmp_path / "mixed.link")} == {4, 9216}
+    assert [frame[0] for frame in link_frames(tmp_path / "mixed.link")] == list(range(28))
+    for bad in ("0", "-2"):
+        assert run_linkgen(tmp_path / "bad", "--backlog-every", bad).returncode != 0
+    assert run_linkgen(tmp_path / "bad", "--pattern-13", "--backlog-every", 5).returncode != 0
+
+
 def test_link_matches_frames_file(tmp_path):
     result = run_linkgen(tmp_path / "mix", "--count", 300, "--gap", 2, "--random-gap", "--seed", 5, "--seq-start", 100)
     assert result.returncode == 0, result.stderr

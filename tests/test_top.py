@@ -197,12 +197,12 @@ LONG_SCENARIOS = [
     Scenario("long_backlog", "DR-1: full-length backlog of shortest, unescaped jumbo and all-escape frames",
              ["--jumbo --all-escape --count 12 --seed 50", "--shortest-b2b --count 20000 --seed 51",
               "--jumbo --count 40 --seed 52", "--mix --all-escape --count 200 --seed 53"],
-             dict(CLOCKS), full_line=True, limit_us=6000, wall_s=7200,
+             dict(CLOCKS), full_line=True, latency=True, limit_us=6000, wall_s=7200,
              xfail="20,252 frames whole with no underrun, but the line was idle for 8 octets once in 3,274 "
                    "backlogged frame pairs (frames 3073 and 3074), the same flush as in all_escape"),
     Scenario("long_after_stop", "requirement: the source spends its 64 KiB after stop",
              ["--after-stop --mix --all-escape --seed 54"], dict(CLOCKS), full_line=True, after_stop=True,
-             limit_us=8000, wall_s=7200),
+             latency=True, limit_us=8000, wall_s=7200),
     Scenario("long_dr5_pulls", "DR-5, DR-6: pulls with runts at SOF, DATA, CHECK, last DATA, EOF, between frames",
              ["--length 1000 --count 14 --gap 300 --seed 55"],
              {**CLOCKS, "pull0": "1:0:2:3000:2", "pull1": "3:10:5:3000:3", "pull2": "5:34:4:3000:2",
@@ -210,6 +210,24 @@ LONG_SCENARIOS = [
              limit_us=2000, wall_s=7200,
              xfail="after six pulls with runt edges, 5 of 14 frames end aborted and 1 is missing, and "
                    "frames sent after a retrain are not all whole; no frame has a bad or good-but-damaged FCS"),
+]
+
+# Full-length rates. Each kind of traffic runs as a backlog, kept up by an all-escape jumbo frame
+# every few frames where the kind alone would let the line catch up, and ends with frames on an
+# idle line for the first-octet latency.
+LONG_SCENARIOS += [
+    Scenario("long_all_escape", "DR-1, DR-13, requirement: all-escape frames at full line rate",
+             ["--mix --all-escape --count 6000 --seed 60", "--mix --all-escape --count 40 --gap 1500 --seed 61"],
+             dict(CLOCKS), full_line=True, latency=True, limit_us=30000, wall_s=7200),
+    Scenario("long_shortest", "DR-1, DR-2, DR-9, requirement: back-to-back shortest frames at full line rate",
+             ["--shortest-b2b --count 70000 --backlog-every 250 --seed 62", "--length 4 --count 40 --gap 300 --seed 63"],
+             dict(CLOCKS), full_line=True, latency=True, limit_us=15000, wall_s=7200),
+    Scenario("long_jumbo", "DR-1, DR-12: jumbo frames at full line rate",
+             ["--jumbo --count 1200 --backlog-every 20 --seed 64", "--jumbo --count 10 --gap 1200 --seed 65"],
+             dict(CLOCKS), full_line=True, latency=True, limit_us=25000, wall_s=7200),
+    Scenario("long_mixed", "DR-1, DR-3: mixed traffic at full line rate",
+             ["--mix --count 12000 --backlog-every 40 --seed 66", "--mix --count 100 --gap 1200 --seed 67"],
+             dict(CLOCKS), full_line=True, latency=True, limit_us=35000, wall_s=7200),
 ]
 
 

@@ -140,7 +140,7 @@ class Entry:
 
 
 def traffic(kind="mix", count=None, total=None, after_stop=False, gap=0, random_gap=False, seed=1,
-            length=None, share=ESCAPE_SHARE, protocol=None, fcs16=False):
+            length=None, share=ESCAPE_SHARE, protocol=None, fcs16=False, backlog_every=None):
     """Return a list of entries, each a frame and the IDLE words after it."""
     rng = random.Random(seed + 1)
     entries = []
@@ -163,11 +163,19 @@ def traffic(kind="mix", count=None, total=None, after_stop=False, gap=0, random_
                 not after_stop or link_octets >= AFTER_STOP_OCTETS]
         if all(done):
             break
+        added = []
+        # an all-escape jumbo frame takes twice its link time on the line, so one every
+        # few frames keeps a backlog in the buffer
+        if backlog_every and made % backlog_every == 0:
+            chosen = protocol if protocol is not None else 0x0021
+            added.append(Entry(Frame(chosen, random_payload(rng, MAX_PAYLOAD, 1.0), fcs16=fcs16), 0))
         frame = next(frames)
-        entries.append(Entry(frame, rng.randint(0, gap) if random_gap else gap))
+        added.append(Entry(frame, rng.randint(0, gap) if random_gap else gap))
+        for entry in added:
+            entries.append(entry)
+            payload_octets += len(entry.frame.payload)
+            link_octets += word_count(len(entry.frame.payload)) * WORD_OCTETS
         made += 1
-        payload_octets += len(frame.payload)
-        link_octets += word_count(len(frame.payload)) * WORD_OCTETS
     return entries
 
 
@@ -329,6 +337,8 @@ def main(argv=None):
     parser.add_argument("--after-stop", action="store_true",
                         help=f"at least {AFTER_STOP_OCTETS} link octets of frames, to spend 64 KiB after stop")
     parser.add_argument("--gap", type=int, default=0, metavar="K", help="IDLE words after each frame")
+    parser.add_argument("--backlog-every", type=int, metavar="K",
+                        help="an all-escape jumbo frame ahead of frames 0, K, 2K and so on, to keep a backlog")
     parser.add_argument("--random-gap", action="store_true", help="a random gap of 0 to K IDLE words instead")
     parser.add_argument("--seed", type=int, default=1, metavar="S")
     parser.add_argument("--seq-start", type=int, default=0, metavar="N", help="sequence number of the first frame")
@@ -353,9 +363,12 @@ def main(argv=None):
         parser.error("--seq-start must be 0 to 65535")
     if not 0.0 <= args.escape_share <= 1.0 or args.gap < 0:
         parser.error("--escape-share must be 0 to 1 and --gap at least 0")
+    if args.backlog_every is not None and (args.backlog_every < 1 or kind == "pattern-13"):
+        parser.error("--backlog-every must be at least 1 and does not go with --pattern-13")
 
     entries = traffic(kind, args.count, args.bytes, args.after_stop, args.gap, args.random_gap, args.seed,
-                      args.length, 1.0 if args.all_escape else args.escape_share, args.protocol, args.fcs16)
+                      args.length, 1.0 if args.all_escape else args.escape_share, args.protocol, args.fcs16,
+                      args.backlog_every)
     faults = Faults(set(args.bad_crc), set(args.bad_check), set(args.bad_header), set(args.skip_seq),
                     set(args.replay))
     try:
