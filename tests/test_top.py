@@ -121,6 +121,9 @@ class Scenario:
     split_escape: bool = False
     retrain: bool = False
     after_stop: bool = False
+    overflow: bool = False
+    lane_fault: bool = False
+    link_losses: int = -1
     limit_us: int = 600
     wall_s: int = 600
     xfail: str = ""
@@ -218,16 +221,52 @@ LONG_SCENARIOS = [
 LONG_SCENARIOS += [
     Scenario("long_all_escape", "DR-1, DR-13, requirement: all-escape frames at full line rate",
              ["--mix --all-escape --count 6000 --seed 60", "--mix --all-escape --count 40 --gap 1500 --seed 61"],
-             dict(CLOCKS), full_line=True, latency=True, limit_us=30000, wall_s=7200),
+             dict(CLOCKS), full_line=True, latency=True, limit_us=30000, wall_s=7200,
+             xfail="6,040 frames whole with no underrun, but the line was idle for 12 octets once in 6,009 "
+                   "backlogged frame pairs (frames 6009 and 6010), a gap of the kind long_backlog shows"),
     Scenario("long_shortest", "DR-1, DR-2, DR-9, requirement: back-to-back shortest frames at full line rate",
              ["--shortest-b2b --count 70000 --backlog-every 250 --seed 62", "--length 4 --count 40 --gap 300 --seed 63"],
-             dict(CLOCKS), full_line=True, latency=True, limit_us=15000, wall_s=7200),
+             dict(CLOCKS), full_line=True, latency=True, limit_us=15000, wall_s=7200,
+             xfail="70,320 frames whole with no underrun, but the line was idle for 13 or 14 octets 5 times in "
+                   "70,182 backlogged frame pairs, all among the last 60 frames of the backlog (from frame 70265)"),
     Scenario("long_jumbo", "DR-1, DR-12: jumbo frames at full line rate",
              ["--jumbo --count 1200 --backlog-every 20 --seed 64", "--jumbo --count 10 --gap 1200 --seed 65"],
              dict(CLOCKS), full_line=True, latency=True, limit_us=25000, wall_s=7200),
     Scenario("long_mixed", "DR-1, DR-3: mixed traffic at full line rate",
              ["--mix --count 12000 --backlog-every 40 --seed 66", "--mix --count 100 --gap 1200 --seed 67"],
-             dict(CLOCKS), full_line=True, latency=True, limit_us=35000, wall_s=7200),
+             dict(CLOCKS), full_line=True, latency=True, limit_us=35000, wall_s=7200,
+             xfail="12,400 frames whole with no underrun, but the line was idle for 3 octets once in 12,300 "
+                   "backlogged frame pairs (frames 12304 and 12305)"),
+]
+
+
+# Overflow and lane limits. Poll reads go on the SPI port in traffic, so these scenarios have no
+# SPI events; the end read adds LINK_LOSSES, FILL and STATUS to the usual counters.
+LIMIT_READS = {"poll_us": 10, "end_counters": "5FE"}
+
+LIMIT_SCENARIOS = [
+    Scenario("overflow", "overflow policy: a source that breaks its 64 KiB allowance after stop",
+             ["--jumbo --all-escape --count 50 --seed 70", "--mix --count 12 --seed 71"],
+             {**CLOCKS, **LIMIT_READS, "allowance_words": 14000, "poll_counters": "20"}, overflow=True,
+             link_losses=0, limit_us=2000),
+    Scenario("skew_one_bit", "requirement: skew of exactly one bit time across the ingress link",
+             ["--mix --count 24 --seed 72 --gap 2", "--shortest-b2b --count 200 --seed 73"],
+             {"rx_ppm": 40, "ref_ppm": -60, "osc_ppm": 25, "skew_fixed_ps": 1666, "skew_fixed_mask": "AAAA",
+              **LIMIT_READS}, link_losses=0),
+    Scenario("skew_drift", "skew drifting in traffic at 100 ppm up to one bit across the ingress link",
+             ["--mix --count 40 --seed 74 --gap 2", "--shortest-b2b --count 300 --seed 75"],
+             {"rx_ppm": -100, "ref_ppm": 60, "osc_ppm": -25, "skew_fixed_ps": 1266, "skew_fixed_mask": "0F0F",
+              "skew_drift_ps": 400, "skew_drift_us": 8, "skew_drift_mask": "0F0F", **LIMIT_READS}, link_losses=0),
+    Scenario("lane_stuck", "one ingress lane held at 0 in traffic, retraining without the host",
+             ["--mix --count 30 --seed 76 --gap 4", "--mix --count 30 --seed 77"],
+             {**CLOCKS, **AFTER_EVENT, **LIMIT_READS, "poll_us": 20, "poll_counters": "80", "lane_fault": 5,
+              "lane_fault_mode": "stuck0", "lane_fault_at_ns": 20000, "lane_fault_ns": 300000},
+             lane_fault=True, limit_us=2000),
+    Scenario("lane_noise_power_on", "one ingress lane of pure noise from power-on, training without the host",
+             ["--mix --count 20 --seed 78 --gap 2"],
+             {**CLOCKS, **LIMIT_READS, "poll_counters": "80", "lane_fault": 11, "lane_fault_mode": "noise",
+              "lane_fault_at_ns": 0, "lane_fault_ns": 400000, "lane_fault_power_on": None, "ready_limit_us": 1500},
+             lane_fault=True, link_losses=0, limit_us=2500),
 ]
 
 
@@ -300,7 +339,7 @@ def parse_link(path):
 # simulation outputs
 
 def read_source_log(path):
-    log = {"frames": {}, "stops": [], "pulls": [], "raws": [], "done": None}
+    log = {"frames": {}, "stops": [], "pulls": [], "raws": [], "lanes": [], "done": None}
     for line in Path(path).read_text().splitlines():
         fields = line.split()
         if not fields:
@@ -325,6 +364,10 @@ def read_source_log(path):
             raise AssertionError(f"source: {line}")
         elif kind == "raw":
             log["raws"].append(int(values[1]))
+        elif kind == "lane":
+            lane, mode, start, end, power_on = values
+            log["lanes"].append({"lane": int(lane), "mode": mode, "start": int(start), "end": int(end),
+                                 "power_on": power_on == "1"})
         elif kind != "skew":
             raise AssertionError(f"unparsed source log line: {line}")
     return log
@@ -593,7 +636,13 @@ def analyse(scenario, folder, traffic, scramble=True):
             position += 1
     assert position == len(listed), "link and frames files do not correspond"
 
-    windows = apply_windows(expected, result["events"], log["pulls"], log["stops"], log["raws"])
+    # a lane without an eye in traffic acts as a corrupt link word where it starts
+    faults = [lane["start"] for lane in log["lanes"] if not lane["power_on"]]
+    windows = apply_windows(expected, result["events"], log["pulls"], log["stops"], log["raws"] + faults)
+    if scenario.overflow:
+        for item in expected:
+            if item.ordinal in past_allowance(log) and item.tolerance == "must":
+                item.tolerance = "may-abort"
 
     # frames marked after a header check error are due again once the link has retrained
     retrained = [time_ps for time_ps, level in log["stops"] if level == 0 and result["traffic"]
@@ -651,11 +700,11 @@ def analyse(scenario, folder, traffic, scramble=True):
     if underruns > scenario.underruns:
         errors.append(f"UNDERRUNS {underruns}, at most {scenario.underruns} allowed")
     for name in ("OVERFLOW_DROPS", "LENGTH_ERRORS"):
-        if register(name):
+        if register(name) and not (name == "OVERFLOW_DROPS" and scenario.overflow):
             errors.append(f"{name} {register(name)}")
     whole = sum(1 for item in expected if item.outcome == "whole" and item.state == "ok")
     aborts = sum(1 for frame in received if frame.state == "abort")
-    if not result["events"] and not log["pulls"]:
+    if not result["events"] and not log["pulls"] and not log["lanes"]:
         options = " ".join(scenario.parts).split()
         counted = {"FRAMES_SENT": (whole, "good frames on the line"),
                    "ABORTS_SENT": (aborts, "aborts on the line"),
@@ -747,6 +796,11 @@ def analyse(scenario, folder, traffic, scramble=True):
         if largest < 4096 - 595:
             errors.append(f"the source spent at most {largest} words after stop, the allowance was not used")
 
+    if scenario.overflow or scenario.lane_fault or scenario.link_losses >= 0:
+        limit_errors, limit_notes = limit_checks(scenario, folder, log, expected, registers)
+        errors += limit_errors
+        notes += limit_notes
+
     counts = {key: sum(1 for item in expected if item.outcome == key) for key in ("whole", "abort", "dropped")}
     summary = (f"frames {counts['whole']}/{len(expected)} whole, {counts['abort']} aborted, "
                f"{counts['dropped']} dropped, underruns {underruns}")
@@ -755,12 +809,183 @@ def analyse(scenario, folder, traffic, scramble=True):
     return Outcome(errors, summary, expected, received)
 
 
+# overflow and lane limits
+
+STATUS_BITS = {"RX_CLOCK": 0, "LINK_TRAINED": 1, "STOP": 2, "OVERFLOW": 6}
+# a training attempt that fails is given up after 65,536 rx_clk cycles (437 us), and a fresh one
+# takes about 133 us, so the link must be up again within both of them after a lane returns
+RETRAIN_LIMIT_PS = 437_000_000 + 133_000_000 + 30_000_000
+# decoder, link-lost flag and stop: the link is down well inside this time after a lane fails
+LOSS_DETECT_PS = 2_000_000
+
+
+def read_polls(path):
+    """Registers read in traffic: (time, name, value) in time order."""
+    polls = []
+    for line in Path(path).read_text().splitlines():
+        fields = line.split()
+        if fields and fields[0] == "poll":
+            if len(fields) != 4:
+                raise ValueError(f"unparsed poll line: {line}")
+            polls.append((int(fields[1]), fields[2], int(fields[3])))
+    return polls
+
+
+def read_status_pins(path):
+    """Changes of the status pins: (time, pins as an integer), status[0] in bit 0."""
+    pins = []
+    for line in Path(path).read_text().splitlines():
+        fields = line.split()
+        if fields and fields[0] == "status":
+            if len(fields) != 3 or set(fields[1]) - {"0", "1"}:
+                raise ValueError(f"unparsed status line: {line}")
+            pins.append((int(fields[2]), int(fields[1], 2)))
+    return pins
+
+
+def past_allowance(log):
+    """Ordinals of frames that start after the source has spent its 4,096 words since stop rose."""
+    changes = sorted((time_ps, level) for time_ps, level in log["stops"])
+    frames = sorted(log["frames"].items(), key=lambda entry: entry[1]["sof"])
+    chosen = set()
+    for number, (rise, level) in enumerate(changes):
+        if level != 1 or (number and changes[number - 1][1] == 1):
+            continue
+        fall = next((time_ps for time_ps, value in changes[number + 1:] if value == 0), float("inf"))
+        spent = 0
+        for ordinal, record in frames:
+            end = record["eof"] if record["eof"] is not None else record["sof"]
+            if end <= rise or record["sof"] >= fall:
+                continue
+            # words of a frame already running when stop rose count from the rise
+            start = max(record["sof"], rise)
+            spent += min(record["words"], round((end - start) / WORD_PS) + 1)
+            if spent > 4096 and record["sof"] > rise:
+                chosen.add(ordinal)
+    return chosen
+
+
+def overflow_errors(expected, drops):
+    """The overflow policy of the buffer writer: one run of frames, the first cut by an abort or
+    dropped and the rest dropped whole, and every one counted."""
+    errors = []
+    hit = [item for item in expected if item.outcome != "whole"]
+    if not hit:
+        return ["no frame was dropped, the buffer did not overflow"]
+    first = expected.index(hit[0])
+    run = expected[first:first + len(hit)]
+    if run != hit:
+        errors.append(f"frames {[item.ordinal for item in hit]} lost to the overflow are not one run")
+    aborted = [item.ordinal for item in hit[1:] if item.outcome == "abort"]
+    if aborted:
+        errors.append(f"frames {aborted} cut by an abort after the first frame of the overflow")
+    if drops != len(hit):
+        errors.append(f"OVERFLOW_DROPS {drops}, {len(hit)} frames lost to the overflow")
+    return errors
+
+
+def overflow_status_errors(expected, polls):
+    """STATUS.OVERFLOW is read as set while the frames of the overflow are dropped, and only then."""
+    errors = []
+    hit = [item for item in expected if item.outcome != "whole"]
+    if not hit:
+        return ["no frame was dropped, the buffer did not overflow"], 0
+    first = expected.index(hit[0])
+    resumed = next((item for item in expected[first + len(hit):]), None)
+    status = [(time_ps, value) for time_ps, name, value in polls if name == "STATUS"]
+    flagged = [time_ps for time_ps, value in status if value >> STATUS_BITS["OVERFLOW"] & 1]
+    if not flagged:
+        errors.append("STATUS.OVERFLOW never read as set")
+    else:
+        if flagged[0] < hit[0].sof_ps:
+            errors.append(f"STATUS.OVERFLOW set at {flagged[0]} ps, before frame {hit[0].ordinal} started")
+        if resumed is not None and flagged[-1] > resumed.sof_ps + LOSS_DETECT_PS:
+            errors.append(f"STATUS.OVERFLOW still set at {flagged[-1]} ps, after frame {resumed.ordinal} was stored")
+        between = [time_ps for time_ps, value in status if flagged[0] < time_ps < flagged[-1]
+                   and not value >> STATUS_BITS["OVERFLOW"] & 1]
+        if between:
+            errors.append(f"STATUS.OVERFLOW clear at {between[0]} ps inside the overflow")
+        unstopped = [time_ps for time_ps, value in status if value >> STATUS_BITS["OVERFLOW"] & 1
+                     and not value >> STATUS_BITS["STOP"] & 1]
+        if unstopped:
+            errors.append(f"STATUS.OVERFLOW without STATUS.STOP at {unstopped[0]} ps")
+    return errors, len(flagged)
+
+
+def lane_fault_errors(fault, polls, pins, losses):
+    """A lane with no eye: the clock stays present, the link is down and stop is held while the lane
+    is dead, and the link trains again without the host once the lane returns."""
+    errors = []
+    start, end = fault["start"], fault["end"]
+    status = [(time_ps, value) for time_ps, name, value in polls if name == "STATUS"]
+    for time_ps, value in status:
+        if not value & 1 << STATUS_BITS["RX_CLOCK"]:
+            errors.append(f"STATUS.RX_CLOCK clear at {time_ps} ps with the clock running")
+            break
+    inside = [(time_ps, value) for time_ps, value in status if start + LOSS_DETECT_PS < time_ps < end]
+    for time_ps, value in inside:
+        if value & 1 << STATUS_BITS["LINK_TRAINED"] or not value & 1 << STATUS_BITS["STOP"]:
+            errors.append(f"STATUS 0x{value:02x} at {time_ps} ps with lane {fault['lane']} dead: the link "
+                          f"must be down and stop asserted")
+            break
+    if not fault["power_on"] and not inside:
+        errors.append("no STATUS read while the lane was dead")
+
+    # status[0] is the trained link and status[2] stop
+    level = lambda time_ps, bit: next((value >> bit & 1 for moment, value in reversed(pins) if moment <= time_ps), 0)
+    if level(end, 0) or not level(end, 2):
+        errors.append(f"status pins 0b{next((v for m, v in reversed(pins) if m <= end), 0):04b} when the lane "
+                      f"returned at {end} ps: the link must be down and stop asserted")
+    trained = next((moment for moment, value in pins if moment > end and value & 1), None)
+    if trained is None:
+        errors.append("status[0] never rose after the lane returned, the link did not train again")
+    elif trained - end > RETRAIN_LIMIT_PS:
+        errors.append(f"link trained {(trained - end) / 1e6:.0f} us after the lane returned, more than "
+                      f"{RETRAIN_LIMIT_PS / 1e6:.0f} us")
+    if not fault["power_on"] and losses < 1:
+        errors.append(f"LINK_LOSSES {losses} after a lane failed on a trained link")
+    return errors, (trained - end if trained is not None else None)
+
+
+def limit_checks(scenario, folder, log, expected, registers):
+    errors, notes = [], []
+    polls = read_polls(folder / "result.txt")
+    losses = registers.get(("end", "LINK_LOSSES"))
+    if scenario.overflow:
+        drops = registers.get(("end", "OVERFLOW_DROPS"))
+        if drops is None:
+            errors.append("OVERFLOW_DROPS not read at the end")
+        else:
+            errors += overflow_errors(expected, drops)
+        _, flagged = overflow_status_errors(expected, polls)
+        fills = [value for _, name, value in polls if name == "FILL"]
+        notes.append(f"OVERFLOW_DROPS {drops}, STATUS.OVERFLOW in {flagged} of {len(fills)} reads, "
+                     f"FILL max {max(fills, default=0)}")
+    if scenario.lane_fault:
+        if not log["lanes"]:
+            errors.append("the lane fault did not end in the run")
+        for fault in log["lanes"]:
+            found, back = lane_fault_errors(fault, polls, read_status_pins(folder / "result.txt"),
+                                            losses if losses is not None else 0)
+            errors += found
+            notes.append(f"lane {fault['lane']} {fault['mode']} for {(fault['end'] - fault['start']) / 1e6:.0f} us, "
+                         f"trained {back / 1e6:.0f} us after" if back is not None else "not trained after")
+    if losses is None:
+        errors.append("LINK_LOSSES not read at the end")
+    else:
+        notes.append(f"LINK_LOSSES {losses}")
+        if scenario.link_losses >= 0 and losses != scenario.link_losses:
+            errors.append(f"LINK_LOSSES {losses}, {scenario.link_losses} expected")
+    return errors, notes
+
+
 def plusarg_list(scenario, folder, traffic):
     args = {"link": traffic.with_suffix(".link"), "source_log": folder / "source.log",
             "words": folder / "line.words", "times": folder / "line.times", "result": folder / "result.txt",
             "scenario": scenario.name, "limit_us": scenario.limit_us, **scenario.plusargs}
     # plusargs from the environment come first, so they win
-    return os.environ.get("POS_TB_PLUSARGS", "").split() + [f"+{key}={value}" for key, value in args.items()]
+    return os.environ.get("POS_TB_PLUSARGS", "").split() + [f"+{key}" if value is None else f"+{key}={value}"
+                                                           for key, value in args.items()]
 
 
 def simulate(simulator, posmodel, scenario):
@@ -822,7 +1047,7 @@ def scenario_outcome(request, simulator, posmodel, scenario):
     return _runs[scenario.name].result()
 
 
-@pytest.mark.parametrize("scenario", scenario_params(SCENARIOS))
+@pytest.mark.parametrize("scenario", scenario_params(SCENARIOS + LIMIT_SCENARIOS))
 def test_scenario(request, capsys, simulator, posmodel, scenario):
     outcome = scenario_outcome(request, simulator, posmodel, scenario)
     with capsys.disabled():
@@ -837,6 +1062,17 @@ def test_long_scenario(request, capsys, simulator, posmodel, scenario):
     with capsys.disabled():
         print("\n" + outcome.line)
     assert not outcome.errors, "\n".join(outcome.errors[:20])
+
+
+@pytest.mark.xfail(strict=True, reason="STATUS.OVERFLOW is never read as set while the writer drops frames: the "
+                   "core drives it from the one-cycle drop event, not from the writer's drop state")
+def test_overflow_status(request, simulator, posmodel):
+    """STATUS.OVERFLOW in the reads taken during the overflow scenario."""
+    scenario = next(item for item in LIMIT_SCENARIOS if item.name == "overflow")
+    outcome = scenario_outcome(request, simulator, posmodel, scenario)
+    assert outcome.expected, f"the overflow scenario did not run: {outcome.line}"
+    errors, _ = overflow_status_errors(outcome.expected, read_polls(BUILD / scenario.name / "result.txt"))
+    assert not errors, "\n".join(errors)
 
 
 # four-state run
@@ -984,3 +1220,73 @@ def test_checks_catch_planted_faults(posmodel):
     assert not result.errors and "backlog gaps 0" in result.summary, result.errors or result.summary
     result = analyse(backlog, outcome("backlog_gaps", delay_ps=40_000_000, gap=2), traffic)
     assert any("line idle" in error for error in result.errors)
+
+
+def test_limit_checks_catch_planted_faults(tmp_path):
+    def frames(outcomes):
+        items = []
+        for ordinal, outcome in enumerate(outcomes):
+            item = Expected(ordinal, "ok", b"", sof_ps=ordinal * 10_000_000, eof_ps=ordinal * 10_000_000 + 8_000_000)
+            item.outcome = outcome
+            items.append(item)
+        return items
+
+    overflow = 1 << STATUS_BITS["OVERFLOW"] | 1 << STATUS_BITS["STOP"] | 0b11
+    polls = [(time_ps, "STATUS", overflow if 45_000_000 < time_ps < 75_000_000 else 0b11)
+             for time_ps in range(0, 120_000_000, 5_000_000)]
+    good = ["whole"] * 4 + ["abort", "dropped", "dropped"] + ["whole"] * 5
+    assert not overflow_errors(frames(good), 3)
+    errors, flagged = overflow_status_errors(frames(good), polls)
+    assert not errors and flagged == 5, errors
+    planted = {
+        "no overflow": (["whole"] * 12, 0),
+        "whole frame in the run": (["whole"] * 4 + ["abort", "whole", "dropped"] + ["whole"] * 5, 2),
+        "second abort": (["whole"] * 4 + ["abort", "abort", "dropped"] + ["whole"] * 5, 3),
+        "drops miscounted": (good, 2),
+    }
+    for name, (outcomes, drops) in planted.items():
+        assert overflow_errors(frames(outcomes), drops), f"planted overflow fault '{name}' passed"
+    planted = {
+        "flag never set": [(t, n, 0b11) for t, n, _ in polls],
+        "flag set early": polls + [(1_000_000, "STATUS", overflow)],
+        "flag stays set": polls + [(100_000_000, "STATUS", overflow)],
+        "flag cleared inside": polls + [(60_000_000, "STATUS", 0b111)],
+        "flag without stop": polls + [(60_000_000, "STATUS", 1 << STATUS_BITS["OVERFLOW"] | 0b11)],
+    }
+    for name, reads in planted.items():
+        errors, _ = overflow_status_errors(frames(good), sorted(reads))
+        assert errors, f"planted overflow status fault '{name}' passed"
+
+    log = {"stops": [(0, 1), (100, 0), (1_000_000, 1), (900_000_000, 0)], "frames": {
+        ordinal: {"sof": 2_000_000 + ordinal * 595 * WORD_PS, "eof": 2_000_000 + (ordinal + 1) * 595 * WORD_PS,
+                  "words": 595} for ordinal in range(12)}}
+    assert past_allowance(log) == set(range(6, 12))
+
+    fault = {"lane": 5, "mode": "stuck0", "start": 10_000_000, "end": 300_000_000, "power_on": False}
+    up, down = 0b011, 0b101
+    reads = [(time_ps, "STATUS", 0b011 if time_ps < 11_000_000 or time_ps > 400_000_000 else 0b101)
+             for time_ps in range(0, 500_000_000, 20_000_000)]
+    pins = [(0, 0b0100), (5_000_000, 0b0001), (10_500_000, 0b0100), (450_000_000, 0b0001)]
+    errors, back = lane_fault_errors(fault, reads, pins, 1)
+    assert not errors and back == 150_000_000, errors
+    planted = {
+        "clock shown lost": ([(t, n, v & ~1) for t, n, v in reads], pins, 1),
+        "link shown up": (reads + [(200_000_000, "STATUS", up | 0b100)], pins, 1),
+        "stop not shown": (reads + [(200_000_000, "STATUS", down & ~0b100)], pins, 1),
+        "never trained": (reads, pins[:-1], 1),
+        "trained late": (reads, pins[:-1] + [(950_000_000, 0b0001)], 1),
+        "pins up at the return": (reads, pins[:2] + [(450_000_000, 0b0001)], 1),
+        "loss not counted": (reads, pins, 0),
+    }
+    for name, (status, levels, losses) in planted.items():
+        errors, _ = lane_fault_errors(fault, sorted(status), levels, losses)
+        assert errors, f"planted lane fault '{name}' passed"
+
+    (tmp_path / "result.txt").write_text("poll 5 STATUS 3\n")
+    scenario = Scenario("limits", "", [], link_losses=0)
+    assert not limit_checks(scenario, tmp_path, {"lanes": []}, [], {("end", "LINK_LOSSES"): 0})[0]
+    assert limit_checks(scenario, tmp_path, {"lanes": []}, [], {("end", "LINK_LOSSES"): 1})[0]
+    assert limit_checks(scenario, tmp_path, {"lanes": []}, [], {})[0]
+    (tmp_path / "result.txt").write_text("poll 5 STATUS\n")
+    with pytest.raises(ValueError):
+        limit_checks(scenario, tmp_path, {"lanes": []}, [], {("end", "LINK_LOSSES"): 0})

@@ -24,8 +24,30 @@ module tb_source (
   integer skew_seed = 0;
   integer skew_max_ps = 0;
   integer skew_step_ps = 1;
+  integer skew_fixed_ps = -1;
+  logic [15:0] skew_fixed_mask = '0;
   integer allowance_words = 4096;
   integer start_ns = 0;
+
+  // skew drift of the lanes in the mask, a triangle from 0 to its peak that starts with the
+  // traffic, taken in steps so that the edge times per bit stay few
+  integer drift_peak_ps = 0;
+  real drift_period_us = 40.0;
+  integer drift_step_ps = 10;
+  logic [15:0] drift_mask = '0;
+  integer drift_now_ps = 0;
+
+  // one lane with no eye: held at 0 or 1, or a random bit every bit time, from the first IDLE
+  // word at or after the given time
+  integer fault_lane = -1;
+  string fault_mode = "";
+  integer fault_at_ns = 0;
+  integer fault_ns = 0;
+  bit fault_power_on = 1'b0;
+  real fault_start = -1.0;
+  real fault_end = -1.0;
+  bit fault_active = 1'b0;
+  integer fault_seed = 5;
 
   // pulls of the forwarded clock, in order: +pullN=FRAME:WORD:BIT:NS:RUNTS (WORD may be the
   // frame's word count, for a pull after its EOF) or +pullN=atTIME:NS:RUNTS, TIME in ns
@@ -179,15 +201,61 @@ module tb_source (
       #(delay);
   endtask
 
+  task automatic sort_lanes();
+    integer swap;
+    for (int k = 0; k < 16; k++)
+      lane_order[k] = k;
+    for (int i = 1; i < 16; i++)
+      for (int j = i; j > 0 && lane_skew(lane_order[j]) < lane_skew(lane_order[j - 1]); j--) begin
+        swap = lane_order[j];
+        lane_order[j] = lane_order[j - 1];
+        lane_order[j - 1] = swap;
+      end
+  endtask
+
+  function automatic integer lane_skew(input int lane);
+    return skew_ps[lane] + (drift_mask[lane] ? drift_now_ps : 0);
+  endfunction
+
+  task automatic follow_drift(input real now);
+    real cycle;
+    integer value;
+    if (drift_peak_ps == 0 || enable_time < 0.0)
+      return;
+    cycle = (now - enable_time) / (drift_period_us * 1.0e6);
+    cycle = cycle - $floor(cycle);
+    value = $rtoi(drift_peak_ps * ((cycle < 0.5) ? 2.0 * cycle : 2.0 - 2.0 * cycle));
+    value = value - value % drift_step_ps;
+    if (value != drift_now_ps) begin
+      drift_now_ps = value;
+      sort_lanes();
+    end
+  endtask
+
+  task automatic fault_lanes(inout logic [15:0] lanes, input real now);
+    if (fault_lane < 0 || !fault_active)
+      return;
+    if (now >= fault_end) begin
+      if (log_file != 0)
+        $fdisplay(log_file, "lane %0d %s %0d %0d %0d", fault_lane, fault_mode, longint'(fault_start),
+                  longint'(fault_end), fault_power_on);
+      fault_lane = -1;
+      return;
+    end
+    lanes[fault_lane] = (fault_mode == "noise") ? 1'($random(fault_seed)) : (fault_mode == "stuck1");
+  endtask
+
   task automatic send_bit(input logic [15:0] lanes);
     real start;
     start = bit_time;
+    follow_drift(start);
+    fault_lanes(lanes, start);
     wait_until(start);
     rx_clk = ~rx_clk;
     last_edge = start;
     for (int i = 0; i < 16; i++) begin
-      if (skew_ps[lane_order[i]] > 0)
-        wait_until(start + skew_ps[lane_order[i]]);
+      if (lane_skew(lane_order[i]) > 0)
+        wait_until(start + lane_skew(lane_order[i]));
       rx_data[lane_order[i]] = lanes[lane_order[i]];
     end
     bit_time = start + bit_period();
@@ -247,6 +315,11 @@ module tb_source (
 
   // one word, cut short when the pull point falls inside it
   task automatic send_word(input logic [127:0] word, input int frame, input int word_index);
+    if (fault_lane >= 0 && !fault_active && fault_start >= 0.0 && bit_time >= fault_start && frame < 0) begin
+      fault_active = 1'b1;
+      fault_start = bit_time;
+      fault_end = fault_start + fault_ns * 1000.0;
+    end
     for (int b = 7; b >= 0; b--) begin
       if (pull_now(frame, word_index, b)) begin
         pull_clock();
@@ -309,14 +382,16 @@ module tb_source (
     if (log_file != 0)
       $fdisplay(log_file, "stop %0d %0d", stop === 1'b1 ? 1 : (stop === 1'b0 ? 0 : 2), longint'($realtime));
 
-  always @(posedge enable)
+  always @(posedge enable) begin
     enable_time = $realtime;
+    if (fault_lane >= 0 && !fault_power_on)
+      fault_start = enable_time + fault_at_ns * 1000.0;
+  end
 
   initial begin
     integer record;
     integer ordinal;
     integer idle_left;
-    integer swap;
 
     rx_clk = 1'b0;
     rx_data = 16'h0000;
@@ -333,6 +408,18 @@ module tb_source (
     void'($value$plusargs("allowance_words=%d", allowance_words));
     void'($value$plusargs("rx_start_ns=%d", start_ns));
     void'($value$plusargs("pull_seed=%d", pull_seed));
+    void'($value$plusargs("skew_fixed_ps=%d", skew_fixed_ps));
+    void'($value$plusargs("skew_fixed_mask=%h", skew_fixed_mask));
+    void'($value$plusargs("skew_drift_ps=%d", drift_peak_ps));
+    void'($value$plusargs("skew_drift_us=%f", drift_period_us));
+    void'($value$plusargs("skew_drift_step_ps=%d", drift_step_ps));
+    void'($value$plusargs("skew_drift_mask=%h", drift_mask));
+    void'($value$plusargs("lane_fault=%d", fault_lane));
+    void'($value$plusargs("lane_fault_mode=%s", fault_mode));
+    void'($value$plusargs("lane_fault_at_ns=%d", fault_at_ns));
+    void'($value$plusargs("lane_fault_ns=%d", fault_ns));
+    void'($value$plusargs("lane_fault_seed=%d", fault_seed));
+    fault_power_on = $test$plusargs("lane_fault_power_on");
     for (int i = 0; i < PULLS; i++) begin
       string text;
       if (!$value$plusargs($sformatf("pull%0d=%%s", i), text))
@@ -359,20 +446,30 @@ module tb_source (
       fail("rx clock outside 100 ppm");
     if (skew_max_ps < 0 || skew_max_ps > 1666 || skew_step_ps < 1)
       fail("skew_max_ps must be 0 to 1666 and skew_step_ps at least 1");
+    if (skew_fixed_ps > 1666)
+      fail("skew_fixed_ps must be at most 1666");
+    // the drift must stay inside one bit of skew and change no faster than 100 ppm of time
+    if (drift_peak_ps < 0 || drift_step_ps < 1 || drift_period_us <= 0.0 ||
+        2.0 * drift_peak_ps / (drift_period_us * 1.0e6) > 100.0e-6 + 1.0e-12)
+      fail("skew drift faster than 100 ppm");
+    if (fault_lane >= 16 || (fault_lane >= 0 && fault_mode != "stuck0" && fault_mode != "stuck1" && fault_mode != "noise") ||
+        (fault_lane >= 0 && fault_ns <= 0))
+      fail("lane_fault needs a lane 0 to 15, a mode stuck0, stuck1 or noise, and lane_fault_ns");
+    if (fault_lane >= 0 && fault_power_on)
+      fault_start = fault_at_ns * 1000.0;
 
     // skew draw
     for (int k = 0; k < 16; k++) begin
       // a coarse step keeps the number of distinct edge times per bit, and so the run time, down
       skew_ps[k] = (skew_max_ps == 0) ? 0 : $unsigned($random(skew_seed)) % (skew_max_ps + 1);
       skew_ps[k] = skew_ps[k] - skew_ps[k] % skew_step_ps;
-      lane_order[k] = k;
+      if (skew_fixed_ps >= 0)
+        skew_ps[k] = skew_fixed_mask[k] ? skew_fixed_ps : 0;
     end
-    for (int i = 1; i < 16; i++)
-      for (int j = i; j > 0 && skew_ps[lane_order[j]] < skew_ps[lane_order[j - 1]]; j--) begin
-        swap = lane_order[j];
-        lane_order[j] = lane_order[j - 1];
-        lane_order[j - 1] = swap;
-      end
+    for (int k = 0; k < 16; k++)
+      if (drift_mask[k] && skew_ps[k] + drift_peak_ps > 1666)
+        fail("skew with its drift exceeds one bit");
+    sort_lanes();
     if (log_file != 0)
       for (int k = 0; k < 16; k++)
         $fdisplay(log_file, "skew %0d %0d", k, skew_ps[k]);

@@ -80,6 +80,12 @@ module tb_top;
   string soft_reset_domain = "";
   integer tx_retrain_at_ns = -1;
 
+  // STATUS, FILL and the counters in the mask read in traffic, for runs without SPI events
+  integer poll_us = 0;
+  logic [31:0] poll_counters = 32'h0;
+  bit polling = 1'b0;
+  bit poll_busy = 1'b0;
+
   integer failures = 0;
   real traffic_start = 0.0;
 
@@ -237,6 +243,24 @@ module tb_top;
     end
   endtask
 
+  task automatic poll();
+    logic [31:0] value;
+    while (polling) begin
+      poll_busy = 1'b1;
+      spi.read(STATUS, value);
+      note($sformatf("poll %0d STATUS %0d", longint'(spi.last_rise), value));
+      spi.read(FILL, value);
+      note($sformatf("poll %0d FILL %0d", longint'(spi.last_rise), value));
+      for (int i = 0; i < COUNTERS; i++)
+        if (poll_counters[i]) begin
+          spi.read(FIRST_COUNTER + 7'(i), value);
+          note($sformatf("poll %0d %s %0d", longint'(spi.last_rise), counter_name(i), value));
+        end
+      poll_busy = 1'b0;
+      #(longint'(poll_us) * 1000000);
+    end
+  endtask
+
   // four-state check of the control outputs
   integer unknown_outputs = 0;
   bit watching = 1'b0;
@@ -291,6 +315,8 @@ module tb_top;
     void'($value$plusargs("soft_reset_ns=%d", soft_reset_ns));
     void'($value$plusargs("soft_reset=%s", soft_reset_domain));
     void'($value$plusargs("tx_retrain_at_ns=%d", tx_retrain_at_ns));
+    void'($value$plusargs("poll_us=%d", poll_us));
+    void'($value$plusargs("poll_counters=%h", poll_counters));
     early_traffic = $test$plusargs("early_traffic");
     scramble = !$test$plusargs("no_scramble");
     if (result_path != "") begin
@@ -332,7 +358,10 @@ module tb_top;
     traffic_enable = 1'b1;
     note($sformatf("traffic %0d", longint'(traffic_start)));
 
+    polling = poll_us > 0;
     fork
+      if (polling)
+        poll();
       begin
         run_events();
         // the link must be up again after any event
@@ -340,6 +369,8 @@ module tb_top;
         while (framer.idle_run < drain_words || stop_p !== 1'b0 || status[0] !== 1'b1)
           #(100000);
         note($sformatf("drained %0d", longint'($realtime)));
+        polling = 1'b0;
+        wait (!poll_busy);
         read_counters("end");
         check("spi_miso_known", spi.unknown_bits == 0, $sformatf("%0d unknown bits", spi.unknown_bits));
         finish("done");
