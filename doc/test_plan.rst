@@ -259,6 +259,147 @@ initial values equal to their reset values, which the device loads at configurat
 known while the PLLs lock.
 
 
+Overflow, lane limits and full-length rates
+===========================================
+
+These scenarios drive the link past what the source is allowed to do or at the edges of the lane
+timing, and run each kind of traffic at full length. They use these testbench settings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Setting
+     - Effect
+   * - ``+skew_fixed_ps=N``, ``+skew_fixed_mask=M``
+     - lanes in the hex mask M are skewed by N ps (at most 1,666) and the others by 0, in place of
+       the random draw
+   * - ``+skew_drift_ps=A``, ``+skew_drift_us=P``, ``+skew_drift_mask=M``
+     - from the start of traffic the lanes in M are skewed further by a triangle from 0 to A ps
+       and back, of period P µs, in steps of ``+skew_drift_step_ps`` (10). The source refuses a
+       drift faster than 100 ppm (``2A/P``) or a lane's skew above 1,666 ps.
+   * - ``+lane_fault=K``, ``+lane_fault_mode=stuck0|stuck1|noise``, ``+lane_fault_at_ns=T``,
+       ``+lane_fault_ns=D``
+     - lane K is held at 0 or 1, or carries a random bit every bit time, for D ns from the first
+       IDLE word at or after T ns into traffic (``+lane_fault_power_on``: T ns after time 0). The
+       source log gets ``lane K MODE START END POWER_ON``.
+   * - ``+poll_us=N``, ``+poll_counters=M``
+     - ``tb_top`` reads ``STATUS``, ``FILL`` and the counters in the hex mask (bit 0 is
+       ``FRAMES_STORED``) every N µs in traffic and writes ``poll TIME NAME VALUE`` lines. It
+       stops before the end read. The scenarios that poll have no SPI events.
+   * - ``+allowance_words=N``
+     - the source spends N words after stop instead of 4,096; above 4,096 it breaks its allowance
+
+Checks added for these scenarios:
+
+* Overflow. Frames that start once the source has spent 4,096 words since stop rose may be lost.
+  The lost frames must be one run, the first ended by an abort carrying a true prefix or dropped
+  and the rest dropped whole, and ``OVERFLOW_DROPS`` must equal their number. Every frame before
+  and after the run must be whole, and ``FRAMES_SENT``, ``ABORTS_SENT`` and ``SEQUENCE_ERRORS``
+  must match the line. ``STATUS.OVERFLOW`` must be read as set while the run is dropped, only
+  then, and only with ``STATUS.STOP`` (``test_overflow_status``).
+* Dead lane. ``STATUS.RX_CLOCK`` stays set. Reads more than 2 µs after the lane fails and before
+  it returns show ``LINK_TRAINED`` clear and ``STOP`` set, and so do the ``status`` pins when it
+  returns. ``status[0]`` must rise again, without the host, within 600 µs of the lane's return
+  (a failed attempt is given up after 65,536 ``rx_clk`` cycles, 437 µs, and training takes
+  about 133 µs). After a lane fails on a trained link ``LINK_LOSSES`` is at least 1. The fault
+  counts as a corrupt link word for the frames around it, so the retraining checks apply.
+* ``LINK_LOSSES`` read at the end must equal the scenario's figure where one is given.
+
+``test_limit_checks_catch_planted_faults`` shows each of these checks failing on made-up frame
+outcomes, reads and pin changes. The states below are from ``POS_TB_PARALLEL=2 python3 -m pytest
+-q -rxX tests/test_top.py -m "not four_state"`` on the testbench of ``97248f4`` and the RTL of
+``3f9eefe``: 25 passed and 2 expected failures (``all_escape`` and ``test_overflow_status``) in
+178 s. Each of the five scenarios took 6 to 30 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 38 14 32
+
+   * - Scenario
+     - Traffic and stimulus
+     - Covers
+     - State
+   * - overflow
+     - 50 all-escape jumbo frames and 12 mixed frames; the source spends 14,000 words after stop
+       instead of 4,096; ``STATUS``, ``FILL`` and ``OVERFLOW_DROPS`` read every 10 µs
+     - overflow policy
+     - passing: frames 0 to 43 whole, frame 44 aborted after 997 of its 18,440 line octets,
+       45 to 54 dropped, 55 to 61 whole, ``OVERFLOW_DROPS`` 11, ``FILL`` read up to 12,193. ``test_overflow_status`` is an expected
+       failure: ``STATUS.OVERFLOW`` read clear in all 25 reads, also while ``OVERFLOW_DROPS`` rose
+       from 2 to 11
+   * - skew_one_bit
+     - odd lanes 1,666 ps behind the even lanes, 24 mixed and 200 shortest frames
+     - one bit of skew
+     - passing, ``LINK_LOSSES`` 0
+   * - skew_drift
+     - lanes 0 to 3 and 8 to 11 at 1,266 ps drift to 1,666 ps and back every 8 µs (100 ppm),
+       so the skew across the link moves between 1,266 and 1,666 ps; 40 mixed and 300 shortest
+       frames, rx clock 100 ppm slow
+     - skew drift within the eye
+     - passing, ``LINK_LOSSES`` 0
+   * - lane_stuck
+     - lane 5 held at 0 for 300 µs from 20 µs into 60 mixed frames
+     - dead lane in traffic
+     - passing: ``STATUS`` 0x1D (clock present, link down, stop) while the lane is dead,
+       ``LINK_LOSSES`` 1, link trained 81 µs after the lane returned
+   * - lane_noise_power_on
+     - lane 11 carries noise for 400 µs from power-on, then 20 mixed frames
+     - dead lane in training
+     - passing: link trained 177 µs after the lane returned, ``LINK_LOSSES`` 0
+
+Full-length rates run with ``make long`` (``POS_LONG=1``, two simulations side by side) and are
+recorded in ``runs/full_length_rates.rst``. Each kind of traffic is a backlog, kept up by an
+all-escape jumbo frame every few frames (``linkgen.py --backlog-every``) where the kind alone
+would let the line catch up, followed by frames on an idle line for the first-octet latency.
+Every frame must be whole and bit-exact, no underrun may be counted, and the line must carry no
+idle octet between two frames while the second is in the buffer (the full line check).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 38 14 32
+
+   * - Scenario
+     - Traffic and stimulus
+     - Covers
+     - State
+   * - long_all_escape
+     - 6,000 mixed all-escape frames, then 40 with 1,500 IDLE words after each
+     - DR-1, DR-13
+     - expected failure: one line gap of 12 octets in 6,009 backlogged pairs
+   * - long_shortest
+     - 70,000 shortest frames with an all-escape jumbo frame ahead of every 250, across a wrap
+       of the sequence number, then 40 with 300 IDLE words after each
+     - DR-1, DR-2, DR-9
+     - expected failure: 5 line gaps of 13 or 14 octets in 70,182 backlogged pairs
+   * - long_jumbo
+     - 1,200 jumbo frames with an all-escape jumbo frame ahead of every 20, then 10 with 1,200
+       IDLE words after each
+     - DR-1, DR-12
+     - passing
+   * - long_mixed
+     - 12,000 mixed frames with an all-escape jumbo frame ahead of every 40, then 100 with 1,200
+       IDLE words after each
+     - DR-1, DR-3
+     - expected failure: one line gap of 3 octets in 12,300 backlogged pairs
+
+``long_backlog`` and ``long_after_stop`` also report the worst first-octet latency, taken on
+their first frame.
+
+Not covered here:
+
+* A lane that dies inside a frame. The fault starts on an IDLE word, because a lane that fails
+  inside a frame stores damaged octets ahead of the abort, and the frame checks take an abort
+  only with a true prefix of its frame.
+* Skew drifting over a whole bit. ``skew_drift`` run with ``POS_TB_PLUSARGS="+skew_fixed_ps=0
+  +skew_drift_ps=1666 +skew_drift_us=33.4 +poll_counters=80"`` (lanes drifting from 0 to
+  1,666 ps and back every 33.4 µs, 100 ppm) lost the link 3 times in 340 µs of traffic, each 1 to
+  3 µs after training had ended, and ``LINK_LOSSES`` read 3. Only 54 of 340 frames arrived, the
+  rest being sent into the lost link as the source spent its allowance after stop. The one abort
+  on the line carried damaged octets and no frame left with an FCS over damage. The specification
+  gives no limit on skew drift after training, so this trial is not a scenario.
+
+
 Results
 =======
 
@@ -284,7 +425,8 @@ Not covered
 ===========
 
 * DR-7 and DR-16 (FCS-16), because the option is not built.
-* DR-12 is covered by the link generator's own tests, not here.
+* DR-12 is covered by the link generator's own tests and by the jumbo payload rate on the ingress
+  link that the full-length runs report, not by a check here.
 * A transaction begun during a reset, ``TX_RETRAIN`` during a frame, ``STOP_FORCE``, a change of
   ``SCRAMBLE`` and the threshold registers below their defaults are not driven by any scenario.
 

@@ -796,6 +796,12 @@ def analyse(scenario, folder, traffic, scramble=True):
         if largest < 4096 - 595:
             errors.append(f"the source spent at most {largest} words after stop, the allowance was not used")
 
+    # payload rate of back-to-back jumbo frames on the ingress link, for the full-length runs
+    spans = [log["frames"][ordinal]["eof"] - log["frames"][ordinal]["sof"] for ordinal, frame in enumerate(sent)
+             if len(frame["payload"]) == 9216 and log["frames"].get(ordinal, {}).get("eof")]
+    if scenario.full_line and scenario.latency and spans:
+        notes.append(f"jumbo ingress {9216e6 * len(spans) / sum(spans):.1f} MB/s")
+
     if scenario.overflow or scenario.lane_fault or scenario.link_losses >= 0:
         limit_errors, limit_notes = limit_checks(scenario, folder, log, expected, registers)
         errors += limit_errors

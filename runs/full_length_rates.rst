@@ -1,0 +1,86 @@
+==================
+Full-length rates
+==================
+
+The full-length runs put each kind of traffic through the whole design in Verilator, at the
+ingress link's full rate and with a backlog in the buffer, and compare every frame on the egress
+lanes, de-stuffed by ``tools/destuff.py``, with the reference model. No run counted an underrun,
+every frame of the six runs below was whole and bit-exact, and the worst first-octet latency was
+900 ns against the 2 µs budget. Four runs fail the full line check: the line carried a few idle octets
+between two frames while the second was already in the buffer.
+
+Run
+===
+
+The runs were made on 2026-12-21 from a clean clone of commit ``97248f4``, whose RTL is that of
+``3f9eefe``, with::
+
+    make long
+
+which runs ``POS_LONG=1 POS_TB_PARALLEL=2 POS_TB_JOBS=2 python3 -m pytest -q -p no:cacheprovider
+-rxX tests/test_top.py -k long``, two simulations side by side. The session took 16 min 36 s and
+ended with 2 passed and 5 expected failures, one of them ``long_dr5_pulls``, which is a pulled
+clock run and not part of this record. The clocks are those of the CI scenarios: rx 40 ppm
+fast, reference 60 ppm slow, oscillator 25 ppm fast, lanes skewed by 0 to 1,665 ps. An earlier
+session on ``b3242ee``, before the expected failures were listed, gave the same figures for every
+run.
+
+Results
+=======
+
+=================  =======  ========  ===========  ============  ==========  =====
+Run                Frames   Line      Stop         Backlog gaps  Worst       Wall
+                   whole    time      episodes                   latency     time
+=================  =======  ========  ===========  ============  ==========  =====
+long_all_escape    6,040    12.58 ms  38           1 of 6,009    861 ns      359 s
+long_shortest      70,320   5.37 ms   0            5 of 70,182   854 ns      167 s
+long_jumbo         1,270    10.93 ms  10           0 of 1,253    857 ns      349 s
+long_mixed         12,400   18.66 ms  33           1 of 12,300   900 ns      538 s
+long_backlog       20,252   1.77 ms   0            1 of 3,274    854 ns      49 s
+long_after_stop    365      0.81 ms   1            0 of 363      854 ns      20 s
+=================  =======  ========  ===========  ============  ==========  =====
+
+Line time is the simulated time from power-on to the end of the run. A stop episode is a rise of
+``stop_p`` in traffic, from the buffer passing the stop threshold. Backlog gaps counts the
+frame pairs, of those checked, in which the second frame had reached the ingress pins 2 µs before
+the first left the line and yet the two did not share one flag. The latency is taken over the
+frames that arrived on an idle line (30, 23, 4, 95, 1 and 1 frames). ``UNDERRUNS`` read 0 at the
+end of every run, and ``FRAMES_SENT`` equalled the frames whole.
+
+``long_after_stop`` saw the source spend 3,526 words after stop in one episode, against a floor
+of 3,501 (4,096 less a jumbo frame), and ``long_shortest`` ran its sequence numbers across the
+wrap at 65,536. Re-reading the outputs with the analysis of the commit after ``97248f4`` gave a
+jumbo payload rate on the ingress link of 1,161.7 MB/s in ``long_jumbo``, ``long_mixed``,
+``long_all_escape`` and ``long_backlog``, against 1,161.6 MB/s for 595 words a frame at the
+nominal clock (the rx clock was 40 ppm fast).
+
+Gaps
+====
+
+The first error of each failing run reads::
+
+    top long_all_escape: ... backlog gaps 1 of 6009 ... line idle for 12 octets between frames 6009 and 6010 with a backlog
+    top long_shortest: ... backlog gaps 5 of 70182 ... line idle for 13 octets between frames 70265 and 70266 with a backlog
+    top long_mixed: ... backlog gaps 1 of 12300 ... line idle for 3 octets between frames 12304 and 12305 with a backlog
+    top long_backlog: ... backlog gaps 1 of 3274 ... line idle for 8 octets between frames 3073 and 3074 with a backlog
+
+In ``long_all_escape`` frame 6010 (321 octets) reached the pins 20 µs after frame 6009, and its
+last word had arrived more than 2 µs before frame 6009 left the line, yet 12 idle octets went
+between them.
+The gaps of ``long_shortest`` fall among the last 60 frames of the backlog, as it drained. Every
+gap is shorter than one line word, no frame was damaged and nothing underran. They are of the
+kind already listed as known issues for ``all_escape`` and ``long_backlog``, put down there to
+the packer filling a frame's last word with flags while the next frame is still being fetched. The
+cause of these four was not traced further. The runs stay as expected failures with these
+figures until that flush is fixed.
+
+Not checked
+===========
+
+* The runs last 1 to 19 ms of line time. ``long_shortest`` wraps the sequence number once, and
+  in the three longest runs the buffer passes the stop threshold 10 to 38 times. Longer runs were
+  not made.
+* ``long_shortest`` never reached the stop threshold, so shortest frames were not run against
+  stop and release.
+* Only one set of clock offsets was run. The drifting clocks of ``dr4_idle_line`` and the lead
+  floor of ``dr10_lead_floor`` were not run at full length.
