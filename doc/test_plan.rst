@@ -292,12 +292,14 @@ timing, and run each kind of traffic at full length. They use these testbench se
 
 Checks added for these scenarios:
 
-* Overflow. Frames that start once the source has spent 4,096 words since stop rose may be lost.
-  The lost frames must be one run, the first ended by an abort carrying a true prefix or dropped
-  and the rest dropped whole, and ``OVERFLOW_DROPS`` must equal their number. Every frame before
-  and after the run must be whole, and ``FRAMES_SENT``, ``ABORTS_SENT`` and ``SEQUENCE_ERRORS``
-  must match the line. ``STATUS.OVERFLOW`` must be read as set while the run is dropped, only
-  then, and only with ``STATUS.STOP`` (``test_overflow_status``).
+* Overflow. Frames that start once the source has spent 4,096 words since stop rose may be lost,
+  and every other frame must be whole. In each run of lost frames the first must end with an
+  abort carrying a true prefix or be dropped, and the rest must be dropped whole. No frame that
+  starts more than 2 µs after stop falls (the fill below the release threshold) may be in the run,
+  and the frame after the run must not start more than 2 µs before that fall. ``OVERFLOW_DROPS``
+  must equal the frames lost, and ``FRAMES_SENT``, ``ABORTS_SENT`` and ``SEQUENCE_ERRORS`` must
+  match the line. ``STATUS.OVERFLOW`` must be read as set during a run, from its first frame until
+  stop falls, never outside one, and only with ``STATUS.STOP`` (``test_overflow_status``).
 * Dead lane. ``STATUS.RX_CLOCK`` stays set. Reads more than 2 µs after the lane fails and before
   it returns show ``LINK_TRAINED`` clear and ``STOP`` set, and so do the ``status`` pins when it
   returns. ``status[0]`` must rise again, without the host, within 600 µs of the lane's return
@@ -308,9 +310,10 @@ Checks added for these scenarios:
 
 ``test_limit_checks_catch_planted_faults`` shows each of these checks failing on made-up frame
 outcomes, reads and pin changes. The states below are from ``POS_TB_PARALLEL=2 python3 -m pytest
--q -rxX tests/test_top.py -m "not four_state"`` on the testbench of ``97248f4`` and the RTL of
-``3f9eefe``: 25 passed and 2 expected failures (``all_escape`` and ``test_overflow_status``) in
-178 s. Each of the five scenarios took 6 to 30 s.
+-q -rxX tests/test_top.py tests/test_linkgen.py -m "not four_state"`` on the testbench of
+``97248f4`` and the RTL of ``3f9eefe``: 50 passed, 26 of them in ``tests/test_top.py``, and 2
+expected failures (``all_escape`` and ``test_overflow_status``) in 184 s. Each of the six
+scenarios took 5 to 40 s.
 
 .. list-table::
    :header-rows: 1
@@ -325,9 +328,15 @@ outcomes, reads and pin changes. The states below are from ``POS_TB_PARALLEL=2 p
        instead of 4,096; ``STATUS``, ``FILL`` and ``OVERFLOW_DROPS`` read every 10 µs
      - overflow policy
      - passing: frames 0 to 43 whole, frame 44 aborted after 997 of its 18,440 line octets,
-       45 to 54 dropped, 55 to 61 whole, ``OVERFLOW_DROPS`` 11, ``FILL`` read up to 12,193. ``test_overflow_status`` is an expected
-       failure: ``STATUS.OVERFLOW`` read clear in all 25 reads, also while ``OVERFLOW_DROPS`` rose
-       from 2 to 11
+       45 to 54 dropped, 55 to 61 whole, ``OVERFLOW_DROPS`` 11, ``FILL`` read up to 12,193.
+       ``test_overflow_status`` is an expected failure: ``STATUS.OVERFLOW`` read clear in all 25
+       reads, also while ``OVERFLOW_DROPS`` rose from 2 to 11
+   * - overflow_repeated
+     - 130 all-escape jumbo frames and 12 mixed frames from a source that ignores stop
+     - overflow policy, restart
+     - passing: frames 44 to 71 and 101 to 129 lost, each run starting with an abort, frames 72
+       and 130 stored as the first after stop fell, ``OVERFLOW_DROPS`` 57. ``STATUS.OVERFLOW``
+       read clear in all 41 reads
    * - skew_one_bit
      - odd lanes 1,666 ps behind the even lanes, 24 mixed and 200 shortest frames
      - one bit of skew

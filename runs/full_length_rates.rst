@@ -49,7 +49,7 @@ end of every run, and ``FRAMES_SENT`` equalled the frames whole.
 
 ``long_after_stop`` saw the source spend 3,526 words after stop in one episode, against a floor
 of 3,501 (4,096 less a jumbo frame), and ``long_shortest`` ran its sequence numbers across the
-wrap at 65,536. Re-reading the outputs with the analysis of the commit after ``97248f4`` gave a
+wrap at 65,536. Re-reading the outputs with the analysis of ``5edba70`` gave a
 jumbo payload rate on the ingress link of 1,161.7 MB/s in ``long_jumbo``, ``long_mixed``,
 ``long_all_escape`` and ``long_backlog``, against 1,161.6 MB/s for 595 words a frame at the
 nominal clock (the rx clock was 40 ppm fast).

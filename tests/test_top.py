@@ -121,7 +121,7 @@ class Scenario:
     split_escape: bool = False
     retrain: bool = False
     after_stop: bool = False
-    overflow: bool = False
+    overflow: int = 0
     lane_fault: bool = False
     link_losses: int = -1
     limit_us: int = 600
@@ -247,8 +247,12 @@ LIMIT_READS = {"poll_us": 10, "end_counters": "5FE"}
 LIMIT_SCENARIOS = [
     Scenario("overflow", "overflow policy: a source that breaks its 64 KiB allowance after stop",
              ["--jumbo --all-escape --count 50 --seed 70", "--mix --count 12 --seed 71"],
-             {**CLOCKS, **LIMIT_READS, "allowance_words": 14000, "poll_counters": "20"}, overflow=True,
+             {**CLOCKS, **LIMIT_READS, "allowance_words": 14000, "poll_counters": "20"}, overflow=1,
              link_losses=0, limit_us=2000),
+    Scenario("overflow_repeated", "overflow policy: a source that ignores stop, so the writer restarts and "
+             "overflows again", ["--jumbo --all-escape --count 130 --seed 79", "--mix --count 12 --seed 80"],
+             {**CLOCKS, **LIMIT_READS, "allowance_words": 1000000, "poll_counters": "20"}, overflow=2,
+             link_losses=0, limit_us=3000),
     Scenario("skew_one_bit", "requirement: skew of exactly one bit time across the ingress link",
              ["--mix --count 24 --seed 72 --gap 2", "--shortest-b2b --count 200 --seed 73"],
              {"rx_ppm": 40, "ref_ppm": -60, "osc_ppm": 25, "skew_fixed_ps": 1666, "skew_fixed_mask": "AAAA",
@@ -639,10 +643,6 @@ def analyse(scenario, folder, traffic, scramble=True):
     # a lane without an eye in traffic acts as a corrupt link word where it starts
     faults = [lane["start"] for lane in log["lanes"] if not lane["power_on"]]
     windows = apply_windows(expected, result["events"], log["pulls"], log["stops"], log["raws"] + faults)
-    if scenario.overflow:
-        for item in expected:
-            if item.ordinal in past_allowance(log) and item.tolerance == "must":
-                item.tolerance = "may-abort"
 
     # frames marked after a header check error are due again once the link has retrained
     retrained = [time_ps for time_ps, level in log["stops"] if level == 0 and result["traffic"]
@@ -651,6 +651,13 @@ def analyse(scenario, folder, traffic, scramble=True):
         if item.tolerance in ("may-abort", "may-drop") and not item.windows and retrained and \
                 item.sof_ps > min(retrained):
             item.tolerance = "must"
+
+    # frames sent past the allowance may be lost to the overflow policy
+    if scenario.overflow:
+        excess = past_allowance(log)
+        for item in expected:
+            if item.ordinal in excess and item.tolerance == "must":
+                item.tolerance = "may-abort"
 
     # line frames
     destuffed = folder / "line.lineframes"
@@ -871,50 +878,79 @@ def past_allowance(log):
     return chosen
 
 
-def overflow_errors(expected, drops):
-    """The overflow policy of the buffer writer: one run of frames, the first cut by an abort or
-    dropped and the rest dropped whole, and every one counted."""
+def overflow_runs(expected):
+    """Runs of consecutive frames that did not arrive whole."""
+    runs = []
+    for position, item in enumerate(expected):
+        if item.outcome == "whole":
+            continue
+        if runs and position and runs[-1][-1] is expected[position - 1]:
+            runs[-1].append(item)
+        else:
+            runs.append([item])
+    return runs
+
+
+def overflow_errors(expected, drops, stops, episodes):
+    """The overflow policy of the buffer writer. In each run of lost frames the first is cut by an
+    abort or dropped and the rest are dropped whole, every one is counted, and the writer stores
+    again from the first SOF after the fill has fallen below the release threshold, which is when
+    stop falls."""
     errors = []
-    hit = [item for item in expected if item.outcome != "whole"]
-    if not hit:
+    runs = overflow_runs(expected)
+    if not runs:
         return ["no frame was dropped, the buffer did not overflow"]
-    first = expected.index(hit[0])
-    run = expected[first:first + len(hit)]
-    if run != hit:
-        errors.append(f"frames {[item.ordinal for item in hit]} lost to the overflow are not one run")
-    aborted = [item.ordinal for item in hit[1:] if item.outcome == "abort"]
-    if aborted:
-        errors.append(f"frames {aborted} cut by an abort after the first frame of the overflow")
-    if drops != len(hit):
-        errors.append(f"OVERFLOW_DROPS {drops}, {len(hit)} frames lost to the overflow")
+    if len(runs) < episodes:
+        errors.append(f"{len(runs)} runs of frames lost to the overflow, at least {episodes} expected")
+    for run in runs:
+        aborted = [item.ordinal for item in run[1:] if item.outcome == "abort"]
+        if aborted:
+            errors.append(f"frames {aborted} cut by an abort after the first frame of the overflow")
+        release = first_fall(stops, run[0].sof_ps)
+        if release is None:
+            errors.append(f"stop never fell after the overflow at frame {run[0].ordinal}")
+            continue
+        late = [item.ordinal for item in run if item.sof_ps > release + LOSS_DETECT_PS]
+        if late:
+            errors.append(f"frames {late} dropped although they started after stop fell at {release} ps")
+        position = expected.index(run[-1]) + 1
+        if position < len(expected) and expected[position].sof_ps < release - LOSS_DETECT_PS:
+            errors.append(f"frame {expected[position].ordinal} stored from {expected[position].sof_ps} ps, "
+                          f"before stop fell at {release} ps")
+    lost = sum(len(run) for run in runs)
+    if drops != lost:
+        errors.append(f"OVERFLOW_DROPS {drops}, {lost} frames lost to the overflow")
     return errors
 
 
-def overflow_status_errors(expected, polls):
-    """STATUS.OVERFLOW is read as set while the frames of the overflow are dropped, and only then."""
+def overflow_status_errors(expected, polls, stops):
+    """STATUS.OVERFLOW is read as set while frames are dropped by the overflow policy, from the first
+    lost frame until stop falls, and only then."""
     errors = []
-    hit = [item for item in expected if item.outcome != "whole"]
-    if not hit:
+    runs = overflow_runs(expected)
+    if not runs:
         return ["no frame was dropped, the buffer did not overflow"], 0
-    first = expected.index(hit[0])
-    resumed = next((item for item in expected[first + len(hit):]), None)
+    windows = []
+    for run in runs:
+        release = first_fall(stops, run[0].sof_ps)
+        windows.append((run[0].sof_ps, float("inf") if release is None else release + LOSS_DETECT_PS))
     status = [(time_ps, value) for time_ps, name, value in polls if name == "STATUS"]
     flagged = [time_ps for time_ps, value in status if value >> STATUS_BITS["OVERFLOW"] & 1]
     if not flagged:
         errors.append("STATUS.OVERFLOW never read as set")
-    else:
-        if flagged[0] < hit[0].sof_ps:
-            errors.append(f"STATUS.OVERFLOW set at {flagged[0]} ps, before frame {hit[0].ordinal} started")
-        if resumed is not None and flagged[-1] > resumed.sof_ps + LOSS_DETECT_PS:
-            errors.append(f"STATUS.OVERFLOW still set at {flagged[-1]} ps, after frame {resumed.ordinal} was stored")
-        between = [time_ps for time_ps, value in status if flagged[0] < time_ps < flagged[-1]
+    outside = [time_ps for time_ps in flagged if not any(start <= time_ps <= end for start, end in windows)]
+    if outside:
+        errors.append(f"STATUS.OVERFLOW set at {outside[0]} ps, outside every overflow")
+    for start, end in windows:
+        inside = [time_ps for time_ps in flagged if start <= time_ps <= end]
+        between = [time_ps for time_ps, value in status if inside and inside[0] < time_ps < inside[-1]
                    and not value >> STATUS_BITS["OVERFLOW"] & 1]
         if between:
             errors.append(f"STATUS.OVERFLOW clear at {between[0]} ps inside the overflow")
-        unstopped = [time_ps for time_ps, value in status if value >> STATUS_BITS["OVERFLOW"] & 1
-                     and not value >> STATUS_BITS["STOP"] & 1]
-        if unstopped:
-            errors.append(f"STATUS.OVERFLOW without STATUS.STOP at {unstopped[0]} ps")
+    unstopped = [time_ps for time_ps, value in status if value >> STATUS_BITS["OVERFLOW"] & 1
+                 and not value >> STATUS_BITS["STOP"] & 1]
+    if unstopped:
+        errors.append(f"STATUS.OVERFLOW without STATUS.STOP at {unstopped[0]} ps")
     return errors, len(flagged)
 
 
@@ -962,8 +998,8 @@ def limit_checks(scenario, folder, log, expected, registers):
         if drops is None:
             errors.append("OVERFLOW_DROPS not read at the end")
         else:
-            errors += overflow_errors(expected, drops)
-        _, flagged = overflow_status_errors(expected, polls)
+            errors += overflow_errors(expected, drops, log["stops"], scenario.overflow)
+        _, flagged = overflow_status_errors(expected, polls, log["stops"])
         fills = [value for _, name, value in polls if name == "FILL"]
         notes.append(f"OVERFLOW_DROPS {drops}, STATUS.OVERFLOW in {flagged} of {len(fills)} reads, "
                      f"FILL max {max(fills, default=0)}")
@@ -1073,11 +1109,15 @@ def test_long_scenario(request, capsys, simulator, posmodel, scenario):
 @pytest.mark.xfail(strict=True, reason="STATUS.OVERFLOW is never read as set while the writer drops frames: the "
                    "core drives it from the one-cycle drop event, not from the writer's drop state")
 def test_overflow_status(request, simulator, posmodel):
-    """STATUS.OVERFLOW in the reads taken during the overflow scenario."""
-    scenario = next(item for item in LIMIT_SCENARIOS if item.name == "overflow")
-    outcome = scenario_outcome(request, simulator, posmodel, scenario)
-    assert outcome.expected, f"the overflow scenario did not run: {outcome.line}"
-    errors, _ = overflow_status_errors(outcome.expected, read_polls(BUILD / scenario.name / "result.txt"))
+    """STATUS.OVERFLOW in the reads taken during the overflow scenarios."""
+    errors = []
+    for scenario in [item for item in LIMIT_SCENARIOS if item.overflow]:
+        outcome = scenario_outcome(request, simulator, posmodel, scenario)
+        assert outcome.expected, f"the {scenario.name} scenario did not run: {outcome.line}"
+        log = read_source_log(BUILD / scenario.name / "source.log")
+        found, _ = overflow_status_errors(outcome.expected, read_polls(BUILD / scenario.name / "result.txt"),
+                                          log["stops"])
+        errors += [f"{scenario.name}: {error}" for error in found]
     assert not errors, "\n".join(errors)
 
 
@@ -1240,18 +1280,27 @@ def test_limit_checks_catch_planted_faults(tmp_path):
     overflow = 1 << STATUS_BITS["OVERFLOW"] | 1 << STATUS_BITS["STOP"] | 0b11
     polls = [(time_ps, "STATUS", overflow if 45_000_000 < time_ps < 75_000_000 else 0b11)
              for time_ps in range(0, 120_000_000, 5_000_000)]
+    # frames start every 10 us, stop rises at 35 us and falls at 68 us
+    stops = [(0, 1), (1_000, 0), (35_000_000, 1), (68_000_000, 0)]
     good = ["whole"] * 4 + ["abort", "dropped", "dropped"] + ["whole"] * 5
-    assert not overflow_errors(frames(good), 3)
-    errors, flagged = overflow_status_errors(frames(good), polls)
+    assert not overflow_errors(frames(good), 3, stops, 1)
+    errors, flagged = overflow_status_errors(frames(good), polls, stops)
     assert not errors and flagged == 5, errors
+    twice = ["whole"] * 4 + ["abort", "dropped", "dropped"] + ["whole"] * 2 + ["dropped", "dropped", "whole"]
+    repeated = stops + [(85_000_000, 1), (108_000_000, 0)]
+    assert not overflow_errors(frames(twice), 5, repeated, 2)
     planted = {
-        "no overflow": (["whole"] * 12, 0),
-        "whole frame in the run": (["whole"] * 4 + ["abort", "whole", "dropped"] + ["whole"] * 5, 2),
-        "second abort": (["whole"] * 4 + ["abort", "abort", "dropped"] + ["whole"] * 5, 3),
-        "drops miscounted": (good, 2),
+        "no overflow": (["whole"] * 12, 0, stops, 1),
+        "whole frame in the run": (["whole"] * 4 + ["abort", "whole", "dropped"] + ["whole"] * 5, 2, stops, 1),
+        "second abort": (["whole"] * 4 + ["abort", "abort", "dropped"] + ["whole"] * 5, 3, stops, 1),
+        "drops miscounted": (good, 2, stops, 1),
+        "dropped after release": (good, 3, stops[:3] + [(55_000_000, 0)], 1),
+        "stored before release": (good, 3, stops[:3] + [(85_000_000, 0)], 1),
+        "release never seen": (good, 3, stops[:3], 1),
+        "too few overflows": (good, 3, stops, 2),
     }
-    for name, (outcomes, drops) in planted.items():
-        assert overflow_errors(frames(outcomes), drops), f"planted overflow fault '{name}' passed"
+    for name, (outcomes, drops, changes, episodes) in planted.items():
+        assert overflow_errors(frames(outcomes), drops, changes, episodes), f"planted overflow fault '{name}' passed"
     planted = {
         "flag never set": [(t, n, 0b11) for t, n, _ in polls],
         "flag set early": polls + [(1_000_000, "STATUS", overflow)],
@@ -1260,7 +1309,7 @@ def test_limit_checks_catch_planted_faults(tmp_path):
         "flag without stop": polls + [(60_000_000, "STATUS", 1 << STATUS_BITS["OVERFLOW"] | 0b11)],
     }
     for name, reads in planted.items():
-        errors, _ = overflow_status_errors(frames(good), sorted(reads))
+        errors, _ = overflow_status_errors(frames(good), sorted(reads), stops)
         assert errors, f"planted overflow status fault '{name}' passed"
 
     log = {"stops": [(0, 1), (100, 0), (1_000_000, 1), (900_000_000, 0)], "frames": {
