@@ -281,8 +281,9 @@ timing, and run each kind of traffic at full length. They use these testbench se
    * - ``+lane_fault=K``, ``+lane_fault_mode=stuck0|stuck1|noise``, ``+lane_fault_at_ns=T``,
        ``+lane_fault_ns=D``
      - lane K is held at 0 or 1, or carries a random bit every bit time, for D ns from the first
-       IDLE word at or after T ns into traffic (``+lane_fault_power_on``: T ns after time 0). The
-       source log gets ``lane K MODE START END POWER_ON``.
+       IDLE word at or after T ns into traffic (``+lane_fault_power_on``: T ns after time 0,
+       ``+lane_fault_in_frame``: the first word of any kind). The source log gets
+       ``lane K MODE START END POWER_ON``.
    * - ``+poll_us=N``, ``+poll_counters=M``
      - ``tb_top`` reads ``STATUS``, ``FILL`` and the counters in the hex mask (bit 0 is
        ``FRAMES_STORED``) every N µs in traffic and writes ``poll TIME NAME VALUE`` lines. It
@@ -305,7 +306,10 @@ Checks added for these scenarios:
   returns. ``status[0]`` must rise again, without the host, within 600 µs of the lane's return
   (a failed attempt is given up after 65,536 ``rx_clk`` cycles, 437 µs, and training takes
   about 133 µs). After a lane fails on a trained link ``LINK_LOSSES`` is at least 1. The fault
-  counts as a corrupt link word for the frames around it, so the retraining checks apply.
+  counts as a corrupt link word for the frames around it, so the retraining checks apply. Between
+  the fault and the fall of stop after it, an abort may carry damaged octets ahead of its end
+  when it starts with the due frame's header, because the writer stores DATA octets before the
+  CHECK or EOF word that finds the damage. A frame with an FCS, good or bad, must still match.
 * ``LINK_LOSSES`` read at the end must equal the scenario's figure where one is given.
 
 ``test_limit_checks_catch_planted_faults`` shows each of these checks failing on made-up frame
@@ -313,7 +317,7 @@ outcomes, reads and pin changes. The states below are from ``POS_TB_PARALLEL=2 p
 -q -rxX tests/test_top.py tests/test_linkgen.py -m "not four_state"`` on the testbench of
 ``97248f4`` and the RTL of ``3f9eefe``: 50 passed, 26 of them in ``tests/test_top.py``, and 2
 expected failures (``all_escape`` and ``test_overflow_status``) in 184 s. Each of the six
-scenarios took 5 to 40 s.
+scenarios took 5 to 40 s, and ``lane_stuck_in_frame``, added after that run, 18 s.
 
 .. list-table::
    :header-rows: 1
@@ -352,6 +356,12 @@ scenarios took 5 to 40 s.
      - dead lane in traffic
      - passing: ``STATUS`` 0x1D (clock present, link down, stop) while the lane is dead,
        ``LINK_LOSSES`` 1, link trained 81 µs after the lane returned
+   * - lane_stuck_in_frame
+     - lane 9 held at 1 for 100 µs from inside the third of 12 jumbo frames, then 20 mixed frames
+     - dead lane inside a frame
+     - passing: the third frame aborted after 5,377 of its 9,700 line octets, damaged from
+       octet 5,061, every other frame whole, ``LINK_LOSSES`` 1, link trained 35 µs after the lane
+       returned
    * - lane_noise_power_on
      - lane 11 carries noise for 400 µs from power-on, then 20 mixed frames
      - dead lane in training
@@ -397,9 +407,6 @@ their first frame.
 
 Not covered here:
 
-* A lane that dies inside a frame. The fault starts on an IDLE word, because a lane that fails
-  inside a frame stores damaged octets ahead of the abort, and the frame checks take an abort
-  only with a true prefix of its frame.
 * Skew drifting over a whole bit. ``skew_drift`` run with ``POS_TB_PLUSARGS="+skew_fixed_ps=0
   +skew_drift_ps=1666 +skew_drift_us=33.4 +poll_counters=80"`` (lanes drifting from 0 to
   1,666 ps and back every 33.4 µs, 100 ppm) lost the link 3 times in 340 µs of traffic, each 1 to

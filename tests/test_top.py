@@ -266,6 +266,11 @@ LIMIT_SCENARIOS = [
              {**CLOCKS, **AFTER_EVENT, **LIMIT_READS, "poll_us": 20, "poll_counters": "80", "lane_fault": 5,
               "lane_fault_mode": "stuck0", "lane_fault_at_ns": 20000, "lane_fault_ns": 300000},
              lane_fault=True, limit_us=2000),
+    Scenario("lane_stuck_in_frame", "one ingress lane held at 1 inside a jumbo frame: aborts, never a good FCS "
+             "over damage", ["--jumbo --count 12 --seed 81", "--mix --count 20 --seed 82"],
+             {**CLOCKS, **AFTER_EVENT, **LIMIT_READS, "poll_us": 20, "poll_counters": "80", "lane_fault": 9,
+              "lane_fault_mode": "stuck1", "lane_fault_at_ns": 20000, "lane_fault_ns": 100000,
+              "lane_fault_in_frame": None}, lane_fault=True, limit_us=2000),
     Scenario("lane_noise_power_on", "one ingress lane of pure noise from power-on, training without the host",
              ["--mix --count 20 --seed 78 --gap 2"],
              {**CLOCKS, **LIMIT_READS, "poll_counters": "80", "lane_fault": 11, "lane_fault_mode": "noise",
@@ -456,16 +461,19 @@ def is_prefix_abort(received, expected):
     return expected.escaped.startswith(content) and len(content) < len(expected.escaped)
 
 
-def match(expected, received, resets=()):
+def match(expected, received, resets=(), damaged=()):
     """Pair line frames with expected frames in order. Returns the list of errors. An abort, or a
     frame with a bad FCS or too short, that overlaps a tx or board reset may carry the lanes' output
     during the reset behind a prefix: the specification lets a reset cut the frame on the line into
-    one without a valid end, never one with a good FCS."""
+    one without a valid end, never one with a good FCS. An abort that overlaps a lane failing inside
+    a frame may carry the damaged octets stored ahead of the link error."""
     errors = []
     index = 0
     for number, frame in enumerate(received):
         during_reset = frame.state in ("abort", "fcs", "short") and any(start <= frame.end_ps and frame.start_ps <= end
                                                       for start, end in resets)
+        during_reset |= frame.state == "abort" and any(start <= frame.end_ps and frame.start_ps <= end
+                                                       for start, end in damaged)
         if during_reset:
             target = expected[index] if index < len(expected) else None
             if target is not None and target.tolerance in ("may-abort", "cut") and \
@@ -673,7 +681,9 @@ def analyse(scenario, folder, traffic, scramble=True):
 
     resets = [(start, end + 30_000_000) for kind, start, end in result["events"]
               if kind in ("soft_reset_tx", "board_reset")]
-    errors += match(expected, received, resets)
+    damaged = [(lane["start"] - INGRESS_REACH_PS, first_fall(log["stops"], lane["start"]) or float("inf"))
+               for lane in log["lanes"] if not lane["power_on"]]
+    errors += match(expected, received, resets, damaged)
     errors += window_errors(expected)
     if scenario.retrain:
         after = [item for item in expected if retrained and item.sof_ps > min(retrained)]
@@ -1336,6 +1346,23 @@ def test_limit_checks_catch_planted_faults(tmp_path):
     for name, (status, levels, losses) in planted.items():
         errors, _ = lane_fault_errors(fault, sorted(status), levels, losses)
         assert errors, f"planted lane fault '{name}' passed"
+
+    # an abort with damaged octets is taken only while a lane is dead, and never a frame with an FCS
+    def due():
+        item = Expected(0, "ok", b"\xff\x03\x00\x21" + bytes(range(40)), sof_ps=0, eof_ps=1_000_000)
+        item.tolerance = "may-abort"
+        return [item]
+
+    damaged = b"\xff\x03\x00\x21" + bytes(range(10)) + b"\x55"
+    window = [(0, 50_000_000)]
+    assert not match(due(), [LineFrame("abort", damaged, 0, 15, 2_000_000, 3_000_000)], (), window)
+    planted = {
+        "outside the window": ([LineFrame("abort", damaged, 0, 15, 60_000_000, 61_000_000)], window),
+        "good FCS": ([LineFrame("ok", damaged, 0, 15, 2_000_000, 3_000_000)], window),
+        "bad FCS": ([LineFrame("fcs", damaged, 0, 15, 2_000_000, 3_000_000)], window),
+    }
+    for name, (received, windows) in planted.items():
+        assert match(due(), received, (), windows), f"planted damaged frame '{name}' passed"
 
     (tmp_path / "result.txt").write_text("poll 5 STATUS 3\n")
     scenario = Scenario("limits", "", [], link_losses=0)

@@ -38,12 +38,13 @@ module tb_source (
   integer drift_now_ps = 0;
 
   // one lane with no eye: held at 0 or 1, or a random bit every bit time, from the first IDLE
-  // word at or after the given time
+  // word at or after the given time, or from the first word with +lane_fault_in_frame
   integer fault_lane = -1;
   string fault_mode = "";
   integer fault_at_ns = 0;
   integer fault_ns = 0;
   bit fault_power_on = 1'b0;
+  bit fault_in_frame = 1'b0;
   real fault_start = -1.0;
   real fault_end = -1.0;
   bit fault_active = 1'b0;
@@ -315,7 +316,8 @@ module tb_source (
 
   // one word, cut short when the pull point falls inside it
   task automatic send_word(input logic [127:0] word, input int frame, input int word_index);
-    if (fault_lane >= 0 && !fault_active && fault_start >= 0.0 && bit_time >= fault_start && frame < 0) begin
+    if (fault_lane >= 0 && !fault_active && fault_start >= 0.0 && bit_time >= fault_start &&
+        (frame < 0 || fault_in_frame)) begin
       fault_active = 1'b1;
       fault_start = bit_time;
       fault_end = fault_start + fault_ns * 1000.0;
@@ -420,6 +422,7 @@ module tb_source (
     void'($value$plusargs("lane_fault_ns=%d", fault_ns));
     void'($value$plusargs("lane_fault_seed=%d", fault_seed));
     fault_power_on = $test$plusargs("lane_fault_power_on");
+    fault_in_frame = $test$plusargs("lane_fault_in_frame");
     for (int i = 0; i < PULLS; i++) begin
       string text;
       if (!$value$plusargs($sformatf("pull%0d=%%s", i), text))
