@@ -314,10 +314,10 @@ Checks added for these scenarios:
 
 ``test_limit_checks_catch_planted_faults`` shows each of these checks failing on made-up frame
 outcomes, reads and pin changes. The states below are from ``POS_TB_PARALLEL=2 python3 -m pytest
--q -rxX tests/test_top.py tests/test_linkgen.py -m "not four_state"`` on the testbench of
-``97248f4`` and the RTL of ``3f9eefe``: 50 passed, 26 of them in ``tests/test_top.py``, and 2
-expected failures (``all_escape`` and ``test_overflow_status``) in 184 s. Each of the six
-scenarios took 5 to 40 s, and ``lane_stuck_in_frame``, added after that run, 18 s.
+-q -rxX tests/test_top.py tests/test_linkgen.py -m "not four_state"`` on commit ``6f8a806``,
+whose RTL is that of ``3f9eefe``: 51 passed, 27 of them in ``tests/test_top.py``, and 2 expected
+failures (``all_escape`` and ``test_overflow_status``) in 139 s. Each of the seven scenarios took
+5 to 35 s.
 
 .. list-table::
    :header-rows: 1
