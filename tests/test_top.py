@@ -840,6 +840,8 @@ STATUS_BITS = {"RX_CLOCK": 0, "LINK_TRAINED": 1, "STOP": 2, "OVERFLOW": 6}
 RETRAIN_LIMIT_PS = 437_000_000 + 133_000_000 + 30_000_000
 # decoder, link-lost flag and stop: the link is down well inside this time after a lane fails
 LOSS_DETECT_PS = 2_000_000
+# a frame's SOF at the pins and the fall of stop are told apart only beyond the link and writer delays
+RELEASE_MARGIN_PS = 2_000_000
 
 
 def read_polls(path):
@@ -920,11 +922,11 @@ def overflow_errors(expected, drops, stops, episodes):
         if release is None:
             errors.append(f"stop never fell after the overflow at frame {run[0].ordinal}")
             continue
-        late = [item.ordinal for item in run if item.sof_ps > release + LOSS_DETECT_PS]
+        late = [item.ordinal for item in run if item.sof_ps > release + RELEASE_MARGIN_PS]
         if late:
             errors.append(f"frames {late} dropped although they started after stop fell at {release} ps")
         position = expected.index(run[-1]) + 1
-        if position < len(expected) and expected[position].sof_ps < release - LOSS_DETECT_PS:
+        if position < len(expected) and expected[position].sof_ps < release - RELEASE_MARGIN_PS:
             errors.append(f"frame {expected[position].ordinal} stored from {expected[position].sof_ps} ps, "
                           f"before stop fell at {release} ps")
     lost = sum(len(run) for run in runs)
@@ -943,7 +945,7 @@ def overflow_status_errors(expected, polls, stops):
     windows = []
     for run in runs:
         release = first_fall(stops, run[0].sof_ps)
-        windows.append((run[0].sof_ps, float("inf") if release is None else release + LOSS_DETECT_PS))
+        windows.append((run[0].sof_ps, float("inf") if release is None else release + RELEASE_MARGIN_PS))
     status = [(time_ps, value) for time_ps, name, value in polls if name == "STATUS"]
     flagged = [time_ps for time_ps, value in status if value >> STATUS_BITS["OVERFLOW"] & 1]
     if not flagged:
@@ -984,10 +986,10 @@ def lane_fault_errors(fault, polls, pins, losses):
         errors.append("no STATUS read while the lane was dead")
 
     # status[0] is the trained link and status[2] stop
-    level = lambda time_ps, bit: next((value >> bit & 1 for moment, value in reversed(pins) if moment <= time_ps), 0)
-    if level(end, 0) or not level(end, 2):
-        errors.append(f"status pins 0b{next((v for m, v in reversed(pins) if m <= end), 0):04b} when the lane "
-                      f"returned at {end} ps: the link must be down and stop asserted")
+    returned = next((value for moment, value in reversed(pins) if moment <= end), 0)
+    if returned & 0b0001 or not returned & 0b0100:
+        errors.append(f"status pins 0b{returned:04b} when the lane returned at {end} ps: the link must be "
+                      f"down and stop asserted")
     trained = next((moment for moment, value in pins if moment > end and value & 1), None)
     if trained is None:
         errors.append("status[0] never rose after the lane returned, the link did not train again")
