@@ -12,18 +12,18 @@ between two frames while the second was already in the buffer.
 Run
 ===
 
-The runs were made on 2026-12-21 from a clean clone of commit ``97248f4``, whose RTL is that of
+The runs were made on 2026-12-21 from a clean clone of commit ``d03d26a``, whose RTL is that of
 ``3f9eefe``, with::
 
     make long
 
 which runs ``POS_LONG=1 POS_TB_PARALLEL=2 POS_TB_JOBS=2 python3 -m pytest -q -p no:cacheprovider
--rxX tests/test_top.py -k long``, two simulations side by side. The session took 16 min 36 s and
+-rxX tests/test_top.py -k long``, two simulations side by side. The session took 14 min 34 s and
 ended with 2 passed and 5 expected failures, one of them ``long_dr5_pulls``, which is a pulled
 clock run and not part of this record. The clocks are those of the CI scenarios: rx 40 ppm
-fast, reference 60 ppm slow, oscillator 25 ppm fast, lanes skewed by 0 to 1,665 ps. An earlier
-session on ``b3242ee``, before the expected failures were listed, gave the same figures for every
-run.
+fast, reference 60 ppm slow, oscillator 25 ppm fast, lanes skewed by 0 to 1,665 ps. Earlier
+sessions on ``b3242ee``, before the expected failures were listed, and on ``97248f4`` gave the
+same figures for every run, apart from the wall times.
 
 Results
 =======
@@ -32,12 +32,12 @@ Results
 Run                Frames   Line      Stop         Backlog gaps  Worst       Wall
                    whole    time      episodes                   latency     time
 =================  =======  ========  ===========  ============  ==========  =====
-long_all_escape    6,040    12.58 ms  38           1 of 6,009    861 ns      359 s
-long_shortest      70,320   5.37 ms   0            5 of 70,182   854 ns      167 s
-long_jumbo         1,270    10.93 ms  10           0 of 1,253    857 ns      349 s
-long_mixed         12,400   18.66 ms  33           1 of 12,300   900 ns      538 s
-long_backlog       20,252   1.77 ms   0            1 of 3,274    854 ns      49 s
-long_after_stop    365      0.81 ms   1            0 of 363      854 ns      20 s
+long_all_escape    6,040    12.58 ms  38           1 of 6,009    861 ns      309 s
+long_shortest      70,320   5.37 ms   0            5 of 70,182   854 ns      119 s
+long_jumbo         1,270    10.93 ms  10           0 of 1,253    857 ns      330 s
+long_mixed         12,400   18.66 ms  33           1 of 12,300   900 ns      465 s
+long_backlog       20,252   1.77 ms   0            1 of 3,274    854 ns      40 s
+long_after_stop    365      0.81 ms   1            0 of 363      854 ns      18 s
 =================  =======  ========  ===========  ============  ==========  =====
 
 Line time is the simulated time from power-on to the end of the run. A stop episode is a rise of
@@ -49,10 +49,8 @@ end of every run, and ``FRAMES_SENT`` equalled the frames whole.
 
 ``long_after_stop`` saw the source spend 3,526 words after stop in one episode, against a floor
 of 3,501 (4,096 less a jumbo frame), and ``long_shortest`` ran its sequence numbers across the
-wrap at 65,536. Re-reading the outputs with the analysis of ``5edba70`` gave a
-jumbo payload rate on the ingress link of 1,161.7 MB/s in ``long_jumbo``, ``long_mixed``,
-``long_all_escape`` and ``long_backlog``, against 1,161.6 MB/s for 595 words a frame at the
-nominal clock (the rx clock was 40 ppm fast).
+wrap at 65,536. Every run reported a jumbo payload rate on the ingress link of 1,161.7 MB/s,
+against 1,161.6 MB/s for 595 words a frame at the nominal clock (the rx clock was 40 ppm fast).
 
 Gaps
 ====
