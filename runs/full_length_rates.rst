@@ -6,8 +6,8 @@ The full-length runs put each kind of traffic through the whole design in Verila
 ingress link's full rate and with a backlog in the buffer, and compare every frame on the egress
 lanes, de-stuffed by ``tools/destuff.py``, with the reference model. No run counted an underrun,
 every frame of the six runs below was whole and bit-exact, and the worst first-octet latency was
-900 ns against the 2 µs budget. Four runs fail the full line check: the line carried a few idle octets
-between two frames while the second was already in the buffer.
+900 ns against the 2 µs budget. Four runs fail the full line check, because the line carried a
+few idle octets between two frames while the second was already in the buffer.
 
 Run
 ===
