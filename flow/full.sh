@@ -6,15 +6,23 @@ top=camelback_pos_top
 dir=$out/seed$seed
 mkdir -p "$dir"
 
-# the figures run keeps a report of a design that misses; the sign-off run does not
+rm -f "$dir/report.json" "$dir/routed.json" "$dir/$top.config" "$dir/$top.bit" "$dir/summary.txt"
+
+# The sign-off run fails on a missed clock, but nextpnr still writes its report, routed design
+# and configuration, so the figures below are made for it too and its status is kept for the end.
 allow=--timing-allow-fail
 [ "$mode" = signoff ] && allow=
 
+placed=0
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
   --lpf constraints/camelback_pos.lpf --json "$out/$top.json" \
   --placer static --seed "$seed" $allow \
   --report "$dir/report.json" --detailed-timing-report \
-  --write "$dir/routed.json" --textcfg "$dir/$top.config" -l "$dir/pnr.log"
+  --write "$dir/routed.json" --textcfg "$dir/$top.config" -l "$dir/pnr.log" || placed=$?
+if [ ! -f "$dir/routed.json" ] || [ ! -f "$dir/$top.config" ]; then
+  echo "nextpnr-ecp5 stopped without a routed design (status $placed)"
+  exit 1
+fi
 
 ecppack --compress "$dir/$top.config" "$dir/$top.bit"
 python3 flow/placement_png.py "$dir/routed.json" "$dir/placement.png" > "$dir/placement_legend.txt"
@@ -34,3 +42,4 @@ fi
 if [ "$status" -ne 0 ] && { [ "$mode" = signoff ] || ! grep -q MISSED "$dir/summary.txt"; }; then
   exit "$status"
 fi
+exit "$placed"

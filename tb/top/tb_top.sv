@@ -91,6 +91,12 @@ module tb_top;
   logic [31:0] write_value[WRITES];
   integer lead_value = 28;
 
+  // STATUS, FILL and the counters in the mask read in traffic, for runs without SPI events
+  integer poll_us = 0;
+  logic [31:0] poll_counters = 32'h0;
+  bit polling = 1'b0;
+  bit poll_busy = 1'b0;
+
   integer failures = 0;
   real traffic_start = 0.0;
 
@@ -388,9 +394,17 @@ module tb_top;
       line_faults++;
   end
 
-  always @(posedge dut.clk_tx)
-    if ((dut.rst_tx === 1'b1 || dut.tx_path.fifo.tx_reset === 1'b1) && dut.tx_path.fifo.pop === 1'b1)
+  // The line's read request is a register, so a request made just before the FIFO enters reset
+  // reaches it in the first reset cycle, where the reset holds the FIFO. Only a request made while
+  // the reset was already on is a fault.
+  bit line_reset_seen = 1'b0;
+
+  always @(posedge dut.clk_tx) begin
+    if (line_reset_seen && (dut.rst_tx === 1'b1 || dut.tx_path.fifo.tx_reset === 1'b1) &&
+        dut.tx_path.fifo.pop === 1'b1)
       line_faults++;
+    line_reset_seen = dut.rst_tx === 1'b1 || dut.tx_path.fifo.tx_reset === 1'b1;
+  end
 
   always @(posedge dut.clk_reg)
     if (dut.rst_reg === 1'b1 && (spi_miso !== 1'b0 || dut.regs.addr_valid === 1'b1 ||
@@ -402,6 +416,24 @@ module tb_top;
           $sformatf("faults link %0d stop %0d line %0d spi %0d, resets rx %0d core %0d tx %0d reg %0d",
                     link_faults, stop_faults, line_faults, spi_faults, rx_resets, core_resets, tx_resets,
                     reg_resets));
+  endtask
+
+  task automatic poll();
+    logic [31:0] value;
+    while (polling) begin
+      poll_busy = 1'b1;
+      spi.read(STATUS, value);
+      note($sformatf("poll %0d STATUS %0d", longint'(spi.last_rise), value));
+      spi.read(FILL, value);
+      note($sformatf("poll %0d FILL %0d", longint'(spi.last_rise), value));
+      for (int i = 0; i < COUNTERS; i++)
+        if (poll_counters[i]) begin
+          spi.read(FIRST_COUNTER + 7'(i), value);
+          note($sformatf("poll %0d %s %0d", longint'(spi.last_rise), counter_name(i), value));
+        end
+      poll_busy = 1'b0;
+      #(longint'(poll_us) * 1000000);
+    end
   endtask
 
   // four-state check of the control outputs
@@ -470,6 +502,8 @@ module tb_top;
       end
       write_count++;
     end
+    void'($value$plusargs("poll_us=%d", poll_us));
+    void'($value$plusargs("poll_counters=%h", poll_counters));
     early_traffic = $test$plusargs("early_traffic");
     scramble = !$test$plusargs("no_scramble");
     if (result_path != "") begin
@@ -520,6 +554,8 @@ module tb_top;
     while (value !== 0) begin
       while (framer.idle_run < drain_words || stop_p !== 1'b0 || status[0] !== 1'b1)
         #(100000);
+      polling = 1'b0;
+      wait (!poll_busy);
       // a line idle for the drain time can still have frames in the buffer, for instance while
       // the rest of a frame cut by training goes out as flags
       spi.read(FILL, value);
@@ -538,6 +574,14 @@ module tb_top;
     #(longint'(limit_us) * 1000000);
     check("time_limit", 1'b0, $sformatf("%0d us", limit_us));
     finish("timeout");
+  end
+
+  // reads in traffic, while the main process has no SPI access to make
+  initial begin
+    wait (traffic_started === 1'b1);
+    polling = poll_us > 0;
+    if (polling)
+      poll();
   end
 
 endmodule
