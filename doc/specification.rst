@@ -550,6 +550,14 @@ frame with an abort, stop is asserted, and the core asserts ``rx_rst``. When the
 the core restarts the rx gearing (ECLKSYNCB STOP, CLKDIVF RST, then the ``rx_rst`` release) with
 the monitor masked, the lanes train, and stop is released. No host access is needed.
 
+The lanes, the deskew and the decoder hold 6 or 7 link words that only the forwarded clock moves
+on, and runt edges cannot complete a legal word. A pull therefore cuts the frame whose EOF has not
+reached the link FIFO at the last regular clock edge, which includes a frame whose EOF ends just
+before the pull. That frame is missing if its SOF had not reached the FIFO either, and otherwise it
+ends with an abort. A frame cut before 4 of its payload octets were stored goes out as its header,
+the zero fill of a stored abort and the abort sequence. Every other frame arrives whole, and so
+does every frame sent after the link has retrained.
+
 The open frame is closed within 1 µs of the last good word. With the buffer empty its abort is on
 the line within 1 µs of the last ingress clock edge (see Sizes).
 

@@ -189,6 +189,10 @@ SCENARIOS = [
     Scenario("pulled_clock", "DR-5, DR-6: rx clock pulled mid-frame with runts, abort within 1 us, retraining",
              ["--length 3000 --count 2 --gap 200 --seed 38", "--mix --count 10 --seed 39"],
              {**CLOCKS, **AFTER_EVENT, "pull0": "1:120:3:4000:3"}, abort_time=True),
+    Scenario("dr5_pulls", "DR-5, DR-6: one pull with runts each between frames and at SOF, DATA, CHECK and EOF",
+             ["--length 600 --count 12 --gap 300 --seed 48"],
+             {**CLOCKS, "pull0": "at2000:3000:2", "pull1": "2:0:2:3000:3", "pull2": "4:10:5:3000:2",
+              "pull3": "6:33:4:3000:3", "pull4": "8:40:1:3000:2"}, abort_time=True, limit_us=1200),
     Scenario("late_rx_clock", "DR-6: forwarded clock that starts after configuration",
              ["--mix --count 10 --seed 40"], {**CLOCKS, "rx_start_ns": 30000}),
 ]
@@ -203,13 +207,13 @@ LONG_SCENARIOS = [
     Scenario("long_after_stop", "requirement: the source spends its 64 KiB after stop",
              ["--after-stop --mix --all-escape --seed 54"], dict(CLOCKS), full_line=True, after_stop=True,
              limit_us=8000, wall_s=7200),
-    Scenario("long_dr5_pulls", "DR-5, DR-6: pulls with runts at SOF, DATA, CHECK, last DATA, EOF, between frames",
-             ["--length 1000 --count 14 --gap 300 --seed 55"],
-             {**CLOCKS, "pull0": "1:0:2:3000:2", "pull1": "3:10:5:3000:3", "pull2": "5:34:4:3000:2",
-              "pull3": "7:65:1:3000:3", "pull4": "9:66:6:3000:2", "pull5": "11:67:0:50000:3"},
-             limit_us=2000, wall_s=7200,
-             xfail="after six pulls with runt edges, 5 of 14 frames end aborted and 1 is missing, and "
-                   "frames sent after a retrain are not all whole; no frame has a bad or good-but-damaged FCS"),
+    Scenario("long_dr5_pulls", "DR-5, DR-6: pulls with runts between frames, at SOF, behind SOF, at DATA, CHECK, "
+                               "last DATA and EOF, and right after EOF",
+             ["--length 1000 --count 18 --gap 300 --seed 55"],
+             {**CLOCKS, "pull0": "at2000:3000:2", "pull1": "2:0:2:3000:2", "pull2": "4:7:3:3000:3",
+              "pull3": "6:10:5:3000:3", "pull4": "8:33:4:3000:2", "pull5": "10:64:1:3000:3",
+              "pull6": "12:65:6:3000:2", "pull7": "14:66:0:50000:3"},
+             abort_time=True, limit_us=2000, wall_s=7200),
 ]
 
 
@@ -381,13 +385,24 @@ class Expected:
     windows: list = field(default_factory=list)
 
 
+def unescaped_length(escaped):
+    return len(escaped) - escaped.count(b"\x7d")
+
+
 def is_prefix_abort(received, expected):
-    """An abort or a cut that carries a true prefix of the frame and nothing else."""
+    """An abort or a cut that carries a true prefix of the frame and nothing else. A frame closed by
+    an abort within its first four payload octets is stored with zero fill up to 8 octets, and that
+    fill goes out ahead of the abort."""
     if received.state != "abort":
         return False
     content = received.escaped
     if content.endswith(b"\x7d") and expected.escaped.startswith(content[:-1]):
         return True
+    if content.endswith(b"\x7d") and unescaped_length(content[:-1]) == 8:
+        for fill in range(1, 5):
+            kept = content[:-1 - fill]
+            if content[-1 - fill:-1] == bytes(fill) and expected.escaped.startswith(kept):
+                return True
     return expected.escaped.startswith(content) and len(content) < len(expected.escaped)
 
 
@@ -487,7 +502,10 @@ def apply_windows(expected, events, pulls, stops, raws=()):
     for pull in pulls:
         resume = first_fall(stops, pull["end"])
         resume = float("inf") if resume is None else resume
-        windows.append(("pull", pull["last_edge"], pull["end"], lambda item, s=pull["last_edge"], r=resume:
+        # the words in the ingress pipeline when the clock stops are lost whatever runts follow, so
+        # the reach counts from the start of the pull
+        stopped = min(pull["start"], pull["last_edge"])
+        windows.append(("pull", pull["last_edge"], pull["end"], lambda item, s=stopped, r=resume:
                         (item.eof_ps or item.sof_ps) > s - INGRESS_REACH_PS and item.sof_ps < r))
     for item in expected:
         item.windows = [window for window in windows if window[3](item)]
@@ -611,7 +629,9 @@ def analyse(scenario, folder, traffic, scramble=True):
         if kind == "soft_reset_tx":
             continue
         resume = first_fall(log["stops"], end)
-        after = [item for item in expected if resume is not None and item.sof_ps > resume]
+        # a frame that a later event reaches is judged by that event
+        after = [item for item in expected if resume is not None and item.sof_ps > resume
+                 and not item.windows and item.tolerance != "cut"]
         if resume is None:
             errors.append(f"stop_p did not fall after the {kind} at {start} ps, the link did not retrain")
         elif len(after) < 3:
@@ -668,16 +688,22 @@ def analyse(scenario, folder, traffic, scramble=True):
 
     # abort on the line after a pulled clock
     if scenario.abort_time:
+        timed = 0
         for number, pull in enumerate(log["pulls"]):
-            cut = [item for item in expected if item.tolerance == "cut"]
-            aborted = [item for item in cut if item.outcome == "abort" and item.received.end_ps > pull["last_edge"]]
+            # the frame that had begun at the pins and was still open on the line when the clock stopped;
+            # a pull between frames or inside a SOF leaves none
+            aborted = [item for item in expected if item.outcome == "abort"
+                       and item.sof_ps < pull["last_edge"] < item.received.end_ps]
             if not aborted:
-                errors.append(f"pull {number}: no abort on the line for the cut frame")
+                notes.append(f"pull {number} cut no frame on the line")
                 continue
+            timed += 1
             delay = aborted[0].received.end_ps - pull["last_edge"]
             notes.append(f"abort {delay / 1000:.0f} ns after the last rx edge")
             if delay > ABORT_LIMIT_NS * 1000:
                 errors.append(f"pull {number}: abort on the line {delay / 1000:.0f} ns after the last rx edge")
+        if not timed:
+            errors.append("no pull cut a frame on the line, the abort time was not measured")
 
     # the line stays busy while the buffer holds whole frames
     if scenario.full_line:

@@ -219,6 +219,69 @@ The monitor is ignored outside RUN. ``lf_hold`` rises one cycle before ``rx_rst_
 reset puts the sequencer in HOLD, so the rx domain is held for the whole core reset and retrains
 after it. At power-up with no forwarded clock it waits in HOLD.
 
+Pulled clock
+============
+
+When the forwarded clock stops, the IDDRX2F, the gearbox, the deskew and the decoder stop with it,
+and the link words inside them never reach the link FIFO. Every word that did reach it is read,
+because the FIFO shows a word to the core within about 4 core cycles and the reader stops only
+after the monitor has counted 8. Runt edges move the frozen pipeline by a cycle or two at most and
+fill it with octets that never form a legal word, so they add nothing.
+
+The frame that a pull cuts is therefore the one whose EOF had not reached the link FIFO at the
+last regular clock edge. It is missing if its SOF had not reached the FIFO either, and otherwise
+the writer closes it with an abort when ``trained`` falls with the rx reset. A pull right after the
+last bit of an EOF cuts that frame. A pull in a gap of a few words cuts nothing. The top-level
+scenario ``long_dr5_pulls`` (RTL of commit 3f9eefe, 1,000-octet frames of 66 link words) shows the
+pipeline holding 6 or 7 whole link words at the moment of the pull:
+
+===================  =====  ===========  ============  ===============================  ==========
+Pull                 Frame  Words sent   DATA words    Line                             Abort
+                            whole        stored                                         after
+===================  =====  ===========  ============  ===============================  ==========
+in a gap, 1.1 us     none                              no frame lost
+after an EOF
+SOF, bit 2           2      0                          missing
+word 7               4      7            0             abort: header, 4 fill octets     503 ns
+DATA, word 10        6      10           3             abort after 48 payload octets    563 ns
+CHECK, word 33       8      33           26            abort after 416 payload octets   774 ns
+last DATA, word 64   10     64           56            abort after 896 payload octets   618 ns
+EOF, word 65         12     65           56            abort after 896 payload octets   681 ns
+right after the EOF  14     66           57            abort after 912 payload octets   538 ns
+===================  =====  ===========  ============  ===============================  ==========
+
+Every other frame arrived whole, including every frame sent after each of the eight retrains, and
+no frame left with a good or a bad FCS over damage. The abort times are taken from the last edge
+of the forwarded clock, runts included.
+
+The first form of that scenario failed with 5 of 14 frames aborted and 1 missing. Traced frame by
+frame, the RTL behaved as above, and the failures came from the test.
+
+* Two pulls came right after an EOF, whose frames the pipeline held, so those frames were aborted
+  as they must be. The pull points were also off by one word: word 34 of a 66-word frame is the
+  DATA word after the CHECK and word 65 is the EOF, so neither the CHECK nor the last DATA word was
+  pulled and no pull fell in a gap. The points are now the ones in the table.
+* The check that every frame sent after a retrain arrives whole also counted the frames that the
+  later pulls cut, and the last pull left only two frames behind it. A frame that a later event
+  reaches is now judged by that event, and three frames follow the last pull.
+* The frame pulled behind its SOF (word 7 above) was stored as its prefix alone, which the writer
+  fills with zero octets to the 8 octets of the shortest stored frame. The line then carries the
+  header, the fill and the abort, which the framer drops like any abort. The check took the fill for
+  foreign octets, and now accepts up to 4 zero octets ahead of the abort of a frame of 8 stored
+  octets.
+* With 5 runts the last runt edge can come 600 ns after the clock stops. The check counted the
+  ingress reach of 30 words from the last runt instead of the last regular edge, which would have
+  left a frame whose EOF was in the pipeline outside the window. It now counts from the start of
+  the pull.
+* The abort time was taken against the first cut frame after each pull, which with several pulls
+  is a later pull's frame. It is now taken for the frame that was open on the line when the clock
+  stopped, and a scenario fails if no pull left such a frame.
+
+The CI scenario ``dr5_pulls`` makes one pull each in a gap and at SOF, DATA, CHECK and EOF, with 2
+or 3 runts, in about 20 s of wall time. Six further runs of eight pulls each with 5 runts, other
+runt and skew seeds and 600-octet frames also passed, with aborts 326 to 754 ns after the last
+edge.
+
 Latency
 =======
 
