@@ -43,32 +43,38 @@ module pos_async_fifo #(
   pos_reset_sync rd_reset_sync (.clk(rd_clk), .rst_in(rd_rst | wr_rst), .rst_out(rd_stop));
 
   logic [WIDTH-1:0] mem [DEPTH];
-  logic [PW-1:0]    wr_bin, wr_bin_next, wr_gray, wr_gray_next, wr_rd_gray;
+  logic [PW-1:0]    wr_bin, wr_gray, wr_bin_ahead, wr_gray_ahead, wr_rd_gray, wr_full_mark;
   logic [PW-1:0]    rd_bin, rd_gray, rd_wr_gray;
   logic             wr_accept, rd_empty, rd_fetch;
 
-  // write side; full is registered from the pointer after this cycle's
-  // write, so it can be late to clear but never late to set
+  // Write side. Full is registered from the pointer after this cycle's write, so it can be late
+  // to clear but never late to set. The pointer one step ahead is kept in registers, so the
+  // write enable only selects between two compares that are ready early.
   pos_sync2 #(.WIDTH(PW)) rd_to_wr (.clk(wr_clk), .rst(wr_stop), .d(rd_gray), .q(wr_rd_gray));
 
   assign wr_accept    = wr_en && wr_ready && !wr_full;
-  assign wr_bin_next  = wr_bin + 1'b1;
-  assign wr_gray_next = wr_accept ? to_gray(wr_bin_next) : wr_gray;
+  assign wr_full_mark = {~wr_rd_gray[PW-1:PW-2], wr_rd_gray[PW-3:0]};
   assign wr_ptr       = wr_bin;
 
   always_ff @(posedge wr_clk or posedge wr_stop) begin
     if (wr_stop) begin
-      wr_ready  <= 1'b0;
-      wr_full   <= 1'b0;
-      wr_bin    <= '0;
-      wr_gray   <= '0;
-      wr_rd_ptr <= '0;
+      wr_ready      <= 1'b0;
+      wr_full       <= 1'b0;
+      wr_bin        <= '0;
+      wr_gray       <= '0;
+      wr_bin_ahead  <= PW'(1);
+      wr_gray_ahead <= PW'(1);
+      wr_rd_ptr     <= '0;
     end else begin
       wr_ready  <= 1'b1;
-      wr_full   <= wr_gray_next == {~wr_rd_gray[PW-1:PW-2], wr_rd_gray[PW-3:0]};
+      wr_full   <= wr_accept ? wr_gray_ahead == wr_full_mark : wr_gray == wr_full_mark;
       wr_rd_ptr <= from_gray(wr_rd_gray);
-      wr_gray   <= wr_gray_next;
-      if (wr_accept) wr_bin <= wr_bin_next;
+      if (wr_accept) begin
+        wr_bin        <= wr_bin_ahead;
+        wr_gray       <= wr_gray_ahead;
+        wr_bin_ahead  <= wr_bin_ahead + 1'b1;
+        wr_gray_ahead <= to_gray(wr_bin_ahead + 1'b1);
+      end
     end
   end
 

@@ -21,6 +21,7 @@ module pos_rx_deskew #(
   logic [2:0]        cycle;
   logic [3:0]        count;
   logic [LANES-1:0]  marker_in, stamped;
+  logic              all_stamped;
   logic [4:0]        stamp [LANES];
   logic [4:0]        scan_stamp, latest;
   logic [2:0]        start_cycle;
@@ -28,7 +29,7 @@ module pos_rx_deskew #(
   logic [1:0]        scan_valid;
 
   logic              flush, run, apply, take, overflow_seen;
-  logic              evaluate, ready_seen, marker_seen;
+  logic              ready_seen, marker_seen;
   logic [LANES-1:0]  nonempty, head_marker, lane_marker_seen, pop, overflow;
 
   assign flush = !enable || realign || overflow_seen;
@@ -57,6 +58,7 @@ module pos_rx_deskew #(
       cycle         <= '0;
       count         <= '0;
       stamped       <= '0;
+      all_stamped   <= 1'b0;
       latest_offset <= '0;
       latest        <= '0;
       start_cycle   <= '0;
@@ -64,9 +66,10 @@ module pos_rx_deskew #(
       scan_stamp    <= '0;
       offset        <= '0;
     end else begin
-      cycle   <= cycle + 1'b1;
-      count   <= count + 1'b1;
-      stamped <= stamped | marker_in;
+      cycle       <= cycle + 1'b1;
+      count       <= count + 1'b1;
+      stamped     <= stamped | marker_in;
+      all_stamped <= &stamped;
 
       // scan pipeline: lane stamp, offset to lane 0, running maximum
       scan_valid <= {scan_valid[0], state == SCAN};
@@ -87,7 +90,7 @@ module pos_rx_deskew #(
 
           // every lane stamped, then one more pattern period
           MEASURE: begin
-            if (!(&stamped)) count <= '0;
+            if (!all_stamped) count <= '0;
             if (count == 4'd15) begin
               latest_offset <= '0;
               state         <= SCAN;
@@ -157,11 +160,11 @@ module pos_rx_deskew #(
   end
 
   // Decisions are taken on one cycle and applied on the next, so the heads
-  // seen are still the heads popped. A word leaves at most every other cycle,
-  // and ready_seen is only ever high in the cycle after an evaluation.
+  // seen are still the heads popped. The cycle after a pop still shows the
+  // heads from before it and takes no decision, so a word leaves at most every
+  // other cycle, but as soon as the latest lane has its octet.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      evaluate         <= 1'b0;
       ready_seen       <= 1'b0;
       marker_seen      <= 1'b0;
       lane_marker_seen <= '0;
@@ -169,9 +172,8 @@ module pos_rx_deskew #(
       word_valid       <= 1'b0;
       overflow_seen    <= 1'b0;
     end else begin
-      evaluate         <= ~evaluate;
       overflow_seen    <= |overflow;
-      ready_seen       <= evaluate && &nonempty && run && !flush;
+      ready_seen       <= !ready_seen && &nonempty && run && !flush;
       marker_seen      <= &head_marker;
       lane_marker_seen <= head_marker;
       word_valid       <= take && !flush;

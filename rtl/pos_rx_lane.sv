@@ -116,13 +116,10 @@ module pos_rx_lane_align #(
 
   // gearbox: bits[3:0] is the newest nibble, higher bits are older
   logic [35:0] bits;
-  logic [3:0]  aligned_nibble, previous_nibble;
 
   always_ff @(posedge clk) begin
-    bits            <= {bits[31:0], nibble};
-    aligned_nibble  <= bits[6'(slip[1:0]) +: 4];
-    previous_nibble <= aligned_nibble;
-    if (train_phase == slip[2]) octet <= {previous_nibble, aligned_nibble};
+    bits <= {bits[31:0], nibble};
+    if (train_phase != slip[2]) octet <= bits[6'(slip[1:0]) +: 8];
   end
 
   // eye scan: the pattern repeats every 32 bits and changes every nibble
@@ -151,7 +148,7 @@ module pos_rx_lane_align #(
       slip        <= '0;
       slip_found  <= 1'b0;
     end else begin
-      octet_valid <= train_phase == slip[2];
+      octet_valid <= train_phase != slip[2];
       delay_load  <= train_load;
       delay_move  <= train_move && !(centring && centred);
       target      <= best_end - 7'((best_length - 1'b1) >> 1);
@@ -244,6 +241,22 @@ module pos_rx_train #(
   logic [6:0] timer;
   logic [2:0] tries;
 
+  // The lane flags are ANDed a cycle ahead, so the 16-lane reductions stay out of the state
+  // decisions. Every step waits at least 3 cycles after the lanes last changed them.
+  logic all_eyes, all_centred, all_slips;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      all_eyes    <= 1'b0;
+      all_centred <= 1'b0;
+      all_slips   <= 1'b0;
+    end else begin
+      all_eyes    <= &eye_found;
+      all_centred <= &centred;
+      all_slips   <= &slip_found;
+    end
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       state       <= LOAD;
@@ -327,14 +340,14 @@ module pos_rx_train #(
             if (timer == 7'd3) begin
               train_load <= 1'b0;
               timer      <= '0;
-              if (&eye_found) state <= CENTRE_WAIT;
+              if (all_eyes) state <= CENTRE_WAIT;
               else            state <= LOAD;
             end
           end
 
           CENTRE: begin
             timer <= '0;
-            if (&centred) begin
+            if (all_centred) begin
               tries <= '0;
               state <= SETTLE_SLIP;
             end else if (train_tap == 7'd127) begin
@@ -372,9 +385,15 @@ module pos_rx_train #(
           end
 
           DONE: begin
-            timer <= '0;
-            if (!slip_judge && !(&slip_found)) state <= LOAD;
-            else if (!slip_judge)              trained <= 1'b1;
+            if (timer == 7'd3) begin
+              timer <= 7'd3;
+              if (!all_slips) begin
+                timer <= '0;
+                state <= LOAD;
+              end else begin
+                trained <= 1'b1;
+              end
+            end
           end
 
           default: state <= LOAD;

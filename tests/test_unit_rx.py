@@ -148,11 +148,27 @@ def test_path_bit_level(seed):
     check("tb_rx_path", sim, [f"+seed={seed}"], timeout=120)
 
 
+# the latency budget rows hold with the one bit of skew that the link may have
+@pytest.mark.parametrize("seed", [1, 2, 3])
+def test_path_latency_budget(seed):
+    sim = verilate("tb_rx_path", "main")
+    text = check("tb_rx_path", sim, [f"+seed={seed}", "+skew_bits=1"], timeout=120)
+    assert "pins to the FIFO write" in text
+
+
+def test_path_latency_budget_is_checked():
+    sim = verilate("tb_rx_path", "main")
+    ok, text = passes("tb_rx_path", sim, ["+seed=1", "+skew_bits=1", "+ingress_budget_ns=80"], timeout=120)
+    assert not ok and "over the 80.0 ns budget" in text, text[-2000:]
+    ok, text = passes("tb_rx_path", sim, ["+seed=1", "+skew_bits=1", "+fifo_budget_ns=40"], timeout=120)
+    assert not ok and "over the 40.0 ns budget" in text, text[-2000:]
+
+
 # Each testbench must catch a planted fault in a copy of the RTL.
 MUTANTS = {
     "fifo_one_sided_reset": ("pos_async_fifo.sv", "rst_in(rd_rst | wr_rst)", "rst_in(rd_rst)",
                              "tb_rx_fifo", ["DEPTH_LOG2=9", "WIDTH=131"], ["+seed=1", "+run_us=1000"]),
-    "decoder_no_header_check": ("pos_rx_decoder.sv", "length_ok1 && header_crc1 == be32(word1, 12)",
+    "decoder_no_header_check": ("pos_rx_decoder.sv", "length_ok1 && syndrome1 == '0",
                                 "length_ok1", "tb_rx_decoder", [], ["+seed=1"]),
     "deskew_start_anywhere": ("pos_rx_deskew.sv", "if (count > 4'd4 && ", "if (1'b1 || ",
                               "tb_rx_deskew", [], ["+seed=3"]),

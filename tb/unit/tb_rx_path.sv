@@ -247,8 +247,27 @@ module tb_rx_path;
     end
   end
 
-  // core-side reader, as the buffer writer: takes every entry shown
+  // stage times of every word, by its contents
+  realtime deskew_time [logic [127:0]];
+  realtime write_time [logic [127:0]];
+
+  always @(posedge clk_rx) begin
+    if (dut.word_valid) deskew_time[dut.word] = $realtime;
+    if (dut.fifo_write && dut.fifo_ready && !dut.fifo_full) write_time[dut.fifo_data[127:0]] = $realtime;
+  end
+
+  // core-side reader, as the buffer writer: takes every entry shown. The budget rows are
+  // the pins to the FIFO write and the FIFO write to the core, the first with one bit of skew.
   realtime latency_min = 1.0e12, latency_max = 0.0;
+  realtime stage_min [3] = '{1.0e12, 1.0e12, 1.0e12};
+  realtime stage_max [3] = '{0.0, 0.0, 0.0};
+  real     ingress_budget_ns = 100.0;
+  real     fifo_budget_ns = 60.0;
+
+  function automatic void note_stage(input int stage, input realtime value);
+    if (value < stage_min[stage]) stage_min[stage] = value;
+    if (value > stage_max[stage]) stage_max[stage] = value;
+  endfunction
 
   assign lf_pop = lf_valid;
 
@@ -268,10 +287,19 @@ module tb_rx_path;
         errors++;
         read_count++;
       end else begin
-        realtime latency;
-        latency = $realtime - word_time[expected_word[expect_start + read_count]];
+        realtime latency, first_bit;
+        first_bit = word_time[expected_word[expect_start + read_count]];
+        latency   = $realtime - first_bit;
         if (latency < latency_min) latency_min = latency;
         if (latency > latency_max) latency_max = latency;
+        if (deskew_time.exists(lf_word) && write_time.exists(lf_word)) begin
+          note_stage(0, deskew_time[lf_word] - first_bit);
+          note_stage(1, write_time[lf_word] - first_bit);
+          note_stage(2, $realtime - write_time[lf_word]);
+        end else begin
+          $display("FAIL %t: entry %0d has no stage times", $time, read_count);
+          errors++;
+        end
         read_count++;
       end
     end
@@ -305,13 +333,17 @@ module tb_rx_path;
   endtask
 
   int unsigned seed = 1;
+  int          skew_bits = 12;
 
   initial begin
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("skew_bits=%d", skew_bits));
+    void'($value$plusargs("ingress_budget_ns=%f", ingress_budget_ns));
+    void'($value$plusargs("fifo_budget_ns=%f", fifo_budget_ns));
     void'($urandom(seed));
     $timeformat(-9, 1, " ns", 12);
     for (int k = 0; k < LANES; k++) begin
-      skew[k]     = (k == 3) ? 12 : (k == 9) ? 0 : $urandom_range(12);
+      skew[k]     = (k == 3) ? skew_bits : (k == 9) ? 0 : $urandom_range(skew_bits);
       phase_ps[k] = 25 * $urandom_range(63) + 3;
     end
 
@@ -350,8 +382,22 @@ module tb_rx_path;
     source_on = 1'b1;
     run_traffic("after a pulled clock", 20);
 
-    $display("tb_rx_path: %0d frames, first-word latency from the pins to the link FIFO output %0.1f to %0.1f ns",
-             frames_made, latency_min / 1000.0, latency_max / 1000.0);
+    $display("tb_rx_path: %0d frames, skew 0 to %0d bits, first-word latency from the pins to the link FIFO output %0.1f to %0.1f ns",
+             frames_made, skew_bits, latency_min / 1000.0, latency_max / 1000.0);
+    $display("tb_rx_path: pins to the decoder %0.1f to %0.1f ns, pins to the FIFO write %0.1f to %0.1f ns, FIFO write to the core %0.1f to %0.1f ns",
+             stage_min[0] / 1000.0, stage_max[0] / 1000.0, stage_min[1] / 1000.0, stage_max[1] / 1000.0,
+             stage_min[2] / 1000.0, stage_max[2] / 1000.0);
+    // each bit of skew beyond the one of the budget delays the latest lane by a bit time
+    if (stage_max[1] > 1000.0 * ingress_budget_ns + (skew_bits > 1 ? (skew_bits - 1) * UI : 0.0)) begin
+      $display("FAIL tb_rx_path: pins to the FIFO write %0.1f ns over the %0.1f ns budget and %0d bits of skew",
+               stage_max[1] / 1000.0, ingress_budget_ns, skew_bits);
+      errors++;
+    end
+    if (stage_max[2] > 1000.0 * fifo_budget_ns) begin
+      $display("FAIL tb_rx_path: FIFO write to the core %0.1f ns over the %0.1f ns budget", stage_max[2] / 1000.0,
+               fifo_budget_ns);
+      errors++;
+    end
     if (errors != 0) $fatal(1, "FAIL tb_rx_path: %0d errors", errors);
     $display("PASS tb_rx_path");
     $finish;
