@@ -27,6 +27,24 @@ module pos_rx_deskew #(
   logic [2:0]        start_cycle;
   logic signed [4:0] offset, latest_offset;
   logic [1:0]        scan_valid;
+  logic [31:0]       offsets_seen;
+  logic [7:0]        group_seen;
+  logic [1:0]        group_top [8];
+  logic signed [4:0] largest;
+
+  // Largest offset marked in offsets_seen, whose bit k stands for offset k - 16, in two steps:
+  // the highest mark in each group of four, registered, then the highest group.
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < 8; g++) begin
+      group_seen[g] <= |offsets_seen[4*g +: 4];
+      group_top[g]  <= offsets_seen[4*g+3] ? 2'd3 : offsets_seen[4*g+2] ? 2'd2 : offsets_seen[4*g+1] ? 2'd1 : 2'd0;
+    end
+  end
+
+  always_comb begin
+    largest = '0;
+    for (int g = 0; g < 8; g++) if (group_seen[g]) largest = $signed({3'(g), group_top[g]} ^ 5'b10000);
+  end
 
   logic              flush, run, apply, take, overflow_seen;
   logic              ready_seen, marker_seen;
@@ -63,6 +81,7 @@ module pos_rx_deskew #(
       latest        <= '0;
       start_cycle   <= '0;
       scan_valid    <= '0;
+      offsets_seen  <= '0;
       scan_stamp    <= '0;
       offset        <= '0;
     end else begin
@@ -71,11 +90,12 @@ module pos_rx_deskew #(
       stamped     <= stamped | marker_in;
       all_stamped <= &stamped;
 
-      // scan pipeline: lane stamp, offset to lane 0, running maximum
+      // Scan pipeline: lane stamp, offset to lane 0, and a mark per offset seen. Marking
+      // instead of a running maximum keeps a compare out of a one-cycle loop.
       scan_valid <= {scan_valid[0], state == SCAN};
       scan_stamp <= stamp[count];
       offset     <= $signed(scan_stamp - stamp[0]);
-      if (scan_valid[1] && offset > latest_offset) latest_offset <= offset;
+      if (scan_valid[1]) offsets_seen[5'(offset) ^ 5'b10000] <= 1'b1;
 
       if (flush) begin
         state   <= START;
@@ -92,8 +112,8 @@ module pos_rx_deskew #(
           MEASURE: begin
             if (!all_stamped) count <= '0;
             if (count == 4'd15) begin
-              latest_offset <= '0;
-              state         <= SCAN;
+              offsets_seen <= '0;
+              state        <= SCAN;
             end
           end
 
@@ -104,11 +124,13 @@ module pos_rx_deskew #(
             end
           end
 
-          // start in the cycle after the latest lane's marker
+          // start in the cycle after the latest lane's marker, once the last marks of the
+          // scan have passed through the group registers and the three below
           ARM: begin
-            latest      <= stamp[0] + 5'(latest_offset);
-            start_cycle <= 3'((latest + 5'd7) >> 2);
-            if (count > 4'd4 && cycle == start_cycle) state <= RUN;
+            latest_offset <= largest;
+            latest        <= stamp[0] + 5'(latest_offset);
+            start_cycle   <= 3'((latest + 5'd7) >> 2);
+            if (count > 4'd6 && cycle == start_cycle) state <= RUN;
           end
 
           default: ;

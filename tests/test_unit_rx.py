@@ -170,7 +170,7 @@ MUTANTS = {
                              "tb_rx_fifo", ["DEPTH_LOG2=9", "WIDTH=131"], ["+seed=1", "+run_us=1000"]),
     "decoder_no_header_check": ("pos_rx_decoder.sv", "length_ok1 && syndrome1 == '0",
                                 "length_ok1", "tb_rx_decoder", [], ["+seed=1"]),
-    "deskew_start_anywhere": ("pos_rx_deskew.sv", "if (count > 4'd4 && ", "if (1'b1 || ",
+    "deskew_start_anywhere": ("pos_rx_deskew.sv", "if (count > 4'd6 && ", "if (1'b1 || ",
                               "tb_rx_deskew", [], ["+seed=3"]),
     "lane_eye_edge": ("pos_rx_lane.sv", "target      <= best_end - 7'((best_length - 1'b1) >> 1);",
                       "target      <= best_end;", "tb_rx_deskew", [], ["+seed=1", "+cases=1"]),
