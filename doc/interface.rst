@@ -67,6 +67,49 @@ margin                                   667 ps
 =======================================  ===========  ==========================================
 
 
+Ingress latency
+===============
+
+The specification's first-octet latency budget gives the ingress path two rows: 100 ns from the
+first bit of a word at the pins to the word written into the link FIFO (ingress lanes, deskew,
+decoder), and 60 ns from that write to the buffer writer taking the word (link FIFO). Counted
+from the design, with the skew of the requirement:
+
+=======================================================  ==============  ========================
+Stage                                                    Cycles          Worst case
+=======================================================  ==============  ========================
+the word's 8 bits on the line                                            13.3 ns
+skew between lanes at the pins                                           1.7 ns
+DELAYF centring delay, 127 taps of 25 ps                                 3.2 ns (*assumed* tap)
+wait for the nibble that holds the word's last bit                       5.0 ns
+IDDRX2F                                                  2 ``rx_clk``    13.3 ns
+gearbox: bit history, octet register                     2 ``rx_clk``    13.3 ns
+deskew: lane FIFO, head, decision, word register         4 ``rx_clk``    26.7 ns
+decoder: stages 1 to 3, the third writes the FIFO        3 ``rx_clk``    20.0 ns
+**pins to the FIFO write**                               11 ``rx_clk``   **96.5 ns of 100 ns**
+write to the first ``core_clk`` edge                     up to 1         11.1 ns
+write pointer through two flip-flops, read register      3 ``core_clk``  33.3 ns
+**FIFO write to the writer**                                             **44.4 ns of 60 ns**
+total                                                                    140.9 ns of 160 ns
+=======================================================  ==============  ========================
+
+The routed delay of the pointer crossing is bounded at one core period like every crossing, which
+can add up to 11.1 ns to the second row, 55.6 ns at worst. Skew beyond the requirement's bit adds
+1.67 ns a bit to the first row.
+
+The bit-level testbench of the ingress path (``tb_rx_path``, commit e7d511f, seeds 1 to 3, run by
+``tests/test_unit_rx.py``) checks both rows. With up to one bit of skew, and up to 1.58 ns of
+further phase per lane, it measures 86.7 to 96.7 ns to the FIFO write and 33.3 to 44.4 ns to the
+writer, 120.0 to 141.1 ns in all. With 12 bits of skew the first row measures 113.3 ns, the same
+stages and 11 bit times more, and the whole path 146.7 to 157.8 ns.
+
+The budget was right and the design was not. Until commit 0983a5b the gearbox registered the
+selected nibble before it formed the octet, and the deskew decided only on alternate cycles,
+which ran free of the words, so a word could wait one more cycle. That came to 109.8 ns counted
+and 103.3 ns measured for the first row with one bit of skew, and 153.3 to 170.0 ns for the whole
+path with 12 bits. Both stages now take the octet as soon as it is complete.
+
+
 SPI host port
 =============
 
@@ -114,7 +157,7 @@ Address  Name                 Type  Reset        Contents
 0x14     ``LINK_CRC_ERRORS``  RC    0            CHECK or EOF mismatches
 0x15     ``OVERFLOW_DROPS``   RC    0            frames closed or dropped by the overflow policy
 0x16     ``LENGTH_ERRORS``    RC    0            frames whose marks disagree with their prefix
-0x17     ``LINK_LOSSES``      RC    0            link errors and lost clocks that caused a retrain
+0x17     ``LINK_LOSSES``      RC    0            retrains: lost clock, link error or ``RX_RETRAIN``
 0x18     ``UNDERRUNS``        RC    0            frames aborted by the egress line
 0x19     ``TX_TRAININGS``     RC    0            egress training sequences sent
 =======  ===================  ====  ===========  =====================================================

@@ -527,13 +527,82 @@ the widest run and is set to its middle. Each lane then picks the bit slip at wh
 0x35 or 0x2B. The deskew aligns the lanes on the word marker, with a small FIFO per lane that
 absorbs up to 15 bit times of skew, which covers the one bit of the requirement plus up to two bits
 added by the delay taps. The link is trained when all 16 lanes see the marker in the same word for
-64 words in a row. A lane that finds no eye or no slip restarts training for all lanes, and so does
-a training attempt that has not succeeded after 65,536 ``rx_clk`` cycles. A bad IDLE word during
-training realigns the deskew. Training takes about 133 µs and needs IDLE words, which the source
-sends while stop is asserted.
+64 words in a row. A bad IDLE word during training realigns the deskew. Training needs IDLE words,
+which the source sends while stop is asserted.
 
 A word that the link FIFO cannot take counts as a link error. A core reset holds the rx domain in
 reset for its whole length, and training starts after its release.
+
+Training time
+-------------
+
+The steps below run from the release of ``rx_rst``. T is the largest centre tap of the 16 lanes
+(0 to 127), one ``rx_clk`` cycle is 6.67 ns.
+
+===================================================================  =================
+Step                                                                 ``rx_clk`` cycles
+===================================================================  =================
+every DELAYF to tap 0                                                4
+scan: 128 taps of 16 cycles to settle and 128 of samples, 127 moves  18,559
+every DELAYF back to tap 0                                           4
+centre: 4 cycles, 5 per tap up to T, 1 to see every lane centred     5T + 5
+slip: 8 tries of 16 cycles to settle and 64 of octets                640
+lane decision                                                        4
+deskew: marker stamps, offset scan, start of the lane FIFOs          56 to 63
+decoder: 64 IDLE words in a row                                      129
+total                                                                19,401 + 5T to 19,408 + 5T
+===================================================================  =================
+
+That is 129.3 to 133.6 µs over the range of T. In the bit-level testbench every lane centres at
+tap 64 or below and training takes 19,721 to 19,728 cycles (131.5 µs). Before the release the
+monitor waits for 16 divider toggles (427 ns) and runs its 64-cycle gearing restart (711 ns), and
+stop falls two core cycles after ``trained``, so stop falls 130.5 to 134.8 µs after the forwarded
+clock returns. The testbench measures 133.0 µs from the start of the restart to ``trained``, and
+the top-level scenario ``dr5_pulls`` 132.9 µs from the clock's return to the fall of stop.
+
+Retries
+-------
+
+The link retrains without the host for as long as it takes. A lane with no run of 4 stable taps
+sends the sequencer back to tap 0 after the scan, 18,567 cycles (123.8 µs) per attempt. A lane with
+an eye but no slip that gives only 0x35 and 0x2B does the same after the slip step, 19,216 + 5T
+cycles per attempt. If the decoder has not declared the link trained 65,536 cycles (437 µs) after
+the rx reset or its last restart, it restarts the lanes and the deskew. Every restart starts all
+16 lanes again from tap 0, and the first attempt that starts after the lane has an eye again
+trains the link.
+
+One lane without an eye (dead, stuck, or sampled outside its eye) therefore stops all 16: no word
+of any lane reaches the link FIFO, stop stays asserted and the source sends IDLE. ``STATUS`` reads
+``RX_CLOCK`` 1, ``LINK_TRAINED`` 0 and ``STOP`` 1, and ``status[0]`` is low. If the lane fails on
+a trained link, its errors make the decoder declare the link lost: the open frame ends with an
+abort, ``LINK_LOSSES`` counts 1 and ``status[3]`` rises for 0.1 s. The attempts that fail after
+that, and the attempts of a link that has not trained since its reset, count nothing.
+
+Skew
+----
+
+The rules below take skew between lanes as it stands at the pins, against lane 0.
+
+* Skew below 16 bit times trains, the DELAYF delay that centres each lane included. A lane
+  centred in the second eye of its tap range counts one bit later. The requirement's one bit and
+  the two bits of the tap range come to 3, and the deskew testbench reaches 14.
+* A skew of exactly one bit time (1,666 ps) is not a boundary. Shifting a lane by a whole bit
+  leaves its eye at the same taps, so it gets the same DELAYF setting as with no skew and a bit
+  slip one step later, and its octets leave the gearbox up to one ``rx_clk`` cycle later. The
+  deskew takes it like any other skew, and the latest lane adds its 1.67 ns to the ingress
+  latency (interface manual, Ingress latency). The top-level source gives every lane 0 or exactly
+  1,666 ps with ``+skew_max_ps=1666 +skew_step_ps=1666``.
+* The forwarded clock and the lanes come from one source, so a frequency offset or drift within
+  the link's 100 ppm moves every lane with the clock. A skew fixed in picoseconds changes by
+  100 ppm of itself in bit times, 0.17 ps for 1,666 ps. Nothing is tracked after training, and
+  no rule depends on the drift: DELAYF taps, slips and the deskew keep their trained values.
+* A lane whose phase against the clock moves after training by less than half the eye left after
+  centring (interface manual, Link timing) is sampled without error. A larger move is not
+  followed. Errors in DATA words fail the frame's CHECK or EOF in the writer, the frame ends with an
+  abort after its last stored octet and ``LINK_CRC_ERRORS`` counts, and the link stays up. Errors
+  in IDLE, SOF, CHECK or EOF words make the decoder declare the link lost, which retrains it as
+  above. No frame leaves with a good FCS over a damaged word, because the last buffer word of a
+  frame waits for its EOF check.
 
 Loss of the ingress link
 ========================
@@ -550,7 +619,7 @@ frame with an abort, stop is asserted, and the core asserts ``rx_rst``. When the
 the core restarts the rx gearing (ECLKSYNCB STOP, CLKDIVF RST, then the ``rx_rst`` release) with
 the monitor masked, the lanes train, and stop is released. No host access is needed.
 
-The lanes, the deskew and the decoder hold 6 or 7 link words that only the forwarded clock moves
+The lanes, the deskew and the decoder hold 5 or 6 link words that only the forwarded clock moves
 on, and runt edges cannot complete a legal word. A pull therefore cuts the frame whose EOF has not
 reached the link FIFO at the last regular clock edge, which includes a frame whose EOF ends just
 before the pull. That frame is missing if its SOF had not reached the FIFO either, and otherwise it
@@ -559,7 +628,10 @@ the zero fill of a stored abort and the abort sequence. Every other frame arrive
 does every frame sent after the link has retrained.
 
 The open frame is closed within 1 µs of the last good word. With the buffer empty its abort is on
-the line within 1 µs of the last ingress clock edge (see Sizes).
+the line within 1 µs of the last ingress clock edge (see Sizes). The slowest case is a frame cut just
+short of the cut-through lead, which starts on the line only once the writer has closed it. In
+``long_dr5_pulls`` such a frame (436 stored octets) ended on the line 814 ns after the last runt
+edge and 922 ns after the last regular edge of the forwarded clock.
 
 
 Sizes

@@ -210,7 +210,7 @@ LONG_SCENARIOS = [
     Scenario("long_dr5_pulls", "DR-5, DR-6: pulls with runts between frames, at SOF, behind SOF, at DATA, CHECK, "
                                "last DATA and EOF, and right after EOF",
              ["--length 1000 --count 18 --gap 300 --seed 55"],
-             {**CLOCKS, "pull0": "at2000:3000:2", "pull1": "2:0:2:3000:2", "pull2": "4:7:3:3000:3",
+             {**CLOCKS, "pull0": "at2000:3000:2", "pull1": "2:0:2:3000:2", "pull2": "4:6:3:3000:3",
               "pull3": "6:10:5:3000:3", "pull4": "8:33:4:3000:2", "pull5": "10:64:1:3000:3",
               "pull6": "12:65:6:3000:2", "pull7": "14:66:0:50000:3"},
              abort_time=True, limit_us=2000, wall_s=7200),

@@ -102,10 +102,11 @@ Lanes and training
 
 Each lane samples through DELAYF (tap 0 to 127, 25 ps a tap) into IDDRX2F. Q0 is the earliest bit
 of the four, so the nibble ``{Q0, Q1, Q2, Q3}`` is in transmission order, most significant bit
-first. The gearbox keeps the last 36 bits. The slip has a bit part (0 to 3, a 4:1 multiplexer on
-the history) and a cycle part (which of the two ``rx_clk`` cycles of a word takes the octet), so
-the eight slips cost one small multiplexer and no shifter. An octet leaves the gearbox 0 to 3 bit
-times after its last bit has arrived.
+first. The gearbox keeps the last 36 bits. The slip has a bit part (0 to 3, which 8-bit window of
+the history is taken) and a cycle part (which of the two ``rx_clk`` cycles of a word takes the
+octet), so the eight slips cost one small multiplexer and no shifter. The octet register takes the
+window straight from the history, one cycle after the nibble that completes the octet, and an
+octet leaves the gearbox 0 to 3 bit times after its last bit has arrived.
 
 ``pos_rx_train`` steps the DELAYF of every lane together and each lane judges its own samples.
 The step order is:
@@ -117,15 +118,17 @@ load           LOADN low for 4 cycles, every tap at 0
 scan           per tap: 16 cycles to settle, 128 cycles of samples, one MOVE; a tap is stable when
                every nibble equals the one 32 bits earlier and at least one nibble differs from
                the one before (a stuck lane fails); each lane keeps its widest run of stable taps
-centre         back to tap 0, then one MOVE every 5 cycles; a lane stops moving at
-               ``end - (length - 1) / 2`` of its widest run
+centre         back to tap 0, then one MOVE every 5 cycles until every lane is centred; a lane
+               stops moving at ``end - (length - 1) / 2`` of its widest run
 slip           8 tries of 16 cycles to settle and 64 cycles of octets; a lane keeps the first slip
                that gives only 0x35 and 0x2B, with both seen
 =============  ==================================================================================
 
 A lane with no run of at least 4 stable taps, or with no slip that fits, restarts the whole
-sequence. Training takes about 19,900 ``rx_clk`` cycles (133 us) from the rx reset release. DELAYF
-is moved on MOVE falling edges with DIRECTION low, one tap per pulse.
+sequence. The sequencer ANDs the lanes' eye, centre and slip flags into registers, and every step
+that reads them waits at least 3 cycles after the lanes last changed them. The time the steps take
+is derived in the specification (Ingress lanes and training). DELAYF is moved on MOVE falling edges
+with DIRECTION low, one tap per pulse.
 
 Deskew
 ======
@@ -133,15 +136,19 @@ Deskew
 The deskew first measures where each lane's marker octet (0x2B) completes, as a 5-bit time in
 bits modulo the 32-bit pattern: four times a free-running 3-bit cycle counter less the lane's bit
 slip. With a skew below 16 bits between any two lanes, the lane with the largest offset to lane 0
-is the latest lane of every marker word. The lane FIFOs (8 octets each, in LUT RAM) then start
-taking octets in the cycle after the latest lane's marker, so all of them begin in the same word
-period and no lane has a marker from the word before.
+is the latest lane of every marker word. The scan marks each lane's offset in a 32-bit vector
+instead of keeping a running maximum, whose compare would sit in a one-cycle loop, and the
+largest mark is found in two registered steps. The lane FIFOs (8 octets each, in LUT RAM) then
+start taking octets in the cycle after the latest lane's marker, so all of them begin in the same
+word period and no lane has a marker from the word before.
 
 After that, a lane whose head is the marker waits while the others drop their filler octets, and
 the first word in which every head is the marker is the first aligned word. From then on all
-lanes pop together. Decisions are taken one cycle and applied the next, so a word leaves at most
-every other cycle. Each lane's head and ready flag are registered from the pointer after the pop,
-and a FIFO that is full when a lane writes restarts the alignment.
+lanes pop together. Decisions are taken one cycle and applied the next. The cycle after a pop still
+shows the heads from before it and takes no decision, so a word leaves at most every other cycle,
+and otherwise a word leaves as soon as the latest lane has its octet. Each lane's head and ready
+flag are registered from the pointer after the pop, and a FIFO that is full when a lane writes
+restarts the alignment.
 
 With the delay taps the skew can exceed the line's: a lane centred in the second eye of the tap
 range is one bit later. The testbench reaches 14 bits (12 on the line and 2 from the taps); the
@@ -154,13 +161,20 @@ Decoder
 Stage  Work
 =====  ====================================================================================
 1      IDLE patterns (all 0x2B, all 0x35), the three signatures, CHECK and EOF complement,
-       length range, header CRC over octets 0 to 11
-2      header check, IDLE of the current phase, CHECK count, data words ``ceil(L/16)``
-3      typing against the state, FIFO write or LOSS
+       length range, CHECK count below 32, header syndrome (the link CRC of octets 0 to 11
+       XOR the received check, zero for a good header)
+2      header check, IDLE of the current phase, CHECK count, data words ``ceil(L/16)``, and
+       the word against the state: passed (with its type) or an error
+3      FIFO write or LOSS, state update
 =====  ====================================================================================
 
-Words are at least two cycles apart, so stage 2 of a word already sees the phase and the CHECK
-number that stage 3 set for the word before it.
+Words are at least two cycles apart, so stage 2 of a word already sees the phase, the CHECK
+number and the state that stage 3 set for the word before it. The only change in between is a
+loss from a dropped alignment or a refused write, and stage 3 passes nothing once the link is
+lost. Each state (training, between frames, in a frame, lost) and each expected word type is
+its own flip-flop, and the end-of-data and CHECK-due compares are registered a cycle ahead, so
+stage 3 is two or three LUTs deep. ``trained`` and ``link_lost`` are flip-flops, so the
+synchronizers into the core sample no decode.
 
 Training: from the first aligned word, the decoder counts words that match the phase taken from
 the last marker. After 64 in a row it declares the link trained. A word that does not fit restarts
@@ -176,7 +190,9 @@ Link FIFO and its reset
 =======================
 
 The link FIFO is ``pos_async_fifo`` with 131-bit entries and 512 of them, in 4 DP16KD blocks.
-Pointers cross in gray code through ``pos_sync2``. The read side shows its head entry ahead of
+Pointers cross in gray code through ``pos_sync2``. The write side keeps the pointer one step ahead,
+in binary and gray, in registers, so the write enable only selects which of two ready compares
+sets ``wr_full`` and which gray value is sent. The read side shows its head entry ahead of
 ``rd_en`` from the block RAM's output register. ``wr_full`` is a register computed from the
 pointer after the current write, so it may clear one cycle late but never sets late.
 
@@ -232,8 +248,8 @@ The frame that a pull cuts is therefore the one whose EOF had not reached the li
 last regular clock edge. It is missing if its SOF had not reached the FIFO either, and otherwise
 the writer closes it with an abort when ``trained`` falls with the rx reset. A pull right after the
 last bit of an EOF cuts that frame. A pull in a gap of a few words cuts nothing. The top-level
-scenario ``long_dr5_pulls`` (RTL of commit 3f9eefe, 1,000-octet frames of 66 link words) shows the
-pipeline holding 6 or 7 whole link words at the moment of the pull:
+scenario ``long_dr5_pulls`` (commit e7d511f, 1,000-octet frames of 66 link words) shows the
+pipeline holding 5 or 6 whole link words at the moment of the pull:
 
 ===================  =====  ===========  ============  ===============================  ==========
 Pull                 Frame  Words sent   DATA words    Line                             Abort
@@ -242,12 +258,12 @@ Pull                 Frame  Words sent   DATA words    Line                     
 in a gap, 1.1 us     none                              no frame lost
 after an EOF
 SOF, bit 2           2      0                          missing
-word 7               4      7            0             abort: header, 4 fill octets     503 ns
-DATA, word 10        6      10           3             abort after 48 payload octets    563 ns
-CHECK, word 33       8      33           26            abort after 416 payload octets   774 ns
-last DATA, word 64   10     64           56            abort after 896 payload octets   618 ns
-EOF, word 65         12     65           56            abort after 896 payload octets   681 ns
-right after the EOF  14     66           57            abort after 912 payload octets   538 ns
+word 6               4      6            0             abort: header, 4 fill octets     503 ns
+DATA, word 10        6      10           3             abort after 48 payload octets    549 ns
+CHECK, word 33       8      33           27            abort after 432 payload octets   814 ns
+last DATA, word 64   10     64           57            abort after 912 payload octets   618 ns
+EOF, word 65         12     65           58            abort after 928 payload octets   681 ns
+right after the EOF  14     66           58            abort after 928 payload octets   525 ns
 ===================  =====  ===========  ============  ===============================  ==========
 
 Every other frame arrived whole, including every frame sent after each of the eight retrains, and
@@ -264,7 +280,7 @@ frame, the RTL behaved as above, and the failures came from the test.
 * The check that every frame sent after a retrain arrives whole also counted the frames that the
   later pulls cut, and the last pull left only two frames behind it. A frame that a later event
   reaches is now judged by that event, and three frames follow the last pull.
-* The frame pulled behind its SOF (word 7 above) was stored as its prefix alone, which the writer
+* The frame pulled behind its SOF (word 6 above) was stored as its prefix alone, which the writer
   fills with zero octets to the 8 octets of the shortest stored frame. The line then carries the
   header, the fill and the abort, which the framer drops like any abort. The check took the fill for
   foreign octets, and now accepts up to 4 zero octets ahead of the abort of a frame of 8 stored
@@ -278,41 +294,45 @@ frame, the RTL behaved as above, and the failures came from the test.
   stopped, and a scenario fails if no pull left such a frame.
 
 The CI scenario ``dr5_pulls`` makes one pull each in a gap and at SOF, DATA, CHECK and EOF, with 2
-or 3 runts, in about 20 s of wall time. Six further runs of eight pulls each with 5 runts, other
-runt and skew seeds and 600-octet frames also passed, with aborts 326 to 754 ns after the last
-edge.
+or 3 runts, in about 25 s of wall time. Six further runs of the same RTL with eight pulls each, 5
+runts, other runt and skew seeds and 600-octet frames also passed, with aborts 313 to 647 ns after
+the last edge. The CHECK pull gives the longest abort time, because the frame cut there is just
+short of the cut-through lead and starts on the line only when the writer closes it.
 
 Latency
 =======
 
-From the first bit of a word on the pins to the entry shown on ``lf_valid`` the bit-level
-testbench measures 147 to 164 ns, with lanes skewed by 0 to 12 bits. That covers the word's own
-13.3 ns on the line, up to 20 ns of skew, 2 ``rx_clk`` cycles in IDDRX2F, 3 in the gearbox, 2 to 4
-in the deskew, 3 in the decoder and about 4 ``core_clk`` cycles through the FIFO.
+The interface manual (Ingress latency) counts the stages against the two budget rows of the
+ingress path. With one bit of skew the bit-level testbench measures 86.7 to 96.7 ns from the first
+bit of a word on the pins to its write into the link FIFO, against 100 ns, and 33.3 to 44.4 ns
+from there to the writer, against 60 ns. The time varies by up to 10 ns between trainings,
+because the word's last bit may wait up to 3 bits for its nibble and the latest lane's phase and
+delay tap differ from one training to the next. The deskew's decision follows the latest lane, so
+it adds no wait of its own.
 
 Resources and timing
 ====================
 
-Figures from ``flow/ooc.sh`` at 200 MHz, three seeds, recorded in ``runs/ooc_rx.rst``. IDDRX2F and
-DELAYF sit in the I/O cells and cannot be placed out of context, so the lane is timed as
-``pos_rx_lane_align``.
+Figures from ``flow/ooc.sh`` at 200 MHz, seeds 1 and 2, commit e7d511f, recorded in
+``runs/ooc_rx.rst``. IDDRX2F and DELAYF sit in the I/O cells and cannot be placed out of context,
+so the lane is timed as ``pos_rx_lane_align``.
 
 .. table::
 
    =====================  ============  ==========  ===  ====  ===========================
-   Unit                   TRELLIS_COMB  TRELLIS_FF  EBR  RAMW  Fmax MHz, seeds 1/2/3
+   Unit                   TRELLIS_COMB  TRELLIS_FF  EBR  RAMW  Fmax MHz, seeds 1/2
    =====================  ============  ==========  ===  ====  ===========================
-   ``pos_rx_lane_align``  128           95          0    0     275.5 / 270.3 / 269.4
-   ``pos_rx_train``       117           38          0    0     261.9 / 260.3 / 271.9
-   ``pos_rx_deskew``      1,177         587         0    48    220.7 / 208.5 / 222.8
-   ``pos_rx_decoder``     950           365         0    0     227.4 / 221.9 / 203.2
-   ``pos_async_fifo``     91            107         4    0     write 225.3 / 211.1 / 224.3,
-                                                               read 230.7 / 234.8 / 222.1
-   ``pos_rx_monitor``     88            37          0    0     core 245.9 / 261.1 / 261.2
+   ``pos_rx_lane_align``  135           87          0    0     269.4 / 266.5
+   ``pos_rx_train``       123           41          0    0     265.1 / 277.3
+   ``pos_rx_deskew``      1,233         643         0    48    236.3 / 233.2
+   ``pos_rx_decoder``     815           375         0    0     257.9 / 233.3
+   ``pos_async_fifo``     97            125         4    0     write 304.6 / 267.6,
+                                                               read 250.5 / 242.1
+   ``pos_rx_monitor``     88            37          0    0     core 245.9 / 261.1
    =====================  ============  ==========  ===  ====  ===========================
 
-Sixteen lanes, the sequencer and the deskew come to 3,342 TRELLIS_COMB, against 3,200 in the
-estimate. The decoder and the FIFO come to 1,041 with 4 EBRs, against 3,000 and 8.
+Sixteen lanes, the sequencer and the deskew come to 3,516 TRELLIS_COMB, against 3,200 in the
+estimate. The decoder and the FIFO come to 912 with 4 EBRs, against 3,000 and 8.
 
 Verification
 ============
@@ -345,5 +365,7 @@ Testbench              What it checks
                        restart and a core reset alone; the output order of every restart
 ``tb_rx_path``         the whole path with the ECP5 models at bit level: training, 40 frames, a
                        CHECK error and retraining, a clock pulled in traffic for 50 us and
-                       retraining; every entry read equals the frame words sent
+                       retraining; every entry read equals the frame words sent; both latency
+                       budget rows, with 12 bits of skew and with 1 (``+skew_bits``), and once
+                       with tighter budgets that it must fail
 =====================  ===========================================================================
