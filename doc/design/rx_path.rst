@@ -241,8 +241,9 @@ Pulled clock
 When the forwarded clock stops, the IDDRX2F, the gearbox, the deskew and the decoder stop with it,
 and the link words inside them never reach the link FIFO. Every word that did reach it is read,
 because the FIFO shows a word to the core within about 4 core cycles and the reader stops only
-after the monitor has counted 8. Runt edges move the frozen pipeline by a cycle or two at most and
-fill it with octets that never form a legal word, so they add nothing.
+after the monitor has counted 8. Runt edges can move the frozen pipeline by a cycle or two, which
+may deliver one more good word, but the octets they clock in at the pins are 11 cycles from the
+FIFO.
 
 The frame that a pull cuts is therefore the one whose EOF had not reached the link FIFO at the
 last regular clock edge. It is missing if its SOF had not reached the FIFO either, and otherwise
@@ -267,7 +268,7 @@ right after the EOF  14     66           58            abort after 928 payload o
 ===================  =====  ===========  ============  ===============================  ==========
 
 Every other frame arrived whole, including every frame sent after each of the eight retrains, and
-no frame left with a good or a bad FCS over damage. The abort times are taken from the last edge
+no frame left with a bad FCS or with a good FCS over damaged octets. The abort times are taken from the last edge
 of the forwarded clock, runts included.
 
 The first form of that scenario failed with 5 of 14 frames aborted and 1 missing. Traced frame by
