@@ -305,15 +305,22 @@ The writer reads the link FIFO, one entry per core cycle, and keeps the running 
 * On SOF it checks the sequence number. It accepts the next number, or any number for the first
   SOF after training. Any other number drops the frame whole (its words are not stored, a sequence
   error is counted) and the next expected number becomes the one that follows it. If a frame was
-  still open, it is closed with an abort first. A LOSS does not open the window for any number,
-  because words of an earlier lap can still follow it until the FIFO is reset (see Model
-  checking).
+  still open, it is closed with an abort first.
 * DATA octets are packed behind the prefix. CHECK words are compared with the running CRC and
   count. EOF is compared with the CRC and length. A mismatch closes the open frame with an abort
   after its last stored octet and counts a link CRC error, so a frame that fails its EOF shows on
   the line with all its payload and then the abort if it is sent at all, and never with an FCS.
-* LOSS closes the open frame with an abort, and the writer ignores every entry after it until the
-  link has trained again.
+* LOSS closes the open frame with an abort. While ``trained`` is low the writer takes every FIFO
+  entry as a LOSS, so it ignores every entry after a loss until the link has trained again, which
+  happens only after the rx reset has reset the FIFO.
+* A LOSS entry opens the window for any sequence number, which serves the first SOF after
+  training. No word of an earlier lap can use it, because none is taken between the loss and the
+  FIFO reset. That holds only if ``trained`` falls in the core before the decoder's LOSS word is
+  read. The decoder drops ``trained`` a cycle before it writes that word, and ``trained`` crosses
+  through two flip-flops where the word needs the FIFO write, two pointer flip-flops and the read
+  register, a lead of one ``rx_clk`` and one ``core_clk`` cycle against crossing delays bounded
+  at one destination period each. The Murphi model (see Model checking) has no such order and
+  therefore never opens the window on a LOSS.
 
 The last buffer word of a frame is written only after the EOF check, so no frame that fails it can
 leave with a good FCS.
