@@ -260,8 +260,11 @@ Overflow buffer
 
 The buffer holds 12,288 words of 144 bits, 128 data bits and 16 mark bits (196,608 octets), in 24
 banks of 512 words. Each bank is four PDPW16KD blocks side by side, 96 blocks in all. Address and
-write data fan out to the blocks through pipeline registers, and the read data returns through a
-pipelined 24-to-1 word multiplexer.
+write data fan out to the blocks through pipeline registers. Each block's read data is registered
+beside the block and returns through a pipelined 24-to-1 word multiplexer whose output is a
+register, so a read takes 6 cycles. The scheduler takes that word into a landing register with no
+logic in front of it, because the blocks are spread over the die and the route to the scheduler is
+long.
 
 Frame packing
 -------------
@@ -345,7 +348,7 @@ register in words. Its default is 28 words (448 octets) and values below the flo
 cycle while credit and the backlog counter allow, up to its end, or for a frame started by the lead
 as long as the writer keeps ahead. A frame that starts because it is closed therefore issues its
 first word only when every one of its words has been read from the buffer, or, for a frame longer
-than the scheduler's prefetch queue of 18 words, when that queue is full. The egress line starts a
+than the scheduler's prefetch queue of 22 words, when that queue is full. The egress line starts a
 frame with two words visible and needs each later word 13.33 ns after the one before, so a gap of a
 few cycles inside a short frame underruns it.
 
@@ -612,9 +615,9 @@ ingress lanes, deskew, decoder                  100 ns
 link FIFO                                       60 ns
 writer and buffer                               100 ns
 cut-through lead (448 octets)                   373 ns
-scheduler to packer (30 cycles)                 330 ns
+scheduler to packer (34 cycles)                 378 ns
 egress FIFO, start rule, scrambler, lanes       115 ns
-total                                           1,078 ns
+total                                           1,126 ns
 ==============================================  ==========
 
 The requirement is 2 µs. The top-level testbench measured a worst first-octet latency of 854 ns
@@ -627,12 +630,12 @@ Abort on loss
 -------------
 
 With the buffer empty a frame is being cut through. When the scheduler starts it, the lead of 448
-octets is stored, and the line starts it after the 445 ns of scheduler-to-line latency, during which
-the writer stores about 520 more octets. The line therefore runs about 970 octets, 808 ns, behind the
-writer, and less as the frame's CHECK words go by. After the last ingress clock edge the monitor takes
-89 ns and the writer and scheduler about 100 ns, and the abort then takes the 445 ns pipeline, so it
-is ready at 634 ns, before the line reaches it at about 808 ns. The abort is on the line within
-about 820 ns, inside the 1 µs budget. The top-level testbench measured 561 ns from the last rx
+octets is stored, and the line starts it after the 493 ns of scheduler-to-line latency, during which
+the writer stores about 573 more octets. The line therefore runs about 1,021 octets, 851 ns, behind
+the writer, and less as the frame's CHECK words go by. After the last ingress clock edge the monitor
+takes 89 ns and the writer and scheduler about 100 ns, and the abort then takes the 493 ns pipeline,
+so it is ready at 682 ns, before the line reaches it at about 851 ns. The abort is on the line
+within about 865 ns, inside the 1 µs budget. The top-level testbench measured 561 ns from the last rx
 edge to the abort on the line (scenario ``pulled_clock``).
 
 FIFOs and memories

@@ -1,5 +1,5 @@
 module pos_buffer #(
-  parameter int READ_LATENCY = 5
+  parameter int READ_LATENCY = 6
 ) (
   input  logic         clk,
   input  logic         rst,
@@ -13,9 +13,10 @@ module pos_buffer #(
   output logic [143:0] rd_data
 );
 
-  // port register, bank select, block read, two levels of the word multiplexer
-  if (READ_LATENCY != 5) begin : latency_check
-    $error("pos_buffer has a read latency of 5 cycles");
+  // port register, bank select, block read, block output register, two levels of the word
+  // multiplexer
+  if (READ_LATENCY != 6) begin : latency_check
+    $error("pos_buffer has a read latency of 6 cycles");
   end
 
   localparam int BANKS = 24;
@@ -61,7 +62,7 @@ module pos_buffer #(
   // one copy of address and write data per group of banks
   logic [GROUPS-1:0][8:0]   waddr_b, raddr_b;
   logic [GROUPS-1:0][143:0] wdata_b;
-  logic [BANKS-1:0][143:0]  bank_q;
+  logic [BANKS-1:0][143:0]  bank_q, bank_r;
   logic [GROUPS-1:0][143:0] group_q;
 
   for (genvar g = 0; g < GROUPS; g++) begin : group
@@ -91,11 +92,16 @@ module pos_buffer #(
         else
           bank_q[B] <= mem[raddr_b[g]];
       end
+
+      // Yosys maps every block with REGMODE NOREG, so the output register is a fabric register
+      // placed beside the block. It takes the 4.26 ns block clock-to-output off the multiplexer.
+      always_ff @(posedge clk)
+        bank_r[B] <= bank_q[B];
     end
 
     always_ff @(posedge clk) begin
-      group_q[g] <= bank_q[g*GROUP_BANKS] | bank_q[g*GROUP_BANKS+1]
-                  | bank_q[g*GROUP_BANKS+2] | bank_q[g*GROUP_BANKS+3];
+      group_q[g] <= bank_r[g*GROUP_BANKS] | bank_r[g*GROUP_BANKS+1]
+                  | bank_r[g*GROUP_BANKS+2] | bank_r[g*GROUP_BANKS+3];
     end
   end
 

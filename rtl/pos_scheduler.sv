@@ -1,7 +1,7 @@
 module pos_scheduler
   import pos_pkg::*;
 #(
-  parameter int READ_LATENCY = 5
+  parameter int READ_LATENCY = 6
 ) (
   input  logic         clk,
   input  logic         rst,
@@ -37,8 +37,13 @@ module pos_scheduler
   output logic         ev_discard
 );
 
-  localparam int RAM_DEPTH = 16;
+  // every word fetched and not yet issued fits the queue and its two slot registers, and the
+  // fetch loop through the read latency and the parse stages is shorter than CAPACITY cycles
+  localparam int RAM_DEPTH = 20;
+  localparam int RAM_SIZE  = 32;
   localparam int CAPACITY  = RAM_DEPTH + 2;
+  // landing, start and length stages ahead of the first parse stage
+  localparam int FRONT_STAGES = 3;
   localparam int SETTLE    = 4;
 
   function automatic logic [14:0] next_ptr(input logic [14:0] ptr);
@@ -67,11 +72,7 @@ module pos_scheduler
     return last[14:5] != '0 ? 5'd16 : {1'b0, last[3:0]};
   endfunction
 
-  function automatic logic [4:0] saturate16(input logic [14:0] value);
-    return (value[14:5] != '0 || (value[4] && value[3:0] != '0)) ? 5'd16 : value[4:0];
-  endfunction
-
-  // saturate16(payload_min(high, low) + 2) without the wide sum, which was a critical path
+  // min(payload_min(high, low) + 2, 16) without the wide sum, which was a critical path
   function automatic logic [4:0] half_end(input logic [7:0] high, input logic [7:0] low);
     if (high[5:0] != '0 || low[7:4] != '0 || low[3:0] == 4'd15)
       return 5'd16;
@@ -107,9 +108,9 @@ module pos_scheduler
   assign fetch = fetch_ptr != wr_seen && outstanding < 5'(CAPACITY);
 
   // A word fetched after a wait on the writer reaches the queue late. A frame therefore counts as
-  // closed at parse time only if no such wait fell in the READ_LATENCY + 3 cycles from the fetch
-  // of its first word to the p3 stage.
-  localparam int QUIET_SPAN = READ_LATENCY + 3;
+  // closed at parse time only if no such wait fell in the cycles from the fetch of its first word
+  // to the p3 stage.
+  localparam int QUIET_SPAN = READ_LATENCY + FRONT_STAGES + 3;
 
   logic [QUIET_SPAN-2:0] writer_wait;
   logic                  fetch_quiet;
@@ -145,30 +146,146 @@ module pos_scheduler
 
   always_ff @(posedge clk) ret_index <= {ret_index[READ_LATENCY-2:0], rd_index};
 
-  // parse, first stage: candidate frame starts and their expected ends
-  mark_t        raw_mark;
-  logic [127:0] raw_word;
-  logic [4:0]   raw_s1, raw_s2;
-  logic [7:0]   len1_high, len1_low, len2_high, len2_low;
-  logic [14:0]  x0, x1, x2, xh;
-  logic [7:0]   prev_last;
+  // landing register: the far route from the buffer ends here with no logic after it
+  logic         land_valid;
+  logic [143:0] land_data;
+  logic [14:0]  land_index;
 
-  assign raw_mark = mark_t'(rd_data[143:128]);
-  assign raw_word = rd_data[127:0];
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      land_valid <= 1'b0;
+    else
+      land_valid <= ret_valid[READ_LATENCY-1];
+  end
+
+  always_ff @(posedge clk) begin
+    land_data  <= rd_data;
+    land_index <= ret_index[READ_LATENCY-1];
+  end
+
+  // parse, start stage: frame starts as one-hot octet selects
+  mark_t        land_mark;
+  logic [127:0] land_word;
+  logic [4:0]   land_s1, land_s2, land_tail_s;
+  logic [3:0]   land_tail_pos;
+  logic         land_tail_second;
+
+  assign land_mark = mark_t'(land_data[143:128]);
+  assign land_word = land_data[127:0];
 
   always_comb begin
-    raw_s1 = raw_mark.first_valid ? 5'(raw_mark.first_pos) + 5'd1 : 5'd16;
-    raw_s2 = raw_mark.first_valid && raw_mark.second_valid ? 5'(raw_mark.second_pos) + 5'd1 : 5'd16;
-    len1_high = octet(raw_word, int'(raw_s1[3:0]));
-    len1_low  = octet(raw_word, int'(4'(raw_s1[3:0] + 4'd1)));
-    len2_high = octet(raw_word, int'(raw_s2[3:0]));
-    len2_low  = octet(raw_word, int'(4'(raw_s2[3:0] + 4'd1)));
-    // last octet of a frame starting at s
-    x0 = payload_min(octet(raw_word, 0), octet(raw_word, 1)) + 15'd3;
-    x1 = payload_min(len1_high, len1_low) + 15'(raw_s1 + 5'd3);
-    x2 = payload_min(len2_high, len2_low) + 15'(raw_s2 + 5'd3);
-    xh = payload_min(prev_last, octet(raw_word, 0)) + 15'd2;
+    land_s1 = land_mark.first_valid ? 5'(land_mark.first_pos) + 5'd1 : 5'd16;
+    land_s2 = land_mark.first_valid && land_mark.second_valid ? 5'(land_mark.second_pos) + 5'd1 : 5'd16;
+    // state after a word with marks depends only on its last segment
+    land_tail_second = land_mark.first_valid && land_mark.second_valid;
+    land_tail_pos    = land_tail_second ? land_mark.second_pos : land_mark.first_pos;
+    land_tail_s      = land_tail_second ? land_s2 : land_s1;
   end
+
+  // octet position + offset modulo 16, or octet offset - 1 without a mark, as the 4-bit index of
+  // a start at 16 would give
+  function automatic logic [15:0] select_at(input logic valid, input logic [3:0] position,
+                                            input int offset);
+    logic [15:0] hot;
+    for (int k = 0; k < 16; k++)
+      hot[k] = valid ? position == 4'(k - offset) : k == offset - 1;
+    return hot;
+  endfunction
+
+  logic         p0_valid;
+  mark_t        p0_mark;
+  logic [127:0] p0_word;
+  logic [14:0]  p0_index;
+  logic [4:0]   p0_s1, p0_s2, p0_tail_s;
+  logic         p0_tail_seg;
+  logic [15:0]  p0_escape;
+  logic [15:0]  p0_high1, p0_low1, p0_high2, p0_low2, p0_high_tail, p0_low_tail;
+  logic [7:0]   land_last, p0_prev_last;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      p0_valid  <= 1'b0;
+      land_last <= '0;
+    end else begin
+      p0_valid <= land_valid;
+      if (land_valid)
+        land_last <= octet(land_word, 15);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    p0_mark      <= land_mark;
+    p0_word      <= land_word;
+    p0_index     <= land_index;
+    p0_s1        <= land_s1;
+    p0_s2        <= land_s2;
+    p0_tail_s    <= land_tail_s;
+    p0_tail_seg  <= land_mark.first_valid && land_tail_s != 5'd16 && !land_mark.pad;
+    p0_prev_last <= land_last;
+    for (int k = 0; k < 16; k++)
+      p0_escape[k] <= octet(land_word, k) == FLAG || octet(land_word, k) == ESCAPE;
+    p0_high1     <= select_at(land_mark.first_valid, land_mark.first_pos, 1);
+    p0_low1      <= select_at(land_mark.first_valid, land_mark.first_pos, 2);
+    p0_high2     <= select_at(land_tail_second, land_mark.second_pos, 1);
+    p0_low2      <= select_at(land_tail_second, land_mark.second_pos, 2);
+    p0_high_tail <= select_at(land_mark.first_valid, land_tail_pos, 1);
+    p0_low_tail  <= select_at(land_mark.first_valid, land_tail_pos, 2);
+  end
+
+  // parse, length stage: the length octets of each frame start
+  function automatic logic [7:0] pick(input logic [127:0] word, input logic [15:0] hot);
+    logic [7:0] value;
+    value = '0;
+    for (int k = 0; k < 16; k++)
+      value = value | (hot[k] ? word[8*k +: 8] : 8'd0);
+    return value;
+  endfunction
+
+  logic         q_valid;
+  mark_t        q_mark;
+  logic [127:0] q_word;
+  logic [14:0]  q_index;
+  logic [4:0]   q_s1, q_s2, q_tail_s;
+  logic         q_tail_seg;
+  logic [15:0]  q_escape;
+  logic [7:0]   q_prev_last;
+  logic [7:0]   len1_high, len1_low, len2_high, len2_low, len_tail_high, len_tail_low;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      q_valid <= 1'b0;
+    else
+      q_valid <= p0_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    q_mark        <= p0_mark;
+    q_word        <= p0_word;
+    q_index       <= p0_index;
+    q_s1          <= p0_s1;
+    q_s2          <= p0_s2;
+    q_tail_s      <= p0_tail_s;
+    q_tail_seg    <= p0_tail_seg;
+    q_escape      <= p0_escape;
+    q_prev_last   <= p0_prev_last;
+    len1_high     <= pick(p0_word, p0_high1);
+    len1_low      <= pick(p0_word, p0_low1);
+    len2_high     <= pick(p0_word, p0_high2);
+    len2_low      <= pick(p0_word, p0_low2);
+    len_tail_high <= pick(p0_word, p0_high_tail);
+    len_tail_low  <= pick(p0_word, p0_low_tail);
+  end
+
+  // parse, end stage: expected ends of the frame starts
+  // min(payload_min(high, low) + s + 3, 16) from the low length bits and a test of the rest
+  function automatic logic [4:0] end_in_word(input logic [7:0] high, input logic [7:0] low,
+                                             input logic [4:0] s);
+    logic [5:0] sum;
+    if (high[5:0] != '0 || low[7:4] != '0)
+      return 5'd16;
+    sum = 6'(low[3:2] == 2'b00 ? 4'd4 : low[3:0]) + 6'(s) + 6'd3;
+    return sum > 6'd16 ? 5'd16 : sum[4:0];
+  endfunction
 
   typedef enum logic [1:0] {M_START, M_FRAME, M_HALF, M_SKIP} mode_t;
 
@@ -181,57 +298,40 @@ module pos_scheduler
   logic [4:0]   p1_x0, p1_x1, p1_x2, p1_xh;
   mode_t        p1_marked_mode;
   logic [14:0]  p1_marked_last, p1_start_last, p1_half_last;
+  logic [4:0]   tail_end;
 
-  logic [14:0]  tail_x;
-  logic [4:0]   tail_s;
-  logic         tail_seg;
-
-  always_comb begin
-    // state after a word with marks depends only on its last segment
-    if (raw_mark.second_valid && raw_mark.first_valid) begin
-      tail_s = raw_s2;
-      tail_x = x2;
-    end else begin
-      tail_s = raw_s1;
-      tail_x = x1;
-    end
-    tail_seg = raw_mark.first_valid && tail_s != 5'd16 && !raw_mark.pad;
-  end
+  assign tail_end = end_in_word(len_tail_high, len_tail_low, q_tail_s);
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      p1_valid  <= 1'b0;
-      prev_last <= '0;
-    end else begin
-      p1_valid <= ret_valid[READ_LATENCY-1];
-      if (ret_valid[READ_LATENCY-1])
-        prev_last <= octet(raw_word, 15);
-    end
+    if (rst)
+      p1_valid <= 1'b0;
+    else
+      p1_valid <= q_valid;
   end
 
   always_ff @(posedge clk) begin
-    p1_mark  <= raw_mark;
-    p1_word  <= raw_word;
-    p1_index <= ret_index[READ_LATENCY-1];
-    p1_s1    <= raw_s1;
-    p1_s2    <= raw_s2;
-    for (int k = 0; k < 16; k++)
-      p1_escape[k] <= octet(raw_word, k) == FLAG || octet(raw_word, k) == ESCAPE;
-    p1_x0    <= saturate16(x0);
-    p1_x1    <= raw_s1 == 5'd15 ? 5'd16 : saturate16(x1);
-    p1_x2    <= raw_s2 == 5'd15 ? 5'd16 : saturate16(x2);
-    p1_xh    <= half_end(prev_last, octet(raw_word, 0));
-    if (!tail_seg)
+    p1_mark   <= q_mark;
+    p1_word   <= q_word;
+    p1_index  <= q_index;
+    p1_s1     <= q_s1;
+    p1_s2     <= q_s2;
+    p1_escape <= q_escape;
+    p1_x0     <= end_in_word(octet(q_word, 0), octet(q_word, 1), 5'd0);
+    p1_x1     <= q_s1 == 5'd15 ? 5'd16 : end_in_word(len1_high, len1_low, q_s1);
+    p1_x2     <= q_s2 == 5'd15 ? 5'd16 : end_in_word(len2_high, len2_low, q_s2);
+    p1_xh     <= half_end(q_prev_last, octet(q_word, 0));
+    if (!q_tail_seg)
       p1_marked_mode <= M_START;
-    else if (tail_s == 5'd15)
+    else if (q_tail_s == 5'd15)
       p1_marked_mode <= M_HALF;
-    else if (tail_x[14:4] == '0)
+    else if (!tail_end[4])
       p1_marked_mode <= M_SKIP;
     else
       p1_marked_mode <= M_FRAME;
-    p1_marked_last <= tail_x;
-    p1_start_last  <= x0;
-    p1_half_last   <= xh;
+    // last octet of a frame starting at s
+    p1_marked_last <= payload_min(len_tail_high, len_tail_low) + 15'(q_tail_s + 5'd3);
+    p1_start_last  <= payload_min(octet(q_word, 0), octet(q_word, 1)) + 15'd3;
+    p1_half_last   <= payload_min(q_prev_last, octet(q_word, 0)) + 15'd2;
   end
 
   // parse, second stage: frame state across words and segment outcomes
@@ -726,8 +826,8 @@ module pos_scheduler
 
   // prefetch queue: distributed RAM behind two slot registers used in turn
   // a slot loads only while empty, so its enable never waits on the issue decision
-  entry_t      queue [RAM_DEPTH];
-  logic [4:0]  queue_wp, queue_rp;
+  entry_t      queue [RAM_SIZE];
+  logic [5:0]  queue_wp, queue_rp;
   entry_t      slot_a, slot_b, head;
   logic        valid_a, valid_b, head_sel, head_valid;
   logic        head_sel_ctl, head_sel_other;
@@ -738,7 +838,7 @@ module pos_scheduler
 
   always_ff @(posedge clk) begin
     if (p4_valid)
-      queue[queue_wp[3:0]] <= p4_entry;
+      queue[queue_wp[4:0]] <= p4_entry;
   end
 
   // a copy of each entry's first unit, read a cycle early at the entry to be loaded
@@ -756,24 +856,24 @@ module pos_scheduler
     logic       single;
   } first_t;
 
-  first_t     queue_first [RAM_DEPTH];
+  first_t     queue_first [RAM_SIZE];
   first_t     first_ahead;
   logic       first_ahead_valid;
 
   always_ff @(posedge clk) begin
     if (p4_valid)
-      queue_first[queue_wp[3:0]] <= {p4_entry.unit0.r, p4_entry.r_after_cont, p4_entry.unit1.r,
+      queue_first[queue_wp[4:0]] <= {p4_entry.unit0.r, p4_entry.r_after_cont, p4_entry.unit1.r,
                                      p4_entry.pair_in, p4_entry.pair_first, p4_entry.pair_cont,
                                      p4_entry.unit0.check, p4_entry.unit0.start, p4_entry.unit0.empty,
                                      p4_entry.cont_first, p4_entry.last_unit == 2'd0};
-    first_ahead <= queue_first[4'(queue_rp + 5'(load_a || load_b))];
+    first_ahead <= queue_first[5'(queue_rp + 6'(load_a || load_b))];
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst)
       first_ahead_valid <= 1'b0;
     else
-      first_ahead_valid <= queue_rp + 5'(load_a || load_b) != queue_wp;
+      first_ahead_valid <= queue_rp + 6'(load_a || load_b) != queue_wp;
   end
 
   always_comb begin
@@ -802,14 +902,14 @@ module pos_scheduler
       queue_full   <= 1'b0;
     end else begin
       if (p4_valid) begin
-        queue_wp     <= queue_wp + 5'd1;
+        queue_wp     <= queue_wp + 6'd1;
         queued_marks <= p4_marks_after;
       end
-      queue_full <= queue_wp - queue_rp == 5'(RAM_DEPTH) && valid_a && valid_b;
+      queue_full <= queue_wp - queue_rp == 6'(RAM_DEPTH) && valid_a && valid_b;
       if (load_a || load_b)
-        queue_rp <= queue_rp + 5'd1;
+        queue_rp <= queue_rp + 6'd1;
       // at most one entry enters and one leaves per cycle
-      queue_ready <= queue_wp + 5'(p4_valid) != queue_rp + 5'(load_a || load_b);
+      queue_ready <= queue_wp + 6'(p4_valid) != queue_rp + 6'(load_a || load_b);
       if (load_a)
         valid_a <= 1'b1;
       else if (pop && !head_sel)
@@ -837,9 +937,9 @@ module pos_scheduler
 
   always_ff @(posedge clk) begin
     if (load_a)
-      slot_a <= queue[queue_rp[3:0]];
+      slot_a <= queue[queue_rp[4:0]];
     if (load_b)
-      slot_b <= queue[queue_rp[3:0]];
+      slot_b <= queue[queue_rp[4:0]];
   end
 
   // start rule, a cycle late per slot, so a slot just loaded is not ready yet

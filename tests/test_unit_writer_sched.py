@@ -35,7 +35,8 @@ def run(cmd, cwd, timeout):
 @pytest.fixture(scope="module")
 def simulator():
     verilator = tool("verilator")
-    work = BUILD / "verilator"
+    # one build per xdist worker, so that parallel workers never share a folder
+    work = BUILD / f"verilator_{os.environ.get('PYTEST_XDIST_WORKER', 'main')}"
     if work.exists():
         shutil.rmtree(work)
     work.mkdir(parents=True)

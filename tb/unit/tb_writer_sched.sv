@@ -3,7 +3,7 @@
 module tb_writer_sched;
   import pos_pkg::*;
 
-  localparam int READ_LATENCY = 5;
+  localparam int READ_LATENCY = 6;
   localparam int PIPE_DELAY   = 20;
 
   logic clk = 1'b0;
@@ -1303,6 +1303,7 @@ module tb_writer_sched;
              checked_frames, checked_words, credit_holds, issue_gaps, trace_max_span);
     $display("test %s: %0d good frames, %0d aborted, %0d slots, %0d pad words, max fill %0d words, max FIFO %0d",
              test_name, frames_good, frames_abort, slot_count, pad_words, max_fill, max_fifo);
+    $display("words with two ends %0d, with three frames %0d", two_end_words, three_frame_words);
     if (errors == 0)
       $display("PASS %s", test_name);
     else
