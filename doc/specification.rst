@@ -455,14 +455,28 @@ The packer holds a ring of 64 octets (four words). Each cycle it writes the expa
 48 octets, at the ring's tail and writes to the egress FIFO every complete word at the head, up to
 two words. Each octet 0x7E in the packed stream is a flag, because 0x7E in data is always escaped.
 
-Flush. When the ring holds 1 to 15 octets, the last of them a flag, no octets arrive in the cycle and
-the scheduler was starved (it had no buffer word to issue, as opposed to no credit) in the cycle in
-which the ring's last octets were issued, 12 cycles earlier, the packer fills
-the word with flags and writes it, and returns the number of fill flags to the credit counter as a
-charge. The rule must not wait for the egress FIFO to run low. The egress line starts a frame with
-two words visible, and by the time a low FIFO level had crossed back to the core, the fill been
-written and the write pointer crossed to tx, the line would have run past the frame's last word.
-In a backlog the scheduler is not starved, so no word is filled with flags while frames wait.
+Flush. The scheduler marks a cycle as starved when it issues no core word in it and C is below 512
+octets, and marks every cycle as starved while it is not running (during a tx reset). When the ring
+holds 1 to 15 octets, the last of them a flag, no octets arrive in the cycle and the cycle 12 cycles
+earlier was starved, the packer fills the word with flags and writes it, and returns the number of
+fill flags to the credit counter as a charge. The pipeline from the scheduler to the packer is 12
+cycles, so a frame's last word is filled in the cycle after its last octets arrive exactly when the
+scheduler issued nothing in the cycle after them. A frame issued in that cycle shares the word and
+the closing flag.
+
+A frame that follows a cycle or more later must not share the word while the line is close to it.
+The egress line starts a frame with two words visible and needs each later word 13.33 ns after the
+one before, so a last word held back for a few cycles underruns a short frame. The fill takes 200
+ns from the starved cycle to being visible to the egress line (12 cycles to the packer, the FIFO
+write and the pointer crossing), in which the line takes 240 octets. C counts more than the octets
+really ahead of the word: line reads not yet returned (about 61 octets), end reservations not yet
+refunded (up to 72) and the word's own octets (up to 15). A word is therefore held only when C is at
+least 240 + 61 + 72 + 15 = 388 octets, and the limit of 512 keeps 124 octets (100 ns) of margin. In a
+backlog C stays near the window, so no word is filled with flags while frames wait.
+
+The rule must not wait for the egress FIFO to run low. By the time a low FIFO level had crossed back
+to the core, the fill been written and the write pointer crossed to tx, the line would have run past
+the frame's last word.
 
 Each FIFO word carries an open mark, set when its last octet is not 0x7E, which means a frame
 continues into the next word.

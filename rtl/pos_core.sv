@@ -75,7 +75,7 @@ module pos_core
   logic [143:0] buf_rdata;
   logic [14:0]  wr_ptr, rd_ptr;
   logic [15:0]  closed_count;
-  logic         sched_starved;
+  logic         sched_starved, issue_starved;
   logic         writer_stop;
   logic         ev_abort_closed;
 
@@ -107,7 +107,7 @@ module pos_core
     .clk(clk), .rst(rst),
     .rd_en(buf_re), .rd_addr(buf_raddr), .rd_data(buf_rdata),
     .wr_ptr(wr_ptr), .closed_count(closed_count), .rd_ptr(rd_ptr), .sched_starved(sched_starved),
-    .lead_words(lead_words),
+    .issue_starved(issue_starved), .lead_words(lead_words),
     .fifo_rd_ptr(fifo_rd_ptr), .refund_valid(refund_valid), .refund(refund),
     .charge_valid(charge_valid), .charge(charge),
     .tx_stopped(fifo_stopped), .pipe_empty(pipe_empty), .pipe_clear(pipe_clear),
@@ -117,15 +117,15 @@ module pos_core
     .ev_discard());
 
   // The packer holds octets issued 12 cycles earlier (5 in the CRC slots, 7 in the classifier and
-  // expansion), so it must see whether the scheduler was starved when they were issued. With the
-  // current value, a frame's last partial word waits for the next frame's octets and underruns.
+  // expansion), so it must see whether the scheduler issued anything in the cycle after them. With
+  // the current value, a frame's last partial word waits for the next frame's octets and underruns.
   localparam int STARVED_DELAY = 12;
 
   logic [STARVED_DELAY-1:0] starved_line;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) starved_line <= '0;
-    else     starved_line <= {starved_line[STARVED_DELAY-2:0], sched_starved};
+    else     starved_line <= {starved_line[STARVED_DELAY-2:0], issue_starved};
   end
 
   pos_crc_slots crc_slots (

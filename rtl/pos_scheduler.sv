@@ -14,6 +14,7 @@ module pos_scheduler
   input  logic [15:0]  closed_count,
   output logic [14:0]  rd_ptr,
   output logic         sched_starved,
+  output logic         issue_starved,
 
   input  logic [9:0]   lead_words,
 
@@ -45,6 +46,7 @@ module pos_scheduler
   // landing, start and length stages ahead of the first parse stage
   localparam int FRONT_STAGES = 3;
   localparam int SETTLE    = 4;
+  localparam int FILL_CREDIT = 512;
 
   function automatic logic [14:0] next_ptr(input logic [14:0] ptr);
     if (ptr[13:0] == 14'(BUF_WORDS - 1))
@@ -1286,6 +1288,7 @@ module pos_scheduler
       ev_length_error   <= '0;
       ev_discard        <= 1'b0;
       sched_starved     <= 1'b0;
+      issue_starved     <= 1'b1;
     end else begin
       out_valid  <= send || abort_word;
       ev_discard <= 1'b0;
@@ -1388,6 +1391,10 @@ module pos_scheduler
 
       sched_starved <= fetch_ptr == wr_seen
                        || (head_valid && !head_fresh && unit.check && !start_ok[pos]);
+      // The packer fills a frame's last word when nothing is issued in the next cycle and fewer
+      // than FILL_CREDIT octets are on their way to the line ahead of it. With more, the next
+      // frame may come a few cycles later before the line reaches that word, as in a backlog.
+      issue_starved <= !(send || abort_word) && (!run || room > $signed(12'(CREDIT_WINDOW - FILL_CREDIT)));
     end
   end
 

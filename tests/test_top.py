@@ -141,9 +141,7 @@ SCENARIOS = [
     Scenario("shortest_b2b", "DR-9, DR-13, requirement: back-to-back shortest frames",
              ["--shortest-b2b --count 600 --seed 12"], dict(CLOCKS)),
     Scenario("all_escape", "DR-13, requirement: all-escape frames",
-             ["--mix --all-escape --count 14 --seed 13"], dict(CLOCKS), full_line=True,
-             xfail="line idle for 2 octets between frames 12 and 13 with a backlog: the packer filled "
-                   "a frame's last word with flags while the next frame was still being fetched"),
+             ["--mix --all-escape --count 14 --seed 13"], dict(CLOCKS), full_line=True),
     Scenario("jumbo_cut_through", "DR-1, cut-through of jumbo frames",
              ["--jumbo --count 4 --seed 14"], dict(CLOCKS)),
     Scenario("backlog", "DR-1, DR-14: backlog behind slow all-escape traffic",

@@ -81,7 +81,7 @@ module tb_writer_sched;
   pos_scheduler #(.READ_LATENCY(READ_LATENCY)) u_sched (
     .clk, .rst,
     .rd_en, .rd_addr, .rd_data,
-    .wr_ptr, .closed_count, .rd_ptr, .sched_starved,
+    .wr_ptr, .closed_count, .rd_ptr, .sched_starved, .issue_starved(),
     .lead_words,
     .fifo_rd_ptr, .refund_valid, .refund, .charge_valid, .charge,
     .tx_stopped, .pipe_empty, .pipe_clear, .tx_ready_for_fifo,
@@ -953,7 +953,7 @@ module tb_writer_sched;
         add_good(5, 0, 0);
         for (int n = 0; n < 400; n++)
           add_good(4, 0, 0);
-        wait_cycles(900);
+        wait_cycles(1000);
         egress_run    = 1'b1;
         starve_window = 1;
         wait_cycles(300);
