@@ -75,8 +75,8 @@ module pos_scheduler
   endfunction
 
   // min(payload_min(high, low) + 2, 16) without the wide sum, which was a critical path
-  function automatic logic [4:0] half_end(input logic [7:0] high, input logic [7:0] low);
-    if (high[5:0] != '0 || low[7:4] != '0 || low[3:0] == 4'd15)
+  function automatic logic [4:0] half_end(input logic long, input logic [7:0] low);
+    if (long || low[3:0] == 4'd15)
       return 5'd16;
     if (low[3:2] == 2'b00)
       return 5'd6;
@@ -86,16 +86,21 @@ module pos_scheduler
   // registered inputs
   logic [14:0] wr_seen;
   logic [15:0] closed_seen;
+  // frame counts less 0, 1 and 2, so that a frame number is compared with no subtraction behind it
+  logic [2:0][15:0] closed_back, queued_back;
   logic [9:0]  lead;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       wr_seen     <= '0;
       closed_seen <= '0;
+      closed_back <= '0;
       lead        <= 10'(LEAD_DEFAULT);
     end else begin
       wr_seen     <= wr_ptr;
       closed_seen <= closed_count;
+      for (int j = 0; j < 3; j++)
+        closed_back[j] <= closed_count - 16'(j);
       lead        <= lead_words < 10'(LEAD_FLOOR) ? 10'(LEAD_FLOOR) : lead_words;
     end
   end
@@ -249,9 +254,15 @@ module pos_scheduler
   logic [14:0]  q_index;
   logic [4:0]   q_s1, q_s2, q_tail_s;
   logic         q_tail_seg;
-  logic [15:0]  q_escape;
+  logic [15:0]  q_escape, q_in1, q_in2;
   logic [7:0]   q_prev_last;
-  logic [7:0]   len1_high, len1_low, len2_high, len2_low, len_tail_high, len_tail_low;
+  logic [7:0]   len1_low, len2_low, len_tail_high, len_tail_low;
+  logic         long1, long2, long_tail, long0, long_half;
+
+  // a payload length of 16 or more ends beyond the word wherever the frame starts
+  function automatic logic long_length(input logic [7:0] high, input logic [7:0] low);
+    return high[5:0] != '0 || low[7:4] != '0;
+  endfunction
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst)
@@ -269,21 +280,29 @@ module pos_scheduler
     q_tail_s      <= p0_tail_s;
     q_tail_seg    <= p0_tail_seg;
     q_escape      <= p0_escape;
+    // octets of the segments after the first and second marks
+    for (int k = 0; k < 16; k++) begin
+      q_in1[k] <= 5'(k) >= p0_s1 && 5'(k) < p0_s2;
+      q_in2[k] <= 5'(k) >= p0_s2;
+    end
     q_prev_last   <= p0_prev_last;
-    len1_high     <= pick(p0_word, p0_high1);
     len1_low      <= pick(p0_word, p0_low1);
-    len2_high     <= pick(p0_word, p0_high2);
     len2_low      <= pick(p0_word, p0_low2);
     len_tail_high <= pick(p0_word, p0_high_tail);
     len_tail_low  <= pick(p0_word, p0_low_tail);
+    long1         <= long_length(pick(p0_word, p0_high1), pick(p0_word, p0_low1));
+    long2         <= long_length(pick(p0_word, p0_high2), pick(p0_word, p0_low2));
+    long_tail     <= long_length(pick(p0_word, p0_high_tail), pick(p0_word, p0_low_tail));
+    long0         <= long_length(octet(p0_word, 0), octet(p0_word, 1));
+    long_half     <= long_length(p0_prev_last, octet(p0_word, 0));
   end
 
   // parse, end stage: expected ends of the frame starts
   // min(payload_min(high, low) + s + 3, 16) from the low length bits and a test of the rest
-  function automatic logic [4:0] end_in_word(input logic [7:0] high, input logic [7:0] low,
+  function automatic logic [4:0] end_in_word(input logic long, input logic [7:0] low,
                                              input logic [4:0] s);
     logic [5:0] sum;
-    if (high[5:0] != '0 || low[7:4] != '0)
+    if (long)
       return 5'd16;
     sum = 6'(low[3:2] == 2'b00 ? 4'd4 : low[3:0]) + 6'(s) + 6'd3;
     return sum > 6'd16 ? 5'd16 : sum[4:0];
@@ -296,13 +315,13 @@ module pos_scheduler
   logic [127:0] p1_word;
   logic [14:0]  p1_index;
   logic [4:0]   p1_s1, p1_s2;
-  logic [15:0]  p1_escape;
+  logic [15:0]  p1_escape, p1_in1, p1_in2;
   logic [4:0]   p1_x0, p1_x1, p1_x2, p1_xh;
   mode_t        p1_marked_mode;
   logic [14:0]  p1_marked_last, p1_start_last, p1_half_last;
   logic [4:0]   tail_end;
 
-  assign tail_end = end_in_word(len_tail_high, len_tail_low, q_tail_s);
+  assign tail_end = end_in_word(long_tail, len_tail_low, q_tail_s);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst)
@@ -318,10 +337,12 @@ module pos_scheduler
     p1_s1     <= q_s1;
     p1_s2     <= q_s2;
     p1_escape <= q_escape;
-    p1_x0     <= end_in_word(octet(q_word, 0), octet(q_word, 1), 5'd0);
-    p1_x1     <= q_s1 == 5'd15 ? 5'd16 : end_in_word(len1_high, len1_low, q_s1);
-    p1_x2     <= q_s2 == 5'd15 ? 5'd16 : end_in_word(len2_high, len2_low, q_s2);
-    p1_xh     <= half_end(q_prev_last, octet(q_word, 0));
+    p1_in1    <= q_in1;
+    p1_in2    <= q_in2;
+    p1_x0     <= end_in_word(long0, octet(q_word, 1), 5'd0);
+    p1_x1     <= q_s1 == 5'd15 ? 5'd16 : end_in_word(long1, len1_low, q_s1);
+    p1_x2     <= q_s2 == 5'd15 ? 5'd16 : end_in_word(long2, len2_low, q_s2);
+    p1_xh     <= half_end(long_half, octet(q_word, 0));
     if (!q_tail_seg)
       p1_marked_mode <= M_START;
     else if (q_tail_s == 5'd15)
@@ -465,10 +486,8 @@ module pos_scheduler
     p2_s1    <= p1_s1;
     p2_s2    <= p1_s2;
     p2_escape <= p1_escape;
-    for (int k = 0; k < 16; k++) begin
-      p2_in1[k] <= 5'(k) >= p1_s1 && 5'(k) < p1_s2;
-      p2_in2[k] <= 5'(k) >= p1_s2;
-    end
+    p2_in1   <= p1_in1;
+    p2_in2   <= p1_in2;
     p2_seg0  <= seg0_c;
     p2_seg1  <= seg1_c;
     p2_seg2  <= seg2_c;
@@ -613,7 +632,7 @@ module pos_scheduler
       p35_low[2][h] <= reserve_half(p3_in2[8*h +: 8], p3_octet_valid[8*h +: 8], p3_escape[8*h +: 8]);
     end
     for (int j = 0; j < 3; j++)
-      p35_closed[j] <= closed_seen != p3_marks + 16'(j) && fetch_quiet;
+      p35_closed[j] <= closed_back[j] != p3_marks && fetch_quiet;
   end
 
   // parse, reservation total stage
@@ -628,6 +647,7 @@ module pos_scheduler
   logic [1:0]   p38_slot_end;
   logic [2:0]   p38_closed;
   logic [5:0]   p38_reserve [3];
+  logic         p38_split1, p38_split2;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst)
@@ -653,6 +673,11 @@ module pos_scheduler
     p38_seg2        <= p35_seg2;
     p38_slot_end    <= p35_slot_end;
     p38_closed      <= p35_closed;
+    // split before an open start, and before the third end of a word
+    p38_split1      <= p35_seg1.kind == K_NEW && !p35_closed[1];
+    p38_split2      <= (p35_seg2.kind == K_NEW && !p35_closed[2])
+                       || (!(p35_seg1.kind == K_NEW && !p35_closed[1])
+                           && p35_seg0.has_end && p35_seg1.has_end && p35_seg2.has_end);
     p38_reserve[0]  <= 6'(p35_low[0][0]) + 6'(p35_low[0][1]) + (p35_seg0.has_end ? 6'(END_RESERVE) : 6'd0);
     p38_reserve[1]  <= 6'(p35_low[1][0]) + 6'(p35_low[1][1]) + (p35_seg1.has_end ? 6'(END_RESERVE) : 6'd0);
     p38_reserve[2]  <= 6'(p35_low[2][0]) + 6'(p35_low[2][1]) + (p35_seg2.has_end ? 6'(END_RESERVE) : 6'd0);
@@ -688,6 +713,7 @@ module pos_scheduler
     logic         cont_first;
     logic         cont_end;
     logic [5:0]   r_after_cont;
+    logic         cont_empty;
     logic [5:0]   r_last;
     logic [6:0]   pair_first, pair_second, pair_cont, pair_in;
     logic         cont_good;
@@ -713,11 +739,28 @@ module pos_scheduler
   logic [31:0] unit_of;
   logic [5:0]  last_before;
   entry_t      entry_c;
+  logic [6:0]  r01, r12, r012, in0, in01, in012;
+  logic [2:0]  zero;
+
+  // sums of three and four small values with carry-save levels ahead of a single carry chain
+  function automatic logic [6:0] add3(input logic [6:0] a, input logic [6:0] b, input logic [6:0] c);
+    logic [6:0] sum, carry;
+    sum   = a ^ b ^ c;
+    carry = (a & b) | (a & c) | (b & c);
+    return sum + {carry[5:0], 1'b0};
+  endfunction
+
+  function automatic logic [6:0] add4(input logic [6:0] a, input logic [6:0] b, input logic [6:0] c,
+                                      input logic [6:0] d);
+    logic [6:0] sum, carry;
+    sum   = a ^ b ^ c;
+    carry = {((a[5:0] & b[5:0]) | (a[5:0] & c[5:0]) | (b[5:0] & c[5:0])), 1'b0};
+    return add3(sum, carry, d);
+  endfunction
 
   function automatic unit_t add_segment(input unit_t u_in, input int j, input logic first_of_unit);
     unit_t u;
     u = u_in;
-    u.r             = u.r + r_seg[j];
     u.start         = u.start || seg_new[j];
     u.good_ends     = u.good_ends + 2'(seg_end[j] && !seg_abort[j]);
     u.abort_ends    = u.abort_ends + 2'(seg_abort[j]);
@@ -747,9 +790,8 @@ module pos_scheduler
     seg_length = {p38_seg2.len_error, p38_seg1.len_error, p38_seg0.len_error};
     seg_closed = p38_closed;
 
-    // split before an open start, and before the third end of a word
-    split1 = seg_new[1] && !seg_closed[1];
-    split2 = (seg_new[2] && !seg_closed[2]) || (!split1 && &seg_end);
+    split1 = p38_split1;
+    split2 = p38_split2;
 
     entry_c.data        = p38_data;
     entry_c.octet_valid = p38_octet_valid;
@@ -782,25 +824,53 @@ module pos_scheduler
         default: entry_c.unit2 = add_segment(entry_c.unit2, j, first_of_unit);
       endcase
     end
-    entry_c.unit0.empty = entry_c.unit0.r == '0;
-    entry_c.unit1.empty = entry_c.unit1.r == '0;
-    entry_c.unit2.empty = entry_c.unit2.r == '0;
+
+    // reservations of the units, every sum formed beside the others and picked by the splits
+    r01   = 7'(r_seg[0]) + 7'(r_seg[1]);
+    r12   = 7'(r_seg[1]) + 7'(r_seg[2]);
+    r012  = add3(7'(r_seg[0]), 7'(r_seg[1]), 7'(r_seg[2]));
+    in0   = 7'(last_before) + 7'(r_seg[0]);
+    in01  = add3(7'(last_before), 7'(r_seg[0]), 7'(r_seg[1]));
+    in012 = add4(7'(last_before), 7'(r_seg[0]), 7'(r_seg[1]), 7'(r_seg[2]));
+    zero  = {r_seg[2] == '0, r_seg[1] == '0, r_seg[0] == '0};
+    case ({split1, split2})
+      2'b00: begin
+        entry_c.unit0.r = 6'(r012);     entry_c.unit1.r = '0;           entry_c.unit2.r = '0;
+        entry_c.unit0.empty = &zero;    entry_c.unit1.empty = 1'b1;     entry_c.unit2.empty = 1'b1;
+        entry_c.r_after_cont = 6'(r12); entry_c.r_last = 6'(r012);
+        entry_c.cont_empty = &zero[2:1];
+        entry_c.pair_first = r012;      entry_c.pair_second = '0;       entry_c.pair_cont = r12;
+        entry_c.pair_in = in012;
+      end
+      2'b01: begin
+        entry_c.unit0.r = 6'(r01);      entry_c.unit1.r = r_seg[2];     entry_c.unit2.r = '0;
+        entry_c.unit0.empty = &zero[1:0]; entry_c.unit1.empty = zero[2]; entry_c.unit2.empty = 1'b1;
+        entry_c.r_after_cont = r_seg[1]; entry_c.r_last = r_seg[2];
+        entry_c.cont_empty = zero[1];
+        entry_c.pair_first = r012;      entry_c.pair_second = 7'(r_seg[2]); entry_c.pair_cont = r12;
+        entry_c.pair_in = in01;
+      end
+      2'b10: begin
+        entry_c.unit0.r = r_seg[0];     entry_c.unit1.r = 6'(r12);      entry_c.unit2.r = '0;
+        entry_c.unit0.empty = zero[0];  entry_c.unit1.empty = &zero[2:1]; entry_c.unit2.empty = 1'b1;
+        entry_c.r_after_cont = '0;      entry_c.r_last = 6'(r12);
+        entry_c.cont_empty = 1'b1;
+        entry_c.pair_first = r012;      entry_c.pair_second = r12;      entry_c.pair_cont = r12;
+        entry_c.pair_in = in0;
+      end
+      default: begin
+        entry_c.unit0.r = r_seg[0];     entry_c.unit1.r = r_seg[1];     entry_c.unit2.r = r_seg[2];
+        entry_c.unit0.empty = zero[0];  entry_c.unit1.empty = zero[1];  entry_c.unit2.empty = zero[2];
+        entry_c.r_after_cont = '0;      entry_c.r_last = r_seg[2];
+        entry_c.cont_empty = 1'b1;
+        entry_c.pair_first = r01;       entry_c.pair_second = r12;      entry_c.pair_cont = 7'(r_seg[1]);
+        entry_c.pair_in = in0;
+      end
+    endcase
 
     // a tx reset discards the rest of the frame that continues into this word
     entry_c.cont_first        = p38_seg0.kind == K_CONT;
     entry_c.cont_end          = p38_seg0.has_end;
-    entry_c.r_after_cont      = entry_c.unit0.r - r_seg[0];
-
-    // pairs of consecutive units for the credit check ahead
-    entry_c.pair_first  = 7'(entry_c.unit0.r) + 7'(entry_c.unit1.r);
-    entry_c.pair_second = 7'(entry_c.unit1.r) + 7'(entry_c.unit2.r);
-    entry_c.pair_cont   = 7'(entry_c.r_after_cont) + 7'(entry_c.unit1.r);
-    case (seg_unit[2])
-      2'd0:    entry_c.r_last = entry_c.unit0.r;
-      2'd1:    entry_c.r_last = entry_c.unit1.r;
-      default: entry_c.r_last = entry_c.unit2.r;
-    endcase
-    entry_c.pair_in = 7'(last_before) + 7'(entry_c.unit0.r);
     entry_c.cont_good         = seg_end[0] && !seg_abort[0];
     entry_c.cont_abort        = seg_abort[0];
     entry_c.cont_length_error = seg_length[0];
@@ -847,6 +917,7 @@ module pos_scheduler
   typedef struct packed {
     logic [5:0] r;
     logic [5:0] r_after_cont;
+    logic       cont_empty;
     logic [5:0] r_second;
     logic [6:0] pair_in;
     logic [6:0] pair_first;
@@ -864,7 +935,8 @@ module pos_scheduler
 
   always_ff @(posedge clk) begin
     if (p4_valid)
-      queue_first[queue_wp[4:0]] <= {p4_entry.unit0.r, p4_entry.r_after_cont, p4_entry.unit1.r,
+      queue_first[queue_wp[4:0]] <= {p4_entry.unit0.r, p4_entry.r_after_cont, p4_entry.cont_empty,
+                                     p4_entry.unit1.r,
                                      p4_entry.pair_in, p4_entry.pair_first, p4_entry.pair_cont,
                                      p4_entry.unit0.check, p4_entry.unit0.start, p4_entry.unit0.empty,
                                      p4_entry.cont_first, p4_entry.last_unit == 2'd0};
@@ -901,11 +973,14 @@ module pos_scheduler
       head_sel    <= 1'b0;
       queue_ready <= 1'b0;
       queued_marks <= '0;
+      queued_back  <= '0;
       queue_full   <= 1'b0;
     end else begin
       if (p4_valid) begin
         queue_wp     <= queue_wp + 6'd1;
         queued_marks <= p4_marks_after;
+        for (int j = 0; j < 3; j++)
+          queued_back[j] <= p4_marks_after - 16'(j);
       end
       queue_full <= queue_wp - queue_rp == 6'(RAM_DEPTH) && valid_a && valid_b;
       if (load_a || load_b)
@@ -951,25 +1026,24 @@ module pos_scheduler
   // a closed frame starts once its end mark is in the queue, or once the queue is full when it is
   // longer, so that its words go back to back; the lead is reached once the write pointer is at or
   // past the entry's target
-  function automatic logic [2:0] start_flags(input entry_t e, input logic [15:0] closed,
-                                             input logic [15:0] queued, input logic full,
+  function automatic logic [2:0] start_flags(input entry_t e, input logic [2:0][15:0] closed,
+                                             input logic [2:0][15:0] queued, input logic full,
                                              input logic [14:0] written);
-    logic [15:0] ends_after, ends_queued;
     logic        reached, beyond;
-    logic [2:0]  flags, closed_ok;
-    ends_after  = closed - e.frame_no;
-    ends_queued = queued - e.frame_no;
+    logic [2:0]  flags, closed_ok, queued_other, closed_other;
+    // each count is compared for every offset, and the offset of a unit then picks a result
+    for (int j = 0; j < 3; j++) begin
+      queued_other[j] = queued[j] != e.frame_no;
+      closed_other[j] = closed[j] != e.frame_no;
+    end
     if (written[14] == e.lead_target[14])
       reached = written[13:0] >= e.lead_target[13:0];
     else
       reached = written[13:0] < e.lead_target[13:0];
     beyond = reached && written != e.lead_target;
-    closed_ok[0] = ends_queued != 16'(e.unit0.frame_offset)
-                   || (full && ends_after != 16'(e.unit0.frame_offset));
-    closed_ok[1] = ends_queued != 16'(e.unit1.frame_offset)
-                   || (full && ends_after != 16'(e.unit1.frame_offset));
-    closed_ok[2] = ends_queued != 16'(e.unit2.frame_offset)
-                   || (full && ends_after != 16'(e.unit2.frame_offset));
+    closed_ok[0] = queued_other[e.unit0.frame_offset] || (full && closed_other[e.unit0.frame_offset]);
+    closed_ok[1] = queued_other[e.unit1.frame_offset] || (full && closed_other[e.unit1.frame_offset]);
+    closed_ok[2] = queued_other[e.unit2.frame_offset] || (full && closed_other[e.unit2.frame_offset]);
     // a unit after the first starts inside the word, so its frame needs one word more
     flags[0] = closed_ok[0] || reached;
     flags[1] = closed_ok[1] || beyond;
@@ -984,8 +1058,8 @@ module pos_scheduler
       fresh_a <= 1'b0;
       fresh_b <= 1'b0;
     end else begin
-      ok_a    <= load_a ? 3'd0 : start_flags(slot_a, closed_seen, queued_marks, queue_full, wr_seen);
-      ok_b    <= load_b ? 3'd0 : start_flags(slot_b, closed_seen, queued_marks, queue_full, wr_seen);
+      ok_a    <= load_a ? 3'd0 : start_flags(slot_a, closed_back, queued_back, queue_full, wr_seen);
+      ok_b    <= load_b ? 3'd0 : start_flags(slot_b, closed_back, queued_back, queue_full, wr_seen);
       fresh_a <= load_a;
       fresh_b <= load_b;
     end
@@ -1038,14 +1112,14 @@ module pos_scheduler
   } cursor_t;
 
   function automatic cursor_t cursor_first(input logic start, input logic empty, input logic cont_first,
-                                           input logic single, input logic [5:0] r_after_cont,
+                                           input logic single, input logic cont_empty,
                                            input logic known);
     cursor_t c;
     c.start      = start;
     c.empty      = empty;
     c.first_cont = cont_first;
     c.cont_only  = known && cont_first && single && !start;
-    c.cont_empty = r_after_cont == '0;
+    c.cont_empty = cont_empty;
     c.last       = single;
     return c;
   endfunction
@@ -1130,21 +1204,21 @@ module pos_scheduler
     cur_hold.first_cont = pos == 2'd0 && head_ctl.cont_first;
     cur_hold.cont_only  = pos == 2'd0 && head_ctl.cont_first && head_ctl.last_unit == 2'd0
                           && !head_ctl.unit0.start;
-    cur_hold.cont_empty = head_ctl.r_after_cont == '0;
+    cur_hold.cont_empty = head_ctl.cont_empty;
     cur_hold.last       = pos == head_ctl.last_unit;
     // An entry written in the cycle of its look-ahead read is not in first_ahead yet, so the
     // cursor of its first cycle in the head describes an older entry. go_now is low then, and the
     // discard must not take the unit on that cursor either.
     cur_load = cursor_first(first_ahead.start, first_ahead.empty, first_ahead.cont_first,
-                            first_ahead.single, first_ahead.r_after_cont, first_ahead_valid);
+                            first_ahead.single, first_ahead.cont_empty, first_ahead_valid);
     if (other_loading)
       cur_pop = cur_load;
     else if (head_sel_other)
       cur_pop = cursor_first(slot_a.unit0.start, slot_a.unit0.empty, slot_a.cont_first,
-                             slot_a.last_unit == 2'd0, slot_a.r_after_cont, 1'b1);
+                             slot_a.last_unit == 2'd0, slot_a.cont_empty, 1'b1);
     else
       cur_pop = cursor_first(slot_b.unit0.start, slot_b.unit0.empty, slot_b.cont_first,
-                             slot_b.last_unit == 2'd0, slot_b.r_after_cont, 1'b1);
+                             slot_b.last_unit == 2'd0, slot_b.cont_empty, 1'b1);
 
     good_c   = unit.good_ends - 2'(discard_now && head_ctl.cont_good);
     abort_c  = unit.abort_ends - 2'(discard_now && head_ctl.cont_abort);

@@ -86,17 +86,26 @@ The buffer has 24 banks of 512 words, each four 36-bit blocks side by side. Yosy
 to four DP16KD in 512 x 36 mode. The memories carry ``no_rw_check``, so no bypass logic is built
 for a read of the word being written, which the pointer timing rules out.
 
+Each block's read data is registered in the fabric beside the block, which takes the 4.26 ns
+clock-to-output of a block without its own output register off the word multiplexer. The block's
+output register (REGMODE OUTREG) would do the same with no fabric flip-flops, but Yosys 0.69 maps
+inferred memories with REGMODE NOREG only (``brams_map_16kd.v``), and the installed ``cells_sim.v``
+holds DP16KD as an empty black box, so an instantiated block would not simulate. A behavioural
+model of DP16KD in ``sim/ecp5`` would also clash with that black box in the four-state Icarus run,
+which compiles ``cells_sim.v`` as a source. The 144 x 24 = 3,456 flip-flops are the cost.
+
 =====  =============================================================================
 Cycle  Read path
 =====  =============================================================================
 1      port register
 2      bank select, and one copy of the address and write data per group of 4 banks
 3      block read, a bank not selected reading zero through the block's output reset
-4      OR of the 4 banks of each group
-5      OR of the 6 groups, ``rd_data``
+4      fabric register beside each block
+5      OR of the 4 banks of each group
+6      OR of the 6 groups, ``rd_data``
 =====  =============================================================================
 
-``READ_LATENCY`` is 5, and a module built with another value stops at elaboration. Writes take
+``READ_LATENCY`` is 6, and a module built with another value stops at elaboration. Writes take
 the same first two cycles, so a read presented after a write returns the new word. The group
 copies carry ``keep``, because synthesis would otherwise merge them back into one register.
 
@@ -120,15 +129,21 @@ it in a prefetch queue and issues it as one or more core words.
 Fetch and parse
 ---------------
 
-A word is fetched when ``fetch_ptr`` differs from the registered ``wr_ptr`` and fewer than 18
-words are outstanding (16 queue entries and 2 slots). ``rd_ptr`` moves when the last core word of
+A word is fetched when ``fetch_ptr`` differs from the registered ``wr_ptr`` and fewer than 22
+words are outstanding (20 queue entries and 2 slots). ``rd_ptr`` moves when the last core word of
 a buffer word has been issued.
 
 =====  ========  ================================================================================
 Stage  Name      Work
 =====  ========  ================================================================================
-1      ``p1``    segments between the marks, the length of each frame starting in the word and
-                 its expected last octet, escapes in the raw octets
+0      ``land``  the read word, with no logic in front of the register, because the buffer
+                 blocks are spread over the die
+0      ``p0``    one-hot selects of the length octets of each frame starting in the word,
+                 start positions, escapes in the raw octets
+0      ``q``     length octets picked by the selects, whether each length reaches 16, the
+                 octets of each segment
+1      ``p1``    expected last octet of each frame starting in the word, within the word from
+                 the low length bits and in full for the frame state
 2      ``p2``    frame state carried across words (at a start, in a frame with the octets still
                  due, after a start on octet 15, skipping), end of each segment with the length
                  check, count of marks
@@ -149,7 +164,7 @@ Slots are numbered at parse time. Every stored frame is sent at least up to its 
 order of the starts is the order in which they are sent.
 
 A frame start counts as closed at parse time only when ``closed_count`` has passed the frame and
-the fetch has not waited on the writer (``fetch_ptr`` equal to ``wr_ptr``) in the 8 cycles since
+the fetch has not waited on the writer (``fetch_ptr`` equal to ``wr_ptr``) in the 12 cycles since
 the word was fetched. All of the frame's words were then written before its first word was
 fetched, so they reach the queue in consecutive cycles. A frame whose later words were written
 after its first word was fetched would otherwise reach the queue with gaps of up to the fetch
@@ -169,15 +184,16 @@ return to run. The start rule holds when one of these is true:
 
 * the frame's end mark is in a word that has reached the queue, counted by ``queued_marks``
   against the frame's number, so every word of the frame is in the queue
-* the queue and both slots are full (18 words) and ``closed_count`` has passed the frame, for a
+* the queue and both slots are full (22 words) and ``closed_count`` has passed the frame, for a
   closed frame longer than the queue
 * ``wr_ptr`` has reached the word's index plus the lead, one word more for a start inside the
   word
 
 A frame started on either of the first two therefore issues its words back to back while credit
 allows. In the second case the rest of the frame is written, and a word fetched into the room
-that a pop leaves reaches the queue 15 cycles after that pop, before the 17 words ahead of it
-have been issued. ``lead_words`` under 20 is taken as 20, and the lead target is fixed when the word is parsed.
+that a pop leaves reaches the queue 19 cycles after that pop, before the 21 words ahead of it
+have been issued. This is why the queue holds 20 entries, 4 more than the 16 that served a read
+path 4 cycles shorter. ``lead_words`` under 20 is taken as 20, and the lead target is fixed when the word is parsed.
 
 The credit counters are ``room = 768 - C`` and B. A unit goes when ``r <= room`` and
 ``B + r <= 49``. Returns (FIFO reads, refunds, charges) are registered, enter ``room`` one cycle
@@ -187,17 +203,21 @@ first unit of the next word, each with and without octets sent). The pairs of co
 are stored with the words for this. B never exceeds 17, so after a cycle without an issue every
 unit fits B.
 
-The queue is 16 entries of distributed RAM behind two slot registers used in turn. The first unit
+The queue is 20 entries of a 32-entry distributed RAM behind two slot registers used in turn. The first unit
 of every entry is also kept in a small RAM read one cycle ahead. A word that reached the queue in
 the cycle before it is needed goes one cycle later.
 
 ``sched_starved`` is high when every complete word has been fetched, or when the unit at the
-cursor waits on its start rule.
+cursor waits on its start rule. The writer pads its partial word on it. ``issue_starved`` is high
+in a cycle in which no core word is issued and ``room`` is above 256 (C below 512), or in every
+cycle outside run. The packer fills a frame's last word on it, 12 cycles later (see the Packer
+section of the specification).
 
-A core word holds at most three frames and two ends. From a read to its core word takes 15
+A core word holds at most three frames and two ends. From a read to its core word takes 19
 cycles. In the four-state testbench a 20-octet frame arriving on an idle line leaves as two core
-words in consecutive cycles, the first 25 cycles after its EOF entry. A closed frame whose last
-word is written last starts about 17 cycles after that write, the fetch latency of that word.
+words in consecutive cycles, the first 29 cycles after its EOF entry (the testbench prints it). A
+closed frame whose last word is written last starts about 21 cycles after that write, the fetch
+latency of that word.
 
 Tx reset
 --------
@@ -235,6 +255,7 @@ wr_ptr              in   15            words written
 closed_count        in   16            frame ends in written words
 rd_ptr              out  15            words freed
 sched_starved       out  1             waiting on the writer
+issue_starved       out  1             nothing issued and under 512 octets ahead, for the packer
 lead_words          in   10            cut-through lead in words
 fifo_rd_ptr         in   7             egress FIFO read pointer, synchronized, modulo 128
 refund_valid        in   1             refund present

@@ -127,11 +127,14 @@ module tb_writer_sched_reset;
     send_entry(LINK_DATA, data0);
     send_entry(LINK_DATA, data1);
     send_entry(LINK_EOF, eof);
-    repeat (80) begin
+    for (int cycle = 1; cycle <= 80; cycle++) begin
       @(negedge clk);
       check_known("with traffic");
-      if (out_valid === 1'b1)
+      if (out_valid === 1'b1) begin
+        if (words_out == 0)
+          $display("first core word %0d cycles after the EOF entry", cycle);
         words_out++;
+      end
     end
 
     if (words_out == 0) begin
