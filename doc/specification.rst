@@ -637,8 +637,11 @@ total                                           1,126 ns
 The requirement is 2 µs. The top-level testbench measured a worst first-octet latency of 854 ns
 over 15 frames arriving on an idle line with drifting clocks (scenario ``dr4_idle_line``), and the
 rx unit test measured 147 to 164 ns from the pins to the link FIFO output against the first two
-rows' 160 ns. A frame that starts because it is closed waits about 100 ns more for its last word to
-be fetched, which the rows above do not show.
+rows' 160 ns. A frame that starts because it is closed waits for its last word to be fetched and
+parsed, about 21 cycles (233 ns) after that word is written, which the rows above do not show. The
+worst latency stayed at 854 ns after the read path and the parse grew by 4 cycles, because the
+worst frame of that scenario starts on the lead and the scheduler holds it until the lead is
+stored, by which time its first word has long been parsed.
 
 Abort on loss
 -------------

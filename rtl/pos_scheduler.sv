@@ -45,7 +45,9 @@ module pos_scheduler
   localparam int CAPACITY  = RAM_DEPTH + 2;
   // landing, start and length stages ahead of the first parse stage
   localparam int FRONT_STAGES = 3;
-  localparam int SETTLE    = 4;
+  // pipe_empty is taken through a register, so the drain waits one cycle more than the 4 in which
+  // the pipeline must report a new word
+  localparam int SETTLE    = 5;
   localparam int FILL_CREDIT = 512;
 
   function automatic logic [14:0] next_ptr(input logic [14:0] ptr);
@@ -1096,6 +1098,12 @@ module pos_scheduler
   } tx_state_t;
   tx_state_t  tx_state;
   logic [2:0] settle;
+  logic       pipe_empty_seen;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) pipe_empty_seen <= 1'b0;
+    else     pipe_empty_seen <= pipe_empty;
+  end
 
   // issue decision
   // whether the next unit may go is worked out a cycle ahead for each way a cycle can end, so
@@ -1448,7 +1456,7 @@ module pos_scheduler
           tx_state <= S_DRAIN;
         end
         tx_state[3]: begin
-          if (settle == 3'(SETTLE) && pipe_empty) begin
+          if (settle == 3'(SETTLE) && pipe_empty_seen) begin
             pipe_clear <= 1'b1;
             tx_state   <= S_CLEAR;
           end

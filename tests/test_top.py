@@ -195,9 +195,7 @@ LONG_SCENARIOS = [
     Scenario("long_backlog", "DR-1: full-length backlog of shortest, unescaped jumbo and all-escape frames",
              ["--jumbo --all-escape --count 12 --seed 50", "--shortest-b2b --count 20000 --seed 51",
               "--jumbo --count 40 --seed 52", "--mix --all-escape --count 200 --seed 53"],
-             dict(CLOCKS), full_line=True, limit_us=6000, wall_s=7200,
-             xfail="20,252 frames whole with no underrun, but the line was idle for 8 octets once in 3,274 "
-                   "backlogged frame pairs (frames 3073 and 3074), the same flush as in all_escape"),
+             dict(CLOCKS), full_line=True, limit_us=6000, wall_s=7200),
     Scenario("long_after_stop", "requirement: the source spends its 64 KiB after stop",
              ["--after-stop --mix --all-escape --seed 54"], dict(CLOCKS), full_line=True, after_stop=True,
              limit_us=8000, wall_s=7200),

@@ -229,7 +229,8 @@ run    normal issue; ``tx_stopped`` leads to halt and ``tx_ready_for_fifo`` fall
 halt   one cycle without issue, so that the open frame is known
 abort  if a frame is open: one core word with octet 0 valid, 0x00, ``last`` and ``abort``
        in the frame's slot; the rest of that frame is discarded as it arrives
-drain  waits 4 cycles after the last core word and for ``pipe_empty``, then ``pipe_clear``
+drain  waits 5 cycles after the last core word and for ``pipe_empty``, taken through a
+       register, then ``pipe_clear``
 clear  C and B cleared
 ready  ``tx_ready_for_fifo`` high; run follows when ``tx_stopped`` falls
 ====== ====================================================================================
