@@ -608,13 +608,15 @@ A jumbo frame cut through reaches the buffer 17 CHECK words behind the line, and
 waits one more word for the EOF check. The core and tx crossings add up to two words of jitter,
 and 200 ppm over 595 words is 0.12 words. The floor is therefore 17 + 1 + 2 = 20 words (320 octets).
 The default of 28 words (448 octets) keeps 8 words (107 ns) more. A frame shorter than the lead
-starts when it is closed.
+starts when it is closed. The buffer read and the scheduler's parse (19 cycles from a read to its
+core word) delay every word of a frame alike, so they add to the latency but not to the lead.
 
 Line credit window
 ------------------
 
 The loop from issue through the packer, the egress FIFO and the tx read pointer back to the
-scheduler is about 35 core cycles, in which the line takes 467 octets. Back-to-back shortest frames
+scheduler is about 35 core cycles, in which the line takes 467 octets. The buffer read and the parse
+come before the issue and are not part of it. Back-to-back shortest frames
 reserve 34 octets for every 26 they use until the refunds return, which raises that to about 610
 octets. Everything issued and not yet sent must stay under about 950 octets for an abort to reach
 the line within 1 µs. The window is 768 octets (48 words).

@@ -204,9 +204,141 @@ The top-level runs before and after were built in the build folder with the moni
 with the traffic files and plusargs of the test and judged by the test's own checks. The monitor
 is not kept in the repository.
 
+Read path and parse stages for the full image
+=============================================
+
+Run 4 of the full-size place and route reached 79.5 to 84.3 MHz on ``clk_core``, and on every seed
+the worst path ran from ``core.buffer.rd_data`` into the scheduler's first parse stage. The depth
+report of the full netlist (``make synth BUILD=build``, then ``tools/netlist_depth.py
+build/full/camelback_pos_top.json --list 6``, with the tool taken from the main tree) showed the
+same path 13.1 levels deep, at commit 3f9eefe::
+
+    clock clk_core: 22829 endpoints, deepest 14.0 levels
+      core.scheduler                               13.1    321    117     16
+      path to core.scheduler.p1_marked_mode_TRELLIS_FF_Q.DI, 13.1 levels:
+        core.buf_rdata[134] <- core.buffer.rd_data_TRELLIS_FF_Q_68
+
+The first parse stage picked the two length octets of each frame start with a 16:1 multiplexer
+indexed by a sum of the mark position, added the length to the start, saturated the sum to 16 and
+chose the frame state from it, all behind a register placed among the 96 blocks. ABC then relaxes
+every other path of the flattened netlist towards that depth, which is why the unit met 120 MHz
+alone but not in the image.
+
+The fix moves every step of that stage into its own register stage and cuts the other deep paths
+that the report showed once the first was gone:
+
+* The buffer registers each block's read data in the fabric beside the block and then forms the
+  word multiplexer in two registered levels, so a read takes 6 cycles instead of 5. The block's
+  own output register (REGMODE OUTREG) is not used, for the reasons in the design notes.
+* The scheduler lands the read word in a register with no logic in front of it, then finds the
+  start positions as one-hot selects, then picks the length octets and tests whether each length
+  reaches 16, and only then forms the expected ends, within the word from the low 4 length bits.
+* The prefetch queue grows from 16 to 20 entries (a 32-entry distributed RAM), so 22 words may be
+  outstanding. A word fetched into the room a pop leaves reaches the queue 19 cycles later, before
+  the 21 words ahead of it are issued, which keeps one word a cycle. The quiet span of the start
+  rule grows from 8 to 12 cycles, the distance from a fetch to the third parse stage.
+* The reservations of the issue units are formed for every way a word can be split and picked by
+  split flags registered a stage earlier. The start rule compares frame numbers with counts less
+  0, 1 and 2 held in registers, instead of subtracting first. The segment masks are formed at the
+  length stage. ``pipe_empty`` from the classifier enters through a register, and the tx reset
+  drain waits 5 cycles instead of 4.
+
+=================================  ==============  =====  =====  ======  ==============
+Full netlist, ``clk_core``         core.scheduler  >= 6   >= 8   >= 10   core.buffer
+=================================  ==============  =====  =====  ======  ==============
+3f9eefe, before                    13.1            321    117    16      4.5
+56f6ec3, read path and front end   8.0             259    1      0       3.5
+3d43af9, unit sums and start rule  8.2             133    3      0       3.5
+0c169d1, pipe_empty registered     8.2             185    2      0       3.5
+=================================  ==============  =====  =====  ======  ==============
+
+The figures are LUT levels, a carry chain counting one level where it is entered and a tenth per
+cell. The deepest scheduler endpoints left at 0c169d1 are the issue decision of the next word
+(8.2, one carry chain and seven LUT levels from the slot registers through ``covers``, the pair
+limit and the choice of slot into ``go_now``) and the octet flags of the third parse stage (8.0).
+Synthesized alone (``synth_ecp5`` of ``pos_scheduler``, the same tool), the scheduler's deepest
+endpoint is 7.2 levels. In the full netlist ABC relaxes paths with slack towards the deepest
+endpoint of the clock, 10.0 levels in the egress FIFO's write side at this commit, so the
+scheduler's figures there also depend on other units. Units that this change does not touch move
+between 8 and 10 levels from one netlist to the next for the same reason (the writer went from 7.3
+to 9.0 and back to 8.0).
+
+Out of context, at commit 0c169d1, with the same flow script and two seeds side by side::
+
+    flow/ooc.sh pos_scheduler 120 build/ooc/pos_scheduler_sN N rtl/pos_pkg.sv rtl/pos_scheduler.sv
+    flow/ooc.sh pos_buffer 120 build/ooc/pos_buffer_sN N rtl/pos_buffer.sv
+
+=============  ====  ============  ==========  ===  ============  ==========  ==========
+Module         Seed  TRELLIS_COMB  TRELLIS_FF  EBR  TRELLIS_RAMW  Fmax (MHz)  Before
+=============  ====  ============  ==========  ===  ============  ==========  ==========
+pos_scheduler  1     5,956         4,124       0    224           148.6       129.0
+pos_scheduler  2     5,956         4,124       0    224           143.2       124.7
+pos_buffer     1     1,242         5,658       96   0             165.1       151.0
+pos_buffer     2     1,242         5,658       96   0             173.5       151.5
+=============  ====  ============  ==========  ===  ============  ==========  ==========
+
+The buffer is now limited by the route from a block to its fabric register, 6.06 ns with 1.79 ns
+of routing on seed 1 and 5.76 ns with 1.50 ns on seed 2 (block clock-to-output 4.26 ns), and no
+longer by the multiplexer. The
+scheduler is limited on seed 1 by the load of a slot register from the queue (6.73 ns, 4.79 ns of
+routing) and on seed 2 by the half-word reservation sum of the reservation stage (6.98 ns, 5.00 ns
+of routing). Router1 took 1,766 s for the buffer on seed 1 and 348 s on seed 2.
+
+The scheduler grew by about 1,400 LUT sites and 770 flip-flops. The larger queue and its read
+multiplexer are most of it, and the new stages carry the word and its flags. The buffer gained
+3,456 flip-flops, one per read data bit of every bank.
+
+Packer fill rule
+================
+
+With the read path 4 cycles longer, the top-level scenario ``decoder_loss`` aborted its first
+frame on the line (32 of 36 octets sent, one underrun), and ``all_escape`` still showed its 2-octet
+line gap. A monitor bound into ``pos_core`` printed, for each core cycle, the issue, both starved
+flags, the packer ring and the egress FIFO writes. In ``decoder_loss`` the frame's last word sat
+in the ring for 5 cycles before it was filled, because ``sched_starved`` (``st``, and 12 cycles
+later ``st12``) fell while the next frame's words were fetched::
+
+    c12018 issue=1 vvvvvvvvvvvvvL.. st=1 st12=1 ring=0  flush=0
+    c12019 issue=0 ................ st=0 st12=1 ring=0  flush=0
+    c12031 issue=0 ................ st=1 st12=0 ring=21 flush=0 wr=1
+    c12036 issue=0 ................ st=1 st12=1 ring=5  flush=1
+
+In ``all_escape`` the same flag was high while the next frame already waited in the prefetch
+queue, so the packer filled a word that the next frame would have completed.
+
+The scheduler now gives the packer a flag of its own, high when it issues no core word in a cycle
+and fewer than 512 octets are counted in C, and in every cycle outside run. The writer keeps the
+fetch-based flag for its pad decision. The limit is derived in the Packer section of the
+specification. Two rules tried on the way each failed a scenario. A flag high when no unit was at
+the head or the head unit waited on its start rule left ``dr3_pattern_13`` with 3 underruns,
+because a frame that followed one cycle late shared a word that the line needed first. A flag high
+unless a unit went in the next cycle or waited only for credit brought back the 2-octet gap of
+``all_escape``, where the next frame passed its start rule one cycle late with 742 octets ahead of
+the word. The sweep of the limit on the scenarios most sensitive to it, with the RTL of commit
+e345627:
+
+=================  ======================================================================
+FILL_CREDIT        Outcome
+=================  ======================================================================
+0 (never fill)     underruns in all 7 scenarios run, 180 in ``shortest_b2b``
+256                underruns in 6 of 7 (``mixed``, ``all_escape``, ``backlog``, ``dr14``,
+                   ``dr3_pattern_13``, ``decoder_loss``)
+512                all 7 pass
+640                all 7 pass
+768 (always fill)  ``all_escape`` line gap of 2 octets, the other 6 pass
+=================  ======================================================================
+
+With 512, every top-level scenario passes, ``all_escape`` included, and the full-length
+``long_backlog`` run (``POS_LONG=1``) passes with 20,252 frames whole and no line gap in 3,274
+backlogged frame pairs, in 54 s of wall time. ``long_after_stop`` passes, and ``long_dr5_pulls``
+still fails as before (5 of 14 frames aborted, 1 dropped). Both expected failures, ``all_escape``
+and ``long_backlog``, were removed.
+
 Not checked
 ===========
 
 These are out-of-context figures: the ports are not timed and the modules are placed alone. The
 route between the writer and the buffer ports and between the buffer and the scheduler, and the
-spread of the 96 blocks among the other units, are only seen in the full image.
+spread of the 96 blocks among the other units, are only seen in the full image. The full-size
+place and route of these changes has not been run. The depth report is a count of levels from
+the synthesized netlist and gives no delay.

@@ -281,12 +281,15 @@ Resources and timing
 Figures from ``flow/ooc.sh`` at 120 MHz, recorded in ``runs/ooc_buffer.rst``.
 
 ==============  ============  ==========  ===  ===========  =====================
-Module          TRELLIS_COMB  TRELLIS_FF  EBR  RAM (DPR16)  Fmax, seeds 1 to 3
+Module          TRELLIS_COMB  TRELLIS_FF  EBR  RAM (DPR16)  Fmax by seed (MHz)
 ==============  ============  ==========  ===  ===========  =====================
 pos_writer      2,974         1,227       0    0            157.2, 146.6, 148.1
-pos_buffer      1,241         2,202       96   0            151.0, 151.5, 149.9
-pos_scheduler   4,548         3,354       0    112          129.0, 124.7, 126.0
+pos_buffer      1,242         5,658       96   0            165.1, 173.5
+pos_scheduler   5,956         4,124       0    224          148.6, 143.2
 ==============  ============  ==========  ===  ===========  =====================
+
+The writer's figures are from its own runs, the buffer's and the scheduler's from commit 0c169d1
+on seeds 1 and 2.
 
 Verification
 ============
