@@ -40,7 +40,8 @@ def simulator():
     if work.exists():
         shutil.rmtree(work)
     work.mkdir(parents=True)
-    cmd = [verilator, "--binary", "--timing", "-Wno-fatal", "--build-jobs", "3",
+    jobs = os.environ.get("POS_TB_JOBS", "3")
+    cmd = [verilator, "--binary", "--timing", "-Wno-fatal", "--build-jobs", jobs,
            "-CFLAGS", "-O1", "--top-module", "tb_writer_sched", "-Mdir", work / "obj",
            "-o", "tb", *RTL, TB]
     code, log = run(cmd, work, 600)
@@ -140,3 +141,5 @@ def test_buffer_blocks():
     cells = dict((name, int(count)) for count, name in re.findall(r"^\s+(\d+)\s+(\w+)\s*$", text, re.M))
     assert cells.get("DP16KD", 0) + cells.get("PDPW16KD", 0) == 96, text
     assert cells.get("TRELLIS_DPR16X4", 0) == 0, text
+    # a register beside each block, one per group and the output word
+    assert cells.get("TRELLIS_FF", 0) >= (24 + 6 + 1) * 144, text
