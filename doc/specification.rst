@@ -654,7 +654,9 @@ the writer stores about 573 more octets. The line therefore runs about 1,021 oct
 the writer, and less as the frame's CHECK words go by. After the last ingress clock edge the monitor
 takes 89 ns and the writer and scheduler about 100 ns, and the abort then takes the 493 ns pipeline,
 so it is ready at 682 ns, before the line reaches it at about 851 ns. The abort is on the line
-within about 865 ns, inside the 1 µs budget. The top-level testbench measured 561 ns from the last rx
+within about 865 ns, inside the 1 µs budget. These figures count the read and parse of the frame's
+first word in its start, which overstates the lag, because that word waits parsed at the head of
+the queue until the lead is stored. The top-level testbench measured 561 ns from the last rx
 edge to the abort on the line (scenario ``pulled_clock``).
 
 FIFOs and memories
