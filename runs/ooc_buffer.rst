@@ -323,12 +323,17 @@ FILL_CREDIT        Outcome
 0 (never fill)     underruns in all 7 scenarios run, 180 in ``shortest_b2b``
 256                underruns in 6 of 7 (``mixed``, ``all_escape``, ``backlog``, ``dr14``,
                    ``dr3_pattern_13``, ``decoder_loss``)
+320                underruns in ``dr14_isolated_then_backlog`` (1) and ``decoder_loss`` (2)
+384                all 7 pass
+448                all 7 pass
 512                all 7 pass
 640                all 7 pass
 768 (always fill)  ``all_escape`` line gap of 2 octets, the other 6 pass
 =================  ======================================================================
 
-With 512, every top-level scenario passes, ``all_escape`` included, and the full-length
+The simulated boundary lies between 320 and 384 octets, close to the 388 derived in the
+specification, so the limit of 512 keeps about a third in hand. With 512, every top-level scenario
+passes, ``all_escape`` included, and the full-length
 ``long_backlog`` run (``POS_LONG=1``) passes with 20,252 frames whole and no line gap in 3,274
 backlogged frame pairs, in 54 s of wall time. ``long_after_stop`` passes, and ``long_dr5_pulls``
 still fails as before (5 of 14 frames aborted, 1 dropped). Both expected failures, ``all_escape``
