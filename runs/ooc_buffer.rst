@@ -315,7 +315,8 @@ because a frame that followed one cycle late shared a word that the line needed 
 unless a unit went in the next cycle or waited only for credit brought back the 2-octet gap of
 ``all_escape``, where the next frame passed its start rule one cycle late with 742 octets ahead of
 the word. The sweep of the limit on the scenarios most sensitive to it, with the RTL of commit
-e345627:
+e345627 for 0, 256, 512, 640 and 768 and of commit 0c169d1 for 320, 384 and 448 (the limit changed
+in a copy of the RTL, ``POS_TB_DUT`` pointing at it):
 
 =================  ======================================================================
 FILL_CREDIT        Outcome
