@@ -260,8 +260,11 @@ Overflow buffer
 
 The buffer holds 12,288 words of 144 bits, 128 data bits and 16 mark bits (196,608 octets), in 24
 banks of 512 words. Each bank is four PDPW16KD blocks side by side, 96 blocks in all. Address and
-write data fan out to the blocks through pipeline registers, and the read data returns through a
-pipelined 24-to-1 word multiplexer.
+write data fan out to the blocks through pipeline registers. Each block's read data is registered
+beside the block and returns through a pipelined 24-to-1 word multiplexer whose output is a
+register, so a read takes 6 cycles. The scheduler takes that word into a landing register with no
+logic in front of it, because the blocks are spread over the die and the route to the scheduler is
+long.
 
 Frame packing
 -------------
@@ -352,7 +355,7 @@ register in words. Its default is 28 words (448 octets) and values below the flo
 cycle while credit and the backlog counter allow, up to its end, or for a frame started by the lead
 as long as the writer keeps ahead. A frame that starts because it is closed therefore issues its
 first word only when every one of its words has been read from the buffer, or, for a frame longer
-than the scheduler's prefetch queue of 18 words, when that queue is full. The egress line starts a
+than the scheduler's prefetch queue of 22 words, when that queue is full. The egress line starts a
 frame with two words visible and needs each later word 13.33 ns after the one before, so a gap of a
 few cycles inside a short frame underruns it.
 
@@ -459,14 +462,28 @@ The packer holds a ring of 64 octets (four words). Each cycle it writes the expa
 48 octets, at the ring's tail and writes to the egress FIFO every complete word at the head, up to
 two words. Each octet 0x7E in the packed stream is a flag, because 0x7E in data is always escaped.
 
-Flush. When the ring holds 1 to 15 octets, the last of them a flag, no octets arrive in the cycle and
-the scheduler was starved (it had no buffer word to issue, as opposed to no credit) in the cycle in
-which the ring's last octets were issued, 12 cycles earlier, the packer fills
-the word with flags and writes it, and returns the number of fill flags to the credit counter as a
-charge. The rule must not wait for the egress FIFO to run low. The egress line starts a frame with
-two words visible, and by the time a low FIFO level had crossed back to the core, the fill been
-written and the write pointer crossed to tx, the line would have run past the frame's last word.
-In a backlog the scheduler is not starved, so no word is filled with flags while frames wait.
+Flush. The scheduler marks a cycle as starved when it issues no core word in it and C is below 512
+octets, and marks every cycle as starved while it is not running (during a tx reset). When the ring
+holds 1 to 15 octets, the last of them a flag, no octets arrive in the cycle and the cycle 12 cycles
+earlier was starved, the packer fills the word with flags and writes it, and returns the number of
+fill flags to the credit counter as a charge. The pipeline from the scheduler to the packer is 12
+cycles, so a frame's last word is filled in the cycle after its last octets arrive exactly when the
+scheduler issued nothing in the cycle after them. A frame issued in that cycle shares the word and
+the closing flag.
+
+A frame that follows a cycle or more later must not share the word while the line is close to it.
+The egress line starts a frame with two words visible and needs each later word 13.33 ns after the
+one before, so a last word held back for a few cycles underruns a short frame. The fill takes 200
+ns from the starved cycle to being visible to the egress line (12 cycles to the packer, the FIFO
+write and the pointer crossing), in which the line takes 240 octets. C counts more than the octets
+really ahead of the word: line reads not yet returned (about 61 octets), end reservations not yet
+refunded (up to 72) and the word's own octets (up to 15). A word is therefore held only when C is at
+least 240 + 61 + 72 + 15 = 388 octets, and the limit of 512 keeps 124 octets (100 ns) of margin. In a
+backlog C stays near the window, so no word is filled with flags while frames wait.
+
+The rule must not wait for the egress FIFO to run low. By the time a low FIFO level had crossed back
+to the core, the fill been written and the write pointer crossed to tx, the line would have run past
+the frame's last word.
 
 Each FIFO word carries an open mark, set when its last octet is not 0x7E, which means a frame
 continues into the next word.
@@ -699,13 +716,15 @@ A jumbo frame cut through reaches the buffer 17 CHECK words behind the line, and
 waits one more word for the EOF check. The core and tx crossings add up to two words of jitter,
 and 200 ppm over 595 words is 0.12 words. The floor is therefore 17 + 1 + 2 = 20 words (320 octets).
 The default of 28 words (448 octets) keeps 8 words (107 ns) more. A frame shorter than the lead
-starts when it is closed.
+starts when it is closed. The buffer read and the scheduler's parse (19 cycles from a read to its
+core word) delay every word of a frame alike, so they add to the latency but not to the lead.
 
 Line credit window
 ------------------
 
 The loop from issue through the packer, the egress FIFO and the tx read pointer back to the
-scheduler is about 35 core cycles, in which the line takes 467 octets. Back-to-back shortest frames
+scheduler is about 35 core cycles, in which the line takes 467 octets. The buffer read and the parse
+come before the issue and are not part of it. Back-to-back shortest frames
 reserve 34 octets for every 26 they use until the refunds return, which raises that to about 610
 octets. Everything issued and not yet sent must stay under about 950 octets for an abort to reach
 the line within 1 µs. The window is 768 octets (48 words).
@@ -720,27 +739,32 @@ ingress lanes, deskew, decoder                  100 ns
 link FIFO                                       60 ns
 writer and buffer                               100 ns
 cut-through lead (448 octets)                   373 ns
-scheduler to packer (30 cycles)                 330 ns
+scheduler to packer (34 cycles)                 378 ns
 egress FIFO, start rule, scrambler, lanes       115 ns
-total                                           1,078 ns
+total                                           1,126 ns
 ==============================================  ==========
 
 The requirement is 2 µs. The top-level testbench measured a worst first-octet latency of 854 ns
 over 15 frames arriving on an idle line with drifting clocks (scenario ``dr4_idle_line``), and the
 rx unit test measured 147 to 164 ns from the pins to the link FIFO output against the first two
-rows' 160 ns. A frame that starts because it is closed waits about 100 ns more for its last word to
-be fetched, which the rows above do not show.
+rows' 160 ns. A frame that starts because it is closed waits for its last word to be fetched and
+parsed, about 21 cycles (233 ns) after that word is written, which the rows above do not show. The
+worst latency stayed at 854 ns after the read path and the parse grew by 4 cycles, because the
+worst frame of that scenario starts on the lead and the scheduler holds it until the lead is
+stored, by which time its first word has long been parsed.
 
 Abort on loss
 -------------
 
 With the buffer empty a frame is being cut through. When the scheduler starts it, the lead of 448
-octets is stored, and the line starts it after the 445 ns of scheduler-to-line latency, during which
-the writer stores about 520 more octets. The line therefore runs about 970 octets, 808 ns, behind the
-writer, and less as the frame's CHECK words go by. After the last ingress clock edge the monitor takes
-89 ns and the writer and scheduler about 100 ns, and the abort then takes the 445 ns pipeline, so it
-is ready at 634 ns, before the line reaches it at about 808 ns. The abort is on the line within
-about 820 ns, inside the 1 µs budget. The top-level testbench measured 561 ns from the last rx
+octets is stored, and the line starts it after the 493 ns of scheduler-to-line latency, during which
+the writer stores about 573 more octets. The line therefore runs about 1,021 octets, 851 ns, behind
+the writer, and less as the frame's CHECK words go by. After the last ingress clock edge the monitor
+takes 89 ns and the writer and scheduler about 100 ns, and the abort then takes the 493 ns pipeline,
+so it is ready at 682 ns, before the line reaches it at about 851 ns. The abort is on the line
+within about 865 ns, inside the 1 µs budget. These figures count the read and parse of the frame's
+first word in its start, which overstates the lag, because that word waits parsed at the head of
+the queue until the lead is stored. The top-level testbench measured 561 ns from the last rx
 edge to the abort on the line (scenario ``pulled_clock``).
 
 FIFOs and memories

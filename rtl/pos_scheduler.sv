@@ -1,7 +1,7 @@
 module pos_scheduler
   import pos_pkg::*;
 #(
-  parameter int READ_LATENCY = 5
+  parameter int READ_LATENCY = 6
 ) (
   input  logic         clk,
   input  logic         rst,
@@ -14,6 +14,7 @@ module pos_scheduler
   input  logic [15:0]  closed_count,
   output logic [14:0]  rd_ptr,
   output logic         sched_starved,
+  output logic         issue_starved,
 
   input  logic [9:0]   lead_words,
 
@@ -37,9 +38,17 @@ module pos_scheduler
   output logic         ev_discard
 );
 
-  localparam int RAM_DEPTH = 16;
+  // every word fetched and not yet issued fits the queue and its two slot registers, and the
+  // fetch loop through the read latency and the parse stages is shorter than CAPACITY cycles
+  localparam int RAM_DEPTH = 20;
+  localparam int RAM_SIZE  = 32;
   localparam int CAPACITY  = RAM_DEPTH + 2;
-  localparam int SETTLE    = 4;
+  // landing, start and length stages ahead of the first parse stage
+  localparam int FRONT_STAGES = 3;
+  // pipe_empty is taken through a register, so the drain waits one cycle more than the 4 in which
+  // the pipeline must report a new word
+  localparam int SETTLE    = 5;
+  localparam int FILL_CREDIT = 512;
 
   function automatic logic [14:0] next_ptr(input logic [14:0] ptr);
     if (ptr[13:0] == 14'(BUF_WORDS - 1))
@@ -67,13 +76,9 @@ module pos_scheduler
     return last[14:5] != '0 ? 5'd16 : {1'b0, last[3:0]};
   endfunction
 
-  function automatic logic [4:0] saturate16(input logic [14:0] value);
-    return (value[14:5] != '0 || (value[4] && value[3:0] != '0)) ? 5'd16 : value[4:0];
-  endfunction
-
-  // saturate16(payload_min(high, low) + 2) without the wide sum, which was a critical path
-  function automatic logic [4:0] half_end(input logic [7:0] high, input logic [7:0] low);
-    if (high[5:0] != '0 || low[7:4] != '0 || low[3:0] == 4'd15)
+  // min(payload_min(high, low) + 2, 16) without the wide sum, which was a critical path
+  function automatic logic [4:0] half_end(input logic long, input logic [7:0] low);
+    if (long || low[3:0] == 4'd15)
       return 5'd16;
     if (low[3:2] == 2'b00)
       return 5'd6;
@@ -83,16 +88,21 @@ module pos_scheduler
   // registered inputs
   logic [14:0] wr_seen;
   logic [15:0] closed_seen;
+  // frame counts less 0, 1 and 2, so that a frame number is compared with no subtraction behind it
+  logic [2:0][15:0] closed_back, queued_back;
   logic [9:0]  lead;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       wr_seen     <= '0;
       closed_seen <= '0;
+      closed_back <= '0;
       lead        <= 10'(LEAD_DEFAULT);
     end else begin
       wr_seen     <= wr_ptr;
       closed_seen <= closed_count;
+      for (int j = 0; j < 3; j++)
+        closed_back[j] <= closed_count - 16'(j);
       lead        <= lead_words < 10'(LEAD_FLOOR) ? 10'(LEAD_FLOOR) : lead_words;
     end
   end
@@ -107,9 +117,9 @@ module pos_scheduler
   assign fetch = fetch_ptr != wr_seen && outstanding < 5'(CAPACITY);
 
   // A word fetched after a wait on the writer reaches the queue late. A frame therefore counts as
-  // closed at parse time only if no such wait fell in the READ_LATENCY + 3 cycles from the fetch
-  // of its first word to the p3 stage.
-  localparam int QUIET_SPAN = READ_LATENCY + 3;
+  // closed at parse time only if no such wait fell in the cycles from the fetch of its first word
+  // to the p3 stage.
+  localparam int QUIET_SPAN = READ_LATENCY + FRONT_STAGES + 3;
 
   logic [QUIET_SPAN-2:0] writer_wait;
   logic                  fetch_quiet;
@@ -145,30 +155,160 @@ module pos_scheduler
 
   always_ff @(posedge clk) ret_index <= {ret_index[READ_LATENCY-2:0], rd_index};
 
-  // parse, first stage: candidate frame starts and their expected ends
-  mark_t        raw_mark;
-  logic [127:0] raw_word;
-  logic [4:0]   raw_s1, raw_s2;
-  logic [7:0]   len1_high, len1_low, len2_high, len2_low;
-  logic [14:0]  x0, x1, x2, xh;
-  logic [7:0]   prev_last;
+  // landing register: the far route from the buffer ends here with no logic after it
+  logic         land_valid;
+  logic [143:0] land_data;
+  logic [14:0]  land_index;
 
-  assign raw_mark = mark_t'(rd_data[143:128]);
-  assign raw_word = rd_data[127:0];
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      land_valid <= 1'b0;
+    else
+      land_valid <= ret_valid[READ_LATENCY-1];
+  end
+
+  always_ff @(posedge clk) begin
+    land_data  <= rd_data;
+    land_index <= ret_index[READ_LATENCY-1];
+  end
+
+  // parse, start stage: frame starts as one-hot octet selects
+  mark_t        land_mark;
+  logic [127:0] land_word;
+  logic [4:0]   land_s1, land_s2, land_tail_s;
+  logic [3:0]   land_tail_pos;
+  logic         land_tail_second;
+
+  assign land_mark = mark_t'(land_data[143:128]);
+  assign land_word = land_data[127:0];
 
   always_comb begin
-    raw_s1 = raw_mark.first_valid ? 5'(raw_mark.first_pos) + 5'd1 : 5'd16;
-    raw_s2 = raw_mark.first_valid && raw_mark.second_valid ? 5'(raw_mark.second_pos) + 5'd1 : 5'd16;
-    len1_high = octet(raw_word, int'(raw_s1[3:0]));
-    len1_low  = octet(raw_word, int'(4'(raw_s1[3:0] + 4'd1)));
-    len2_high = octet(raw_word, int'(raw_s2[3:0]));
-    len2_low  = octet(raw_word, int'(4'(raw_s2[3:0] + 4'd1)));
-    // last octet of a frame starting at s
-    x0 = payload_min(octet(raw_word, 0), octet(raw_word, 1)) + 15'd3;
-    x1 = payload_min(len1_high, len1_low) + 15'(raw_s1 + 5'd3);
-    x2 = payload_min(len2_high, len2_low) + 15'(raw_s2 + 5'd3);
-    xh = payload_min(prev_last, octet(raw_word, 0)) + 15'd2;
+    land_s1 = land_mark.first_valid ? 5'(land_mark.first_pos) + 5'd1 : 5'd16;
+    land_s2 = land_mark.first_valid && land_mark.second_valid ? 5'(land_mark.second_pos) + 5'd1 : 5'd16;
+    // state after a word with marks depends only on its last segment
+    land_tail_second = land_mark.first_valid && land_mark.second_valid;
+    land_tail_pos    = land_tail_second ? land_mark.second_pos : land_mark.first_pos;
+    land_tail_s      = land_tail_second ? land_s2 : land_s1;
   end
+
+  // octet position + offset modulo 16, or octet offset - 1 without a mark, as the 4-bit index of
+  // a start at 16 would give
+  function automatic logic [15:0] select_at(input logic valid, input logic [3:0] position,
+                                            input int offset);
+    logic [15:0] hot;
+    for (int k = 0; k < 16; k++)
+      hot[k] = valid ? position == 4'(k - offset) : k == offset - 1;
+    return hot;
+  endfunction
+
+  logic         p0_valid;
+  mark_t        p0_mark;
+  logic [127:0] p0_word;
+  logic [14:0]  p0_index;
+  logic [4:0]   p0_s1, p0_s2, p0_tail_s;
+  logic         p0_tail_seg;
+  logic [15:0]  p0_escape;
+  logic [15:0]  p0_high1, p0_low1, p0_high2, p0_low2, p0_high_tail, p0_low_tail;
+  logic [7:0]   land_last, p0_prev_last;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      p0_valid  <= 1'b0;
+      land_last <= '0;
+    end else begin
+      p0_valid <= land_valid;
+      if (land_valid)
+        land_last <= octet(land_word, 15);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    p0_mark      <= land_mark;
+    p0_word      <= land_word;
+    p0_index     <= land_index;
+    p0_s1        <= land_s1;
+    p0_s2        <= land_s2;
+    p0_tail_s    <= land_tail_s;
+    p0_tail_seg  <= land_mark.first_valid && land_tail_s != 5'd16 && !land_mark.pad;
+    p0_prev_last <= land_last;
+    for (int k = 0; k < 16; k++)
+      p0_escape[k] <= octet(land_word, k) == FLAG || octet(land_word, k) == ESCAPE;
+    p0_high1     <= select_at(land_mark.first_valid, land_mark.first_pos, 1);
+    p0_low1      <= select_at(land_mark.first_valid, land_mark.first_pos, 2);
+    p0_high2     <= select_at(land_tail_second, land_mark.second_pos, 1);
+    p0_low2      <= select_at(land_tail_second, land_mark.second_pos, 2);
+    p0_high_tail <= select_at(land_mark.first_valid, land_tail_pos, 1);
+    p0_low_tail  <= select_at(land_mark.first_valid, land_tail_pos, 2);
+  end
+
+  // parse, length stage: the length octets of each frame start
+  function automatic logic [7:0] pick(input logic [127:0] word, input logic [15:0] hot);
+    logic [7:0] value;
+    value = '0;
+    for (int k = 0; k < 16; k++)
+      value = value | (hot[k] ? word[8*k +: 8] : 8'd0);
+    return value;
+  endfunction
+
+  logic         q_valid;
+  mark_t        q_mark;
+  logic [127:0] q_word;
+  logic [14:0]  q_index;
+  logic [4:0]   q_s1, q_s2, q_tail_s;
+  logic         q_tail_seg;
+  logic [15:0]  q_escape, q_in1, q_in2;
+  logic [7:0]   q_prev_last;
+  logic [7:0]   len1_low, len2_low, len_tail_high, len_tail_low;
+  logic         long1, long2, long_tail, long0, long_half;
+
+  // a payload length of 16 or more ends beyond the word wherever the frame starts
+  function automatic logic long_length(input logic [7:0] high, input logic [7:0] low);
+    return high[5:0] != '0 || low[7:4] != '0;
+  endfunction
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      q_valid <= 1'b0;
+    else
+      q_valid <= p0_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    q_mark        <= p0_mark;
+    q_word        <= p0_word;
+    q_index       <= p0_index;
+    q_s1          <= p0_s1;
+    q_s2          <= p0_s2;
+    q_tail_s      <= p0_tail_s;
+    q_tail_seg    <= p0_tail_seg;
+    q_escape      <= p0_escape;
+    // octets of the segments after the first and second marks
+    for (int k = 0; k < 16; k++) begin
+      q_in1[k] <= 5'(k) >= p0_s1 && 5'(k) < p0_s2;
+      q_in2[k] <= 5'(k) >= p0_s2;
+    end
+    q_prev_last   <= p0_prev_last;
+    len1_low      <= pick(p0_word, p0_low1);
+    len2_low      <= pick(p0_word, p0_low2);
+    len_tail_high <= pick(p0_word, p0_high_tail);
+    len_tail_low  <= pick(p0_word, p0_low_tail);
+    long1         <= long_length(pick(p0_word, p0_high1), pick(p0_word, p0_low1));
+    long2         <= long_length(pick(p0_word, p0_high2), pick(p0_word, p0_low2));
+    long_tail     <= long_length(pick(p0_word, p0_high_tail), pick(p0_word, p0_low_tail));
+    long0         <= long_length(octet(p0_word, 0), octet(p0_word, 1));
+    long_half     <= long_length(p0_prev_last, octet(p0_word, 0));
+  end
+
+  // parse, end stage: expected ends of the frame starts
+  // min(payload_min(high, low) + s + 3, 16) from the low length bits and a test of the rest
+  function automatic logic [4:0] end_in_word(input logic long, input logic [7:0] low,
+                                             input logic [4:0] s);
+    logic [5:0] sum;
+    if (long)
+      return 5'd16;
+    sum = 6'(low[3:2] == 2'b00 ? 4'd4 : low[3:0]) + 6'(s) + 6'd3;
+    return sum > 6'd16 ? 5'd16 : sum[4:0];
+  endfunction
 
   typedef enum logic [1:0] {M_START, M_FRAME, M_HALF, M_SKIP} mode_t;
 
@@ -177,61 +317,46 @@ module pos_scheduler
   logic [127:0] p1_word;
   logic [14:0]  p1_index;
   logic [4:0]   p1_s1, p1_s2;
-  logic [15:0]  p1_escape;
+  logic [15:0]  p1_escape, p1_in1, p1_in2;
   logic [4:0]   p1_x0, p1_x1, p1_x2, p1_xh;
   mode_t        p1_marked_mode;
   logic [14:0]  p1_marked_last, p1_start_last, p1_half_last;
+  logic [4:0]   tail_end;
 
-  logic [14:0]  tail_x;
-  logic [4:0]   tail_s;
-  logic         tail_seg;
-
-  always_comb begin
-    // state after a word with marks depends only on its last segment
-    if (raw_mark.second_valid && raw_mark.first_valid) begin
-      tail_s = raw_s2;
-      tail_x = x2;
-    end else begin
-      tail_s = raw_s1;
-      tail_x = x1;
-    end
-    tail_seg = raw_mark.first_valid && tail_s != 5'd16 && !raw_mark.pad;
-  end
+  assign tail_end = end_in_word(long_tail, len_tail_low, q_tail_s);
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      p1_valid  <= 1'b0;
-      prev_last <= '0;
-    end else begin
-      p1_valid <= ret_valid[READ_LATENCY-1];
-      if (ret_valid[READ_LATENCY-1])
-        prev_last <= octet(raw_word, 15);
-    end
+    if (rst)
+      p1_valid <= 1'b0;
+    else
+      p1_valid <= q_valid;
   end
 
   always_ff @(posedge clk) begin
-    p1_mark  <= raw_mark;
-    p1_word  <= raw_word;
-    p1_index <= ret_index[READ_LATENCY-1];
-    p1_s1    <= raw_s1;
-    p1_s2    <= raw_s2;
-    for (int k = 0; k < 16; k++)
-      p1_escape[k] <= octet(raw_word, k) == FLAG || octet(raw_word, k) == ESCAPE;
-    p1_x0    <= saturate16(x0);
-    p1_x1    <= raw_s1 == 5'd15 ? 5'd16 : saturate16(x1);
-    p1_x2    <= raw_s2 == 5'd15 ? 5'd16 : saturate16(x2);
-    p1_xh    <= half_end(prev_last, octet(raw_word, 0));
-    if (!tail_seg)
+    p1_mark   <= q_mark;
+    p1_word   <= q_word;
+    p1_index  <= q_index;
+    p1_s1     <= q_s1;
+    p1_s2     <= q_s2;
+    p1_escape <= q_escape;
+    p1_in1    <= q_in1;
+    p1_in2    <= q_in2;
+    p1_x0     <= end_in_word(long0, octet(q_word, 1), 5'd0);
+    p1_x1     <= q_s1 == 5'd15 ? 5'd16 : end_in_word(long1, len1_low, q_s1);
+    p1_x2     <= q_s2 == 5'd15 ? 5'd16 : end_in_word(long2, len2_low, q_s2);
+    p1_xh     <= half_end(long_half, octet(q_word, 0));
+    if (!q_tail_seg)
       p1_marked_mode <= M_START;
-    else if (tail_s == 5'd15)
+    else if (q_tail_s == 5'd15)
       p1_marked_mode <= M_HALF;
-    else if (tail_x[14:4] == '0)
+    else if (!tail_end[4])
       p1_marked_mode <= M_SKIP;
     else
       p1_marked_mode <= M_FRAME;
-    p1_marked_last <= tail_x;
-    p1_start_last  <= x0;
-    p1_half_last   <= xh;
+    // last octet of a frame starting at s
+    p1_marked_last <= payload_min(len_tail_high, len_tail_low) + 15'(q_tail_s + 5'd3);
+    p1_start_last  <= payload_min(octet(q_word, 0), octet(q_word, 1)) + 15'd3;
+    p1_half_last   <= payload_min(q_prev_last, octet(q_word, 0)) + 15'd2;
   end
 
   // parse, second stage: frame state across words and segment outcomes
@@ -363,10 +488,8 @@ module pos_scheduler
     p2_s1    <= p1_s1;
     p2_s2    <= p1_s2;
     p2_escape <= p1_escape;
-    for (int k = 0; k < 16; k++) begin
-      p2_in1[k] <= 5'(k) >= p1_s1 && 5'(k) < p1_s2;
-      p2_in2[k] <= 5'(k) >= p1_s2;
-    end
+    p2_in1   <= p1_in1;
+    p2_in2   <= p1_in2;
     p2_seg0  <= seg0_c;
     p2_seg1  <= seg1_c;
     p2_seg2  <= seg2_c;
@@ -511,7 +634,7 @@ module pos_scheduler
       p35_low[2][h] <= reserve_half(p3_in2[8*h +: 8], p3_octet_valid[8*h +: 8], p3_escape[8*h +: 8]);
     end
     for (int j = 0; j < 3; j++)
-      p35_closed[j] <= closed_seen != p3_marks + 16'(j) && fetch_quiet;
+      p35_closed[j] <= closed_back[j] != p3_marks && fetch_quiet;
   end
 
   // parse, reservation total stage
@@ -526,6 +649,7 @@ module pos_scheduler
   logic [1:0]   p38_slot_end;
   logic [2:0]   p38_closed;
   logic [5:0]   p38_reserve [3];
+  logic         p38_split1, p38_split2;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst)
@@ -551,6 +675,11 @@ module pos_scheduler
     p38_seg2        <= p35_seg2;
     p38_slot_end    <= p35_slot_end;
     p38_closed      <= p35_closed;
+    // split before an open start, and before the third end of a word
+    p38_split1      <= p35_seg1.kind == K_NEW && !p35_closed[1];
+    p38_split2      <= (p35_seg2.kind == K_NEW && !p35_closed[2])
+                       || (!(p35_seg1.kind == K_NEW && !p35_closed[1])
+                           && p35_seg0.has_end && p35_seg1.has_end && p35_seg2.has_end);
     p38_reserve[0]  <= 6'(p35_low[0][0]) + 6'(p35_low[0][1]) + (p35_seg0.has_end ? 6'(END_RESERVE) : 6'd0);
     p38_reserve[1]  <= 6'(p35_low[1][0]) + 6'(p35_low[1][1]) + (p35_seg1.has_end ? 6'(END_RESERVE) : 6'd0);
     p38_reserve[2]  <= 6'(p35_low[2][0]) + 6'(p35_low[2][1]) + (p35_seg2.has_end ? 6'(END_RESERVE) : 6'd0);
@@ -586,6 +715,7 @@ module pos_scheduler
     logic         cont_first;
     logic         cont_end;
     logic [5:0]   r_after_cont;
+    logic         cont_empty;
     logic [5:0]   r_last;
     logic [6:0]   pair_first, pair_second, pair_cont, pair_in;
     logic         cont_good;
@@ -611,11 +741,28 @@ module pos_scheduler
   logic [31:0] unit_of;
   logic [5:0]  last_before;
   entry_t      entry_c;
+  logic [6:0]  r01, r12, r012, in0, in01, in012;
+  logic [2:0]  zero;
+
+  // sums of three and four small values with carry-save levels ahead of a single carry chain
+  function automatic logic [6:0] add3(input logic [6:0] a, input logic [6:0] b, input logic [6:0] c);
+    logic [6:0] sum, carry;
+    sum   = a ^ b ^ c;
+    carry = (a & b) | (a & c) | (b & c);
+    return sum + {carry[5:0], 1'b0};
+  endfunction
+
+  function automatic logic [6:0] add4(input logic [6:0] a, input logic [6:0] b, input logic [6:0] c,
+                                      input logic [6:0] d);
+    logic [6:0] sum, carry;
+    sum   = a ^ b ^ c;
+    carry = {((a[5:0] & b[5:0]) | (a[5:0] & c[5:0]) | (b[5:0] & c[5:0])), 1'b0};
+    return add3(sum, carry, d);
+  endfunction
 
   function automatic unit_t add_segment(input unit_t u_in, input int j, input logic first_of_unit);
     unit_t u;
     u = u_in;
-    u.r             = u.r + r_seg[j];
     u.start         = u.start || seg_new[j];
     u.good_ends     = u.good_ends + 2'(seg_end[j] && !seg_abort[j]);
     u.abort_ends    = u.abort_ends + 2'(seg_abort[j]);
@@ -645,9 +792,8 @@ module pos_scheduler
     seg_length = {p38_seg2.len_error, p38_seg1.len_error, p38_seg0.len_error};
     seg_closed = p38_closed;
 
-    // split before an open start, and before the third end of a word
-    split1 = seg_new[1] && !seg_closed[1];
-    split2 = (seg_new[2] && !seg_closed[2]) || (!split1 && &seg_end);
+    split1 = p38_split1;
+    split2 = p38_split2;
 
     entry_c.data        = p38_data;
     entry_c.octet_valid = p38_octet_valid;
@@ -680,25 +826,53 @@ module pos_scheduler
         default: entry_c.unit2 = add_segment(entry_c.unit2, j, first_of_unit);
       endcase
     end
-    entry_c.unit0.empty = entry_c.unit0.r == '0;
-    entry_c.unit1.empty = entry_c.unit1.r == '0;
-    entry_c.unit2.empty = entry_c.unit2.r == '0;
+
+    // reservations of the units, every sum formed beside the others and picked by the splits
+    r01   = 7'(r_seg[0]) + 7'(r_seg[1]);
+    r12   = 7'(r_seg[1]) + 7'(r_seg[2]);
+    r012  = add3(7'(r_seg[0]), 7'(r_seg[1]), 7'(r_seg[2]));
+    in0   = 7'(last_before) + 7'(r_seg[0]);
+    in01  = add3(7'(last_before), 7'(r_seg[0]), 7'(r_seg[1]));
+    in012 = add4(7'(last_before), 7'(r_seg[0]), 7'(r_seg[1]), 7'(r_seg[2]));
+    zero  = {r_seg[2] == '0, r_seg[1] == '0, r_seg[0] == '0};
+    case ({split1, split2})
+      2'b00: begin
+        entry_c.unit0.r = 6'(r012);     entry_c.unit1.r = '0;           entry_c.unit2.r = '0;
+        entry_c.unit0.empty = &zero;    entry_c.unit1.empty = 1'b1;     entry_c.unit2.empty = 1'b1;
+        entry_c.r_after_cont = 6'(r12); entry_c.r_last = 6'(r012);
+        entry_c.cont_empty = &zero[2:1];
+        entry_c.pair_first = r012;      entry_c.pair_second = '0;       entry_c.pair_cont = r12;
+        entry_c.pair_in = in012;
+      end
+      2'b01: begin
+        entry_c.unit0.r = 6'(r01);      entry_c.unit1.r = r_seg[2];     entry_c.unit2.r = '0;
+        entry_c.unit0.empty = &zero[1:0]; entry_c.unit1.empty = zero[2]; entry_c.unit2.empty = 1'b1;
+        entry_c.r_after_cont = r_seg[1]; entry_c.r_last = r_seg[2];
+        entry_c.cont_empty = zero[1];
+        entry_c.pair_first = r012;      entry_c.pair_second = 7'(r_seg[2]); entry_c.pair_cont = r12;
+        entry_c.pair_in = in01;
+      end
+      2'b10: begin
+        entry_c.unit0.r = r_seg[0];     entry_c.unit1.r = 6'(r12);      entry_c.unit2.r = '0;
+        entry_c.unit0.empty = zero[0];  entry_c.unit1.empty = &zero[2:1]; entry_c.unit2.empty = 1'b1;
+        entry_c.r_after_cont = '0;      entry_c.r_last = 6'(r12);
+        entry_c.cont_empty = 1'b1;
+        entry_c.pair_first = r012;      entry_c.pair_second = r12;      entry_c.pair_cont = r12;
+        entry_c.pair_in = in0;
+      end
+      default: begin
+        entry_c.unit0.r = r_seg[0];     entry_c.unit1.r = r_seg[1];     entry_c.unit2.r = r_seg[2];
+        entry_c.unit0.empty = zero[0];  entry_c.unit1.empty = zero[1];  entry_c.unit2.empty = zero[2];
+        entry_c.r_after_cont = '0;      entry_c.r_last = r_seg[2];
+        entry_c.cont_empty = 1'b1;
+        entry_c.pair_first = r01;       entry_c.pair_second = r12;      entry_c.pair_cont = 7'(r_seg[1]);
+        entry_c.pair_in = in0;
+      end
+    endcase
 
     // a tx reset discards the rest of the frame that continues into this word
     entry_c.cont_first        = p38_seg0.kind == K_CONT;
     entry_c.cont_end          = p38_seg0.has_end;
-    entry_c.r_after_cont      = entry_c.unit0.r - r_seg[0];
-
-    // pairs of consecutive units for the credit check ahead
-    entry_c.pair_first  = 7'(entry_c.unit0.r) + 7'(entry_c.unit1.r);
-    entry_c.pair_second = 7'(entry_c.unit1.r) + 7'(entry_c.unit2.r);
-    entry_c.pair_cont   = 7'(entry_c.r_after_cont) + 7'(entry_c.unit1.r);
-    case (seg_unit[2])
-      2'd0:    entry_c.r_last = entry_c.unit0.r;
-      2'd1:    entry_c.r_last = entry_c.unit1.r;
-      default: entry_c.r_last = entry_c.unit2.r;
-    endcase
-    entry_c.pair_in = 7'(last_before) + 7'(entry_c.unit0.r);
     entry_c.cont_good         = seg_end[0] && !seg_abort[0];
     entry_c.cont_abort        = seg_abort[0];
     entry_c.cont_length_error = seg_length[0];
@@ -726,8 +900,8 @@ module pos_scheduler
 
   // prefetch queue: distributed RAM behind two slot registers used in turn
   // a slot loads only while empty, so its enable never waits on the issue decision
-  entry_t      queue [RAM_DEPTH];
-  logic [4:0]  queue_wp, queue_rp;
+  entry_t      queue [RAM_SIZE];
+  logic [5:0]  queue_wp, queue_rp;
   entry_t      slot_a, slot_b, head;
   logic        valid_a, valid_b, head_sel, head_valid;
   logic        head_sel_ctl, head_sel_other;
@@ -738,13 +912,14 @@ module pos_scheduler
 
   always_ff @(posedge clk) begin
     if (p4_valid)
-      queue[queue_wp[3:0]] <= p4_entry;
+      queue[queue_wp[4:0]] <= p4_entry;
   end
 
   // a copy of each entry's first unit, read a cycle early at the entry to be loaded
   typedef struct packed {
     logic [5:0] r;
     logic [5:0] r_after_cont;
+    logic       cont_empty;
     logic [5:0] r_second;
     logic [6:0] pair_in;
     logic [6:0] pair_first;
@@ -756,24 +931,25 @@ module pos_scheduler
     logic       single;
   } first_t;
 
-  first_t     queue_first [RAM_DEPTH];
+  first_t     queue_first [RAM_SIZE];
   first_t     first_ahead;
   logic       first_ahead_valid;
 
   always_ff @(posedge clk) begin
     if (p4_valid)
-      queue_first[queue_wp[3:0]] <= {p4_entry.unit0.r, p4_entry.r_after_cont, p4_entry.unit1.r,
+      queue_first[queue_wp[4:0]] <= {p4_entry.unit0.r, p4_entry.r_after_cont, p4_entry.cont_empty,
+                                     p4_entry.unit1.r,
                                      p4_entry.pair_in, p4_entry.pair_first, p4_entry.pair_cont,
                                      p4_entry.unit0.check, p4_entry.unit0.start, p4_entry.unit0.empty,
                                      p4_entry.cont_first, p4_entry.last_unit == 2'd0};
-    first_ahead <= queue_first[4'(queue_rp + 5'(load_a || load_b))];
+    first_ahead <= queue_first[5'(queue_rp + 6'(load_a || load_b))];
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst)
       first_ahead_valid <= 1'b0;
     else
-      first_ahead_valid <= queue_rp + 5'(load_a || load_b) != queue_wp;
+      first_ahead_valid <= queue_rp + 6'(load_a || load_b) != queue_wp;
   end
 
   always_comb begin
@@ -799,17 +975,20 @@ module pos_scheduler
       head_sel    <= 1'b0;
       queue_ready <= 1'b0;
       queued_marks <= '0;
+      queued_back  <= '0;
       queue_full   <= 1'b0;
     end else begin
       if (p4_valid) begin
-        queue_wp     <= queue_wp + 5'd1;
+        queue_wp     <= queue_wp + 6'd1;
         queued_marks <= p4_marks_after;
+        for (int j = 0; j < 3; j++)
+          queued_back[j] <= p4_marks_after - 16'(j);
       end
-      queue_full <= queue_wp - queue_rp == 5'(RAM_DEPTH) && valid_a && valid_b;
+      queue_full <= queue_wp - queue_rp == 6'(RAM_DEPTH) && valid_a && valid_b;
       if (load_a || load_b)
-        queue_rp <= queue_rp + 5'd1;
+        queue_rp <= queue_rp + 6'd1;
       // at most one entry enters and one leaves per cycle
-      queue_ready <= queue_wp + 5'(p4_valid) != queue_rp + 5'(load_a || load_b);
+      queue_ready <= queue_wp + 6'(p4_valid) != queue_rp + 6'(load_a || load_b);
       if (load_a)
         valid_a <= 1'b1;
       else if (pop && !head_sel)
@@ -837,9 +1016,9 @@ module pos_scheduler
 
   always_ff @(posedge clk) begin
     if (load_a)
-      slot_a <= queue[queue_rp[3:0]];
+      slot_a <= queue[queue_rp[4:0]];
     if (load_b)
-      slot_b <= queue[queue_rp[3:0]];
+      slot_b <= queue[queue_rp[4:0]];
   end
 
   // start rule, a cycle late per slot, so a slot just loaded is not ready yet
@@ -849,25 +1028,24 @@ module pos_scheduler
   // a closed frame starts once its end mark is in the queue, or once the queue is full when it is
   // longer, so that its words go back to back; the lead is reached once the write pointer is at or
   // past the entry's target
-  function automatic logic [2:0] start_flags(input entry_t e, input logic [15:0] closed,
-                                             input logic [15:0] queued, input logic full,
+  function automatic logic [2:0] start_flags(input entry_t e, input logic [2:0][15:0] closed,
+                                             input logic [2:0][15:0] queued, input logic full,
                                              input logic [14:0] written);
-    logic [15:0] ends_after, ends_queued;
     logic        reached, beyond;
-    logic [2:0]  flags, closed_ok;
-    ends_after  = closed - e.frame_no;
-    ends_queued = queued - e.frame_no;
+    logic [2:0]  flags, closed_ok, queued_other, closed_other;
+    // each count is compared for every offset, and the offset of a unit then picks a result
+    for (int j = 0; j < 3; j++) begin
+      queued_other[j] = queued[j] != e.frame_no;
+      closed_other[j] = closed[j] != e.frame_no;
+    end
     if (written[14] == e.lead_target[14])
       reached = written[13:0] >= e.lead_target[13:0];
     else
       reached = written[13:0] < e.lead_target[13:0];
     beyond = reached && written != e.lead_target;
-    closed_ok[0] = ends_queued != 16'(e.unit0.frame_offset)
-                   || (full && ends_after != 16'(e.unit0.frame_offset));
-    closed_ok[1] = ends_queued != 16'(e.unit1.frame_offset)
-                   || (full && ends_after != 16'(e.unit1.frame_offset));
-    closed_ok[2] = ends_queued != 16'(e.unit2.frame_offset)
-                   || (full && ends_after != 16'(e.unit2.frame_offset));
+    closed_ok[0] = queued_other[e.unit0.frame_offset] || (full && closed_other[e.unit0.frame_offset]);
+    closed_ok[1] = queued_other[e.unit1.frame_offset] || (full && closed_other[e.unit1.frame_offset]);
+    closed_ok[2] = queued_other[e.unit2.frame_offset] || (full && closed_other[e.unit2.frame_offset]);
     // a unit after the first starts inside the word, so its frame needs one word more
     flags[0] = closed_ok[0] || reached;
     flags[1] = closed_ok[1] || beyond;
@@ -882,8 +1060,8 @@ module pos_scheduler
       fresh_a <= 1'b0;
       fresh_b <= 1'b0;
     end else begin
-      ok_a    <= load_a ? 3'd0 : start_flags(slot_a, closed_seen, queued_marks, queue_full, wr_seen);
-      ok_b    <= load_b ? 3'd0 : start_flags(slot_b, closed_seen, queued_marks, queue_full, wr_seen);
+      ok_a    <= load_a ? 3'd0 : start_flags(slot_a, closed_back, queued_back, queue_full, wr_seen);
+      ok_b    <= load_b ? 3'd0 : start_flags(slot_b, closed_back, queued_back, queue_full, wr_seen);
       fresh_a <= load_a;
       fresh_b <= load_b;
     end
@@ -920,6 +1098,12 @@ module pos_scheduler
   } tx_state_t;
   tx_state_t  tx_state;
   logic [2:0] settle;
+  logic       pipe_empty_seen;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) pipe_empty_seen <= 1'b0;
+    else     pipe_empty_seen <= pipe_empty;
+  end
 
   // issue decision
   // whether the next unit may go is worked out a cycle ahead for each way a cycle can end, so
@@ -936,14 +1120,14 @@ module pos_scheduler
   } cursor_t;
 
   function automatic cursor_t cursor_first(input logic start, input logic empty, input logic cont_first,
-                                           input logic single, input logic [5:0] r_after_cont,
+                                           input logic single, input logic cont_empty,
                                            input logic known);
     cursor_t c;
     c.start      = start;
     c.empty      = empty;
     c.first_cont = cont_first;
     c.cont_only  = known && cont_first && single && !start;
-    c.cont_empty = r_after_cont == '0;
+    c.cont_empty = cont_empty;
     c.last       = single;
     return c;
   endfunction
@@ -1028,21 +1212,21 @@ module pos_scheduler
     cur_hold.first_cont = pos == 2'd0 && head_ctl.cont_first;
     cur_hold.cont_only  = pos == 2'd0 && head_ctl.cont_first && head_ctl.last_unit == 2'd0
                           && !head_ctl.unit0.start;
-    cur_hold.cont_empty = head_ctl.r_after_cont == '0;
+    cur_hold.cont_empty = head_ctl.cont_empty;
     cur_hold.last       = pos == head_ctl.last_unit;
     // An entry written in the cycle of its look-ahead read is not in first_ahead yet, so the
     // cursor of its first cycle in the head describes an older entry. go_now is low then, and the
     // discard must not take the unit on that cursor either.
     cur_load = cursor_first(first_ahead.start, first_ahead.empty, first_ahead.cont_first,
-                            first_ahead.single, first_ahead.r_after_cont, first_ahead_valid);
+                            first_ahead.single, first_ahead.cont_empty, first_ahead_valid);
     if (other_loading)
       cur_pop = cur_load;
     else if (head_sel_other)
       cur_pop = cursor_first(slot_a.unit0.start, slot_a.unit0.empty, slot_a.cont_first,
-                             slot_a.last_unit == 2'd0, slot_a.r_after_cont, 1'b1);
+                             slot_a.last_unit == 2'd0, slot_a.cont_empty, 1'b1);
     else
       cur_pop = cursor_first(slot_b.unit0.start, slot_b.unit0.empty, slot_b.cont_first,
-                             slot_b.last_unit == 2'd0, slot_b.r_after_cont, 1'b1);
+                             slot_b.last_unit == 2'd0, slot_b.cont_empty, 1'b1);
 
     good_c   = unit.good_ends - 2'(discard_now && head_ctl.cont_good);
     abort_c  = unit.abort_ends - 2'(discard_now && head_ctl.cont_abort);
@@ -1186,6 +1370,7 @@ module pos_scheduler
       ev_length_error   <= '0;
       ev_discard        <= 1'b0;
       sched_starved     <= 1'b0;
+      issue_starved     <= 1'b1;
     end else begin
       out_valid  <= send || abort_word;
       ev_discard <= 1'b0;
@@ -1271,7 +1456,7 @@ module pos_scheduler
           tx_state <= S_DRAIN;
         end
         tx_state[3]: begin
-          if (settle == 3'(SETTLE) && pipe_empty) begin
+          if (settle == 3'(SETTLE) && pipe_empty_seen) begin
             pipe_clear <= 1'b1;
             tx_state   <= S_CLEAR;
           end
@@ -1288,6 +1473,10 @@ module pos_scheduler
 
       sched_starved <= fetch_ptr == wr_seen
                        || (head_valid && !head_fresh && unit.check && !start_ok[pos]);
+      // The packer fills a frame's last word when nothing is issued in the next cycle and fewer
+      // than FILL_CREDIT octets are on their way to the line ahead of it. With more, the next
+      // frame may come a few cycles later before the line reaches that word, as in a backlog.
+      issue_starved <= !(send || abort_word) && (!run || room > $signed(12'(CREDIT_WINDOW - FILL_CREDIT)));
     end
   end
 

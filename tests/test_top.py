@@ -148,9 +148,7 @@ SCENARIOS = [
     Scenario("shortest_b2b", "DR-9, DR-13, requirement: back-to-back shortest frames",
              ["--shortest-b2b --count 600 --seed 12"], dict(CLOCKS)),
     Scenario("all_escape", "DR-13, requirement: all-escape frames",
-             ["--mix --all-escape --count 14 --seed 13"], dict(CLOCKS), full_line=True,
-             xfail="line idle for 2 octets between frames 12 and 13 with a backlog: the packer filled "
-                   "a frame's last word with flags while the next frame was still being fetched"),
+             ["--mix --all-escape --count 14 --seed 13"], dict(CLOCKS), full_line=True),
     Scenario("jumbo_cut_through", "DR-1, cut-through of jumbo frames",
              ["--jumbo --count 4 --seed 14"], dict(CLOCKS)),
     Scenario("backlog", "DR-1, DR-14: backlog behind slow all-escape traffic",
@@ -258,9 +256,7 @@ LONG_SCENARIOS = [
     Scenario("long_backlog", "DR-1: full-length backlog of shortest, unescaped jumbo and all-escape frames",
              ["--jumbo --all-escape --count 12 --seed 50", "--shortest-b2b --count 20000 --seed 51",
               "--jumbo --count 40 --seed 52", "--mix --all-escape --count 200 --seed 53"],
-             dict(CLOCKS), full_line=True, latency=True, limit_us=6000, wall_s=7200,
-             xfail="20,252 frames whole with no underrun, but the line was idle for 8 octets once in 3,274 "
-                   "backlogged frame pairs (frames 3073 and 3074), the same flush as in all_escape"),
+             dict(CLOCKS), full_line=True, latency=True, limit_us=6000, wall_s=7200),
     Scenario("long_after_stop", "requirement: the source spends its 64 KiB after stop",
              ["--after-stop --mix --all-escape --seed 54"], dict(CLOCKS), full_line=True, after_stop=True,
              latency=True, limit_us=8000, wall_s=7200),

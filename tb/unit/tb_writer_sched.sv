@@ -3,7 +3,7 @@
 module tb_writer_sched;
   import pos_pkg::*;
 
-  localparam int READ_LATENCY = 5;
+  localparam int READ_LATENCY = 6;
   localparam int PIPE_DELAY   = 20;
 
   logic clk = 1'b0;
@@ -81,7 +81,7 @@ module tb_writer_sched;
   pos_scheduler #(.READ_LATENCY(READ_LATENCY)) u_sched (
     .clk, .rst,
     .rd_en, .rd_addr, .rd_data,
-    .wr_ptr, .closed_count, .rd_ptr, .sched_starved,
+    .wr_ptr, .closed_count, .rd_ptr, .sched_starved, .issue_starved(),
     .lead_words,
     .fifo_rd_ptr, .refund_valid, .refund, .charge_valid, .charge,
     .tx_stopped, .pipe_empty, .pipe_clear, .tx_ready_for_fifo,
@@ -953,7 +953,7 @@ module tb_writer_sched;
         add_good(5, 0, 0);
         for (int n = 0; n < 400; n++)
           add_good(4, 0, 0);
-        wait_cycles(900);
+        wait_cycles(1000);
         egress_run    = 1'b1;
         starve_window = 1;
         wait_cycles(300);
@@ -1303,6 +1303,7 @@ module tb_writer_sched;
              checked_frames, checked_words, credit_holds, issue_gaps, trace_max_span);
     $display("test %s: %0d good frames, %0d aborted, %0d slots, %0d pad words, max fill %0d words, max FIFO %0d",
              test_name, frames_good, frames_abort, slot_count, pad_words, max_fill, max_fifo);
+    $display("words with two ends %0d, with three frames %0d", two_end_words, three_frame_words);
     if (errors == 0)
       $display("PASS %s", test_name);
     else
