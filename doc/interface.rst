@@ -175,7 +175,8 @@ Bit    ``STATUS``            Meaning
 3      ``CORE_LOCK``         core PLL locked
 4      ``TX_LOCK``           tx PLL locked
 5      ``TX_TRAINING``       egress line sending training words
-6      ``OVERFLOW``          writer dropping frames by the overflow policy
+6      ``OVERFLOW``          writer dropping frames by the overflow policy, from the first
+                             dropped frame until the fill is below ``RELEASE_LEVEL``
 =====  ====================  ===========================================================
 
 =====  ====================  ===========================================================

@@ -77,7 +77,7 @@ module pos_core
   logic [15:0]  closed_count;
   logic         sched_starved, issue_starved;
   logic         writer_stop;
-  logic         ev_abort_closed;
+  logic         ev_abort_closed, writer_dropping;
 
   pos_writer writer (
     .clk(clk), .rst(rst),
@@ -87,7 +87,8 @@ module pos_core
     .wr_ptr(wr_ptr), .closed_count(closed_count), .rd_ptr(rd_ptr), .sched_starved(sched_starved),
     .stop(writer_stop), .fill(fill),
     .ev_frame_stored(ev_frame_stored), .ev_seq_error(ev_seq_error), .ev_crc_error(ev_crc_error),
-    .ev_abort_closed(ev_abort_closed), .ev_overflow_drop(ev_overflow_drop));
+    .ev_abort_closed(ev_abort_closed), .ev_overflow_drop(ev_overflow_drop),
+    .dropping(writer_dropping));
 
   pos_buffer buffer (
     .clk(clk), .rst(rst),
@@ -152,6 +153,6 @@ module pos_core
 
   assign stop = stop_q;
 
-  assign overflow = ev_overflow_drop;
+  assign overflow = writer_dropping;
 
 endmodule

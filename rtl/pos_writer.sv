@@ -30,7 +30,8 @@ module pos_writer
   output logic         ev_seq_error,
   output logic         ev_crc_error,
   output logic         ev_abort_closed,
-  output logic         ev_overflow_drop
+  output logic         ev_overflow_drop,
+  output logic         dropping
 );
 
   // the scheduler's starved flag reflects a write 6 cycles late
@@ -550,5 +551,7 @@ module pos_writer
       closed_count <= closed_count + 16'(buf_wdata[132]) + 16'(buf_wdata[138]);
     end
   end
+
+  assign dropping = drop_mode;
 
 endmodule

@@ -1678,8 +1678,6 @@ def test_long_scenario(request, capsys, simulator, posmodel, scenario):
     assert not outcome.errors, "\n".join(outcome.errors[:20])
 
 
-@pytest.mark.xfail(strict=True, reason="STATUS.OVERFLOW is never read as set while the writer drops frames: the "
-                   "core drives it from the one-cycle drop event, not from the writer's drop state")
 def test_overflow_status(request, simulator, posmodel):
     """STATUS.OVERFLOW in the reads taken during the overflow scenarios."""
     errors = []
