@@ -19,14 +19,22 @@ module pos_egress_fifo (
   output logic         flushed
 );
 
-  // bit k: one of octets 0 to k of the word is 0x7E
-  function automatic logic [14:0] flag_seen(input logic [127:0] word);
+  // bit k: one of the octets from the start of the group of four that holds octet k up to k is 0x7E
+  function automatic logic [14:0] group_flags(input logic [127:0] word);
     logic [14:0] seen;
-    logic        any;
-    any = 1'b0;
     for (int k = 0; k < 15; k++) begin
-      any     = any || word[8*k +: 8] == pos_pkg::FLAG;
-      seen[k] = any;
+      seen[k] = word[8*k +: 8] == pos_pkg::FLAG;
+      if (k % 4 != 0) seen[k] = seen[k] || seen[k - 1];
+    end
+    return seen;
+  endfunction
+
+  // bit k: one of octets 0 to k is 0x7E
+  function automatic logic [14:0] flag_seen(input logic [14:0] group);
+    logic [14:0] seen;
+    for (int k = 0; k < 15; k++) begin
+      seen[k] = group[k];
+      for (int g = 0; g < k / 4; g++) seen[k] = seen[k] || group[4*g + 3];
     end
     return seen;
   endfunction
@@ -60,6 +68,10 @@ module pos_egress_fifo (
   logic [6:0]   wr_ptr;
   logic [5:0]   wr_bank0, wr_bank1, wr_gray0, wr_gray1;
   logic [6:0]   rd_ptr_gray_core, rd_ptr_seen;
+  logic [1:0]        stage_enable;
+  logic [1:0][4:0]   stage_address;
+  logic [1:0][128:0] stage_word;
+  logic [1:0][14:0]  stage_flags;
 
   // tx side state
   logic         tx_reset, core_reset_seen, core_reset_last;
@@ -94,31 +106,44 @@ module pos_egress_fifo (
   assign we0      = accepted == 2'd2 || (accepted == 2'd1 && !wr_ptr[0]);
   assign we1      = accepted == 2'd2 || (accepted == 2'd1 && wr_ptr[0]);
 
+  // The bank pointers cross a cycle after they count a word, in the cycle in
+  // which the word is written from the stage below.
   always_ff @(posedge clk_core or posedge core_reset) begin
     if (core_reset) begin
-      wr_ptr   <= '0;
-      wr_bank0 <= '0;
-      wr_bank1 <= '0;
-      wr_gray0 <= '0;
-      wr_gray1 <= '0;
+      wr_ptr       <= '0;
+      wr_bank0     <= '0;
+      wr_bank1     <= '0;
+      wr_gray0     <= '0;
+      wr_gray1     <= '0;
+      stage_enable <= '0;
     end else begin
-      wr_ptr   <= wr_ptr + 7'(accepted);
-      wr_bank0 <= wr_bank0 + 6'(we0);
-      wr_bank1 <= wr_bank1 + 6'(we1);
-      wr_gray0 <= gray6(wr_bank0 + 6'(we0));
-      wr_gray1 <= gray6(wr_bank1 + 6'(we1));
+      wr_ptr       <= wr_ptr + 7'(accepted);
+      wr_bank0     <= wr_bank0 + 6'(we0);
+      wr_bank1     <= wr_bank1 + 6'(we1);
+      wr_gray0     <= gray6(wr_bank0);
+      wr_gray1     <= gray6(wr_bank1);
+      stage_enable <= {we1, we0};
     end
   end
 
   // The earlier word goes to the bank of the write pointer. The flag positions
   // of each word fill the spare width of the blocks, so that the egress line
-  // need not search for a flag in the short cycle after a read.
-  assign write_enable  = {we1, we0};
-  assign write_address = {wr_bank1[4:0], wr_bank0[4:0]};
-  assign write_word[0] = wr_ptr[0] ? {flag_seen(wr_data1[127:0]), wr_data1}
-                                   : {flag_seen(wr_data0[127:0]), wr_data0};
-  assign write_word[1] = wr_ptr[0] ? {flag_seen(wr_data0[127:0]), wr_data0}
-                                   : {flag_seen(wr_data1[127:0]), wr_data1};
+  // need not search for a flag in the short cycle after a read. They are
+  // formed in two steps around the write stage, because a search over the
+  // whole word in one cycle is mapped as a chain of ten or more LUTs in the
+  // full image.
+  always_ff @(posedge clk_core) begin
+    stage_address  <= {wr_bank1[4:0], wr_bank0[4:0]};
+    stage_word[0]  <= wr_ptr[0] ? wr_data1 : wr_data0;
+    stage_word[1]  <= wr_ptr[0] ? wr_data0 : wr_data1;
+    stage_flags[0] <= group_flags(wr_ptr[0] ? wr_data1[127:0] : wr_data0[127:0]);
+    stage_flags[1] <= group_flags(wr_ptr[0] ? wr_data0[127:0] : wr_data1[127:0]);
+  end
+
+  assign write_enable  = stage_enable;
+  assign write_address = stage_address;
+  assign write_word[0] = {flag_seen(stage_flags[0]), stage_word[0]};
+  assign write_word[1] = {flag_seen(stage_flags[1]), stage_word[1]};
 
   // tx read pointer
   pos_sync2 #(.WIDTH(7)) rd_ptr_sync (
@@ -136,46 +161,58 @@ module pos_egress_fifo (
 
   // blocks
 
-  // Each bank is four blocks of 36 bits with the output register on. Inferred
-  // blocks come without it, and their 4.3 ns clock-to-output leaves no time for
-  // routing in a 200 MHz cycle.
+  // Each bank is eight blocks in the 18-bit mode, written on port A and read on port B, with
+  // the output register of port B on. Inferred blocks come without it, and their 4.3 ns
+  // clock-to-output leaves no time for routing in a 200 MHz cycle. Both ports are 18 bits wide,
+  // so no bit order between ports of different widths is assumed. In this mode AD[13:4] is the
+  // word address and ADA[1:0] enable the two 9-bit bytes of a write.
   for (genvar bank = 0; bank < 2; bank++) begin : bank_blocks
-    for (genvar block = 0; block < 4; block++) begin : ram
-      logic [35:0] data_in, data_out;
+    for (genvar block = 0; block < 8; block++) begin : ram
+      logic [17:0] data_in, data_out, unused_port_a;
+      logic [4:0]  write_word_address, read_word_address;
 
-      assign data_in = write_word[bank][36*block +: 36];
-      assign read_word[bank][36*block +: 36] = data_out;
+      assign data_in            = write_word[bank][18*block +: 18];
+      assign write_word_address = write_address[bank];
+      assign read_word_address  = read_address[bank];
+      assign read_word[bank][18*block +: 18] = data_out;
 
-      PDPW16KD #(
-        .DATA_WIDTH_W(36), .DATA_WIDTH_R(36), .REGMODE("OUTREG"), .RESETMODE("SYNC"),
-        .CSDECODE_W("0b000"), .CSDECODE_R("0b000"), .GSR("DISABLED")
+      DP16KD #(
+        .DATA_WIDTH_A(18), .DATA_WIDTH_B(18), .REGMODE_A("NOREG"), .REGMODE_B("OUTREG"),
+        .RESETMODE("SYNC"), .CSDECODE_A("0b000"), .CSDECODE_B("0b000"), .WRITEMODE_A("NORMAL"),
+        .WRITEMODE_B("NORMAL"), .GSR("DISABLED")
       ) ebr (
-        .DI0(data_in[0]), .DI1(data_in[1]), .DI2(data_in[2]), .DI3(data_in[3]), .DI4(data_in[4]),
-        .DI5(data_in[5]), .DI6(data_in[6]), .DI7(data_in[7]), .DI8(data_in[8]), .DI9(data_in[9]),
-        .DI10(data_in[10]), .DI11(data_in[11]), .DI12(data_in[12]), .DI13(data_in[13]),
-        .DI14(data_in[14]), .DI15(data_in[15]), .DI16(data_in[16]), .DI17(data_in[17]),
-        .DI18(data_in[18]), .DI19(data_in[19]), .DI20(data_in[20]), .DI21(data_in[21]),
-        .DI22(data_in[22]), .DI23(data_in[23]), .DI24(data_in[24]), .DI25(data_in[25]),
-        .DI26(data_in[26]), .DI27(data_in[27]), .DI28(data_in[28]), .DI29(data_in[29]),
-        .DI30(data_in[30]), .DI31(data_in[31]), .DI32(data_in[32]), .DI33(data_in[33]),
-        .DI34(data_in[34]), .DI35(data_in[35]), .ADW0(write_address[bank][0]),
-        .ADW1(write_address[bank][1]), .ADW2(write_address[bank][2]), .ADW3(write_address[bank][3]),
-        .ADW4(write_address[bank][4]), .ADW5(1'b0), .ADW6(1'b0), .ADW7(1'b0), .ADW8(1'b0),
-        .BE0(1'b1), .BE1(1'b1), .BE2(1'b1), .BE3(1'b1), .CEW(write_enable[bank]), .CLKW(clk_core),
-        .CSW0(1'b0), .CSW1(1'b0), .CSW2(1'b0), .ADR0(1'b0), .ADR1(1'b0), .ADR2(1'b0), .ADR3(1'b0),
-        .ADR4(1'b0), .ADR5(read_address[bank][0]), .ADR6(read_address[bank][1]),
-        .ADR7(read_address[bank][2]), .ADR8(read_address[bank][3]), .ADR9(read_address[bank][4]),
-        .ADR10(1'b0), .ADR11(1'b0), .ADR12(1'b0), .ADR13(1'b0), .CER(1'b1), .OCER(1'b1),
-        .CLKR(clk_tx), .CSR0(1'b0), .CSR1(1'b0), .CSR2(1'b0), .RST(1'b0), .DO0(data_out[0]),
-        .DO1(data_out[1]), .DO2(data_out[2]), .DO3(data_out[3]), .DO4(data_out[4]),
-        .DO5(data_out[5]), .DO6(data_out[6]), .DO7(data_out[7]), .DO8(data_out[8]),
-        .DO9(data_out[9]), .DO10(data_out[10]), .DO11(data_out[11]), .DO12(data_out[12]),
-        .DO13(data_out[13]), .DO14(data_out[14]), .DO15(data_out[15]), .DO16(data_out[16]),
-        .DO17(data_out[17]), .DO18(data_out[18]), .DO19(data_out[19]), .DO20(data_out[20]),
-        .DO21(data_out[21]), .DO22(data_out[22]), .DO23(data_out[23]), .DO24(data_out[24]),
-        .DO25(data_out[25]), .DO26(data_out[26]), .DO27(data_out[27]), .DO28(data_out[28]),
-        .DO29(data_out[29]), .DO30(data_out[30]), .DO31(data_out[31]), .DO32(data_out[32]),
-        .DO33(data_out[33]), .DO34(data_out[34]), .DO35(data_out[35])
+        .DIA0(data_in[0]), .DIA1(data_in[1]), .DIA2(data_in[2]), .DIA3(data_in[3]),
+        .DIA4(data_in[4]), .DIA5(data_in[5]), .DIA6(data_in[6]), .DIA7(data_in[7]),
+        .DIA8(data_in[8]), .DIA9(data_in[9]), .DIA10(data_in[10]), .DIA11(data_in[11]),
+        .DIA12(data_in[12]), .DIA13(data_in[13]), .DIA14(data_in[14]), .DIA15(data_in[15]),
+        .DIA16(data_in[16]), .DIA17(data_in[17]),
+        .ADA0(1'b1), .ADA1(1'b1), .ADA2(1'b0), .ADA3(1'b0),
+        .ADA4(write_word_address[0]), .ADA5(write_word_address[1]), .ADA6(write_word_address[2]),
+        .ADA7(write_word_address[3]), .ADA8(write_word_address[4]),
+        .ADA9(1'b0), .ADA10(1'b0), .ADA11(1'b0), .ADA12(1'b0), .ADA13(1'b0),
+        .CEA(1'b1), .OCEA(1'b1), .CLKA(clk_core), .WEA(write_enable[bank]), .RSTA(1'b0),
+        .CSA0(1'b0), .CSA1(1'b0), .CSA2(1'b0),
+        .DOA0(unused_port_a[0]), .DOA1(unused_port_a[1]), .DOA2(unused_port_a[2]),
+        .DOA3(unused_port_a[3]), .DOA4(unused_port_a[4]), .DOA5(unused_port_a[5]),
+        .DOA6(unused_port_a[6]), .DOA7(unused_port_a[7]), .DOA8(unused_port_a[8]),
+        .DOA9(unused_port_a[9]), .DOA10(unused_port_a[10]), .DOA11(unused_port_a[11]),
+        .DOA12(unused_port_a[12]), .DOA13(unused_port_a[13]), .DOA14(unused_port_a[14]),
+        .DOA15(unused_port_a[15]), .DOA16(unused_port_a[16]), .DOA17(unused_port_a[17]),
+
+        .DIB0(1'b0), .DIB1(1'b0), .DIB2(1'b0), .DIB3(1'b0), .DIB4(1'b0), .DIB5(1'b0),
+        .DIB6(1'b0), .DIB7(1'b0), .DIB8(1'b0), .DIB9(1'b0), .DIB10(1'b0), .DIB11(1'b0),
+        .DIB12(1'b0), .DIB13(1'b0), .DIB14(1'b0), .DIB15(1'b0), .DIB16(1'b0), .DIB17(1'b0),
+        .ADB0(1'b0), .ADB1(1'b0), .ADB2(1'b0), .ADB3(1'b0),
+        .ADB4(read_word_address[0]), .ADB5(read_word_address[1]), .ADB6(read_word_address[2]),
+        .ADB7(read_word_address[3]), .ADB8(read_word_address[4]),
+        .ADB9(1'b0), .ADB10(1'b0), .ADB11(1'b0), .ADB12(1'b0), .ADB13(1'b0),
+        .CEB(1'b1), .OCEB(1'b1), .CLKB(clk_tx), .WEB(1'b0), .RSTB(1'b0),
+        .CSB0(1'b0), .CSB1(1'b0), .CSB2(1'b0),
+        .DOB0(data_out[0]), .DOB1(data_out[1]), .DOB2(data_out[2]), .DOB3(data_out[3]),
+        .DOB4(data_out[4]), .DOB5(data_out[5]), .DOB6(data_out[6]), .DOB7(data_out[7]),
+        .DOB8(data_out[8]), .DOB9(data_out[9]), .DOB10(data_out[10]), .DOB11(data_out[11]),
+        .DOB12(data_out[12]), .DOB13(data_out[13]), .DOB14(data_out[14]), .DOB15(data_out[15]),
+        .DOB16(data_out[16]), .DOB17(data_out[17])
       );
     end
   end
@@ -294,3 +331,34 @@ module pos_egress_fifo (
   assign {rd_flag_seen, rd_data} = read_word[head_bank];
 
 endmodule
+
+`ifdef SYNTHESIS
+// The ECP5 black boxes that read_slang is given leave out DP16KD, which Yosys keeps in its
+// simulation library, so the block is declared here for synthesis only. synth_ecp5 replaces the
+// declaration with its own cell, and simulation takes sim/ecp5/ebr.v.
+(* blackbox *)
+module DP16KD #(
+  parameter DATA_WIDTH_A = 18, parameter DATA_WIDTH_B = 18,
+  parameter REGMODE_A = "NOREG", parameter REGMODE_B = "NOREG",
+  parameter RESETMODE = "SYNC", parameter ASYNC_RESET_RELEASE = "SYNC",
+  parameter CSDECODE_A = "0b000", parameter CSDECODE_B = "0b000",
+  parameter WRITEMODE_A = "NORMAL", parameter WRITEMODE_B = "NORMAL",
+  parameter GSR = "ENABLED"
+) (
+  input  DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9,
+         DIA8, DIA7, DIA6, DIA5, DIA4, DIA3, DIA2, DIA1, DIA0,
+  input  ADA13, ADA12, ADA11, ADA10, ADA9, ADA8, ADA7,
+         ADA6, ADA5, ADA4, ADA3, ADA2, ADA1, ADA0,
+  input  CEA, OCEA, CLKA, WEA, RSTA, CSA2, CSA1, CSA0,
+  output DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9,
+         DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0,
+  input  DIB17, DIB16, DIB15, DIB14, DIB13, DIB12, DIB11, DIB10, DIB9,
+         DIB8, DIB7, DIB6, DIB5, DIB4, DIB3, DIB2, DIB1, DIB0,
+  input  ADB13, ADB12, ADB11, ADB10, ADB9, ADB8, ADB7,
+         ADB6, ADB5, ADB4, ADB3, ADB2, ADB1, ADB0,
+  input  CEB, OCEB, CLKB, WEB, RSTB, CSB2, CSB1, CSB0,
+  output DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9,
+         DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0
+);
+endmodule
+`endif

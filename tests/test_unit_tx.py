@@ -1,3 +1,4 @@
+import json
 import os
 import re
 import shutil
@@ -54,10 +55,30 @@ FAULTS = {
         "tb_tx_fifo", "pos_egress_fifo.sv",
         "flushed         <= core_reset_seen && !core_reset_last;",
         "flushed         <= 1'b0;"),
-    "stored_flags_not_a_prefix": (
+    "group_flags_not_a_prefix": (
         "tb_tx_fifo", "pos_egress_fifo.sv",
-        "any     = any || word[8*k +: 8] == pos_pkg::FLAG;",
-        "any     = word[8*k +: 8] == pos_pkg::FLAG;"),
+        "if (k % 4 != 0) seen[k] = seen[k] || seen[k - 1];",
+        "if (k % 4 != 0) seen[k] = seen[k];"),
+    "second_flag_cancels_first": (
+        "tb_tx_fifo", "pos_egress_fifo.sv",
+        "if (k % 4 != 0) seen[k] = seen[k] || seen[k - 1];",
+        "if (k % 4 != 0) seen[k] = seen[k] ^ seen[k - 1];"),
+    "group_before_ignored": (
+        "tb_tx_fifo", "pos_egress_fifo.sv",
+        "for (int g = 0; g < k / 4; g++)",
+        "for (int g = 0; g < k / 4 - 1; g++)"),
+    "low_byte_not_written": (
+        "tb_tx_fifo", "pos_egress_fifo.sv",
+        ".ADA0(1'b1)",
+        ".ADA0(1'b0)"),
+    "read_address_bits_swapped": (
+        "tb_tx_fifo", "pos_egress_fifo.sv",
+        ".ADB4(read_word_address[0]), .ADB5(read_word_address[1])",
+        ".ADB4(read_word_address[1]), .ADB5(read_word_address[0])"),
+    "write_stage_bank_swapped": (
+        "tb_tx_fifo", "pos_egress_fifo.sv",
+        "stage_word[1]  <= wr_ptr[0] ? wr_data0 : wr_data1;",
+        "stage_word[1]  <= wr_ptr[0] ? wr_data1 : wr_data0;"),
     "read_without_a_valid_head": (
         "tb_tx_line", "pos_egress_line.sv",
         "fifo_read   <= turn && take;",
@@ -191,17 +212,47 @@ def test_planted_fault_is_caught(fault):
     assert not verdict(output), f"{fault} was not caught"
 
 
-def test_egress_fifo_maps_to_eight_ebrs():
+def test_egress_fifo_maps_to_sixteen_18_bit_blocks():
     BUILD.mkdir(parents=True, exist_ok=True)
     stat = BUILD / "fifo_stat.txt"
+    netlist = BUILD / "fifo.json"
     files = " ".join(str(RTL_DIR / name)
                      for name in ["pos_pkg.sv", "pos_sync2.sv", "pos_reset_sync.sv", "pos_egress_fifo.sv"])
     blackboxes = Path(run([tool("yosys-config"), "--datdir"], ROOT, 30).stdout.strip()) / "ecp5" / "cells_bb.v"
     env = dict(os.environ, TMPDIR="/tmp")
     result = run([tool("yosys"), "-q", "-p",
                   f"read_slang --empty-blackboxes {blackboxes} {files}; hierarchy -top pos_egress_fifo; "
-                  f"synth_ecp5 -top pos_egress_fifo -nowidelut; tee -q -o {stat} stat"], BUILD, 600, env=env)
+                  f"synth_ecp5 -top pos_egress_fifo -nowidelut -json {netlist}; tee -q -o {stat} stat"],
+                 BUILD, 600, env=env)
     assert result.returncode == 0, result.stdout + result.stderr
     cells = dict((name, int(count)) for count, name in re.findall(r"^\s+(\d+)\s+(\w+)$", stat.read_text(), re.M))
-    assert cells.get("PDPW16KD") == 8, cells
-    assert "DP16KD" not in cells and "TRELLIS_DPR16X4" not in cells, cells
+    assert cells.get("DP16KD") == 16, cells
+    assert "PDPW16KD" not in cells and "TRELLIS_DPR16X4" not in cells, cells
+    assert block_mode_errors(json.loads(netlist.read_text())["modules"]["pos_egress_fifo"]) == []
+
+
+def block_mode_errors(module):
+    """Every block written only on port A and read only on port B, both 18 bits wide."""
+    errors = []
+    for name, cell in module["cells"].items():
+        if cell["type"] != "DP16KD":
+            continue
+        parameters = cell["parameters"]
+        for key in ("DATA_WIDTH_A", "DATA_WIDTH_B"):
+            if int(str(parameters.get(key, "0")), 2) != 18:
+                errors.append(f"{name} {key} {parameters.get(key)}")
+        if parameters.get("REGMODE_B") != "OUTREG":
+            errors.append(f"{name} REGMODE_B {parameters.get('REGMODE_B')}")
+        connections = cell["connections"]
+        if connections.get("WEB") != ["0"]:
+            errors.append(f"{name} writes on port B")
+        if any(bit not in ("0", "x") for port, bits in connections.items() if port.startswith("DIB") for bit in bits):
+            errors.append(f"{name} has data on DIB")
+    return errors
+
+
+def test_block_mode_check_catches_a_36_bit_block():
+    module = {"cells": {"ebr": {"type": "DP16KD", "parameters": {
+        "DATA_WIDTH_A": "00000000000000000000000000100100", "DATA_WIDTH_B": "00000000000000000000000000010010",
+        "REGMODE_B": "OUTREG"}, "connections": {"WEB": ["0"]}, "port_directions": {}}}}
+    assert block_mode_errors(module) == ["ebr DATA_WIDTH_A 00000000000000000000000000100100"]

@@ -1,31 +1,46 @@
 `timescale 1ps/1ps
 /* verilator lint_off DECLFILENAME */
-/* verilator lint_off PROCASSINIT */
 /* verilator lint_off UNUSEDPARAM */
 /* verilator lint_off UNUSEDSIGNAL */
 /* verilator lint_off BLKSEQ */
+/* verilator lint_off PROCASSINIT */
+/* verilator lint_off MULTIDRIVEN */
+/* verilator lint_off WIDTHEXPAND */
 
-// Only the 36-bit write and read widths are modelled. A read of a word within
-// COLLISION_PS of its write on the other clock returns unknown bits, so that a
-// design that reads a word too soon after it was written fails in simulation.
+// Only the 18-bit width on both ports, WRITEMODE "NORMAL", the synchronous
+// reset and empty initial contents are modelled, and any other setting stops
+// the simulation at time zero. The pin multiplexer parameters of the black box
+// are left out, so an instance that sets one does not elaborate.
+//
+// A read of a word within COLLISION_PS of a write of that word on the other
+// port, before or after it, gives unknown bits, so that a design that reads a
+// word too close to its write fails in simulation.
 
-module PDPW16KD (DI35, DI34, DI33, DI32, DI31, DI30, DI29, DI28, DI27, DI26, DI25, DI24, DI23,
-    DI22, DI21, DI20, DI19, DI18, DI17, DI16, DI15, DI14, DI13, DI12, DI11, DI10, DI9, DI8, DI7,
-    DI6, DI5, DI4, DI3, DI2, DI1, DI0, ADW8, ADW7, ADW6, ADW5, ADW4, ADW3, ADW2, ADW1, ADW0, BE3,
-    BE2, BE1, BE0, CEW, CLKW, CSW2, CSW1, CSW0, ADR13, ADR12, ADR11, ADR10, ADR9, ADR8, ADR7, ADR6,
-    ADR5, ADR4, ADR3, ADR2, ADR1, ADR0, CER, OCER, CLKR, CSR2, CSR1, CSR0, RST, DO35, DO34, DO33,
-    DO32, DO31, DO30, DO29, DO28, DO27, DO26, DO25, DO24, DO23, DO22, DO21, DO20, DO19, DO18, DO17,
-    DO16, DO15, DO14, DO13, DO12, DO11, DO10, DO9, DO8, DO7, DO6, DO5, DO4, DO3, DO2, DO1, DO0);
-    parameter CLKRMUX = "CLKR";
-    parameter CLKWMUX = "CLKW";
-    parameter DATA_WIDTH_W = 36;
-    parameter DATA_WIDTH_R = 36;
-    parameter GSR = "ENABLED";
-    parameter REGMODE = "NOREG";
+module DP16KD (
+    input DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9, DIA8, DIA7, DIA6, DIA5, DIA4, DIA3, DIA2, DIA1, DIA0,
+    input ADA13, ADA12, ADA11, ADA10, ADA9, ADA8, ADA7, ADA6, ADA5, ADA4, ADA3, ADA2, ADA1, ADA0,
+    input CEA, OCEA, CLKA, WEA, RSTA,
+    input CSA2, CSA1, CSA0,
+    output DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0,
+
+    input DIB17, DIB16, DIB15, DIB14, DIB13, DIB12, DIB11, DIB10, DIB9, DIB8, DIB7, DIB6, DIB5, DIB4, DIB3, DIB2, DIB1, DIB0,
+    input ADB13, ADB12, ADB11, ADB10, ADB9, ADB8, ADB7, ADB6, ADB5, ADB4, ADB3, ADB2, ADB1, ADB0,
+    input CEB, OCEB, CLKB, WEB, RSTB,
+    input CSB2, CSB1, CSB0,
+    output DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0
+);
+    parameter DATA_WIDTH_A = 18;
+    parameter DATA_WIDTH_B = 18;
+    parameter REGMODE_A = "NOREG";
+    parameter REGMODE_B = "NOREG";
     parameter RESETMODE = "SYNC";
     parameter ASYNC_RESET_RELEASE = "SYNC";
-    parameter CSDECODE_W = "0b000";
-    parameter CSDECODE_R = "0b000";
+    parameter CSDECODE_A = "0b000";
+    parameter CSDECODE_B = "0b000";
+    parameter WRITEMODE_A = "NORMAL";
+    parameter WRITEMODE_B = "NORMAL";
+    parameter WID = 0;
+    parameter GSR = "ENABLED";
     parameter INITVAL_00 = 320'h00000000000000000000000000000000000000000000000000000000000000000000000000000000;
     parameter INITVAL_01 = 320'h00000000000000000000000000000000000000000000000000000000000000000000000000000000;
     parameter INITVAL_02 = 320'h00000000000000000000000000000000000000000000000000000000000000000000000000000000;
@@ -91,177 +106,130 @@ module PDPW16KD (DI35, DI34, DI33, DI32, DI31, DI30, DI29, DI28, DI27, DI26, DI2
     parameter INITVAL_3E = 320'h00000000000000000000000000000000000000000000000000000000000000000000000000000000;
     parameter INITVAL_3F = 320'h00000000000000000000000000000000000000000000000000000000000000000000000000000000;
     parameter INIT_DATA = "STATIC";
-    input DI35;
-    input DI34;
-    input DI33;
-    input DI32;
-    input DI31;
-    input DI30;
-    input DI29;
-    input DI28;
-    input DI27;
-    input DI26;
-    input DI25;
-    input DI24;
-    input DI23;
-    input DI22;
-    input DI21;
-    input DI20;
-    input DI19;
-    input DI18;
-    input DI17;
-    input DI16;
-    input DI15;
-    input DI14;
-    input DI13;
-    input DI12;
-    input DI11;
-    input DI10;
-    input DI9;
-    input DI8;
-    input DI7;
-    input DI6;
-    input DI5;
-    input DI4;
-    input DI3;
-    input DI2;
-    input DI1;
-    input DI0;
-    input ADW8;
-    input ADW7;
-    input ADW6;
-    input ADW5;
-    input ADW4;
-    input ADW3;
-    input ADW2;
-    input ADW1;
-    input ADW0;
-    input BE3;
-    input BE2;
-    input BE1;
-    input BE0;
-    input CEW;
-    input CLKW;
-    input CSW2;
-    input CSW1;
-    input CSW0;
-    input ADR13;
-    input ADR12;
-    input ADR11;
-    input ADR10;
-    input ADR9;
-    input ADR8;
-    input ADR7;
-    input ADR6;
-    input ADR5;
-    input ADR4;
-    input ADR3;
-    input ADR2;
-    input ADR1;
-    input ADR0;
-    input CER;
-    input OCER;
-    input CLKR;
-    input CSR2;
-    input CSR1;
-    input CSR0;
-    input RST;
-    output DO35;
-    output DO34;
-    output DO33;
-    output DO32;
-    output DO31;
-    output DO30;
-    output DO29;
-    output DO28;
-    output DO27;
-    output DO26;
-    output DO25;
-    output DO24;
-    output DO23;
-    output DO22;
-    output DO21;
-    output DO20;
-    output DO19;
-    output DO18;
-    output DO17;
-    output DO16;
-    output DO15;
-    output DO14;
-    output DO13;
-    output DO12;
-    output DO11;
-    output DO10;
-    output DO9;
-    output DO8;
-    output DO7;
-    output DO6;
-    output DO5;
-    output DO4;
-    output DO3;
-    output DO2;
-    output DO1;
-    output DO0;
 
     localparam time COLLISION_PS = 1000;
 
-    wire [35:0] data_in = {DI35, DI34, DI33, DI32, DI31, DI30, DI29, DI28, DI27, DI26, DI25, DI24, DI23, DI22,
-        DI21, DI20, DI19, DI18, DI17, DI16, DI15, DI14, DI13, DI12, DI11, DI10, DI9, DI8, DI7,
-        DI6, DI5, DI4, DI3, DI2, DI1, DI0};
-    wire [8:0] write_address = {ADW8, ADW7, ADW6, ADW5, ADW4, ADW3, ADW2, ADW1, ADW0};
-    wire [3:0] byte_enable = {BE3, BE2, BE1, BE0};
-    wire [8:0] read_address = {ADR13, ADR12, ADR11, ADR10, ADR9, ADR8, ADR7, ADR6, ADR5};
-    wire [2:0] write_select = {CSW2, CSW1, CSW0};
-    wire [2:0] read_select = {CSR2, CSR1, CSR0};
+    // in the 18-bit mode AD[13:4] address a word and AD[1:0] enable its two 9-bit bytes
+    wire [17:0] data_a = {DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9, DIA8, DIA7, DIA6, DIA5, DIA4, DIA3, DIA2, DIA1, DIA0};
+    wire [17:0] data_b = {DIB17, DIB16, DIB15, DIB14, DIB13, DIB12, DIB11, DIB10, DIB9, DIB8, DIB7, DIB6, DIB5, DIB4, DIB3, DIB2, DIB1, DIB0};
+    wire [13:0] address_a = {ADA13, ADA12, ADA11, ADA10, ADA9, ADA8, ADA7, ADA6, ADA5, ADA4, ADA3, ADA2, ADA1, ADA0};
+    wire [13:0] address_b = {ADB13, ADB12, ADB11, ADB10, ADB9, ADB8, ADB7, ADB6, ADB5, ADB4, ADB3, ADB2, ADB1, ADB0};
+    wire [9:0] word_a = address_a[13:4];
+    wire [9:0] word_b = address_b[13:4];
+    wire [2:0] select_a = {CSA2, CSA1, CSA0};
+    wire [2:0] select_b = {CSB2, CSB1, CSB0};
 
     // chip selects match the CSDECODE value, given as "0bxyz"
     function [2:0] decode(input [8*5-1:0] text);
         decode = {text[16] == 1'b1, text[8] == 1'b1, text[0] == 1'b1};
     endfunction
 
-    reg [35:0] memory [0:511];
-    time written_at [0:511];
-    reg [35:0] array_out = 36'd0;
-    reg [35:0] out_register = 36'd0;
+    reg [17:0] memory [0:1023];
+    reg written [0:1023];
+    time written_at [0:1023];
+    reg [17:0] latch_a = 18'd0;
+    reg [17:0] latch_b = 18'd0;
+    reg [17:0] register_a = 18'd0;
+    reg [17:0] register_b = 18'd0;
+    reg read_a = 1'b0;
+    reg read_b = 1'b0;
+    time read_at_a = 0;
+    time read_at_b = 0;
+    reg [9:0] read_word_a = 10'd0;
+    reg [9:0] read_word_b = 10'd0;
     integer i;
 
     initial begin
-        if (DATA_WIDTH_W != 36 || DATA_WIDTH_R != 36)
-            $fatal(1, "PDPW16KD model: only 36-bit widths are modelled");
-        for (i = 0; i < 512; i = i + 1) begin
-            memory[i] = 36'd0;
+        if (DATA_WIDTH_A != 18 || DATA_WIDTH_B != 18)
+            $fatal(1, "DP16KD model: only 18-bit ports are modelled");
+        if (WRITEMODE_A != "NORMAL" || WRITEMODE_B != "NORMAL")
+            $fatal(1, "DP16KD model: only WRITEMODE NORMAL is modelled");
+        if (RESETMODE != "SYNC")
+            $fatal(1, "DP16KD model: only RESETMODE SYNC is modelled");
+        if ((REGMODE_A != "NOREG" && REGMODE_A != "OUTREG") || (REGMODE_B != "NOREG" && REGMODE_B != "OUTREG"))
+            $fatal(1, "DP16KD model: REGMODE must be NOREG or OUTREG");
+        if ((
+            INITVAL_00 | INITVAL_01 | INITVAL_02 | INITVAL_03 | INITVAL_04 | INITVAL_05 | INITVAL_06 | INITVAL_07 |
+            INITVAL_08 | INITVAL_09 | INITVAL_0A | INITVAL_0B | INITVAL_0C | INITVAL_0D | INITVAL_0E | INITVAL_0F |
+            INITVAL_10 | INITVAL_11 | INITVAL_12 | INITVAL_13 | INITVAL_14 | INITVAL_15 | INITVAL_16 | INITVAL_17 |
+            INITVAL_18 | INITVAL_19 | INITVAL_1A | INITVAL_1B | INITVAL_1C | INITVAL_1D | INITVAL_1E | INITVAL_1F |
+            INITVAL_20 | INITVAL_21 | INITVAL_22 | INITVAL_23 | INITVAL_24 | INITVAL_25 | INITVAL_26 | INITVAL_27 |
+            INITVAL_28 | INITVAL_29 | INITVAL_2A | INITVAL_2B | INITVAL_2C | INITVAL_2D | INITVAL_2E | INITVAL_2F |
+            INITVAL_30 | INITVAL_31 | INITVAL_32 | INITVAL_33 | INITVAL_34 | INITVAL_35 | INITVAL_36 | INITVAL_37 |
+            INITVAL_38 | INITVAL_39 | INITVAL_3A | INITVAL_3B | INITVAL_3C | INITVAL_3D | INITVAL_3E | INITVAL_3F) != 320'd0)
+            $fatal(1, "DP16KD model: initial contents are not modelled");
+        for (i = 0; i < 1024; i = i + 1) begin
+            memory[i] = 18'd0;
+            written[i] = 1'b0;
             written_at[i] = 0;
         end
     end
 
-    // write port, one enable per 9-bit byte
-    always @(posedge CLKW)
-        if (CEW === 1'b1 && write_select === decode(CSDECODE_W)) begin
-            for (i = 0; i < 4; i = i + 1)
-                if (byte_enable[i] === 1'b1)
-                    memory[write_address][9*i +: 9] <= data_in[9*i +: 9];
-            written_at[write_address] = $time;
-        end
-
-    // read port, with the output register of REGMODE "OUTREG"
-    always @(posedge CLKR) begin
-        if (RST === 1'b1)
-            out_register <= 36'd0;
-        else if (OCER === 1'b1)
-            out_register <= array_out;
-        if (RST === 1'b1)
-            array_out <= 36'd0;
-        else if (CER === 1'b1 && read_select === decode(CSDECODE_R)) begin
-            if (written_at[read_address] != 0 && $time - written_at[read_address] < COLLISION_PS)
-                array_out <= 36'bx;
-            else
-                array_out <= memory[read_address];
+    // port A
+    always @(posedge CLKA) begin
+        if (RSTA === 1'b1)
+            register_a <= 18'd0;
+        else if (OCEA === 1'b1)
+            register_a <= latch_a;
+        if (RSTA === 1'b1) begin
+            latch_a <= 18'd0;
+            if (CEA === 1'b1 && WEA === 1'b1)
+                $fatal(1, "DP16KD model: a write during RSTA is not modelled");
+        end else if (CEA === 1'b1 && select_a === decode(CSDECODE_A)) begin
+            if (WEA === 1'b1) begin
+                for (i = 0; i < 2; i = i + 1)
+                    if (address_a[i] === 1'b1)
+                        memory[word_a][9*i +: 9] <= data_a[9*i +: 9];
+                written[word_a] = 1'b1;
+                written_at[word_a] = $time;
+                if (read_b && read_word_b === word_a && $time - read_at_b < COLLISION_PS)
+                    latch_b <= 18'bx;
+            end else begin
+                if (written[word_a] === 1'b1 && $time - written_at[word_a] < COLLISION_PS)
+                    latch_a <= 18'bx;
+                else
+                    latch_a <= memory[word_a];
+                read_a = 1'b1;
+                read_at_a = $time;
+                read_word_a = word_a;
+            end
         end
     end
 
-    wire [35:0] data_out = REGMODE == "OUTREG" ? out_register : array_out;
+    // port B
+    always @(posedge CLKB) begin
+        if (RSTB === 1'b1)
+            register_b <= 18'd0;
+        else if (OCEB === 1'b1)
+            register_b <= latch_b;
+        if (RSTB === 1'b1) begin
+            latch_b <= 18'd0;
+            if (CEB === 1'b1 && WEB === 1'b1)
+                $fatal(1, "DP16KD model: a write during RSTB is not modelled");
+        end else if (CEB === 1'b1 && select_b === decode(CSDECODE_B)) begin
+            if (WEB === 1'b1) begin
+                for (i = 0; i < 2; i = i + 1)
+                    if (address_b[i] === 1'b1)
+                        memory[word_b][9*i +: 9] <= data_b[9*i +: 9];
+                written[word_b] = 1'b1;
+                written_at[word_b] = $time;
+                if (read_a && read_word_a === word_b && $time - read_at_a < COLLISION_PS)
+                    latch_a <= 18'bx;
+            end else begin
+                if (written[word_b] === 1'b1 && $time - written_at[word_b] < COLLISION_PS)
+                    latch_b <= 18'bx;
+                else
+                    latch_b <= memory[word_b];
+                read_b = 1'b1;
+                read_at_b = $time;
+                read_word_b = word_b;
+            end
+        end
+    end
 
-    assign {DO35, DO34, DO33, DO32, DO31, DO30, DO29, DO28, DO27, DO26, DO25, DO24, DO23, DO22,
-        DO21, DO20, DO19, DO18, DO17, DO16, DO15, DO14, DO13, DO12, DO11, DO10, DO9, DO8, DO7,
-        DO6, DO5, DO4, DO3, DO2, DO1, DO0} = data_out;
+    wire [17:0] out_a = REGMODE_A == "OUTREG" ? register_a : latch_a;
+    wire [17:0] out_b = REGMODE_B == "OUTREG" ? register_b : latch_b;
+
+    assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = out_a;
+    assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = out_b;
 endmodule

@@ -70,8 +70,10 @@ module tb_tx_fifo;
       h = h ^ (h >> 9);
       f[32*i +: 32] = h;
     end
-    // a flag in one word of three, so that the stored flag positions are exercised
+    // a flag in one word of three and a second one in one word of seven, so that the stored
+    // flag positions are exercised
     if (sequence_number % 3 == 0) f[8*(sequence_number % 11) +: 8] = 8'h7E;
+    if (sequence_number % 7 == 0) f[8*((sequence_number / 7) % 11) +: 8] = 8'h7E;
     return f;
   endfunction
 
@@ -82,8 +84,12 @@ module tb_tx_fifo;
     return seen;
   endfunction
 
+  // The filler takes the low octets of a word whose open mark is clear and the high octets of
+  // one whose mark is set, so that its flags reach every octet position.
   function automatic logic [128:0] make_word(input logic [31:0] sequence_number, input logic [7:0] epoch);
-    return {sequence_number[0] ^ sequence_number[3], sequence_number, epoch, filler(sequence_number, epoch)};
+    if (sequence_number[0] ^ sequence_number[3])
+      return {1'b1, filler(sequence_number, epoch), epoch, sequence_number};
+    return {1'b0, sequence_number, epoch, filler(sequence_number, epoch)};
   endfunction
 
   // shared bookkeeping, indexed by epoch
@@ -233,6 +239,7 @@ module tb_tx_fifo;
   always @(negedge clk_tx) begin
     logic [31:0] word_sequence;
     logic [7:0]  word_epoch;
+    logic [87:0] word_filler;
     int          pending;
 
     if (rst_tx) begin
@@ -256,11 +263,11 @@ module tb_tx_fifo;
       in_reset_tx = 1'b0;
 
       if (take) begin
-        word_sequence = rd_data[127:96];
-        word_epoch = rd_data[95:88];
+        if (rd_data[128]) {word_filler, word_epoch, word_sequence} = rd_data[127:0];
+        else              {word_sequence, word_epoch, word_filler} = rd_data[127:0];
         checks++;
         total_reads++;
-        if (rd_data[87:0] != filler(word_sequence, word_epoch) ||
+        if (word_filler != filler(word_sequence, word_epoch) ||
             rd_data[128] != (word_sequence[0] ^ word_sequence[3]))
           fail($sformatf("word %0d of epoch %0d damaged", word_sequence, word_epoch));
         else if (rd_flag_seen != flags_before(rd_data[127:0]))
