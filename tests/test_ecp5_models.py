@@ -3,6 +3,7 @@
 import os
 import re
 import shutil
+import signal
 import subprocess
 from pathlib import Path
 
@@ -119,13 +120,16 @@ def executables():
         process = subprocess.Popen(
             ["verilator", "--binary", "--timing", "-j", "2", "--top-module", bench,
              "-Mdir", str(verilator_dir), str(source), *map(str, MODELS)],
-            stdout=log, stderr=subprocess.STDOUT, text=True)
+            stdout=log, stderr=subprocess.STDOUT, text=True, start_new_session=True)
         pending.append((bench, verilator_dir, process, log))
     for bench, verilator_dir, process, log in pending:
         try:
             code = process.wait(timeout=300)
         except subprocess.TimeoutExpired:
-            process.kill()
+            # the compilers run under make, so each build is stopped as a process group
+            for _, _, other, _ in pending:
+                if other.poll() is None:
+                    os.killpg(other.pid, signal.SIGKILL)
             pytest.fail(f"verilator build of {bench} timed out")
         log.close()
         binary = verilator_dir / f"V{bench}"
