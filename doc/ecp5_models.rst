@@ -1,12 +1,14 @@
 ECP5 primitive simulation models
 ================================
 
-The installed Yosys library has simulation models for the ECP5 logic, memory
-and plain I/O cells, but only black boxes for the clocking and high-speed I/O
-primitives that the image uses. The project's own behavioural models of those
-primitives are in ``sim/ecp5``. Each keeps the module name, port list and
-parameters of the Yosys black box, so the RTL instantiates the primitive once
-for synthesis and simulation alike. The models run in Icarus Verilog
+The installed Yosys library has simulation models for the ECP5 logic and plain
+I/O cells, but only black boxes for the clocking and high-speed I/O primitives
+and the DP16KD block RAM that the image uses. The project's own behavioural
+models of those primitives are in ``sim/ecp5``. Each keeps the module name,
+port list and parameters of the Yosys black box, so the RTL instantiates the
+primitive once for synthesis and simulation alike. DP16KD leaves out the pin
+multiplexer parameters of its black box (``CLKAMUX``, ``DIA0MUX`` and the rest),
+so an instance that sets one does not elaborate. The models run in Icarus Verilog
 (``-g2012``) and in Verilator 5 (``--binary --timing``), use
 ```timescale 1ps/1ps``, and start every register at zero, as the cells are
 after configuration, so no model output is unknown once its inputs are known.
@@ -18,15 +20,18 @@ File                          Modules
 ``sim/ecp5/clocking.v``       ECLKSYNCB, CLKDIVF, ECLKBRIDGECS, DCCA, OSCG
 ``sim/ecp5/delay.v``          DELAYF, DELAYG, and the delay-line module ecp5_transport_delay
 ``sim/ecp5/gearing.v``        IDDRX2F, ODDRX2F
+``sim/ecp5/ebr.v``            DP16KD
 ============================  ================================================
 
 Using the models
 ----------------
 
-List the four files with the design and the installed ``cells_sim.v``. The
-installed ``cells_sim.v`` needs ``-DNO_INCLUDES`` and ``-I`` of its own folder
-in Icarus, because it includes ``cells_ff.vh`` and ``cells_io.vh`` a second
-time otherwise. Verilator stops with TIMESCALEMOD when a file without a
+List the five files with the design and, where the design needs the logic
+cells, the installed ``cells_sim.v``. That file declares DP16KD as an empty
+black box, which clashes with ``ebr.v``, so it must be given as a copy without
+that module. The installed ``cells_sim.v`` needs ``-DNO_INCLUDES`` and ``-I`` of
+its own folder in Icarus, because it includes ``cells_ff.vh`` and ``cells_io.vh``
+a second time otherwise. Verilator stops with TIMESCALEMOD when a file without a
 timescale comes before one with it, so either list the models first or pass
 ``--timescale 1ps/1ps``. The models are clean under ``verilator -Wall``.
 
@@ -178,6 +183,39 @@ Through the pair, with Q looped back through a DELAYG of 33 taps, a word sent
 on one SCLK edge comes back four SCLK periods later, after one ALIGNWD pulse
 to find the word boundary.
 
+Memory primitives
+-----------------
+
+DP16KD
+~~~~~~
+
+Only the modes that the egress FIFO uses are modelled: 18-bit data on both
+ports, WRITEMODE "NORMAL", RESETMODE "SYNC", REGMODE "NOREG" or "OUTREG" on
+each port, and empty initial contents. Any other width, write mode, reset mode
+or a non-zero INITVAL stops the simulation at time zero. The address map of the
+18-bit mode is the one of the Yosys mapping of an inferred 18-bit block: the
+memory holds 1,024 words, AD[13:4] is the word address and AD[3:2] is ignored.
+
+==============  ================================================================
+Port            Behaviour on the rising edge of the port's clock
+==============  ================================================================
+CE, CS          The port acts only with CE high and CS equal to its CSDECODE
+                (``"0bxyz"`` for CS2, CS1, CS0).
+WE high         Writes DI. AD[1] enables bits 17 to 9 and AD[0] bits 8 to 0.
+                The port's own output keeps its last read word.
+WE low          Reads the word at AD into the port's output latch.
+OCE             With REGMODE "OUTREG", loads the latch into the output
+                register, so DO shows a word one edge after its read.
+RST             Clears the latch and the output register. A write with RST
+                high stops the simulation, because its effect is not modelled.
+==============  ================================================================
+
+Both ports may read and write. A read of a word within 1 ns of a write of the
+same word on the other port, before or after it or on the same edge, gives
+unknown bits in Icarus, and some fixed value in Verilator, which has two states
+only. A design that reads a word too close to its write therefore fails in
+simulation. The 1 ns window is a margin chosen here, not a data-sheet figure.
+
 Timing assumptions
 ------------------
 
@@ -212,6 +250,9 @@ DELAYF, DELAYG      Ideal 25 ps steps with no insertion delay and no process,
                     voltage or temperature spread.
 IDDRX2F, ODDRX2F    No setup or hold checks. GSR is ignored.
 OSCG                Nominal frequency only, no spread.
+DP16KD              Zero clock-to-output. The collision window is fixed at 1 ns
+                    on either side of a write. GSR and ASYNC_RESET_RELEASE are
+                    ignored.
 ==================  ============================================================
 
 Sources
@@ -240,18 +281,33 @@ read through the search available to the project.
   PLLRST_ENA "ENABLED", which is the basis for ignoring RST otherwise. The
   sysCLOCK PLL/DLL Design and Usage Guide port table was not retrieved.
 * The OSCG base frequency of 310 MHz was not checked against the data sheet.
+* The Yosys memory mapping of the installed version (its DP16KD map for widths
+  up to 18 bits): the word address on AD[13:4] and the byte enables on
+  AD[1:0] in the 18-bit mode, and the NORMAL write mode as no change of the
+  writing port's output. The ECP5 memory usage guide was not retrieved, so the
+  collision behaviour of the silicon and its clock-to-clock limits were not
+  checked.
 
 Verification
 ------------
 
-``tests/test_ecp5_models.py`` builds ``tb/ecp5/tb_ecp5_io.sv`` and
-``tb/ecp5/tb_ecp5_pll.sv`` in both simulators under ``build/ecp5`` and runs
-each in full. Every check is then run again in its own section with a
-deliberately wrong expectation (``+only=<section> +negative=<check>``), and
-must fail alone. A missing simulator fails the tests. Three more tests compare
-the module interfaces with ``cells_bb.v``, show that the comparison catches a
-missing port, and elaborate the models together with the installed
-``cells_sim.v``.
+``tests/test_ecp5_models.py`` builds ``tb/ecp5/tb_ecp5_io.sv``,
+``tb/ecp5/tb_ecp5_pll.sv`` and ``tb/ecp5/tb_ecp5_ebr.sv`` in both simulators
+under ``build/ecp5`` and runs each in full. Every check is then run again in its
+own section with a deliberately wrong expectation
+(``+only=<section> +negative=<check>``), and must fail alone. A missing
+simulator fails the tests. Further tests compare the module interfaces with
+``cells_bb.v`` and DP16KD with the black box in ``cells_sim.v``, show that each
+comparison catches a missing port or parameter, and elaborate the models
+together with the installed ``cells_sim.v``. That last test fails because of the
+DP16KD clash and is kept as an expected failure, beside a test that elaborates
+them with a copy of ``cells_sim.v`` less its DP16KD.
+
+Nine faults are planted in copies of ``ebr.v`` (no output register, swapped
+9-bit halves, the word address taken from AD[12:3], byte enables ignored, CEB
+ignored, the written word shown on the writing port, RSTB ignored, and no
+collision check after or before a write), and ``tb_ecp5_ebr`` must fail on
+each in Icarus.
 
 ============================  =====================================================
 Check                         What it shows
@@ -295,7 +351,25 @@ pll_relock_frequency
 pll_reset,                    RST drops LOCK and stops the outputs at once, and
 pll_reset_relock              lock returns after release
 oscg_frequency                OSCG period for DIV 128
+ebr_write_a_read_b            64 words written on port A at addresses that differ in
+                              every bit of AD[13:4] read back on port B
+ebr_outreg_latency            With OUTREG, a word on DO one edge after its read
+ebr_write_b_read_a            Words written on port B read back on port A
+ebr_low_address_bits,         AD[3:2] ignored, AD[1:0] enable the two bytes
+ebr_byte_enables
+ebr_read_clock_enable,        CEB holds the latch, CEA blocks a write, OCEB holds the
+ebr_write_clock_enable,       output register
+ebr_output_clock_enable
+ebr_normal_write_mode         DOA keeps its word through a write on port A
+ebr_chip_select               CSDECODE 0b101 and 0b011 act on their own selects only
+ebr_reset                     RSTB clears DOB with and without OUTREG
+ebr_read_after_write,         A read 500 ps after, 500 ps before or on the edge of a
+ebr_read_before_write,        write of its word gives neither word, 1,500 ps away the
+ebr_read_with_write           right one
+ebr_other_word                A read on the edge of a write of another word is clean
+ebr_no_unknown                No X on any DP16KD output once reads are clear of writes
 ============================  =====================================================
 
-Run the tests with ``python3 -m pytest tests/test_ecp5_models.py``. They take
-about 35 s from a clean build folder, most of it in the two Verilator builds.
+Run the tests with ``python3 -m pytest tests/test_ecp5_models.py``. With
+``-n 2`` they took 27 s from a clean build folder on a loaded machine, most of
+it in the three Verilator builds of each worker.

@@ -475,16 +475,25 @@ The egress FIFO is asynchronous, 64 words of 144 bits (the word, its open mark a
 where its first 0x7E is, computed on the write side), in two banks of 32 words for even and odd
 word addresses, so the packer can write two words in one core cycle. Each bank has its own gray
 pointer, because two writes in one cycle would move a single gray pointer by two bits. Each bank
-is four 36-bit blocks with their output registers in use, so a block shows a word two ``tx_clk``
-cycles after its address is set. The tx side sees up to three words and no more. The line credit
-keeps at most 48 words of it in use. The other 16 cover flush charges in flight.
+is eight blocks in the 18-bit mode, written on one port and read on the other, with the output
+register of the read port in use, so a block shows a word two ``tx_clk`` cycles after its address
+is set. Both ports have the same width, so the bit order of the stored word needs no assumption
+about how a block orders the halves of a wider port. The tx side sees up to three words and no
+more. The line credit keeps at most 48 words of it in use. The other 16 cover flush charges in
+flight.
+
+A word taken from the packer is held in a write stage for one core cycle, in which its flag marks
+are completed, and is written to its block on the next core edge. The bank's gray pointer counts it
+on that same edge, so the tx side never sees a pointer ahead of the data. ``level`` counts the word
+from the first edge, as soon as the FIFO has taken it.
 
 A write is seen on the tx side after four ``tx_clk`` edges, counted from the first edge that samples
 the new write pointer: two synchronizer flip-flops, a decode register and a registered compare with
 the read pointers. The block read that shows it is made on the third edge, two edges after that
 sample, so a visible word is never read before its write has ended. The first sampling edge comes 0
 to 6.67 ns after the write, and a synchronizer that meets a changing pointer bit can take one cycle
-more, so a word becomes visible 3 to 5 ``tx_clk`` cycles after the core edge that writes it.
+more, so a word becomes visible 3 to 5 ``tx_clk`` cycles after the core edge that writes it, one
+core cycle (11.1 ns) more after the edge on which the FIFO takes it from the packer.
 
 The egress line asks for each read from a register, in the cycle after it has decided to take the
 head. In that cycle the FIFO already shows the head and the count that follow the read, and its

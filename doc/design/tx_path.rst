@@ -6,8 +6,8 @@ The egress path takes the packed words that the stuffer writes in the core domai
 on the 16 egress lanes with the forwarded clock. It is built from four modules, which
 ``pos_tx_path`` connects:
 
-* ``pos_egress_fifo`` is the asynchronous egress FIFO, 64 words of 129 bits in two banks of four
-  PDPW16KD blocks.
+* ``pos_egress_fifo`` is the asynchronous egress FIFO, 64 words of 129 bits in two banks of eight
+  DP16KD blocks.
 * ``pos_egress_line`` chooses each line word: training, flags, a FIFO word, an abort or a word
   whose dropped octets are replaced by flags.
 * ``pos_scrambler`` applies the x^43+1 scrambler to a whole word at once.
@@ -81,12 +81,23 @@ Egress FIFO
 ===========
 
 Bank 0 holds the even word addresses and bank 1 the odd ones, 32 words each. A write of two words
-puts one in each bank, the earlier word in the bank of the write pointer. Each bank is four
-PDPW16KD blocks in the 36-bit pseudo dual-port mode, instantiated with REGMODE "OUTREG". Yosys
-infers blocks only without their output register, and the inferred block's 4.26 ns clock-to-output
-with one routing hop missed 200 MHz on its own. With the register nextpnr gives 0.72 ns (the
-single-block probe in ``runs/ooc_tx.rst``), and the 288 fabric registers that used to follow the
-blocks are gone. The model in ``sim/ecp5/ebr.v`` serves simulation.
+puts one in each bank, the earlier word in the bank of the write pointer. Each bank is eight
+DP16KD blocks of 18 bits, written on port A with ``clk_core`` and read on port B with ``clk_tx``,
+port B with REGMODE "OUTREG". Yosys infers blocks only without their output register, and the
+inferred block's 4.26 ns clock-to-output with one routing hop missed 200 MHz on its own. With the
+register nextpnr gives 0.72 ns (the single-block probe in ``runs/ooc_tx.rst``), and the 288
+fabric registers that used to follow the blocks are gone.
+
+The two ports are 18 bits wide, the widest mode in which both ports of a DP16KD have the same
+width. The earlier instances were PDPW16KD blocks with a 36-bit read port, which nextpnr builds
+from the two 18-bit halves of a DP16KD in an order opposite to that of Yosys's own 36-bit mapping,
+and no run here could tell which order the silicon has. With equal widths the question does not
+arise. The ports follow Yosys's own mapping of an inferred 18-bit block: AD[13:4] is the word
+address (bank address on AD[8:4], the rest tied low), ADA1 and ADA0 are the byte enables of the
+write and are tied high, and ADB1 and ADB0 are tied low. The model in ``sim/ecp5/ebr.v`` serves
+simulation. ``read_slang`` is given the ECP5 black boxes from ``cells_bb.v``, which leaves out
+DP16KD, so ``pos_egress_fifo.sv`` declares an empty DP16KD for synthesis only, under
+``SYNTHESIS``, and ``synth_ecp5`` replaces it by its own cell.
 
 Each bank word is 144 bits: the 129 bits of the FIFO word and, in the spare width of the blocks,
 the 15 bits of ``rd_flag_seen``, formed from the word on the write side. The egress line needs
@@ -94,6 +105,18 @@ the position of a word's first 0x7E in the one cycle between a read and its next
 there, a 16-way prefix behind the head multiplexer, is mapped by Yosys as a chain of LUTs whose
 length follows the slowest logic elsewhere in the same netlist. On the write side it runs at the
 core clock and off the line's path.
+
+The same mapping made the write-side search 14 LUT levels deep in the full netlist, the deepest
+core path of the FIFO, because ABC chains the prefix when the netlist's critical path (the
+scheduler's, 14.1 levels) leaves room. The search is therefore split around a write stage. In the
+cycle in which the FIFO takes a word from the packer, it registers the bank word and, for each of
+the groups of octets 0 to 3, 4 to 7, 8 to 11 and 12 to 14, the flags seen from the start of the
+group. In the next cycle the word is written to its block with each flag bit formed from its own
+group bit and the last bit of each earlier group, at most four inputs. The bank pointers cross
+from that second edge, so the tx side never sees a pointer before its word is written. The stage
+costs 300 registers and one core cycle (11.1 ns) of latency. In ``make synth`` at commit c2c935f,
+``tools/netlist_depth.py`` gives 6 levels for the deepest core endpoints of the FIFO, the group
+flags and the read pointer decode (``runs/ooc_tx.rst``).
 
 A two-word step changes two bits of a gray pointer, and a synchronizer that catches one of them
 can see a pointer beyond the words written. The FIFO therefore crosses one 6-bit gray pointer per
@@ -125,16 +148,11 @@ before, and in the cycle in which it arrives the FIFO shows what follows the rea
 the same cycle and a check would add a LUT level to that path. The egress line takes a head only
 from the registered look at ``rd_valid``, and ``tb_tx_line`` fails on any read without it.
 
-A write reaches the tx side in four ``tx_clk`` edges: the synchronizer (two), the decode register
-and the pointer compares. The block read behind a newly visible head is made on the third of these edges,
-two edges after the pointer was first sampled, so it never races the write. The model returns
-unknown bits for a read less than 1 ns after a write of the same word.
-
-In the nextpnr source the packer turns each PDPW16KD into a DP16KD with ``DO0`` to ``DO17`` on
-port B and ``DO18`` to ``DO35`` on port A, while Yosys's own 36-bit mapping of an inferred block
-reads its low half from port A. The RTL and the model take ``DO`` bit k as the ``DI`` bit k
-written. No run here shows which half the silicon returns, so the FIFO's data must be checked on
-the first board.
+A write reaches the tx side in four ``tx_clk`` edges after the write stage: the synchronizer
+(two), the decode register and the pointer compares. The block read behind a newly visible head is
+made on the third of these edges, two edges after the pointer was first sampled, so it never races
+the write. The model returns unknown bits for a read less than 1 ns before or after a write of the
+same word.
 
 Reset
 -----
@@ -245,6 +263,7 @@ Latency
 ========================================  ============  =========================================
 Step                                      tx cycles     Register
 ========================================  ============  =========================================
+write stage                               1 core cycle  ``stage_word``, ``stage_flags``
 write pointer synchronizer                2             ``wr_ptr_sync``
 decode and pointer compares               2             ``wr_bank*_tx``, ``at_read``/``at_next``
 look stage                                1             ``look_*``
@@ -256,58 +275,63 @@ ODDRX2F to the first bit                  about 1.5     ODDRX2F internal registe
 ========================================  ============  =========================================
 
 In ``tb_tx_path`` a two-word frame written one word per core cycle on an idle line leaves its
-first bit 85.1 ns (Verilator, seeds 1, 2 and 77) after the core edge that writes its first word.
-The second word is needed by the start rule and is written 11.1 ns after the first. Before the read
-request was registered the same check gave 80.6 ns. The cycles above did not change, but the
-measured frame is now written two core cycles later against ``tx_clk`` and meets the tx cycles at
-another phase. The specification's budget for the egress FIFO, start rule, scrambler and lanes is
-115 ns.
+first bit 98.5 ns (Verilator, seeds 1, 2 and 77) after the core edge that writes its first word.
+The second word is needed by the start rule and is written 11.1 ns after the first. Before the
+write stage the same check gave 85.1 ns, and before the read request was registered 80.6 ns. The
+write stage adds one core cycle, and the rest of the difference is the phase at which the frame
+meets the tx cycles. The specification's budget for the egress FIFO, start rule, scrambler and
+lanes is 115 ns.
 
 
 Resources and timing
 ====================
 
-Yosys (``synth_ecp5 -nowidelut``) on the whole ``pos_tx_path`` gives 1,092 LUT4, 29 CCU2C,
-659 TRELLIS_FF, 8 PDPW16KD and 17 ODDRX2F, against 1,063 LUT4, 945 TRELLIS_FF and 8 DP16KD with
-inferred blocks. The customer's estimate for the egress lanes and elastic FIFO is 4,000 LUTs and 4
-block RAMs, and the specification raised the FIFO to 8 blocks for its two banks.
+Yosys (``synth_ecp5 -nowidelut``) on the whole ``pos_tx_path`` gives 1,069 LUT4, 29 CCU2C,
+961 TRELLIS_FF, 16 DP16KD and 17 ODDRX2F at commit c2c935f. With four PDPW16KD per bank and no
+write stage it gave 1,092 LUT4 and 659 TRELLIS_FF, and with inferred blocks 1,063 LUT4, 945
+TRELLIS_FF and 8 DP16KD. The customer's estimate for the egress lanes and elastic FIFO is 4,000
+LUTs and 4 block RAMs. The specification raised the FIFO to 8 blocks for its two banks, and the
+18-bit ports of the blocks now take 16.
 
 =====================  ============  ==========  ===  ==========================================
 Unit                   TRELLIS_COMB  TRELLIS_FF  EBR  Fmax MHz out of context, seeds 1/2
 =====================  ============  ==========  ===  ==========================================
-``pos_egress_fifo``    731           149         8    core 253.8 / 258.1, tx 282.2 / 287.1
+``pos_egress_fifo``    711           451         16   core 210.0 / 206.9, tx 253.9 / 279.3
 ``pos_egress_line``    231           317         0    280.9 / 262.1
 ``pos_tx_path``        1,203         675         8    core 269.5 / 253.4, tx 219.8 / 215.9
 =====================  ============  ==========  ===  ==========================================
 
-The ``pos_tx_path`` run replaces the lanes by a stand-in with the same fabric register, because
-nextpnr packs an ODDRX2F only onto a constrained pin. The scrambler was not changed and keeps its
-earlier figures, 171 TRELLIS_COMB, 129 TRELLIS_FF and 503.8 to 507.9 MHz. With ``pos_clocks``, the
-real pins and a core-side word source (``tb/unit/tb_tx_probe.sv``), ``clk_tx`` reaches 242.6 and
-256.3 MHz on seeds 1 and 2 against its 150 MHz. ``runs/ooc_tx.rst`` gives the commands and the
-paths.
+The ``pos_tx_path`` row and the probe figures below are from the FIFO with PDPW16KD blocks and no
+write stage, and were not run again. The ``pos_tx_path`` run replaces the lanes by a stand-in with the same fabric register,
+because nextpnr packs an ODDRX2F only onto a constrained pin. The scrambler was not changed and
+keeps its earlier figures, 171 TRELLIS_COMB, 129 TRELLIS_FF and 503.8 to 507.9 MHz. With
+``pos_clocks``, the real pins and a core-side word source (``tb/unit/tb_tx_probe.sv``), ``clk_tx``
+reaches 242.6 and 256.3 MHz on seeds 1 and 2 against its 150 MHz. ``runs/ooc_tx.rst`` gives the
+commands and the paths.
 
 Cells of the tx domain
 ----------------------
 
 The tx domain holds the FIFO's read side, the egress line, the scrambler and the lanes. The totals
-are from one synthesis of ``pos_tx_path``, with each LUT counted in the domain of the registers
-that it feeds. The line, the scrambler and the lanes are from their own synthesis, and the FIFO's
-read side is the rest of the domain.
+are from one synthesis of ``pos_tx_path`` at commit c2c935f, with each LUT counted in the domain of
+the registers and block ports that it feeds (one LUT feeds both and is counted in tx, and the LUTs
+of the core-side outputs are counted in core). The line, the scrambler and the lanes are from their
+own synthesis, and the FIFO's read side is the rest of the domain.
 
 =====================================  ======  ======  =====  ===============================
 Unit                                   LUT4    CCU2C   FF     Other
 =====================================  ======  ======  =====  ===============================
-egress FIFO, read side                 208     10      96     read ports of 8 PDPW16KD
+egress FIFO, read side                 213     10      96     port B of 16 DP16KD
 egress line                            215     5       317
 scrambler                              170     0       129
 lanes                                  64      0       64     17 ODDRX2F
-tx domain in all                       657     15      606
-egress FIFO, write side (core)         435     14      53     write ports of 8 PDPW16KD
+tx domain in all                       662     15      606
+egress FIFO, write side (core)         406     14      355    port A of 16 DP16KD
 =====================================  ======  ======  =====  ===============================
 
 Most of the FIFO's read side is the head multiplexer (144 LUTs). Most of the line's registers are
-the look stage and the word register, 128 bits each, and the scrambler's are its output word.
+the look stage and the word register, 128 bits each, and the scrambler's are its output word. Most
+of the write side's registers are the write stage, 2 x 149 bits.
 
 
 Verification
@@ -317,8 +341,11 @@ Three self-checking testbenches in ``tb/unit`` are built and run by ``tests/test
 
 ``tb_tx_fifo`` drives the FIFO with two drifting, unrelated clocks and random writes of 0, 1 or 2
 words. Its reader takes a valid head on the falling edge and raises ``rd_en`` from the next rising
-edge, as the line does from its register, at random rates up to a read in every cycle. Every word carries its sequence number, an epoch that changes at every reset and a check
-pattern, one word in three with a 0x7E in it. The reader checks that no word is damaged, replayed
+edge, as the line does from its register, at random rates up to a read in every cycle. Every word
+carries its sequence number, an epoch that changes at every reset and a check pattern, one word in
+three with a 0x7E in it and one in seven with another. The check pattern takes the low octets of a
+word whose open mark is clear and the high octets of one whose mark is set, so its flags fall at
+every octet position. The reader checks that no word is damaged, replayed
 or reordered, that its flag positions match its octets, that each epoch starts
 with its first word written, and that the final epoch arrives whole. It checks the credit
 contract at every core cycle (``level`` equals words written minus words credited, and credit never
@@ -347,7 +374,10 @@ output after reset.
 
 The test file also plants faults in copies of the RTL and in the testbenches' own checks and
 requires each to be caught, lints every unit with ``-Wall`` and checks that Yosys keeps the FIFO's
-8 PDPW16KD and infers no other block or distributed RAM. Among the planted faults are a head bank
-that ignores the read of the cycle, a bank read addressed at its next word a cycle late, a valid
-head after two reads in a row and a two-word flag taken from one compare, each caught by
+16 DP16KD, each 18 bits wide on both ports with the port B output register and no write on port
+B, and infers no other block or distributed RAM. Among the planted faults are a head bank that
+ignores the read of the cycle, a bank read addressed at its next word a cycle late, a valid head
+after two reads in a row, a two-word flag taken from one compare, group flags that are not a
+prefix, a second flag that cancels the first, the group before ignored, the low byte enable tied
+off, two read address bits swapped and the write stage's banks swapped, each caught by
 ``tb_tx_fifo``, and a line that reads without a valid head, caught by ``tb_tx_line``.
