@@ -257,6 +257,7 @@ module pos_scheduler
   logic [4:0]   q_s1, q_s2, q_tail_s;
   logic         q_tail_seg;
   logic [15:0]  q_escape, q_in1, q_in2;
+  logic [15:0]  q_at1, q_after1, q_at2, q_after2;
   logic [7:0]   q_prev_last;
   logic [7:0]   len1_low, len2_low, len_tail_high, len_tail_low;
   logic         long1, long2, long_tail, long0, long_half;
@@ -285,6 +286,11 @@ module pos_scheduler
     // octets of the segments after the first and second marks
     for (int k = 0; k < 16; k++) begin
       q_in1[k] <= 5'(k) >= p0_s1 && 5'(k) < p0_s2;
+      // header octets of the frames starting after the marks
+      q_at1[k]    <= 5'(k) == p0_s1;
+      q_after1[k] <= 5'(k) == p0_s1 + 5'd1;
+      q_at2[k]    <= 5'(k) == p0_s2;
+      q_after2[k] <= 5'(k) == p0_s2 + 5'd1;
       q_in2[k] <= 5'(k) >= p0_s2;
     end
     q_prev_last   <= p0_prev_last;
@@ -318,6 +324,7 @@ module pos_scheduler
   logic [14:0]  p1_index;
   logic [4:0]   p1_s1, p1_s2;
   logic [15:0]  p1_escape, p1_in1, p1_in2;
+  logic [15:0]  p1_at1, p1_after1, p1_at2, p1_after2;
   logic [4:0]   p1_x0, p1_x1, p1_x2, p1_xh;
   mode_t        p1_marked_mode;
   logic [14:0]  p1_marked_last, p1_start_last, p1_half_last;
@@ -340,6 +347,10 @@ module pos_scheduler
     p1_s2     <= q_s2;
     p1_escape <= q_escape;
     p1_in1    <= q_in1;
+    p1_at1    <= q_at1;
+    p1_after1 <= q_after1;
+    p1_at2    <= q_at2;
+    p1_after2 <= q_after2;
     p1_in2    <= q_in2;
     p1_x0     <= end_in_word(long0, octet(q_word, 1), 5'd0);
     p1_x1     <= q_s1 == 5'd15 ? 5'd16 : end_in_word(long1, len1_low, q_s1);
@@ -436,8 +447,8 @@ module pos_scheduler
   logic [14:0]  p2_index;
   logic [15:0]  p2_marks;
   logic [1:0]   p2_mark_count;
-  logic [4:0]   p2_s1, p2_s2;
   logic [15:0]  p2_escape, p2_in1, p2_in2;
+  logic [15:0]  p2_at1, p2_after1, p2_at2, p2_after2;
   segment_t     p2_seg0, p2_seg1, p2_seg2;
   logic         p2_half;
 
@@ -485,10 +496,12 @@ module pos_scheduler
     p2_index <= p1_index;
     p2_marks <= marks_seen;
     p2_mark_count <= 2'(p1_mark.first_valid) + 2'(p1_mark.first_valid && p1_mark.second_valid);
-    p2_s1    <= p1_s1;
-    p2_s2    <= p1_s2;
     p2_escape <= p1_escape;
     p2_in1   <= p1_in1;
+    p2_at1    <= p1_at1;
+    p2_after1 <= p1_after1;
+    p2_at2    <= p1_at2;
+    p2_after2 <= p1_after2;
     p2_in2   <= p1_in2;
     p2_seg0  <= seg0_c;
     p2_seg1  <= seg1_c;
@@ -536,33 +549,30 @@ module pos_scheduler
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 16; k++) begin
-      segment_t   sg;
-      logic [4:0] first;
-      logic [7:0] value;
+      logic [2:0] own, frame, upto, start, second, ends, abort;
       logic [1:0] slot;
-      logic       is_frame, valid, header;
-      if (p2_in2[k]) begin
-        sg = p2_seg2; first = p2_s2; slot = seg_slot[2];
-      end else if (p2_in1[k]) begin
-        sg = p2_seg1; first = p2_s1; slot = seg_slot[1];
-      end else begin
-        sg = p2_seg0; first = 5'd0; slot = seg_slot[0];
-      end
-      is_frame = sg.kind == K_NEW || sg.kind == K_CONT;
-      valid    = is_frame && (!sg.has_end || 4'(k) <= sg.end_pos);
-      value    = octet(p2_word, k);
-      header   = 1'b1;
-      if (sg.kind == K_NEW && 5'(k) == first)
-        value = 8'hFF;
-      else if ((sg.kind == K_NEW && 5'(k) == first + 5'd1) || (k == 0 && sg.kind == K_CONT && p2_half))
-        value = 8'h03;
-      else
-        header = 1'b0;
-      p3_data[8*k +: 8]  <= value;
+      logic       valid, header;
+      // each segment's flags for this octet, then the segment that owns it picks them
+      own    = {p2_in2[k], p2_in1[k], !p2_in1[k] && !p2_in2[k]};
+      frame  = {p2_seg2.kind == K_NEW || p2_seg2.kind == K_CONT, p2_seg1.kind == K_NEW || p2_seg1.kind == K_CONT,
+                p2_seg0.kind == K_NEW || p2_seg0.kind == K_CONT};
+      upto   = {!p2_seg2.has_end || 4'(k) <= p2_seg2.end_pos, !p2_seg1.has_end || 4'(k) <= p2_seg1.end_pos,
+                !p2_seg0.has_end || 4'(k) <= p2_seg0.end_pos};
+      start  = {p2_seg2.kind == K_NEW && p2_at2[k], p2_seg1.kind == K_NEW && p2_at1[k],
+                p2_seg0.kind == K_NEW && k == 0};
+      second = {p2_seg2.kind == K_NEW && p2_after2[k], p2_seg1.kind == K_NEW && p2_after1[k],
+                (p2_seg0.kind == K_NEW && k == 1) || (p2_seg0.kind == K_CONT && p2_half && k == 0)};
+      ends   = {p2_seg2.has_end && 4'(k) == p2_seg2.end_pos, p2_seg1.has_end && 4'(k) == p2_seg1.end_pos,
+                p2_seg0.has_end && 4'(k) == p2_seg0.end_pos};
+      abort  = ends & {p2_seg2.end_abort, p2_seg1.end_abort, p2_seg0.end_abort};
+      slot   = p2_in2[k] ? seg_slot[2] : (p2_in1[k] ? seg_slot[1] : seg_slot[0]);
+      valid  = |(own & frame & upto);
+      header = |(own & (start | second));
+      p3_data[8*k +: 8]  <= |(own & start) ? 8'hFF : |(own & second) ? 8'h03 : octet(p2_word, k);
       p3_octet_valid[k]  <= valid;
-      p3_start[k]        <= sg.kind == K_NEW && 5'(k) == first;
-      p3_last[k]         <= sg.has_end && 4'(k) == sg.end_pos;
-      p3_abort[k]        <= sg.has_end && 4'(k) == sg.end_pos && sg.end_abort;
+      p3_start[k]        <= |(own & start);
+      p3_last[k]         <= |(own & ends);
+      p3_abort[k]        <= |(own & abort);
       // the header octets 0xFF and 0x03 never need an escape
       p3_escape[k]       <= valid && !header && p2_escape[k];
       p3_in1[k]          <= p2_in1[k];
