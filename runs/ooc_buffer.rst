@@ -250,20 +250,26 @@ Full netlist, ``clk_core``         core.scheduler  >= 6   >= 8   >= 10   core.bu
 56f6ec3, read path and front end   8.0             259    1      0       3.5
 3d43af9, unit sums and start rule  8.2             133    3      0       3.5
 0c169d1, pipe_empty registered     8.2             185    2      0       3.5
+ba6e4ee, octet flags per segment   7.4             127    0      0       3.5
 =================================  ==============  =====  =====  ======  ==============
 
 The figures are LUT levels, a carry chain counting one level where it is entered and a tenth per
-cell. The deepest scheduler endpoints left at 0c169d1 are the issue decision of the next word
-(8.2, one carry chain and seven LUT levels from the slot registers through ``covers``, the pair
-limit and the choice of slot into ``go_now``) and the octet flags of the third parse stage (8.0).
-Synthesized alone (``synth_ecp5`` of ``pos_scheduler``, the same tool), the scheduler's deepest
-endpoint is 7.2 levels. In the full netlist ABC relaxes paths with slack towards the deepest
-endpoint of the clock, 10.0 levels in the egress FIFO's write side at this commit, so the
-scheduler's figures there also depend on other units. Units that this change does not touch move
-between 8 and 10 levels from one netlist to the next for the same reason (the writer went from 7.3
-to 9.0 and back to 8.0).
+cell. At 0c169d1 the deepest scheduler endpoints were the issue decision of the next word (8.2,
+one carry chain and seven LUT levels from the slot registers through ``covers``, the pair limit
+and the choice of slot into ``go_now``) and the octet flags of the third parse stage (8.0); the
+flags are now formed per segment from header positions found two stages earlier. At ba6e4ee the
+scheduler is no longer the deepest unit of ``clk_core``: its deepest endpoint is the fetch
+decision at 7.4 levels, behind the CRC slots and the stuffer (8.0) and the egress FIFO's write
+side (9.0). Synthesized alone, the scheduler's deepest endpoint is 7.1 levels, and simple
+comparisons of the length stage come out as deep as that, because ABC relaxes paths with slack
+towards the deepest endpoint. The figures of one unit in the full netlist therefore also depend on
+the others, and units that this change does not touch moved between 7.3 and 10.0 levels from one
+netlist to the next (the writer 7.3, 9.0, 8.0, 7.5; the egress FIFO 9.0, 10.0, 9.0). The whole
+image packs with 34,164 TRELLIS_COMB, 21,622 TRELLIS_FF, 272 TRELLIS_RAMW and 108 DP16KD at
+ba6e4ee, against 32,948, 17,289, 160 and 108 in run 4.
 
-Out of context, at commit 0c169d1, with the same flow script and two seeds side by side::
+Out of context, with the same flow script and two seeds side by side, the scheduler at commit
+ba6e4ee and the buffer at 0c169d1 (``rtl/pos_buffer.sv`` is the same since 56f6ec3)::
 
     flow/ooc.sh pos_scheduler 120 build/ooc/pos_scheduler_sN N rtl/pos_pkg.sv rtl/pos_scheduler.sv
     flow/ooc.sh pos_buffer 120 build/ooc/pos_buffer_sN N rtl/pos_buffer.sv
@@ -271,8 +277,8 @@ Out of context, at commit 0c169d1, with the same flow script and two seeds side 
 =============  ====  ============  ==========  ===  ============  ==========  ==========
 Module         Seed  TRELLIS_COMB  TRELLIS_FF  EBR  TRELLIS_RAMW  Fmax (MHz)  Before
 =============  ====  ============  ==========  ===  ============  ==========  ==========
-pos_scheduler  1     5,956         4,124       0    224           148.6       129.0
-pos_scheduler  2     5,956         4,124       0    224           143.2       124.7
+pos_scheduler  1     5,779         4,306       0    224           144.2       129.0
+pos_scheduler  2     5,779         4,306       0    224           152.9       124.7
 pos_buffer     1     1,242         5,658       96   0             165.1       151.0
 pos_buffer     2     1,242         5,658       96   0             173.5       151.5
 =============  ====  ============  ==========  ===  ============  ==========  ==========
@@ -280,11 +286,11 @@ pos_buffer     2     1,242         5,658       96   0             173.5       15
 The buffer is now limited by the route from a block to its fabric register, 6.06 ns with 1.79 ns
 of routing on seed 1 and 5.76 ns with 1.50 ns on seed 2 (block clock-to-output 4.26 ns), and no
 longer by the multiplexer. The
-scheduler is limited on seed 1 by the load of a slot register from the queue (6.73 ns, 4.79 ns of
-routing) and on seed 2 by the half-word reservation sum of the reservation stage (6.98 ns, 5.00 ns
-of routing). Router1 took 1,766 s for the buffer on seed 1 and 348 s on seed 2.
+scheduler is limited on both seeds by the issue decision, from the run state through ``take`` and
+``pop`` (6.93 ns with 4.90 ns of routing on seed 1, 6.54 ns with 4.43 ns on seed 2). At 0c169d1 it
+met 148.6 and 143.2 MHz with 5,956 LUT sites and 4,124 flip-flops. Router1 took 1,766 s for the buffer on seed 1 and 348 s on seed 2.
 
-The scheduler grew by about 1,400 LUT sites and 770 flip-flops. The larger queue and its read
+The scheduler grew by about 1,230 LUT sites and 950 flip-flops. The larger queue and its read
 multiplexer are most of it, and the new stages carry the word and its flags. The buffer gained
 3,456 flip-flops, one per read data bit of every bank.
 
@@ -336,8 +342,8 @@ The simulated boundary lies between 320 and 384 octets, close to the 388 derived
 specification, so the limit of 512 keeps about a third in hand. With 512, every top-level scenario
 passes, ``all_escape`` included, and the full-length
 ``long_backlog`` run (``POS_LONG=1``) passes with 20,252 frames whole and no line gap in 3,274
-backlogged frame pairs, in 54 s of wall time. ``long_after_stop`` passes, and ``long_dr5_pulls``
-still fails as before (5 of 14 frames aborted, 1 dropped). Both expected failures, ``all_escape``
+backlogged frame pairs, in 54 s of wall time at 0c169d1 and again at ba6e4ee. ``long_after_stop``
+passes, and ``long_dr5_pulls`` still fails as before (5 of 14 frames aborted, 1 dropped). Both expected failures, ``all_escape``
 and ``long_backlog``, were removed.
 
 Not checked

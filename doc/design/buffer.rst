@@ -285,11 +285,11 @@ Module          TRELLIS_COMB  TRELLIS_FF  EBR  RAM (DPR16)  Fmax by seed (MHz)
 ==============  ============  ==========  ===  ===========  =====================
 pos_writer      2,974         1,227       0    0            157.2, 146.6, 148.1
 pos_buffer      1,242         5,658       96   0            165.1, 173.5
-pos_scheduler   5,956         4,124       0    224          148.6, 143.2
+pos_scheduler   5,779         4,306       0    224          144.2, 152.9
 ==============  ============  ==========  ===  ===========  =====================
 
-The writer's figures are from its own runs, the buffer's and the scheduler's from commit 0c169d1
-on seeds 1 and 2.
+The writer's figures are from its own runs, the buffer's from commit 0c169d1 and the scheduler's
+from commit ba6e4ee, on seeds 1 and 2.
 
 Verification
 ============
