@@ -285,10 +285,10 @@ pos_buffer     2     1,242         5,658       96   0             173.5       15
 
 The buffer is now limited by the route from a block to its fabric register, 6.06 ns with 1.79 ns
 of routing on seed 1 and 5.76 ns with 1.50 ns on seed 2 (block clock-to-output 4.26 ns), and no
-longer by the multiplexer. The
+longer by the multiplexer. Router1 took 1,766 s for the buffer on seed 1 and 348 s on seed 2. The
 scheduler is limited on both seeds by the issue decision, from the run state through ``take`` and
 ``pop`` (6.93 ns with 4.90 ns of routing on seed 1, 6.54 ns with 4.43 ns on seed 2). At 0c169d1 it
-met 148.6 and 143.2 MHz with 5,956 LUT sites and 4,124 flip-flops. Router1 took 1,766 s for the buffer on seed 1 and 348 s on seed 2.
+met 148.6 and 143.2 MHz with 5,956 LUT sites and 4,124 flip-flops.
 
 The scheduler grew by about 1,230 LUT sites and 950 flip-flops. The larger queue and its read
 multiplexer are most of it, and the new stages carry the word and its flags. The buffer gained
