@@ -506,18 +506,16 @@ about how a block orders the halves of a wider port. The tx side sees up to thre
 more. The line credit keeps at most 48 words of it in use. The other 16 cover flush charges in
 flight.
 
-A word taken from the packer is held in a write stage for one core cycle, in which its flag marks
-are completed, and is written to its block on the next core edge. The bank's gray pointer counts it
-on that same edge, so the tx side never sees a pointer ahead of the data. ``level`` counts the word
-from the first edge, as soon as the FIFO has taken it.
+A word taken from the packer is written to its block on the core edge that takes it, with its
+flag marks, and the bank's gray pointer counts it on that same edge. The pointer crosses through
+two synchronizer flip-flops, so the tx side never sees a pointer ahead of the data.
 
 A write is seen on the tx side after four ``tx_clk`` edges, counted from the first edge that samples
 the new write pointer: two synchronizer flip-flops, a decode register and a registered compare with
 the read pointers. The block read that shows it is made on the third edge, two edges after that
 sample, so a visible word is never read before its write has ended. The first sampling edge comes 0
 to 6.67 ns after the write, and a synchronizer that meets a changing pointer bit can take one cycle
-more, so a word becomes visible 3 to 5 ``tx_clk`` cycles after the core edge that writes it, one
-core cycle (11.1 ns) more after the edge on which the FIFO takes it from the packer.
+more, so a word becomes visible 3 to 5 ``tx_clk`` cycles after the core edge that writes it.
 
 The egress line asks for each read from a register, in the cycle after it has decided to take the
 head. In that cycle the FIFO already shows the head and the count that follow the read, and its

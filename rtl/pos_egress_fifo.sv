@@ -19,22 +19,14 @@ module pos_egress_fifo (
   output logic         flushed
 );
 
-  // bit k: one of the octets from the start of the group of four that holds octet k up to k is 0x7E
-  function automatic logic [14:0] group_flags(input logic [127:0] word);
+  // bit k: one of octets 0 to k of the word is 0x7E
+  function automatic logic [14:0] flag_seen(input logic [127:0] word);
     logic [14:0] seen;
+    logic        any;
+    any = 1'b0;
     for (int k = 0; k < 15; k++) begin
-      seen[k] = word[8*k +: 8] == pos_pkg::FLAG;
-      if (k % 4 != 0) seen[k] = seen[k] || seen[k - 1];
-    end
-    return seen;
-  endfunction
-
-  // bit k: one of octets 0 to k is 0x7E
-  function automatic logic [14:0] flag_seen(input logic [14:0] group);
-    logic [14:0] seen;
-    for (int k = 0; k < 15; k++) begin
-      seen[k] = group[k];
-      for (int g = 0; g < k / 4; g++) seen[k] = seen[k] || group[4*g + 3];
+      any     = any || word[8*k +: 8] == pos_pkg::FLAG;
+      seen[k] = any;
     end
     return seen;
   endfunction
@@ -68,10 +60,6 @@ module pos_egress_fifo (
   logic [6:0]   wr_ptr;
   logic [5:0]   wr_bank0, wr_bank1, wr_gray0, wr_gray1;
   logic [6:0]   rd_ptr_gray_core, rd_ptr_seen;
-  logic [1:0]        stage_enable;
-  logic [1:0][4:0]   stage_address;
-  logic [1:0][128:0] stage_word;
-  logic [1:0][14:0]  stage_flags;
 
   // tx side state
   logic         tx_reset, core_reset_seen, core_reset_last;
@@ -106,44 +94,31 @@ module pos_egress_fifo (
   assign we0      = accepted == 2'd2 || (accepted == 2'd1 && !wr_ptr[0]);
   assign we1      = accepted == 2'd2 || (accepted == 2'd1 && wr_ptr[0]);
 
-  // The bank pointers cross a cycle after they count a word, in the cycle in
-  // which the word is written from the stage below.
   always_ff @(posedge clk_core or posedge core_reset) begin
     if (core_reset) begin
-      wr_ptr       <= '0;
-      wr_bank0     <= '0;
-      wr_bank1     <= '0;
-      wr_gray0     <= '0;
-      wr_gray1     <= '0;
-      stage_enable <= '0;
+      wr_ptr   <= '0;
+      wr_bank0 <= '0;
+      wr_bank1 <= '0;
+      wr_gray0 <= '0;
+      wr_gray1 <= '0;
     end else begin
-      wr_ptr       <= wr_ptr + 7'(accepted);
-      wr_bank0     <= wr_bank0 + 6'(we0);
-      wr_bank1     <= wr_bank1 + 6'(we1);
-      wr_gray0     <= gray6(wr_bank0);
-      wr_gray1     <= gray6(wr_bank1);
-      stage_enable <= {we1, we0};
+      wr_ptr   <= wr_ptr + 7'(accepted);
+      wr_bank0 <= wr_bank0 + 6'(we0);
+      wr_bank1 <= wr_bank1 + 6'(we1);
+      wr_gray0 <= gray6(wr_bank0 + 6'(we0));
+      wr_gray1 <= gray6(wr_bank1 + 6'(we1));
     end
   end
 
   // The earlier word goes to the bank of the write pointer. The flag positions
   // of each word fill the spare width of the blocks, so that the egress line
-  // need not search for a flag in the short cycle after a read. They are
-  // formed in two steps around the write stage, because a search over the
-  // whole word in one cycle is mapped as a chain of ten or more LUTs in the
-  // full image.
-  always_ff @(posedge clk_core) begin
-    stage_address  <= {wr_bank1[4:0], wr_bank0[4:0]};
-    stage_word[0]  <= wr_ptr[0] ? wr_data1 : wr_data0;
-    stage_word[1]  <= wr_ptr[0] ? wr_data0 : wr_data1;
-    stage_flags[0] <= group_flags(wr_ptr[0] ? wr_data1[127:0] : wr_data0[127:0]);
-    stage_flags[1] <= group_flags(wr_ptr[0] ? wr_data0[127:0] : wr_data1[127:0]);
-  end
-
-  assign write_enable  = stage_enable;
-  assign write_address = stage_address;
-  assign write_word[0] = {flag_seen(stage_flags[0]), stage_word[0]};
-  assign write_word[1] = {flag_seen(stage_flags[1]), stage_word[1]};
+  // need not search for a flag in the short cycle after a read.
+  assign write_enable  = {we1, we0};
+  assign write_address = {wr_bank1[4:0], wr_bank0[4:0]};
+  assign write_word[0] = wr_ptr[0] ? {flag_seen(wr_data1[127:0]), wr_data1}
+                                   : {flag_seen(wr_data0[127:0]), wr_data0};
+  assign write_word[1] = wr_ptr[0] ? {flag_seen(wr_data0[127:0]), wr_data0}
+                                   : {flag_seen(wr_data1[127:0]), wr_data1};
 
   // tx read pointer
   pos_sync2 #(.WIDTH(7)) rd_ptr_sync (

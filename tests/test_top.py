@@ -174,11 +174,10 @@ SCENARIOS = [
               "--length 700 --count 3 --bad-crc 1 --seed 27 --gap 4", "--mix --count 8 --seed 28"], dict(CLOCKS)),
     Scenario("decoder_loss", "DR-6: decoder loss, retraining without the host",
              ["--mix --count 10 --seed 29 --gap 4", "--mix --count 10 --bad-header 4 --seed 30 --gap 4",
-              "--mix --count 10 --seed 31"], {**CLOCKS, **AFTER_EVENT}, retrain=True,
-             xfail="frame 0 underruns after 32 of its 36 octets: the line starts it with two words visible "
-                   "and its third word is not visible in time at this clock phase; the design without the "
-                   "egress FIFO's write stage underruns the same frame with the core oscillator at -20, -10, "
-                   "0 or +10 ppm instead of +25"),
+              "--mix --count 10 --seed 31"], {**CLOCKS, **AFTER_EVENT}, retrain=True),
+    Scenario("decoder_loss_core_ppm", "DR-4, DR-6: decoder_loss with the core oscillator at -10 ppm",
+             ["--mix --count 10 --seed 29 --gap 4", "--mix --count 10 --bad-header 4 --seed 30 --gap 4",
+              "--mix --count 10 --seed 31"], {**CLOCKS, **AFTER_EVENT, "osc_ppm": -10}, retrain=True),
     Scenario("idle_error", "DR-6: decoder loss on a corrupt IDLE word, retraining without the host",
              ["--mix --count 10 --seed 46 --gap 4", "file idle_error", "--mix --count 16 --seed 47 --gap 2"],
              {**CLOCKS, **AFTER_EVENT}),

@@ -55,18 +55,14 @@ FAULTS = {
         "tb_tx_fifo", "pos_egress_fifo.sv",
         "flushed         <= core_reset_seen && !core_reset_last;",
         "flushed         <= 1'b0;"),
-    "group_flags_not_a_prefix": (
+    "flags_not_a_prefix": (
         "tb_tx_fifo", "pos_egress_fifo.sv",
-        "if (k % 4 != 0) seen[k] = seen[k] || seen[k - 1];",
-        "if (k % 4 != 0) seen[k] = seen[k];"),
+        "any     = any || word[8*k +: 8] == pos_pkg::FLAG;",
+        "any     = word[8*k +: 8] == pos_pkg::FLAG;"),
     "second_flag_cancels_first": (
         "tb_tx_fifo", "pos_egress_fifo.sv",
-        "if (k % 4 != 0) seen[k] = seen[k] || seen[k - 1];",
-        "if (k % 4 != 0) seen[k] = seen[k] ^ seen[k - 1];"),
-    "group_before_ignored": (
-        "tb_tx_fifo", "pos_egress_fifo.sv",
-        "for (int g = 0; g < k / 4; g++)",
-        "for (int g = 0; g < k / 4 - 1; g++)"),
+        "any     = any || word[8*k +: 8] == pos_pkg::FLAG;",
+        "any     = any ^ (word[8*k +: 8] == pos_pkg::FLAG);"),
     "low_byte_not_written": (
         "tb_tx_fifo", "pos_egress_fifo.sv",
         ".ADA0(1'b1)",
@@ -75,10 +71,10 @@ FAULTS = {
         "tb_tx_fifo", "pos_egress_fifo.sv",
         ".ADB4(read_word_address[0]), .ADB5(read_word_address[1])",
         ".ADB4(read_word_address[1]), .ADB5(read_word_address[0])"),
-    "write_stage_bank_swapped": (
+    "write_banks_swapped": (
         "tb_tx_fifo", "pos_egress_fifo.sv",
-        "stage_word[1]  <= wr_ptr[0] ? wr_data0 : wr_data1;",
-        "stage_word[1]  <= wr_ptr[0] ? wr_data1 : wr_data0;"),
+        "assign write_word[1] = wr_ptr[0] ? {flag_seen(wr_data0[127:0]), wr_data0}",
+        "assign write_word[1] = wr_ptr[0] ? {flag_seen(wr_data1[127:0]), wr_data1}"),
     "read_without_a_valid_head": (
         "tb_tx_line", "pos_egress_line.sv",
         "fifo_read   <= turn && take;",
