@@ -7,7 +7,7 @@ status=0
 
 check() {
   name=$1 source=$2 expect=$3
-  rumur "$source" --output "$out/$name.c" > "$out/$name.rumur.log" 2>&1
+  rumur "$source" --threads 2 --output "$out/$name.c" > "$out/$name.rumur.log" 2>&1
   gcc -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread
   result=0
   timeout 300 "$out/$name" > "$out/$name.log" 2>&1 || result=$?
@@ -18,9 +18,10 @@ check() {
   elif grep -q "error(s) found" "$out/$name.log"; then found=error
   else echo "$name: no verdict"; status=1; return
   fi
-  states=$(grep -o "[0-9]* states" "$out/$name.log" | tail -1)
-  if [ "$found" = "$expect" ]; then echo "$name: $found as expected, $states"
-  else echo "$name: $found, expected $expect"; status=1
+  states=$(grep -o "[0-9]* states, [0-9]* rules fired in [0-9]*s" "$out/$name.log" | tail -1)
+  reason=$(sed -n '/error trace for the error:/{n;n;p;q}' "$out/$name.log" | sed 's/.*: //; s/^[[:space:]]*//')
+  if [ "$found" = "$expect" ]; then echo "$name: $found as expected, $states${reason:+, $reason}"
+  else echo "$name: $found, expected $expect${reason:+, $reason}"; status=1
   fi
 }
 
