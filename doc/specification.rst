@@ -686,11 +686,70 @@ The line credit is checked with a second model (``formal/credit_loop.m``), cycle
 word of 4 octets: a packer ring of 16 octets taking up to 12 a cycle and writing up to two words, a
 backlog limit of 13 and a decrement of 8, a window of 48 octets, an egress FIFO of 16 words, two
 pipeline stages with the refund one stage after issue, flush charges, and line reads that return
-credit two cycles later. Every issue size, refund and read pattern is explored. It checks that
-the ring and the FIFO never overflow and that the credit counter never goes below zero. Without the
-backlog counter the ring overflows, without the flush charge the counter goes below zero (returns
-exceed reservations), and with a packer that writes one word a cycle the ring overflows. It does
-not model a tx reset or the escape and FCS contents behind each size.
+credit two cycles later. Every issue size, refund and read pattern is explored, except that a
+word always passes at least one octet to the packer. The model checks that the ring and the FIFO
+never overflow, that the credit counter never goes below zero, and that while the loop runs C
+equals the octets issued and not yet read back (pipeline, ring, FIFO and reads still crossing)
+less the flush charges not yet added.
+
+A tx reset may come in any cycle. It empties the egress FIFO with its copies of the read pointer
+and stops the FIFO's core side. The scheduler halts for a cycle, then issues a 3-octet abort word
+without a credit check if its frame may be open, and then nothing until the pipeline, the refunds
+and charges in flight and the packer are empty. C and B are then cleared, and the FIFO resumes a
+cycle later. Whether a word ends on a flag is left open, except that the last word in flight after
+the halt always does. A drain in which the packer keeps octets with nothing behind them for three
+cycles counts as a drain that never ends.
+
+The model flushes the packer's last partial word when the FIFO level is at most one word, and a
+stopped FIFO reports a level of zero, as the Line credit section states. The Packer section and the
+RTL flush on the scheduler's starved state instead. With that rule the drain never ends while the
+scheduler has frames waiting: a word of one octet issued just before the reset reaches the packer
+after the halt, closes its frame and stays in the ring, so the packer is never empty and the FIFO
+never resumes. This is an open fault of the design. The drain must flush the packer's partial word
+whatever the scheduler's state, and no simulation has shown the hang yet.
+
+Each fault switch below must give a counterexample.
+
+======================  ==========================================================  =============================
+Switch                  Change                                                      Counterexample
+======================  ==========================================================  =============================
+``NO_BACKLOG_COUNTER``  no backlog counter                                          packer ring overflow
+``NO_FLUSH_CHARGE``     fill flags are not charged                                  C below the octets in flight
+``ONE_WORD_PACKER``     the packer writes one word a cycle                          packer ring overflow
+``EARLY_CLEAR``         C and B cleared at the reset, before the drain              credit below zero, from the
+                                                                                    refund of a word issued before
+                                                                                    the reset
+``EARLY_RESUME``        the FIFO's core side takes words during the drain           C below the octets in flight,
+                                                                                    from the drain's fill word
+                                                                                    left in the FIFO at the clear
+``STARVED_FLUSH``       the packer flushes on the scheduler's starved state         the drain does not end
+======================  ==========================================================  =============================
+
+The model does not include the escape and FCS contents behind each size, the tx side of the
+FIFO (line reads are free in every cycle), the discard of the rest of the cut frame, or a second tx
+reset during a drain.
+
+The results below are from ``make model`` on the models of commit edb67e4, with rumur 2025.02.02 and
+two threads a check, on a machine shared with other jobs (load about 15 on 15 cores).
+
+==========================================  ===============  ===========  =======  ===================================
+Check                                       Result           States       Time     Property that failed
+==========================================  ===============  ===========  =======  ===================================
+``link_fifo``                               no error         1,108,582    7 s
+``link_fifo`` ``NO_SEQUENCE_CHECK``         counterexample   11,628       0 s      frame sent twice or out of order
+``link_fifo`` ``ACCEPT_ANY_AFTER_LOSS``     counterexample   17,311       0 s      frame sent twice or out of order
+``credit_loop``                             no error         1,581,375    279 s
+``credit_loop`` ``NO_BACKLOG_COUNTER``      counterexample   218,407      4 s      packer ring overflow
+``credit_loop`` ``NO_FLUSH_CHARGE``         counterexample   7,051        0 s      credit counts every octet in flight
+``credit_loop`` ``ONE_WORD_PACKER``         counterexample   275,400      7 s      packer ring overflow
+``credit_loop`` ``EARLY_CLEAR``             counterexample   7,002        0 s      credit below zero
+``credit_loop`` ``EARLY_RESUME``            counterexample   1,056,589    58 s     credit counts every octet in flight
+``credit_loop`` ``STARVED_FLUSH``           counterexample   1,400,734    124 s    tx reset drain does not end
+==========================================  ===============  ===========  =======  ===================================
+
+The whole run took 8 minutes 18 s. The credit model without a switch comes within 21 s of the
+five-minute limit of ``flow/murphi.sh`` on that loaded machine. Without the tx reset, at commit
+3f9eefe, it had 1,352,440 states.
 
 Clock domain crossings
 ======================

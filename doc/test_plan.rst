@@ -298,3 +298,180 @@ while its inputs are unchanged) and runs the selected scenarios three at a time
 ``summary.txt`` in ``build/tb_top/<scenario>``. ``POS_TB_PLUSARGS`` adds plusargs ahead of the
 scenario's own, ``POS_TB_JOBS`` sets the build jobs (4) and ``POS_TB_DUT`` replaces the design by
 the listed files.
+
+
+Register block
+==============
+
+The unit testbench ``tb/unit/tb_regs.sv`` drives ``pos_regs`` (with its ``pos_spi_target``) and two
+``pos_counter_bank`` instances wired as in ``camelback_pos_top``: eight core counters with the
+``FILL`` gauge on ``core_clk`` and two tx counters on ``tx_clk``, whose clear index is offset by
+eight. The clocks run at 50, 90 and 150 MHz. Each domain reset comes through ``pos_reset_sync``
+from a board reset input, and the core and tx resets also from the ``SOFT_RESET`` bits. The tx
+soft reset skips the gearing sequence of ``pos_tx_start``. The expected values come from the
+register map, the SPI host port and the table of behaviour where requests meet in the interface
+manual, and from the reset table of the specification. The runner is
+``tests/test_unit_regs.py``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Part
+     - Behaviour
+   * - ``tb/unit/tb_regs_host.sv``
+     - SPI host in mode 0 at 8 MHz with each level 62.5 ns, ``spi_cs_n`` high for 100 ns between
+       transactions and half a bit from ``spi_cs_n`` to the first and from the last clock edge.
+       A random wait of 0 to 20 ns ahead of each transaction moves the edges across the
+       ``reg_clk`` phases. Every move of ``spi_miso`` must fall 40 to 100 ns after the rising
+       edge that ends a bit of a read, after the dummy octet. ``spi_miso`` must be low at every
+       edge of a write, in the command octet of a read and after its data, and never unknown.
+   * - counter monitor
+     - Every cycle of each counter domain, the counter register must be its previous value plus
+       the events the testbench gave it, zero in its domain's reset, or, once a clear of it has
+       been written, the events of the clearing cycle alone. The value each cycle would snapshot
+       is kept with its time.
+   * - read check
+     - A read of a counter or ``FILL`` must return the value of one cycle between the 8th and 16th
+       rising edges. Every other read must match the register model.
+   * - settings check
+     - 1 µs after a write the settings outputs must carry the register values, each retrain
+       request must have moved its toggle once, and the settings bundle and the clear index may
+       change only with their toggles.
+
+``tb/unit/tb_regs_settings.sv`` adds ``pos_core`` and ``pos_egress_line`` behind the register
+block, with no traffic, and reads their settings registers through the hierarchy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 56 26
+
+   * - Section
+     - Stimulus and checks
+     - State
+   * - reset_values
+     - after the power-on reset, after writes to every RW register and after a 1 µs board reset,
+       every address reads its reset value (``ID`` 0x504F5301, ``CONTROL`` 1, ``LEAD`` 28,
+       ``STOP_LEVEL`` 7,616, ``RELEASE_LEVEL`` 4,096, the rest 0, ``STATUS`` the live bits) and the
+       settings outputs carry the defaults
+     - passing
+   * - access
+     - ``STATUS`` follows its input; ``CONTROL`` keeps bits 0 and 1, bits 2 and 3 read 0 and move
+       their toggles, reserved bits of ``CONTROL`` and ``SOFT_RESET`` read 0 after writes of ones;
+       ``LEAD`` written 0, 1, 7 and 19 reads 20, and 20, 21, 500 and 1,023 read as written, also
+       on ``lead_words``; thresholds over 0 to 12,288; writes to ``ID``, ``STATUS``, ``FILL`` and
+       every unlisted address change nothing and unlisted addresses read 0; extra clocks after a
+       write or a read are ignored
+     - passing
+   * - cut
+     - writes to ``LEAD``, a counter and ``CONTROL`` cut by ``spi_cs_n`` after 0 to 39 edges are
+       ignored; reads cut in the command, the dummy octet and the data; each followed by a whole
+       transaction that must be accepted
+     - passing
+   * - back_to_back
+     - 160 random reads, writes and counter clears with ``spi_cs_n`` high for exactly 100 ns and
+       clock levels of 60/65, 65/60 and 62.5/62.5 ns
+     - passing
+   * - snapshot
+     - random reads of counting counters and of a gauge that changes all its bits every cycle;
+       two core and two tx counters preloaded so that their carry from 0xFFFFFFFF to 0 falls
+       from 12 cycles before to 12 cycles after the snapshot (at least 20 of 25 reads must have
+       the carry inside the window)
+     - passing
+   * - wrap
+     - every counter preloaded to 0xFFFFFFFF less its index, then one event a cycle for 133 ns,
+       and again from 0xFFFFFFFE with up to three events a cycle for 1 µs
+     - passing
+   * - clear
+     - clears of each counter while it counts one to three events every cycle; the clearing
+       cycle's events must be the new value
+     - passing
+   * - domain_reset
+     - counters and ``FILL`` read 0 while their domain is held by ``SOFT_RESET``, the other
+       domain's counters keep counting, and all count again after the release
+     - passing
+   * - first_after_reset
+     - ``spi_cs_n`` falls 0 to 15 ns after ``rst_reg`` falls; the write or read must be accepted
+     - passing
+   * - board_reset_mid
+     - a 100 ns board reset at edges 1 to 6 of a read of ``STATUS``, and in the command, data or
+       last edges of writes and reads; the rest must be ignored and nothing may change
+     - expected failure: the rest of the read is decoded as a write from a shifted bit, which
+       cleared ``CONTROL`` (scrambler off), set ``LEAD`` to 20 or cleared ``FRAMES_STORED``
+   * - begun_in_reset
+     - ``spi_cs_n`` falls in the board reset, which ends 50 to 170 ns later, and a write of
+       ``LEAD`` or ``CONTROL`` or a read of ``ID`` follows; wholly inside the reset as well
+     - expected failure: the write is taken and the read drives ``spi_miso``
+   * - clear_then_domain_reset
+     - a clear, then a core (and a tx) soft reset alone, with events every cycle after the release
+     - expected failure: the cleared counter is cleared again three cycles after the release,
+       losing the events of the first two
+   * - reg_reset_alone
+     - the register domain reset alone after one clear, core and tx running
+     - expected failure: ``FRAMES_STORED`` is cleared. Not reachable in the top level, where
+       every source of ``reg_rst`` also resets the core
+   * - settings (``tb_regs_settings``)
+     - ``LEAD``, thresholds and ``STOP_FORCE`` written while the core alone is held in reset
+       (``LEAD`` 10 must arrive as 20), ``SCRAMBLE`` while tx alone is held, and both at once;
+       after the release the core's settings and the egress line's scrambler enable must match
+       the registers within 1 µs
+     - passing
+
+The sections run in Verilator. ``reset_values`` and ``first_after_reset`` also run in Icarus
+Verilog with fewer addresses (``+short``), so that an unknown ``spi_miso`` or counter value is seen.
+The settings testbench runs in Icarus Verilog only.
+
+Planted faults, each in a copy of one RTL file, must make their section fail:
+
+================================  ==============  ==================================================
+Fault                             Section         Change
+================================  ==============  ==================================================
+lead_floor_missing                access          ``LEAD`` stored without the floor of 20
+reserved_bits_kept                access          ``SOFT_RESET`` reads back the written upper bits
+unlisted_address_clears           access          any address from 0x10 up clears a counter
+write_at_39th_edge                cut             a write takes effect at the 39th edge
+miso_held_after_cut               cut             ``spi_miso`` not driven low at ``spi_cs_n`` high
+clear_loses_cycle                 clear           a clear drops the events of its cycle
+saturating_counter                wrap            counters stop at 0xFFFFFFFF
+upper_half_not_frozen             snapshot        the upper 16 bits follow the counter after the
+                                                  snapshot
+snapshot_kept_in_reset            domain_reset    the snapshot is not cleared by the domain reset
+settings_sent_on_change           settings        the settings are sent only when they change
+================================  ==============  ==================================================
+
+The counters have no preload, so the wrap and the carry sweeps write the counter register of the
+bank through the hierarchy at a falling clock edge, with the increments held at zero where the
+value must be exact. The counter monitor takes the written value as the new start.
+
+Runs
+----
+
+``python3 -m pytest -q -p no:cacheprovider -n 2 tests/test_unit_regs.py`` on commit 92adb4f gave
+22 passed and 4 expected failures in 86 s, the Verilator build included (about 2 minutes on one
+worker, as ``make test`` runs it). Every passing section was seen to fail on its planted fault, and
+the four expected failures fail on the design. The runs gave these figures, none of which the
+manual bounds:
+
+=================================================  ======================================
+Figure                                             Run
+=================================================  ======================================
+snapshot after the end of the command octet        7 core cycles, 12 to 13 tx cycles
+clear after the 40th rising edge of its write      78 to 115 ns
+settings in the core after its release             149 ns at most
+scrambler enable in the egress line after release  267 ns at most
+=================================================  ======================================
+
+The defects behind the four expected failures are in ``pos_spi_target`` (the ``spi_cs_n``
+synchronizer resets to the idle level, so the target cannot tell a transaction under way at the
+release) and ``pos_counter_bank`` (its copies of the snapshot and clear toggles reset to 0 while
+the register domain's toggles may be 1). Where the manual is silent the testbench takes no rule:
+the ``spi_cs_n`` setup and hold to ``spi_sck``, the field widths of ``LEAD``, ``STOP_LEVEL`` and
+``RELEASE_LEVEL`` (written with ones they read 0x3FF, 0x3FFF and 0x3FFF), when ``spi_miso`` falls
+after ``spi_cs_n`` rises, a clear written while its counter's domain is in reset, a retrain request
+written while tx is in reset, and how soon settings reach a domain after its release, which is
+checked against the 1 µs that the manual gives for a threshold or scrambler change.
+
+Not driven: ``STATUS`` bits from the real sources (the testbench drives the input), the tx soft
+reset through ``pos_tx_start``, and a frame that uses the settings after a domain reset, which
+needs traffic and is left to the top-level testbench.
+
