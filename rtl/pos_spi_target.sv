@@ -21,8 +21,10 @@ module pos_spi_target (
   logic sck, cs_n, mosi;
   logic sck_last;
 
+  // The pins are sampled through the reset, so that a transaction under way at the release shows
+  // spi_cs_n low and stays blocked. A synchronizer reset to the idle level would show it high.
   pos_sync2 #(.WIDTH(3), .RESET_VALUE(3'b010)) sync_pins (
-    .clk(clk), .rst(rst), .d({spi_sck, spi_cs_n, spi_mosi}), .q({sck, cs_n, mosi}));
+    .clk(clk), .rst(1'b0), .d({spi_sck, spi_cs_n, spi_mosi}), .q({sck, cs_n, mosi}));
 
   logic        rise;
   logic [5:0]  count;
