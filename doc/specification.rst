@@ -706,7 +706,9 @@ RTL flush on the scheduler's starved state instead. With that rule the drain nev
 scheduler has frames waiting: a word of one octet issued just before the reset reaches the packer
 after the halt, closes its frame and stays in the ring, so the packer is never empty and the FIFO
 never resumes. This is an open fault of the design. The drain must flush the packer's partial word
-whatever the scheduler's state, and no simulation has shown the hang yet.
+whatever the scheduler's state. The top-level ``backlog`` scenario with a tx soft reset 12 µs into
+traffic (``POS_TB_PLUSARGS="+soft_reset=tx +soft_reset_at_ns=12000"``, at commit af0f9f6) shows it:
+frames 8 to 231 of 232 never reach the line, which sends flags to the end of the run.
 
 Each fault switch below must give a counterexample.
 

@@ -396,12 +396,14 @@ block, with no traffic, and reads their settings registers through the hierarchy
    * - board_reset_mid
      - a 100 ns board reset at edges 1 to 6 of a read of ``STATUS``, and in the command, data or
        last edges of writes and reads; the rest must be ignored and nothing may change
-     - expected failure: the rest of the read is decoded as a write from a shifted bit, which
-       cleared ``CONTROL`` (scrambler off), set ``LEAD`` to 20 or cleared ``FRAMES_STORED``
+     - passing since commit bac6552; before it the rest of the read was decoded as a write from a
+       shifted bit, which cleared ``CONTROL`` (scrambler off), set ``LEAD`` to 20 or cleared
+       ``FRAMES_STORED``
    * - begun_in_reset
      - ``spi_cs_n`` falls in the board reset, which ends 50 to 170 ns later, and a write of
        ``LEAD`` or ``CONTROL`` or a read of ``ID`` follows; wholly inside the reset as well
-     - expected failure: the write is taken and the read drives ``spi_miso``
+     - passing since commit bac6552; before it the write was taken and the read drove
+       ``spi_miso``
    * - clear_then_domain_reset
      - a clear, then a core (and a tx) soft reset alone, with events every cycle after the release
      - expected failure: the cleared counter is cleared again three cycles after the release,
@@ -417,8 +419,9 @@ block, with no traffic, and reads their settings registers through the hierarchy
        the registers within 1 µs
      - passing
 
-The sections run in Verilator. ``reset_values`` and ``first_after_reset`` also run in Icarus
-Verilog with fewer addresses (``+short``), so that an unknown ``spi_miso`` or counter value is seen.
+The sections run in Verilator. ``reset_values``, ``first_after_reset`` and ``begun_in_reset`` also
+run in Icarus Verilog with fewer addresses (``+short``), so that an unknown ``spi_miso`` or counter
+value is seen.
 The settings testbench runs in Icarus Verilog only.
 
 Planted faults, each in a copy of one RTL file, must make their section fail:
@@ -429,6 +432,7 @@ Fault                             Section         Change
 lead_floor_missing                access          ``LEAD`` stored without the floor of 20
 reserved_bits_kept                access          ``SOFT_RESET`` reads back the written upper bits
 unlisted_address_clears           access          any address from 0x10 up clears a counter
+pins_reset_to_idle                begun_in_reset  the pin synchronizer reset to the idle levels
 write_at_39th_edge                cut             a write takes effect at the 39th edge
 miso_held_after_cut               cut             ``spi_miso`` not driven low at ``spi_cs_n`` high
 clear_loses_cycle                 clear           a clear drops the events of its cycle
@@ -446,10 +450,13 @@ value must be exact. The counter monitor takes the written value as the new star
 Runs
 ----
 
-``python3 -m pytest -q -p no:cacheprovider -n 2 tests/test_unit_regs.py`` on commit 92adb4f gave
-22 passed and 4 expected failures in 86 s, the Verilator build included (about 2 minutes on one
-worker, as ``make test`` runs it). Every passing section was seen to fail on its planted fault, and
-the four expected failures fail on the design. The runs gave these figures, none of which the
+``python3 -m pytest -q -p no:cacheprovider -n 2 tests/test_unit_regs.py`` gave 22 passed and 4
+expected failures in 86 s on commit 92adb4f, and 26 passed and 2 expected failures in 79 s on
+commit bac6552, the Verilator build included each time (about 2 minutes on one worker, as
+``make test`` runs it). Every passing section was seen to fail on its planted fault or, for
+``board_reset_mid``, on the design before commit bac6552, and the two expected failures fail on the
+design. After that commit ``tests/test_top.py`` passed ``mixed``, ``rx_reset``, ``core_reset``,
+``tx_reset``, ``board_reset`` and the four-state run. The runs gave these figures, none of which the
 manual bounds:
 
 =================================================  ======================================
@@ -461,10 +468,11 @@ settings in the core after its release             149 ns at most
 scrambler enable in the egress line after release  267 ns at most
 =================================================  ======================================
 
-The defects behind the four expected failures are in ``pos_spi_target`` (the ``spi_cs_n``
-synchronizer resets to the idle level, so the target cannot tell a transaction under way at the
-release) and ``pos_counter_bank`` (its copies of the snapshot and clear toggles reset to 0 while
-the register domain's toggles may be 1). Where the manual is silent the testbench takes no rule:
+The ``pos_spi_target`` defect was that the pin synchronizer reset to the idle levels, so the
+target could not tell a transaction under way at the release. Its pins are now sampled through the
+reset. The defect behind the two expected failures is in ``pos_counter_bank``, whose copies of the
+snapshot and clear toggles reset to 0 while the register domain's toggles may be 1, and in
+``pos_regs``, whose reset returns the clear toggle and index to 0. Where the manual is silent the testbench takes no rule:
 the ``spi_cs_n`` setup and hold to ``spi_sck``, the field widths of ``LEAD``, ``STOP_LEVEL`` and
 ``RELEASE_LEVEL`` (written with ones they read 0x3FF, 0x3FFF and 0x3FFF), when ``spi_miso`` falls
 after ``spi_cs_n`` rises, a clear written while its counter's domain is in reset, a retrain request

@@ -24,12 +24,7 @@ SECTIONS = ["reset_values", "access", "cut", "back_to_back", "snapshot", "wrap",
             "reg_reset_alone"]
 
 # sections that fail on the present design, with the cause
-SPI_RESET = ("the spi_cs_n synchronizer resets to high, so the target sees chip select high in the first "
-             "two reg_clk cycles after the release and clears its block on the transaction under way; "
-             "the rest of that transaction is then decoded from the wrong bit")
 MISSES = {
-    "board_reset_mid": SPI_RESET + " (a read of STATUS cut by the reset wrote CONTROL, LEAD or a counter clear)",
-    "begun_in_reset": SPI_RESET + " (a write begun in the reset is taken, a read drives spi_miso)",
     "clear_then_domain_reset": ("the counter bank resets its copy of the clear toggle to 0, so after a domain "
                                 "reset alone with an odd number of clears written it clears the last "
                                 "cleared counter again two cycles after the release"),
@@ -38,7 +33,7 @@ MISSES = {
                         "reg row, but its sources also reset the core, so the top level cannot show it"),
 }
 
-FOUR_STATE = ["reset_values", "first_after_reset"]
+FOUR_STATE = ["reset_values", "first_after_reset", "begun_in_reset"]
 
 # faults that the testbench must catch: (section, file, original text, faulty text)
 FAULTS = {
@@ -54,6 +49,10 @@ FAULTS = {
         "access", "pos_regs.sv",
         "if (addr >= ADDR_COUNTERS && addr < ADDR_COUNTERS + 7'(COUNTERS)) begin",
         "if (addr >= ADDR_COUNTERS) begin"),
+    "pins_reset_to_idle": (
+        "begun_in_reset", "pos_spi_target.sv",
+        ".clk(clk), .rst(1'b0), .d({spi_sck, spi_cs_n, spi_mosi})",
+        ".clk(clk), .rst(rst), .d({spi_sck, spi_cs_n, spi_mosi})"),
     "write_at_39th_edge": (
         "cut", "pos_spi_target.sv",
         "if (count == 6'd39 && !reading) begin",
