@@ -19,6 +19,7 @@ module pos_counter_bank #(
   logic        snapshot_seen, clear_seen;
   logic        snapshot_sync, clear_sync;
   logic [31:0] counter [COUNT];
+  logic [2*COUNT-1:0] event_seen;
 
   pos_sync2 #(.WIDTH(2)) sync_toggles (
     .clk(clk), .rst(rst), .d({snapshot_toggle, clear_toggle}), .q({snapshot_sync, clear_sync}));
@@ -27,6 +28,7 @@ module pos_counter_bank #(
     if (rst) begin
       snapshot_seen  <= 1'b0;
       clear_seen     <= 1'b0;
+      event_seen     <= '0;
       snapshot       <= '0;
       gauge_snapshot <= '0;
       for (int i = 0; i < COUNT; i++) counter[i] <= '0;
@@ -34,12 +36,16 @@ module pos_counter_bank #(
       snapshot_seen <= snapshot_sync;
       clear_seen    <= clear_sync;
 
+      // Events are taken through a register, so that the logic that raises them in the line or
+      // the writer is not in series with the counter's carry chain.
+      event_seen <= increment;
+
       for (int i = 0; i < COUNT; i++) begin
         // events of the clearing cycle count after the clear
         if (clear_sync != clear_seen && clear_index == 5'(i))
-          counter[i] <= 32'(increment[2*i +: 2]);
+          counter[i] <= 32'(event_seen[2*i +: 2]);
         else
-          counter[i] <= counter[i] + 32'(increment[2*i +: 2]);
+          counter[i] <= counter[i] + 32'(event_seen[2*i +: 2]);
       end
 
       if (snapshot_sync != snapshot_seen) begin

@@ -63,12 +63,12 @@ FAULTS = {
         "        blocked  <= 1'b0;"),
     "clear_loses_cycle": (
         "clear", "pos_counter_bank.sv",
-        "counter[i] <= 32'(increment[2*i +: 2]);",
+        "counter[i] <= 32'(event_seen[2*i +: 2]);",
         "counter[i] <= '0;"),
     "saturating_counter": (
         "wrap", "pos_counter_bank.sv",
-        "counter[i] <= counter[i] + 32'(increment[2*i +: 2]);",
-        "counter[i] <= (&counter[i]) ? counter[i] : counter[i] + 32'(increment[2*i +: 2]);"),
+        "counter[i] <= counter[i] + 32'(event_seen[2*i +: 2]);",
+        "counter[i] <= (&counter[i]) ? counter[i] : counter[i] + 32'(event_seen[2*i +: 2]);"),
     "upper_half_not_frozen": (
         "snapshot", "pos_counter_bank.sv",
         "        for (int i = 0; i < COUNT; i++) snapshot[32*i +: 32] <= counter[i];",

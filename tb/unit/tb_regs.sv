@@ -110,7 +110,10 @@ module tb_regs;
   int          mode [COUNTERS];
   bit          gauge_moving = 1'b0;
   logic [31:0] previous [COUNTERS];
+  // the bank takes each cycle's events through a register, so a counter moves by the events
+  // held in that register (counted), which must be the increment driven the cycle before
   logic [1:0]  applied [COUNTERS];
+  logic [1:0]  counted [COUNTERS];
   bit          clear_due [COUNTERS];
   longint      clear_written [COUNTERS];
   bit          deposit_due [COUNTERS];
@@ -134,6 +137,7 @@ module tb_regs;
       mode[i] = 0;
       previous[i] = '0;
       applied[i] = '0;
+      counted[i] = '0;
       clear_due[i] = 1'b0;
       deposit_due[i] = 1'b0;
     end
@@ -154,12 +158,12 @@ module tb_regs;
   // every change of a counter is an increment, its domain's reset or a clear that was written
   task automatic follow(input int i, input logic [31:0] value, input bit in_reset);
     logic [31:0] expected;
-    expected = previous[i] + 32'(applied[i]);
+    expected = previous[i] + 32'(counted[i]);
     if (in_reset) begin
       if (value !== 32'd0) fail($sformatf("counter %0d reads %0d in its domain's reset", i, value));
       clear_due[i] = 1'b0;
     end else if (value !== expected) begin
-      if (clear_due[i] && value === 32'(applied[i])) begin
+      if (clear_due[i] && value === 32'(counted[i])) begin
         clear_due[i] = 1'b0;
         clears_seen++;
         if (clears_seen == 1 || $time - clear_written[i] > clear_latency_max)
@@ -167,10 +171,10 @@ module tb_regs;
         if (clears_seen == 1 || $time - clear_written[i] < clear_latency_min)
           clear_latency_min = $time - clear_written[i];
       end else if (clear_due[i] && value === 32'd0)
-        fail($sformatf("counter %0d cleared to 0, losing the %0d events of the clearing cycle", i, applied[i]));
+        fail($sformatf("counter %0d cleared to 0, losing the %0d events of the clearing cycle", i, counted[i]));
       else
         fail($sformatf("counter %0d went from 0x%08h to 0x%08h with %0d events%s", i, previous[i], value,
-                       applied[i], clear_due[i] ? " and a clear due" : ""));
+                       counted[i], clear_due[i] ? " and a clear due" : ""));
     end else if (clear_due[i] && previous[i] == 32'd0) begin
       // a clear of a counter at zero cannot be told from an increment
       clear_due[i] = 1'b0;
@@ -186,13 +190,16 @@ module tb_regs;
     draw = random32();
     for (int i = 0; i < CORE_COUNTERS; i++) begin
       value = core_bank.counter[i];
-      if (in_reset || clear_due[i] || value != previous[i] + 32'(applied[i])) follow(i, value, in_reset);
+      if (in_reset || clear_due[i] || value != previous[i] + 32'(counted[i])) follow(i, value, in_reset);
       else previous[i] = value;
       if (deposit_due[i] && !in_reset) begin
         core_bank.counter[i] = deposit_value[i];
         previous[i] = deposit_value[i];
         deposit_due[i] = 1'b0;
       end
+      counted[i] = core_bank.event_seen[2*i +: 2];
+      if (!in_reset && counted[i] !== applied[i])
+        fail($sformatf("counter %0d took %0d events where %0d were driven", i, counted[i], applied[i]));
       applied[i] = next_increment(i, draw);
       core_increment[2*i +: 2] = applied[i];
     end
@@ -213,7 +220,7 @@ module tb_regs;
     draw = random32();
     for (int i = 0; i < TX_COUNTERS; i++) begin
       value = tx_bank.counter[i];
-      if (in_reset || clear_due[CORE_COUNTERS + i] || value != previous[CORE_COUNTERS + i] + 32'(applied[CORE_COUNTERS + i]))
+      if (in_reset || clear_due[CORE_COUNTERS + i] || value != previous[CORE_COUNTERS + i] + 32'(counted[CORE_COUNTERS + i]))
         follow(CORE_COUNTERS + i, value, in_reset);
       else previous[CORE_COUNTERS + i] = value;
       if (deposit_due[CORE_COUNTERS + i] && !in_reset) begin
@@ -221,6 +228,10 @@ module tb_regs;
         previous[CORE_COUNTERS + i] = deposit_value[CORE_COUNTERS + i];
         deposit_due[CORE_COUNTERS + i] = 1'b0;
       end
+      counted[CORE_COUNTERS + i] = tx_bank.event_seen[2*i +: 2];
+      if (!in_reset && counted[CORE_COUNTERS + i] !== applied[CORE_COUNTERS + i])
+        fail($sformatf("counter %0d took %0d events where %0d were driven", CORE_COUNTERS + i,
+                       counted[CORE_COUNTERS + i], applied[CORE_COUNTERS + i]));
       applied[CORE_COUNTERS + i] = next_increment(CORE_COUNTERS + i, draw);
       tx_increment[2*i +: 2] = applied[CORE_COUNTERS + i];
     end
