@@ -154,3 +154,43 @@ stuffer cyan, tx path magenta, registers and counters lime, other grey.
 
 ``make pnr`` did not wait for the seeds in this run, because ``jobs -p`` returns nothing in make's
 shell; the seeds ran on and were collected by hand, and the target now waits for each process id.
+
+Run 5: read path and parse stages, registered egress reads
+==========================================================
+
+Source: a merge of commit 56f6ec3 (buffer block outputs registered, the scheduler's first parse
+stage split into landing, start, length and end stages) and commit 58d9b0b (egress FIFO blocks with
+their output register, the line's read request from a register), synthesized as commit e6290e1.
+Seeds 1 and 2 only, in figures mode, to learn what limits each clock once the scheduler is no
+longer the deepest path. Router1 took 5,932 s and 2,914 s on a machine loaded by other runs. The
+bitstreams packed.
+
+``tools/netlist_depth.py`` on this netlist gave 9 LUT levels at most on clk_core, against 13 in
+run 4, because ABC relaxes every path of the flattened design up to the deepest one and that is now
+shallower.
+
+======  ==========  ==========  ==========  ==========
+Seed    clk_core    clk_rx      clk_tx      clk_reg
+======  ==========  ==========  ==========  ==========
+1       105.1 MHz   173.9 MHz   136.3 MHz   147.8 MHz
+2       107.5 MHz   152.9 MHz   157.1 MHz   146.7 MHz
+target  90 MHz      150 MHz     150 MHz     50 MHz
+======  ==========  ==========  ==========  ==========
+
+Worst paths::
+
+  seed 1, clk_tx: 7.34 ns, 5.28 ns of it routing, 69 steps
+    from tx_path.line.look_escape... at (94,83)
+    to   tx_counters.counter_TRELLIS_FF_Q_4 at (60,23)
+  seed 2, clk_core: 9.30 ns, 7.16 ns of it routing, 21 steps
+    from core.stuffer.packer.fifo_wr_data1_TRELLIS_FF_Q_26
+    to   tx_path.fifo.bank_blocks[0].ram[3].ebr
+
+The core clock met on both seeds with its worst path now the packer's write into the egress FIFO,
+and seed 2 met every clock. The tx clock missed on seed 1 by a single route of 4.58 ns from the
+egress line, beside bank 3 at the bottom right, to the tx counters, which the placer had put near
+the register block at the top of the die, followed by the counter's 32-bit carry chain. The egress
+line's own cells were spread over rows 14 to 93. Two fixes followed: the counter banks take their
+events through a register, and the tx domain is placed in a region beside bank 3 (run 7). Hold on
+seed 2 (``flow/hold.sh``) met on every clock with 0.349 ns worst slack; 181 IOLOGIC endpoints were
+not checked.
