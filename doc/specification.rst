@@ -425,12 +425,24 @@ residual never exceeds ``B + 15``, so the residual and the octets arriving in on
 64. B ignores refunds, which only makes it larger than needed, and it still lets through 32
 reserved octets a cycle, well above the line's 13.33 octets a cycle.
 
-While its core side is stopped, the egress FIFO reports a level of zero, so the packer can flush
-its last partial word during a drain.
+Tx reset. When the core sees the tx side of the egress FIFO in reset, the scheduler stops issuing.
+If a frame is open behind the last word issued, the scheduler issues one abort word for it and
+discards the rest of that frame as it comes from the buffer, which may go on after the resume. It
+then waits until the pipeline and the packer are empty, clears C and B, and lets the core side of
+the egress FIFO resume. Nothing is written to the FIFO in the meantime, because its core side is
+stopped.
 
-Tx reset. When the core sees the tx side of the egress FIFO in reset, the scheduler stops issuing,
-discards the rest of its current frame from the buffer as it arrives, waits until the pipeline and
-packer are empty, clears C and B, and then lets the core side of the egress FIFO resume.
+The packer is empty only once its last partial word, if there is one, has been flushed. That word
+holds the end of the last frame issued, either its closing flag or the 0x7D 0x7E and flag of the
+abort word. The flush needs a starved cycle, and while the scheduler is stopped every cycle without
+an issue is starved (see Packer). A starved state taken from the buffer is never set while frames
+wait there, so with a backlog the drain would not end and the stored frames would stay in the
+buffer. Clearing C and B after the flush also drops the flush charge and the return that the core
+computes when its copy of the tx read pointer is reset to zero.
+
+The frame that the scheduler was issuing counts in ``ABORTS_SENT``, although its abort word never
+reaches the line. A frame whose end had been issued counts in ``FRAMES_SENT``. Either can be cut
+on the line by the reset.
 
 
 CRC slots, classifier and expansion
@@ -462,14 +474,13 @@ The packer holds a ring of 64 octets (four words). Each cycle it writes the expa
 48 octets, at the ring's tail and writes to the egress FIFO every complete word at the head, up to
 two words. Each octet 0x7E in the packed stream is a flag, because 0x7E in data is always escaped.
 
-Flush. The scheduler marks a cycle as starved when it issues no core word in it and C is below 512
-octets, and marks every cycle as starved while it is not running (during a tx reset). When the ring
-holds 1 to 15 octets, the last of them a flag, no octets arrive in the cycle and the cycle 12 cycles
-earlier was starved, the packer fills the word with flags and writes it, and returns the number of
-fill flags to the credit counter as a charge. The pipeline from the scheduler to the packer is 12
-cycles, so a frame's last word is filled in the cycle after its last octets arrive exactly when the
-scheduler issued nothing in the cycle after them. A frame issued in that cycle shares the word and
-the closing flag.
+Flush. The scheduler marks a cycle as starved when it issues no core word in it and either C is
+below 512 octets or a tx reset has stopped it (see Line credit). When the ring holds 1 to 15 octets,
+the last of them a flag, no octets arrive in the cycle and the cycle 12 cycles earlier was starved,
+the packer fills the word with flags and writes it, and returns the number of fill flags to the
+credit counter as a charge. The pipeline from the scheduler to the packer is 12 cycles, so a frame's
+last word is filled in the cycle after its last octets arrive exactly when the scheduler issued
+nothing in the cycle after them. A frame issued in that cycle shares the word and the closing flag.
 
 A frame that follows a cycle or more later must not share the word while the line is close to it.
 The egress line starts a frame with two words visible and needs each later word 13.33 ns after the

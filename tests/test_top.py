@@ -239,9 +239,9 @@ SCENARIOS = [
     Scenario("tx_reset_escape_backlog", "tx reset alone inside an all-escape jumbo frame with a backlog behind it",
              ["--jumbo --all-escape --count 6 --gap 40 --seed 83", "--mix --count 8 --gap 4 --seed 84"],
              {**CLOCKS, **ALL_COUNTERS, "soft_reset": "tx", "soft_reset_at_ns": 20000}, controls=("counters",),
-             xfail="the tx reset drain never ends: the packer keeps 2 octets of the aborted frame, which it "
-                   "flushes only when the scheduler is starved, and with a backlog it never is, so frames 4 to 13 "
-                   "stay in the buffer and the run reaches its time limit"),
+             xfail="the drain ends and every stored frame follows, but the counter check takes a frame cut "
+                   "by training as sent, while the scheduler counts the jumbo frame that it was still issuing as "
+                   "an abort: FRAMES_SENT 13 and ABORTS_SENT 1 against 14 and 0"),
     Scenario("spi_reset_edges", "board resets inside SPI transactions: writes and reads across the edge ignored",
              ["--mix --count 30 --gap 2 --seed 75"], {**CLOCKS, **AFTER_EVENT, "spi_reset_at_ns": 6000}),
     Scenario("core_reset_lead", "LEAD written while the core alone is in reset, the first frame after it uses it",
