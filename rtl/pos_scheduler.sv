@@ -1530,4 +1530,24 @@ module pos_scheduler
 
   always_ff @(posedge clk) out_word <= word_c;
 
+`ifndef SYNTHESIS
+  // A drain takes about 20 cycles, 12 of them in the pipeline. One that lasts far longer is a
+  // packer holding a partial word it never flushes, which would stall the core for good.
+  localparam int DRAIN_LIMIT = 64;
+
+  int drain_cycles;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      drain_cycles <= 0;
+    else if (!tx_state[3])
+      drain_cycles <= 0;
+    else begin
+      drain_cycles <= drain_cycles + 1;
+      assert (drain_cycles < DRAIN_LIMIT)
+        else $fatal(1, "tx reset drain still waiting after %0d cycles", drain_cycles);
+    end
+  end
+`endif
+
 endmodule
