@@ -152,7 +152,8 @@ Address  Name                 Type  Reset        Contents
 0x07     ``FILL``             RO    0            buffer fill in words, snapshot at the read
 0x10     ``FRAMES_STORED``    RC    0            frames closed good in the buffer
 0x11     ``FRAMES_SENT``      RC    0            frames sent with FCS and flag
-0x12     ``ABORTS_SENT``      RC    0            frames ended with an abort by the scheduler
+0x12     ``ABORTS_SENT``      RC    0            frames ended with an abort by the scheduler, the
+                                                 frame being issued at a tx reset included
 0x13     ``SEQUENCE_ERRORS``  RC    0            SOF words refused for their sequence number
 0x14     ``LINK_CRC_ERRORS``  RC    0            CHECK or EOF mismatches
 0x15     ``OVERFLOW_DROPS``   RC    0            frames closed or dropped by the overflow policy

@@ -238,10 +238,7 @@ SCENARIOS = [
              controls=("counters",)),
     Scenario("tx_reset_escape_backlog", "tx reset alone inside an all-escape jumbo frame with a backlog behind it",
              ["--jumbo --all-escape --count 6 --gap 40 --seed 83", "--mix --count 8 --gap 4 --seed 84"],
-             {**CLOCKS, **ALL_COUNTERS, "soft_reset": "tx", "soft_reset_at_ns": 20000}, controls=("counters",),
-             xfail="the drain ends and every stored frame follows, but the counter check takes a frame cut "
-                   "by training as sent, while the scheduler counts the jumbo frame that it was still issuing as "
-                   "an abort: FRAMES_SENT 13 and ABORTS_SENT 1 against 14 and 0"),
+             {**CLOCKS, **ALL_COUNTERS, "soft_reset": "tx", "soft_reset_at_ns": 20000}, controls=("counters",)),
     Scenario("spi_reset_edges", "board resets inside SPI transactions: writes and reads across the edge ignored",
              ["--mix --count 30 --gap 2 --seed 75"], {**CLOCKS, **AFTER_EVENT, "spi_reset_at_ns": 6000}),
     Scenario("core_reset_lead", "LEAD written while the core alone is in reset, the first frame after it uses it",
@@ -1336,8 +1333,9 @@ def check_counters(scenario, folder, result, log, expected, raw, times):
                and item not in cut]
     events = {
         "FRAMES_STORED": ([item.eof_ps for item in good + cut], len(uncertain)),
-        "FRAMES_SENT": ([item.received.end_ps for item in good + cut], len(uncertain)),
-        "ABORTS_SENT": ([item.received.end_ps for item in aborted], len(uncertain)),
+        # a frame cut by training counts as sent if its end had been issued, else as an abort
+        "FRAMES_SENT": ([item.received.end_ps for item in good], len(uncertain) + len(cut)),
+        "ABORTS_SENT": ([item.received.end_ps for item in aborted], len(uncertain) + len(cut)),
         "SEQUENCE_ERRORS": (fault_times("--skip-seq", "--replay"), 0),
         "LINK_CRC_ERRORS": (fault_times("--bad-check", "--bad-crc"), 0),
         "OVERFLOW_DROPS": ([], 0),
@@ -1366,6 +1364,13 @@ def check_counters(scenario, folder, result, log, expected, raw, times):
             errors.append(f"{name} {value}, expected {expected_text}")
         elif low != high:
             notes.append(f"{name} {value} of {low} to {high}")
+    sent, aborts = registers.get(("end", "FRAMES_SENT")), registers.get(("end", "ABORTS_SENT"))
+    if cut and sent is not None and aborts is not None and not resets["core"] and not any(
+            write["address"] in (0x11, 0x12) for write in register_writes(result)):
+        least = len(good) + len(aborted) + len(cut)
+        if not least <= sent + aborts <= least + len(uncertain):
+            errors.append(f"FRAMES_SENT and ABORTS_SENT add to {sent + aborts}, the {len(cut)} frames cut by "
+                          f"training counted {sent + aborts - len(good) - len(aborted)} times")
     for name, wanted in (("FILL", 0), ("STATUS", STATUS_IDLE)):
         value = registers.get(("end", name))
         if value is None:
