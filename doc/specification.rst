@@ -47,18 +47,18 @@ File               Line format
 Clocks
 ======
 
-=============  =====================================  =========  ==============================================
-Clock          Source                                 Frequency  Logic
-=============  =====================================  =========  ==============================================
-``rx_eclk``    forwarded clock on PCLKT6_0, ECLKSYNCB 300 MHz    IDDRX2F
-``rx_clk``     CLKDIVF of ``rx_eclk``                 150 MHz    ingress lanes, deskew, decoder, link FIFO write
-``core_clk``   25 MHz oscillator, PLL, VCO 450 MHz/5  90 MHz     link FIFO read, writer, buffer, core,
-                                                                 egress FIFO write
-``reg_clk``    same PLL, VCO 450 MHz/9                50 MHz     SPI, registers, counter snapshots
-``tx_eclk``    framer reference 150 MHz, PLL, VCO    300 MHz    ODDRX2F
+=============  ======================================  =========  ==============================================
+Clock          Source                                  Frequency  Logic
+=============  ======================================  =========  ==============================================
+``rx_eclk``    forwarded clock on PCLKT6_0, ECLKSYNCB  300 MHz    IDDRX2F
+``rx_clk``     CLKDIVF of ``rx_eclk``                  150 MHz    ingress lanes, deskew, decoder, link FIFO write
+``core_clk``   25 MHz oscillator, PLL, VCO 450 MHz/5   90 MHz     link FIFO read, writer, buffer, core,
+                                                                  egress FIFO write
+``reg_clk``    same PLL, VCO 450 MHz/9                 50 MHz     SPI, registers, counter snapshots
+``tx_eclk``    framer reference 150 MHz, PLL, VCO      300 MHz    ODDRX2F
                600 MHz/2
-``tx_clk``     CLKDIVF of ``tx_eclk``                 150 MHz    egress FIFO read, egress line, egress lanes
-=============  =====================================  =========  ==============================================
+``tx_clk``     CLKDIVF of ``tx_eclk``                  150 MHz    egress FIFO read, egress line, egress lanes
+=============  ======================================  =========  ==============================================
 
 The framer reference and the source's forwarded clock are each within 100 ppm of nominal, so any
 two link clocks are within 200 ppm of each other. The oscillator is within 50 ppm. Every pair of
@@ -764,8 +764,9 @@ total                                           1,126 ns
 
 The requirement is 2 µs. The top-level testbench measured a worst first-octet latency of 854 ns
 over 15 frames arriving on an idle line with drifting clocks (scenario ``dr4_idle_line``), and the
-rx unit test measured 147 to 164 ns from the pins to the link FIFO output against the first two
-rows' 160 ns. A frame that starts because it is closed waits for its last word to be fetched and
+rx path's unit test measured 86.7 to 96.7 ns from the pins to the link FIFO write and 33.3 to
+44.4 ns from there to the writer, against the first two rows' 100 ns and 60 ns (the interface
+manual gives the arithmetic). A frame that starts because it is closed waits for its last word to be fetched and
 parsed, about 21 cycles (233 ns) after that word is written, which the rows above do not show. The
 worst latency stayed at 854 ns after the read path and the parse grew by 4 cycles, because the
 worst frame of that scenario starts on the lead and the scheduler holds it until the lead is
@@ -793,7 +794,7 @@ Memory             Blocks  Size
 =================  ======  =================================================
 overflow buffer    96      12,288 x 144
 link FIFO          4       512 x 131
-egress FIFO        8       2 banks of 32 x 129 in 512 x 36 blocks
+egress FIFO        16      2 banks of 32 x 144 in 1,024 x 18 blocks
 counters           0       registers
 =================  ======  =================================================
 
@@ -851,14 +852,14 @@ the halt always does. A drain in which the packer keeps octets with nothing behi
 cycles counts as a drain that never ends.
 
 The model flushes the packer's last partial word when the FIFO level is at most one word, and a
-stopped FIFO reports a level of zero, as the Line credit section states. The Packer section and the
-RTL flush on the scheduler's starved state instead. With that rule the drain never ends while the
-scheduler has frames waiting: a word of one octet issued just before the reset reaches the packer
-after the halt, closes its frame and stays in the ring, so the packer is never empty and the FIFO
-never resumes. This is an open fault of the design. The drain must flush the packer's partial word
-whatever the scheduler's state. The top-level ``backlog`` scenario with a tx soft reset 12 µs into
-traffic (``POS_TB_PLUSARGS="+soft_reset=tx +soft_reset_at_ns=12000"``, at commit af0f9f6) shows it:
-frames 8 to 231 of 232 never reach the line, which sends flags to the end of the run.
+stopped FIFO reports a level of zero. The RTL fills on its own rule instead (Packer section), which
+counts every cycle of a stopped scheduler as starved, so the drain ends as in the model. A fill rule
+that followed the fetch-based starved state alone would never end the drain while frames wait: a
+word of one octet issued just before the reset reaches the packer after the halt, closes its frame
+and stays in the ring, so the packer is never empty and the FIFO never resumes. The
+``STARVED_FLUSH`` switch gives that counterexample, and the top-level scenario
+``tx_reset_escape_backlog`` (a tx reset inside an all-escape jumbo frame with frames queued behind
+it) showed it on the RTL before the fill rule changed and passes since.
 
 Each fault switch below must give a counterexample.
 

@@ -59,15 +59,15 @@ per ring octet. The flush decision was also in that path, so the ring's partial 
 input are registered, and the window is decoded for both the normal step and the jump to a word
 boundary, with the flush selecting between them.
 
-=====  ==================================================  ===========  ============
-Step   Change                                              Stuffer, 1   Packer, 1
-=====  ==================================================  ===========  ============
-1      first version                                       63.7 MHz     121.8 MHz
-2      classifier in three stages, window registers       114.6 MHz    119.0 MHz
-3      predecoded positions, registered flush terms        96.8 MHz     122.7 MHz
-4      classifier in four stages, window for both tails    119.2 MHz    141.3 MHz
-5      one select per element and output octet             128.8 MHz    141.3 MHz
-=====  ==================================================  ===========  ============
+=====  ===================================================  ===========  ============
+Step   Change                                               Stuffer, 1   Packer, 1
+=====  ===================================================  ===========  ============
+1      first version                                        63.7 MHz     121.8 MHz
+2      classifier in three stages, window registers         114.6 MHz    119.0 MHz
+3      predecoded positions, registered flush terms         96.8 MHz     122.7 MHz
+4      classifier in four stages, window for both tails     119.2 MHz    141.3 MHz
+5      one select per element and output octet              128.8 MHz    141.3 MHz
+=====  ===================================================  ===========  ============
 
 Step 3 lost ground because the shift per octet then took in the octet's own escape as well, one
 more adder behind the tail sizes in the same stage. Step 5 changed only the expansion, so the packer figure is that of
