@@ -255,6 +255,72 @@ SCENARIOS = [
               "write0": "60000:02:00000001"}, controls=("scramble",)),
 ]
 
+# credit loop, read path and fill rule
+WORST_LEAD_CLOCKS = {"rx_ppm": -100, "ref_ppm": 100, "osc_ppm": -50, "skew_seed": 9, "skew_max_ps": 1666,
+                     "skew_step_ps": 333}
+
+SCENARIOS += [
+    Scenario("lead_default_plain_jumbo", "DR-17: unescaped jumbo frames cut through at the default lead on an "
+             "idle line, rx slow, tx fast and core slow",
+             ["--length 9216 --escape-share 0 --protocol 0021 --count 2 --gap 1500 --seed 90"],
+             dict(WORST_LEAD_CLOCKS), latency=True,
+             xfail="both frames underrun, aborted on the line after 7,168 and 7,680 of 9,224 octets: the lead "
+                   "counts stored words, but each word written after the start reaches the issue only after the "
+                   "19-cycle read and parse, which the lead does not cover"),
+    Scenario("lead_floor_plain_4000", "DR-17: unescaped 4,000-octet frames cut through at the lead floor on an "
+             "idle line, rx slow, tx fast and core slow",
+             ["--length 4000 --escape-share 0 --protocol 0021 --count 3 --gap 800 --seed 91"],
+             {**WORST_LEAD_CLOCKS, "lead": 20}, latency=True,
+             xfail="all three frames underrun, aborted on the line after 3,072 to 3,584 of 4,008 octets, for the "
+                   "reason of lead_default_plain_jumbo"),
+    Scenario("abort_closed_escaped", "DR-18: clock pulled at the EOF of a 432-octet all-escape frame on an idle "
+             "line, abort on the line within 1 us",
+             ["--length 432 --all-escape --protocol 0021 --count 1 --gap 200 --seed 92", "--mix --count 10 --seed 93"],
+             {**CLOCKS, **AFTER_EVENT, "pull0": "0:28:0:4000:0"}, abort_time=True,
+             xfail="abort on the line 1,256 ns after the last rx edge: the frame is under the lead, starts only "
+                   "when the writer closes it, and its doubled octets go out ahead of the abort"),
+    Scenario("abort_closed_plain", "DR-18: clock pulled at the EOF of a 432-octet unescaped frame on an idle "
+             "line, abort on the line within 1 us",
+             ["--length 432 --escape-share 0 --protocol 0021 --count 1 --gap 200 --seed 94",
+              "--mix --count 10 --seed 95"],
+             {**CLOCKS, **AFTER_EVENT, "pull0": "0:28:0:4000:0"}, abort_time=True),
+]
+
+# A tx reset at 16 instants 78 ns apart, which together span the issue of one 1,500-octet frame
+# in a backlog, so that the reset meets the packer with many residual lengths.
+TX_RESET_BACKLOG_PARTS = ["--jumbo --all-escape --count 2 --seed 96", "--length 1500 --count 24 --seed 97"]
+SCENARIOS += [
+    Scenario(f"tx_reset_instant_{index:02d}", "DR-19: tx reset alone in a backlog of 1,500-octet frames, "
+             f"instant {index} of 16, waiting frames sent within 50 us",
+             TX_RESET_BACKLOG_PARTS,
+             {**CLOCKS, "soft_reset": "tx", "soft_reset_at_ns": 36000 + 78 * index}, limit_us=400,
+             controls=("tx_resume",))
+    for index in range(16)
+]
+
+SCENARIOS += [
+    Scenario("tx_reset_lengths_backlog", "DR-20, DR-23: backlog of unescaped 156-, 36-, 300- and 1,500-octet "
+             "frames held by a 100 us tx reset, sent at full line rate",
+             ["--length 156 --escape-share 0 --protocol 0021 --count 150 --seed 98",
+              "--length 36 --escape-share 0 --protocol 0021 --count 200 --seed 99",
+              "--length 300 --escape-share 0 --protocol 0021 --count 60 --seed 100",
+              "--length 1500 --escape-share 0 --protocol 0021 --count 12 --seed 101"],
+             {**CLOCKS, "soft_reset": "tx", "soft_reset_at_ns": 1000, "soft_reset_ns": 100000},
+             full_line=True),
+    Scenario("lead_60_pull", "DR-21: LEAD 60, clock pulled inside an unescaped jumbo frame on an idle line, "
+             "abort on the line within 1 us",
+             ["--length 9216 --escape-share 0 --protocol 0021 --count 1 --gap 200 --seed 102",
+              "--mix --count 10 --seed 103"],
+             {**CLOCKS, **AFTER_EVENT, "lead": 60, "pull0": "0:300:3:4000:0"}, abort_time=True,
+             xfail="abort on the line 1,091 ns after the last rx edge: at LEAD 60 the line runs more than 1 us "
+                   "behind the writer, so the LEAD range of the interface manual breaks the abort limit"),
+    Scenario("tx_reset_escape_short", "DR-23: back-to-back 40-octet all-escape frames held by a 40 us tx reset, "
+             "sent at full line rate",
+             ["--length 40 --all-escape --count 300 --seed 104", "--mix --all-escape --count 12 --seed 105"],
+             {**CLOCKS, "soft_reset": "tx", "soft_reset_at_ns": 1000, "soft_reset_ns": 40000},
+             full_line=True),
+]
+
 LONG_SCENARIOS = [
     Scenario("long_backlog", "DR-1: full-length backlog of shortest, unescaped jumbo and all-escape frames",
              ["--jumbo --all-escape --count 12 --seed 50", "--shortest-b2b --count 20000 --seed 51",
@@ -645,6 +711,18 @@ def apply_windows(expected, events, pulls, stops, raws=()):
     return windows
 
 
+def sent_prefix(item):
+    """Octets at the head of a frame that reached the line as they were due."""
+    if item.received is None:
+        return 0
+    sent = 0
+    for got, due in zip(item.received.escaped, item.escaped):
+        if got != due:
+            break
+        sent += 1
+    return sent
+
+
 def window_errors(expected):
     """A frame lost or aborted around an event must not lie before a frame that had already left
     the line before that event, and a tx reset takes no more than was issued ahead of the line."""
@@ -671,6 +749,8 @@ def window_errors(expected):
     if tx_affected:
         first, last = tx_affected[0].ordinal, tx_affected[-1].ordinal
         span = sum(len(item.escaped) + 1 for item in expected if first <= item.ordinal < last)
+        # the part of the first frame that was on the line before the reset cut it was not ahead of it
+        span -= sent_prefix(tx_affected[0]) if first < last else 0
         if span > TX_RESET_REACH_OCTETS:
             errors.append(f"tx reset took frames {first} to {last}, {span} line octets, "
                           f"more than the {TX_RESET_REACH_OCTETS} issued ahead of the line")
@@ -1377,6 +1457,31 @@ def check_counters(scenario, folder, result, log, expected, raw, times):
     return errors, notes
 
 
+# frames waiting in the buffer at the release of a tx reset are on the line within this time
+TX_RESUME_LIMIT_PS = 50_000_000
+
+
+def check_tx_resume(result, expected):
+    """Frames that waited in the buffer through a tx reset are sent, the last within 50 us of the
+    release."""
+    errors, notes = [], []
+    resets = [(start, end) for kind, start, end in result["events"] if kind == "soft_reset_tx"]
+    if not resets:
+        return ["no tx reset in the run"], notes
+    for start, end in resets:
+        waiting = [item for item in expected if item.sof_ps < end and item.received is not None
+                   and item.outcome == "whole" and item.received.start_ps > end]
+        if not waiting:
+            errors.append(f"no frame waited for the tx reset released at {end} ps")
+            continue
+        last = max(item.received.end_ps for item in waiting)
+        notes.append(f"{len(waiting)} waiting frames sent, the last {(last - end) / 1e6:.1f} us after the release")
+        if last - end > TX_RESUME_LIMIT_PS:
+            errors.append(f"the last of {len(waiting)} frames waiting at the tx reset release ended on the line "
+                          f"{(last - end) / 1e6:.1f} us after it, not within 50 us")
+    return errors, notes
+
+
 def control_checks(scenario, folder, traffic, result, log, expected, raw, times, changes):
     errors, notes = [], []
     lengths = {index: len(frame["payload"]) for index, frame in enumerate(parse_link(traffic.with_suffix(".link")))}
@@ -1387,6 +1492,7 @@ def control_checks(scenario, folder, traffic, result, log, expected, raw, times,
         "lead_after_reset": lambda: check_lead_after_reset(result, expected, lengths),
         "counters": lambda: check_counters(scenario, folder, result, log, expected, raw, times),
         "scramble": lambda: (check_scramble(changes, times) if changes else ["no change of SCRAMBLE in the run"], []),
+        "tx_resume": lambda: check_tx_resume(result, expected),
     }
     for name in scenario.controls:
         found, said = checks[name]()
@@ -1898,6 +2004,28 @@ def test_scramble_switch_check_catches_faults(posmodel):
     assert any("no line word boundary" in error for error in errors), errors
     _, errors = judge(128 * word, times[word] - 1_500_000)
     assert any("not within 1 us" in error for error in errors), errors
+
+
+def test_tx_reset_reach_check():
+    """A tx reset may take the rest of the frame it cuts on the line and what was issued behind it,
+    never a frame beyond the credit window."""
+    reset = ("soft_reset_tx", 10_000_000, 30_000_000, lambda item: True)
+
+    def frames(outcomes, sent):
+        items = []
+        for ordinal, outcome in enumerate(outcomes):
+            item = Expected(ordinal, "ok", bytes([ordinal]) * 1589, sof_ps=ordinal * 1_000_000, eof_ps=0,
+                            tolerance="may-abort", outcome=outcome, windows=[reset])
+            if outcome == "abort":
+                item.received = LineFrame("abort", item.escaped[:sent] + b"\x2b" * 40, 0, 0, 9_000_000, 31_000_000)
+            elif outcome == "whole":
+                item.received = LineFrame("ok", item.escaped, 0, 0, 40_000_000, 41_000_000)
+            items.append(item)
+        return items
+
+    assert not window_errors(frames(["abort", "dropped", "whole"], 949))
+    assert window_errors(frames(["abort", "dropped", "whole"], 300))
+    assert window_errors(frames(["abort", "dropped", "dropped", "whole"], 1500))
 
 
 def test_limit_checks_catch_planted_faults(tmp_path):
