@@ -3,9 +3,13 @@ Design review
 =============
 
 The architecture was reviewed before design work by working concrete cases through it and
-recomputing its budgets. A second reading of the plan added DR-13 to DR-16. The specification carries
-every fix below. The last column names the test or run that covers the finding, and says so where
-it does not exist yet.
+recomputing its budgets. A second reading of the plan added DR-13 to DR-16, and the specification
+carries the fixes of DR-1 to DR-16. DR-17 to DR-28 come from a review of the specification and the
+requirements alone, made after the credit loop, the buffer read path, the egress FIFO and the fill
+rule had changed. Each of these rows names the rule and section it concerns, and its Fix column
+says whether the finding is open, fixed or unfounded. The last column names the test or run that
+covers the finding, and says so where it does not exist yet. The figures of DR-17 to DR-28 are from
+``tests/test_top.py`` at commit a87b3fc, whose RTL is that of commit ca8fcc9.
 
 .. list-table::
    :header-rows: 1
@@ -124,3 +128,119 @@ it does not exist yet.
      - serious (later change)
      - The mode is stored in bit 14 of each frame's prefix length and the core follows that bit.
      - FCS mode change with a full buffer, at the FCS-16 change. Not built yet.
+   * - DR-17
+     - An unescaped 9,216-octet frame is cut through at the default lead of 28 words on an idle
+       line. The lead counts stored words, but each word written after the start reaches the issue
+       only after the 19-cycle buffer read and parse, which the lead does not cover, so the line
+       runs dry (Scheduler, Start rule, and Sizes, Cut-through lead). The finding puts the floor at
+       about 36 words.
+     - serious
+     - Open. Raise the floor and the default, or count the lead on parsed words, and derive it with
+       the read and parse.
+     - Top-level ``lead_default_plain_jumbo`` and ``lead_floor_plain_4000`` are expected failures.
+       At ``LEAD`` 28 both jumbo frames were aborted after 7,168 and 7,680 of 9,224 line octets, and
+       at ``LEAD`` 20 three 4,000-octet frames after 3,072 to 3,584 of 4,008. ``dr10_lead_floor``
+       passes at the floor with payloads of 5 % escapes.
+   * - DR-18
+     - With the buffer empty the clock is pulled at the EOF word of a 432-octet all-escape frame.
+       Its 340 stored octets are under the lead, so the frame starts only when the writer closes
+       it, and its 677 line octets go out ahead of the abort (Loss of the ingress link, and Sizes,
+       Abort on loss). The specification derives only the cut-through case.
+     - serious
+     - Open. State the bound on the line with its escape condition, or derive and bound the
+       closed-start case.
+     - Top-level ``abort_closed_escaped`` is an expected failure, abort on the line 1,256 ns after
+       the last rx edge. ``abort_closed_plain``, the same cut with no escapes, passes at 976 ns.
+   * - DR-19
+     - A tx reset comes while a frame is issued and frames wait. Under the Line credit wording the
+       drain waits for an empty packer, which fills a partial word only when it ends in a flag, so
+       a residual that ends in frame data never drains (Line credit, Tx reset, Packer, Flush, and
+       the reset table).
+     - serious
+     - Fixed in the RTL, text open. After the halt the scheduler issues an abort word for an open
+       frame without a credit check, so the residual ends in a flag and is filled during the
+       drain. The Line credit and Egress FIFO sections, the reset table and Model checking still
+       describe the drain differently.
+     - Top-level ``tx_reset_instant_00`` to ``tx_reset_instant_15`` (resets 78 ns apart across most
+       of the issue of one 1,500-octet frame in a backlog) pass, each sending its 15 or 16 waiting frames
+       within 37 µs of the release. On the RTL of commit a37c9a4 all 16 lose every frame behind
+       the reset. The packer residual at each reset was not observed.
+   * - DR-20
+     - A closed frame issues its first word only when all its words are read or the 22-word
+       prefetch queue is full. If those 22 words were the reads outstanding, only 3 parsed words
+       would be ahead, and a backlog of 80- to 1,500-octet frames would leave the line idle between
+       frames (Scheduler, Start rule, against Sizes, Line and core rates).
+     - none
+     - Unfounded in the RTL. The queue's meaning is left for DR-28.
+     - Top-level ``tx_reset_lengths_backlog`` passes. A backlog of unescaped 156-, 36-, 300- and
+       1,500-octet frames held by a tx reset went out with one flag between frames in all 383
+       backlogged pairs, 7.27, 26.6, 3.88 and 0.80 frames per µs.
+   * - DR-21
+     - ``LEAD`` accepts 20 to 1,023 words, but by the specification's own lag the abort reaches the
+       line within 1 µs only up to about 49 words (interface manual, Registers, and Sizes, Abort on
+       loss).
+     - minor
+     - Open. Narrow the range to what meets both the underrun and the abort limits, or give the
+       abort bound against the lead.
+     - Top-level ``lead_60_pull`` is an expected failure. At ``LEAD`` 60 a clock pulled inside an
+       unescaped jumbo frame on an idle line put the abort on the line 1,091 ns after the last rx
+       edge.
+   * - DR-22
+     - The ceiling of 950 octets on the credit window leaves no room for the 211 ns read and parse
+       of the abort word. Recomputed, the abort limit allows about 790 octets with the 89 ns monitor
+       and 718 with 150 ns, against the window of 768 (Sizes, Line credit window).
+     - minor
+     - Open. The window still meets the rate floor.
+     - None written. An escape-dense frame long enough to make the scheduler credit-bound, cut by a
+       pull, would show it.
+   * - DR-23
+     - No word is to be filled with flags while frames wait, but that holds only while the
+       scheduler is credit-bound. After a tx reset C restarts at 0 with frames waiting, and a cycle
+       without an issue is then starved (Packer, Flush).
+     - minor
+     - Unfounded in the RTL for the traffic run.
+     - Top-level ``tx_reset_lengths_backlog`` and ``tx_reset_escape_short`` (300 40-octet and 12
+       mixed all-escape frames behind a tx reset) pass with no idle octet in 383 and 221
+       backlogged pairs. A fill would show as flags between them. The testbench assertion on
+       fill words that the finding proposes is not written.
+   * - DR-24
+     - Three terms of the 512-octet fill limit are asserted, not derived: 200 ns from the starved
+       cycle to the line, 61 octets of unreturned reads (up to 75 with the read register and a
+       metastable cycle) and 72 octets of pending refunds. The credit model has the old fill
+       condition and checks no underrun (Packer, Flush).
+     - minor
+     - Open. By the finding's own counts the sum still keeps its margin.
+     - None written.
+   * - DR-25
+     - The credit loop of about 35 cycles is not broken down, and the window is checked against
+       back-to-back shortest good frames only. Shortest aborted frames reserve 34 octets for 22
+       and need about 722 of the 768 (Sizes, Line credit window).
+     - minor
+     - Open. Give the loop by stage and the aborted case.
+     - None written.
+   * - DR-26
+     - The restore of C after a tx reset is exact only if no flush charge or refund lands after C
+       is cleared, and the charge latency is not given. A late charge leaves C up to 15 octets high
+       for good, and repeated tx resets add up (Line credit, Tx reset).
+     - minor
+     - Open in the text.
+     - The credit model checks the count of C across one tx reset with the latencies it models. A
+       top-level run of 100 tx resets with C checked every cycle is not written.
+   * - DR-27
+     - The lead floor rounds down. 17 + 1 + 2 words and 0.12 words of clock tolerance make 20.12,
+       so the floor is 21 words (Sizes, Cut-through lead).
+     - minor
+     - Open, and overtaken by DR-17.
+     - ``lead_floor_plain_4000`` (DR-17).
+   * - DR-28
+     - Unclear or stale text: the monitor time (150 ns in Loss of the ingress link, 89 ns in Abort
+       on loss), the two timings of Abort and discard, the stopped egress FIFO's level of zero and
+       the fate of the packer's writes to it, the egress FIFO blocks in FIFOs and memories (8
+       against 16), the prefetch queue's entries against its reads, the egress FIFO's edge count,
+       whether words with no valid octets are issued, the fill one cycle later than stated, and the
+       Latency paragraph, whose 34 cycles already hold the read and parse and whose figures name
+       no run after the change.
+     - minor
+     - Open.
+     - None written. A unit test of a length error on the frame after a 3-word frame on an idle
+       line is proposed for the words with no valid octets.

@@ -79,7 +79,8 @@ corrupt link word   the corrupt word, up to the first fall of ``stop_p`` after i
 core reset,         every frame that starts before the first fall of ``stop_p`` after the
 board reset         release
 tx reset            frames that start before 1 µs after the reset, at most 960 line octets of
-                    them (the credit window, the packer ring and the words in flight)
+                    them (the credit window, the packer ring and the words in flight), not
+                    counting the head of the first one that reached the line before the cut
 pulled frame        the frame the pull cut must be aborted or missing, never whole
 ==================  ===========================================================================
 
@@ -414,6 +415,89 @@ Not covered here:
   rest being sent into the lost link as the source spent its allowance after stop. The one abort
   on the line carried damaged octets and no frame left with an FCS over damage. The specification
   gives no limit on skew drift after training, so this trial is not a scenario.
+
+
+Credit loop, read path and fill rule
+====================================
+
+These scenarios take the findings DR-17 to DR-23 of the design review table, which come from a
+review of the specification and the requirements after the credit loop, the buffer read path and
+the fill rule changed. They use the checks above and one more. In a scenario with
+``tx_resume``, at least one frame whose SOF came before the release of the tx reset must reach the
+line after it, and the last such frame must have ended on the line within 50 µs of the release.
+
+Frames with no escapes are made with ``linkgen.py --escape-share 0 --protocol 0021``. The lead
+scenarios run the rx clock 100 ppm slow, the reference 100 ppm fast and the oscillator 50 ppm
+slow. A pull here has no runt pulses, so its abort time counts from the last regular rx edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 38 14 32
+
+   * - Scenario
+     - Traffic and stimulus
+     - Covers
+     - State
+   * - lead_default_plain_jumbo
+     - two unescaped jumbo frames, each on an idle line, at the default ``LEAD`` of 28 words
+     - DR-17
+     - expected failure: both frames underrun, aborted after 7,168 and 7,680 of their 9,224 line
+       octets
+   * - lead_floor_plain_4000
+     - three unescaped 4,000-octet frames, each on an idle line, at ``LEAD`` 20
+     - DR-17, DR-27
+     - expected failure: all three underrun, aborted after 3,072 to 3,584 of 4,008 line octets
+   * - abort_closed_escaped
+     - a 432-octet all-escape frame on an idle line, the clock pulled for 4 µs at the first bit of
+       its EOF word, then 10 mixed frames after retraining; abort time
+     - DR-18
+     - expected failure: 340 octets stored, 677 line octets, abort on the line 1,256 ns after the
+       last rx edge
+   * - abort_closed_plain
+     - the same with an unescaped payload
+     - DR-18
+     - passing: abort on the line 976 ns after the last rx edge
+   * - tx_reset_instant_00 to tx_reset_instant_15
+     - two all-escape jumbo frames, then 24 frames of 1,500 octets queued behind them; a tx reset
+       36 µs into traffic plus 78 ns times the scenario's number, so that the 16 resets span
+       1.17 µs of the 1.3 µs issue of one 1,500-octet frame; ``tx_resume``
+     - DR-19
+     - passing: the frame on the line is cut, and in 7 of the 16 the frame behind it is lost too.
+       The 15 or 16 waiting frames end on the line 34.9 to 36.5 µs after the release
+   * - tx_reset_lengths_backlog
+     - 150 frames of 156 octets, 200 of 36, 60 of 300 and 12 of 1,500, all unescaped, sent while
+       the tx side is held in reset for 118 µs; full line
+     - DR-20, DR-23
+     - passing: no idle octet in 383 backlogged pairs, 7.27, 26.6, 3.88 and 0.80 frames per µs
+   * - lead_60_pull
+     - ``LEAD`` 60, an unescaped jumbo frame on an idle line, the clock pulled for 4 µs in its word
+       300, then 10 mixed frames after retraining; abort time
+     - DR-21
+     - expected failure: abort on the line 1,091 ns after the last rx edge
+   * - tx_reset_escape_short
+     - 300 all-escape 40-octet frames and 12 mixed all-escape frames, sent while the tx side is
+       held in reset for 58 µs; full line
+     - DR-23
+     - passing: no idle octet in 221 backlogged pairs
+
+The tx reset scenarios cannot place a reset on a chosen core cycle. The reset is written over SPI
+and its bit takes effect on a ``reg_clk`` edge, so the 16 instants, 78 ns apart, each fall on a
+different edge and core cycle but not on every core cycle of the frame's issue. The testbench does
+not report the packer residual at the reset, so which residual lengths the 16 instants met is not
+known. On the RTL of commit a37c9a4 the
+same 16 scenarios failed, each losing every frame behind the reset, which shows that they catch the
+drain fault.
+
+Frames longer than the credit window make the reach check of the tx reset count part of a frame
+that was already on the line. The check now subtracts the head of the first lost or cut frame that
+reached the line as it was due. ``test_tx_reset_reach_check`` passes a cut after 949 of 1,590 line
+octets followed by one lost frame, and fails a cut after 300 octets and a cut followed by two lost
+frames. Before that change 7 of the 16 instant scenarios failed the check with 1,590 octets.
+
+Not run: the testbench assertion of DR-23 on fill words written while a closed frame waits (the
+full line check sees only fills between frames of the backlog), 100 tx resets with C checked
+every cycle (DR-26), an escape-dense credit-bound frame cut by a pull (DR-22), and the unit test
+of DR-28 on words with no valid octets.
 
 
 Results

@@ -286,8 +286,8 @@ SCENARIOS += [
              {**CLOCKS, **AFTER_EVENT, "pull0": "0:28:0:4000:0"}, abort_time=True),
 ]
 
-# A tx reset at 16 instants 78 ns apart, which together span the issue of one 1,500-octet frame
-# in a backlog, so that the reset meets the packer with many residual lengths.
+# A tx reset at 16 instants 78 ns apart, which together span most of the issue of one 1,500-octet
+# frame in a backlog, so that the reset meets the packer with many residual lengths.
 TX_RESET_BACKLOG_PARTS = ["--jumbo --all-escape --count 2 --seed 96", "--length 1500 --count 24 --seed 97"]
 SCENARIOS += [
     Scenario(f"tx_reset_instant_{index:02d}", "DR-19: tx reset alone in a backlog of 1,500-octet frames, "
