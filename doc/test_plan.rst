@@ -494,6 +494,13 @@ reached the line as it was due. ``test_tx_reset_reach_check`` passes a cut after
 octets followed by one lost frame, and fails a cut after 300 octets and a cut followed by two lost
 frames. Before that change 7 of the 16 instant scenarios failed the check with 1,590 octets.
 
+The states above are from ``POS_TB_JOBS=2 POS_TB_PARALLEL=2 python3 -m pytest -q -rxX -p
+no:cacheprovider tests/test_top.py`` at commit a87b3fc, whose RTL is that of commit ca8fcc9: 63
+passed, 5 expected failures (the four above and ``tx_reset_escape_backlog``) and the 7 long
+scenarios skipped, in 353 s with the testbench already built. Each new scenario took 8 to 13 s.
+On the RTL of commit a37c9a4 the ``tx_resume`` check failed in all 16 instant scenarios, with no
+frame sent after the release.
+
 Not run: the testbench assertion of DR-23 on fill words written while a closed frame waits (the
 full line check sees only fills between frames of the backlog), 100 tx resets with C checked
 every cycle (DR-26), an escape-dense credit-bound frame cut by a pull (DR-22), and the unit test
