@@ -106,17 +106,15 @@ there, a 16-way prefix behind the head multiplexer, is mapped by Yosys as a chai
 length follows the slowest logic elsewhere in the same netlist. On the write side it runs at the
 core clock and off the line's path.
 
-The same mapping made the write-side search 14 LUT levels deep in the full netlist, the deepest
-core path of the FIFO, because ABC chains the prefix when the netlist's critical path (the
-scheduler's, 14.1 levels) leaves room. The search is therefore split around a write stage. In the
-cycle in which the FIFO takes a word from the packer, it registers the bank word and, for each of
-the groups of octets 0 to 3, 4 to 7, 8 to 11 and 12 to 14, the flags seen from the start of the
-group. In the next cycle the word is written to its block with each flag bit formed from its own
-group bit and the last bit of each earlier group, at most four inputs. The bank pointers cross
-from that second edge, so the tx side never sees a pointer before its word is written. The stage
-costs 300 registers and one core cycle (11.1 ns) of latency. In ``make synth`` at commit c2c935f,
-``tools/netlist_depth.py`` gives 6 levels for the deepest core endpoints of the FIFO, the group
-flags and the read pointer decode (``runs/ooc_tx.rst``).
+The write-side search is one step, a running OR of the 0x7E compares of octets 0 to 14 behind
+the bank multiplexer. A word is written to its block, with its flags, on the core edge on which the
+FIFO takes it from the packer, and the bank's gray pointer counts it on that same edge, so the tx
+side never sees a pointer before its word is written. ABC maps the running OR as a chain as long
+as the netlist's critical path allows. In ``make synth`` at commit 93dd082,
+``tools/netlist_depth.py`` gives 10 LUT levels from the packer's word register to the flag bits of
+the last block of each bank (``DIA17``), the deepest ``clk_core`` endpoint of the image, where the
+next units reach 8. The full-size place and route of ``runs/full_pnr.rst`` is not limited on
+``clk_core`` by this path.
 
 A two-word step changes two bits of a gray pointer, and a synchronizer that catches one of them
 can see a pointer beyond the words written. The FIFO therefore crosses one 6-bit gray pointer per
@@ -148,8 +146,8 @@ before, and in the cycle in which it arrives the FIFO shows what follows the rea
 the same cycle and a check would add a LUT level to that path. The egress line takes a head only
 from the registered look at ``rd_valid``, and ``tb_tx_line`` fails on any read without it.
 
-A write reaches the tx side in four ``tx_clk`` edges after the write stage: the synchronizer
-(two), the decode register and the pointer compares. The block read behind a newly visible head is
+A write reaches the tx side in four ``tx_clk`` edges after the core edge that writes it: the
+synchronizer (two), the decode register and the pointer compares. The block read behind a newly visible head is
 made on the third of these edges, two edges after the pointer was first sampled, so it never races
 the write. The model returns unknown bits for a read less than 1 ns before or after a write of the
 same word.
@@ -263,7 +261,6 @@ Latency
 ========================================  ============  =========================================
 Step                                      tx cycles     Register
 ========================================  ============  =========================================
-write stage                               1 core cycle  ``stage_word``, ``stage_flags``
 write pointer synchronizer                2             ``wr_ptr_sync``
 decode and pointer compares               2             ``wr_bank*_tx``, ``at_read``/``at_next``
 look stage                                1             ``look_*``
@@ -275,45 +272,42 @@ ODDRX2F to the first bit                  about 1.5     ODDRX2F internal registe
 ========================================  ============  =========================================
 
 In ``tb_tx_path`` a two-word frame written one word per core cycle on an idle line leaves its
-first bit 98.5 ns (Verilator, seeds 1, 2 and 77) after the core edge that writes its first word.
-The second word is needed by the start rule and is written 11.1 ns after the first. Before the
-write stage the same check gave 85.1 ns, and before the read request was registered 80.6 ns. The
-write stage adds one core cycle, and the rest of the difference is the phase at which the frame
-meets the tx cycles. The specification's budget for the egress FIFO, start rule, scrambler and
-lanes is 115 ns.
+first bit 85.1 ns (commit 93dd082, Verilator, seeds 1, 2 and 77) after the core edge that writes
+its first word. The second word is needed by the start rule and is written 11.1 ns after the
+first. The specification's budget for the egress FIFO, start rule, scrambler and lanes is 115 ns.
 
 
 Resources and timing
 ====================
 
-Yosys (``synth_ecp5 -nowidelut``) on the whole ``pos_tx_path`` gives 1,069 LUT4, 29 CCU2C,
-961 TRELLIS_FF, 16 DP16KD and 17 ODDRX2F at commit c2c935f. With four PDPW16KD per bank and no
-write stage it gave 1,092 LUT4 and 659 TRELLIS_FF, and with inferred blocks 1,063 LUT4, 945
-TRELLIS_FF and 8 DP16KD. The customer's estimate for the egress lanes and elastic FIFO is 4,000
-LUTs and 4 block RAMs. The specification raised the FIFO to 8 blocks for its two banks, and the
-18-bit ports of the blocks now take 16.
+Yosys (``synth_ecp5 -nowidelut``) on the whole ``pos_tx_path`` gives 1,089 LUT4, 29 CCU2C,
+659 TRELLIS_FF, 16 DP16KD and 17 ODDRX2F at commit 93dd082. The customer's estimate for the
+egress lanes and elastic FIFO is 4,000 LUTs and 4 block RAMs. The specification raised the FIFO to
+8 blocks for its two banks, and the 18-bit ports of the blocks take 16.
 
 =====================  ============  ==========  ===  ==========================================
 Unit                   TRELLIS_COMB  TRELLIS_FF  EBR  Fmax MHz out of context, seeds 1/2
 =====================  ============  ==========  ===  ==========================================
-``pos_egress_fifo``    711           451         16   core 210.0 / 206.9, tx 253.9 / 279.3
+``pos_egress_fifo``    735           149         16   core 217.5 / 218.2, tx 216.5 / 259.1
 ``pos_egress_line``    231           317         0    280.9 / 262.1
-``pos_tx_path``        1,203         675         8    core 269.5 / 253.4, tx 219.8 / 215.9
+``pos_tx_path``        1,204         675         16   core 222.4 / 225.5, tx 208.2 / 234.7
 =====================  ============  ==========  ===  ==========================================
 
-The ``pos_tx_path`` row and the probe figures below are from the FIFO with PDPW16KD blocks and no
-write stage, and were not run again. The ``pos_tx_path`` run replaces the lanes by a stand-in with the same fabric register,
-because nextpnr packs an ODDRX2F only onto a constrained pin. The scrambler was not changed and
-keeps its earlier figures, 171 TRELLIS_COMB, 129 TRELLIS_FF and 503.8 to 507.9 MHz. With
-``pos_clocks``, the real pins and a core-side word source (``tb/unit/tb_tx_probe.sv``), ``clk_tx``
-reaches 242.6 and 256.3 MHz on seeds 1 and 2 against its 150 MHz. ``runs/ooc_tx.rst`` gives the
-commands and the paths.
+The FIFO and ``pos_tx_path`` rows are from commit 93dd082 with nextpnr's HeAP placer, because the
+static placer of the project's out-of-context script did not finish on the FIFO. The line's row is
+from the static placer at commit 3e7156b. The ``pos_tx_path`` run replaces the lanes by a stand-in
+with the same fabric register, because nextpnr packs an ODDRX2F only onto a constrained pin. The
+scrambler was not changed and keeps its earlier figures, 171 TRELLIS_COMB, 129 TRELLIS_FF and 503.8
+to 507.9 MHz. With ``pos_clocks``, the real pins and a core-side word source
+(``tb/unit/tb_tx_probe.sv``), ``clk_tx`` reaches 242.6 and 256.3 MHz on seeds 1 and 2 against its
+150 MHz. That probe had the FIFO of PDPW16KD blocks and was not run again.
+``runs/ooc_tx.rst`` gives the commands and the paths.
 
 Cells of the tx domain
 ----------------------
 
 The tx domain holds the FIFO's read side, the egress line, the scrambler and the lanes. The totals
-are from one synthesis of ``pos_tx_path`` at commit c2c935f, with each LUT counted in the domain of
+are from one synthesis of ``pos_tx_path`` at commit 93dd082, with each LUT counted in the domain of
 the registers and block ports that it feeds (one LUT feeds both and is counted in tx, and the LUTs
 of the core-side outputs are counted in core). The line, the scrambler and the lanes are from their
 own synthesis, and the FIFO's read side is the rest of the domain.
@@ -321,17 +315,19 @@ own synthesis, and the FIFO's read side is the rest of the domain.
 =====================================  ======  ======  =====  ===============================
 Unit                                   LUT4    CCU2C   FF     Other
 =====================================  ======  ======  =====  ===============================
-egress FIFO, read side                 213     10      96     port B of 16 DP16KD
+egress FIFO, read side                 209     10      96     port B of 16 DP16KD
 egress line                            215     5       317
 scrambler                              170     0       129
 lanes                                  64      0       64     17 ODDRX2F
-tx domain in all                       662     15      606
-egress FIFO, write side (core)         406     14      355    port A of 16 DP16KD
+tx domain in all                       658     15      606
+egress FIFO, write side (core)         431     14      53     port A of 16 DP16KD
 =====================================  ======  ======  =====  ===============================
 
 Most of the FIFO's read side is the head multiplexer (144 LUTs). Most of the line's registers are
-the look stage and the word register, 128 bits each, and the scrambler's are its output word. Most
-of the write side's registers are the write stage, 2 x 149 bits.
+the look stage and the word register, 128 bits each, and the scrambler's are its output word. The
+write side's registers are its pointers and the synchronizers of the read pointer and the reset.
+Most of its LUTs are the bank multiplexers and the flag search in front of the
+blocks' data inputs.
 
 
 Verification
@@ -377,7 +373,7 @@ requires each to be caught, lints every unit with ``-Wall`` and checks that Yosy
 16 DP16KD, each 18 bits wide on both ports with the port B output register and no write on port
 B, and infers no other block or distributed RAM. Among the planted faults are a head bank that
 ignores the read of the cycle, a bank read addressed at its next word a cycle late, a valid head
-after two reads in a row, a two-word flag taken from one compare, group flags that are not a
-prefix, a second flag that cancels the first, the group before ignored, the low byte enable tied
-off, two read address bits swapped and the write stage's banks swapped, each caught by
-``tb_tx_fifo``, and a line that reads without a valid head, caught by ``tb_tx_line``.
+after two reads in a row, a two-word flag taken from one compare, flags that are not a prefix, a
+second flag that cancels the first, the low byte enable tied off, two read address bits swapped
+and bank 1 written with the later word whatever the write pointer (``write_banks_swapped``), each
+caught by ``tb_tx_fifo``, and a line that reads without a valid head, caught by ``tb_tx_line``.
