@@ -113,8 +113,8 @@ side never sees a pointer before its word is written. ABC maps the running OR as
 as the netlist's critical path allows. In ``make synth`` at commit 93dd082,
 ``tools/netlist_depth.py`` gives 10 LUT levels from the packer's word register to the flag bits of
 the last block of each bank (``DIA17``), the deepest ``clk_core`` endpoint of the image, where the
-next units reach 8. The full-size place and route of ``runs/full_pnr.rst`` is not limited on
-``clk_core`` by this path.
+next units reach 8. The full-size place and route of that commit, recorded in
+``runs/full_pnr.rst``, is not limited on ``clk_core`` by this path.
 
 A two-word step changes two bits of a gray pointer, and a synchronizer that catches one of them
 can see a pointer beyond the words written. The FIFO therefore crosses one 6-bit gray pointer per
@@ -147,10 +147,10 @@ the same cycle and a check would add a LUT level to that path. The egress line t
 from the registered look at ``rd_valid``, and ``tb_tx_line`` fails on any read without it.
 
 A write reaches the tx side in four ``tx_clk`` edges after the core edge that writes it: the
-synchronizer (two), the decode register and the pointer compares. The block read behind a newly visible head is
-made on the third of these edges, two edges after the pointer was first sampled, so it never races
-the write. The model returns unknown bits for a read less than 1 ns before or after a write of the
-same word.
+synchronizer (two), the decode register and the pointer compares. The block read behind a newly
+visible head is made on the third of these edges, two edges after the pointer was first sampled,
+so it never races the write. The model returns unknown bits for a read less than 1 ns before or
+after a write of the same word.
 
 Reset
 -----
@@ -290,18 +290,18 @@ Unit                   TRELLIS_COMB  TRELLIS_FF  EBR  Fmax MHz out of context, s
 =====================  ============  ==========  ===  ==========================================
 ``pos_egress_fifo``    735           149         16   core 217.5 / 218.2, tx 216.5 / 259.1
 ``pos_egress_line``    231           317         0    280.9 / 262.1
-``pos_tx_path``        1,204         675         16   core 222.4 / 225.5, tx 208.2 / 234.7
+``pos_tx_path``        1,204         675         16   core 241.6 / 235.9, tx 227.0 / 218.5
 =====================  ============  ==========  ===  ==========================================
 
-The FIFO and ``pos_tx_path`` rows are from commit 93dd082 with nextpnr's HeAP placer, because the
-static placer of the project's out-of-context script did not finish on the FIFO. The line's row is
-from the static placer at commit 3e7156b. The ``pos_tx_path`` run replaces the lanes by a stand-in
-with the same fabric register, because nextpnr packs an ODDRX2F only onto a constrained pin. The
-scrambler was not changed and keeps its earlier figures, 171 TRELLIS_COMB, 129 TRELLIS_FF and 503.8
-to 507.9 MHz. With ``pos_clocks``, the real pins and a core-side word source
+The FIFO and ``pos_tx_path`` rows are from commit 93dd082. The FIFO was placed with nextpnr's HeAP
+placer, because the static placer of the project's out-of-context script did not finish on it on
+seeds 1 and 2. The line's row is from commit 3e7156b. The ``pos_tx_path`` run replaces the lanes by
+a stand-in with the same fabric register, because nextpnr packs an ODDRX2F only onto a constrained
+pin. The scrambler was not changed and keeps its earlier figures, 171 TRELLIS_COMB, 129 TRELLIS_FF
+and 503.8 to 507.9 MHz. With ``pos_clocks``, the real pins and a core-side word source
 (``tb/unit/tb_tx_probe.sv``), ``clk_tx`` reaches 242.6 and 256.3 MHz on seeds 1 and 2 against its
-150 MHz. That probe had the FIFO of PDPW16KD blocks and was not run again.
-``runs/ooc_tx.rst`` gives the commands and the paths.
+150 MHz. That probe had the FIFO of PDPW16KD blocks and was not run again. ``runs/ooc_tx.rst``
+gives the commands and the paths.
 
 Cells of the tx domain
 ----------------------
@@ -326,7 +326,7 @@ egress FIFO, write side (core)         431     14      53     port A of 16 DP16K
 Most of the FIFO's read side is the head multiplexer (144 LUTs). Most of the line's registers are
 the look stage and the word register, 128 bits each, and the scrambler's are its output word. The
 write side's registers are its pointers and the synchronizers of the read pointer and the reset.
-Most of its LUTs are the bank multiplexers and the flag search in front of the
+Its LUTs are nearly all the bank multiplexers and the flag search, 404 of them feeding only the
 blocks' data inputs.
 
 
@@ -351,14 +351,14 @@ cycle after each reset, ``stopped`` within five core cycles of a tx reset and ne
 before ``core_resume``, and one ``flushed`` pulse per core reset and none per tx reset.
 
 ``tb_tx_line`` runs the egress line and the scrambler against a FIFO model that follows the
-registered read, and fails on a read whose head was not valid in the cycle before. It checks the training
-length and phase and the flag word after it, with frames queued during training; every frame on
-the line against the frames queued; the start rule with one open word and with one closed word;
-underruns after a word ending in 0x7D (the next word must be 16 flags) and after another octet
+registered read, and fails on a read whose head was not valid in the cycle before. It checks the
+training length and phase and the flag word after it, with frames queued during training; every
+frame on the line against the frames queued; the start rule with one open word and with one closed
+word; underruns after a word ending in 0x7D (the next word must be 16 flags) and after another octet
 (0x7D 0x7E and flags); the drop up to the next flag with the following frame in the same word; a
 flush inside a frame; scrambling switched off and on; a retrain inside a frame; and random
-starvation, with one underrun event per aborted frame. Every output word is compared bit by bit
-with a scrambler written bit-serially in the testbench, and every scrambled word is descrambled
+starvation, with one underrun event per aborted frame. Every output word is compared bit by bit with
+a scrambler written bit-serially in the testbench, and every scrambled word is descrambled
 bit-serially and compared with the plain word.
 
 ``tb_tx_path`` runs the whole path with the ECLKSYNCB, CLKDIVF and ODDRX2F models, the gearing
