@@ -106,15 +106,15 @@ there, a 16-way prefix behind the head multiplexer, is mapped by Yosys as a chai
 length follows the slowest logic elsewhere in the same netlist. On the write side it runs at the
 core clock and off the line's path.
 
-The write-side search is one step, a running OR of the 0x7E compares of octets 0 to 14 behind
-the bank multiplexer. A word is written to its block, with its flags, on the core edge on which the
-FIFO takes it from the packer, and the bank's gray pointer counts it on that same edge, so the tx
-side never sees a pointer before its word is written. ABC maps the running OR as a chain as long
-as the netlist's critical path allows. In ``make synth`` at commit 93dd082,
-``tools/netlist_depth.py`` gives 10 LUT levels from the packer's word register to the flag bits of
-the last block of each bank (``DIA17``), the deepest ``clk_core`` endpoint of the image, where the
-next units reach 8. The full-size place and route of that commit, recorded in
-``runs/full_pnr.rst``, is not limited on ``clk_core`` by this path.
+The write-side search is one step, a running OR of the 0x7E compares of octets 0 to 14 of each
+incoming word, and the bank multiplexer takes the flags with their word. A word is written to its
+block, with its flags, on the core edge on which the FIFO takes it from the packer, and the bank's
+gray pointer counts it on that same edge, so the tx side never sees a pointer before its word is
+written. ABC maps the running OR as a chain as long as the netlist's critical path allows. After
+``make synth`` at commit 93dd082, ``tools/netlist_depth.py`` gives 10 LUT levels from the packer's
+word register to the last flag bit (``DIA17`` of the eighth block of each bank), the deepest
+``clk_core`` endpoint of the image, where the next units reach 8. The full-size place and route of
+that commit, recorded in ``runs/full_pnr.rst``, is not limited on ``clk_core`` by this path.
 
 A two-word step changes two bits of a gray pointer, and a synchronizer that catches one of them
 can see a pointer beyond the words written. The FIFO therefore crosses one 6-bit gray pointer per
