@@ -3,24 +3,33 @@ Out-of-context timing of the egress units
 =========================================
 
 Every egress unit meets 200 MHz out of context on seeds 1 and 2. The egress FIFO's figures are from
-commit c2c935f, which moved its blocks to 18-bit DP16KD ports and added a write stage, and the
-other units' from commit 3e7156b. The egress FIFO had missed 200 MHz on ``clk_tx`` (192.2 to
-194.8 MHz), limited by the clock-to-output of its inferred block RAM, and the full-size run 4 of
-``runs/full_pnr.rst`` had its worst ``clk_tx`` path from the egress line's decision into the FIFO's
-read logic.
+commit 93dd082, which has 18-bit DP16KD blocks written on the core edge that takes each word. They
+were placed with nextpnr's HeAP placer, because the static placer of ``flow/ooc.sh`` did not finish
+on that FIFO (see Static placer). ``pos_tx_path`` is from the same commit with the script as it
+stands, and the line's figures are from commit 3e7156b.
+
+The egress FIFO had first missed 200 MHz on ``clk_tx`` (192.2 to 194.8 MHz), limited by the
+clock-to-output of its inferred block RAM, and the full-size run 4 of ``runs/full_pnr.rst`` had its
+worst ``clk_tx`` path from the egress line's decision into the FIFO's read logic.
 
 Runs
 ====
 
-Each unit was run with the project script, two seeds side by side::
+Each unit was run with the project script on seeds 1 and 2::
 
-    sh flow/ooc.sh pos_egress_fifo 200 build/tx/ooc5/fifo-s$SEED $SEED rtl/pos_pkg.sv rtl/pos_sync2.sv \
+    sh flow/ooc.sh pos_egress_fifo 200 build/ooc/fifo_s$SEED $SEED rtl/pos_pkg.sv rtl/pos_sync2.sv \
         rtl/pos_reset_sync.sv rtl/pos_egress_fifo.sv
     sh flow/ooc.sh pos_egress_line 200 build/tx/ooc4/line-s$SEED $SEED rtl/pos_pkg.sv rtl/pos_sync2.sv \
         rtl/pos_egress_line.sv
-    sh flow/ooc.sh pos_tx_path 200 build/tx/ooc4/path-s$SEED $SEED rtl/pos_pkg.sv rtl/pos_sync2.sv \
+    sh flow/ooc.sh pos_tx_path 200 build/ooc/path_s$SEED $SEED rtl/pos_pkg.sv rtl/pos_sync2.sv \
         rtl/pos_reset_sync.sv rtl/pos_egress_fifo.sv rtl/pos_egress_line.sv rtl/pos_scrambler.sv \
         tb/unit/tb_tx_lanes_stub.sv rtl/pos_tx_path.sv
+
+The FIFO at commit 93dd082 was then placed from the netlist that the script had written, with its
+nextpnr options and ``--placer heap`` in place of ``--placer static``::
+
+    nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 200 --placer heap \
+        --seed $SEED --timing-allow-fail --json $NETLIST --report $OUT/report.json -l $OUT/pnr.log -q
 
 ``--freq 200`` applies to both clocks of the FIFO and of the path. nextpnr packs an ODDRX2F only
 onto a pin-constrained output ("IOLOGIC functionality ... can only be used with pin-constrained
@@ -31,37 +40,37 @@ fabric, ending in plain outputs instead of the 17 ODDRX2F.
 Results
 =======
 
-=====================  ============  ==========  ===  ==============================================
-Unit                   TRELLIS_COMB  TRELLIS_FF  EBR  Fmax MHz, seeds 1/2 (target 200)
-=====================  ============  ==========  ===  ==============================================
-``pos_egress_fifo``    711           451         16   core 210.0 / 206.9, tx 253.9 / 279.3
-``pos_egress_line``    231           317         0    280.9 / 262.1
-``pos_tx_path``        1,203         675         8    core 269.5 / 253.4, tx 219.8 / 215.9
-=====================  ============  ==========  ===  ==============================================
+=====================  ============  ==========  ===  ==============================  =======
+Unit                   TRELLIS_COMB  TRELLIS_FF  EBR  Fmax MHz, seeds 1/2             Placer
+=====================  ============  ==========  ===  ==============================  =======
+``pos_egress_fifo``    735           149         16   core 217.5 / 218.2,             HeAP
+                                                      tx 216.5 / 259.1
+``pos_egress_line``    231           317         0    280.9 / 262.1                   static
+``pos_tx_path``        1,204         675         16   core 241.6 / 235.9,             static
+                                                      tx 227.0 / 218.5
+=====================  ============  ==========  ===  ==============================  =======
 
-The ``pos_tx_path`` row and the probe below are from the FIFO with PDPW16KD blocks and no write
-stage, and were not run again.
+The target is 200 MHz on every clock. The probe below is from the FIFO with PDPW16KD blocks and
+was not run again.
 
-The worst ``clk_tx`` path of the whole path on both seeds runs from the line's state through the
-decision into the word register, 4 LUTs, on seed 1::
+In the FIFO alone the worst core path on both seeds runs from the ``stopped`` and ``level``
+registers through the write enable of bank 0 and the increment of its pointer (a three-cell carry
+chain) into the gray pointer register, which now takes the gray code of the incremented pointer in
+the same cycle. On seed 1::
 
-    Info: 1.12 ns logic, 3.43 ns routing
-    Info: Max frequency for clock   'clk_tx': 219.80 MHz (PASS at 200.00 MHz)
+    Info: 1.51 ns logic, 3.08 ns routing
+    Info: Max frequency for clock 'clk_core': 217.49 MHz (PASS at 200.00 MHz)
 
-In the FIFO alone the worst tx path on both seeds starts at a synchronized write pointer and goes
-through its decode into the bank read address. Its worst core path is the write stage's group flags,
-from the bank bit of the write pointer, which selects the word for each bank and so drives about 290
-LUTs, through the word multiplexer, the 0x7E compare and the prefix of its group (5 LUTs on seed
-1)::
-
-    Info: 1.29 ns logic, 3.47 ns routing
-    Info: Max frequency for clock 'clk_core': 209.95 MHz (PASS at 200.00 MHz)
-
-With PDPW16KD blocks and no write stage the worst tx path started at the bank bit of the read
-pointer on seed 1 (4 LUTs, 1.12 ns logic, 2.43 ns routing), and was the decode of a synchronized
-write pointer on seed 2 (5 LUTs, 1.29 ns logic, 2.19 ns routing). In the line alone it is the
+The flag search is not the worst core path out of context, where ABC maps it against the FIFO's own
+critical path. The worst tx path is, on seed 1, the registered read into the read address of a
+block of bank 0 (2 LUTs, 0.93 ns logic, 3.69 ns routing) and, on seed 2, the decode of a
+synchronized write pointer into a bank flag register (4 LUTs, 1.12 ns logic, 2.74 ns routing). In
+``pos_tx_path`` the core path is the same as in the FIFO alone. Its worst tx path is, on seed 1,
+the FIFO's registered read of bank 1 through ``rd_valid`` into a register of the line (4 LUTs,
+1.12 ns logic, 3.29 ns routing) and, on seed 2, the line's state through the word multiplexer into
+the lanes' nibble register (4 LUTs, 1.12 ns logic, 3.46 ns routing). In the line alone it is the
 decision into the word register (3 LUTs). The crossing paths are single gray pointer bits into the
-first synchronizer flip-flop, at most 1.06 ns.
+first synchronizer flip-flop, at most 1.16 ns.
 
 In context
 ==========
@@ -134,8 +143,8 @@ FIFO, line and scrambler,      190.7 / 186.4 / 190.6 (probe        219.8 / 215.9
 The earlier figures are those of this record's previous version, the FIFO from three seeds and the
 combined probe from a wrapper that is not in the repository.
 
-Block ports and write stage
-===========================
+Block ports
+===========
 
 nextpnr builds a PDPW16KD from a DP16KD whose read data bits 0 to 17 come from port B, while
 Yosys's own 36-bit mapping of an inferred block reads the low half from port A. One of the two half
@@ -145,57 +154,90 @@ an inferred block of up to 18 bits, so the bit order needs no assumption. Each b
 blocks instead of four, 16 in all, and ``make synth`` reports 116 DP16KD (96 buffer, 4 link FIFO, 16
 egress FIFO) and no PDPW16KD.
 
-The write-side search for a word's first 0x7E was 14 LUT levels deep in the full netlist, as
-``tools/netlist_depth.py`` reported it after ``make synth`` at commit 1995e98, the deepest core
-endpoint of the FIFO and 0.1 level short of the deepest in the image (the scheduler). ABC maps the
-prefix as a chain whenever the critical path of the netlist leaves room, and a restructured
-prefix without a register gave 14.0 levels again. The search now ends in a write stage that
-registers the bank word and a prefix within each group of four octets, and the block is written a
-core cycle later with each flag bit formed from at most four group bits. The bank pointers cross
-from the edge of the block write, so a word reaches the tx side one core cycle (11.1 ns) later than
-before::
+Write stage, added and removed
+==============================
 
-    path to tx_path.fifo.bank_blocks[0].ram[3].ebr.DI32, 14.0 levels:     (commit 1995e98)
-    6.0  tx_path.fifo.stage_flags_TRELLIS_FF_Q_10.DI  from core.stuffer.packer.fifo_wr_data0_...
+At commit 1995e98 the write-side search for a word's first 0x7E was 14 LUT levels deep in the full
+netlist (``tools/netlist_depth.py`` after ``make synth``), 0.1 level short of the scheduler, the
+deepest unit then. Commit c2c935f split the search around a write stage that registered the bank
+word and a prefix per group of four octets, which took the FIFO to 6 levels and delayed every word
+by one core cycle. After the scheduler was pipelined, the full-size place and route recorded in
+``runs/full_pnr.rst`` was not limited on ``clk_core`` by the FIFO's write side, and commit 93dd082
+removed the stage. Words are again written, and the gray pointers count them, on the core edge that
+takes them, with the one-step search ``flag_seen()``. After ``make synth`` at commit 93dd082 the
+search is the deepest ``clk_core`` endpoint of the image, 10 levels, where the next units (CRC
+slots, stuffer, writer) reach 8 and the scheduler 7.2::
 
-==========================================  ==============================  ==========================
-Figure                                      Before (PDPW16KD, no stage)     After (DP16KD, stage)
-==========================================  ==============================  ==========================
-deepest FIFO endpoint on ``clk_core``,      14.0                            6.0
-full netlist, levels
-blocks                                      8 PDPW16KD                      16 DP16KD
-FIFO alone: TRELLIS_COMB / TRELLIS_FF       731 / 149                       711 / 451
-FIFO alone, ``clk_core`` MHz, seeds 1/2     253.8 / 258.1                   210.0 / 206.9
-FIFO alone, ``clk_tx`` MHz, seeds 1/2       282.2 / 287.1                   253.9 / 279.3
-``tb_tx_path`` latency, first word to       85.1 ns                         98.5 ns
-first bit (Verilator, seeds 1, 2, 77)
-==========================================  ==============================  ==========================
+    clock clk_core: 28217 endpoints, deepest 10.0 levels
+      tx_path.fifo                                 10.0     24     14      2
+      path to tx_path.fifo.bank_blocks[0].ram[7].ebr.DIA17, 10.0 levels:
+        core.fifo_wr_data1[31] <- core.stuffer.packer.fifo_wr_data1_TRELLIS_FF_Q_113
 
-The core clock lost 45 to 50 MHz of its margin, to the fanout of the bank bit into the stage
-multiplexers, and still meets 200 MHz against the core's 90 MHz. The latency stays inside the
-specification's 115 ns for the egress FIFO, start rule, scrambler and lanes.
+==================================================  ====================  ====================
+Figure                                              c2c935f, write stage  93dd082, no stage
+==================================================  ====================  ====================
+deepest ``clk_core`` endpoint of the FIFO, image    6.0 levels            10.0 levels
+FIFO alone, TRELLIS_COMB / TRELLIS_FF               711 / 451             735 / 149
+FIFO alone, HeAP, ``clk_core``, seeds 1/2           217.2 / 221.1 MHz     217.5 / 218.2 MHz
+FIFO alone, HeAP, ``clk_tx``, seeds 1/2             237.9 / 239.4 MHz     216.5 / 259.1 MHz
+FIFO alone, static placer, seeds 1/2                core 210.0 / 206.9,   did not finish
+                                                    tx 253.9 / 279.3 MHz
+``pos_tx_path`` synthesis, LUT4 / TRELLIS_FF        1,069 / 961           1,089 / 659
+``tb_tx_path`` latency, seeds 1, 2 and 77           98.5 ns               85.1 ns
+``decoder_loss``                                    expected failure      passes
+==================================================  ====================  ====================
 
-The top-level scenario ``decoder_loss`` now underruns its first frame after 32 of 36 octets: the
-line starts the frame with two words visible and the third is not visible in time. The design
-before this change underruns the same frame in the same way when the scenario's core oscillator
-is set to -20, -10, 0 or +10 ppm instead of +25 (a scratch copy of commit 1995e98, not kept), and
-passes at +25 and +35 ppm. The extra core cycle moved the clock phase at which that frame meets
-the line into the failing range, and the scenario is kept as an expected failure.
+The c2c935f HeAP figures were placed here from a synthesis of that commit's FIFO with the same
+command, and its static placer run on seed 1 was repeated and gave 210.0 and 253.9 MHz again. Out of
+context the core clock keeps the same margin either way. The latency returns to its figure before
+the stage, inside the specification's 115 ns for the egress FIFO, start rule, scrambler and lanes.
+
+With the stage the top-level scenario ``decoder_loss`` underran its first frame after 32 of 36
+octets, because the line started the frame with two words visible and the third was not visible in
+time. Commit 93dd082 removes the scenario's expected-failure mark and adds
+``decoder_loss_core_ppm``, the same traffic with the core oscillator at -10 ppm. Both pass at
+that commit::
+
+    POS_TB_JOBS=1 POS_TB_PARALLEL=1 python3 -m pytest -q -p no:cacheprovider -rxX tests/test_top.py \
+        -k decoder_loss
+    top decoder_loss: PASS frames 29/29 whole, 0 aborted, 0 dropped, underruns 0, 343 us in 9 s
+    top decoder_loss_core_ppm: PASS frames 29/29 whole, 0 aborted, 0 dropped, underruns 0, 343 us in 9 s
+    2 passed, 49 deselected in 111.14s (0:01:51)
+
+Static placer
+=============
+
+On the FIFO of commit 93dd082 the static placer of ``flow/ooc.sh`` did not leave its analytic
+loop on seeds 1 and 2. Seed 1 was stopped by a 20-minute time limit (``timeout 1200``) after 43,773
+iterations, and seed 2 by hand after 3 minutes. The logic overlap settled at 21 to 23 % within
+about 1,000 iterations and stayed there while the density penalty grew, and the placer moves on to
+legalisation only below 10 %. The last lines of seed 1::
+
+    Info: iter=43773 steplen=1.849271 a=21889.490234 penalty=[43417.62, 43417.62, 43417.62, 43417.62]
+    Info: overlap: COMB=21.6%, FF=0.0%, RAM=0.0%, MUL=0.0%
+
+Seed 3 of the same netlist finished after 559 iterations in 22 seconds, at 256.7 MHz on
+``clk_core`` and 272.0 MHz on ``clk_tx``, with the same worst core path from ``stopped`` into a
+gray pointer register. The same script placed ``pos_tx_path`` of commit 93dd082 on seeds 1 and 2 in
+about 23 seconds each, and the FIFO of commit c2c935f on seed 1 in 20 seconds. The script has no
+time limit, so a seed that meets this case holds its run until it is stopped by hand.
 
 What was not checked
 ====================
 
-* The full-size place and route was not run. The probe above has the egress path alone on the
-  die, so whether ``clk_tx`` meets 150 MHz among the core's logic is for the next full-size run.
-* The decode of a synchronized write pointer reaches 5 LUT levels in the FIFO alone, above the 4
-  aimed at, where a balanced form needs 2. In the full image ABC relaxes every path towards the
-  deepest one in the netlist, so the levels of the tx logic may grow there whatever its form.
+* The full-size place and route was not run for this record. Whether the write side's 10 levels
+  and ``clk_tx`` meet their clocks among the core's logic rests on ``runs/full_pnr.rst``.
+* The FIFO's figures of commit 93dd082 come from the HeAP placer. The project script finished on
+  that FIFO only on seed 3, and its static placer was not investigated further.
+* The in-context probe was not run again with the DP16KD blocks.
+* The decode of a synchronized write pointer reached 5 LUT levels in the FIFO alone at commit
+  c2c935f and 4 on seed 2 here, where a balanced form needs 2. In the full image ABC relaxes every
+  path towards the deepest one in the netlist, so the levels of the tx logic may grow there
+  whatever its form.
 * The lanes' ODDRX2F and the edge clock domain are not timed by any run here.
 * The FIFO's 18-bit blocks follow Yosys's own map for the address and byte enable pins of the
   18-bit mode, which no run here can confirm for the silicon either, but the same map places every
   inferred block of 18 bits or less in the image.
-* ``pos_tx_path`` and the in-context probe were not run again with the new FIFO, and the full-size
-  place and route was not run.
 * ``tools/netlist_depth.py`` charges a DP16KD read as 3.5 levels unless every REGMODE parameter is
   "OUTREG", so it reports the FIFO's read paths 3 levels deeper than they are (6.5 instead of 3.5)
   because REGMODE_A, the unused read port, is "NOREG".
