@@ -76,3 +76,15 @@ def test_missing_netlist_fails(tmp_path):
     result = subprocess.run([sys.executable, TOOL, tmp_path / "absent.json"], capture_output=True, text=True,
                             timeout=60)
     assert result.returncode == 2
+
+
+def test_block_read_cost_follows_its_port_register(tmp_path):
+    def block(mode_b):
+        return {"type": "DP16KD", "parameters": {"REGMODE_A": "NOREG", "REGMODE_B": mode_b},
+                "port_directions": {"CLKA": "input", "CLKB": "input", "DOA0": "output", "DOB0": "output"},
+                "connections": {"CLKA": [2], "CLKB": [2], "DOA0": [70], "DOB0": [71]}}
+    for mode, depth in (("OUTREG", "0.5"), ("NOREG", "3.5")):
+        design = netlist(0, {"ram": block(mode), "read": flip_flop(2, 71, 80)})
+        result = run(tmp_path, design, "--list", "0")
+        assert result.returncode == 0, result.stderr
+        assert f"{depth}  read.DI" in result.stdout, result.stdout

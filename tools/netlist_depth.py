@@ -65,9 +65,13 @@ def net_names(module):
     return {bit: label for bit, (hidden, label) in names.items()}
 
 
-def ram_cost(cell):
-    modes = [value for key, value in cell.get("parameters", {}).items() if key.startswith("REGMODE")]
-    return RAM_OUTREG if modes and all(str(mode) == "OUTREG" for mode in modes) else RAM_NOREG
+def ram_cost(cell, port):
+    parameters = cell.get("parameters", {})
+    if port.startswith(("DOA", "DOB")):
+        mode = parameters.get("REGMODE_" + port[2], "NOREG")
+    else:
+        mode = parameters.get("REGMODE", "NOREG")
+    return RAM_OUTREG if str(mode) == "OUTREG" else RAM_NOREG
 
 
 def analyse(module):
@@ -126,7 +130,7 @@ def analyse(module):
                 stack.pop()
                 continue
             if kind in BOUNDARY:
-                cost = ram_cost(cell) if kind in ("DP16KD", "PDPW16KD") else 0.0
+                cost = ram_cost(cell, port) if kind in ("DP16KD", "PDPW16KD") else 0.0
                 arrival[bit], source[bit] = cost, None
                 stack.pop()
                 continue
