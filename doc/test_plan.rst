@@ -194,6 +194,11 @@ pass shows as an unexpected pass.
      - mixed frames, one SOF with a bad header check, retraining without the host
      - DR-6
      - passing
+   * - decoder_loss_core_ppm
+     - decoder_loss with the core oscillator at -10 ppm, where a short frame's third word once came
+       too late for the egress line's start rule
+     - DR-4, DR-6
+     - passing
    * - idle_error
      - mixed frames, one corrupt IDLE word from ``tests/cases/top/idle_error.link``, retraining
        without the host, then mixed frames
