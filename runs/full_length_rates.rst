@@ -72,6 +72,36 @@ the packer filling a frame's last word with flags while the next frame is still 
 cause of these four was not traced further. The runs stay as expected failures with these
 figures until that flush is fixed.
 
+Run on commit 3b77dc5
+=====================
+
+``make long`` was run again on commit 3b77dc5, after the packer's fill rule changed (the packer
+fills a frame's last word only when nothing is issued after it and fewer than 512 octets of credit
+are in use) and the core's read path and parse grew by four cycles. The session took 14 min 56 s
+with two simulations side by side on a loaded machine.
+
+=================  =======  ========  ============  ==========  =====  ==========================
+Run                Frames   Line      Backlog gaps  Worst       Wall   Result
+                   whole    time                    latency     time
+=================  =======  ========  ============  ==========  =====  ==========================
+long_all_escape    6,040    12.59 ms  1 of 6,009    901 ns      297 s  expected failure
+long_shortest      70,320   5.37 ms   0 of 70,182   854 ns      152 s  passed
+long_jumbo         1,270    10.94 ms  0 of 1,253    857 ns      292 s  passed
+long_mixed         12,400   18.67 ms  0 of 12,300   1,008 ns    471 s  passed
+long_backlog       20,252   1.77 ms   0 of 3,274    854 ns      63 s   passed
+long_after_stop    365      0.82 ms   0 of 363      854 ns      25 s   passed
+=================  =======  ========  ============  ==========  =====  ==========================
+
+No run counted an underrun and every frame was whole and bit-exact. ``long_shortest`` and
+``long_mixed`` passed, so they are no longer expected failures. ``long_all_escape`` still shows
+its one gap of 12 octets between frames 6009 and 6010. Frame 6010 was the last frame in the buffer
+and had been stored for more than 2 µs. The writer keeps the last partial word of the buffer until
+the scheduler waits on it, and the frame counts as closed only when that word is written and read,
+so the start of the last frame of a backlog can come after the line has run out of the frame before
+it. This cause was found by reading the writer's pad rule against the run, not by a trace, and the
+run stays an expected failure. The worst first-octet latency, 1,008 ns in ``long_mixed``, is
+inside the 2 µs requirement. ``long_dr5_pulls`` passed in the same session.
+
 Not checked
 ===========
 

@@ -343,20 +343,17 @@ LONG_SCENARIOS += [
              ["--mix --all-escape --count 6000 --seed 60", "--mix --all-escape --count 40 --gap 1500 --seed 61"],
              dict(CLOCKS), full_line=True, latency=True, limit_us=30000, wall_s=7200,
              xfail="6,040 frames whole with no underrun, but the line was idle for 12 octets once in 6,009 "
-                   "backlogged frame pairs (frames 6009 and 6010), a gap of the kind long_backlog shows"),
+                   "backlogged frame pairs (frames 6009 and 6010): the last frame of the backlog counts as closed "
+                   "only after the writer pads its last word, which waits for the scheduler to run dry"),
     Scenario("long_shortest", "DR-1, DR-2, DR-9, requirement: back-to-back shortest frames at full line rate",
              ["--shortest-b2b --count 70000 --backlog-every 250 --seed 62", "--length 4 --count 40 --gap 300 --seed 63"],
-             dict(CLOCKS), full_line=True, latency=True, limit_us=15000, wall_s=7200,
-             xfail="70,320 frames whole with no underrun, but the line was idle for 13 or 14 octets 5 times in "
-                   "70,182 backlogged frame pairs, all among the last 60 frames of the backlog (from frame 70265)"),
+             dict(CLOCKS), full_line=True, latency=True, limit_us=15000, wall_s=7200),
     Scenario("long_jumbo", "DR-1, DR-12: jumbo frames at full line rate",
              ["--jumbo --count 1200 --backlog-every 20 --seed 64", "--jumbo --count 10 --gap 1200 --seed 65"],
              dict(CLOCKS), full_line=True, latency=True, limit_us=25000, wall_s=7200),
     Scenario("long_mixed", "DR-1, DR-3: mixed traffic at full line rate",
              ["--mix --count 12000 --backlog-every 40 --seed 66", "--mix --count 100 --gap 1200 --seed 67"],
-             dict(CLOCKS), full_line=True, latency=True, limit_us=35000, wall_s=7200,
-             xfail="12,400 frames whole with no underrun, but the line was idle for 3 octets once in 12,300 "
-                   "backlogged frame pairs (frames 12304 and 12305)"),
+             dict(CLOCKS), full_line=True, latency=True, limit_us=35000, wall_s=7200),
 ]
 
 
