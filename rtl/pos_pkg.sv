@@ -30,8 +30,8 @@ package pos_pkg;
   localparam int END_RESERVE    = 9;
 
   // register defaults, in words
-  localparam int LEAD_DEFAULT    = 28;
-  localparam int LEAD_FLOOR      = 20;
+  localparam int LEAD_DEFAULT    = 44;
+  localparam int LEAD_FLOOR      = 36;
   localparam int STOP_DEFAULT    = 7616;
   localparam int RELEASE_DEFAULT = 4096;
 

@@ -267,7 +267,7 @@ SCENARIOS += [
     Scenario("lead_floor_plain_4000", "DR-17: unescaped 4,000-octet frames cut through at the lead floor on an "
              "idle line, rx slow, tx fast and core slow",
              ["--length 4000 --escape-share 0 --protocol 0021 --count 3 --gap 800 --seed 91"],
-             {**WORST_LEAD_CLOCKS, "lead": 20}, latency=True,
+             {**WORST_LEAD_CLOCKS, "lead": 36}, latency=True,
              xfail="all three frames underrun, aborted on the line after 3,072 to 3,584 of 4,008 octets, for the "
                    "reason of lead_default_plain_jumbo"),
     Scenario("abort_closed_escaped", "DR-18: clock pulled at the EOF of a 432-octet all-escape frame on an idle "
@@ -1350,7 +1350,7 @@ def check_lead_after_reset(result, expected, lengths):
     ends = [end for kind, start, end in result["events"] if kind == "soft_reset_core"]
     if not writes or not ends:
         return ["no LEAD write inside a core reset"], notes
-    lead = max(writes[-1]["value"], 20)
+    lead = max(writes[-1]["value"], 36)
     first = next((item for item in expected if item.sof_ps > ends[-1] and item.outcome == "whole"), None)
     if first is None:
         return ["no whole frame after the core reset"], notes

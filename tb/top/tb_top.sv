@@ -89,7 +89,7 @@ module tb_top;
   integer write_at_ns[WRITES];
   logic [6:0] write_address[WRITES];
   logic [31:0] write_value[WRITES];
-  integer lead_value = 28;
+  integer lead_value = 44;
 
   // STATUS, FILL and the counters in the mask read in traffic, for runs without SPI events
   integer poll_us = 0;
@@ -156,10 +156,10 @@ module tb_top;
   endtask
 
   task automatic configure();
-    lead_value = 28;
+    lead_value = 44;
     if (lead >= 0) begin
-      write_checked("LEAD", LEAD, lead, lead < 20 ? 20 : lead);
-      lead_value = lead < 20 ? 20 : lead;
+      write_checked("LEAD", LEAD, lead, lead < 36 ? 36 : lead);
+      lead_value = lead < 36 ? 36 : lead;
     end
     if (stop_level >= 0)
       write_checked("STOP_LEVEL", STOP_LEVEL, stop_level, stop_level);
@@ -178,7 +178,7 @@ module tb_top;
     if (registers_kept)
       check({"lead_after_", name}, value === lead_value, $sformatf("read %0d, expected %0d", value, lead_value));
     else
-      check({"lead_after_", name}, value === 28, $sformatf("read %0d, default 28", value));
+      check({"lead_after_", name}, value === 44, $sformatf("read %0d, default 44", value));
   endtask
 
   task automatic wait_ready(input string name);
@@ -229,7 +229,7 @@ module tb_top;
         note($sformatf("event reset_write_%02h_%08h %0d %0d", address, value, longint'(spi.last_rise),
                        longint'(spi.last_rise)));
         if (address == LEAD)
-          lead_value = value < 20 ? 20 : value;
+          lead_value = value < 36 ? 36 : value;
         if (address == CONTROL) begin
           scramble = value[0];
           framer.descramble = value[0];
@@ -319,7 +319,7 @@ module tb_top;
     note($sformatf("event write_%02h_%08h %0d %0d", write_address[index], write_value[index],
                    longint'(spi.last_rise), longint'(spi.last_rise)));
     if (write_address[index] == LEAD)
-      lead_value = write_value[index] < 20 ? 20 : write_value[index];
+      lead_value = write_value[index] < 36 ? 36 : write_value[index];
     // the framer's idle count follows the line's scrambling
     if (write_address[index] == CONTROL) begin
       scramble = write_value[index][0];

@@ -300,7 +300,7 @@ module tb_regs;
     scramble_expected = 1'b1;
     stop_force_expected = 1'b0;
     soft_reset_expected = 3'd0;
-    lead_expected = 28;
+    lead_expected = 44;
     stop_expected = 7616;
     release_expected = 4096;
   endtask
@@ -335,7 +335,7 @@ module tb_regs;
             if (frame[3]) tx_retrains_expected++;
           end
           SOFT_RESET: soft_reset_expected = frame[2:0];
-          LEAD: lead_expected = frame[31:0] < 20 ? 20 : int'(frame[31:0]);
+          LEAD: lead_expected = frame[31:0] < 36 ? 36 : int'(frame[31:0]);
           STOP_LEVEL: stop_expected = int'(frame[31:0]);
           RELEASE_LEVEL: release_expected = int'(frame[31:0]);
           default: begin
@@ -555,18 +555,18 @@ module tb_regs;
     read_check(SOFT_RESET);
     settle();
 
-    // LEAD: values below 20 are stored as 20
+    // LEAD: values below 36 are stored as 36
     for (int k = 0; k < 9; k++) begin
       case (k)
         0: value = 0;
         1: value = 1;
-        2: value = 19;
-        3: value = 20;
-        4: value = 21;
+        2: value = 35;
+        3: value = 36;
+        4: value = 37;
         5: value = 500;
         6: value = 1023;
         7: value = 7;
-        default: value = 28;
+        default: value = 44;
       endcase
       write(LEAD, value);
       read_check(LEAD);
@@ -591,7 +591,7 @@ module tb_regs;
       read_value(LEAD + 7'(k), value);
       $display("note: register 0x%02h written 0xFFFFFFFF reads 0x%08h", LEAD + 7'(k), value);
     end
-    write(LEAD, 32'd28);
+    write(LEAD, 32'd44);
     write(STOP_LEVEL, 32'd7616);
     write(RELEASE_LEVEL, 32'd4096);
 
@@ -622,7 +622,7 @@ module tb_regs;
     set_modes(2);
     gauge_moving = 1'b1;
     settle();
-    write(LEAD, 32'd28);
+    write(LEAD, 32'd44);
     for (int k = 0; k < 12; k += short_run ? 3 : 1) begin
       ignore_transaction = 1'b1;
       host.transfer({24'd0, 1'b0, LEAD, 32'd100 + 32'(k)}, 40, lengths[k], 1'b0);
@@ -876,7 +876,7 @@ module tb_regs;
 
     // writes and reads cut by the reset in every part
     for (int k = 0; k < 8; k++) begin
-      write(LEAD, 32'd28);
+      write(LEAD, 32'd44);
       reset_in_transfer({24'd0, 1'b0, LEAD, 32'd100}, 40, 1'b0, (k == 0) ? 3 : (k == 1) ? 12 : (k == 2) ? 20 :
                         (k == 3) ? 30 : (k == 4) ? 38 : (k == 5) ? 39 : (k == 6) ? 39 : 2,
                         (k == 6) ? 100000 : 30000, (k == 7) ? 3000000 : 100000);

@@ -129,7 +129,7 @@ module tb_regs_settings;
     checks++;
     if (!rst_core) fail($sformatf("%s: core not in reset", name));
     host.write(SOFT_RESET, 32'h0);
-    expect_core(lead < 20 ? 20 : lead, stop, release_level, force_stop, name);
+    expect_core(lead < 36 ? 36 : lead, stop, release_level, force_stop, name);
     // the tx domain ran throughout and follows within 1 us as well
     #(1000000);
     checks++;

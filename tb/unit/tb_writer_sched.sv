@@ -1053,7 +1053,7 @@ module tb_writer_sched;
 
       "cutthrough": begin
         // a long frame arriving slowly starts on the lead, well before its end is stored, and a lead
-        // under the floor of 20 words is taken as 20
+        // under the floor of 36 words is taken as 36
         int start_cycle, stored_cycle, base, written;
         int leads[2];
         leads[0] = LEAD_DEFAULT;
