@@ -260,16 +260,11 @@ SCENARIOS += [
     Scenario("lead_default_plain_jumbo", "DR-17: unescaped jumbo frames cut through at the default lead on an "
              "idle line, rx slow, tx fast and core slow",
              ["--length 9216 --escape-share 0 --protocol 0021 --count 2 --gap 1500 --seed 90"],
-             dict(WORST_LEAD_CLOCKS), latency=True,
-             xfail="both frames underrun, aborted on the line after 7,168 and 7,680 of 9,224 octets: the lead "
-                   "counts stored words, but each word written after the start reaches the issue only after the "
-                   "19-cycle read and parse, which the lead does not cover"),
+             dict(WORST_LEAD_CLOCKS), latency=True),
     Scenario("lead_floor_plain_4000", "DR-17: unescaped 4,000-octet frames cut through at the lead floor on an "
              "idle line, rx slow, tx fast and core slow",
              ["--length 4000 --escape-share 0 --protocol 0021 --count 3 --gap 800 --seed 91"],
-             {**WORST_LEAD_CLOCKS, "lead": 36}, latency=True,
-             xfail="all three frames underrun, aborted on the line after 3,072 to 3,584 of 4,008 octets, for the "
-                   "reason of lead_default_plain_jumbo"),
+             {**WORST_LEAD_CLOCKS, "lead": 36}, latency=True),
     Scenario("abort_closed_escaped", "DR-18: clock pulled at the EOF of a 432-octet all-escape frame on an idle "
              "line, abort on the line within 1 us",
              ["--length 432 --all-escape --protocol 0021 --count 1 --gap 200 --seed 92", "--mix --count 10 --seed 93"],
