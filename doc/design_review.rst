@@ -85,9 +85,11 @@ covers the finding, and says so where it does not exist yet. The figures of DR-1
    * - DR-10
      - A jumbo frame cut through at a 384-octet lead leaves about 4 word times for jitter.
      - minor
-     - The lead is derived from the CHECK deficit, the EOF gate, ppm and jitter: default 448 octets,
-       floor 320 octets.
-     - Top-level ``dr10_lead_floor`` passes.
+     - The lead is derived from the CHECK deficit, the EOF gate, ppm, jitter and, since DR-17, the
+       read and parse of the words written after the start: default 704 octets (44 words), floor
+       576 octets (36 words).
+     - Top-level ``dr10_lead_floor`` (jumbo frames with 5 % escapes at the floor) passes at commit
+       3af0fad, as does ``lead_floor_plain_4000``.
    * - DR-11
      - Frames queued during tx training go out straight after it with no opening flag.
      - minor
@@ -135,12 +137,19 @@ covers the finding, and says so where it does not exist yet. The figures of DR-1
        runs dry (Scheduler, Start rule, and Sizes, Cut-through lead). The finding puts the floor at
        about 36 words.
      - serious
-     - Open. Raise the floor and the default, or count the lead on parsed words, and derive it with
-       the read and parse.
-     - Top-level ``lead_default_plain_jumbo`` and ``lead_floor_plain_4000`` are expected failures.
-       At ``LEAD`` 28 both jumbo frames were aborted after 7,168 and 7,680 of 9,224 line octets, and
-       at ``LEAD`` 20 three 4,000-octet frames after 3,072 to 3,584 of 4,008. ``dr10_lead_floor``
-       passes at the floor with payloads of 5 % escapes.
+     - Fixed. The floor adds 15.8 words of read and parse to the 20.12 words of the old derivation
+       and is rounded up to 36 words, and the default keeps its 8 words of margin at 44 (Sizes,
+       Cut-through lead). The raised lead lengthens the abort on loss (Sizes, Abort on loss). A
+       frame cut a few words before the lead is stored starts only when closed and sends its
+       stored octets ahead of the abort, which takes 1,024 to 1,104 ns, over the 1 µs. Issuing the
+       abort at once when the writer closes a frame being sent or waiting to start, and discarding
+       the rest of it as the tx reset does, would remove the dependence on the lead. That is open.
+     - At commit 3af0fad ``lead_default_plain_jumbo`` and ``lead_floor_plain_4000`` pass with no
+       underrun, worst first-octet latency 1,072 and 965 ns. In the earlier run, at ``LEAD`` 28
+       both jumbo frames were aborted after 7,168 and 7,680 of 9,224 line octets, and at ``LEAD``
+       20 three 4,000-octet frames after 3,072 to 3,584 of 4,008. An unescaped jumbo frame at the
+       floor and pulls at link words 40 to 62 of an unescaped jumbo frame were run outside the
+       test suite only, and no scenario covers the abort over 1 µs.
    * - DR-18
      - With the buffer empty the clock is pulled at the EOF word of a 432-octet all-escape frame.
        Its 340 stored octets are under the lead, so the frame starts only when the writer closes

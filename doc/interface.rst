@@ -146,7 +146,7 @@ Address  Name                 Type  Reset        Contents
 0x01     ``STATUS``           RO    see below    live state
 0x02     ``CONTROL``          RW    0x00000001   scrambler enable, stop force, retrain requests
 0x03     ``SOFT_RESET``       RW    0x00000000   per-domain reset bits
-0x04     ``LEAD``             RW    28           cut-through lead in words, 20 to 1,023
+0x04     ``LEAD``             RW    44           cut-through lead in words, 36 to 1,023
 0x05     ``STOP_LEVEL``       RW    7,616        stop threshold in buffer words
 0x06     ``RELEASE_LEVEL``    RW    4,096        release threshold in buffer words
 0x07     ``FILL``             RO    0            buffer fill in words, snapshot at the read
@@ -197,7 +197,7 @@ Bit    ``SOFT_RESET``        Meaning
 2      ``TX``                hold the tx domain in reset
 =====  ====================  ===========================================================
 
-A ``LEAD`` value below 20 is stored as 20 and reads back as 20.
+A ``LEAD`` value below 36 is stored as 36 and reads back as 36.
 
 
 Behaviour where requests meet

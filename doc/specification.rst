@@ -350,8 +350,8 @@ The scheduler reads the buffer and issues core words to the pipeline, at most on
 
 Start rule. A frame may start when it is closed in the buffer (its end mark is in a complete
 word) or when its stored octets, counted from its prefix, reach the cut-through lead. The lead is a
-register in words. Its default is 28 words (448 octets) and values below the floor of 20 words
-(320 octets) are taken as 20. Once started, a frame's words are issued back to back, one per core
+register in words. Its default is 44 words (704 octets) and values below the floor of 36 words
+(576 octets) are taken as 36. Once started, a frame's words are issued back to back, one per core
 cycle while credit and the backlog counter allow, up to its end, or for a frame started by the lead
 as long as the writer keeps ahead. A frame that starts because it is closed therefore issues its
 first word only when every one of its words has been read from the buffer, or, for a frame longer
@@ -730,12 +730,22 @@ FIFO. Below the release threshold 64 KiB remain, 55 µs of line time for the sou
 Cut-through lead
 ----------------
 
-A jumbo frame cut through reaches the buffer 17 CHECK words behind the line, and its last word
-waits one more word for the EOF check. The core and tx crossings add up to two words of jitter,
-and 200 ppm over 595 words is 0.12 words. The floor is therefore 17 + 1 + 2 = 20 words (320 octets).
-The default of 28 words (448 octets) keeps 8 words (107 ns) more. A frame shorter than the lead
-starts when it is closed. The buffer read and the scheduler's parse (19 cycles from a read to its
-core word) delay every word of a frame alike, so they add to the latency but not to the lead.
+A frame that starts on the lead has its first word parsed and waiting when the lead is reached, so
+that word fixes the line's schedule for the whole frame. Every word written after the start is
+issued only after the buffer read and the scheduler's parse, 19 cycles (211 ns, 15.8 line words)
+after its write, and the lead must cover that delay as well as the frame's own deficit. A jumbo
+frame cut through reaches the buffer 17 CHECK words behind the line, and its last word waits one
+more word for the EOF check. The core and tx crossings add up to two words of jitter, and 200 ppm
+over 595 words is 0.12 words. The floor is therefore 17 + 1 + 2 + 0.12 + 15.8 = 35.9 words, rounded
+up to 36 words (576 octets). The default of 44 words (704 octets) keeps 8 words (107 ns) more. A
+frame shorter than the lead starts when it is closed.
+
+At commit 3af0fad, with the rx clock at -100 ppm, the tx clock at +100 ppm and the core at -50 ppm,
+the top-level scenarios ``lead_default_plain_jumbo`` (two unescaped jumbo frames at the default)
+and ``lead_floor_plain_4000`` (three unescaped 4,000-octet frames at the floor) ran with no
+underrun. The unescaped jumbo frame at the floor, the case the floor is derived for, is not a
+scenario. One run of it at that commit, made outside the test suite with the traffic and clocks
+of ``lead_default_plain_jumbo`` and ``LEAD`` 36, also had no underrun.
 
 Line credit window
 ------------------
@@ -750,41 +760,92 @@ the line within 1 µs. The window is 768 octets (48 words).
 Latency
 -------
 
-==============================================  ==========
-First-octet latency, buffer empty, line idle    Budget
-==============================================  ==========
-ingress lanes, deskew, decoder                  100 ns
-link FIFO                                       60 ns
-writer and buffer                               100 ns
-cut-through lead (448 octets)                   373 ns
-scheduler to packer (34 cycles)                 378 ns
-egress FIFO, start rule, scrambler, lanes       115 ns
-total                                           1,126 ns
-==============================================  ==========
+Two frames bound the first-octet latency with the buffer empty and the line idle. A frame at least
+as long as the lead starts once the lead is stored, and its first word has been parsed by then. A
+frame just short of the lead starts once the writer has closed it behind its EOF check, because it
+is longer than the prefetch queue of 22 words and the queue is full by then. The figures below
+count from the start of the frame's SOF at the ingress pins. The scheduler's 34 cycles from a
+buffer read to the packer hold the 19 of the read and parse, which neither frame waits for, so 15
+cycles remain for the start, the issue and the pipeline.
 
-The requirement is 2 µs. The top-level testbench measured a worst first-octet latency of 854 ns
-over 15 frames arriving on an idle line with drifting clocks (scenario ``dr4_idle_line``), and the
-rx path's unit test measured 86.7 to 96.7 ns from the pins to the link FIFO write and 33.3 to
+===============================================  =============  ==================
+First-octet latency, buffer empty, line idle     On the lead    Closed, under it
+===============================================  =============  ==================
+ingress lanes, deskew, decoder                   100 ns         100 ns
+link FIFO                                        60 ns          60 ns
+writer and buffer                                100 ns         100 ns
+link words to the lead (44 DATA, 1 CHECK)        600 ns
+link words to the EOF (44 DATA, 1 CHECK, EOF)                   613 ns
+start, issue, pipeline to the packer             167 ns         167 ns
+egress FIFO, start rule, scrambler, lanes        115 ns         115 ns
+total                                            1,142 ns       1,155 ns
+===============================================  =============  ==================
+
+A closed frame of up to 22 words waits for its last word to be read and parsed as well, 21 cycles
+(233 ns) after that word is written, but its EOF arrives at link word 23 or earlier, so it starts
+sooner. The requirement is 2 µs, which leaves 845 ns to spare. At commit 3af0fad the top-level
+testbench measured a worst first-octet latency of 1,080 ns over the 15 frames of ``dr4_idle_line``
+(idle line, drifting clocks) and 1,072 ns for the jumbo frames of ``lead_default_plain_jumbo``,
+both started on the lead. No scenario holds a frame just short of the default lead. One run at that
+commit, made outside the test suite, of four 696-octet unescaped frames on an idle line with the
+clocks of ``dr4_idle_line`` measured 1,146 ns.
+The rx path's unit test measured 86.7 to 96.7 ns from the pins to the link FIFO write and 33.3 to
 44.4 ns from there to the writer, against the first two rows' 100 ns and 60 ns (the interface
-manual gives the arithmetic). A frame that starts because it is closed waits for its last word to be fetched and
-parsed, about 21 cycles (233 ns) after that word is written, which the rows above do not show. The
-worst latency stayed at 854 ns after the read path and the parse grew by 4 cycles, because the
-worst frame of that scenario starts on the lead and the scheduler holds it until the lead is
-stored, by which time its first word has long been parsed.
+manual gives the arithmetic).
 
 Abort on loss
 -------------
 
-With the buffer empty a frame is being cut through. When the scheduler starts it, the lead of 448
-octets is stored, and the line starts it after the 493 ns of scheduler-to-line latency, during which
-the writer stores about 573 more octets. The line therefore runs about 1,021 octets, 851 ns, behind
-the writer, and less as the frame's CHECK words go by. After the last ingress clock edge the monitor
-takes 89 ns and the writer and scheduler about 100 ns, and the abort then takes the 493 ns pipeline,
-so it is ready at 682 ns, before the line reaches it at about 851 ns. The abort is on the line
-within about 865 ns, inside the 1 µs budget. These figures count the read and parse of the frame's
-first word in its start, which overstates the lag, because that word waits parsed at the head of
-the queue until the lead is stored. The top-level testbench measured 561 ns from the last rx
-edge to the abort on the line (scenario ``pulled_clock``).
+With the buffer empty a frame longer than the lead is cut through. Its first word is parsed when
+the lead of 704 octets is stored, and reaches the line 282 ns after the start (the last two rows of
+the Latency table), during which the writer stores about 328 more octets at 1,161.6 MB/s. The line
+therefore runs about 1,032 octets, 860 ns, behind the writer, and 13.33 ns less for each CHECK word
+that passes after the start. After the last ingress clock edge the monitor takes 89 ns and the
+writer and scheduler about 100 ns, and the abort word then takes the read, the parse and the
+pipeline, 493 ns, so it is ready at 682 ns, before the line has sent the octets ahead of it. The
+abort follows the last stored octet onto the line about 860 ns after that octet was stored. The
+estimate counts neither the time from the last edge to that store nor the egress start rule's wait,
+and the runs below measured 971 ns, 29 ns inside the 1 µs. Each word of lead above the default adds
+13.33 ns, so the cut-through case alone allows about two words more.
+
+A frame cut with fewer stored octets than the lead is slower. It starts on the line only once the
+writer has closed it with the abort, and all its stored octets then go out ahead of the abort. A
+frame of more than 22 stored words starts at the close, because the prefetch queue is full, and its
+first word reaches the line after 89 + 100 + 282 = 471 ns. With up to 703 octets behind it and no
+escapes the abort is on the line after 471 + 703/1.2 = 1,057 ns. A frame of up to 22 words also
+waits for its abort word to be read and parsed, about 682 + 352/1.2 = 975 ns. Each escaped octet
+adds 0.83 ns. The 1 µs requirement is therefore not met at the default lead for a frame cut a few
+link words before the lead is stored. At the floor of 36 words both cases are 107 ns shorter, which
+by the runs below still leaves the closed case at about 1 µs, and the floor keeps no margin against
+underrun.
+
+At commit 3af0fad these were measured from the last regular rx edge to the abort on the line. The
+lead of 44 words is stored when link word 45 of a frame arrives, and the last 5 or 6 words before a
+pull are lost in the lanes, so a jumbo frame cut at link word 50 or earlier is closed under the
+lead.
+
+==================================================================  ==================
+Pull                                                                Abort
+==================================================================  ==================
+``pulled_clock``, 3,000-octet frame cut at link word 120            788 ns
+``dr5_pulls``, 600-octet frames cut at DATA, CHECK and EOF          664 to 870 ns
+``abort_closed_plain``, 432-octet frame cut at its EOF              976 ns
+jumbo frame cut at link word 40 or 42                               971 and 997 ns
+jumbo frame cut at link words 44 to 50                              1,024 to 1,104 ns
+jumbo frame cut at link words 51 to 54, 56 and 62                   971 ns
+696-octet frame cut at its EOF (link word 46)                       1,016 ns
+==================================================================  ==================
+
+The last four rows are runs made outside the test suite, each one unescaped frame on an idle line
+with the clocks of ``lead_60_pull`` at the default lead, the jumbo frame pulled as in
+``lead_60_pull`` and the 696-octet frame as in ``abort_closed_plain``.
+
+Both cases would become independent of the lead if the scheduler issued the abort at once when the
+writer closes a frame that is being sent or waits to start, and then discarded the rest of that
+frame from the buffer as the tx reset does. The abort would then reach the line about 89 + 100 +
+282 = 471 ns after the last edge, whatever the lead and the stored length of the frame, behind
+only the octets already issued, which the credit window bounds (see Line credit window). This is
+not built.
 
 FIFOs and memories
 ------------------
