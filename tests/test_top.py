@@ -264,7 +264,7 @@ SCENARIOS += [
     Scenario("lead_floor_plain_4000", "DR-17: unescaped 4,000-octet frames cut through at the lead floor on an "
              "idle line, rx slow, tx fast and core slow",
              ["--length 4000 --escape-share 0 --protocol 0021 --count 3 --gap 800 --seed 91"],
-             {**WORST_LEAD_CLOCKS, "lead": 36}, latency=True),
+             {**WORST_LEAD_CLOCKS, "lead": 10}, latency=True),
     Scenario("abort_closed_escaped", "DR-18: clock pulled at the EOF of a 432-octet all-escape frame on an idle "
              "line, abort on the line within 1 us",
              ["--length 432 --all-escape --protocol 0021 --count 1 --gap 200 --seed 92", "--mix --count 10 --seed 93"],
