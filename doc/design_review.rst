@@ -137,9 +137,9 @@ covers the finding, and says so where it does not exist yet. The figures of DR-1
        runs dry (Scheduler, Start rule, and Sizes, Cut-through lead). The finding puts the floor at
        about 36 words.
      - serious
-     - Fixed. The floor adds 15.8 words of read and parse to the 20.12 words of the old derivation
-       and is rounded up to 36 words, and the default keeps its 8 words of margin at 44 (Sizes,
-       Cut-through lead). The raised lead lengthens the abort on loss (Sizes, Abort on loss). A
+     - Fixed for the underrun. The floor adds 15.8 words of read and parse to the 20.12 words of
+       the old derivation and is rounded up to 36 words, and the default keeps its 8 words of
+       margin at 44 (Sizes, Cut-through lead). The raised lead lengthens the abort on loss (Sizes, Abort on loss). A
        frame cut a few words before the lead is stored starts only when closed and sends its
        stored octets ahead of the abort, which takes 1,024 to 1,104 ns, over the 1 µs. Issuing the
        abort at once when the writer closes a frame being sent or waiting to start, and discarding

@@ -769,7 +769,7 @@ buffer read to the packer hold the 19 of the read and parse, which neither frame
 cycles remain for the start, the issue and the pipeline.
 
 ===============================================  =============  ==================
-First-octet latency, buffer empty, line idle     On the lead    Closed, under it
+First-octet latency, buffer empty, line idle     On the lead    Closed under it
 ===============================================  =============  ==================
 ingress lanes, deskew, decoder                   100 ns         100 ns
 link FIFO                                        60 ns          60 ns
