@@ -299,6 +299,14 @@ SCENARIOS += [
               "--length 1500 --escape-share 0 --protocol 0021 --count 12 --seed 101"],
              {**CLOCKS, "soft_reset": "tx", "soft_reset_at_ns": 1000, "soft_reset_ns": 100000},
              full_line=True),
+    Scenario("abort_under_lead", "DR-18, DR-21: clock pulled inside an unescaped jumbo frame a few words before "
+             "the default lead is stored, abort on the line within 1 us",
+             ["--length 9216 --escape-share 0 --protocol 0021 --count 1 --gap 200 --seed 104",
+              "--mix --count 10 --seed 105"],
+             {**CLOCKS, **AFTER_EVENT, "pull0": "0:50:3:4000:0"}, abort_time=True,
+             xfail="abort on the line 1,104 ns after the last rx edge: a frame cut before its lead is stored "
+                   "starts only when the writer closes it, and the line then sends its stored octets ahead of "
+                   "the abort"),
     Scenario("lead_60_pull", "DR-21: LEAD 60, clock pulled inside an unescaped jumbo frame on an idle line, "
              "abort on the line within 1 us",
              ["--length 9216 --escape-share 0 --protocol 0021 --count 1 --gap 200 --seed 102",
