@@ -9,7 +9,7 @@ ECP5_BB := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
 export TMPDIR := /tmp
 
-.PHONY: ci lint test synth pack pnr release ooc model clean
+.PHONY: ci lint test synth pack pnr release ooc model mutants clean
 
 ci: lint test synth pack
 
@@ -40,6 +40,12 @@ pnr: $(BUILD)/full/$(TOP).json
 
 model:
 	flow/murphi.sh $(BUILD)/model_check
+
+# every planted fault, those that CI runs included
+MUTANT_JOBS ?= 2
+
+mutants:
+	$(PYTHON) tools/mutate.py run --jobs $(MUTANT_JOBS)
 
 clean:
 	rm -rf $(BUILD)/full

@@ -126,9 +126,12 @@ during a run cannot mix in. Before any fault is planted, each check is run once 
 copy (``build/mutants/baseline/``), and each RTL file is linted there. A fault counts only against
 a check that passes on the unmodified tree.
 
-For each row the run copies the snapshot to ``build/mutants/<id>/tree``, plants the fault, keeps the change in ``mutant.diff`` and checks that
-the copy still builds (``verilator --lint-only`` of the changed RTL module with its submodules,
-``sh -n`` of a script, ``make -n`` of the Makefile). It then runs the check in the copy with its
+For each row the run copies the snapshot to ``build/mutants/<id>/tree``, plants the fault, keeps
+the change in ``mutant.diff`` and checks that the copy still builds (``verilator --lint-only`` of
+the first module of the changed RTL file, with the other RTL files and the ECP5 primitive models of
+``sim/ecp5`` as library files, ``sh -n`` of a script, ``make -n`` of the Makefile). Library files
+are given one by one because a file may hold several modules, as ``pos_rx_lane.sv`` does, and a
+model file is not named after its module. It then runs the check in the copy with its
 output in ``check.log``.
 
 ==========  ======================================================================================

@@ -40,6 +40,37 @@ def test_table_rules():
         assert row["note"].strip(), f"{row['id']} has no note"
 
 
+# design units and their files, each of which needs an active fault that CI runs
+UNITS = {
+    "classifier, expansion network and packer": ["rtl/pos_classify.sv", "rtl/pos_expand.sv", "rtl/pos_packer.sv"],
+    "scheduler": ["rtl/pos_scheduler.sv"],
+    "buffer writer": ["rtl/pos_writer.sv"],
+    "overflow buffer": ["rtl/pos_buffer.sv"],
+    "CRC slots": ["rtl/pos_crc_slots.sv"],
+    "ingress lanes": ["rtl/pos_rx_lane.sv"],
+    "deskew": ["rtl/pos_rx_deskew.sv"],
+    "decoder": ["rtl/pos_rx_decoder.sv"],
+    "clock monitor": ["rtl/pos_rx_monitor.sv"],
+    "egress FIFO": ["rtl/pos_egress_fifo.sv"],
+    "egress line": ["rtl/pos_egress_line.sv"],
+    "register block": ["rtl/pos_regs.sv", "rtl/pos_spi_target.sv", "rtl/pos_counter_bank.sv"],
+}
+
+
+def units_without_ci_fault(rows):
+    ci = {row["file"] for row in rows if row["ci"] == "yes" and row["status"] == "active"}
+    return [unit for unit, files in UNITS.items() if not ci & set(files)]
+
+
+def test_every_unit_has_a_ci_fault():
+    assert units_without_ci_fault(mutate.read_table(TABLE)) == []
+
+
+def test_unit_rule_sees_a_missing_unit():
+    rows = [row for row in mutate.read_table(TABLE) if row["file"] != "rtl/pos_rx_monitor.sv"]
+    assert units_without_ci_fault(rows) == ["clock monitor"]
+
+
 def test_ci_faults_caught():
     rows = [row for row in mutate.read_table(TABLE) if row["ci"] == "yes"]
     result = run("run", "--ci", "--jobs", "3")

@@ -702,8 +702,12 @@ def build_check(row, tree, log):
         module = re.search(r"^\s*module\s+(\w+)", path.read_text(), re.M)
         if not module:
             return "no module in the file"
-        command = ["verilator", "--lint-only", "-Wno-fatal", "--timing", "-Wno-MULTITOP",
-                   "--top-module", module.group(1), "-y", "rtl", "-y", "sim/ecp5", "+libext+.sv+.v"]
+        # library files rather than -y, because a file may hold several modules or a model of another name
+        library = [path.relative_to(tree).as_posix()
+                   for path in sorted(tree.glob("sim/ecp5/*.v")) + sorted(tree.glob("rtl/*.sv"))]
+        library = [name for name in library if name not in (row["file"], "rtl/pos_pkg.sv")]
+        command = ["verilator", "--lint-only", "-Wno-fatal", "--timing", "-Wno-MULTITOP", "--timescale", "1ps/1ps",
+                   "--top-module", module.group(1), *[item for name in library for item in ("-v", name)]]
         if (tree / "rtl/pos_pkg.sv").exists() and row["file"] != "rtl/pos_pkg.sv":
             command.append("rtl/pos_pkg.sv")
         command.append(row["file"])
