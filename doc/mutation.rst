@@ -7,7 +7,9 @@ that ``tools/mutate.py draw`` writes and that is committed before any run. ``too
 copies the repository for each row to ``build/mutants/<id>/``, changes one line in the copy, runs
 the row's check there and reports whether the check caught the fault. ``tests/test_mutants.py``
 runs the rows marked for CI and fails unless each is caught. At least three rows are marked for
-CI, and at least one of them is in the constraints or the flow settings.
+CI, at least one of them is in the constraints or the flow settings, and every design unit listed
+under Checks has at least one active row marked for CI. ``make mutants`` runs every row outside CI,
+``MUTANT_JOBS`` (2) checks at a time.
 
 Operators
 ---------
@@ -154,13 +156,47 @@ side and ``--keep`` keeps each faulty copy.
 Checks
 ------
 
-========================================  ========================================================
-Check                                     Faults it must catch
-========================================  ========================================================
-``tests/test_unit_stuffer.py``            RTL of the classifier, expansion network and packer
-``python3 tools/check_lpf.py ...``        pins, banks, I/O types and clock frequencies of the LPF
-``python3 tools/check_flow.py``           device, package, speed grade and LPF of nextpnr-ecp5
-========================================  ========================================================
+Each row names the check that must catch it, and a unit's rows share one check. The checks of the
+design units are unit tests, except for the register block, which has no unit test of its own yet.
+
+=========================  ========================================================================
+Unit                       Check
+=========================  ========================================================================
+classifier to packer       ``tests/test_unit_stuffer.py::test_traffic``
+scheduler, writer, buffer  ``... tests -k "test_unit_writer_sched and not lint and not checker"``
+CRC slots                  ``... tests -k "test_unit_crc_slots and (test_verilator or test_icarus)"``
+ingress lanes              ``... tests -k "test_unit_rx and (test_deskew or test_path)"``
+deskew                     ``... tests -k "test_unit_rx and test_deskew"``
+decoder                    ``... tests -k "test_unit_rx and test_decoder"``
+clock monitor              ``... tests -k "test_unit_rx and test_monitor"``
+egress FIFO, egress line   ``... tests -k "test_unit_tx and (test_verilator or test_icarus)"``
+register block             ``... tests -k "test_unit_regs or (test_top and test_scenario and
+                           (dr10_lead_floor or link_crc_error or rx_reset or tx_reset))"``
+LPF                        ``python3 tools/check_lpf.py constraints/camelback_pos.lpf``
+flow settings              ``python3 tools/check_flow.py``
+=========================  ========================================================================
+
+Here ``...`` stands for ``python3 -m pytest -q -p no:cacheprovider``. A keyword expression over the
+whole ``tests`` folder is used instead of a file name because ``-k`` also matches the name of a
+test's file. A later test file named after the unit's file (``test_unit_rx_deskew_realign.py``
+joins ``test_unit_rx``) then joins the check of the rows already drawn, whose check column is never
+rewritten. Lint runs, tests that plant their own faults and tests of a testbench's checker are left
+out. A planted fault on a line that such a test looks for would fail it without any functional
+check having caught the fault.
+
+The ingress lane rows include the bit-level rx path bench, because ``pos_rx_lane`` itself, with its
+DELAYF and IDDRX2F, is instantiated only there. The deskew bench covers ``pos_rx_train`` and
+``pos_rx_lane_align``, the other two modules of ``pos_rx_lane.sv``.
+
+The register block rows name four top-level scenarios that write and read registers:
+``dr10_lead_floor`` writes ``LEAD`` below its floor and reads it back, ``rx_reset`` and
+``tx_reset`` write and read ``SOFT_RESET`` and read ``ID`` and ``LEAD`` in the first transaction
+after the release, and every scenario reads its counters at the end. Note that the top-level runner
+compares the counters with the traffic only in a scenario without events, and every run logs a
+power-on event, so none of these counter values is checked (see Results). The expression also takes
+in every test file whose name begins with ``test_unit_regs``, which includes the register map test
+added for the rows that the scenarios missed, and will include the register block's own unit test
+when it lands.
 
 ``tools/check_flow.py`` reads every ``nextpnr-ecp5`` command in the Makefile and ``flow/*.sh``,
 with continued lines joined and simple variables resolved. Every command must give ``--85k``,

@@ -75,9 +75,10 @@ def test_ci_faults_caught():
     rows = [row for row in mutate.read_table(TABLE) if row["ci"] == "yes"]
     result = run("run", "--ci", "--jobs", "3")
     seen = verdicts(result.stdout)
-    assert {row["id"]: seen.get(row["id"]) for row in rows} == {row["id"]: "caught" for row in rows}, \
-        result.stdout + result.stderr
-    assert result.stdout.splitlines()[-1] == f"{len(rows)} passed, 0 failed"
+    expected = {row["id"]: "caught" if row["status"] == "active" else row["status"] for row in rows}
+    assert {row["id"]: seen.get(row["id"]) for row in rows} == expected, result.stdout + result.stderr
+    active = sum(1 for row in rows if row["status"] == "active")
+    assert result.stdout.splitlines()[-1] == f"{active} passed, 0 failed"
     assert result.returncode == 0
 
 
