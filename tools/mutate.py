@@ -824,9 +824,13 @@ def run_baseline(root, work, rows, timeout, jobs):
     folder.mkdir(parents=True, exist_ok=True)
     copy_tree(root, tree)
     checks = sorted({row["check"] for row in rows})
+
+    def timed(check):
+        start = time.monotonic()
+        outcome = run_check(check, tree, folder / f"check{checks.index(check)}.log", timeout)
+        return outcome, time.monotonic() - start
     with ThreadPoolExecutor(max_workers=jobs) as pool:
-        outcomes = list(pool.map(lambda check: run_check(check, tree, folder / f"check{checks.index(check)}.log",
-                                                         timeout), checks))
+        outcomes, seconds = zip(*pool.map(timed, checks)) if checks else ((), ())
 
     # the build check must pass too, or every fault in the file would look as if it did not build
     (folder / "build.log").unlink(missing_ok=True)
@@ -839,8 +843,8 @@ def run_baseline(root, work, rows, timeout, jobs):
                 builds[name] = str(exc)
     shutil.rmtree(tree, ignore_errors=True)
     with open(folder / "checks.txt", "w") as handle:
-        for index, (check, outcome) in enumerate(zip(checks, outcomes)):
-            handle.write(f"check{index}.log {outcome} {check}\n")
+        for index, (check, outcome, duration) in enumerate(zip(checks, outcomes, seconds)):
+            handle.write(f"check{index}.log {outcome} {duration:.0f} s {check}\n")
         for name, outcome in builds.items():
             handle.write(f"build.log {outcome} {name}\n")
     return dict(zip(checks, outcomes)), builds
