@@ -124,9 +124,11 @@ Verdicts
 
 The run first copies the repository, without ``build``, ``.git`` and caches, to
 ``build/mutants/snapshot``, and every later copy is taken from that snapshot, so that files edited
-during a run cannot mix in. Before any fault is planted, each check is run once on an unmodified
-copy (``build/mutants/baseline/``), and each RTL file is linted there. A fault counts only against
-a check that passes on the unmodified tree.
+during a run cannot mix in. Each changed file is first linted unmodified, and each check is run
+once on an unmodified copy of its own (``build/mutants/baseline/``). The check's baseline runs side
+by side with its rows, so that the longest check sets the wall time once and not twice. A fault
+counts only against a check that passes on the unmodified tree, and ``baseline/checks.txt`` gives
+each check's outcome and time.
 
 For each row the run copies the snapshot to ``build/mutants/<id>/tree``, plants the fault, keeps
 the change in ``mutant.diff`` and checks that the copy still builds (``verilator --lint-only`` of

@@ -1,3 +1,4 @@
+import os
 import subprocess
 import sys
 from pathlib import Path
@@ -11,7 +12,9 @@ TABLE = ROOT / "tests" / "mutants.csv"
 sys.path.insert(0, str(ROOT / "tools"))
 import mutate  # noqa: E402
 
-CI_BUDGET = 900
+# checks side by side in the CI run; CI gives the tests 6 workers, and this test outlasts the others
+JOBS = os.environ.get("POS_MUTANT_JOBS", "6")
+CI_BUDGET = 1800
 
 
 def run(*args, root=None, table=None, timeout=CI_BUDGET):
@@ -73,7 +76,7 @@ def test_unit_rule_sees_a_missing_unit():
 
 def test_ci_faults_caught():
     rows = [row for row in mutate.read_table(TABLE) if row["ci"] == "yes"]
-    result = run("run", "--ci", "--jobs", "3")
+    result = run("run", "--ci", "--jobs", JOBS)
     seen = verdicts(result.stdout)
     expected = {row["id"]: "caught" if row["status"] == "active" else row["status"] for row in rows}
     assert {row["id"]: seen.get(row["id"]) for row in rows} == expected, result.stdout + result.stderr

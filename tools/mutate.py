@@ -769,7 +769,7 @@ def prepare(row, tree):
     return path, "".join(faulty), f"{relative}:{found.index + 1}", found.how, edit.detail, diff
 
 
-def run_row(root, work, row, baseline, timeout, keep):
+def run_row(root, work, row, builds, timeout, keep):
     folder = work / row["id"]
     tree = folder / "tree"
     log = folder / "check.log"
@@ -777,19 +777,15 @@ def run_row(root, work, row, baseline, timeout, keep):
     for stale in ("check.log", "build.log", "mutant.diff"):
         (folder / stale).unlink(missing_ok=True)
     start = time.monotonic()
-    result = attempt(root, row, baseline, timeout, folder, tree, log)
+    result = attempt(root, row, builds, timeout, folder, tree, log)
     result.seconds = time.monotonic() - start
     if not keep and tree.exists():
         shutil.rmtree(tree, ignore_errors=True)
     return result
 
 
-def attempt(root, row, baseline, timeout, folder, tree, log):
-    checks, builds = baseline
+def attempt(root, row, builds, timeout, folder, tree, log):
     try:
-        if checks.get(row["check"]) != "pass":
-            return Result(row, "error", row["file"],
-                          f"the check does not pass on the unmodified tree ({checks.get(row['check'])})")
         if builds.get(row["file"], "pass") != "pass":
             return Result(row, "error", row["file"],
                           f"the unmodified file does not pass the build check: {builds[row['file']]}")
@@ -817,37 +813,32 @@ def attempt(root, row, baseline, timeout, folder, tree, log):
         return Result(row, "error", row["file"], f"{type(exc).__name__}: {exc}")
 
 
-def run_baseline(root, work, rows, timeout, jobs):
-    # a check that fails on the unmodified copy proves nothing about a fault
+def baseline_builds(root, work, rows):
+    # the build check must pass on the unmodified files, or every fault in a file would look as if it did not build
     folder = work / "baseline"
-    tree = folder / "tree"
-    folder.mkdir(parents=True, exist_ok=True)
-    copy_tree(root, tree)
-    checks = sorted({row["check"] for row in rows})
-
-    def timed(check):
-        start = time.monotonic()
-        outcome = run_check(check, tree, folder / f"check{checks.index(check)}.log", timeout)
-        return outcome, time.monotonic() - start
-    with ThreadPoolExecutor(max_workers=jobs) as pool:
-        outcomes, seconds = zip(*pool.map(timed, checks)) if checks else ((), ())
-
-    # the build check must pass too, or every fault in the file would look as if it did not build
-    (folder / "build.log").unlink(missing_ok=True)
+    if folder.exists():
+        shutil.rmtree(folder)
+    folder.mkdir(parents=True)
     builds = {}
     for name in sorted({row["file"] for row in rows}):
-        if (tree / name).exists():
+        if (root / name).exists():
             try:
-                builds[name] = build_check({"file": name}, tree, folder / "build.log") or "pass"
+                builds[name] = build_check({"file": name}, root, folder / "build.log") or "pass"
             except MutateError as exc:
                 builds[name] = str(exc)
+    return builds
+
+
+def baseline_check(root, work, index, check, timeout):
+    # a check that fails on the unmodified copy proves nothing about a fault; each check gets its own
+    # copy because two checks may build a testbench in the same folder
+    folder = work / "baseline"
+    tree = folder / f"tree{index}"
+    copy_tree(root, tree)
+    start = time.monotonic()
+    outcome = run_check(check, tree, folder / f"check{index}.log", timeout)
     shutil.rmtree(tree, ignore_errors=True)
-    with open(folder / "checks.txt", "w") as handle:
-        for index, (check, outcome, duration) in enumerate(zip(checks, outcomes, seconds)):
-            handle.write(f"check{index}.log {outcome} {duration:.0f} s {check}\n")
-        for name, outcome in builds.items():
-            handle.write(f"build.log {outcome} {name}\n")
-    return dict(zip(checks, outcomes)), builds
+    return outcome, time.monotonic() - start
 
 
 def run(root, table, ids, ci_only, timeout, jobs, keep):
@@ -871,12 +862,34 @@ def run(root, table, ids, ci_only, timeout, jobs, keep):
     snapshot = work / "snapshot"
     copy_tree(root, snapshot)
     try:
-        baseline = run_baseline(snapshot, work, active, timeout, jobs) if active else ({}, {})
+        builds = baseline_builds(snapshot, work, active) if active else {}
+
+        # each check's baseline runs beside its rows, so the longest check sets the wall time only once
+        checks = sorted({row["check"] for row in active})
         with ThreadPoolExecutor(max_workers=jobs) as pool:
-            results = list(pool.map(lambda row: run_row(snapshot, work, row, baseline, timeout, keep), active))
+            baselines, futures = {}, {}
+            for index, check in enumerate(checks):
+                baselines[check] = pool.submit(baseline_check, snapshot, work, index, check, timeout)
+                for row in active:
+                    if row["check"] == check:
+                        futures[row["id"]] = pool.submit(run_row, snapshot, work, row, builds, timeout, keep)
+            outcomes = {check: future.result() for check, future in baselines.items()}
+            results = [futures[row["id"]].result() for row in active]
     finally:
         if not keep:
             shutil.rmtree(snapshot, ignore_errors=True)
+
+    (work / "baseline").mkdir(parents=True, exist_ok=True)
+    with open(work / "baseline" / "checks.txt", "w") as handle:
+        for index, check in enumerate(checks):
+            handle.write(f"check{index}.log {outcomes[check][0]} {outcomes[check][1]:.0f} s {check}\n")
+        for name, outcome in builds.items():
+            handle.write(f"build.log {outcome} {name}\n")
+    for number, result in enumerate(results):
+        outcome = outcomes[result.row["check"]][0]
+        if result.verdict in ("caught", "missed") and outcome != "pass":
+            results[number] = Result(result.row, "error", result.where,
+                                     f"the check does not pass on the unmodified tree ({outcome})", result.seconds)
 
     order = {row["id"]: index for index, row in enumerate(rows)}
     passed = failed = 0
