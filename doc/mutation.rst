@@ -188,7 +188,8 @@ check having caught the fault.
 
 The ingress lane rows include the bit-level rx path bench, because ``pos_rx_lane`` itself, with its
 DELAYF and IDDRX2F, is instantiated only there. The deskew bench covers ``pos_rx_train`` and
-``pos_rx_lane_align``, the other two modules of ``pos_rx_lane.sv``.
+``pos_rx_lane_align``, the other two modules of ``pos_rx_lane.sv``, and the training retry test
+is named ``test_deskew_training_retry`` so that the same expressions select it.
 
 The register block rows name four top-level scenarios that write and read registers:
 ``dr10_lead_floor`` writes ``LEAD`` below its floor and reads it back, ``rx_reset`` and
@@ -206,3 +207,191 @@ with continued lines joined and simple variables resolved. Every command must gi
 every command that is not ``--out-of-context`` must read ``constraints/camelback_pos.lpf``. At
 least one such command must be in the Makefile and one in the flow scripts. It returns 1 on a
 violation and 2 when a file is missing or a command cannot be parsed.
+
+Results
+-------
+
+The rows of the scheduler, writer, buffer, CRC slots, rx units, egress units and register block
+(M016 to M068) were drawn on the RTL of commit 248cf6c and run as below. Runs 1 and 2 used
+``tools/mutate.py run --jobs 2 --ids ...`` on two cores, and the CI run and the full run are
+described under CI time and Full run.
+
+=====  =======  ====================  =============================================================
+Run    Commit   Rows                  Outcome
+=====  =======  ====================  =============================================================
+1      248cf6c  M016 to M061          32 caught, 10 missed, 4 errors, 1,878 s
+2      1d36f5d  14 rows after fixes   13 caught, 1 missed (M040, then shown equivalent), 1,206 s
+CI     ad4cfbf  rows marked ci        15 caught, 2 equivalent, 936 s
+full   2484325  every row             57 caught, 1 missed (M068), 9 equivalent, 1 retired, 3,423 s
+3      846c7b6  M068                  caught, 144 s
+=====  =======  ====================  =============================================================
+
+The four errors of run 1 (M020, M040 to M042) came from the tool's own build check, which could
+not find the DELAYF model for ``pos_rx_lane.sv`` and rejected the unmodified file. The build check
+now reads the models and the RTL files as library files (commit 6854f78).
+
+Every row that a check missed, in any run, is listed here with its cause and what followed.
+
+====  ==============  ==========================================  ========================================
+Row   Unit            Fault and its effect                        Outcome
+====  ==============  ==========================================  ========================================
+M017  writer          frame-stored event set in reset, so         ``test_unit_writer_sched_events.py``
+                      ``FRAMES_STORED`` counts one more after     compares the writer's and scheduler's
+                      every core reset                            events with the frames that leave
+M025  egress line     reset value of ``look_whole`` set           equivalent, M062 drawn
+M062  egress line     idle value of ``train_left`` zeroed         equivalent, M063 drawn
+M026  registers       ``FILL`` moved to address 0, so ``FILL``    ``test_unit_regs_map.py`` reads
+                      reads 0 and an ``ID`` read takes a          every address and checks which reads
+                      counter snapshot                            take a snapshot
+M035  buffer          24 banks declared as 25                     equivalent, M064 drawn
+M064  buffer          port read register set in reset             equivalent, M065 drawn
+M045  deskew          realign ignored unless a lane FIFO          ``test_unit_rx_deskew_realign.py``
+                      overflowed                                  slips a lane and pulses realign
+M046  decoder         training watchdog never runs, so a          ``test_unit_rx_decoder_watchdog.py``
+                      training that never succeeds never
+                      restarts
+M047  decoder         restart pulse at the rx reset release       same test, no restart before the
+                                                                  watchdog expires
+M051  clock monitor   previous toggle level leaves reset high,    ``test_unit_rx_monitor_count.py``,
+                      so the clock is present after 15 toggles    15 toggles after a core reset
+M059  registers       settings bundle sent at count 0, not 15     equivalent within the specification,
+                                                                  M066 drawn
+M060  registers       counter snapshot never taken, so every      ``test_unit_regs_map.py``
+                      counter reads 0
+M040  ingress lanes   scan sample set by a training restart       equivalent, M067 drawn
+M067  ingress lanes   DELAYF move set in reset                    equivalent, M068 drawn
+M068  ingress lanes   LOAD left in its first cycle, so a retry    ``test_unit_rx_train_retry.py``
+                      of the training never loads the DELAYF      fails the first sweep and checks that
+                      taps back to tap 0                          each sweep starts after a load
+====  ==============  ==========================================  ========================================
+
+M062, M064 and M067 were shown equivalent from the RTL before they were run. The argument for each
+equivalent row is in its note in the table. M059 is not cycle-identical to the design: it moves the
+free-running 16-cycle resend of the settings bundle by one ``reg_clk`` cycle against the reg reset
+release, which no port can tell apart because every receiver and the SPI host are asynchronous to
+``reg_clk``. It was marked equivalent on that argument rather than caught by a test that would
+have to fix the phase of the resend, which the specification leaves free.
+
+M060 also showed that the top-level scenarios check no counter value. The runner compares
+``FRAMES_SENT``, ``ABORTS_SENT``, ``LINK_CRC_ERRORS`` and ``SEQUENCE_ERRORS`` with the traffic only
+when the result has no event, and the testbench logs a ``power_on`` event in every run, so the
+comparison never runs. With every counter reading 0, the four scenarios of the register rows
+passed. The condition must leave out the ``power_on`` event.
+
+Full run
+--------
+
+The full run is ``make mutants`` on commit 2484325, held to two cores by ``taskset``, which ran
+every row with two checks at a time in 3,423 s of wall time and 6,800 s of processor time. Its
+verdicts are below. The one row it missed, M068, was caught by the training retry test in run 3.
+The time of a row includes building its testbenches in the faulty copy.
+
+=====  ============================  =================  ===  ==========  =====
+Row    Line                          Operator           CI   Verdict     Time
+=====  ============================  =================  ===  ==========  =====
+M001   pos_classify.sv:359           reset_value        yes  caught      98 s
+M002   pos_packer.sv:85              eq_ne              yes  caught      93 s
+M003   camelback_pos.lpf:19          locate_other_bank  yes  caught      0 s
+M004   flow/full.sh:13               speed_flag         yes  caught      0 s
+M005   pos_expand.sv                 literal_plus_one   no   equivalent
+M006   pos_expand.sv                 eq_ne              no   retired
+M007   pos_classify.sv:73            lt_ge              no   caught      87 s
+M008   pos_expand.sv:133             literal_plus_one   no   caught      81 s
+M009   camelback_pos.lpf:104         locate_other_bank  no   caught      0 s
+M010   camelback_pos.lpf:45          io_type            no   caught      0 s
+M011   flow/ooc.sh:12                package_flag       no   caught      0 s
+M012   Makefile:29                   device_flag        no   caught      0 s
+M013   pos_expand.sv                 literal_plus_one   no   equivalent
+M014   pos_expand.sv:107             reset_value        no   caught      91 s
+M015   pos_expand.sv:131             literal_plus_one   no   caught      63 s
+M016   pos_scheduler.sv:918          zero_constant      yes  caught      116 s
+M017   pos_writer.sv:410             literal_plus_one   yes  caught      108 s
+M018   pos_buffer.sv:54              literal_plus_one   yes  caught      141 s
+M019   pos_crc_slots.sv:61           literal_plus_one   yes  caught      53 s
+M020   pos_rx_lane.sv:164            eq_ne              yes  caught      242 s
+M021   pos_rx_deskew.sv:127          drop_not           yes  caught      140 s
+M022   pos_rx_decoder.sv:161         and_or             yes  caught      85 s
+M023   pos_rx_monitor.sv:44          drop_plus_one      yes  caught      31 s
+M024   pos_egress_fifo.sv:44         bit_index          yes  caught      109 s
+M025   pos_egress_line.sv            literal_plus_one   yes  equivalent
+M026   pos_regs.sv:45                zero_constant      yes  caught      151 s
+M027   pos_scheduler.sv:47           drop_plus_one      no   caught      223 s
+M028   pos_scheduler.sv:1005         bit_index          no   caught      227 s
+M029   pos_scheduler.sv:261          literal_plus_one   no   caught      111 s
+M030   pos_scheduler.sv:830          literal_plus_one   no   caught      122 s
+M031   pos_writer.sv:149             and_or             no   caught      109 s
+M032   pos_writer.sv:211             and_or             no   caught      107 s
+M033   pos_writer.sv:183             literal_plus_one   no   caught      171 s
+M034   pos_buffer.sv:56              eq_ne              no   caught      173 s
+M035   pos_buffer.sv                 literal_plus_one   no   equivalent
+M036   pos_buffer.sv:67              literal_plus_one   no   caught      154 s
+M037   pos_crc_slots.sv:330          reset_value        no   caught      7 s
+M038   pos_crc_slots.sv:224          reset_value        no   caught      8 s
+M039   pos_crc_slots.sv:24           lt_ge              no   caught      47 s
+M040   pos_rx_lane.sv                literal_plus_one   no   equivalent
+M041   pos_rx_lane.sv:198            and_or             no   caught      248 s
+M042   pos_rx_lane.sv:358            zero_constant      no   caught      271 s
+M043   pos_rx_deskew.sv:120          literal_plus_one   no   caught      133 s
+M044   pos_rx_deskew.sv:37           and_or             no   caught      146 s
+M045   pos_rx_deskew.sv:34           and_or             no   caught      70 s
+M046   pos_rx_decoder.sv:188         zero_constant      no   caught      86 s
+M047   pos_rx_decoder.sv:178         literal_plus_one   no   caught      84 s
+M048   pos_rx_decoder.sv:44          lt_ge              no   caught      74 s
+M049   pos_rx_monitor.sv:106         lt_ge              no   caught      28 s
+M050   pos_rx_monitor.sv:107         reset_value        no   caught      29 s
+M051   pos_rx_monitor.sv:35          literal_plus_one   no   caught      30 s
+M052   pos_egress_fifo.sv:147        reset_value        no   caught      71 s
+M053   pos_egress_fifo.sv:173        and_or             no   caught      120 s
+M054   pos_egress_fifo.sv:207        reset_value        no   caught      72 s
+M055   pos_egress_line.sv:166        reset_value        no   caught      102 s
+M056   pos_egress_line.sv:187        drop_not           no   caught      92 s
+M057   pos_egress_line.sv:177        eq_ne              no   caught      100 s
+M058   pos_regs.sv:139               literal_plus_one   no   caught      140 s
+M059   pos_regs.sv                   zero_constant      no   equivalent
+M060   pos_regs.sv:81                drop_not           no   caught      137 s
+M061   pos_regs.sv:46                literal_plus_one   no   caught      143 s
+M062   pos_egress_line.sv            zero_constant      yes  equivalent
+M063   pos_egress_line.sv:128        and_or             yes  caught      99 s
+M064   pos_buffer.sv                 literal_plus_one   no   equivalent
+M065   pos_buffer.sv:97              drop_plus_one      no   caught      130 s
+M066   pos_regs.sv:41                zero_constant      no   caught      130 s
+M067   pos_rx_lane.sv                literal_plus_one   no   equivalent
+M068   pos_rx_lane.sv:288            eq_ne              no   missed      211 s
+=====  ============================  =================  ===  ==========  =====
+
+CI time
+-------
+
+CI runs the 17 rows marked ``ci`` (15 active, 2 equivalent) in ``test_ci_faults_caught``. The CI
+run above took 936 s of wall time and 1,856 s of processor time (1,728 s user and 128 s system) for
+``tools/mutate.py run --ci --jobs 3`` held to two cores by ``taskset``, with the baselines run
+before the rows. Of that, the eleven baselines took 1,040 s of check time, the longest being the
+rx lane check (227 s) and the register check (217 s). The baselines now run beside the rows and
+``test_mutants.py`` runs six checks at a time (``POS_MUTANT_JOBS``), so on six free workers the
+run is bounded by the processor time over six, about 310 s, and by the longest check run twice
+side by side, about 230 s at the speed of that run. It was not measured on six workers, because
+this machine was shared and the runs here were held to two cores. The test's own time limit is
+1,800 s.
+
+Rows likely to need attention
+-----------------------------
+
+The scheduler, buffer, egress FIFO and line, the rx path and the writer are being changed for
+timing closure, and the integrator reruns the rows on the merged design. These rows are the most
+likely to lose their line or to become ambiguous.
+
+* M016 changes the one-hot code of ``S_CLEAR``. A new state encoding deletes the line, and the row
+  must then be retired.
+* M018, M034, M036 and M065 sit in the bank selects, group copies and word multiplexer of the
+  buffer, which are the registers that timing closure moves. A rewritten multiplexer tree is
+  likely to leave M065 without its ``+1`` term.
+* M024 is the gray decode ``b[5] = g[5];`` of the egress FIFO, a short line that a generated
+  decoder would remove.
+* M033 (``e_eof_bad <= 1'b0;``, two copies in ``pos_writer.sv``) and M068
+  (``if (timer == 7'd3) begin``, two copies in ``pos_rx_lane.sv``) are found only by their
+  neighbours, and a reordered reset branch or state can move them to the other copy.
+* M017, M047 and M051 change a value in a reset branch among lines of the same shape, and follow
+  their line only while its neighbours keep their text.
+* The register rows pick up every test file whose name begins with ``test_unit_regs``. A planted
+  fault test in such a file that looks for a line of ``pos_regs.sv`` would catch a row on that line
+  without any functional check.
