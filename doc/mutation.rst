@@ -194,9 +194,9 @@ is named ``test_deskew_training_retry`` so that the same expressions select it.
 The register block rows name four top-level scenarios that write and read registers:
 ``dr10_lead_floor`` writes ``LEAD`` below its floor and reads it back, ``rx_reset`` and
 ``tx_reset`` write and read ``SOFT_RESET`` and read ``ID`` and ``LEAD`` in the first transaction
-after the release, and every scenario reads its counters at the end. Note that the top-level runner
-compares the counters with the traffic only in a scenario without events, and every run logs a
-power-on event, so none of these counter values is checked (see Results). The expression also takes
+after the release, and every scenario reads its counters at the end. Note that of those counters
+only ``UNDERRUNS``, ``OVERFLOW_DROPS`` and ``LENGTH_ERRORS`` are checked, against their limits (see
+Results). The expression also takes
 in every test file whose name begins with ``test_unit_regs``, which includes the register map test
 added for the rows that the scenarios missed, and will include the register block's own unit test
 when it lands.
@@ -212,7 +212,8 @@ Results
 -------
 
 The rows of the scheduler, writer, buffer, CRC slots, rx units, egress units and register block
-(M016 to M068) were drawn on the RTL of commit 248cf6c and run as below. Runs 1 and 2 used
+(M016 to M068) were drawn on the RTL of commit 248cf6c, which no later commit of these runs
+changed, and run as below. Runs 1 and 2 used
 ``tools/mutate.py run --jobs 2 --ids ...`` on two cores, and the CI run and the full run are
 described under CI time and Full run.
 
@@ -224,6 +225,7 @@ Run    Commit   Rows                  Outcome
 CI     ad4cfbf  rows marked ci        15 caught, 2 equivalent, 936 s
 full   2484325  every row             57 caught, 1 missed (M068), 9 equivalent, 1 retired, 3,423 s
 3      846c7b6  M068                  caught, 144 s
+CI     846c7b6  rows marked ci        15 caught, 2 equivalent, 1,002 s
 =====  =======  ====================  =============================================================
 
 The four errors of run 1 (M020, M040 to M042) came from the tool's own build check, which could
@@ -265,17 +267,17 @@ M068  ingress lanes   LOAD left in its first cycle, so a retry    ``test_unit_rx
                       taps back to tap 0                          each sweep starts after a load
 ====  ==============  ==========================================  ========================================
 
-M062, M064 and M067 were shown equivalent from the RTL before they were run. The argument for each
+M062, M064 and M067 were shown equivalent from the RTL and never run. The argument for each
 equivalent row is in its note in the table. M059 is not cycle-identical to the design: it moves the
 free-running 16-cycle resend of the settings bundle by one ``reg_clk`` cycle against the reg reset
 release, which no port can tell apart because every receiver and the SPI host are asynchronous to
 ``reg_clk``. It was marked equivalent on that argument rather than caught by a test that would
 have to fix the phase of the resend, which the specification leaves free.
 
-M060 also showed that the top-level scenarios check no counter value. The runner compares
-``FRAMES_SENT``, ``ABORTS_SENT``, ``LINK_CRC_ERRORS`` and ``SEQUENCE_ERRORS`` with the traffic only
-when the result has no event, and the testbench logs a ``power_on`` event in every run, so the
-comparison never runs. With every counter reading 0, the four scenarios of the register rows
+M060 also showed that the top-level scenarios never compare a counter with the traffic. The
+runner compares ``FRAMES_SENT``, ``ABORTS_SENT``, ``LINK_CRC_ERRORS`` and ``SEQUENCE_ERRORS`` with
+it only when the result has no event, and the testbench logs a ``power_on`` event in every run, so
+the comparison never runs. With every counter reading 0, the four scenarios of the register rows
 passed. The condition must leave out the ``power_on`` event.
 
 Full run
@@ -362,15 +364,24 @@ M068   pos_rx_lane.sv:288            eq_ne              no   missed      211 s
 CI time
 -------
 
-CI runs the 17 rows marked ``ci`` (15 active, 2 equivalent) in ``test_ci_faults_caught``. The CI
-run above took 936 s of wall time and 1,856 s of processor time (1,728 s user and 128 s system) for
-``tools/mutate.py run --ci --jobs 3`` held to two cores by ``taskset``, with the baselines run
-before the rows. Of that, the eleven baselines took 1,040 s of check time, the longest being the
-rx lane check (227 s) and the register check (217 s). The baselines now run beside the rows and
-``test_mutants.py`` runs six checks at a time (``POS_MUTANT_JOBS``), so on six free workers the
-run is bounded by the processor time over six, about 310 s, and by the longest check run twice
-side by side, about 230 s at the speed of that run. It was not measured on six workers, because
-this machine was shared and the runs here were held to two cores. The test's own time limit is
+CI runs the 17 rows marked ``ci`` (15 active, 2 equivalent) in ``test_ci_faults_caught``. Two
+runs of ``tools/mutate.py run --ci --jobs 3`` were measured, both held to two cores by
+``taskset`` on a shared machine, so that the processor time and not the number of jobs set the
+wall time.
+
+==========  ==================================  =========  ===============  ===================
+Commit      Baselines                           Wall time  Processor time   Longest single check
+==========  ==================================  =========  ===============  ===================
+ad4cfbf     all run before the rows             936 s      1,856 s          227 s (rx lanes)
+846c7b6     each beside its rows                1,002 s    1,989 s          280 s (M020, rx lanes)
+==========  ==================================  =========  ===============  ===================
+
+The second run has the training retry test in the rx lane check, and the eleven baselines took
+1,147 s of check time in it. The CI test runs six checks at a time (``POS_MUTANT_JOBS``), so on six
+free workers the added wall time is bounded below by the processor time over six, about 330 s, and
+by the longest check, which took 280 s here with three checks sharing two cores. The CI run
+therefore adds about 5.5 minutes at best, slightly more than the 5 minutes aimed at. This was not
+measured on six workers, because the runs here were held to two cores. The test's own time limit is
 1,800 s.
 
 Rows likely to need attention
