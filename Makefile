@@ -9,7 +9,7 @@ ECP5_BB := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
 export TMPDIR := /tmp
 
-.PHONY: ci lint test synth depth pack pnr model long clean
+.PHONY: ci lint test synth depth pack pnr model long mutants clean
 
 ci: lint test synth pack
 
@@ -51,6 +51,12 @@ model:
 # full-length top-level runs, two simulations side by side
 long:
 	POS_LONG=1 POS_TB_PARALLEL=2 POS_TB_JOBS=2 $(PYTHON) -m pytest -q -p no:cacheprovider -rxX tests/test_top.py -k long
+
+# every planted fault, those that CI runs included
+MUTANT_JOBS ?= 2
+
+mutants:
+	$(PYTHON) tools/mutate.py run --jobs $(MUTANT_JOBS)
 
 clean:
 	rm -rf $(BUILD)/full

@@ -1,3 +1,4 @@
+import os
 import subprocess
 import sys
 from pathlib import Path
@@ -11,7 +12,9 @@ TABLE = ROOT / "tests" / "mutants.csv"
 sys.path.insert(0, str(ROOT / "tools"))
 import mutate  # noqa: E402
 
-CI_BUDGET = 900
+# checks side by side in the CI run; CI gives the tests 6 workers, and this test outlasts the others
+JOBS = os.environ.get("POS_MUTANT_JOBS", "6")
+CI_BUDGET = 1800
 
 
 def run(*args, root=None, table=None, timeout=CI_BUDGET):
@@ -40,13 +43,45 @@ def test_table_rules():
         assert row["note"].strip(), f"{row['id']} has no note"
 
 
+# design units and their files, each of which needs an active fault that CI runs
+UNITS = {
+    "classifier, expansion network and packer": ["rtl/pos_classify.sv", "rtl/pos_expand.sv", "rtl/pos_packer.sv"],
+    "scheduler": ["rtl/pos_scheduler.sv"],
+    "buffer writer": ["rtl/pos_writer.sv"],
+    "overflow buffer": ["rtl/pos_buffer.sv"],
+    "CRC slots": ["rtl/pos_crc_slots.sv"],
+    "ingress lanes": ["rtl/pos_rx_lane.sv"],
+    "deskew": ["rtl/pos_rx_deskew.sv"],
+    "decoder": ["rtl/pos_rx_decoder.sv"],
+    "clock monitor": ["rtl/pos_rx_monitor.sv"],
+    "egress FIFO": ["rtl/pos_egress_fifo.sv"],
+    "egress line": ["rtl/pos_egress_line.sv"],
+    "register block": ["rtl/pos_regs.sv", "rtl/pos_spi_target.sv", "rtl/pos_counter_bank.sv"],
+}
+
+
+def units_without_ci_fault(rows):
+    ci = {row["file"] for row in rows if row["ci"] == "yes" and row["status"] == "active"}
+    return [unit for unit, files in UNITS.items() if not ci & set(files)]
+
+
+def test_every_unit_has_a_ci_fault():
+    assert units_without_ci_fault(mutate.read_table(TABLE)) == []
+
+
+def test_unit_rule_sees_a_missing_unit():
+    rows = [row for row in mutate.read_table(TABLE) if row["file"] != "rtl/pos_rx_monitor.sv"]
+    assert units_without_ci_fault(rows) == ["clock monitor"]
+
+
 def test_ci_faults_caught():
     rows = [row for row in mutate.read_table(TABLE) if row["ci"] == "yes"]
-    result = run("run", "--ci", "--jobs", "3")
+    result = run("run", "--ci", "--jobs", JOBS)
     seen = verdicts(result.stdout)
-    assert {row["id"]: seen.get(row["id"]) for row in rows} == {row["id"]: "caught" for row in rows}, \
-        result.stdout + result.stderr
-    assert result.stdout.splitlines()[-1] == f"{len(rows)} passed, 0 failed"
+    expected = {row["id"]: "caught" if row["status"] == "active" else row["status"] for row in rows}
+    assert {row["id"]: seen.get(row["id"]) for row in rows} == expected, result.stdout + result.stderr
+    active = sum(1 for row in rows if row["status"] == "active")
+    assert result.stdout.splitlines()[-1] == f"{active} passed, 0 failed"
     assert result.returncode == 0
 
 

@@ -888,7 +888,7 @@ def analyse(scenario, folder, traffic, scramble=True):
             errors.append(f"{name} {register(name)}")
     whole = sum(1 for item in expected if item.outcome == "whole" and item.state == "ok")
     aborts = sum(1 for frame in received if frame.state == "abort")
-    if not result["events"] and not log["pulls"] and not log["lanes"]:
+    if not [event for event in result["events"] if event[0] != "power_on"] and not log["pulls"] and not log["lanes"]:
         options = " ".join(scenario.parts).split()
         counted = {"FRAMES_SENT": (whole, "good frames on the line"),
                    "ABORTS_SENT": (aborts, "aborts on the line"),
