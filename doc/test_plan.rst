@@ -55,7 +55,7 @@ Testbench
        counters in ``+end_counters``. ``+xcheck_us`` makes the four-state run instead.
 
 After every reset event the testbench reads ``ID`` and ``LEAD`` in the first transaction after the
-release: ``ID`` must read 0x504F5301 and ``LEAD`` its written value (28 after the board reset).
+release: ``ID`` must read 0x504F5301 and ``LEAD`` its written value (44 after the board reset).
 During a tx reset ``UNDERRUNS`` must read 0.
 
 
@@ -152,8 +152,7 @@ pass shows as an unexpected pass.
    * - all_escape
      - 14 frames of mixed length whose payload is only 0x7E and 0x7D
      - DR-13
-     - expected failure: the line was idle for 2 octets between frames 12 and 13 while the
-       backlog held; every frame is whole and no underrun
+     - passing, no idle octet in 8 backlogged pairs
    * - jumbo_cut_through
      - 4 back-to-back 9,216-octet frames
      - DR-1
@@ -179,9 +178,9 @@ pass shows as an unexpected pass.
      - 15 frames of 40, 1,500, 9,216 and mixed octets, each on an idle line, with all three
        clocks drifting over their full range; latency
      - DR-4, 2 µs latency
-     - passing
+     - passing, worst first-octet latency 1,080 ns
    * - dr10_lead_floor
-     - ``LEAD`` written 10 (read back 20), 4 back-to-back jumbo frames, rx clock 100 ppm slow,
+     - ``LEAD`` written 10 (read back 36), 4 back-to-back jumbo frames, rx clock 100 ppm slow,
        reference 100 ppm fast
      - DR-10
      - passing
@@ -226,13 +225,22 @@ pass shows as an unexpected pass.
      - two 3,000-octet frames on an idle line, the clock pulled for 4 µs in word 120 of the second,
        with 3 runt pulses, then 10 mixed frames after retraining; abort time
      - DR-5, DR-6, 1 µs abort
-     - passing
+     - passing, abort on the line 788 ns after the last rx edge
+   * - dr5_pulls
+     - twelve 600-octet frames with 300 IDLE words between them, and one pull of 3 µs with 2 or 3
+       runt pulses each between frames, at the SOF, in DATA word 10, at the CHECK word and at the
+       EOF; abort time
+     - DR-5, DR-6, 1 µs abort
+     - passing: the SOF pull drops its frame, and the DATA, CHECK and EOF pulls put their aborts
+       on the line 664, 748 and 870 ns after the last rx edge
    * - late_rx_clock
      - forwarded clock starting 30 µs after power-on
      - DR-6
      - passing
 
-``POS_LONG=1`` adds full-length runs that are not part of CI.
+``POS_LONG=1`` adds full-length runs that are not part of CI. Their states are from the run on
+commit 3b77dc5 in the full-length rates record, which still had the lead of 28 words. They have not
+been run at the lead of 44 words.
 
 .. list-table::
    :header-rows: 1
@@ -245,8 +253,7 @@ pass shows as an unexpected pass.
    * - long_backlog
      - 12 all-escape jumbo frames, then 20,000 shortest, 40 jumbo and 200 all-escape frames
      - DR-1
-     - expected failure: 20,252 frames whole, no underrun, but one line gap of 8 octets in 3,274
-       backlogged pairs
+     - passing: 20,252 frames whole, no idle octet in 3,274 backlogged pairs
    * - long_after_stop
      - ``linkgen.py --after-stop`` all-escape traffic, so the source spends its 64 KiB after stop
      - 64 KiB after stop
@@ -254,8 +261,7 @@ pass shows as an unexpected pass.
    * - long_dr5_pulls
      - pulls with runts at SOF, DATA, CHECK, last DATA, EOF and between frames, the last one 50 µs
      - DR-5, DR-6
-     - expected failure: 5 of 14 frames end aborted and 1 is missing, and frames sent after a
-       retrain are not all whole; no frame leaves with a bad FCS or a good FCS over damage
+     - passing
 
 The four-state run (``test_four_state_after_reset``, marked ``four_state``) builds the testbench
 in Icarus Verilog with the installed ``cells_sim.v`` and runs 12 µs after reset. No change of
@@ -319,11 +325,10 @@ Checks added for these scenarios:
 * ``LINK_LOSSES`` read at the end must equal the scenario's figure where one is given.
 
 ``test_limit_checks_catch_planted_faults`` shows each of these checks failing on made-up frame
-outcomes, reads and pin changes. The states below are from ``POS_TB_PARALLEL=2 python3 -m pytest
--q -rxX tests/test_top.py tests/test_linkgen.py -m "not four_state"`` on commit ``6f8a806``,
-whose RTL is that of ``3f9eefe``: 51 passed, 27 of them in ``tests/test_top.py``, and 2 expected
-failures (``all_escape`` and ``test_overflow_status``) in 139 s. Each of the seven scenarios took
-5 to 35 s.
+outcomes, reads and pin changes. The states below are from the run of commit 6182a7e under
+Results, in which each of the seven scenarios took 5 to 39 s. ``test_overflow_status`` passes
+since commit b07dcfb, which makes ``STATUS.OVERFLOW`` follow the writer's drop state. Before it the
+bit was read clear in every read, also while ``OVERFLOW_DROPS`` rose.
 
 .. list-table::
    :header-rows: 1
@@ -337,16 +342,14 @@ failures (``all_escape`` and ``test_overflow_status``) in 139 s. Each of the sev
      - 50 all-escape jumbo frames and 12 mixed frames; the source spends 14,000 words after stop
        instead of 4,096; ``STATUS``, ``FILL`` and ``OVERFLOW_DROPS`` read every 10 µs
      - overflow policy
-     - passing: frames 0 to 43 whole, frame 44 aborted after 997 of its 18,440 line octets,
-       45 to 54 dropped, 55 to 61 whole, ``OVERFLOW_DROPS`` 11, ``FILL`` read up to 12,193.
-       ``test_overflow_status`` is an expected failure: ``STATUS.OVERFLOW`` read clear in all 25
-       reads, also while ``OVERFLOW_DROPS`` rose from 2 to 11
+     - passing: 51 of 62 frames whole, one aborted and 10 dropped in one run,
+       ``OVERFLOW_DROPS`` 11, ``FILL`` read up to 12,184, ``STATUS.OVERFLOW`` set in 7 of 25
+       reads
    * - overflow_repeated
      - 130 all-escape jumbo frames and 12 mixed frames from a source that ignores stop
      - overflow policy, restart
-     - passing: frames 44 to 71 and 101 to 129 lost, each run starting with an abort, frames 72
-       and 130 stored as the first after stop fell, ``OVERFLOW_DROPS`` 57. ``STATUS.OVERFLOW``
-       read clear in all 41 reads
+     - passing: 85 of 142 frames whole, 2 aborted and 55 dropped in two runs, each run
+       starting with an abort, ``OVERFLOW_DROPS`` 57, ``STATUS.OVERFLOW`` set in 14 of 41 reads
    * - skew_one_bit
      - odd lanes 1,666 ps behind the even lanes, 24 mixed and 200 shortest frames
      - one bit of skew
@@ -391,25 +394,26 @@ idle octet between two frames while the second is in the buffer (the full line c
    * - long_all_escape
      - 6,000 mixed all-escape frames, then 40 with 1,500 IDLE words after each
      - DR-1, DR-13
-     - expected failure: one line gap of 12 octets in 6,009 backlogged pairs
+     - expected failure: 6,040 frames whole and no underrun, but the line was idle for 12 octets
+       between frames 6009 and 6010, once in 6,009 backlogged pairs
    * - long_shortest
      - 70,000 shortest frames with an all-escape jumbo frame ahead of every 250, across a wrap
        of the sequence number, then 40 with 300 IDLE words after each
      - DR-1, DR-2, DR-9
-     - expected failure: 5 line gaps of 13 or 14 octets in 70,182 backlogged pairs
+     - passing, no idle octet in 70,182 backlogged pairs
    * - long_jumbo
      - 1,200 jumbo frames with an all-escape jumbo frame ahead of every 20, then 10 with 1,200
        IDLE words after each
      - DR-1, DR-12
-     - passing
+     - passing, no idle octet in 1,253 backlogged pairs
    * - long_mixed
      - 12,000 mixed frames with an all-escape jumbo frame ahead of every 40, then 100 with 1,200
        IDLE words after each
      - DR-1, DR-3
-     - expected failure: one line gap of 3 octets in 12,300 backlogged pairs
+     - passing, no idle octet in 12,300 backlogged pairs, worst first-octet latency 1,008 ns
 
 ``long_backlog`` and ``long_after_stop`` also report the worst first-octet latency, taken on
-their first frame.
+their first frame. The states are from the run on commit 3b77dc5, at the lead of 28 words.
 
 Not covered here:
 
@@ -444,14 +448,14 @@ slow. A pull here has no runt pulses, so its abort time counts from the last reg
      - Covers
      - State
    * - lead_default_plain_jumbo
-     - two unescaped jumbo frames, each on an idle line, at the default ``LEAD`` of 28 words
+     - two unescaped jumbo frames, each on an idle line, at the default ``LEAD`` of 44 words
      - DR-17
-     - expected failure: both frames underrun, aborted after 7,168 and 7,680 of their 9,224 line
-       octets
+     - passing, no underrun, worst first-octet latency 1,072 ns
    * - lead_floor_plain_4000
-     - three unescaped 4,000-octet frames, each on an idle line, at ``LEAD`` 20
+     - three unescaped 4,000-octet frames, each on an idle line, ``LEAD`` written 10 and taken as
+       the floor of 36 words
      - DR-17, DR-27
-     - expected failure: all three underrun, aborted after 3,072 to 3,584 of 4,008 line octets
+     - passing, no underrun, worst first-octet latency 965 ns
    * - abort_closed_escaped
      - a 432-octet all-escape frame on an idle line, the clock pulled for 4 µs at the first bit of
        its EOF word, then 10 mixed frames after retraining; abort time
@@ -462,13 +466,19 @@ slow. A pull here has no runt pulses, so its abort time counts from the last reg
      - the same with an unescaped payload
      - DR-18
      - passing: abort on the line 976 ns after the last rx edge
+   * - abort_under_lead
+     - an unescaped jumbo frame on an idle line at the default ``LEAD``, the clock pulled for 4 µs
+       at bit 3 of its link word 50, a few words before the lead is stored, so that the frame is
+       closed under the lead; then 10 mixed frames after retraining; abort time
+     - DR-18, DR-21
+     - expected failure: abort on the line 1,104 ns after the last rx edge
    * - tx_reset_instant_00 to tx_reset_instant_15
      - two all-escape jumbo frames, then 24 frames of 1,500 octets queued behind them; a tx reset
        36 µs into traffic plus 78 ns times the scenario's number, so that the 16 resets span
        1.17 µs of the 1.3 µs issue of one 1,500-octet frame; ``tx_resume``
      - DR-19
      - passing: the frame on the line is cut, and in 7 of the 16 the frame behind it is lost too.
-       The 15 or 16 waiting frames end on the line 34.9 to 36.5 µs after the release
+       The 15 or 16 waiting frames end on the line 34.9 to 36.6 µs after the release
    * - tx_reset_lengths_backlog
      - 150 frames of 156 octets, 200 of 36, 60 of 300 and 12 of 1,500, all unescaped, sent while
        the tx side is held in reset for 118 µs; full line
@@ -499,12 +509,13 @@ reached the line as it was due. ``test_tx_reset_reach_check`` passes a cut after
 octets followed by one lost frame, and fails a cut after 300 octets and a cut followed by two lost
 frames. Before that change 7 of the 16 instant scenarios failed the check with 1,590 octets.
 
-The states above are from ``POS_TB_JOBS=2 POS_TB_PARALLEL=2 python3 -m pytest -q -rxX -p
-no:cacheprovider tests/test_top.py`` at commit a87b3fc, whose RTL is that of commit ca8fcc9: 63
-passed, 5 expected failures (the four above and ``tx_reset_escape_backlog``) and the 7 long
-scenarios skipped, in 353 s with the testbench already built. Each new scenario took 8 to 13 s.
-On the RTL of commit a37c9a4 the ``tx_resume`` check failed in all 16 instant scenarios, with no
-frame sent after the release.
+The states above are from the run of commit 6182a7e under Results, in which each of these
+scenarios took 7 to 11 s. At commit a87b3fc, with the lead of 28 words, both lead scenarios
+underran: the jumbo frames were aborted after 7,168 and 7,680 of their 9,224 line octets, and the
+4,000-octet frames at the floor of 20 words after 3,072 to 3,584 of 4,008. They pass since the lead
+was raised to a default of 44 and a floor of 36 words (commit d74d4dc). On the RTL of commit
+a37c9a4 the ``tx_resume`` check failed in all 16 instant scenarios, with no frame sent after the
+release.
 
 Not run: the testbench assertion of DR-23 on fill words written while a closed frame waits (the
 full line check sees only fills between frames of the backlog), 100 tx resets with C checked
@@ -515,12 +526,22 @@ of DR-28 on words with no valid octets.
 Results
 =======
 
-The state above is from runs of ``python3 -m pytest -q -rxX tests/test_top.py`` and, for the long
-scenarios, ``POS_LONG=1 ... -k long`` on the design at commit 77e68cf with the output initial
-values added: 20 passed and 1 expected failure in 116 s including the build and the Icarus run;
-the long scenarios took 49 s with one passing. Frames on an idle line (``dr4_idle_line``) showed a
-worst first-octet latency of 854 ns against the 2 µs budget, and the pulled clock put its abort on
-the line 561 ns after the last rx edge against 1 µs.
+The states of the CI scenarios in every section are from one run on commit 6182a7e::
+
+    POS_TB_JOBS=2 POS_TB_PARALLEL=2 python3 -m pytest -q -rxX -p no:cacheprovider tests/test_top.py
+
+It gave 66 passed, 3 expected failures (``abort_closed_escaped``, ``abort_under_lead`` and
+``lead_60_pull``) and the 7 full-length scenarios skipped, in 343 s including the testbench build
+and the four-state run. The worst first-octet latency on an idle line was 1,080 ns
+(``dr4_idle_line``) against the 2 µs budget. Aborts after a pull reached the line 664 to 976 ns after
+the last rx edge in the passing scenarios, and 1,091 to 1,256 ns in the three expected failures,
+against 1 µs. ``all_escape``, ``decoder_loss``, ``counters_clear``, ``tx_reset_escape_backlog``,
+``test_overflow_status``, ``lead_default_plain_jumbo`` and ``lead_floor_plain_4000`` had been
+expected failures in earlier runs and pass on this commit.
+
+The full-length scenarios were last run on commit 3b77dc5 with ``make long`` (full-length rates
+record): every one passed except ``long_all_escape``, which stays an expected failure with one
+12-octet gap before the last frame of its backlog.
 
 The first runs of this testbench found underruns at the last word of isolated frames, which led
 to three fixes: the packer fills a frame's last word with flags on the scheduler's starved state
@@ -557,7 +578,7 @@ that runs in every scenario.
      - Three board resets at the edges of SPI transactions: ``reset_n`` low for 400 ns after 24
        bits of a write of 77 to ``LEAD``, released before its 40th edge; low for 1 µs with a
        write of 55 to ``LEAD`` begun 100 ns into it; low for 1 µs with a read of ``ID`` begun
-       100 ns into it. After each, ``LEAD`` must read 28, and the read must return 0 with
+       100 ns into it. After each, ``LEAD`` must read 44, and the read must return 0 with
        ``spi_miso`` low on every edge.
 
 End of run. Every scenario ends only when ``FILL`` reads 0 after the line has been idle for the
@@ -660,7 +681,8 @@ tolerance of 66 words, so a threshold error smaller than that is not seen.
 
 Behaviour the specification leaves open was observed as follows. ``stop_p`` rose 249 ns after the
 write that set ``STOP_FORCE`` and fell 326 ns after the clear. Training words began 142 ns after the
-write of ``TX_RETRAIN``, and the frame on the line was cut after 6,336 of its octets. The interface
+write of ``TX_RETRAIN``, and the frame on the line was cut after 6,080 of its octets (run of commit
+6182a7e). The interface
 manual gives no range for ``STOP_LEVEL`` and ``RELEASE_LEVEL``. With ``STOP_LEVEL`` 0 and
 ``RELEASE_LEVEL`` 1, every edge of ``stop_p`` came with the fill estimated within 66 words of
 empty, and the traffic passed in 8 bursts with no loss. ``RELEASE_LEVEL`` 0 can never release stop,
@@ -675,19 +697,17 @@ stop while the fill is above ``STOP_LEVEL``, which was read and not run. A pulle
    * - Scenario
      - State
    * - tx_reset_escape_backlog
-     - expected failure: the drain that follows a tx reset never ends. The packer keeps 2 octets
-       of the aborted frame and flushes a partial word only when the scheduler is starved, which
-       it never is with a backlog in the buffer, so the egress FIFO stays stopped, frames 4 to 13
-       stay in the buffer (``FILL`` 2,370 words) and the run reaches its time limit. The existing
-       ``tx_reset`` scenario resets tx at a moment without a backlog.
+     - passing since commit 3b77dc5. Before commit 638c6f1 the drain that follows a tx reset
+       never ended. The packer kept 2 octets of the aborted frame and flushed a partial word only
+       when the scheduler was starved, which it never was with a backlog in the buffer, so the
+       egress FIFO stayed stopped, frames 4 to 13 stayed in the buffer (``FILL`` 2,370 words) and
+       the run reached its time limit. The ``tx_reset`` scenario resets tx at a moment without a
+       backlog.
    * - the others
      - passing
 
-A run of ``POS_TB_PARALLEL=2 python3 -m pytest -q -rxX tests/test_top.py`` on the testbench and
-runner of this section gave 31 passed, 2 expected failures (``all_escape`` and
-``tx_reset_escape_backlog``) and the 3 full-length runs skipped, in 145 s with the four-state run
-and the testbench already built (the build takes about 45 s). Each scenario of this section took
-7 to 15 s of wall time, and ``tx_reset_escape_backlog`` 21 s to its time limit.
+The states are from the run of commit 6182a7e under Results, in which each scenario of this
+section took 8 to 14 s of wall time.
 
 Each of these checks was seen to fail on a bad input. Planted faults in a copy of the RTL, run with
 ``POS_TB_DUT``, made them fail as follows: ``STOP_FORCE`` ignored by the writer (``stop_force``);
@@ -695,7 +715,8 @@ settings resent every 256 register cycles instead of 16 (switches 2.6 and 3.9 µ
 writes in ``scramble_change``); the scrambler setting not taken during training
 (``tx_reset_scramble``); the stop threshold compared 200 words high (``thresholds_low`` and
 ``thresholds_limits``); retrains and link losses not counted (``tx_retrain_frame``,
-``counters_clear``, ``counters_events``); ``LEAD`` never taken by the core (``core_reset_lead``, 858 ns); the SPI target
+``counters_clear``, ``counters_events``); ``LEAD`` never taken by the core (``core_reset_lead``, 858 ns at the
+default lead of 28 words of that time); the SPI target
 without a reset (the three SPI checks of ``spi_reset_edges``); and, for the port check, ``stop_p``
 low in a core reset, ``spi_miso`` high in reset, and writes and reads accepted by the link and
 egress FIFOs in reset. ``tx_retrain_frame`` failed with its retrain moved behind the traffic
@@ -753,9 +774,10 @@ manual, and from the reset table of the specification. The runner is
        edge that ends a bit of a read, after the dummy octet. ``spi_miso`` must be low at every
        edge of a write, in the command octet of a read and after its data, and never unknown.
    * - counter monitor
-     - Every cycle of each counter domain, the counter register must be its previous value plus
-       the events the testbench gave it, zero in its domain's reset, or, once a clear of it has
-       been written, the events of the clearing cycle alone. The value each cycle would snapshot
+     - The bank takes each cycle's events through a register, which must hold the events the
+       testbench drove in the cycle before. Every cycle of each counter domain, the counter
+       register must be its previous value plus the events in that register, zero in its domain's
+       reset, or, once a clear of it has been written, the events of the clearing cycle alone. The value each cycle would snapshot
        is kept with its time.
    * - read check
      - A read of a counter or ``FILL`` must return the value of one cycle between the 8th and 16th
@@ -777,15 +799,15 @@ block, with no traffic, and reads their settings registers through the hierarchy
      - State
    * - reset_values
      - after the power-on reset, after writes to every RW register and after a 1 µs board reset,
-       every address reads its reset value (``ID`` 0x504F5301, ``CONTROL`` 1, ``LEAD`` 28,
+       every address reads its reset value (``ID`` 0x504F5301, ``CONTROL`` 1, ``LEAD`` 44,
        ``STOP_LEVEL`` 7,616, ``RELEASE_LEVEL`` 4,096, the rest 0, ``STATUS`` the live bits) and the
        settings outputs carry the defaults
      - passing
    * - access
      - ``STATUS`` follows its input; ``CONTROL`` keeps bits 0 and 1, bits 2 and 3 read 0 and move
        their toggles, reserved bits of ``CONTROL`` and ``SOFT_RESET`` read 0 after writes of ones;
-       ``LEAD`` written 0, 1, 7 and 19 reads 20, and 20, 21, 500 and 1,023 read as written, also
-       on ``lead_words``; thresholds over 0 to 12,288; writes to ``ID``, ``STATUS``, ``FILL`` and
+       ``LEAD`` written 0, 1, 7 and 35 reads 36, and 36, 37, 44, 500 and 1,023 read as written,
+       also on ``lead_words``; thresholds over 0 to 12,288; writes to ``ID``, ``STATUS``, ``FILL`` and
        every unlisted address change nothing and unlisted addresses read 0; extra clocks after a
        write or a read are ignored
      - passing
@@ -823,8 +845,8 @@ block, with no traffic, and reads their settings registers through the hierarchy
      - a 100 ns board reset at edges 1 to 6 of a read of ``STATUS``, and in the command, data or
        last edges of writes and reads; the rest must be ignored and nothing may change
      - passing since commit bac6552; before it the rest of the read was decoded as a write from a
-       shifted bit, which cleared ``CONTROL`` (scrambler off), set ``LEAD`` to 20 or cleared
-       ``FRAMES_STORED``
+       shifted bit, which cleared ``CONTROL`` (scrambler off), set ``LEAD`` to its floor, then 20
+       words, or cleared ``FRAMES_STORED``
    * - begun_in_reset
      - ``spi_cs_n`` falls in the board reset, which ends 50 to 170 ns later, and a write of
        ``LEAD`` or ``CONTROL`` or a read of ``ID`` follows; wholly inside the reset as well
@@ -832,15 +854,15 @@ block, with no traffic, and reads their settings registers through the hierarchy
        ``spi_miso``
    * - clear_then_domain_reset
      - a clear, then a core (and a tx) soft reset alone, with events every cycle after the release
-     - expected failure: the cleared counter is cleared again three cycles after the release,
-       losing the events of the first two
+     - expected failure: the bank clears the last cleared counter again just after the release
+       and loses the events it had counted since (counter 2 went from 3 to 1 at commit 6182a7e)
    * - reg_reset_alone
      - the register domain reset alone after one clear, core and tx running
      - expected failure: ``FRAMES_STORED`` is cleared. Not reachable in the top level, where
        every source of ``reg_rst`` also resets the core
    * - settings (``tb_regs_settings``)
      - ``LEAD``, thresholds and ``STOP_FORCE`` written while the core alone is held in reset
-       (``LEAD`` 10 must arrive as 20), ``SCRAMBLE`` while tx alone is held, and both at once;
+       (``LEAD`` 10 must arrive as 36), ``SCRAMBLE`` while tx alone is held, and both at once;
        after the release the core's settings and the egress line's scrambler enable must match
        the registers within 1 µs
      - passing
@@ -855,7 +877,7 @@ Planted faults, each in a copy of one RTL file, must make their section fail:
 ================================  ==============  ==================================================
 Fault                             Section         Change
 ================================  ==============  ==================================================
-lead_floor_missing                access          ``LEAD`` stored without the floor of 20
+lead_floor_missing                access          ``LEAD`` stored without the floor of 36
 reserved_bits_kept                access          ``SOFT_RESET`` reads back the written upper bits
 unlisted_address_clears           access          any address from 0x10 up clears a counter
 pins_reset_to_idle                begun_in_reset  the pin synchronizer reset to the idle levels
@@ -879,7 +901,9 @@ Runs
 ``python3 -m pytest -q -p no:cacheprovider -n 2 tests/test_unit_regs.py`` gave 22 passed and 4
 expected failures in 86 s on commit 92adb4f, and 26 passed and 2 expected failures in 79 s on
 commit bac6552, the Verilator build included each time (about 2 minutes on one worker, as
-``make test`` runs it). Every passing section was seen to fail on its planted fault or, for
+``make test`` runs it). On commit 6182a7e, with the counter banks taking their events through a
+register (commit ca8fcc9) and the lead floor of 36 words, it gave 26 passed and the same 2
+expected failures in 84 s. Every passing section was seen to fail on its planted fault or, for
 ``board_reset_mid``, on the design before commit bac6552, and the two expected failures fail on the
 design. After that commit ``tests/test_top.py`` passed ``mixed``, ``rx_reset``, ``core_reset``,
 ``tx_reset``, ``board_reset`` and the four-state run. The runs gave these figures, none of which the
