@@ -690,11 +690,12 @@ ends with an abort. A frame cut before 4 of its payload octets were stored goes 
 the zero fill of a stored abort and the abort sequence. Every other frame arrives whole, and so
 does every frame sent after the link has retrained.
 
-The open frame is closed within 1 µs of the last good word. With the buffer empty its abort is on
-the line within 1 µs of the last ingress clock edge (see Sizes). The slowest case is a frame cut just
-short of the cut-through lead, which starts on the line only once the writer has closed it. In
-``long_dr5_pulls`` such a frame (436 stored octets) ended on the line 814 ns after the last runt
-edge and 922 ns after the last regular edge of the forwarded clock.
+The open frame is closed within 1 µs of the last good word. With the buffer empty and the default
+lead, the abort of a frame cut through on the lead is on the line within 1 µs of the last ingress
+clock edge. A frame cut with fewer stored octets than the lead starts on the line only once the
+writer has closed it, and its stored octets go out ahead of the abort, which then takes more than
+1 µs when the frame was cut a few link words before the lead or holds many escapes. Sizes, Abort on
+loss, gives both cases with their runs.
 
 
 Sizes
@@ -754,8 +755,9 @@ The loop from issue through the packer, the egress FIFO and the tx read pointer 
 scheduler is about 35 core cycles, in which the line takes 467 octets. The buffer read and the parse
 come before the issue and are not part of it. Back-to-back shortest frames
 reserve 34 octets for every 26 they use until the refunds return, which raises that to about 610
-octets. Everything issued and not yet sent must stay under about 950 octets for an abort to reach
-the line within 1 µs. The window is 768 octets (48 words).
+octets. Everything issued and not yet sent goes out ahead of an abort. With the buffer empty the
+time an abort takes is set by the lead and the stored length of the cut frame, as Abort on loss
+derives, and not by the window. The window is 768 octets (48 words).
 
 Latency
 -------
