@@ -193,7 +193,7 @@ A frame started on either of the first two therefore issues its words back to ba
 allows. In the second case the rest of the frame is written, and a word fetched into the room
 that a pop leaves reaches the queue 19 cycles after that pop, before the 21 words ahead of it
 have been issued. This is why the queue holds 20 entries, 4 more than the 16 that served a read
-path 4 cycles shorter. ``lead_words`` under 20 is taken as 20, and the lead target is fixed when the word is parsed.
+path 4 cycles shorter. ``lead_words`` under 36 is taken as 36, and the lead target is fixed when the word is parsed.
 
 The credit counters are ``room = 768 - C`` and B. A unit goes when ``r <= room`` and
 ``B + r <= 49``. Returns (FIFO reads, refunds, charges) are registered, enter ``room`` one cycle
@@ -317,8 +317,8 @@ badcrc          bad EOF CRC twice and a bad CHECK CRC: aborted or absent, never 
 seqjump         a frame whose sequence number jumps is dropped, the frames after it are kept
 overflow        the source ignores stop and the line is held: at most one aborted frame, stop
                 released after the drain, later frames good
-cutthrough      a 3,000-octet frame arriving at a third of the link rate starts with 28 stored
-                words (20 for a lead register of 5), long before its EOF
+cutthrough      a 3,000-octet frame arriving at a third of the link rate starts with 44 stored
+                words (36 for a lead register of 5), long before its EOF
 dr3, dr3gap     13-octet frames each followed by 1 (or 5) IDLE words behind an all-escape jumbo:
                 no pad word while the jumbo is sent, no empty FIFO with 24 or more words buffered
 txreset         tx stop in a 4,000-octet frame between 200-octet frames, in a 9,000-octet frame cut

@@ -269,7 +269,10 @@ right after the EOF  14     66           58            abort after 928 payload o
 
 Every other frame arrived whole, including every frame sent after each of the eight retrains, and
 no frame left with a bad FCS or with a good FCS over damaged octets. The abort times are taken from the last edge
-of the forwarded clock, runts included.
+of the forwarded clock, runts included, at the lead of 28 words of that commit. The frames cut at
+the last DATA word, at the EOF and right after it were cut through on the lead, and such an abort
+comes 13.33 ns later for every word of lead (specification, Sizes, Abort on loss). The scenario
+passed again on commit 3b77dc5, still at the old lead, and has not been run at the lead of 44 words.
 
 The first form of that scenario failed with 5 of 14 frames aborted and 1 missing. Traced frame by
 frame, the RTL behaved as above, and the failures came from the test.
@@ -295,10 +298,12 @@ frame, the RTL behaved as above, and the failures came from the test.
   stopped, and a scenario fails if no pull left such a frame.
 
 The CI scenario ``dr5_pulls`` makes one pull each in a gap and at SOF, DATA, CHECK and EOF, with 2
-or 3 runts, in about 25 s of wall time. Six further runs of the same RTL with eight pulls each, 5
-runts, other runt and skew seeds and 600-octet frames also passed, with aborts 313 to 647 ns after
-the last edge. The CHECK pull gives the longest abort time, because the frame cut there is just
-short of the cut-through lead and starts on the line only when the writer closes it.
+or 3 runts, in about 25 s of wall time. Six further runs of the same RTL at the lead of 28 words,
+with eight pulls each, 5 runts, other runt and skew seeds and 600-octet frames, also passed, with
+aborts 313 to 647 ns after the last edge. At the lead of 44 words every frame that ``dr5_pulls``
+cuts is under the lead and starts on the line only when the writer closes it, so the abort time
+grows with the octets stored. On commit 6182a7e the pulls at DATA, CHECK and EOF put their aborts
+on the line 664, 748 and 870 ns after the last edge.
 
 Latency
 =======
