@@ -693,9 +693,9 @@ does every frame sent after the link has retrained.
 The open frame is closed within 1 µs of the last good word. With the buffer empty and the default
 lead, the abort of a frame cut through on the lead is on the line within 1 µs of the last ingress
 clock edge. A frame cut with fewer stored octets than the lead starts on the line only once the
-writer has closed it, and its stored octets go out ahead of the abort, which then takes more than
-1 µs when the frame was cut a few link words before the lead or holds many escapes. Sizes, Abort on
-loss, gives both cases with their runs.
+writer has closed it, and its stored octets go out ahead of the abort. The abort then takes more
+than 1 µs for a frame cut a few link words before the lead is stored, and 0.83 ns more for each
+escaped octet. Sizes, Abort on loss, gives both cases with their runs.
 
 
 Sizes
