@@ -8,8 +8,10 @@ carries the fixes of DR-1 to DR-16. DR-17 to DR-28 come from a review of the spe
 requirements alone, made after the credit loop, the buffer read path, the egress FIFO and the fill
 rule had changed. Each of these rows names the rule and section it concerns, and its Fix column
 says whether the finding is open, fixed or unfounded. The last column names the test or run that
-covers the finding, and says so where it does not exist yet. The figures of DR-17 to DR-28 are from
-``tests/test_top.py`` at commit a87b3fc, whose RTL is that of commit ca8fcc9.
+covers the finding, and says so where it does not exist yet. The states and figures of the
+top-level scenarios are from a run of ``tests/test_top.py`` on commit 6182a7e, and those of the
+full-length scenarios from the run on commit 3b77dc5, which had the lead of 28 words, unless a row
+names another commit.
 
 .. list-table::
    :header-rows: 1
@@ -25,9 +27,10 @@ covers the finding, and says so where it does not exist yet. The figures of DR-1
        than a 24-word FIFO can cover, so the frame underruns after 384 octets.
      - serious
      - Exact reservations with refunds, a 768-octet window and a 64-word egress FIFO.
-     - Top-level ``backlog``, ``jumbo_cut_through`` and ``dr4_idle_line`` pass with no underrun.
-       ``all_escape`` and the full-length ``long_backlog`` (20,252 frames) have no underrun but
-       fail the full-line check with one gap of 2 and one of 8 octets, listed in the README.
+     - Top-level ``backlog``, ``all_escape``, ``jumbo_cut_through`` and ``dr4_idle_line`` pass
+       with no underrun, and the full-length ``long_backlog`` (20,252 frames) passes with no idle
+       octet in 3,274 backlogged pairs. The full-length ``long_all_escape`` has no underrun but
+       one 12-octet gap before the last frame of its backlog and is an expected failure.
    * - DR-2
      - The CRC slot taken from a 16-bit sequence number gives two frames slot 0 at the wrap, so a
        frame leaves with a bad FCS every 2.6 ms of shortest frames.
@@ -47,7 +50,8 @@ covers the finding, and says so where it does not exist yet. The figures of DR-1
        and a good frame is aborted.
      - serious
      - The egress line starts a frame only with two words visible or a closing word.
-     - Top-level ``dr4_idle_line`` with all three clocks drifting passes, worst latency 854 ns.
+     - Top-level ``dr4_idle_line`` with all three clocks drifting passes, worst latency
+       1,080 ns.
    * - DR-5
      - A one-sided FIFO reset or a runt clock edge corrupts a gray pointer and the reader replays a
        lap of old frames with good FCS.
@@ -55,17 +59,18 @@ covers the finding, and says so where it does not exist yet. The figures of DR-1
      - Whole-FIFO reset handshake, rx resets requested from the core after the reader stops, the
        reader stops on a lost clock, sequence checks, flush handled as underrun.
      - Murphi model ``formal/link_fifo.m``; FIFO unit test of one-sided resets; top-level
-       ``rx_reset``, ``core_reset`` and ``pulled_clock`` pass. ``long_dr5_pulls`` (six pulls with
-       runts at each point of a frame) fails with aborted and missing frames after retraining, but
-       no damaged frame with a good FCS; listed in the README.
+       ``rx_reset``, ``core_reset``, ``pulled_clock`` (abort after 788 ns) and ``dr5_pulls``
+       (pulls with runts between frames and at SOF, DATA, CHECK and EOF, aborts after 664, 748
+       and 870 ns) pass. The full-length ``long_dr5_pulls`` (eight pulls with runts at each point
+       of a frame) passes.
    * - DR-6
      - The clock monitor holds in reset the divider it watches, so the link never retrains after
        one error.
      - serious
      - The watched divider has no reset, 16 toggles declare the clock present, the gearing restart
        is sequenced from the core clock with the monitor masked.
-     - Top-level ``decoder_loss``, ``idle_error`` and ``late_rx_clock`` pass, each retraining
-       without the host; the rx path unit test retrains after a 50 µs pull.
+     - Top-level ``decoder_loss``, ``decoder_loss_core_ppm``, ``idle_error`` and ``late_rx_clock``
+       pass, each retraining without the host; the rx path unit test retrains after a 50 µs pull.
    * - DR-7
      - FCS-16 in each CRC slot grows the slots and header unit by 13 to 18 %.
      - serious
@@ -88,8 +93,8 @@ covers the finding, and says so where it does not exist yet. The figures of DR-1
      - The lead is derived from the CHECK deficit, the EOF gate, ppm, jitter and, since DR-17, the
        read and parse of the words written after the start: default 704 octets (44 words), floor
        576 octets (36 words).
-     - Top-level ``dr10_lead_floor`` (jumbo frames with 5 % escapes at the floor) passes at commit
-       3af0fad, as does ``lead_floor_plain_4000``.
+     - Top-level ``dr10_lead_floor`` (jumbo frames with 5 % escapes at the floor) and
+       ``lead_floor_plain_4000`` pass.
    * - DR-11
      - Frames queued during tx training go out straight after it with no opening flag.
      - minor
@@ -109,7 +114,8 @@ covers the finding, and says so where it does not exist yet. The figures of DR-1
      - The packer writes up to two words a cycle into a two-bank egress FIFO, and the scheduler's
        backlog counter holds issue whenever the 64-octet ring could overflow.
      - Murphi model ``formal/credit_loop.m`` (the counterexample without the counter), the
-       stuffer's ring assertion, and top-level ``shortest_b2b`` and ``all_escape``.
+       stuffer's ring assertion, and top-level ``shortest_b2b`` and ``all_escape``, which pass.
+       The full-length ``long_all_escape`` keeps one gap (DR-1).
    * - DR-14
      - Flush flags return 16 octets of credit per word although they were never reserved, so credit
        grows by up to 15 octets per isolated frame until the FIFO overflows.
@@ -123,7 +129,9 @@ covers the finding, and says so where it does not exist yet. The figures of DR-1
      - serious
      - On a tx reset the scheduler discards its current frame, drains the pipeline and packer,
        restores full credit and waits for the FIFO handshake.
-     - Top-level ``tx_reset`` and the scheduler unit test with three tx stops pass.
+     - Top-level ``tx_reset`` and ``tx_reset_escape_backlog`` (a tx reset inside an all-escape
+       jumbo frame with frames queued behind it) and the scheduler unit test with three tx stops
+       pass.
    * - DR-16
      - Changing the FCS option with frames in the buffer makes the core apply the new mode to frames
        stored under the old one.
@@ -144,12 +152,14 @@ covers the finding, and says so where it does not exist yet. The figures of DR-1
        stored octets ahead of the abort, which takes 1,024 to 1,104 ns, over the 1 µs. Issuing the
        abort at once when the writer closes a frame being sent or waiting to start, and discarding
        the rest of it as the tx reset does, would remove the dependence on the lead. That is open.
-     - At commit 3af0fad ``lead_default_plain_jumbo`` and ``lead_floor_plain_4000`` pass with no
-       underrun, worst first-octet latency 1,072 and 965 ns. In the earlier run, at ``LEAD`` 28
-       both jumbo frames were aborted after 7,168 and 7,680 of 9,224 line octets, and at ``LEAD``
-       20 three 4,000-octet frames after 3,072 to 3,584 of 4,008. An unescaped jumbo frame at the
+     - ``lead_default_plain_jumbo`` and ``lead_floor_plain_4000`` pass with no underrun, worst
+       first-octet latency 1,072 and 965 ns. At commit a87b3fc, at ``LEAD`` 28 both jumbo frames
+       were aborted after 7,168 and 7,680 of 9,224 line octets, and at ``LEAD`` 20 three
+       4,000-octet frames after 3,072 to 3,584 of 4,008. ``abort_under_lead`` (the clock pulled
+       at link word 50 of an unescaped jumbo frame, under the default lead) is an expected
+       failure, abort on the line 1,104 ns after the last rx edge. An unescaped jumbo frame at the
        floor and pulls at link words 40 to 62 of an unescaped jumbo frame were run outside the
-       test suite only, and no scenario covers the abort over 1 µs.
+       test suite only, at commit 3af0fad.
    * - DR-18
      - With the buffer empty the clock is pulled at the EOF word of a 432-octet all-escape frame.
        Its 340 stored octets are under the lead, so the frame starts only when the writer closes
@@ -157,9 +167,12 @@ covers the finding, and says so where it does not exist yet. The figures of DR-1
        Abort on loss). The specification derives only the cut-through case.
      - serious
      - Open. State the bound on the line with its escape condition, or derive and bound the
-       closed-start case.
+       closed-start case. Sizes, Abort on loss now derives the closed-start case and states that
+       it misses 1 µs at the default lead, and the abort is still issued behind the stored octets.
      - Top-level ``abort_closed_escaped`` is an expected failure, abort on the line 1,256 ns after
-       the last rx edge. ``abort_closed_plain``, the same cut with no escapes, passes at 976 ns.
+       the last rx edge, and so is ``abort_under_lead``, an unescaped jumbo frame closed a few
+       words under the default lead of 44, at 1,104 ns. ``abort_closed_plain``, the cut of
+       ``abort_closed_escaped`` with no escapes, passes at 976 ns.
    * - DR-19
      - A tx reset comes while a frame is issued and frames wait. Under the Line credit wording the
        drain waits for an empty packer, which fills a partial word only when it ends in a flag, so
@@ -183,23 +196,28 @@ covers the finding, and says so where it does not exist yet. The figures of DR-1
      - Unfounded in the RTL. The queue's meaning is left for DR-28.
      - Top-level ``tx_reset_lengths_backlog`` passes. A backlog of unescaped 156-, 36-, 300- and
        1,500-octet frames held by a tx reset went out with one flag between frames in all 383
-       backlogged pairs, 7.27, 26.6, 3.88 and 0.80 frames per µs.
+       backlogged pairs, at 7.27, 26.6, 3.88 and 0.80 frames per µs in the run on commit a87b3fc.
    * - DR-21
-     - ``LEAD`` accepts 20 to 1,023 words, but by the specification's own lag the abort reaches the
-       line within 1 µs only up to about 49 words (interface manual, Registers, and Sizes, Abort on
-       loss).
+     - ``LEAD`` accepts 36 to 1,023 words, but by the specification's own lag the abort of a frame
+       cut through on the lead reaches the line within 1 µs only up to about 46 words, and a frame
+       closed a few words under the lead misses it already at the default of 44 (interface
+       manual, Registers, and Sizes, Abort on loss).
      - minor
      - Open. Narrow the range to what meets both the underrun and the abort limits, or give the
-       abort bound against the lead.
-     - Top-level ``lead_60_pull`` is an expected failure. At ``LEAD`` 60 a clock pulled inside an
-       unescaped jumbo frame on an idle line put the abort on the line 1,091 ns after the last rx
-       edge.
+       abort bound against the lead. Because the closed case misses 1 µs at the default, a range
+       alone does not close the finding (DR-18).
+     - Top-level ``lead_60_pull`` and ``abort_under_lead`` are expected failures. At ``LEAD`` 60 a
+       clock pulled inside an unescaped jumbo frame on an idle line put the abort on the line
+       1,091 ns after the last rx edge, and at the default lead a jumbo frame closed under it
+       1,104 ns.
    * - DR-22
      - The ceiling of 950 octets on the credit window leaves no room for the 211 ns read and parse
        of the abort word. Recomputed, the abort limit allows about 790 octets with the 89 ns monitor
        and 718 with 150 ns, against the window of 768 (Sizes, Line credit window).
      - minor
-     - Open. The window still meets the rate floor.
+     - Open. The window still meets the rate floor. Sizes, Line credit window no longer gives the
+       950-octet ceiling and refers to Abort on loss, where the lead and the stored length of the
+       cut frame set the abort time. No ceiling for the window is derived.
      - None written. An escape-dense frame long enough to make the scheduler credit-bound, cut by a
        pull, would show it.
    * - DR-23
@@ -236,11 +254,12 @@ covers the finding, and says so where it does not exist yet. The figures of DR-1
      - The credit model checks the count of C across one tx reset with the latencies it models. A
        top-level run of 100 tx resets with C checked every cycle is not written.
    * - DR-27
-     - The lead floor rounds down. 17 + 1 + 2 words and 0.12 words of clock tolerance make 20.12,
-       so the floor is 21 words (Sizes, Cut-through lead).
+     - The lead floor of 20 words rounded down. 17 + 1 + 2 words and 0.12 words of clock tolerance
+       make 20.12, so the floor was 21 words at least (Sizes, Cut-through lead).
      - minor
-     - Open, and overtaken by DR-17.
-     - ``lead_floor_plain_4000`` (DR-17).
+     - Fixed by DR-17. The floor now adds the read and parse, 35.9 words, and is rounded up to 36.
+     - ``lead_floor_plain_4000`` passes at the floor. The unescaped jumbo frame at the floor, the
+       case the floor is derived for, was run once outside the test suite at commit 3af0fad.
    * - DR-28
      - Unclear or stale text: the monitor time (150 ns in Loss of the ingress link, 89 ns in Abort
        on loss), the two timings of Abort and discard, the stopped egress FIFO's level of zero and

@@ -483,7 +483,8 @@ slow. A pull here has no runt pulses, so its abort time counts from the last reg
      - 150 frames of 156 octets, 200 of 36, 60 of 300 and 12 of 1,500, all unescaped, sent while
        the tx side is held in reset for 118 µs; full line
      - DR-20, DR-23
-     - passing: no idle octet in 383 backlogged pairs, 7.27, 26.6, 3.88 and 0.80 frames per µs
+     - passing: no idle octet in 383 backlogged pairs; at commit a87b3fc 7.27, 26.6, 3.88 and
+       0.80 frames per µs
    * - lead_60_pull
      - ``LEAD`` 60, an unescaped jumbo frame on an idle line, the clock pulled for 4 µs in its word
        300, then 10 mixed frames after retraining; abort time
