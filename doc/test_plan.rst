@@ -534,9 +534,9 @@ The states of the CI scenarios in every section are from one run on commit 6182a
 It gave 66 passed, 3 expected failures (``abort_closed_escaped``, ``abort_under_lead`` and
 ``lead_60_pull``) and the 7 full-length scenarios skipped, in 343 s including the testbench build
 and the four-state run. The worst first-octet latency on an idle line was 1,080 ns
-(``dr4_idle_line``) against the 2 µs budget. Aborts after a pull reached the line 664 to 976 ns after
-the last rx edge in the passing scenarios, and 1,091 to 1,256 ns in the three expected failures,
-against 1 µs. ``all_escape``, ``decoder_loss``, ``counters_clear``, ``tx_reset_escape_backlog``,
+(``dr4_idle_line``) against the 2 µs budget. In the passing scenarios that time the abort after a
+pull, it reached the line 664 to 976 ns after the last rx edge, and in the three expected failures
+1,091 to 1,256 ns, against 1 µs. ``all_escape``, ``decoder_loss``, ``counters_clear``, ``tx_reset_escape_backlog``,
 ``test_overflow_status``, ``lead_default_plain_jumbo`` and ``lead_floor_plain_4000`` had been
 expected failures in earlier runs and pass on this commit.
 
@@ -778,8 +778,8 @@ manual, and from the reset table of the specification. The runner is
      - The bank takes each cycle's events through a register, which must hold the events the
        testbench drove in the cycle before. Every cycle of each counter domain, the counter
        register must be its previous value plus the events in that register, zero in its domain's
-       reset, or, once a clear of it has been written, the events of the clearing cycle alone. The value each cycle would snapshot
-       is kept with its time.
+       reset, or, once a clear of it has been written, the events of the clearing cycle alone.
+       The value each cycle would snapshot is kept with its time.
    * - read check
      - A read of a counter or ``FILL`` must return the value of one cycle between the 8th and 16th
        rising edges. Every other read must match the register model.
@@ -902,13 +902,11 @@ Runs
 ``python3 -m pytest -q -p no:cacheprovider -n 2 tests/test_unit_regs.py`` gave 22 passed and 4
 expected failures in 86 s on commit 92adb4f, and 26 passed and 2 expected failures in 79 s on
 commit bac6552, the Verilator build included each time (about 2 minutes on one worker, as
-``make test`` runs it). On commit 6182a7e, with the counter banks taking their events through a
-register (commit ca8fcc9) and the lead floor of 36 words, it gave 26 passed and the same 2
-expected failures in 84 s. Every passing section was seen to fail on its planted fault or, for
-``board_reset_mid``, on the design before commit bac6552, and the two expected failures fail on the
-design. After that commit ``tests/test_top.py`` passed ``mixed``, ``rx_reset``, ``core_reset``,
-``tx_reset``, ``board_reset`` and the four-state run. The runs gave these figures, none of which the
-manual bounds:
+``make test`` runs it). Every passing section was seen to fail on its planted fault at commit
+bac6552 or, for ``board_reset_mid``, on the design before it, and the two expected failures fail on
+the design. After commit bac6552 ``tests/test_top.py`` passed ``mixed``, ``rx_reset``,
+``core_reset``, ``tx_reset``, ``board_reset`` and the four-state run. The runs gave these figures,
+none of which the manual bounds:
 
 =================================================  ======================================
 Figure                                             Run
@@ -918,6 +916,10 @@ clear after the 40th rising edge of its write      78 to 115 ns
 settings in the core after its release             149 ns at most
 scrambler enable in the egress line after release  267 ns at most
 =================================================  ======================================
+
+On commit 6182a7e, with the counter banks taking their events through a register (commit ca8fcc9)
+and the lead floor of 36 words, the same command gave 26 passed and the same 2 expected failures in
+84 s. The figures above and the planted faults were not taken again on that commit.
 
 The ``pos_spi_target`` defect was that the pin synchronizer reset to the idle levels, so the
 target could not tell a transaction under way at the release. Its pins are now sampled through the
