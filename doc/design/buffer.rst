@@ -45,7 +45,8 @@ frame that has stored its prefix alone gets 4 zero octets to reach 8.
 The fill ``used`` counts words committed to the write port and not yet freed by ``rd_ptr``. When
 at most one word is free, the writer refuses new octets: a SOF is dropped and an open frame is
 closed with an abort at its next DATA word. A good EOF may still take the last word. Drop mode
-then lasts until the fill is below ``release_words``, and every SOF in it is dropped.
+then lasts until the fill is below ``release_words``, and every SOF in it is dropped. The drop mode
+is the ``dropping`` output, which ``STATUS.OVERFLOW`` shows.
 
 The partial word is padded and written when no frame is open, it holds an octet,
 ``sched_starved`` is high and 6 cycles have passed since the last write, which is how long a
@@ -77,6 +78,7 @@ rd_ptr             in   15     words freed by the scheduler
 sched_starved      in   1      scheduler waits on the writer
 stop               out  1      buffer part of the stop pair
 fill               out  14     words committed and not freed
+dropping           out  1      drop mode of the overflow policy
 =================  ===  =====  ========================================================
 
 Overflow buffer
