@@ -538,8 +538,7 @@ and the four-state run. The worst first-octet latency on an idle line was 1,080 
 pull, it reached the line 664 to 976 ns after the last rx edge, and in the three expected failures
 1,091 to 1,256 ns, against 1 µs. ``all_escape``, ``decoder_loss``, ``tx_reset_escape_backlog``,
 ``test_overflow_status``, ``lead_default_plain_jumbo`` and ``lead_floor_plain_4000`` were expected
-failures in earlier runs and pass on this commit. ``counters_clear`` passes as well, and no earlier
-commit marks it as an expected failure.
+failures in earlier runs and pass on this commit.
 
 The full-length scenarios were last run on commit 3b77dc5 with ``make long`` (full-length rates
 record): every one passed except ``long_all_escape``, which stays an expected failure with one
