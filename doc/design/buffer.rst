@@ -45,7 +45,8 @@ frame that has stored its prefix alone gets 4 zero octets to reach 8.
 The fill ``used`` counts words committed to the write port and not yet freed by ``rd_ptr``. When
 at most one word is free, the writer refuses new octets: a SOF is dropped and an open frame is
 closed with an abort at its next DATA word. A good EOF may still take the last word. Drop mode
-then lasts until the fill is below ``release_words``, and every SOF in it is dropped.
+then lasts until the fill is below ``release_words``, and every SOF in it is dropped. The drop mode
+is the ``dropping`` output, which ``STATUS.OVERFLOW`` shows.
 
 The partial word is padded and written when no frame is open, it holds an octet,
 ``sched_starved`` is high and 6 cycles have passed since the last write, which is how long a
@@ -77,6 +78,7 @@ rd_ptr             in   15     words freed by the scheduler
 sched_starved      in   1      scheduler waits on the writer
 stop               out  1      buffer part of the stop pair
 fill               out  14     words committed and not freed
+dropping           out  1      drop mode of the overflow policy
 =================  ===  =====  ========================================================
 
 Overflow buffer
@@ -193,7 +195,7 @@ A frame started on either of the first two therefore issues its words back to ba
 allows. In the second case the rest of the frame is written, and a word fetched into the room
 that a pop leaves reaches the queue 19 cycles after that pop, before the 21 words ahead of it
 have been issued. This is why the queue holds 20 entries, 4 more than the 16 that served a read
-path 4 cycles shorter. ``lead_words`` under 20 is taken as 20, and the lead target is fixed when the word is parsed.
+path 4 cycles shorter. ``lead_words`` under 36 is taken as 36, and the lead target is fixed when the word is parsed.
 
 The credit counters are ``room = 768 - C`` and B. A unit goes when ``r <= room`` and
 ``B + r <= 49``. Returns (FIFO reads, refunds, charges) are registered, enter ``room`` one cycle
@@ -317,8 +319,8 @@ badcrc          bad EOF CRC twice and a bad CHECK CRC: aborted or absent, never 
 seqjump         a frame whose sequence number jumps is dropped, the frames after it are kept
 overflow        the source ignores stop and the line is held: at most one aborted frame, stop
                 released after the drain, later frames good
-cutthrough      a 3,000-octet frame arriving at a third of the link rate starts with 28 stored
-                words (20 for a lead register of 5), long before its EOF
+cutthrough      a 3,000-octet frame arriving at a third of the link rate starts with 44 stored
+                words (36 for a lead register of 5), long before its EOF
 dr3, dr3gap     13-octet frames each followed by 1 (or 5) IDLE words behind an all-escape jumbo:
                 no pad word while the jumbo is sent, no empty FIFO with 24 or more words buffered
 txreset         tx stop in a 4,000-octet frame between 200-octet frames, in a 9,000-octet frame cut
