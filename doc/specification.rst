@@ -985,3 +985,13 @@ settings (scrambler, retrain)    reg            tx             bundle with toggl
 settings (lead, thresholds)      reg            core           bundle with toggle
 counter snapshots                core, rx, tx   reg            bundle with toggle
 ===============================  =============  =============  ================================
+
+Floorplan
+=========
+
+The tx domain (egress FIFO, egress line, egress lanes, tx counters and the tx error stretch) is
+placed in a region of columns 92 to 125 and rows 56 to 94, beside the egress pins of bank 3 on the
+right edge and with block RAM rows 70 and 82 inside it for the egress FIFO. ``flow/floorplan.py``
+sets the region before placement. Every other unit is placed freely. Without the region the placer
+drew the egress line and the tx counters towards the register block at the top of the die and the
+tx clock missed (runs/full_pnr.rst, runs 5 and 6).

@@ -194,3 +194,24 @@ line's own cells were spread over rows 14 to 93. Two fixes followed: the counter
 events through a register, and the tx domain is placed in a region beside bank 3 (run 7). Hold on
 seed 2 (``flow/hold.sh``) met on every clock with 0.349 ns worst slack; 181 IOLOGIC endpoints were
 not checked.
+
+Run 6: stopped after placement
+==============================
+
+Source: commit 93dd082, with the rest of the scheduler's pipelining, the egress FIFO on 18-bit
+block ports, the shallower ingress path and no floorplan. Seeds 1 to 4 in sign-off mode. The run was
+stopped during routing, because the placer's estimates showed the tx clock placed badly on every
+seed and the cause was already known from run 5. The estimates after placement, which the routed
+figures of earlier runs bettered by about a seventh:
+
+======  ==========  ==========  ==========  ==========
+Seed    clk_core    clk_rx      clk_tx      clk_reg
+======  ==========  ==========  ==========  ==========
+1       74.0 MHz    127.0 MHz   130.1 MHz   149.3 MHz
+2       100.9 MHz   155.1 MHz   79.4 MHz    144.4 MHz
+3       114.6 MHz   179.1 MHz   68.9 MHz    142.0 MHz
+4       104.1 MHz   120.4 MHz   104.7 MHz   163.6 MHz
+======  ==========  ==========  ==========  ==========
+
+No routed figure was taken. The next run adds the tx region of ``flow/floorplan.py`` and the counter
+banks' event register.

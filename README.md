@@ -26,10 +26,10 @@ framer on a second 16-lane LVDS link.
 | sim/ecp5/ | models of ECP5 primitives that the installed Yosys models have only as black boxes |
 | tb/ | top-level, unit and model testbenches |
 | model/ | C++ bit-exact reference model of the line output |
-| tools/ | de-stuffer, link traffic generator, LPF and flow checkers, planted-fault tool |
+| tools/ | de-stuffer, link traffic generator, LPF and flow checkers, netlist depth report, planted-fault tool |
 | formal/ | Murphi models of the link FIFO replay rules and the line credit loop |
 | constraints/ | LPF pin, bank and clock constraints |
-| flow/ | out-of-context and full-size place-and-route scripts, report summary, placement picture |
+| flow/ | out-of-context and full-size place-and-route scripts, tx floorplan, hold check, report summary, placement picture |
 | tests/ | pytest suites, tests/cases/ for inputs written here, tests/fixtures/ for inputs taken from elsewhere (none yet) |
 
 ## Build and test
@@ -40,9 +40,11 @@ Icarus Verilog 13, Python 3.11 with pytest and pytest-xdist, g++, and rumur for 
 ```
 make ci        # the test command that .ci/run calls: lint, every pytest suite, synthesis, packing
 make test      # pytest suites only
-make pnr       # full-size place and route, seeds 1 to 4 in sign-off mode (outside CI;
-               # MODE=figures keeps the reports of a missed clock)
+make pnr       # full-size place and route, seeds 1 to 4 in sign-off mode, with the hold check
+               # (outside CI; MODE=figures keeps going past a missed clock)
 make depth     # logic depth per clock and unit of the synthesized netlist
+make long      # full-length top-level runs in Verilator (outside CI, about 15 minutes)
+make mutants   # every planted fault, not only the CI rows (outside CI, about an hour)
 make model     # Murphi model checks (outside CI)
 ```
 
@@ -81,42 +83,47 @@ line coverage, netlist smoke test), none of which is done yet.
 
 ## Known issues
 
-- **Clocks miss their targets at full size.** Run 4 (commit 77e68cf, four seeds, runs/full_pnr.rst):
-  clk_core 79.5 to 84.3 MHz against 90, clk_tx 102.1 to 121.4 MHz against 150, clk_rx 141.5 to
-  154.0 MHz against 150 (met on seeds 1 and 4), clk_reg met on all. The core clock is limited by the path from
-  the buffer's read data through the scheduler's issue logic, 60 or more steps deep; the tx clock
-  by the egress FIFO's read side; the rx clock came close after the decoder's header check was
-  rewritten. Every unit meets its target alone, so the causes are deep logic that ABC relaxes in the
-  flattened netlist and the spread of the 96 buffer blocks. Not yet attempted: pipelining the
-  scheduler's issue decision, registering the block RAM outputs, and floorplanning.
-- **Egress FIFO tx side at 192 to 195 MHz out of context** against the 200 MHz unit target, because
-  the inferred block RAM has no output register (runs/ooc_tx.rst).
-- **Line gaps in a backlog.** `all_escape` shows a 2-octet gap and the full-length `long_backlog`
-  one 8-octet gap in 3,274 pairs, although every frame is whole and nothing underruns. The packer
-  fills a frame's last word when the scheduler has fetched every written word, even if the next
-  frame is still in its prefetch queue. Using "nothing left to issue" instead removed the gap but
-  caused underruns of shortest frames, so it was reverted. Both scenarios stay as expected failures.
-- **Repeated pulled clocks.** `long_dr5_pulls` (six pulls with runt edges at each point of a frame,
-  outside CI) fails: 5 of 14 frames end aborted, 1 is missing and frames after a retrain are not all
-  whole. No frame leaves with a good FCS over damage. Not yet analysed.
+- **Abort on loss over 1 µs in three cases.** A frame cut before its cut-through lead is stored
+  starts on the line only once the writer closes it with the abort, and the line then sends every
+  stored octet ahead of the abort: `abort_under_lead` measures 1,104 ns, `abort_closed_escaped`
+  (a 432-octet all-escape frame cut at its EOF) 1,256 ns, and `lead_60_pull` (LEAD 60) 1,091 ns,
+  against the 1 µs requirement (DR-18, DR-21). Raising the lead floor to 36 words to stop the
+  underruns of DR-17 made the first case worse. The fix, not built, is to issue the abort at once
+  when the writer closes a frame that is being sent or waits to start, and to discard the rest of it
+  from the buffer as the tx reset drain does, which makes the abort time independent of the lead.
+  The three scenarios stay as expected failures.
+- **Hold is not checked on the 181 IOLOGIC endpoints.** nextpnr-ecp5 gives IOLOGIC cells stand-in
+  timing, so `flow/hold.sh` cannot time them, and the sign-off summary reads MISSED for them; every
+  register-to-register connection in the fabric meets hold (runs/hold.rst). For the same reason the
+  edge-clock domains (300 MHz) and the I/O timing are not timed by nextpnr. The link budgets in
+  doc/interface.rst use assumed figures, marked as such, among them the DELAYF tap step of 25 ps.
+- **One line gap in the full-length all-escape run.** `long_all_escape` shows one idle gap of 12
+  octets in 6,009 backlogged pairs, before the last frame of the backlog: the writer pads the last
+  word of the buffer only once the scheduler waits on it, and that frame counts as closed only
+  after. The cause was found by reading the pad rule against the run, not by a trace
+  (runs/full_length_rates.rst).
+- **Counter bank reset corners.** In the register unit test, a core or tx reset alone after an odd
+  number of counter clears clears the last-cleared counter again after the release, and a
+  register-domain reset alone clears `FRAMES_STORED` (`clear_then_domain_reset`, `reg_reset_alone`,
+  expected failures). The second cannot happen at the top level, where every source of the register
+  reset also resets the core.
 - **FCS-16 option not built** (DR-7, DR-16). The specification fixes its rules: mode bit in the
   prefix, one CRC-16 unit ahead of the buffer.
-- **The edge-clock domains (300 MHz) and the I/O timing are not timed by nextpnr.** The link budgets
-  in doc/interface.rst use assumed figures, marked as such, among them the DELAYF tap step of
-  25 ps, which is not confirmed by a data sheet.
-- **Sizes differ from the customer's estimate.** The scheduler takes about 4,550 LUTs against
-  2,800, and the writer and buffer 4,215 against 2,500; the whole design is about 33,000 LUTs
-  against 45,800.
-- **Ingress latency** from the pins to the link FIFO output measures 147 to 164 ns against the
-  160 ns of its budget rows; a closed frame waits about 100 ns more for its last word to be fetched.
-  The total stays well inside 2 µs.
-- **Register block without its own unit test.** It is exercised only through the top-level
-  testbench's SPI reads and writes. `STOP_FORCE`, a `SCRAMBLE` change, `TX_RETRAIN` during a frame,
-  thresholds below their defaults and a transaction begun during a reset are driven by no test.
+- **Egress FIFO blocks are instantiated DP16KD.** The installed Yosys simulation library has DP16KD
+  as an empty black box, so sim/ecp5/ebr.v models it, and the four-state Icarus run loads a copy of
+  cells_sim.v without that black box. The model covers only the modes used.
+- **Sizes differ from the customer's estimate.** The scheduler takes about 5,780 LUTs against 2,800
+  and the writer and buffer about 4,200 against 2,500; the buffer's registered block outputs add
+  3,456 flip-flops. The whole design is about 34,400 LUTs against 45,800.
 - **Clock crossings** are judged from the worst routed path that nextpnr reports for each clock
-  pair, not path by path; on all four seeds of run 4 every pair met one destination period.
-- **Murphi credit model** does not cover a tx reset; the tx reset drain is covered by simulation only.
-- **Planted faults**: four rows run in CI (two in the stuffer, one in the LPF, one in the flow
-  settings); no row is drawn yet in the CRC slots, scheduler, writer or rx and tx paths.
+  pair, not path by path.
+- **Out-of-context placement of the egress FIFO** with the static placer does not finish on seeds 1
+  and 2; its figures come from nextpnr's HeAP placer (runs/ooc_tx.rst).
+- **The 512-octet fill limit** of the packer rests on estimated return and refund delays. A sweep of
+  the limit in simulation put the boundary between 320 and 384 octets, and the Murphi credit model
+  does not cover the fill rule's effect on underruns.
+- **Release checks not made:** 90 % line coverage of the RTL by the testbench and the smoke test of
+  the synthesized netlist.
 - **De-stuffer with scrambling off** takes a payload word equal to a training word for training.
-- **Rx training** takes about 133 µs, and one lane without an eye restarts all 16.
+- **Rx training** takes about 130 µs, and one lane without an eye restarts all 16
+  (specification, Ingress lanes and training).
