@@ -104,7 +104,7 @@ module tb_regs_map;
     expect_read(7'h01, 32'h0000_005A);
     expect_read(7'h02, 32'h0000_0001);
     expect_read(7'h03, 32'h0000_0000);
-    expect_read(7'h04, 32'd28);
+    expect_read(7'h04, 32'd44);
     expect_read(7'h05, 32'd7616);
     expect_read(7'h06, 32'd4096);
     expect_read(7'h07, 32'h0000_1234);
@@ -120,7 +120,7 @@ module tb_regs_map;
 
     // settings and their bundle
     spi.write(7'h04, 32'd10);
-    expect_read(7'h04, 32'd20);
+    expect_read(7'h04, 32'd36);
     spi.write(7'h04, 32'd100);
     spi.write(7'h05, 32'd5000);
     spi.write(7'h06, 32'd3000);
@@ -169,10 +169,10 @@ module tb_regs_map;
     repeat (3) @(posedge clk);
     rst = 1'b0;
     repeat (5) @(posedge clk);
-    expect_read(7'h04, 32'd28);
+    expect_read(7'h04, 32'd44);
     expect_read(7'h02, 32'h0000_0001);
     settle();
-    expect_value("lead_words after reset", 32'(lead_words), 32'd28);
+    expect_value("lead_words after reset", 32'(lead_words), 32'd44);
 
     if (spi.unknown_bits != 0) begin
       $display("ERROR %0d unknown bits on spi_miso", spi.unknown_bits);
