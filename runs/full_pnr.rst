@@ -148,7 +148,7 @@ limited by the buffer's read data feeding the scheduler's issue logic, 39 to 55 
 with the buffer's 96 blocks spread over the die, and the tx clock by the egress line's read request
 reaching the egress FIFO's pop logic in the other corner of the tx region, most of it routing.
 Pipelining the scheduler's issue decision and registering the FIFO's read request are the fixes not
-yet made. The placement of seed 1 is in ``full/placement_seed1.png``: rx lanes red, rx deskew,
+yet made. The placement of seed 1 was then in ``full/placement_seed1.png`` (now the picture of run 7): rx lanes red, rx deskew,
 decoder and link FIFO green, buffer yellow, writer blue, scheduler orange, CRC slots purple,
 stuffer cyan, tx path magenta, registers and counters lime, other grey.
 
@@ -215,3 +215,64 @@ Seed    clk_core    clk_rx      clk_tx      clk_reg
 
 No routed figure was taken. The next run adds the tx region of ``flow/floorplan.py`` and the counter
 banks' event register.
+
+Run 7: tx region and counter event registers
+============================================
+
+Source: commit bb8caa9, which adds to run 6 the tx region of ``flow/floorplan.py`` and the counter
+banks' event register. ``make pnr`` in sign-off mode (no ``--timing-allow-fail``), seeds 1 to 4 side
+by side, with the hold check of ``flow/hold.sh`` on each seed. Router1 took 2,506 to 3,674 s on a
+loaded machine. The bitstreams packed.
+
+=================  =========  =========
+Resource           Used       Available
+=================  =========  =========
+TRELLIS_COMB       34,419     83,640
+TRELLIS_FF         21,308     83,640
+TRELLIS_RAMW       272        10,455
+DP16KD             116        208
+TRELLIS_IO         46         365
+EHXPLLL            2          4
+=================  =========  =========
+
+======  ==========  ==========  ==========  ==========  ====================  ==========
+Seed    clk_core    clk_rx      clk_tx      clk_reg     Hold, fabric          Router1
+======  ==========  ==========  ==========  ==========  ====================  ==========
+1       119.0 MHz   174.4 MHz   210.9 MHz   150.1 MHz   0.349 ns on each      3,252 s
+2       119.1 MHz   171.7 MHz   216.2 MHz   164.0 MHz   0.349 ns on each      3,674 s
+3       SEED3
+4       116.7 MHz   169.6 MHz   209.6 MHz   159.1 MHz   0.349 ns on each      2,506 s
+target  90 MHz      150 MHz     150 MHz     50 MHz      0 ns
+======  ==========  ==========  ==========  ==========  ====================  ==========
+
+Every clock met its target on seeds 1, 2 and 4, the committed seed among them, and every crossing met
+one destination period. Hold met on every fabric endpoint of every clock, with the worst slack
+0.349 ns in nextpnr's delay model (a register into its neighbour's M input). The 181 IOLOGIC
+endpoints have stand-in timing in nextpnr-ecp5 and were not checked, so each summary reads MISSED
+for them and the sign-off run exits with an error on that line alone.
+
+Worst paths of seed 1::
+
+  clk_core: 8.40 ns, 6.28 ns of it routing, 19 steps
+    to   core.writer.end_pos_c...
+  clk_rx: 5.74 ns, 3.97 ns of it routing, 15 steps
+    to   rx_path.decoder.filler1_TRELLIS_FF_Q
+  clk_tx: 4.74 ns, 3.63 ns of it routing, 11 steps
+    to   tx_path.line.look_escape_TRELLIS_FF_Q
+
+=========  ================  ================  ================
+Clock      Run 4 (77e68cf)   Run 5 (e6290e1)   Run 7 (bb8caa9)
+=========  ================  ================  ================
+clk_core   79.5 - 84.3 MHz   105.1 - 107.5     116.7 - 119.1
+clk_rx     141.5 - 154.0     152.9 - 173.9     169.6 - 174.4
+clk_tx     102.1 - 121.4     136.3 - 157.1     209.6 - 216.2
+=========  ================  ================  ================
+
+``tools/netlist_depth.py`` on this netlist gives at most 9 LUT levels on clk_core (the egress FIFO's
+write side), 7 on clk_rx and 5 on clk_tx. With the tx domain held beside bank 3 the worst tx path
+fell from 7.34 ns, most of it one route across the die, to under 4.8 ns. The placement of seed 1 is
+in ``full/placement_seed1.png``, coloured as in run 4; the tx path (magenta) sits in its region at
+the bottom right.
+
+After this run only the lead constants of ``rtl/pos_pkg.sv`` changed in the RTL (floor 36 and
+default 44 words, commit 6182a7e); run 8 places and routes that commit.
