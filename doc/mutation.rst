@@ -278,7 +278,7 @@ M060 also showed that the top-level scenarios never compare a counter with the t
 runner compares ``FRAMES_SENT``, ``ABORTS_SENT``, ``LINK_CRC_ERRORS`` and ``SEQUENCE_ERRORS`` with
 it only when the result has no event, and the testbench logs a ``power_on`` event in every run, so
 the comparison never runs. With every counter reading 0, the four scenarios of the register rows
-passed. The condition must leave out the ``power_on`` event.
+passed. The condition now leaves out the ``power_on`` event (commit 3be1d69).
 
 Full run
 --------
@@ -384,12 +384,17 @@ therefore adds about 5.5 minutes at best, slightly more than the 5 minutes aimed
 measured on six workers, because the runs here were held to two cores. The test's own time limit is
 1,800 s.
 
+CI rows after timing closure
+----------------------------
+
+The CI rows ran again in a CI run from a clean clone of commit be9dd1d, after the scheduler's and
+the egress FIFO's timing changes, the lead change and the merge of the rows, and every active CI
+row was caught. The full table was not run again on that commit.
+
 Rows likely to need attention
 -----------------------------
 
-The scheduler, buffer, egress FIFO and line, the rx path and the writer are being changed for
-timing closure, and the integrator reruns the rows on the merged design. These rows are the most
-likely to lose their line or to become ambiguous.
+These rows are the most likely to lose their line or to become ambiguous when their units change.
 
 * M016 changes the one-hot code of ``S_CLEAR``. A new state encoding deletes the line, and the row
   must then be retired.
