@@ -148,7 +148,7 @@ limited by the buffer's read data feeding the scheduler's issue logic, 39 to 55 
 with the buffer's 96 blocks spread over the die, and the tx clock by the egress line's read request
 reaching the egress FIFO's pop logic in the other corner of the tx region, most of it routing.
 Pipelining the scheduler's issue decision and registering the FIFO's read request are the fixes not
-yet made. The placement of seed 1 was then in ``full/placement_seed1.png`` (now the picture of run 7): rx lanes red, rx deskew,
+yet made. The placement of seed 1 was then in ``full/placement_seed1.png`` (now the picture of run 8): rx lanes red, rx deskew,
 decoder and link FIFO green, buffer yellow, writer blue, scheduler orange, CRC slots purple,
 stuffer cyan, tx path magenta, registers and counters lime, other grey.
 
@@ -271,8 +271,42 @@ clk_tx     102.1 - 121.4     136.3 - 157.1     209.6 - 216.2
 ``tools/netlist_depth.py`` on this netlist gives at most 9 LUT levels on clk_core (the egress FIFO's
 write side), 7 on clk_rx and 5 on clk_tx. With the tx domain held beside bank 3 the worst tx path
 fell from 7.34 ns, most of it one route across the die, to under 4.8 ns. The placement of seed 1 is
-in ``full/placement_seed1.png``, coloured as in run 4; the tx path (magenta) sits in its region at
-the bottom right.
+shown with the tx path (magenta) in its region at the bottom right.
 
 After this run only the lead constants of ``rtl/pos_pkg.sv`` changed in the RTL (floor 36 and
 default 44 words, commit 6182a7e); run 8 places and routes that commit.
+
+Run 8: the final RTL
+====================
+
+Source: commit 7a4c184, the RTL of run 7 with the lead's floor and default raised to 36 and 44
+words. ``make pnr`` in sign-off mode, seeds 1 to 4 side by side, with the hold check. The bitstreams
+of the seeds that finished packed.
+
+=================  =========  =========
+Resource           Used       Available
+=================  =========  =========
+TRELLIS_COMB       34,412     83,640
+TRELLIS_FF         21,308     83,640
+TRELLIS_RAMW       272        10,455
+DP16KD             116        208
+=================  =========  =========
+
+======  ==========  ==========  ==========  ==========  ====================  ==========
+Seed    clk_core    clk_rx      clk_tx      clk_reg     Hold, fabric          Router1
+======  ==========  ==========  ==========  ==========  ====================  ==========
+1       115.9 MHz   172.7 MHz   211.8 MHz   154.4 MHz   0.349 ns on each      1,921 s
+2       118.5 MHz   182.6 MHz   219.9 MHz   149.9 MHz   0.349 ns on each      1,780 s
+3       SEED3
+4       110.0 MHz   154.7 MHz   226.1 MHz   155.5 MHz   0.349 ns on each      1,667 s
+target  90 MHz      150 MHz     150 MHz     50 MHz      0 ns
+======  ==========  ==========  ==========  ==========  ====================  ==========
+
+Every clock met on seeds 1, 2 and 4 and every crossing met one destination period; hold met on
+every fabric endpoint, and the 181 IOLOGIC endpoints were not checked, as in run 7. The worst core
+path is the writer's end position logic or the packer's write into the egress FIFO, 8.4 to 9.1 ns
+of the 11.1 ns period, about three quarters of it routing. The worst rx path, 5.5 to 6.5 ns, ends
+in the decoder's header check, and the worst tx path, 4.4 to 4.7 ns, in the lanes' nibble
+register. The placement of seed 1 is in ``full/placement_seed1.png``: rx lanes red, rx deskew,
+decoder and link FIFO green, buffer yellow, writer blue, scheduler orange, CRC slots purple,
+stuffer cyan, tx path magenta, registers and counters lime, other grey.

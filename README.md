@@ -53,19 +53,19 @@ Python packages that the tests use and runs `make ci`.
 
 ## Status
 
-The timing figures below come from run 7 of the full-size place and route, commit bb8caa9
-(runs/full_pnr.rst). The only later change to the RTL, flow or constraints is the cut-through
-lead's floor and default in rtl/pos_pkg.sv (36 and 44 words, commit 6182a7e); the simulation figures
-come from commit be9dd1d.
+The timing figures below come from run 8 of the full-size place and route, commit 7a4c184, whose
+RTL, flow and constraints are those of this commit (runs/full_pnr.rst). The simulation figures come
+from commit be9dd1d, which differs from it in tests and documents only.
 
 Met:
 
-- **Every clock at full size.** `make pnr` in sign-off mode on four seeds: clk_core 116.7 to
-  119.1 MHz against 90, clk_rx 169.6 to 174.4 MHz against 150, clk_tx 209.6 to 216.2 MHz against
-  150 and clk_reg 150.1 to 164.0 MHz against 50 on seeds 1, 2 and 4 (SEED3_STATUS). Every clock
-  crossing met one destination period. Hold met on every fabric endpoint of every clock, worst
-  slack 0.349 ns (runs/hold.rst); the IOLOGIC endpoints are not checked (known issues). 34,419
-  LUT sites, 21,308 flip-flops and 116 block RAMs; every bitstream packed.
+- **Every clock at full size.** `make pnr` in sign-off mode: clk_core 110.0 to 118.5 MHz against
+  90, clk_rx 154.7 to 182.6 MHz against 150, clk_tx 211.8 to 226.1 MHz against 150 and clk_reg
+  149.9 to 155.5 MHz against 50 on seeds 1, 2 and 4 (SEED3_STATUS). Every clock crossing met one
+  destination period. Hold met on every fabric endpoint of every clock, worst slack 0.349 ns
+  (runs/hold.rst); the IOLOGIC endpoints are not checked (known issues). 34,412 LUT sites, 21,308
+  flip-flops and 116 block RAMs; every bitstream packed. The tx domain is placed in a region beside
+  bank 3 (specification, Floorplan).
 - Every core unit times at 120 MHz or more out of context and every rx and tx unit at 200 MHz or
   more (runs/ooc_*.rst).
 - Every port of the interface manual is on its pin with its I/O standard; the LPF checker passes
