@@ -979,7 +979,10 @@ def analyse(scenario, folder, traffic, scramble=True):
         for time_ps, kind, value in moments:
             if kind == "stop":
                 if value == 1 and level == 0:
-                    episode = 0
+                    # the rest of a frame in flight when stop rises is spent from the allowance too
+                    episode = sum(round(record["words"] * (record["eof"] - time_ps) / (record["eof"] - record["sof"]))
+                                  for record in log["frames"].values()
+                                  if record["eof"] and record["sof"] < time_ps < record["eof"])
                 elif value == 0 and level == 1:
                     spent.append(episode)
                 level = value
