@@ -102,6 +102,32 @@ it. This cause was found by reading the writer's pad rule against the run, not b
 run stays an expected failure. The worst first-octet latency, 1,008 ns in ``long_mixed``, is
 inside the 2 µs requirement. ``long_dr5_pulls`` passed in the same session.
 
+Run on commit 555d755
+=====================
+
+``make long`` on commit 555d755, with the cut-through lead at its new default of 44 words, took
+16 min 40 s on a loaded machine.
+
+=================  =======  ============  ==========  =====  ==========================
+Run                Frames   Backlog gaps  Worst       Wall   Result
+                   whole                  latency     time
+=================  =======  ============  ==========  =====  ==========================
+long_all_escape    6,040    1 of 6,009    1,130 ns    324 s  expected failure
+long_shortest      70,320   0 of 70,212   1,067 ns    154 s  passed
+long_jumbo         1,270    0 of 1,255    1,073 ns    293 s  passed
+long_mixed         12,400   0 of 12,300   1,085 ns    556 s  passed
+long_backlog       20,252   0 of 3,281    1,067 ns    62 s   passed
+long_after_stop    365      0 of 363      1,067 ns    25 s   failed, then passed
+=================  =======  ============  ==========  =====  ==========================
+
+No run counted an underrun and every frame was whole and bit-exact; ``long_dr5_pulls`` passed.
+The worst first-octet latency grew by about 200 ns with the lead, to 1,130 ns against the 2 µs
+requirement. ``long_after_stop`` failed its own check: the source had spent 3,469 words after stop
+by the frames that started after it, under the 3,501 the check asks for. Stop had risen one frame
+earlier than before, inside a jumbo frame, whose remaining 592 words the source also charges to
+its allowance. The check now counts that remainder, and the run passed on commit 6bcf4a0 with
+4,061 words spent. ``long_all_escape`` keeps its one gap of 12 octets.
+
 Not checked
 ===========
 
