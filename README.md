@@ -55,7 +55,7 @@ Python packages that the tests use and runs `make ci`.
 
 The timing figures below come from run 8 of the full-size place and route, commit 7a4c184, whose
 RTL, flow and constraints are those of this commit (runs/full_pnr.rst). The simulation figures come
-from commit be9dd1d, which differs from it in tests and documents only.
+from the commits named with them; every commit after 7a4c184 changes tests and documents only.
 
 Met:
 
@@ -70,16 +70,16 @@ Met:
   more (runs/ooc_*.rst).
 - Every port of the interface manual is on its pin with its I/O standard; the LPF checker passes
   and fails on 17 bad copies.
-- The top-level testbench (`tests/test_top.py`) passes 60 of its 63 CI scenarios, among them the DR cases,
-  resets of every domain, pulled clocks with runt edges at every point of a frame (`dr5_pulls`),
+- The top-level testbench (`tests/test_top.py`) passes 60 of its 63 CI scenarios (commit
+  be9dd1d), among them the DR cases, resets of every domain, pulled clocks with runt edges at every point of a frame (`dr5_pulls`),
   control bits, thresholds, counters against the traffic, overflow, lane skew and a dead lane, and
   the credit-loop review's cases. Three scenarios are expected failures (known issues). Worst
   first-octet latency 1,080 ns against 2 µs (`dr4_idle_line`); abort on the line 788 ns after a
   pulled clock (`pulled_clock`).
-- The full-length runs (`make long`, runs/full_length_rates.rst) carry all-escape, shortest,
-  jumbo and mixed traffic and the source's full 64 KiB after stop with every frame bit-exact and
-  no underrun; one all-escape run keeps one 12-octet line gap (known issues). The six-pull run
-  `long_dr5_pulls` passes.
+- The full-length runs (`make long`, runs/full_length_rates.rst, commit 555d755) carry
+  all-escape, shortest, jumbo and mixed traffic and the source's full 64 KiB after stop with every
+  frame bit-exact and no underrun, worst first-octet latency 1,130 ns; one all-escape run keeps one
+  12-octet line gap (known issues). The six-pull run `long_dr5_pulls` passes.
 - The C++ model and the independent de-stuffer agree on 1,000,000 random, all-escape and shortest
   frames (runs/model_destuffer_agreement.rst).
 - The register block has its own unit tests (SPI timing at 8 MHz, reset values, access types,
