@@ -240,13 +240,13 @@ Seed    clk_core    clk_rx      clk_tx      clk_reg     Hold, fabric          Ro
 ======  ==========  ==========  ==========  ==========  ====================  ==========
 1       119.0 MHz   174.4 MHz   210.9 MHz   150.1 MHz   0.349 ns on each      3,252 s
 2       119.1 MHz   171.7 MHz   216.2 MHz   164.0 MHz   0.349 ns on each      3,674 s
-3       SEED3
+3       118.0 MHz   167.3 MHz   232.7 MHz   151.0 MHz   0.349 ns on each      6,939 s
 4       116.7 MHz   169.6 MHz   209.6 MHz   159.1 MHz   0.349 ns on each      2,506 s
 target  90 MHz      150 MHz     150 MHz     50 MHz      0 ns
 ======  ==========  ==========  ==========  ==========  ====================  ==========
 
-Every clock met its target on seeds 1, 2 and 4, the committed seed among them, and every crossing met
-one destination period. Hold met on every fabric endpoint of every clock, with the worst slack
+Every clock met its target on all four seeds, and every crossing met one destination period. Seed 3
+needed twice the routing time of the others. Hold met on every fabric endpoint of every clock, with the worst slack
 0.349 ns in nextpnr's delay model (a register into its neighbour's M input). The 181 IOLOGIC
 endpoints have stand-in timing in nextpnr-ecp5 and were not checked, so each summary reads MISSED
 for them and the sign-off run exits with an error on that line alone.
@@ -264,8 +264,8 @@ Worst paths of seed 1::
 Clock      Run 4 (77e68cf)   Run 5 (e6290e1)   Run 7 (bb8caa9)
 =========  ================  ================  ================
 clk_core   79.5 - 84.3 MHz   105.1 - 107.5     116.7 - 119.1
-clk_rx     141.5 - 154.0     152.9 - 173.9     169.6 - 174.4
-clk_tx     102.1 - 121.4     136.3 - 157.1     209.6 - 216.2
+clk_rx     141.5 - 154.0     152.9 - 173.9     167.3 - 174.4
+clk_tx     102.1 - 121.4     136.3 - 157.1     209.6 - 232.7
 =========  ================  ================  ================
 
 ``tools/netlist_depth.py`` on this netlist gives at most 9 LUT levels on clk_core (the egress FIFO's
