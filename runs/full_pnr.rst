@@ -280,8 +280,8 @@ Run 8: the final RTL
 ====================
 
 Source: commit 7a4c184, the RTL of run 7 with the lead's floor and default raised to 36 and 44
-words. ``make pnr`` in sign-off mode, seeds 1 to 4 side by side, with the hold check. The bitstreams
-of the seeds that finished packed.
+words. ``make pnr`` in sign-off mode, seeds 1 to 4 side by side, with the hold check. Router1 took
+1,667 to 5,819 s. The bitstreams packed.
 
 =================  =========  =========
 Resource           Used       Available
@@ -297,12 +297,12 @@ Seed    clk_core    clk_rx      clk_tx      clk_reg     Hold, fabric          Ro
 ======  ==========  ==========  ==========  ==========  ====================  ==========
 1       115.9 MHz   172.7 MHz   211.8 MHz   154.4 MHz   0.349 ns on each      1,921 s
 2       118.5 MHz   182.6 MHz   219.9 MHz   149.9 MHz   0.349 ns on each      1,780 s
-3       SEED3
+3       113.7 MHz   154.8 MHz   214.8 MHz   149.4 MHz   0.349 ns on each      5,819 s
 4       110.0 MHz   154.7 MHz   226.1 MHz   155.5 MHz   0.349 ns on each      1,667 s
 target  90 MHz      150 MHz     150 MHz     50 MHz      0 ns
 ======  ==========  ==========  ==========  ==========  ====================  ==========
 
-Every clock met on seeds 1, 2 and 4 and every crossing met one destination period; hold met on
+Every clock met on all four seeds and every crossing met one destination period; hold met on
 every fabric endpoint, and the 181 IOLOGIC endpoints were not checked, as in run 7. The worst core
 path is the writer's end position logic or the packer's write into the egress FIFO, 8.4 to 9.1 ns
 of the 11.1 ns period, about three quarters of it routing. The worst rx path, 5.5 to 6.5 ns, ends

@@ -61,7 +61,7 @@ Met:
 
 - **Every clock at full size.** `make pnr` in sign-off mode: clk_core 110.0 to 118.5 MHz against
   90, clk_rx 154.7 to 182.6 MHz against 150, clk_tx 211.8 to 226.1 MHz against 150 and clk_reg
-  149.9 to 155.5 MHz against 50 on seeds 1, 2 and 4 (SEED3_STATUS). Every clock crossing met one
+  149.4 to 155.5 MHz against 50 on all four seeds. Every clock crossing met one
   destination period. Hold met on every fabric endpoint of every clock, worst slack 0.349 ns
   (runs/hold.rst); the IOLOGIC endpoints are not checked (known issues). 34,412 LUT sites, 21,308
   flip-flops and 116 block RAMs; every bitstream packed. The tx domain is placed in a region beside
