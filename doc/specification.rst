@@ -68,9 +68,13 @@ word takes two ``rx_clk`` or two ``tx_clk`` cycles.
 Every crossing is one of these kinds, and each is listed in the crossing table at the end of this
 document.
 
-* An asynchronous FIFO with gray-coded pointers, each pointer bit through two flip-flops.
+* An asynchronous FIFO with gray-coded pointers, each pointer bit through two flip-flops. Its
+  storage is a block RAM written on one clock and read on the other.
 * A bundle held stable while a valid toggle crosses through two flip-flops and is acknowledged back.
 * A single level through two flip-flops, used only where any one sampled value is correct.
+* A reset asserted asynchronously and released through two flip-flops of the destination clock.
+* Gearing control (ECLKSYNCB STOP, CLKDIVF RST and the IDDRX2F or ODDRX2F reset), changed in the
+  steps of the start sequence below.
 
 The PLLs take their feedback from CLKOP through the fabric. The phase of a PLL output against its
 reference does not matter, because every domain is asynchronous to every other. The tx PLL output
@@ -89,8 +93,8 @@ one edge-clock cycle.
 All LVDS ports use IO_TYPE LVDS in banks at 2.5 V, inputs with the 100 ohm on-chip termination. The
 lane order along each bank is the one in the interface manual's pin table.
 
-The routed delay of every crossing path is read from the nextpnr report and must stay below one
-period of the destination clock.
+The routed delay of every crossing path must stay below one period of the destination clock. How
+this is checked is given under Clock domain crossings.
 
 
 Resets
@@ -970,21 +974,89 @@ five-minute limit of ``flow/murphi.sh`` on that loaded machine. Without the tx r
 Clock domain crossings
 ======================
 
-===============================  =============  =============  ================================
-Signal                           From           To             Kind
-===============================  =============  =============  ================================
-link FIFO pointers               rx, core       core, rx       gray FIFO pointers
-link FIFO reset                  rx, core       core, rx       asynchronous assert, two-flop release
-link-lost flag                   rx             core           level, two flip-flops
-rx clock monitor divider         rx             core           level, two flip-flops
-rx training done                 rx             core           level, two flip-flops
-rx reset request, gearing start  core           rx             reset and ECLKSYNCB/CLKDIVF control
-egress FIFO pointers             core, tx       tx, core       gray FIFO pointers
-egress FIFO reset                core, tx       tx, core       asynchronous assert, two-flop release
-settings (scrambler, retrain)    reg            tx             bundle with toggle
-settings (lead, thresholds)      reg            core           bundle with toggle
-counter snapshots                core, rx, tx   reg            bundle with toggle
-===============================  =============  =============  ================================
+``flow/crossings.py`` lists every crossing of the routed design of each seed and judges it. It runs
+in the sign-off flow after the hold check, reads the routed netlist and the routed delays that
+``flow/hold.sh`` writes, and takes the domain of every register from the clock net at its clock
+pin. A path starts at a register, at an input pin (``pin``) or at a PLL lock output (``lock``) and
+runs through logic to a flip-flop, block RAM port, IOLOGIC or clock control input of another
+domain. Its delay is the clock to output, routing and logic and the setup of the destination, all
+at their latest. The check fails when one of these holds for a path.
+
+* Its destination is not of its kind: the first flip-flop of a ``pos_sync2``, the asynchronous
+  reset of a ``pos_reset_sync`` flip-flop, the capture register of a bundle, or for gearing
+  control the ECLKSYNCB STOP, the CLKDIVF RST or the reset of an IDDRX2F or ODDRX2F.
+* The logic ahead of the destination takes registers of two domains besides its own. The reset
+  input of a reset synchronizer is exempt, because it is the OR of every source of that reset.
+* Logic lies between a gray pointer register and its synchronizer.
+* The delay is over one period of the destination clock. A path from a pin or a lock output has
+  no launch clock and no bound.
+* The delays to the bits of one gray pointer, or to the capture registers of one bundle, spread
+  by more than one destination period.
+* It matches no row of the table below, or more than one. A row that matches no path fails too.
+
+A capture register of a bundle counts only if it has a clock enable, that enable is driven from its
+own domain alone, and the logic of the enable includes the second flip-flop of a ``pos_sync2``
+whose input comes from the bundle's source domain. The bundle's data may reach the register only
+on its data input. A block RAM written on one clock and read on another crosses inside the block,
+so it is listed without a delay. The ingress pads reach their IDDRX2F on the edge clock forwarded
+with them and are timed by the link budget of the interface manual, so they are counted apart and
+are not crossings. As a check on the walk, nextpnr's own worst path of each clock pair must be in
+the list with at least nextpnr's delay. A netlist input without a timing arc, an unparsed line or
+a missing file stops the check with an error.
+
+The check does not prove that a pointer is gray-coded, that a bundle is held stable until it is
+captured, or the hold time of a crossing, and the IOLOGIC has only stand-in timing in nextpnr.
+
+In the table, domains are named by their clock without the ``clk_`` prefix, and the last column
+gives the instance of the synchronizer at the destination. The capture registers of a bundle are
+named by the synchronizer of their toggle. An entry ending in ``.sv`` names the source file of
+destination registers that have no synchronizer of their own.
+
+=========================  ==========  ========  =====================  ==========================================
+Signal                     From        To        Kind                   Destination
+=========================  ==========  ========  =====================  ==========================================
+link FIFO write pointer    rx          core      gray FIFO pointers     ``rx_path.link_fifo.wr_to_rd``
+link FIFO read pointer     core        rx        gray FIFO pointers     ``rx_path.link_fifo.rd_to_wr``
+link FIFO storage          rx          core      FIFO storage           ``rx_path.link_fifo.mem``
+link FIFO reset            rx, core    core, rx  asynchronous assert,   ``rx_path.link_fifo.rd_reset_sync``,
+                                                 two-flop release       ``rx_path.link_fifo.wr_reset_sync``
+link-lost flag             rx          core      level, two flip-flops  ``rx_path.link_lost_sync``
+rx training done           rx          core      level, two flip-flops  ``rx_path.trained_sync``
+rx clock monitor divider   rx          core      level, two flip-flops  ``rx_monitor.divider_sync``
+rx gearing start           core        rx_eclk,  gearing control        ``clocks.rx_eclk_sync``, ``clocks.rx_divider``,
+                                       rx                               ``rx_data_p``
+rx reset                   core, reg,  rx        asynchronous assert,   ``clocks.rx_reset``
+                           pin, lock             two-flop release
+core reset                 reg, pin,   core      asynchronous assert,   ``clocks.core_reset``
+                           lock                  two-flop release
+register reset             pin, lock   reg       asynchronous assert,   ``clocks.reg_reset``
+                                                 two-flop release
+tx reset                   reg, pin,   tx        asynchronous assert,   ``clocks.tx_reset``
+                           lock                  two-flop release
+egress FIFO write pointer  core        tx        gray FIFO pointers     ``tx_path.fifo.wr_ptr_sync``
+egress FIFO read pointer   tx          core      gray FIFO pointers     ``tx_path.fifo.rd_ptr_sync``
+egress FIFO storage        core        tx        FIFO storage           ``tx_path.fifo.bank_blocks``
+egress FIFO reset          core, tx    tx, core  asynchronous assert,   ``tx_path.fifo.core_side_reset``,
+                                                 two-flop release       ``tx_path.fifo.tx_side_reset``
+egress FIFO flush          core        tx        level, two flip-flops  ``tx_path.fifo.flush_sync``
+tx gearing start           reg         tx_eclk,  gearing control        ``clocks.tx_eclk_sync``, ``clocks.tx_divider``,
+                                       tx                               ``tx_data_p``, ``tx_clk_p``
+tx PLL lock                lock        reg       level, two flip-flops  ``clocks.tx_start.lock_sync``
+core settings              reg         core      bundle with toggle     ``core.settings_toggle_sync``
+tx settings, tx retrain    reg         tx        bundle with toggle     ``tx_path.line.settings_sync``
+rx retrain request         reg         core      level, two flip-flops  ``rx_retrain_toggle_sync``
+counter snapshot, clear    reg         core, tx  bundle with toggle     ``core_counters``, ``tx_counters``
+counter snapshots          core, tx    reg       bundle with toggle     ``pos_spi_target.sv``
+live status                core, tx,   reg       level, two flip-flops  ``live_status_sync``
+                           lock
+status LED inputs          core, tx,   reg       level, two flip-flops  ``led_sync``
+                           lock
+SPI pins                   pin         reg       level, two flip-flops  ``regs.spi.sync_pins``
+=========================  ==========  ========  =====================  ==========================================
+
+The core settings are the lead, the stop and release thresholds and the stop force bit, and the tx
+settings the scrambler enable. The counter snapshot and clear requests carry the clear index as
+their bundle.
 
 Floorplan
 =========
