@@ -31,10 +31,19 @@ python3 flow/placement_png.py "$dir/routed.json" "$dir/placement.png" > "$dir/pl
 hold=0
 flow/hold.sh "$dir" > "$dir/hold.out" 2>&1 || hold=$?
 
-# a missed clock or hold fails only the sign-off run; a missing report section fails both
+# every clock crossing path, from the routed design and the delays that hold.sh wrote
+crossings=0
+python3 flow/crossings.py "$dir" > "$dir/crossings.txt" 2> "$dir/crossings.err" || crossings=$?
+
+# a missed clock, crossing or hold fails only the sign-off run; a missing report section fails both
 status=0
-python3 flow/report.py --hold "$dir/hold.json" "$dir/report.json" > "$dir/summary.txt" || status=$?
+python3 flow/report.py --hold "$dir/hold.json" --crossings "$dir/crossings.json" "$dir/report.json" \
+  > "$dir/summary.txt" || status=$?
 cat "$dir/summary.txt"
+if [ "$crossings" -ne 0 ] && [ ! -f "$dir/crossings.json" ]; then
+  cat "$dir/crossings.err"
+  exit "$crossings"
+fi
 if [ "$hold" -ne 0 ] && ! grep -q MISSED "$dir/summary.txt"; then
   tail -20 "$dir/hold.out"
   exit "$hold"

@@ -1,16 +1,51 @@
 #!/usr/bin/env python3
 """Summarize a nextpnr-ecp5 report: utilization, each clock against its target, the worst path of
-each clock, every clock crossing against one period of its destination clock, and the hold slack of
-each clock from flow/hold.py (--hold).
+each clock, the clock crossings listed by flow/crossings.py (--crossings), and the hold slack of each
+clock from flow/hold.py (--hold).
 
 Exits non-zero when a section is missing or a clock, crossing or hold figure misses its bound. Without
-hold figures the hold line reads MISSED, because nextpnr's own report has none."""
+hold figures the hold line reads MISSED, because nextpnr's own report has none. Without a crossing
+list the crossings are not judged in this summary."""
 import json
 import sys
 
 
 def clock_name(edge):
     return edge.split()[-1].replace("$glbnet$", "")
+
+
+def judge_crossings(path):
+    print("clock crossings, every path of the routed design from flow/crossings.py")
+    if path is None:
+        print("  no crossing list given, crossings not judged in this summary")
+        return False
+    try:
+        crossings = json.load(open(path))
+    except (OSError, ValueError) as exc:
+        sys.exit(f"cannot read crossing list {path}: {exc}")
+    for section in ("kinds", "pads", "report_comparison", "failures"):
+        if section not in crossings:
+            sys.exit(f"crossing list has no {section} section")
+    if not crossings["kinds"]:
+        sys.exit("crossing list names no crossing")
+
+    for kind, figures in sorted(crossings["kinds"].items()):
+        line = f"  {kind:37s} {figures['paths']:5d} paths"
+        if figures.get("worst"):
+            line += f"  worst {figures['worst']['delay_ns']:.3f} of {figures['worst']['bound_ns']:.3f} ns"
+        if figures.get("skew"):
+            line += f"  skew {figures['skew']['skew_ns']:.3f} of {figures['skew']['bound_ns']:.3f} ns"
+        if "unbounded_ns" in figures:
+            line += f"  from pins {figures['unbounded_ns']:.3f} ns"
+        if "blocks" in figures:
+            line += f"  {figures['blocks']} block RAMs"
+        print(f"{line}  {figures['failing']} failing  {'MISSED' if figures['failing'] else 'met'}")
+    print(f"  {crossings['pads']} ingress pads on their forwarded edge clock, not crossings")
+    comparison = crossings["report_comparison"]
+    print(f"  {comparison['compared']} worst paths of nextpnr's report checked against the list")
+    for failure in crossings["failures"]:
+        print(f"  {failure}  MISSED")
+    return bool(crossings["failures"])
 
 
 def judge_hold(path, targets):
@@ -56,9 +91,13 @@ def judge_hold(path, targets):
 
 def main():
     arguments = sys.argv[1:]
-    hold_path = None
-    if arguments[:1] == ["--hold"]:
-        hold_path, arguments = arguments[1], arguments[2:]
+    hold_path = crossings_path = None
+    while arguments[:1] in (["--hold"], ["--crossings"]):
+        if arguments[0] == "--hold":
+            hold_path = arguments[1]
+        else:
+            crossings_path = arguments[1]
+        arguments = arguments[2:]
     report = json.load(open(arguments[0]))
     for section in ("utilization", "fmax", "critical_paths"):
         if section not in report:
@@ -83,7 +122,6 @@ def main():
               f"  {'met' if met else 'MISSED'}")
 
     print("worst path of each clock")
-    crossings = []
     for path in report["critical_paths"]:
         steps = path.get("path", [])
         if not steps:
@@ -95,24 +133,8 @@ def main():
             print(f"  {source}: {delay:.2f} ns, {routing:.2f} ns of it routing, {len(steps)} steps")
             print(f"    from {steps[0]['from']['cell']}")
             print(f"    to   {steps[-1]['to']['cell']}")
-        else:
-            crossings.append((source, sink, delay, steps))
 
-    print("clock crossings, worst routed path against one destination period")
-    for source, sink, delay, steps in sorted(crossings):
-        if sink not in targets:
-            print(f"  {source} -> {sink}: {delay:.2f} ns, output or unclocked, no bound")
-            continue
-        # an input pin into a reset synchronizer or a two-flop synchronizer has no period to meet
-        if source == "<async>":
-            print(f"  {source} -> {sink}: {delay:.2f} ns, input pin into a synchronizer, no bound")
-            continue
-        bound = 1000.0 / targets[sink]
-        met = delay < bound
-        failed |= not met
-        print(f"  {source} -> {sink}: {delay:.2f} ns, bound {bound:.2f} ns  {'met' if met else 'MISSED'}")
-        print(f"    from {steps[0]['from']['cell']}")
-
+    failed |= judge_crossings(crossings_path)
     failed |= judge_hold(hold_path, targets)
     sys.exit(1 if failed else 0)
 
