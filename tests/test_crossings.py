@@ -1,0 +1,243 @@
+import importlib.util
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[1]
+CASES = ROOT / "tests" / "cases" / "crossings"
+DESIGN = CASES / "two_clocks.sv"
+TABLE = CASES / "table.rst"
+LPF = ROOT / "constraints" / "camelback_pos.lpf"
+CHECK = ROOT / "flow" / "crossings.py"
+REPORT = ROOT / "flow" / "report.py"
+SPEC = ROOT / "doc" / "specification.rst"
+
+
+def tool(name):
+    path = shutil.which(name)
+    assert path, f"{name} not found"
+    return path
+
+
+def run(command, timeout=300):
+    return subprocess.run([str(part) for part in command], cwd=ROOT, capture_output=True, text=True,
+                          timeout=timeout, env=dict(os.environ, TMPDIR="/tmp"))
+
+
+def place_and_route(directory, *defines):
+    directory.mkdir(parents=True, exist_ok=True)
+    datdir = run([tool("yosys-config"), "--datdir"]).stdout.strip()
+    sources = f"{ROOT / 'rtl' / 'pos_sync2.sv'} {ROOT / 'rtl' / 'pos_reset_sync.sv'} {DESIGN}"
+    result = run([tool("yosys"), "-q", "-l", directory / "synth.log", "-p",
+                  f"read_slang {' '.join(defines)} --empty-blackboxes {datdir}/ecp5/cells_bb.v {sources}; "
+                  f"hierarchy -top two_clocks; synth_ecp5 -top two_clocks -json {directory / 'design.json'}"])
+    assert result.returncode == 0, result.stdout + result.stderr
+    result = run([tool("nextpnr-ecp5"), "--85k", "--package", "CABGA756", "--speed", "8", "--lpf", LPF,
+                  "--json", directory / "design.json", "--seed", "1", "--timing-allow-fail",
+                  "--report", directory / "report.json", "--detailed-timing-report",
+                  "--write", directory / "routed.json", "--sdf", directory / "routed.sdf",
+                  "-l", directory / "pnr.log", "-q"])
+    assert result.returncode == 0, result.stdout + result.stderr
+    return directory
+
+
+def check(directory, table=TABLE):
+    return run([sys.executable, CHECK, directory, "--spec", table], timeout=120)
+
+
+def copy(source, target, skip=()):
+    target.mkdir(parents=True, exist_ok=True)
+    for name in ("routed.json", "routed.sdf", "report.json"):
+        if name not in skip:
+            shutil.copy(source / name, target / name)
+    return target
+
+
+@pytest.fixture(scope="module")
+def good(tmp_path_factory):
+    return place_and_route(tmp_path_factory.mktemp("good"))
+
+
+@pytest.fixture(scope="module", params=["PLANT_DIRECT", "PLANT_MIXED", "PLANT_GRAY_LOGIC"])
+def planted(request, tmp_path_factory):
+    return request.param, place_and_route(tmp_path_factory.mktemp(request.param.lower()), "-D", request.param)
+
+
+def test_good_design_passes(good):
+    result = check(good)
+    assert result.returncode == 0, result.stdout + result.stderr
+    crossings = json.loads((good / "crossings.json").read_text())
+    assert crossings["failures"] == []
+    kinds = crossings["kinds"]
+    assert kinds["gray FIFO pointers"]["paths"] == 4
+    assert kinds["level, two flip-flops"]["paths"] == 3
+    assert kinds["bundle with toggle"]["paths"] == 5
+    assert kinds["asynchronous assert, two-flop release"]["paths"] == 2
+    assert crossings["report_comparison"]["compared"] >= 1
+    assert kinds["gray FIFO pointers"]["skew"]["bits"] == 4
+    assert "flag | osc_clk -> ref_clk_p |" in result.stdout
+
+
+# each planted fault must be named with its reason and fail the check
+def test_planted_crossing_fails(planted):
+    name, directory = planted
+    result = check(directory)
+    assert result.returncode == 1, result.stdout + result.stderr
+    expected = {
+        "PLANT_DIRECT": r"no row: destination neither a synchronizer nor a register with a clock enable, 1 paths, "
+                        r"for example data\S* \(two_clocks.sv:\d+\) -> plain_TRELLIS_FF_Q/M",
+        "PLANT_MIXED": r"data bit: logic from osc_clk, pin ahead of the destination, 1 paths, "
+                       r"for example data\S* \(two_clocks.sv:\d+\) -> mixed_sync.meta_TRELLIS_FF_Q/DI",
+        "PLANT_GRAY_LOGIC": r"count pointer: 1 cells of logic between pointer and synchronizer, \d paths",
+    }[name]
+    assert re.search(expected, result.stderr), result.stderr
+    assert "FAILS" in result.stdout
+
+
+def edit_sdf(directory, target, pattern, replacement):
+    copy(directory, target)
+    text = (target / "routed.sdf").read_text()
+    edited, count = re.subn(pattern, replacement, text, count=1)
+    assert count == 1
+    (target / "routed.sdf").write_text(edited)
+    return target
+
+
+def sdf_pattern(pin):
+    return re.escape(re.sub(r"([\[\]$])", r"\\\1", pin))
+
+
+# the routed connection into the synchronizer of one table row
+def connection(directory, row):
+    assert check(directory).returncode == 0
+    path = next(path for path in json.loads((directory / "crossings.json").read_text())["paths"]
+                if path["row"] == row)
+    return (rf"(\(INTERCONNECT {sdf_pattern(path['source'])} {sdf_pattern(path['destination'])})"
+            r" \([^)]*\) \([^)]*\)")
+
+
+def test_delay_over_one_period_fails(good, tmp_path):
+    directory = edit_sdf(good, tmp_path, connection(good, "flag"), r"\1 (7000:7000:7000) (7000:7000:7000)")
+    result = check(directory)
+    assert result.returncode == 1
+    assert "flag: routed delay over one destination period, 1 paths" in result.stderr
+
+
+# with both bounds at one destination period a skew over it comes with a delay over it
+def test_pointer_skew_fails(good, tmp_path):
+    directory = edit_sdf(good, tmp_path, connection(good, "count pointer"), r"\1 (8000:8000:8000) (8000:8000:8000)")
+    result = check(directory)
+    assert result.returncode == 1
+    assert re.search(r"skew \d\.\d+ ns across 4 bits of count pointer \(pointer_sync\)", result.stderr)
+
+
+def test_walk_below_nextpnr_fails(good, tmp_path):
+    copy(good, tmp_path)
+    report = json.loads((tmp_path / "report.json").read_text())
+    crossing = next(path for path in report["critical_paths"] if path["from"] != path["to"]
+                    and "<async>" not in path["from"] + path["to"])
+    crossing["path"][0]["delay"] += 1.0
+    (tmp_path / "report.json").write_text(json.dumps(report))
+    result = check(tmp_path)
+    assert result.returncode == 1
+    assert "nextpnr gives" in result.stderr
+
+
+def test_unmatched_row_fails(good, tmp_path):
+    lines = TABLE.read_text().splitlines()
+    lines.insert(len(lines) - 1, "spare               osc_clk     ref_clk_p  level, two flip-flops  ``spare_sync``")
+    table = tmp_path / "table.rst"
+    table.write_text("\n".join(lines) + "\n")
+    result = check(good, table)
+    assert result.returncode == 1
+    assert "row 'spare' of the crossing table matches no path" in result.stderr
+
+
+@pytest.mark.parametrize("missing", ["routed.json", "routed.sdf", "report.json"])
+def test_missing_input_cannot_run(good, tmp_path, missing):
+    copy(good, tmp_path, skip=(missing,))
+    result = check(tmp_path)
+    assert result.returncode == 2
+    assert f"cannot read {tmp_path / missing}" in result.stderr
+    assert not (tmp_path / "crossings.json").exists()
+
+
+def test_unparsed_sdf_line_cannot_run(good, tmp_path):
+    directory = edit_sdf(good, tmp_path, r"\(IOPATH CLK Q", "(IOPATH CLK Q (COND x)")
+    result = check(directory)
+    assert result.returncode == 2
+    assert "unparsed SDF line" in result.stderr
+
+
+def test_input_without_timing_arc_cannot_run(good, tmp_path):
+    directory = edit_sdf(good, tmp_path, r"\(CELLTYPE \"TRELLIS_COMB\"\)\s*\(INSTANCE [^)]*\)\s*\(DELAY\s*\(ABSOLUTE"
+                         r"(\s*\(IOPATH [^\n]*\))+\s*\)\s*\)", "(CELLTYPE \"TRELLIS_COMB\")\n    (INSTANCE x)")
+    result = check(directory)
+    assert result.returncode == 2
+    assert "has no timing arc, check or clock" in result.stderr
+
+
+def test_report_without_section_cannot_run(good, tmp_path):
+    copy(good, tmp_path)
+    report = json.loads((tmp_path / "report.json").read_text())
+    del report["critical_paths"]
+    (tmp_path / "report.json").write_text(json.dumps(report))
+    result = check(tmp_path)
+    assert result.returncode == 2
+    assert "has no critical_paths section" in result.stderr
+
+
+def test_table_with_unknown_kind_cannot_run(good, tmp_path):
+    table = tmp_path / "table.rst"
+    table.write_text(TABLE.read_text().replace("gray FIFO pointers", "gray FIFO pointer  "))
+    result = check(good, table)
+    assert result.returncode == 2
+    assert "has the unknown kind 'gray FIFO pointer'" in result.stderr
+
+
+def test_specification_table_reads():
+    spec = importlib.util.spec_from_file_location("crossings", CHECK)
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    table = module.read_table(SPEC)
+    assert {row["kind"] for row in table} == set(module.ALLOWED)
+    assert len({row["signal"] for row in table}) == len(table)
+    assert all(row["destinations"] for row in table)
+
+
+def summary(tmp_path, crossings):
+    report = {"utilization": {}, "fmax": {"$glbnet$clk_core": {"achieved": 100.0, "constraint": 90.0}},
+              "critical_paths": []}
+    (tmp_path / "report.json").write_text(json.dumps(report))
+    arguments = [sys.executable, REPORT, "--crossings", tmp_path / "crossings.json", tmp_path / "report.json"]
+    if crossings is not None:
+        (tmp_path / "crossings.json").write_text(json.dumps(crossings))
+    return run(arguments, timeout=60)
+
+
+def test_summary_of_a_good_list(good, tmp_path):
+    assert check(good).returncode == 0
+    result = summary(tmp_path, json.loads((good / "crossings.json").read_text()))
+    assert re.search(r"gray FIFO pointers +4 paths  worst \d\.\d{3} of 6\.666 ns  skew \d\.\d{3} of 6\.666 ns  "
+                     r"0 failing  met", result.stdout), result.stdout
+    assert "crossing" not in result.stderr
+
+
+def test_summary_of_a_failing_list_misses(planted, tmp_path):
+    _, directory = planted
+    assert check(directory).returncode == 1
+    result = summary(tmp_path, json.loads((directory / "crossings.json").read_text()))
+    assert result.returncode == 1
+    assert re.search(r"^  .*  MISSED$", result.stdout, re.MULTILINE)
+
+
+def test_summary_without_list_cannot_run(tmp_path):
+    result = summary(tmp_path, None)
+    assert result.returncode == 1
+    assert "cannot read crossing list" in result.stderr
