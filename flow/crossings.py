@@ -1,8 +1,6 @@
 #!/usr/bin/env python3
-"""List every clock crossing of a routed design path by path and judge it against the crossing
-table of the specification. Reads DIR/routed.json, DIR/routed.sdf and DIR/report.json, writes
-DIR/crossings.json and prints the list. Exits 1 when a crossing breaks a rule, 2 when the check
-cannot run."""
+"""List every clock crossing of a routed design and judge it against the crossing table of the
+specification. Exits 1 when a crossing breaks a rule and 2 when the check cannot run."""
 import argparse
 import json
 import os
@@ -245,9 +243,9 @@ class Design:
             # the stored word reaches F without a timing arc in nextpnr
             self.launches[(name, "F")] = (self.clock(name, "WCK"), None)
 
-        # every connected input must be a clock, a capture or the start of an arc
+        # every connected input of a cell in use must be a clock, a capture or the start of an arc
         arcs = {source for (source, _) in paths}
-        if len(inputs) == len(connected):
+        if set(connected) == set(inputs):
             return
         for port in inputs:
             if (port in clocks or port in arcs or (name, port) in self.captures or kind in UNTIMED_INPUTS
@@ -273,7 +271,7 @@ class Design:
         return delay
 
     # arrivals at the output pin of a cell from every launch point outside one domain, as
-    # launch -> (latest arrival or None when a step has no figure, cells of logic on the way)
+    # launch -> (latest arrival or None when a step has no figure, most cells of logic on the way)
     def arrivals(self, pin, skip, memo):
         key = (pin, skip)
         if key in memo:
@@ -294,9 +292,11 @@ class Design:
             wire = self.route(source, (pin[0], port))
             for launch, (time, levels) in self.arrivals(source, skip, memo).items():
                 total = None if time is None else time + wire + delay
-                old = found.get(launch)
-                if old is None or (old[0] is not None and (total is None or total > old[0])):
-                    found[launch] = (total, levels + 1)
+                if launch in found:
+                    known, deepest = found[launch]
+                    total = None if known is None or total is None else max(known, total)
+                    levels = max(deepest, levels + 1) - 1
+                found[launch] = (total, levels + 1)
         memo[key] = found
         return found
 
