@@ -327,8 +327,11 @@ class Design:
         return found
 
     def source_location(self, name):
-        location = self.cells[name].get("attributes", {}).get("src", "").split("|")[0]
-        return os.path.basename(location.rsplit(".", 1)[0]) if location else "no source"
+        if self.cells[name]["type"] == "TRELLIS_IO":
+            return "pin"
+        source = self.cells[name].get("attributes", {}).get("src", "").split("|")[0]
+        match = re.match(r"(?:.*/)?([^/:]+):(\d+)", source)
+        return f"{match.group(1)}:{match.group(2)}" if match else "no source"
 
     def source_file(self, name):
         return self.cells[name].get("attributes", {}).get("src", "").split("|")[0].split(":")[0]
