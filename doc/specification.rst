@@ -991,7 +991,8 @@ at their latest. The check fails when one of these holds for a path.
 * The delay is over one period of the destination clock. A path from a pin or a lock output has
   no launch clock and no bound.
 * The delays to the bits of one gray pointer, or to the capture registers of one bundle, spread
-  by more than one destination period.
+  by more than one destination period. This bound is the same as the delay's, so a spread over it
+  always comes with a delay over it, and the spread is given as a figure.
 * It matches no row of the table below, or more than one. A row that matches no path fails too.
 
 A capture register of a bundle counts only if it has a clock enable, that enable is driven from its

@@ -1,0 +1,114 @@
+==========================
+Clock crossings of run 8
+==========================
+
+``flow/crossings.py`` at commit 03986f2 was run on the routed designs of run 8 (commit 7a4c184,
+runs/full_pnr.rst), seeds 1 to 4. The inputs (``routed.json``, ``routed.sdf`` from
+``flow/hold.sh`` and ``report.json``) were copied from that run's build folder and each seed was
+checked with::
+
+    python3 flow/crossings.py build/run8/seed$SEED
+    python3 flow/report.py --hold build/run8/seed$SEED/hold.json \
+        --crossings build/run8/seed$SEED/crossings.json build/run8/seed$SEED/report.json
+
+Each seed took 7 to 9.5 s. The check fails on all four seeds. Two crossings of the counter bank
+break the destination rules on every seed, and on seed 1 the ECLKSYNCB STOP of the rx gearing
+arrives 0.141 ns after one ``rx_eclk`` period. Every other crossing is of its kind, with one
+source domain, within its bound and matched to one row of the specification's table.
+``flow/full.sh`` itself was not run, so no sign-off summary of run 8 carries these lines.
+
+Seed 1
+======
+
+The crossing part of the summary::
+
+  FIFO storage                              0 paths  20 block RAMs  0 failing  met
+  asynchronous assert, two-flop release    34 paths  worst 4.781 of 6.666 ns  from pins 8.619 ns  0 failing  met
+  bundle with toggle                     1981 paths  worst 3.903 of 6.666 ns  skew 0.969 of 11.111 ns  1934 failing  MISSED
+  gearing control                          37 paths  worst 3.474 of 3.333 ns  1 failing  MISSED
+  gray FIFO pointers                       39 paths  worst 1.293 of 6.666 ns  skew 0.375 of 6.666 ns  0 failing  met
+  level, two flip-flops                    18 paths  worst 3.930 of 6.666 ns  from pins 6.045 ns  0 failing  met
+  16 ingress pads on their forwarded edge clock, not crossings
+  13 worst paths of nextpnr's report checked against the list
+
+Reset paths from the ``reset_n`` pin and the PLL lock outputs have no launch clock and no bound,
+and the worst of them is given as "from pins". All 13 worst cross-clock paths of nextpnr's report
+are in the list with the same delay. A few lines of the list::
+
+  link FIFO write pointer | rx -> core |  0.922  11.111 | rx_path.link_fifo.wr_gray_TRELLIS_FF_Q_5/Q (pos_async_fifo.sv:59) -> rx_path.link_fifo.wr_to_rd.meta_TRELLIS_FF_Q/M (pos_sync2.sv:13)
+  egress FIFO write pointer | core -> tx |  0.973   6.666 | tx_path.fifo.wr_gray0_TRELLIS_FF_Q_3/Q (pos_egress_fifo.sv:97) -> tx_path.fifo.wr_ptr_sync.meta_TRELLIS_FF_Q/M (pos_sync2.sv:13)
+  core settings | reg -> core |  1.528  11.111 | regs.release_words_TRELLIS_FF_Q_1/Q (pos_regs.sv:107) -> core.writer.drop_mode_TRELLIS_FF_Q_DI_LUT4_Z_C_CCU2C_COUT_B0_TRELLIS_FF_Q/M (pos_core.sv:50)
+  tx reset | pin -> tx |  8.619       - | reset_n$tr_io/O (pin) -> clocks.rst_tx_TRELLIS_FF_Q/LSR (pos_reset_sync.sv:9)
+  rx gearing start | core -> rx_eclk |  3.474   3.333 | rx_monitor.eclk_stop_TRELLIS_FF_Q/Q (pos_rx_monitor.sv:60) -> clocks.rx_eclk_sync/STOP (pos_clocks.sv:80) | FAILS: routed delay over one destination period
+  link FIFO storage | rx -> core |      -       - | inside rx_path.link_fifo.mem.0.0
+
+Register names are the netlist's, which Yosys often takes from a neighbouring net, so the RTL file
+and line follow each name. The capture register of ``release_words`` above is one of them.
+
+=========================  =====  =======  ==================  ==================
+Kind                       Paths  Failing  Worst delay, bound  Worst skew, bound
+=========================  =====  =======  ==================  ==================
+gray FIFO pointers         39     0        1.293 of 6.666 ns   0.375 of 6.666 ns
+level, two flip-flops      18     0        3.930 of 6.666 ns
+bundle with toggle         1,981  1,934    3.903 of 6.666 ns   0.969 of 11.111 ns
+reset synchronizers        34     0        4.781 of 6.666 ns
+gearing control            37     1        3.474 of 3.333 ns
+FIFO storage               20     0        in the block RAM
+=========================  =====  =======  ==================  ==================
+
+The worst passing bundle path is 2.113 of 6.666 ns, and the worst passing gearing path is the
+CLKDIVF RST at 2.948 of 3.333 ns.
+
+Seeds
+=====
+
+=====  ==============  ==============  ==============  ================  =================
+Seed   rx STOP         tx STOP         Gray pointers   Bundle skew       Failing paths
+=====  ==============  ==============  ==============  ================  =================
+1      3.474 ns        1.993 ns        1.293 ns        0.969 ns          1,935
+2      2.323 ns        2.639 ns        1.379 ns        1.185 ns          1,934
+3      3.224 ns        2.513 ns        1.600 ns        0.834 ns          1,934
+4      1.890 ns        2.685 ns        1.313 ns        0.885 ns          1,934
+=====  ==============  ==============  ==============  ================  =================
+
+The paths and their destinations are the same on every seed.
+
+Failures
+========
+
+**Counter snapshots to the register domain** (334 paths on every seed). The SPI target loads
+``read_data`` into its shift register (``pos_spi_target.sv:38``) eight SCK edges after the
+command octet, and for the fill and counter addresses ``read_data`` is the snapshot register of
+the core or tx counter bank (``pos_counter_bank.sv:27``) through the read multiplexer of
+``pos_regs``. The shift register is enabled by the SPI bit count and not by a toggle synchronized
+from the core or tx domain, and its multiplexer takes registers of both domains. The snapshot is
+stable by the time it is loaded only because eight SCK edges take far longer than the two-flop
+crossing of the snapshot toggle and a few core cycles. No acknowledge comes back as the
+specification's bundle kind requires. A fix needs a toggle from each bank back to the register
+domain and a capture register per bank, which is more than a one-line change to a synchronizer.
+
+**Clear index to the counters** (1,600 paths on every seed). ``clear_index`` (``pos_regs.sv:66``)
+reaches each of the 256 core and 64 tx counter flip-flops through the clear logic of
+``pos_counter_bank`` (``clear_sync != clear_seen && clear_index == i``). The counters have no
+clock enable, so the index enters their data logic directly instead of a register loaded on the
+synchronized toggle. The index changes only with the clear toggle and settles within 3.9 ns, long
+before the toggle has crossed, so a clear takes the right counter, but the structure is not one
+the rules accept. The fix is a register in each bank that takes ``clear_index`` on the
+synchronized toggle, one cycle ahead of the clear.
+
+**rx ECLKSYNCB STOP on seed 1** (1 path). ``rx_monitor.eclk_stop`` in the core domain reaches
+``clocks.rx_eclk_sync/STOP`` at the left edge in 3.474 ns against one ``rx_eclk`` period of
+3.333 ns, 3.079 ns of it routing. The STOP input is sampled by the ECLKSYNCB itself and changes
+only in steps 16 core cycles apart, so a late STOP moves the stop of the edge clock by one cycle
+and nothing else. Either the bound of gearing control is set to the step of the start sequence,
+which is a decision on the specification's target, or the register is kept near the ECLKSYNCB in
+the floorplan. Neither was done.
+
+Not checked
+===========
+
+- ``flow/full.sh`` and ``make pnr`` with the check; the check was run on the copied outputs.
+- The gray coding of the pointers and the stability of a bundle until its capture, which the
+  check takes from the RTL and its testbenches.
+- Hold on crossings, and the IOLOGIC, whose nextpnr timing is a stand-in.
+- Any run other than run 8.

@@ -128,8 +128,16 @@ Open: the items below, and the release checks of line coverage and the netlist s
 - **Sizes differ from the customer's estimate.** The scheduler takes about 5,780 LUTs against 2,800
   and the writer and buffer about 4,200 against 2,500; the buffer's registered block outputs add
   3,456 flip-flops. The whole design is about 34,400 LUTs against 45,800.
-- **Clock crossings** are judged from the worst routed path that nextpnr reports for each clock
-  pair, not path by path.
+- **Clock crossings** break the crossing rules in the counter bank on every seed of run 8, and one
+  gearing path misses its bound on seed 1 (runs/crossings.rst). `flow/crossings.py` lists every
+  crossing path of the routed design and fails the sign-off run on a broken rule (specification,
+  Clock domain crossings). The SPI shift register loads the counter snapshots of the core and tx
+  domains through the register multiplexer, enabled by its bit count and not by a synchronized
+  toggle (334 paths). The clear index reaches the 320 counter flip-flops through their clear logic
+  instead of a register loaded on the synchronized toggle (1,600 paths). Both are stable when used,
+  by the SPI timing and the toggle crossing, but neither structure is one the rules accept. On
+  seed 1 the rx ECLKSYNCB STOP arrives in 3.474 ns against one 3.333 ns edge-clock period, although
+  it changes only in steps 16 core cycles apart. No fix has been made.
 - **Out-of-context placement of the egress FIFO** with the static placer does not finish on seeds 1
   and 2; its figures come from nextpnr's HeAP placer (runs/ooc_tx.rst).
 - **The 512-octet fill limit** of the packer rests on estimated return and refund delays. A sweep of
