@@ -110,5 +110,6 @@ Not checked
 - ``flow/full.sh`` and ``make pnr`` with the check; the check was run on the copied outputs.
 - The gray coding of the pointers and the stability of a bundle until its capture, which the
   check takes from the RTL and its testbenches.
-- Hold on crossings, and the IOLOGIC, whose nextpnr timing is a stand-in.
+- Hold on crossings, and the IOLOGIC, whose nextpnr timing is a stand-in. The transfer between
+  an edge clock and its divided clock inside each IDDRX2F and ODDRX2F is not listed.
 - Any run other than run 8.
