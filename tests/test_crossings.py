@@ -241,3 +241,21 @@ def test_summary_without_list_cannot_run(tmp_path):
     result = summary(tmp_path, None)
     assert result.returncode == 1
     assert "cannot read crossing list" in result.stderr
+
+
+# the small design is not in the specification's table, so the sign-off run must fail on its crossings
+def test_sign_off_run_fails_on_crossings(tmp_path):
+    datdir = run([tool("yosys-config"), "--datdir"]).stdout.strip()
+    sources = " ".join(str(path) for path in (ROOT / "rtl" / "pos_sync2.sv", ROOT / "rtl" / "pos_reset_sync.sv",
+                                              DESIGN, CASES / "flow_top.sv"))
+    result = run([tool("yosys"), "-q", "-p",
+                  f"read_slang --empty-blackboxes {datdir}/ecp5/cells_bb.v {sources}; hierarchy -top camelback_pos_top; "
+                  f"synth_ecp5 -top camelback_pos_top -json {tmp_path / 'camelback_pos_top.json'}"])
+    assert result.returncode == 0, result.stdout + result.stderr
+    result = run(["sh", "flow/full.sh", tmp_path, "1", "signoff"])
+    assert result.returncode == 1, result.stdout + result.stderr
+    summary = (tmp_path / "seed1" / "summary.txt").read_text()
+    assert "no row: no row of the crossing table, 14 paths" in summary
+    assert "row 'SPI pins' of the crossing table matches no path  MISSED" in summary
+    assert re.search(r"^clock crossings.*\n(  .*\n)+hold", summary, re.MULTILINE)
+    assert "MISSED" not in summary.split("clock crossings")[0] + summary.split("\nhold")[1]
