@@ -33,6 +33,7 @@ flow/hold.sh "$dir" > "$dir/hold.out" 2>&1 || hold=$?
 
 # every clock crossing path, from the routed design and the delays that hold.sh wrote
 crossings=0
+rm -f "$dir/crossings.json"
 python3 flow/crossings.py "$dir" > "$dir/crossings.txt" 2> "$dir/crossings.err" || crossings=$?
 
 # a missed clock, crossing or hold fails only the sign-off run; a missing report section fails both
