@@ -541,7 +541,8 @@ class Judge:
                 reasons[(path.get("row") or "no row", reason)].append(path)
         for (row, reason), members in sorted(reasons.items()):
             example = max(members, key=lambda path: path["delay_ns"] or 0.0)
-            failures.append(f"{row}: {reason}, {len(members)} paths, for example {example['source']}"
+            count = f"{len(members)} path" + ("s" if len(members) > 1 else "")
+            failures.append(f"{row}: {reason}, {count}, for example {example['source']}"
                             f" ({example['source_rtl']}) -> {example['destination']} ({example['destination_rtl']})")
         return skews, failures
 

@@ -90,9 +90,9 @@ def test_planted_crossing_fails(planted):
     result = check(directory)
     assert result.returncode == 1, result.stdout + result.stderr
     expected = {
-        "PLANT_DIRECT": r"no row: destination neither a synchronizer nor a register with a clock enable, 1 paths, "
+        "PLANT_DIRECT": r"no row: destination neither a synchronizer nor a register with a clock enable, 1 path, "
                         r"for example data\S* \(two_clocks.sv:\d+\) -> plain_TRELLIS_FF_Q/M",
-        "PLANT_MIXED": r"data bit: logic from osc_clk, pin ahead of the destination, 1 paths, "
+        "PLANT_MIXED": r"data bit: logic from osc_clk, pin ahead of the destination, 1 path, "
                        r"for example data\S* \(two_clocks.sv:\d+\) -> mixed_sync.meta_TRELLIS_FF_Q/DI",
         "PLANT_GRAY_LOGIC": r"count pointer: 1 cells of logic between pointer and synchronizer, \d paths",
     }[name]
@@ -126,7 +126,7 @@ def test_delay_over_one_period_fails(good, tmp_path):
     directory = edit_sdf(good, tmp_path, connection(good, "flag"), r"\1 (7000:7000:7000) (7000:7000:7000)")
     result = check(directory)
     assert result.returncode == 1
-    assert "flag: routed delay over one destination period, 1 paths" in result.stderr
+    assert "flag: routed delay over one destination period, 1 path" in result.stderr
 
 
 # with both bounds at one destination period a skew over it comes with a delay over it
