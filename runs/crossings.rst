@@ -2,7 +2,7 @@
 Clock crossings of run 8
 ==========================
 
-``flow/crossings.py`` at commit 03986f2 was run on the routed designs of run 8 (commit 7a4c184,
+``flow/crossings.py`` at commit 94b3ca7 was run on the routed designs of run 8 (commit 7a4c184,
 runs/full_pnr.rst), seeds 1 to 4. The inputs (``routed.json``, ``routed.sdf`` from
 ``flow/hold.sh`` and ``report.json``) were copied from that run's build folder and each seed was
 checked with::
