@@ -16,26 +16,30 @@ module pos_counter_bank #(
   output logic [31:0]           gauge_snapshot
 );
 
-  logic        snapshot_seen, clear_seen;
+  logic        snapshot_seen = 1'b0;
+  logic        clear_seen = 1'b0;
   logic        snapshot_sync, clear_sync;
   logic [31:0] counter [COUNT];
   logic [2*COUNT-1:0] event_seen;
 
+  // The toggles are sampled through the reset, so that the release shows no edge that the register
+  // domain did not make. A request that arrives during the reset is dropped, and the counters and
+  // snapshot are held at 0 meanwhile.
   pos_sync2 #(.WIDTH(2)) sync_toggles (
-    .clk(clk), .rst(rst), .d({snapshot_toggle, clear_toggle}), .q({snapshot_sync, clear_sync}));
+    .clk(clk), .rst(1'b0), .d({snapshot_toggle, clear_toggle}), .q({snapshot_sync, clear_sync}));
+
+  always_ff @(posedge clk) begin
+    snapshot_seen <= snapshot_sync;
+    clear_seen    <= clear_sync;
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      snapshot_seen  <= 1'b0;
-      clear_seen     <= 1'b0;
       event_seen     <= '0;
       snapshot       <= '0;
       gauge_snapshot <= '0;
       for (int i = 0; i < COUNT; i++) counter[i] <= '0;
     end else begin
-      snapshot_seen <= snapshot_sync;
-      clear_seen    <= clear_sync;
-
       // Events are taken through a register, so that the logic that raises them in the line or
       // the writer is not in series with the counter's carry chain.
       event_seen <= increment;

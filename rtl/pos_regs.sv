@@ -20,14 +20,14 @@ module pos_regs #(
   output logic [13:0] release_words,
   output logic        stop_force,
   output logic        scramble,
-  output logic        rx_retrain_toggle,
-  output logic        tx_retrain_toggle,
+  output logic        rx_retrain_toggle = 1'b0,
+  output logic        tx_retrain_toggle = 1'b0,
   output logic [2:0]  soft_reset,
 
   // counter banks
-  output logic        snapshot_toggle,
-  output logic        clear_toggle,
-  output logic [4:0]  clear_index,
+  output logic        snapshot_toggle = 1'b0,
+  output logic        clear_toggle = 1'b0,
+  output logic [4:0]  clear_index = '0,
   input  logic [32*CORE_COUNTERS-1:0] core_snapshot,
   input  logic [31:0]                 fill_snapshot,
   input  logic [32*TX_COUNTERS-1:0]   tx_snapshot
@@ -71,34 +71,35 @@ module pos_regs #(
       scramble_reg      <= 1'b1;
       stop_force_reg    <= 1'b0;
       soft_reset        <= '0;
-      rx_retrain_toggle <= 1'b0;
-      tx_retrain_toggle <= 1'b0;
-      snapshot_toggle   <= 1'b0;
-      clear_toggle      <= 1'b0;
-      clear_index       <= '0;
-    end else begin
-      if (addr_valid && addr_read && (addr == ADDR_FILL || addr >= ADDR_COUNTERS))
-        snapshot_toggle <= !snapshot_toggle;
+    end else if (write_valid) begin
+      case (addr)
+        ADDR_CONTROL: begin
+          scramble_reg   <= write_data[0];
+          stop_force_reg <= write_data[1];
+        end
+        ADDR_RESET:   soft_reset  <= write_data[2:0];
+        ADDR_LEAD:    lead_reg    <= (write_data[9:0] < 10'(LEAD_FLOOR)) ? 10'(LEAD_FLOOR) : write_data[9:0];
+        ADDR_STOP:    stop_reg    <= write_data[13:0];
+        ADDR_RELEASE: release_reg <= write_data[13:0];
+        default: ;
+      endcase
+    end
+  end
 
-      if (write_valid) begin
-        case (addr)
-          ADDR_CONTROL: begin
-            scramble_reg   <= write_data[0];
-            stop_force_reg <= write_data[1];
-            if (write_data[2]) rx_retrain_toggle <= !rx_retrain_toggle;
-            if (write_data[3]) tx_retrain_toggle <= !tx_retrain_toggle;
-          end
-          ADDR_RESET:   soft_reset  <= write_data[2:0];
-          ADDR_LEAD:    lead_reg    <= (write_data[9:0] < 10'(LEAD_FLOOR)) ? 10'(LEAD_FLOOR) : write_data[9:0];
-          ADDR_STOP:    stop_reg    <= write_data[13:0];
-          ADDR_RELEASE: release_reg <= write_data[13:0];
-          default: begin
-            if (addr >= ADDR_COUNTERS && addr < ADDR_COUNTERS + 7'(COUNTERS)) begin
-              clear_index  <= 5'(addr - ADDR_COUNTERS);
-              clear_toggle <= !clear_toggle;
-            end
-          end
-        endcase
+  // The request toggles and the clear index keep their levels through a reset, so that a reset of
+  // this domain alone makes no edge in the core or tx domains, which keep running. They change only
+  // on a transfer, and the SPI target passes none in the reset.
+  always_ff @(posedge clk) begin
+    if (addr_valid && addr_read && (addr == ADDR_FILL || addr >= ADDR_COUNTERS))
+      snapshot_toggle <= !snapshot_toggle;
+
+    if (write_valid) begin
+      if (addr == ADDR_CONTROL && write_data[2]) rx_retrain_toggle <= !rx_retrain_toggle;
+      if (addr == ADDR_CONTROL && write_data[3]) tx_retrain_toggle <= !tx_retrain_toggle;
+
+      if (addr >= ADDR_COUNTERS && addr < ADDR_COUNTERS + 7'(COUNTERS)) begin
+        clear_index  <= 5'(addr - ADDR_COUNTERS);
+        clear_toggle <= !clear_toggle;
       end
     end
   end

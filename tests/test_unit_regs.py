@@ -24,14 +24,7 @@ SECTIONS = ["reset_values", "access", "cut", "back_to_back", "snapshot", "wrap",
             "reg_reset_alone"]
 
 # sections that fail on the present design, with the cause
-MISSES = {
-    "clear_then_domain_reset": ("the counter bank resets its copy of the clear toggle to 0, so after a domain "
-                                "reset alone with an odd number of clears written it clears the last "
-                                "cleared counter again two cycles after the release"),
-    "reg_reset_alone": ("the register domain reset returns the clear toggle and index to 0, which the core "
-                        "bank takes as a clear of FRAMES_STORED; the specification's reset table gives the "
-                        "reg row, but its sources also reset the core, so the top level cannot show it"),
-}
+MISSES = {}
 
 FOUR_STATE = ["reset_values", "first_after_reset", "begun_in_reset"]
 
@@ -74,6 +67,15 @@ FAULTS = {
         "        for (int i = 0; i < COUNT; i++) snapshot[32*i +: 32] <= counter[i];",
         "        for (int i = 0; i < COUNT; i++) snapshot[32*i +: 16] <= counter[i][15:0];\n      end\n"
         "      begin\n        for (int i = 0; i < COUNT; i++) snapshot[32*i+16 +: 16] <= counter[i][31:16];"),
+    "bank_toggles_reset": (
+        "clear_then_domain_reset", "pos_counter_bank.sv",
+        ".clk(clk), .rst(1'b0), .d({snapshot_toggle, clear_toggle})",
+        ".clk(clk), .rst(rst), .d({snapshot_toggle, clear_toggle})"),
+    "request_toggles_reset": (
+        "reg_reset_alone", "pos_regs.sv",
+        "  always_ff @(posedge clk) begin\n    if (addr_valid && addr_read",
+        "  always_ff @(posedge clk or posedge rst) begin\n    if (rst) {snapshot_toggle, clear_toggle, clear_index} <= '0;\n"
+        "    else if (addr_valid && addr_read"),
     "snapshot_kept_in_reset": (
         "domain_reset", "pos_counter_bank.sv",
         "      snapshot       <= '0;\n",

@@ -807,7 +807,8 @@ module tb_regs;
     for (int i = 0; i < COUNTERS; i++) check(previous[i] != 0, $sformatf("counter %0d does not count", i));
   endtask
 
-  // a clear written before a domain's reset must not act again after its release
+  // a clear written before a domain's reset must not act again after its release, and one written
+  // during the reset is dropped
   task automatic test_clear_then_domain_reset();
     set_modes(2);
     gauge_moving = 1'b1;
@@ -822,16 +823,29 @@ module tb_regs;
     write(SOFT_RESET, 32'h0);
     settle();
     read_check(FIRST_COUNTER + 7'(CORE_COUNTERS + 1));
+
+    write(SOFT_RESET, 32'h6);
+    write(FIRST_COUNTER + 7'd5, 32'd0);
+    write(FIRST_COUNTER + 7'(CORE_COUNTERS), 32'd0);
+    write(SOFT_RESET, 32'h0);
+    settle();
+    for (int i = 0; i < COUNTERS; i++) read_check(FIRST_COUNTER + 7'(i));
   endtask
 
-  // the register domain's reset alone leaves the counters of other domains alone
+  // the register domain's reset alone leaves the counters of other domains alone and sends no
+  // retrain request
   task automatic test_reg_reset_alone();
+    logic [8:0] requests;
     set_modes(2);
     gauge_moving = 1'b1;
     settle();
     write(FIRST_COUNTER + 7'd3, 32'd0);
+    write(CONTROL, 32'hD);
+    requests = {rx_retrain_toggle, tx_retrain_toggle, snapshot_toggle, clear_toggle, clear_index};
     reg_reset_alone = 1'b1;
     #(1000000);
+    check({rx_retrain_toggle, tx_retrain_toggle, snapshot_toggle, clear_toggle, clear_index} === requests,
+          "request toggles or clear index moved in the register domain's reset");
     reg_reset_alone = 1'b0;
     defaults();
     rx_retrains = 0;
