@@ -69,7 +69,10 @@ Every crossing is one of these kinds, and each is listed in the crossing table a
 document.
 
 * An asynchronous FIFO with gray-coded pointers, each pointer bit through two flip-flops.
-* A bundle held stable while a valid toggle crosses through two flip-flops and is acknowledged back.
+* A bundle held stable while a valid toggle crosses through two flip-flops, for longer than the
+  crossing takes. No acknowledge comes back. The register domain holds each settings bundle for 16
+  ``reg_clk`` cycles and each counter request for the rest of its SPI transaction, and it reads a
+  counter snapshot only at the end of the dummy octet, at least 1 µs after the request.
 * A single level through two flip-flops, used only where any one sampled value is correct.
 
 The PLLs take their feedback from CLKOP through the fabric. The phase of a PLL output against its
@@ -148,6 +151,53 @@ tx           The egress FIFO's tx side and the egress line are reset. The egress
              without a valid end, which the framer drops. Stored frames wait in the buffer and are sent
              after training.
 ===========  ======================================================================================
+
+Counters
+--------
+
+Each counter and ``FILL`` lives in the domain of its events and is cleared only by that domain's
+reset. The register domain sends the snapshot, clear and retrain requests as toggles that keep their
+level through its own reset, and each receiving domain samples them through its reset, so a reset
+on either side alone neither makes nor repeats a request. A request that reaches a domain while it
+is in reset is dropped. A read of a counter whose domain is in reset returns 0.
+
+The table gives each counter's value after a reset of one domain alone. "Kept" means that the
+counter keeps its value and goes on counting through the reset. The events that a reset itself
+causes are listed with it. A ``SOFT_RESET`` bit acts in the core, rx or tx column like any other
+source of that reset, except that an rx reset from its bit adds nothing to ``LINK_LOSSES``. The
+board reset acts as all four resets at once, so every counter restarts from 0.
+
+=====================  ===========================  =============================  ==========================  ====
+Counter                ``core_rst``                 ``rx_rst``                     ``tx_rst``                  reg
+=====================  ===========================  =============================  ==========================  ====
+``FRAMES_STORED``      0                            kept                           kept                        kept
+``FRAMES_SENT``        0                            kept                           kept                        kept
+``ABORTS_SENT``        0                            kept, one more for a frame     kept, one more for a frame  kept
+                                                    open on the link, once it is   being issued at the reset
+                                                    sent with its abort
+``SEQUENCE_ERRORS``    0                            kept, none for the first SOF   kept                        kept
+                                                    after the release
+``LINK_CRC_ERRORS``    0                            kept                           kept                        kept
+``OVERFLOW_DROPS``     0                            kept                           kept                        kept
+``LENGTH_ERRORS``      0                            kept                           kept                        kept
+``LINK_LOSSES``        0, and the retraining after  kept, one more when the clock  kept                        kept
+                       the release is not counted   monitor, a link error or
+                                                    ``RX_RETRAIN`` caused the
+                                                    reset, none for the
+                                                    ``SOFT_RESET`` bit
+``FILL``               0                            kept                           kept                        kept
+``UNDERRUNS``          kept, one more for a frame   kept                           0                           kept
+                       open on the line
+``TX_TRAININGS``       kept                         kept                           0, then 1 from the first    kept
+                                                                                   training word after the
+                                                                                   release
+=====================  ===========================  =============================  ==========================  ====
+
+The core domain leaves reset two ``core_clk`` cycles after its ``SOFT_RESET`` bit is written 0, and
+the rx domain two ``rx_clk`` cycles after. The tx domain leaves reset only after ``reg_clk`` has run
+the gearing start, up to 1.7 µs after the write. At the top level every source of ``reg_rst`` also
+resets the core and rx domains, so the reg column is seen alone only in the register block's unit
+test.
 
 
 Ingress link
@@ -983,7 +1033,9 @@ egress FIFO pointers             core, tx       tx, core       gray FIFO pointer
 egress FIFO reset                core, tx       tx, core       asynchronous assert, two-flop release
 settings (scrambler, retrain)    reg            tx             bundle with toggle
 settings (lead, thresholds)      reg            core           bundle with toggle
-counter snapshots                core, rx, tx   reg            bundle with toggle
+rx retrain request               reg            core           bundle with toggle
+counter snapshot and clear       reg            core, tx       bundle with toggle
+counter snapshots                core, tx       reg            bundle with toggle
 ===============================  =============  =============  ================================
 
 Floorplan

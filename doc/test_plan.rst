@@ -204,7 +204,9 @@ pass shows as an unexpected pass.
      - DR-6
      - passing
    * - rx_reset
-     - 40 mixed frames, rx soft reset 4 µs into traffic, SPI access after it
+     - 40 mixed frames, rx soft reset 4 µs into traffic, SPI access after it; every counter read
+       at the end against the traffic, so ``LINK_LOSSES`` must stay 0 and ``ABORTS_SENT`` must count
+       the frame cut by the reset
      - DR-5, resets
      - passing
    * - core_reset
@@ -854,13 +856,17 @@ block, with no traffic, and reads their settings registers through the hierarchy
      - passing since commit bac6552; before it the write was taken and the read drove
        ``spi_miso``
    * - clear_then_domain_reset
-     - a clear, then a core (and a tx) soft reset alone, with events every cycle after the release
-     - expected failure: the bank clears the last cleared counter again just after the release
-       and loses the events it had counted since (counter 2 went from 3 to 1 at commit 6182a7e)
+     - a clear, then a core (and a tx) soft reset alone, with events every cycle after the release;
+       then clears of a core and a tx counter written while both domains are held in reset, which
+       must be dropped
+     - passing since commit 601fc8f; before it the bank cleared the last cleared counter again
+       just after the release and lost the events it had counted since (counter 2 went from 3 to 1
+       at commit 6182a7e)
    * - reg_reset_alone
-     - the register domain reset alone after one clear, core and tx running
-     - expected failure: ``FRAMES_STORED`` is cleared. Not reachable in the top level, where
-       every source of ``reg_rst`` also resets the core
+     - the register domain reset alone after one clear and a ``CONTROL`` write with both retrain
+       requests, core and tx running; the request toggles and the clear index must not move
+     - passing since commit 601fc8f; before it ``FRAMES_STORED`` was cleared. Not reachable in the
+       top level, where every source of ``reg_rst`` also resets the core
    * - settings (``tb_regs_settings``)
      - ``LEAD``, thresholds and ``STOP_FORCE`` written while the core alone is held in reset
        (``LEAD`` 10 must arrive as 36), ``SCRAMBLE`` while tx alone is held, and both at once;
@@ -875,22 +881,26 @@ The settings testbench runs in Icarus Verilog only.
 
 Planted faults, each in a copy of one RTL file, must make their section fail:
 
-================================  ==============  ==================================================
-Fault                             Section         Change
-================================  ==============  ==================================================
-lead_floor_missing                access          ``LEAD`` stored without the floor of 36
-reserved_bits_kept                access          ``SOFT_RESET`` reads back the written upper bits
-unlisted_address_clears           access          any address from 0x10 up clears a counter
-pins_reset_to_idle                begun_in_reset  the pin synchronizer reset to the idle levels
-write_at_39th_edge                cut             a write takes effect at the 39th edge
-miso_held_after_cut               cut             ``spi_miso`` not driven low at ``spi_cs_n`` high
-clear_loses_cycle                 clear           a clear drops the events of its cycle
-saturating_counter                wrap            counters stop at 0xFFFFFFFF
-upper_half_not_frozen             snapshot        the upper 16 bits follow the counter after the
-                                                  snapshot
-snapshot_kept_in_reset            domain_reset    the snapshot is not cleared by the domain reset
-settings_sent_on_change           settings        the settings are sent only when they change
-================================  ==============  ==================================================
+================================  =======================  ==================================================
+Fault                             Section                  Change
+================================  =======================  ==================================================
+lead_floor_missing                access                   ``LEAD`` stored without the floor of 36
+reserved_bits_kept                access                   ``SOFT_RESET`` reads back the written upper bits
+unlisted_address_clears           access                   any address from 0x10 up clears a counter
+pins_reset_to_idle                begun_in_reset           the pin synchronizer reset to the idle levels
+write_at_39th_edge                cut                      a write takes effect at the 39th edge
+miso_held_after_cut               cut                      ``spi_miso`` not driven low at ``spi_cs_n`` high
+clear_loses_cycle                 clear                    a clear drops the events of its cycle
+saturating_counter                wrap                     counters stop at 0xFFFFFFFF
+upper_half_not_frozen             snapshot                 the upper 16 bits follow the counter after the
+                                                           snapshot
+snapshot_kept_in_reset            domain_reset             the snapshot is not cleared by the domain reset
+bank_toggles_reset                clear_then_domain_reset  the bank's toggle synchronizer is reset with the
+                                                           bank
+request_toggles_reset             reg_reset_alone          the request toggles and the clear index are reset
+                                                           with the register domain
+settings_sent_on_change           settings                 the settings are sent only when they change
+================================  =======================  ==================================================
 
 The counters have no preload, so the wrap and the carry sweeps write the counter register of the
 bank through the hierarchy at a falling clock edge, with the increments held at zero where the
@@ -921,16 +931,24 @@ On commit 6182a7e, with the counter banks taking their events through a register
 and the lead floor of 36 words, the same command gave 26 passed and the same 2 expected failures in
 84 s. The figures above and the planted faults were not taken again on that commit.
 
+On commit 601fc8f, with ``tests/test_unit_regs_map.py`` in the same command, it gave 31 passed and
+no expected failure in 96 s. Every section passed, each planted fault of the table was caught, the
+two new ones among them, and the figures above were not taken again.
+
 The ``pos_spi_target`` defect was that the pin synchronizer reset to the idle levels, so the
 target could not tell a transaction under way at the release. Its pins are now sampled through the
-reset. The defect behind the two expected failures is in ``pos_counter_bank``, whose copies of the
-snapshot and clear toggles reset to 0 while the register domain's toggles may be 1, and in
-``pos_regs``, whose reset returns the clear toggle and index to 0. Where the manual is silent the testbench takes no rule:
+reset. Until commit 601fc8f the copies of the snapshot and clear toggles in ``pos_counter_bank``
+reset to 0 while the register domain's toggles could be 1, and the reset of ``pos_regs`` returned
+the request toggles and the clear index to 0, so either reset alone made an edge that the other side
+took as a request. The banks now sample the toggles through their reset, and the register block
+keeps its request toggles and clear index through its own. Where the manual is silent the testbench
+takes no rule:
 the ``spi_cs_n`` setup and hold to ``spi_sck``, the field widths of ``LEAD``, ``STOP_LEVEL`` and
 ``RELEASE_LEVEL`` (written with ones they read 0x3FF, 0x3FFF and 0x3FFF), when ``spi_miso`` falls
-after ``spi_cs_n`` rises, a clear written while its counter's domain is in reset, a retrain request
-written while tx is in reset, and how soon settings reach a domain after its release, which is
-checked against the 1 µs that the manual gives for a threshold or scrambler change.
+after ``spi_cs_n`` rises, and how soon settings reach a domain after its release, which is checked
+against the 1 µs that the manual gives for a threshold or scrambler change. The manual now gives
+the outcome of a retrain request written while its domain is in reset, but this testbench, which
+has no egress line or clock monitor behind the register block, does not check it.
 
 Not driven: ``STATUS`` bits from the real sources (the testbench drives the input), the tx soft
 reset through ``pos_tx_start``, and a frame that uses the settings after a domain reset, which
