@@ -165,7 +165,8 @@ Address  Name                 Type  Reset        Contents
 
 RC counters are 32 bits, wrap at 2^32 and are cleared by a write of any value. Counters 0x10 to
 0x17 and ``FILL`` live in the core domain and counters 0x18 and 0x19 in the tx domain, and each is
-cleared by its domain's reset.
+cleared by its domain's reset. The value of each after a reset of each domain is given in the
+specification (Resets, Counters).
 
 =====  ====================  ===========================================================
 Bit    ``STATUS``            Meaning
@@ -203,29 +204,156 @@ A ``LEAD`` value below 36 is stored as 36 and reads back as 36.
 Behaviour where requests meet
 =============================
 
-==============================================  =================================================
-Case                                            Outcome
-==============================================  =================================================
-counter read while it counts                    the value at one core, rx or tx cycle between
-                                                the end of the command octet and the end of the
-                                                dummy octet; all 32 bits from that one cycle
-counter clear while it counts                   the clear takes effect in one cycle of the
-                                                counter's domain; events of that cycle count
-                                                after the clear
-counter read and clear of one counter           impossible, one transaction at a time
-counter whose domain is in reset                reads 0; the domain's reset clears its counters
-``FILL`` read                                   snapshot as for a counter
-``LEAD`` write during a frame                   the frame being sent keeps the old lead; the
-                                                value applies from the next frame start
-``STOP_LEVEL``/``RELEASE_LEVEL`` write          applies within 1 µs, at once to the comparison
-``SCRAMBLE`` change                             applies at a line word boundary within 1 µs;
-                                                the framer must expect a burst of errors
-``TX_RETRAIN`` during a frame                   the frame on the line is cut by training words
-                                                (the framer drops it); frames behind it wait
-``SOFT_RESET`` bits                             see the reset table of the specification
-access while ``reg_clk`` is in reset            ignored, ``spi_miso`` low
-transaction begun during a reset                ignored up to the next ``spi_cs_n`` high
-first transaction after the reset ends          accepted normally
-settings right after a core or tx reset         the register values are sent again after the
-                                                release; the first frame uses them
-==============================================  =================================================
+The table gives the outcome wherever two requests can meet on one register, counter or port, and
+the test that shows it. A test marked *to be written* does not exist yet. Tests of
+``tests/test_unit_regs.py`` are named by their section (``test_section[clear]``) and tests of
+``tests/test_top.py`` by their scenario (``test_scenario[stop_force]``).
+
+Only one SPI transaction is in progress at a time, and a write takes at least 40 ``spi_sck``
+periods (5 µs at 8 MHz). A counter request acts within four ``reg_clk`` cycles and three cycles of
+the counter's clock (under 150 ns) after the ``spi_sck`` edge that ends the command octet of a read
+or the data of a clear, so it has taken effect long before the next transaction can end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 48 22
+
+   * - Requests
+     - Outcome
+     - Test
+   * - counter read while it counts
+     - The value of one cycle of the counter's domain between the end of the command octet and the
+       end of the dummy octet, all 32 bits from that one cycle.
+     - ``test_section[snapshot]``
+   * - counter event in the cycle of the snapshot
+     - The snapshot holds the count before that cycle's events, which show in the next read. No
+       event is lost.
+     - ``test_section[snapshot]``
+   * - counter event in the cycle of its clear
+     - The events of that cycle are the counter's new value.
+     - ``test_section[clear]``
+   * - two clears in a row, of one counter or of two
+     - Each clear is applied in its own cycle, in the order written. The first has taken effect
+       before the second write ends, so neither is lost or merged. A bank ignores a clear of a
+       counter in the other bank.
+     - ``test_section[back_to_back]``, ``test_scenario[counters_clear]``
+   * - read and clear of one counter
+     - Impossible at once. A read after a clear shows the count from the clear on.
+     - ``test_section[clear]``
+   * - ``FILL`` read
+     - Snapshot as for a counter. Every read of ``FILL`` or of an address from 0x10 up takes one
+       snapshot of all counters and ``FILL`` together.
+     - ``test_section[snapshot]``
+   * - counter or ``FILL`` read while its domain is in reset
+     - Reads 0.
+     - ``test_section[domain_reset]``
+   * - counter's domain enters reset between the snapshot and the end of the dummy octet
+     - Reads 0, because the reset clears the snapshot.
+     - *to be written*: ``test_section[reset_in_read]``
+   * - tx PLL loss of lock within one ``reg_clk`` cycle of the end of the dummy octet of a read of
+       ``UNDERRUNS`` or ``TX_TRAININGS``
+     - The tx reset clears the snapshot asynchronously while the register domain loads it, so the
+       value read can mix bits of the count and of 0. Every other source of a tx or core reset is
+       either timed by ``reg_clk`` or also resets the register domain.
+     - none, a timing hazard that RTL simulation cannot show
+   * - counter clear written while its domain is in reset
+     - Dropped. The counter reads 0 and counts from the release.
+     - ``test_section[clear_then_domain_reset]``
+   * - counter clear before a reset of its domain alone
+     - Applied once. The release does not repeat it.
+     - ``test_section[clear_then_domain_reset]``
+   * - counter request in the first cycle after its domain's reset ends
+     - Taken normally. A request that arrives earlier is dropped.
+     - *to be written*: ``test_section[first_after_domain_reset]``
+   * - register domain reset after counter requests or retrain requests
+     - No counter changes and no request is repeated. The core and tx domains keep their counters.
+     - ``test_section[reg_reset_alone]``
+   * - write to ``ID``, ``STATUS`` or ``FILL``
+     - Ignored. It takes no snapshot and clears nothing.
+     - ``test_section[access]``
+   * - write to an unlisted address, or of reserved bits
+     - Ignored. Unlisted addresses and reserved bits read 0.
+     - ``test_section[access]``
+   * - ``STATUS`` read while its bits change
+     - Each bit is the level of one ``reg_clk`` cycle, synchronized alone, so two bits can come from
+       different cycles.
+     - *to be written*: ``test_section[status_moving]``
+   * - ``LEAD`` write while a frame waits for its lead or is being sent
+     - A frame keeps the lead that was in force when the scheduler read its prefix. The new value
+       applies to frames read after it arrives, within 1 µs. A value below 36 is stored as 36.
+     - *to be written*: ``test_scenario[lead_during_frame]``
+   * - ``STOP_LEVEL`` or ``RELEASE_LEVEL`` write while the fill crosses it
+     - The writer compares the fill with the values it holds every core cycle. The new value
+       arrives with the next settings bundle, within 16 ``reg_clk`` and 3 ``core_clk`` cycles, and
+       every comparison uses either the whole old value or the whole new one. Stop follows the fill
+       three core cycles later.
+     - ``test_scenario[thresholds_limits]``
+   * - ``STOP_LEVEL`` below ``RELEASE_LEVEL``, also between two writes that change both
+     - Stop is asserted exactly while the fill is above ``STOP_LEVEL``, with no hysteresis. The
+       overflow policy still drops until the fill is below ``RELEASE_LEVEL``.
+     - ``test_scenario[thresholds_limits]``
+   * - ``STOP_FORCE`` set against the hardware stop
+     - The stop pair is asserted while any of ``STOP_FORCE``, the fill above the stop threshold, the
+       overflow policy, an untrained link or the core reset holds it. Setting ``STOP_FORCE`` asserts
+       stop within 1 µs.
+     - ``test_scenario[stop_force]``
+   * - ``STOP_FORCE`` cleared while the fill or the link holds stop
+     - Stop stays asserted while any other cause in the row above holds it, so a fill above the
+       stop threshold keeps it until the fill is below ``RELEASE_LEVEL``.
+     - *to be written*: ``test_scenario[stop_force_over_fill]``
+   * - ``STOP_FORCE``, ``LEAD`` or a threshold written while the core is in reset
+     - Stored, and sent to the core after its release. The first frame after the release uses them.
+     - ``test_settings_after_domain_reset``, ``test_scenario[core_reset_lead]``
+   * - ``SCRAMBLE`` change
+     - Applies at a line word boundary within 1 µs. The framer must expect a burst of errors.
+     - ``test_scenario[scramble_change]``
+   * - ``SCRAMBLE`` written while tx is in reset
+     - Applies from the first word after training.
+     - ``test_scenario[tx_reset_scramble]``
+   * - ``TX_RETRAIN`` during a frame
+     - The frame on the line is cut by training words, with no abort sequence and no count in
+       ``UNDERRUNS``, and the framer drops it. After training and one word of flags the rest of that
+       frame is dropped from the egress FIFO and the frames behind it are sent whole.
+       ``TX_TRAININGS`` counts one.
+     - ``test_scenario[tx_retrain_frame]``
+   * - ``TX_RETRAIN`` during training
+     - Training restarts its count, so at least 1,024 training words follow the request.
+       ``TX_TRAININGS`` does not count it again.
+     - *to be written*: ``test_scenario[tx_retrain_in_training]``
+   * - ``TX_RETRAIN`` while tx is in reset
+     - Dropped. The egress line trains after the release anyway.
+     - *to be written*: ``test_scenario[tx_retrain_in_reset]``
+   * - ``RX_RETRAIN`` on a running link
+     - The core stops reading the link FIFO, the writer closes an open frame with an abort, the rx
+       domain is reset and the link retrains. ``LINK_LOSSES`` counts one.
+     - *to be written*: ``test_scenario[rx_retrain]``
+   * - ``RX_RETRAIN`` during the gearing restart that follows a loss or a core reset, or while the
+       core is in reset
+     - Dropped. The link is already retraining.
+     - *to be written*: ``test_scenario[rx_retrain_in_restart]``
+   * - one ``CONTROL`` write that changes ``SCRAMBLE`` or ``STOP_FORCE`` and requests a retrain
+     - Each part acts as if written alone. The order between them is free.
+     - *to be written*: ``test_scenario[control_combined]``
+   * - ``SOFT_RESET`` bit written during traffic and SPI accesses
+     - The reset starts at the 40th rising edge of the write, so it never begins inside another
+       transaction, and the register domain is not reset by it. Transactions while the domain is in
+       reset are accepted. Its counters read 0 and clears of them are dropped, ``TX_RETRAIN`` is
+       dropped while tx is in reset and ``RX_RETRAIN`` while the core is, and settings are stored
+       and sent after the release.
+     - ``test_section[domain_reset]``, ``test_scenario[core_reset_lead]``,
+       ``test_scenario[tx_reset_scramble]``
+   * - ``SOFT_RESET`` bits of several domains
+     - See the reset table of the specification. Several bits act as the union of their rows.
+     - ``test_section[domain_reset]``
+   * - access while ``reg_clk`` is in reset
+     - Ignored, ``spi_miso`` low.
+     - ``test_section[board_reset_mid]``
+   * - transaction begun during a reset
+     - Ignored up to the next ``spi_cs_n`` high.
+     - ``test_section[begun_in_reset]``, ``test_scenario[spi_reset_edges]``
+   * - first transaction after the reset ends
+     - Accepted normally.
+     - ``test_section[first_after_reset]``
+   * - settings right after a core or tx reset
+     - The register values are sent again after the release, and the first frame uses them.
+     - ``test_settings_after_domain_reset``

@@ -53,9 +53,11 @@ Python packages that the tests use and runs `make ci`.
 
 ## Status
 
-The timing figures below come from run 8 of the full-size place and route, commit 7a4c184, whose
-RTL, flow and constraints are those of this commit (runs/full_pnr.rst). The simulation figures come
-from the commits named with them; every commit after 7a4c184 changes tests and documents only.
+The timing figures below come from run 8 of the full-size place and route, commit 7a4c184
+(runs/full_pnr.rst). Its flow and constraints are those of this commit, and so is its RTL except the
+counter banks and the register block, whose request toggles lost their reset in commit 601fc8f and
+have not been placed and routed since. The simulation figures come from the commits named with
+them; every other commit after 7a4c184 changes tests and documents only.
 
 Met:
 
@@ -115,11 +117,9 @@ Open: the items below, and the release checks of line coverage and the netlist s
   word of the buffer only once the scheduler waits on it, and that frame counts as closed only
   after. The cause was found by reading the pad rule against the run, not by a trace
   (runs/full_length_rates.rst).
-- **Counter bank reset corners.** In the register unit test, a core or tx reset alone after an odd
-  number of counter clears clears the last-cleared counter again after the release, and a
-  register-domain reset alone clears `FRAMES_STORED` (`clear_then_domain_reset`, `reg_reset_alone`,
-  expected failures). The second cannot happen at the top level, where every source of the register
-  reset also resets the core.
+- **Request meetings without a test.** Ten rows of the interface manual's table of meetings name a
+  test still to be written. A tx PLL loss of lock within one `reg_clk` cycle of the end of a read
+  of `UNDERRUNS` or `TX_TRAININGS` can return a value that mixes bits of the count and 0.
 - **FCS-16 option not built** (DR-7, DR-16). The specification fixes its rules: mode bit in the
   prefix, one CRC-16 unit ahead of the buffer.
 - **Egress FIFO blocks are instantiated DP16KD.** The installed Yosys simulation library has DP16KD
