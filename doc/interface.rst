@@ -241,8 +241,8 @@ or the data of a clear, so it has taken effect long before the next transaction 
      - Impossible at once. A read after a clear shows the count from the clear on.
      - ``test_section[clear]``
    * - ``FILL`` read
-     - Snapshot as for a counter. Every read of ``FILL`` or of an address from 0x10 up takes one
-       snapshot of all counters and ``FILL`` together.
+     - Snapshot as for a counter. Every read of ``FILL`` or of an address from 0x10 up takes a new
+       snapshot of every counter and ``FILL``, each bank in a cycle of its own clock.
      - ``test_section[snapshot]``
    * - counter or ``FILL`` read while its domain is in reset
      - Reads 0.
