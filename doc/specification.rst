@@ -70,7 +70,10 @@ document.
 
 * An asynchronous FIFO with gray-coded pointers, each pointer bit through two flip-flops. Its
   storage is a block RAM written on one clock and read on the other.
-* A bundle held stable while a valid toggle crosses through two flip-flops and is acknowledged back.
+* A bundle held stable while a valid toggle crosses through two flip-flops, for longer than the
+  crossing takes. No acknowledge comes back. The register domain holds each settings bundle for 16
+  ``reg_clk`` cycles and each counter request for the rest of its SPI transaction, and it reads a
+  counter snapshot only at the end of the dummy octet, at least 1 µs after the request.
 * A single level through two flip-flops, used only where any one sampled value is correct.
 * A reset asserted asynchronously and released through two flip-flops of the destination clock.
 * Gearing control (ECLKSYNCB STOP, CLKDIVF RST and the IDDRX2F or ODDRX2F reset), changed in the
@@ -152,6 +155,53 @@ tx           The egress FIFO's tx side and the egress line are reset. The egress
              without a valid end, which the framer drops. Stored frames wait in the buffer and are sent
              after training.
 ===========  ======================================================================================
+
+Counters
+--------
+
+Each counter and ``FILL`` lives in the domain of its events and is cleared only by that domain's
+reset. The register domain sends the snapshot, clear and retrain requests as toggles that keep their
+level through its own reset, and each receiving domain samples them through its reset, so a reset
+on either side alone neither makes nor repeats a request. A request that reaches a domain while it
+is in reset is dropped. A read of a counter whose domain is in reset returns 0.
+
+The table gives each counter's value after a reset of one domain alone. "Kept" means that the
+counter keeps its value and goes on counting through the reset. The events that a reset itself
+causes are listed with it. A ``SOFT_RESET`` bit acts in the core, rx or tx column like any other
+source of that reset, except that an rx reset from its bit adds nothing to ``LINK_LOSSES``. The
+board reset acts as all four resets at once, so every counter restarts from 0.
+
+=====================  ===========================  =============================  ==========================  ====
+Counter                ``core_rst``                 ``rx_rst``                     ``tx_rst``                  reg
+=====================  ===========================  =============================  ==========================  ====
+``FRAMES_STORED``      0                            kept                           kept                        kept
+``FRAMES_SENT``        0                            kept                           kept                        kept
+``ABORTS_SENT``        0                            kept, one more for a frame     kept, one more for a frame  kept
+                                                    open on the link, once it is   being issued at the reset
+                                                    sent with its abort
+``SEQUENCE_ERRORS``    0                            kept, none for the first SOF   kept                        kept
+                                                    after the release
+``LINK_CRC_ERRORS``    0                            kept                           kept                        kept
+``OVERFLOW_DROPS``     0                            kept                           kept                        kept
+``LENGTH_ERRORS``      0                            kept                           kept                        kept
+``LINK_LOSSES``        0, and the retraining after  kept, one more when the clock  kept                        kept
+                       the release is not counted   monitor, a link error or
+                                                    ``RX_RETRAIN`` caused the
+                                                    reset, none for the
+                                                    ``SOFT_RESET`` bit
+``FILL``               0                            kept                           kept                        kept
+``UNDERRUNS``          kept, one more for a frame   kept                           0                           kept
+                       open on the line
+``TX_TRAININGS``       kept                         kept                           0, then 1 from the first    kept
+                                                                                   training word after the
+                                                                                   release
+=====================  ===========================  =============================  ==========================  ====
+
+The core domain leaves reset two ``core_clk`` cycles after its ``SOFT_RESET`` bit is written 0, and
+the rx domain two ``rx_clk`` cycles after. The tx domain leaves reset only after ``reg_clk`` has run
+the gearing start, up to 1.7 µs after the write. At the top level every source of ``reg_rst`` also
+resets the core and rx domains, so the reg column is seen alone only in the register block's unit
+test.
 
 
 Ingress link
@@ -1013,52 +1063,7 @@ gives the instance of the synchronizer at the destination. The capture registers
 named by the synchronizer of their toggle. An entry ending in ``.sv`` names the source file of
 destination registers that have no synchronizer of their own.
 
-=========================  ==========  ========  =====================  ==========================================
-Signal                     From        To        Kind                   Destination
-=========================  ==========  ========  =====================  ==========================================
-link FIFO write pointer    rx          core      gray FIFO pointers     ``rx_path.link_fifo.wr_to_rd``
-link FIFO read pointer     core        rx        gray FIFO pointers     ``rx_path.link_fifo.rd_to_wr``
-link FIFO storage          rx          core      FIFO storage           ``rx_path.link_fifo.mem``
-link FIFO reset            rx, core    core, rx  asynchronous assert,   ``rx_path.link_fifo.rd_reset_sync``,
-                                                 two-flop release       ``rx_path.link_fifo.wr_reset_sync``
-link-lost flag             rx          core      level, two flip-flops  ``rx_path.link_lost_sync``
-rx training done           rx          core      level, two flip-flops  ``rx_path.trained_sync``
-rx clock monitor divider   rx          core      level, two flip-flops  ``rx_monitor.divider_sync``
-rx gearing start           core        rx_eclk,  gearing control        ``clocks.rx_eclk_sync``, ``clocks.rx_divider``,
-                                       rx                               ``rx_data_p``
-rx reset                   core, reg,  rx        asynchronous assert,   ``clocks.rx_reset``
-                           pin, lock             two-flop release
-core reset                 reg, pin,   core      asynchronous assert,   ``clocks.core_reset``
-                           lock                  two-flop release
-register reset             pin, lock   reg       asynchronous assert,   ``clocks.reg_reset``
-                                                 two-flop release
-tx reset                   reg, pin,   tx        asynchronous assert,   ``clocks.tx_reset``
-                           lock                  two-flop release
-egress FIFO write pointer  core        tx        gray FIFO pointers     ``tx_path.fifo.wr_ptr_sync``
-egress FIFO read pointer   tx          core      gray FIFO pointers     ``tx_path.fifo.rd_ptr_sync``
-egress FIFO storage        core        tx        FIFO storage           ``tx_path.fifo.bank_blocks``
-egress FIFO reset          core, tx    tx, core  asynchronous assert,   ``tx_path.fifo.core_side_reset``,
-                                                 two-flop release       ``tx_path.fifo.tx_side_reset``
-egress FIFO flush          core        tx        level, two flip-flops  ``tx_path.fifo.flush_sync``
-tx gearing start           reg         tx_eclk,  gearing control        ``clocks.tx_eclk_sync``, ``clocks.tx_divider``,
-                                       tx                               ``tx_data_p``, ``tx_clk_p``
-tx PLL lock                lock        reg       level, two flip-flops  ``clocks.tx_start.lock_sync``
-core settings              reg         core      bundle with toggle     ``core.settings_toggle_sync``
-tx settings, tx retrain    reg         tx        bundle with toggle     ``tx_path.line.settings_sync``
-rx retrain request         reg         core      level, two flip-flops  ``rx_retrain_toggle_sync``
-counter snapshot, clear    reg         core, tx  bundle with toggle     ``core_counters``, ``tx_counters``
-counter snapshots          core, tx    reg       bundle with toggle     ``pos_spi_target.sv``
-live status                core, tx,   reg       level, two flip-flops  ``live_status_sync``
-                           lock
-status LED inputs          core, tx,   reg       level, two flip-flops  ``led_sync``
-                           lock
-SPI pins                   pin         reg       level, two flip-flops  ``regs.spi.sync_pins``
-=========================  ==========  ========  =====================  ==========================================
-
-The core settings are the lead, the stop and release thresholds and the stop force bit, and the tx
-settings the scrambler enable. The counter snapshot and clear requests carry the clear index as
-their bundle.
-
+=========================  ==========  ========  =====================  ===================================
 Floorplan
 =========
 
