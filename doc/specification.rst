@@ -1063,7 +1063,52 @@ gives the instance of the synchronizer at the destination. The capture registers
 named by the synchronizer of their toggle. An entry ending in ``.sv`` names the source file of
 destination registers that have no synchronizer of their own.
 
-=========================  ==========  ========  =====================  ===================================
+=========================  ==========  ========  =====================  ==========================================
+Signal                     From        To        Kind                   Destination
+=========================  ==========  ========  =====================  ==========================================
+link FIFO write pointer    rx          core      gray FIFO pointers     ``rx_path.link_fifo.wr_to_rd``
+link FIFO read pointer     core        rx        gray FIFO pointers     ``rx_path.link_fifo.rd_to_wr``
+link FIFO storage          rx          core      FIFO storage           ``rx_path.link_fifo.mem``
+link FIFO reset            rx, core    core, rx  asynchronous assert,   ``rx_path.link_fifo.rd_reset_sync``,
+                                                 two-flop release       ``rx_path.link_fifo.wr_reset_sync``
+link-lost flag             rx          core      level, two flip-flops  ``rx_path.link_lost_sync``
+rx training done           rx          core      level, two flip-flops  ``rx_path.trained_sync``
+rx clock monitor divider   rx          core      level, two flip-flops  ``rx_monitor.divider_sync``
+rx gearing start           core        rx_eclk,  gearing control        ``clocks.rx_eclk_sync``, ``clocks.rx_divider``,
+                                       rx                               ``rx_data_p``
+rx reset                   core, reg,  rx        asynchronous assert,   ``clocks.rx_reset``
+                           pin, lock             two-flop release
+core reset                 reg, pin,   core      asynchronous assert,   ``clocks.core_reset``
+                           lock                  two-flop release
+register reset             pin, lock   reg       asynchronous assert,   ``clocks.reg_reset``
+                                                 two-flop release
+tx reset                   reg, pin,   tx        asynchronous assert,   ``clocks.tx_reset``
+                           lock                  two-flop release
+egress FIFO write pointer  core        tx        gray FIFO pointers     ``tx_path.fifo.wr_ptr_sync``
+egress FIFO read pointer   tx          core      gray FIFO pointers     ``tx_path.fifo.rd_ptr_sync``
+egress FIFO storage        core        tx        FIFO storage           ``tx_path.fifo.bank_blocks``
+egress FIFO reset          core, tx    tx, core  asynchronous assert,   ``tx_path.fifo.core_side_reset``,
+                                                 two-flop release       ``tx_path.fifo.tx_side_reset``
+egress FIFO flush          core        tx        level, two flip-flops  ``tx_path.fifo.flush_sync``
+tx gearing start           reg         tx_eclk,  gearing control        ``clocks.tx_eclk_sync``, ``clocks.tx_divider``,
+                                       tx                               ``tx_data_p``, ``tx_clk_p``
+tx PLL lock                lock        reg       level, two flip-flops  ``clocks.tx_start.lock_sync``
+core settings              reg         core      bundle with toggle     ``core.settings_toggle_sync``
+tx settings, tx retrain    reg         tx        bundle with toggle     ``tx_path.line.settings_sync``
+rx retrain request         reg         core      level, two flip-flops  ``rx_retrain_toggle_sync``
+counter snapshot, clear    reg         core, tx  bundle with toggle     ``core_counters``, ``tx_counters``
+counter snapshots          core, tx    reg       bundle with toggle     ``pos_spi_target.sv``
+live status                core, tx,   reg       level, two flip-flops  ``live_status_sync``
+                           lock
+status LED inputs          core, tx,   reg       level, two flip-flops  ``led_sync``
+                           lock
+SPI pins                   pin         reg       level, two flip-flops  ``regs.spi.sync_pins``
+=========================  ==========  ========  =====================  ==========================================
+
+The core settings are the lead, the stop and release thresholds and the stop force bit, and the tx
+settings the scrambler enable. The counter snapshot and clear requests carry the clear index as
+their bundle.
+
 Floorplan
 =========
 
