@@ -86,5 +86,12 @@ for name, net in ctx.nets:
         entries.append([cell, port, low, high])
     gapped[name] = {"driver": [driver.name, net.driver.port], "users": entries}
 
+# the SDF does not say which gearing mode an IOLOGIC cell is in, and its timing depends on it
+iologic = {}
+for name, cell in ctx.cells:
+    if cell.type in ("IOLOGIC", "SIOLOGIC"):
+        params = {key: str(value) for key, value in list(cell.params)}
+        iologic[name] = {key: params.get(key, "") for key in ("MODE", "IDDRXN.MODE", "ODDRXN.MODE")}
+
 with open(os.environ["HOLD_ROUTES"], "w") as handle:
-    json.dump({"connections": checked, "unrouted": broken, "gapped": gapped}, handle)
+    json.dump({"connections": checked, "unrouted": broken, "gapped": gapped, "iologic": iologic}, handle)

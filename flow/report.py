@@ -22,7 +22,7 @@ def judge_hold(path, targets):
         hold = json.load(open(path))
     except (OSError, ValueError) as exc:
         sys.exit(f"cannot read hold figures {path}: {exc}")
-    for section in ("clocks", "unchecked", "cross_clock_endpoints", "report_comparison"):
+    for section in ("clocks", "unchecked", "cross_clock_endpoints", "report_comparison", "iologic"):
         if section not in hold:
             sys.exit(f"hold figures have no {section} section")
     if not hold["clocks"]:
@@ -45,12 +45,73 @@ def judge_hold(path, targets):
         failed = True
     print(f"  {hold['cross_clock_endpoints']} endpoints reached from another clock, not judged for hold")
 
+    failed |= judge_iologic(hold["iologic"])
+
     # nextpnr's own earliest arrivals bound the walk that made the figures
     comparison = hold["report_comparison"]
     agrees = comparison["compared"] > 0 and comparison["earlier_in_report"] == 0
     failed |= not agrees
     print(f"  {comparison['earlier_in_report']} of {comparison['compared']} arrivals in nextpnr's report earlier than"
           f" the walk  {'met' if agrees else 'MISSED'}")
+    return failed
+
+
+def judge_iologic(iologic):
+    endpoints = iologic["endpoints"]
+    if not endpoints["total"]:
+        print("  IOLOGIC: none in the design")
+        return False
+    print(f"  IOLOGIC, setup and hold at the fabric clocks from the cell timing table {iologic.get('table')}")
+    failed = False
+    for name, sides in sorted(iologic["clocks"].items()):
+        for side, words in (("into", "fabric to IOLOGIC"), ("from", "IOLOGIC to fabric")):
+            figures = sides.get(side, {})
+            if not figures.get("connections"):
+                continue
+            for check in ("setup", "hold"):
+                if f"{check}_ns" not in figures:
+                    print(f"    {name:10s} {check:5s} {words}: no figure  MISSED")
+                    failed = True
+                    continue
+                met = figures[f"{check}_ns"] >= 0 and figures[f"{check}_violations"] == 0
+                failed |= not met
+                print(f"    {name:10s} {check:5s} {figures[f'{check}_ns']:6.3f} ns  {figures[f'{check}_violations']} of"
+                      f" {figures['connections']} {words} below zero  {'met' if met else 'MISSED'}")
+                print(f"      to   {figures[f'{check}_endpoint']}")
+
+    parts = endpoints["timed"] + endpoints["other_clock"] + endpoints["constant"] + endpoints["edge_clock"]
+    whole = parts == endpoints["total"] and not endpoints["unaccounted"]
+    failed |= not whole
+    print(f"    {endpoints['total']} IOLOGIC endpoints: {endpoints['timed']} timed, {endpoints['other_clock']} from another"
+          f" clock, {endpoints['constant']} tied to a constant, {endpoints['edge_clock']} at the edge clock"
+          f"  {'met' if whole else 'MISSED'}")
+    for pin in endpoints["unaccounted"]:
+        print(f"      no figure for {pin}")
+
+    # what the table does not give is marked as assumed
+    figure = iologic.get("assumed_figure", {})
+    modes = {}
+    for entry in iologic["assumed"]:
+        modes.setdefault(entry["mode"], []).append(f"{entry['pin']} ({entry['endpoints']})")
+    for mode, pins in sorted(modes.items()):
+        print(f"    assumed: {mode} {', '.join(pins)} have no arc in the table, taken as setup"
+              f" {figure['setup_ns']:.3f} ns ({figure['setup_from']}) and hold {figure['hold_ns']:.3f} ns"
+              f" ({figure['hold_from']})")
+    for entry in iologic["edge_clock"]:
+        print(f"    assumed: {entry['mode']} {entry['pin']} ({entry['endpoints']}) at {entry['clock']}, setup"
+              f" {entry['setup_ns']:.3f} ns and hold {entry['hold_ns']:.3f} ns, is fed from its pad and placed by"
+              f" DELAYF training; judged in the link budget")
+    for entry in iologic["clock_alignment"]:
+        print(f"    assumed: {entry['mode']} {entry['pin']} against {entry['clock']} ({entry['cells']} cells), setup"
+              f" {entry['setup_ns']:.3f} ns and hold {entry['hold_ns']:.3f} ns, taken as met: the table has no edge clock"
+              f" route or CLKDIVF delay to time it")
+    for entry in iologic["clock_controls"]:
+        if entry["driver"] != "constant":
+            print(f"    assumed: {entry['type']} {entry['pin']} of {entry['cell']} from {entry['driver']} has no arc in"
+                  f" the table, switched by the gearing start sequence")
+    for entry in iologic["other_clock"]:
+        print(f"    {entry['mode']} {entry['pin']} ({entry['endpoints']}) reached from {', '.join(entry['from'])},"
+              f" not judged for setup or hold")
     return failed
 
 
