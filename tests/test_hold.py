@@ -93,7 +93,11 @@ def good_figures():
     return {"clocks": {"clk_core": {"endpoints": 10, "violations": 0, "worst_slack_ns": 0.349,
                                     "endpoint": "a_TRELLIS_FF_Q/M"}},
             "unchecked": [], "cross_clock_endpoints": 0,
-            "report_comparison": {"compared": 10, "earlier_in_report": 0}}
+            "report_comparison": {"compared": 10, "earlier_in_report": 0},
+            "iologic": {"endpoints": {"total": 0, "timed": 0, "other_clock": 0, "constant": 0, "edge_clock": 0,
+                                      "unaccounted": []},
+                        "clocks": {}, "assumed": [], "edge_clock": [], "clock_alignment": [], "other_clock": [],
+                        "clock_controls": []}}
 
 
 def test_judge_passes_good_figures(tmp_path):
@@ -108,7 +112,7 @@ def test_judge_without_figures_misses(tmp_path):
     assert "no hold figures given  MISSED" in result.stdout
 
 
-@pytest.mark.parametrize("section", ["clocks", "unchecked", "cross_clock_endpoints", "report_comparison"])
+@pytest.mark.parametrize("section", ["clocks", "unchecked", "cross_clock_endpoints", "report_comparison", "iologic"])
 def test_judge_missing_section_fails(tmp_path, section):
     figures = good_figures()
     del figures[section]
