@@ -431,10 +431,13 @@ def pin_name(pin):
     return f"{pin[0]}/{pin[1]}"
 
 
-def worse(figures, key, slack, endpoint, path):
+# arrival and required time are kept with the worst slack so the record can show its parts
+def worse(figures, key, arrival, required, endpoint, path):
+    slack = required - arrival if key == "setup" else arrival - required
     figures[key + "_violations"] = figures.get(key + "_violations", 0) + (slack < 0)
     if key + "_ns" not in figures or slack < figures[key + "_ns"]:
-        figures[key + "_ns"], figures[key + "_endpoint"], figures[key + "_path"] = slack, endpoint, path
+        figures.update({key + "_ns": slack, key + "_endpoint": endpoint, key + "_path": path,
+                        key + "_arrival_ns": round(arrival, 3), key + "_required_ns": round(required, 3)})
 
 
 def trace(previous, pin):
@@ -506,12 +509,13 @@ def analyse_iologic(design, clocks, groups, parted, starts, results, periods):
             timed = True
             figures = clock_figures(label)["into"]
             early, late = parted(launch, capture)
-            worse(figures, "hold", arrival[pin] + early - late - last[2] - hold, pin_name(pin), trace(previous, pin))
+            worse(figures, "hold", arrival[pin] + early, late + last[2] + hold, pin_name(pin), trace(previous, pin))
             if launch in latest and pin in latest[launch][0]:
                 late_arrival, late_previous = latest[launch]
                 late, early = parted(launch, capture, setup=True)
-                slack = period(label) + early + last[1] - design.setups[(name, port, clock)] - late_arrival[pin] - late
-                worse(figures, "setup", slack, pin_name(pin), trace(late_previous, pin))
+                worse(figures, "setup", late_arrival[pin] + late,
+                      period(label) + early + last[1] - design.setups[(name, port, clock)],
+                      pin_name(pin), trace(late_previous, pin))
         if timed:
             endpoints["timed"] += 1
             clock_figures(label)["into"]["connections"] += 1
@@ -550,10 +554,11 @@ def analyse_iologic(design, clocks, groups, parted, starts, results, periods):
             figures = clock_figures(label)["from"]
             figures["connections"] += 1
             early, late = parted(key, capture)
-            worse(figures, "hold", arrival[pin] + early - late - last[2] - hold, pin_name(pin), trace(previous, pin))
+            worse(figures, "hold", arrival[pin] + early, late + last[2] + hold, pin_name(pin), trace(previous, pin))
             late, early = parted(key, capture, setup=True)
-            slack = period(label) + early + last[1] - design.setups[(name, port, clock)] - late_arrival[pin] - late
-            worse(figures, "setup", slack, pin_name(pin), trace(late_previous, pin))
+            worse(figures, "setup", late_arrival[pin] + late,
+                  period(label) + early + last[1] - design.setups[(name, port, clock)],
+                  pin_name(pin), trace(late_previous, pin))
 
     # the control pins of the edge clock cells have no arc in the table
     for name, cell in sorted(cells.items()):
