@@ -20,7 +20,6 @@ FRAME = ("(DELAYFILE", "(SDFVERSION", "(DESIGN", "(VENDOR", "(PROGRAM", "(DIVIDE
 # nextpnr-ecp5 gives its IOLOGIC cells fixed stand-in figures (setup 0.1 ns, hold 0, clock to out
 # 0.5 ns); they are replaced by the figures of the Trellis cell timing table of the speed grade
 IOLOGIC = {"IOLOGIC", "SIOLOGIC"}
-UNTIMED = set()
 
 # cells whose control pins switch the edge clock and its divider; the timing table has none of them
 CLOCK_CONTROL = {"ECLKSYNCB": ("STOP",), "CLKDIVF": ("RST", "ALIGNWD"), "ECLKBRIDGECS": ("SEL",)}
@@ -162,9 +161,8 @@ class Design:
         for net, cell, port, wire in routes["unrouted"]:
             if (cells.get(cell, {}).get("type"), port) in {(kind, "ECLK") for kind in IOLOGIC}:
                 self.unrouted_edge += 1
-            elif cells.get(cell, {}).get("type") not in UNTIMED:
+            else:
                 raise HoldError(f"{net} has no bound route to {cell}/{port} ({wire})")
-        self.unrouted = len(routes["unrouted"])
 
         # nextpnr's SDF carries 0 for every pin of a primary clock; those routes come from
         # flow/hold_routes.py, from the clock buffer to the pin
@@ -347,9 +345,8 @@ def analyse(design, periods=None):
     cells = design.cells
     clocks = {}
     for name, ports in design.clock_ports.items():
-        if cells[name]["type"] not in UNTIMED:
-            for port in ports:
-                clocks[(name, port)] = design.clock_chain((name, port))
+        for port in ports:
+            clocks[(name, port)] = design.clock_chain((name, port))
 
     # pins whose clocks share all but the last route form a group; two groups of one source are
     # compared from the point where their chains part, so the shared part drops out
@@ -367,19 +364,14 @@ def analyse(design, periods=None):
 
     starts = defaultdict(list)
     for pin, clock_pin, (low, _) in design.launch:
-        if cells[pin[0]]["type"] in UNTIMED:
-            continue
         chain = clocks[clock_pin][2]
         starts[tuple(step[0] for step in chain[:-1])].append((pin, chain[-1][1] + low, clock_pin))
     early_route = {pin: delay[0] for pin, delay in design.route.items()}
     results = {key: design.earliest(group, early_route) for key, group in starts.items()}
 
-    summary, untimed, cross = {}, defaultdict(int), 0
+    summary, cross = {}, 0
     for (name, port, clock), hold in sorted(design.checks.items()):
         pin = (name, port)
-        if cells[name]["type"] in UNTIMED:
-            untimed[cells[name]["type"]] += 1
-            continue
         root, net, chain = clocks[(name, clock)]
         capture = tuple(step[0] for step in chain[:-1])
         label = label_of(root, net)
@@ -419,12 +411,12 @@ def analyse(design, periods=None):
                           "hold_ns": round(hold, 3), "path": path[::-1],
                           "worst_slack_by_cell_type": {kind: round(value, 3)
                                                        for kind, value in sorted(entry["types"].items())}}
+    iologic = analyse_iologic(design, clocks, groups, parted, starts, results, periods)
+    unaccounted = iologic["endpoints"]["unaccounted"]
     return {"clocks": figures, "cross_clock_endpoints": cross,
-            "unchecked": [{"type": kind, "endpoints": count,
-                           "reason": "nextpnr-ecp5 has stand-in timing for this cell"}
-                          for kind, count in sorted(untimed.items())],
-            "unrouted_into_untimed_cells": design.unrouted - design.unrouted_edge,
-            "iologic": analyse_iologic(design, clocks, groups, parted, starts, results, periods)}
+            "unchecked": [{"type": "IOLOGIC", "endpoints": len(unaccounted),
+                           "reason": "reached from no register and not tied to a constant"}] if unaccounted else [],
+            "unrouted_edge_clock_pins": design.unrouted_edge, "iologic": iologic}
 
 
 def pin_name(pin):
