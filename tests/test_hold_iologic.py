@@ -1,5 +1,7 @@
 import copy
 import json
+import os
+import shutil
 import subprocess
 import sys
 from pathlib import Path
@@ -10,13 +12,16 @@ ROOT = Path(__file__).resolve().parents[1]
 CASE = ROOT / "tests" / "cases" / "hold" / "iologic"
 HOLD = ROOT / "flow" / "hold.py"
 REPORT = ROOT / "flow" / "report.py"
-DATABASE = Path("/usr/local/share/trellis/database")
 
 
-# the vendor table is read from the installed database and only ever copied into a test's own folder
+# the table is read from the database installed with ecppack, as flow/hold.sh reads it, and only
+# ever copied into a test's own folder
 @pytest.fixture(scope="module")
 def table():
-    path = DATABASE / "ECP5" / "timing" / "speed_8" / "cells.json"
+    packer = shutil.which("ecppack")
+    assert packer, "ecppack not found"
+    database = Path(os.environ.get("TRELLIS_DB", Path(packer).parents[1] / "share" / "trellis" / "database"))
+    path = database / "ECP5" / "timing" / "speed_8" / "cells.json"
     assert path.is_file(), f"Trellis cell timing table not found at {path}"
     return json.loads(path.read_text()), path
 
