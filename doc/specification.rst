@@ -92,6 +92,17 @@ lane order along each bank is the one in the interface manual's pin table.
 The routed delay of every crossing path is read from the nextpnr report and must stay below one
 period of the destination clock.
 
+Hold is checked after routing on every connection within one clock, from nextpnr's early delays
+with the routes of the primary clock pins walked to the clock buffer (``flow/hold.sh``). nextpnr
+gives IOLOGIC cells stand-in figures, so the connections between the fabric and the IDDRX2F and
+ODDRX2F cells are timed there for setup and hold at ``rx_clk`` and ``tx_clk`` with the figures of the
+speed grade 8 cell timing table of the Project Trellis database. Where that table has no arc, as
+for the DELAYF controls and the gearbox reset, the largest IOLOGIC setup and hold of the table
+(317 ps and 258 ps, IREG DI) are assumed. The IDDRX2F data input is sampled on the edge clock and
+belongs to the ingress link budget. The alignment of each gearbox's CLK with its ECLK and the
+ECLKSYNCB and CLKDIVF controls are not timed, because the table has no edge clock route, ECLKSYNCB
+or CLKDIVF figures, and rest on the gearing start sequence above.
+
 
 Resets
 ======

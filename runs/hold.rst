@@ -2,12 +2,13 @@
 Hold check of the full-size place and route
 ===========================================
 
-On the routed design of run 4 (commit 77e68cf, seed 1) every register-to-register connection
-within one clock meets hold on all four clocks, with a worst slack of 0.349 ns in nextpnr's delay
-model, and seeds 2 to 4 of the same run give the same figure within 2 ps. The check is not
-complete. The 181 endpoints in IOLOGIC cells have no real timing in
-nextpnr-ecp5 and were not checked, so the run summary reads MISSED for them and hold is not yet
-signed off.
+On the routed designs of run 8 (commit 7a4c184, seeds 1 to 4) every register-to-register
+connection within one clock meets hold with a worst slack of 0.349 ns in nextpnr's delay model, and
+every connection between the fabric and an IOLOGIC cell meets setup and hold at ``rx_clk`` and
+``tx_clk`` with the figures of the speed grade 8 cell timing table of the Project Trellis database.
+The worst IOLOGIC hold slack is 0.611 ns and the worst IOLOGIC setup slack 2.671 ns. Where the table
+has no figure an assumption is used, and the summary and the section on IOLOGIC cells below mark
+each one. The method was first run on run 4 (commit 77e68cf), whose figures are kept below.
 
 What nextpnr-ecp5 reports
 =========================
@@ -66,8 +67,69 @@ than the walk's, or the walk has missed a path. ``flow/report.py --hold`` judges
 clock without a figure, a negative slack, untimed cells, an earlier nextpnr arrival or a missing
 section is a miss, and ``flow/report.py`` without ``--hold`` reads MISSED for hold.
 
-Runs
-====
+IOLOGIC cells
+=============
+
+In nextpnr's SDF every IOLOGIC pin has a stand-in figure at CLK (clock to output 0.5 ns, setup
+0.1 ns, hold 0). ``flow/hold_routes.py`` records the gearing mode of each IOLOGIC cell, and
+``flow/hold.py --cell-timing`` puts the figures of that mode's entry in the cell timing table in
+place of the stand-ins. The table is read from the database installed with ``ecppack`` at run time
+and is not kept in the repository. The CLK pin of an IOLOGIC cell is traced like any other clock
+pin, from the CLKDIVF through its DCCA and the walked primary route. That route is 0.300 ns, against
+0.324 to 0.334 ns for the flip-flops of the same clock, and the part from the CLKDIVF to the primary
+network is shared, so it drops out. Hold is then found as for the fabric. Setup is found from the
+latest arrivals, with late cell and route delays and the launch clock at its late value, against
+one period of the capture clock (6.667 ns) with the capture clock at its early value.
+
+The table figures used:
+
+======================  =============================================  =======================
+Table entry             Arc                                            Figure
+======================  =============================================  =======================
+IOLOGIC:MODE=IDDRX2F    IOPath CLK to RXDATA0 to RXDATA3               353 ps
+IOLOGIC:MODE=IDDRX2F    SetupHold DI at posedge ECLK                   284 ps setup, 98 ps hold
+IOLOGIC:MODE=IDDRX2F    SetupHold posedge ECLK at posedge CLK          0 setup, 0 hold
+IOLOGIC:MODE=ODDRX2F    SetupHold TXDATA0 to TXDATA3 at posedge CLK    92 ps setup, 0 hold
+IOLOGIC:MODE=ODDRX2F    SetupHold posedge CLK at posedge ECLK          0 setup, 0 hold
+IOLOGIC:MODE=IREG       SetupHold DI at posedge CLK                    317 ps setup, 258 ps hold
+======================  =============================================  =======================
+
+The table has no entry for ECLKSYNCB, CLKDIVF, ECLKBRIDGECS or DELAYF, and its interconnect table
+holds fabric wires only, with no edge clock route. The assumptions, each marked *assumed* in the
+summary:
+
+- The DELAYF controls packed into each IDDRX2F cell (MOVE, LOADN, DIRECTION), its SLIP input and
+  the gearbox reset (LSR) of both modes have no arc in the table. They take the largest setup and
+  the largest hold of any IOLOGIC pin in the table, those of IREG DI (317 ps and 258 ps). Only
+  MOVE and LOADN are timed with it, because the resets come from another clock and DIRECTION and
+  SLIP are tied to a constant.
+- DI of each IDDRX2F is sampled on the edge clock from its own pad through DELAYF, and training
+  places the sample point. Its window of 382 ps belongs to the ingress link budget of the interface
+  manual and is not timed here.
+- The CLK-to-ECLK check inside each gearbox is taken as met, since there is no edge clock route,
+  ECLKSYNCB or CLKDIVF figure to time it, and nextpnr binds no route to the 33 ECLK pins.
+- ECLKSYNCB STOP and CLKDIVF RST are driven from ``clk_core`` on the rx side and ``clk_reg`` on the
+  tx side and are switched only by the gearing start sequence of the specification.
+
+Each of the 181 IOLOGIC endpoints in the SDF falls in one class, and the summary fails if they do
+not add up or one has no figure:
+
+=====================================================================  =========
+Class                                                                  Endpoints
+=====================================================================  =========
+timed at ``rx_clk`` (MOVE, LOADN of 16 IDDRX2F)                        32
+timed at ``tx_clk`` (TXDATA0 to TXDATA3 of 16 ODDRX2F)                 64
+reached from another clock (LSR of 33 cells)                           33
+tied to a constant (DIRECTION, SLIP; the clock ODDRX2F's TXDATA)       36
+on the edge clock (DI of 16 IDDRX2F)                                   16
+=====================================================================  =========
+
+The 64 connections from RXDATA0 to RXDATA3 into the lanes' flip-flops are timed as well, as
+IOLOGIC-to-fabric paths. A missing table, mode or used arc, an IOLOGIC mode the check does not map
+and a timed arc for one of the clock cells stop ``flow/hold.py`` with an error.
+
+Run 4, fabric only
+==================
 
 The outputs of run 4 (``routed.json``, ``report.json``) were copied to ``build/run4/seed1`` to
 ``seed4`` and each seed was checked in turn with::
@@ -86,8 +148,8 @@ Seed 1 took 2 minutes 6 seconds, of which 11 seconds were the walk, and seeds 2 
     498 endpoints reached from another clock, not judged for hold
     0 of 38812 arrivals in nextpnr's report earlier than the walk  met
 
-Results
-=======
+Results of run 4
+================
 
 ========  =========  ===========  ===========================  ===========  ===========
 Clock     Endpoints  Worst slack  Worst endpoint               DP16KD       Slice RAM
@@ -137,14 +199,93 @@ plain design meets hold with 0.351 ns and the delayed one misses with -0.419 ns 
 ``capture_TRELLIS_FF_Q/M``, while nextpnr's log for it has no hold line. ``tests/test_hold.py``
 runs both and the bad inputs of the judge and of ``flow/hold.py``.
 
+Run 8 with the IOLOGIC cells
+============================
+
+The outputs of run 8 (``routed.json``, ``report.json``, commit 7a4c184) were copied to
+``build/run8/seed1`` to ``seed4``. Each seed was reloaded with the nextpnr command of
+``flow/hold.sh`` (2.9 to 3.4 minutes a seed on a loaded machine, SDF identical to the one of the
+run) and checked with ``flow/hold.py`` and ``flow/report.py`` as ``flow/hold.sh`` calls them, on
+this commit's flow, in 15 seconds a seed. Seed 1 was then run again through ``flow/hold.sh`` itself.
+The IOLOGIC part of the seed-1 summary::
+
+    IOLOGIC, setup and hold at the fabric clocks from the cell timing table ...
+      clk_rx     setup  2.888 ns  0 of 32 fabric to IOLOGIC below zero  met
+        to   rx_data_p[15]$tr_io$IOL/LOADN
+      clk_rx     hold   1.075 ns  0 of 32 fabric to IOLOGIC below zero  met
+      clk_rx     setup  3.797 ns  0 of 64 IOLOGIC to fabric below zero  met
+      clk_rx     hold   0.738 ns  0 of 64 IOLOGIC to fabric below zero  met
+      clk_tx     setup  4.258 ns  0 of 64 fabric to IOLOGIC below zero  met
+      clk_tx     hold   0.743 ns  0 of 64 fabric to IOLOGIC below zero  met
+      181 IOLOGIC endpoints: 96 timed, 33 from another clock, 36 tied to a constant, 16 at the edge clock  met
+      assumed: IDDRX2F DIRECTION (16), LOADN (16), LSR (16), MOVE (16), SLIP (16) have no arc in the table, ...
+      ...
+    0 of 45855 arrivals in nextpnr's report earlier than the walk  met
+
+Worst IOLOGIC slack of each seed, over the connections into and out of the cells (lane numbers in
+brackets):
+
+====  ========  =========  ============================  =========  ============================
+Seed  Clock     Setup      Endpoint                      Hold       Endpoint
+====  ========  =========  ============================  =========  ============================
+1     clk_rx    2.888 ns   ``rx_data_p[15]`` LOADN       0.738 ns   lane [0] RXDATA2 to M
+1     clk_tx    4.258 ns   ``tx_data_p[12]`` TXDATA2     0.743 ns   ``tx_data_p[10]`` TXDATA3
+2     clk_rx    3.889 ns   ``rx_data_p[10]`` LOADN       0.611 ns   lane [5] RXDATA1 to M
+2     clk_tx    4.073 ns   ``tx_data_p[0]`` TXDATA0      0.901 ns   ``tx_data_p[7]`` TXDATA1
+3     clk_rx    2.975 ns   ``rx_data_p[15]`` LOADN       0.713 ns   ``rx_data_p[3]`` MOVE
+3     clk_tx    4.121 ns   ``tx_data_p[3]`` TXDATA3      0.893 ns   ``tx_data_p[10]`` TXDATA3
+4     clk_rx    2.671 ns   ``rx_data_p[13]`` LOADN       0.858 ns   lane [8] RXDATA2 to M
+4     clk_tx    4.172 ns   ``tx_data_p[12]`` TXDATA3     0.850 ns   ``tx_data_p[7]`` TXDATA2
+====  ========  =========  ============================  =========  ============================
+
+The worst setup is on LOADN, whose one LUT of lane 0 drives all 16 lanes, and its 317 ps setup is
+assumed. The worst hold of seed 2 is an IDDRX2F output into the flip-flop beside it
+(``rx_data_p[5]`` RXDATA1 to ``rx_path.lane[5].rx_lane.align.bits_TRELLIS_FF_Q_7/M``):
+
+=====================================  ========
+Launch clock (IOLOGIC CLK), early      0.300 ns
+CLK to RXDATA1, table                  0.353 ns
+Route, early                           0.523 ns
+Capture clock, late                    0.334 ns
+Hold time                              0.231 ns
+Slack                                  0.611 ns
+=====================================  ========
+
+Summary before and after, each seed of run 8:
+
+===============================  ===========================  ===========================
+Item                             Before                       After
+===============================  ===========================  ===========================
+IOLOGIC endpoints                181 not checked, MISSED      181 accounted for, met
+IOLOGIC connections timed        none                         96 in, 64 out, setup and hold
+``clk_rx`` and ``clk_tx`` hold   6,023 and 1,864 endpoints    6,119 and 1,928 endpoints
+endpoints from another clock     498                          531 (with the 33 LSR pins)
+sign-off summary                 exits 1 on the IOLOGIC line  exits 0
+===============================  ===========================  ===========================
+
+The fabric figures did not change (0.349 ns on every clock of every seed). The report comparison
+covers 45,855 arrivals instead of 45,871, because the 16 DI pins, which nextpnr reaches through the
+stand-in CLK to INDD arc, are now left to the link budget.
+
+The same check on the four routed designs of run 7 (commit bb8caa9) met everywhere, worst IOLOGIC
+hold 0.219 ns (seed 3, ``rx_data_p[0]`` MOVE, a flip-flop 0.124 ns of route away whose hold of
+0.258 ns is the assumed one) and worst setup 3.115 ns (seed 1, LOADN).
+
+The check was seen to fail on a bad input at full size. With a copy of the table whose ODDRX2F
+TXDATA hold is raised to 1,000 ps, seed 1 of run 8 reads
+``clk_tx -0.257 ns 18 of 64 fabric to IOLOGIC below zero MISSED`` and ``flow/report.py`` exits 1.
+``tests/test_hold_iologic.py`` does the same in CI on a small hand-written excerpt
+(``tests/cases/hold/iologic``), with copies of the table made at run time, and checks that a
+missing table, mode or arc stops the check.
+
 Not checked
 ===========
 
-- The 181 IOLOGIC endpoints (gearing data, delay control and alignment inputs) and the edge
-  clock domains, whose 33 ECLK pins have no bound route in nextpnr.
+- The IDDRX2F DI inputs on the edge clock (16), the CLK-to-ECLK alignment of the 33 gearboxes and
+  the edge clock domains, for want of edge clock route, ECLKSYNCB and CLKDIVF figures.
+- Real figures for the DELAYF controls and the gearbox resets, which use the assumed 317 ps setup
+  and 258 ps hold.
 - Paths from input pins and to output pins.
-- 498 endpoints reached from another clock. Hold has no meaning between unrelated clocks, and the
+- 531 endpoints reached from another clock. Hold has no meaning between unrelated clocks, and the
   run summary bounds the crossings against one destination period.
-- Any run after run 4.
-- ``flow/full.sh`` and ``make pnr`` do not run ``flow/hold.sh`` yet, so their summaries read MISSED
-  for hold.
+- ``make pnr`` itself was not run again; its seeds were checked from the outputs of run 8.

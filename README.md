@@ -105,11 +105,16 @@ Open: the items below, and the release checks of line coverage and the netlist s
   when the writer closes a frame that is being sent or waits to start, and to discard the rest of it
   from the buffer as the tx reset drain does, which makes the abort time independent of the lead.
   The three scenarios stay as expected failures.
-- **Hold is not checked on the 181 IOLOGIC endpoints.** nextpnr-ecp5 gives IOLOGIC cells stand-in
-  timing, so `flow/hold.sh` cannot time them, and the sign-off summary reads MISSED for them; every
-  register-to-register connection in the fabric meets hold (runs/hold.rst). For the same reason the
-  edge-clock domains (300 MHz) and the I/O timing are not timed by nextpnr. The link budgets in
-  doc/interface.rst use assumed figures, marked as such, among them the DELAYF tap step of 25 ps.
+- **IOLOGIC timing rests on assumed figures where the timing table has none.** nextpnr-ecp5 gives
+  IOLOGIC cells stand-in timing, so `flow/hold.py` times the 96 fabric-to-IOLOGIC and 64
+  IOLOGIC-to-fabric connections at `rx_clk` and `tx_clk` with the speed grade 8 cell timing table
+  of the Trellis database, and on the four seeds of run 8 they meet setup and hold with at least
+  0.611 ns of hold slack (runs/hold.rst). The table has no arc for the DELAYF controls or the
+  gearbox reset, which take its largest IOLOGIC setup and hold as an assumption, and no figure for
+  ECLKSYNCB, CLKDIVF or the edge clock routes, so the IDDRX2F data inputs on the edge clock, the
+  CLK-to-ECLK alignment in each gearbox and the edge-clock domains (300 MHz) are not timed. The link
+  budgets in doc/interface.rst use assumed figures, marked as such, among them the DELAYF tap step
+  of 25 ps.
 - **One line gap in the full-length all-escape run.** `long_all_escape` shows one idle gap of 12
   octets in 6,009 backlogged pairs, before the last frame of the backlog: the writer pads the last
   word of the buffer only once the scheduler waits on it, and that frame counts as closed only
