@@ -411,7 +411,7 @@ def analyse(design, periods=None):
                           "hold_ns": round(hold, 3), "path": path[::-1],
                           "worst_slack_by_cell_type": {kind: round(value, 3)
                                                        for kind, value in sorted(entry["types"].items())}}
-    iologic = analyse_iologic(design, clocks, groups, parted, starts, results, periods)
+    iologic = analyse_iologic(design, clocks, groups, parted, results, periods)
     unaccounted = iologic["endpoints"]["unaccounted"]
     return {"clocks": figures, "cross_clock_endpoints": cross,
             "unchecked": [{"type": "IOLOGIC", "endpoints": len(unaccounted),
@@ -441,7 +441,7 @@ def trace(previous, pin):
 
 # setup and hold of every connection between the fabric and an IOLOGIC cell within one clock,
 # with the figures of the timing table in place of nextpnr's stand-ins
-def analyse_iologic(design, clocks, groups, parted, starts, results, periods):
+def analyse_iologic(design, clocks, groups, parted, results, periods):
     cells = design.cells
     names = {name for name, cell in cells.items() if cell["type"] in IOLOGIC}
     summary = {"endpoints": {"total": 0, "timed": 0, "other_clock": 0, "constant": 0, "edge_clock": 0,
