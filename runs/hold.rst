@@ -206,7 +206,8 @@ The outputs of run 8 (``routed.json``, ``report.json``, commit 7a4c184) were cop
 ``build/run8/seed1`` to ``seed4``. Each seed was reloaded with the nextpnr command of
 ``flow/hold.sh`` (2.9 to 3.4 minutes a seed on a loaded machine, SDF identical to the one of the
 run) and checked with ``flow/hold.py`` and ``flow/report.py`` as ``flow/hold.sh`` calls them, on
-this commit's flow, in 15 seconds a seed. Seed 1 was then run again through ``flow/hold.sh`` itself.
+this commit's flow, in 15 seconds a seed. Seed 1 was then run again through ``flow/hold.sh`` itself,
+which wrote the same figures and exited 0.
 The IOLOGIC part of the seed-1 summary::
 
     IOLOGIC, setup and hold at the fabric clocks from the cell timing table ...
