@@ -205,8 +205,8 @@ Run 8 with the IOLOGIC cells
 The outputs of run 8 (``routed.json``, ``report.json``, commit 7a4c184) were copied to
 ``build/run8/seed1`` to ``seed4``. Each seed was reloaded with the nextpnr command of
 ``flow/hold.sh`` (2.9 to 3.4 minutes a seed on a loaded machine, SDF identical to the one of the
-run) and checked with ``flow/hold.py`` and ``flow/report.py`` as ``flow/hold.sh`` calls them, on
-this commit's flow, in 15 seconds a seed. Seed 1 was then run again through ``flow/hold.sh`` itself,
+run) and checked with ``flow/hold.py`` and ``flow/report.py`` as ``flow/hold.sh`` calls them, with the
+flow of commit 7a4fa90, in 15 seconds a seed. Seed 1 was then run again through ``flow/hold.sh`` itself,
 which wrote the same figures and exited 0.
 The IOLOGIC part of the seed-1 summary::
 
@@ -268,7 +268,8 @@ The fabric figures did not change (0.349 ns on every clock of every seed). The r
 covers 45,855 arrivals instead of 45,871, because the 16 DI pins, which nextpnr reaches through the
 stand-in CLK to INDD arc, are now left to the link budget.
 
-The same check on the four routed designs of run 7 (commit bb8caa9) met everywhere, worst IOLOGIC
+The same check, on an earlier version of that flow, met everywhere on the four routed designs of
+run 7 (commit bb8caa9), worst IOLOGIC
 hold 0.219 ns (seed 3, ``rx_data_p[0]`` MOVE, a flip-flop 0.124 ns of route away whose hold of
 0.258 ns is the assumed one) and worst setup 3.115 ns (seed 1, LOADN).
 
