@@ -269,9 +269,9 @@ covers 45,855 arrivals instead of 45,871, because the 16 DI pins, which nextpnr 
 stand-in CLK to INDD arc, are now left to the link budget.
 
 The same check, on an earlier version of that flow, met everywhere on the four routed designs of
-run 7 (commit bb8caa9), worst IOLOGIC
-hold 0.219 ns (seed 3, ``rx_data_p[0]`` MOVE, a flip-flop 0.124 ns of route away whose hold of
-0.258 ns is the assumed one) and worst setup 3.115 ns (seed 1, LOADN).
+run 7 (commit bb8caa9). Its worst IOLOGIC hold was 0.219 ns (seed 3, MOVE of ``rx_data_p[0]``,
+driven from a flip-flop 0.124 ns of route away, against the assumed hold of 0.258 ns) and its worst
+setup 3.115 ns (seed 1, LOADN).
 
 The check was seen to fail on a bad input at full size. With a copy of the table whose ODDRX2F
 TXDATA hold is raised to 1,000 ps, seed 1 of run 8 reads
