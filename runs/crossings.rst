@@ -1,24 +1,52 @@
-==========================
-Clock crossings of run 8
-==========================
+=================================
+Clock crossings of runs 7 and 8
+=================================
 
-``flow/crossings.py`` at commit 94b3ca7 was run on the routed designs of run 8 (commit 7a4c184,
-runs/full_pnr.rst), seeds 1 to 4. The inputs (``routed.json``, ``routed.sdf`` from
-``flow/hold.sh`` and ``report.json``) were copied from that run's build folder and each seed was
-checked with::
+``flow/crossings.py`` at commit 94b3ca7 was first run on the routed designs of a build folder that
+was taken to hold run 8 but holds run 7 (commit bb8caa9; its clock figures and its 34,419 LUTs are
+run 7's). The sections Seed 1, Seeds and Failures below give those run 7 figures. The check was
+then run again, at the same commit, on copies of run 8 (commit 7a4c184), seeds 1 to 4, whose
+figures are in the section Run 8. Each seed was checked with::
 
     python3 flow/crossings.py build/run8/seed$SEED
-    python3 flow/report.py --hold build/run8/seed$SEED/hold.json \
-        --crossings build/run8/seed$SEED/crossings.json build/run8/seed$SEED/report.json
+    python3 flow/report.py --crossings build/run8/seed$SEED/crossings.json \
+        build/run8/seed$SEED/report.json
 
-Each seed took 7 to 9.5 s. The check fails on all four seeds. Two crossings of the counter bank
-break the destination rules on every seed, and on seed 1 the ECLKSYNCB STOP of the rx gearing
-arrives 0.141 ns after one ``rx_eclk`` period. Every other crossing is of its kind, with one
-source domain, within its bound and matched to one row of the specification's table.
-``flow/full.sh`` itself was not run, so no sign-off summary of run 8 carries these lines.
+Each seed took 7 to 9.5 s. The check fails on all four seeds of both runs. Two crossings of the
+counter bank break the destination rules on every seed. On run 7 seed 1 the ECLKSYNCB STOP of the
+rx gearing arrives 0.141 ns after one ``rx_eclk`` period; on run 8 it meets on every seed. Every
+other crossing is of its kind, with one source domain, within its bound and matched to one row of
+the specification's table. ``flow/full.sh`` itself was not run, so no sign-off summary of either
+run carries these lines.
 
-Seed 1
-======
+Run 8
+=====
+
+The crossing part of the summary of seed 1::
+
+  FIFO storage                              0 paths  20 block RAMs  0 failing  met
+  asynchronous assert, two-flop release    34 paths  worst 4.529 of 6.666 ns  from pins 8.543 ns  0 failing  met
+  bundle with toggle                     1689 paths  worst 4.284 of 6.666 ns  skew 0.609 of 11.111 ns  1642 failing  MISSED
+  gearing control                          37 paths  worst 2.436 of 3.333 ns  0 failing  met
+  gray FIFO pointers                       39 paths  worst 1.227 of 6.666 ns  skew 0.741 of 11.111 ns  0 failing  met
+  level, two flip-flops                    18 paths  worst 2.946 of 6.666 ns  from pins 5.651 ns  0 failing  met
+  no row                                  292 paths  worst 4.220 of 20.000 ns  292 failing  MISSED
+
+=====  ==============  ==============  ==============  =================
+Seed   rx STOP         tx STOP         Gray pointers   Failing paths
+=====  ==============  ==============  ==============  =================
+1      2.436 ns        1.965 ns        1.227 ns        1,934
+2      2.017 ns        2.209 ns        1.281 ns        1,934
+3      3.096 ns        1.836 ns        1.331 ns        1,934
+4      2.245 ns        2.214 ns        1.324 ns        1,934
+=====  ==============  ==============  ==============  =================
+
+The failing paths are the two counter bank crossings of the Failures section. In run 8, 292 of the
+snapshot paths match both the counter snapshot row and the live status row, because Yosys named
+their registers after a live status net, and they are listed as matching no single row.
+
+Run 7, seed 1
+=============
 
 The crossing part of the summary::
 
@@ -59,8 +87,8 @@ FIFO storage               20     0        in the block RAM
 The worst passing bundle path is 2.113 of 6.666 ns, and the worst passing gearing path is the
 CLKDIVF RST at 2.948 of 3.333 ns.
 
-Seeds
-=====
+Run 7, seeds
+============
 
 =====  ==============  ==============  ==============  ================  =================
 Seed   rx STOP         tx STOP         Gray pointers   Bundle skew       Failing paths
@@ -112,4 +140,4 @@ Not checked
   check takes from the RTL and its testbenches.
 - Hold on crossings, and the IOLOGIC, whose nextpnr timing is a stand-in. The transfer between
   an edge clock and its divided clock inside each IDDRX2F and ODDRX2F is not listed.
-- Any run other than run 8.
+- Any run other than runs 7 and 8.

@@ -133,8 +133,8 @@ Open: the items below, and the release checks of line coverage and the netlist s
 - **Sizes differ from the customer's estimate.** The scheduler takes about 5,780 LUTs against 2,800
   and the writer and buffer about 4,200 against 2,500; the buffer's registered block outputs add
   3,456 flip-flops. The whole design is about 34,400 LUTs against 45,800.
-- **Clock crossings** break the crossing rules in the counter bank on every seed of run 8, and one
-  gearing path misses its bound on seed 1 (runs/crossings.rst). `flow/crossings.py` lists every
+- **Clock crossings** break the crossing rules in the counter bank on every seed of runs 7 and 8,
+  and one gearing path of run 7 misses its bound on seed 1 (runs/crossings.rst). `flow/crossings.py` lists every
   crossing path of the routed design and fails the sign-off run on a broken rule (specification,
   Clock domain crossings). The SPI shift register loads the counter snapshots of the core and tx
   domains through the register multiplexer, enabled by its bit count and not by a synchronized
