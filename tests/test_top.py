@@ -1,5 +1,6 @@
 import hashlib
 import os
+import random
 import re
 import shutil
 import subprocess
@@ -360,6 +361,51 @@ LONG_SCENARIOS += [
 ]
 
 
+# Abort sweep. A pull cuts the frame whose EOF had not reached the link FIFO at the last regular rx
+# edge, so these cuts span a jumbo frame closed under the lead, cut on it and cut through, and a
+# 696-octet frame, just short of the default lead, up to and right after its EOF (word 47).
+SWEEP_JUMBO_PARTS = ["--length 9216 --escape-share 0 --protocol 0021 --count 1 --gap 200 --seed 102",
+                     "--mix --count 10 --seed 103"]
+SWEEP_696_PARTS = ["--length 696 --escape-share 0 --protocol 0021 --count 1 --gap 200 --seed 94",
+                   "--mix --count 10 --seed 95"]
+SWEEP_CUTS = [("jumbo", word, 3) for word in range(40, 63)] + [("696", word, 0) for word in range(40, 48)]
+SWEEP_LEADS = (44, 60)
+SWEEP_IN_CI = {("jumbo", 44, 43), ("jumbo", 44, 44), ("jumbo", 44, 51), ("jumbo", 60, 62), ("696", 44, 44),
+               ("696", 44, 47)}
+SWEEP_XFAIL = ({("jumbo", 44, word) for word in range(44, 51)} | {("jumbo", 60, word) for word in range(44, 63)} |
+               {("696", lead, word) for lead in SWEEP_LEADS for word in range(45, 48)})
+SWEEP_XFAIL_REASON = "abort waits behind the stored octets of the cut frame"
+
+
+def sweep_scenario(kind, lead, word, bit):
+    frame = "an unescaped jumbo frame" if kind == "jumbo" else "an unescaped 696-octet frame"
+    plusargs = {**CLOCKS, **AFTER_EVENT, "pull0": f"0:{word}:{bit}:4000:0"}
+    if lead != 44:
+        plusargs["lead"] = lead
+    return Scenario(f"abort_sweep_{kind}_lead{lead}_word{word}",
+                    f"DR-18, DR-21: LEAD {lead}, {frame} on an idle line cut at link word {word}, abort within "
+                    "1 us, flags after it, retraining",
+                    SWEEP_JUMBO_PARTS if kind == "jumbo" else SWEEP_696_PARTS, plusargs, abort_time=True,
+                    controls=("cut_abort",), xfail=SWEEP_XFAIL_REASON if (kind, lead, word) in SWEEP_XFAIL else "")
+
+
+SWEEP = [sweep_scenario(kind, lead, word, bit) for kind, word, bit in SWEEP_CUTS for lead in SWEEP_LEADS]
+SCENARIOS += [sweep_scenario(kind, lead, word, bit) for kind, word, bit in SWEEP_CUTS for lead in SWEEP_LEADS
+              if (kind, lead, word) in SWEEP_IN_CI]
+LONG_SCENARIOS += [scenario for scenario in SWEEP if scenario not in SCENARIOS]
+
+# Training words as payload with the scrambler off: the training cycle of today's egress link, and
+# the words the de-stuffer takes for training, which follow the egress link framing when it changes.
+SCENARIOS += [
+    Scenario(f"training_payload_{name}", "egress link framing: payload equal to a training word, scrambler "
+             "off, every frame whole and no retrain",
+             [f"payload {name} --count 12 --gap 4 --seed {seed}", "--mix --count 10 --gap 2 --seed 121"],
+             {**CLOCKS, "no_scramble": None}, controls=("no_retrain",), limit_us=400,
+             xfail="with the scrambler off a payload word equal to a training word is taken for training")
+    for name, seed in (("current", 122), ("destuffer", 123))
+]
+
+
 # Overflow and lane limits. Poll reads go on the SPI port in traffic, so these scenarios have no
 # SPI events; the end read adds LINK_LOSSES, FILL and STATUS to the usual counters.
 LIMIT_READS = {"poll_us": 10, "end_counters": "5FE"}
@@ -411,6 +457,8 @@ def make_traffic(scenario, folder, posmodel):
             source = CASES / part.split()[1]
             shutil.copy(source.with_suffix(".link"), prefix.with_suffix(".link"))
             shutil.copy(source.with_suffix(".frames"), prefix.with_suffix(".frames"))
+        elif part.startswith("payload "):
+            pattern_part(prefix, part, sequence)
         else:
             args = part.split()
             if "--seq-start" not in args:
@@ -430,6 +478,36 @@ def make_traffic(scenario, folder, posmodel):
                  timeout=600)
     assert result.returncode == 0, f"posmodel failed\n{result.stderr}"
     return traffic
+
+
+def training_patterns():
+    from poslib import formats
+    return {"current": [b"\x2b" * 16 + b"\x35" * 48],
+            "destuffer": [formats.WORD_MARKER, formats.TRAINING_OTHER]}
+
+
+def pattern_part(prefix, part, sequence):
+    """Frames whose payload holds each word of a pattern at all 16 octet offsets of a line word.
+    Copies are one filler octet apart, so that however the frame falls on the line, one copy of
+    every word starts on a word boundary."""
+    import linkgen
+
+    fields = part.split()
+    options = dict(zip(fields[2::2], map(int, fields[3::2])))
+    patterns = training_patterns()
+    assert fields[1] in patterns and set(options) == {"--count", "--gap", "--seed"}, f"cannot read part '{part}'"
+    rng = random.Random(options["--seed"])
+    entries = []
+    for _ in range(options["--count"]):
+        payload = linkgen.random_payload(rng, rng.randint(4, 40), 0.0)
+        for block in patterns[fields[1]]:
+            payload += b"".join(block + b"\x00" for _ in range(16))
+        payload += linkgen.random_payload(rng, rng.randint(4, 40), 0.0)
+        entries.append(linkgen.Entry(linkgen.Frame(0x0021, payload), options["--gap"]))
+    link = linkgen.build(entries, sequence)
+    command = f"test_top.py {part}"
+    linkgen.write_link(prefix.with_suffix(".link"), link, command)
+    linkgen.write_frames(prefix.with_suffix(".frames"), link, command)
 
 
 def last_sequence(link_text):
@@ -1490,8 +1568,56 @@ def check_tx_resume(result, expected):
     return errors, notes
 
 
+def check_cut_abort(log, expected, stream):
+    """The frame a pull cuts ends with 0x7D 0x7E and only flags follow it up to the next frame."""
+    errors, notes = [], []
+    if len(log["pulls"]) != 1:
+        return [f"{len(log['pulls'])} pulls in the run, one expected"], notes
+    last_edge = log["pulls"][0]["last_edge"]
+    begun = [item for item in expected if item.sof_ps < last_edge]
+    if not begun:
+        return ["no frame had begun at the pins when the clock was pulled"], notes
+    cut = begun[-1]
+    if cut.outcome != "abort":
+        return [f"source frame {cut.ordinal} cut by the pull is {cut.outcome or 'missing'}, not aborted"], notes
+    if not cut.received.escaped.endswith(b"\x7d") or stream[cut.received.end:cut.received.end + 1] != b"\x7e":
+        errors.append(f"source frame {cut.ordinal} does not end with the abort sequence")
+    later = [item.received.start for item in expected if item.received is not None
+             and item.received.start > cut.received.end]
+    following = stream[cut.received.end:min(later, default=len(stream) + 1) - 1]
+    odd = next((index for index, value in enumerate(following) if value != 0x7E), None)
+    if odd is not None:
+        errors.append(f"octet 0x{following[odd]:02x} {odd} octets after the abort of source frame {cut.ordinal}, "
+                      "flags expected")
+    notes.append(f"frame {cut.ordinal} aborted after {len(cut.received.escaped) - 1} line octets, "
+                 f"{len(following)} flags behind")
+    return errors, notes
+
+
+def check_no_retrain(raw, scramble):
+    """Training words that the de-stuffer finds must form one run, the one after the tx reset."""
+    from destuff import Destuffer
+    destuffer = Destuffer(scramble=scramble)
+    found = []
+    for index in range(len(raw) // 16):
+        before = destuffer.training
+        destuffer.feed(raw[16 * index:16 * index + 16])
+        if destuffer.training > before:
+            found.append(index)
+    if not found:
+        return ["the de-stuffer found no training words on the line"], []
+    starts = [word for previous, word in zip([None] + found, found) if previous is None or word != previous + 1]
+    notes = [f"{len(found)} training words in {len(starts)} runs"]
+    if found[0] != 0:
+        return [f"the line starts with data, training from line word {found[0]}"], notes
+    if len(starts) > 1:
+        return [f"the de-stuffer saw training again at line words {starts[1:6]}"], notes
+    return [], notes
+
+
 def control_checks(scenario, folder, traffic, result, log, expected, raw, times, changes):
     errors, notes = [], []
+    scramble = "no_scramble" not in scenario.plusargs
     lengths = {index: len(frame["payload"]) for index, frame in enumerate(parse_link(traffic.with_suffix(".link")))}
     checks = {
         "stop_force": lambda: check_stop_force(result, log),
@@ -1501,6 +1627,8 @@ def control_checks(scenario, folder, traffic, result, log, expected, raw, times,
         "counters": lambda: check_counters(scenario, folder, result, log, expected, raw, times),
         "scramble": lambda: (check_scramble(changes, times) if changes else ["no change of SCRAMBLE in the run"], []),
         "tx_resume": lambda: check_tx_resume(result, expected),
+        "cut_abort": lambda: check_cut_abort(log, expected, switched_stream(raw, [], scramble)),
+        "no_retrain": lambda: check_no_retrain(raw, scramble),
     }
     for name in scenario.controls:
         found, said = checks[name]()
@@ -1793,6 +1921,41 @@ def test_long_scenario(request, capsys, simulator, posmodel, scenario):
     with capsys.disabled():
         print("\n" + outcome.line)
     assert not outcome.errors, "\n".join(outcome.errors[:20])
+
+
+ABORT_FIGURE = re.compile(r"abort (\d+) ns after the last rx edge")
+
+
+def sweep_report(lines):
+    """Abort time of each sweep case from its result line, and the worst case."""
+    errors, times = [], {}
+    for name, line in lines:
+        found = ABORT_FIGURE.findall(line)
+        if len(found) != 1:
+            errors.append(f"{name}: no abort time in its result: {line}")
+        else:
+            times[name] = int(found[0])
+    worst = max(times, key=times.get, default=None)
+    over = [name for name, value in times.items() if value > ABORT_LIMIT_NS]
+    text = [f"{name}: abort {value} ns" for name, value in times.items()]
+    if worst is not None:
+        text.append(f"worst abort {times[worst]} ns in {worst}, {len(over)} of {len(times)} cases over 1 us")
+    return errors, text
+
+
+@pytest.mark.parametrize("selection", [
+    pytest.param("ci", id="abort_sweep"),
+    pytest.param("full", id="long_abort_sweep",
+                 marks=pytest.mark.skipif(not LONG, reason="full sweep, set POS_LONG=1")),
+])
+def test_abort_sweep_worst(request, capsys, simulator, posmodel, selection):
+    chosen = [scenario for scenario in SWEEP if selection == "full" or scenario in SCENARIOS]
+    lines = [(scenario.name, scenario_outcome(request, simulator, posmodel, scenario).line) for scenario in chosen]
+    errors, text = sweep_report(lines)
+    (BUILD / f"abort_sweep_{selection}.txt").write_text("\n".join(text + errors) + "\n")
+    with capsys.disabled():
+        print("\n" + "\n".join(text[-1:] + errors))
+    assert not errors, "\n".join(errors)
 
 
 def test_overflow_status(request, simulator, posmodel):
@@ -2130,3 +2293,64 @@ def test_limit_checks_catch_planted_faults(tmp_path):
     (tmp_path / "result.txt").write_text("poll 5 STATUS\n")
     with pytest.raises(ValueError):
         limit_checks(scenario, tmp_path, {"lanes": []}, [], {("end", "LINK_LOSSES"): 0})
+
+
+def test_cut_abort_checks_catch_planted_faults(tmp_path):
+    header = b"\xff\x03\x00\x21"
+    content = header + bytes(range(1, 40))
+    behind = header + bytes(range(40, 90))
+    start = 16
+    end = start + len(content) + 1
+    following = end + 40
+
+    def judge(stream=None, outcome="abort", escaped=content + b"\x7d", pulls=1):
+        stream = stream or b"\x7e" * start + content + b"\x7d" + b"\x7e" * 40 + behind + b"\x7e" * 20
+        cut = Expected(0, "ok", content, sof_ps=0, eof_ps=None, tolerance="cut", outcome=outcome,
+                       received=LineFrame("abort", escaped, start, start + len(escaped)))
+        later = Expected(1, "ok", behind, sof_ps=50_000_000, eof_ps=51_000_000, outcome="whole",
+                         received=LineFrame("ok", behind, following, following + len(behind)))
+        log = {"pulls": [{"last_edge": 5_000_000}] * pulls}
+        return check_cut_abort(log, [cut, later], stream)[0]
+
+    assert not judge()
+    line = bytearray(b"\x7e" * start + content + b"\x7d" + b"\x7e" * 40 + behind + b"\x7e" * 20)
+    line[end + 12] = 0x2B
+    planted = {
+        "octet among the flags": judge(bytes(line)),
+        "cut frame whole": judge(outcome="whole"),
+        "cut frame missing": judge(outcome="dropped"),
+        "cut without the abort sequence": judge(escaped=content),
+        "no pull": judge(pulls=0),
+    }
+    for name, errors in planted.items():
+        assert errors, f"planted cut fault '{name}' passed"
+
+    good = [("one", "top one: PASS frames 10/11 whole, abort 971 ns after the last rx edge, 343 us in 10 s"),
+            ("two", "top two: FAIL frames 10/11 whole, abort 1051 ns after the last rx edge; first error: pull 0: "
+                    "abort on the line 1051 ns after the last rx edge")]
+    errors, text = sweep_report(good)
+    assert not errors and text[-1] == "worst abort 1051 ns in two, 1 of 2 cases over 1 us", text
+    errors, _ = sweep_report(good + [("three", "top three: FAIL could not run, 0 us in 1 s")])
+    assert errors
+
+
+def test_no_retrain_check_catches_planted_faults(tmp_path):
+    training = (b"\x2b" * 16 + b"\x35" * 48) * 300
+    flags = b"\x7e" * 16
+    assert not check_no_retrain(training + flags * 50, scramble=False)[0]
+    planted = {
+        "training word among data": training + flags * 20 + b"\x35" * 16 + flags * 20,
+        "line starting with data": flags + training + flags * 50,
+        "no training": flags * 50,
+    }
+    for name, raw in planted.items():
+        assert check_no_retrain(raw, scramble=False)[0], f"planted training fault '{name}' passed"
+
+    # every word of the pattern starts on a line word boundary whatever octet the payload begins on
+    prefix = tmp_path / "payload"
+    pattern_part(prefix, "payload current --count 1 --gap 0 --seed 1", 0)
+    payload = next(iter(read_frames(prefix.with_suffix(".frames")))).payload
+    for offset in range(16):
+        line = bytes(offset) + payload
+        for word in (b"\x2b" * 16, b"\x35" * 16):
+            assert any(line[index:index + 16] == word for index in range(0, len(line), 16)), (offset, word)
