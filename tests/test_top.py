@@ -1948,13 +1948,13 @@ def sweep_report(lines):
     pytest.param("full", id="long_abort_sweep",
                  marks=pytest.mark.skipif(not LONG, reason="full sweep, set POS_LONG=1")),
 ])
-def test_abort_sweep_worst(request, capsys, simulator, posmodel, selection):
+def test_abort_sweep_worst(request, simulator, posmodel, selection):
     chosen = [scenario for scenario in SWEEP if selection == "full" or scenario in SCENARIOS]
     lines = [(scenario.name, scenario_outcome(request, simulator, posmodel, scenario).line) for scenario in chosen]
     errors, text = sweep_report(lines)
     (BUILD / f"abort_sweep_{selection}.txt").write_text("\n".join(text + errors) + "\n")
-    with capsys.disabled():
-        print("\n" + "\n".join(text[-1:] + errors))
+    # captured, so that -s or -rP shows it also from an xdist worker
+    print("\n".join(text + errors))
     assert not errors, "\n".join(errors)
 
 
