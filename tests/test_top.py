@@ -1594,8 +1594,12 @@ def check_cut_abort(log, expected, stream):
     return errors, notes
 
 
-def check_no_retrain(raw, scramble):
-    """Training words that the de-stuffer finds must form one run, the one after the tx reset."""
+def check_no_retrain(raw, scramble, sim_log=""):
+    """Training words that the de-stuffer finds must form one run, the one after the tx reset, and
+    the framer model must not realign its lanes once aligned."""
+    realigns = re.findall(r"^framer: realign at (\d+) ps", sim_log, re.MULTILINE)
+    if realigns:
+        return [f"the framer model realigned {len(realigns)} times, first at {realigns[0]} ps"], []
     from destuff import Destuffer
     destuffer = Destuffer(scramble=scramble)
     found = []
@@ -1628,7 +1632,7 @@ def control_checks(scenario, folder, traffic, result, log, expected, raw, times,
         "scramble": lambda: (check_scramble(changes, times) if changes else ["no change of SCRAMBLE in the run"], []),
         "tx_resume": lambda: check_tx_resume(result, expected),
         "cut_abort": lambda: check_cut_abort(log, expected, switched_stream(raw, [], scramble)),
-        "no_retrain": lambda: check_no_retrain(raw, scramble),
+        "no_retrain": lambda: check_no_retrain(raw, scramble, (folder / "sim.log").read_text()),
     }
     for name in scenario.controls:
         found, said = checks[name]()
@@ -2345,6 +2349,8 @@ def test_no_retrain_check_catches_planted_faults(tmp_path):
     }
     for name, raw in planted.items():
         assert check_no_retrain(raw, scramble=False)[0], f"planted training fault '{name}' passed"
+    realign = "framer: realign at 140887621 ps (lanes out of step on training words), 32 delayed words dropped\n"
+    assert check_no_retrain(training + flags * 50, False, "source: 44 records\n" + realign)[0]
 
     # every word of the pattern starts on a line word boundary whatever octet the payload begins on
     prefix = tmp_path / "payload"
