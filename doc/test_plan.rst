@@ -524,10 +524,125 @@ every cycle (DR-26), an escape-dense credit-bound frame cut by a pull (DR-22), a
 of DR-28 on words with no valid octets.
 
 
+Abort sweep
+===========
+
+The abort sweep cuts one unescaped frame on an idle line at a range of link words, at the default
+``LEAD`` of 44 words and at ``LEAD`` 60, and then sends 10 mixed frames behind the retraining. Link
+words count from the SOF as word 0, CHECK words included. Each pull lasts 4 µs with no runt
+pulses, so the abort time counts from the last regular rx edge. The clocks are those of
+``pulled_clock``. The cases are those of the specification, Loss of the ingress link and Sizes,
+Abort on loss.
+
+============  ==================================================================================
+Frame         Cuts
+============  ==================================================================================
+jumbo         traffic of ``lead_60_pull``, bit 3 of link words 40 to 62, from a frame closed under
+              the default lead, through the lead, to one cut through
+696 octets    traffic of ``abort_closed_plain`` with 696 octets, first bit of link words 40 to 47,
+              where word 46 is the EOF and word 47 the first IDLE word after it
+============  ==================================================================================
+
+The 696-octet frame is just short of the default lead, so it starts on the line only once it is
+closed. A pull at word 47 still cuts it, because its EOF is then inside the ingress lanes. Each
+cut is one scenario, named ``abort_sweep_<frame>_lead<LEAD>_word<word>``, which uses the checks
+above and the ``cut_abort`` check:
+
+* The frame that had begun at the pins when the clock stopped must reach the line as a true prefix
+  of itself followed by 0x7D 0x7E, never whole or missing.
+* Every octet from that abort up to the opening flag of the next frame must be a flag.
+
+The frame pairing fails any good frame that matches no source frame, so a damaged frame with a
+good FCS fails the scenario, and the retraining check asks for three whole frames behind the pull.
+
+Six cuts run in CI, on both sides of each boundary that the sweep found: the jumbo frame at words
+43, 44 and 51 at the default lead and at word 62 at ``LEAD`` 60, and the 696-octet frame at words
+44 and 47 at the default lead. The other 56 run only with ``POS_LONG=1`` (``make long``).
+``test_abort_sweep_worst`` takes the abort time of every cut of the run (``abort_sweep`` for the
+six, ``long_abort_sweep`` for all 62 with ``POS_LONG=1``), prints each and the worst case into its
+captured output (``pytest -s`` or ``-rP``), writes them to ``build/tb_top/abort_sweep_ci.txt`` or
+``abort_sweep_full.txt``, and fails when a cut has no abort time. A cut that misses 1 µs is an
+expected failure with the reason "abort waits behind the stored octets of the cut frame".
+``test_cut_abort_checks_catch_planted_faults`` shows the ``cut_abort`` check failing on a non-flag
+octet behind the abort, a cut frame whole or missing, a cut without 0x7D and a run without a
+pull, and the report failing on a result line without an abort time.
+
+The full sweep was run on commit 9a0df04, whose RTL is that of commit 3e7c326, with
+``POS_LONG=1 POS_TB_PARALLEL=2 POS_TB_JOBS=2 python3 -m pytest -q -p no:cacheprovider
+tests/test_top.py -k abort_sweep``, which took 7 minutes. Each scenario simulated 343 to 345 µs in
+8 to 18 s, on a machine shared with other runs.
+
+==========  ======  ==========  ===========  ======================
+Frame       LEAD    Link words  Abort (ns)   State
+==========  ======  ==========  ===========  ======================
+jumbo       44      40, 41      971          passing
+jumbo       44      42, 43      997          passing
+jumbo       44      44 to 50    1,024 to     expected failure
+                                1,104
+jumbo       44      51 to 62    971          passing
+jumbo       60      40, 41      971          passing
+jumbo       60      42, 43      997          passing
+jumbo       60      44 to 62    1,024 to     expected failure
+                                1,264
+696 octets  44, 60  40 to 44    949 to 989   passing
+696 octets  44, 60  45 to 47    1,016 to     expected failure
+                                1,042
+==========  ======  ==========  ===========  ======================
+
+32 of the 62 cuts miss 1 µs, and the worst is 1,264 ns (``abort_sweep_jumbo_lead60_word62``). In
+every cut the frame ended with the abort sequence and flags, the link retrained without the host
+and the 10 frames behind it arrived whole. At the default lead a jumbo frame cut at word 51 or
+later is cut through and its abort takes 971 ns whatever the word. Cut at word 50 or earlier it is
+closed under the lead, and the time grows with its stored octets, by about 13 ns a link word from
+word 44. At ``LEAD`` 60 every cut from word 44 to 62 is closed under the lead. The 696-octet frame
+is shorter than both leads, so both give the same times.
+
+
+Training words as payload
+=========================
+
+These scenarios run with ``SCRAMBLE`` clear (``no_scramble``, written before the traffic starts),
+where a payload octet reaches the line as it is. Each of 12 frames carries 4 to 40 random
+unescaped octets, 16 copies of the pattern with one 0x00 octet after each, and 4 to 40 random
+octets. Every copy starts one octet further along the line word than the one before, so one copy
+of every word of the pattern starts on a line word boundary wherever the frame begins on the line.
+10 mixed frames follow. ``test_no_retrain_check_catches_planted_faults`` checks the pattern at
+all 16 offsets.
+
+===========================  ==================================================================
+Scenario                     Pattern
+===========================  ==================================================================
+training_payload_current     the training cycle of the egress link today, one word of 0x2B and
+                             three of 0x35
+training_payload_destuffer   each word that ``tools/destuff.py`` takes for training
+                             (``WORD_MARKER`` and ``TRAINING_OTHER`` of ``poslib.formats``), so
+                             that the scenario follows the egress link framing when it changes
+===========================  ==================================================================
+
+Besides the checks above, every frame must arrive whole, and the ``no_retrain`` check asks that
+the de-stuffer find training words only in one run from the first line word (the training after
+power-on) and that the framer model not realign its lanes once aligned. The planted-fault test
+fails it on a training word among data, a line that starts with data, a line without training
+and a realignment in the log.
+
+Both scenarios are expected failures with the reason "with the scrambler off a payload word equal
+to a training word is taken for training". In the run of commit 9a0df04 (RTL of commit 3e7c326),
+the framer model realigned 66 times in ``training_payload_current`` ("lanes out of step on
+training words"), no frame reached the captured line and the run ran into its 400 µs limit. In
+``training_payload_destuffer`` the framer model stayed aligned, but the de-stuffer found training
+words in 24 runs after the first and cut the 12 frames of the pattern into aborts, and the
+10 mixed frames arrived whole.
+
+The framer model (``tb/top/tb_framer.sv``) takes words of 0x35 and 0x2B octets for training, so
+it must follow a change of the egress link framing as well, or ``training_payload_current`` keeps
+failing on the model alone.
+
+
 Results
 =======
 
-The states of the CI scenarios in every section are from one run on commit 6182a7e::
+The states of the CI scenarios in every section except Abort sweep and Training words as payload
+are from one run on commit 6182a7e::
 
     POS_TB_JOBS=2 POS_TB_PARALLEL=2 python3 -m pytest -q -rxX -p no:cacheprovider tests/test_top.py
 
@@ -539,6 +654,19 @@ pull, it reached the line 664 to 976 ns after the last rx edge, and in the three
 1,091 to 1,256 ns, against 1 µs. ``all_escape``, ``decoder_loss``, ``tx_reset_escape_backlog``,
 ``test_overflow_status``, ``lead_default_plain_jumbo`` and ``lead_floor_plain_4000`` were expected
 failures in earlier runs and pass on this commit.
+
+The abort sweep and the training payload scenarios were run on commit 9a0df04, as their sections
+give. On the same commit the scenarios that pull the clock, abort or change scrambling, the six
+sweep cuts of CI and the checks on planted faults ran with::
+
+    POS_TB_JOBS=2 POS_TB_PARALLEL=2 python3 -m pytest -q -rxX -p no:cacheprovider \
+        -n 2 --dist loadfile tests/test_top.py -k "pull or abort or scram or training_payload or planted"
+
+It gave 14 passed and 8 expected failures (``abort_closed_escaped``, ``abort_under_lead``,
+``lead_60_pull``, the three sweep cuts over 1 µs and both training payload scenarios) in 114 s.
+The runner must keep the whole file on one xdist worker (``--dist loadfile``, as ``make test``
+does). Every worker starts all the selected scenarios, each in the build folder of its name, so two
+workers overwrite each other's runs.
 
 The full-length scenarios were last run on commit 3b77dc5 with ``make long`` (full-length rates
 record): every one passed except ``long_all_escape``, which stays an expected failure with one
