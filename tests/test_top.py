@@ -389,10 +389,10 @@ def sweep_scenario(kind, lead, word, bit):
                     controls=("cut_abort",), xfail=SWEEP_XFAIL_REASON if (kind, lead, word) in SWEEP_XFAIL else "")
 
 
-SWEEP = [sweep_scenario(kind, lead, word, bit) for kind, word, bit in SWEEP_CUTS for lead in SWEEP_LEADS]
-SCENARIOS += [sweep_scenario(kind, lead, word, bit) for kind, word, bit in SWEEP_CUTS for lead in SWEEP_LEADS
-              if (kind, lead, word) in SWEEP_IN_CI]
-LONG_SCENARIOS += [scenario for scenario in SWEEP if scenario not in SCENARIOS]
+SWEEP = {(kind, lead, word): sweep_scenario(kind, lead, word, bit) for kind, word, bit in SWEEP_CUTS
+         for lead in SWEEP_LEADS}
+SCENARIOS += [scenario for cut, scenario in SWEEP.items() if cut in SWEEP_IN_CI]
+LONG_SCENARIOS += [scenario for cut, scenario in SWEEP.items() if cut not in SWEEP_IN_CI]
 
 # Training words as payload with the scrambler off: the training cycle of today's egress link, and
 # the words the de-stuffer takes for training, which follow the egress link framing when it changes.
@@ -1953,7 +1953,7 @@ def sweep_report(lines):
                  marks=pytest.mark.skipif(not LONG, reason="full sweep, set POS_LONG=1")),
 ])
 def test_abort_sweep_worst(request, simulator, posmodel, selection):
-    chosen = [scenario for scenario in SWEEP if selection == "full" or scenario in SCENARIOS]
+    chosen = [scenario for cut, scenario in SWEEP.items() if selection == "full" or cut in SWEEP_IN_CI]
     lines = [(scenario.name, scenario_outcome(request, simulator, posmodel, scenario).line) for scenario in chosen]
     errors, text = sweep_report(lines)
     (BUILD / f"abort_sweep_{selection}.txt").write_text("\n".join(text + errors) + "\n")
