@@ -664,6 +664,9 @@ sweep cuts of CI and the checks on planted faults ran with::
 
 It gave 14 passed and 8 expected failures (``abort_closed_escaped``, ``abort_under_lead``,
 ``lead_60_pull``, the three sweep cuts over 1 µs and both training payload scenarios) in 114 s.
+The whole file, run the same way on commit e6e7aab (the test code of 9a0df04), gave 72 passed, the
+same 8 expected failures and 64 skipped (the full-length scenarios, the 56 sweep cuts outside CI
+and their report) in 391 s, against 343 s for the run on commit 6182a7e above.
 The runner must keep the whole file on one xdist worker (``--dist loadfile``, as ``make test``
 does). Every worker starts all the selected scenarios, each in the build folder of its name, so two
 workers overwrite each other's runs.
