@@ -664,7 +664,7 @@ The rules below take skew between lanes as it stands at the pins, against lane 0
   100 ppm of itself in bit times, 0.17 ps for 1,666 ps. Nothing is tracked after training, and
   no rule depends on the drift: DELAYF taps, slips and the deskew keep their trained values.
 * A lane whose phase against the clock moves after training by less than half the eye left after
-  centring (interface manual, Link timing) is sampled without error. A larger move is not
+  centring (interface manual, I/O timing) is sampled without error. A larger move is not
   followed. Errors in DATA words fail the frame's CHECK or EOF in the writer, the frame ends with an
   abort after its last stored octet and ``LINK_CRC_ERRORS`` counts, and the link stays up. Errors
   in IDLE, SOF, CHECK or EOF words make the decoder declare the link lost, which retrains it as
