@@ -76,10 +76,10 @@ document.
 * Gearing control (ECLKSYNCB STOP, CLKDIVF RST and the IDDRX2F or ODDRX2F reset), changed in the
   steps of the start sequence below.
 
-The PLLs take their feedback from CLKOP through the fabric. The phase of a PLL output against its
-reference does not matter, because every domain is asynchronous to every other. The tx PLL output
-reaches the edge clocks of banks 2 and 3 through ECLKBRIDGECS and one ECLKSYNCB, so the forwarded
-clock and the egress lanes share one edge clock.
+The phase of a PLL output against its reference does not matter, because every domain is
+asynchronous to every other. The forwarded egress clock and the egress lanes share one edge clock.
+The PLL settings, edge clocks, bridge, dividers and global buffers are given in the clock and reset
+plan, Clocks.
 
 Each side's gearing starts with the same sequence, run from a clock that does not depend on the
 link clocks: ``core_clk`` for rx and ``reg_clk`` for tx, whose only reset is the board reset, so a
@@ -88,7 +88,8 @@ ODDRX2F of that side are raised and released together while the edge clock is st
 released, and only then is the domain reset released. The rx side runs it after a lost clock
 returns and on every retraining. The tx side runs it when the tx PLL locks and on a tx soft reset.
 Without it an IDDRX2F or ODDRX2F can leave reset out of step with its CLKDIVF and move its words by
-one edge-clock cycle.
+one edge-clock cycle. The cycle counts of each step are given in the clock and reset plan, Gearing
+start.
 
 All LVDS ports use IO_TYPE LVDS in banks at 2.5 V, inputs with the 100 ohm on-chip termination. The
 lane order along each bank is the one in the interface manual's pin table.
@@ -101,7 +102,8 @@ Resets
 ======
 
 Each domain has its own reset, asserted asynchronously and released synchronously to its clock
-after two flip-flops. Its sources are listed below.
+after two flip-flops. Its sources are listed below. The signals behind them and the order in which
+the domains leave reset are given in the clock and reset plan, Resets.
 
 ==============  ====================================================================================
 Reset           Asserted by
