@@ -1069,4 +1069,5 @@ placed in a region of columns 92 to 125 and rows 56 to 94, beside the egress pin
 right edge and with block RAM rows 70 and 82 inside it for the egress FIFO. ``flow/floorplan.py``
 sets the region before placement. Every other unit is placed freely. Without the region the placer
 drew the egress line and the tx counters towards the register block at the top of the die and the
-tx clock missed (runs/full_pnr.rst, runs 5 and 6).
+tx clock missed (runs/full_pnr.rst, runs 5 and 6). The banks, clock resources and block RAM rows,
+and where each unit was placed in run 8, are given in the floorplan document.

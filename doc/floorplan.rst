@@ -1,0 +1,133 @@
+=========================
+camelback-pos floorplan
+=========================
+
+The LFE5U-85F is a grid of 127 columns and 96 rows of tiles, numbered from the top left corner as
+nextpnr names its sites (``X`` column, ``Y`` row). The I/O banks lie around the edge, in column 0,
+column 126, row 0 and row 95, and four rows of block RAM cross the logic at rows 22, 46, 70 and 82. The network processor is on the left of the board and the framer on the right, so the
+ingress link and the stop pair take the left banks and the egress link and the framer reference
+the right banks. Only the tx domain is held in a region. Every other unit is placed freely.
+
+
+I/O banks
+=========
+
+======  ======  =========================  ================================================================
+Bank    Side    Tiles                      Use
+======  ======  =========================  ================================================================
+0       top     columns 4 to 65, row 0     oscillator, reset, SPI host port, status outputs
+1       top     columns 69 to 121, row 0   unused
+2       right   rows 11 to 44, column 126  egress clock ``tx_clk_p`` (row 38)
+3       right   rows 47 to 92, column 126  16 egress lanes (rows 47 to 92), framer reference (row 92)
+4       bottom  columns 96 to 121, row 95  unused
+6       left    rows 47 to 92, column 0    ingress clock ``rx_clk_p`` (row 47), 16 ingress lanes (rows 53
+                                           to 77)
+7       left    rows 11 to 44, column 0    stop pair (row 38)
+8       bottom  columns 4 to 18, row 95    configuration pins, no port
+======  ======  =========================  ================================================================
+
+The tiles are those of each bank's pins in the CABGA756 package (Trellis package database), and the
+rows of the ports are the sites of run 8 (commit 7a4c184, seed 1). The package has no pins of bank
+5. The pins, pairs and supplies are given in the pin and bank plan.
+
+
+Clock resources
+===============
+
+The clock inputs sit in three corners and the edge-clock resources at the middle of the left and
+right edges, next to banks 6 and 2. All sites are those of run 8, seed 1.
+
+=====================================  ====================================  ============================
+Resource                               Site                                  Fed by
+=====================================  ====================================  ============================
+core PLL                               X1/Y4/EHXPLL_UL, upper left           ``osc_clk``, pin B3, top edge
+tx PLL                                 X124/Y94/EHXPLL_LR, lower right       ``ref_clk_p``, pin AD32,
+                                                                             bank 3 row 92
+rx ECLKSYNCB                           X0/Y47/ECLKSYNC0_BK6                  ``rx_clk_p``, PCLKT6_0
+rx edge-clock buffer                   X0/Y47/ECLKBUF0                       rx ECLKSYNCB
+rx CLKDIVF                             X0/Y46/CLKDIV0                        bank 6 edge clock
+tx ECLKBRIDGECS                        X126/Y46/ECLKBRIDGECS0                tx PLL CLKOP
+tx ECLKSYNCB                           X126/Y46/BRGECLKSYNC0                 bridge
+tx edge-clock buffers                  X126/Y46/ECLKBUF0 (bank 2),           tx ECLKSYNCB, bridge wire
+                                       X126/Y47/ECLKBUF0 (bank 3)
+tx CLKDIVF                             X126/Y46/CLKDIV0                      bank 2 edge clock
+DCCA of ``core_clk`` and ``reg_clk``   X67/Y0/TDCC0 and TDCC3, top centre    core PLL CLKOP and CLKOS
+DCCA of ``rx_clk``                     X3/Y46/LDCC4, left centre             rx CLKDIVF
+DCCA of ``tx_clk``                     X123/Y46/RDCC4, right centre          tx CLKDIVF
+=====================================  ====================================  ============================
+
+The tx PLL is in the corner next to the framer reference, 48 rows below the bridge, and its output
+reaches the bridge on a dedicated wire. The settings of these resources are in the clock and reset
+plan.
+
+
+Block RAM
+=========
+
+The four block RAM rows hold 208 blocks, of which the image uses 116. The placer chose their rows
+in run 8, seed 1.
+
+==================  ======  ==================================================
+Memory              Blocks  Rows
+==================  ======  ==================================================
+overflow buffer     96      48 in row 22 (columns 6 to 120), 46 in row 46 (columns 4 to
+                            107), 2 in row 70
+link FIFO           4       row 22, columns 4 to 69
+egress FIFO         16      10 in row 70, 6 in row 82, columns 100 to 120, inside the tx region
+==================  ======  ==================================================
+
+The buffer's blocks are spread across two rows and most of their width, which is why its address,
+write data and read multiplexer are pipelined (specification, Overflow buffer).
+
+
+tx region
+=========
+
+``flow/floorplan.py`` confines every cell of the tx domain (``tx_path``, ``tx_counters`` and
+``tx_error_stretch``) to the rectangle of columns 92 to 125 and rows 56 to 94 before placement.
+The region lies against the right edge beside bank 3, whose egress lanes occupy rows 47 to 92,
+and it contains block RAM rows 70 and 82 for the egress FIFO and the tx PLL at row 94. The lanes'
+IOLOGIC are fixed by their pins and are not in the region.
+
+The region was added after run 5, in which the placer drew the egress line and the tx counters
+towards the register block at the top of the die. The worst tx path of seed 1 was then a single
+route of 4.58 ns from the egress line beside bank 3 to a tx counter, and ``clk_tx`` missed
+150 MHz. With the region the worst tx path fell to under 4.8 ns, and ``clk_tx`` reached at least
+209 MHz on every seed of runs 7 and 8 (runs/full_pnr.rst). The rule that the tx domain is
+placed in this region is the specification's Floorplan section.
+
+
+Placement of run 8
+==================
+
+``tools/io_figures.py placement`` gives where the placer put each unit in run 8, seed 1, by the
+unit names of ``flow/placement_png.py``. The columns and rows are the 5th and 95th percentiles of
+the unit's cell sites, so a few stray cells fall outside them.
+
+=============================  ======  =========  ========  ===========================
+Unit                           Cells   Columns    Rows      Block RAMs by row
+=============================  ======  =========  ========  ===========================
+rx lanes                       1,262   2 to 16    30 to 56  none
+rx deskew, decoder, link FIFO  5,078   3 to 22    23 to 61  4 in 22
+buffer                         6,861   20 to 99   19 to 49  48 in 22, 46 in 46, 2 in 70
+writer                         4,354   21 to 90   15 to 42  none
+scheduler                      10,129  20 to 64   33 to 67  none
+CRC slots                      6,202   53 to 84   25 to 63  none
+stuffer                        16,695  52 to 114  53 to 91  none
+tx path                        1,853   96 to 124  57 to 81  10 in 70, 6 in 82
+registers and counters         774     84 to 96   36 to 60  none
+other                          2,993   6 to 120   35 to 73  none
+=============================  ======  =========  ========  ===========================
+
+The picture of the same placement is ``runs/full/placement_seed1.png`` (one pixel block a tile,
+row 0 at the top), coloured as ``flow/placement_png.py`` prints in its legend: rx lanes red, rx
+deskew, decoder and link FIFO green, buffer yellow, writer blue, scheduler orange, CRC slots
+purple, stuffer cyan, tx path magenta, registers and counters lime, other grey.
+
+The ingress logic sits at the left edge between rows 23 and 61, beside bank 6. The buffer's blocks
+and register trees span the upper half of the die around block RAM rows 22 and 46, the writer lies
+across the same rows, and the scheduler below them, between the ingress logic and the CRC slots.
+The CRC slots take the centre, the stuffer the lower right quarter, and the tx path its region at
+the right edge. The registers and counters are near the centre right, away from the SPI pins in
+bank 0 at the top left, which reach their synchronizers in 4.4 to 5.0 ns (interface manual, I/O
+timing). Run 8 met every clock on all four seeds with this placement.
