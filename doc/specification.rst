@@ -44,6 +44,21 @@ File               Line format
 =================  ====================================================================================
 
 
+Pin and bank plan
+=================
+
+The network processor is on the left of the device and the framer on its right, so the ingress
+link and the stop pair use left banks and the egress link and the framer reference right banks.
+The ingress link uses bank 6 alone, so one edge clock serves its clock and all 16 lanes, and the
+stop pair is in bank 7. The egress lanes take the 16 A/B pairs of bank 3, the only pads of that
+bank with a true LVDS driver, and the egress clock an A/B pair of bank 2, whose edge clock comes
+from the same ECLKSYNCB through the bridge. All LVDS ports use IO_TYPE LVDS in banks at 2.5 V,
+inputs with the 100 ohm on-chip termination. The single-ended ports use LVCMOS33 in bank 0 at
+3.3 V. Each clock input is on a pin with a dedicated route to its edge clock or PLL, and the lanes
+of each link are in lane order along their bank. The pins, pairs, every bank's supply and the
+checks made on the LPF are given in the interface manual, Pin and bank plan.
+
+
 Clocks
 ======
 
@@ -90,9 +105,6 @@ returns and on every retraining. The tx side runs it when the tx PLL locks and o
 Without it an IDDRX2F or ODDRX2F can leave reset out of step with its CLKDIVF and move its words by
 one edge-clock cycle. The cycle counts of each step are given in the clock and reset plan, Gearing
 start.
-
-All LVDS ports use IO_TYPE LVDS in banks at 2.5 V, inputs with the 100 ohm on-chip termination. The
-lane order along each bank is the one in the interface manual's pin table.
 
 The routed delay of every crossing path must stay below one period of the destination clock. How
 this is checked is given under Clock domain crossings.

@@ -104,3 +104,20 @@ def test_pin_table_refuses_bad_lpf(tmp_path):
     result = run(TABLE, "--lpf", CASES / "wrong_bank.lpf", "--output", tmp_path / "pins.rst")
     assert result.returncode == 2
     assert not (tmp_path / "pins.rst").exists()
+
+
+def test_pin_table_lists_every_bank():
+    text = (ROOT / "doc" / "pins.rst").read_text()
+    for row in ("1     top     3.3 V  48    0     no port", "4     bottom  3.3 V  24    0     no port",
+                "8     bottom  3.3 V  13    0     configuration pins"):
+        assert row in text
+
+
+def test_pin_table_refuses_bank_without_supply(monkeypatch):
+    import pin_table
+    from check_lpf import CheckError, default_iodb_path, load
+
+    monkeypatch.delitem(pin_table.UNUSED_BANK_VCCIO, 4)
+    lpf, iodb = load(LPF, default_iodb_path())
+    with pytest.raises(CheckError, match="bank 4 has neither a port nor a planned supply"):
+        pin_table.generate(lpf, iodb, "constraints/camelback_pos.lpf")

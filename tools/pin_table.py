@@ -8,6 +8,10 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from check_lpf import BANK_VCCIO, PLAN, CheckError, check, default_iodb_path, load  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
+# plan for the banks without a port
+UNUSED_BANK_VCCIO = {1: "3.3", 4: "3.3", 8: "3.3"}
+BANK_NOTES = {8: "configuration pins"}
+
 BEGIN = ".. begin generated pin table"
 END = ".. end generated pin table"
 STROBE = re.compile(r"^[LR]DQSN?\d+$")
@@ -45,9 +49,18 @@ def group_names(names):
     return ", ".join(text)
 
 
+def buffer_setting(attributes):
+    if "PULLMODE" in attributes:
+        return f"pull {attributes['PULLMODE'].lower()}"
+    if "DRIVE" in attributes:
+        return f"{attributes['DRIVE']} mA"
+    return "none" if attributes.get("IO_TYPE") == "LVDS" else "not set"
+
+
 def generate(lpf, iodb, lpf_name):
     port_rows = []
     banks = {}
+    taken = {}
     for port in PLAN:
         pin = lpf.locations[port.name][0][0]
         pad = iodb.pads[pin]
@@ -64,14 +77,29 @@ def generate(lpf, iodb, lpf_name):
             pair_function(pad, partner),
             attributes.get("IO_TYPE", ""),
             f"{termination} ohm" if termination else "none",
+            buffer_setting(attributes),
         ])
-        banks.setdefault(pad.bank, (pad.side, []))[1].append(port.name)
+        banks.setdefault(pad.bank, []).append(port.name)
+        pins = 2 if attributes.get("IO_TYPE") == "LVDS" and partner else 1
+        taken[pad.bank] = taken.get(pad.bank, 0) + pins
+
+    sides = {}
+    package_pins = {}
+    for pad in iodb.pads.values():
+        sides.setdefault(pad.bank, pad.side)
+        package_pins[pad.bank] = package_pins.get(pad.bank, 0) + 1
 
     bank_rows = []
-    for bank in sorted(set(banks) | set(BANK_VCCIO)):
-        side, names = banks.get(bank, ("", []))
-        vccio = lpf.banks[bank][0] if bank in lpf.banks else "no"
-        bank_rows.append([str(bank), side or "unused", f"{vccio} V", group_names(names) or "unused"])
+    for bank in sorted(package_pins):
+        if bank in banks:
+            vccio = lpf.banks[bank][0]
+        elif bank in UNUSED_BANK_VCCIO:
+            vccio = UNUSED_BANK_VCCIO[bank]
+        else:
+            raise CheckError(f"bank {bank} has neither a port nor a planned supply")
+        names = group_names(banks.get(bank, [])) or BANK_NOTES.get(bank, "no port")
+        bank_rows.append([str(bank), sides[bank], f"{vccio} V", str(package_pins[bank]),
+                          str(taken.get(bank, 0)), names])
 
     lines = [
         BEGIN,
@@ -80,16 +108,21 @@ def generate(lpf, iodb, lpf_name):
         "Banks",
         "-----",
         "",
-        *table(["Bank", "Side", "VCCIO", "Ports"], bank_rows),
+        "Pins counts the user I/O pins of the bank in the package, and Used the pins that the ports take, "
+        "the complement pin of each LVDS pair included.",
+        "",
+        *table(["Bank", "Side", "VCCIO", "Pins", "Used", "Ports"], bank_rows),
         "",
         "Ports",
         "-----",
         "",
         "Pad is the PIO of the pin in its group of four (A/B and C/D pairs). An LVDS port also occupies "
-        "its partner pin. The pair function lists every special function on the two pins of the pair.",
+        "its partner pin. The pair function lists every special function on the two pins of the pair. "
+        "Buffer gives the LPF's pull mode of an input or drive strength of an output, or not set where the "
+        "LPF leaves the device default.",
         "",
-        *table(["Port", "Dir", "Pin", "Bank", "Pad", "Partner", "Pair function", "IO type", "Termination"],
-               port_rows),
+        *table(["Port", "Dir", "Pin", "Bank", "Pad", "Partner", "Pair function", "IO type", "Termination",
+                "Buffer"], port_rows),
         "",
         END,
     ]
