@@ -9,8 +9,10 @@ framer on a second 16-lane LVDS link.
 | Document | Contents |
 |---|---|
 | [doc/specification.rst](doc/specification.rst) | formats, unit rules, resets, derived sizes, model checking |
-| [doc/interface.rst](doc/interface.rst) | ports, pins, link budgets, SPI and register map |
+| [doc/interface.rst](doc/interface.rst) | ports, pins, I/O timing budgets, SPI and register map |
 | [doc/pins.rst](doc/pins.rst) | pin and bank plan, generated from the LPF |
+| [doc/clocking.rst](doc/clocking.rst) | clock and reset plan: PLLs, edge clocks, resets, gearing start |
+| [doc/floorplan.rst](doc/floorplan.rst) | banks, clock resources, block RAM rows, tx region, placement of run 8 |
 | [doc/design_review.rst](doc/design_review.rst) | review findings, fixes and the tests that cover them |
 | [doc/test_plan.rst](doc/test_plan.rst) | top-level testbench scenarios and their state |
 | [doc/design/](doc/design/) | notes on each unit |
@@ -26,7 +28,7 @@ framer on a second 16-lane LVDS link.
 | sim/ecp5/ | models of ECP5 primitives that the installed Yosys models have only as black boxes |
 | tb/ | top-level, unit and model testbenches |
 | model/ | C++ bit-exact reference model of the line output |
-| tools/ | de-stuffer, link traffic generator, LPF and flow checkers, netlist depth report, planted-fault tool |
+| tools/ | de-stuffer, link traffic generator, LPF and flow checkers, pin table, I/O and placement figures, netlist depth report, planted-fault tool |
 | formal/ | Murphi models of the link FIFO replay rules and the line credit loop |
 | constraints/ | LPF pin, bank and clock constraints |
 | flow/ | out-of-context and full-size place-and-route scripts, tx floorplan, hold check, report summary, placement picture |
@@ -108,8 +110,11 @@ Open: the items below, and the release checks of line coverage and the netlist s
 - **Hold is not checked on the 181 IOLOGIC endpoints.** nextpnr-ecp5 gives IOLOGIC cells stand-in
   timing, so `flow/hold.sh` cannot time them, and the sign-off summary reads MISSED for them; every
   register-to-register connection in the fabric meets hold (runs/hold.rst). For the same reason the
-  edge-clock domains (300 MHz) and the I/O timing are not timed by nextpnr. The link budgets in
-  doc/interface.rst use assumed figures, marked as such, among them the DELAYF tap step of 25 ps.
+  edge-clock domains (300 MHz) and the I/O timing are not timed by nextpnr. The I/O budgets in
+  doc/interface.rst take the IOLOGIC and pad figures from the Trellis database, which has none for
+  ECLKSYNCB, ECLKBRIDGECS, CLKDIVF, DELAYF, the PLLs or the edge-clock wires. Those figures are
+  assumed and marked, among them the DELAYF tap step of 25 ps and the 300 ps allowed for the bank
+  edge-clock wires in the egress clock-to-data skew.
 - **One line gap in the full-length all-escape run.** `long_all_escape` shows one idle gap of 12
   octets in 6,009 backlogged pairs, before the last frame of the backlog: the writer pads the last
   word of the buffer only once the scheduler waits on it, and that frame counts as closed only
