@@ -108,3 +108,9 @@ def test_unplaced_cell_fails(tmp_path):
     result = run("placement", tmp_path / "routed.json")
     assert result.returncode == 2
     assert "core.writer.flag is not placed" in result.stderr
+
+
+def test_check_without_document_fails():
+    result = run("timing", "--timing", TIMING, "--check")
+    assert result.returncode == 2
+    assert "--check needs the document" in result.stderr

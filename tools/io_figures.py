@@ -30,7 +30,7 @@ def load_json(path):
         raise InputError(f"{path}: {exc}")
 
 
-# device timing figures the budgets use: (cell, arc, label, use)
+# device figures the budgets use
 ARCS = [
     ("IOLOGIC:MODE=IDDRX2F", ("SetupHold", "DI", "ECLK"), "ingress lane setup and hold to the edge clock"),
     ("IOLOGIC:MODE=IDDRX2F", ("Width", "posedge", "ECLK"), "ingress edge clock high time"),
@@ -132,6 +132,8 @@ def merge(existing, generated):
 
 
 def command_timing(args):
+    if args.check and args.output is None:
+        raise InputError("--check needs the document given by --output")
     generated = timing_table(args.timing)
     if args.output is None:
         print(generated)

@@ -5,7 +5,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from check_lpf import BANK_VCCIO, PLAN, CheckError, check, default_iodb_path, load  # noqa: E402
+from check_lpf import PLAN, CheckError, check, default_iodb_path, load  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
 # plan for the banks without a port
