@@ -2,7 +2,7 @@
 camelback-pos clock and reset plan
 ==================================
 
-The image has four clock inputs and six clocks. Two PLLs make the core, register and egress
+The image has three clock inputs and six clocks. Two PLLs make the core, register and egress
 clocks, the ingress clock is forwarded by the source, and each link's 300 MHz edge clock is divided
 by two for its 150 MHz fabric clock. Each of the four fabric domains has its own reset, asserted
 asynchronously and released through two flip-flops of its clock. The rules that the design must
@@ -55,7 +55,7 @@ routed back to CLKFB through the fabric. The phase of an output against the refe
 therefore not controlled, and nothing depends on it, because every domain is asynchronous to every
 other. Each CPHASE is set to its divider less one, and no fine phase (FPHASE) is set. The
 PLL reset and standby inputs are tied inactive, so a PLL starts locking as soon as its reference
-runs, and its lock output only gates the resets.
+runs. Its lock output gates the resets and is shown in ``STATUS`` (``CORE_LOCK``, ``TX_LOCK``).
 
 ==================  ======================  ======================
 Setting             Core PLL                tx PLL
@@ -99,7 +99,8 @@ Each CLKDIVF divides by 2 with ALIGNWD tied low. Its RST input and the RST of ev
 ODDRX2F of the same side are one signal, so the divider and the gearboxes leave reset together
 (see Gearing start below). nextpnr times neither edge clock. The IDDRX2F and ODDRX2F need the
 edge clock high and low for at least 1,250 ps each (Project Trellis database, speed grade 8 cell
-timing), against 1,667 ps at 300 MHz with an ideal duty cycle.
+timing, cells ``IOLOGIC:MODE=IDDRX2F`` and ``IOLOGIC:MODE=ODDRX2F``, arc ECLK minimum width),
+against 1,667 ps at 300 MHz with an ideal duty cycle.
 
 
 Resets
@@ -185,11 +186,11 @@ cycles (45.5 µs) of the release of STOP, the rx sequencer returns to its first 
 the clock again.
 
 The rx side runs the sequence after every rx reset that the core requests: at the release of the
-core reset, after a lost clock returns, after a link loss and on ``RX_RETRAIN``. ``SOFT_RESET.RX``
-resets the rx domain without the sequence, and the CLKDIVF and gearboxes keep running in step. In its running
-state a lost clock, a link loss or a retraining request makes it stop reading the link FIFO, and
-one core cycle later raise the rx reset request. The tx side runs it when the tx PLL locks and at
-the end of a tx soft reset. A loss of the tx PLL lock, or ``SOFT_RESET.TX``, returns it at once to
+core reset, after a lost clock returns, after a link loss and on ``RX_RETRAIN``. In its running
+state a lost clock, a link loss or a retraining request makes the rx sequencer stop reading the
+link FIFO, and one core cycle later raise the rx reset request. ``SOFT_RESET.RX`` resets the rx
+domain without the sequence, and the CLKDIVF and gearboxes keep running in step. The tx side runs
+the sequence when the tx PLL locks and at the end of a tx soft reset. A loss of the tx PLL lock, or ``SOFT_RESET.TX``, returns it at once to
 its first state with the tx reset requested and STOP and the gearbox reset low.
 
 Clock monitor
@@ -211,7 +212,7 @@ Board requirements
 * ``ref_clk_p`` 150 MHz within 100 ppm, LVDS. The egress link starts when it runs and retrains by
   itself when its PLL loses and regains lock.
 * ``rx_clk_p`` 300 MHz within 100 ppm, LVDS, edge-aligned with the ingress lanes. It may start,
-  stop and return at any time; the image retrains on its own.
+  stop and return at any time, and the image retrains on its own.
 * ``reset_n`` may be released at any time. No clock needs to run while it is held.
 * The jitter, duty cycle and lock-time figures of the PLLs and edge clocks are not known to the
   project, so the clock sources' jitter and duty cycle are *assumed* to suit them and must be
