@@ -4,9 +4,10 @@ camelback-pos floorplan
 
 The LFE5U-85F is a grid of 127 columns and 96 rows of tiles, numbered from the top left corner as
 nextpnr names its sites (``X`` column, ``Y`` row). The I/O banks lie around the edge, in column 0,
-column 126, row 0 and row 95, and four rows of block RAM cross the logic at rows 22, 46, 70 and 82. The network processor is on the left of the board and the framer on the right, so the
-ingress link and the stop pair take the left banks and the egress link and the framer reference
-the right banks. Only the tx domain is held in a region. Every other unit is placed freely.
+column 126, row 0 and row 95, and four rows of block RAM cross the logic at rows 22, 46, 70 and 82.
+The network processor is on the left of the board and the framer on the right, so the ingress link
+and the stop pair take the left banks and the egress link and the framer reference the right banks.
+Only the tx domain is held in a region. Every other unit is placed freely.
 
 
 I/O banks
@@ -34,8 +35,9 @@ rows of the ports are the sites of run 8 (commit 7a4c184, seed 1). The package h
 Clock resources
 ===============
 
-The clock inputs sit in three corners and the edge-clock resources at the middle of the left and
-right edges, next to banks 6 and 2. All sites are those of run 8, seed 1.
+The two PLLs sit in opposite corners, each beside its reference pin, and the edge-clock resources
+at the middle of the left and right edges, between banks 7 and 6 and between banks 2 and 3. All
+sites are those of run 8, seed 1.
 
 =====================================  ====================================  ============================
 Resource                               Site                                  Fed by
