@@ -110,11 +110,8 @@ Open: the items below, and the release checks of line coverage and the netlist s
 - **Hold is not checked on the 181 IOLOGIC endpoints.** nextpnr-ecp5 gives IOLOGIC cells stand-in
   timing, so `flow/hold.sh` cannot time them, and the sign-off summary reads MISSED for them; every
   register-to-register connection in the fabric meets hold (runs/hold.rst). For the same reason the
-  edge-clock domains (300 MHz) and the I/O timing are not timed by nextpnr. The I/O budgets in
-  doc/interface.rst take the IOLOGIC and pad figures from the Trellis database, which has none for
-  ECLKSYNCB, ECLKBRIDGECS, CLKDIVF, DELAYF, the PLLs or the edge-clock wires. Those figures are
-  assumed and marked, among them the DELAYF tap step of 25 ps and the 300 ps allowed for the bank
-  edge-clock wires in the egress clock-to-data skew.
+  edge-clock domains (300 MHz) and the I/O timing are not timed by nextpnr. The link budgets in
+  doc/interface.rst use assumed figures, marked as such, among them the DELAYF tap step of 25 ps.
 - **One line gap in the full-length all-escape run.** `long_all_escape` shows one idle gap of 12
   octets in 6,009 backlogged pairs, before the last frame of the backlog: the writer pads the last
   word of the buffer only once the scheduler waits on it, and that frame counts as closed only
