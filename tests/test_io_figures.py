@@ -9,7 +9,10 @@ import pytest
 ROOT = Path(__file__).resolve().parent.parent
 TOOL = ROOT / "tools" / "io_figures.py"
 CASES = ROOT / "tests" / "cases" / "io_figures"
-TIMING = Path("/usr/local/share/trellis/database/ECP5/timing/speed_8")
+sys.path.insert(0, str(ROOT / "tools"))
+from io_figures import default_timing  # noqa: E402
+
+TIMING = Path(default_timing())
 
 
 def run(*args):

@@ -3,6 +3,7 @@ import argparse
 import json
 import os
 import re
+import shutil
 import sys
 from collections import defaultdict
 from pathlib import Path
@@ -11,7 +12,16 @@ ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "flow"))
 from placement_png import UNITS, unit_of  # noqa: E402
 
-DEFAULT_TIMING = "/usr/local/share/trellis/database/ECP5/timing/speed_8"
+
+def default_timing():
+    # the database installed with ecppack, as flow/hold.sh finds it
+    database = os.environ.get("TRELLIS_DB")
+    if not database:
+        packer = shutil.which("ecppack")
+        database = str(Path(packer).parents[1] / "share" / "trellis" / "database") if packer else ""
+    return os.path.join(database, "ECP5", "timing", "speed_8")
+
+
 BEGIN = ".. begin generated device timing"
 END = ".. end generated device timing"
 
@@ -379,7 +389,9 @@ def main(argv=None):
     commands = parser.add_subparsers(dest="command", required=True)
 
     timing = commands.add_parser("timing", help="device timing figures from the Trellis tables")
-    timing.add_argument("--timing", default=os.environ.get("TRELLIS_TIMING", DEFAULT_TIMING))
+    timing.add_argument("--timing", default=default_timing(),
+                        help="speed grade 8 timing folder of the Trellis database (default: from $TRELLIS_DB "
+                             "or beside ecppack)")
     timing.add_argument("--output", help="document whose generated table is replaced")
     timing.add_argument("--check", action="store_true", help="fail if the document is not up to date")
 
