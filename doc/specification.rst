@@ -44,6 +44,21 @@ File               Line format
 =================  ====================================================================================
 
 
+Pin and bank plan
+=================
+
+The network processor is on the left of the device and the framer on its right, so the ingress
+link and the stop pair use left banks and the egress link and the framer reference right banks.
+The ingress link uses bank 6 alone, so one edge clock serves its clock and all 16 lanes, and the
+stop pair is in bank 7. The egress lanes take the 16 A/B pairs of bank 3, the only pads of that
+bank with a true LVDS driver, and the egress clock an A/B pair of bank 2, whose edge clock comes
+from the same ECLKSYNCB through the bridge. All LVDS ports use IO_TYPE LVDS in banks at 2.5 V,
+inputs with the 100 ohm on-chip termination. The single-ended ports use LVCMOS33 in bank 0 at
+3.3 V. Each clock input is on a pin with a dedicated route to its edge clock or PLL, and the lanes
+of each link are in lane order along their bank. The pins, pairs, every bank's supply and the
+checks made on the LPF are given in the interface manual, Pin and bank plan.
+
+
 Clocks
 ======
 
@@ -79,10 +94,10 @@ document.
 * Gearing control (ECLKSYNCB STOP, CLKDIVF RST and the IDDRX2F or ODDRX2F reset), changed in the
   steps of the start sequence below.
 
-The PLLs take their feedback from CLKOP through the fabric. The phase of a PLL output against its
-reference does not matter, because every domain is asynchronous to every other. The tx PLL output
-reaches the edge clocks of banks 2 and 3 through ECLKBRIDGECS and one ECLKSYNCB, so the forwarded
-clock and the egress lanes share one edge clock.
+The phase of a PLL output against its reference does not matter, because every domain is
+asynchronous to every other. The forwarded egress clock and the egress lanes share one edge clock.
+The PLL settings, edge clocks, bridge, dividers and global buffers are given in the clock and reset
+plan, Clocks.
 
 Each side's gearing starts with the same sequence, run from a clock that does not depend on the
 link clocks: ``core_clk`` for rx and ``reg_clk`` for tx, whose only reset is the board reset, so a
@@ -91,10 +106,8 @@ ODDRX2F of that side are raised and released together while the edge clock is st
 released, and only then is the domain reset released. The rx side runs it after a lost clock
 returns and on every retraining. The tx side runs it when the tx PLL locks and on a tx soft reset.
 Without it an IDDRX2F or ODDRX2F can leave reset out of step with its CLKDIVF and move its words by
-one edge-clock cycle.
-
-All LVDS ports use IO_TYPE LVDS in banks at 2.5 V, inputs with the 100 ohm on-chip termination. The
-lane order along each bank is the one in the interface manual's pin table.
+one edge-clock cycle. The cycle counts of each step are given in the clock and reset plan, Gearing
+start.
 
 The routed delay of every crossing path must stay below one period of the destination clock. How
 this is checked is given under Clock domain crossings.
@@ -115,7 +128,8 @@ Resets
 ======
 
 Each domain has its own reset, asserted asynchronously and released synchronously to its clock
-after two flip-flops. Its sources are listed below.
+after two flip-flops. Its sources are listed below. The signals behind them and the order in which
+the domains leave reset are given in the clock and reset plan, Resets.
 
 ==============  ====================================================================================
 Reset           Asserted by
@@ -725,7 +739,7 @@ The rules below take skew between lanes as it stands at the pins, against lane 0
   100 ppm of itself in bit times, 0.17 ps for 1,666 ps. Nothing is tracked after training, and
   no rule depends on the drift: DELAYF taps, slips and the deskew keep their trained values.
 * A lane whose phase against the clock moves after training by less than half the eye left after
-  centring (interface manual, Link timing) is sampled without error. A larger move is not
+  centring (interface manual, I/O timing) is sampled without error. A larger move is not
   followed. Errors in DATA words fail the frame's CHECK or EOF in the writer, the frame ends with an
   abort after its last stored octet and ``LINK_CRC_ERRORS`` counts, and the link stays up. Errors
   in IDLE, SOF, CHECK or EOF words make the decoder declare the link lost, which retrains it as
@@ -1128,4 +1142,5 @@ placed in a region of columns 92 to 125 and rows 56 to 94, beside the egress pin
 right edge and with block RAM rows 70 and 82 inside it for the egress FIFO. ``flow/floorplan.py``
 sets the region before placement. Every other unit is placed freely. Without the region the placer
 drew the egress line and the tx counters towards the register block at the top of the die and the
-tx clock missed (runs/full_pnr.rst, runs 5 and 6).
+tx clock missed (runs/full_pnr.rst, runs 5 and 6). The banks, clock resources and block RAM rows,
+and where each unit was placed in run 8, are given in the floorplan document.
