@@ -38,6 +38,7 @@ EXPECTED_CHECKS = {
         "ebr_byte_enables", "ebr_read_clock_enable", "ebr_write_clock_enable", "ebr_output_clock_enable",
         "ebr_normal_write_mode", "ebr_chip_select", "ebr_reset", "ebr_read_after_write", "ebr_read_before_write",
         "ebr_read_with_write", "ebr_other_word", "ebr_no_unknown",
+        "ebr_wide_transfer", "ebr_wide_byte_enables", "ebr_wide_reset",
     },
 }
 
@@ -71,6 +72,15 @@ MODEL_FAULTS = {
     "no_check_before_write": (
         "if (read_b && read_word_b === word_a && $time - read_at_b < COLLISION_PS)",
         "if (1'b0)"),
+    "wide_halves_swapped": (
+        "wire [35:0] wide_data = {data_b, data_a};",
+        "wire [35:0] wide_data = {data_a, data_b};"),
+    "wide_byte_enables_ignored": (
+        "if (address_a[i])",
+        "if (1'b1)"),
+    "wide_async_reset_ignored": (
+        "if (RESETMODE == \"ASYNC\")\n",
+        "if (1'b0)\n"),
 }
 
 MODELLED = ("EHXPLLL", "ECLKSYNCB", "CLKDIVF", "ECLKBRIDGECS", "DCCA", "DELAYF", "DELAYG",

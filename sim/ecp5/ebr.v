@@ -7,9 +7,10 @@
 /* verilator lint_off MULTIDRIVEN */
 /* verilator lint_off WIDTHEXPAND */
 
-// Only the 18-bit width on both ports, WRITEMODE "NORMAL", the synchronous
-// reset and empty initial contents are modelled, and any other setting stops
-// the simulation at time zero. The pin multiplexer parameters of the black box
+// Only the 18-bit width on both ports, the 36-bit width on both (the
+// pseudo dual-port mode that Yosys maps inferred memories to), WRITEMODE
+// "NORMAL", the synchronous and asynchronous resets and empty initial contents
+// are modelled, and any other setting stops the simulation at time zero. The pin multiplexer parameters of the black box
 // are left out, so an instance that sets one does not elaborate.
 //
 // A read of a word within COLLISION_PS of a write of that word on the other
@@ -119,6 +120,13 @@ module DP16KD (
     wire [2:0] select_a = {CSA2, CSA1, CSA0};
     wire [2:0] select_b = {CSB2, CSB1, CSB0};
 
+    // in the 36-bit mode port A writes and port B reads, AD[13:5] address a word,
+    // AD[3:0] of port A enable its four 9-bit bytes, DOA gives bits 17:0 and DOB bits 35:18
+    localparam WIDE = DATA_WIDTH_A == 36;
+    wire [35:0] wide_data = {data_b, data_a};
+    wire [8:0] wide_word_a = address_a[13:5];
+    wire [8:0] wide_word_b = address_b[13:5];
+
     // chip selects match the CSDECODE value, given as "0bxyz"
     function [2:0] decode(input [8*5-1:0] text);
         decode = {text[16] == 1'b1, text[8] == 1'b1, text[0] == 1'b1};
@@ -137,15 +145,20 @@ module DP16KD (
     time read_at_b = 0;
     reg [9:0] read_word_a = 10'd0;
     reg [9:0] read_word_b = 10'd0;
+    reg [35:0] wide_memory [0:511];
+    reg wide_written [0:511];
+    time wide_written_at [0:511];
     integer i;
 
     initial begin
-        if (DATA_WIDTH_A != 18 || DATA_WIDTH_B != 18)
-            $fatal(1, "DP16KD model: only 18-bit ports are modelled");
+        if (!(DATA_WIDTH_A == 18 && DATA_WIDTH_B == 18) && !(DATA_WIDTH_A == 36 && DATA_WIDTH_B == 36))
+            $fatal(1, "DP16KD model: only 18-bit or 36-bit ports are modelled");
+        if (WIDE && REGMODE_A != REGMODE_B)
+            $fatal(1, "DP16KD model: the 36-bit mode needs one REGMODE on both ports");
         if (WRITEMODE_A != "NORMAL" || WRITEMODE_B != "NORMAL")
             $fatal(1, "DP16KD model: only WRITEMODE NORMAL is modelled");
-        if (RESETMODE != "SYNC")
-            $fatal(1, "DP16KD model: only RESETMODE SYNC is modelled");
+        if (RESETMODE != "SYNC" && RESETMODE != "ASYNC")
+            $fatal(1, "DP16KD model: RESETMODE must be SYNC or ASYNC");
         if ((REGMODE_A != "NOREG" && REGMODE_A != "OUTREG") || (REGMODE_B != "NOREG" && REGMODE_B != "OUTREG"))
             $fatal(1, "DP16KD model: REGMODE must be NOREG or OUTREG");
         if ((
@@ -163,69 +176,114 @@ module DP16KD (
             written[i] = 1'b0;
             written_at[i] = 0;
         end
+        for (i = 0; i < 512; i = i + 1) begin
+            wide_memory[i] = 36'd0;
+            wide_written[i] = 1'b0;
+            wide_written_at[i] = 0;
+        end
     end
 
     // port A
     always @(posedge CLKA) begin
-        if (RSTA === 1'b1)
-            register_a <= 18'd0;
-        else if (OCEA === 1'b1)
-            register_a <= latch_a;
-        if (RSTA === 1'b1) begin
-            latch_a <= 18'd0;
-            if (CEA === 1'b1 && WEA === 1'b1)
-                $fatal(1, "DP16KD model: a write during RSTA is not modelled");
-        end else if (CEA === 1'b1 && select_a === decode(CSDECODE_A)) begin
-            if (WEA === 1'b1) begin
-                for (i = 0; i < 2; i = i + 1)
-                    if (address_a[i] === 1'b1)
-                        memory[word_a][9*i +: 9] <= data_a[9*i +: 9];
-                written[word_a] = 1'b1;
-                written_at[word_a] = $time;
-                if (read_b && read_word_b === word_a && $time - read_at_b < COLLISION_PS)
-                    latch_b <= 18'bx;
-            end else begin
-                if (written[word_a] === 1'b1 && $time - written_at[word_a] < COLLISION_PS)
-                    latch_a <= 18'bx;
-                else
-                    latch_a <= memory[word_a];
-                read_a = 1'b1;
-                read_at_a = $time;
-                read_word_a = word_a;
+        if (!WIDE) begin
+            if (RSTA === 1'b1)
+                register_a <= 18'd0;
+            else if (OCEA === 1'b1)
+                register_a <= latch_a;
+            if (RSTA === 1'b1) begin
+                latch_a <= 18'd0;
+                if (CEA === 1'b1 && WEA === 1'b1)
+                    $fatal(1, "DP16KD model: a write during RSTA is not modelled");
+            end else if (CEA === 1'b1 && select_a === decode(CSDECODE_A)) begin
+                if (WEA === 1'b1) begin
+                    for (i = 0; i < 2; i = i + 1)
+                        if (address_a[i] === 1'b1)
+                            memory[word_a][9*i +: 9] <= data_a[9*i +: 9];
+                    written[word_a] = 1'b1;
+                    written_at[word_a] = $time;
+                    if (read_b && read_word_b === word_a && $time - read_at_b < COLLISION_PS)
+                        latch_b <= 18'bx;
+                end else begin
+                    if (written[word_a] === 1'b1 && $time - written_at[word_a] < COLLISION_PS)
+                        latch_a <= 18'bx;
+                    else
+                        latch_a <= memory[word_a];
+                    read_a = 1'b1;
+                    read_at_a = $time;
+                    read_word_a = word_a;
+                end
             end
+        end else if (CEA === 1'b1 && WEA === 1'b1 && select_a === decode(CSDECODE_A)) begin
+            for (i = 0; i < 4; i = i + 1)
+                if (address_a[i])
+                    wide_memory[wide_word_a][9*i +: 9] <= wide_data[9*i +: 9];
+            wide_written[wide_word_a] = 1'b1;
+            wide_written_at[wide_word_a] = $time;
+            if (read_b && read_word_b === {1'b0, wide_word_a} && $time - read_at_b < COLLISION_PS)
+                {latch_b, latch_a} <= 36'bx;
         end
     end
 
     // port B
     always @(posedge CLKB) begin
-        if (RSTB === 1'b1)
-            register_b <= 18'd0;
-        else if (OCEB === 1'b1)
-            register_b <= latch_b;
-        if (RSTB === 1'b1) begin
-            latch_b <= 18'd0;
-            if (CEB === 1'b1 && WEB === 1'b1)
-                $fatal(1, "DP16KD model: a write during RSTB is not modelled");
-        end else if (CEB === 1'b1 && select_b === decode(CSDECODE_B)) begin
-            if (WEB === 1'b1) begin
-                for (i = 0; i < 2; i = i + 1)
-                    if (address_b[i] === 1'b1)
-                        memory[word_b][9*i +: 9] <= data_b[9*i +: 9];
-                written[word_b] = 1'b1;
-                written_at[word_b] = $time;
-                if (read_a && read_word_a === word_b && $time - read_at_a < COLLISION_PS)
-                    latch_a <= 18'bx;
-            end else begin
-                if (written[word_b] === 1'b1 && $time - written_at[word_b] < COLLISION_PS)
-                    latch_b <= 18'bx;
+        if (!WIDE) begin
+            if (RSTB === 1'b1)
+                register_b <= 18'd0;
+            else if (OCEB === 1'b1)
+                register_b <= latch_b;
+            if (RSTB === 1'b1) begin
+                latch_b <= 18'd0;
+                if (CEB === 1'b1 && WEB === 1'b1)
+                    $fatal(1, "DP16KD model: a write during RSTB is not modelled");
+            end else if (CEB === 1'b1 && select_b === decode(CSDECODE_B)) begin
+                if (WEB === 1'b1) begin
+                    for (i = 0; i < 2; i = i + 1)
+                        if (address_b[i] === 1'b1)
+                            memory[word_b][9*i +: 9] <= data_b[9*i +: 9];
+                    written[word_b] = 1'b1;
+                    written_at[word_b] = $time;
+                    if (read_a && read_word_a === word_b && $time - read_at_a < COLLISION_PS)
+                        latch_a <= 18'bx;
+                end else begin
+                    if (written[word_b] === 1'b1 && $time - written_at[word_b] < COLLISION_PS)
+                        latch_b <= 18'bx;
+                    else
+                        latch_b <= memory[word_b];
+                    read_b = 1'b1;
+                    read_at_b = $time;
+                    read_word_b = word_b;
+                end
+            end
+        end else begin
+            if (RSTB === 1'b1)
+                {register_b, register_a} <= 36'd0;
+            else if (OCEB === 1'b1)
+                {register_b, register_a} <= {latch_b, latch_a};
+            if (RSTB === 1'b1)
+                {latch_b, latch_a} <= 36'd0;
+            else if (CEB === 1'b1 && select_b === decode(CSDECODE_B)) begin
+                if (wide_written[wide_word_b] === 1'b1 && $time - wide_written_at[wide_word_b] < COLLISION_PS)
+                    {latch_b, latch_a} <= 36'bx;
                 else
-                    latch_b <= memory[word_b];
+                    {latch_b, latch_a} <= wide_memory[wide_word_b];
                 read_b = 1'b1;
                 read_at_b = $time;
-                read_word_b = word_b;
+                read_word_b = {1'b0, wide_word_b};
             end
         end
     end
+
+    // RESETMODE "ASYNC" clears the latches and output registers at the reset edge too
+    always @(posedge RSTA)
+        if (RESETMODE == "ASYNC" && !WIDE)
+            {register_a, latch_a} <= 36'd0;
+
+    always @(posedge RSTB)
+        if (RESETMODE == "ASYNC")
+            if (WIDE)
+                {register_b, register_a, latch_b, latch_a} <= 72'd0;
+            else
+                {register_b, latch_b} <= 36'd0;
 
     wire [17:0] out_a = REGMODE_A == "OUTREG" ? register_a : latch_a;
     wire [17:0] out_b = REGMODE_B == "OUTREG" ? register_b : latch_b;

@@ -50,6 +50,7 @@ module tb_ecp5_ebr;
     reg [2:0] csb = 3'd0;
 
     wire [17:0] plain_a, plain_b, registered_a, registered_b, selected_a, selected_b;
+    wire [17:0] wide_a, wide_b, wide_async_a, wide_async_b;
 
     // without and with the output register, and with chip select decodes
     `define EBR_PORTS(doa, dob) \
@@ -81,6 +82,11 @@ module tb_ecp5_ebr;
 
     DP16KD #(.DATA_WIDTH_A(18), .DATA_WIDTH_B(18), .CSDECODE_A("0b101"), .CSDECODE_B("0b011"))
         decoded (`EBR_PORTS(selected_a, selected_b));
+
+    // 36-bit mode, written on port A and read on port B
+    DP16KD #(.DATA_WIDTH_A(36), .DATA_WIDTH_B(36)) wide (`EBR_PORTS(wide_a, wide_b));
+
+    DP16KD #(.DATA_WIDTH_A(36), .DATA_WIDTH_B(36), .RESETMODE("ASYNC")) wide_async (`EBR_PORTS(wide_async_a, wide_async_b));
 
     // word address on AD[13:4], both byte enables set
     function automatic [13:0] word_address(input integer word);
@@ -364,6 +370,59 @@ module tb_ecp5_ebr;
             read_b(953);
             check("ebr_no_unknown", ((^{plain_a, plain_b, registered_a, registered_b, selected_a, selected_b}) !== 1'bx)
                   ^ wrong("ebr_no_unknown"), "no X on any output once the words read were written apart");
+        end
+
+        if (selected("wide")) begin
+            // AD[13:5] address a 36-bit word, DIA and DOA carry bits 17:0, DIB and DOB bits 35:18
+            errors = 0;
+            for (i = 0; i < 9; i = i + 1) begin
+                word_of[i] = i < 9 ? (1 << i) : 0;
+                words[2 * i] = random18();
+                words[2 * i + 1] = random18();
+                ada = {word_of[i][8:0], 5'b01111};
+                dia = words[2 * i];
+                dib = words[2 * i + 1];
+                wea = 1'b1;
+                #500;
+                edge_a();
+                wea = 1'b0;
+            end
+            for (i = 0; i < 9; i = i + 1) begin
+                adb = {word_of[i][8:0], 5'b00000};
+                #500;
+                edge_b();
+                if (wide_a !== words[2 * i] || wide_b !== words[2 * i + 1]) errors = errors + 1;
+            end
+            check("ebr_wide_transfer", (errors == 0) ^ wrong("ebr_wide_transfer"),
+                  $sformatf("%0d of 9 words written on port A differ on DOA and DOB", errors));
+
+            // AD[3:0] of port A enable the four bytes
+            ada = {9'd300, 5'b01111};
+            {dib, dia} = 36'hfffffffff;
+            wea = 1'b1;
+            #500;
+            edge_a();
+            ada = {9'd300, 5'b00101};
+            {dib, dia} = 36'd0;
+            #500;
+            edge_a();
+            wea = 1'b0;
+            adb = {9'd300, 5'b00000};
+            #500;
+            edge_b();
+            check("ebr_wide_byte_enables", ({wide_b, wide_a} === {9'h1ff, 9'h000, 9'h1ff, 9'h000}) ^ wrong("ebr_wide_byte_enables"),
+                  $sformatf("bytes 0 and 2 cleared under ADA0 and ADA2: %09h", {wide_b, wide_a}));
+
+            // RSTB clears both halves, at the clock edge, or at once with RESETMODE ASYNC
+            ok = {wide_async_b, wide_async_a} === {9'h1ff, 9'h000, 9'h1ff, 9'h000};
+            rstb = 1'b1;
+            #500;
+            ok = ok && {wide_async_b, wide_async_a} === 36'd0 && {wide_b, wide_a} !== 36'd0;
+            edge_b();
+            ok = ok && {wide_b, wide_a} === 36'd0;
+            rstb = 1'b0;
+            check("ebr_wide_reset", ok ^ wrong("ebr_wide_reset"),
+                  "RSTB clears DOA and DOB at its edge with RESETMODE ASYNC and at the clock edge with SYNC");
         end
 
         $display("tb_ecp5_ebr: %0d passed, %0d failed", checks - failures, failures);
