@@ -9,7 +9,7 @@ ECP5_BB := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
 export TMPDIR := /tmp
 
-.PHONY: ci lint test synth depth pack pnr model long mutants clean
+.PHONY: ci lint test synth depth pack pnr model long coverage netlist mutants clean
 
 ci: lint test synth pack
 
@@ -51,6 +51,20 @@ model:
 # full-length top-level runs, two simulations side by side
 long:
 	POS_LONG=1 POS_TB_PARALLEL=2 POS_TB_JOBS=2 $(PYTHON) -m pytest -q -p no:cacheprovider -rxX tests/test_top.py -k long
+
+# line coverage of rtl/ by the CI scenarios of the top-level testbench, merged over every scenario
+COVERAGE_JOBS ?= 2
+
+coverage:
+	rm -f $(BUILD)/tb_top_coverage/*/coverage.dat
+	status=0; \
+	POS_COVERAGE=1 POS_TB_PARALLEL=$(COVERAGE_JOBS) POS_TB_JOBS=$(COVERAGE_JOBS) $(PYTHON) -m pytest -q -p no:cacheprovider -rxX tests/test_top.py -k test_scenario || status=1; \
+	$(PYTHON) tools/coverage_report.py $(BUILD)/tb_top_coverage/*/coverage.dat --rtl rtl --out $(BUILD)/coverage || status=1; \
+	exit $$status
+
+# short top-level scenario on the synthesized netlist
+netlist:
+	$(PYTHON) -m pytest -q -p no:cacheprovider -rxX tests/test_netlist.py
 
 # every planted fault, those that CI runs included
 MUTANT_JOBS ?= 2

@@ -15,7 +15,10 @@ import pytest
 ROOT = Path(__file__).resolve().parents[1]
 TOOLS = ROOT / "tools"
 CASES = ROOT / "tests" / "cases" / "top"
-BUILD = ROOT / "build" / "tb_top"
+# POS_COVERAGE=1 builds the testbench with line coverage into a folder of its own, and each
+# scenario writes its coverage.dat there
+COVERAGE = os.environ.get("POS_COVERAGE") == "1"
+BUILD = ROOT / "build" / ("tb_top_coverage" if COVERAGE else "tb_top")
 POSMODEL = ROOT / "build" / "model" / "posmodel"
 TOP = ROOT / "rtl" / "camelback_pos_top.sv"
 YOSYS_ECP5 = Path("/usr/local/share/yosys/ecp5")
@@ -74,6 +77,7 @@ def simulator(request):
     binary = objects / "Vtb_top"
     command = ["verilator", "--binary", "--timing", "--timescale", "1ps/1ps", "-j", JOBS, "-Wno-fatal",
                "-DNO_INCLUDES", f"-I{YOSYS_ECP5}", "--top-module", "tb_top", "-Mdir", objects, "-o", "Vtb_top",
+               *(["--coverage-line"] if COVERAGE else []),
                *sources, *[item for library in libraries for item in ("-v", library)], *TESTBENCH]
     digest = hashlib.sha256(" ".join(map(str, command)).encode())
     for path in sources + libraries + TESTBENCH:
@@ -1714,6 +1718,8 @@ def plusarg_list(scenario, folder, traffic):
     args = {"link": traffic.with_suffix(".link"), "source_log": folder / "source.log",
             "words": folder / "line.words", "times": folder / "line.times", "result": folder / "result.txt",
             "scenario": scenario.name, "limit_us": scenario.limit_us, **scenario.plusargs}
+    if COVERAGE:
+        args["verilator+coverage+file+" + str(folder / "coverage.dat")] = None
     # plusargs from the environment come first, so they win
     return os.environ.get("POS_TB_PLUSARGS", "").split() + [f"+{key}" if value is None else f"+{key}={value}"
                                                            for key, value in args.items()]
@@ -1731,6 +1737,8 @@ def simulate(simulator, posmodel, scenario):
         assert sim.returncode == 0, f"simulator exited with {sim.returncode}: {sim.stderr[-2000:]}"
         assert (folder / "result.txt").exists() and (folder / "line.words").exists(), "the simulation wrote no results"
         outcome = analyse(scenario, folder, traffic, scramble="no_scramble" not in scenario.plusargs)
+        if COVERAGE and not (folder / "coverage.dat").exists():
+            outcome.errors.append("the simulation wrote no coverage.dat")
     except subprocess.TimeoutExpired:
         outcome = Outcome([f"simulation ran past {scenario.wall_s} s"], "timed out", [], [])
     except (AssertionError, OSError, ValueError) as error:
@@ -1810,6 +1818,19 @@ def test_overflow_status(request, simulator, posmodel):
 
 # four-state run
 
+def library_copies(libraries, folder):
+    """Copies of the simulation libraries without the DP16KD black box of cells_sim.v. Icarus has
+    no library files that give way to a module defined elsewhere, and the black box clashes with the
+    model in sim/ecp5."""
+    copies = []
+    for library in libraries:
+        text, _ = re.subn(r"\(\*\s*blackbox\s*\*\)\s*module\s+DP16KD\b.*?\bendmodule\b", "",
+                          library.read_text(), flags=re.DOTALL)
+        copies.append(folder / library.name)
+        copies[-1].write_text(text)
+    return copies
+
+
 with warnings.catch_warnings():
     # the marker is not registered in a pytest configuration
     warnings.simplefilter("ignore", pytest.PytestUnknownMarkWarning)
@@ -1828,14 +1849,7 @@ def test_four_state_after_reset():
     shutil.rmtree(folder, ignore_errors=True)
     folder.mkdir(parents=True)
     image = folder / "tb_top.vvp"
-    # Icarus has no library files that give way to a module defined elsewhere, and the DP16KD black
-    # box of cells_sim.v clashes with the model in sim/ecp5, so the libraries go in without it
-    trimmed = []
-    for library in libraries:
-        text, _ = re.subn(r"\(\*\s*blackbox\s*\*\)\s*module\s+DP16KD\b.*?\bendmodule\b", "",
-                          library.read_text(), flags=re.DOTALL)
-        trimmed.append(folder / library.name)
-        trimmed[-1].write_text(text)
+    trimmed = library_copies(libraries, folder)
     build = run(["iverilog", "-g2012", "-DNO_INCLUDES", f"-I{YOSYS_ECP5}", "-s", "tb_top", "-o", image,
                  *sources, *trimmed, *TESTBENCH], timeout=900)
     (folder / "build.log").write_text(build.stdout + build.stderr)
