@@ -325,6 +325,17 @@ SCENARIOS += [
              full_line=True),
 ]
 
+# The ingress pipeline holds 5 or 6 link words, so pulls in the 6th to 8th word of a frame leave
+# its SOF in the link FIFO with no payload, or with a first DATA word, behind it. A frame without
+# payload is closed with the zero fill of a stored abort.
+SCENARIOS += [
+    Scenario("pull_first_data_word", "DR-5: clock pulled while the first DATA word of a frame is in the "
+             "ingress pipeline, the frame goes out as its header, the zero fill and the abort within 1 us",
+             ["--length 600 --count 10 --gap 300 --seed 106", "--mix --count 10 --seed 107"],
+             {**CLOCKS, **AFTER_EVENT, "pull0": "2:5:3:3000:2", "pull1": "4:6:3:3000:2", "pull2": "6:7:3:3000:2"},
+             abort_time=True, limit_us=1200, controls=("zero_fill",)),
+]
+
 LONG_SCENARIOS = [
     Scenario("long_backlog", "DR-1: full-length backlog of shortest, unescaped jumbo and all-escape frames",
              ["--jumbo --all-escape --count 12 --seed 50", "--shortest-b2b --count 20000 --seed 51",
@@ -1494,6 +1505,16 @@ def check_tx_resume(result, expected):
     return errors, notes
 
 
+def check_zero_fill(expected):
+    """At least one frame went out as its 4 header octets, 4 octets of zero fill and the abort."""
+    filled = [item.ordinal for item in expected if item.outcome == "abort" and item.received is not None
+              and item.received.escaped.endswith(b"\x7d") and unescaped_length(item.received.escaped[:-1]) == 8
+              and item.received.escaped[-5:-1] == bytes(4) and item.escaped.startswith(item.received.escaped[:4])]
+    if not filled:
+        return ["no frame went out as its header and the zero fill of a stored abort"], []
+    return [], [f"frames {filled} sent as header and zero fill"]
+
+
 def control_checks(scenario, folder, traffic, result, log, expected, raw, times, changes):
     errors, notes = [], []
     lengths = {index: len(frame["payload"]) for index, frame in enumerate(parse_link(traffic.with_suffix(".link")))}
@@ -1505,6 +1526,7 @@ def control_checks(scenario, folder, traffic, result, log, expected, raw, times,
         "counters": lambda: check_counters(scenario, folder, result, log, expected, raw, times),
         "scramble": lambda: (check_scramble(changes, times) if changes else ["no change of SCRAMBLE in the run"], []),
         "tx_resume": lambda: check_tx_resume(result, expected),
+        "zero_fill": lambda: check_zero_fill(expected),
     }
     for name in scenario.controls:
         found, said = checks[name]()
@@ -2048,6 +2070,20 @@ def test_tx_reset_reach_check():
     assert not window_errors(frames(["abort", "dropped", "whole"], 949))
     assert window_errors(frames(["abort", "dropped", "whole"], 300))
     assert window_errors(frames(["abort", "dropped", "dropped", "whole"], 1500))
+
+
+def test_zero_fill_check():
+    """The check finds a frame sent as header, zero fill and abort, and nothing in a true prefix."""
+    def aborted(content):
+        item = Expected(0, "ok", b"\xff\x03\x80\x21" + bytes(range(1, 40)), sof_ps=0, eof_ps=1_000_000)
+        item.outcome = "abort"
+        item.received = LineFrame("abort", content, 0, len(content), 0, 0)
+        return [item]
+
+    assert not check_zero_fill(aborted(b"\xff\x03\x80\x21" + bytes(4) + b"\x7d"))[0]
+    assert check_zero_fill(aborted(b"\xff\x03\x80\x21\x01\x02\x03\x04\x7d"))[0]
+    assert check_zero_fill(aborted(b"\xff\x03\x80\x21\x7d"))[0]
+    assert check_zero_fill(aborted(b"\xff\x03\x00\x21" + bytes(4) + b"\x7d"))[0]
 
 
 def test_limit_checks_catch_planted_faults(tmp_path):
