@@ -64,7 +64,7 @@ coverage:
 
 # short top-level scenario on the synthesized netlist
 netlist:
-	$(PYTHON) -m pytest -q -p no:cacheprovider -rxX tests/test_netlist.py
+	POS_NETLIST=1 $(PYTHON) -m pytest -q -p no:cacheprovider -rsxX tests/test_netlist.py
 
 # every planted fault, those that CI runs included
 MUTANT_JOBS ?= 2

@@ -371,6 +371,9 @@ module tb_top;
   integer reg_resets = 0;
   real rx_reset_rise = 0.0;
 
+  // The synthesized netlist keeps none of these internal names, so a netlist run (NETLIST defined)
+  // leaves the ports-in-reset check out.
+`ifndef NETLIST
   always @(posedge dut.rst_rx) begin
     rx_resets++;
     rx_reset_rise = $realtime;
@@ -410,12 +413,15 @@ module tb_top;
     if (dut.rst_reg === 1'b1 && (spi_miso !== 1'b0 || dut.regs.addr_valid === 1'b1 ||
                                  dut.regs.write_valid === 1'b1))
       spi_faults++;
+`endif
 
   task automatic check_ports();
+`ifndef NETLIST
     check("ports_closed_in_reset", link_faults + stop_faults + line_faults + spi_faults == 0,
           $sformatf("faults link %0d stop %0d line %0d spi %0d, resets rx %0d core %0d tx %0d reg %0d",
                     link_faults, stop_faults, line_faults, spi_faults, rx_resets, core_resets, tx_resets,
                     reg_resets));
+`endif
   endtask
 
   task automatic poll();
