@@ -8,7 +8,9 @@ models of those primitives are in ``sim/ecp5``. Each keeps the module name,
 port list and parameters of the Yosys black box, so the RTL instantiates the
 primitive once for synthesis and simulation alike. DP16KD leaves out the pin
 multiplexer parameters of its black box (``CLKAMUX``, ``DIA0MUX`` and the rest),
-so an instance that sets one does not elaborate. The models run in Icarus Verilog
+so an instance that sets one does not elaborate. The netlist smoke test removes the
+``CLKAMUX`` and ``CLKBMUX`` settings that synth_ecp5 writes, which select the
+plain clock as the default does, and fails on any other pin multiplexer setting. The models run in Icarus Verilog
 (``-g2012``) and in Verilator 5 (``--binary --timing``), use
 ```timescale 1ps/1ps``, and start every register at zero, as the cells are
 after configuration, so no model output is unknown once its inputs are known.
@@ -189,12 +191,21 @@ Memory primitives
 DP16KD
 ~~~~~~
 
-Only the modes that the egress FIFO uses are modelled: 18-bit data on both
-ports, WRITEMODE "NORMAL", RESETMODE "SYNC", REGMODE "NOREG" or "OUTREG" on
-each port, and empty initial contents. Any other width, write mode, reset mode
-or a non-zero INITVAL stops the simulation at time zero. The address map of the
-18-bit mode is the one of the Yosys mapping of an inferred 18-bit block: the
-memory holds 1,024 words, AD[13:4] is the word address and AD[3:2] is ignored.
+Only the modes that the image uses are modelled: 18-bit data on both ports (the
+egress FIFO), 36-bit data on both ports (the pseudo dual-port mode that
+synth_ecp5 gives the inferred buffer and link FIFO memories), WRITEMODE
+"NORMAL", RESETMODE "SYNC" or "ASYNC", REGMODE "NOREG" or "OUTREG", and empty
+initial contents. Any other width, write mode, reset mode or a non-zero INITVAL
+stops the simulation at time zero. The address map of the 18-bit mode is the one
+of the Yosys mapping of an inferred 18-bit block: the memory holds 1,024 words,
+AD[13:4] is the word address and AD[3:2] is ignored.
+
+In the 36-bit mode the memory holds 512 words. Port A only writes: ADA[13:5] is
+the word address, ADA[3:0] enable the four 9-bit bytes, and DIA carries bits 17
+to 0 and DIB bits 35 to 18. Port B only reads at ADB[13:5], with CEB, OCEB,
+RSTB and REGMODE_B, and DOA gives bits 17 to 0 and DOB bits 35 to 18. WEB is
+ignored, and both REGMODE values must be equal. This is the connection that
+synth_ecp5 of the installed Yosys makes for an inferred 512 by 36 memory.
 
 ==============  ================================================================
 Port            Behaviour on the rising edge of the port's clock
@@ -208,6 +219,8 @@ OCE             With REGMODE "OUTREG", loads the latch into the output
                 register, so DO shows a word one edge after its read.
 RST             Clears the latch and the output register. A write with RST
                 high stops the simulation, because its effect is not modelled.
+                With RESETMODE "ASYNC" the rising edge of RST clears them at
+                once.
 ==============  ================================================================
 
 Both ports may read and write. A read of a word within 1 ns of a write of the
@@ -284,7 +297,9 @@ read through the search available to the project.
 * The Yosys memory mapping of the installed version (its DP16KD map for widths
   up to 18 bits): the word address on AD[13:4] and the byte enables on
   AD[1:0] in the 18-bit mode, and the NORMAL write mode as no change of the
-  writing port's output. The ECP5 memory usage guide was not retrieved, so the
+  writing port's output. The 36-bit mode follows the connections that
+  synth_ecp5 makes for an inferred 512 by 36 memory, read from its netlist, and
+  so shares any error of that mapping. The ECP5 memory usage guide was not retrieved, so the
   collision behaviour of the silicon and its clock-to-clock limits were not
   checked.
 
@@ -303,11 +318,12 @@ together with the installed ``cells_sim.v``. That last test fails because of the
 DP16KD clash and is kept as an expected failure, beside a test that elaborates
 them with a copy of ``cells_sim.v`` less its DP16KD.
 
-Nine faults are planted in copies of ``ebr.v`` (no output register, swapped
+Twelve faults are planted in copies of ``ebr.v`` (no output register, swapped
 9-bit halves, the word address taken from AD[12:3], byte enables ignored, CEB
-ignored, the written word shown on the writing port, RSTB ignored, and no
-collision check after or before a write), and ``tb_ecp5_ebr`` must fail on
-each in Icarus.
+ignored, the written word shown on the writing port, RSTB ignored, no
+collision check after or before a write, and in the 36-bit mode swapped 18-bit
+halves, byte enables ignored and the asynchronous reset ignored), and
+``tb_ecp5_ebr`` must fail on each in Icarus.
 
 ============================  =====================================================
 Check                         What it shows
@@ -368,6 +384,11 @@ ebr_read_before_write,        write of its word gives neither word, 1,500 ps awa
 ebr_read_with_write           right one
 ebr_other_word                A read on the edge of a write of another word is clean
 ebr_no_unknown                No X on any DP16KD output once reads are clear of writes
+ebr_wide_transfer             36-bit words written on port A at addresses that differ
+                              in every bit of AD[13:5] read back on DOA and DOB
+ebr_wide_byte_enables         ADA[3:0] enable the four 9-bit bytes of a 36-bit write
+ebr_wide_reset                RSTB clears DOA and DOB at its edge with RESETMODE
+                              "ASYNC" and at the clock edge with "SYNC"
 ============================  =====================================================
 
 Run the tests with ``python3 -m pytest tests/test_ecp5_models.py``. With

@@ -14,7 +14,7 @@ import test_top as top
 ROOT = Path(__file__).resolve().parents[1]
 NETLIST_JSON = ROOT / "build" / "full" / "camelback_pos_top.json"
 BUILD = ROOT / "build" / "tb_netlist"
-JOBS = os.environ.get("POS_TB_JOBS", "2")
+JOBS = os.environ.get("POS_TB_JOBS", "3")
 # the netlist build takes far longer than CI allows, so the test runs with POS_NETLIST=1 (make netlist)
 NETLIST = os.environ.get("POS_NETLIST") == "1"
 
@@ -69,11 +69,13 @@ def netlist_simulator(request):
     models = sorted((ROOT / "sim" / "ecp5").glob("*.v"))
     libraries = top.library_copies([top.YOSYS_ECP5 / "cells_sim.v"], BUILD)
 
+    # The C++ of the netlist takes about 19 minutes to compile at Verilator's default -Os and about
+    # 6 at -O1, where the short run still takes well under a minute.
     objects = BUILD / "obj"
     binary = objects / "Vtb_top"
     command = ["verilator", "--binary", "--timing", "--timescale", "1ps/1ps", "-j", JOBS, "-Wno-fatal",
                "-DNO_INCLUDES", "-DNETLIST", f"-I{top.YOSYS_ECP5}", "--top-module", "tb_top", "-Mdir", objects,
-               "-o", "Vtb_top", *models, netlist, *[item for library in libraries for item in ("-v", library)],
+               "-o", "Vtb_top", "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1", *models, netlist, *[item for library in libraries for item in ("-v", library)],
                *top.TESTBENCH]
     digest = hashlib.sha256(" ".join(map(str, command)).encode())
     for path in models + [netlist] + libraries + top.TESTBENCH:
