@@ -24,7 +24,8 @@ def runs(tmp_path_factory):
     for tool in ("verilator", "verilator_coverage"):
         assert shutil.which(tool), f"{tool} is not installed"
     folder = tmp_path_factory.mktemp("coverage")
-    shutil.copytree(CASE / "rtl", folder / "rtl")
+    (folder / "rtl").mkdir()
+    shutil.copy(CASE / "rtl" / "counter.sv", folder / "rtl")
     build = run(["verilator", "--binary", "--timing", "--coverage-line", "-Wno-fatal", "--top-module", "tb_counter",
                  "-Mdir", folder / "obj", "-o", "Vtb_counter", folder / "rtl" / "counter.sv", CASE / "tb_counter.sv"])
     assert build.returncode == 0, build.stderr[-3000:]
@@ -105,3 +106,22 @@ def test_function_used_at_run_time_is_counted():
         "endmodule"])
     assert excluded_lines(source) == {}
     assert set(excluded_lines(source.replace("always_comb b = twice(A);", "always_comb b = A;"))) == {2, 3, 4}
+
+
+@pytest.mark.xfail(strict=True, reason="Verilator 5.046 never counts a return inside a branch of a function, "
+                                       "so a buffer pointer wrap written that way shows as missed although it runs")
+def test_early_return_is_counted_when_it_runs(tmp_path):
+    (tmp_path / "rtl").mkdir()
+    shutil.copy(CASE / "rtl" / "pointer.sv", tmp_path / "rtl")
+    build = run(["verilator", "--binary", "--timing", "--coverage-line", "-Wno-fatal", "--top-module", "tb_pointer",
+                 "-Mdir", tmp_path / "obj", "-o", "Vtb_pointer", tmp_path / "rtl" / "pointer.sv",
+                 CASE / "tb_pointer.sv"])
+    assert build.returncode == 0, build.stderr[-3000:]
+    data = tmp_path / "pointer.dat"
+    result = run([tmp_path / "obj" / "Vtb_pointer", f"+verilator+coverage+file+{data}"], cwd=tmp_path)
+    # the testbench stops with an error unless the pointer wrapped
+    assert result.returncode == 0, result.stdout + result.stderr
+    result = run([sys.executable, TOOL, data, "--rtl", tmp_path / "rtl", "--out", tmp_path / "report", "--min", "0"])
+    assert result.returncode == 0, result.stdout + result.stderr
+    wrap = (CASE / "rtl" / "pointer.sv").read_text().splitlines().index("      return {~value[4], 4'd0};") + 1
+    assert f"missed rtl/pointer.sv: {wrap}" not in result.stdout, result.stdout
