@@ -233,6 +233,14 @@ pass shows as an unexpected pass.
      - DR-5, DR-6, 1 µs abort
      - passing: the SOF pull drops its frame, and the DATA, CHECK and EOF pulls put their aborts
        on the line 664, 748 and 870 ns after the last rx edge
+   * - pull_first_data_word
+     - ten 600-octet frames with 300 IDLE words between them, then 10 mixed frames, and pulls of
+       3 µs with 2 runt pulses in words 5, 6 and 7 of three frames, which the ingress pipeline
+       holds with the frame's SOF or the SOF and its first DATA word; at least one frame must go out
+       as its header, 4 octets of zero fill and the abort; abort time
+     - DR-5, Abort on loss
+     - passing on commit 08b4af2: the word 5 pull drops its frame, the word 6 pull sends header and
+       zero fill, and the aborts are on the line 552 and 649 ns after the last rx edge
    * - late_rx_clock
      - forwarded clock starting 30 µs after power-on
      - DR-6
@@ -727,6 +735,57 @@ on a model line switched at a word boundary it finds the switch, and it fails on
 into a word and on one 1.5 µs after its write.
 
 
+Line coverage
+=============
+
+``make coverage`` (outside CI) builds the testbench with Verilator line coverage, runs every CI
+scenario of ``test_scenario`` and merges their ``coverage.dat`` files with
+``tools/coverage_report.py``, which reports each file of ``rtl/`` and the total, and fails under
+90 %. A line counts when it carries a coverage point. Two kinds are left out, found in the source
+by the tool: the bodies of functions that are called only to compute a localparam, which run at
+elaboration and never in simulation, and the simulation-only checks inside ```ifndef SYNTHESIS``.
+Units that hold only instances and continuous assignments have no coverage points.
+
+On commit b688199 (RTL of 3e7c326, 64 scenarios) the total was 98.6 % (2,575 of 2,611 lines),
+and 96.3 % with every line counted (coverage record).
+
+==================  ==============  ======  ==========================
+Unit                Covered         Share   Lines left out
+==================  ==============  ======  ==========================
+pos_writer          291 of 303      96.0 %  14, elaboration functions
+pos_scheduler       866 of 877      98.7 %  5, simulation-only check
+pos_rx_decoder      117 of 124      94.4 %  7, elaboration function
+pos_rx_lane         169 of 173      97.7 %
+pos_rx_monitor      63 of 65        96.9 %
+pos_crc_slots       89 of 89        100 %   43, elaboration functions
+pos_classify        223 of 223      100 %   2, simulation-only check
+pos_expand          77 of 77        100 %   2, simulation-only check
+pos_packer          68 of 68        100 %   2, simulation-only check
+16 other units      612 of 612      100 %
+**total**           2,575 of 2,611  98.6 %  75
+==================  ==============  ======  ==========================
+
+``pos_clocks``, ``pos_pkg``, ``pos_rx_path``, ``pos_stuffer`` and ``pos_tx_path`` have no coverage
+points. Seven of the 36 missed lines are returns inside a branch of a function, among them the
+wraps of the buffer pointers, which Verilator never counts even when they run
+(``test_early_return_is_counted_when_it_runs``, an expected failure). The coverage record lists
+every missed line. The first coverage run found that no scenario sent a frame out as its header
+and the zero fill of a stored abort, which ``pull_first_data_word`` now does.
+
+
+Netlist smoke test
+==================
+
+``make netlist`` (outside CI) writes the JSON of ``make synth`` out as Verilog and builds the
+testbench around it in Verilator, with ``-DNETLIST``, the models of ``sim/ecp5`` and a copy of
+the installed ``cells_sim.v`` less its DP16KD black box, as the four-state run does. It runs the
+``mixed`` scenario with the checks of every RTL scenario, and the same line must fail against the
+model's frames with one octet of frame 5 changed. Under ``NETLIST`` the testbench leaves out the
+ports-in-reset check, because the flattened netlist keeps none of the internal nets it reads.
+State on commit b688199: passing, 24 of 24 frames whole, in 6 min 33 s with the netlist already
+synthesized (coverage record).
+
+
 Not covered
 ===========
 
@@ -745,7 +804,8 @@ while its inputs are unchanged) and runs the selected scenarios three at a time
 (``POS_TB_PARALLEL``). Each scenario leaves its traffic, logs, ``line.words``, ``line.times`` and
 ``summary.txt`` in ``build/tb_top/<scenario>``. ``POS_TB_PLUSARGS`` adds plusargs ahead of the
 scenario's own, ``POS_TB_JOBS`` sets the build jobs (4) and ``POS_TB_DUT`` replaces the design by
-the listed files.
+the listed files. ``POS_COVERAGE=1`` builds the testbench with line coverage under
+``build/tb_top_coverage``, where each scenario also writes its ``coverage.dat``.
 
 
 Register block

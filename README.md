@@ -44,6 +44,10 @@ make pnr       # full-size place and route, seeds 1 to 4 in sign-off mode, with 
                # (outside CI; MODE=figures keeps going past a missed clock)
 make depth     # logic depth per clock and unit of the synthesized netlist
 make long      # full-length top-level runs in Verilator (outside CI, about 15 minutes)
+make coverage  # line coverage of rtl/ by the CI top-level scenarios, per unit and in total
+               # (outside CI, about 9 minutes)
+make netlist   # the mixed top-level scenario on the synthesized netlist (outside CI, about
+               # 7 minutes after make synth)
 make mutants   # every planted fault, not only the CI rows (outside CI, about an hour)
 make model     # Murphi model checks (outside CI)
 ```
@@ -135,8 +139,12 @@ Open: the items below, and the release checks of line coverage and the netlist s
 - **The 512-octet fill limit** of the packer rests on estimated return and refund delays. A sweep of
   the limit in simulation put the boundary between 320 and 384 octets, and the Murphi credit model
   does not cover the fill rule's effect on underruns.
-- **Release checks not made:** 90 % line coverage of the RTL by the testbench and the smoke test of
-  the synthesized netlist.
+- **Coverage and netlist checks outside CI.** `make coverage` gives 98.6 % of the counted RTL lines
+  (96.3 % with every line counted) and `make netlist` passes the mixed scenario on the synthesized
+  netlist, both on commit b688199 (runs/coverage.rst), but neither runs in CI. Verilator never
+  counts a return inside a branch of a function, so the buffer pointer wraps show as missed. The
+  netlist run is zero-delay, before place and route, without the ports-in-reset check, and its
+  DP16KD 36-bit mode is modelled from the Yosys mapping, not from the vendor's memory guide.
 - **De-stuffer with scrambling off** takes a payload word equal to a training word for training.
 - **Rx training** takes about 130 µs, and one lane without an eye restarts all 16
   (specification, Ingress lanes and training).
