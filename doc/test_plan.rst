@@ -239,8 +239,8 @@ pass shows as an unexpected pass.
        holds with the frame's SOF or the SOF and its first DATA word; at least one frame must go out
        as its header, 4 octets of zero fill and the abort; abort time
      - DR-5, Abort on loss
-     - passing on commit 08b4af2: the word 5 pull drops its frame, the word 6 pull sends header and
-       zero fill, and the aborts are on the line 552 and 649 ns after the last rx edge
+     - passing on commit dcceb6c: the word 5 pull drops its frame, the word 6 pull sends header and
+       zero fill, and the aborts are on the line 545 and 615 ns after the last rx edge
    * - late_rx_clock
      - forwarded clock starting 30 µs after power-on
      - DR-6

@@ -177,3 +177,9 @@ What was not checked
 * Line coverage says nothing of expression, toggle or state coverage, and nothing of the units
   without coverage points beyond what their instances show.
 * The full-length runs (``make long``) were not part of the coverage run.
+* The coverage build gives other abort times than the CI build in the three scenarios with runt
+  pulses on a pulled clock (``pulled_clock`` 837 against 788 ns, ``dr5_pulls`` 667, 645 and 807
+  against 664, 748 and 870 ns, ``pull_first_data_word`` 552 and 649 against 545 and 615 ns, on
+  commits b688199 and dcceb6c). The other 61 scenarios give the same summaries. The outcome of a
+  pull therefore depends on the order in which Verilator evaluates events at one time step, which
+  was not traced. Every abort time stays under 1 µs in both builds.

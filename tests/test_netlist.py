@@ -3,7 +3,6 @@ import hashlib
 import os
 import re
 import shutil
-import subprocess
 import time
 from pathlib import Path
 
@@ -15,7 +14,7 @@ ROOT = Path(__file__).resolve().parents[1]
 NETLIST_JSON = ROOT / "build" / "full" / "camelback_pos_top.json"
 BUILD = ROOT / "build" / "tb_netlist"
 JOBS = os.environ.get("POS_TB_JOBS", "3")
-# the netlist build takes far longer than CI allows, so the test runs with POS_NETLIST=1 (make netlist)
+# the netlist build and run stay outside CI, in make netlist (POS_NETLIST=1)
 NETLIST = os.environ.get("POS_NETLIST") == "1"
 
 posmodel = top.posmodel
