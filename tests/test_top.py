@@ -16,7 +16,10 @@ import pytest
 ROOT = Path(__file__).resolve().parents[1]
 TOOLS = ROOT / "tools"
 CASES = ROOT / "tests" / "cases" / "top"
-BUILD = ROOT / "build" / "tb_top"
+# POS_COVERAGE=1 builds the testbench with line coverage into a folder of its own, and each
+# scenario writes its coverage.dat there
+COVERAGE = os.environ.get("POS_COVERAGE") == "1"
+BUILD = ROOT / "build" / ("tb_top_coverage" if COVERAGE else "tb_top")
 POSMODEL = ROOT / "build" / "model" / "posmodel"
 TOP = ROOT / "rtl" / "camelback_pos_top.sv"
 YOSYS_ECP5 = Path("/usr/local/share/yosys/ecp5")
@@ -75,6 +78,7 @@ def simulator(request):
     binary = objects / "Vtb_top"
     command = ["verilator", "--binary", "--timing", "--timescale", "1ps/1ps", "-j", JOBS, "-Wno-fatal",
                "-DNO_INCLUDES", f"-I{YOSYS_ECP5}", "--top-module", "tb_top", "-Mdir", objects, "-o", "Vtb_top",
+               *(["--coverage-line"] if COVERAGE else []),
                *sources, *[item for library in libraries for item in ("-v", library)], *TESTBENCH]
     digest = hashlib.sha256(" ".join(map(str, command)).encode())
     for path in sources + libraries + TESTBENCH:
@@ -321,6 +325,17 @@ SCENARIOS += [
              ["--length 40 --all-escape --count 300 --seed 104", "--mix --all-escape --count 12 --seed 105"],
              {**CLOCKS, "soft_reset": "tx", "soft_reset_at_ns": 1000, "soft_reset_ns": 40000},
              full_line=True),
+]
+
+# The ingress pipeline holds 5 or 6 link words, so pulls in the 6th to 8th word of a frame leave
+# its SOF in the link FIFO with no payload, or with a first DATA word, behind it. A frame without
+# payload is closed with the zero fill of a stored abort.
+SCENARIOS += [
+    Scenario("pull_first_data_word", "DR-5: clock pulled while the first DATA word of a frame is in the "
+             "ingress pipeline, the frame goes out as its header, the zero fill and the abort within 1 us",
+             ["--length 600 --count 10 --gap 300 --seed 106", "--mix --count 10 --seed 107"],
+             {**CLOCKS, **AFTER_EVENT, "pull0": "2:5:3:3000:2", "pull1": "4:6:3:3000:2", "pull2": "6:7:3:3000:2"},
+             abort_time=True, limit_us=1200, controls=("zero_fill",)),
 ]
 
 LONG_SCENARIOS = [
@@ -1620,6 +1635,16 @@ def check_no_retrain(raw, scramble, sim_log=""):
     return [], notes
 
 
+def check_zero_fill(expected):
+    """At least one frame went out as its 4 header octets, 4 octets of zero fill and the abort."""
+    filled = [item.ordinal for item in expected if item.outcome == "abort" and item.received is not None
+              and item.received.escaped.endswith(b"\x7d") and unescaped_length(item.received.escaped[:-1]) == 8
+              and item.received.escaped[-5:-1] == bytes(4) and item.escaped.startswith(item.received.escaped[:4])]
+    if not filled:
+        return ["no frame went out as its header and the zero fill of a stored abort"], []
+    return [], [f"frames {filled} sent as header and zero fill"]
+
+
 def control_checks(scenario, folder, traffic, result, log, expected, raw, times, changes):
     errors, notes = [], []
     scramble = "no_scramble" not in scenario.plusargs
@@ -1634,6 +1659,7 @@ def control_checks(scenario, folder, traffic, result, log, expected, raw, times,
         "tx_resume": lambda: check_tx_resume(result, expected),
         "cut_abort": lambda: check_cut_abort(log, expected, switched_stream(raw, [], scramble)),
         "no_retrain": lambda: check_no_retrain(raw, scramble, (folder / "sim.log").read_text()),
+        "zero_fill": lambda: check_zero_fill(expected),
     }
     for name in scenario.controls:
         found, said = checks[name]()
@@ -1847,6 +1873,8 @@ def plusarg_list(scenario, folder, traffic):
     args = {"link": traffic.with_suffix(".link"), "source_log": folder / "source.log",
             "words": folder / "line.words", "times": folder / "line.times", "result": folder / "result.txt",
             "scenario": scenario.name, "limit_us": scenario.limit_us, **scenario.plusargs}
+    if COVERAGE:
+        args["verilator+coverage+file+" + str(folder / "coverage.dat")] = None
     # plusargs from the environment come first, so they win
     return os.environ.get("POS_TB_PLUSARGS", "").split() + [f"+{key}" if value is None else f"+{key}={value}"
                                                            for key, value in args.items()]
@@ -1864,6 +1892,8 @@ def simulate(simulator, posmodel, scenario):
         assert sim.returncode == 0, f"simulator exited with {sim.returncode}: {sim.stderr[-2000:]}"
         assert (folder / "result.txt").exists() and (folder / "line.words").exists(), "the simulation wrote no results"
         outcome = analyse(scenario, folder, traffic, scramble="no_scramble" not in scenario.plusargs)
+        if COVERAGE and not (folder / "coverage.dat").exists():
+            outcome.errors.append("the simulation wrote no coverage.dat")
     except subprocess.TimeoutExpired:
         outcome = Outcome([f"simulation ran past {scenario.wall_s} s"], "timed out", [], [])
     except (AssertionError, OSError, ValueError) as error:
@@ -1978,6 +2008,19 @@ def test_overflow_status(request, simulator, posmodel):
 
 # four-state run
 
+def library_copies(libraries, folder):
+    """Copies of the simulation libraries without the DP16KD black box of cells_sim.v. Icarus has
+    no library files that give way to a module defined elsewhere, and the black box clashes with the
+    model in sim/ecp5."""
+    copies = []
+    for library in libraries:
+        text, _ = re.subn(r"\(\*\s*blackbox\s*\*\)\s*module\s+DP16KD\b.*?\bendmodule\b", "",
+                          library.read_text(), flags=re.DOTALL)
+        copies.append(folder / library.name)
+        copies[-1].write_text(text)
+    return copies
+
+
 with warnings.catch_warnings():
     # the marker is not registered in a pytest configuration
     warnings.simplefilter("ignore", pytest.PytestUnknownMarkWarning)
@@ -1996,14 +2039,7 @@ def test_four_state_after_reset():
     shutil.rmtree(folder, ignore_errors=True)
     folder.mkdir(parents=True)
     image = folder / "tb_top.vvp"
-    # Icarus has no library files that give way to a module defined elsewhere, and the DP16KD black
-    # box of cells_sim.v clashes with the model in sim/ecp5, so the libraries go in without it
-    trimmed = []
-    for library in libraries:
-        text, _ = re.subn(r"\(\*\s*blackbox\s*\*\)\s*module\s+DP16KD\b.*?\bendmodule\b", "",
-                          library.read_text(), flags=re.DOTALL)
-        trimmed.append(folder / library.name)
-        trimmed[-1].write_text(text)
+    trimmed = library_copies(libraries, folder)
     build = run(["iverilog", "-g2012", "-DNO_INCLUDES", f"-I{YOSYS_ECP5}", "-s", "tb_top", "-o", image,
                  *sources, *trimmed, *TESTBENCH], timeout=900)
     (folder / "build.log").write_text(build.stdout + build.stderr)
@@ -2202,6 +2238,20 @@ def test_tx_reset_reach_check():
     assert not window_errors(frames(["abort", "dropped", "whole"], 949))
     assert window_errors(frames(["abort", "dropped", "whole"], 300))
     assert window_errors(frames(["abort", "dropped", "dropped", "whole"], 1500))
+
+
+def test_zero_fill_check():
+    """The check finds a frame sent as header, zero fill and abort, and nothing in a true prefix."""
+    def aborted(content):
+        item = Expected(0, "ok", b"\xff\x03\x80\x21" + bytes(range(1, 40)), sof_ps=0, eof_ps=1_000_000)
+        item.outcome = "abort"
+        item.received = LineFrame("abort", content, 0, len(content), 0, 0)
+        return [item]
+
+    assert not check_zero_fill(aborted(b"\xff\x03\x80\x21" + bytes(4) + b"\x7d"))[0]
+    assert check_zero_fill(aborted(b"\xff\x03\x80\x21\x01\x02\x03\x04\x7d"))[0]
+    assert check_zero_fill(aborted(b"\xff\x03\x80\x21\x7d"))[0]
+    assert check_zero_fill(aborted(b"\xff\x03\x00\x21" + bytes(4) + b"\x7d"))[0]
 
 
 def test_limit_checks_catch_planted_faults(tmp_path):
