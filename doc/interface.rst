@@ -249,7 +249,7 @@ or the data of a clear, so it has taken effect long before the next transaction 
      - ``test_section[domain_reset]``
    * - counter's domain enters reset between the snapshot and the end of the dummy octet
      - Reads 0, because the reset clears the snapshot.
-     - *to be written*: ``test_section[reset_in_read]``
+     - ``test_section[reset_in_read]``
    * - tx PLL loss of lock within one ``reg_clk`` cycle of the end of the dummy octet of a read of
        ``UNDERRUNS`` or ``TX_TRAININGS``
      - The tx reset clears the snapshot asynchronously while the register domain loads it, so the
@@ -264,7 +264,7 @@ or the data of a clear, so it has taken effect long before the next transaction 
      - ``test_section[clear_then_domain_reset]``
    * - counter request in the first cycle after its domain's reset ends
      - Taken normally. A request that arrives earlier is dropped.
-     - *to be written*: ``test_section[first_after_domain_reset]``
+     - ``test_section[first_after_domain_reset]``
    * - register domain reset after counter requests or retrain requests
      - No counter changes and no request is repeated. The core and tx domains keep their counters.
      - ``test_section[reg_reset_alone]``
@@ -277,7 +277,7 @@ or the data of a clear, so it has taken effect long before the next transaction 
    * - ``STATUS`` read while its bits change
      - Each bit is the level of one ``reg_clk`` cycle, synchronized alone, so two bits can come from
        different cycles.
-     - *to be written*: ``test_section[status_moving]``
+     - ``test_section[status_moving]``
    * - ``LEAD`` write while a frame waits for its lead or is being sent
      - A frame keeps the lead that was in force when the scheduler read its prefix. The new value
        applies to frames read after it arrives, within 1 µs. A value below 36 is stored as 36.

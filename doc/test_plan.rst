@@ -867,6 +867,24 @@ block, with no traffic, and reads their settings registers through the hierarchy
        requests, core and tx running; the request toggles and the clear index must not move
      - passing since commit 601fc8f; before it ``FRAMES_STORED`` was cleared. Not reachable in the
        top level, where every source of ``reg_rst`` also resets the core
+   * - reset_in_read
+     - a core or tx reset, standing for a PLL losing lock, starts 200 to 950 ns after the end of
+       the command octet of a read of a counter or ``FILL``, once the bank has taken the snapshot,
+       and lasts 100 ns or 3 µs; the read must return 0, and the next one a value of one cycle
+     - passing
+   * - first_after_domain_reset
+     - a core or tx reset held while a read or a clear is written, and released as the request
+       toggle moves, so that the request reaches the bank in the first cycle out of reset, or one
+       cycle earlier; the counter is preloaded in the half cycle before the first edge. In the
+       first cycle the read returns the preload (``FILL`` the gauge of that cycle) and the clear
+       zeroes the counter; a cycle earlier the read returns 0 and the counter keeps the preload
+     - passing
+   * - status_moving
+     - 60 reads of ``STATUS`` while one or two of its bits move every 0.2 to 2.2 µs, away from
+       the ``reg_clk`` edges; each bit read must be a level that the bit had at a ``reg_clk`` edge
+       from the end of the command octet to 100 ns after the end of the dummy octet, the upper
+       bits 0, and a quarter of the reads must have a bit move in that window
+     - passing
    * - settings (``tb_regs_settings``)
      - ``LEAD``, thresholds and ``STOP_FORCE`` written while the core alone is held in reset
        (``LEAD`` 10 must arrive as 36), ``SCRAMBLE`` while tx alone is held, and both at once;
@@ -881,26 +899,32 @@ The settings testbench runs in Icarus Verilog only.
 
 Planted faults, each in a copy of one RTL file, must make their section fail:
 
-================================  =======================  ==================================================
-Fault                             Section                  Change
-================================  =======================  ==================================================
-lead_floor_missing                access                   ``LEAD`` stored without the floor of 36
-reserved_bits_kept                access                   ``SOFT_RESET`` reads back the written upper bits
-unlisted_address_clears           access                   any address from 0x10 up clears a counter
-pins_reset_to_idle                begun_in_reset           the pin synchronizer reset to the idle levels
-write_at_39th_edge                cut                      a write takes effect at the 39th edge
-miso_held_after_cut               cut                      ``spi_miso`` not driven low at ``spi_cs_n`` high
-clear_loses_cycle                 clear                    a clear drops the events of its cycle
-saturating_counter                wrap                     counters stop at 0xFFFFFFFF
-upper_half_not_frozen             snapshot                 the upper 16 bits follow the counter after the
-                                                           snapshot
-snapshot_kept_in_reset            domain_reset             the snapshot is not cleared by the domain reset
-bank_toggles_reset                clear_then_domain_reset  the bank's toggle synchronizer is reset with the
-                                                           bank
-request_toggles_reset             reg_reset_alone          the request toggles and the clear index are reset
-                                                           with the register domain
-settings_sent_on_change           settings                 the settings are sent only when they change
-================================  =======================  ==================================================
+================================  ========================  ==================================================
+Fault                             Section                   Change
+================================  ========================  ==================================================
+lead_floor_missing                access                    ``LEAD`` stored without the floor of 36
+reserved_bits_kept                access                    ``SOFT_RESET`` reads back the written upper bits
+unlisted_address_clears           access                    any address from 0x10 up clears a counter
+pins_reset_to_idle                begun_in_reset            the pin synchronizer reset to the idle levels
+write_at_39th_edge                cut                       a write takes effect at the 39th edge
+miso_held_after_cut               cut                       ``spi_miso`` not driven low at ``spi_cs_n`` high
+clear_loses_cycle                 clear                     a clear drops the events of its cycle
+saturating_counter                wrap                      counters stop at 0xFFFFFFFF
+upper_half_not_frozen             snapshot                  the upper 16 bits follow the counter after the
+                                                            snapshot
+snapshot_kept_in_reset            domain_reset              the snapshot is not cleared by the domain reset
+bank_toggles_reset                clear_then_domain_reset   the bank's toggle synchronizer is reset with the
+                                                            bank
+request_toggles_reset             reg_reset_alone           the request toggles and the clear index are reset
+                                                            with the register domain
+fill_snapshot_kept_in_reset       reset_in_read             the ``FILL`` snapshot is not cleared by the domain
+                                                            reset
+bank_seen_reset                   first_after_domain_reset  the bank's copies of the request toggles are reset
+                                                            to 0 with the bank
+status_sent_live                  status_moving             each data bit of a read is taken from the live
+                                                            read data as it is shifted out
+settings_sent_on_change           settings                  the settings are sent only when they change
+================================  ========================  ==================================================
 
 The counters have no preload, so the wrap and the carry sweeps write the counter register of the
 bank through the hierarchy at a falling clock edge, with the increments held at zero where the

@@ -21,7 +21,7 @@ TB_WAIVERS = ["-Wno-SYMRSVDWORD", "-Wno-ZERODLY", "-Wno-WIDTH", "-Wno-INITIALDLY
 
 SECTIONS = ["reset_values", "access", "cut", "back_to_back", "snapshot", "wrap", "clear", "domain_reset",
             "first_after_reset", "board_reset_mid", "begun_in_reset", "clear_then_domain_reset",
-            "reg_reset_alone"]
+            "reg_reset_alone", "reset_in_read", "first_after_domain_reset", "status_moving"]
 
 # sections that fail on the present design, with the cause
 MISSES = {}
@@ -80,6 +80,19 @@ FAULTS = {
         "domain_reset", "pos_counter_bank.sv",
         "      snapshot       <= '0;\n",
         ""),
+    "fill_snapshot_kept_in_reset": (
+        "reset_in_read", "pos_counter_bank.sv",
+        "      gauge_snapshot <= '0;\n",
+        ""),
+    "bank_seen_reset": (
+        "first_after_domain_reset", "pos_counter_bank.sv",
+        "  always_ff @(posedge clk) begin\n    snapshot_seen <= snapshot_sync;\n    clear_seen    <= clear_sync;\n  end",
+        "  always_ff @(posedge clk or posedge rst) begin\n    if (rst) {snapshot_seen, clear_seen} <= '0;\n"
+        "    else begin\n      snapshot_seen <= snapshot_sync;\n      clear_seen    <= clear_sync;\n    end\n  end"),
+    "status_sent_live": (
+        "status_moving", "pos_spi_target.sv",
+        "            miso_q  <= shift_out[31];",
+        "            miso_q  <= read_data[6'd46 - count];"),
     "settings_sent_on_change": (
         "settings", "pos_regs.sv",
         "      if (resend == 4'd15) begin",

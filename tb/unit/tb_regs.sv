@@ -30,14 +30,20 @@ module tb_regs;
   always #3333 clk_tx = !clk_tx;
 
   // resets as the top level makes them, except that the tx soft reset skips the gearing sequence
+  // hold_core and hold_tx stand for the other sources of a domain reset, such as a PLL losing lock,
+  // which can start and end inside a transaction
   logic       board_reset = 1'b1;
   logic       reg_reset_alone = 1'b0;
+  logic       hold_core = 1'b0;
+  logic       hold_tx = 1'b0;
   logic       rst_reg, rst_core, rst_tx;
   logic [2:0] soft_reset;
 
   pos_reset_sync reg_reset (.clk(clk_reg), .rst_in(board_reset || reg_reset_alone), .rst_out(rst_reg));
-  pos_reset_sync core_reset (.clk(clk_core), .rst_in(board_reset || soft_reset[1] === 1'b1), .rst_out(rst_core));
-  pos_reset_sync tx_reset (.clk(clk_tx), .rst_in(board_reset || soft_reset[2] === 1'b1), .rst_out(rst_tx));
+  pos_reset_sync core_reset (.clk(clk_core), .rst_in(board_reset || soft_reset[1] === 1'b1 || hold_core),
+                             .rst_out(rst_core));
+  pos_reset_sync tx_reset (.clk(clk_tx), .rst_in(board_reset || soft_reset[2] === 1'b1 || hold_tx),
+                           .rst_out(rst_tx));
 
   // units under test
   logic        spi_sck, spi_cs_n, spi_mosi, spi_miso;
@@ -117,6 +123,8 @@ module tb_regs;
   bit          clear_due [COUNTERS];
   longint      clear_written [COUNTERS];
   bit          deposit_due [COUNTERS];
+  // a preload may land in the half cycle before the first edge out of reset
+  bit          deposit_at_release = 1'b0;
   logic [31:0] deposit_value [COUNTERS];
   int          clears_seen = 0;
   longint      clear_latency_min = 0;
@@ -192,7 +200,7 @@ module tb_regs;
       value = core_bank.counter[i];
       if (in_reset || clear_due[i] || value != previous[i] + 32'(counted[i])) follow(i, value, in_reset);
       else previous[i] = value;
-      if (deposit_due[i] && !in_reset) begin
+      if (deposit_due[i] && (!in_reset || (deposit_at_release && !rst_core))) begin
         core_bank.counter[i] = deposit_value[i];
         previous[i] = deposit_value[i];
         deposit_due[i] = 1'b0;
@@ -223,7 +231,7 @@ module tb_regs;
       if (in_reset || clear_due[CORE_COUNTERS + i] || value != previous[CORE_COUNTERS + i] + 32'(counted[CORE_COUNTERS + i]))
         follow(CORE_COUNTERS + i, value, in_reset);
       else previous[CORE_COUNTERS + i] = value;
-      if (deposit_due[CORE_COUNTERS + i] && !in_reset) begin
+      if (deposit_due[CORE_COUNTERS + i] && (!in_reset || (deposit_at_release && !rst_tx))) begin
         tx_bank.counter[i] = deposit_value[CORE_COUNTERS + i];
         previous[CORE_COUNTERS + i] = deposit_value[CORE_COUNTERS + i];
         deposit_due[CORE_COUNTERS + i] = 1'b0;
@@ -955,6 +963,211 @@ module tb_regs;
     read_check(LEAD);
   endtask
 
+  // a reset of a counter's domain that starts after the snapshot and before the end of the dummy
+  // octet, short or held across the load
+  int     hit_delay;
+  longint hit_length;
+  bit     hit_tx;
+  bit     hit_armed = 1'b0;
+  bit     hit_after_snapshot;
+
+  initial forever begin
+    wait (hit_armed && host.active && host.rise_count == 8);
+    hit_armed = 1'b0;
+    #(hit_delay);
+    hit_after_snapshot = hit_tx ? tx_bank.snapshot_seen === snapshot_toggle :
+                                  core_bank.snapshot_seen === snapshot_toggle;
+    if (hit_tx) hold_tx = 1'b1;
+    else        hold_core = 1'b1;
+    #(hit_length);
+    hold_tx = 1'b0;
+    hold_core = 1'b0;
+  end
+
+  task automatic test_reset_in_read();
+    int delays [6] = '{200000, 350000, 500000, 650000, 800000, 950000};
+    logic [31:0] value;
+    logic [6:0]  address;
+    string       domain;
+    int index;
+    set_modes(2);
+    gauge_moving = 1'b1;
+    settle();
+    for (int k = 0; k < 12; k += short_run ? 3 : 1) begin
+      hit_tx = k % 2;
+      domain = "core";
+      if (hit_tx) domain = "tx";
+      hit_delay = delays[k / 2];
+      hit_length = (k % 4 < 2) ? 100000 : 3000000;
+      index = hit_tx ? CORE_COUNTERS + (k / 2) % 2 : (k % 3 == 0) ? GAUGE : k % CORE_COUNTERS;
+      address = (index == GAUGE) ? FILL : FIRST_COUNTER + 7'(index);
+      hit_armed = 1'b1;
+      read_value(address, value);
+      checks++;
+      if (!hit_after_snapshot)
+        fail($sformatf("read 0x%02h: the %s reset came before the snapshot", address, domain));
+      if (value !== 32'd0)
+        fail($sformatf("read 0x%02h gave 0x%08h with its %s domain reset %0d ns after the command octet", address,
+                       value, domain, hit_delay / 1000));
+      wait (!hold_core && !hold_tx && !rst_core && !rst_tx);
+      #(500000);
+      read_check(address);
+    end
+  endtask
+
+  // a request whose toggle reaches its domain in the first cycle out of reset, or one cycle earlier
+  bit          edge_seen;
+  bit          edge_snapshot, edge_clear;
+  logic [31:0] edge_gauge;
+
+  task automatic first_active_edge(input bit tx);
+    if (tx) begin
+      wait (rst_tx === 1'b0);
+      @(posedge clk_tx);
+      edge_snapshot = tx_bank.snapshot_sync != tx_bank.snapshot_seen;
+      edge_clear = tx_bank.clear_sync != tx_bank.clear_seen;
+    end else begin
+      wait (rst_core === 1'b0);
+      @(posedge clk_core);
+      edge_snapshot = core_bank.snapshot_sync != core_bank.snapshot_seen;
+      edge_clear = core_bank.clear_sync != core_bank.clear_seen;
+      edge_gauge = gauge;
+    end
+    edge_seen = 1'b1;
+  endtask
+
+  task automatic request_at_release(input bit tx, input bit clear, input bit late, input int index,
+                                    input logic [31:0] preload);
+    logic [31:0] value, expected;
+    logic [6:0]  address;
+    string       what, kind, moment, domain;
+    address = (index == GAUGE) ? FILL : FIRST_COUNTER + 7'(index);
+    kind = "read";
+    if (clear) kind = "clear";
+    moment = "in the first cycle after";
+    if (late) moment = "one cycle before";
+    domain = "core";
+    if (tx) domain = "tx";
+    what = $sformatf("%s of 0x%02h %s the %s reset ends", kind, address, moment, domain);
+    if (tx) hold_tx = 1'b1;
+    else    hold_core = 1'b1;
+    #(300000);
+    if (index != GAUGE) begin
+      deposit_value[index] = preload;
+      deposit_due[index] = 1'b1;
+    end
+    deposit_at_release = 1'b1;
+    edge_seen = 1'b0;
+    value = '0;
+    fork
+      if (clear) write(address, 32'd0);
+      else       read_value(address, value);
+      begin
+        if (clear) @(clear_toggle);
+        else       @(snapshot_toggle);
+        // one period of the domain's clock moves the release behind the toggle by one cycle
+        if (late) #(tx ? 6666 : 11110);
+        hold_tx = 1'b0;
+        hold_core = 1'b0;
+      end
+      begin
+        first_active_edge(tx);
+        if (clear && !late) begin
+          clear_due[index] = 1'b1;
+          clear_written[index] = $time;
+        end
+      end
+    join
+    deposit_at_release = 1'b0;
+    if (late) check(edge_seen && !(clear ? edge_clear : edge_snapshot), {what, ": request still pending at the first edge out of reset"});
+    else      check(edge_seen && (clear ? edge_clear : edge_snapshot), {what, ": request not pending at the first edge out of reset"});
+
+    if (clear) begin
+      #(500000);
+      read_value(address, value);
+      expected = late ? preload : 32'd0;
+    end else if (index == GAUGE)
+      expected = late ? 32'd0 : edge_gauge;
+    else
+      expected = late ? 32'd0 : preload;
+    check(value === expected, $sformatf("%s: read 0x%08h, expected 0x%08h", what, value, expected));
+    #(500000);
+  endtask
+
+  task automatic test_first_after_domain_reset();
+    int index;
+    set_modes(0);
+    gauge_moving = 1'b1;
+    settle();
+    for (int tx = 0; tx < 2; tx++)
+      for (int clear = 0; clear < 2; clear++)
+        for (int late = 0; late < 2; late++)
+          for (int k = 0; k < 2; k++) begin
+            if (tx) index = CORE_COUNTERS + k;
+            else if (clear) index = 3 * k + 1;
+            else index = k ? GAUGE : 6;
+            request_at_release(tx, clear, late, index, 32'h10000000 + random32() % 32'h10000000);
+          end
+  endtask
+
+  // status levels at each reg_clk edge, for the reads of status_moving
+  localparam int STATUS_DEPTH = 1024;
+  longint     status_time [STATUS_DEPTH];
+  logic [6:0] status_level [STATUS_DEPTH];
+  int         status_next = 0;
+  bit         status_moving = 1'b0;
+
+  always @(posedge clk_reg) begin
+    status_time[status_next % STATUS_DEPTH] = $time;
+    status_level[status_next % STATUS_DEPTH] = status;
+    status_next++;
+  end
+
+  // one or two bits move at a time, never at a reg_clk edge
+  initial forever begin
+    wait (status_moving);
+    repeat (10 + random(100)) @(posedge clk_reg);
+    #(1000 + random(18000));
+    if (status_moving) status = status ^ (7'd1 << random(7)) ^ (random(2) ? 7'd1 << random(7) : 7'd0);
+  end
+
+  // each bit read must be a level that bit had at a reg_clk edge from the end of the command octet
+  // up to the latest load of the read data, 100 ns after the end of the dummy octet
+  task automatic test_status_moving();
+    logic [31:0] value;
+    logic [6:0]  low_seen, high_seen;
+    longint      from, to;
+    int          reads, moving, slot;
+    set_modes(2);
+    gauge_moving = 1'b1;
+    status_moving = 1'b1;
+    reads = short_run ? 16 : 60;
+    moving = 0;
+    for (int n = 0; n < reads; n++) begin
+      host.read(STATUS, value);
+      checks++;
+      from = host.rise_time[8];
+      to = host.rise_time[16] + 100000;
+      low_seen = '0;
+      high_seen = '0;
+      for (int k = status_next - 1; k >= 0 && k >= status_next - STATUS_DEPTH; k--) begin
+        slot = k % STATUS_DEPTH;
+        if (status_time[slot] < from) break;
+        if (status_time[slot] <= to) begin
+          low_seen = low_seen | ~status_level[slot];
+          high_seen = high_seen | status_level[slot];
+        end
+      end
+      if (|(low_seen & high_seen)) moving++;
+      if (value[31:7] !== '0 || $isunknown(value) || |(value[6:0] & ~high_seen) || |(~value[6:0] & ~low_seen))
+        fail($sformatf("STATUS read 0x%08h, levels in the window: high %b, low %b", value, high_seen, low_seen));
+    end
+    status_moving = 1'b0;
+    status = 7'h00;
+    check(4 * moving >= reads, $sformatf("only %0d of %0d STATUS reads had a bit move in the window", moving, reads));
+    $display("%0d of %0d STATUS reads had a bit move in the window", moving, reads);
+  endtask
+
   // spi_cs_n falls in the first reg_clk cycle after the reset ends
   task automatic test_first_after_reset();
     set_modes(2);
@@ -1003,6 +1216,9 @@ module tb_regs;
     if (test == "begun_in_reset" || test == "all")         test_begun_in_reset();
     if (test == "clear_then_domain_reset" || test == "all") test_clear_then_domain_reset();
     if (test == "reg_reset_alone" || test == "all")        test_reg_reset_alone();
+    if (test == "reset_in_read" || test == "all")          test_reset_in_read();
+    if (test == "first_after_domain_reset" || test == "all") test_first_after_domain_reset();
+    if (test == "status_moving" || test == "all")          test_status_moving();
 
     #(1000000);
     errors += host.errors;
