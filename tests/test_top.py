@@ -322,6 +322,56 @@ SCENARIOS += [
              full_line=True),
 ]
 
+# Requests that meet on one register or resource (interface manual, Behaviour where requests meet).
+# Writes are timed from the start of traffic and take effect 5 us later, at their 40th edge.
+SCENARIOS += [
+    Scenario("lead_during_frame", "LEAD written while a frame waits for its lead (20, stored as 36) and while "
+             "one is being sent (240): each frame keeps the lead of its prefix read",
+             ["--length 100 --escape-share 0 --protocol 0021 --count 1 --gap 600 --seed 110",
+              "--length 4000 --escape-share 0 --protocol 0021 --count 3 --gap 600 --seed 111"],
+             {**CLOCKS, "lead": 200, "write0": "5500:04:00000014", "write1": "18500:04:000000f0"},
+             controls=("lead_changes",)),
+    Scenario("stop_force_over_fill", "STOP_FORCE cleared while the fill holds stop, then while an RX_RETRAIN "
+             "holds it: stop stays until the fill is below RELEASE_LEVEL and until the link has trained",
+             ["--length 9216 --all-escape --protocol 0021 --count 3 --seed 120", "--mix --count 40 --gap 60 --seed 121"],
+             {**CLOCKS, **AFTER_EVENT, "stop_level": 512, "release_level": 128, "write0": "11000:02:00000003",
+              "write1": "17000:02:00000001", "write2": "60000:02:00000003", "write3": "66000:02:00000007",
+              "write4": "72000:02:00000001"},
+             controls=("stop_held",)),
+    Scenario("tx_retrain_in_training", "TX_RETRAIN written again 6 us into the training of the first: at least "
+             "1,024 training words follow it, TX_TRAININGS counts one",
+             ["--mix --count 20 --gap 30 --seed 150"],
+             {**CLOCKS, **ALL_COUNTERS, "write0": "3000:02:00000009", "write1": "9000:02:00000009"},
+             controls=("retrain_in_training", "counters")),
+    Scenario("tx_retrain_in_reset", "TX_RETRAIN written while tx alone is in reset is dropped, one training after "
+             "the release",
+             ["--mix --count 20 --gap 30 --seed 140"],
+             {**CLOCKS, **ALL_COUNTERS, "soft_reset": "tx", "soft_reset_at_ns": 3000,
+              "soft_reset_write": "02:00000009"},
+             controls=("tx_retrain_dropped", "counters")),
+    Scenario("rx_retrain", "RX_RETRAIN inside a jumbo frame: the frame ends with an abort, the link retrains, "
+             "LINK_LOSSES counts one",
+             ["--length 100 --escape-share 0 --protocol 0021 --count 1 --gap 500 --seed 160",
+              "--length 9216 --escape-share 0 --protocol 0021 --count 1 --gap 100 --seed 161",
+              "--mix --count 10 --seed 162"],
+             {**CLOCKS, **AFTER_EVENT, **ALL_COUNTERS, "write0": "6000:02:00000005"},
+             controls=("rx_retrain",)),
+    Scenario("rx_retrain_in_restart", "RX_RETRAIN written while the core alone is in reset and while the rx clock "
+             "is pulled: both dropped, one retraining each",
+             ["--mix --count 40 --gap 100 --seed 130"],
+             {**CLOCKS, **AFTER_EVENT, **ALL_COUNTERS, "soft_reset": "core", "soft_reset_at_ns": 3000,
+              "soft_reset_write": "02:00000005", "pull0": "at200000:12000:2", "write0": "201000:02:00000005",
+              "write1": "207800:02:00000005"},
+             controls=("rx_retrain_dropped",), limit_us=800),
+    Scenario("control_combined", "one CONTROL write sets STOP_FORCE, clears SCRAMBLE and requests TX_RETRAIN, a "
+             "second clears STOP_FORCE, sets SCRAMBLE and requests RX_RETRAIN: each part acts",
+             ["--length 100 --escape-share 0 --protocol 0021 --count 1 --gap 1000 --seed 171",
+              "--mix --count 30 --gap 40 --seed 170"],
+             {**CLOCKS, **ALL_COUNTERS, "allowance_words": 256, "write0": "3000:02:0000000a",
+              "write1": "19000:02:00000005"},
+             controls=("combined", "stop_force", "scramble")),
+]
+
 LONG_SCENARIOS = [
     Scenario("long_backlog", "DR-1: full-length backlog of shortest, unescaped jumbo and all-escape frames",
              ["--jumbo --all-escape --count 12 --seed 50", "--shortest-b2b --count 20000 --seed 51",
@@ -691,6 +741,9 @@ def apply_windows(expected, events, pulls, stops, raws=()):
             windows.append((kind, start, end, lambda item, r=resume: item.sof_ps < r))
         elif kind == "soft_reset_tx":
             windows.append((kind, start, end, lambda item, s=start: item.sof_ps < s + 1_000_000))
+        elif kind == "rx_retrain":
+            windows.append((kind, start, end, lambda item, s=start, r=resume:
+                            (item.eof_ps or item.sof_ps) > s - INGRESS_REACH_PS and item.sof_ps < r))
         elif kind == "tx_retrain":
             # the frame on the line when the training starts is cut, its SOF before the request
             windows.append((kind, start, end, lambda item, s=start: item.sof_ps < s))
@@ -1097,15 +1150,17 @@ def plain_line(raw, stream):
 
 def bad_frames(raw, stream, first, last):
     """Damaged and short frames, and octets outside any frame, in the line between two octet
-    offsets. The first offset must be on a flag, and the octets of its word before that flag
-    are not counted."""
+    offsets, then the aborted frames there. The first offset must be on a flag, and the octets of
+    its word before that flag are not counted. Aborts only rank candidates that are otherwise
+    equal, because flags read with the wrong scrambling ahead of a training run end as one."""
     from destuff import Destuffer
     states = []
     word = first - first % 16
     destuffer = Destuffer(scramble=False, on_frame=lambda frame: states.append(frame.state))
     destuffer.feed(plain_line(raw[word:last], stream[word:last]))
     ahead = stream[word:first]
-    return sum(1 for state in states if state in ("fcs", "short")) + destuffer.hunted - len(ahead) + ahead.count(0x7E)
+    bad = sum(1 for state in states if state in ("fcs", "short")) + destuffer.hunted - len(ahead) + ahead.count(0x7E)
+    return bad, states.count("abort")
 
 
 def find_scramble_switches(raw, times, changes, scramble=True):
@@ -1138,9 +1193,9 @@ def find_scramble_switches(raw, times, changes, scramble=True):
         notes.append(f"scrambling {'on' if on else 'off'} at line word {word}, "
                      f"{(times[word] - change['write']) / 1000:.0f} ns after the write"
                      + (f", {len(chosen)} words fit" if len(chosen) > 1 else ""))
-        if best:
+        if best[0]:
             errors.append(f"SCRAMBLE {'set' if on else 'cleared'}: no line word boundary gives a clean line, "
-                          f"{best} damaged or short frames at best (word {word})")
+                          f"{best[0]} damaged or short frames at best (word {word})")
     return switches, errors, notes
 
 
@@ -1212,6 +1267,8 @@ def check_stop_force(result, log):
         if rise is None:
             errors.append(f"stop_p did not rise while STOP_FORCE was set from {set_ps} to {clear_ps} ps")
             continue
+        if rise - set_ps > SETTING_LIMIT_PS:
+            errors.append(f"stop_p rose {(rise - set_ps) / 1000:.0f} ns after STOP_FORCE was set, not within 1 us")
         fell = [when for when, value in log["stops"] if rise < when <= clear_ps and value != 1]
         if fell:
             errors.append(f"stop_p fell at {fell[0]} ps while STOP_FORCE was set")
@@ -1491,6 +1548,344 @@ def check_tx_resume(result, expected):
     return errors, notes
 
 
+# request meetings
+
+# interface manual: the prefix of a frame is read, and a LEAD write applies, within 1 us
+LEAD_APPLY_PS = 1_000_000
+# frames started on the lead agree on the time from their lead's last word at the pins to the line
+LEAD_TOLERANCE_PS = 60_000
+# a counter or retrain request acts under 150 ns after the edge that ends it
+REQUEST_ACT_PS = 150_000
+# stop falls two core cycles after the link is trained, status[0] a few reg_clk cycles after it
+TRAINED_LAG_PS = 200_000
+
+
+def lead_in_force(scenario, result, time_ps):
+    value = max(int(scenario.plusargs.get("lead", 44)), 36)
+    for write in register_writes(result, 0x04):
+        if write["time"] <= time_ps:
+            value = max(write["value"] & 0x3FF, 36)
+    return value
+
+
+def lead_arrival_ps(lead):
+    """From the first bit of the SOF to the end of the DATA word that completes the lead."""
+    return (1 + lead + (lead - 1) // 32) * WORD_PS
+
+
+def check_lead_changes(scenario, result, expected, lengths):
+    """Each frame started on the lead keeps the lead in force when its prefix was read: the old value
+    for a frame whose SOF reached the pins 1 us or more before the write, the new one for a frame
+    whose SOF came 1 us or more after it. Frames between are not judged."""
+    errors, notes = [], []
+    writes = register_writes(result, 0x04)
+    if not writes:
+        return ["no LEAD write in the run"], notes
+    offsets = []
+    for item in expected:
+        if item.outcome != "whole" or item.received is None:
+            continue
+        before = lead_in_force(scenario, result, item.sof_ps - LEAD_APPLY_PS)
+        after = lead_in_force(scenario, result, item.sof_ps + LEAD_APPLY_PS)
+        if before != after:
+            notes.append(f"frame {item.ordinal} within 1 us of a LEAD write, not judged")
+            continue
+        if 4 + lengths[item.ordinal] <= 16 * before:
+            continue
+        latency = item.received.start_ps - item.sof_ps
+        offsets.append((latency - lead_arrival_ps(before), item, before))
+        notes.append(f"frame {item.ordinal} on the line {latency / 1000:.0f} ns after its SOF, lead {before}")
+    if len({lead for _, _, lead in offsets}) < 2:
+        return errors + [f"frames started on {len(offsets)} leads, fewer than two, the change was not shown"], notes
+    low, high = min(offsets, key=lambda entry: entry[0]), max(offsets, key=lambda entry: entry[0])
+    notes.append(f"line start {low[0] / 1000:.0f} to {high[0] / 1000:.0f} ns after the lead was at the pins")
+    if high[0] - low[0] > LEAD_TOLERANCE_PS:
+        errors.append(f"frame {high[1].ordinal} (lead {high[2]}) started {(high[0] - low[0]) / 1000:.0f} ns later "
+                      f"after its lead than frame {low[1].ordinal} (lead {low[2]}), more than "
+                      f"{LEAD_TOLERANCE_PS / 1000:.0f} ns: a frame did not use the lead of its prefix read")
+    for offset, item, lead in offsets:
+        if not 0 <= offset <= LATENCY_LIMIT_NS * 1000:
+            errors.append(f"frame {item.ordinal} started {offset / 1000:.0f} ns after its lead of {lead} words "
+                          f"was at the pins")
+
+    # the writes must meet a frame waiting for its lead and one being sent
+    waiting = sending = 0
+    for write in writes:
+        for item in expected:
+            if item.received is None:
+                continue
+            if item.sof_ps + LEAD_APPLY_PS <= write["time"] < item.received.start_ps:
+                waiting += 1
+            elif item.received.start_ps <= write["time"] < item.received.end_ps:
+                sending += 1
+    if not waiting:
+        errors.append("no LEAD write while a frame waited for its lead")
+    if not sending:
+        errors.append("no LEAD write while a frame was being sent")
+    return errors, notes
+
+
+def control_writes(result):
+    """CONTROL writes in time order with the STOP_FORCE level before and after each."""
+    writes, forced = [], False
+    for write in register_writes(result, 0x02):
+        now = bool(write["value"] & 2)
+        writes.append({**write, "was": forced, "now": now})
+        forced = now
+    return writes
+
+
+def status_level(pins, time_ps, bit):
+    level = 0
+    for moment, value in pins:
+        if moment > time_ps:
+            break
+        level = value >> bit & 1
+    return level
+
+
+def check_stop_held(scenario, folder, result, log, expected, lengths):
+    """A clear of STOP_FORCE while the fill or an untrained link holds stop leaves stop asserted,
+    until the fill is below RELEASE_LEVEL or until the link has trained."""
+    errors, notes = [], []
+    pins = read_status_pins(folder / "result.txt")
+    release = int(scenario.plusargs.get("release_level", RELEASE_DEFAULT_WORDS))
+    held = {"fill": 0, "link": 0}
+    for write in control_writes(result):
+        if not write["was"] or write["now"]:
+            continue
+        when = write["time"]
+        if level_at(log["stops"], when) != 1:
+            errors.append(f"stop_p low when STOP_FORCE was cleared at {when} ps, nothing held it")
+            continue
+        fall = next((moment for moment, value in log["stops"] if moment > when and value == 0), None)
+        if fall is None:
+            errors.append(f"stop_p did not fall after STOP_FORCE was cleared at {when} ps")
+            continue
+        if not status_level(pins, when, 0):
+            trained = next((moment for moment, value in pins if moment > when and value & 1), None)
+            if trained is None:
+                errors.append(f"the link did not train after STOP_FORCE was cleared at {when} ps")
+                continue
+            held["link"] += 1
+            notes.append(f"STOP_FORCE cleared with the link down, stop_p fell {(fall - when) / 1000:.0f} ns later, "
+                         f"{(fall - trained) / 1000:.0f} ns from status[0]")
+            if not trained - TRAINED_LAG_PS <= fall <= trained + LEAD_APPLY_PS:
+                errors.append(f"stop_p fell at {fall} ps, the link trained at {trained} ps: stop did not stay "
+                              f"asserted for the link after STOP_FORCE was cleared at {when} ps")
+            continue
+        whole = [item for item in expected if item.sof_ps < fall]
+        if any(item.outcome != "whole" for item in whole):
+            errors.append("frames lost before the fall of stop_p, the fill cannot be estimated from the pins")
+            continue
+        fill = fill_estimate(expected, lengths, when)
+        if fill < release + FILL_TOLERANCE_WORDS:
+            errors.append(f"fill about {fill:.0f} words when STOP_FORCE was cleared at {when} ps, not above "
+                          f"RELEASE_LEVEL {release}: the case of the fill holding stop was not reached")
+            continue
+        held["fill"] += 1
+        level = fill_estimate(expected, lengths, fall)
+        notes.append(f"STOP_FORCE cleared with a fill of about {fill:.0f} words, stop_p fell "
+                     f"{(fall - when) / 1000:.0f} ns later at about {level:.0f} words")
+        if abs(level - release) > FILL_TOLERANCE_WORDS:
+            errors.append(f"stop_p fell at {fall} ps with a fill of about {level:.0f} words, RELEASE_LEVEL {release}: "
+                          f"stop did not stay asserted for the fill after STOP_FORCE was cleared at {when} ps")
+    for cause, count in held.items():
+        if not count:
+            errors.append(f"STOP_FORCE was never cleared while the {cause} held stop")
+    return errors, notes
+
+
+def events_of(result, kind):
+    return [start for name, start, _ in result["events"] if name == kind]
+
+
+def end_register(result, name, errors):
+    value = result["registers"].get(("end", name))
+    if value is None:
+        errors.append(f"register {name} not read at the end")
+    return value
+
+
+def check_retrain_in_training(result, raw, times):
+    """A TX_RETRAIN during training restarts the count of 1,024 words and is not counted again."""
+    errors, notes = [], []
+    runs = training_runs(raw)
+    inside = 0
+    for when in events_of(result, "tx_retrain"):
+        run = next(((start, count) for start, count in runs if times[start] < when < times[start + count - 1]), None)
+        if run is None:
+            continue
+        inside += 1
+        start, count = run
+        following = sum(1 for index in range(start, start + count) if times[index] > when)
+        notes.append(f"TX_RETRAIN {(when - times[start]) / 1000:.0f} ns into a training of {count} words, "
+                     f"{following} words after it")
+        if following < 1024:
+            errors.append(f"{following} training words after the TX_RETRAIN at {when} ps, fewer than 1,024")
+    if not inside:
+        errors.append("no TX_RETRAIN during training, the case was not reached")
+    trainings = end_register(result, "TX_TRAININGS", errors)
+    if trainings is not None and trainings != len(runs):
+        errors.append(f"TX_TRAININGS {trainings} for {len(runs)} training sequences on the line")
+    return errors, notes
+
+
+def check_tx_retrain_dropped(result, raw, times):
+    """A TX_RETRAIN written while tx is in reset is dropped: the line trains once after the release
+    and the egress line takes no retrain request."""
+    errors, notes = [], []
+    resets = [(start, end) for kind, start, end in result["events"] if kind == "soft_reset_tx"]
+    requests = [write["time"] for write in register_writes(result, 0x02) if write["in_reset"] and write["value"] & 8]
+    if not requests or not any(start <= when <= end for when in requests for start, end in resets):
+        return ["no TX_RETRAIN written while tx was in reset"], notes
+    taken = events_of(result, "tx_retrain_taken")
+    if taken:
+        errors.append(f"the egress line took a retrain request at {taken[0]} ps")
+    runs = [(start, count) for start, count in training_runs(raw) if times[start] > resets[0][0]]
+    notes.append(f"{len(runs)} training sequences after the tx reset, "
+                 + ", ".join(f"{count} words" for _, count in runs))
+    if len(runs) != 1:
+        errors.append(f"{len(runs)} training sequences after the tx reset, one expected")
+    trainings = end_register(result, "TX_TRAININGS", errors)
+    if trainings is not None and trainings != 1:
+        errors.append(f"TX_TRAININGS {trainings} after the tx reset, 1 expected")
+    return errors, notes
+
+
+def octets_at_pins(item, time_ps):
+    """Payload octets of a frame that had reached the ingress pins by a moment."""
+    words = max(0, -(-(time_ps - item.sof_ps) // round(WORD_PS)))
+    data = max(0, words - 1 - max(0, words - 1) // 33)
+    return 16 * data
+
+
+def check_rx_retrain(result, folder, log, expected):
+    """RX_RETRAIN on a running link: the request is taken, the core stops reading the link FIFO and
+    the writer closes the open frame with an abort, the link retrains, LINK_LOSSES counts one."""
+    errors, notes = [], []
+    pins = read_status_pins(folder / "result.txt")
+    requests = events_of(result, "rx_retrain")
+    if not requests:
+        return ["no RX_RETRAIN in the run"], notes
+    taken = events_of(result, "rx_retrain_taken")
+    for when in requests:
+        if not any(when <= moment <= when + REQUEST_ACT_PS for moment in taken):
+            errors.append(f"RX_RETRAIN at {when} ps not taken within {REQUEST_ACT_PS / 1000:.0f} ns")
+        rise = next((moment for moment, value in log["stops"] if moment > when and value == 1), None)
+        if rise is None or rise - when > LEAD_APPLY_PS:
+            errors.append(f"stop_p did not rise within 1 us of the RX_RETRAIN at {when} ps")
+        down = next((moment for moment, value in pins if moment > when and not value & 1), None)
+        trained = next((moment for moment, value in pins if down is not None and moment > down and value & 1), None)
+        if trained is None:
+            errors.append(f"status[0] did not fall and rise again after the RX_RETRAIN at {when} ps")
+        else:
+            notes.append(f"link retrained {(trained - when) / 1e6:.1f} us after RX_RETRAIN")
+        open_frames = [item for item in expected if item.sof_ps < when and (item.eof_ps is None or item.eof_ps > when)]
+        if not open_frames:
+            errors.append(f"no frame open at the RX_RETRAIN at {when} ps, the abort case was not reached")
+            continue
+        item = open_frames[0]
+        if item.outcome != "abort" or item.received is None:
+            errors.append(f"source frame {item.ordinal}, open at the RX_RETRAIN, is {item.outcome}, not aborted")
+            continue
+        content = item.received.escaped
+        sent = unescaped_length(content[:-1] if content.endswith(b"\x7d") else content) - 4
+        latest = octets_at_pins(item, when + REQUEST_ACT_PS)
+        notes.append(f"frame {item.ordinal} aborted after {sent} payload octets, {latest} at the pins "
+                     f"{REQUEST_ACT_PS / 1000:.0f} ns after the request")
+        if sent > latest:
+            errors.append(f"frame {item.ordinal} carries {sent} payload octets before its abort, more than the "
+                          f"{latest} at the pins {REQUEST_ACT_PS / 1000:.0f} ns after the RX_RETRAIN: the core "
+                          f"went on reading the link FIFO")
+    losses = end_register(result, "LINK_LOSSES", errors)
+    if losses is not None and losses != len(requests) + len(log["pulls"]):
+        errors.append(f"LINK_LOSSES {losses} for {len(requests)} RX_RETRAIN requests")
+    return errors, notes
+
+
+def check_rx_retrain_dropped(result, log):
+    """RX_RETRAIN written while the core is in reset or while the link restarts after a loss is
+    dropped: no request reaches the running link, each event gives one stop episode, and
+    LINK_LOSSES counts only the losses after the last core reset."""
+    errors, notes = [], []
+    core = [(start, end) for kind, start, end in result["events"] if kind == "soft_reset_core"]
+    in_reset = [write["time"] for write in register_writes(result, 0x02) if write["in_reset"] and write["value"] & 4]
+    if not any(start <= when <= end for when in in_reset for start, end in core):
+        errors.append("no RX_RETRAIN written while the core was in reset")
+    requests = events_of(result, "rx_retrain")
+    in_pull = [when for when in requests if any(pull["start"] < when < pull["end"] for pull in log["pulls"])]
+    if not in_pull:
+        errors.append("no RX_RETRAIN written while the rx clock was pulled")
+    # the gearing restart runs from 16 divider toggles after the clock returns, for 64 core cycles
+    in_restart = [when for when in requests if any(pull["end"] + 427_000 < when < pull["end"] + 1_138_000
+                                                   for pull in log["pulls"])]
+    if not in_restart:
+        errors.append("no RX_RETRAIN written during the gearing restart after the pull")
+    taken = events_of(result, "rx_retrain_taken")
+    if taken:
+        errors.append(f"the clock monitor took a retrain request at {taken[0]} ps")
+    ignored = events_of(result, "rx_retrain_ignored")
+    notes.append(f"{len(ignored)} requests reached the restarting clock monitor")
+    if len(ignored) < len(in_pull) + len(in_restart):
+        errors.append(f"{len(ignored)} requests reached the clock monitor while it restarted, for "
+                      f"{len(in_pull) + len(in_restart)} written in the pull and the restart")
+    traffic = result["traffic"] or 0
+    rises = [moment for moment, value in log["stops"] if value == 1 and moment > traffic]
+    events = len(core) + len(log["pulls"])
+    notes.append(f"{len(rises)} stop episodes for {events} events")
+    if len(rises) != events:
+        errors.append(f"stop_p rose {len(rises)} times in traffic for {events} resets and pulls")
+    last = max((end for _, end in core), default=0)
+    losses = end_register(result, "LINK_LOSSES", errors)
+    counted = sum(1 for pull in log["pulls"] if pull["start"] > last)
+    if losses is not None and losses != counted:
+        errors.append(f"LINK_LOSSES {losses}, {counted} pulls after the core reset")
+    return errors, notes
+
+
+def check_combined(result, folder, log, raw, times):
+    """Each part of a CONTROL write that also requests a retrain acts as if written alone."""
+    errors, notes = [], []
+    pins = read_status_pins(folder / "result.txt")
+    runs = training_runs(raw)
+    tx_taken = events_of(result, "tx_retrain_taken")
+    rx_taken = events_of(result, "rx_retrain_taken")
+    combined = [write for write in control_writes(result) if write["value"] & 0xC]
+    if not any(write["was"] != write["now"] for write in combined):
+        errors.append("no CONTROL write that changes STOP_FORCE and requests a retrain")
+    for write in combined:
+        when = write["time"]
+        if write["value"] & 8:
+            if not any(when <= moment <= when + REQUEST_ACT_PS for moment in tx_taken):
+                errors.append(f"TX_RETRAIN of the write at {when} ps not taken within {REQUEST_ACT_PS / 1000:.0f} ns")
+            run = next(((start, count) for start, count in runs if times[start] > when), None)
+            if run is None or times[run[0]] - when > LEAD_APPLY_PS or run[1] < 1024:
+                errors.append(f"no training of 1,024 words within 1 us of the write at {when} ps")
+            else:
+                notes.append(f"training {(times[run[0]] - when) / 1000:.0f} ns after the write, {run[1]} words")
+        if write["value"] & 4:
+            if not any(when <= moment <= when + REQUEST_ACT_PS for moment in rx_taken):
+                errors.append(f"RX_RETRAIN of the write at {when} ps not taken within {REQUEST_ACT_PS / 1000:.0f} ns")
+            down = next((moment for moment, value in pins if moment > when and not value & 1), None)
+            trained = next((moment for moment, value in pins if down is not None and moment > down and value & 1),
+                           None)
+            fall = next((moment for moment, value in log["stops"] if moment > when + LEAD_APPLY_PS and value == 0), None)
+            if trained is None or fall is None or fall < trained - TRAINED_LAG_PS:
+                errors.append(f"stop_p fell at {fall} ps, before the link trained at {trained} ps after the write at "
+                              f"{when} ps")
+            elif level_at(log["stops"], when + LEAD_APPLY_PS) != 1:
+                errors.append(f"stop_p low 1 us after the RX_RETRAIN of the write at {when} ps")
+    trainings = end_register(result, "TX_TRAININGS", errors)
+    if trainings is not None and trainings != len(runs):
+        errors.append(f"TX_TRAININGS {trainings} for {len(runs)} training sequences on the line")
+    losses = end_register(result, "LINK_LOSSES", errors)
+    requests = sum(1 for write in combined if write["value"] & 4)
+    if losses is not None and losses != requests:
+        errors.append(f"LINK_LOSSES {losses} for {requests} RX_RETRAIN requests")
+    return errors, notes
+
+
 def control_checks(scenario, folder, traffic, result, log, expected, raw, times, changes):
     errors, notes = [], []
     lengths = {index: len(frame["payload"]) for index, frame in enumerate(parse_link(traffic.with_suffix(".link")))}
@@ -1502,6 +1897,13 @@ def control_checks(scenario, folder, traffic, result, log, expected, raw, times,
         "counters": lambda: check_counters(scenario, folder, result, log, expected, raw, times),
         "scramble": lambda: (check_scramble(changes, times) if changes else ["no change of SCRAMBLE in the run"], []),
         "tx_resume": lambda: check_tx_resume(result, expected),
+        "lead_changes": lambda: check_lead_changes(scenario, result, expected, lengths),
+        "stop_held": lambda: check_stop_held(scenario, folder, result, log, expected, lengths),
+        "retrain_in_training": lambda: check_retrain_in_training(result, raw, times),
+        "tx_retrain_dropped": lambda: check_tx_retrain_dropped(result, raw, times),
+        "rx_retrain": lambda: check_rx_retrain(result, folder, log, expected),
+        "rx_retrain_dropped": lambda: check_rx_retrain_dropped(result, log),
+        "combined": lambda: check_combined(result, folder, log, raw, times),
     }
     for name in scenario.controls:
         found, said = checks[name]()

@@ -324,6 +324,10 @@ module tb_top;
     if (write_address[index] == CONTROL) begin
       scramble = write_value[index][0];
       framer.descramble = write_value[index][0];
+      if (write_value[index][2])
+        note($sformatf("event rx_retrain %0d %0d", longint'(spi.last_rise), longint'(spi.last_rise)));
+      if (write_value[index][3])
+        note($sformatf("event tx_retrain %0d %0d", longint'(spi.last_rise), longint'(spi.last_rise)));
     end
   endtask
 
@@ -410,6 +414,20 @@ module tb_top;
     if (dut.rst_reg === 1'b1 && (spi_miso !== 1'b0 || dut.regs.addr_valid === 1'b1 ||
                                  dut.regs.write_valid === 1'b1))
       spi_faults++;
+
+  // retrain requests as they reach the clock monitor, running or restarting, and the egress line
+  bit tx_retrain_pending_last = 1'b0;
+
+  always @(posedge dut.clk_core)
+    if (dut.rst_core === 1'b0 && dut.rx_retrain === 1'b1)
+      note($sformatf("event rx_retrain_%s %0d %0d", dut.lf_hold === 1'b0 ? "taken" : "ignored",
+                     longint'($realtime), longint'($realtime)));
+
+  always @(posedge dut.clk_tx) begin
+    if (dut.tx_path.line.retrain_pending === 1'b1 && !tx_retrain_pending_last)
+      note($sformatf("event tx_retrain_taken %0d %0d", longint'($realtime), longint'($realtime)));
+    tx_retrain_pending_last = dut.tx_path.line.retrain_pending === 1'b1;
+  end
 
   task automatic check_ports();
     check("ports_closed_in_reset", link_faults + stop_faults + line_faults + spi_faults == 0,
