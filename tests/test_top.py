@@ -1871,11 +1871,13 @@ def check_combined(result, folder, log, raw, times):
             trained = next((moment for moment, value in pins if down is not None and moment > down and value & 1),
                            None)
             fall = next((moment for moment, value in log["stops"] if moment > when + LEAD_APPLY_PS and value == 0), None)
-            if trained is None or fall is None or fall < trained - TRAINED_LAG_PS:
+            if level_at(log["stops"], when + LEAD_APPLY_PS) != 1:
+                errors.append(f"stop_p low 1 us after the RX_RETRAIN of the write at {when} ps")
+            elif trained is None or fall is None:
+                errors.append(f"the link did not retrain, or stop_p did not fall, after the write at {when} ps")
+            elif fall < trained - TRAINED_LAG_PS:
                 errors.append(f"stop_p fell at {fall} ps, before the link trained at {trained} ps after the write at "
                               f"{when} ps")
-            elif level_at(log["stops"], when + LEAD_APPLY_PS) != 1:
-                errors.append(f"stop_p low 1 us after the RX_RETRAIN of the write at {when} ps")
     trainings = end_register(result, "TX_TRAININGS", errors)
     if trainings is not None and trainings != len(runs):
         errors.append(f"TX_TRAININGS {trainings} for {len(runs)} training sequences on the line")
@@ -2533,3 +2535,143 @@ def test_limit_checks_catch_planted_faults(tmp_path):
     (tmp_path / "result.txt").write_text("poll 5 STATUS\n")
     with pytest.raises(ValueError):
         limit_checks(scenario, tmp_path, {"lanes": []}, [], {("end", "LINK_LOSSES"): 0})
+
+
+def test_meeting_checks_catch_planted_faults(tmp_path):
+    """The checks of the request meeting scenarios pass made-up runs that show each outcome and fail
+    runs that break it."""
+    def result(events, registers=(), traffic=1_000_000):
+        return {"checks": [], "events": [(kind, when, when) if isinstance(when, int) else (kind, *when)
+                                         for kind, when in events],
+                "registers": {("end", name): value for name, value in registers}, "end": "done",
+                "traffic": traffic}
+
+    def pins(folder, changes):
+        folder.mkdir(parents=True, exist_ok=True)
+        (folder / "result.txt").write_text("".join(f"status {value:04b} {moment}\n" for moment, value in changes))
+        return folder
+
+    def frame(ordinal, sof, start, end, eof=None, outcome="whole", escaped=b""):
+        item = Expected(ordinal, "ok", escaped, sof_ps=sof, eof_ps=eof)
+        item.outcome = outcome
+        item.received = LineFrame("abort" if outcome == "abort" else "ok", escaped, 0, 0, start, end)
+        return item
+
+    # LEAD: each frame starts 455 ns after the lead of its prefix read is at the pins
+    scenario = Scenario("lead", "", [], {"lead": 200})
+    lengths = {0: 4000, 1: 4000, 2: 4000}
+
+    def leads(used, first_write=10_000_000):
+        items = []
+        for ordinal, (sof, lead) in enumerate(zip((8_500_000, 20_000_000, 30_000_000), used)):
+            start = sof + round(lead_arrival_ps(lead)) + 455_000
+            items.append(frame(ordinal, sof, start, start + 3_500_000))
+        return check_lead_changes(scenario, result([("write_04_00000014", first_write),
+                                                    ("write_04_000000f0", 22_000_000)]), items, lengths)[0]
+
+    assert not leads((200, 36, 240))
+    planted = {"waiting frame takes the new lead": leads((36, 36, 240)),
+               "value below 36 kept": leads((200, 20, 240)),
+               "write not applied": leads((200, 36, 36)),
+               "no frame waiting at the write": leads((200, 36, 240), first_write=12_000_000)}
+    for name, errors in planted.items():
+        assert errors, f"planted LEAD fault '{name}' passed"
+
+    # STOP_FORCE cleared over a fill of about 700 words at 12 us (RELEASE_LEVEL 128, reached at
+    # 34.5 us) and over a link down from 55.2 to 190 us
+    scenario = Scenario("held", "", [], {"release_level": 128})
+    folder = pins(tmp_path / "held", [(0, 0b0011), (55_200_000, 0b0000), (190_000_000, 0b0011)])
+    writes = result([("write_02_00000003", 11_000_000), ("write_02_00000001", 12_000_000),
+                     ("write_02_00000003", 50_000_000), ("write_02_00000007", 55_000_000),
+                     ("write_02_00000001", 60_000_000)])
+    filled = [frame(0, 0, 500_000, 40_000_000, eof=10_000_000)]
+
+    def held(fill_fall, link_fall):
+        stops = [(0, 1), (1_000, 0), (9_000_000, 1), (fill_fall, 0), (50_100_000, 1), (link_fall, 0)]
+        return check_stop_held(scenario, folder, writes, {"stops": stops}, filled, {0: 16000})[0]
+
+    assert not held(34_500_000, 189_960_000)
+    assert held(12_300_000, 189_960_000), "stop_p falling at the clear over the fill passed"
+    assert held(34_500_000, 60_200_000), "stop_p falling at the clear over an untrained link passed"
+
+    # TX_RETRAIN 400 words into a training run
+    def line(*runs):
+        raw = b"".join((TRAINING_WORDS[0] if training else FLAG_WORD) * count for training, count in runs)
+        return raw, [round(index * WORD_PS) for index in range(len(raw) // 16)]
+
+    raw, times = line((True, 1100), (False, 300), (True, 1500), (False, 100))
+    request = [("tx_retrain", times[1800])]
+    assert not check_retrain_in_training(result(request, [("TX_TRAININGS", 2)]), raw, times)[0]
+    short, short_times = line((True, 1100), (False, 300), (True, 1024), (False, 100))
+    planted = {"count not restarted": check_retrain_in_training(result(request, [("TX_TRAININGS", 2)]),
+                                                                short, short_times),
+               "counted again": check_retrain_in_training(result(request, [("TX_TRAININGS", 3)]), raw, times),
+               "not in training": check_retrain_in_training(result([("tx_retrain", times[1300])],
+                                                                   [("TX_TRAININGS", 2)]), raw, times)}
+    for name, errors in planted.items():
+        assert errors[0], f"planted training fault '{name}' passed"
+
+    # TX_RETRAIN while tx is in reset
+    raw, times = line((True, 1024), (False, 500), (True, 1024), (False, 200))
+    events = [("soft_reset_tx", (times[1000], times[1500])), ("reset_write_02_00000009", times[1200])]
+    assert not check_tx_retrain_dropped(result(events, [("TX_TRAININGS", 1)]), raw, times)[0]
+    twice, twice_times = line((True, 1024), (False, 500), (True, 1024), (False, 200), (True, 1024), (False, 50))
+    planted = {"request taken": check_tx_retrain_dropped(result(events + [("tx_retrain_taken", times[1600])],
+                                                                [("TX_TRAININGS", 1)]), raw, times),
+               "second training": check_tx_retrain_dropped(result(events, [("TX_TRAININGS", 1)]), twice, twice_times),
+               "counted": check_tx_retrain_dropped(result(events, [("TX_TRAININGS", 2)]), raw, times)}
+    for name, errors in planted.items():
+        assert errors[0], f"planted tx reset fault '{name}' passed"
+
+    # RX_RETRAIN at 5 us into a frame whose SOF reached the pins at 1 us: 4,832 payload octets
+    # there 150 ns after the request
+    folder = pins(tmp_path / "rx", [(0, 0b0011), (5_300_000, 0b0100), (140_000_000, 0b0011)])
+    stops = {"stops": [(0, 1), (1_000, 0), (5_200_000, 1), (139_960_000, 0)], "pulls": []}
+    retrain = [("rx_retrain", 5_000_000), ("rx_retrain_taken", 5_100_000)]
+
+    def rx(payload, events=retrain, outcome="abort", losses=1):
+        escaped = b"\xff\x03\x00\x21" + bytes(payload) + (b"\x7d" if outcome == "abort" else b"")
+        item = frame(0, 1_000_000, 1_500_000, 6_000_000, eof=9_000_000, outcome=outcome, escaped=escaped)
+        return check_rx_retrain(result(events, [("LINK_LOSSES", losses)]), folder, stops, [item])[0]
+
+    assert not rx(4700)
+    planted = {"FIFO read on": rx(4900), "frame whole": rx(9000, outcome="whole"),
+               "not taken": rx(4700, events=retrain[:1]), "not counted": rx(4700, losses=0)}
+    for name, errors in planted.items():
+        assert errors, f"planted rx retrain fault '{name}' passed"
+
+    # RX_RETRAIN in a core reset, in a pull and in the gearing restart after it
+    events = [("soft_reset_core", (10_000_000, 30_000_000)), ("reset_write_02_00000005", 15_000_000),
+              ("rx_retrain_ignored", 31_000_000), ("rx_retrain", 205_000_000), ("rx_retrain_ignored", 205_100_000),
+              ("rx_retrain", 212_800_000), ("rx_retrain_ignored", 212_900_000)]
+    log = {"pulls": [{"start": 200_000_000, "end": 212_000_000, "last_edge": 200_000_000, "runts": 2}],
+           "stops": [(0, 1), (500_000, 0), (10_100_000, 1), (170_000_000, 0), (200_200_000, 1), (350_000_000, 0)]}
+    assert not check_rx_retrain_dropped(result(events, [("LINK_LOSSES", 1)]), log)[0]
+    again = {**log, "stops": log["stops"] + [(350_500_000, 1), (490_000_000, 0)]}
+    planted = {"request taken": check_rx_retrain_dropped(result(events + [("rx_retrain_taken", 350_400_000)],
+                                                                [("LINK_LOSSES", 1)]), log),
+               "second retraining": check_rx_retrain_dropped(result(events, [("LINK_LOSSES", 1)]), again),
+               "counted": check_rx_retrain_dropped(result(events, [("LINK_LOSSES", 2)]), log),
+               "not in the restart": check_rx_retrain_dropped(result(events[:5], [("LINK_LOSSES", 1)]), log)}
+    for name, errors in planted.items():
+        assert errors[0], f"planted rx reset fault '{name}' passed"
+
+    # CONTROL 0xA at 10 us, then 0x5 at 30 us
+    folder = pins(tmp_path / "combined", [(0, 0b0011), (30_200_000, 0b0100), (165_000_000, 0b0011)])
+    raw, times = line((False, 761), (True, 1024), (False, 12000))
+    events = [("write_02_0000000a", 10_000_000), ("tx_retrain_taken", 10_100_000),
+              ("write_02_00000005", 30_000_000), ("rx_retrain_taken", 30_100_000)]
+    stops = [(0, 1), (1_000, 0), (10_200_000, 1), (164_960_000, 0)]
+    counted = [("LINK_LOSSES", 1), ("TX_TRAININGS", 1)]
+    assert not check_combined(result(events, counted), folder, {"stops": stops}, raw, times)[0]
+    short, short_times = line((False, 761), (True, 800), (False, 12000))
+    planted = {"tx part lost": check_combined(result(events[:1] + events[2:], counted), folder, {"stops": stops},
+                                              raw, times),
+               "short training": check_combined(result(events, counted), folder, {"stops": stops}, short,
+                                                short_times),
+               "stop released early": check_combined(result(events, counted), folder,
+                                                     {"stops": stops[:3] + [(30_500_000, 0)]}, raw, times),
+               "rx part lost": check_combined(result(events, [("LINK_LOSSES", 0), ("TX_TRAININGS", 1)]), folder,
+                                              {"stops": stops}, raw, times)}
+    for name, errors in planted.items():
+        assert errors[0], f"planted combined fault '{name}' passed"
