@@ -419,9 +419,12 @@ module tb_top;
   bit tx_retrain_pending_last = 1'b0;
 
   always @(posedge dut.clk_core)
-    if (dut.rst_core === 1'b0 && dut.rx_retrain === 1'b1)
-      note($sformatf("event rx_retrain_%s %0d %0d", dut.lf_hold === 1'b0 ? "taken" : "ignored",
-                     longint'($realtime), longint'($realtime)));
+    if (dut.rst_core === 1'b0 && dut.rx_retrain === 1'b1) begin
+      if (dut.lf_hold === 1'b0)
+        note($sformatf("event rx_retrain_taken %0d %0d", longint'($realtime), longint'($realtime)));
+      else
+        note($sformatf("event rx_retrain_ignored %0d %0d", longint'($realtime), longint'($realtime)));
+    end
 
   always @(posedge dut.clk_tx) begin
     if (dut.tx_path.line.retrain_pending === 1'b1 && !tx_retrain_pending_last)
