@@ -223,6 +223,11 @@ SCENARIOS = [
              ["--jumbo --all-escape --count 6 --seed 66", "--mix --count 20 --seed 67"],
              {**CLOCKS, **AFTER_EVENT, **ALL_COUNTERS, "write0": "20000:05:00000000", "write1": "27000:06:00000001"},
              controls=("thresholds", "counters")),
+    Scenario("thresholds_inverted", "STOP_LEVEL 256 below RELEASE_LEVEL 1,024: stop asserted exactly while the "
+             "fill is above STOP_LEVEL, no loss",
+             ["--jumbo --all-escape --count 8 --seed 64", "--mix --count 10 --seed 65"],
+             {**CLOCKS, **ALL_COUNTERS, "stop_level": 256, "release_level": 1024, "allowance_words": 512},
+             controls=("thresholds", "counters")),
     Scenario("counters_clear", "every counter cleared by a write in a quiet gap, then counting again",
              ["--mix --count 12 --gap 4 --bad-crc 3 --skip-seq 6 --seed 68", "--length 200 --count 1 --gap 7000 --seed 69",
               "--length 1000 --count 4 --gap 4 --bad-check 1 --seed 70", "--mix --count 10 --gap 4 --skip-seq 2 --seed 81"],
@@ -1369,9 +1374,14 @@ def check_thresholds(scenario, result, log, expected, lengths):
             if abs(fill - level) > tolerance:
                 errors.append(f"stop_p rose at {when} ps with a fill of about {fill:.0f} words, STOP_LEVEL {level}")
         else:
+            # with STOP_LEVEL below RELEASE_LEVEL there is no hysteresis and stop falls at STOP_LEVEL
             level = threshold_at(result, scenario, 0x06, when)
+            stop_level = threshold_at(result, scenario, 0x05, when)
+            if stop_level < level:
+                level = stop_level
             if abs(fill - level) > tolerance:
-                errors.append(f"stop_p fell at {when} ps with a fill of about {fill:.0f} words, RELEASE_LEVEL {level}")
+                errors.append(f"stop_p fell at {when} ps with a fill of about {fill:.0f} words, "
+                              f"{'STOP_LEVEL' if level == stop_level else 'RELEASE_LEVEL'} {level}")
     if not episodes:
         errors.append("the fill never reached STOP_LEVEL, stop by fill was not shown")
     notes.append(f"{episodes} stop episodes by fill")
@@ -1383,7 +1393,8 @@ def check_thresholds(scenario, result, log, expected, lengths):
         due = None
         if write["address"] == 0x05 and not stopped and fill > write["value"] + tolerance:
             due = 1
-        if write["address"] == 0x06 and stopped and fill < write["value"] - tolerance:
+        if write["address"] == 0x06 and stopped and \
+                fill < min(write["value"], threshold_at(result, scenario, 0x05, write["time"])) - tolerance:
             due = 0
         if due is None:
             continue
