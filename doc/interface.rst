@@ -205,9 +205,9 @@ Behaviour where requests meet
 =============================
 
 The table gives the outcome wherever two requests can meet on one register, counter or port, and
-the test that shows it. A test marked *to be written* does not exist yet. Tests of
-``tests/test_unit_regs.py`` are named by their section (``test_section[clear]``) and tests of
-``tests/test_top.py`` by their scenario (``test_scenario[stop_force]``).
+the test that shows it. Tests of ``tests/test_unit_regs.py`` are named by their section
+(``test_section[clear]``) and tests of ``tests/test_top.py`` by their scenario
+(``test_scenario[stop_force]``).
 
 Only one SPI transaction is in progress at a time, and a write takes at least 40 ``spi_sck``
 periods (5 µs at 8 MHz). A counter request acts within four ``reg_clk`` cycles and three cycles of
@@ -281,7 +281,7 @@ or the data of a clear, so it has taken effect long before the next transaction 
    * - ``LEAD`` write while a frame waits for its lead or is being sent
      - A frame keeps the lead that was in force when the scheduler read its prefix. The new value
        applies to frames read after it arrives, within 1 µs. A value below 36 is stored as 36.
-     - *to be written*: ``test_scenario[lead_during_frame]``
+     - ``test_scenario[lead_during_frame]``
    * - ``STOP_LEVEL`` or ``RELEASE_LEVEL`` write while the fill crosses it
      - The writer compares the fill with the values it holds every core cycle. The new value
        arrives with the next settings bundle, within 16 ``reg_clk`` and 3 ``core_clk`` cycles, and
@@ -291,16 +291,16 @@ or the data of a clear, so it has taken effect long before the next transaction 
    * - ``STOP_LEVEL`` below ``RELEASE_LEVEL``, also between two writes that change both
      - Stop is asserted exactly while the fill is above ``STOP_LEVEL``, with no hysteresis. The
        overflow policy still drops until the fill is below ``RELEASE_LEVEL``.
-     - ``test_scenario[thresholds_limits]``
+     - ``test_scenario[thresholds_limits]``, ``test_scenario[thresholds_inverted]``
    * - ``STOP_FORCE`` set against the hardware stop
      - The stop pair is asserted while any of ``STOP_FORCE``, the fill above the stop threshold, the
        overflow policy, an untrained link or the core reset holds it. Setting ``STOP_FORCE`` asserts
        stop within 1 µs.
-     - ``test_scenario[stop_force]``
+     - ``test_scenario[stop_force]``, ``test_scenario[stop_force_over_fill]``
    * - ``STOP_FORCE`` cleared while the fill or the link holds stop
      - Stop stays asserted while any other cause in the row above holds it, so a fill above the
        stop threshold keeps it until the fill is below ``RELEASE_LEVEL``.
-     - *to be written*: ``test_scenario[stop_force_over_fill]``
+     - ``test_scenario[stop_force_over_fill]``
    * - ``STOP_FORCE``, ``LEAD`` or a threshold written while the core is in reset
      - Stored, and sent to the core after its release. The first frame after the release uses them.
      - ``test_settings_after_domain_reset``, ``test_scenario[core_reset_lead]``
@@ -319,21 +319,21 @@ or the data of a clear, so it has taken effect long before the next transaction 
    * - ``TX_RETRAIN`` during training
      - Training restarts its count, so at least 1,024 training words follow the request.
        ``TX_TRAININGS`` does not count it again.
-     - *to be written*: ``test_scenario[tx_retrain_in_training]``
+     - ``test_scenario[tx_retrain_in_training]``
    * - ``TX_RETRAIN`` while tx is in reset
      - Dropped. The egress line trains after the release anyway.
-     - *to be written*: ``test_scenario[tx_retrain_in_reset]``
+     - ``test_scenario[tx_retrain_in_reset]``
    * - ``RX_RETRAIN`` on a running link
      - The core stops reading the link FIFO, the writer closes an open frame with an abort, the rx
        domain is reset and the link retrains. ``LINK_LOSSES`` counts one.
-     - *to be written*: ``test_scenario[rx_retrain]``
+     - ``test_scenario[rx_retrain]``
    * - ``RX_RETRAIN`` during the gearing restart that follows a loss or a core reset, or while the
        core is in reset
      - Dropped. The link is already retraining.
-     - *to be written*: ``test_scenario[rx_retrain_in_restart]``
+     - ``test_scenario[rx_retrain_in_restart]``
    * - one ``CONTROL`` write that changes ``SCRAMBLE`` or ``STOP_FORCE`` and requests a retrain
      - Each part acts as if written alone. The order between them is free.
-     - *to be written*: ``test_scenario[control_combined]``
+     - ``test_scenario[control_combined]``
    * - ``SOFT_RESET`` bit written during traffic and SPI accesses
      - The reset starts at the 40th rising edge of the write, so it never begins inside another
        transaction, and the register domain is not reset by it. Transactions while the domain is in
@@ -341,7 +341,8 @@ or the data of a clear, so it has taken effect long before the next transaction 
        dropped while tx is in reset and ``RX_RETRAIN`` while the core is, and settings are stored
        and sent after the release.
      - ``test_section[domain_reset]``, ``test_scenario[core_reset_lead]``,
-       ``test_scenario[tx_reset_scramble]``
+       ``test_scenario[tx_reset_scramble]``, ``test_scenario[tx_retrain_in_reset]``,
+       ``test_scenario[rx_retrain_in_restart]``
    * - ``SOFT_RESET`` bits of several domains
      - See the reset table of the specification. Several bits act as the union of their rows.
      - ``test_section[domain_reset]``

@@ -630,6 +630,10 @@ these FIFO strobes inside the design by name.
        about 875 words, then ``RELEASE_LEVEL`` 1
      - ``stop_p`` rises within 1 µs of the write; later edges as for ``thresholds_low``; no loss;
        every counter
+   * - thresholds_inverted
+     - ``STOP_LEVEL`` 256 and ``RELEASE_LEVEL`` 1,024 words, traffic as in ``thresholds_low``
+     - every edge of ``stop_p`` with the fill within 66 words of ``STOP_LEVEL``, which a
+       ``RELEASE_LEVEL`` above it leaves without hysteresis; otherwise as ``thresholds_low``
    * - counters_clear
      - mixed frames with a link CRC error and a sequence drop, then 93 µs without frames in which
        every counter is cleared by a write and ``TX_RETRAIN`` is written, then frames with a
@@ -669,7 +673,9 @@ Scrambling changes. The runner finds each change in the line itself. For every l
 window from 1 µs before to 4 µs after the write, it descrambles the line up to that word and sends
 the rest as it is (or the reverse), de-stuffs from the last flag before the window to the next
 window, and counts damaged and short frames and octets outside frames. The word with the fewest
-is the switch, and it must leave none. In ``scramble_change`` both switches fell inside frames
+is the switch, and it must leave none. Among words with equal counts the fewest aborts decide,
+because flags read with the wrong setting ahead of a training run end as an abort, and of the words
+left the first is taken. In ``scramble_change`` both switches fell inside frames
 (source frames 20 and 37), and both frames are whole in the line descrambled up to the switch. A
 change written in a tx reset is looked for in the training that follows the release. The whole
 line is then de-stuffed with scrambling switched at the words found. The reference model gives the line with one scrambler setting only, so these
@@ -689,9 +695,10 @@ write of ``TX_RETRAIN``, and the frame on the line was cut after 6,080 of its oc
 manual gives no range for ``STOP_LEVEL`` and ``RELEASE_LEVEL``. With ``STOP_LEVEL`` 0 and
 ``RELEASE_LEVEL`` 1, every edge of ``stop_p`` came with the fill estimated within 66 words of
 empty, and the traffic passed in 8 bursts with no loss. ``RELEASE_LEVEL`` 0 can never release stop,
-because the fill is never below 0. With ``RELEASE_LEVEL`` above ``STOP_LEVEL`` the writer's RTL holds
-stop while the fill is above ``STOP_LEVEL``, which was read and not run. A pulled clock counted one
-``LINK_LOSSES``.
+because the fill is never below 0. With ``RELEASE_LEVEL`` above ``STOP_LEVEL`` the writer holds stop
+while the fill is above ``STOP_LEVEL``, as the interface manual says: ``thresholds_inverted`` passed
+with 12 stop episodes on commit 53c6d69, and failed when the release comparison was given priority
+over the stop comparison in a copy of the RTL (stop rose at a fill of about 1,022 words). A pulled clock counted one ``LINK_LOSSES``.
 
 .. list-table::
    :header-rows: 1
@@ -729,14 +736,107 @@ on a model line switched at a word boundary it finds the switch, and it fails on
 into a word and on one 1.5 µs after its write.
 
 
+Request meetings
+================
+
+These scenarios give the outcomes of the interface manual's table of requests that meet on one
+register or resource, where that table names a top-level test. A ``CONTROL`` write of ``+writeN``
+with bit 2 or bit 3 set also records ``event rx_retrain`` or ``event tx_retrain`` at its 40th edge,
+so that the frames around it are judged as for an rx reset or a retrain. The testbench records each
+retrain request as it reaches its domain, reading the nets by name: ``rx_retrain_taken`` when the
+clock monitor takes it on a running link, ``rx_retrain_ignored`` when it arrives while the monitor
+restarts the gearing, and ``tx_retrain_taken`` when the egress line takes one. A write is timed from
+the start of traffic and acts 5 µs later, so the scenarios that need a frame at that moment lead
+with one short frame and a gap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 38 46
+
+   * - Scenario
+     - Traffic and stimulus
+     - Checks
+   * - lead_during_frame
+     - ``LEAD`` 200, a 100-octet frame, then three 4,000-octet frames 8 µs apart on an idle line;
+       ``LEAD`` written 20 while the first long frame waits for its lead, and 240 while the second
+       is on the line
+     - frames whose SOF reached the pins 1 µs or more before a write use the old lead, those 1 µs or
+       more after it the new one (20 taken as 36); every frame started on the lead reaches the line
+       the same time after its lead's last DATA word was at the pins, within 60 ns; a write met a
+       frame waiting and one being sent; every frame whole, no underrun
+   * - stop_force_over_fill
+     - ``STOP_LEVEL`` 512, ``RELEASE_LEVEL`` 128, three all-escape jumbo frames, then 40 mixed
+       frames; ``STOP_FORCE`` set and cleared with the fill above the release threshold, later set,
+       ``RX_RETRAIN`` written with it, and cleared while the link trains
+     - at each clear ``stop_p`` is high; with the link up the fill is above ``RELEASE_LEVEL`` and
+       ``stop_p`` falls with the fill within 66 words of it; with the link down ``stop_p`` falls no
+       more than 200 ns before ``status[0]`` rises; both cases reached
+   * - tx_retrain_in_training
+     - 20 mixed frames, ``TX_RETRAIN`` written twice 6 µs apart
+     - at least 1,024 training words follow the request made during training; ``TX_TRAININGS``
+       equals the training sequences on the line; every counter
+   * - tx_retrain_in_reset
+     - 20 mixed frames, ``TX_RETRAIN`` written while tx alone is in reset
+     - the egress line takes no retrain request; one training after the release;
+       ``TX_TRAININGS`` 1 at the end; every counter
+   * - rx_retrain
+     - a 100-octet frame, a 9,216-octet frame with ``RX_RETRAIN`` written in its middle, then 10
+       mixed frames
+     - the request is taken within 150 ns; ``stop_p`` rises within 1 µs; ``status[0]`` falls and
+       rises again; the open frame ends with an abort carrying no more payload than had reached the
+       pins 150 ns after the request; ``LINK_LOSSES`` 1; frames after the retraining whole
+   * - rx_retrain_in_restart
+     - 40 mixed frames; a core reset with ``RX_RETRAIN`` written in it; later the clock pulled for
+       12 µs, with ``RX_RETRAIN`` written in the pull and 800 ns after it, in the gearing restart
+     - no request taken and each reaches the restarting monitor; one stop episode for each event;
+       ``LINK_LOSSES`` counts only the pull
+   * - control_combined
+     - a 100-octet frame, then 30 mixed frames; ``CONTROL`` 0xA (``STOP_FORCE`` set, ``SCRAMBLE``
+       cleared, ``TX_RETRAIN``) on an idle line, then 0x5 (``STOP_FORCE`` cleared, ``SCRAMBLE``
+       set, ``RX_RETRAIN``)
+     - each part as for a write of it alone: ``stop_p`` up within 1 µs and held until the link has
+       trained again, training within 1 µs, both switches of scrambling within 1 µs, both retrain
+       requests taken, ``TX_TRAININGS`` and ``LINK_LOSSES`` one each
+
+``test_meeting_checks_catch_planted_faults`` runs each of these checks on made-up runs: one with
+the stated outcome passes, and each of 24 that break it fails (a waiting frame that takes the new
+lead, a lead of 20 kept, a request counted twice or taken in reset, a frame read on after
+``RX_RETRAIN``, stop released early, and so on). Two faults planted in a copy of the RTL of commit
+2fc6b30 were caught:
+the egress line without its settling cycles after reset took the ``TX_RETRAIN`` written in reset
+(``tx_retrain_in_reset``, training of 1,025 words), and an rx retrain request held until the
+monitor runs was taken after the core reset (``rx_retrain_in_restart``).
+
+All seven pass on commit 2fc6b30, with ``stop_force`` and ``tx_retrain_frame`` (run of that commit,
+``POS_TB_PARALLEL=1``, 6 to 17 s each). Figures from that run, none of which the manual bounds:
+
+=======================================================  ====================================
+Figure                                                   Run
+=======================================================  ====================================
+frame start after its lead's last DATA word at the pins  455 to 457 ns, leads 200, 36 and 240
+training words after a ``TX_RETRAIN`` made in training   1,034 of a run of 1,474
+``stop_p`` fall after a ``STOP_FORCE`` clear, fill held  5.9 µs, fill about 131 words
+``stop_p`` fall against ``status[0]``, link held         38 ns ahead
+``RX_RETRAIN`` to the link trained again                 132.7 µs
+payload of the frame cut by ``RX_RETRAIN``               4,880 octets, 5,072 at the pins
+=======================================================  ====================================
+
+The checks use nets inside the design for the retrain requests, so a request taken during training
+is seen although the line shows it only as a longer training. A request in the first cycle after
+a domain's reset, a reset inside a read and ``STATUS`` bits that move during a read are shown by the
+register unit tests, and the table's hazard of a tx PLL loss of lock at the end of a read is not
+simulated.
+
+
 Not covered
 ===========
 
 * DR-7 and DR-16 (FCS-16), because the option is not built.
 * DR-12 is covered by the link generator's own tests and by the jumbo payload rate on the ingress
   link that the full-length runs report, not by a check here.
-* ``RELEASE_LEVEL`` 0, ``STOP_LEVEL`` above 7,616 and ``RELEASE_LEVEL`` above ``STOP_LEVEL`` are
-  not driven (see Registers, control bits and reset edges).
+* ``RELEASE_LEVEL`` 0 and ``STOP_LEVEL`` above 7,616 are not driven (see Registers, control bits
+  and reset edges), nor an overflow with ``RELEASE_LEVEL`` above ``STOP_LEVEL``, in which the
+  interface manual has the writer drop frames until the fill is below ``RELEASE_LEVEL``.
 
 
 Running
@@ -973,6 +1073,11 @@ after ``spi_cs_n`` rises, and how soon settings reach a domain after its release
 against the 1 µs that the manual gives for a threshold or scrambler change. The manual now gives
 the outcome of a retrain request written while its domain is in reset, but this testbench, which
 has no egress line or clock monitor behind the register block, does not check it.
+
+On commit 5c40a97 the same command gave 36 passed in 88 s. The sections ``reset_in_read``,
+``first_after_domain_reset`` and ``status_moving`` were added there, and each failed on its planted
+fault. They hold a domain in reset through the testbench's own ``hold_core`` and ``hold_tx``, which
+stand for a PLL losing lock, because a ``SOFT_RESET`` write cannot land inside another transaction.
 
 Not driven: ``STATUS`` bits from the real sources (the testbench drives the input), the tx soft
 reset through ``pos_tx_start``, and a frame that uses the settings after a domain reset, which

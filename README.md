@@ -122,9 +122,12 @@ Open: the items below, and the release checks of line coverage and the netlist s
   word of the buffer only once the scheduler waits on it, and that frame counts as closed only
   after. The cause was found by reading the pad rule against the run, not by a trace
   (runs/full_length_rates.rst).
-- **Request meetings without a test.** Ten rows of the interface manual's table of meetings name a
-  test still to be written. A tx PLL loss of lock within one `reg_clk` cycle of the end of a read
-  of `UNDERRUNS` or `TX_TRAININGS` can return a value that mixes bits of the count and 0.
+- **Counter read at a tx PLL loss of lock.** A loss of lock within one `reg_clk` cycle of the end
+  of a read of `UNDERRUNS` or `TX_TRAININGS` can return a value that mixes bits of the count and 0
+  (interface manual, Behaviour where requests meet). RTL simulation cannot show it, and no fix has
+  been made. Every other row of that table names a test. Those rows do not test an overflow with
+  `RELEASE_LEVEL` above `STOP_LEVEL`, that a threshold written while the fill crosses it is used
+  whole and not torn, or the three-cycle lag of stop behind the fill.
 - **FCS-16 option not built** (DR-7, DR-16). The specification fixes its rules: mode bit in the
   prefix, one CRC-16 unit ahead of the buffer.
 - **Egress FIFO blocks are instantiated DP16KD.** The installed Yosys simulation library has DP16KD
