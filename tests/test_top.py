@@ -228,6 +228,11 @@ SCENARIOS = [
              ["--jumbo --all-escape --count 6 --seed 66", "--mix --count 20 --seed 67"],
              {**CLOCKS, **AFTER_EVENT, **ALL_COUNTERS, "write0": "20000:05:00000000", "write1": "27000:06:00000001"},
              controls=("thresholds", "counters")),
+    Scenario("thresholds_inverted", "STOP_LEVEL 256 below RELEASE_LEVEL 1,024: stop asserted exactly while the "
+             "fill is above STOP_LEVEL, no loss",
+             ["--jumbo --all-escape --count 8 --seed 64", "--mix --count 10 --seed 65"],
+             {**CLOCKS, **ALL_COUNTERS, "stop_level": 256, "release_level": 1024, "allowance_words": 512},
+             controls=("thresholds", "counters")),
     Scenario("counters_clear", "every counter cleared by a write in a quiet gap, then counting again",
              ["--mix --count 12 --gap 4 --bad-crc 3 --skip-seq 6 --seed 68", "--length 200 --count 1 --gap 7000 --seed 69",
               "--length 1000 --count 4 --gap 4 --bad-check 1 --seed 70", "--mix --count 10 --gap 4 --skip-seq 2 --seed 81"],
@@ -336,6 +341,56 @@ SCENARIOS += [
              ["--length 600 --count 10 --gap 300 --seed 106", "--mix --count 10 --seed 107"],
              {**CLOCKS, **AFTER_EVENT, "pull0": "2:5:3:3000:2", "pull1": "4:6:3:3000:2", "pull2": "6:7:3:3000:2"},
              abort_time=True, limit_us=1200, controls=("zero_fill",)),
+]
+
+# Requests that meet on one register or resource (interface manual, Behaviour where requests meet).
+# Writes are timed from the start of traffic and take effect 5 us later, at their 40th edge.
+SCENARIOS += [
+    Scenario("lead_during_frame", "LEAD written while a frame waits for its lead (20, stored as 36) and while "
+             "one is being sent (240): each frame keeps the lead of its prefix read",
+             ["--length 100 --escape-share 0 --protocol 0021 --count 1 --gap 600 --seed 110",
+              "--length 4000 --escape-share 0 --protocol 0021 --count 3 --gap 600 --seed 111"],
+             {**CLOCKS, "lead": 200, "write0": "5500:04:00000014", "write1": "18500:04:000000f0"},
+             controls=("lead_changes",)),
+    Scenario("stop_force_over_fill", "STOP_FORCE cleared while the fill holds stop, then while an RX_RETRAIN "
+             "holds it: stop stays until the fill is below RELEASE_LEVEL and until the link has trained",
+             ["--length 9216 --all-escape --protocol 0021 --count 3 --seed 120", "--mix --count 40 --gap 60 --seed 121"],
+             {**CLOCKS, **AFTER_EVENT, "stop_level": 512, "release_level": 128, "write0": "11000:02:00000003",
+              "write1": "17000:02:00000001", "write2": "60000:02:00000003", "write3": "66000:02:00000007",
+              "write4": "72000:02:00000001"},
+             controls=("stop_held",)),
+    Scenario("tx_retrain_in_training", "TX_RETRAIN written again 6 us into the training of the first: at least "
+             "1,024 training words follow it, TX_TRAININGS counts one",
+             ["--mix --count 20 --gap 30 --seed 150"],
+             {**CLOCKS, **ALL_COUNTERS, "write0": "3000:02:00000009", "write1": "9000:02:00000009"},
+             controls=("retrain_in_training", "counters")),
+    Scenario("tx_retrain_in_reset", "TX_RETRAIN written while tx alone is in reset is dropped, one training after "
+             "the release",
+             ["--mix --count 20 --gap 30 --seed 140"],
+             {**CLOCKS, **ALL_COUNTERS, "soft_reset": "tx", "soft_reset_at_ns": 3000,
+              "soft_reset_write": "02:00000009"},
+             controls=("tx_retrain_dropped", "counters")),
+    Scenario("rx_retrain", "RX_RETRAIN inside a jumbo frame: the frame ends with an abort, the link retrains, "
+             "LINK_LOSSES counts one",
+             ["--length 100 --escape-share 0 --protocol 0021 --count 1 --gap 500 --seed 160",
+              "--length 9216 --escape-share 0 --protocol 0021 --count 1 --gap 100 --seed 161",
+              "--mix --count 10 --seed 162"],
+             {**CLOCKS, **AFTER_EVENT, **ALL_COUNTERS, "write0": "6000:02:00000005"},
+             controls=("rx_retrain",)),
+    Scenario("rx_retrain_in_restart", "RX_RETRAIN written while the core alone is in reset and while the rx clock "
+             "is pulled: both dropped, one retraining each",
+             ["--mix --count 40 --gap 100 --seed 130"],
+             {**CLOCKS, **AFTER_EVENT, **ALL_COUNTERS, "soft_reset": "core", "soft_reset_at_ns": 3000,
+              "soft_reset_write": "02:00000005", "pull0": "at200000:12000:2", "write0": "201000:02:00000005",
+              "write1": "207800:02:00000005"},
+             controls=("rx_retrain_dropped",), limit_us=800),
+    Scenario("control_combined", "one CONTROL write sets STOP_FORCE, clears SCRAMBLE and requests TX_RETRAIN, a "
+             "second clears STOP_FORCE, sets SCRAMBLE and requests RX_RETRAIN: each part acts",
+             ["--length 100 --escape-share 0 --protocol 0021 --count 1 --gap 1000 --seed 171",
+              "--mix --count 30 --gap 40 --seed 170"],
+             {**CLOCKS, **ALL_COUNTERS, "allowance_words": 256, "write0": "3000:02:0000000a",
+              "write1": "19000:02:00000005"},
+             controls=("combined", "stop_force", "scramble")),
 ]
 
 LONG_SCENARIOS = [
@@ -784,6 +839,9 @@ def apply_windows(expected, events, pulls, stops, raws=()):
             windows.append((kind, start, end, lambda item, r=resume: item.sof_ps < r))
         elif kind == "soft_reset_tx":
             windows.append((kind, start, end, lambda item, s=start: item.sof_ps < s + 1_000_000))
+        elif kind == "rx_retrain":
+            windows.append((kind, start, end, lambda item, s=start, r=resume:
+                            (item.eof_ps or item.sof_ps) > s - INGRESS_REACH_PS and item.sof_ps < r))
         elif kind == "tx_retrain":
             # the frame on the line when the training starts is cut, its SOF before the request
             windows.append((kind, start, end, lambda item, s=start: item.sof_ps < s))
@@ -1190,15 +1248,17 @@ def plain_line(raw, stream):
 
 def bad_frames(raw, stream, first, last):
     """Damaged and short frames, and octets outside any frame, in the line between two octet
-    offsets. The first offset must be on a flag, and the octets of its word before that flag
-    are not counted."""
+    offsets, then the aborted frames there. The first offset must be on a flag, and the octets of
+    its word before that flag are not counted. Aborts only rank candidates that are otherwise
+    equal, because flags read with the wrong scrambling ahead of a training run end as one."""
     from destuff import Destuffer
     states = []
     word = first - first % 16
     destuffer = Destuffer(scramble=False, on_frame=lambda frame: states.append(frame.state))
     destuffer.feed(plain_line(raw[word:last], stream[word:last]))
     ahead = stream[word:first]
-    return sum(1 for state in states if state in ("fcs", "short")) + destuffer.hunted - len(ahead) + ahead.count(0x7E)
+    bad = sum(1 for state in states if state in ("fcs", "short")) + destuffer.hunted - len(ahead) + ahead.count(0x7E)
+    return bad, states.count("abort")
 
 
 def find_scramble_switches(raw, times, changes, scramble=True):
@@ -1231,9 +1291,9 @@ def find_scramble_switches(raw, times, changes, scramble=True):
         notes.append(f"scrambling {'on' if on else 'off'} at line word {word}, "
                      f"{(times[word] - change['write']) / 1000:.0f} ns after the write"
                      + (f", {len(chosen)} words fit" if len(chosen) > 1 else ""))
-        if best:
+        if best[0]:
             errors.append(f"SCRAMBLE {'set' if on else 'cleared'}: no line word boundary gives a clean line, "
-                          f"{best} damaged or short frames at best (word {word})")
+                          f"{best[0]} damaged or short frames at best (word {word})")
     return switches, errors, notes
 
 
@@ -1305,6 +1365,8 @@ def check_stop_force(result, log):
         if rise is None:
             errors.append(f"stop_p did not rise while STOP_FORCE was set from {set_ps} to {clear_ps} ps")
             continue
+        if rise - set_ps > SETTING_LIMIT_PS:
+            errors.append(f"stop_p rose {(rise - set_ps) / 1000:.0f} ns after STOP_FORCE was set, not within 1 us")
         fell = [when for when, value in log["stops"] if rise < when <= clear_ps and value != 1]
         if fell:
             errors.append(f"stop_p fell at {fell[0]} ps while STOP_FORCE was set")
@@ -1405,9 +1467,14 @@ def check_thresholds(scenario, result, log, expected, lengths):
             if abs(fill - level) > tolerance:
                 errors.append(f"stop_p rose at {when} ps with a fill of about {fill:.0f} words, STOP_LEVEL {level}")
         else:
+            # with STOP_LEVEL below RELEASE_LEVEL there is no hysteresis and stop falls at STOP_LEVEL
             level = threshold_at(result, scenario, 0x06, when)
+            stop_level = threshold_at(result, scenario, 0x05, when)
+            if stop_level < level:
+                level = stop_level
             if abs(fill - level) > tolerance:
-                errors.append(f"stop_p fell at {when} ps with a fill of about {fill:.0f} words, RELEASE_LEVEL {level}")
+                errors.append(f"stop_p fell at {when} ps with a fill of about {fill:.0f} words, "
+                              f"{'STOP_LEVEL' if level == stop_level else 'RELEASE_LEVEL'} {level}")
     if not episodes:
         errors.append("the fill never reached STOP_LEVEL, stop by fill was not shown")
     notes.append(f"{episodes} stop episodes by fill")
@@ -1419,7 +1486,8 @@ def check_thresholds(scenario, result, log, expected, lengths):
         due = None
         if write["address"] == 0x05 and not stopped and fill > write["value"] + tolerance:
             due = 1
-        if write["address"] == 0x06 and stopped and fill < write["value"] - tolerance:
+        if write["address"] == 0x06 and stopped and \
+                fill < min(write["value"], threshold_at(result, scenario, 0x05, write["time"])) - tolerance:
             due = 0
         if due is None:
             continue
@@ -1645,6 +1713,346 @@ def check_zero_fill(expected):
     return [], [f"frames {filled} sent as header and zero fill"]
 
 
+# request meetings
+
+# interface manual: the prefix of a frame is read, and a LEAD write applies, within 1 us
+LEAD_APPLY_PS = 1_000_000
+# frames started on the lead agree on the time from their lead's last word at the pins to the line
+LEAD_TOLERANCE_PS = 60_000
+# a counter or retrain request acts under 150 ns after the edge that ends it
+REQUEST_ACT_PS = 150_000
+# stop falls two core cycles after the link is trained, status[0] a few reg_clk cycles after it
+TRAINED_LAG_PS = 200_000
+
+
+def lead_in_force(scenario, result, time_ps):
+    value = max(int(scenario.plusargs.get("lead", 44)), 36)
+    for write in register_writes(result, 0x04):
+        if write["time"] <= time_ps:
+            value = max(write["value"] & 0x3FF, 36)
+    return value
+
+
+def lead_arrival_ps(lead):
+    """From the first bit of the SOF to the end of the DATA word that completes the lead."""
+    return (1 + lead + (lead - 1) // 32) * WORD_PS
+
+
+def check_lead_changes(scenario, result, expected, lengths):
+    """Each frame started on the lead keeps the lead in force when its prefix was read: the old value
+    for a frame whose SOF reached the pins 1 us or more before the write, the new one for a frame
+    whose SOF came 1 us or more after it. Frames between are not judged."""
+    errors, notes = [], []
+    writes = register_writes(result, 0x04)
+    if not writes:
+        return ["no LEAD write in the run"], notes
+    offsets = []
+    for item in expected:
+        if item.outcome != "whole" or item.received is None:
+            continue
+        before = lead_in_force(scenario, result, item.sof_ps - LEAD_APPLY_PS)
+        after = lead_in_force(scenario, result, item.sof_ps + LEAD_APPLY_PS)
+        if before != after:
+            notes.append(f"frame {item.ordinal} within 1 us of a LEAD write, not judged")
+            continue
+        if 4 + lengths[item.ordinal] <= 16 * before:
+            continue
+        latency = item.received.start_ps - item.sof_ps
+        offsets.append((latency - lead_arrival_ps(before), item, before))
+        notes.append(f"frame {item.ordinal} on the line {latency / 1000:.0f} ns after its SOF, lead {before}")
+    if len({lead for _, _, lead in offsets}) < 2:
+        return errors + [f"frames started on {len(offsets)} leads, fewer than two, the change was not shown"], notes
+    low, high = min(offsets, key=lambda entry: entry[0]), max(offsets, key=lambda entry: entry[0])
+    notes.append(f"line start {low[0] / 1000:.0f} to {high[0] / 1000:.0f} ns after the lead was at the pins")
+    if high[0] - low[0] > LEAD_TOLERANCE_PS:
+        errors.append(f"frame {high[1].ordinal} (lead {high[2]}) started {(high[0] - low[0]) / 1000:.0f} ns later "
+                      f"after its lead than frame {low[1].ordinal} (lead {low[2]}), more than "
+                      f"{LEAD_TOLERANCE_PS / 1000:.0f} ns: a frame did not use the lead of its prefix read")
+    for offset, item, lead in offsets:
+        if not 0 <= offset <= LATENCY_LIMIT_NS * 1000:
+            errors.append(f"frame {item.ordinal} started {offset / 1000:.0f} ns after its lead of {lead} words "
+                          f"was at the pins")
+
+    # the writes must meet a frame waiting for its lead and one being sent
+    waiting = sending = 0
+    for write in writes:
+        for item in expected:
+            if item.received is None:
+                continue
+            if item.sof_ps + LEAD_APPLY_PS <= write["time"] < item.received.start_ps:
+                waiting += 1
+            elif item.received.start_ps <= write["time"] < item.received.end_ps:
+                sending += 1
+    if not waiting:
+        errors.append("no LEAD write while a frame waited for its lead")
+    if not sending:
+        errors.append("no LEAD write while a frame was being sent")
+    return errors, notes
+
+
+def control_writes(result):
+    """CONTROL writes in time order with the STOP_FORCE level before and after each."""
+    writes, forced = [], False
+    for write in register_writes(result, 0x02):
+        now = bool(write["value"] & 2)
+        writes.append({**write, "was": forced, "now": now})
+        forced = now
+    return writes
+
+
+def status_level(pins, time_ps, bit):
+    level = 0
+    for moment, value in pins:
+        if moment > time_ps:
+            break
+        level = value >> bit & 1
+    return level
+
+
+def check_stop_held(scenario, folder, result, log, expected, lengths):
+    """A clear of STOP_FORCE while the fill or an untrained link holds stop leaves stop asserted,
+    until the fill is below RELEASE_LEVEL or until the link has trained."""
+    errors, notes = [], []
+    pins = read_status_pins(folder / "result.txt")
+    release = int(scenario.plusargs.get("release_level", RELEASE_DEFAULT_WORDS))
+    held = {"fill": 0, "link": 0}
+    for write in control_writes(result):
+        if not write["was"] or write["now"]:
+            continue
+        when = write["time"]
+        if level_at(log["stops"], when) != 1:
+            errors.append(f"stop_p low when STOP_FORCE was cleared at {when} ps, nothing held it")
+            continue
+        fall = next((moment for moment, value in log["stops"] if moment > when and value == 0), None)
+        if fall is None:
+            errors.append(f"stop_p did not fall after STOP_FORCE was cleared at {when} ps")
+            continue
+        if not status_level(pins, when, 0):
+            trained = next((moment for moment, value in pins if moment > when and value & 1), None)
+            if trained is None:
+                errors.append(f"the link did not train after STOP_FORCE was cleared at {when} ps")
+                continue
+            held["link"] += 1
+            notes.append(f"STOP_FORCE cleared with the link down, stop_p fell {(fall - when) / 1000:.0f} ns later, "
+                         f"{(fall - trained) / 1000:.0f} ns from status[0]")
+            if not trained - TRAINED_LAG_PS <= fall <= trained + LEAD_APPLY_PS:
+                errors.append(f"stop_p fell at {fall} ps, the link trained at {trained} ps: stop did not stay "
+                              f"asserted for the link after STOP_FORCE was cleared at {when} ps")
+            continue
+        whole = [item for item in expected if item.sof_ps < fall]
+        if any(item.outcome != "whole" for item in whole):
+            errors.append("frames lost before the fall of stop_p, the fill cannot be estimated from the pins")
+            continue
+        fill = fill_estimate(expected, lengths, when)
+        if fill < release + FILL_TOLERANCE_WORDS:
+            errors.append(f"fill about {fill:.0f} words when STOP_FORCE was cleared at {when} ps, not above "
+                          f"RELEASE_LEVEL {release}: the case of the fill holding stop was not reached")
+            continue
+        held["fill"] += 1
+        level = fill_estimate(expected, lengths, fall)
+        notes.append(f"STOP_FORCE cleared with a fill of about {fill:.0f} words, stop_p fell "
+                     f"{(fall - when) / 1000:.0f} ns later at about {level:.0f} words")
+        if abs(level - release) > FILL_TOLERANCE_WORDS:
+            errors.append(f"stop_p fell at {fall} ps with a fill of about {level:.0f} words, RELEASE_LEVEL {release}: "
+                          f"stop did not stay asserted for the fill after STOP_FORCE was cleared at {when} ps")
+    for cause, count in held.items():
+        if not count:
+            errors.append(f"STOP_FORCE was never cleared while the {cause} held stop")
+    return errors, notes
+
+
+def events_of(result, kind):
+    return [start for name, start, _ in result["events"] if name == kind]
+
+
+def end_register(result, name, errors):
+    value = result["registers"].get(("end", name))
+    if value is None:
+        errors.append(f"register {name} not read at the end")
+    return value
+
+
+def check_retrain_in_training(result, raw, times):
+    """A TX_RETRAIN during training restarts the count of 1,024 words and is not counted again."""
+    errors, notes = [], []
+    runs = training_runs(raw)
+    inside = 0
+    for when in events_of(result, "tx_retrain"):
+        run = next(((start, count) for start, count in runs if times[start] < when < times[start + count - 1]), None)
+        if run is None:
+            continue
+        inside += 1
+        start, count = run
+        following = sum(1 for index in range(start, start + count) if times[index] > when)
+        notes.append(f"TX_RETRAIN {(when - times[start]) / 1000:.0f} ns into a training of {count} words, "
+                     f"{following} words after it")
+        if following < 1024:
+            errors.append(f"{following} training words after the TX_RETRAIN at {when} ps, fewer than 1,024")
+    if not inside:
+        errors.append("no TX_RETRAIN during training, the case was not reached")
+    trainings = end_register(result, "TX_TRAININGS", errors)
+    if trainings is not None and trainings != len(runs):
+        errors.append(f"TX_TRAININGS {trainings} for {len(runs)} training sequences on the line")
+    return errors, notes
+
+
+def check_tx_retrain_dropped(result, raw, times):
+    """A TX_RETRAIN written while tx is in reset is dropped: the line trains once after the release
+    and the egress line takes no retrain request."""
+    errors, notes = [], []
+    resets = [(start, end) for kind, start, end in result["events"] if kind == "soft_reset_tx"]
+    requests = [write["time"] for write in register_writes(result, 0x02) if write["in_reset"] and write["value"] & 8]
+    if not requests or not any(start <= when <= end for when in requests for start, end in resets):
+        return ["no TX_RETRAIN written while tx was in reset"], notes
+    taken = events_of(result, "tx_retrain_taken")
+    if taken:
+        errors.append(f"the egress line took a retrain request at {taken[0]} ps")
+    runs = [(start, count) for start, count in training_runs(raw) if times[start] > resets[0][0]]
+    notes.append(f"{len(runs)} training sequences after the tx reset, "
+                 + ", ".join(f"{count} words" for _, count in runs))
+    if len(runs) != 1:
+        errors.append(f"{len(runs)} training sequences after the tx reset, one expected")
+    trainings = end_register(result, "TX_TRAININGS", errors)
+    if trainings is not None and trainings != 1:
+        errors.append(f"TX_TRAININGS {trainings} after the tx reset, 1 expected")
+    return errors, notes
+
+
+def octets_at_pins(item, time_ps):
+    """Payload octets of a frame that had reached the ingress pins by a moment."""
+    words = max(0, -(-(time_ps - item.sof_ps) // round(WORD_PS)))
+    data = max(0, words - 1 - max(0, words - 1) // 33)
+    return 16 * data
+
+
+def check_rx_retrain(result, folder, log, expected):
+    """RX_RETRAIN on a running link: the request is taken, the core stops reading the link FIFO and
+    the writer closes the open frame with an abort, the link retrains, LINK_LOSSES counts one."""
+    errors, notes = [], []
+    pins = read_status_pins(folder / "result.txt")
+    requests = events_of(result, "rx_retrain")
+    if not requests:
+        return ["no RX_RETRAIN in the run"], notes
+    taken = events_of(result, "rx_retrain_taken")
+    for when in requests:
+        if not any(when <= moment <= when + REQUEST_ACT_PS for moment in taken):
+            errors.append(f"RX_RETRAIN at {when} ps not taken within {REQUEST_ACT_PS / 1000:.0f} ns")
+        rise = next((moment for moment, value in log["stops"] if moment > when and value == 1), None)
+        if rise is None or rise - when > LEAD_APPLY_PS:
+            errors.append(f"stop_p did not rise within 1 us of the RX_RETRAIN at {when} ps")
+        down = next((moment for moment, value in pins if moment > when and not value & 1), None)
+        trained = next((moment for moment, value in pins if down is not None and moment > down and value & 1), None)
+        if trained is None:
+            errors.append(f"status[0] did not fall and rise again after the RX_RETRAIN at {when} ps")
+        else:
+            notes.append(f"link retrained {(trained - when) / 1e6:.1f} us after RX_RETRAIN")
+        open_frames = [item for item in expected if item.sof_ps < when and (item.eof_ps is None or item.eof_ps > when)]
+        if not open_frames:
+            errors.append(f"no frame open at the RX_RETRAIN at {when} ps, the abort case was not reached")
+            continue
+        item = open_frames[0]
+        if item.outcome != "abort" or item.received is None:
+            errors.append(f"source frame {item.ordinal}, open at the RX_RETRAIN, is {item.outcome}, not aborted")
+            continue
+        content = item.received.escaped
+        sent = unescaped_length(content[:-1] if content.endswith(b"\x7d") else content) - 4
+        latest = octets_at_pins(item, when + REQUEST_ACT_PS)
+        notes.append(f"frame {item.ordinal} aborted after {sent} payload octets, {latest} at the pins "
+                     f"{REQUEST_ACT_PS / 1000:.0f} ns after the request")
+        if sent > latest:
+            errors.append(f"frame {item.ordinal} carries {sent} payload octets before its abort, more than the "
+                          f"{latest} at the pins {REQUEST_ACT_PS / 1000:.0f} ns after the RX_RETRAIN: the core "
+                          f"went on reading the link FIFO")
+    losses = end_register(result, "LINK_LOSSES", errors)
+    if losses is not None and losses != len(requests) + len(log["pulls"]):
+        errors.append(f"LINK_LOSSES {losses} for {len(requests)} RX_RETRAIN requests")
+    return errors, notes
+
+
+def check_rx_retrain_dropped(result, log):
+    """RX_RETRAIN written while the core is in reset or while the link restarts after a loss is
+    dropped: no request reaches the running link, each event gives one stop episode, and
+    LINK_LOSSES counts only the losses after the last core reset."""
+    errors, notes = [], []
+    core = [(start, end) for kind, start, end in result["events"] if kind == "soft_reset_core"]
+    in_reset = [write["time"] for write in register_writes(result, 0x02) if write["in_reset"] and write["value"] & 4]
+    if not any(start <= when <= end for when in in_reset for start, end in core):
+        errors.append("no RX_RETRAIN written while the core was in reset")
+    requests = events_of(result, "rx_retrain")
+    in_pull = [when for when in requests if any(pull["start"] < when < pull["end"] for pull in log["pulls"])]
+    if not in_pull:
+        errors.append("no RX_RETRAIN written while the rx clock was pulled")
+    # the gearing restart runs from 16 divider toggles after the clock returns, for 64 core cycles
+    in_restart = [when for when in requests if any(pull["end"] + 427_000 < when < pull["end"] + 1_138_000
+                                                   for pull in log["pulls"])]
+    if not in_restart:
+        errors.append("no RX_RETRAIN written during the gearing restart after the pull")
+    taken = events_of(result, "rx_retrain_taken")
+    if taken:
+        errors.append(f"the clock monitor took a retrain request at {taken[0]} ps")
+    ignored = events_of(result, "rx_retrain_ignored")
+    notes.append(f"{len(ignored)} requests reached the restarting clock monitor")
+    if len(ignored) < len(in_pull) + len(in_restart):
+        errors.append(f"{len(ignored)} requests reached the clock monitor while it restarted, for "
+                      f"{len(in_pull) + len(in_restart)} written in the pull and the restart")
+    traffic = result["traffic"] or 0
+    rises = [moment for moment, value in log["stops"] if value == 1 and moment > traffic]
+    events = len(core) + len(log["pulls"])
+    notes.append(f"{len(rises)} stop episodes for {events} events")
+    if len(rises) != events:
+        errors.append(f"stop_p rose {len(rises)} times in traffic for {events} resets and pulls")
+    last = max((end for _, end in core), default=0)
+    losses = end_register(result, "LINK_LOSSES", errors)
+    counted = sum(1 for pull in log["pulls"] if pull["start"] > last)
+    if losses is not None and losses != counted:
+        errors.append(f"LINK_LOSSES {losses}, {counted} pulls after the core reset")
+    return errors, notes
+
+
+def check_combined(result, folder, log, raw, times):
+    """Each part of a CONTROL write that also requests a retrain acts as if written alone."""
+    errors, notes = [], []
+    pins = read_status_pins(folder / "result.txt")
+    runs = training_runs(raw)
+    tx_taken = events_of(result, "tx_retrain_taken")
+    rx_taken = events_of(result, "rx_retrain_taken")
+    combined = [write for write in control_writes(result) if write["value"] & 0xC]
+    if not any(write["was"] != write["now"] for write in combined):
+        errors.append("no CONTROL write that changes STOP_FORCE and requests a retrain")
+    for write in combined:
+        when = write["time"]
+        if write["value"] & 8:
+            if not any(when <= moment <= when + REQUEST_ACT_PS for moment in tx_taken):
+                errors.append(f"TX_RETRAIN of the write at {when} ps not taken within {REQUEST_ACT_PS / 1000:.0f} ns")
+            run = next(((start, count) for start, count in runs if times[start] > when), None)
+            if run is None or times[run[0]] - when > LEAD_APPLY_PS or run[1] < 1024:
+                errors.append(f"no training of 1,024 words within 1 us of the write at {when} ps")
+            else:
+                notes.append(f"training {(times[run[0]] - when) / 1000:.0f} ns after the write, {run[1]} words")
+        if write["value"] & 4:
+            if not any(when <= moment <= when + REQUEST_ACT_PS for moment in rx_taken):
+                errors.append(f"RX_RETRAIN of the write at {when} ps not taken within {REQUEST_ACT_PS / 1000:.0f} ns")
+            down = next((moment for moment, value in pins if moment > when and not value & 1), None)
+            trained = next((moment for moment, value in pins if down is not None and moment > down and value & 1),
+                           None)
+            fall = next((moment for moment, value in log["stops"] if moment > when + LEAD_APPLY_PS and value == 0), None)
+            if level_at(log["stops"], when + LEAD_APPLY_PS) != 1:
+                errors.append(f"stop_p low 1 us after the RX_RETRAIN of the write at {when} ps")
+            elif trained is None or fall is None:
+                errors.append(f"the link did not retrain, or stop_p did not fall, after the write at {when} ps")
+            elif fall < trained - TRAINED_LAG_PS:
+                errors.append(f"stop_p fell at {fall} ps, before the link trained at {trained} ps after the write at "
+                              f"{when} ps")
+    trainings = end_register(result, "TX_TRAININGS", errors)
+    if trainings is not None and trainings != len(runs):
+        errors.append(f"TX_TRAININGS {trainings} for {len(runs)} training sequences on the line")
+    losses = end_register(result, "LINK_LOSSES", errors)
+    requests = sum(1 for write in combined if write["value"] & 4)
+    if losses is not None and losses != requests:
+        errors.append(f"LINK_LOSSES {losses} for {requests} RX_RETRAIN requests")
+    return errors, notes
+
+
 def control_checks(scenario, folder, traffic, result, log, expected, raw, times, changes):
     errors, notes = [], []
     scramble = "no_scramble" not in scenario.plusargs
@@ -1660,6 +2068,13 @@ def control_checks(scenario, folder, traffic, result, log, expected, raw, times,
         "cut_abort": lambda: check_cut_abort(log, expected, switched_stream(raw, [], scramble)),
         "no_retrain": lambda: check_no_retrain(raw, scramble, (folder / "sim.log").read_text()),
         "zero_fill": lambda: check_zero_fill(expected),
+        "lead_changes": lambda: check_lead_changes(scenario, result, expected, lengths),
+        "stop_held": lambda: check_stop_held(scenario, folder, result, log, expected, lengths),
+        "retrain_in_training": lambda: check_retrain_in_training(result, raw, times),
+        "tx_retrain_dropped": lambda: check_tx_retrain_dropped(result, raw, times),
+        "rx_retrain": lambda: check_rx_retrain(result, folder, log, expected),
+        "rx_retrain_dropped": lambda: check_rx_retrain_dropped(result, log),
+        "combined": lambda: check_combined(result, folder, log, raw, times),
     }
     for name in scenario.controls:
         found, said = checks[name]()
@@ -2411,3 +2826,143 @@ def test_no_retrain_check_catches_planted_faults(tmp_path):
         line = bytes(offset) + payload
         for word in (b"\x2b" * 16, b"\x35" * 16):
             assert any(line[index:index + 16] == word for index in range(0, len(line), 16)), (offset, word)
+
+
+def test_meeting_checks_catch_planted_faults(tmp_path):
+    """The checks of the request meeting scenarios pass made-up runs that show each outcome and fail
+    runs that break it."""
+    def result(events, registers=(), traffic=1_000_000):
+        return {"checks": [], "events": [(kind, when, when) if isinstance(when, int) else (kind, *when)
+                                         for kind, when in events],
+                "registers": {("end", name): value for name, value in registers}, "end": "done",
+                "traffic": traffic}
+
+    def pins(folder, changes):
+        folder.mkdir(parents=True, exist_ok=True)
+        (folder / "result.txt").write_text("".join(f"status {value:04b} {moment}\n" for moment, value in changes))
+        return folder
+
+    def frame(ordinal, sof, start, end, eof=None, outcome="whole", escaped=b""):
+        item = Expected(ordinal, "ok", escaped, sof_ps=sof, eof_ps=eof)
+        item.outcome = outcome
+        item.received = LineFrame("abort" if outcome == "abort" else "ok", escaped, 0, 0, start, end)
+        return item
+
+    # LEAD: each frame starts 455 ns after the lead of its prefix read is at the pins
+    scenario = Scenario("lead", "", [], {"lead": 200})
+    lengths = {0: 4000, 1: 4000, 2: 4000}
+
+    def leads(used, first_write=10_000_000):
+        items = []
+        for ordinal, (sof, lead) in enumerate(zip((8_500_000, 20_000_000, 30_000_000), used)):
+            start = sof + round(lead_arrival_ps(lead)) + 455_000
+            items.append(frame(ordinal, sof, start, start + 3_500_000))
+        return check_lead_changes(scenario, result([("write_04_00000014", first_write),
+                                                    ("write_04_000000f0", 22_000_000)]), items, lengths)[0]
+
+    assert not leads((200, 36, 240))
+    planted = {"waiting frame takes the new lead": leads((36, 36, 240)),
+               "value below 36 kept": leads((200, 20, 240)),
+               "write not applied": leads((200, 36, 36)),
+               "no frame waiting at the write": leads((200, 36, 240), first_write=12_000_000)}
+    for name, errors in planted.items():
+        assert errors, f"planted LEAD fault '{name}' passed"
+
+    # STOP_FORCE cleared over a fill of about 700 words at 12 us (RELEASE_LEVEL 128, reached at
+    # 34.5 us) and over a link down from 55.2 to 190 us
+    scenario = Scenario("held", "", [], {"release_level": 128})
+    folder = pins(tmp_path / "held", [(0, 0b0011), (55_200_000, 0b0000), (190_000_000, 0b0011)])
+    writes = result([("write_02_00000003", 11_000_000), ("write_02_00000001", 12_000_000),
+                     ("write_02_00000003", 50_000_000), ("write_02_00000007", 55_000_000),
+                     ("write_02_00000001", 60_000_000)])
+    filled = [frame(0, 0, 500_000, 40_000_000, eof=10_000_000)]
+
+    def held(fill_fall, link_fall):
+        stops = [(0, 1), (1_000, 0), (9_000_000, 1), (fill_fall, 0), (50_100_000, 1), (link_fall, 0)]
+        return check_stop_held(scenario, folder, writes, {"stops": stops}, filled, {0: 16000})[0]
+
+    assert not held(34_500_000, 189_960_000)
+    assert held(12_300_000, 189_960_000), "stop_p falling at the clear over the fill passed"
+    assert held(34_500_000, 60_200_000), "stop_p falling at the clear over an untrained link passed"
+
+    # TX_RETRAIN 400 words into a training run
+    def line(*runs):
+        raw = b"".join((TRAINING_WORDS[0] if training else FLAG_WORD) * count for training, count in runs)
+        return raw, [round(index * WORD_PS) for index in range(len(raw) // 16)]
+
+    raw, times = line((True, 1100), (False, 300), (True, 1500), (False, 100))
+    request = [("tx_retrain", times[1800])]
+    assert not check_retrain_in_training(result(request, [("TX_TRAININGS", 2)]), raw, times)[0]
+    short, short_times = line((True, 1100), (False, 300), (True, 1024), (False, 100))
+    planted = {"count not restarted": check_retrain_in_training(result(request, [("TX_TRAININGS", 2)]),
+                                                                short, short_times),
+               "counted again": check_retrain_in_training(result(request, [("TX_TRAININGS", 3)]), raw, times),
+               "not in training": check_retrain_in_training(result([("tx_retrain", times[1300])],
+                                                                   [("TX_TRAININGS", 2)]), raw, times)}
+    for name, errors in planted.items():
+        assert errors[0], f"planted training fault '{name}' passed"
+
+    # TX_RETRAIN while tx is in reset
+    raw, times = line((True, 1024), (False, 500), (True, 1024), (False, 200))
+    events = [("soft_reset_tx", (times[1000], times[1500])), ("reset_write_02_00000009", times[1200])]
+    assert not check_tx_retrain_dropped(result(events, [("TX_TRAININGS", 1)]), raw, times)[0]
+    twice, twice_times = line((True, 1024), (False, 500), (True, 1024), (False, 200), (True, 1024), (False, 50))
+    planted = {"request taken": check_tx_retrain_dropped(result(events + [("tx_retrain_taken", times[1600])],
+                                                                [("TX_TRAININGS", 1)]), raw, times),
+               "second training": check_tx_retrain_dropped(result(events, [("TX_TRAININGS", 1)]), twice, twice_times),
+               "counted": check_tx_retrain_dropped(result(events, [("TX_TRAININGS", 2)]), raw, times)}
+    for name, errors in planted.items():
+        assert errors[0], f"planted tx reset fault '{name}' passed"
+
+    # RX_RETRAIN at 5 us into a frame whose SOF reached the pins at 1 us: 4,832 payload octets
+    # there 150 ns after the request
+    folder = pins(tmp_path / "rx", [(0, 0b0011), (5_300_000, 0b0100), (140_000_000, 0b0011)])
+    stops = {"stops": [(0, 1), (1_000, 0), (5_200_000, 1), (139_960_000, 0)], "pulls": []}
+    retrain = [("rx_retrain", 5_000_000), ("rx_retrain_taken", 5_100_000)]
+
+    def rx(payload, events=retrain, outcome="abort", losses=1):
+        escaped = b"\xff\x03\x00\x21" + bytes(payload) + (b"\x7d" if outcome == "abort" else b"")
+        item = frame(0, 1_000_000, 1_500_000, 6_000_000, eof=9_000_000, outcome=outcome, escaped=escaped)
+        return check_rx_retrain(result(events, [("LINK_LOSSES", losses)]), folder, stops, [item])[0]
+
+    assert not rx(4700)
+    planted = {"FIFO read on": rx(4900), "frame whole": rx(9000, outcome="whole"),
+               "not taken": rx(4700, events=retrain[:1]), "not counted": rx(4700, losses=0)}
+    for name, errors in planted.items():
+        assert errors, f"planted rx retrain fault '{name}' passed"
+
+    # RX_RETRAIN in a core reset, in a pull and in the gearing restart after it
+    events = [("soft_reset_core", (10_000_000, 30_000_000)), ("reset_write_02_00000005", 15_000_000),
+              ("rx_retrain_ignored", 31_000_000), ("rx_retrain", 205_000_000), ("rx_retrain_ignored", 205_100_000),
+              ("rx_retrain", 212_800_000), ("rx_retrain_ignored", 212_900_000)]
+    log = {"pulls": [{"start": 200_000_000, "end": 212_000_000, "last_edge": 200_000_000, "runts": 2}],
+           "stops": [(0, 1), (500_000, 0), (10_100_000, 1), (170_000_000, 0), (200_200_000, 1), (350_000_000, 0)]}
+    assert not check_rx_retrain_dropped(result(events, [("LINK_LOSSES", 1)]), log)[0]
+    again = {**log, "stops": log["stops"] + [(350_500_000, 1), (490_000_000, 0)]}
+    planted = {"request taken": check_rx_retrain_dropped(result(events + [("rx_retrain_taken", 350_400_000)],
+                                                                [("LINK_LOSSES", 1)]), log),
+               "second retraining": check_rx_retrain_dropped(result(events, [("LINK_LOSSES", 1)]), again),
+               "counted": check_rx_retrain_dropped(result(events, [("LINK_LOSSES", 2)]), log),
+               "not in the restart": check_rx_retrain_dropped(result(events[:5], [("LINK_LOSSES", 1)]), log)}
+    for name, errors in planted.items():
+        assert errors[0], f"planted rx reset fault '{name}' passed"
+
+    # CONTROL 0xA at 10 us, then 0x5 at 30 us
+    folder = pins(tmp_path / "combined", [(0, 0b0011), (30_200_000, 0b0100), (165_000_000, 0b0011)])
+    raw, times = line((False, 761), (True, 1024), (False, 12000))
+    events = [("write_02_0000000a", 10_000_000), ("tx_retrain_taken", 10_100_000),
+              ("write_02_00000005", 30_000_000), ("rx_retrain_taken", 30_100_000)]
+    stops = [(0, 1), (1_000, 0), (10_200_000, 1), (164_960_000, 0)]
+    counted = [("LINK_LOSSES", 1), ("TX_TRAININGS", 1)]
+    assert not check_combined(result(events, counted), folder, {"stops": stops}, raw, times)[0]
+    short, short_times = line((False, 761), (True, 800), (False, 12000))
+    planted = {"tx part lost": check_combined(result(events[:1] + events[2:], counted), folder, {"stops": stops},
+                                              raw, times),
+               "short training": check_combined(result(events, counted), folder, {"stops": stops}, short,
+                                                short_times),
+               "stop released early": check_combined(result(events, counted), folder,
+                                                     {"stops": stops[:3] + [(30_500_000, 0)]}, raw, times),
+               "rx part lost": check_combined(result(events, [("LINK_LOSSES", 0), ("TX_TRAININGS", 1)]), folder,
+                                              {"stops": stops}, raw, times)}
+    for name, errors in planted.items():
+        assert errors[0], f"planted combined fault '{name}' passed"
