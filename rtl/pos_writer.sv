@@ -37,6 +37,12 @@ module pos_writer
   // the scheduler's starved flag reflects a write 6 cycles late
   localparam int QUIET_CYCLES = 6;
 
+  // The partial word is padded once the reader is this close to the first word of the frame that
+  // ends in it, so that the frame counts as closed when that word is parsed. The prefetch reads
+  // up to 22 words ahead of rd_ptr and parses a word about 13 cycles after its read, and the pad
+  // takes 6 cycles to be counted.
+  localparam int PAD_AHEAD_WORDS = 32;
+
   function automatic logic [14:0] next_ptr(input logic [14:0] ptr);
     if (ptr[13:0] == 14'(BUF_WORDS - 1))
       return {~ptr[14], 14'd0};
@@ -240,6 +246,8 @@ module pos_writer
   logic [13:0]  used;
   logic [14:0]  rd_seen;
   logic [3:0]   quiet;
+  logic [13:0]  ahead;
+  logic         reader_near;
   logic         stop_level;
 
   logic         open, near_full, closing, overflow_abort, overflow_sof;
@@ -353,8 +361,8 @@ module pos_writer
       end
     end
 
-    // pad the partial word only when the scheduler waits on it
-    flush_c = !open && !e_sof_ok && part_fill != '0 && sched_starved
+    // pad the partial word when the scheduler waits on it or is about to read its frame
+    flush_c = !open && !e_sof_ok && part_fill != '0 && (sched_starved || reader_near)
               && quiet == 4'(QUIET_CYCLES) && !(used[13] && used[12]);
     if (flush_c) begin
       write_c   = 1'b1;
@@ -398,6 +406,8 @@ module pos_writer
       near_full        <= 1'b0;
       rd_seen          <= '0;
       quiet            <= '0;
+      ahead            <= '0;
+      reader_near      <= 1'b1;
       stop_level       <= 1'b0;
       stop             <= 1'b1;
       st_write         <= 1'b0;
@@ -438,6 +448,13 @@ module pos_writer
         default: near_full <= used_ge[1];
       endcase
       quiet <= write_c ? 4'd0 : (quiet == 4'(QUIET_CYCLES) ? quiet : quiet + 4'd1);
+
+      // unread words ahead of the last frame stored
+      if (act_prefix)
+        ahead <= used;
+      else if (rd_ptr != rd_seen && ahead != '0)
+        ahead <= ahead - 14'd1;
+      reader_near <= ahead < 14'(PAD_AHEAD_WORDS);
 
       if (used > stop_words)
         stop_level <= 1'b1;

@@ -344,10 +344,7 @@ LONG_SCENARIOS = [
 LONG_SCENARIOS += [
     Scenario("long_all_escape", "DR-1, DR-13, requirement: all-escape frames at full line rate",
              ["--mix --all-escape --count 6000 --seed 60", "--mix --all-escape --count 40 --gap 1500 --seed 61"],
-             dict(CLOCKS), full_line=True, latency=True, limit_us=30000, wall_s=7200,
-             xfail="6,040 frames whole with no underrun, but the line was idle for 12 octets once in 6,009 "
-                   "backlogged frame pairs (frames 6009 and 6010): the last frame of the backlog counts as closed "
-                   "only after the writer pads its last word, which waits for the scheduler to run dry"),
+             dict(CLOCKS), full_line=True, latency=True, limit_us=30000, wall_s=7200),
     Scenario("long_shortest", "DR-1, DR-2, DR-9, requirement: back-to-back shortest frames at full line rate",
              ["--shortest-b2b --count 70000 --backlog-every 250 --seed 62", "--length 4 --count 40 --gap 300 --seed 63"],
              dict(CLOCKS), full_line=True, latency=True, limit_us=15000, wall_s=7200),
