@@ -154,6 +154,14 @@ SCENARIOS = [
     Scenario("backlog", "DR-1, DR-14: backlog behind slow all-escape traffic",
              ["--jumbo --all-escape --count 2 --seed 15", "--mix --count 30 --seed 16",
               "--shortest-b2b --count 200 --seed 17"], dict(CLOCKS), full_line=True),
+    # Each short frame is the last of a backlog and shorter than the lead, so it starts only once it
+    # counts as closed. Lengths of 321 to 360 octets gave a 10 to 12-octet gap before the writer
+    # padded such a frame ahead of the scheduler.
+    Scenario("backlog_last_frame", "DR-1: the last frame of an all-escape backlog, under the lead",
+             ["--jumbo --all-escape --count 4 --seed 90", "--length 321 --all-escape --count 1 --gap 4000 --seed 91",
+              "--jumbo --all-escape --count 4 --seed 92", "--length 340 --all-escape --count 1 --gap 4000 --seed 93",
+              "--jumbo --all-escape --count 4 --seed 94", "--length 360 --all-escape --count 1 --gap 4000 --seed 95"],
+             dict(CLOCKS), full_line=True),
     Scenario("dr14_isolated_then_backlog", "DR-14: isolated short frames flushed with fill flags, then a backlog",
              ["--length 20 --count 100 --gap 8 --seed 43", "--jumbo --all-escape --count 1 --seed 44",
               "--shortest-b2b --count 300 --seed 45"], dict(CLOCKS), full_line=True),
