@@ -328,10 +328,21 @@ The writer reads the link FIFO, one entry per core cycle, and keeps the running 
 The last buffer word of a frame is written only after the EOF check, so no frame that fails it can
 leave with a good FCS.
 
-The writer keeps a partial word open for the next frame. It pads that word and writes it only when
-the scheduler is waiting on it, that is when every complete word has been read, no frame is open in
-the writer and the partial word holds at least one octet. A backlog is therefore made of full words,
-and at most one padded word is unread at any time.
+The writer keeps a partial word open for the next frame. It pads that word and writes it when no
+frame is open in the writer, the partial word holds at least one octet, no word has been written
+for 6 cycles, and either the scheduler is waiting on it (every complete word has been read) or
+fewer than 32 unread words lie ahead of the first word of the last frame stored. A padded word is
+therefore written only when the reader is close to the frame that ends in it, and a backlog built
+behind that frame is made of full words.
+
+The second condition lets the last frame of a backlog count as closed when its first word is
+parsed, so that it follows the frame before it with no wait. The scheduler's prefetch reads up to
+22 words ahead of the read pointer and parses a word about 13 cycles after its read, and a pad
+word takes 6 cycles to reach the scheduler's count of closed frames, so 32 words leave 10 words to
+spare. A frame that waits for the scheduler instead starts only once the pad word has been
+written, read and parsed, about 23 cycles after the wait begins. Behind all-escape frames that wait
+lets the octets in flight fall below the packer's fill limit, and the previous frame's last word
+goes out filled with flags (see Packer).
 
 Overflow. Fill is counted in words written and not yet read. The writer keeps one word free for
 an abort. When a word would take the last free word, the writer closes the open frame with an abort

@@ -48,9 +48,11 @@ closed with an abort at its next DATA word. A good EOF may still take the last w
 then lasts until the fill is below ``release_words``, and every SOF in it is dropped. The drop mode
 is the ``dropping`` output, which ``STATUS.OVERFLOW`` shows.
 
-The partial word is padded and written when no frame is open, it holds an octet,
-``sched_starved`` is high and 6 cycles have passed since the last write, which is how long a
-write takes to reach the scheduler's flag. ``stop`` is registered and is high in reset, while the
+The partial word is padded and written when no frame is open, it holds an octet, 6 cycles have
+passed since the last write, which is how long a write takes to reach the scheduler's flag, and
+either ``sched_starved`` is high or ``reader_near`` is set. ``ahead`` takes the fill when a frame's
+prefix is stored and counts down with each read, so it holds the unread words in front of the last
+frame, and ``reader_near`` is registered from ``ahead`` below 32. ``stop`` is registered and is high in reset, while the
 fill is above ``stop_words`` until it falls below ``release_words``, in drop mode and while
 ``stop_force`` is set.
 
