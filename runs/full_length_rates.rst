@@ -128,6 +128,93 @@ earlier than before, inside a jumbo frame, whose remaining 592 words the source 
 its allowance. The check now counts that remainder, and the run passed on commit 6bcf4a0 with
 4,061 words spent. ``long_all_escape`` keeps its one gap of 12 octets.
 
+Line gap before the last frame of a backlog
+===========================================
+
+The 12-octet gap of ``long_all_escape`` was traced on the RTL of commit 3e7c326, in a copy outside
+the repository whose writer and scheduler printed their state in every core cycle from 11,926.5 to
+11,928.4 µs of the run. Frame 6010 (321 octets, all escape) was the last frame of the backlog and
+was shorter than the lead. It starts in word 11655, behind the end of frame 6009, and its last 15
+octets stayed in the writer's partial word 11675 for 7.5 µs, because the scheduler was not waiting.
+
+The scheduler's prefetch was held by its 22-word queue and reached the write pointer only when its
+head was two words short of frame 6010. The writer padded word 11675 in the next cycle. Frame 6010
+had not counted as closed when its first word was parsed, so its start (unit 1 of word 11655) waited
+until the pad word had been written, read and parsed, 20 cycles. Meanwhile the octets in flight
+fell from 748 to 468, under the packer's fill limit of 512, one cycle before the first word of
+frame 6010 was issued. The packer filled the last word of frame 6009 with 12 flags, which the line
+sent between the two frames. In the excerpt below, room is 768 less the octets in flight, the
+head is the frame count and unit of the queue's head word, with c for a start that waits for its
+frame to close, and closed and queued are the scheduler's counts of frames closed in the buffer and
+ended in its queue::
+
+          ns  fetch  wr_seen  rd_ptr  starved  pad  closed  head    start_ok  queued  room  issue
+  11,927,137  11675    11675   11653        0    0    6010  6009/0       111    6010    58      1
+  11,927,148  11675    11675   11653        1    1    6010  6009/0       111    6010    45      0
+  11,927,181  11675    11675   11655        1    0    6010  6009/1c      101    6010    20      0
+  11,927,192  11675    11676   11655        1    0    6011  6009/1c      101    6010    36      0
+  11,927,204  11676    11676   11655        1    0    6011  6009/1c      101    6010    52      0
+  11,927,381  11676    11676   11655        1    0    6011  6009/1c      101    6011   268      0
+  11,927,392  11676    11676   11655        1    0    6011  6009/1c      111    6011   284      0
+  11,927,404  11676    11676   11655        1    0    6011  6009/1c      111    6011   300      1
+
+The writer now also pads its partial word when fewer than 32 unread words lie ahead of the first
+word of the last frame stored (specification, Buffer writer). The change is in
+``rtl/pos_writer.sv`` alone: the constant ``PAD_AHEAD_WORDS``, the registers ``ahead`` (loaded with
+the fill at each stored prefix, counted down with each read) and ``reader_near``, and the term
+``(sched_starved || reader_near)`` in the pad condition. The same run on commit 75be04e, with the
+same prints, shows the pad of word 11675 at 11,926,392 ns, 756 ns earlier, when ``ahead`` fell to
+31. Frame 6010 counts as closed when word 11655 is parsed, that word is one unit, and it is issued
+at 11,927,192 ns, 33 ns after the word before it, with credit alone holding the issue as for the
+words before::
+
+          ns  fetch  wr_seen  rd_ptr  ahead  pad  closed  head    start_ok  queued  room  issue
+  11,926,392  11647    11675   11626     31    1    6010  6006/0       111    6006    41      0
+  11,926,437  11649    11676   11627     29    0    6011  6006/0       111    6006    25      0
+  11,927,159  11675    11676   11654      2    0    6011  6009/0       111    6010    61      1
+  11,927,192  11676    11676   11655      1    0    6011  6009/0       111    6010    65      1
+
+=========================================  =================  =================
+Check                                      Commit 3e7c326     Commit 75be04e
+=========================================  =================  =================
+``long_all_escape`` backlog gaps           1 of 6,009         0 of 6,009
+line octets of frames 6009 and 6010        ends 14,302,003,   ends 14,302,003,
+                                           starts 14,302,016  starts 14,302,004
+``backlog_last_frame`` backlog gaps        3 of 9             0 of 9
+last frame of 200 to 680 octets            20 of 26 runs      0 of 26 runs
+                                           with a gap         with a gap
+writer unit test ``dr3gap``, pad words     216, none while    218, none while
+                                           the jumbo is sent  the jumbo is sent
+=========================================  =================  =================
+
+The ``backlog_last_frame`` figure on commit 3e7c326 and both sweeps were run outside the test suite
+with the testbench and checks of ``tests/test_top.py``, on copies of the RTL whose added prints
+were off. The sweep put one frame of 200 to 680 octets, in steps of 40, all escape or with 5 %
+escapes, behind four all-escape jumbo frames. Before the change every frame of 320 octets or more
+was preceded by a 12-octet gap, and after it none was.
+
+Run on commit 75be04e
+=====================
+
+``make long`` on commit 75be04e took 17 min 58 s on a loaded machine and ended with 7 passed.
+
+=================  =======  ============  ==========  =====
+Run                Frames   Backlog gaps  Worst       Wall
+                   whole                  latency     time
+=================  =======  ============  ==========  =====
+long_all_escape    6,040    0 of 6,009    1,130 ns    355 s
+long_shortest      70,320   0 of 70,212   1,067 ns    168 s
+long_jumbo         1,270    0 of 1,255    1,073 ns    379 s
+long_mixed         12,400   0 of 12,300   1,085 ns    626 s
+long_backlog       20,252   0 of 3,281    1,067 ns    46 s
+long_after_stop    365      0 of 363      1,067 ns    21 s
+=================  =======  ============  ==========  =====
+
+No run counted an underrun and every frame was whole and bit-exact. ``long_after_stop`` saw the
+source spend 4,061 words after stop, and ``long_dr5_pulls`` passed with aborts on the line 543 to
+894 ns after the last rx edge. Apart from the gap of ``long_all_escape`` and the wall times, the
+figures are those of commits 555d755 and 6bcf4a0.
+
 Not checked
 ===========
 
