@@ -37,12 +37,6 @@ module pos_writer
   // the scheduler's starved flag reflects a write 6 cycles late
   localparam int QUIET_CYCLES = 6;
 
-  // The partial word is padded once the reader is this close to the first word of the frame that
-  // ends in it, so that the frame counts as closed when that word is parsed. The prefetch reads
-  // up to 22 words ahead of rd_ptr and parses a word about 13 cycles after its read, and the pad
-  // takes 6 cycles to be counted.
-  localparam int PAD_AHEAD_WORDS = 32;
-
   function automatic logic [14:0] next_ptr(input logic [14:0] ptr);
     if (ptr[13:0] == 14'(BUF_WORDS - 1))
       return {~ptr[14], 14'd0};
@@ -449,12 +443,15 @@ module pos_writer
       endcase
       quiet <= write_c ? 4'd0 : (quiet == 4'(QUIET_CYCLES) ? quiet : quiet + 4'd1);
 
-      // unread words ahead of the last frame stored
+      // The partial word is also padded once fewer than 32 words are unread ahead of the last
+      // frame stored, so that a frame ending in it counts as closed when its first word is parsed.
+      // The prefetch reads up to 22 words ahead of rd_ptr and parses a word about 13 cycles after
+      // its read, and the pad takes 6 cycles to be counted.
       if (act_prefix)
         ahead <= used;
       else if (rd_ptr != rd_seen && ahead != '0)
         ahead <= ahead - 14'd1;
-      reader_near <= ahead < 14'(PAD_AHEAD_WORDS);
+      reader_near <= ahead[13:5] == '0;
 
       if (used > stop_words)
         stop_level <= 1'b1;
