@@ -26,11 +26,15 @@ names another commit.
      - A 1,500-octet frame starts on an idle line. The credit loop of about 35 core cycles is longer
        than a 24-word FIFO can cover, so the frame underruns after 384 octets.
      - serious
-     - Exact reservations with refunds, a 768-octet window and a 64-word egress FIFO.
+     - Exact reservations with refunds, a 768-octet window and a 64-word egress FIFO. The writer
+       pads the partial word of the last frame stored before the scheduler reaches that frame, so
+       that the last frame of a backlog follows the one before it.
      - Top-level ``backlog``, ``all_escape``, ``jumbo_cut_through`` and ``dr4_idle_line`` pass
        with no underrun, and the full-length ``long_backlog`` (20,252 frames) passes with no idle
-       octet in 3,274 backlogged pairs. The full-length ``long_all_escape`` has no underrun but
-       one 12-octet gap before the last frame of its backlog and is an expected failure.
+       octet in 3,274 backlogged pairs. On commit 75be04e the top-level ``backlog_last_frame`` and
+       the full-length ``long_all_escape`` pass with no idle octet in 9 and 6,009 backlogged pairs.
+       Before the writer's change ``long_all_escape`` had one 12-octet gap before the last frame
+       of its backlog.
    * - DR-2
      - The CRC slot taken from a 16-bit sequence number gives two frames slot 0 at the wrap, so a
        frame leaves with a bad FCS every 2.6 ms of shortest frames.
@@ -42,7 +46,8 @@ names another commit.
      - 13-octet frames each followed by one IDLE word, behind an all-escape jumbo frame, are stored
        as two words each and bring the core below line rate.
      - serious
-     - The writer pads a partial word only when the scheduler is starved.
+     - The writer pads a partial word only when the scheduler is starved or fewer than 32 unread
+       words lie ahead of the last frame stored.
      - Top-level ``dr3_pattern_13`` (500 frames) passes, and the writer unit test checks that no
        word is padded while the backlog exists. A full-length run of this pattern is not written.
    * - DR-4
@@ -115,7 +120,7 @@ names another commit.
        backlog counter holds issue whenever the 64-octet ring could overflow.
      - Murphi model ``formal/credit_loop.m`` (the counterexample without the counter), the
        stuffer's ring assertion, and top-level ``shortest_b2b`` and ``all_escape``, which pass.
-       The full-length ``long_all_escape`` keeps one gap (DR-1).
+       The full-length ``long_all_escape`` passes on commit 75be04e (DR-1).
    * - DR-14
      - Flush flags return 16 octets of credit per word although they were never reserved, so credit
        grows by up to 15 octets per isolated frame until the FIFO overflows.

@@ -161,6 +161,13 @@ pass shows as an unexpected pass.
      - 2 all-escape jumbo frames, then 30 mixed and 200 shortest frames queued behind them
      - DR-1, DR-14
      - passing
+   * - backlog_last_frame
+     - three times 4 all-escape jumbo frames, then one all-escape frame of 321, 340 or 360 octets
+       and 4,000 IDLE words, so that each short frame is the last of a backlog and under the lead
+     - DR-1
+     - passing on commit 75be04e, no idle octet in 9 backlogged pairs. The same traffic on the RTL
+       of commit 3e7c326, run outside the test suite, left 12, 10 and 11 idle octets ahead of the
+       three short frames.
    * - dr14_isolated_then_backlog
      - 100 isolated 20-octet frames, then an all-escape jumbo frame and 300 shortest frames
      - DR-14
@@ -394,26 +401,27 @@ idle octet between two frames while the second is in the buffer (the full line c
    * - long_all_escape
      - 6,000 mixed all-escape frames, then 40 with 1,500 IDLE words after each
      - DR-1, DR-13
-     - expected failure: 6,040 frames whole and no underrun, but the line was idle for 12 octets
-       between frames 6009 and 6010, once in 6,009 backlogged pairs
+     - passing, no idle octet in 6,009 backlogged pairs, worst first-octet latency 1,130 ns
    * - long_shortest
      - 70,000 shortest frames with an all-escape jumbo frame ahead of every 250, across a wrap
        of the sequence number, then 40 with 300 IDLE words after each
      - DR-1, DR-2, DR-9
-     - passing, no idle octet in 70,182 backlogged pairs
+     - passing, no idle octet in 70,212 backlogged pairs
    * - long_jumbo
      - 1,200 jumbo frames with an all-escape jumbo frame ahead of every 20, then 10 with 1,200
        IDLE words after each
      - DR-1, DR-12
-     - passing, no idle octet in 1,253 backlogged pairs
+     - passing, no idle octet in 1,255 backlogged pairs
    * - long_mixed
      - 12,000 mixed frames with an all-escape jumbo frame ahead of every 40, then 100 with 1,200
        IDLE words after each
      - DR-1, DR-3
-     - passing, no idle octet in 12,300 backlogged pairs, worst first-octet latency 1,008 ns
+     - passing, no idle octet in 12,300 backlogged pairs, worst first-octet latency 1,085 ns
 
 ``long_backlog`` and ``long_after_stop`` also report the worst first-octet latency, taken on
-their first frame. The states are from the run on commit 3b77dc5, at the lead of 28 words.
+their first frame. The states are from the run on commit 75be04e, at the lead of 44 words.
+Before the writer's pad change ``long_all_escape`` was an expected failure, with the line idle for
+12 octets between frames 6009 and 6010.
 
 Not covered here:
 
@@ -540,9 +548,10 @@ pull, it reached the line 664 to 976 ns after the last rx edge, and in the three
 ``test_overflow_status``, ``lead_default_plain_jumbo`` and ``lead_floor_plain_4000`` were expected
 failures in earlier runs and pass on this commit.
 
-The full-length scenarios were last run on commit 3b77dc5 with ``make long`` (full-length rates
-record): every one passed except ``long_all_escape``, which stays an expected failure with one
-12-octet gap before the last frame of its backlog.
+The full-length scenarios were last run on commit 75be04e with ``make long`` (full-length rates
+record), and every one passed. ``long_all_escape`` passes since the writer pads the last frame of a
+backlog before the scheduler reaches it, and the CI scenario ``backlog_last_frame`` covers that
+case.
 
 The first runs of this testbench found underruns at the last word of isolated frames, which led
 to three fixes: the packer fills a frame's last word with flags on the scheduler's starved state
