@@ -160,9 +160,13 @@ ended in its queue::
 
 The writer now also pads its partial word when fewer than 32 unread words lie ahead of the first
 word of the last frame stored (specification, Buffer writer). The change is in
-``rtl/pos_writer.sv`` alone: the constant ``PAD_AHEAD_WORDS``, the registers ``ahead`` (loaded with
-the fill at each stored prefix, counted down with each read) and ``reader_near``, and the term
-``(sched_starved || reader_near)`` in the pad condition. The same run on commit 75be04e, with the
+``rtl/pos_writer.sv`` alone: the registers ``ahead`` (loaded with the fill at each stored prefix,
+counted down with each read) and ``reader_near`` (bits 13 to 5 of ``ahead`` clear), and the term
+``(sched_starved || reader_near)`` in the pad condition. Commit 1ea74c6 writes the test of 32 as a
+test of those bits, the same logic, because the comparison was mapped to a carry chain and the
+synthesized netlist then had a 10-level path in the scheduler. With it ``make depth`` gives 9.0 LUT
+levels at the core's deepest endpoint (the egress FIFO write), as on commit 3e7c326, and 7.3 in the
+writer against 9.0 before. The same run on commit 75be04e, with the
 same prints, shows the pad of word 11675 at 11,926,392 ns, 756 ns earlier, when ``ahead`` fell to
 31. Frame 6010 counts as closed when word 11655 is parsed, that word is one unit, and it is issued
 at 11,927,192 ns, 33 ns after the word before it, with credit alone holding the issue as for the

@@ -53,9 +53,10 @@ Python packages that the tests use and runs `make ci`.
 
 ## Status
 
-The timing figures below come from run 8 of the full-size place and route, commit 7a4c184, whose
-RTL, flow and constraints are those of this commit (runs/full_pnr.rst). The simulation figures come
-from the commits named with them; every commit after 7a4c184 changes tests and documents only.
+The timing figures below come from run 8 of the full-size place and route, commit 7a4c184
+(runs/full_pnr.rst). Its flow and constraints are those of this commit, and so is its RTL apart
+from the buffer writer's pad rule (commits cd04415 and 1ea74c6), which has been synthesized but not
+placed and routed (known issues). The simulation figures come from the commits named with them.
 
 Met:
 
@@ -76,10 +77,10 @@ Met:
   the credit-loop review's cases. Three scenarios are expected failures (known issues). Worst
   first-octet latency 1,080 ns against 2 µs (`dr4_idle_line`); abort on the line 788 ns after a
   pulled clock (`pulled_clock`).
-- The full-length runs (`make long`, runs/full_length_rates.rst, commit 555d755) carry
+- The full-length runs (`make long`, runs/full_length_rates.rst, commit 75be04e) carry
   all-escape, shortest, jumbo and mixed traffic and the source's full 64 KiB after stop with every
-  frame bit-exact and no underrun, worst first-octet latency 1,130 ns; one all-escape run keeps one
-  12-octet line gap (known issues). The six-pull run `long_dr5_pulls` passes.
+  frame bit-exact, no underrun and no idle octet between backlogged frames, worst first-octet
+  latency 1,130 ns. The six-pull run `long_dr5_pulls` passes.
 - The C++ model and the independent de-stuffer agree on 1,000,000 random, all-escape and shortest
   frames (runs/model_destuffer_agreement.rst).
 - The register block has its own unit tests (SPI timing at 8 MHz, reset values, access types,
@@ -110,11 +111,10 @@ Open: the items below, and the release checks of line coverage and the netlist s
   register-to-register connection in the fabric meets hold (runs/hold.rst). For the same reason the
   edge-clock domains (300 MHz) and the I/O timing are not timed by nextpnr. The link budgets in
   doc/interface.rst use assumed figures, marked as such, among them the DELAYF tap step of 25 ps.
-- **One line gap in the full-length all-escape run.** `long_all_escape` shows one idle gap of 12
-  octets in 6,009 backlogged pairs, before the last frame of the backlog: the writer pads the last
-  word of the buffer only once the scheduler waits on it, and that frame counts as closed only
-  after. The cause was found by reading the pad rule against the run, not by a trace
-  (runs/full_length_rates.rst).
+- **Writer pad rule not placed and routed.** The change that pads the last frame of a backlog
+  ahead of the scheduler adds 36 LUTs and 15 flip-flops to the synthesized netlist and keeps the
+  core's deepest endpoint at 9 LUT levels (`make depth` on 1ea74c6, as on 3e7c326), but `make pnr`
+  has not been run on it.
 - **Counter bank reset corners.** In the register unit test, a core or tx reset alone after an odd
   number of counter clears clears the last-cleared counter again after the release, and a
   register-domain reset alone clears `FRAMES_STORED` (`clear_then_domain_reset`, `reg_reset_alone`,
