@@ -340,9 +340,9 @@ parsed, so that it follows the frame before it with no wait. The scheduler's pre
 22 words ahead of the read pointer and parses a word about 13 cycles after its read, and a pad
 word takes 6 cycles to reach the scheduler's count of closed frames, so 32 words leave 10 words to
 spare. A frame that waits for the scheduler instead starts only once the pad word has been
-written, read and parsed, about 23 cycles after the wait begins. Behind all-escape frames that wait
-lets the octets in flight fall below the packer's fill limit, and the previous frame's last word
-goes out filled with flags (see Packer).
+written, read and parsed, about 23 cycles after the wait begins. After all-escape frames such a
+wait can let the octets in flight fall below the packer's fill limit, and the previous frame's last
+word then goes out filled with flags (see Packer).
 
 Overflow. Fill is counted in words written and not yet read. The writer keeps one word free for
 an abort. When a word would take the last free word, the writer closes the open frame with an abort
