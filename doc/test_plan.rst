@@ -548,6 +548,14 @@ pull, it reached the line 664 to 976 ns after the last rx edge, and in the three
 ``test_overflow_status``, ``lead_default_plain_jumbo`` and ``lead_floor_plain_4000`` were expected
 failures in earlier runs and pass on this commit.
 
+After the writer's pad change, one run on commit ca8e923 with ``POS_TB_JOBS=2 POS_TB_PARALLEL=2``
+and ``-n 2 --dist loadfile`` gave 66 passed, 1 failed, the same 3 expected failures and the 7
+full-length scenarios skipped, in 391 s, with ``backlog_last_frame`` among the passes. The failure
+was ``thresholds_low``, whose traffic generator could not be started (``OSError``, bad address, on a
+loaded machine), and it passed when run again alone. The worst first-octet latency was 1,080 ns, and
+the aborts after a pull reached the line 664 to 976 ns after the last rx edge in the passing
+scenarios and 1,091 to 1,256 ns in the expected failures.
+
 The full-length scenarios were last run on commit 75be04e with ``make long`` (full-length rates
 record), and every one passed. ``long_all_escape`` passes since the writer pads the last frame of a
 backlog before the scheduler reaches it, and the CI scenario ``backlog_last_frame`` covers that
