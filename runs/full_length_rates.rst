@@ -219,6 +219,10 @@ source spend 4,061 words after stop, and ``long_dr5_pulls`` passed with aborts o
 894 ns after the last rx edge. Apart from the gap of ``long_all_escape`` and the wall times, the
 figures are those of commits 555d755 and 6bcf4a0.
 
+``long_all_escape`` was run again alone on commit 34103fb, whose pad test is that of 1ea74c6, with
+the same figures (0 gaps in 6,009 backlogged pairs, worst latency 1,130 ns) in 322 s. The other
+full-length runs were not repeated on that commit.
+
 Not checked
 ===========
 
