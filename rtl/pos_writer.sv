@@ -240,6 +240,8 @@ module pos_writer
   logic [13:0]  used;
   logic [14:0]  rd_seen;
   logic [3:0]   quiet;
+  logic [13:0]  ahead;
+  logic         reader_near;
   logic         stop_level;
 
   logic         open, near_full, closing, overflow_abort, overflow_sof;
@@ -353,8 +355,8 @@ module pos_writer
       end
     end
 
-    // pad the partial word only when the scheduler waits on it
-    flush_c = !open && !e_sof_ok && part_fill != '0 && sched_starved
+    // pad the partial word when the scheduler waits on it or is about to read its frame
+    flush_c = !open && !e_sof_ok && part_fill != '0 && (sched_starved || reader_near)
               && quiet == 4'(QUIET_CYCLES) && !(used[13] && used[12]);
     if (flush_c) begin
       write_c   = 1'b1;
@@ -398,6 +400,8 @@ module pos_writer
       near_full        <= 1'b0;
       rd_seen          <= '0;
       quiet            <= '0;
+      ahead            <= '0;
+      reader_near      <= 1'b1;
       stop_level       <= 1'b0;
       stop             <= 1'b1;
       st_write         <= 1'b0;
@@ -438,6 +442,16 @@ module pos_writer
         default: near_full <= used_ge[1];
       endcase
       quiet <= write_c ? 4'd0 : (quiet == 4'(QUIET_CYCLES) ? quiet : quiet + 4'd1);
+
+      // The partial word is also padded once fewer than 32 words are unread ahead of the last
+      // frame stored, so that a frame ending in it counts as closed when its first word is parsed.
+      // The prefetch reads up to 22 words ahead of rd_ptr and parses a word about 13 cycles after
+      // its read, and the pad takes 6 cycles to be counted.
+      if (act_prefix)
+        ahead <= used;
+      else if (rd_ptr != rd_seen && ahead != '0)
+        ahead <= ahead - 14'd1;
+      reader_near <= ahead[13:5] == '0;
 
       if (used > stop_words)
         stop_level <= 1'b1;

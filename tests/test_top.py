@@ -159,6 +159,14 @@ SCENARIOS = [
     Scenario("backlog", "DR-1, DR-14: backlog behind slow all-escape traffic",
              ["--jumbo --all-escape --count 2 --seed 15", "--mix --count 30 --seed 16",
               "--shortest-b2b --count 200 --seed 17"], dict(CLOCKS), full_line=True),
+    # Each short frame is the last of a backlog and shorter than the lead, so it starts only once it
+    # counts as closed. Lengths of 321 to 360 octets gave a 10 to 12-octet gap before the writer
+    # padded such a frame ahead of the scheduler.
+    Scenario("backlog_last_frame", "DR-1: the last frame of an all-escape backlog, under the lead",
+             ["--jumbo --all-escape --count 4 --seed 90", "--length 321 --all-escape --count 1 --gap 4000 --seed 91",
+              "--jumbo --all-escape --count 4 --seed 92", "--length 340 --all-escape --count 1 --gap 4000 --seed 93",
+              "--jumbo --all-escape --count 4 --seed 94", "--length 360 --all-escape --count 1 --gap 4000 --seed 95"],
+             dict(CLOCKS), full_line=True),
     Scenario("dr14_isolated_then_backlog", "DR-14: isolated short frames flushed with fill flags, then a backlog",
              ["--length 20 --count 100 --gap 8 --seed 43", "--jumbo --all-escape --count 1 --seed 44",
               "--shortest-b2b --count 300 --seed 45"], dict(CLOCKS), full_line=True),
@@ -416,10 +424,7 @@ LONG_SCENARIOS = [
 LONG_SCENARIOS += [
     Scenario("long_all_escape", "DR-1, DR-13, requirement: all-escape frames at full line rate",
              ["--mix --all-escape --count 6000 --seed 60", "--mix --all-escape --count 40 --gap 1500 --seed 61"],
-             dict(CLOCKS), full_line=True, latency=True, limit_us=30000, wall_s=7200,
-             xfail="6,040 frames whole with no underrun, but the line was idle for 12 octets once in 6,009 "
-                   "backlogged frame pairs (frames 6009 and 6010): the last frame of the backlog counts as closed "
-                   "only after the writer pads its last word, which waits for the scheduler to run dry"),
+             dict(CLOCKS), full_line=True, latency=True, limit_us=30000, wall_s=7200),
     Scenario("long_shortest", "DR-1, DR-2, DR-9, requirement: back-to-back shortest frames at full line rate",
              ["--shortest-b2b --count 70000 --backlog-every 250 --seed 62", "--length 4 --count 40 --gap 300 --seed 63"],
              dict(CLOCKS), full_line=True, latency=True, limit_us=15000, wall_s=7200),
