@@ -313,9 +313,10 @@ The writer reads the link FIFO, one entry per core cycle, and keeps the running 
   count. EOF is compared with the CRC and length. A mismatch closes the open frame with an abort
   after its last stored octet and counts a link CRC error, so a frame that fails its EOF shows on
   the line with all its payload and then the abort if it is sent at all, and never with an FCS.
-* LOSS closes the open frame with an abort. While ``trained`` is low the writer takes every FIFO
-  entry as a LOSS, so it ignores every entry after a loss until the link has trained again, which
-  happens only after the rx reset has reset the FIFO.
+* LOSS closes the open frame with an abort and passes the frame's number to the scheduler, which
+  ends the frame on the line at once (see Abort at once on loss). While ``trained`` is low the
+  writer takes every FIFO entry as a LOSS, so it ignores every entry after a loss until the link
+  has trained again, which happens only after the rx reset has reset the FIFO.
 * A LOSS entry opens the window for any sequence number, which serves the first SOF after
   training. No word of an earlier lap can use it, because none is taken between the loss and the
   FIFO reset. That holds only if ``trained`` falls in the core before the decoder's LOSS word is
@@ -389,8 +390,8 @@ abort there. A frame with no end mark by then is skipped up to its end mark, and
 counted.
 
 Abort and discard. A frame whose end mark is an abort is sent up to the mark and ended with an
-abort. When the writer closes a frame that the scheduler is sending, this reaches the line at once
-behind the octets already issued.
+abort. A frame that the writer closes on a loss is ended at once instead, and the rest of it is
+discarded (see Abort at once on loss).
 
 Word limits. A core word holds at most three frames and two ends. Words read from the buffer meet
 this because no stored frame is under 8 octets. The scheduler splits any word that would exceed it.
@@ -443,6 +444,87 @@ computes when its copy of the tx read pointer is reset to zero.
 The frame that the scheduler was issuing counts in ``ABORTS_SENT``, although its abort word never
 reaches the line. A frame whose end had been issued counts in ``FRAMES_SENT``. Either can be cut
 on the line by the reset.
+
+Abort at once on loss
+---------------------
+
+A frame that the writer closes because the ingress link is lost is ended on the line at once, behind
+the octets already issued, and the rest of it is discarded from the buffer as after a tx reset. The
+rule covers every frame closed by a LOSS entry, which includes every entry taken while ``trained``
+is low, so an rx reset is covered too. A frame closed by a CHECK, EOF, sequence or overflow fault
+is not covered and goes out up to its stored abort, because its stored octets are known to be
+good up to the fault.
+
+Frame numbers. The writer numbers each frame by the count of frame ends it has made before it,
+modulo 65,536. In the cycle in which it closes a frame on a loss, it passes that number to the
+scheduler with a valid pulse. The scheduler counts the frames it has ended, whether with an FCS, a
+stored abort, a length error or an abort word. Every stored frame carries exactly one end mark and
+the scheduler ends every stored frame exactly once, so its count is the writer's number of the
+frame at the issue point: the frame open behind the last unit issued or, with none open, the next
+frame to start. The scheduler holds one cut number, the last one passed.
+
+The scheduler compares its count with the cut number. When they are equal it halts the issue for
+three cycles, so that the comparison and the open state take in every unit issued before the halt,
+and then acts as below. The comparison and the halt are registered apart from the issue decision.
+
+================================  ====================================================================
+At the end of the halt            Action
+================================  ====================================================================
+cut frame open                    The abort word is issued once C is at most 744 octets (the window
+                                  less 9 for the abort word and 15 for a flush charge). The rest of
+                                  the frame is discarded as it comes from the buffer, up to and
+                                  including its stored end mark, and issue then goes on with the
+                                  frame after it.
+cut frame not started             Its first unit is issued as soon as credit allows, whatever the
+                                  start rule says. The count is then compared again, and the abort
+                                  word follows after a second halt.
+count past the cut number         The frame has ended already (on its stored abort, or by a tx
+                                  reset) and the cut is dropped. This is also checked while running.
+count below the cut number        Whole frames are ahead of the cut frame, and nothing changes.
+================================  ====================================================================
+
+A frame cut before its first buffer word was complete is stored as its header, the zero fill and
+the abort mark in one word. Its first unit therefore ends it on its stored abort, and no abort word
+is issued.
+
+Credit and ends. The discarded octets are never issued, so they reserve no credit and no end, and
+the stored end of a discarded frame counts in neither ``FRAMES_SENT`` nor ``ABORTS_SENT``. The
+abort word counts in ``ABORTS_SENT``. It has no octet of its own: octet 0 carries last and abort
+with valid low, and the classifier places the 0x7D 0x7E and the flag where the frame's last issued
+octet left off. The word reserves the 9 octets of an end and the classifier refunds 6 of them, so
+it costs C the 3 octets it puts on the line. B is at most 17 after any cycle without an issue, so
+the 9 octets always fit its limit. The tx reset's abort word is the same word.
+
+Frame end. The cut number only tells the scheduler when to abort. The writer still closes the frame
+in the buffer with its abort mark behind the last stored octet, and the discard ends at that mark,
+so the writer and the scheduler agree on the frame's end through the buffer alone. A discard takes
+only the octets of the frame that continues into a word, so a number that named the wrong frame
+could abort that frame early but never send part of a frame with an FCS.
+
+Frames ahead. Whole frames stored ahead of the cut frame are issued whole. The writer has closed the
+cut frame in the buffer with its abort mark within 1 µs of the last good word, as for any loss,
+and the rule acts once the last frame ahead has ended at the issue point. The cut frame then goes
+out behind them with its first unit, or the few words issued in the 5 cycles before the halt, and
+the abort. Its abort is therefore on the line about 0.1 µs after the line has sent the frames
+ahead, or at the time derived in Sizes, Abort on loss, if that is later. The 1 µs of the
+requirement is taken with the buffer empty.
+
+Tx reset. A cut during a tx reset drain waits. If the cut frame was open, the drain's own abort word
+has ended it and its rest is being discarded, so the count passes the cut number and the cut is
+dropped. Otherwise the cut frame is started and aborted as above once the egress FIFO has resumed.
+A tx reset during the halt or the abort of a cut turns the sequence into the drain: at most one
+abort word is issued for the open frame, and the drain follows it.
+
+Egress start rule. If the line holds the cut frame's first word and waits for a second one, the word
+with the abort and its flag closes the frame, so the line starts the frame once that word is
+visible (see Egress line). A frame already running on the line has the lead's margin in the egress
+FIFO, which covers the halt.
+
+Two pulls. After a loss the writer takes every entry as a LOSS until the link has trained again,
+about 130 µs later, so a second pull in that time closes no frame and passes no number. A later
+loss can find the first cut frame still waiting behind more than 130 µs of stored frames. Its number
+then replaces the first, and the first cut frame goes out with all its stored octets and its stored
+abort, as a frame closed on a fault does.
 
 
 CRC slots, classifier and expansion
