@@ -61,7 +61,8 @@ module pos_classify (
       present[k] = word_valid & word[k].valid;
       escape[k]  = present[k] & (word[k].data == FLAG || word[k].data == ESCAPE);
       value[k]   = word[k].data ^ {2'b00, escape[k], 5'b00000};
-      ends[k]    = present[k] & word[k].last;
+      // the abort word's end has no octet of its own
+      ends[k]    = word_valid & word[k].last;
       aborts[k]  = ends[k] & word[k].abort;
       length[k]  = {escape[k], present[k] & ~escape[k]};
     end
@@ -97,7 +98,7 @@ module pos_classify (
       a_first_end <= '0;
       a_length    <= '0;
     end else begin
-      a_busy      <= |present;
+      a_busy      <= |(present | ends);
       a_last_flag <= last_flag;
       a_present   <= present;
       a_escape    <= escape;
@@ -378,7 +379,7 @@ module pos_classify (
     out_tail_value <= c_tail_value;
   end
 
-  assign busy = (|present) | a_busy | b_busy | c_busy | out_busy;
+  assign busy = (|(present | ends)) | a_busy | b_busy | c_busy | out_busy;
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk)

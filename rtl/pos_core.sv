@@ -75,6 +75,8 @@ module pos_core
   logic [143:0] buf_rdata;
   logic [14:0]  wr_ptr, rd_ptr;
   logic [15:0]  closed_count;
+  logic         cut;
+  logic [15:0]  cut_frame;
   logic         sched_starved, issue_starved;
   logic         writer_stop;
   logic         ev_abort_closed, writer_dropping;
@@ -84,8 +86,8 @@ module pos_core
     .lf_valid(lf_valid), .lf_type(lf_type), .lf_word(lf_word), .lf_pop(lf_pop),
     .trained(trained), .stop_words(stop_words), .release_words(release_words), .stop_force(stop_force),
     .buf_we(buf_we), .buf_waddr(buf_waddr), .buf_wdata(buf_wdata),
-    .wr_ptr(wr_ptr), .closed_count(closed_count), .rd_ptr(rd_ptr), .sched_starved(sched_starved),
-    .stop(writer_stop), .fill(fill),
+    .wr_ptr(wr_ptr), .closed_count(closed_count), .cut(cut), .cut_frame(cut_frame), .rd_ptr(rd_ptr),
+    .sched_starved(sched_starved), .stop(writer_stop), .fill(fill),
     .ev_frame_stored(ev_frame_stored), .ev_seq_error(ev_seq_error), .ev_crc_error(ev_crc_error),
     .ev_abort_closed(ev_abort_closed), .ev_overflow_drop(ev_overflow_drop),
     .dropping(writer_dropping));
@@ -107,8 +109,8 @@ module pos_core
   pos_scheduler scheduler (
     .clk(clk), .rst(rst),
     .rd_en(buf_re), .rd_addr(buf_raddr), .rd_data(buf_rdata),
-    .wr_ptr(wr_ptr), .closed_count(closed_count), .rd_ptr(rd_ptr), .sched_starved(sched_starved),
-    .issue_starved(issue_starved), .lead_words(lead_words),
+    .wr_ptr(wr_ptr), .closed_count(closed_count), .cut(cut), .cut_frame(cut_frame), .rd_ptr(rd_ptr),
+    .sched_starved(sched_starved), .issue_starved(issue_starved), .lead_words(lead_words),
     .fifo_rd_ptr(fifo_rd_ptr), .refund_valid(refund_valid), .refund(refund),
     .charge_valid(charge_valid), .charge(charge),
     .tx_stopped(fifo_stopped), .pipe_empty(pipe_empty), .pipe_clear(pipe_clear),

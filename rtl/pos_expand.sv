@@ -36,9 +36,10 @@ module pos_expand (
     return (high < OUT_OCTETS - 1) ? high : OUT_OCTETS - 1;
   endfunction
 
-  // tail element e is octet e % 4 of tail e / 4
+  // tail element e is octet e % 4 of tail e / 4, and the abort word's tail has no octet ahead
+  // of it
   function automatic int tail_low(input int e);
-    return 1 + e;
+    return e;
   endfunction
 
   function automatic int tail_high(input int e);

@@ -12,6 +12,8 @@ module pos_scheduler
 
   input  logic [14:0]  wr_ptr,
   input  logic [15:0]  closed_count,
+  input  logic         cut,
+  input  logic [15:0]  cut_frame,
   output logic [14:0]  rd_ptr,
   output logic         sched_starved,
   output logic         issue_starved,
@@ -49,6 +51,8 @@ module pos_scheduler
   // the pipeline must report a new word
   localparam int SETTLE    = 5;
   localparam int FILL_CREDIT = 512;
+  // an abort word for a cut waits for room for itself and one flush charge
+  localparam int CUT_ROOM = END_RESERVE + 15;
 
   function automatic logic [14:0] next_ptr(input logic [14:0] ptr);
     if (ptr[13:0] == 14'(BUF_WORDS - 1))
@@ -1034,6 +1038,7 @@ module pos_scheduler
   // start rule, a cycle late per slot, so a slot just loaded is not ready yet
   logic [2:0] ok_a, ok_b, start_ok;
   logic       fresh_a, fresh_b, head_fresh;
+  logic       cut_force;
 
   // a closed frame starts once its end mark is in the queue, or once the queue is full when it is
   // longer, so that its words go back to back; the lead is reached once the write pointer is at or
@@ -1070,8 +1075,11 @@ module pos_scheduler
       fresh_a <= 1'b0;
       fresh_b <= 1'b0;
     end else begin
-      ok_a    <= load_a ? 3'd0 : start_flags(slot_a, closed_back, queued_back, queue_full, wr_seen);
-      ok_b    <= load_b ? 3'd0 : start_flags(slot_b, closed_back, queued_back, queue_full, wr_seen);
+      // a cut frame waiting at the head starts whatever its rule says
+      ok_a    <= load_a ? 3'd0 : start_flags(slot_a, closed_back, queued_back, queue_full, wr_seen)
+                                 | {3{cut_force && !head_sel}};
+      ok_b    <= load_b ? 3'd0 : start_flags(slot_b, closed_back, queued_back, queue_full, wr_seen)
+                                 | {3{cut_force && head_sel}};
       fresh_a <= load_a;
       fresh_b <= load_b;
     end
@@ -1252,8 +1260,8 @@ module pos_scheduler
       room_held    = 12'(CREDIT_WINDOW);
       backlog_held = '0;
     end else if (abort_word) begin
-      room_held    = room_base - 12'sd10;
-      backlog_held = backlog_next(backlog, 6'd10);
+      room_held    = room_base - 12'(END_RESERVE);
+      backlog_held = backlog_next(backlog, 6'(END_RESERVE));
     end else begin
       room_held    = room_base;
       backlog_held = '0;
@@ -1293,7 +1301,7 @@ module pos_scheduler
     // B never exceeds 17, so after a cycle without an issue any unit fits the backlog limit, and
     // after an issue of r the next unit fits when B and both units come to at most 81. A unit in
     // the discard is checked at its full size.
-    room_less_abort = room - 12'sd10;
+    room_less_abort = room - 12'(END_RESERVE);
     pair_step = discard_now ? pair_cont_now : pair_now;
 
     go_hold      = rule_hold && (clear || covers(abort_word ? room_less_abort : room, 7'(r_hold)));
@@ -1353,6 +1361,27 @@ module pos_scheduler
   // a frame is open behind the last unit taken
   assign frame_open = taken && taken_counts ? taken_open : in_frame;
 
+  // frames ended at the issue point, which number the frames as the writer does
+  logic [15:0]      ended, ended_next, cut_difference;
+  logic [2:0][15:0] cut_back;
+  logic [2:0]       ends_step, cut_match;
+  logic             cut_valid, cut_here, cut_passed, cutting, cut_abort;
+
+  assign ends_step      = (taken && taken_counts ? 3'(taken_good) + 3'(taken_abort) : 3'd0) + 3'(abort_word);
+  assign ended_next     = ended + 16'(ends_step);
+  assign cut_difference = cut_back[0] - ended;
+
+  // cut_match[j] compares the cut with ended and j more ends, so that the ends of the unit taken
+  // a cycle ago pick the result with no sum behind it
+  always_comb begin
+    case (ends_step)
+      3'd0:    cut_here = cut_match[0];
+      3'd1:    cut_here = cut_match[1];
+      3'd2:    cut_here = cut_match[2];
+      default: cut_here = 1'b0;
+    endcase
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       pos               <= '0;
@@ -1381,6 +1410,14 @@ module pos_scheduler
       ev_discard        <= 1'b0;
       sched_starved     <= 1'b0;
       issue_starved     <= 1'b1;
+      ended             <= '0;
+      cut_valid         <= 1'b0;
+      cut_back          <= '0;
+      cut_match         <= '0;
+      cut_passed        <= 1'b0;
+      cutting           <= 1'b0;
+      cut_abort         <= 1'b0;
+      cut_force         <= 1'b0;
     end else begin
       out_valid  <= send || abort_word;
       ev_discard <= 1'b0;
@@ -1444,26 +1481,75 @@ module pos_scheduler
         rd_ptr    <= next_ptr(rd_ptr);
       end
 
+      // cut from the writer; the comparisons wait a cycle for a new number
+      ended <= ended_next;
+      if (cut) begin
+        cut_valid <= 1'b1;
+        for (int j = 0; j < 3; j++)
+          cut_back[j] <= cut_frame - 16'(j);
+      end
+      for (int j = 0; j < 3; j++)
+        cut_match[j] <= cut_valid && !cut && cut_back[j] == ended_next;
+      cut_passed <= cut_valid && !cut && cut_difference[15];
+      if (!cut_valid)
+        cut_force <= 1'b0;
+
       // a tx stop first halts the issue for a cycle so that the open frame is known
       case (1'b1)
         tx_state[0]: begin
           if (tx_stopped) begin
             tx_ready_for_fifo <= 1'b0;
             tx_state          <= S_HALT;
+          end else if (cut_force ? take : cut_here) begin
+            // a forced start halts behind its first unit, so that the abort follows it
+            tx_state  <= S_HALT;
+            cutting   <= 1'b1;
+            cut_force <= 1'b0;
           end
+          if (cut_passed && !cut)
+            cut_valid <= 1'b0;
         end
         tx_state[1]: begin
-          if (frame_open) begin
-            tx_state   <= S_ABORT;
-            discard    <= 1'b1;
-            ev_discard <= 1'b1;
+          if (tx_stopped)
+            tx_ready_for_fifo <= 1'b0;
+          // a cut halts for a cycle, after which cut_here and frame_open take in every unit
+          // issued before the halt
+          if (cutting && !tx_stopped) begin
+            if (!cut_here) begin
+              cutting  <= 1'b0;
+              tx_state <= S_RUN;
+            end else if (!frame_open) begin
+              cutting   <= 1'b0;
+              cut_force <= 1'b1;
+              tx_state  <= S_RUN;
+            end else if (covers(room, 7'(CUT_ROOM))) begin
+              cutting    <= 1'b0;
+              cut_abort  <= 1'b1;
+              cut_valid  <= 1'b0;
+              tx_state   <= S_ABORT;
+              discard    <= 1'b1;
+              ev_discard <= 1'b1;
+            end
           end else begin
-            tx_state <= S_DRAIN;
+            cutting <= 1'b0;
+            if (frame_open) begin
+              tx_state   <= S_ABORT;
+              discard    <= 1'b1;
+              ev_discard <= 1'b1;
+            end else begin
+              tx_state <= S_DRAIN;
+            end
           end
         end
         tx_state[2]: begin
-          in_frame <= 1'b0;
-          tx_state <= S_DRAIN;
+          in_frame  <= 1'b0;
+          cut_abort <= 1'b0;
+          if (tx_stopped)
+            tx_ready_for_fifo <= 1'b0;
+          if (cut_abort && !tx_stopped)
+            tx_state <= S_RUN;
+          else
+            tx_state <= S_DRAIN;
         end
         tx_state[3]: begin
           if (settle == 3'(SETTLE) && pipe_empty_seen) begin
@@ -1517,10 +1603,9 @@ module pos_scheduler
       word_c[k].last  = v && head_last[k];
       word_c[k].abort = v && head_abort[k];
       word_c[k].slot  = head_slot[2*k +: 2];
-      // an abort at once ends the current frame on a filler octet
+      // an abort word is an end with no octet of its own
       if (abort_word) begin
         word_c[k]       = '0;
-        word_c[k].valid = k == 0;
         word_c[k].last  = k == 0;
         word_c[k].abort = k == 0;
         word_c[k].slot  = slot_open;

@@ -20,6 +20,8 @@ module pos_writer
 
   output logic [14:0]  wr_ptr,
   output logic [15:0]  closed_count,
+  output logic         cut,
+  output logic [15:0]  cut_frame,
   input  logic [14:0]  rd_ptr,
   input  logic         sched_starved,
 
@@ -154,7 +156,7 @@ module pos_writer
   end
 
   // decoded entry for store control
-  logic         e_sof_ok, e_sof_bad, e_data, e_check_bad, e_eof_good, e_eof_bad, e_end_link;
+  logic         e_sof_ok, e_sof_bad, e_data, e_check_bad, e_eof_good, e_eof_bad, e_end_link, e_loss;
   logic [4:0]   e_octets;
   logic [127:0] e_word;
 
@@ -167,6 +169,7 @@ module pos_writer
       e_eof_good  <= 1'b0;
       e_eof_bad   <= 1'b0;
       e_end_link  <= 1'b0;
+      e_loss      <= 1'b0;
       e_octets    <= '0;
       link_crc    <= '1;
       expect_seq  <= '0;
@@ -183,6 +186,7 @@ module pos_writer
       e_eof_good  <= 1'b0;
       e_eof_bad   <= 1'b0;
       e_end_link  <= 1'b0;
+      e_loss      <= 1'b0;
       e_octets    <= data_octets;
       if (dec_valid) begin
         case (dec_type)
@@ -218,6 +222,7 @@ module pos_writer
           default: begin
             seq_any    <= 1'b1;
             e_end_link <= 1'b1;
+            e_loss     <= 1'b1;
           end
         endcase
       end
@@ -241,6 +246,7 @@ module pos_writer
   logic [14:0]  rd_seen;
   logic [3:0]   quiet;
   logic         stop_level;
+  logic [15:0]  frame_ends;
 
   logic         open, near_full, closing, overflow_abort, overflow_sof;
   logic         act_zeros, act_prefix, act_data, act_end;
@@ -413,6 +419,9 @@ module pos_writer
       ev_crc_error     <= 1'b0;
       ev_abort_closed  <= 1'b0;
       ev_overflow_drop <= 1'b0;
+      frame_ends       <= '0;
+      cut              <= 1'b0;
+      cut_frame        <= '0;
     end else begin
       frame_state <= state_next;
       if (act_prefix)
@@ -459,6 +468,12 @@ module pos_writer
       ev_crc_error     <= open && (e_check_bad || e_eof_bad);
       ev_abort_closed  <= closing || overflow_abort;
       ev_overflow_drop <= overflow_abort || overflow_sof;
+
+      // frames are numbered by the ends made before them, as the scheduler counts them
+      if (act_end)
+        frame_ends <= frame_ends + 16'd1;
+      cut       <= open && e_loss;
+      cut_frame <= frame_ends;
     end
   end
 

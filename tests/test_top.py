@@ -268,9 +268,7 @@ SCENARIOS += [
     Scenario("abort_closed_escaped", "DR-18: clock pulled at the EOF of a 432-octet all-escape frame on an idle "
              "line, abort on the line within 1 us",
              ["--length 432 --all-escape --protocol 0021 --count 1 --gap 200 --seed 92", "--mix --count 10 --seed 93"],
-             {**CLOCKS, **AFTER_EVENT, "pull0": "0:28:0:4000:0"}, abort_time=True,
-             xfail="abort on the line 1,256 ns after the last rx edge: the frame is under the lead, starts only "
-                   "when the writer closes it, and its doubled octets go out ahead of the abort"),
+             {**CLOCKS, **AFTER_EVENT, "pull0": "0:28:0:4000:0"}, abort_time=True),
     Scenario("abort_closed_plain", "DR-18: clock pulled at the EOF of a 432-octet unescaped frame on an idle "
              "line, abort on the line within 1 us",
              ["--length 432 --escape-share 0 --protocol 0021 --count 1 --gap 200 --seed 94",
@@ -303,17 +301,12 @@ SCENARIOS += [
              "the default lead is stored, abort on the line within 1 us",
              ["--length 9216 --escape-share 0 --protocol 0021 --count 1 --gap 200 --seed 104",
               "--mix --count 10 --seed 105"],
-             {**CLOCKS, **AFTER_EVENT, "pull0": "0:50:3:4000:0"}, abort_time=True,
-             xfail="abort on the line 1,104 ns after the last rx edge: a frame cut before its lead is stored "
-                   "starts only when the writer closes it, and the line then sends its stored octets ahead of "
-                   "the abort"),
+             {**CLOCKS, **AFTER_EVENT, "pull0": "0:50:3:4000:0"}, abort_time=True),
     Scenario("lead_60_pull", "DR-21: LEAD 60, clock pulled inside an unescaped jumbo frame on an idle line, "
              "abort on the line within 1 us",
              ["--length 9216 --escape-share 0 --protocol 0021 --count 1 --gap 200 --seed 102",
               "--mix --count 10 --seed 103"],
-             {**CLOCKS, **AFTER_EVENT, "lead": 60, "pull0": "0:300:3:4000:0"}, abort_time=True,
-             xfail="abort on the line 1,091 ns after the last rx edge: at LEAD 60 the line runs more than 1 us "
-                   "behind the writer, so the LEAD range of the interface manual breaks the abort limit"),
+             {**CLOCKS, **AFTER_EVENT, "lead": 60, "pull0": "0:300:3:4000:0"}, abort_time=True),
     Scenario("tx_reset_escape_short", "DR-23: back-to-back 40-octet all-escape frames held by a 40 us tx reset, "
              "sent at full line rate",
              ["--length 40 --all-escape --count 300 --seed 104", "--mix --all-escape --count 12 --seed 105"],

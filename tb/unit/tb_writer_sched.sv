@@ -34,6 +34,8 @@ module tb_writer_sched;
 
   logic [14:0]  w_wr_ptr, wr_ptr, rd_ptr;
   logic [15:0]  w_closed, closed_count;
+  logic         w_cut, cut;
+  logic [15:0]  cut_frame;
   logic         sched_starved, stop;
   logic [13:0]  fill;
   logic         ev_frame_stored, ev_seq_error, ev_crc_error, ev_abort_closed, ev_overflow_drop;
@@ -61,13 +63,14 @@ module tb_writer_sched;
   assign buf_wdata    = direct ? d_wdata : w_wdata;
   assign wr_ptr       = direct ? d_wr_ptr : w_wr_ptr;
   assign closed_count = direct ? d_closed : w_closed;
+  assign cut          = direct ? 1'b0 : w_cut;
 
   pos_writer u_writer (
     .clk, .rst,
     .lf_valid, .lf_type, .lf_word, .lf_pop,
     .trained, .stop_words, .release_words, .stop_force,
     .buf_we(w_we), .buf_waddr(w_waddr), .buf_wdata(w_wdata),
-    .wr_ptr(w_wr_ptr), .closed_count(w_closed), .rd_ptr, .sched_starved,
+    .wr_ptr(w_wr_ptr), .closed_count(w_closed), .cut(w_cut), .cut_frame, .rd_ptr, .sched_starved,
     .stop, .fill,
     .ev_frame_stored, .ev_seq_error, .ev_crc_error, .ev_abort_closed, .ev_overflow_drop
   );
@@ -81,7 +84,7 @@ module tb_writer_sched;
   pos_scheduler #(.READ_LATENCY(READ_LATENCY)) u_sched (
     .clk, .rst,
     .rd_en, .rd_addr, .rd_data,
-    .wr_ptr, .closed_count, .rd_ptr, .sched_starved, .issue_starved(),
+    .wr_ptr, .closed_count, .cut, .cut_frame, .rd_ptr, .sched_starved, .issue_starved(),
     .lead_words,
     .fifo_rd_ptr, .refund_valid, .refund, .charge_valid, .charge,
     .tx_stopped, .pipe_empty, .pipe_clear, .tx_ready_for_fifo,
@@ -368,6 +371,12 @@ module tb_writer_sched;
     if (!credit_check || tx_stopped || u_sched.tx_state != 6'b000001) begin
       run_open = 0;
       run_idle = {};
+      // a word issued just before a halt still starts its frame, so the count of starts
+      // keeps pace with the marks
+      if (out_valid)
+        for (int k = 0; k < 16; k++)
+          if (out_word[k].valid && out_word[k].start)
+            run_starts++;
       return;
     end
     if (!out_valid) begin
@@ -410,7 +419,7 @@ module tb_writer_sched;
         run_starts++;
         run_open = 1;
       end
-      if (out_word[k].valid && out_word[k].last) begin
+      if (out_word[k].last) begin
         if (run_open && run_checked && trace_frames)
           $display("issue of frame %0d (%0d words): %s", run_starts - 1, run_words, run_trace);
         run_open = 0;
@@ -428,11 +437,12 @@ module tb_writer_sched;
         r++;
         if (w[k].data == 8'h7E || w[k].data == 8'h7D)
           r++;
-        if (w[k].last) begin
-          r += 9;
-          ends++;
-          refund_octets += w[k].abort ? 6 : 4;
-        end
+      end
+      // the abort word's end has no octet of its own
+      if (w[k].last) begin
+        r += 9;
+        ends++;
+        refund_octets += w[k].abort ? 6 : 4;
       end
     end
     return r;
@@ -647,6 +657,19 @@ module tb_writer_sched;
       first  = 1;
       frames = 0;
       for (int k = 0; k < 16; k++) begin
+        // an abort word: last and abort on octet 0 with no octet of its own
+        if (!out_word[k].valid && out_word[k].last) begin
+          if (k != 0 || !out_word[k].abort || !rx_open)
+            fail($sformatf("end without an octet at octet %0d, abort %0d, frame open %0d", k,
+                           out_word[k].abort, rx_open));
+          ends++;
+          close_frame(1'b1);
+          if (stop_armed) begin
+            stop_armed      = 0;
+            stop_watch      = 1;
+            stop_aborted_id = matched_id;
+          end
+        end
         if (out_word[k].valid) begin
           if (stop_watch) begin
             if (!out_word[k].start) begin
@@ -681,12 +704,6 @@ module tb_writer_sched;
             if (out_word[k].last) begin
               ends++;
               close_frame(out_word[k].abort);
-              // the abort word of a tx stop is octet 0 alone, 0x00 with last and abort
-              if (stop_armed && k == 0 && out_word[0].abort && out_word[0].data == 8'h00 && !out_word[1].valid) begin
-                stop_armed      = 0;
-                stop_watch      = 1;
-                stop_aborted_id = matched_id;
-              end
             end
           end
         end
@@ -735,6 +752,10 @@ module tb_writer_sched;
       $display("cycle %0d tx=%0d stopped=%0d in_frame=%0d discard=%0d pos=%0d head=%0d take=%0d send=%0d abortw=%0d out=%0d",
                cycle, u_sched.tx_state, tx_stopped, u_sched.in_frame, u_sched.discard, u_sched.pos,
                u_sched.head_valid, u_sched.take, u_sched.send, u_sched.abort_word, out_valid);
+    if (verbose > 3)
+      $display("cycle %0d cut valid=%0d number=%0d ended=%0d here=%0d cutting=%0d force=%0d room=%0d",
+               cycle, u_sched.cut_valid, u_sched.cut_back[0], u_sched.ended, u_sched.cut_here,
+               u_sched.cutting, u_sched.cut_force, u_sched.room);
     if (verbose > 1 && lf_valid)
       $display("cycle %0d link %0d %032x", cycle, lf_type, {<<8{lf_word}});
     if (buf_we && buf_wdata[140]) begin

@@ -15,7 +15,8 @@ module tb_writer_sched_reset;
   logic [13:0]  buf_waddr, fill, rd_addr;
   logic [143:0] buf_wdata, rd_data;
   logic [14:0]  wr_ptr, rd_ptr;
-  logic [15:0]  closed_count;
+  logic [15:0]  closed_count, cut_frame;
+  logic         cut;
   logic         ev_frame_stored, ev_seq_error, ev_crc_error, ev_abort_closed, ev_overflow_drop;
   logic         rd_en, pipe_clear, tx_ready_for_fifo, out_valid, ev_discard;
   core_word_t   out_word;
@@ -27,7 +28,7 @@ module tb_writer_sched_reset;
     .trained(1'b1), .stop_words(14'(STOP_DEFAULT)), .release_words(14'(RELEASE_DEFAULT)),
     .stop_force(1'b0),
     .buf_we, .buf_waddr, .buf_wdata,
-    .wr_ptr, .closed_count, .rd_ptr, .sched_starved,
+    .wr_ptr, .closed_count, .cut, .cut_frame, .rd_ptr, .sched_starved,
     .stop, .fill,
     .ev_frame_stored, .ev_seq_error, .ev_crc_error, .ev_abort_closed, .ev_overflow_drop
   );
@@ -41,7 +42,7 @@ module tb_writer_sched_reset;
   pos_scheduler u_sched (
     .clk, .rst,
     .rd_en, .rd_addr, .rd_data,
-    .wr_ptr, .closed_count, .rd_ptr, .sched_starved, .issue_starved,
+    .wr_ptr, .closed_count, .cut, .cut_frame, .rd_ptr, .sched_starved, .issue_starved,
     .lead_words(10'(LEAD_DEFAULT)),
     .fifo_rd_ptr(7'd0), .refund_valid(1'b0), .refund(5'd0), .charge_valid(1'b0), .charge(4'd0),
     .tx_stopped(1'b0), .pipe_empty(1'b1), .pipe_clear, .tx_ready_for_fifo,
