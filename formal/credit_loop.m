@@ -10,7 +10,7 @@ const
   MAX_REFUND: 3;
   STAGES: 2;
   RETURN_DELAY: 2;
-  -- an abort word (0x7D 0x7E and its flag) is issued without a credit check
+  -- an abort word (0x7D 0x7E and its flag), issued without a credit check in a tx reset
   ABORT: 3;
   -- drain cycles with octets left in the packer and nothing behind them
   STUCK_LIMIT: 3;
@@ -21,6 +21,7 @@ const
   EARLY_CLEAR: false;
   EARLY_RESUME: false;
   STARVED_FLUSH: false;
+  CUT_UNCHECKED: false;
 
 type
   octets_t: 0..MAX_IN;
@@ -110,6 +111,9 @@ begin
   if EARLY_RESUME then stopped := false; endif;
 end;
 
+-- A cut on loss halts the issue for a cycle, issues an abort word against credit like any other
+-- word, and discards the rest of its frame, which issues nothing. Every such sequence is already a
+-- sequence of run cycles, so the model adds only the fault of an abort word without the check.
 ruleset issue: octets_t; refund: 0..MAX_REFUND; line_reads: boolean; closes: boolean; starved: boolean do
   rule "core cycle"
     (starved -> STARVED_FLUSH)
@@ -125,6 +129,7 @@ ruleset issue: octets_t; refund: 0..MAX_REFUND; line_reads: boolean; closes: boo
        | (phase != RUN & phase != ABORTING & issue = 0))
     & (issue = 0
        | phase = ABORTING
+       | (CUT_UNCHECKED & phase = RUN & issue = ABORT & refund = 0)
        | (credit + issue <= WINDOW & (NO_BACKLOG_COUNTER | backlog + issue <= BACKLOG_LIMIT)))
     & (pipe[STAGES-1].reserved = pipe[STAGES-1].refund -> !closes)
     -- the scheduler is starved only when it has no word to issue

@@ -307,6 +307,11 @@ SCENARIOS += [
              ["--length 9216 --escape-share 0 --protocol 0021 --count 1 --gap 200 --seed 102",
               "--mix --count 10 --seed 103"],
              {**CLOCKS, **AFTER_EVENT, "lead": 60, "pull0": "0:300:3:4000:0"}, abort_time=True),
+    Scenario("cut_behind_frame", "DR-18: clock pulled inside a 3,000-octet frame queued behind an all-escape "
+             "jumbo frame, so that the abort at once waits for the frame ahead and then for credit",
+             ["--jumbo --all-escape --count 1 --seed 106", "--length 3000 --escape-share 0 --protocol 0021 --count 1 "
+              "--gap 200 --seed 107", "--mix --count 10 --seed 108"],
+             {**CLOCKS, **AFTER_EVENT, "pull0": "1:120:3:4000:0"}),
     Scenario("tx_reset_escape_short", "DR-23: back-to-back 40-octet all-escape frames held by a 40 us tx reset, "
              "sent at full line rate",
              ["--length 40 --all-escape --count 300 --seed 104", "--mix --all-escape --count 12 --seed 105"],
