@@ -147,32 +147,33 @@ names another commit.
      - serious
      - Fixed for the underrun. The floor adds 15.8 words of read and parse to the 20.12 words of
        the old derivation and is rounded up to 36 words, and the default keeps its 8 words of
-       margin at 44 (Sizes, Cut-through lead). The raised lead lengthens the abort on loss (Sizes, Abort on loss). A
-       frame cut a few words before the lead is stored starts only when closed and sends its
-       stored octets ahead of the abort, which takes 1,024 to 1,104 ns, over the 1 µs. Issuing the
-       abort at once when the writer closes a frame being sent or waiting to start, and discarding
-       the rest of it as the tx reset does, would remove the dependence on the lead. That is open.
+       margin at 44 (Sizes, Cut-through lead). The raised lead lengthened the abort on loss of a
+       frame cut a few words before the lead is stored, to 1,024 to 1,104 ns. The abort is now
+       issued at once and the rest of the frame discarded, so it no longer depends on the lead
+       (Scheduler, Abort at once on loss, and DR-18).
      - ``lead_default_plain_jumbo`` and ``lead_floor_plain_4000`` pass with no underrun, worst
        first-octet latency 1,072 and 965 ns. At commit a87b3fc, at ``LEAD`` 28 both jumbo frames
        were aborted after 7,168 and 7,680 of 9,224 line octets, and at ``LEAD`` 20 three
        4,000-octet frames after 3,072 to 3,584 of 4,008. ``abort_under_lead`` (the clock pulled
-       at link word 50 of an unescaped jumbo frame, under the default lead) is an expected
-       failure, abort on the line 1,104 ns after the last rx edge. An unescaped jumbo frame at the
+       at link word 50 of an unescaped jumbo frame, under the default lead) passes at commit
+       8371100, abort on the line 557 ns after the last rx edge. An unescaped jumbo frame at the
        floor and pulls at link words 40 to 62 of an unescaped jumbo frame were run outside the
-       test suite only, at commit 3af0fad.
+       test suite only, at commit 3af0fad, before the abort was issued at once.
    * - DR-18
      - With the buffer empty the clock is pulled at the EOF word of a 432-octet all-escape frame.
        Its 340 stored octets are under the lead, so the frame starts only when the writer closes
        it, and its 677 line octets go out ahead of the abort (Loss of the ingress link, and Sizes,
        Abort on loss). The specification derives only the cut-through case.
      - serious
-     - Open. State the bound on the line with its escape condition, or derive and bound the
-       closed-start case. Sizes, Abort on loss now derives the closed-start case and states that
-       it misses 1 µs at the default lead, and the abort is still issued behind the stored octets.
-     - Top-level ``abort_closed_escaped`` is an expected failure, abort on the line 1,256 ns after
-       the last rx edge, and so is ``abort_under_lead``, an unescaped jumbo frame closed a few
-       words under the default lead of 44, at 1,104 ns. ``abort_closed_plain``, the cut of
-       ``abort_closed_escaped`` with no escapes, passes at 976 ns.
+     - Fixed. A frame closed on a loss is ended at once behind the octets already issued, a frame
+       not started goes out as its first buffer word and the abort, and the rest of the frame is
+       discarded (Scheduler, Abort at once on loss). Sizes, Abort on loss bounds the abort by the
+       pipeline with little issued ahead and by the credit window otherwise, whatever the stored
+       length and the escapes.
+     - At commit 8371100 the top-level ``abort_closed_escaped`` passes at 536 ns after the last
+       rx edge (1,256 ns before the fix), ``abort_under_lead`` at 557 ns (1,104 ns) and
+       ``abort_closed_plain`` at 536 ns (976 ns). ``cut_behind_frame``, a frame cut behind a whole
+       all-escape jumbo frame, passes with the jumbo frame whole and the abort behind it.
    * - DR-19
      - A tx reset comes while a frame is issued and frames wait. Under the Line credit wording the
        drain waits for an empty packer, which fills a partial word only when it ends in a flag, so
@@ -203,23 +204,24 @@ names another commit.
        closed a few words under the lead misses it already at the default of 44 (interface
        manual, Registers, and Sizes, Abort on loss).
      - minor
-     - Open. Narrow the range to what meets both the underrun and the abort limits, or give the
-       abort bound against the lead. Because the closed case misses 1 µs at the default, a range
-       alone does not close the finding (DR-18).
-     - Top-level ``lead_60_pull`` and ``abort_under_lead`` are expected failures. At ``LEAD`` 60 a
-       clock pulled inside an unescaped jumbo frame on an idle line put the abort on the line
-       1,091 ns after the last rx edge, and at the default lead a jumbo frame closed under it
-       1,104 ns.
+     - Fixed by the abort at once (DR-18). The abort waits behind at most the credit window,
+       whatever the lead, so every ``LEAD`` meets the abort limit, at most about 912 ns with the
+       slowest monitor (Sizes, Abort on loss). The range of ``LEAD`` is unchanged.
+     - At commit 8371100 the top-level ``lead_60_pull`` passes at 851 ns after the last rx edge
+       (1,091 ns before the fix), with the window full, and ``abort_under_lead`` at 557 ns. No
+       ``LEAD`` above 60 was run.
    * - DR-22
      - The ceiling of 950 octets on the credit window leaves no room for the 211 ns read and parse
        of the abort word. Recomputed, the abort limit allows about 790 octets with the 89 ns monitor
        and 718 with 150 ns, against the window of 768 (Sizes, Line credit window).
      - minor
      - Open. The window still meets the rate floor. Sizes, Line credit window no longer gives the
-       950-octet ceiling and refers to Abort on loss, where the lead and the stored length of the
-       cut frame set the abort time. No ceiling for the window is derived.
-     - None written. An escape-dense frame long enough to make the scheduler credit-bound, cut by a
-       pull, would show it.
+       950-octet ceiling. Since the abort is issued at once, without the read and parse of an
+       abort word, Sizes, Abort on loss bounds the abort by the full window, at most about 912 ns
+       with the slowest monitor, but derives no ceiling for the window.
+     - At commit 8371100 ``lead_60_pull``, an unescaped frame with the window full, passes at
+       851 ns. An escape-dense frame long enough to make the scheduler credit-bound, cut by a
+       pull, is not a scenario.
    * - DR-23
      - No word is to be filled with flags while frames wait, but that holds only while the
        scheduler is credit-bound. After a tx reset C restarts at 0 with frames waiting, and a cycle

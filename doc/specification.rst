@@ -463,9 +463,11 @@ the scheduler ends every stored frame exactly once, so its count is the writer's
 frame at the issue point: the frame open behind the last unit issued or, with none open, the next
 frame to start. The scheduler holds one cut number, the last one passed.
 
-The scheduler compares its count with the cut number. When they are equal it halts the issue for
-three cycles, so that the comparison and the open state take in every unit issued before the halt,
-and then acts as below. The comparison and the halt are registered apart from the issue decision.
+The scheduler compares its count with the cut number in every cycle, against registered
+comparisons of the cut number with the count and with the count plus one and two, so that the ends
+of the unit issued in the cycle before only pick a result. When they are equal it halts the issue
+for one cycle, in which the comparison and the open state take in every unit issued before the
+halt, and then acts as below.
 
 ================================  ====================================================================
 At the end of the halt            Action
@@ -476,8 +478,8 @@ cut frame open                    The abort word is issued once C is at most 744
                                   including its stored end mark, and issue then goes on with the
                                   frame after it.
 cut frame not started             Its first unit is issued as soon as credit allows, whatever the
-                                  start rule says. The count is then compared again, and the abort
-                                  word follows after a second halt.
+                                  start rule says, and the issue halts again behind it, so that the
+                                  abort word follows that unit after one cycle.
 count past the cut number         The frame has ended already (on its stored abort, or by a tx
                                   reset) and the cut is dropped. This is also checked while running.
 count below the cut number        Whole frames are ahead of the cut frame, and nothing changes.
@@ -503,11 +505,12 @@ could abort that frame early but never send part of a frame with an FCS.
 
 Frames ahead. Whole frames stored ahead of the cut frame are issued whole. The writer has closed the
 cut frame in the buffer with its abort mark within 1 µs of the last good word, as for any loss,
-and the rule acts once the last frame ahead has ended at the issue point. The cut frame then goes
-out behind them with its first unit, or the few words issued in the 5 cycles before the halt, and
-the abort. Its abort is therefore on the line about 0.1 µs after the line has sent the frames
-ahead, or at the time derived in Sizes, Abort on loss, if that is later. The 1 µs of the
-requirement is taken with the buffer empty.
+and the rule acts once the last frame ahead has ended at the issue point. The cut frame, closed by
+then, goes out behind them with the one or two words issued before the halt, and then the abort.
+Its abort is therefore on the line a few tens of nanoseconds after the line has sent the frames
+ahead, or at the time derived in Sizes, Abort on loss, if that is later. At commit 8371100, in
+``cut_behind_frame``, it came 13 ns after the frame ahead, 6.9 µs after the last rx edge. The 1 µs
+of the requirement is taken with the buffer empty.
 
 Tx reset. A cut during a tx reset drain waits. If the cut frame was open, the drain's own abort word
 has ended it and its rest is being discarded, so the count passes the cut number and the cut is
@@ -515,10 +518,15 @@ dropped. Otherwise the cut frame is started and aborted as above once the egress
 A tx reset during the halt or the abort of a cut turns the sequence into the drain: at most one
 abort word is issued for the open frame, and the drain follows it.
 
-Egress start rule. If the line holds the cut frame's first word and waits for a second one, the word
-with the abort and its flag closes the frame, so the line starts the frame once that word is
-visible (see Egress line). A frame already running on the line has the lead's margin in the egress
-FIFO, which covers the halt.
+Egress start rule. A cut frame started by the rule has one word on the line and waits for a second
+one. The word with the abort and its flag follows two cycles later and closes the frame, so the line
+starts the frame once that word is visible (see Egress line). A frame already running on the line
+has at least the lead's margin in the egress FIFO, which covers the halt of one cycle. A frame that
+started on its closed rule two or more cycles before the halt would not be covered by that margin.
+The abort mark that closes a cut frame is written only after the close that passes the cut number,
+and reaches the start rule later than the number reaches the comparison, so the frame is found not
+started and takes the path above. That order is read from the cycle counts of the two paths and is
+not checked by a scenario of its own.
 
 Two pulls. After a loss the writer takes every entry as a LOSS until the link has trained again,
 about 130 µs later, so a second pull in that time closes no frame and passes no number. A later
@@ -772,12 +780,12 @@ ends with an abort. A frame cut before 4 of its payload octets were stored goes 
 the zero fill of a stored abort and the abort sequence. Every other frame arrives whole, and so
 does every frame sent after the link has retrained.
 
-The open frame is closed within 1 µs of the last good word. With the buffer empty and the default
-lead, the abort of a frame cut through on the lead is on the line within 1 µs of the last ingress
-clock edge. A frame cut with fewer stored octets than the lead starts on the line only once the
-writer has closed it, and its stored octets go out ahead of the abort. The abort then takes more
-than 1 µs for a frame cut a few link words before the lead is stored, and 0.83 ns more for each
-escaped octet. Sizes, Abort on loss, gives both cases with their runs.
+The open frame is closed within 1 µs of the last good word. The scheduler ends it on the line at
+once, behind the octets already issued, and discards the rest of it (Scheduler, Abort at once on
+loss). A frame not yet started on the line goes out as its first buffer word and the abort. With
+the buffer empty, the abort is on the line within 1 µs of the last ingress clock edge whatever the
+lead, the stored length of the frame and its escapes, as Sizes, Abort on loss, derives. Frames
+stored whole ahead of the cut frame are sent whole first, and the abort follows them.
 
 
 Sizes
@@ -837,9 +845,8 @@ The loop from issue through the packer, the egress FIFO and the tx read pointer 
 scheduler is about 35 core cycles, in which the line takes 467 octets. The buffer read and the parse
 come before the issue and are not part of it. Back-to-back shortest frames
 reserve 34 octets for every 26 they use until the refunds return, which raises that to about 610
-octets. Everything issued and not yet sent goes out ahead of an abort. With the buffer empty the
-time an abort takes is set by the lead and the stored length of the cut frame, as Abort on loss
-derives, and not by the window. The window is 768 octets (48 words).
+octets. Everything issued and not yet sent goes out ahead of an abort, so the window also bounds
+the abort time on loss (Abort on loss). The window is 768 octets (48 words).
 
 Latency
 -------
@@ -880,56 +887,54 @@ manual gives the arithmetic).
 Abort on loss
 -------------
 
-With the buffer empty a frame longer than the lead is cut through. Its first word is parsed when
-the lead of 704 octets is stored, and reaches the line 282 ns after the start (the last two rows of
-the Latency table), during which the writer stores about 328 more octets at 1,161.6 MB/s. The line
-therefore runs about 1,032 octets, 860 ns, behind the writer, and 13.33 ns less for each CHECK word
-that passes after the start. After the last ingress clock edge the monitor takes 89 ns and the
-writer and scheduler about 100 ns, and the abort word then takes the read, the parse and the
-pipeline, 493 ns, so it is ready at 682 ns, before the line has sent the octets ahead of it. The
-abort follows the last stored octet onto the line about 860 ns after that octet was stored. The
-estimate counts neither the time from the last edge to that store nor the egress start rule's wait,
-and the runs below measured 971 ns, 29 ns inside the 1 µs. Each word of lead above the default adds
-13.33 ns, so the cut-through case alone allows about two words more.
+The abort of a cut frame is issued at once, so its time on the line is set by the detection, the
+issue and what is already issued ahead of it, not by the lead or by how much of the frame is
+stored. The steps below count from the last regular ingress clock edge, with the buffer empty.
 
-A frame cut with fewer stored octets than the lead is slower. It starts on the line only once the
-writer has closed it with the abort, and all its stored octets then go out ahead of the abort. A
-frame of more than 22 stored words starts at the close, because the prefetch queue is full, and its
-first word reaches the line after 89 + 100 + 282 = 471 ns. With up to 703 octets behind it and no
-escapes the abort is on the line after 471 + 703/1.2 = 1,057 ns. A frame of up to 22 words also
-waits for its abort word to be read and parsed, about 682 + 352/1.2 = 975 ns. Each escaped octet
-adds 0.83 ns. The 1 µs requirement is therefore not met at the default lead for a frame cut a few
-link words before the lead is stored. At the floor of 36 words both cases are 107 ns shorter, which
-by the runs below still leaves the closed case at about 1 µs, and the floor keeps no margin against
-underrun.
+============================================================  ===============
+Step                                                          Time
+============================================================  ===============
+clock monitor: 8 core cycles without a divider toggle         89 to 150 ns
+writer close, cut number, comparison, halt, abort word        9 cycles, 100 ns
+first unit and a second halt, for a frame not started         3 cycles, 33 ns
+============================================================  ===============
 
-At commit 3af0fad these were measured from the last regular rx edge to the abort on the line. The
-lead of 44 words is stored when link word 45 of a frame arrives, and the last 5 or 6 words before a
-pull are lost in the lanes, so a jumbo frame cut at link word 50 or earlier is closed under the
-lead.
+From the issue of the abort word, two limits apply. With little issued ahead, as for a frame not
+started or cut a few words after its start, the abort word takes the pipeline, the egress FIFO,
+the start rule and the lanes, 282 ns (the last two rows of the Latency table). The abort is then on
+the line at most 150 + 100 + 33 + 282 = 565 ns after the last edge.
+
+With more issued ahead, as for a frame cut through on the lead, the abort waits behind the octets
+already issued. The credit window bounds them: C is at most 768 octets, of which about 61 are line
+reads made but not yet returned (Packer), so at most about 707 line octets, 589 ns, go out ahead of
+the abort word. The abort is then on the line at most 150 + 100 + 589 = 839 ns after the last edge,
+plus the egress line and lanes behind the FIFO read, which are not derived here. How much of the
+window is used depends on how far the line runs behind the issue, which grows with the lead.
+``lead_60_pull`` uses all of it and measured 851 ns. Its monitor took at least the nominal 89 ns,
+so with the slowest monitor the same case takes at most about 851 + 61 = 912 ns, which is the worst
+case for any lead, stored length and escapes and keeps about 90 ns inside 1 µs.
+
+The 1 µs holds with the buffer empty. Behind whole frames the abort follows them (Scheduler, Abort
+at once on loss).
+
+At commit 8371100 the top-level testbench measured these times from the last regular rx edge to
+the abort on the line.
 
 ==================================================================  ==================
 Pull                                                                Abort
 ==================================================================  ==================
-``pulled_clock``, 3,000-octet frame cut at link word 120            788 ns
-``dr5_pulls``, 600-octet frames cut at DATA, CHECK and EOF          664 to 870 ns
-``abort_closed_plain``, 432-octet frame cut at its EOF              976 ns
-jumbo frame cut at link word 40 or 42                               971 and 997 ns
-jumbo frame cut at link words 44 to 50                              1,024 to 1,104 ns
-jumbo frame cut at link words 51 to 54, 56 and 62                   971 ns
-696-octet frame cut at its EOF (link word 46)                       1,016 ns
+``pulled_clock``, 3,000-octet frame cut at link word 120            521 ns
+``dr5_pulls``, 600-octet frames cut at DATA, CHECK and EOF          401 to 464 ns
+``abort_closed_plain``, 432-octet frame cut at its EOF              536 ns
+``abort_closed_escaped``, the same frame all-escape                 536 ns
+``abort_under_lead``, jumbo frame cut at link word 50               557 ns
+``lead_60_pull``, ``LEAD`` 60, jumbo frame cut at link word 300     851 ns
 ==================================================================  ==================
 
-The last four rows are runs made outside the test suite, each one unescaped frame on an idle line
-with the clocks of ``lead_60_pull`` at the default lead, the jumbo frame pulled as in
-``lead_60_pull`` and the 696-octet frame as in ``abort_closed_plain``.
-
-Both cases would become independent of the lead if the scheduler issued the abort at once when the
-writer closes a frame that is being sent or waits to start, and then discarded the rest of that
-frame from the buffer as the tx reset does. The abort would then reach the line about 89 + 100 +
-282 = 471 ns after the last edge, whatever the lead and the stored length of the frame, behind
-only the octets already issued, which the credit window bounds (see Line credit window). This is
-not built.
+In ``cut_behind_frame`` a 3,000-octet frame is cut while an all-escape jumbo frame ahead of it is
+still on the line. The jumbo frame went out whole and the cut frame followed it as 12 octets and
+the abort, 13 ns after the jumbo frame's closing flag. The runs of cuts at link words 40 to 62 of a jumbo frame, made outside the test suite
+on the earlier design, were not repeated.
 
 FIFOs and memories
 ------------------
@@ -1006,6 +1011,16 @@ and stays in the ring, so the packer is never empty and the FIFO never resumes. 
 ``tx_reset_escape_backlog`` (a tx reset inside an all-escape jumbo frame with frames queued behind
 it) showed it on the RTL before the fill rule changed and passes since.
 
+A cut on loss halts the issue for a cycle, issues an abort word against credit and discards the
+rest of its frame, which issues nothing (Scheduler, Abort at once on loss). Every such sequence is
+a sequence of ordinary cycles of the model, whose words take any size and refund and may be
+followed by cycles without an issue, so the model needs no rule of its own for it. The
+``CUT_UNCHECKED`` switch lets a 3-octet abort word skip the credit and backlog checks in any
+cycle. Its counterexample stops the line with the window full and issues such words until C
+passes the window by more than any flush can explain. The top-level scenario ``cut_behind_frame``
+cuts a frame queued behind an all-escape jumbo frame, which keeps the scheduler credit-bound when
+the abort is issued.
+
 Each fault switch below must give a counterexample.
 
 ======================  ==========================================================  =============================
@@ -1021,33 +1036,40 @@ Switch                  Change                                                  
                                                                                     from the drain's fill word
                                                                                     left in the FIFO at the clear
 ``STARVED_FLUSH``       the packer flushes on the scheduler's starved state         the drain does not end
+``CUT_UNCHECKED``       a cut's abort word skips the credit and backlog checks      C past its range, with the
+                                                                                    line stopped and the window
+                                                                                    full
 ======================  ==========================================================  =============================
 
 The model does not include the escape and FCS contents behind each size, the tx side of the
-FIFO (line reads are free in every cycle), the discard of the rest of the cut frame, or a second tx
-reset during a drain.
+FIFO (line reads are free in every cycle), the frame boundaries that decide when a discard ends,
+or a second tx reset during a drain.
 
-The results below are from ``make model`` on the models of commit edb67e4, with rumur 2025.02.02 and
-two threads a check, on a machine shared with other jobs (load about 15 on 15 cores).
+The results below are from ``make model`` on the models of commit 8371100, with rumur 2025.02.02
+and two threads a check, on a machine shared with other jobs (load about 13 on 15 cores).
 
 ==========================================  ===============  ===========  =======  ===================================
 Check                                       Result           States       Time     Property that failed
 ==========================================  ===============  ===========  =======  ===================================
-``link_fifo``                               no error         1,108,582    7 s
-``link_fifo`` ``NO_SEQUENCE_CHECK``         counterexample   11,628       0 s      frame sent twice or out of order
-``link_fifo`` ``ACCEPT_ANY_AFTER_LOSS``     counterexample   17,311       0 s      frame sent twice or out of order
-``credit_loop``                             no error         1,581,375    279 s
-``credit_loop`` ``NO_BACKLOG_COUNTER``      counterexample   218,407      4 s      packer ring overflow
-``credit_loop`` ``NO_FLUSH_CHARGE``         counterexample   7,051        0 s      credit counts every octet in flight
-``credit_loop`` ``ONE_WORD_PACKER``         counterexample   275,400      7 s      packer ring overflow
-``credit_loop`` ``EARLY_CLEAR``             counterexample   7,002        0 s      credit below zero
-``credit_loop`` ``EARLY_RESUME``            counterexample   1,056,589    58 s     credit counts every octet in flight
-``credit_loop`` ``STARVED_FLUSH``           counterexample   1,400,734    124 s    tx reset drain does not end
+``link_fifo``                               no error         1,108,582    6 s
+``link_fifo`` ``NO_SEQUENCE_CHECK``         counterexample   6,786        0 s      frame sent twice or out of order
+``link_fifo`` ``ACCEPT_ANY_AFTER_LOSS``     counterexample   16,326       0 s      frame sent twice or out of order
+``credit_loop``                             no error         1,581,375    260 s
+``credit_loop`` ``NO_BACKLOG_COUNTER``      counterexample   218,509      5 s      packer ring overflow
+``credit_loop`` ``NO_FLUSH_CHARGE``         counterexample   5,377        0 s      credit counts every octet in flight
+``credit_loop`` ``ONE_WORD_PACKER``         counterexample   224,062      3 s      packer ring overflow
+``credit_loop`` ``EARLY_CLEAR``             counterexample   6,741        0 s      credit below zero
+``credit_loop`` ``EARLY_RESUME``            counterexample   961,458      45 s     credit counts every octet in flight
+``credit_loop`` ``STARVED_FLUSH``           counterexample   1,302,674    90 s     tx reset drain does not end
+``credit_loop`` ``CUT_UNCHECKED``           counterexample   1,584,512    261 s    value out of range in credit
 ==========================================  ===============  ===========  =======  ===================================
 
-The whole run took 8 minutes 18 s. The credit model without a switch comes within 21 s of the
-five-minute limit of ``flow/murphi.sh`` on that loaded machine. Without the tx reset, at commit
-3f9eefe, it had 1,352,440 states.
+The whole run took 11 minutes 29 s. The credit model without a switch, and with ``CUT_UNCHECKED``,
+come within 40 s of the five-minute limit of ``flow/murphi.sh`` on that machine, so a more loaded
+machine can make them time out, which the script reports as a failure. ``CUT_UNCHECKED`` finds its
+counterexample of 12 cycles only after exploring about the whole state space. The state count of
+the credit model without a switch is the same as at commit edb67e4, before the switch was added.
+Without the tx reset, at commit 3f9eefe, it had 1,352,440 states.
 
 Clock domain crossings
 ======================

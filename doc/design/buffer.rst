@@ -54,6 +54,11 @@ write takes to reach the scheduler's flag. ``stop`` is registered and is high in
 fill is above ``stop_words`` until it falls below ``release_words``, in drop mode and while
 ``stop_force`` is set.
 
+When a LOSS entry closes an open frame, ``cut`` pulses a cycle later with ``cut_frame``, the
+number of frame ends the writer had made before that frame (``frame_ends``, modulo 65,536). The
+scheduler numbers its frames the same way and aborts that frame at once. Closes on a CHECK, EOF,
+sequence or overflow fault pass no number.
+
 ``ev_frame_stored``, ``ev_seq_error``, ``ev_crc_error``, ``ev_abort_closed`` and
 ``ev_overflow_drop`` are one-cycle pulses. An overflow drop is counted for each frame it costs,
 the one aborted and every SOF dropped.
@@ -74,6 +79,8 @@ buf_waddr          out  14     buffer word address
 buf_wdata          out  144    marks (143:128) and octets
 wr_ptr             out  15     words written, address and wrap bit
 closed_count       out  16     frame ends in written words, modulo 65,536
+cut                out  1      pulse, a frame was closed on a loss
+cut_frame          out  16     number of that frame, valid with ``cut``
 rd_ptr             in   15     words freed by the scheduler
 sched_starved      in   1      scheduler waits on the writer
 stop               out  1      buffer part of the stop pair
@@ -229,8 +236,8 @@ State  Action
 ====== ====================================================================================
 run    normal issue; ``tx_stopped`` leads to halt and ``tx_ready_for_fifo`` falls
 halt   one cycle without issue, so that the open frame is known
-abort  if a frame is open: one core word with octet 0 valid, 0x00, ``last`` and ``abort``
-       in the frame's slot; the rest of that frame is discarded as it arrives
+abort  if a frame is open: one core word with ``last`` and ``abort`` on octet 0, ``valid``
+       low, in the frame's slot; the rest of that frame is discarded as it arrives
 drain  waits 5 cycles after the last core word and for ``pipe_empty``, taken through a
        register, then ``pipe_clear``
 clear  C and B cleared
@@ -256,6 +263,8 @@ rd_addr             out  14            buffer read address
 rd_data             in   144           buffer read data
 wr_ptr              in   15            words written
 closed_count        in   16            frame ends in written words
+cut                 in   1             the writer closed a frame on a loss
+cut_frame           in   16            number of that frame
 rd_ptr              out  15            words freed
 sched_starved       out  1             waiting on the writer
 issue_starved       out  1             nothing issued and under 512 octets ahead, for the packer
@@ -274,8 +283,34 @@ out_word            out  16 x 14       ``pos_pkg::core_word_t``
 ev_frame_sent       out  2             good ends issued this cycle
 ev_abort_sent       out  2             aborted ends issued this cycle
 ev_length_error     out  2             length errors found this cycle
-ev_discard          out  1             pulse, a tx reset discards an open frame
+ev_discard          out  1             pulse, a tx reset or a cut discards an open frame
 ==================  ===  ============  =======================================================
+
+Abort at once
+-------------
+
+``ended`` counts the frame ends issued, with an FCS or an abort, the abort words included and the
+ends taken in a discard left out, so it numbers the frames as the writer does. A ``cut`` from the
+writer sets ``cut_valid`` and keeps the number less 0, 1 and 2 in ``cut_back``. Each cycle
+``cut_match`` compares those with the next value of ``ended``, and ``cut_here`` picks one of them
+by the ends of the unit taken in the cycle before, so that it is exact for every unit taken.
+``cut_passed`` drops a cut whose frame has ended already.
+
+The sequence uses the tx reset states with ``cutting`` set.
+
+======  ====================================================================================
+State   Action
+======  ====================================================================================
+run     ``cut_here`` leads to halt, or with ``cut_force`` set the next unit taken does
+halt    one cycle without issue; then, if the cut frame is open and ``room`` is at least 24,
+        abort; if it has not started, ``cut_force`` and back to run; if it is not at the
+        issue point, back to run. With too little room the halt lasts
+abort   the abort word of a tx reset, the discard set, ``cut_valid`` cleared, then run
+======  ====================================================================================
+
+``cut_force`` sets every start flag of the head slot, so that the cut frame's first unit goes
+whatever its start rule says. A tx stop seen in the halt or the abort turns the sequence into the
+tx reset's: the same abort word serves both, and drain follows.
 
 Resources and timing
 ====================
@@ -302,7 +337,10 @@ pipeline (20 cycles), the packer ring and an egress FIFO read every 1.2 cycles. 
 frame from the core words and checks the header, payload, end flags, slots, word limits and both
 credit rules. A frame whose closing write came at least 4 cycles before its first core word must
 get each later word in the next cycle, and every cycle without one is reported unless the word
-that follows would have broken the credit window or the backlog limit in that cycle.
+that follows would have broken the credit window or the backlog limit in that cycle. Words are
+checked only while the scheduler runs, but frame starts are counted in every state, so that a word
+issued just before a halt keeps the starts in step with the end marks they are paired with. The
+abort word is taken as the end of the open frame with no octet of its own.
 ``+plant_gap=1`` ignores the credit window in this check, so the cycles that credit holds in the
 backlog of the basic scenario are reported as gaps. ``tests/test_unit_writer_sched.py`` runs it for each scenario, and also runs
 ``tb/unit/tb_writer_sched_reset.sv`` in Icarus for unknown control outputs after reset, a
@@ -329,7 +367,8 @@ txreset         tx stop in a 4,000-octet frame between 200-octet frames, in a 9,
                 last word: abort within 5 cycles, no word until ``pipe_clear`` or while stopped,
                 no octet after the abort word before the 0xFF of the next frame, which arrives
                 whole, ``tx_ready_for_fifo`` low then high, later frames good
-loss            LOSS and a lost training in mid-frame: abort, and any sequence number after
+loss            LOSS and a lost training in mid-frame: abort at once, and any sequence number
+                after
 length          buffer words written directly with lengths that disagree with the marks
 mix             500 random frames with escapes, gaps, bad CRCs, jumps, losses and line stalls
 isolated        frames of 20 to 300 octets, each alone on an idle line: every frame checked for

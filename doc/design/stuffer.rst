@@ -86,19 +86,20 @@ escaped takes two positions, its 0x7D in front of its value.
 The prefix sum runs over the octet lengths only, as a Kogge-Stone tree of four levels. Tails are
 added afterwards as a shift per octet, because an octet has the first tail in front of it when it
 follows the first end and both tails when it follows the second. A tail is placed from the
-position that follows its end octet.
+position that follows its end octet. The scheduler's abort word carries its end on octet 0 with
+``valid`` low, so its tail starts at position 0, and the word counts as busy for its end alone.
 
 Routing ORs, for each output octet, every element whose select is set for it, and sets 0x7D where
 an escaped element's select is set for the next octet. The selects are registered, so the routing
 stage holds no comparator. The candidate set is cut by these bounds on an element's value
-position, which the expansion never exceeds for any input. They leave 883 selects.
+position, which the expansion never exceeds for any input. They leave 891 selects.
 
 =====================  ===================================================================
 Element                Value position
 =====================  ===================================================================
 octet k                0 to ``min(47, 2k + 1 + 9 min(k, 2))``
-tail 0, element j      ``1 + j`` to ``33 + 2j``
-tail 1, element j      ``5 + j`` to 47
+tail 0, element j      ``j`` to ``33 + 2j``
+tail 1, element j      ``4 + j`` to 47
 flags                  0 to 47
 =====================  ===================================================================
 

@@ -53,9 +53,11 @@ Python packages that the tests use and runs `make ci`.
 
 ## Status
 
-The timing figures below come from run 8 of the full-size place and route, commit 7a4c184, whose
-RTL, flow and constraints are those of this commit (runs/full_pnr.rst). The simulation figures come
-from the commits named with them; every commit after 7a4c184 changes tests and documents only.
+The timing figures below come from run 8 of the full-size place and route, commit 7a4c184
+(runs/full_pnr.rst). The RTL changed after it with the abort at once on loss (commit 5d9c7bc, in
+the writer, the scheduler, the classifier and the expansion network), and the full-size place and
+route has not been run on the changed RTL (known issues). The simulation figures come from the
+commits named with them.
 
 Met:
 
@@ -70,12 +72,12 @@ Met:
   more (runs/ooc_*.rst).
 - Every port of the interface manual is on its pin with its I/O standard; the LPF checker passes
   and fails on 17 bad copies.
-- The top-level testbench (`tests/test_top.py`) passes 60 of its 63 CI scenarios (commit
-  be9dd1d), among them the DR cases, resets of every domain, pulled clocks with runt edges at every point of a frame (`dr5_pulls`),
+- The top-level testbench (`tests/test_top.py`) passes all 64 of its CI scenarios (commit
+  8371100), among them the DR cases, resets of every domain, pulled clocks with runt edges at every point of a frame (`dr5_pulls`),
   control bits, thresholds, counters against the traffic, overflow, lane skew and a dead lane, and
-  the credit-loop review's cases. Three scenarios are expected failures (known issues). Worst
-  first-octet latency 1,080 ns against 2 µs (`dr4_idle_line`); abort on the line 788 ns after a
-  pulled clock (`pulled_clock`).
+  the credit-loop review's cases. Worst first-octet latency 1,080 ns against 2 µs
+  (`dr4_idle_line`). The abort after a pulled clock is on the line 401 to 851 ns after the last rx
+  edge against 1 µs, the longest at LEAD 60 with the credit window full (`lead_60_pull`).
 - The full-length runs (`make long`, runs/full_length_rates.rst, commit 555d755) carry
   all-escape, shortest, jumbo and mixed traffic and the source's full 64 KiB after stop with every
   frame bit-exact and no underrun, worst first-octet latency 1,130 ns; one all-escape run keeps one
@@ -85,7 +87,8 @@ Met:
 - The register block has its own unit tests (SPI timing at 8 MHz, reset values, access types,
   snapshots, wrap, clears, resets at its edges).
 - The Murphi models of the link FIFO replay rules and the line credit loop, tx reset drain
-  included, pass, and each of their eight fault switches gives its counterexample (`make model`).
+  included, pass, and each of their nine fault switches gives its counterexample (`make model`,
+  commit 8371100).
 - The planted-fault table has rows in every design unit, the constraints and the flow. CI runs at
   least one row per unit and caught each on commit be9dd1d; the last run of every row was on commit
   2484325, where each active row was caught once the test for M068 was added (doc/mutation.rst).
@@ -96,15 +99,13 @@ Open: the items below, and the release checks of line coverage and the netlist s
 
 ## Known issues
 
-- **Abort on loss over 1 µs in three cases.** A frame cut before its cut-through lead is stored
-  starts on the line only once the writer closes it with the abort, and the line then sends every
-  stored octet ahead of the abort: `abort_under_lead` measures 1,104 ns, `abort_closed_escaped`
-  (a 432-octet all-escape frame cut at its EOF) 1,256 ns, and `lead_60_pull` (LEAD 60) 1,091 ns,
-  against the 1 µs requirement (DR-18, DR-21). Raising the lead floor to 36 words to stop the
-  underruns of DR-17 made the first case worse. The fix, not built, is to issue the abort at once
-  when the writer closes a frame that is being sent or waits to start, and to discard the rest of it
-  from the buffer as the tx reset drain does, which makes the abort time independent of the lead.
-  The three scenarios stay as expected failures.
+- **Timing not closed again after the abort at once on loss.** The writer, the scheduler, the
+  classifier and the expansion network changed after the last full-size place and route (commit
+  7a4c184). Only the synthesized logic depth was checked on the new RTL (`make depth`); `make pnr`
+  and the out-of-context runs have not been repeated.
+- **Abort margin on loss.** With the credit window full the abort takes 851 ns in `lead_60_pull`
+  and up to about 912 ns with the slowest clock monitor, 88 ns inside 1 µs; the egress line and
+  lanes after the FIFO read are not derived (specification, Sizes, Abort on loss).
 - **Hold is not checked on the 181 IOLOGIC endpoints.** nextpnr-ecp5 gives IOLOGIC cells stand-in
   timing, so `flow/hold.sh` cannot time them, and the sign-off summary reads MISSED for them; every
   register-to-register connection in the fabric meets hold (runs/hold.rst). For the same reason the
