@@ -69,10 +69,11 @@ module pos_classify (
     for (int k = 0; k < 16; k++)
       first_end[k] = ends[k] & ~|(ends & below(k));
 
-    // the word ends on a flag when its last present octet is an end
+    // the word ends on a flag when its last present octet is an end, or when it is an abort word,
+    // which is added a stage later
     last_flag = 1'b0;
     for (int k = 0; k < 16; k++)
-      last_flag = last_flag | (ends[k] & ~|(present & ~below(k + 1)));
+      last_flag = last_flag | (present[k] & word[k].last & ~|(present & ~below(k + 1)));
 
     for (int j = 0; j < 4; j++) begin
       fcs_first_escape[j]  = fcs_first[8*j +: 8] == FLAG || fcs_first[8*j +: 8] == ESCAPE;
@@ -80,7 +81,7 @@ module pos_classify (
     end
   end
 
-  logic             a_busy, a_last_flag;
+  logic             a_busy, a_last_flag, a_bare_end;
   logic [15:0]      a_present, a_escape, a_ends, a_aborts, a_first_end;
   logic [15:0][7:0] a_value;
   logic [15:0][1:0] a_length;
@@ -91,6 +92,7 @@ module pos_classify (
     if (rst) begin
       a_busy      <= 1'b0;
       a_last_flag <= 1'b0;
+      a_bare_end  <= 1'b0;
       a_present   <= '0;
       a_escape    <= '0;
       a_ends      <= '0;
@@ -100,6 +102,7 @@ module pos_classify (
     end else begin
       a_busy      <= |(present | ends);
       a_last_flag <= last_flag;
+      a_bare_end  <= ends[0] & ~|present;
       a_present   <= present;
       a_escape    <= escape;
       a_ends      <= ends;
@@ -171,7 +174,7 @@ module pos_classify (
       b_fcs_second_size <= '0;
     end else begin
       b_busy            <= a_busy;
-      b_last_flag       <= a_last_flag;
+      b_last_flag       <= a_last_flag | a_bare_end;
       b_present         <= a_present;
       b_escape          <= a_escape;
       b_first_end       <= a_first_end;

@@ -1361,25 +1361,25 @@ module pos_scheduler
   // a frame is open behind the last unit taken
   assign frame_open = taken && taken_counts ? taken_open : in_frame;
 
-  // frames ended at the issue point, which number the frames as the writer does
-  logic [15:0]      ended, ended_next, cut_difference;
-  logic [2:0][15:0] cut_back;
-  logic [2:0]       ends_step, cut_match;
-  logic             cut_valid, cut_here, cut_passed, cutting, cut_abort;
+  // frames ended at the issue point, which number the frames as the writer does; cut_ahead is
+  // the cut number less the ends counted up to the unit taken a cycle ago, which taken_good and
+  // taken_abort then bring up to date
+  logic [15:0] ended, cut_ahead;
+  logic [2:0]  ends_step;
+  logic        cut_valid, cut_here, cut_passed, cutting, cut_abort;
 
-  assign ends_step      = (taken && taken_counts ? 3'(taken_good) + 3'(taken_abort) : 3'd0) + 3'(abort_word);
-  assign ended_next     = ended + 16'(ends_step);
-  assign cut_difference = cut_back[0] - ended;
+  assign ends_step = (taken && taken_counts ? 3'(taken_good) + 3'(taken_abort) : 3'd0) + 3'(abort_word);
 
-  // cut_match[j] compares the cut with ended and j more ends, so that the ends of the unit taken
-  // a cycle ago pick the result with no sum behind it
+  // cut_here is read only in run and halt, where no abort word is issued; cut_ahead is compared
+  // with each count of ends beside the others, and the ends of the unit taken pick one
+  logic [2:0] cut_near;
+  logic [1:0] ends_taken;
+
   always_comb begin
-    case (ends_step)
-      3'd0:    cut_here = cut_match[0];
-      3'd1:    cut_here = cut_match[1];
-      3'd2:    cut_here = cut_match[2];
-      default: cut_here = 1'b0;
-    endcase
+    for (int j = 0; j < 3; j++)
+      cut_near[j] = cut_ahead == 16'(j);
+    ends_taken = taken && taken_counts ? taken_good + taken_abort : 2'd0;
+    cut_here   = cut_valid && !cut && (ends_taken == 2'd3 ? 1'b0 : cut_near[ends_taken]);
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -1412,8 +1412,7 @@ module pos_scheduler
       issue_starved     <= 1'b1;
       ended             <= '0;
       cut_valid         <= 1'b0;
-      cut_back          <= '0;
-      cut_match         <= '0;
+      cut_ahead         <= '0;
       cut_passed        <= 1'b0;
       cutting           <= 1'b0;
       cut_abort         <= 1'b0;
@@ -1481,16 +1480,15 @@ module pos_scheduler
         rd_ptr    <= next_ptr(rd_ptr);
       end
 
-      // cut from the writer; the comparisons wait a cycle for a new number
-      ended <= ended_next;
+      // cut from the writer, compared from the next cycle on
+      ended <= ended + 16'(ends_step);
       if (cut) begin
         cut_valid <= 1'b1;
-        for (int j = 0; j < 3; j++)
-          cut_back[j] <= cut_frame - 16'(j);
+        cut_ahead <= cut_frame - ended - 16'(ends_step);
+      end else begin
+        cut_ahead <= cut_ahead - 16'(ends_step);
       end
-      for (int j = 0; j < 3; j++)
-        cut_match[j] <= cut_valid && !cut && cut_back[j] == ended_next;
-      cut_passed <= cut_valid && !cut && cut_difference[15];
+      cut_passed <= cut_valid && !cut && cut_ahead[15];
       if (!cut_valid)
         cut_force <= 1'b0;
 

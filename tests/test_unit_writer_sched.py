@@ -82,6 +82,27 @@ def test_checker_catches_a_damaged_frame(simulator):
     assert "matches no expected frame" in log, log[-3000:]
 
 
+def test_loss_aborts_at_once(simulator):
+    code, log = simulate(simulator, "+test=loss")
+    assert code == 0 and "PASS loss" in log, log[-3000:]
+    aborts = re.findall(r"loss abort \d+: (\d+) cycles after the close, (\d+) octets", log)
+    assert len(aborts) == 2, log[-3000:]
+
+
+def test_checker_catches_a_late_abort(simulator):
+    # a limit below the scheduler's own delay makes every abort on loss late
+    code, log = simulate(simulator, "+test=loss", "+abort_limit=2")
+    assert "FAIL loss" in log, log[-3000:]
+    assert "more than 2" in log, log[-3000:]
+
+
+def test_checker_catches_a_misplaced_abort_word(simulator):
+    # the testbench expects the abort word's end on octet 1, so the scheduler's octet 0 fails
+    code, log = simulate(simulator, "+test=loss", "+plant=2")
+    assert "FAIL loss" in log, log[-3000:]
+    assert "end without an octet at octet 0" in log, log[-3000:]
+
+
 def test_checker_catches_an_issue_gap(simulator):
     # with the credit window ignored, the cycles that credit holds inside a frame count as gaps
     code, log = simulate(simulator, "+test=basic", "+plant_gap=1")

@@ -593,9 +593,22 @@ module tb_writer_sched;
     return 1;
   endfunction
 
+  // each frame closed with an abort by the writer, and the abort of each on the scheduler's output
+  int close_cycles[$], abort_delays[$], abort_sizes[$];
+  // the first cut in the loss test waits for the 64-octet frame ahead of it
+  int abort_limit = 30;
+
+  always @(negedge clk)
+    if (ev_abort_closed)
+      close_cycles.push_back(cycle);
+
   task automatic close_frame(input bit aborted);
     bit found;
     found = 0;
+    if (aborted && close_cycles.size() > 0) begin
+      abort_delays.push_back(cycle - close_cycles.pop_front());
+      abort_sizes.push_back(rx.size());
+    end
     while (expected.size() > 0 && !found) begin
       if (frame_matches(expected[0], aborted)) begin
         found = 1;
@@ -659,7 +672,7 @@ module tb_writer_sched;
       for (int k = 0; k < 16; k++) begin
         // an abort word: last and abort on octet 0 with no octet of its own
         if (!out_word[k].valid && out_word[k].last) begin
-          if (k != 0 || !out_word[k].abort || !rx_open)
+          if (k != (plant == 2 ? 1 : 0) || !out_word[k].abort || !rx_open)
             fail($sformatf("end without an octet at octet %0d, abort %0d, frame open %0d", k,
                            out_word[k].abort, rx_open));
           ends++;
@@ -700,7 +713,7 @@ module tb_writer_sched;
           end else begin
             if (out_word[k].slot != rx_slot)
               fail($sformatf("slot %0d, expected %0d", out_word[k].slot, rx_slot));
-            rx.push_back(out_word[k].data ^ ((plant != 0 && rx.size() == 6) ? 8'h01 : 8'h00));
+            rx.push_back(out_word[k].data ^ ((plant == 1 && rx.size() == 6) ? 8'h01 : 8'h00));
             if (out_word[k].last) begin
               ends++;
               close_frame(out_word[k].abort);
@@ -753,8 +766,8 @@ module tb_writer_sched;
                cycle, u_sched.tx_state, tx_stopped, u_sched.in_frame, u_sched.discard, u_sched.pos,
                u_sched.head_valid, u_sched.take, u_sched.send, u_sched.abort_word, out_valid);
     if (verbose > 3)
-      $display("cycle %0d cut valid=%0d number=%0d ended=%0d here=%0d cutting=%0d force=%0d room=%0d",
-               cycle, u_sched.cut_valid, u_sched.cut_back[0], u_sched.ended, u_sched.cut_here,
+      $display("cycle %0d cut valid=%0d ahead=%0d ended=%0d here=%0d cutting=%0d force=%0d room=%0d",
+               cycle, u_sched.cut_valid, u_sched.cut_ahead, u_sched.ended, u_sched.cut_here,
                u_sched.cutting, u_sched.cut_force, u_sched.room);
     if (verbose > 1 && lf_valid)
       $display("cycle %0d link %0d %032x", cycle, lf_type, {<<8{lf_word}});
@@ -914,6 +927,7 @@ module tb_writer_sched;
     void'($value$plusargs("plant=%d", plant));
     void'($value$plusargs("plant_gap=%d", plant_gap));
     void'($value$plusargs("verbose=%d", verbose));
+    void'($value$plusargs("abort_limit=%d", abort_limit));
     void'($urandom(seed));
 
     repeat (10) @(negedge clk);
@@ -1240,6 +1254,20 @@ module tb_writer_sched;
           fail($sformatf("%0d frames closed with an abort", n_abort_closed));
         if (frames_good != 5 || frames_abort != 2)
           fail($sformatf("%0d good, %0d aborted", frames_good, frames_abort));
+        // both frames are cut under the lead with 9 and 11 words stored, and go out as their first
+        // buffer word and the abort, at once or right behind the frame ahead
+        if (abort_delays.size() != 2)
+          fail($sformatf("%0d aborts timed", abort_delays.size()));
+        foreach (abort_delays[i]) begin
+          $display("loss abort %0d: %0d cycles after the close, %0d octets", i, abort_delays[i],
+                   abort_sizes[i]);
+          if (abort_delays[i] > abort_limit)
+            fail($sformatf("abort %0d cycles after the close, more than %0d", abort_delays[i],
+                           abort_limit));
+          if (abort_sizes[i] > 16)
+            fail($sformatf("aborted frame of %0d octets, more than its first buffer word",
+                           abort_sizes[i]));
+        end
       end
 
       "length": begin
