@@ -156,7 +156,7 @@ names another commit.
        were aborted after 7,168 and 7,680 of 9,224 line octets, and at ``LEAD`` 20 three
        4,000-octet frames after 3,072 to 3,584 of 4,008. ``abort_under_lead`` (the clock pulled
        at link word 50 of an unescaped jumbo frame, under the default lead) passes at commit
-       8371100, abort on the line 557 ns after the last rx edge. An unescaped jumbo frame at the
+       bb0f3bc, abort on the line 544 ns after the last rx edge. An unescaped jumbo frame at the
        floor and pulls at link words 40 to 62 of an unescaped jumbo frame were run outside the
        test suite only, at commit 3af0fad, before the abort was issued at once.
    * - DR-18
@@ -170,9 +170,9 @@ names another commit.
        discarded (Scheduler, Abort at once on loss). Sizes, Abort on loss bounds the abort by the
        pipeline with little issued ahead and by the credit window otherwise, whatever the stored
        length and the escapes.
-     - At commit 8371100 the top-level ``abort_closed_escaped`` passes at 536 ns after the last
-       rx edge (1,256 ns before the fix), ``abort_under_lead`` at 557 ns (1,104 ns) and
-       ``abort_closed_plain`` at 536 ns (976 ns). ``cut_behind_frame``, a frame cut behind a whole
+     - At commit bb0f3bc the top-level ``abort_closed_escaped`` passes at 522 ns after the last
+       rx edge (1,256 ns before the fix), ``abort_under_lead`` at 544 ns (1,104 ns) and
+       ``abort_closed_plain`` at 522 ns (976 ns). ``cut_behind_frame``, a frame cut behind a whole
        all-escape jumbo frame, passes with the jumbo frame whole and the abort behind it.
    * - DR-19
      - A tx reset comes while a frame is issued and frames wait. Under the Line credit wording the
@@ -205,10 +205,10 @@ names another commit.
        manual, Registers, and Sizes, Abort on loss).
      - minor
      - Fixed by the abort at once (DR-18). The abort waits behind at most the credit window,
-       whatever the lead, so every ``LEAD`` meets the abort limit, at most about 912 ns with the
+       whatever the lead, so every ``LEAD`` meets the abort limit, at most about 899 ns with the
        slowest monitor (Sizes, Abort on loss). The range of ``LEAD`` is unchanged.
-     - At commit 8371100 the top-level ``lead_60_pull`` passes at 851 ns after the last rx edge
-       (1,091 ns before the fix), with the window full, and ``abort_under_lead`` at 557 ns. No
+     - At commit bb0f3bc the top-level ``lead_60_pull`` passes at 838 ns after the last rx edge
+       (1,091 ns before the fix), with the window full, and ``abort_under_lead`` at 544 ns. No
        ``LEAD`` above 60 was run.
    * - DR-22
      - The ceiling of 950 octets on the credit window leaves no room for the 211 ns read and parse
@@ -217,10 +217,10 @@ names another commit.
      - minor
      - Open. The window still meets the rate floor. Sizes, Line credit window no longer gives the
        950-octet ceiling. Since the abort is issued at once, without the read and parse of an
-       abort word, Sizes, Abort on loss bounds the abort by the full window, at most about 912 ns
+       abort word, Sizes, Abort on loss bounds the abort by the full window, at most about 899 ns
        with the slowest monitor, but derives no ceiling for the window.
-     - At commit 8371100 ``lead_60_pull``, an unescaped frame with the window full, passes at
-       851 ns. An escape-dense frame long enough to make the scheduler credit-bound, cut by a
+     - At commit bb0f3bc ``lead_60_pull``, an unescaped frame with the window full, passes at
+       838 ns. An escape-dense frame long enough to make the scheduler credit-bound, cut by a
        pull, is not a scenario.
    * - DR-23
      - No word is to be filled with flags while frames wait, but that holds only while the

@@ -463,11 +463,11 @@ the scheduler ends every stored frame exactly once, so its count is the writer's
 frame at the issue point: the frame open behind the last unit issued or, with none open, the next
 frame to start. The scheduler holds one cut number, the last one passed.
 
-The scheduler compares its count with the cut number in every cycle, against registered
-comparisons of the cut number with the count and with the count plus one and two, so that the ends
-of the unit issued in the cycle before only pick a result. When they are equal it halts the issue
-for one cycle, in which the comparison and the open state take in every unit issued before the
-halt, and then acts as below.
+The scheduler compares its count with the cut number in every cycle. A register holds the cut
+number less the count, which lags the issue by one unit, and is compared with 0, 1 and 2 at once, so
+that the ends of the unit issued in the cycle before only pick a result. When the count reaches the
+cut number the scheduler halts the issue for one cycle, in which the comparison and the open state
+take in every unit issued before the halt, and then acts as below.
 
 ================================  ====================================================================
 At the end of the halt            Action
@@ -508,7 +508,7 @@ cut frame in the buffer with its abort mark within 1 µs of the last good word, 
 and the rule acts once the last frame ahead has ended at the issue point. The cut frame, closed by
 then, goes out behind them with the one or two words issued before the halt, and then the abort.
 Its abort is therefore on the line a few tens of nanoseconds after the line has sent the frames
-ahead, or at the time derived in Sizes, Abort on loss, if that is later. At commit 8371100, in
+ahead, or at the time derived in Sizes, Abort on loss, if that is later. At commit bb0f3bc, in
 ``cut_behind_frame``, it came 13 ns after the frame ahead, 6.9 µs after the last rx edge. The 1 µs
 of the requirement is taken with the buffer empty.
 
@@ -910,25 +910,25 @@ reads made but not yet returned (Packer), so at most about 707 line octets, 589 
 the abort word. The abort is then on the line at most 150 + 100 + 589 = 839 ns after the last edge,
 plus the egress line and lanes behind the FIFO read, which are not derived here. How much of the
 window is used depends on how far the line runs behind the issue, which grows with the lead.
-``lead_60_pull`` uses all of it and measured 851 ns. Its monitor took at least the nominal 89 ns,
-so with the slowest monitor the same case takes at most about 851 + 61 = 912 ns, which is the worst
-case for any lead, stored length and escapes and keeps about 90 ns inside 1 µs.
+``lead_60_pull`` uses all of it and measured 838 ns. Its monitor took at least the nominal 89 ns,
+so with the slowest monitor the same case takes at most about 838 + 61 = 899 ns, which is the worst
+case for any lead, stored length and escapes and keeps about 100 ns inside 1 µs.
 
 The 1 µs holds with the buffer empty. Behind whole frames the abort follows them (Scheduler, Abort
 at once on loss).
 
-At commit 8371100 the top-level testbench measured these times from the last regular rx edge to
+At commit bb0f3bc the top-level testbench measured these times from the last regular rx edge to
 the abort on the line.
 
 ==================================================================  ==================
 Pull                                                                Abort
 ==================================================================  ==================
-``pulled_clock``, 3,000-octet frame cut at link word 120            521 ns
-``dr5_pulls``, 600-octet frames cut at DATA, CHECK and EOF          401 to 464 ns
-``abort_closed_plain``, 432-octet frame cut at its EOF              536 ns
-``abort_closed_escaped``, the same frame all-escape                 536 ns
-``abort_under_lead``, jumbo frame cut at link word 50               557 ns
-``lead_60_pull``, ``LEAD`` 60, jumbo frame cut at link word 300     851 ns
+``pulled_clock``, 3,000-octet frame cut at link word 120            508 ns
+``dr5_pulls``, 600-octet frames cut at DATA, CHECK and EOF          388 to 464 ns
+``abort_closed_plain``, 432-octet frame cut at its EOF              522 ns
+``abort_closed_escaped``, the same frame all-escape                 522 ns
+``abort_under_lead``, jumbo frame cut at link word 50               544 ns
+``lead_60_pull``, ``LEAD`` 60, jumbo frame cut at link word 300     838 ns
 ==================================================================  ==================
 
 In ``cut_behind_frame`` a 3,000-octet frame is cut while an all-escape jumbo frame ahead of it is

@@ -291,9 +291,10 @@ Abort at once
 
 ``ended`` counts the frame ends issued, with an FCS or an abort, the abort words included and the
 ends taken in a discard left out, so it numbers the frames as the writer does. A ``cut`` from the
-writer sets ``cut_valid`` and keeps the number less 0, 1 and 2 in ``cut_back``. Each cycle
-``cut_match`` compares those with the next value of ``ended``, and ``cut_here`` picks one of them
-by the ends of the unit taken in the cycle before, so that it is exact for every unit taken.
+writer sets ``cut_valid`` and loads ``cut_ahead`` with the number less ``ended``, and
+``cut_ahead`` then falls with every end counted. ``ended`` and ``cut_ahead`` lag the issue by the
+unit taken in the cycle before, so ``cut_here`` compares ``cut_ahead`` with 0, 1 and 2 side by
+side and lets the ends of that unit pick the result, which makes it exact for every unit taken.
 ``cut_passed`` drops a cut whose frame has ended already.
 
 The sequence uses the tx reset states with ``cutting`` set.
@@ -326,7 +327,10 @@ pos_scheduler   5,779         4,306       0    224          144.2, 152.9
 ==============  ============  ==========  ===  ===========  =====================
 
 The writer's figures are from its own runs, the buffer's from commit 0c169d1 and the scheduler's
-from commit ba6e4ee, on seeds 1 and 2.
+from commit ba6e4ee, on seeds 1 and 2. The abort at once came later and was not run out of context.
+At commit bb0f3bc ``make depth`` gave the scheduler's deepest endpoint as 8.0 levels (7.2 before
+it), the pipeline's empty flag taken from the classifier, and the writer's 8.0. The deepest core
+endpoint stayed at 9.0 levels, in the egress FIFO's write data.
 
 Verification
 ============
@@ -367,8 +371,10 @@ txreset         tx stop in a 4,000-octet frame between 200-octet frames, in a 9,
                 last word: abort within 5 cycles, no word until ``pipe_clear`` or while stopped,
                 no octet after the abort word before the 0xFF of the next frame, which arrives
                 whole, ``tx_ready_for_fifo`` low then high, later frames good
-loss            LOSS and a lost training in mid-frame: abort at once, and any sequence number
-                after
+loss            LOSS and a lost training in mid-frame, each frame cut under the lead: abort at
+                once, at most 30 cycles after the close (the first waits for a 64-octet frame
+                ahead), the aborted frame no longer than its first buffer word, and any sequence
+                number after; ``+abort_limit`` and ``+plant=2`` make the check fail
 length          buffer words written directly with lengths that disagree with the marks
 mix             500 random frames with escapes, gaps, bad CRCs, jumps, losses and line stalls
 isolated        frames of 20 to 300 octets, each alone on an idle line: every frame checked for

@@ -73,10 +73,10 @@ Met:
 - Every port of the interface manual is on its pin with its I/O standard; the LPF checker passes
   and fails on 17 bad copies.
 - The top-level testbench (`tests/test_top.py`) passes all 64 of its CI scenarios (commit
-  8371100), among them the DR cases, resets of every domain, pulled clocks with runt edges at every point of a frame (`dr5_pulls`),
+  bb0f3bc), among them the DR cases, resets of every domain, pulled clocks with runt edges at every point of a frame (`dr5_pulls`),
   control bits, thresholds, counters against the traffic, overflow, lane skew and a dead lane, and
   the credit-loop review's cases. Worst first-octet latency 1,080 ns against 2 µs
-  (`dr4_idle_line`). The abort after a pulled clock is on the line 401 to 851 ns after the last rx
+  (`dr4_idle_line`). The abort after a pulled clock is on the line 388 to 838 ns after the last rx
   edge against 1 µs, the longest at LEAD 60 with the credit window full (`lead_60_pull`).
 - The full-length runs (`make long`, runs/full_length_rates.rst, commit 555d755) carry
   all-escape, shortest, jumbo and mixed traffic and the source's full 64 KiB after stop with every
@@ -103,8 +103,8 @@ Open: the items below, and the release checks of line coverage and the netlist s
   classifier and the expansion network changed after the last full-size place and route (commit
   7a4c184). Only the synthesized logic depth was checked on the new RTL (`make depth`); `make pnr`
   and the out-of-context runs have not been repeated.
-- **Abort margin on loss.** With the credit window full the abort takes 851 ns in `lead_60_pull`
-  and up to about 912 ns with the slowest clock monitor, 88 ns inside 1 µs; the egress line and
+- **Abort margin on loss.** With the credit window full the abort takes 838 ns in `lead_60_pull`
+  and up to about 899 ns with the slowest clock monitor, 101 ns inside 1 µs; the egress line and
   lanes after the FIFO read are not derived (specification, Sizes, Abort on loss).
 - **Hold is not checked on the 181 IOLOGIC endpoints.** nextpnr-ecp5 gives IOLOGIC cells stand-in
   timing, so `flow/hold.sh` cannot time them, and the sign-off summary reads MISSED for them; every
