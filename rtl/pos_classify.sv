@@ -58,22 +58,21 @@ module pos_classify (
 
   always_comb begin
     for (int k = 0; k < 16; k++) begin
-      present[k] = word_valid & word[k].valid;
+      // the abort word marks octet 0 with start and last together and sends no octet for it
+      present[k] = word_valid & word[k].valid & (k != 0 || !(word[k].start & word[k].last));
       escape[k]  = present[k] & (word[k].data == FLAG || word[k].data == ESCAPE);
       value[k]   = word[k].data ^ {2'b00, escape[k], 5'b00000};
-      // the abort word's end has no octet of its own
-      ends[k]    = word_valid & word[k].last;
+      ends[k]    = word_valid & word[k].valid & word[k].last;
       aborts[k]  = ends[k] & word[k].abort;
       length[k]  = {escape[k], present[k] & ~escape[k]};
     end
     for (int k = 0; k < 16; k++)
       first_end[k] = ends[k] & ~|(ends & below(k));
 
-    // the word ends on a flag when its last present octet is an end, or when it is an abort word,
-    // which is added a stage later
+    // the word ends on a flag when its last present octet is an end
     last_flag = 1'b0;
     for (int k = 0; k < 16; k++)
-      last_flag = last_flag | (present[k] & word[k].last & ~|(present & ~below(k + 1)));
+      last_flag = last_flag | (ends[k] & ~|(present & ~below(k + 1)));
 
     for (int j = 0; j < 4; j++) begin
       fcs_first_escape[j]  = fcs_first[8*j +: 8] == FLAG || fcs_first[8*j +: 8] == ESCAPE;
@@ -81,7 +80,7 @@ module pos_classify (
     end
   end
 
-  logic             a_busy, a_last_flag, a_bare_end;
+  logic             a_busy, a_last_flag;
   logic [15:0]      a_present, a_escape, a_ends, a_aborts, a_first_end;
   logic [15:0][7:0] a_value;
   logic [15:0][1:0] a_length;
@@ -92,7 +91,6 @@ module pos_classify (
     if (rst) begin
       a_busy      <= 1'b0;
       a_last_flag <= 1'b0;
-      a_bare_end  <= 1'b0;
       a_present   <= '0;
       a_escape    <= '0;
       a_ends      <= '0;
@@ -102,7 +100,6 @@ module pos_classify (
     end else begin
       a_busy      <= |(present | ends);
       a_last_flag <= last_flag;
-      a_bare_end  <= ends[0] & ~|present;
       a_present   <= present;
       a_escape    <= escape;
       a_ends      <= ends;
@@ -174,7 +171,7 @@ module pos_classify (
       b_fcs_second_size <= '0;
     end else begin
       b_busy            <= a_busy;
-      b_last_flag       <= a_last_flag | a_bare_end;
+      b_last_flag       <= a_last_flag;
       b_present         <= a_present;
       b_escape          <= a_escape;
       b_first_end       <= a_first_end;

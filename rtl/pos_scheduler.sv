@@ -1601,9 +1601,12 @@ module pos_scheduler
       word_c[k].last  = v && head_last[k];
       word_c[k].abort = v && head_abort[k];
       word_c[k].slot  = head_slot[2*k +: 2];
-      // an abort word is an end with no octet of its own
+      // An abort word ends the open frame with no octet of its own. Start and last together mark
+      // it, because no frame is shorter than 8 octets.
       if (abort_word) begin
         word_c[k]       = '0;
+        word_c[k].valid = k == 0;
+        word_c[k].start = k == 0;
         word_c[k].last  = k == 0;
         word_c[k].abort = k == 0;
         word_c[k].slot  = slot_open;

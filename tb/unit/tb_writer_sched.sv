@@ -375,7 +375,7 @@ module tb_writer_sched;
       // keeps pace with the marks
       if (out_valid)
         for (int k = 0; k < 16; k++)
-          if (out_word[k].valid && out_word[k].start)
+          if (out_word[k].valid && out_word[k].start && !out_word[k].last)
             run_starts++;
       return;
     end
@@ -405,7 +405,7 @@ module tb_writer_sched;
     end
     run_idle = {};
     for (int k = 0; k < 16; k++) begin
-      if (out_word[k].valid && out_word[k].start) begin
+      if (out_word[k].valid && out_word[k].start && !out_word[k].last) begin
         // whole when its closing write was at least 4 cycles earlier, the time closed_count
         // takes to reach the issue decision
         run_checked = mark_cycle.size() > run_starts && mark_cycle[run_starts] <= cycle - 4;
@@ -433,13 +433,13 @@ module tb_writer_sched;
     ends = 0;
     refund_octets = 0;
     for (int k = 0; k < 16; k++) begin
-      if (w[k].valid) begin
+      // the abort word's end, marked by start and last together, has no octet of its own
+      if (w[k].valid && !(w[k].start && w[k].last)) begin
         r++;
         if (w[k].data == 8'h7E || w[k].data == 8'h7D)
           r++;
       end
-      // the abort word's end has no octet of its own
-      if (w[k].last) begin
+      if (w[k].valid && w[k].last) begin
         r += 9;
         ends++;
         refund_octets += w[k].abort ? 6 : 4;
@@ -670,8 +670,8 @@ module tb_writer_sched;
       first  = 1;
       frames = 0;
       for (int k = 0; k < 16; k++) begin
-        // an abort word: last and abort on octet 0 with no octet of its own
-        if (!out_word[k].valid && out_word[k].last) begin
+        // an abort word: start, last and abort on octet 0, with no octet of its own
+        if (out_word[k].valid && out_word[k].start && out_word[k].last) begin
           if (k != (plant == 2 ? 1 : 0) || !out_word[k].abort || !rx_open)
             fail($sformatf("end without an octet at octet %0d, abort %0d, frame open %0d", k,
                            out_word[k].abort, rx_open));
@@ -682,8 +682,7 @@ module tb_writer_sched;
             stop_watch      = 1;
             stop_aborted_id = matched_id;
           end
-        end
-        if (out_word[k].valid) begin
+        end else if (out_word[k].valid) begin
           if (stop_watch) begin
             if (!out_word[k].start) begin
               fail($sformatf("octet %0d (0x%02x) issued after the abort word of the tx stop, before the next frame",
