@@ -156,7 +156,7 @@ names another commit.
        were aborted after 7,168 and 7,680 of 9,224 line octets, and at ``LEAD`` 20 three
        4,000-octet frames after 3,072 to 3,584 of 4,008. ``abort_under_lead`` (the clock pulled
        at link word 50 of an unescaped jumbo frame, under the default lead) passes at commit
-       bb0f3bc, abort on the line 544 ns after the last rx edge. An unescaped jumbo frame at the
+       1ed7bd5, abort on the line 544 ns after the last rx edge. An unescaped jumbo frame at the
        floor and pulls at link words 40 to 62 of an unescaped jumbo frame were run outside the
        test suite only, at commit 3af0fad, before the abort was issued at once.
    * - DR-18
@@ -170,7 +170,7 @@ names another commit.
        discarded (Scheduler, Abort at once on loss). Sizes, Abort on loss bounds the abort by the
        pipeline with little issued ahead and by the credit window otherwise, whatever the stored
        length and the escapes.
-     - At commit bb0f3bc the top-level ``abort_closed_escaped`` passes at 522 ns after the last
+     - At commit 1ed7bd5 the top-level ``abort_closed_escaped`` passes at 522 ns after the last
        rx edge (1,256 ns before the fix), ``abort_under_lead`` at 544 ns (1,104 ns) and
        ``abort_closed_plain`` at 522 ns (976 ns). ``cut_behind_frame``, a frame cut behind a whole
        all-escape jumbo frame, passes with the jumbo frame whole and the abort behind it.
@@ -207,7 +207,7 @@ names another commit.
      - Fixed by the abort at once (DR-18). The abort waits behind at most the credit window,
        whatever the lead, so every ``LEAD`` meets the abort limit, at most about 899 ns with the
        slowest monitor (Sizes, Abort on loss). The range of ``LEAD`` is unchanged.
-     - At commit bb0f3bc the top-level ``lead_60_pull`` passes at 838 ns after the last rx edge
+     - At commit 1ed7bd5 the top-level ``lead_60_pull`` passes at 838 ns after the last rx edge
        (1,091 ns before the fix), with the window full, and ``abort_under_lead`` at 544 ns. No
        ``LEAD`` above 60 was run.
    * - DR-22
@@ -219,7 +219,7 @@ names another commit.
        950-octet ceiling. Since the abort is issued at once, without the read and parse of an
        abort word, Sizes, Abort on loss bounds the abort by the full window, at most about 899 ns
        with the slowest monitor, but derives no ceiling for the window.
-     - At commit bb0f3bc ``lead_60_pull``, an unescaped frame with the window full, passes at
+     - At commit 1ed7bd5 ``lead_60_pull``, an unescaped frame with the window full, passes at
        838 ns. An escape-dense frame long enough to make the scheduler credit-bound, cut by a
        pull, is not a scenario.
    * - DR-23

@@ -491,9 +491,10 @@ is issued.
 
 Credit and ends. The discarded octets are never issued, so they reserve no credit and no end, and
 the stored end of a discarded frame counts in neither ``FRAMES_SENT`` nor ``ABORTS_SENT``. The
-abort word counts in ``ABORTS_SENT``. It has no octet of its own: octet 0 carries last and abort
-with valid low, and the classifier places the 0x7D 0x7E and the flag where the frame's last issued
-octet left off. The word reserves the 9 octets of an end and the classifier refunds 6 of them, so
+abort word counts in ``ABORTS_SENT``. It has no octet of its own: octet 0 carries start, last and
+abort together, which no octet of a frame carries because no stored frame is shorter than 8
+octets, and the classifier sends no octet for it but places the 0x7D 0x7E and the flag where the
+frame's last issued octet left off. The word reserves the 9 octets of an end and the classifier refunds 6 of them, so
 it costs C the 3 octets it puts on the line. B is at most 17 after any cycle without an issue, so
 the 9 octets always fit its limit. The tx reset's abort word is the same word.
 
@@ -508,7 +509,7 @@ cut frame in the buffer with its abort mark within 1 µs of the last good word, 
 and the rule acts once the last frame ahead has ended at the issue point. The cut frame, closed by
 then, goes out behind them with the one or two words issued before the halt, and then the abort.
 Its abort is therefore on the line a few tens of nanoseconds after the line has sent the frames
-ahead, or at the time derived in Sizes, Abort on loss, if that is later. At commit bb0f3bc, in
+ahead, or at the time derived in Sizes, Abort on loss, if that is later. At commit 1ed7bd5, in
 ``cut_behind_frame``, it came 13 ns after the frame ahead, 6.9 µs after the last rx edge. The 1 µs
 of the requirement is taken with the buffer empty.
 
@@ -917,7 +918,7 @@ case for any lead, stored length and escapes and keeps about 100 ns inside 1 µs
 The 1 µs holds with the buffer empty. Behind whole frames the abort follows them (Scheduler, Abort
 at once on loss).
 
-At commit bb0f3bc the top-level testbench measured these times from the last regular rx edge to
+At commit 1ed7bd5 the top-level testbench measured these times from the last regular rx edge to
 the abort on the line.
 
 ==================================================================  ==================

@@ -225,7 +225,7 @@ pass shows as an unexpected pass.
      - two 3,000-octet frames on an idle line, the clock pulled for 4 µs in word 120 of the second,
        with 3 runt pulses, then 10 mixed frames after retraining; abort time
      - DR-5, DR-6, 1 µs abort
-     - passing, abort on the line 788 ns after the last rx edge, 508 ns at commit bb0f3bc
+     - passing, abort on the line 788 ns after the last rx edge, 508 ns at commit 1ed7bd5
    * - dr5_pulls
      - twelve 600-octet frames with 300 IDLE words between them, and one pull of 3 µs with 2 or 3
        runt pulses each between frames, at the SOF, in DATA word 10, at the CHECK word and at the
@@ -233,7 +233,7 @@ pass shows as an unexpected pass.
      - DR-5, DR-6, 1 µs abort
      - passing: the SOF pull drops its frame, and the DATA, CHECK and EOF pulls put their aborts
        on the line 664, 748 and 870 ns after the last rx edge, 464, 388 and 430 ns at commit
-       bb0f3bc
+       1ed7bd5
    * - late_rx_clock
      - forwarded clock starting 30 µs after power-on
      - DR-6
@@ -461,19 +461,19 @@ slow. A pull here has no runt pulses, so its abort time counts from the last reg
      - a 432-octet all-escape frame on an idle line, the clock pulled for 4 µs at the first bit of
        its EOF word, then 10 mixed frames after retraining; abort time
      - DR-18
-     - passing at commit bb0f3bc: abort on the line 522 ns after the last rx edge. An expected
+     - passing at commit 1ed7bd5: abort on the line 522 ns after the last rx edge. An expected
        failure before the abort at once, with 340 octets stored, 677 line octets ahead of the
        abort and 1,256 ns
    * - abort_closed_plain
      - the same with an unescaped payload
      - DR-18
-     - passing: abort on the line 976 ns after the last rx edge, 522 ns at commit bb0f3bc
+     - passing: abort on the line 976 ns after the last rx edge, 522 ns at commit 1ed7bd5
    * - abort_under_lead
      - an unescaped jumbo frame on an idle line at the default ``LEAD``, the clock pulled for 4 µs
        at bit 3 of its link word 50, a few words before the lead is stored, so that the frame is
        closed under the lead; then 10 mixed frames after retraining; abort time
      - DR-18, DR-21
-     - passing at commit bb0f3bc: abort on the line 544 ns after the last rx edge, 1,104 ns and an
+     - passing at commit 1ed7bd5: abort on the line 544 ns after the last rx edge, 1,104 ns and an
        expected failure before the abort at once
    * - tx_reset_instant_00 to tx_reset_instant_15
      - two all-escape jumbo frames, then 24 frames of 1,500 octets queued behind them; a tx reset
@@ -492,14 +492,14 @@ slow. A pull here has no runt pulses, so its abort time counts from the last reg
      - ``LEAD`` 60, an unescaped jumbo frame on an idle line, the clock pulled for 4 µs in its word
        300, then 10 mixed frames after retraining; abort time
      - DR-21
-     - passing at commit bb0f3bc: abort on the line 838 ns after the last rx edge with the credit
+     - passing at commit 1ed7bd5: abort on the line 838 ns after the last rx edge with the credit
        window full, 1,091 ns and an expected failure before the abort at once
    * - cut_behind_frame
      - an all-escape jumbo frame, then a 3,000-octet unescaped frame 200 IDLE words later, the
        clock pulled for 4 µs in its word 120 while the jumbo frame is still on the line, then 10
        mixed frames after retraining
      - DR-18
-     - passing at commit bb0f3bc: the jumbo frame whole, the cut frame as 12 octets and the abort
+     - passing at commit 1ed7bd5: the jumbo frame whole, the cut frame as 12 octets and the abort
        behind it
    * - tx_reset_escape_short
      - 300 all-escape 40-octet frames and 12 mixed all-escape frames, sent while the tx side is
@@ -551,8 +551,8 @@ pull, it reached the line 664 to 976 ns after the last rx edge, and in the three
 ``test_overflow_status``, ``lead_default_plain_jumbo`` and ``lead_floor_plain_4000`` were expected
 failures in earlier runs and pass on this commit.
 
-After the abort at once was built, the same command on commit bb0f3bc gave 70 passed and the 7
-full-length scenarios skipped in 420 s, the three former expected failures among the passes and
+After the abort at once was built, the same command on commit 1ed7bd5 gave 70 passed and the 7
+full-length scenarios skipped in 401 s, the three former expected failures among the passes and
 ``cut_behind_frame`` added. The abort after a pull reached the line 388 to 838 ns after the last rx
 edge. Only the rows that name that commit take their figures from it.
 

@@ -236,8 +236,9 @@ State  Action
 ====== ====================================================================================
 run    normal issue; ``tx_stopped`` leads to halt and ``tx_ready_for_fifo`` falls
 halt   one cycle without issue, so that the open frame is known
-abort  if a frame is open: one core word with ``last`` and ``abort`` on octet 0, ``valid``
-       low, in the frame's slot; the rest of that frame is discarded as it arrives
+abort  if a frame is open: one core word with ``valid``, ``start``, ``last`` and ``abort`` on
+       octet 0 and no octet sent for it, in the frame's slot; the rest of that frame is
+       discarded as it arrives
 drain  waits 5 cycles after the last core word and for ``pipe_empty``, taken through a
        register, then ``pipe_clear``
 clear  C and B cleared
@@ -328,9 +329,9 @@ pos_scheduler   5,779         4,306       0    224          144.2, 152.9
 
 The writer's figures are from its own runs, the buffer's from commit 0c169d1 and the scheduler's
 from commit ba6e4ee, on seeds 1 and 2. The abort at once came later and was not run out of context.
-At commit bb0f3bc ``make depth`` gave the scheduler's deepest endpoint as 8.0 levels (7.2 before
-it), the pipeline's empty flag taken from the classifier, and the writer's 8.0. The deepest core
-endpoint stayed at 9.0 levels, in the egress FIFO's write data.
+At commit 1ed7bd5 ``make depth`` gave the scheduler's deepest endpoint as 7.2 levels, as before
+it, and the writer's as 8.0. The deepest core endpoint stayed at 9.0 levels, in the egress FIFO's
+write data.
 
 Verification
 ============

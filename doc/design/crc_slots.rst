@@ -78,7 +78,9 @@ aborted ends only           don't care             don't care
 ==========================  =====================  ======================
 
 An aborted end closes the frame in its slot like any other end, and its slot's next frame starts
-from its own start octet.
+from its own start octet. The scheduler's abort word has ``start`` and ``last`` on octet 0 in the
+open frame's slot. The slot takes it as a one-octet frame that is aborted, which only restarts the
+state of a frame that has no FCS.
 
 Ports
 =====

@@ -270,9 +270,13 @@ right after the EOF  14     66           58            abort after 928 payload o
 Every other frame arrived whole, including every frame sent after each of the eight retrains, and
 no frame left with a bad FCS or with a good FCS over damaged octets. The abort times are taken from the last edge
 of the forwarded clock, runts included, at the lead of 28 words of that commit. The frames cut at
-the last DATA word, at the EOF and right after it were cut through on the lead, and such an abort
-comes 13.33 ns later for every word of lead (specification, Sizes, Abort on loss). The scenario
-passed again on commit 3b77dc5, still at the old lead, and has not been run at the lead of 44 words.
+the last DATA word, at the EOF and right after it were cut through on the lead, and then such an
+abort came 13.33 ns later for every word of lead. The scenario passed again on commit 3b77dc5,
+still at the old lead. Since the abort is issued at once (specification, Sizes, Abort on loss) it
+no longer depends on the lead: at commit 1ed7bd5, with the lead of 44 words, the scenario passed
+with the same frames whole, aborted and missing. The aborted frames carry only the octets issued
+before the abort rather than those of the Line column, and the six aborts reached the line 543,
+429, 427, 351, 428 and 285 ns after the last edge, in the order of the table.
 
 The first form of that scenario failed with 5 of 14 frames aborted and 1 missing. Traced frame by
 frame, the RTL behaved as above, and the failures came from the test.

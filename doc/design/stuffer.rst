@@ -86,9 +86,10 @@ escaped takes two positions, its 0x7D in front of its value.
 The prefix sum runs over the octet lengths only, as a Kogge-Stone tree of four levels. Tails are
 added afterwards as a shift per octet, because an octet has the first tail in front of it when it
 follows the first end and both tails when it follows the second. A tail is placed from the
-position that follows its end octet. The scheduler's abort word carries its end on octet 0 with
-``valid`` low, so its tail starts at position 0, and the word counts as busy for its end alone.
-Its last-flag mark is added a stage after the others, to keep it off the last-flag logic.
+position that follows its end octet. The scheduler's abort word marks octet 0 with ``start`` and
+``last`` together, which no frame octet carries. That octet is an end but not present, so its tail
+starts at position 0, and the word counts as busy for its end alone. Every field of an octet with
+``valid`` clear is ignored.
 
 Routing ORs, for each output octet, every element whose select is set for it, and sets 0x7D where
 an escaped element's select is set for the next octet. The selects are registered, so the routing

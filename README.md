@@ -73,7 +73,7 @@ Met:
 - Every port of the interface manual is on its pin with its I/O standard; the LPF checker passes
   and fails on 17 bad copies.
 - The top-level testbench (`tests/test_top.py`) passes all 64 of its CI scenarios (commit
-  bb0f3bc), among them the DR cases, resets of every domain, pulled clocks with runt edges at every point of a frame (`dr5_pulls`),
+  1ed7bd5), among them the DR cases, resets of every domain, pulled clocks with runt edges at every point of a frame (`dr5_pulls`),
   control bits, thresholds, counters against the traffic, overflow, lane skew and a dead lane, and
   the credit-loop review's cases. Worst first-octet latency 1,080 ns against 2 µs
   (`dr4_idle_line`). The abort after a pulled clock is on the line 388 to 838 ns after the last rx
@@ -81,7 +81,8 @@ Met:
 - The full-length runs (`make long`, runs/full_length_rates.rst, commit 555d755) carry
   all-escape, shortest, jumbo and mixed traffic and the source's full 64 KiB after stop with every
   frame bit-exact and no underrun, worst first-octet latency 1,130 ns; one all-escape run keeps one
-  12-octet line gap (known issues). The six-pull run `long_dr5_pulls` passes.
+  12-octet line gap (known issues). The six-pull run `long_dr5_pulls` passes (again at commit
+  1ed7bd5, aborts 285 to 543 ns after the last rx edge).
 - The C++ model and the independent de-stuffer agree on 1,000,000 random, all-escape and shortest
   frames (runs/model_destuffer_agreement.rst).
 - The register block has its own unit tests (SPI timing at 8 MHz, reset values, access types,
