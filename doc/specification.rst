@@ -376,6 +376,10 @@ abort      with end: the frame ends with an abort instead of FCS and flag
 slot       CRC slot of the octet's frame, 0 to 2
 =========  ===================================================================================
 
+The abort word of a tx reset or of a cut on loss is the one exception to these meanings: start,
+last and abort together on octet 0 end the open frame with no octet of its own (see Abort at once
+on loss).
+
 An octet keeps the position it had in its buffer word. The octets of one frame in a word are
 consecutive, with no invalid or foreign octet between them, and a frame continues at octet 0 of
 the next word it uses. The CRC slots rely on this.
@@ -494,9 +498,9 @@ the stored end of a discarded frame counts in neither ``FRAMES_SENT`` nor ``ABOR
 abort word counts in ``ABORTS_SENT``. It has no octet of its own: octet 0 carries start, last and
 abort together, which no octet of a frame carries because no stored frame is shorter than 8
 octets, and the classifier sends no octet for it but places the 0x7D 0x7E and the flag where the
-frame's last issued octet left off. The word reserves the 9 octets of an end and the classifier refunds 6 of them, so
-it costs C the 3 octets it puts on the line. B is at most 17 after any cycle without an issue, so
-the 9 octets always fit its limit. The tx reset's abort word is the same word.
+frame's last issued octet left off. The word reserves the 9 octets of an end and the classifier
+refunds 6 of them, so it costs C the 3 octets it puts on the line. B is at most 17 after any cycle
+without an issue, so the 9 octets always fit its limit. The tx reset's abort word is the same word.
 
 Frame end. The cut number only tells the scheduler when to abort. The writer still closes the frame
 in the buffer with its abort mark behind the last stored octet, and the discard ends at that mark,

@@ -331,7 +331,8 @@ The writer's figures are from its own runs, the buffer's from commit 0c169d1 and
 from commit ba6e4ee, on seeds 1 and 2. The abort at once came later and was not run out of context.
 At commit 1ed7bd5 ``make depth`` gave the scheduler's deepest endpoint as 7.2 levels, as before
 it, and the writer's as 8.0. The deepest core endpoint stayed at 9.0 levels, in the egress FIFO's
-write data.
+write data. ``flow/ooc.sh`` on seed 1 alone gave the scheduler 139.0 MHz with 5,965 TRELLIS_COMB
+and 4,343 flip-flops, and the writer 143.7 MHz with 3,001 and 1,261.
 
 Verification
 ============

@@ -102,8 +102,10 @@ Open: the items below, and the release checks of line coverage and the netlist s
 
 - **Timing not closed again after the abort at once on loss.** The writer, the scheduler, the
   classifier and the expansion network changed after the last full-size place and route (commit
-  7a4c184). Only the synthesized logic depth was checked on the new RTL (`make depth`); `make pnr`
-  and the out-of-context runs have not been repeated.
+  7a4c184), and `make pnr` has not been run on the new RTL. At commit 1ed7bd5 `make depth` keeps
+  the deepest core endpoint at 9.0 levels (scheduler 7.2), synthesis gives 27,655 LUT4 and 21,393
+  flip-flops (27,504 and 21,308 before), and `flow/ooc.sh` on seed 1 alone gives the scheduler
+  139.0 MHz, the writer 143.7 MHz and the stuffer 133.1 MHz against 120.
 - **Abort margin on loss.** With the credit window full the abort takes 838 ns in `lead_60_pull`
   and up to about 899 ns with the slowest clock monitor, 101 ns inside 1 µs; the egress line and
   lanes after the FIFO read are not derived (specification, Sizes, Abort on loss).
