@@ -531,8 +531,10 @@ release.
 
 Not run: the testbench assertion of DR-23 on fill words written while a closed frame waits (the
 full line check sees only fills between frames of the backlog), 100 tx resets with C checked
-every cycle (DR-26), an escape-dense credit-bound frame cut by a pull (DR-22), and the unit test
-of DR-28 on words with no valid octets.
+every cycle (DR-26), an escape-dense credit-bound frame cut by a pull (DR-22), the unit test
+of DR-28 on words with no valid octets, a cut frame that starts on its closed rule a cycle or two
+before its halt, and a second loss while an earlier cut frame still waits behind stored frames
+(specification, Scheduler, Abort at once on loss).
 
 
 Results
