@@ -91,7 +91,8 @@ Met:
   included, pass, and each of their nine fault switches gives its counterexample (`make model`,
   commit 8371100).
 - The planted-fault table has rows in every design unit, the constraints and the flow. CI runs at
-  least one row per unit and caught each on commit be9dd1d; the last run of every row was on commit
+  least one row per unit and caught each on commit be9dd1d, and again on the RTL of commit 1ed7bd5
+  (`tools/mutate.py run --ci`, 15 caught, 2 equivalent); the last run of every row was on commit
   2484325, where each active row was caught once the test for M068 was added (doc/mutation.rst).
 - CI (lint, every pytest suite, synthesis, packing) passes from a clean clone in about
   11 minutes (commit be9dd1d, with the system Python 3.13 and pytest from Debian).
