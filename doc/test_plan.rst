@@ -234,14 +234,15 @@ pass shows as an unexpected pass.
      - two 3,000-octet frames on an idle line, the clock pulled for 4 µs in word 120 of the second,
        with 3 runt pulses, then 10 mixed frames after retraining; abort time
      - DR-5, DR-6, 1 µs abort
-     - passing, abort on the line 788 ns after the last rx edge
+     - passing, abort on the line 788 ns after the last rx edge, 508 ns at commit 1ed7bd5
    * - dr5_pulls
      - twelve 600-octet frames with 300 IDLE words between them, and one pull of 3 µs with 2 or 3
        runt pulses each between frames, at the SOF, in DATA word 10, at the CHECK word and at the
        EOF; abort time
      - DR-5, DR-6, 1 µs abort
      - passing: the SOF pull drops its frame, and the DATA, CHECK and EOF pulls put their aborts
-       on the line 664, 748 and 870 ns after the last rx edge
+       on the line 664, 748 and 870 ns after the last rx edge, 464, 388 and 430 ns at commit
+       1ed7bd5
    * - pull_first_data_word
      - ten 600-octet frames with 300 IDLE words between them, then 10 mixed frames, and pulls of
        3 µs with 2 runt pulses in words 5, 6 and 7 of three frames, which the ingress pipeline
@@ -478,18 +479,20 @@ slow. A pull here has no runt pulses, so its abort time counts from the last reg
      - a 432-octet all-escape frame on an idle line, the clock pulled for 4 µs at the first bit of
        its EOF word, then 10 mixed frames after retraining; abort time
      - DR-18
-     - expected failure: 340 octets stored, 677 line octets, abort on the line 1,256 ns after the
-       last rx edge
+     - passing at commit 1ed7bd5: abort on the line 522 ns after the last rx edge. An expected
+       failure before the abort at once, with 340 octets stored, 677 line octets ahead of the
+       abort and 1,256 ns
    * - abort_closed_plain
      - the same with an unescaped payload
      - DR-18
-     - passing: abort on the line 976 ns after the last rx edge
+     - passing: abort on the line 976 ns after the last rx edge, 522 ns at commit 1ed7bd5
    * - abort_under_lead
      - an unescaped jumbo frame on an idle line at the default ``LEAD``, the clock pulled for 4 µs
        at bit 3 of its link word 50, a few words before the lead is stored, so that the frame is
        closed under the lead; then 10 mixed frames after retraining; abort time
      - DR-18, DR-21
-     - expected failure: abort on the line 1,104 ns after the last rx edge
+     - passing at commit 1ed7bd5: abort on the line 544 ns after the last rx edge, 1,104 ns and an
+       expected failure before the abort at once
    * - tx_reset_instant_00 to tx_reset_instant_15
      - two all-escape jumbo frames, then 24 frames of 1,500 octets queued behind them; a tx reset
        36 µs into traffic plus 78 ns times the scenario's number, so that the 16 resets span
@@ -507,7 +510,15 @@ slow. A pull here has no runt pulses, so its abort time counts from the last reg
      - ``LEAD`` 60, an unescaped jumbo frame on an idle line, the clock pulled for 4 µs in its word
        300, then 10 mixed frames after retraining; abort time
      - DR-21
-     - expected failure: abort on the line 1,091 ns after the last rx edge
+     - passing at commit 1ed7bd5: abort on the line 838 ns after the last rx edge with the credit
+       window full, 1,091 ns and an expected failure before the abort at once
+   * - cut_behind_frame
+     - an all-escape jumbo frame, then a 3,000-octet unescaped frame 200 IDLE words later, the
+       clock pulled for 4 µs in its word 120 while the jumbo frame is still on the line, then 10
+       mixed frames after retraining
+     - DR-18
+     - passing at commit 1ed7bd5: the jumbo frame whole, the cut frame as 12 octets and the abort
+       behind it
    * - tx_reset_escape_short
      - 300 all-escape 40-octet frames and 12 mixed all-escape frames, sent while the tx side is
        held in reset for 58 µs; full line
@@ -538,8 +549,10 @@ release.
 
 Not run: the testbench assertion of DR-23 on fill words written while a closed frame waits (the
 full line check sees only fills between frames of the backlog), 100 tx resets with C checked
-every cycle (DR-26), an escape-dense credit-bound frame cut by a pull (DR-22), and the unit test
-of DR-28 on words with no valid octets.
+every cycle (DR-26), an escape-dense credit-bound frame cut by a pull (DR-22), the unit test
+of DR-28 on words with no valid octets, a cut frame that starts on its closed rule a cycle or two
+before its halt, and a second loss while an earlier cut frame still waits behind stored frames
+(specification, Scheduler, Abort at once on loss).
 
 
 Abort sweep
@@ -696,6 +709,11 @@ was ``thresholds_low``, whose traffic generator could not be started (``OSError`
 loaded machine), and it passed when run again alone. The worst first-octet latency was 1,080 ns, and
 the aborts after a pull reached the line 664 to 976 ns after the last rx edge in the passing
 scenarios and 1,091 to 1,256 ns in the expected failures.
+
+After the abort at once was built, the same command on commit 1ed7bd5 gave 70 passed and the 7
+full-length scenarios skipped in 401 s, the three former expected failures among the passes and
+``cut_behind_frame`` added. The abort after a pull reached the line 388 to 838 ns after the last rx
+edge. Only the rows that name that commit take their figures from it.
 
 The full-length scenarios were last run on commit 75be04e with ``make long`` (full-length rates
 record), and every one passed. ``long_all_escape`` passes since the writer pads the last frame of a

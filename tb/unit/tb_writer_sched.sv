@@ -34,6 +34,8 @@ module tb_writer_sched;
 
   logic [14:0]  w_wr_ptr, wr_ptr, rd_ptr;
   logic [15:0]  w_closed, closed_count;
+  logic         w_cut, cut;
+  logic [15:0]  cut_frame;
   logic         sched_starved, stop;
   logic [13:0]  fill;
   logic         ev_frame_stored, ev_seq_error, ev_crc_error, ev_abort_closed, ev_overflow_drop;
@@ -61,13 +63,14 @@ module tb_writer_sched;
   assign buf_wdata    = direct ? d_wdata : w_wdata;
   assign wr_ptr       = direct ? d_wr_ptr : w_wr_ptr;
   assign closed_count = direct ? d_closed : w_closed;
+  assign cut          = direct ? 1'b0 : w_cut;
 
   pos_writer u_writer (
     .clk, .rst,
     .lf_valid, .lf_type, .lf_word, .lf_pop,
     .trained, .stop_words, .release_words, .stop_force,
     .buf_we(w_we), .buf_waddr(w_waddr), .buf_wdata(w_wdata),
-    .wr_ptr(w_wr_ptr), .closed_count(w_closed), .rd_ptr, .sched_starved,
+    .wr_ptr(w_wr_ptr), .closed_count(w_closed), .cut(w_cut), .cut_frame, .rd_ptr, .sched_starved,
     .stop, .fill,
     .ev_frame_stored, .ev_seq_error, .ev_crc_error, .ev_abort_closed, .ev_overflow_drop
   );
@@ -81,7 +84,7 @@ module tb_writer_sched;
   pos_scheduler #(.READ_LATENCY(READ_LATENCY)) u_sched (
     .clk, .rst,
     .rd_en, .rd_addr, .rd_data,
-    .wr_ptr, .closed_count, .rd_ptr, .sched_starved, .issue_starved(),
+    .wr_ptr, .closed_count, .cut, .cut_frame, .rd_ptr, .sched_starved, .issue_starved(),
     .lead_words,
     .fifo_rd_ptr, .refund_valid, .refund, .charge_valid, .charge,
     .tx_stopped, .pipe_empty, .pipe_clear, .tx_ready_for_fifo,
@@ -368,6 +371,12 @@ module tb_writer_sched;
     if (!credit_check || tx_stopped || u_sched.tx_state != 6'b000001) begin
       run_open = 0;
       run_idle = {};
+      // a word issued just before a halt still starts its frame, so the count of starts
+      // keeps pace with the marks
+      if (out_valid)
+        for (int k = 0; k < 16; k++)
+          if (out_word[k].valid && out_word[k].start && !out_word[k].last)
+            run_starts++;
       return;
     end
     if (!out_valid) begin
@@ -396,7 +405,7 @@ module tb_writer_sched;
     end
     run_idle = {};
     for (int k = 0; k < 16; k++) begin
-      if (out_word[k].valid && out_word[k].start) begin
+      if (out_word[k].valid && out_word[k].start && !out_word[k].last) begin
         // whole when its closing write was at least 4 cycles earlier, the time closed_count
         // takes to reach the issue decision
         run_checked = mark_cycle.size() > run_starts && mark_cycle[run_starts] <= cycle - 4;
@@ -410,7 +419,7 @@ module tb_writer_sched;
         run_starts++;
         run_open = 1;
       end
-      if (out_word[k].valid && out_word[k].last) begin
+      if (out_word[k].last) begin
         if (run_open && run_checked && trace_frames)
           $display("issue of frame %0d (%0d words): %s", run_starts - 1, run_words, run_trace);
         run_open = 0;
@@ -424,15 +433,16 @@ module tb_writer_sched;
     ends = 0;
     refund_octets = 0;
     for (int k = 0; k < 16; k++) begin
-      if (w[k].valid) begin
+      // the abort word's end, marked by start and last together, has no octet of its own
+      if (w[k].valid && !(w[k].start && w[k].last)) begin
         r++;
         if (w[k].data == 8'h7E || w[k].data == 8'h7D)
           r++;
-        if (w[k].last) begin
-          r += 9;
-          ends++;
-          refund_octets += w[k].abort ? 6 : 4;
-        end
+      end
+      if (w[k].valid && w[k].last) begin
+        r += 9;
+        ends++;
+        refund_octets += w[k].abort ? 6 : 4;
       end
     end
     return r;
@@ -583,9 +593,22 @@ module tb_writer_sched;
     return 1;
   endfunction
 
+  // each frame closed with an abort by the writer, and the abort of each on the scheduler's output
+  int close_cycles[$], abort_delays[$], abort_sizes[$];
+  // the first cut in the loss test waits for the 64-octet frame ahead of it
+  int abort_limit = 30;
+
+  always @(negedge clk)
+    if (ev_abort_closed)
+      close_cycles.push_back(cycle);
+
   task automatic close_frame(input bit aborted);
     bit found;
     found = 0;
+    if (aborted && close_cycles.size() > 0) begin
+      abort_delays.push_back(cycle - close_cycles.pop_front());
+      abort_sizes.push_back(rx.size());
+    end
     while (expected.size() > 0 && !found) begin
       if (frame_matches(expected[0], aborted)) begin
         found = 1;
@@ -647,7 +670,19 @@ module tb_writer_sched;
       first  = 1;
       frames = 0;
       for (int k = 0; k < 16; k++) begin
-        if (out_word[k].valid) begin
+        // an abort word: start, last and abort on octet 0, with no octet of its own
+        if (out_word[k].valid && out_word[k].start && out_word[k].last) begin
+          if (k != (plant == 2 ? 1 : 0) || !out_word[k].abort || !rx_open)
+            fail($sformatf("end without an octet at octet %0d, abort %0d, frame open %0d", k,
+                           out_word[k].abort, rx_open));
+          ends++;
+          close_frame(1'b1);
+          if (stop_armed) begin
+            stop_armed      = 0;
+            stop_watch      = 1;
+            stop_aborted_id = matched_id;
+          end
+        end else if (out_word[k].valid) begin
           if (stop_watch) begin
             if (!out_word[k].start) begin
               fail($sformatf("octet %0d (0x%02x) issued after the abort word of the tx stop, before the next frame",
@@ -677,16 +712,10 @@ module tb_writer_sched;
           end else begin
             if (out_word[k].slot != rx_slot)
               fail($sformatf("slot %0d, expected %0d", out_word[k].slot, rx_slot));
-            rx.push_back(out_word[k].data ^ ((plant != 0 && rx.size() == 6) ? 8'h01 : 8'h00));
+            rx.push_back(out_word[k].data ^ ((plant == 1 && rx.size() == 6) ? 8'h01 : 8'h00));
             if (out_word[k].last) begin
               ends++;
               close_frame(out_word[k].abort);
-              // the abort word of a tx stop is octet 0 alone, 0x00 with last and abort
-              if (stop_armed && k == 0 && out_word[0].abort && out_word[0].data == 8'h00 && !out_word[1].valid) begin
-                stop_armed      = 0;
-                stop_watch      = 1;
-                stop_aborted_id = matched_id;
-              end
             end
           end
         end
@@ -735,6 +764,10 @@ module tb_writer_sched;
       $display("cycle %0d tx=%0d stopped=%0d in_frame=%0d discard=%0d pos=%0d head=%0d take=%0d send=%0d abortw=%0d out=%0d",
                cycle, u_sched.tx_state, tx_stopped, u_sched.in_frame, u_sched.discard, u_sched.pos,
                u_sched.head_valid, u_sched.take, u_sched.send, u_sched.abort_word, out_valid);
+    if (verbose > 3)
+      $display("cycle %0d cut valid=%0d ahead=%0d ended=%0d here=%0d cutting=%0d force=%0d room=%0d",
+               cycle, u_sched.cut_valid, u_sched.cut_ahead, u_sched.ended, u_sched.cut_here,
+               u_sched.cutting, u_sched.cut_force, u_sched.room);
     if (verbose > 1 && lf_valid)
       $display("cycle %0d link %0d %032x", cycle, lf_type, {<<8{lf_word}});
     if (buf_we && buf_wdata[140]) begin
@@ -893,6 +926,7 @@ module tb_writer_sched;
     void'($value$plusargs("plant=%d", plant));
     void'($value$plusargs("plant_gap=%d", plant_gap));
     void'($value$plusargs("verbose=%d", verbose));
+    void'($value$plusargs("abort_limit=%d", abort_limit));
     void'($urandom(seed));
 
     repeat (10) @(negedge clk);
@@ -1219,6 +1253,20 @@ module tb_writer_sched;
           fail($sformatf("%0d frames closed with an abort", n_abort_closed));
         if (frames_good != 5 || frames_abort != 2)
           fail($sformatf("%0d good, %0d aborted", frames_good, frames_abort));
+        // both frames are cut under the lead with 9 and 11 words stored, and go out as their first
+        // buffer word and the abort, at once or right behind the frame ahead
+        if (abort_delays.size() != 2)
+          fail($sformatf("%0d aborts timed", abort_delays.size()));
+        foreach (abort_delays[i]) begin
+          $display("loss abort %0d: %0d cycles after the close, %0d octets", i, abort_delays[i],
+                   abort_sizes[i]);
+          if (abort_delays[i] > abort_limit)
+            fail($sformatf("abort %0d cycles after the close, more than %0d", abort_delays[i],
+                           abort_limit));
+          if (abort_sizes[i] > 16)
+            fail($sformatf("aborted frame of %0d octets, more than its first buffer word",
+                           abort_sizes[i]));
+        end
       end
 
       "length": begin

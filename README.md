@@ -60,10 +60,11 @@ Python packages that the tests use and runs `make ci`.
 ## Status
 
 The timing figures below come from run 8 of the full-size place and route, commit 7a4c184
-(runs/full_pnr.rst). Its flow and constraints are those of this commit, and so is its RTL except
-the counter banks and register block (request toggles kept through resets, commit 601fc8f) and the
-buffer writer's pad rule (commits cd04415 and 1ea74c6), which have been synthesized but not placed
-and routed since (known issues). The simulation figures come from the commits named with them.
+(runs/full_pnr.rst). Its flow and constraints are those of this commit. The RTL changed after it
+in the counter banks and register block (commit 601fc8f), the buffer writer's pad rule (commits
+cd04415 and 1ea74c6) and the abort at once on loss (commit 5d9c7bc, in the writer, the scheduler,
+the classifier and the expansion network), and the full-size place and route has not been run on
+the changed RTL (known issues). The simulation figures come from the commits named with them.
 
 Met:
 
@@ -78,24 +79,27 @@ Met:
   more (runs/ooc_*.rst).
 - Every port of the interface manual is on its pin with its I/O standard; the LPF checker passes
   and fails on 17 bad copies.
-- The top-level testbench (`tests/test_top.py`) passes 60 of its 63 CI scenarios (commit
-  be9dd1d), among them the DR cases, resets of every domain, pulled clocks with runt edges at every point of a frame (`dr5_pulls`),
+- The top-level testbench (`tests/test_top.py`) passes all 64 of its CI scenarios (commit
+  1ed7bd5), among them the DR cases, resets of every domain, pulled clocks with runt edges at every point of a frame (`dr5_pulls`),
   control bits, thresholds, counters against the traffic, overflow, lane skew and a dead lane, and
-  the credit-loop review's cases. Three scenarios are expected failures (known issues). Worst
-  first-octet latency 1,080 ns against 2 µs (`dr4_idle_line`); abort on the line 788 ns after a
-  pulled clock (`pulled_clock`).
+  the credit-loop review's cases. Worst first-octet latency 1,080 ns against 2 µs
+  (`dr4_idle_line`). The abort after a pulled clock is on the line 388 to 838 ns after the last rx
+  edge against 1 µs, the longest at LEAD 60 with the credit window full (`lead_60_pull`).
 - The full-length runs (`make long`, runs/full_length_rates.rst, commit 75be04e) carry
   all-escape, shortest, jumbo and mixed traffic and the source's full 64 KiB after stop with every
   frame bit-exact, no underrun and no idle octet between backlogged frames, worst first-octet
-  latency 1,130 ns. The six-pull run `long_dr5_pulls` passes.
+  latency 1,130 ns. The six-pull run `long_dr5_pulls` passes (again at commit 1ed7bd5, aborts 285
+  to 543 ns after the last rx edge).
 - The C++ model and the independent de-stuffer agree on 1,000,000 random, all-escape and shortest
   frames (runs/model_destuffer_agreement.rst).
 - The register block has its own unit tests (SPI timing at 8 MHz, reset values, access types,
   snapshots, wrap, clears, resets at its edges).
 - The Murphi models of the link FIFO replay rules and the line credit loop, tx reset drain
-  included, pass, and each of their eight fault switches gives its counterexample (`make model`).
+  included, pass, and each of their nine fault switches gives its counterexample (`make model`,
+  commit 8371100).
 - The planted-fault table has rows in every design unit, the constraints and the flow. CI runs at
-  least one row per unit and caught each on commit be9dd1d; the last run of every row was on commit
+  least one row per unit and caught each on commit be9dd1d, and again on the RTL of commit 1ed7bd5
+  (`tools/mutate.py run --ci`, 15 caught, 2 equivalent); the last run of every row was on commit
   2484325, where each active row was caught once the test for M068 was added (doc/mutation.rst).
 - CI (lint, every pytest suite, synthesis, packing) passes from a clean clone in about
   11 minutes (commit be9dd1d, with the system Python 3.13 and pytest from Debian).
@@ -104,15 +108,15 @@ Open: the items below, and the release checks of line coverage and the netlist s
 
 ## Known issues
 
-- **Abort on loss over 1 µs in three cases.** A frame cut before its cut-through lead is stored
-  starts on the line only once the writer closes it with the abort, and the line then sends every
-  stored octet ahead of the abort: `abort_under_lead` measures 1,104 ns, `abort_closed_escaped`
-  (a 432-octet all-escape frame cut at its EOF) 1,256 ns, and `lead_60_pull` (LEAD 60) 1,091 ns,
-  against the 1 µs requirement (DR-18, DR-21). Raising the lead floor to 36 words to stop the
-  underruns of DR-17 made the first case worse. The fix, not built, is to issue the abort at once
-  when the writer closes a frame that is being sent or waits to start, and to discard the rest of it
-  from the buffer as the tx reset drain does, which makes the abort time independent of the lead.
-  The three scenarios stay as expected failures.
+- **Timing not closed again on the changed RTL.** The counter banks, the register block, the
+  writer, the scheduler, the classifier and the expansion network changed after the last full-size place and route (commit
+  7a4c184), and `make pnr` has not been run on the new RTL. At commit 1ed7bd5 `make depth` keeps
+  the deepest core endpoint at 9.0 levels (scheduler 7.2), synthesis gives 27,655 LUT4 and 21,393
+  flip-flops (27,504 and 21,308 before), and `flow/ooc.sh` on seed 1 alone gives the scheduler
+  139.0 MHz, the writer 143.7 MHz and the stuffer 133.1 MHz against 120.
+- **Abort margin on loss.** With the credit window full the abort takes 838 ns in `lead_60_pull`
+  and up to about 899 ns with the slowest clock monitor, 101 ns inside 1 µs; the egress line and
+  lanes after the FIFO read are not derived (specification, Sizes, Abort on loss).
 - **IOLOGIC timing rests on assumed figures where the timing table has none.** nextpnr-ecp5 gives
   IOLOGIC cells stand-in timing, so `flow/hold.py` times the 96 fabric-to-IOLOGIC and 64
   IOLOGIC-to-fabric connections at `rx_clk` and `tx_clk` with the speed grade 8 cell timing table
@@ -123,10 +127,6 @@ Open: the items below, and the release checks of line coverage and the netlist s
   CLK-to-ECLK alignment in each gearbox and the edge-clock domains (300 MHz) are not timed. The link
   budgets in doc/interface.rst use assumed figures, marked as such, among them the DELAYF tap step
   of 25 ps.
-- **Writer pad rule not placed and routed.** The change that pads the last frame of a backlog
-  ahead of the scheduler adds 36 LUTs and 15 flip-flops to the synthesized netlist and keeps the
-  core's deepest endpoint at 9 LUT levels (`make depth` on 1ea74c6, as on 3e7c326), but `make pnr`
-  has not been run on it.
 - **Counter read at a tx PLL loss of lock.** A loss of lock within one `reg_clk` cycle of the end
   of a read of `UNDERRUNS` or `TX_TRAININGS` can return a value that mixes bits of the count and 0
   (interface manual, Behaviour where requests meet). RTL simulation cannot show it, and no fix has
