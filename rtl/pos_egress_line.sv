@@ -119,7 +119,7 @@ module pos_egress_line (
     // dropped octets before the first flag go out as flags
     for (int k = 0; k < 16; k++) begin
       take_octet[k] = !hold && (look_whole || (look_part && look_keep[k]));
-      if (training_word)      pick_word[8*k +: 8] = marker ? TRAIN_MARKER : TRAIN_OCTET;
+      if (training_word)      pick_word[8*k +: 8] = octet(marker ? LINE_MARKER : LINE_FILLER, k);
       else if (take_octet[k]) pick_word[8*k +: 8] = look_data[8*k +: 8];
       else                    pick_word[8*k +: 8] = FLAG;
     end

@@ -11,6 +11,12 @@ package pos_pkg;
   localparam logic [7:0] TRAIN_MARKER = 8'h2B;
   localparam logic [7:0] TRAIN_OCTET  = 8'h35;
 
+  // egress training words, octet 0 in bits 7:0
+  // Each holds a 0x7D that is not followed by 0x5D, 0x5E or 0x7E, both as sent
+  // and after x^43+1 descrambling, so no stuffed line word can equal one.
+  localparam logic [127:0] LINE_MARKER = {{8{8'h3A}}, {8{8'h7D}}};
+  localparam logic [127:0] LINE_FILLER = {{8{8'h7D}}, {8{8'h3A}}};
+
   // signatures, octet 0 first
   localparam logic [31:0] SIG_SOF   = 32'hD50FC639;
   localparam logic [31:0] SIG_CHECK = 32'hE31C9A65;

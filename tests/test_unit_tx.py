@@ -99,6 +99,14 @@ FAULTS = {
         "tb_tx_line", "pos_egress_line.sv",
         "if (retrain_pending) train_left <= 10'd1022;",
         "if (retrain_pending) train_left <= 10'd1021;"),
+    "training_phase_swapped": (
+        "tb_tx_line", "pos_egress_line.sv",
+        "octet(marker ? LINE_MARKER : LINE_FILLER, k)",
+        "octet(marker ? LINE_FILLER : LINE_MARKER, k)"),
+    "training_in_ingress_octets": (
+        "tb_tx_line", "pos_egress_line.sv",
+        "octet(marker ? LINE_MARKER : LINE_FILLER, k)",
+        "(marker ? TRAIN_MARKER : TRAIN_OCTET)"),
     "scrambler_tap_42": (
         "tb_tx_line", "pos_scrambler.sv",
         "else        sent[j ^ 7] = data[j ^ 7] ^ sent[(j - 43) ^ 7];",

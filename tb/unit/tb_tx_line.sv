@@ -8,6 +8,10 @@ module tb_tx_line;
 
   initial forever #3333 clk = ~clk;
 
+  // training words, octet 0 in bits 7:0
+  localparam logic [127:0] MARKER_WORD = 128'h3A3A3A3A3A3A3A3A_7D7D7D7D7D7D7D7D;
+  localparam logic [127:0] FILLER_WORD = 128'h7D7D7D7D7D7D7D7D_3A3A3A3A3A3A3A3A;
+
   // fifo model: a view of the head and one of the word behind it, for a read
   // that arrives from the line's register in this cycle
   logic         fifo_valid, fifo_read;
@@ -293,20 +297,20 @@ module tb_tx_line;
 
   always @(posedge clk) begin
     bit is_training, all_flags;
-    logic [7:0] pattern;
+    logic [127:0] pattern;
     if (rst) begin
       word_index = 0;
     end else begin
       if (ev_underrun) underruns++;
       if (ev_training) trainings++;
       if (plain_load) begin
-        pattern = word_index % 4 == 0 ? TRAIN_MARKER : TRAIN_OCTET;
-        is_training = plain_word == {16{TRAIN_MARKER}} || plain_word == {16{TRAIN_OCTET}};
+        pattern = word_index % 4 == 0 ? MARKER_WORD : FILLER_WORD;
+        is_training = plain_word == MARKER_WORD || plain_word == FILLER_WORD;
         all_flags = plain_word == {16{FLAG}};
 
         if (is_training) begin
           checks++;
-          if (plain_word != {16{pattern}}) fail($sformatf("training word %0d has the wrong phase", word_index));
+          if (plain_word != pattern) fail($sformatf("training word %0d has the wrong phase", word_index));
           if (!plain) fail("training word scrambled");
           if (!training) fail("training status low during training");
           if (training_run == 0) close_segment(1'b1);

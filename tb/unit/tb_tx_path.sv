@@ -171,7 +171,7 @@ module tb_tx_path;
 
     start = -1;
     for (int i = 0; i + 40 < samples.size() && start < 0; i++)
-      if (lane_octet(i, 0) == 8'h2B && lane_octet(i + 8, 0) == 8'h35 && lane_octet(i + 32, 0) == 8'h2B) start = i;
+      if (lane_octet(i, 0) == 8'h7D && lane_octet(i + 8, 0) == 8'h3A && lane_octet(i + 32, 0) == 8'h7D) start = i;
     checks++;
     if (start < 0) begin
       fail("no word marker at the pins");
@@ -189,7 +189,7 @@ module tb_tx_path;
 
       if (n < 1024) begin
         checks++;
-        if (word != {16{n % 4 == 0 ? 8'h2B : 8'h35}}) fail($sformatf("word %0d at the pins: %032h", n, word));
+        if (word != (n % 4 == 0 ? {{8{8'h3A}}, {8{8'h7D}}} : {{8{8'h7D}}, {8{8'h3A}}})) fail($sformatf("word %0d at the pins: %032h", n, word));
       end
 
       // octet 0 first, msb first, each bit against the one sent 43 bits before
