@@ -13,7 +13,7 @@ sys.path.insert(0, str(TOOLS))
 
 import destuff  # noqa: E402
 from poslib.crc import FCS16_GOOD, FCS32_GOOD, fcs16, fcs16_octets, fcs32, fcs32_octets  # noqa: E402
-from poslib.formats import read_frames, read_lineframes  # noqa: E402
+from poslib.formats import LINE_FILLER, LINE_MARKER, read_frames, read_lineframes  # noqa: E402
 
 DESTUFF = TOOLS / "destuff.py"
 
@@ -130,13 +130,121 @@ def test_bad_fcs_gives_fcs(tmp_path):
 
 def test_training_cuts_open_frame(tmp_path):
     frame = line_frame(0x0021, bytes(range(40)))
-    stream = b"\x7e" * 16 + frame[:32] + b"\x2b" * 16 + b"\x35" * 48 + b"\x7e" * 16 + frame
+    stream = b"\x7e" * 16 + frame[:32] + LINE_MARKER + LINE_FILLER * 3 + b"\x7e" * 16 + frame
     stream += b"\x7e" * (16 - len(stream) % 16)
     write_words(tmp_path / "cut.words", stream)
     result = run_destuff(tmp_path / "cut.words", "--no-scramble", "-o", tmp_path / "out.lineframes")
     assert result.returncode == 0, result.stderr
     assert "training 4 " in result.stdout
     assert list(read_lineframes(tmp_path / "out.lineframes")) == [("abort", frame[:32]), ("ok", frame)]
+
+
+def test_training_words_are_written_independently():
+    assert LINE_MARKER == bytes.fromhex("7D7D7D7D7D7D7D7D3A3A3A3A3A3A3A3A")
+    assert LINE_FILLER == bytes.fromhex("3A3A3A3A3A3A3A3A7D7D7D7D7D7D7D7D")
+
+
+def aligned_payload_stream(payloads):
+    """Frames whose payload starts 12 octets into a line word, so that it lands on whole words unescaped."""
+    stream = bytearray(b"\x7e" * 16)
+    frames = []
+    for payload in payloads:
+        frame = line_frame(0x0021, bytes(range(12)) + payload)
+        stream += frame + b"\x7e"
+        stream += b"\x7e" * (-len(stream) % 16)
+        frames.append(("ok", frame))
+    return bytes(stream + b"\x7e" * 16), frames
+
+
+def test_old_training_words_in_payload_are_data(tmp_path):
+    old_marker, old_filler = b"\x2b" * 16, b"\x35" * 16
+    stream, expected = aligned_payload_stream([old_marker + old_filler * 3, old_filler * 2 + old_marker])
+    assert stream.find(old_marker + old_filler) % 16 == 0
+    write_words(tmp_path / "old.words", stream)
+    result = run_destuff(tmp_path / "old.words", "--no-scramble", "-o", tmp_path / "out.lineframes")
+    assert result.returncode == 0, result.stderr
+    assert "training 0 " in result.stdout
+    assert list(read_lineframes(tmp_path / "out.lineframes")) == expected
+
+
+def test_new_training_words_in_payload_are_escaped_data(tmp_path):
+    stream, expected = aligned_payload_stream([LINE_MARKER + LINE_FILLER * 3, LINE_FILLER + LINE_MARKER])
+    write_words(tmp_path / "new.words", stream)
+    result = run_destuff(tmp_path / "new.words", "--no-scramble", "-o", tmp_path / "out.lineframes")
+    assert result.returncode == 0, result.stderr
+    assert "training 0 " in result.stdout
+    assert list(read_lineframes(tmp_path / "out.lineframes")) == expected
+
+
+# no stuffed stream holds a training word
+
+def forbidden_pair(octets):
+    """True when a 0x7D is followed by an octet that stuffing or an abort never puts after it."""
+    return any(first == 0x7D and second not in (0x5D, 0x5E, 0x7E) for first, second in zip(octets, octets[1:]))
+
+
+def training_offsets(line):
+    return [offset for offset in range(len(line) - 15) if line[offset:offset + 16] in (LINE_MARKER, LINE_FILLER)]
+
+
+def plain_for(sent, history):
+    """Plain octets that the x^43+1 scrambler turns into sent after the 43 bits in history."""
+    bits = [(history >> (42 - index)) & 1 for index in range(43)]
+    out = bytearray()
+    for octet in sent:
+        plain = 0
+        for bit in range(7, -1, -1):
+            value = (octet >> bit) & 1
+            plain = (plain << 1) | (value ^ bits[-43])
+            bits.append(value)
+        out.append(plain)
+    return bytes(out)
+
+
+def test_training_word_needs_a_pair_that_stuffing_never_sends():
+    # sent as they are, and scrambled from any state: octets 6 to 15 of the plain
+    # word lie 43 bits or more into it and do not depend on the state
+    rng = random.Random(21)
+    for word in (LINE_MARKER, LINE_FILLER):
+        assert forbidden_pair(word)
+        tails = {plain_for(word, rng.getrandbits(43))[6:] for _ in range(200)}
+        assert len(tails) == 1
+        assert forbidden_pair(tails.pop())
+
+
+def stuffed_line(rng, octets):
+    """Random frames, aborts and idle flags in the egress line's own forms, escaped, padded to whole words."""
+    choices = (0x7E, 0x7D, 0x5D, 0x5E, 0x3A, 0x2B, 0x35, rng.randrange(256))
+    stream = bytearray(b"\x7e" * rng.randint(1, 20))
+    while len(stream) < octets:
+        payload = bytes(rng.choice(choices) for _ in range(rng.randint(4, 60)))
+        kind = rng.random()
+        if kind < 0.1:
+            stream += escape(b"\xff\x03\x00\x21" + payload) + b"\x7d\x7e"
+        elif kind < 0.2:
+            stream += escape(b"\xff\x03\x00\x21" + payload)[:-1] + b"\x7e" * 16
+        else:
+            stream += line_frame(0x0021, payload)
+        stream += b"\x7e" * rng.randint(1, 20)
+    return bytes(stream + b"\x7e" * (-len(stream) % 16))
+
+
+@pytest.mark.parametrize("scramble", [False, True])
+def test_no_training_word_in_a_stuffed_line_at_any_octet_offset(scramble):
+    rng = random.Random(22 + scramble)
+    plain = stuffed_line(rng, 60000)
+    assert not forbidden_pair(plain)
+    line = scramble_bitwise(plain, [False] * (len(plain) // 16), rng.getrandbits(43)) if scramble else plain
+    assert training_offsets(line) == []
+    assert training_offsets(b"\x7e" * 64) == training_offsets(scramble_bitwise(b"\x7e" * 64, [False] * 4)) == []
+
+
+def test_training_search_finds_an_unescaped_payload():
+    plain = b"\x7e" * 16 + LINE_FILLER[:5] + LINE_MARKER + b"\x7e" * 11
+    assert forbidden_pair(plain)
+    assert training_offsets(plain) == [21]
+    history = random.Random(23).getrandbits(43)
+    assert training_offsets(scramble_bitwise(plain_for(LINE_FILLER, history), [False], history)) == [0]
 
 
 @pytest.mark.parametrize("line", ["0123456789ABCDEF0123456789ABCDE", "0123456789ABCDEF0123456789ABCDEF0",
@@ -173,7 +281,7 @@ def scrambled_case(seed, state=0):
         training.extend([is_training] * (len(data) // 16))
 
     for count in range(12):
-        add(bytes([0x2B if count % 4 == 0 else 0x35]) * 16, True)
+        add(LINE_MARKER if count % 4 == 0 else LINE_FILLER, True)
     add(b"\x7e" * 16)
     body = bytearray()
     for _ in range(60):
@@ -189,7 +297,7 @@ def scrambled_case(seed, state=0):
     add(b"\x7e" + frame[:31])
     expected.append(("abort", frame[:31]))
     for count in range(8):
-        add(bytes([0x2B if count % 4 == 0 else 0x35]) * 16, True)
+        add(LINE_MARKER if count % 4 == 0 else LINE_FILLER, True)
     tail = b"\x7e" * 16 + frame + b"\x7e"
     add(tail + b"\x7e" * (-len(tail) % 16))
     expected.append(("ok", frame))

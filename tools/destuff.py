@@ -8,7 +8,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from poslib.crc import FCS16_GOOD, FCS32_GOOD, fcs16, fcs32  # noqa: E402
-from poslib.formats import TRAINING_OTHER, WORD_MARKER, WORD_OCTETS, Frame, FormatError, read_words  # noqa: E402
+from poslib.formats import LINE_FILLER, LINE_MARKER, WORD_OCTETS, Frame, FormatError, read_words  # noqa: E402
 
 FLAG = 0x7E
 ESCAPE = 0x7D
@@ -77,7 +77,7 @@ class Destuffer:
     @staticmethod
     def _training_offsets(raw):
         offsets = []
-        for pattern in (WORD_MARKER, TRAINING_OTHER):
+        for pattern in (LINE_MARKER, LINE_FILLER):
             index = raw.find(pattern)
             while index >= 0:
                 if index % WORD_OCTETS == 0:

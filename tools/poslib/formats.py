@@ -2,8 +2,9 @@ import re
 from dataclasses import dataclass
 
 WORD_OCTETS = 16
-WORD_MARKER = b"\x2b" * WORD_OCTETS
-TRAINING_OTHER = b"\x35" * WORD_OCTETS
+# egress training words, octet 0 first
+LINE_MARKER = b"\x7d" * 8 + b"\x3a" * 8
+LINE_FILLER = b"\x3a" * 8 + b"\x7d" * 8
 MIN_PAYLOAD = 4
 MAX_PAYLOAD = 9216
 
