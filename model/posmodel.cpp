@@ -200,16 +200,18 @@ void Scrambler::send_plain(uint8_t sent)
     history = history << 8 | sent;
 }
 
-uint8_t training_pattern(uint64_t word)
+uint8_t training_pattern(uint64_t word, size_t octet)
 {
-    return word % 4 == 0 ? word_marker : training_octet;
+    bool marker = word % 4 == 0;
+    return (octet < word_octets / 2) == marker ? training_escape : training_other;
 }
 
 Octets line_stream(const std::vector<Frame> &frames, const LineOptions &options)
 {
     Octets stream;
     for (long word = 0; word < options.training; ++word)
-        stream.insert(stream.end(), word_octets, training_pattern(uint64_t(word)));
+        for (size_t octet = 0; octet < word_octets; ++octet)
+            stream.push_back(training_pattern(uint64_t(word), octet));
     stream.insert(stream.end(), word_octets, flag);
 
     std::mt19937_64 random(options.seed);

@@ -13,8 +13,10 @@ constexpr uint8_t flag = 0x7e;
 constexpr uint8_t escape = 0x7d;
 constexpr uint8_t address = 0xff;
 constexpr uint8_t control = 0x03;
-constexpr uint8_t word_marker = 0x2b;
-constexpr uint8_t training_octet = 0x35;
+// egress training: the marker word has 0x7d in octets 0 to 7 and 0x3a in 8 to
+// 15, the filler word the reverse
+constexpr uint8_t training_escape = 0x7d;
+constexpr uint8_t training_other = 0x3a;
 constexpr size_t word_octets = 16;
 constexpr size_t min_payload = 4;
 constexpr size_t max_payload = 9216;
@@ -63,7 +65,7 @@ struct LineOptions {
     bool scramble = true;
 };
 
-uint8_t training_pattern(uint64_t word);
+uint8_t training_pattern(uint64_t word, size_t octet);
 Octets line_stream(const std::vector<Frame> &frames, const LineOptions &options);
 void scramble_words(Octets &stream, long training);
 void descramble_words(Octets &stream, long training);

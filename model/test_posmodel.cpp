@@ -397,9 +397,13 @@ void test_training()
     Octets plain = line_unscrambled(frames, 1024);
     Octets sent = line_stream(frames, LineOptions());
 
+    const Octets marker = {0x7d, 0x7d, 0x7d, 0x7d, 0x7d, 0x7d, 0x7d, 0x7d, 0x3a, 0x3a, 0x3a, 0x3a, 0x3a, 0x3a, 0x3a, 0x3a};
+    const Octets filler = {0x3a, 0x3a, 0x3a, 0x3a, 0x3a, 0x3a, 0x3a, 0x3a, 0x7d, 0x7d, 0x7d, 0x7d, 0x7d, 0x7d, 0x7d, 0x7d};
     Octets training;
-    for (int word = 0; word < 1024; ++word)
-        training.insert(training.end(), word_octets, word % 4 == 0 ? 0x2b : 0x35);
+    for (int word = 0; word < 1024; ++word) {
+        const Octets &pattern = word % 4 == 0 ? marker : filler;
+        training.insert(training.end(), pattern.begin(), pattern.end());
+    }
     check("default training words sent as they are", Octets(sent.begin(), sent.begin() + 1024 * 16), training);
     check("flags word after training", Octets(plain.begin() + 1024 * 16, plain.begin() + 1025 * 16),
           Octets(word_octets, 0x7e));
