@@ -38,9 +38,11 @@ Testbench
        EOF end, cut, pull, corrupt word and ``stop_p`` change.
    * - ``tb/top/tb_framer.sv``
      - Samples every lane a quarter clock period after each edge of ``tx_clk_p``, finds each
-       lane's octet boundary on 16 training octets in a row, deskews the lanes on the word marker
+       lane's octet boundary on 16 training octets in a row, deskews the lanes on the marker word
        and writes every word from training on to ``line.words`` and the time of its first bit to
-       ``line.times``. Words are held 32 deep and dropped when a lane's boundary moves, so the
+       ``line.times``. Once aligned it follows the framer rules of the interface manual: a lane's
+       boundary moves only after a gap in ``tx_clk_p``, and only whole training words count as
+       training. Words are held 32 deep and dropped when a lane's boundary moves, so the
        misaligned words before retraining never reach the de-stuffer. It also counts unknown lane
        samples once training is seen.
    * - ``tb/top/tb_spi.sv``

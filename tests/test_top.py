@@ -21,7 +21,7 @@ TOP = ROOT / "rtl" / "camelback_pos_top.sv"
 YOSYS_ECP5 = Path("/usr/local/share/yosys/ecp5")
 sys.path.insert(0, str(TOOLS))
 
-from poslib.formats import read_frames, read_lineframes, read_words  # noqa: E402
+from poslib.formats import LINE_FILLER, LINE_MARKER, read_frames, read_lineframes, read_words  # noqa: E402
 
 LONG = os.environ.get("POS_LONG") == "1"
 JOBS = os.environ.get("POS_TB_JOBS", "4")
@@ -1017,7 +1017,7 @@ def analyse(scenario, folder, traffic, scramble=True):
 COUNTERS = ("FRAMES_STORED", "FRAMES_SENT", "ABORTS_SENT", "SEQUENCE_ERRORS", "LINK_CRC_ERRORS", "OVERFLOW_DROPS",
             "LENGTH_ERRORS", "LINK_LOSSES", "UNDERRUNS", "TX_TRAININGS")
 TX_COUNTERS = ("UNDERRUNS", "TX_TRAININGS")
-TRAINING_WORDS = (b"\x2b" * 16, b"\x35" * 16)
+TRAINING_WORDS = (LINE_MARKER, LINE_FILLER)
 FLAG_WORD = b"\x7e" * 16
 # interface manual: a SCRAMBLE change, STOP_LEVEL or RELEASE_LEVEL write applies within 1 us
 SETTING_LIMIT_PS = 1_000_000

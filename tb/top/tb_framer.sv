@@ -10,6 +10,10 @@ module tb_framer (
   localparam int DELAY_WORDS = 32;
   localparam real WORD_PS = 1.0e6 / 75.0;
 
+  // training words, octet 0 in the top bits as in a words file
+  localparam logic [127:0] MARKER_WORD = 128'h7D7D7D7D7D7D7D7D_3A3A3A3A3A3A3A3A;
+  localparam logic [127:0] FILLER_WORD = 128'h3A3A3A3A3A3A3A3A_7D7D7D7D7D7D7D7D;
+
   string words_path = "";
   string times_path = "";
   integer words_file = 0;
@@ -52,6 +56,8 @@ module tb_framer (
   integer dropped_words = 0;
   integer unknown_samples = 0;
   bit seen_training = 1'b0;
+  bit last_training = 1'b0;
+  bit clock_restarted = 1'b0;
   real last_word_time = 0.0;
   logic [42:0] history = '0;
 
@@ -60,7 +66,11 @@ module tb_framer (
   endfunction
 
   function automatic bit training_octet(input logic [7:0] value);
-    return value == 8'h35 || value == 8'h2B;
+    return value == 8'h7D || value == 8'h3A;
+  endfunction
+
+  function automatic logic [7:0] marker_octet(input integer lane);
+    return lane < 8 ? 8'h7D : 8'h3A;
   endfunction
 
   task automatic restart(input string reason);
@@ -76,6 +86,7 @@ module tb_framer (
     end
     delay_count = 0;
     delay_head = 0;
+    last_training = 1'b0;
     aligned = 1'b0;
     state = WAIT_LOCK;
   endtask
@@ -141,7 +152,7 @@ module tb_framer (
     real distance;
     first = -1;
     for (int i = 2; i < 8 && first < 0; i++)
-      if (ring[0][(head[0] + i) % RING] == 8'h2B)
+      if (ring[0][(head[0] + i) % RING] == marker_octet(0))
         first = i;
     if (first < 0) begin
       restart("no marker on lane 0");
@@ -151,7 +162,7 @@ module tb_framer (
     for (int k = 0; k < 16; k++) begin
       best = -1;
       for (int i = 0; i < level(k); i++)
-        if (ring[k][(head[k] + i) % RING] == 8'h2B) begin
+        if (ring[k][(head[k] + i) % RING] == marker_octet(k)) begin
           distance = ring_time[k][(head[k] + i) % RING] - reference;
           if (distance < 0.0)
             distance = -distance;
@@ -172,7 +183,7 @@ module tb_framer (
     logic [127:0] word;
     bit ready;
     bit training;
-    bit uniform;
+    bit pattern;
     forever begin
       ready = 1'b1;
       for (int k = 0; k < 16; k++)
@@ -181,16 +192,19 @@ module tb_framer (
         return;
       for (int k = 0; k < 16; k++)
         word[127 - 8 * k -: 8] = ring[k][head[k]];
-      training = 1'b1;
-      uniform = 1'b1;
-      for (int k = 0; k < 16; k++) begin
-        training &= training_octet(word[127 - 8 * k -: 8]);
-        uniform &= word[127 - 8 * k -: 8] == word[127 -: 8];
-      end
-      if (training && !uniform) begin
+      // After a training word the line sends training or flags, so a word of
+      // training octets that is neither training word there means lanes out of step.
+      training = word == MARKER_WORD || word == FILLER_WORD;
+      pattern = 1'b1;
+      for (int k = 0; k < 16; k++)
+        pattern &= training_octet(word[127 - 8 * k -: 8]);
+      if (pattern && !training && last_training) begin
         restart("lanes out of step on training words");
         return;
       end
+      last_training = training;
+      if (training)
+        clock_restarted = 1'b0;
       last_word_time = ring_time[0][head[0]];
       emit(word, last_word_time);
       for (int k = 0; k < 16; k++)
@@ -218,7 +232,10 @@ module tb_framer (
         run[k][position]++;
       if (run[k][position] >= 2)
         seen_training = 1'b1;
-      if (run[k][position] >= LOCK_OCTETS && (!locked[k] || phase[k] != position)) begin
+      // Once aligned, a lane moves only after the forwarded clock has stopped, as
+      // on every gearing restart, because payload can copy the lane pattern.
+      if (run[k][position] >= LOCK_OCTETS && (!locked[k] || phase[k] != position) &&
+          (state != DATA || clock_restarted)) begin
         locked[k] = 1'b1;
         phase[k] = position;
         relock = 1'b1;
@@ -307,6 +324,8 @@ module tb_framer (
       now = $realtime;
       if (previous >= 0.0 && now - previous > 1000.0 && now - previous < 2500.0)
         half = now - previous;
+      if (previous >= 0.0 && now - previous >= 2500.0)
+        clock_restarted = 1'b1;
       previous = now;
       #($rtoi(half / 2.0 + 0.5));
       if (seen_training && $isunknown(tx_data))
