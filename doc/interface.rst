@@ -67,6 +67,33 @@ margin                                   667 ps
 =======================================  ===========  ==========================================
 
 
+Egress link framing
+===================
+
+The egress link sends one line word per 13.33 ns, octet k on lane k, most significant bit first.
+After a tx reset and after each ``TX_RETRAIN`` it sends a training sequence, unscrambled, and a
+word of flags (specification, Egress line), and then the PPP stream in HDLC-like framing, scrambled
+with x^43+1 while ``SCRAMBLE`` is set. Words are counted from the tx reset, and a training word sent
+at a count that is a multiple of 4 is the marker word and any other is the filler word.
+
+=======  =============  ==============
+Word     Octets 0 to 7  Octets 8 to 15
+=======  =============  ==============
+marker   0x7D           0x3A
+filler   0x3A           0x7D
+=======  =============  ==============
+
+A framer finds each lane's octet boundary where its octets are 0x7D or 0x3A, and aligns the lanes
+with each other on the marker word, whose octet is the odd one of four on every lane. Once aligned,
+it must follow two rules, which no payload can meet (specification, Egress link):
+
+* A line word is training only when all 16 octets equal the marker or the filler word. Training
+  ends any open frame as an abort.
+* Lane octet boundaries and word alignment move only after the forwarded clock has stopped. Every
+  gearing restart stops it for 48 ``reg_clk`` cycles (960 ns), and a tx soft reset or a return of
+  tx PLL lock runs one. The pattern of a single lane is no evidence, because a payload can copy it.
+
+
 Ingress latency
 ===============
 
@@ -186,7 +213,7 @@ Bit    ``CONTROL``           Meaning
 0      ``SCRAMBLE``          scrambler enable
 1      ``STOP_FORCE``        hold the stop pair asserted
 2      ``RX_RETRAIN``        write 1 to retrain the ingress link, reads 0
-3      ``TX_RETRAIN``        write 1 to send a training sequence on the egress link, reads 0
+3      ``TX_RETRAIN``        write 1 to send training words on the egress link, reads 0
 =====  ====================  ===========================================================
 
 =====  ====================  ===========================================================

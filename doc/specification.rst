@@ -181,7 +181,7 @@ has found its octet boundary. The marker every fourth word aligns the lanes with
 skew up to one and a half words. The decoder keeps its own counter, set from the markers during
 training, and checks every IDLE word against it.
 
-The egress link uses the same pattern for its training words.
+The egress link has training words of its own, which no payload can copy (see Egress link).
 
 SOF, CHECK and EOF words
 ------------------------
@@ -576,8 +576,25 @@ Egress link
 
 Octet k of each line word goes on egress lane k, most significant bit first, through ODDRX2F at
 600 Mb/s. The forwarded clock is a 300 MHz DDR clock (the pattern 1, 0 on an ODDRX2F of the same
-edge clock), edge-aligned with the data. The framer aligns each lane on the training words as the
-ingress lanes do.
+edge clock), edge-aligned with the data. The training words and the rules of the framer are given
+in the interface manual (Egress link framing).
+
+0x7D and 0x3A each have 8 distinct rotations, and no rotation of one equals a rotation of the other
+because they have six and four ones, so a lane's octet boundary is where its octets are 0x7D or
+0x3A.
+
+No stuffed line word can equal a training word, scrambled or not. Stuffing follows every 0x7D with
+0x5D or 0x5E and an abort puts 0x7E after it, while each training word holds 0x7D followed by 0x7D
+or 0x3A. A scrambled line word equal to a training word T would need plain octets 6 to 15 equal to
+T xor T delayed by 43 bits, which depend on no scrambler state and again hold 0x7D 0x7D (octets 14
+and 15 for the marker word, 6 and 7 for the filler word).
+
+The argument holds for any 16 octets of the line at any octet offset, across word boundaries, as
+long as they were sent all plain or all scrambled, and a change of the scrambler setting takes
+effect at a word boundary. Flags, idle words and the abort word hold no such pair either. The
+de-stuffer's tests check both forms of the argument and search long random stuffed lines, plain and
+scrambled, at every octet offset. The payload of a frame can therefore hold a training word, or the
+0x2B and 0x35 words of the ingress link, and it is sent and received as data.
 
 
 Ingress lanes and training

@@ -207,7 +207,9 @@ words and then the flag word. A request during training restarts the count witho
 ``ev_training``. A frame cut by training is dropped up to its closing flag after the flag word.
 
 The word counter that sets the training phase counts every word sent since the tx reset, so the
-first word after reset is a word marker (0x2B).
+first word after reset is the marker word. The two training words are constants of ``pos_pkg``
+(``LINE_MARKER``, ``LINE_FILLER``), and each octet of the word multiplexer takes one of them by
+``marker``, which adds no logic level to its path.
 
 A flush ends an open frame with the abort word and counts an underrun, as the specification
 requires, and then goes to idle rather than drop. The core side restarts with a new frame at a
@@ -363,7 +365,7 @@ bit-serially and compared with the plain word.
 
 ``tb_tx_path`` runs the whole path with the ECLKSYNCB, CLKDIVF and ODDRX2F models, the gearing
 start sequence and a framer that samples the pins a quarter bit after each forwarded clock edge.
-It finds the word marker, checks 1,024 training words at the pins, descrambles every later bit and
+It finds the marker word, checks 1,024 training words at the pins, descrambles every later bit and
 decodes every frame, checks the forwarded clock period and that the data moves only on its edges,
 and measures the latency above. The Icarus run of each testbench also fails on any unknown control
 output after reset.
@@ -376,4 +378,5 @@ ignores the read of the cycle, a bank read addressed at its next word a cycle la
 after two reads in a row, a two-word flag taken from one compare, flags that are not a prefix, a
 second flag that cancels the first, the low byte enable tied off, two read address bits swapped
 and bank 1 written with the later word whatever the write pointer (``write_banks_swapped``), each
-caught by ``tb_tx_fifo``, and a line that reads without a valid head, caught by ``tb_tx_line``.
+caught by ``tb_tx_fifo``, and a line that reads without a valid head, marker and filler words swapped, and training words
+made of the ingress link's 0x2B and 0x35, caught by ``tb_tx_line``.

@@ -137,6 +137,5 @@ Open: the items below, and the release checks of line coverage and the netlist s
   does not cover the fill rule's effect on underruns.
 - **Release checks not made:** 90 % line coverage of the RTL by the testbench and the smoke test of
   the synthesized netlist.
-- **De-stuffer with scrambling off** takes a payload word equal to a training word for training.
 - **Rx training** takes about 130 µs, and one lane without an eye restarts all 16
   (specification, Ingress lanes and training).
