@@ -44,7 +44,10 @@ Testbench
        boundary moves only after a gap in ``tx_clk_p``, and only whole training words count as
        training. Words are held 32 deep and dropped when a lane's boundary moves, so the
        misaligned words before retraining never reach the de-stuffer. It also counts unknown lane
-       samples once training is seen.
+       samples once training is seen. ``tests/test_framer.py`` runs it alone in Icarus
+       (``tb/top/tb_framer_rules.sv``) on payload that copies every lane's filler octet 3 bits
+       late, a word of training octets after a training word, and a clock stop with a 3-bit slip,
+       and four faults planted in copies of it are each caught.
    * - ``tb/top/tb_spi.sv``
      - SPI host in mode 0 at 8 MHz (``+spi_mhz``) with 120 ns between transactions: reads, writes
        and a write cut short by ``spi_cs_n``.
