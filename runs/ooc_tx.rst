@@ -222,6 +222,31 @@ gray pointer register. The same script placed ``pos_tx_path`` of commit 93dd082 
 about 23 seconds each, and the FIFO of commit c2c935f on seed 1 in 20 seconds. The script has no
 time limit, so a seed that meets this case holds its run until it is stopped by hand.
 
+Training words
+==============
+
+Commit 3832f18 gave the egress training new words, with 0x7D and 0x3A halves in place of 0x2B and
+0x35. Each octet of the word multiplexer still takes one of two constants by ``marker``. The line
+was run again with the project script on seeds 1 and 2, and its parent commit 3e7c326 with the same
+command for comparison::
+
+    sh flow/ooc.sh pos_egress_line 200 build/ooc/line-s$SEED $SEED rtl/pos_pkg.sv rtl/pos_sync2.sv \
+        rtl/pos_egress_line.sv
+
+=============================  ==================  ==================
+Figure                         3e7c326             3832f18
+=============================  ==================  ==================
+LUT4 / TRELLIS_FF, synthesis   215 / 317           199 / 317
+TRELLIS_COMB, placed           231                 215
+Fmax, seeds 1/2                280.9 / 262.1 MHz   291.8 / 269.3 MHz
+=============================  ==================  ==================
+
+On seed 1 the worst path of both commits runs from the flush request through the decision into
+the word register, 3 LUTs, with 0.94 ns of logic and 2.49 ns of routing after the change against
+2.62 ns before. The training words touch neither the escape nor the abort logic of the decision.
+``pos_tx_path`` and the full-size place and route were not run again for this change.
+
+
 What was not checked
 ====================
 

@@ -291,19 +291,19 @@ egress lanes and elastic FIFO is 4,000 LUTs and 4 block RAMs. The specification 
 Unit                   TRELLIS_COMB  TRELLIS_FF  EBR  Fmax MHz out of context, seeds 1/2
 =====================  ============  ==========  ===  ==========================================
 ``pos_egress_fifo``    735           149         16   core 217.5 / 218.2, tx 216.5 / 259.1
-``pos_egress_line``    231           317         0    280.9 / 262.1
+``pos_egress_line``    215           317         0    291.8 / 269.3
 ``pos_tx_path``        1,204         675         16   core 241.6 / 235.9, tx 227.0 / 218.5
 =====================  ============  ==========  ===  ==========================================
 
 The FIFO and ``pos_tx_path`` rows are from commit 93dd082. The FIFO was placed with nextpnr's HeAP
 placer, because the static placer of the project's out-of-context script did not finish on it on
-seeds 1 and 2. The line's row is from commit 3e7156b. The ``pos_tx_path`` run replaces the lanes by
-a stand-in with the same fabric register, because nextpnr packs an ODDRX2F only onto a constrained
-pin. The scrambler was not changed and keeps its earlier figures, 171 TRELLIS_COMB, 129 TRELLIS_FF
-and 503.8 to 507.9 MHz. With ``pos_clocks``, the real pins and a core-side word source
-(``tb/unit/tb_tx_probe.sv``), ``clk_tx`` reaches 242.6 and 256.3 MHz on seeds 1 and 2 against its
-150 MHz. That probe had the FIFO of PDPW16KD blocks and was not run again. ``runs/ooc_tx.rst``
-gives the commands and the paths.
+seeds 1 and 2. The line's row is from commit 3832f18 (``runs/ooc_tx.rst``, Training words). The
+``pos_tx_path`` run replaces the lanes by a stand-in with the same fabric register, because nextpnr
+packs an ODDRX2F only onto a constrained pin. The scrambler was not changed and keeps its earlier
+figures, 171 TRELLIS_COMB, 129 TRELLIS_FF and 503.8 to 507.9 MHz. With ``pos_clocks``, the real pins
+and a core-side word source (``tb/unit/tb_tx_probe.sv``), ``clk_tx`` reaches 242.6 and 256.3 MHz on
+seeds 1 and 2 against its 150 MHz. That probe had the FIFO of PDPW16KD blocks and was not run again.
+``runs/ooc_tx.rst`` gives the commands and the paths.
 
 Cells of the tx domain
 ----------------------
