@@ -227,24 +227,34 @@ Training words
 
 Commit 3832f18 gave the egress training new words, with 0x7D and 0x3A halves in place of 0x2B and
 0x35. Each octet of the word multiplexer still takes one of two constants by ``marker``. The line
-was run again with the project script on seeds 1 and 2, and its parent commit 3e7c326 with the same
-command for comparison::
+and ``pos_tx_path`` (with the lane stand-in) were run again with the commands above on seeds 1 and
+2, and their parent commit 3e7c326 with the same commands for comparison. ``make depth`` was run on
+both commits as well.
 
-    sh flow/ooc.sh pos_egress_line 200 build/ooc/line-s$SEED $SEED rtl/pos_pkg.sv rtl/pos_sync2.sv \
-        rtl/pos_egress_line.sv
+========================================  ===========================  ===========================
+Figure                                    3e7c326                      3832f18
+========================================  ===========================  ===========================
+line, LUT4 / TRELLIS_FF, synthesis        215 / 317                    199 / 317
+line, TRELLIS_COMB placed                 231                          215
+line, Fmax, seeds 1/2                     280.9 / 262.1 MHz            291.8 / 269.3 MHz
+``pos_tx_path``, ``clk_tx``, seeds 1/2    227.0 / 218.5 MHz            231.6 / 209.2 MHz
+``pos_tx_path``, ``clk_core``, seeds 1/2  241.6 / 235.9 MHz            231.0 / 226.7 MHz
+image, deepest ``clk_tx`` endpoint        5.0 levels (line)            6.0 levels (line, one)
+========================================  ===========================  ===========================
 
-=============================  ==================  ==================
-Figure                         3e7c326             3832f18
-=============================  ==================  ==================
-LUT4 / TRELLIS_FF, synthesis   215 / 317           199 / 317
-TRELLIS_COMB, placed           231                 215
-Fmax, seeds 1/2                280.9 / 262.1 MHz   291.8 / 269.3 MHz
-=============================  ==================  ==================
+In the line alone the worst path of both commits on seed 1 runs from the flush request through the
+decision into the word register, 3 LUTs, with 0.94 ns of logic and 2.49 ns of routing after the
+change against 2.62 ns before. The worst ``clk_tx`` path of ``pos_tx_path`` on seed 2 is the one
+described above for that seed, the line's state through the word multiplexer into the nibble
+register, still 4 LUTs, now with 3.66 ns of routing. The core side of the path did not change and
+moved by as much as the tx side, which puts both within the spread of placement.
 
-On seed 1 the worst path of both commits runs from the flush request through the decision into
-the word register, 3 LUTs, with 0.94 ns of logic and 2.49 ns of routing after the change against
-2.62 ns before. The training words touch neither the escape nor the abort logic of the decision.
-``pos_tx_path`` and the full-size place and route were not run again for this change.
+In the synthesized image the new deepest ``clk_tx`` endpoint is a look-stage register of the line,
+reached from the read register through the FIFO's pop and the head count, logic that this commit
+does not touch. In the parent commit the line's deepest endpoint was also a look-stage register, at
+5 levels. ABC maps the whole netlist anew on any change, and the register names it derives do not
+tell whether the two are the same register. The full-size place and route was not run again, so
+the image's ``clk_tx`` figure of 211.8 MHz or more comes from run 8 and the earlier RTL.
 
 
 What was not checked
