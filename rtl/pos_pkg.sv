@@ -7,7 +7,7 @@ package pos_pkg;
   localparam logic [2:0] LINK_EOF   = 3'd4;
   localparam logic [2:0] LINK_LOSS  = 3'd5;
 
-  // training and IDLE octets
+  // ingress training and IDLE octets
   localparam logic [7:0] TRAIN_MARKER = 8'h2B;
   localparam logic [7:0] TRAIN_OCTET  = 8'h35;
 

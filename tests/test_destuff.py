@@ -145,7 +145,7 @@ def test_training_words_are_written_independently():
 
 
 def aligned_payload_stream(payloads):
-    """Frames whose payload starts 12 octets into a line word, so that it lands on whole words unescaped."""
+    """Frames that each start a line word, with 12 octets ahead of the payload so that it starts the next."""
     stream = bytearray(b"\x7e" * 16)
     frames = []
     for payload in payloads:
@@ -218,11 +218,10 @@ def stuffed_line(rng, octets):
     stream = bytearray(b"\x7e" * rng.randint(1, 20))
     while len(stream) < octets:
         payload = bytes(rng.choice(choices) for _ in range(rng.randint(4, 60)))
-        kind = rng.random()
-        if kind < 0.1:
-            stream += escape(b"\xff\x03\x00\x21" + payload) + b"\x7d\x7e"
-        elif kind < 0.2:
-            stream += escape(b"\xff\x03\x00\x21" + payload)[:-1] + b"\x7e" * 16
+        if rng.random() < 0.2:
+            # cut anywhere, then the abort, which is a lone 0x7E after a 0x7D
+            cut = escape(b"\xff\x03\x00\x21" + payload)[:rng.randint(1, len(payload) + 4)]
+            stream += cut + (b"\x7e" * 16 if cut[-1] == 0x7D else b"\x7d\x7e")
         else:
             stream += line_frame(0x0021, payload)
         stream += b"\x7e" * rng.randint(1, 20)
