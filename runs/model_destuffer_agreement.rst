@@ -94,3 +94,16 @@ The run uses the model's line alone, with no underrun, tx reset or training in t
 frame, because the model does not make them. The de-stuffer's handling of those cases is covered
 by the hand-made cases in ``tests/cases/destuff/`` and by the unit tests. FCS-16 traffic and a line
 without the scrambler are compared only in the quick runs (2,000 frames each).
+
+Run with the new egress training words
+======================================
+
+The same command was run again on a clean tree at commit 77a0351, where the model sends the egress
+training words of the interface manual (Egress link framing) and the de-stuffer looks for them.
+The frames and the line words are those above, except for the 1,024 training words, and the
+de-stuffer's summary line is unchanged::
+
+    words 66750890 training 1024 flags 2503170 frames ok 997936 abort 2064 fcs 0 short 0
+
+All 1,000,000 line frames and decoded frames compared equal, in 429.2 s. The training words count
+as 1,024 again, so none of the 66,750,890 scrambled line words after training was taken for one.
