@@ -100,8 +100,9 @@ Run with the new egress training words
 
 The same command was run again on a clean tree at commit 77a0351, where the model sends the egress
 training words of the interface manual (Egress link framing) and the de-stuffer looks for them.
-The frames and the line words are those above, except for the 1,024 training words, and the
-de-stuffer's summary line is unchanged::
+The frames are those above. The line differs in its 1,024 training words and, through the
+scrambler state that they feed, in every scrambled word after them. The de-stuffer's summary line
+is unchanged::
 
     words 66750890 training 1024 flags 2503170 frames ok 997936 abort 2064 fcs 0 short 0
 
