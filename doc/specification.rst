@@ -543,7 +543,7 @@ Egress line
 The egress line runs on ``tx_clk`` and sends one line word every two cycles.
 
 * After a tx reset, or on the retrain register bit, it sends at least 1,024 training words
-  unscrambled, then at least one word of 16 flags.
+  unscrambled (interface manual, Egress link framing), then at least one word of 16 flags.
 * With no frame open it sends the FIFO's head word when two words are visible or the head word's
   open mark is clear. Otherwise it sends a word of flags.
 * With a frame open it sends the head word. If none is visible, the frame has underrun: the line
