@@ -162,6 +162,5 @@ Open: the items below, and the release checks of line coverage and the netlist s
   counts a return inside a branch of a function, so the buffer pointer wraps show as missed. The
   netlist run is zero-delay, before place and route, without the ports-in-reset check, and its
   DP16KD 36-bit mode is modelled from the Yosys mapping, not from the vendor's memory guide.
-- **De-stuffer with scrambling off** takes a payload word equal to a training word for training.
 - **Rx training** takes about 130 µs, and one lane without an eye restarts all 16
   (specification, Ingress lanes and training).
