@@ -648,10 +648,10 @@ all 16 offsets.
 ===========================  ==================================================================
 Scenario                     Pattern
 ===========================  ==================================================================
-training_payload_current     the training cycle of the egress link today, one word of 0x2B and
-                             three of 0x35
+training_payload_old         the training cycle of the egress link before its framing changed,
+                             one word of 0x2B and three of 0x35
 training_payload_destuffer   each word that ``tools/destuff.py`` takes for training
-                             (``WORD_MARKER`` and ``TRAINING_OTHER`` of ``poslib.formats``), so
+                             (``LINE_MARKER`` and ``LINE_FILLER`` of ``poslib.formats``), so
                              that the scenario follows the egress link framing when it changes
 ===========================  ==================================================================
 
@@ -661,17 +661,14 @@ power-on) and that the framer model not realign its lanes once aligned. The plan
 fails it on a training word among data, a line that starts with data, a line without training
 and a realignment in the log.
 
-Both scenarios are expected failures with the reason "with the scrambler off a payload word equal
-to a training word is taken for training". In the run of commit 9a0df04 (RTL of commit 3e7c326),
-the framer model realigned 66 times in ``training_payload_current`` ("lanes out of step on
-training words"), no frame reached the captured line and the run ran into its 400 µs limit. In
-``training_payload_destuffer`` the framer model stayed aligned, but the de-stuffer found training
-words in 24 runs after the first and cut the 12 frames of the pattern into aborts, and the
-10 mixed frames arrived whole.
-
-The framer model (``tb/top/tb_framer.sv``) takes words of 0x35 and 0x2B octets for training, so
-it must follow a change of the egress link framing as well, or ``training_payload_current`` keeps
-failing on the model alone.
+Both scenarios failed on the egress link framing of commit 3e7c326 (run of commit 9a0df04). The
+framer model realigned 66 times in ``training_payload_old`` ("lanes out of step on training
+words"), no frame reached the captured line and the run ran into its 400 µs limit. In
+``training_payload_destuffer``, then holding the old training words, the framer model stayed
+aligned, but the de-stuffer found training words in 24 runs after the first and cut the 12 frames
+of the pattern into aborts. With the training words of the egress link framing of the interface
+manual and the framer rules that go with them, both pass on commit 711ba67: 22 of 22 frames whole
+in each, and training words only in the one run after power-on (1,004 words of it captured).
 
 
 Results
