@@ -667,7 +667,7 @@ words"), no frame reached the captured line and the run ran into its 400 µs lim
 ``training_payload_destuffer``, then holding the old training words, the framer model stayed
 aligned, but the de-stuffer found training words in 24 runs after the first and cut the 12 frames
 of the pattern into aborts. With the training words of the egress link framing of the interface
-manual and the framer rules that go with them, both pass on commit 711ba67: 22 of 22 frames whole
+manual and the framer rules that go with them, both pass on commit 9592e2e: 22 of 22 frames whole
 in each, and training words only in the one run after power-on (1,004 words of it captured).
 
 
