@@ -13,6 +13,9 @@ export TMPDIR := /tmp
 
 ci: lint test synth pack
 
+# CI also runs the netlist smoke test, which synthesizes through make synth
+ci: export POS_NETLIST := 1
+
 lint:
 	verilator --lint-only --timing --timescale 1ps/1ps -Wno-MULTITOP -Wno-SYMRSVDWORD --top-module $(TOP) $(MODELS) $(RTL)
 

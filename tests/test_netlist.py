@@ -14,7 +14,7 @@ ROOT = Path(__file__).resolve().parents[1]
 NETLIST_JSON = ROOT / "build" / "full" / "camelback_pos_top.json"
 BUILD = ROOT / "build" / "tb_netlist"
 JOBS = os.environ.get("POS_TB_JOBS", "3")
-# the netlist build and run stay outside CI, in make netlist (POS_NETLIST=1)
+# the netlist build and run need POS_NETLIST=1, which make ci and make netlist set
 NETLIST = os.environ.get("POS_NETLIST") == "1"
 
 posmodel = top.posmodel
