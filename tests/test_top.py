@@ -2807,11 +2807,12 @@ def test_cut_abort_checks_catch_planted_faults(tmp_path):
 
 
 def test_no_retrain_check_catches_planted_faults(tmp_path):
-    training = (b"\x2b" * 16 + b"\x35" * 48) * 300
+    from poslib import formats
+    training = (formats.LINE_MARKER + formats.LINE_FILLER * 3) * 300
     flags = b"\x7e" * 16
     assert not check_no_retrain(training + flags * 50, scramble=False)[0]
     planted = {
-        "training word among data": training + flags * 20 + b"\x35" * 16 + flags * 20,
+        "training word among data": training + flags * 20 + formats.LINE_FILLER + flags * 20,
         "line starting with data": flags + training + flags * 50,
         "no training": flags * 50,
     }
@@ -2822,7 +2823,7 @@ def test_no_retrain_check_catches_planted_faults(tmp_path):
 
     # every word of the pattern starts on a line word boundary whatever octet the payload begins on
     prefix = tmp_path / "payload"
-    pattern_part(prefix, "payload current --count 1 --gap 0 --seed 1", 0)
+    pattern_part(prefix, "payload old --count 1 --gap 0 --seed 1", 0)
     payload = next(iter(read_frames(prefix.with_suffix(".frames")))).payload
     for offset in range(16):
         line = bytes(offset) + payload

@@ -419,6 +419,7 @@ module tb_top;
       spi_faults++;
 `endif
 
+`ifndef NETLIST
   // retrain requests as they reach the clock monitor, running or restarting, and the egress line
   bit tx_retrain_pending_last = 1'b0;
 
@@ -435,6 +436,7 @@ module tb_top;
       note($sformatf("event tx_retrain_taken %0d %0d", longint'($realtime), longint'($realtime)));
     tx_retrain_pending_last = dut.tx_path.line.retrain_pending === 1'b1;
   end
+`endif
 
   task automatic check_ports();
 `ifndef NETLIST
