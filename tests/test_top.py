@@ -330,7 +330,7 @@ SCENARIOS += [
              "jumbo frame, so that the abort at once waits for the frame ahead and then for credit",
              ["--jumbo --all-escape --count 1 --seed 106", "--length 3000 --escape-share 0 --protocol 0021 --count 1 "
               "--gap 200 --seed 107", "--mix --count 10 --seed 108"],
-             {**CLOCKS, **AFTER_EVENT, "pull0": "1:120:3:4000:0"}),
+             {**CLOCKS, **AFTER_EVENT, "pull0": "1:120:3:4000:0"}, controls=("cut_behind",)),
     Scenario("tx_reset_escape_short", "DR-23: back-to-back 40-octet all-escape frames held by a 40 us tx reset, "
              "sent at full line rate",
              ["--length 40 --all-escape --count 300 --seed 104", "--mix --all-escape --count 12 --seed 105"],
@@ -437,18 +437,19 @@ LONG_SCENARIOS += [
 
 # Abort sweep. A pull cuts the frame whose EOF had not reached the link FIFO at the last regular rx
 # edge, so these cuts span a jumbo frame closed under the lead, cut on it and cut through, and a
-# 696-octet frame, just short of the default lead, up to and right after its EOF (word 47).
+# 696-octet frame, just short of the default lead, up to and right after its EOF (word 47). The
+# lead is stored at link word 45 (LEAD 60: 61), and 5 or 6 words are still in the ingress pipeline
+# at a pull, so words 50 and 51 (LEAD 60: 66 and 67) cut a frame that started on its lead a few
+# words before the halt.
 SWEEP_JUMBO_PARTS = ["--length 9216 --escape-share 0 --protocol 0021 --count 1 --gap 200 --seed 102",
                      "--mix --count 10 --seed 103"]
 SWEEP_696_PARTS = ["--length 696 --escape-share 0 --protocol 0021 --count 1 --gap 200 --seed 94",
                    "--mix --count 10 --seed 95"]
-SWEEP_CUTS = [("jumbo", word, 3) for word in range(40, 63)] + [("696", word, 0) for word in range(40, 48)]
-SWEEP_LEADS = (44, 60)
-SWEEP_IN_CI = {("jumbo", 44, 43), ("jumbo", 44, 44), ("jumbo", 44, 51), ("jumbo", 60, 62), ("696", 44, 44),
-               ("696", 44, 47)}
-SWEEP_XFAIL = ({("jumbo", 44, word) for word in range(44, 51)} | {("jumbo", 60, word) for word in range(44, 63)} |
-               {("696", lead, word) for lead in SWEEP_LEADS for word in range(45, 48)})
-SWEEP_XFAIL_REASON = "abort waits behind the stored octets of the cut frame"
+SWEEP_CUTS = ([("jumbo", lead, word, 3) for lead in (44, 60) for word in range(40, 63)] +
+              [("jumbo", 60, word, 3) for word in range(63, 69)] +
+              [("696", lead, word, 0) for lead in (44, 60) for word in range(40, 48)])
+SWEEP_IN_CI = {("jumbo", 44, 43), ("jumbo", 44, 44), ("jumbo", 44, 51), ("jumbo", 60, 62), ("jumbo", 60, 67),
+               ("696", 44, 44), ("696", 44, 47)}
 
 
 def sweep_scenario(kind, lead, word, bit):
@@ -460,11 +461,10 @@ def sweep_scenario(kind, lead, word, bit):
                     f"DR-18, DR-21: LEAD {lead}, {frame} on an idle line cut at link word {word}, abort within "
                     "1 us, flags after it, retraining",
                     SWEEP_JUMBO_PARTS if kind == "jumbo" else SWEEP_696_PARTS, plusargs, abort_time=True,
-                    controls=("cut_abort",), xfail=SWEEP_XFAIL_REASON if (kind, lead, word) in SWEEP_XFAIL else "")
+                    controls=("cut_abort",))
 
 
-SWEEP = {(kind, lead, word): sweep_scenario(kind, lead, word, bit) for kind, word, bit in SWEEP_CUTS
-         for lead in SWEEP_LEADS}
+SWEEP = {(kind, lead, word): sweep_scenario(kind, lead, word, bit) for kind, lead, word, bit in SWEEP_CUTS}
 SCENARIOS += [scenario for cut, scenario in SWEEP.items() if cut in SWEEP_IN_CI]
 LONG_SCENARIOS += [scenario for cut, scenario in SWEEP.items() if cut not in SWEEP_IN_CI]
 
@@ -479,6 +479,50 @@ SCENARIOS += [
     for name, seed in (("current", 122), ("destuffer", 123))
 ]
 
+
+# A cut frame behind a whole frame still being cut through: a 720-octet frame (LEAD 60: 1,000
+# octets) starts on its lead, and the frame behind it, back to back, is cut with its SOF as the
+# last stored word. The frame ahead goes out whole, and the cut frame is closed in the buffer within
+# 1 us and ends with its abort right behind it.
+SCENARIOS += [
+    Scenario(f"cut_behind_whole_lead{lead}", f"abort at once, LEAD {lead}: the frame behind a {length}-octet "
+             "frame cut through is closed within 1 us and its abort follows that frame on the line",
+             [f"--length {length} --escape-share 0 --protocol 0021 --count 1 --seed {seed}",
+              f"--length 1000 --escape-share 0 --protocol 0021 --count 1 --gap 200 --seed {seed + 1}",
+              f"--mix --count 10 --seed {seed + 2}"],
+             {**CLOCKS, **AFTER_EVENT, "lead": lead, "pull0": "1:6:3:4000:0"}, controls=("cut_behind",))
+    for lead, length, seed in ((44, 720, 180), (60, 1000, 183))
+]
+
+# A 600-octet frame stores 604 octets, so the frame behind it, back to back, starts at octet 12 of
+# the same buffer word. Cut before any payload, its zero fill and abort mark fall into the next
+# word, and it goes out as its header and the abort sequence behind the whole frame ahead.
+SCENARIOS += [
+    Scenario("cut_shared_first_word", "abort at once: a frame cut before its payload, whose header shares a "
+             "buffer word with the frame ahead, goes out as its header and the abort behind that frame",
+             ["--length 600 --escape-share 0 --protocol 0021 --count 1 --seed 186",
+              "--length 600 --escape-share 0 --protocol 0021 --count 1 --gap 200 --seed 187",
+              "--mix --count 10 --seed 188"],
+             {**CLOCKS, **AFTER_EVENT, "pull0": "1:6:3:4000:0"},
+             controls=("cut_abort", "cut_behind", "shared_first_word")),
+]
+
+# A runt edge leaves the link FIFO's write pointer a lap ahead, so the core reads the previous lap
+# before the clock monitor trips. The second jumbo frame is pulled at link word 517, where that lap
+# starts at its own SOF or the EOF of the jumbo frame ahead, and a stale word closes it on a fault.
+# Closed on that fault, the frame would go out up to its stored abort, which the line reaches later
+# the higher the lead.
+SCENARIOS += [
+    Scenario(f"pull_stale_lap_lead{lead}", f"abort at once, LEAD {lead}: a runt edge makes the core read an "
+             "earlier lap and a stale word closes the cut-through frame on a fault, abort within 1 us",
+             ["--length 9216 --escape-share 0 --protocol 0021 --count 1 --gap 300 --seed 190",
+              "--length 9216 --escape-share 0 --protocol 0021 --count 1 --gap 200 --seed 191",
+              "--mix --count 10 --seed 192"],
+             {**CLOCKS, **AFTER_EVENT, "lead": lead, "pull0": "1:517:3:4000:1", "pull_lap": None},
+             abort_time=True, controls=("cut_abort", "stale_lap"),
+             xfail="a frame closed on a fault passes no cut, so it goes out up to its stored abort")
+    for lead in (44, 80)
+]
 
 # Overflow and lane limits. Poll reads go on the SPI port in traffic, so these scenarios have no
 # SPI events; the end read adds LINK_LOSSES, FILL and STATUS to the usual counters.
@@ -655,7 +699,7 @@ def read_source_log(path):
 
 
 def read_result(path):
-    result = {"checks": [], "events": [], "registers": {}, "end": None, "traffic": None}
+    result = {"checks": [], "events": [], "registers": {}, "end": None, "traffic": None, "cuts": [], "laps": []}
     for line in Path(path).read_text().splitlines():
         fields = line.split()
         if not fields:
@@ -670,6 +714,10 @@ def read_result(path):
             result["end"] = fields[1]
         elif fields[0] == "traffic":
             result["traffic"] = int(fields[1])
+        elif fields[0] == "cut":
+            result["cuts"].append((int(fields[1]), int(fields[2])))
+        elif fields[0] == "lap":
+            result["laps"].append(int(fields[1]))
     return result
 
 
@@ -1716,6 +1764,66 @@ def check_zero_fill(expected):
     return [], [f"frames {filled} sent as header and zero fill"]
 
 
+# halt, the cut frame's first unit, a second halt and the abort word, about 4 core cycles behind
+# the end of the frame ahead, with margin
+CUT_BEHIND_PS = 100_000
+
+
+def check_cut_behind(result, log, expected):
+    """The frame ahead of the cut frame goes out whole, the cut frame is closed within 1 us of the
+    last rx edge and its abort follows the end of the frame ahead."""
+    if len(log["pulls"]) != 1:
+        return [f"{len(log['pulls'])} pulls in the run, one expected"], []
+    last_edge = log["pulls"][0]["last_edge"]
+    begun = [item for item in expected if item.sof_ps < last_edge]
+    if len(begun) < 2:
+        return ["no frame ahead of the cut frame"], []
+    ahead, cut = begun[-2], begun[-1]
+    errors = []
+    if ahead.outcome != "whole":
+        errors.append(f"source frame {ahead.ordinal} ahead of the cut frame is {ahead.outcome or 'missing'}")
+    if cut.outcome != "abort":
+        errors.append(f"source frame {cut.ordinal} cut by the pull is {cut.outcome or 'missing'}, not aborted")
+    closes = [time_ps for _, time_ps in result["cuts"] if time_ps > last_edge - 1_000_000]
+    if len(closes) != 1:
+        errors.append(f"{len(closes)} closes on a loss logged, one expected")
+    if errors:
+        return errors, []
+    close = closes[0] - last_edge
+    if close > ABORT_LIMIT_NS * 1000:
+        errors.append(f"cut frame closed {close / 1000:.0f} ns after the last rx edge")
+    behind = cut.received.end_ps - ahead.received.end_ps
+    if behind > CUT_BEHIND_PS:
+        errors.append(f"abort {behind / 1000:.0f} ns after the end of the frame ahead")
+    abort = cut.received.end_ps - last_edge
+    return errors, [f"closed {close / 1000:.0f} ns and abort {abort / 1000:.0f} ns after the last rx edge, "
+                    f"{behind / 1000:.0f} ns after the frame ahead, "
+                    f"{cut.received.start - ahead.received.end - 1} flags between"]
+
+
+def check_shared_first_word(log, expected):
+    """The cut frame goes out as its 4 header octets and the abort sequence."""
+    if len(log["pulls"]) != 1:
+        return [f"{len(log['pulls'])} pulls in the run, one expected"], []
+    cut = [item for item in expected if item.sof_ps < log["pulls"][0]["last_edge"]][-1]
+    if cut.outcome != "abort" or cut.received is None:
+        return [f"source frame {cut.ordinal} cut by the pull is {cut.outcome or 'missing'}, not aborted"], []
+    sent = cut.received.escaped[:-1]
+    if unescaped_length(sent) != 4 or not cut.escaped.startswith(sent):
+        return [f"source frame {cut.ordinal} went out as {unescaped_length(sent)} octets before its abort, "
+                "its header alone expected"], []
+    return [], [f"frame {cut.ordinal} sent as its header and the abort"]
+
+
+def check_stale_lap(result):
+    """The lap jump happened, and the frame it closed on a fault was cut as on a loss."""
+    if len(result["laps"]) != 1:
+        return [f"{len(result['laps'])} lap jumps in the run, one expected"], []
+    if not any(time_ps > result["laps"][0] for _, time_ps in result["cuts"]):
+        return ["no cut passed to the scheduler after the lap jump"], []
+    return [], ["cut passed after the lap jump"]
+
+
 # request meetings
 
 # interface manual: the prefix of a frame is read, and a LEAD write applies, within 1 us
@@ -2071,6 +2179,9 @@ def control_checks(scenario, folder, traffic, result, log, expected, raw, times,
         "cut_abort": lambda: check_cut_abort(log, expected, switched_stream(raw, [], scramble)),
         "no_retrain": lambda: check_no_retrain(raw, scramble, (folder / "sim.log").read_text()),
         "zero_fill": lambda: check_zero_fill(expected),
+        "cut_behind": lambda: check_cut_behind(result, log, expected),
+        "shared_first_word": lambda: check_shared_first_word(log, expected),
+        "stale_lap": lambda: check_stale_lap(result),
         "lead_changes": lambda: check_lead_changes(scenario, result, expected, lengths),
         "stop_held": lambda: check_stop_held(scenario, folder, result, log, expected, lengths),
         "retrain_in_training": lambda: check_retrain_in_training(result, raw, times),

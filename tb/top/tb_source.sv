@@ -63,6 +63,7 @@ module tb_source (
   integer pull_ns[PULLS];
   integer pull_runts[PULLS];
   integer pull_seed = 1;
+  event runt_edge;
 
   // link records
   logic [127:0] words[$];
@@ -288,6 +289,7 @@ module tb_source (
       #(gap);
       rx_clk = ~rx_clk;
       rx_data = rx_data ^ 16'($random(pull_seed));
+      -> runt_edge;
       #(width);
       rx_clk = ~rx_clk;
       last_edge = $realtime;

@@ -386,6 +386,30 @@ module tb_top;
   always @(posedge dut.rst_tx) tx_resets++;
   always @(posedge dut.rst_reg) reg_resets++;
 
+  // With +pull_lap the first runt edge of the run leaves the link FIFO's write pointer a whole
+  // lap ahead, one of the values a runt can leave it at, so the core reads the entries of the
+  // previous lap until the clock monitor trips.
+  bit pull_lap = 1'b0;
+  bit lap_done = 1'b0;
+  logic [9:0] lap_bin, lap_gray;
+
+  always @(source.runt_edge)
+    if (pull_lap && !lap_done) begin
+      lap_done = 1'b1;
+      lap_bin  = dut.rx_path.link_fifo.wr_bin ^ 10'h200;
+      lap_gray = dut.rx_path.link_fifo.wr_gray ^ 10'h300;
+      force dut.rx_path.link_fifo.wr_bin = lap_bin;
+      force dut.rx_path.link_fifo.wr_gray = lap_gray;
+      #1 release dut.rx_path.link_fifo.wr_bin;
+      release dut.rx_path.link_fifo.wr_gray;
+      note($sformatf("lap %0d", longint'($realtime)));
+    end
+
+  // every close of a frame on a loss, and every fault close, with its frame number
+  always @(posedge dut.clk_core)
+    if (dut.core.writer.cut === 1'b1)
+      note($sformatf("cut %0d %0d", dut.core.writer.cut_frame, longint'($realtime)));
+
   always @(posedge dut.clk_rx)
     if ((dut.rst_rx === 1'b1 || dut.rx_path.link_fifo.wr_stop === 1'b1) &&
         dut.rx_path.link_fifo.wr_accept === 1'b1)
@@ -532,6 +556,9 @@ module tb_top;
     void'($value$plusargs("poll_us=%d", poll_us));
     void'($value$plusargs("poll_counters=%h", poll_counters));
     early_traffic = $test$plusargs("early_traffic");
+`ifndef NETLIST
+    pull_lap = $test$plusargs("pull_lap");
+`endif
     scramble = !$test$plusargs("no_scramble");
     if (result_path != "") begin
       result_file = $fopen(result_path, "w");
