@@ -248,7 +248,8 @@ module pos_writer
   logic [13:0]  ahead;
   logic         reader_near;
   logic         stop_level;
-  logic [15:0]  frame_ends;
+  logic [15:0]  frame_ends, fault_frame;
+  logic         fault_end;
 
   logic         open, near_full, closing, overflow_abort, overflow_sof;
   logic         act_zeros, act_prefix, act_data, act_end;
@@ -424,6 +425,8 @@ module pos_writer
       ev_abort_closed  <= 1'b0;
       ev_overflow_drop <= 1'b0;
       frame_ends       <= '0;
+      fault_frame      <= '0;
+      fault_end        <= 1'b0;
       cut              <= 1'b0;
       cut_frame        <= '0;
     end else begin
@@ -486,8 +489,18 @@ module pos_writer
       // frames are numbered by the ends made before them, as the scheduler counts them
       if (act_end)
         frame_ends <= frame_ends + 16'd1;
-      cut       <= open && e_loss;
-      cut_frame <= frame_ends;
+
+      // A runt edge can make the core read an earlier lap before the loss is seen, and a stale
+      // word then closes the frame on a fault. The first LOSS behind such a close still passes
+      // that frame's number, so that it is cut as on a loss.
+      if (act_end) begin
+        fault_end   <= !(open && e_eof_good) && !e_loss;
+        fault_frame <= frame_ends;
+      end else if (act_prefix || e_loss) begin
+        fault_end <= 1'b0;
+      end
+      cut       <= e_loss && (open || fault_end);
+      cut_frame <= open ? frame_ends : fault_frame;
     end
   end
 

@@ -519,8 +519,7 @@ SCENARIOS += [
               "--length 9216 --escape-share 0 --protocol 0021 --count 1 --gap 200 --seed 191",
               "--mix --count 10 --seed 192"],
              {**CLOCKS, **AFTER_EVENT, "lead": lead, "pull0": "1:517:3:4000:1", "pull_lap": None},
-             abort_time=True, controls=("cut_abort", "stale_lap"),
-             xfail="a frame closed on a fault passes no cut, so it goes out up to its stored abort")
+             abort_time=True, controls=("cut_abort", "stale_lap"))
     for lead in (44, 80)
 ]
 
@@ -2917,6 +2916,47 @@ def test_cut_abort_checks_catch_planted_faults(tmp_path):
     errors, _ = sweep_report(good + [("three", "top three: FAIL could not run, 0 us in 1 s")])
     assert errors
 
+
+def test_cut_behind_checks_catch_planted_faults():
+    header = b"\xff\x03\x00\x21"
+    ahead_octets = header + bytes(range(1, 60))
+    last_edge = 5_000_000
+
+    def frames(outcome="whole", cut_escaped=header + b"\x7d", behind_ps=13_000, cut_outcome="abort"):
+        ahead = Expected(0, "ok", ahead_octets, sof_ps=1_000_000, eof_ps=2_000_000, outcome=outcome,
+                         received=LineFrame("ok", ahead_octets, 16, 16 + len(ahead_octets), 3_000_000, 6_000_000))
+        start = ahead.received.end + 1
+        cut = Expected(1, "ok", header + bytes(40), sof_ps=4_000_000, eof_ps=None, tolerance="cut",
+                       outcome=cut_outcome, received=LineFrame("abort", cut_escaped, start, start + len(cut_escaped),
+                                                               6_000_000, 6_000_000 + behind_ps))
+        return [ahead, cut]
+
+    def behind(expected=None, close_ps=200_000, closes=1, pulls=1):
+        result = {"cuts": [(1, last_edge + close_ps)] * closes}
+        return check_cut_behind(result, {"pulls": [{"last_edge": last_edge}] * pulls}, expected or frames())[0]
+
+    assert not behind()
+    planted = {
+        "frame ahead cut": behind(frames(outcome="abort")),
+        "cut frame whole": behind(frames(cut_outcome="whole")),
+        "close after 1 us": behind(close_ps=1_100_000),
+        "no close logged": behind(closes=0),
+        "two closes logged": behind(closes=2),
+        "abort long after the frame ahead": behind(frames(behind_ps=400_000)),
+        "no pull": behind(pulls=0),
+    }
+    for name, errors in planted.items():
+        assert errors, f"planted cut-behind fault '{name}' passed"
+
+    log = {"pulls": [{"last_edge": last_edge}]}
+    assert not check_shared_first_word(log, frames())[0]
+    assert check_shared_first_word(log, frames(cut_escaped=header + bytes(4) + b"\x7d"))[0]
+    assert check_shared_first_word(log, frames(cut_escaped=b"\xff\x03\x00\x22\x7d"))[0]
+    assert check_shared_first_word(log, frames(cut_outcome="whole"))[0]
+
+    assert not check_stale_lap({"laps": [100], "cuts": [(3, 200)]})[0]
+    assert check_stale_lap({"laps": [100], "cuts": [(3, 50)]})[0]
+    assert check_stale_lap({"laps": [], "cuts": [(3, 200)]})[0]
 
 def test_no_retrain_check_catches_planted_faults(tmp_path):
     training = (b"\x2b" * 16 + b"\x35" * 48) * 300
