@@ -480,18 +480,19 @@ SCENARIOS += [
 ]
 
 
-# A cut frame behind a whole frame still being cut through: a 720-octet frame (LEAD 60: 1,000
-# octets) starts on its lead, and the frame behind it, back to back, is cut with its SOF as the
-# last stored word. The frame ahead goes out whole, and the cut frame is closed in the buffer within
-# 1 us and ends with its abort right behind it.
+# A cut frame behind a whole frame: a 720-octet frame (LEAD 60: 1,000 octets) that starts on its
+# lead, or a 696-octet frame just short of the default lead that starts once it is closed, and the
+# frame behind it, back to back, cut with its SOF as the last stored word. The frame ahead goes out
+# whole, and the cut frame is closed in the buffer within 1 us and ends with its abort right behind
+# it.
 SCENARIOS += [
-    Scenario(f"cut_behind_whole_lead{lead}", f"abort at once, LEAD {lead}: the frame behind a {length}-octet "
-             "frame cut through is closed within 1 us and its abort follows that frame on the line",
+    Scenario(f"cut_behind_{length}_lead{lead}", f"abort at once, LEAD {lead}: the frame behind a whole "
+             f"{length}-octet frame is closed within 1 us and its abort follows that frame on the line",
              [f"--length {length} --escape-share 0 --protocol 0021 --count 1 --seed {seed}",
               f"--length 1000 --escape-share 0 --protocol 0021 --count 1 --gap 200 --seed {seed + 1}",
               f"--mix --count 10 --seed {seed + 2}"],
              {**CLOCKS, **AFTER_EVENT, "lead": lead, "pull0": "1:6:3:4000:0"}, controls=("cut_behind",))
-    for lead, length, seed in ((44, 720, 180), (60, 1000, 183))
+    for lead, length, seed in ((44, 720, 180), (60, 1000, 183), (44, 696, 193))
 ]
 
 # A 600-octet frame stores 604 octets, so the frame behind it, back to back, starts at octet 12 of

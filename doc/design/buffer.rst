@@ -58,8 +58,12 @@ fill is above ``stop_words`` until it falls below ``release_words``, in drop mod
 
 When a LOSS entry closes an open frame, ``cut`` pulses a cycle later with ``cut_frame``, the
 number of frame ends the writer had made before that frame (``frame_ends``, modulo 65,536). The
-scheduler numbers its frames the same way and aborts that frame at once. Closes on a CHECK, EOF,
-sequence or overflow fault pass no number.
+scheduler numbers its frames the same way and aborts that frame at once. A close on a CHECK, EOF,
+sequence or overflow fault passes no number of its own, but sets ``fault_end`` and keeps the
+frame's number in ``fault_frame``. The first LOSS entry behind it then pulses ``cut`` with that
+number, unless a frame has opened in between. A runt edge can make the core read an earlier lap
+just before the loss is seen, and a stale SOF, CHECK or EOF then closes the frame on a fault, which
+would otherwise send it up to its stored abort.
 
 ``ev_frame_stored``, ``ev_seq_error``, ``ev_crc_error``, ``ev_abort_closed`` and
 ``ev_overflow_drop`` are one-cycle pulses. An overflow drop is counted for each frame it costs,
@@ -81,7 +85,7 @@ buf_waddr          out  14     buffer word address
 buf_wdata          out  144    marks (143:128) and octets
 wr_ptr             out  15     words written, address and wrap bit
 closed_count       out  16     frame ends in written words, modulo 65,536
-cut                out  1      pulse, a frame was closed on a loss
+cut                out  1      pulse, a frame was closed on a loss, or on a fault just before it
 cut_frame          out  16     number of that frame, valid with ``cut``
 rd_ptr             in   15     words freed by the scheduler
 sched_starved      in   1      scheduler waits on the writer
