@@ -6,7 +6,10 @@ The architecture was reviewed before design work by working concrete cases throu
 recomputing its budgets. A second reading of the plan added DR-13 to DR-16, and the specification
 carries the fixes of DR-1 to DR-16. DR-17 to DR-28 come from a review of the specification and the
 requirements alone, made after the credit loop, the buffer read path, the egress FIFO and the fill
-rule had changed. Each of these rows names the rule and section it concerns, and its Fix column
+rule had changed. DR-29 to DR-36 come from a review of the abort at once on loss, made from the
+requirements and the specification as first written for it, before the RTL. Each was worked again
+through the later specification and RTL, and where it is a design claim, by a top-level scenario,
+whose figures are from the run of ``tests/test_top.py`` on commit 76a4d34. Each of these rows names the rule and section it concerns, and its Fix column
 says whether the finding is open, fixed or unfounded. The last column names the test or run that
 covers the finding, and says so where it does not exist yet. The states and figures of the
 top-level scenarios are from a run of ``tests/test_top.py`` on commit 6182a7e, and those of the
@@ -279,3 +282,86 @@ names another commit.
      - Open.
      - None written. A unit test of a length error on the frame after a 3-word frame on an idle
        line is proposed for the words with no valid octets.
+
+   * - DR-29
+     - A jumbo frame that starts on its lead is cut a few words later (pulled at link word 50 or 51,
+       ``LEAD`` 60 at 66 or 67). With 10 to 20 words issued and a halt of 5 cycles, the abort's
+       FIFO word is written after the line needs it, so the line underruns (Scheduler, Abort at
+       once on loss, Egress start rule).
+     - serious
+     - Unfounded in the RTL. The halt is one cycle, so the abort comes in time once 5 words are
+       issued. The cut number comes at least the monitor's 8 core cycles after the last edge, and
+       a frame started on its lead had 8 words issued by the halt in every cut of the sweep. The
+       specification gives this count in place of the lead's margin in the egress FIFO, which it
+       named before.
+     - The abort sweep, 68 cuts with words 63 to 68 added at ``LEAD`` 60, passes with no underrun
+       and every cut frame a prefix ending in the abort; at words 51 and 67 the frame had 128 line
+       octets before the abort. ``abort_sweep_jumbo_lead60_word67`` runs in CI.
+   * - DR-30
+     - A runt edge before the clock monitor trips makes the core read an earlier lap of the link
+       FIFO, and a stale SOF, CHECK or EOF closes the cut-through frame on a fault. No LOSS closes
+       it, so no cut number passes and the frame goes out up to its stored abort, later the higher
+       the lead (Resets, and Scheduler, Abort at once on loss).
+     - serious
+     - Fixed. The writer keeps the number of a frame closed on a fault until the next frame opens,
+       and the first LOSS in that time passes it, so the frame is cut as on a loss (Buffer
+       writer).
+     - ``pull_stale_lap_lead44`` and ``pull_stale_lap_lead80``, in which the testbench moves the
+       link FIFO's write pointer a lap ahead at a runt edge, pass at 590 and 737 ns. Before the fix
+       they failed (697 and 1,204 ns, no cut passed).
+   * - DR-31
+     - Back-to-back frames at ``LEAD`` 60: the frame behind one cut through on its lead is cut
+       with its SOF the last word stored, and its abort follows the frame ahead 1.07 to 1.18 µs
+       after the last edge, crossing 1 µs near ``LEAD`` 46. The specification did not say whether
+       the 1 µs holds with a frame ahead.
+     - minor
+     - Fixed in the text. The requirement is read so that whole frames ahead go out whole, the cut
+       frame is closed in the buffer within 1 µs and its abort follows them on the line (Scheduler,
+       Abort at once on loss). Sizes, Abort on loss gives the close and abort times for one frame
+       ahead. ``LEAD`` keeps its range.
+     - ``cut_behind_720_lead44``, ``cut_behind_696_lead44``, ``cut_behind_1000_lead60`` and
+       ``cut_behind_frame`` pass: closed 199 to 219 ns after the last edge, abort 957, 1,104,
+       1,171 and 6,905 ns after it and 13 ns after the frame ahead.
+   * - DR-32
+     - Stale text: Loss of the ingress link gives an abort over 1 µs below the lead, Line credit
+       window has the lead set the abort time, Sizes, Abort on loss says the abort at once is not
+       built, the monitor takes 150 ns in one place and 89 ns in another, and the measured times
+       are from commit 3af0fad.
+     - minor
+     - Fixed in the text. The documents of the abort at once had removed the first three, both
+       sections bound the monitor at 150 ns and Abort on loss uses 89 ns only for the run's own
+       monitor, and the times are from commit 76a4d34.
+     - Reading of the specification.
+   * - DR-33
+     - A frame cut before its payload, whose header starts at octet 9 or later of a word shared
+       with the frame ahead, has its zero fill and abort mark in the next word. Its first unit does
+       not end it and an abort word follows, so the line gets the header octets of the first word
+       and the abort, not the header, fill and abort in one word as stated (Scheduler, Abort at
+       once on loss).
+     - minor
+     - Fixed in the text. It is an ordinary aborted frame on the line, so the RTL is unchanged.
+       The unit test's frame model now accepts an aborted frame with part of its header.
+     - ``cut_shared_first_word`` (header at octet 12) passes with 4 header octets and the abort.
+       The unit test ``mix`` (header at octet 15) gives 1 octet and the abort. It failed on commit
+       9470ce5, because its model asked for the whole header, and passes since.
+   * - DR-34
+     - A tx reset overlaps a pull. A cut frame started after the resume waits for at least 1,024
+       training words and a flag word (13.7 µs), and a frame open at the reset ends without the
+       abort sequence.
+     - minor
+     - Fixed in the text. The 1 µs is not kept then (Scheduler, Abort at once on loss, and Loss
+       of the ingress link).
+     - None written. A pull during a tx reset is not a scenario.
+   * - DR-35
+     - The Clock domain crossings section was taken for part of the change.
+     - none
+     - Void. That text came from another change.
+     - None needed.
+   * - DR-36
+     - The cut number and the scheduler's count wrap at 65,536, and "past" and "below" are not
+       defined for them (Scheduler, Abort at once on loss).
+     - minor
+     - Fixed in the text. The difference is taken as a signed 16-bit number, which the RTL does
+       with the sign bit of ``cut_ahead``. The buffer holds at most 24,576 frames, so the sign
+       decides.
+     - None written. No scenario wraps the count with a cut pending.

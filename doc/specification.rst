@@ -151,7 +151,8 @@ FIFO also stays stopped after its release until the scheduler has drained the pi
 credit). A write pointer corrupted by a runt clock edge before the clock monitor trips can still
 make the core read entries of an earlier lap. Those words are refused by the writer's checks: a SOF
 with a stale sequence number is dropped, and stale DATA inside an open frame fails its CHECK or EOF
-and aborts the frame, so no replayed frame leaves with a good FCS.
+and aborts the frame, so no replayed frame leaves with a good FCS. A frame closed on such a fault
+is still ended at once when the loss is seen (Scheduler, Abort at once on loss).
 
 What a reset of one domain alone does is given in the table below. Any combination acts as the
 union of the rows.
@@ -393,9 +394,11 @@ The writer reads the link FIFO, one entry per core cycle, and keeps the running 
   after its last stored octet and counts a link CRC error, so a frame that fails its EOF shows on
   the line with all its payload and then the abort if it is sent at all, and never with an FCS.
 * LOSS closes the open frame with an abort and passes the frame's number to the scheduler, which
-  ends the frame on the line at once (see Abort at once on loss). While ``trained`` is low the
-  writer takes every FIFO entry as a LOSS, so it ignores every entry after a loss until the link
-  has trained again, which happens only after the rx reset has reset the FIFO.
+  ends the frame on the line at once (see Abort at once on loss). With no frame open, the first
+  LOSS passes the number of the last frame stored instead if a fault closed that frame and no
+  frame has opened since. While ``trained`` is low the writer takes every FIFO entry as a LOSS, so
+  it ignores every entry after a loss until the link has trained again, which happens only after
+  the rx reset has reset the FIFO.
 * A LOSS entry opens the window for any sequence number, which serves the first SOF after
   training. No word of an earlier lap can use it, because none is taken between the loss and the
   FIFO reset. That holds only if ``trained`` falls in the core before the decoder's LOSS word is
@@ -546,22 +549,30 @@ A frame that the writer closes because the ingress link is lost is ended on the 
 the octets already issued, and the rest of it is discarded from the buffer as after a tx reset. The
 rule covers every frame closed by a LOSS entry, which includes every entry taken while ``trained``
 is low, so an rx reset is covered too. A frame closed by a CHECK, EOF, sequence or overflow fault
-is not covered and goes out up to its stored abort, because its stored octets are known to be
-good up to the fault.
+goes out up to its stored abort, unless a LOSS follows the fault before another frame opens. Then
+the frame is cut as if the LOSS had closed it. This covers a runt edge before the clock monitor
+trips, which can make the core read an earlier lap of the link FIFO (see Resets), so that a stale
+SOF, CHECK or EOF closes the frame on a fault just before the loss is seen. Stale DATA stored ahead
+of such a fault can go out before the abort, never with an FCS.
 
 Frame numbers. The writer numbers each frame by the count of frame ends it has made before it,
 modulo 65,536. In the cycle in which it closes a frame on a loss, it passes that number to the
-scheduler with a valid pulse. The scheduler counts the frames it has ended, whether with an FCS, a
-stored abort, a length error or an abort word. Every stored frame carries exactly one end mark and
-the scheduler ends every stored frame exactly once, so its count is the writer's number of the
-frame at the issue point: the frame open behind the last unit issued or, with none open, the next
-frame to start. The scheduler holds one cut number, the last one passed.
+scheduler with a valid pulse. A frame closed on a fault keeps its number until the next frame opens,
+and the first LOSS in that time passes it. The scheduler counts the frames it has ended, whether
+with an FCS, a stored abort, a length error or an abort word. Every stored frame carries exactly one
+end mark and the scheduler ends every stored frame exactly once, so its count is the writer's number
+of the frame at the issue point: the frame open behind the last unit issued or, with none open, the
+next frame to start. The scheduler holds one cut number, the last one passed.
 
-The scheduler compares its count with the cut number in every cycle. A register holds the cut
-number less the count, which lags the issue by one unit, and is compared with 0, 1 and 2 at once, so
-that the ends of the unit issued in the cycle before only pick a result. When the count reaches the
-cut number the scheduler halts the issue for one cycle, in which the comparison and the open state
-take in every unit issued before the halt, and then acts as below.
+The scheduler compares its count with the cut number in every cycle. Both wrap at 65,536, so the cut
+number less the count is taken as a signed 16-bit number. Zero means the cut frame is at the issue
+point, a negative value that the count is past the cut number and a positive one that it is below.
+The buffer holds at most 196,608 / 8 = 24,576 frames, so the true difference always lies between
+-32,768 and 32,767 and its sign decides. A register holds the cut number less the count, which lags
+the issue by one unit, and is compared with 0, 1 and 2 at once, so that the ends of the unit issued
+in the cycle before only pick a result. When the count reaches the cut number the scheduler halts
+the issue for one cycle, in which the comparison and the open state take in every unit issued before
+the halt, and then acts as below.
 
 ================================  ====================================================================
 At the end of the halt            Action
@@ -579,9 +590,14 @@ count past the cut number         The frame has ended already (on its stored abo
 count below the cut number        Whole frames are ahead of the cut frame, and nothing changes.
 ================================  ====================================================================
 
-A frame cut before its first buffer word was complete is stored as its header, the zero fill and
-the abort mark in one word. Its first unit therefore ends it on its stored abort, and no abort word
-is issued.
+A frame cut before any of its payload was stored is stored as its header and 4 octets of zero fill
+with the abort mark. When the header starts at octet 8 or earlier of a buffer word, as behind a
+padded word, all of this is in one word. The frame's first unit then ends it on its stored abort,
+no abort word is issued, and the line gets the header, the fill and the abort sequence. When the
+header starts at octet 9 or later, in a word shared with the end of the frame ahead, the fill and
+the mark fall into the next word. The first unit then carries only the header octets of the first
+word, the abort word follows it, and the line gets those octets and the abort sequence. Both are
+ordinary aborted frames on the line.
 
 Credit and ends. The discarded octets are never issued, so they reserve no credit and no end, and
 the stored end of a discarded frame counts in neither ``FRAMES_SENT`` nor ``ABORTS_SENT``. The
@@ -598,36 +614,45 @@ so the writer and the scheduler agree on the frame's end through the buffer alon
 only the octets of the frame that continues into a word, so a number that named the wrong frame
 could abort that frame early but never send part of a frame with an FCS.
 
-Frames ahead. Whole frames stored ahead of the cut frame are issued whole. The writer has closed the
-cut frame in the buffer with its abort mark within 1 µs of the last good word, as for any loss,
-and the rule acts once the last frame ahead has ended at the issue point. The cut frame, closed by
-then, goes out behind them with the one or two words issued before the halt, and then the abort.
-Its abort is therefore on the line a few tens of nanoseconds after the line has sent the frames
-ahead, or at the time derived in Sizes, Abort on loss, if that is later. At commit 1ed7bd5, in
-``cut_behind_frame``, it came 13 ns after the frame ahead, 6.9 µs after the last rx edge. The 1 µs
-of the requirement is taken with the buffer empty.
+Frames ahead. The requirement is read as follows when whole frames are stored ahead of the cut
+frame. The frames ahead go out whole, the cut frame is closed in the buffer within 1 µs of the last
+rx edge, and its abort follows them on the line. The 1 µs to the abort on the line is taken with
+the buffer empty. The writer closes the cut frame with its abort mark about 200 ns after the last
+edge, as for any loss, and the rule acts once the last frame ahead has ended at the issue point.
+The cut frame, closed by then, goes out behind them with its first unit, and then the abort, a few
+tens of nanoseconds after the line has sent the frames ahead. Sizes, Abort on loss gives the times
+for one whole frame ahead.
 
 Tx reset. A cut during a tx reset drain waits. If the cut frame was open, the drain's own abort word
 has ended it and its rest is being discarded, so the count passes the cut number and the cut is
 dropped. Otherwise the cut frame is started and aborted as above once the egress FIFO has resumed.
 A tx reset during the halt or the abort of a cut turns the sequence into the drain: at most one
-abort word is issued for the open frame, and the drain follows it.
+abort word is issued for the open frame, and the drain follows it. The 1 µs is not kept when a tx
+reset overlaps a pull. A frame open on the line at the reset is cut there and ends without the
+abort sequence, and a cut frame started after the resume goes out only behind the egress link's
+training of at least 1,024 words and a flag word, about 13.7 µs (see Egress line).
 
 Egress start rule. A cut frame started by the rule has one word on the line and waits for a second
 one. The word with the abort and its flag follows two cycles later and closes the frame, so the line
 starts the frame once that word is visible (see Egress line). A frame already running on the line
-has at least the lead's margin in the egress FIFO, which covers the halt of one cycle. A frame that
-started on its closed rule two or more cycles before the halt would not be covered by that margin.
-The abort mark that closes a cut frame is written only after the close that passes the cut number,
-and reaches the start rule later than the number reaches the comparison, so the frame is found not
-started and takes the path above. That order is read from the cycle counts of the two paths and is
-not checked by a scenario of its own.
+has had some number n of words issued before the halt. The abort word follows them after the halt of
+one cycle, and the flush writes its last FIFO word about (n + 2) x 11.11 ns after the first. The
+line starts on the second word and needs word n + 1 no earlier than 11.11 + 13.33n ns after the
+first, plus the crossing into the tx domain, so the abort comes in time for n of 5 or more. For a
+frame that starts on its lead, the start follows the store of the lead word, while the cut number
+follows the last rx edge by at least the monitor's 8 core cycles and the writer's close, so n is set
+by these delays and not by the traffic. In the abort sweep every cut just after such a start had 8
+words (128 line octets) issued, and none underran. A frame that started on its closed rule two or
+more cycles before the halt is not covered by this count. The abort mark that closes a cut frame is
+written only after the close that passes the cut number, and reaches the start rule later than the
+number reaches the comparison, so the frame is found not started and takes the path above. That
+order is read from the cycle counts of the two paths and is not checked by a scenario of its own.
 
 Two pulls. After a loss the writer takes every entry as a LOSS until the link has trained again,
-about 130 µs later, so a second pull in that time closes no frame and passes no number. A later
-loss can find the first cut frame still waiting behind more than 130 µs of stored frames. Its number
-then replaces the first, and the first cut frame goes out with all its stored octets and its stored
-abort, as a frame closed on a fault does.
+about 130 µs later, so a second pull in that time closes no frame and passes no number. A later loss
+can find the first cut frame still waiting behind more than 130 µs of stored frames. Its number then
+replaces the first, and the first cut frame goes out with all its stored octets and its stored
+abort, as a frame closed on a fault with no loss behind it does.
 
 
 CRC slots, classifier and expansion
@@ -856,7 +881,7 @@ Loss of the ingress link
 ========================
 
 The core-side clock monitor declares the rx clock lost after 8 core cycles with no toggle of a
-divider in the rx domain, which is up to about 150 ns after the last rx edge once the divider's own
+divider in the rx domain, which is 89 to 150 ns after the last rx edge once the divider's own
 period and the synchronizer are counted. That divider has no reset, so an rx reset cannot look like a lost clock.
 The monitor declares the clock present after 16 toggles in a row.
 
@@ -871,16 +896,22 @@ The lanes, the deskew and the decoder hold 5 or 6 link words that only the forwa
 on, and runt edges cannot complete a legal word. A pull therefore cuts the frame whose EOF has not
 reached the link FIFO at the last regular clock edge, which includes a frame whose EOF ends just
 before the pull. That frame is missing if its SOF had not reached the FIFO either, and otherwise it
-ends with an abort. A frame cut before 4 of its payload octets were stored goes out as its header,
-the zero fill of a stored abort and the abort sequence. Every other frame arrives whole, and so
-does every frame sent after the link has retrained.
+ends with an abort. A frame cut before any of its payload was stored goes out as its header, the
+zero fill of a stored abort and the abort sequence, or, when its header shares a buffer word with
+the end of the frame ahead, as the header octets of that word and the abort sequence (Scheduler,
+Abort at once on loss). Every other frame arrives whole, and so does every frame sent after the
+link has retrained.
 
-The open frame is closed within 1 µs of the last good word. The scheduler ends it on the line at
-once, behind the octets already issued, and discards the rest of it (Scheduler, Abort at once on
-loss). A frame not yet started on the line goes out as its first buffer word and the abort. With
-the buffer empty, the abort is on the line within 1 µs of the last ingress clock edge whatever the
-lead, the stored length of the frame and its escapes, as Sizes, Abort on loss, derives. Frames
-stored whole ahead of the cut frame are sent whole first, and the abort follows them.
+The open frame is closed within 1 µs of the last good word, about 200 ns after the last ingress
+clock edge. The scheduler ends it on the line at once, behind the octets already issued, and
+discards the rest of it (Scheduler, Abort at once on loss). A frame not yet started on the line
+goes out as its first buffer unit and the abort. With the buffer empty, the abort is on the line
+within 1 µs of the last ingress clock edge whatever the lead, the stored length of the frame and
+its escapes, as Sizes, Abort on loss, derives. This also holds when a runt edge has made the core
+read an earlier lap and a stale word has closed the frame on a fault. Frames stored whole ahead of
+the cut frame are sent whole first, and the abort follows them, so that the abort may then reach
+the line later than 1 µs after the last edge. A tx reset that overlaps the pull also voids the
+1 µs (Scheduler, Abort at once on loss).
 
 
 Sizes
@@ -1009,11 +1040,11 @@ window is used depends on how far the line runs behind the issue, which grows wi
 so with the slowest monitor the same case takes at most about 838 + 61 = 899 ns, which is the worst
 case for any lead, stored length and escapes and keeps about 100 ns inside 1 µs.
 
-The 1 µs holds with the buffer empty. Behind whole frames the abort follows them (Scheduler, Abort
-at once on loss).
+A frame that a stale word of an earlier lap closes on a fault after a runt edge is cut by the first
+LOSS behind it, so it takes the same steps, counted from the runt edge.
 
-At commit 1ed7bd5 the top-level testbench measured these times from the last regular rx edge to
-the abort on the line.
+At commit 76a4d34 the top-level testbench measured these times from the last rx edge to the abort
+on the line, the same as at commit 1ed7bd5 for the rows that ran there.
 
 ==================================================================  ==================
 Pull                                                                Abort
@@ -1024,12 +1055,37 @@ Pull                                                                Abort
 ``abort_closed_escaped``, the same frame all-escape                 522 ns
 ``abort_under_lead``, jumbo frame cut at link word 50               544 ns
 ``lead_60_pull``, ``LEAD`` 60, jumbo frame cut at link word 300     838 ns
+``pull_stale_lap_lead44``, stale lap after a runt edge                590 ns
+``pull_stale_lap_lead80``, the same at ``LEAD`` 80                    737 ns
+abort sweep, 68 cuts of a jumbo and a 696-octet frame                 491 to 557 ns
 ==================================================================  ==================
 
-In ``cut_behind_frame`` a 3,000-octet frame is cut while an all-escape jumbo frame ahead of it is
-still on the line. The jumbo frame went out whole and the cut frame followed it as 12 octets and
-the abort, 13 ns after the jumbo frame's closing flag. The runs of cuts at link words 40 to 62 of a jumbo frame, made outside the test suite
-on the earlier design, were not repeated.
+The worst case of the abort sweep (top test plan, Abort sweep) is 557 ns, at link word 48 of the
+jumbo frame at both leads and at word 58 at ``LEAD`` 60 (``abort_sweep_jumbo_lead44_word48``), where
+the frame is not yet started. Before the writer passed the number of a frame closed on a fault,
+``pull_stale_lap_lead80`` took 1,204 ns, because the frame went out up to its stored abort.
+
+With whole frames ahead of the cut frame the abort follows them, as Scheduler, Abort at once on
+loss, reads the requirement. The writer closes the cut frame about 200 ns after the last edge
+whatever is ahead, and its abort reaches the line one line word after the last frame ahead. With
+one frame ahead that starts on its lead, the line runs behind the buffer by about the lead, so the
+abort comes about 13.3 ns later for every word of lead. A frame ahead just short of the lead starts
+only once it is closed and then goes out whole, which is the longest case at the default lead. The
+runs below, on commit 76a4d34, cut a frame behind a frame ahead that is back to back with it, with
+the cut frame's SOF the last word stored.
+
+==================================================================  ========  =========
+Frame ahead                                                         Close     Abort
+==================================================================  ========  =========
+``cut_behind_720_lead44``, 720 octets, started on the default lead  219 ns    957 ns
+``cut_behind_696_lead44``, 696 octets, closed under the lead        199 ns    1,104 ns
+``cut_behind_1000_lead60``, 1,000 octets, started on ``LEAD`` 60    212 ns    1,171 ns
+``cut_shared_first_word``, 600 octets, closed under the lead        201 ns    1,024 ns
+``cut_behind_frame``, all-escape jumbo frame still on the line      206 ns    6,905 ns
+==================================================================  ========  =========
+
+In every run the abort reached the line 13 ns after the closing flag of the frame ahead, with 0 to
+15 flags between them. Behind a frame started on its lead the abort passes 1 µs above ``LEAD`` 47.
 
 FIFOs and memories
 ------------------

@@ -516,9 +516,33 @@ slow. A pull here has no runt pulses, so its abort time counts from the last reg
      - an all-escape jumbo frame, then a 3,000-octet unescaped frame 200 IDLE words later, the
        clock pulled for 4 µs in its word 120 while the jumbo frame is still on the line, then 10
        mixed frames after retraining
-     - DR-18
+     - DR-18, DR-31
      - passing at commit 1ed7bd5: the jumbo frame whole, the cut frame as 12 octets and the abort
-       behind it
+       behind it. At commit 76a4d34 also with the ``cut_behind`` check: closed 206 ns after the
+       last rx edge, abort 13 ns after the jumbo frame
+   * - cut_behind_720_lead44, cut_behind_696_lead44, cut_behind_1000_lead60
+     - an unescaped frame of 720 octets (started on the default lead), 696 octets (closed under
+       it) or 1,000 octets at ``LEAD`` 60 (started on the lead), a 1,000-octet frame back to back
+       behind it, the clock pulled for 4 µs at bit 3 of the second frame's link word 6, so that its
+       SOF is the last word stored, then 10 mixed frames; ``cut_behind``
+     - DR-31
+     - passing at commit 76a4d34: closed 219, 199 and 212 ns after the last rx edge, abort 957,
+       1,104 and 1,171 ns after it and 13 ns after the frame ahead
+   * - cut_shared_first_word
+     - the same with a 600-octet frame ahead at the default lead, so that the cut frame's header
+       is at octets 12 to 15 of the frame ahead's last word; ``cut_abort``, ``cut_behind`` and
+       ``shared_first_word``
+     - DR-33
+     - passing at commit 76a4d34: the cut frame as its 4 header octets and the abort, closed
+       201 ns and aborted 1,024 ns after the last rx edge
+   * - pull_stale_lap_lead44, pull_stale_lap_lead80
+     - a jumbo frame, then a second one 300 IDLE words later at the default ``LEAD`` or 80, the
+       clock pulled at bit 3 of its link word 517 with one runt pulse, at which the testbench
+       moves the link FIFO's write pointer a lap ahead (``pull_lap``); then 10 mixed frames;
+       abort time, ``cut_abort`` and ``stale_lap``
+     - DR-30
+     - passing at commit 76a4d34 at 590 and 737 ns after the runt edge. Expected failures at
+       commit 4218c67, before the writer's fix: no cut passed, 697 and 1,204 ns
    * - tx_reset_escape_short
      - 300 all-escape 40-octet frames and 12 mixed all-escape frames, sent while the tx side is
        held in reset for 58 µs; full line
@@ -551,8 +575,20 @@ Not run: the testbench assertion of DR-23 on fill words written while a closed f
 full line check sees only fills between frames of the backlog), 100 tx resets with C checked
 every cycle (DR-26), an escape-dense credit-bound frame cut by a pull (DR-22), the unit test
 of DR-28 on words with no valid octets, a cut frame that starts on its closed rule a cycle or two
-before its halt, and a second loss while an earlier cut frame still waits behind stored frames
-(specification, Scheduler, Abort at once on loss).
+before its halt, a second loss while an earlier cut frame still waits behind stored frames
+(specification, Scheduler, Abort at once on loss), a pull during a tx reset (DR-34) and a cut
+pending across the wrap of the frame count (DR-36).
+
+The cut checks added with DR-30 to DR-33 read the writer's ``cut`` pulses, which the testbench
+logs with their frame number and time (``cut`` lines of ``result.txt``), and the lap jump
+(``lap``). The ``cut_behind`` check asks that the frame ahead of the cut frame arrive whole, the
+cut frame end with an abort, exactly one close be logged within 1 µs of the last rx edge, and the
+abort reach the line within 100 ns of the end of the frame ahead. ``shared_first_word`` asks that
+the cut frame carry only its 4 header octets before the abort, and ``stale_lap`` that a cut follow
+the lap jump. ``test_cut_behind_checks_catch_planted_faults`` fails each of them on a made-up run
+that breaks it: a frame ahead that is cut or a cut frame that is whole, a close after 1 µs, none or
+two closes, an abort 400 ns after the frame ahead, no pull, fill octets or a wrong protocol octet
+before the abort, and a cut before the lap jump or no jump.
 
 
 Abort sweep
@@ -568,14 +604,16 @@ Abort on loss.
 ============  ==================================================================================
 Frame         Cuts
 ============  ==================================================================================
-jumbo         traffic of ``lead_60_pull``, bit 3 of link words 40 to 62, from a frame closed under
-              the default lead, through the lead, to one cut through
+jumbo         traffic of ``lead_60_pull``, bit 3 of link words 40 to 62, and at ``LEAD`` 60 also
+              63 to 68, from a frame not yet started, through the lead, to one cut through
 696 octets    traffic of ``abort_closed_plain`` with 696 octets, first bit of link words 40 to 47,
               where word 46 is the EOF and word 47 the first IDLE word after it
 ============  ==================================================================================
 
-The 696-octet frame is just short of the default lead, so it starts on the line only once it is
-closed. A pull at word 47 still cuts it, because its EOF is then inside the ingress lanes. Each
+The lead is stored at link word 45 (``LEAD`` 60: 61), and 5 or 6 words are still in the ingress
+pipeline at a pull, so cuts at words 50 and 51 (``LEAD`` 60: 66 and 67) fall on either side of a
+start on the lead. The 696-octet frame is just short of the default lead, so it starts on the
+line only once it is closed. A pull at word 47 still cuts it, because its EOF is then inside the ingress lanes. Each
 cut is one scenario, named ``abort_sweep_<frame>_lead<LEAD>_word<word>``, which uses the checks
 above and the ``cut_abort`` check:
 
@@ -586,47 +624,39 @@ above and the ``cut_abort`` check:
 The frame pairing fails any good frame that matches no source frame, so a damaged frame with a
 good FCS fails the scenario, and the retraining check asks for three whole frames behind the pull.
 
-Six cuts run in CI, on both sides of each boundary that the sweep found: the jumbo frame at words
-43, 44 and 51 at the default lead and at word 62 at ``LEAD`` 60, and the 696-octet frame at words
-44 and 47 at the default lead. The other 56 run only with ``POS_LONG=1`` (``make long``).
+Seven cuts run in CI, on both sides of each boundary that the sweep found: the jumbo frame at
+words 43, 44 and 51 at the default lead and at words 62 and 67 at ``LEAD`` 60, and the 696-octet
+frame at words 44 and 47 at the default lead. The other 61 run only with ``POS_LONG=1``.
 ``test_abort_sweep_worst`` takes the abort time of every cut of the run (``abort_sweep`` for the
-six, ``long_abort_sweep`` for all 62 with ``POS_LONG=1``), prints each and the worst case into its
+seven, ``long_abort_sweep`` for all 68 with ``POS_LONG=1``), prints each and the worst case into its
 captured output (``pytest -s`` or ``-rP``), writes them to ``build/tb_top/abort_sweep_ci.txt`` or
-``abort_sweep_full.txt``, and fails when a cut has no abort time. A cut that misses 1 µs is an
-expected failure with the reason "abort waits behind the stored octets of the cut frame".
+``abort_sweep_full.txt``, and fails when a cut has no abort time. Every cut must meet 1 µs, and
+none is an expected failure since the abort is issued at once.
 ``test_cut_abort_checks_catch_planted_faults`` shows the ``cut_abort`` check failing on a non-flag
 octet behind the abort, a cut frame whole or missing, a cut without 0x7D and a run without a
 pull, and the report failing on a result line without an abort time.
 
-The full sweep was run on commit 9a0df04, whose RTL is that of commit 3e7c326, with
-``POS_LONG=1 POS_TB_PARALLEL=2 POS_TB_JOBS=2 python3 -m pytest -q -p no:cacheprovider
-tests/test_top.py -k abort_sweep``, which took 7 minutes. Each scenario simulated 343 to 345 µs in
-8 to 18 s, on a machine shared with other runs.
+The full sweep was run on commit 76a4d34 with ``POS_LONG=1 POS_TB_PARALLEL=2 POS_TB_JOBS=2
+python3 -m pytest -q -rxX -p no:cacheprovider -n 2 --dist loadfile tests/test_top.py -k
+abort_sweep``, which gave 70 passed (the 68 cuts and both reports) in 225 s.
 
-==========  ======  ==========  ===========  ======================
-Frame       LEAD    Link words  Abort (ns)   State
-==========  ======  ==========  ===========  ======================
-jumbo       44      40, 41      971          passing
-jumbo       44      42, 43      997          passing
-jumbo       44      44 to 50    1,024 to     expected failure
-                                1,104
-jumbo       44      51 to 62    971          passing
-jumbo       60      40, 41      971          passing
-jumbo       60      42, 43      997          passing
-jumbo       60      44 to 62    1,024 to     expected failure
-                                1,264
-696 octets  44, 60  40 to 44    949 to 989   passing
-696 octets  44, 60  45 to 47    1,016 to     expected failure
-                                1,042
-==========  ======  ==========  ===========  ======================
+==========  ======  ==========  ===========  ========================================
+Frame       LEAD    Link words  Abort (ns)   Line octets of the cut frame
+==========  ======  ==========  ===========  ========================================
+jumbo       44      40 to 50    531 to 557   16 (not started)
+jumbo       44      51 to 62    491 to 531   128 to 352 (started on the lead)
+jumbo       60      40 to 66    531 to 557   16 (not started)
+jumbo       60      67, 68      491, 517     128, 176 (started on the lead)
+696 octets  44, 60  40 to 47    522 to 536   16 (not started)
+==========  ======  ==========  ===========  ========================================
 
-32 of the 62 cuts miss 1 µs, and the worst is 1,264 ns (``abort_sweep_jumbo_lead60_word62``). In
-every cut the frame ended with the abort sequence and flags, the link retrained without the host
-and the 10 frames behind it arrived whole. At the default lead a jumbo frame cut at word 51 or
-later is cut through and its abort takes 971 ns whatever the word. Cut at word 50 or earlier it is
-closed under the lead, and the time grows with its stored octets, by about 13 ns a link word from
-word 44. At ``LEAD`` 60 every cut from word 44 to 62 is closed under the lead. The 696-octet frame
-is shorter than both leads, so both give the same times.
+The worst abort is 557 ns, in ``abort_sweep_jumbo_lead44_word48``, ``abort_sweep_jumbo_lead60_word48``
+and ``abort_sweep_jumbo_lead60_word58``. In every cut the frame ended with the abort sequence and
+flags, no underrun was counted, the link retrained without the host and the 10 frames behind it
+arrived whole. A frame not yet started goes out as its first buffer word and the abort whatever
+the word, and a frame cut just after its start on the lead had 8 words (128 line octets) issued
+before the halt. On the earlier design, at commit 9a0df04, 32 of the 62 cuts then swept missed
+1 µs, the worst at 1,264 ns.
 
 
 Training words as payload
@@ -662,7 +692,9 @@ the framer model realigned 66 times in ``training_payload_current`` ("lanes out 
 training words"), no frame reached the captured line and the run ran into its 400 µs limit. In
 ``training_payload_destuffer`` the framer model stayed aligned, but the de-stuffer found training
 words in 24 runs after the first and cut the 12 frames of the pattern into aborts, and the
-10 mixed frames arrived whole.
+10 mixed frames arrived whole. The run of commit 76a4d34 under Results gave the same two failures
+with the same figures, and no other error in either scenario than those of the egress link
+framing.
 
 The framer model (``tb/top/tb_framer.sv``) takes words of 0x35 and 0x2B octets for training, so
 it must follow a change of the egress link framing as well, or ``training_payload_current`` keeps
@@ -714,6 +746,14 @@ After the abort at once was built, the same command on commit 1ed7bd5 gave 70 pa
 full-length scenarios skipped in 401 s, the three former expected failures among the passes and
 ``cut_behind_frame`` added. The abort after a pull reached the line 388 to 838 ns after the last rx
 edge. Only the rows that name that commit take their figures from it.
+
+After the review of the abort at once (DR-29 to DR-36), the same command on commit 76a4d34 gave
+99 passed and 2 expected failures (both training payload scenarios) with 69 skipped (the
+full-length scenarios, the 61 sweep cuts outside CI and their report) in 387 s, on a machine shared
+with other runs. The new scenarios ``cut_behind_*``, ``cut_shared_first_word`` and
+``pull_stale_lap_*`` and the seventh sweep cut are among the passes. The worst first-octet
+latency was 1,080 ns (``dr4_idle_line``), and the aborts of the scenarios that time them reached
+the line 388 to 838 ns after the last rx edge.
 
 The full-length scenarios were last run on commit 75be04e with ``make long`` (full-length rates
 record), and every one passed. ``long_all_escape`` passes since the writer pads the last frame of a
