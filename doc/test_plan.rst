@@ -279,7 +279,8 @@ been run at the lead of 44 words.
    * - long_dr5_pulls
      - pulls with runts at SOF, DATA, CHECK, last DATA, EOF and between frames, the last one 50 µs
      - DR-5, DR-6
-     - passing
+     - passing, at commit 032e120 (RTL of commit 368f9bf) with aborts 285 to 543 ns after the
+       last rx edge
 
 The four-state run (``test_four_state_after_reset``, marked ``four_state``) builds the testbench
 in Icarus Verilog with the installed ``cells_sim.v`` and runs 12 µs after reset. No change of

@@ -436,11 +436,11 @@ LONG_SCENARIOS += [
 
 
 # Abort sweep. A pull cuts the frame whose EOF had not reached the link FIFO at the last regular rx
-# edge, so these cuts span a jumbo frame closed under the lead, cut on it and cut through, and a
-# 696-octet frame, just short of the default lead, up to and right after its EOF (word 47). The
-# lead is stored at link word 45 (LEAD 60: 61), and 5 or 6 words are still in the ingress pipeline
-# at a pull, so words 50 and 51 (LEAD 60: 66 and 67) cut a frame that started on its lead a few
-# words before the halt.
+# edge, so these cuts span a jumbo frame cut before its lead is stored, just after it and cut
+# through, and a 696-octet frame, just short of the default lead, up to and right after its EOF
+# (word 47). The lead is stored at link word 45 (LEAD 60: 61), and 5 or 6 words are still in the
+# ingress pipeline at a pull, so words 50 and 51 (LEAD 60: 66 and 67) fall on either side of a
+# start on the lead a few words before the halt.
 SWEEP_JUMBO_PARTS = ["--length 9216 --escape-share 0 --protocol 0021 --count 1 --gap 200 --seed 102",
                      "--mix --count 10 --seed 103"]
 SWEEP_696_PARTS = ["--length 696 --escape-share 0 --protocol 0021 --count 1 --gap 200 --seed 94",
@@ -458,7 +458,7 @@ def sweep_scenario(kind, lead, word, bit):
     if lead != 44:
         plusargs["lead"] = lead
     return Scenario(f"abort_sweep_{kind}_lead{lead}_word{word}",
-                    f"DR-18, DR-21: LEAD {lead}, {frame} on an idle line cut at link word {word}, abort within "
+                    f"DR-18, DR-21, DR-29: LEAD {lead}, {frame} on an idle line cut at link word {word}, abort within "
                     "1 us, flags after it, retraining",
                     SWEEP_JUMBO_PARTS if kind == "jumbo" else SWEEP_696_PARTS, plusargs, abort_time=True,
                     controls=("cut_abort",))
@@ -486,7 +486,7 @@ SCENARIOS += [
 # whole, and the cut frame is closed in the buffer within 1 us and ends with its abort right behind
 # it.
 SCENARIOS += [
-    Scenario(f"cut_behind_{length}_lead{lead}", f"abort at once, LEAD {lead}: the frame behind a whole "
+    Scenario(f"cut_behind_{length}_lead{lead}", f"DR-31: LEAD {lead}, the frame behind a whole "
              f"{length}-octet frame is closed within 1 us and its abort follows that frame on the line",
              [f"--length {length} --escape-share 0 --protocol 0021 --count 1 --seed {seed}",
               f"--length 1000 --escape-share 0 --protocol 0021 --count 1 --gap 200 --seed {seed + 1}",
@@ -499,7 +499,7 @@ SCENARIOS += [
 # the same buffer word. Cut before any payload, its zero fill and abort mark fall into the next
 # word, and it goes out as its header and the abort sequence behind the whole frame ahead.
 SCENARIOS += [
-    Scenario("cut_shared_first_word", "abort at once: a frame cut before its payload, whose header shares a "
+    Scenario("cut_shared_first_word", "DR-33: a frame cut before its payload, whose header shares a "
              "buffer word with the frame ahead, goes out as its header and the abort behind that frame",
              ["--length 600 --escape-share 0 --protocol 0021 --count 1 --seed 186",
               "--length 600 --escape-share 0 --protocol 0021 --count 1 --gap 200 --seed 187",
@@ -514,7 +514,7 @@ SCENARIOS += [
 # Closed on that fault, the frame would go out up to its stored abort, which the line reaches later
 # the higher the lead.
 SCENARIOS += [
-    Scenario(f"pull_stale_lap_lead{lead}", f"abort at once, LEAD {lead}: a runt edge makes the core read an "
+    Scenario(f"pull_stale_lap_lead{lead}", f"DR-30: LEAD {lead}, a runt edge makes the core read an "
              "earlier lap and a stale word closes the cut-through frame on a fault, abort within 1 us",
              ["--length 9216 --escape-share 0 --protocol 0021 --count 1 --gap 300 --seed 190",
               "--length 9216 --escape-share 0 --protocol 0021 --count 1 --gap 200 --seed 191",
