@@ -120,6 +120,7 @@ module camelback_pos_top (
   logic [32*CORE_COUNTERS-1:0] core_snapshot;
   logic [32*TX_COUNTERS-1:0]   tx_snapshot;
   logic [31:0]                 fill_snapshot;
+  logic                        core_ready_toggle, tx_ready_toggle;
 
   pos_counter_bank #(.COUNT(CORE_COUNTERS)) core_counters (
     .clk(clk_core), .rst(rst_core),
@@ -127,7 +128,7 @@ module camelback_pos_top (
                 1'b0, ev_seq_error, ev_abort_sent, ev_frame_sent, 1'b0, ev_frame_stored}),
     .gauge(32'(fill)),
     .snapshot_toggle(snapshot_toggle), .clear_toggle(clear_toggle), .clear_index(clear_index),
-    .snapshot(core_snapshot), .gauge_snapshot(fill_snapshot));
+    .snapshot(core_snapshot), .gauge_snapshot(fill_snapshot), .ready_toggle(core_ready_toggle));
 
   logic [4:0] tx_clear_index;
 
@@ -139,7 +140,7 @@ module camelback_pos_top (
     .increment({1'b0, ev_training, 1'b0, ev_underrun}),
     .gauge('0),
     .snapshot_toggle(snapshot_toggle), .clear_toggle(clear_toggle), .clear_index(tx_clear_index),
-    .snapshot(tx_snapshot), .gauge_snapshot());
+    .snapshot(tx_snapshot), .gauge_snapshot(), .ready_toggle(tx_ready_toggle));
 
   // registers
   logic [6:0] live, live_sync;
@@ -156,7 +157,8 @@ module camelback_pos_top (
     .release_words(release_words), .stop_force(stop_force), .scramble(scramble),
     .rx_retrain_toggle(rx_retrain_toggle), .tx_retrain_toggle(tx_retrain_toggle), .soft_reset(soft_reset),
     .snapshot_toggle(snapshot_toggle), .clear_toggle(clear_toggle), .clear_index(clear_index),
-    .core_snapshot(core_snapshot), .fill_snapshot(fill_snapshot), .tx_snapshot(tx_snapshot));
+    .core_snapshot(core_snapshot), .fill_snapshot(fill_snapshot), .core_ready_toggle(core_ready_toggle),
+    .tx_snapshot(tx_snapshot), .tx_ready_toggle(tx_ready_toggle), .tx_locked(live_sync[4]));
 
   // status LEDs
   logic core_error, tx_error;

@@ -30,7 +30,10 @@ module pos_regs #(
   output logic [4:0]  clear_index = '0,
   input  logic [32*CORE_COUNTERS-1:0] core_snapshot,
   input  logic [31:0]                 fill_snapshot,
-  input  logic [32*TX_COUNTERS-1:0]   tx_snapshot
+  input  logic                        core_ready_toggle,
+  input  logic [32*TX_COUNTERS-1:0]   tx_snapshot,
+  input  logic                        tx_ready_toggle,
+  input  logic                        tx_locked
 );
 
   import pos_pkg::*;
@@ -127,9 +130,45 @@ module pos_regs #(
     end
   end
 
+  // snapshot capture, one bundle per bank
+  logic core_ready, tx_ready;
+  logic core_ready_seen = 1'b0;
+  logic tx_ready_seen = 1'b0;
+  logic [32*CORE_COUNTERS-1:0] core_capture;
+  logic [31:0]                 fill_capture;
+  logic [32*TX_COUNTERS-1:0]   tx_capture;
+
+  pos_sync2 core_snapshot_sync (.clk(clk), .rst(1'b0), .d(core_ready_toggle), .q(core_ready));
+  pos_sync2 tx_snapshot_sync (.clk(clk), .rst(1'b0), .d(tx_ready_toggle), .q(tx_ready));
+
+  always_ff @(posedge clk) begin
+    core_ready_seen <= core_ready;
+    tx_ready_seen   <= tx_ready;
+  end
+
+  // The tx clock can stop while its domain is in reset, and then no snapshot comes back. The tx
+  // capture is therefore held at 0 while the tx domain is held in reset from this side.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      core_capture <= '0;
+      fill_capture <= '0;
+      tx_capture   <= '0;
+    end else begin
+      if (core_ready != core_ready_seen) begin
+        core_capture <= core_snapshot;
+        fill_capture <= fill_snapshot;
+      end
+
+      if (soft_reset[2] || !tx_locked)
+        tx_capture <= '0;
+      else if (tx_ready != tx_ready_seen)
+        tx_capture <= tx_snapshot;
+    end
+  end
+
   // read multiplexer
   logic [32*COUNTERS-1:0] counters;
-  assign counters = {tx_snapshot, core_snapshot};
+  assign counters = {tx_capture, core_capture};
 
   always_comb begin
     read_data = '0;
@@ -141,7 +180,7 @@ module pos_regs #(
       ADDR_LEAD:    read_data = 32'(lead_reg);
       ADDR_STOP:    read_data = 32'(stop_reg);
       ADDR_RELEASE: read_data = 32'(release_reg);
-      ADDR_FILL:    read_data = fill_snapshot;
+      ADDR_FILL:    read_data = fill_capture;
       default: begin
         for (int i = 0; i < COUNTERS; i++)
           if (addr == ADDR_COUNTERS + 7'(i)) read_data = counters[32*i +: 32];

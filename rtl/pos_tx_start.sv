@@ -30,7 +30,9 @@ module pos_tx_start #(
       divider_reset    <= 1'b0;
       tx_reset_request <= 1'b1;
     end else begin
-      timer <= step_done ? '0 : timer + 1'b1;
+      // A lost lock restarts the step timer, so that HOLD also lasts a full step and no control
+      // changes twice within one step.
+      timer <= (step_done || !locked) ? '0 : timer + 1'b1;
 
       if (!locked) begin
         state            <= HOLD;

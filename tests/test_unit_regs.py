@@ -64,9 +64,10 @@ FAULTS = {
         "counter[i] <= (&counter[i]) ? counter[i] : counter[i] + 32'(event_seen[2*i +: 2]);"),
     "upper_half_not_frozen": (
         "snapshot", "pos_counter_bank.sv",
-        "        for (int i = 0; i < COUNT; i++) snapshot[32*i +: 32] <= counter[i];",
-        "        for (int i = 0; i < COUNT; i++) snapshot[32*i +: 16] <= counter[i][15:0];\n      end\n"
-        "      begin\n        for (int i = 0; i < COUNT; i++) snapshot[32*i+16 +: 16] <= counter[i][31:16];"),
+        "      for (int i = 0; i < COUNT; i++) snapshot[32*i +: 32] <= counter[i];",
+        "      for (int i = 0; i < COUNT; i++) snapshot[32*i +: 16] <= counter[i][15:0];\n    end\n"
+        "    for (int i = 0; i < COUNT; i++) snapshot[32*i+16 +: 16] <= counter[i][31:16];\n"
+        "    if (snapshot_sync != snapshot_seen) begin"),
     "bank_toggles_reset": (
         "clear_then_domain_reset", "pos_counter_bank.sv",
         ".clk(clk), .rst(1'b0), .d({snapshot_toggle, clear_toggle})",
@@ -76,9 +77,9 @@ FAULTS = {
         "  always_ff @(posedge clk) begin\n    if (addr_valid && addr_read",
         "  always_ff @(posedge clk or posedge rst) begin\n    if (rst) {snapshot_toggle, clear_toggle, clear_index} <= '0;\n"
         "    else if (addr_valid && addr_read"),
-    "snapshot_kept_in_reset": (
+    "gauge_kept_in_reset": (
         "domain_reset", "pos_counter_bank.sv",
-        "      snapshot       <= '0;\n",
+        "      gauge_seen <= '0;\n",
         ""),
     "settings_sent_on_change": (
         "settings", "pos_regs.sv",

@@ -50,6 +50,7 @@ module tb_regs;
   logic [32*CORE_COUNTERS-1:0] core_snapshot;
   logic [32*TX_COUNTERS-1:0]   tx_snapshot;
   logic [31:0]                 fill_snapshot;
+  logic                        core_ready_toggle, tx_ready_toggle;
   logic [2*CORE_COUNTERS-1:0]  core_increment = '0;
   logic [2*TX_COUNTERS-1:0]    tx_increment = '0;
   logic [31:0]                 gauge = '0;
@@ -62,19 +63,20 @@ module tb_regs;
     .release_words(release_words), .stop_force(stop_force), .scramble(scramble),
     .rx_retrain_toggle(rx_retrain_toggle), .tx_retrain_toggle(tx_retrain_toggle), .soft_reset(soft_reset),
     .snapshot_toggle(snapshot_toggle), .clear_toggle(clear_toggle), .clear_index(clear_index),
-    .core_snapshot(core_snapshot), .fill_snapshot(fill_snapshot), .tx_snapshot(tx_snapshot));
+    .core_snapshot(core_snapshot), .fill_snapshot(fill_snapshot), .core_ready_toggle(core_ready_toggle),
+    .tx_snapshot(tx_snapshot), .tx_ready_toggle(tx_ready_toggle), .tx_locked(1'b1));
 
   pos_counter_bank #(.COUNT(CORE_COUNTERS)) core_bank (
     .clk(clk_core), .rst(rst_core), .increment(core_increment), .gauge(gauge),
     .snapshot_toggle(snapshot_toggle), .clear_toggle(clear_toggle), .clear_index(clear_index),
-    .snapshot(core_snapshot), .gauge_snapshot(fill_snapshot));
+    .snapshot(core_snapshot), .gauge_snapshot(fill_snapshot), .ready_toggle(core_ready_toggle));
 
   // numbered from the first counter after the core bank, as in the top level
   pos_counter_bank #(.COUNT(TX_COUNTERS)) tx_bank (
     .clk(clk_tx), .rst(rst_tx), .increment(tx_increment), .gauge(32'd0),
     .snapshot_toggle(snapshot_toggle), .clear_toggle(clear_toggle),
     .clear_index(clear_index - 5'(CORE_COUNTERS)),
-    .snapshot(tx_snapshot), .gauge_snapshot());
+    .snapshot(tx_snapshot), .gauge_snapshot(), .ready_toggle(tx_ready_toggle));
 
   tb_regs_host host (.sck(spi_sck), .cs_n(spi_cs_n), .mosi(spi_mosi), .miso(spi_miso));
 

@@ -55,7 +55,10 @@ module tb_regs_map;
     .clear_index      (clear_index),
     .core_snapshot    (core_snapshot),
     .fill_snapshot    (fill_snapshot),
-    .tx_snapshot      (tx_snapshot)
+    .core_ready_toggle(snapshot_toggle),
+    .tx_snapshot      (tx_snapshot),
+    .tx_ready_toggle  (snapshot_toggle),
+    .tx_locked        (1'b1)
   );
 
   int errors = 0;

@@ -42,7 +42,8 @@ module tb_regs_settings;
     .release_words(release_words), .stop_force(stop_force), .scramble(scramble),
     .rx_retrain_toggle(rx_retrain_toggle), .tx_retrain_toggle(tx_retrain_toggle), .soft_reset(soft_reset),
     .snapshot_toggle(snapshot_toggle), .clear_toggle(clear_toggle), .clear_index(clear_index),
-    .core_snapshot('0), .fill_snapshot('0), .tx_snapshot('0));
+    .core_snapshot('0), .fill_snapshot('0), .core_ready_toggle(1'b0),
+    .tx_snapshot('0), .tx_ready_toggle(1'b0), .tx_locked(1'b1));
 
   logic [1:0]   fifo_wr_count;
   logic [128:0] fifo_wr_data0, fifo_wr_data1;
