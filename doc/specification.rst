@@ -70,14 +70,29 @@ document.
 
 * An asynchronous FIFO with gray-coded pointers, each pointer bit through two flip-flops. Its
   storage is a block RAM written on one clock and read on the other.
-* A bundle held stable while a valid toggle crosses through two flip-flops, for longer than the
-  crossing takes. No acknowledge comes back. The register domain holds each settings bundle for 16
-  ``reg_clk`` cycles and each counter request for the rest of its SPI transaction, and it reads a
-  counter snapshot only at the end of the dummy octet, at least 1 µs after the request.
+* A bundle with a toggle. The source changes the bundle and its toggle in the same cycle, and the
+  destination passes the toggle through two flip-flops and loads the bundle into a capture
+  register whose clock enable is the edge of the synchronized toggle. No acknowledge comes back, so
+  the source must leave the bundle unchanged for at least four destination cycles after the
+  toggle (one for the first flip-flop to see the toggle, one more if it resolves to the old level,
+  and two to the capture). The bundles hold far longer, as the table below gives.
 * A single level through two flip-flops, used only where any one sampled value is correct.
 * A reset asserted asynchronously and released through two flip-flops of the destination clock.
 * Gearing control (ECLKSYNCB STOP, CLKDIVF RST and the IDDRX2F or ODDRX2F reset), changed in the
   steps of the start sequence below.
+
+=====================  ===========  ===================================  =============================
+Bundle                 Toggle       Held unchanged after the toggle      Needed (four cycles of)
+=====================  ===========  ===================================  =============================
+core settings          reg to core  16 ``reg_clk`` cycles, 320 ns        ``core_clk``, 44.4 ns
+tx settings            reg to tx    16 ``reg_clk`` cycles, 320 ns        ``tx_clk``, 26.7 ns
+clear index            reg to core  until the next clear, at least one   ``core_clk`` or ``tx_clk``,
+                       and tx       write of 40 ``spi_sck`` periods      44.4 ns
+                                    (5 µs)
+counter snapshots      core and tx  until the next read of a counter,    ``reg_clk``, 80 ns
+                       to reg       at least 40 ``spi_sck`` periods
+                                    (5 µs)
+=====================  ===========  ===================================  =============================
 
 The PLLs take their feedback from CLKOP through the fabric. The phase of a PLL output against its
 reference does not matter, because every domain is asynchronous to every other. The tx PLL output
@@ -93,11 +108,20 @@ returns and on every retraining. The tx side runs it when the tx PLL locks and o
 Without it an IDDRX2F or ODDRX2F can leave reset out of step with its CLKDIVF and move its words by
 one edge-clock cycle.
 
+Each step of the sequence lasts at least 16 cycles of the clock that runs it (``STEP_CYCLES`` of
+``pos_rx_monitor`` and ``pos_tx_start``), so no gearing control changes again within 16 cycles of
+any change. A reset of the
+sequencing domain, or on the tx side a lost lock or the tx soft reset, abandons the sequence: it
+drops STOP and the resets at once and holds the domain reset, and the sequence starts again from
+its first step. The first change after an abandon comes at least 16 cycles later, because the rx
+monitor then needs 16 toggles of the watched divider and the tx sequencer restarts its step timer.
+
 All LVDS ports use IO_TYPE LVDS in banks at 2.5 V, inputs with the 100 ohm on-chip termination. The
 lane order along each bank is the one in the interface manual's pin table.
 
-The routed delay of every crossing path must stay below one period of the destination clock. How
-this is checked is given under Clock domain crossings.
+The routed delay of every crossing path must stay below one period of the destination clock,
+except gearing control, whose changes must arrive within one step of the start sequence. How this
+is checked is given under Clock domain crossings.
 
 
 Resets
@@ -196,6 +220,36 @@ Counter                ``core_rst``                 ``rx_rst``                  
                                                                                    training word after the
                                                                                    release
 =====================  ===========================  =============================  ==========================  ====
+
+A read of ``FILL`` or of a counter takes a snapshot of both banks. Each bank copies its counters
+into a snapshot register of its own domain on the synchronized request toggle and flips a ready
+toggle in the same cycle. The register domain passes each ready toggle through two flip-flops and
+loads that bank's snapshot into a capture register on its edge, and the SPI target shifts out the
+capture register from the end of the dummy octet. The snapshot register has no reset, so a reset
+of its domain during the crossing cannot change it while it is captured. While the tx domain is
+held in reset by the tx soft reset bit or a lost tx lock, as seen in the register domain, the tx
+capture register is held at 0, because the tx clock can stop then and no snapshot comes back.
+
+The table counts the snapshot from the ``spi_sck`` edge that ends the command octet, with each
+synchronizer taking up to one cycle of its clock to see a change and one more when its first
+flip-flop resolves to the old level.
+
+======================================================  ===================  =========  =========
+Step                                                    Cycles               core       tx
+======================================================  ===================  =========  =========
+SPI pins seen through two flip-flops                    3 ``reg_clk``        60 ns      60 ns
+command decoded, request toggle flipped                 2 ``reg_clk``        40 ns      40 ns
+request toggle seen through two flip-flops              3 of the bank        33.3 ns    20 ns
+snapshot loaded and ready toggle flipped                1 of the bank        11.1 ns    6.7 ns
+ready toggle seen through two flip-flops                3 ``reg_clk``        60 ns      60 ns
+capture register loaded                                 1 ``reg_clk``        20 ns      20 ns
+total                                                                        224.4 ns   206.7 ns
+======================================================  ===================  =========  =========
+
+The SPI target loads the capture register at the 16th rising ``spi_sck`` edge, 8 periods or at
+least 1,000 ns after the 8th at 8 MHz, and sees that edge two ``reg_clk`` cycles later at the
+earliest, so the load comes at least 1,040 ns after the edge that starts the count. The capture is
+done at least 815 ns before it.
 
 The core domain leaves reset two ``core_clk`` cycles after its ``SOFT_RESET`` bit is written 0, and
 the rx domain two ``rx_clk`` cycles after. The tx domain leaves reset only after ``reg_clk`` has run
@@ -1030,7 +1084,10 @@ in the sign-off flow after the hold check, reads the routed netlist and the rout
 pin. A path starts at a register, at an input pin (``pin``) or at a PLL lock output (``lock``) and
 runs through logic to a flip-flop, block RAM port, IOLOGIC or clock control input of another
 domain. Its delay is the clock to output, routing and logic and the setup of the destination, all
-at their latest. The check fails when one of these holds for a path.
+at their latest. Gearing control is bounded by one step of the gearing start, 16 cycles of the clock that runs it
+(177.8 ns from ``core_clk`` for rx and 320 ns from ``reg_clk`` for tx, see Clocks), and every other
+kind by one period of the destination clock. The check reads the step from this sentence. It fails
+when one of these holds for a path.
 
 * Its destination is not of its kind: the first flip-flop of a ``pos_sync2``, the asynchronous
   reset of a ``pos_reset_sync`` flip-flop, the capture register of a bundle, or for gearing
@@ -1038,8 +1095,8 @@ at their latest. The check fails when one of these holds for a path.
 * The logic ahead of the destination takes registers of two domains besides its own. The reset
   input of a reset synchronizer is exempt, because it is the OR of every source of that reset.
 * Logic lies between a gray pointer register and its synchronizer.
-* The delay is over one period of the destination clock. A path from a pin or a lock output has
-  no launch clock and no bound.
+* The delay is over its bound. A path from a pin or a lock output has no launch clock and no
+  bound.
 * The delays to the bits of one gray pointer, or to the capture registers of one bundle, spread
   by more than one destination period. This bound is the same as the delay's, so a spread over it
   always comes with a delay over it, and the spread is given as a figure.
@@ -1097,7 +1154,8 @@ core settings              reg         core      bundle with toggle     ``core.s
 tx settings, tx retrain    reg         tx        bundle with toggle     ``tx_path.line.settings_sync``
 rx retrain request         reg         core      level, two flip-flops  ``rx_retrain_toggle_sync``
 counter snapshot, clear    reg         core, tx  bundle with toggle     ``core_counters``, ``tx_counters``
-counter snapshots          core, tx    reg       bundle with toggle     ``pos_spi_target.sv``
+counter snapshots          core, tx    reg       bundle with toggle     ``regs.core_snapshot_sync``,
+                                                                        ``regs.tx_snapshot_sync``
 live status                core, tx,   reg       level, two flip-flops  ``live_status_sync``
                            lock
 status LED inputs          core, tx,   reg       level, two flip-flops  ``led_sync``
@@ -1107,7 +1165,8 @@ SPI pins                   pin         reg       level, two flip-flops  ``regs.s
 
 The core settings are the lead, the stop and release thresholds and the stop force bit, and the tx
 settings the scrambler enable. The counter snapshot and clear requests carry the clear index as
-their bundle.
+their bundle, which each bank loads into an index register of its own on the clear toggle and
+clears from one cycle later. The counter snapshots return with the ready toggle of each bank.
 
 Floorplan
 =========

@@ -154,6 +154,36 @@ def read_table(path):
     return table
 
 
+# the gearing bound, from the specification's text above the table
+STEP_RE = re.compile(r"bounded by one step of the gearing start, (\d+) cycles of the clock that runs it")
+
+
+def read_gearing_step(path):
+    try:
+        text = " ".join(open(path).read().split())
+    except OSError as exc:
+        raise CheckError(f"cannot read {path}: {exc.strerror}")
+    section = text.split(f"{SECTION} {'=' * len(SECTION)}", 1)
+    match = STEP_RE.search(section[1]) if len(section) == 2 else None
+    if not match or int(match.group(1)) < 1:
+        raise CheckError(f"{path} gives no step of the gearing start under {SECTION}")
+    return int(match.group(1))
+
+
+# Gearing control changes only in steps of its start sequence, so a late change still arrives in
+# order; every other kind is bounded by one period of the destination clock.
+def bound_of(kind, source, destination, periods, step_cycles):
+    if source in (PIN, LOCK):
+        return None, None
+    if kind == GEARING:
+        if source not in periods:
+            return None, f"no period for {source}"
+        return step_cycles * periods[source], "routed delay over one step of the gearing start"
+    if destination not in periods:
+        return None, f"no period for {destination}"
+    return periods[destination], "routed delay over one destination period"
+
+
 def domain_of(net):
     name = net.replace("$glbnet$", "").split("$")[0]
     return name[4:] if name.startswith("clk_") else name
@@ -338,8 +368,8 @@ class Design:
 
 
 class Judge:
-    def __init__(self, design, table, periods):
-        self.design, self.table, self.periods = design, table, periods
+    def __init__(self, design, table, periods, step_cycles):
+        self.design, self.table, self.periods, self.step_cycles = design, table, periods, step_cycles
         self.domain_memo, self.cone_memo = {}, {}
 
     def is_sync_stage(self, name):
@@ -500,15 +530,15 @@ class Judge:
             if path["kind"] == GRAY and path["levels"]:
                 path["failures"].append(f"{path['levels']} cells of logic between pointer and synchronizer")
 
-            period = self.periods.get(path["destination_domain"])
-            clocked = path["source_domain"] not in (PIN, LOCK)
-            path["bound_ns"] = round(period, 3) if period and clocked else None
-            if clocked and period is None:
-                path["failures"].append(f"no period for {path['destination_domain']}")
-            elif clocked and path["delay_ns"] is None:
+            bound, reason = bound_of(path["kind"], path["source_domain"], path["destination_domain"],
+                                     self.periods, self.step_cycles)
+            path["bound_ns"] = None if bound is None else round(bound, 3)
+            if bound is None and reason:
+                path["failures"].append(reason)
+            elif bound is not None and path["delay_ns"] is None:
                 path["failures"].append("a step of the path has no delay figure")
-            elif clocked and path["delay_ns"] > period:
-                path["failures"].append("routed delay over one destination period")
+            elif bound is not None and path["delay_ns"] > bound:
+                path["failures"].append(reason)
 
         # skew across the bits of one pointer or the capture registers of one bundle
         groups = defaultdict(list)
@@ -646,11 +676,12 @@ def main():
 
     try:
         table = read_table(arguments.spec)
+        step_cycles = read_gearing_step(arguments.spec)
         routed = read_json(directory / "routed.json", ["modules"])
         report = read_json(directory / "report.json", ["fmax", "critical_paths"])
         design = Design(routed, read_sdf(directory / "routed.sdf"))
         periods = periods_of(report, design)
-        judge = Judge(design, table, periods)
+        judge = Judge(design, table, periods, step_cycles)
         paths = judge.run()
         skews, failures = judge.judge(paths)
         blocks = block_crossings(design, table)

@@ -201,14 +201,61 @@ def test_table_with_unknown_kind_cannot_run(good, tmp_path):
     assert "has the unknown kind 'gray FIFO pointer'" in result.stderr
 
 
-def test_specification_table_reads():
+def load_check():
     spec = importlib.util.spec_from_file_location("crossings", CHECK)
     module = importlib.util.module_from_spec(spec)
     spec.loader.exec_module(module)
+    return module
+
+
+def test_specification_table_reads():
+    module = load_check()
     table = module.read_table(SPEC)
     assert {row["kind"] for row in table} == set(module.ALLOWED)
     assert len({row["signal"] for row in table}) == len(table)
     assert all(row["destinations"] for row in table)
+
+
+# the step that bounds gearing control is the one both sequencers use, and no instance changes it
+def test_gearing_step_matches_the_rtl():
+    step = load_check().read_gearing_step(SPEC)
+    for name in ("pos_rx_monitor.sv", "pos_tx_start.sv"):
+        text = (ROOT / "rtl" / name).read_text()
+        assert re.search(rf"parameter int STEP_CYCLES\s*=\s*{step}\b", text), name
+    for path in (ROOT / "rtl").glob("*.sv"):
+        assert ".STEP_CYCLES" not in path.read_text(), path.name
+
+
+def gearing_paths(delay):
+    module = load_check()
+    table = [{"signal": "rx gearing start", "from": {"core"}, "to": {"rx_eclk"}, "kind": module.GEARING,
+              "destinations": ["clocks.rx_eclk_sync"]}]
+    judge = module.Judge(None, table, {"core": 11.111, "rx_eclk": 3.333}, 16)
+    judge.destination = lambda name, port, source: ("gearing", "clocks.rx_eclk_sync", None)
+    judge.match = lambda source, sink, name, cell: table
+    paths = [{"pad": False, "cell": "clocks.rx_eclk_sync", "port": "STOP", "source_domain": "core",
+              "destination_domain": "rx_eclk", "delay_ns": delay, "levels": 0, "cone_domains": ["core"],
+              "source": "rx_monitor.eclk_stop/Q", "destination": "clocks.rx_eclk_sync/STOP",
+              "source_rtl": "pos_rx_monitor.sv:60", "destination_rtl": "pos_clocks.sv:80"}]
+    _, failures = judge.judge(paths)
+    return paths[0], failures
+
+
+# gearing control is bounded by one step of the sequencing clock, not by the edge-clock period
+def test_gearing_bound_is_one_step():
+    path, failures = gearing_paths(3.474)
+    assert path["bound_ns"] == 177.776 and failures == []
+    path, failures = gearing_paths(178.0)
+    assert path["failures"] == ["routed delay over one step of the gearing start"]
+    assert any("routed delay over one step of the gearing start, 1 path" in failure for failure in failures)
+
+
+def test_table_without_gearing_step_cannot_run(good, tmp_path):
+    table = tmp_path / "table.rst"
+    table.write_text(TABLE.read_text().replace("one step of the gearing start", "one gearing step"))
+    result = check(good, table)
+    assert result.returncode == 2
+    assert "gives no step of the gearing start" in result.stderr
 
 
 def summary(tmp_path, crossings):

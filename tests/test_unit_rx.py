@@ -176,6 +176,12 @@ MUTANTS = {
                       "target      <= best_end;", "tb_rx_deskew", [], ["+seed=1", "+cases=1"]),
     "monitor_ignores_loss": ("pos_rx_monitor.sv", "if (!clock_present || link_lost || retrain)",
                              "if (link_lost || retrain)", "tb_rx_monitor", [], []),
+    "monitor_short_divider_reset": ("pos_rx_monitor.sv",
+                                    "if (timer == $bits(timer)'(STEP_CYCLES - 1)) begin\n"
+                                    "            timer      <= '0;\n            clkdiv_rst <= 1'b0;",
+                                    "if (timer == $bits(timer)'(2)) begin\n"
+                                    "            timer      <= '0;\n            clkdiv_rst <= 1'b0;",
+                                    "tb_rx_monitor", [], []),
 }
 
 
@@ -193,3 +199,5 @@ def test_planted_fault_is_caught(name):
     sim = verilate(bench, f"mutant_{name}", params, rtl=copy)
     ok, output = passes(bench, sim, args)
     assert not ok, f"{bench} passed with the planted fault {name}"
+    if name == "monitor_short_divider_reset":
+        assert "FAIL" in output and "gearing step of 3 core cycles, stop 1, divider reset 1" in output, output[-3000:]

@@ -19,6 +19,7 @@ BENCHES = {
     "tb_tx_line": {"rtl": ["pos_egress_line.sv", "pos_scrambler.sv"], "models": []},
     "tb_tx_path": {"rtl": ["pos_egress_fifo.sv", "pos_egress_line.sv", "pos_scrambler.sv", "pos_tx_lanes.sv",
                            "pos_tx_path.sv"], "models": ["clocking", "gearing", "ebr"]},
+    "tb_tx_start": {"rtl": ["pos_tx_start.sv"], "models": []},
 }
 
 # the package carries constants for other units
@@ -107,7 +108,19 @@ FAULTS = {
         "tb_tx_path", "pos_tx_lanes.sv",
         ".D0(nibble[k][3]), .D1(nibble[k][2]), .D2(nibble[k][1]), .D3(nibble[k][0]),",
         ".D0(nibble[k][0]), .D1(nibble[k][1]), .D2(nibble[k][2]), .D3(nibble[k][3]),"),
+    "start_short_divider_reset": (
+        "tb_tx_start", "pos_tx_start.sv",
+        "DIVIDER_RESET: if (step_done) begin",
+        "DIVIDER_RESET: if (timer == 4'd2) begin"),
+    "start_timer_kept_through_lost_lock": (
+        "tb_tx_start", "pos_tx_start.sv",
+        "timer <= (step_done || !locked) ? '0 : timer + 1'b1;",
+        "timer <= step_done ? '0 : timer + 1'b1;"),
 }
+
+# the planted short steps must fail on the step length itself
+SHORT_STEPS = {"start_short_divider_reset": "gearing step of 3 reg cycles, stop 1, divider reset 1",
+               "start_timer_kept_through_lost_lock": "gearing step of"}
 
 
 def tool(name):
@@ -206,6 +219,8 @@ def test_planted_fault_is_caught(fault):
     copy.write_text(source.replace(original, faulty))
     output = icarus(bench, directory, ["+short"], replace={name: copy})
     assert not verdict(output), f"{fault} was not caught"
+    if fault in SHORT_STEPS:
+        assert SHORT_STEPS[fault] in output, output[-3000:]
 
 
 def test_egress_fifo_maps_to_sixteen_18_bit_blocks():

@@ -69,6 +69,35 @@ module tb_rx_monitor;
     end
   end
 
+  // Every gearing control holds each step for at least 16 core cycles (177.8 ns), the bound that
+  // the crossing check takes for these paths. A core reset abandons the sequence and is not a step.
+  localparam int MIN_STEP_CYCLES = 16;
+
+  logic [1:0] gearing_last = 2'b00;
+  int         step_cycles = 0;
+  int         steps_checked = 0;
+  int         shortest_step = 0;
+
+  always @(posedge clk_core or posedge rst_core) begin
+    if (rst_core) begin
+      gearing_last = {eclk_stop, clkdiv_rst};
+      step_cycles = 0;
+    end else begin
+      step_cycles++;
+      if ({eclk_stop, clkdiv_rst} != gearing_last) begin
+        if (step_cycles < MIN_STEP_CYCLES) begin
+          $display("FAIL %t: gearing step of %0d core cycles, stop %0d, divider reset %0d, under %0d",
+                   $time, step_cycles, gearing_last[1], gearing_last[0], MIN_STEP_CYCLES);
+          errors++;
+        end
+        if (steps_checked == 0 || step_cycles < shortest_step) shortest_step = step_cycles;
+        steps_checked++;
+        gearing_last = {eclk_stop, clkdiv_rst};
+        step_cycles = 0;
+      end
+    end
+  end
+
   task automatic expect_running(input string what, input realtime limit_ns);
     realtime start;
     start = $realtime;
@@ -204,6 +233,7 @@ module tb_rx_monitor;
       errors++;
     end
     $display("tb_rx_monitor: %0d gearing restarts checked", restarts);
+    $display("tb_rx_monitor: %0d gearing steps, shortest %0d core cycles", steps_checked, shortest_step);
     if (errors != 0) $fatal(1, "FAIL tb_rx_monitor: %0d errors", errors);
     $display("PASS tb_rx_monitor");
     $finish;
