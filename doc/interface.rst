@@ -131,7 +131,8 @@ read       command octet (bit 7 set, bits 6 to 0 address), one dummy octet, then
 
 A write takes effect after its 40th rising edge of ``spi_sck``. A write cut short by ``spi_cs_n``
 is ignored. Extra clocks after the data are ignored. The dummy octet of a read gives the counter
-snapshot time to cross from its domain. Addresses not listed read as zero and ignore writes.
+snapshot time to cross from its domain and back (specification, Resets, Counters). Addresses not
+listed read as zero and ignore writes.
 
 
 Registers
@@ -210,8 +211,8 @@ the test that shows it. A test marked *to be written* does not exist yet. Tests 
 ``tests/test_top.py`` by their scenario (``test_scenario[stop_force]``).
 
 Only one SPI transaction is in progress at a time, and a write takes at least 40 ``spi_sck``
-periods (5 µs at 8 MHz). A counter request acts within four ``reg_clk`` cycles and three cycles of
-the counter's clock (under 150 ns) after the ``spi_sck`` edge that ends the command octet of a read
+periods (5 µs at 8 MHz). A counter request acts within five ``reg_clk`` cycles and four cycles of
+the counter's clock, five for a clear (under 160 ns), after the ``spi_sck`` edge that ends the command octet of a read
 or the data of a clear, so it has taken effect long before the next transaction can end.
 
 .. list-table::
@@ -248,12 +249,17 @@ or the data of a clear, so it has taken effect long before the next transaction 
      - Reads 0.
      - ``test_section[domain_reset]``
    * - counter's domain enters reset between the snapshot and the end of the dummy octet
-     - Reads 0, because the reset clears the snapshot.
+     - Reads the snapshot, taken before the reset, because the reset does not clear the snapshot
+       register. A tx counter reads 0 instead when the lost tx lock has reached the register domain
+       before the end of the dummy octet.
      - *to be written*: ``test_section[reset_in_read]``
-   * - tx PLL loss of lock within one ``reg_clk`` cycle of the end of the dummy octet of a read of
-       ``UNDERRUNS`` or ``TX_TRAININGS``
-     - The tx reset clears the snapshot asynchronously while the register domain loads it, so the
-       value read can mix bits of the count and of 0. Every other source of a tx or core reset is
+   * - tx PLL loss of lock during a read of ``UNDERRUNS`` or ``TX_TRAININGS``, also within one
+       ``reg_clk`` cycle of the end of the dummy octet
+     - Reads the whole snapshot or 0, never a mix. The tx reset does not clear the snapshot
+       register, and the register domain captures it only on the ready toggle, which the reset
+       cannot flip, and clears its capture only in a ``reg_clk`` cycle of its own. A loss of lock
+       within the setup and hold window of the ``tx_clk`` edge that takes the snapshot can still
+       load a counter that the reset is clearing. Every other source of a tx or core reset is
        either timed by ``reg_clk`` or also resets the register domain.
      - none, a timing hazard that RTL simulation cannot show
    * - counter clear written while its domain is in reset

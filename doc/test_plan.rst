@@ -894,7 +894,8 @@ clear_loses_cycle                 clear                    a clear drops the eve
 saturating_counter                wrap                     counters stop at 0xFFFFFFFF
 upper_half_not_frozen             snapshot                 the upper 16 bits follow the counter after the
                                                            snapshot
-snapshot_kept_in_reset            domain_reset             the snapshot is not cleared by the domain reset
+gauge_kept_in_reset               domain_reset             the bank's gauge register is not cleared by its
+                                                           domain reset
 bank_toggles_reset                clear_then_domain_reset  the bank's toggle synchronizer is reset with the
                                                            bank
 request_toggles_reset             reg_reset_alone          the request toggles and the clear index are reset
@@ -935,6 +936,13 @@ On commit 601fc8f, with ``tests/test_unit_regs_map.py`` in the same command, it 
 no expected failure in 96 s. Every section passed, each planted fault of the table was caught, the
 two new ones among them, and the figures above were not taken again.
 
+On commit 5cff7b9, where the SPI target reads capture registers of the register domain loaded on
+each bank's ready toggle and the banks clear from an index register of their own (commit 5c9874d),
+the same two files on one worker (``-n 1``) gave 31 passed in 96 s. The snapshot still came 7 core cycles or 12 to 13 tx cycles after the end
+of the command octet, and a clear 85 to 126 ns after the 40th rising edge, one core cycle later
+than before. ``gauge_kept_in_reset`` replaces ``snapshot_kept_in_reset``, whose reset of the
+snapshot register no longer exists, and was caught.
+
 The ``pos_spi_target`` defect was that the pin synchronizer reset to the idle levels, so the
 target could not tell a transaction under way at the release. Its pins are now sampled through the
 reset. Until commit 601fc8f the copies of the snapshot and clear toggles in ``pos_counter_bank``
@@ -951,6 +959,7 @@ the outcome of a retrain request written while its domain is in reset, but this 
 has no egress line or clock monitor behind the register block, does not check it.
 
 Not driven: ``STATUS`` bits from the real sources (the testbench drives the input), the tx soft
-reset through ``pos_tx_start``, and a frame that uses the settings after a domain reset, which
-needs traffic and is left to the top-level testbench.
+reset through ``pos_tx_start``, the tx capture held at 0 on a lost tx lock (``tx_locked`` is tied
+high), and a frame that uses the settings after a domain reset, which needs traffic and is left to
+the top-level testbench.
 

@@ -368,7 +368,9 @@ Testbench              What it checks
                        in its eye, then 512 random words through the deskew whole and in order
 ``tb_rx_monitor``      no clock at power-up, a runt burst, start after configuration, a pulled
                        clock back after 50 us, link loss, retrain, a clock pulled during the
-                       restart and a core reset alone; the output order of every restart
+                       restart and a core reset alone; the output order of every restart, and
+                       every level of STOP and the divider reset held for at least 16 core
+                       cycles outside a core reset (a divider reset cut to 3 cycles must fail)
 ``tb_rx_path``         the whole path with the ECP5 models at bit level: training, 40 frames, a
                        CHECK error and retraining, a clock pulled in traffic for 50 us and
                        retraining; every entry read equals the frame words sent; both latency

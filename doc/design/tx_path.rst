@@ -368,6 +368,15 @@ decodes every frame, checks the forwarded clock period and that the data moves o
 and measures the latency above. The Icarus run of each testbench also fails on any unknown control
 output after reset.
 
+``tb_tx_start`` runs the gearing start sequencer alone. It locks at power-up, then loses the lock
+at random points of the sequence for one cycle or up to 40, with a second one-cycle loss after a
+quarter of them, and applies the tx soft reset and a register domain reset in mid-sequence. Every
+level of STOP and the divider reset must last at least 16 ``reg_clk`` cycles, except the drop that
+a lost lock causes, from which the next change is counted. The divider reset must never be high
+without STOP, and the tx reset request must be released only a full step after STOP falls. A
+divider reset cut to 3 cycles and a step timer kept through a lost lock must both fail on the step
+length.
+
 The test file also plants faults in copies of the RTL and in the testbenches' own checks and
 requires each to be caught, lints every unit with ``-Wall`` and checks that Yosys keeps the FIFO's
 16 DP16KD, each 18 bits wide on both ports with the port B output register and no write on port
