@@ -104,6 +104,61 @@ and nothing else. Either the bound of gearing control is set to the step of the 
 which is a decision on the specification's target, or the register is kept near the ECLKSYNCB in
 the floorplan. Neither was done.
 
+Fix of the counter and gearing crossings
+========================================
+
+The counter banks now copy their counters into a snapshot register without reset and flip a ready
+toggle in the same cycle. The register block passes each bank's ready toggle through its own
+``pos_sync2`` (``regs.core_snapshot_sync``, ``regs.tx_snapshot_sync``) and loads the snapshot into
+a capture register on its edge, and the read multiplexer takes only the capture registers. Each
+bank loads ``clear_index`` into an index register on the synchronized clear toggle and clears from
+it one cycle later (commit 5c9874d). Gearing control is bounded by one step of the gearing start,
+16 cycles of its sequencing clock, which the specification states and ``flow/crossings.py`` reads
+from it, and ``tb_rx_monitor`` and the new ``tb_tx_start`` fail on a shorter step (commit 5cff7b9).
+A lost tx lock also restarts the tx step timer. Without that, the short Icarus run of
+``tb_tx_start`` saw STOP rise again 9, 14 and 15 ``reg_clk`` cycles after a lost lock had dropped it,
+because the free-running timer could end the first step at any point.
+
+``make synth`` and ``flow/full.sh build/full 1 figures`` were run on the RTL of commit 5c9874d with
+the check and specification of commit 5cff7b9. Placement took 303 s and router1 2,244 s, about
+46 minutes in all on a loaded machine, and the bitstream packed. The crossing part of the summary::
+
+  FIFO storage                              0 paths  20 block RAMs  0 failing  met
+  asynchronous assert, two-flop release    34 paths  worst 4.782 of 6.666 ns  from pins 9.900 ns  0 failing  met
+  bundle with toggle                      394 paths  worst 1.496 of 6.666 ns  skew 0.361 of 6.666 ns  0 failing  met
+  gearing control                          37 paths  worst 2.911 of 177.776 ns  0 failing  met
+  gray FIFO pointers                       39 paths  worst 1.568 of 6.666 ns  skew 0.654 of 6.666 ns  0 failing  met
+  level, two flip-flops                    18 paths  worst 2.873 of 6.666 ns  from pins 7.079 ns  0 failing  met
+
+The snapshots reach 270 core and 64 tx capture registers in at most 1.644 ns against 20 ns, spread
+by 0.873 ns, and the clear index reaches 5 core and 6 tx index registers in at most 1.485 ns.
+
+=========================  ========================  ========================
+Seed 1                     Run 8, commit 7a4c184     Commit 5c9874d
+=========================  ========================  ========================
+failing crossing paths     1,935                     0
+bundle with toggle         1,981 paths, 1,934 fail   394 paths, 0 fail
+gearing control, worst     3.474 of 3.333 ns         2.911 of 177.776 ns
+gray pointers, worst       1.293 ns                  1.568 ns
+``clk_core``               119.0 MHz                 89.8 MHz, missed
+``clk_rx``                 174.4 MHz                 149.5 MHz, missed
+``clk_tx``                 210.9 MHz                 213.7 MHz
+``clk_reg``                150.1 MHz                 158.7 MHz
+hold, worst fabric slack   0.349 ns                  0.349 ns
+LUTs, flip-flops           34,419, 21,308            34,484, 21,676
+=========================  ========================  ========================
+
+Seed 1 met every crossing rule but missed two clocks in logic that the change does not touch. The
+worst ``clk_core`` path (11.13 ns) runs from ``core.writer.used`` to ``core.writer.end_pos_c``
+with 9.66 ns of routing, three routes of 2.3 to 3.3 ns between writer cells placed at columns 38
+and 97 to 109, and the worst ``clk_rx`` path (6.69 ns) from the deskew to the decoder. The writer
+was spread across the die by the placer, not lengthened by the register block.
+
+The check of commit 5cff7b9 was also run on the routed design of run 8, seed 1, to see that its
+change keeps the old figures: gearing control is met (3.474 of 177.776 ns), and the clear index
+(1,600 paths) and the snapshot paths (334, now under no row because the table names the new
+capture synchronizers) fail as before.
+
 Not checked
 ===========
 
@@ -112,4 +167,5 @@ Not checked
   check takes from the RTL and its testbenches.
 - Hold on crossings, and the IOLOGIC, whose nextpnr timing is a stand-in. The transfer between
   an edge clock and its divided clock inside each IDDRX2F and ODDRX2F is not listed.
-- Any run other than run 8.
+- Any run other than run 8 and seed 1 of commit 5c9874d. Seeds 2 to 4 of that commit and the
+  sign-off mode were not run.

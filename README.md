@@ -55,8 +55,9 @@ Python packages that the tests use and runs `make ci`.
 
 The timing figures below come from run 8 of the full-size place and route, commit 7a4c184
 (runs/full_pnr.rst). Its flow and constraints are those of this commit, and so is its RTL except the
-counter banks and the register block, whose request toggles lost their reset in commit 601fc8f and
-have not been placed and routed since. The simulation figures come from the commits named with
+counter banks, the register block and the tx gearing sequencer, which changed in commits 601fc8f
+and 5c9874d and have been placed and routed since only on seed 1 in figures mode
+(runs/crossings.rst). The simulation figures come from the commits named with
 them; every other commit after 7a4c184 changes tests and documents only.
 
 Met:
@@ -118,8 +119,10 @@ Open: the items below, and the release checks of line coverage and the netlist s
   after. The cause was found by reading the pad rule against the run, not by a trace
   (runs/full_length_rates.rst).
 - **Request meetings without a test.** Ten rows of the interface manual's table of meetings name a
-  test still to be written. A tx PLL loss of lock within one `reg_clk` cycle of the end of a read
-  of `UNDERRUNS` or `TX_TRAININGS` can return a value that mixes bits of the count and 0.
+  test still to be written. A tx PLL loss of lock during a read of `UNDERRUNS` or `TX_TRAININGS`
+  now gives the whole snapshot or 0, except within the setup and hold window of the `tx_clk` edge
+  that takes the snapshot, where the snapshot can load a counter that the reset is clearing. No
+  test shows either, and the unit testbench ties the register block's tx lock input high.
 - **FCS-16 option not built** (DR-7, DR-16). The specification fixes its rules: mode bit in the
   prefix, one CRC-16 unit ahead of the buffer.
 - **Egress FIFO blocks are instantiated DP16KD.** The installed Yosys simulation library has DP16KD
@@ -128,16 +131,13 @@ Open: the items below, and the release checks of line coverage and the netlist s
 - **Sizes differ from the customer's estimate.** The scheduler takes about 5,780 LUTs against 2,800
   and the writer and buffer about 4,200 against 2,500; the buffer's registered block outputs add
   3,456 flip-flops. The whole design is about 34,400 LUTs against 45,800.
-- **Clock crossings** break the crossing rules in the counter bank on every seed of run 8, and one
-  gearing path misses its bound on seed 1 (runs/crossings.rst). `flow/crossings.py` lists every
-  crossing path of the routed design and fails the sign-off run on a broken rule (specification,
-  Clock domain crossings). The SPI shift register loads the counter snapshots of the core and tx
-  domains through the register multiplexer, enabled by its bit count and not by a synchronized
-  toggle (334 paths). The clear index reaches the 320 counter flip-flops through their clear logic
-  instead of a register loaded on the synchronized toggle (1,600 paths). Both are stable when used,
-  by the SPI timing and the toggle crossing, but neither structure is one the rules accept. On
-  seed 1 the rx ECLKSYNCB STOP arrives in 3.474 ns against one 3.333 ns edge-clock period, although
-  it changes only in steps 16 core cycles apart. No fix has been made.
+- **Clock crossings** broke the crossing rules in the counter bank on every seed of run 8. Commit
+  5c9874d returns each counter snapshot with a ready toggle into capture registers of the register
+  domain and loads the clear index into a register of each bank, and gearing control is now
+  bounded by one step of its start sequence (specification, Clock domain crossings). Seed 1 of that
+  RTL, in figures mode, meets every crossing rule but misses `clk_core` (89.8 MHz) and `clk_rx`
+  (149.5 MHz) in the writer and the deskew, which the change does not touch (runs/crossings.rst).
+  The other seeds and the sign-off run have not been made.
 - **Out-of-context placement of the egress FIFO** with the static placer does not finish on seeds 1
   and 2; its figures come from nextpnr's HeAP placer (runs/ooc_tx.rst).
 - **The 512-octet fill limit** of the packer rests on estimated return and refund delays. A sweep of
