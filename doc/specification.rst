@@ -82,15 +82,17 @@ document.
   steps of the start sequence below.
 
 =====================  ===========  ===================================  =============================
-Bundle                 Toggle       Held unchanged after the toggle      Needed (four cycles of)
+Bundle                 Toggle       Held unchanged after the toggle      Needed
 =====================  ===========  ===================================  =============================
-core settings          reg to core  16 ``reg_clk`` cycles, 320 ns        ``core_clk``, 44.4 ns
-tx settings            reg to tx    16 ``reg_clk`` cycles, 320 ns        ``tx_clk``, 26.7 ns
-clear index            reg to core  until the next clear, at least one   ``core_clk`` or ``tx_clk``,
+core settings          reg to core  16 ``reg_clk`` cycles, 320 ns        four ``core_clk`` cycles,
+                                                                         44.4 ns
+tx settings            reg to tx    16 ``reg_clk`` cycles, 320 ns        four ``tx_clk`` cycles,
+                                                                         26.7 ns
+clear index            reg to core  until the next clear, at least one   four ``core_clk`` cycles,
                        and tx       write of 40 ``spi_sck`` periods      44.4 ns
                                     (5 µs)
-counter snapshots      core and tx  until the next read of a counter,    ``reg_clk``, 80 ns
-                       to reg       at least 40 ``spi_sck`` periods
+counter snapshots      core and tx  until the next read of a counter,    four ``reg_clk`` cycles,
+                       to reg       at least 40 ``spi_sck`` periods      80 ns
                                     (5 µs)
 =====================  ===========  ===================================  =============================
 
@@ -110,11 +112,11 @@ one edge-clock cycle.
 
 Each step of the sequence lasts at least 16 cycles of the clock that runs it (``STEP_CYCLES`` of
 ``pos_rx_monitor`` and ``pos_tx_start``), so no gearing control changes again within 16 cycles of
-any change. A reset of the
-sequencing domain, or on the tx side a lost lock or the tx soft reset, abandons the sequence: it
-drops STOP and the resets at once and holds the domain reset, and the sequence starts again from
-its first step. The first change after an abandon comes at least 16 cycles later, because the rx
-monitor then needs 16 toggles of the watched divider and the tx sequencer restarts its step timer.
+any change. A reset of the sequencing domain, or on the tx side a lost lock or the tx soft reset,
+abandons the sequence. It drops STOP and the resets at once, holds the domain reset, and the
+sequence starts again from its first step. The first change after an abandon comes at least 16
+cycles later, because the rx monitor then needs 16 toggles of the watched divider and the tx
+sequencer restarts its step timer.
 
 All LVDS ports use IO_TYPE LVDS in banks at 2.5 V, inputs with the 100 ohm on-chip termination. The
 lane order along each bank is the one in the interface manual's pin table.
@@ -1084,10 +1086,10 @@ in the sign-off flow after the hold check, reads the routed netlist and the rout
 pin. A path starts at a register, at an input pin (``pin``) or at a PLL lock output (``lock``) and
 runs through logic to a flip-flop, block RAM port, IOLOGIC or clock control input of another
 domain. Its delay is the clock to output, routing and logic and the setup of the destination, all
-at their latest. Gearing control is bounded by one step of the gearing start, 16 cycles of the clock that runs it
-(177.8 ns from ``core_clk`` for rx and 320 ns from ``reg_clk`` for tx, see Clocks), and every other
-kind by one period of the destination clock. The check reads the step from this sentence. It fails
-when one of these holds for a path.
+at their latest. Gearing control is bounded by one step of the gearing start, 16 cycles of the
+clock that runs it (177.8 ns from ``core_clk`` for rx and 320 ns from ``reg_clk`` for tx, see
+Clocks), and every other kind by one period of the destination clock. The check reads the step
+from this sentence. It fails when one of these holds for a path.
 
 * Its destination is not of its kind: the first flip-flop of a ``pos_sync2``, the asynchronous
   reset of a ``pos_reset_sync`` flip-flop, the capture register of a bundle, or for gearing
