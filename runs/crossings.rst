@@ -154,6 +154,11 @@ with 9.66 ns of routing, three routes of 2.3 to 3.3 ns between writer cells plac
 and 97 to 109, and the worst ``clk_rx`` path (6.69 ns) from the deskew to the decoder. The writer
 was spread across the die by the placer, not lengthened by the register block.
 
+Seed 2 of the same netlist (``flow/full.sh build/full 2 figures``) was stopped after 81 minutes,
+with router1 at 4,364 s and 35,451 arcs still to route, falling by about 600 a minute, so it gives
+no figures. Whether the two missed clocks of seed 1 come from the placement of that seed alone is
+therefore not known.
+
 The check of commit 5cff7b9 was also run on the routed design of run 8, seed 1, to see that its
 change keeps the old figures: gearing control is met (3.474 of 177.776 ns), and the clear index
 (1,600 paths) and the snapshot paths (334, now under no row because the table names the new
@@ -167,5 +172,5 @@ Not checked
   check takes from the RTL and its testbenches.
 - Hold on crossings, and the IOLOGIC, whose nextpnr timing is a stand-in. The transfer between
   an edge clock and its divided clock inside each IDDRX2F and ODDRX2F is not listed.
-- Any run other than run 8 and seed 1 of commit 5c9874d. Seeds 2 to 4 of that commit and the
-  sign-off mode were not run.
+- Any run other than run 8 and seed 1 of commit 5c9874d. Seed 2 of that commit was stopped
+  before routing ended, and seeds 3 and 4 and the sign-off mode were not run.
