@@ -137,8 +137,8 @@ Open: the items below, and the release checks of line coverage and the netlist s
   bounded by one step of its start sequence (specification, Clock domain crossings). Seed 1 of that
   RTL, in figures mode, meets every crossing rule but misses `clk_core` (89.8 MHz) and `clk_rx`
   (149.5 MHz) in the writer and the deskew, which the change does not touch (runs/crossings.rst).
-  Seed 2 was stopped unrouted after 81 minutes, and seeds 3 and 4 and the sign-off run have not been
-  made, so whether the misses belong to seed 1 alone is not known.
+  Seed 2 was stopped unrouted after 81 minutes, and seeds 3 and 4 and the sign-off run have not
+  been made, so whether the misses belong to seed 1 alone is not known.
 - **Out-of-context placement of the egress FIFO** with the static placer does not finish on seeds 1
   and 2; its figures come from nextpnr's HeAP placer (runs/ooc_tx.rst).
 - **The 512-octet fill limit** of the packer rests on estimated return and refund delays. A sweep of
