@@ -1266,32 +1266,33 @@ The settings testbench runs in Icarus Verilog only.
 
 Planted faults, each in a copy of one RTL file, must make their section fail:
 
-================================  ========================  ==================================================
-Fault                             Section                   Change
-================================  ========================  ==================================================
-lead_floor_missing                access                    ``LEAD`` stored without the floor of 36
-reserved_bits_kept                access                    ``SOFT_RESET`` reads back the written upper bits
-unlisted_address_clears           access                    any address from 0x10 up clears a counter
-pins_reset_to_idle                begun_in_reset            the pin synchronizer reset to the idle levels
-write_at_39th_edge                cut                       a write takes effect at the 39th edge
-miso_held_after_cut               cut                       ``spi_miso`` not driven low at ``spi_cs_n`` high
-clear_loses_cycle                 clear                     a clear drops the events of its cycle
-saturating_counter                wrap                      counters stop at 0xFFFFFFFF
-upper_half_not_frozen             snapshot                  the upper 16 bits follow the counter after the
-                                                            snapshot
-snapshot_kept_in_reset            domain_reset              the snapshot is not cleared by the domain reset
-bank_toggles_reset                clear_then_domain_reset   the bank's toggle synchronizer is reset with the
-                                                            bank
-request_toggles_reset             reg_reset_alone           the request toggles and the clear index are reset
-                                                            with the register domain
-fill_snapshot_kept_in_reset       reset_in_read             the ``FILL`` snapshot is not cleared by the domain
-                                                            reset
-bank_seen_reset                   first_after_domain_reset  the bank's copies of the request toggles are reset
-                                                            to 0 with the bank
-status_sent_live                  status_moving             each data bit of a read is taken from the live
-                                                            read data as it is shifted out
-settings_sent_on_change           settings                  the settings are sent only when they change
-================================  ========================  ==================================================
+===========================  ========================  ==================================================
+Fault                        Section                   Change
+===========================  ========================  ==================================================
+lead_floor_missing           access                    ``LEAD`` stored without the floor of 36
+reserved_bits_kept           access                    ``SOFT_RESET`` reads back the written upper bits
+unlisted_address_clears      access                    any address from 0x10 up clears a counter
+pins_reset_to_idle           begun_in_reset            the pin synchronizer reset to the idle levels
+write_at_39th_edge           cut                       a write takes effect at the 39th edge
+miso_held_after_cut          cut                       ``spi_miso`` not driven low at ``spi_cs_n`` high
+clear_loses_cycle            clear                     a clear drops the events of its cycle
+saturating_counter           wrap                      counters stop at 0xFFFFFFFF
+upper_half_not_frozen        snapshot                  the upper 16 bits follow the counter after the
+                                                       snapshot
+gauge_kept_in_reset          domain_reset              the bank's gauge register is not cleared by its
+                                                       domain reset
+bank_toggles_reset           clear_then_domain_reset   the bank's toggle synchronizer is reset with the
+                                                       bank
+request_toggles_reset        reg_reset_alone           the request toggles and the clear index are reset
+                                                       with the register domain
+fill_snapshot_kept_in_reset  reset_in_read             the ``FILL`` snapshot is not cleared by the domain
+                                                       reset
+bank_seen_reset              first_after_domain_reset  the bank's copies of the request toggles are reset
+                                                       to 0 with the bank
+status_sent_live             status_moving             each data bit of a read is taken from the live
+                                                       read data as it is shifted out
+settings_sent_on_change      settings                  the settings are sent only when they change
+===========================  ========================  ==================================================
 
 The counters have no preload, so the wrap and the carry sweeps write the counter register of the
 bank through the hierarchy at a falling clock edge, with the increments held at zero where the
@@ -1326,6 +1327,13 @@ On commit 601fc8f, with ``tests/test_unit_regs_map.py`` in the same command, it 
 no expected failure in 96 s. Every section passed, each planted fault of the table was caught, the
 two new ones among them, and the figures above were not taken again.
 
+On commit 5cff7b9, where the SPI target reads capture registers of the register domain loaded on
+each bank's ready toggle and the banks clear from an index register of their own (commit 5c9874d),
+the same two files on one worker (``-n 1``) gave 31 passed in 96 s. The snapshot still came 7 core cycles or 12 to 13 tx cycles after the end
+of the command octet, and a clear 85 to 126 ns after the 40th rising edge, one core cycle later
+than before. ``gauge_kept_in_reset`` replaces ``snapshot_kept_in_reset``, whose reset of the
+snapshot register no longer exists, and was caught.
+
 The ``pos_spi_target`` defect was that the pin synchronizer reset to the idle levels, so the
 target could not tell a transaction under way at the release. Its pins are now sampled through the
 reset. Until commit 601fc8f the copies of the snapshot and clear toggles in ``pos_counter_bank``
@@ -1347,6 +1355,7 @@ fault. They hold a domain in reset through the testbench's own ``hold_core`` and
 stand for a PLL losing lock, because a ``SOFT_RESET`` write cannot land inside another transaction.
 
 Not driven: ``STATUS`` bits from the real sources (the testbench drives the input), the tx soft
-reset through ``pos_tx_start``, and a frame that uses the settings after a domain reset, which
-needs traffic and is left to the top-level testbench.
+reset through ``pos_tx_start``, the tx capture held at 0 on a lost tx lock (``tx_locked`` is tied
+high), and a frame that uses the settings after a domain reset, which needs traffic and is left to
+the top-level testbench.
 
