@@ -9,8 +9,9 @@ requirements alone, made after the credit loop, the buffer read path, the egress
 rule had changed. DR-29 to DR-36 come from a review of the abort at once on loss, made from the
 requirements and the specification as first written for it, before the RTL. Each was worked again
 through the later specification and RTL, and where it is a design claim, by a top-level scenario,
-whose figures are from the run of ``tests/test_top.py`` on commit 76a4d34. Each of these rows names the rule and section it concerns, and its Fix column
-says whether the finding is open, fixed or unfounded. The last column names the test or run that
+whose figures are from the run of ``tests/test_top.py`` on commit 76a4d34. DR-37 to DR-41 were
+found by the top-level testbench, the per-path crossing check and the unit tests, not by a review.
+Each of these rows names the rule and section it concerns, and its Fix column says whether the finding is open, fixed or unfounded. The last column names the test or run that
 covers the finding, and says so where it does not exist yet. The states and figures of the
 top-level scenarios are from a run of ``tests/test_top.py`` on commit 6182a7e, and those of the
 full-length scenarios from the run on commit 3b77dc5, which had the lead of 28 words, unless a row
@@ -365,3 +366,54 @@ names another commit.
        with the sign bit of ``cut_ahead``. The buffer holds at most 24,576 frames, so the sign
        decides.
      - None written. No scenario wraps the count with a cut pending.
+   * - DR-37
+     - With ``SCRAMBLE`` clear, a frame whose payload holds the egress training word (0x2B, then
+       three words of 0x35) reaches the line as that word, and a framer built to the egress link
+       framing takes it for training and realigns its lanes (Egress line, Egress link).
+     - serious
+     - Fixed. The training words are now 0x7D in one half of the word and 0x3A in the other, a pair
+       that stuffing never sends, plain or scrambled, and the framer takes a word for training only
+       when all 16 octets match and moves a lane only after the forwarded clock has stopped.
+     - Top-level ``training_payload_old`` and ``training_payload_destuffer`` pass on commit
+       9592e2e; both failed before (66 realignments, and training found in 24 runs after the
+       first). De-stuffer unit tests and ``tests/test_framer.py`` with four planted framer faults.
+   * - DR-38
+     - A core or tx reset alone after an odd number of counter clears clears the last-cleared counter
+       again after its release, and a register reset alone clears ``FRAMES_STORED`` (Resets,
+       Counters).
+     - minor
+     - Fixed. The request toggles and the clear index keep their levels through a register reset,
+       and each bank samples the toggles through its own reset, so a request made in reset is
+       dropped and none is repeated.
+     - Register unit tests ``clear_then_domain_reset`` and ``reg_reset_alone`` pass on commit
+       601fc8f, each with a planted fault.
+   * - DR-39
+     - The SPI shift register loaded the core and tx counter snapshots through the read
+       multiplexer, enabled by its bit count, and the clear index reached the counter flip-flops
+       through their clear logic. Both were stable when used, but neither is a crossing kind of the
+       specification, and the per-path crossing check fails them on 1,934 paths of every seed of
+       run 8 (Clock domain crossings).
+     - minor
+     - Fixed. Each bank copies its counters into a snapshot register and flips a ready toggle; the
+       register domain captures the snapshot on the synchronized toggle. Each bank loads the clear
+       index on the synchronized clear toggle.
+     - ``flow/crossings.py`` on seed 1 of commit 5c9874d: 0 failing paths. The sign-off run of the
+       merged RTL is recorded in the place-and-route record.
+   * - DR-40
+     - The rx ECLKSYNCB STOP arrived 3.474 ns after its core register on one seed, over one 3.333 ns
+       edge-clock period, the bound the crossing check first used for gearing control (Clock
+       domain crossings).
+     - none
+     - Unfounded as a defect. Gearing control changes only in steps of at least 16 cycles of the
+       sequencing clock, so its bound is one step (177.8 ns on rx, 320 ns on tx), checked by
+       assertions in the rx monitor and tx start unit testbenches.
+     - ``tests/test_unit_rx.py`` and ``tests/test_unit_tx.py`` step assertions, each failing on a
+       planted short step; ``flow/crossings.py`` reads the bound from the specification.
+   * - DR-41
+     - A frame cut on a loss whose header starts on the last octet of a buffer word it shares with
+       the frame ahead leaves as the 0xFF octet alone and the abort sequence, which the writer and
+       scheduler unit test took for a lost frame (Abort at once on loss).
+     - none
+     - Unfounded as a defect. The frame is an aborted frame as the requirement asks, and the unit
+       test's frame model now accepts any prefix of the header on an aborted frame.
+     - Unit scenario ``mix`` passes again; the model change has a planted fault of its own.
