@@ -81,15 +81,22 @@ FAULTS = {
         "domain_reset", "pos_counter_bank.sv",
         "      gauge_seen <= '0;\n",
         ""),
-    "fill_snapshot_kept_in_reset": (
+    "fill_snapshot_cleared_in_reset": (
         "reset_in_read", "pos_counter_bank.sv",
-        "      gauge_snapshot <= '0;\n",
-        ""),
+        "      gauge_snapshot <= gauge_seen;\n      ready_toggle   <= !ready_toggle;\n    end\n  end\n",
+        "      ready_toggle   <= !ready_toggle;\n    end\n  end\n\n"
+        "  always_ff @(posedge clk or posedge rst)\n    if (rst) gauge_snapshot <= '0;\n"
+        "    else if (snapshot_sync != snapshot_seen) gauge_snapshot <= gauge_seen;\n"),
+    "tx_capture_kept_on_lost_lock": (
+        "reset_in_read", "pos_regs.sv",
+        "if (soft_reset[2] || !tx_locked)",
+        "if (soft_reset[2])"),
     "bank_seen_reset": (
         "first_after_domain_reset", "pos_counter_bank.sv",
-        "  always_ff @(posedge clk) begin\n    snapshot_seen <= snapshot_sync;\n    clear_seen    <= clear_sync;\n  end",
+        "  always_ff @(posedge clk) begin\n    snapshot_seen <= snapshot_sync;\n    clear_seen    <= clear_sync;\n",
         "  always_ff @(posedge clk or posedge rst) begin\n    if (rst) {snapshot_seen, clear_seen} <= '0;\n"
-        "    else begin\n      snapshot_seen <= snapshot_sync;\n      clear_seen    <= clear_sync;\n    end\n  end"),
+        "    else begin\n      snapshot_seen <= snapshot_sync;\n      clear_seen    <= clear_sync;\n    end\n  end\n\n"
+        "  always_ff @(posedge clk) begin\n"),
     "status_sent_live": (
         "status_moving", "pos_spi_target.sv",
         "            miso_q  <= shift_out[31];",

@@ -29,21 +29,27 @@ module tb_regs;
   always #5555 clk_core = !clk_core;
   always #3333 clk_tx = !clk_tx;
 
-  // resets as the top level makes them, except that the tx soft reset skips the gearing sequence
-  // hold_core and hold_tx stand for the other sources of a domain reset, such as a PLL losing lock,
-  // which can start and end inside a transaction
+  // resets as the top level makes them, except that the tx soft reset and a lost tx lock skip the
+  // gearing sequence
+  // hold_core and hold_tx stand for the other sources of a domain reset, which can start and end
+  // inside a transaction
   logic       board_reset = 1'b1;
   logic       reg_reset_alone = 1'b0;
   logic       hold_core = 1'b0;
   logic       hold_tx = 1'b0;
+  logic       tx_lock = 1'b1;
+  logic       tx_locked;
   logic       rst_reg, rst_core, rst_tx;
   logic [2:0] soft_reset;
 
   pos_reset_sync reg_reset (.clk(clk_reg), .rst_in(board_reset || reg_reset_alone), .rst_out(rst_reg));
   pos_reset_sync core_reset (.clk(clk_core), .rst_in(board_reset || soft_reset[1] === 1'b1 || hold_core),
                              .rst_out(rst_core));
-  pos_reset_sync tx_reset (.clk(clk_tx), .rst_in(board_reset || soft_reset[2] === 1'b1 || hold_tx),
+  pos_reset_sync tx_reset (.clk(clk_tx), .rst_in(board_reset || soft_reset[2] === 1'b1 || hold_tx || !tx_lock),
                            .rst_out(rst_tx));
+
+  // tx lock as the register block sees it in the top level
+  pos_sync2 tx_lock_sync (.clk(clk_reg), .rst(rst_reg), .d(tx_lock), .q(tx_locked));
 
   // units under test
   logic        spi_sck, spi_cs_n, spi_mosi, spi_miso;
@@ -70,7 +76,7 @@ module tb_regs;
     .rx_retrain_toggle(rx_retrain_toggle), .tx_retrain_toggle(tx_retrain_toggle), .soft_reset(soft_reset),
     .snapshot_toggle(snapshot_toggle), .clear_toggle(clear_toggle), .clear_index(clear_index),
     .core_snapshot(core_snapshot), .fill_snapshot(fill_snapshot), .core_ready_toggle(core_ready_toggle),
-    .tx_snapshot(tx_snapshot), .tx_ready_toggle(tx_ready_toggle), .tx_locked(1'b1));
+    .tx_snapshot(tx_snapshot), .tx_ready_toggle(tx_ready_toggle), .tx_locked(tx_locked));
 
   pos_counter_bank #(.COUNT(CORE_COUNTERS)) core_bank (
     .clk(clk_core), .rst(rst_core), .increment(core_increment), .gauge(gauge),
@@ -117,6 +123,10 @@ module tb_regs;
   // counter sources: 0 none, 1 zero to three, 2 one to three, 3 exactly one per cycle
   int          mode [COUNTERS];
   bit          gauge_moving = 1'b0;
+  // FILL is held in the bank's gauge register, which takes the gauge a cycle late and is 0 in reset
+  logic [31:0] gauge_held = '0;
+  bit          gauge_deposit_due = 1'b0;
+  logic [31:0] gauge_deposit_value;
   logic [31:0] previous [COUNTERS];
   // the bank takes each cycle's events through a register, so a counter moves by the events
   // held in that register (counted), which must be the increment driven the cycle before
@@ -213,11 +223,17 @@ module tb_regs;
       applied[i] = next_increment(i, draw);
       core_increment[2*i +: 2] = applied[i];
     end
+    gauge_held = in_reset ? 32'd0 : gauge;
+    if (gauge_deposit_due && (!in_reset || (deposit_at_release && !rst_core))) begin
+      core_bank.gauge_seen = gauge_deposit_value;
+      gauge_held = gauge_deposit_value;
+      gauge_deposit_due = 1'b0;
+    end
     if (gauge_moving) gauge = random32();
     slot = core_next % DEPTH;
     core_time[slot] = $time;
     for (int i = 0; i < CORE_COUNTERS; i++) core_value[slot * (CORE_COUNTERS + 1) + i] = previous[i];
-    core_value[slot * (CORE_COUNTERS + 1) + CORE_COUNTERS] = rst_core ? 32'd0 : gauge;
+    core_value[slot * (CORE_COUNTERS + 1) + CORE_COUNTERS] = gauge_held;
     core_next++;
     core_reset_last = rst_core;
   end
@@ -965,53 +981,105 @@ module tb_regs;
     read_check(LEAD);
   endtask
 
-  // a reset of a counter's domain that starts after the snapshot and before the end of the dummy
-  // octet, short or held across the load
-  int     hit_delay;
+  // a reset of a counter's domain that starts after the snapshot, before or after the register
+  // domain captures it, short or held across the load; a tx reset comes alone or with a lost tx lock
+  longint hit_delay;
   longint hit_length;
   bit     hit_tx;
+  bit     hit_lock;
+  bit     hit_on_ready;
   bit     hit_armed = 1'b0;
-  bit     hit_after_snapshot;
+  bit     hit_after_snapshot, hit_before_capture;
+  longint hit_time;
+  longint lock_seen_time;
 
   initial forever begin
     wait (hit_armed && host.active && host.rise_count == 8);
     hit_armed = 1'b0;
+    if (hit_on_ready) begin
+      if (hit_tx) @(tx_ready_toggle);
+      else        @(core_ready_toggle);
+    end
     #(hit_delay);
     hit_after_snapshot = hit_tx ? tx_bank.snapshot_seen === snapshot_toggle :
                                   core_bank.snapshot_seen === snapshot_toggle;
-    if (hit_tx) hold_tx = 1'b1;
-    else        hold_core = 1'b1;
+    hit_before_capture = hit_tx ? dut.tx_ready_seen !== tx_ready_toggle :
+                                  dut.core_ready_seen !== core_ready_toggle;
+    hit_time = $time;
+    if (hit_lock)    tx_lock = 1'b0;
+    else if (hit_tx) hold_tx = 1'b1;
+    else             hold_core = 1'b1;
     #(hit_length);
     hold_tx = 1'b0;
     hold_core = 1'b0;
+    tx_lock = 1'b1;
   end
 
+  always @(negedge tx_locked) if (!rst_reg) lock_seen_time = $time;
+
   task automatic test_reset_in_read();
-    int delays [6] = '{200000, 350000, 500000, 650000, 800000, 950000};
+    longint after_ready [2] = '{1000, 30000};
+    longint after_command [4] = '{200000, 500000, 800000, 950000};
+    // lost locks around the 16th rising edge, 1,000 ns after the 8th
+    longint near_end [4] = '{960000, 975000, 990000, 1010000};
     logic [31:0] value;
     logic [6:0]  address;
-    string       domain;
-    int index;
+    string       what, seen, cause, after, outcome;
+    bit          found, zero_allowed, snapshot_allowed;
+    int          index;
     set_modes(2);
     gauge_moving = 1'b1;
     settle();
-    for (int k = 0; k < 12; k += short_run ? 3 : 1) begin
-      hit_tx = k % 2;
-      domain = "core";
-      if (hit_tx) domain = "tx";
-      hit_delay = delays[k / 2];
-      hit_length = (k % 4 < 2) ? 100000 : 3000000;
-      index = hit_tx ? CORE_COUNTERS + (k / 2) % 2 : (k % 3 == 0) ? GAUGE : k % CORE_COUNTERS;
+    for (int k = 0; k < 20; k += short_run ? 3 : 1) begin
+      if (k < 16) begin
+        hit_tx = k % 2;
+        hit_lock = k % 4 == 1;
+        hit_on_ready = (k / 4) % 2 == 0;
+        hit_delay = hit_on_ready ? after_ready[k / 8] : after_command[(k + k / 8) % 4];
+        hit_length = (k % 3 == 0) ? 3000000 : 100000;
+      end else begin
+        hit_tx = 1'b1;
+        hit_lock = 1'b1;
+        hit_on_ready = 1'b0;
+        hit_delay = near_end[k - 16];
+        hit_length = 3000000;
+      end
+      index = hit_tx ? CORE_COUNTERS + (k / 2) % 2 : (k % 4 == 0) ? GAUGE : k % CORE_COUNTERS;
       address = (index == GAUGE) ? FILL : FIRST_COUNTER + 7'(index);
+      cause = "core reset";
+      if (hit_tx) cause = "tx reset";
+      if (hit_lock) cause = "lost tx lock";
+      after = "command octet";
+      if (hit_on_ready) after = "ready toggle";
+      what = $sformatf("read 0x%02h with a %s %0d ns after the %s", address, cause, hit_delay / 1000, after);
+      lock_seen_time = 0;
       hit_armed = 1'b1;
       read_value(address, value);
       checks++;
-      if (!hit_after_snapshot)
-        fail($sformatf("read 0x%02h: the %s reset came before the snapshot", address, domain));
-      if (value !== 32'd0)
-        fail($sformatf("read 0x%02h gave 0x%08h with its %s domain reset %0d ns after the command octet", address,
-                       value, domain, hit_delay / 1000));
-      wait (!hold_core && !hold_tx && !rst_core && !rst_tx);
+      if (!hit_after_snapshot) fail({what, ": the reset came before the snapshot"});
+      if (hit_on_ready && !hit_before_capture) fail({what, ": the reset came after the capture"});
+
+      // the snapshot taken before the reset, or 0 for a tx lock lost more than one reg_clk cycle
+      // before the 16th rising edge, and either within one cycle of it
+      zero_allowed = 1'b0;
+      snapshot_allowed = 1'b1;
+      if (hit_lock) begin
+        if (lock_seen_time == 0) fail({what, ": the lost lock never reached the register domain"});
+        zero_allowed = hit_time <= host.rise_time[16] + 20000;
+        snapshot_allowed = hit_time >= host.rise_time[16] - 20000;
+      end
+      one_cycle(index, value, host.rise_time[8], hit_time, found, seen);
+      outcome = "the snapshot";
+      if (zero_allowed) outcome = snapshot_allowed ? "0 or the snapshot" : "0";
+      if (!((zero_allowed && value === 32'd0) || (snapshot_allowed && found)))
+        fail($sformatf("%s gave 0x%08h, expected %s (%s)", what, value, outcome, seen));
+      if (hit_lock) begin
+        outcome = "the snapshot";
+        if (value === 32'd0) outcome = "0";
+        $display("%s, seen %0d ps from the 16th rising edge: %s", what, lock_seen_time - host.rise_time[16], outcome);
+      end
+
+      wait (!hold_core && !hold_tx && tx_lock && !rst_core && !rst_tx);
       #(500000);
       read_check(address);
     end
@@ -1020,7 +1088,6 @@ module tb_regs;
   // a request whose toggle reaches its domain in the first cycle out of reset, or one cycle earlier
   bit          edge_seen;
   bit          edge_snapshot, edge_clear;
-  logic [31:0] edge_gauge;
 
   task automatic first_active_edge(input bit tx);
     if (tx) begin
@@ -1033,7 +1100,6 @@ module tb_regs;
       @(posedge clk_core);
       edge_snapshot = core_bank.snapshot_sync != core_bank.snapshot_seen;
       edge_clear = core_bank.clear_sync != core_bank.clear_seen;
-      edge_gauge = gauge;
     end
     edge_seen = 1'b1;
   endtask
@@ -1054,7 +1120,10 @@ module tb_regs;
     if (tx) hold_tx = 1'b1;
     else    hold_core = 1'b1;
     #(300000);
-    if (index != GAUGE) begin
+    if (index == GAUGE) begin
+      gauge_deposit_value = preload;
+      gauge_deposit_due = 1'b1;
+    end else begin
       deposit_value[index] = preload;
       deposit_due[index] = 1'b1;
     end
@@ -1088,9 +1157,7 @@ module tb_regs;
       #(500000);
       read_value(address, value);
       expected = late ? preload : 32'd0;
-    end else if (index == GAUGE)
-      expected = late ? 32'd0 : edge_gauge;
-    else
+    end else
       expected = late ? 32'd0 : preload;
     check(value === expected, $sformatf("%s: read 0x%08h, expected 0x%08h", what, value, expected));
     #(500000);
