@@ -1235,16 +1235,22 @@ block, with no traffic, and reads their settings registers through the hierarchy
      - passing since commit 601fc8f; before it ``FRAMES_STORED`` was cleared. Not reachable in the
        top level, where every source of ``reg_rst`` also resets the core
    * - reset_in_read
-     - a core or tx reset, standing for a PLL losing lock, starts 200 to 950 ns after the end of
-       the command octet of a read of a counter or ``FILL``, once the bank has taken the snapshot,
-       and lasts 100 ns or 3 µs; the read must return 0, and the next one a value of one cycle
+     - a core reset, a tx reset or a lost tx lock starts during a read of a counter or ``FILL``
+       after the bank has taken the snapshot, either 1 or 30 ns after the bank's ready toggle,
+       before the register domain captures it, or 200 to 950 ns after the end of the command
+       octet, and lasts 100 ns or 3 µs. The read must return the value of one cycle between the end
+       of the command octet and the start of the reset. With a lost tx lock it must return 0, and
+       lost locks 960 to 1,010 ns after the end of the command octet, within one ``reg_clk`` cycle
+       of the end of the dummy octet or just outside it, must return 0 or the snapshot as the
+       manual gives. The next read must return a value of one cycle
      - passing
    * - first_after_domain_reset
      - a core or tx reset held while a read or a clear is written, and released as the request
        toggle moves, so that the request reaches the bank in the first cycle out of reset, or one
-       cycle earlier; the counter is preloaded in the half cycle before the first edge. In the
-       first cycle the read returns the preload (``FILL`` the gauge of that cycle) and the clear
-       zeroes the counter; a cycle earlier the read returns 0 and the counter keeps the preload
+       cycle earlier; the counter, or for ``FILL`` the bank's gauge register, is preloaded in the
+       half cycle before the first edge. In the first cycle the read returns the preload and the
+       clear zeroes the counter; a cycle earlier the read returns 0 and the counter keeps the
+       preload
      - passing
    * - status_moving
      - 60 reads of ``STATUS`` while one or two of its bits move every 0.2 to 2.2 µs, away from
@@ -1266,37 +1272,43 @@ The settings testbench runs in Icarus Verilog only.
 
 Planted faults, each in a copy of one RTL file, must make their section fail:
 
-===========================  ========================  ==================================================
-Fault                        Section                   Change
-===========================  ========================  ==================================================
-lead_floor_missing           access                    ``LEAD`` stored without the floor of 36
-reserved_bits_kept           access                    ``SOFT_RESET`` reads back the written upper bits
-unlisted_address_clears      access                    any address from 0x10 up clears a counter
-pins_reset_to_idle           begun_in_reset            the pin synchronizer reset to the idle levels
-write_at_39th_edge           cut                       a write takes effect at the 39th edge
-miso_held_after_cut          cut                       ``spi_miso`` not driven low at ``spi_cs_n`` high
-clear_loses_cycle            clear                     a clear drops the events of its cycle
-saturating_counter           wrap                      counters stop at 0xFFFFFFFF
-upper_half_not_frozen        snapshot                  the upper 16 bits follow the counter after the
-                                                       snapshot
-gauge_kept_in_reset          domain_reset              the bank's gauge register is not cleared by its
-                                                       domain reset
-bank_toggles_reset           clear_then_domain_reset   the bank's toggle synchronizer is reset with the
-                                                       bank
-request_toggles_reset        reg_reset_alone           the request toggles and the clear index are reset
-                                                       with the register domain
-fill_snapshot_kept_in_reset  reset_in_read             the ``FILL`` snapshot is not cleared by the domain
-                                                       reset
-bank_seen_reset              first_after_domain_reset  the bank's copies of the request toggles are reset
-                                                       to 0 with the bank
-status_sent_live             status_moving             each data bit of a read is taken from the live
-                                                       read data as it is shifted out
-settings_sent_on_change      settings                  the settings are sent only when they change
-===========================  ========================  ==================================================
+==============================  ========================  ==================================================
+Fault                           Section                   Change
+==============================  ========================  ==================================================
+lead_floor_missing              access                    ``LEAD`` stored without the floor of 36
+reserved_bits_kept              access                    ``SOFT_RESET`` reads back the written upper bits
+unlisted_address_clears         access                    any address from 0x10 up clears a counter
+pins_reset_to_idle              begun_in_reset            the pin synchronizer reset to the idle levels
+write_at_39th_edge              cut                       a write takes effect at the 39th edge
+miso_held_after_cut             cut                       ``spi_miso`` not driven low at ``spi_cs_n`` high
+clear_loses_cycle               clear                     a clear drops the events of its cycle
+saturating_counter              wrap                      counters stop at 0xFFFFFFFF
+upper_half_not_frozen           snapshot                  the upper 16 bits follow the counter after the
+                                                          snapshot
+gauge_kept_in_reset             domain_reset              the bank's gauge register is not cleared by its
+                                                          domain reset
+bank_toggles_reset              clear_then_domain_reset   the bank's toggle synchronizer is reset with the
+                                                          bank
+request_toggles_reset           reg_reset_alone           the request toggles and the clear index are reset
+                                                          with the register domain
+fill_snapshot_cleared_in_reset  reset_in_read             the bank's ``FILL`` snapshot register is cleared
+                                                          by its domain reset
+tx_capture_kept_on_lost_lock    reset_in_read             the tx capture register is held at 0 only by the
+                                                          tx soft reset bit, not by a lost tx lock
+bank_seen_reset                 first_after_domain_reset  the bank's copies of the request toggles are reset
+                                                          to 0 with the bank
+status_sent_live                status_moving             each data bit of a read is taken from the live
+                                                          read data as it is shifted out
+settings_sent_on_change         settings                  the settings are sent only when they change
+==============================  ========================  ==================================================
 
 The counters have no preload, so the wrap and the carry sweeps write the counter register of the
 bank through the hierarchy at a falling clock edge, with the increments held at zero where the
 value must be exact. The counter monitor takes the written value as the new start.
+``first_after_domain_reset`` writes the bank's gauge register in the same way for ``FILL``. The
+monitor takes ``FILL`` from that register, which loads the gauge input one cycle late and is 0 in
+reset, so a ``FILL`` read in the first cycle out of reset returns the register's reset value unless
+it is preloaded.
 
 Runs
 ----
@@ -1354,8 +1366,41 @@ On commit 5c40a97 the same command gave 36 passed in 88 s. The sections ``reset_
 fault. They hold a domain in reset through the testbench's own ``hold_core`` and ``hold_tx``, which
 stand for a PLL losing lock, because a ``SOFT_RESET`` write cannot land inside another transaction.
 
+On commit 202a918 the tests follow the snapshot capture of commit 5c9874d, which had left
+``reset_in_read`` and ``first_after_domain_reset`` failing with the planted faults
+``fill_snapshot_kept_in_reset`` and ``bank_seen_reset``. ``reset_in_read`` expected 0 after a
+domain reset inside a read, the outcome before the snapshot register lost its reset, and
+``first_after_domain_reset`` expected ``FILL`` to be the gauge input of the first cycle, where the
+bank now snapshots its gauge register. The section now also starts the reset between the bank's
+snapshot and the capture in the register domain, which is where a reset of the snapshot register
+would show, and drives a lost tx lock into the register block through two flip-flops as the top
+level does. ``fill_snapshot_kept_in_reset`` left the table because the reset it removed is gone.
+``fill_snapshot_cleared_in_reset`` takes its place on the snapshot register, and
+``tx_capture_kept_on_lost_lock`` shows the lost-lock check failing. ``bank_seen_reset`` follows its
+two lines into the rewritten block. With ``tests/test_unit_regs_map.py`` in the same command and
+four workers (``-n 4``) the file gave 38 passed in 52 s, and every planted fault was caught.
+
+The lost tx lock runs of ``reset_in_read`` on that commit gave these outcomes, with the lock loss
+counted from the end of the command octet and the 16th rising ``spi_sck`` edge 1,000 ns after it:
+
+==========================================  ====================================  ============
+Lock lost                                   Low in the register domain from       Read
+==========================================  ====================================  ============
+1 or 30 ns after the bank's ready toggle    841 to 891 ns before the 16th edge    0
+500 and 800 ns                              173 to 471 ns before the 16th edge    0
+960 ns                                      5 ns before the 16th edge             0
+975 ns                                      6 ns after the 16th edge              0
+990 ns                                      24 ns after the 16th edge             the snapshot
+1,010 ns                                    50 ns after the 16th edge             the snapshot
+==========================================  ====================================  ============
+
+The manual had given 0 only for a lost lock that reaches the register domain before the end of the
+dummy octet, which the 975 ns row contradicts. It now gives 0 for a lock lost more than one
+``reg_clk`` cycle before the end of the dummy octet, and the 990 ns row falls in the cycle where it
+allows either outcome.
+
 Not driven: ``STATUS`` bits from the real sources (the testbench drives the input), the tx soft
-reset through ``pos_tx_start``, the tx capture held at 0 on a lost tx lock (``tx_locked`` is tied
-high), and a frame that uses the settings after a domain reset, which needs traffic and is left to
-the top-level testbench.
+reset and a lost tx lock through ``pos_tx_start`` (the testbench resets the tx domain without the
+gearing sequence), a tx clock that stops while the lock is lost, and a frame that uses the settings
+after a domain reset, which needs traffic and is left to the top-level testbench.
 
