@@ -214,8 +214,9 @@ Counters
 Each counter and ``FILL`` lives in the domain of its events and is cleared only by that domain's
 reset. The register domain sends the snapshot, clear and retrain requests as toggles that keep their
 level through its own reset, and each receiving domain samples them through its reset, so a reset
-on either side alone neither makes nor repeats a request. A request that reaches a domain while it
-is in reset is dropped. A read of a counter whose domain is in reset returns 0.
+on either side alone neither makes nor repeats a request. A clear that reaches a domain while it
+is in reset is dropped, and a snapshot taken there holds 0, so a read of a counter whose domain is
+in reset returns 0.
 
 The table gives each counter's value after a reset of one domain alone. "Kept" means that the
 counter keeps its value and goes on counting through the reset. The events that a reset itself
