@@ -1379,6 +1379,10 @@ level does. ``fill_snapshot_kept_in_reset`` left the table because the reset it 
 ``tx_capture_kept_on_lost_lock`` shows the lost-lock check failing. ``bank_seen_reset`` follows its
 two lines into the rewritten block. With ``tests/test_unit_regs_map.py`` in the same command and
 four workers (``-n 4``) the file gave 38 passed in 52 s, and every planted fault was caught.
+``tests/test_mutants.py`` gave 32 passed in 470 s on the same commit, where the CI row in
+``pos_regs`` runs this file. On commit bcfaba1, which changes only documents after it,
+``tests/test_top.py`` passed the 37 tests selected by ``counter``, ``clear``, ``snapshot``,
+``reset``, ``meeting`` or ``retrain`` in 100 s, and ``make lint`` passed.
 
 The lost tx lock runs of ``reset_in_read`` on that commit gave these outcomes, with the lock loss
 counted from the end of the command octet and the 16th rising ``spi_sck`` edge 1,000 ns after it:
