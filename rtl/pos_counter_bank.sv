@@ -27,7 +27,7 @@ module pos_counter_bank #(
   logic [2*COUNT-1:0] event_seen;
 
   // The toggles are sampled through the reset, so that the release shows no edge that the register
-  // domain did not make. A request that arrives during the reset is dropped, and the counters are
+  // domain did not make. A clear that arrives during the reset is dropped, and the counters are
   // held at 0 meanwhile.
   pos_sync2 #(.WIDTH(2)) sync_toggles (
     .clk(clk), .rst(1'b0), .d({snapshot_toggle, clear_toggle}), .q({snapshot_sync, clear_sync}));
