@@ -15,7 +15,7 @@ TB = ROOT / "tb" / "unit" / "tb_writer_sched.sv"
 TB_RESET = ROOT / "tb" / "unit" / "tb_writer_sched_reset.sv"
 
 TESTS = ["basic", "shortest", "badcrc", "seqjump", "overflow", "cutthrough", "dr3", "dr3gap",
-         "txreset", "loss", "length", "mix", "isolated"]
+         "txreset", "loss", "cut_header", "length", "mix", "isolated"]
 
 
 def tool(name):
@@ -87,6 +87,13 @@ def test_loss_aborts_at_once(simulator):
     assert code == 0 and "PASS loss" in log, log[-3000:]
     aborts = re.findall(r"loss abort \d+: (\d+) cycles after the close, (\d+) octets", log)
     assert len(aborts) == 2, log[-3000:]
+
+
+def test_checker_catches_a_damaged_short_abort(simulator):
+    # the testbench flips the last octet of every aborted frame shorter than its header
+    code, log = simulate(simulator, "+test=cut_header", "+plant=3")
+    assert "FAIL cut_header" in log, log[-3000:]
+    assert "frame of 1 octets (abort) matches no expected frame" in log, log[-3000:]
 
 
 def test_checker_catches_a_late_abort(simulator):

@@ -564,6 +564,7 @@ module tb_writer_sched;
   int           frames_good = 0, frames_abort = 0;
   int           two_end_words = 0, three_frame_words = 0;
   int           plant = 0;
+  int           short_aborts = 0;
   int           verbose = 0;
 
   // after the abort word of a tx stop, the next valid octet must be the 0xFF of the next frame,
@@ -575,8 +576,10 @@ module tb_writer_sched;
     if (aborted) begin
       if (!e.may_abort)
         return 0;
-      if (rx.size() < 4 || rx[0] != 8'hFF || rx[1] != 8'h03 || rx[2] != e.proto[15:8]
-          || rx[3] != e.proto[7:0])
+      // a cut frame that starts in the last octets of a buffer word is aborted behind them, so it
+      // can end inside its header, as early as the 0xFF
+      if (rx.size() == 0 || rx[0] != 8'hFF || (rx.size() > 1 && rx[1] != 8'h03)
+          || (rx.size() > 2 && rx[2] != e.proto[15:8]) || (rx.size() > 3 && rx[3] != e.proto[7:0]))
         return 0;
       for (int k = 4; k < rx.size(); k++)
         if (k - 4 >= e.length || (rx[k] != payload_store[e.offset + k - 4] && rx[k] != 8'h00))
@@ -608,6 +611,11 @@ module tb_writer_sched;
     if (aborted && close_cycles.size() > 0) begin
       abort_delays.push_back(cycle - close_cycles.pop_front());
       abort_sizes.push_back(rx.size());
+    end
+    if (aborted && rx.size() < 4) begin
+      short_aborts++;
+      if (plant == 3 && rx.size() > 0)
+        rx[rx.size() - 1] ^= 8'h01;
     end
     while (expected.size() > 0 && !found) begin
       if (frame_matches(expected[0], aborted)) begin
@@ -1269,6 +1277,28 @@ module tb_writer_sched;
         end
       end
 
+      "cut_header": begin
+        // a 43-octet payload leaves the next frame's prefix on octet 15 of a word, and that frame
+        // is cut, so only its 0xFF is issued ahead of the abort word
+        logic [7:0] p[$];
+        int cut;
+        add_good(43, 0, 0);
+        make_payload(p, 200, 0);
+        add_frame(16'h0021, p, 0, 0, 0, 1, 0);
+        cut = items.size() - 9;
+        while (items.size() > cut)
+          void'(items.pop_back());
+        add_entry(LINK_LOSS, '0);
+        next_seq = 16'h0100;
+        add_good(40, 0, 0);
+        drain(20000);
+        if (frames_good != 2 || frames_abort != 1)
+          fail($sformatf("%0d good, %0d aborted", frames_good, frames_abort));
+        if (short_aborts != 1 || abort_sizes.size() != 1 || abort_sizes[0] != 1)
+          fail($sformatf("%0d aborted frames shorter than the header, expected the 0xFF alone",
+                         short_aborts));
+      end
+
       "length": begin
         // prefix lengths that disagree with the end marks
         stream_frame(20, 14, 0);
@@ -1352,6 +1382,7 @@ module tb_writer_sched;
     $display("test %s: %0d good frames, %0d aborted, %0d slots, %0d pad words, max fill %0d words, max FIFO %0d",
              test_name, frames_good, frames_abort, slot_count, pad_words, max_fill, max_fifo);
     $display("words with two ends %0d, with three frames %0d", two_end_words, three_frame_words);
+    $display("aborted frames shorter than the header %0d", short_aborts);
     if (errors == 0)
       $display("PASS %s", test_name);
     else
