@@ -22,20 +22,22 @@ def simulator():
     verilator = shutil.which("verilator")
     if verilator is None:
         pytest.fail("verilator is not installed")
-    shutil.rmtree(BUILD, ignore_errors=True)
-    BUILD.mkdir(parents=True)
+    # one build per xdist worker, so that parallel workers never share a folder
+    work = BUILD / f"verilator_{os.environ.get('PYTEST_XDIST_WORKER', 'main')}"
+    shutil.rmtree(work, ignore_errors=True)
+    work.mkdir(parents=True)
     code, log = run([verilator, "--binary", "--timing", "-Wno-fatal", "--build-jobs", "2", "-CFLAGS", "-O1",
-                     "--top-module", "tb_writer_events", "-Mdir", BUILD / "obj", "-o", "tb", *RTL, *BENCH],
-                    BUILD, 600)
-    (BUILD / "build.log").write_text(log)
+                     "--top-module", "tb_writer_events", "-Mdir", work / "obj", "-o", "tb", *RTL, *BENCH],
+                    work, 600)
+    (work / "build.log").write_text(log)
     if code != 0:
         pytest.fail(f"verilator build failed:\n{log[-3000:]}")
-    return BUILD / "obj" / "tb"
+    return work / "obj" / "tb"
 
 
 # traffic in which every frame that the writer stores good also leaves good
 @pytest.mark.parametrize("name", ["basic", "shortest", "badcrc", "seqjump"])
 def test_event_counts(simulator, name):
-    code, log = run([simulator, f"+test={name}"], BUILD, 120)
+    code, log = run([simulator, f"+test={name}"], simulator.parent, 120)
     assert code == 0 and f"PASS {name}" in log, log[-3000:]
     assert "EVENTS PASS" in log, log[-3000:]
