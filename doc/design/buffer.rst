@@ -343,14 +343,18 @@ Verification
 drives the writer, the buffer and the scheduler, and returns credit through a model of the
 pipeline (20 cycles), the packer ring and an egress FIFO read every 1.2 cycles. It rebuilds every
 frame from the core words and checks the header, payload, end flags, slots, word limits and both
-credit rules. A frame whose closing write came at least 4 cycles before its first core word must
-get each later word in the next cycle, and every cycle without one is reported unless the word
-that follows would have broken the credit window or the backlog limit in that cycle. Words are
+credit rules. An aborted frame may end anywhere in its header or payload, as early as the 0xFF of
+a cut frame that starts on the last octet of a buffer word. A frame whose closing write came at
+least 4 cycles before its first core word must get each later word in the next cycle, and every
+cycle without one is reported unless the word that follows would have broken the credit window or
+the backlog limit in that cycle. Words are
 checked only while the scheduler runs, but frame starts are counted in every state, so that a word
 issued just before a halt keeps the starts in step with the end marks they are paired with. The
 abort word is taken as the end of the open frame with no octet of its own.
 ``+plant_gap=1`` ignores the credit window in this check, so the cycles that credit holds in the
-backlog of the basic scenario are reported as gaps. ``tests/test_unit_writer_sched.py`` runs it for each scenario, and also runs
+backlog of the basic scenario are reported as gaps. ``+plant=3`` flips the last octet of every
+aborted frame shorter than its header, so the frame check fails in the cut_header scenario.
+``tests/test_unit_writer_sched.py`` runs it for each scenario, and also runs
 ``tb/unit/tb_writer_sched_reset.sv`` in Icarus for unknown control outputs after reset, a
 Verilator lint and a synthesis check of 96 blocks and no LUT RAM in the buffer.
 
@@ -379,6 +383,8 @@ loss            LOSS and a lost training in mid-frame, each frame cut under the 
                 once, at most 30 cycles after the close (the first waits for a 64-octet frame
                 ahead), the aborted frame no longer than its first buffer word, and any sequence
                 number after; ``+abort_limit`` and ``+plant=2`` make the check fail
+cut_header      a frame whose prefix starts on octet 15 of a buffer word is cut by a LOSS: it
+                is issued as the 0xFF and the abort word, and the next frame arrives whole
 length          buffer words written directly with lengths that disagree with the marks
 mix             500 random frames with escapes, gaps, bad CRCs, jumps, losses and line stalls
 isolated        frames of 20 to 300 octets, each alone on an idle line: every frame checked for
