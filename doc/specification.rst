@@ -894,8 +894,7 @@ does every frame sent after the link has retrained.
 
 The open frame is closed within 1 µs of the last good word. The scheduler ends it on the line at
 once, behind the octets already issued, and discards the rest of it (Scheduler, Abort at once on
-loss). A frame not yet started on the line goes out as its octets in its first buffer word and the
-abort, which is as little as the 0xFF when the frame starts on the last octet of a word. With
+loss). A frame not yet started on the line goes out as its first buffer word and the abort. With
 the buffer empty, the abort is on the line within 1 µs of the last ingress clock edge whatever the
 lead, the stored length of the frame and its escapes, as Sizes, Abort on loss, derives. Frames
 stored whole ahead of the cut frame are sent whole first, and the abort follows them.

@@ -573,14 +573,16 @@ module tb_writer_sched;
   int           matched_id = -1, stop_aborted_id = -1, stops_checked = 0;
 
   function automatic bit frame_matches(input expect_t e, input bit aborted);
+    logic [7:0] header[4];
+    header = '{8'hFF, 8'h03, e.proto[15:8], e.proto[7:0]};
     if (aborted) begin
-      if (!e.may_abort)
+      if (!e.may_abort || rx.size() < 1)
         return 0;
-      // a cut frame that starts in the last octets of a buffer word is aborted behind them, so it
-      // can end inside its header, as early as the 0xFF
-      if (rx.size() == 0 || rx[0] != 8'hFF || (rx.size() > 1 && rx[1] != 8'h03)
-          || (rx.size() > 2 && rx[2] != e.proto[15:8]) || (rx.size() > 3 && rx[3] != e.proto[7:0]))
-        return 0;
+      // A frame cut before its payload whose header starts late in a word shared with the frame
+      // ahead goes out as the header octets of that word and the abort.
+      for (int k = 0; k < rx.size() && k < 4; k++)
+        if (rx[k] != header[k])
+          return 0;
       for (int k = 4; k < rx.size(); k++)
         if (k - 4 >= e.length || (rx[k] != payload_store[e.offset + k - 4] && rx[k] != 8'h00))
           return 0;
