@@ -13,6 +13,10 @@ from pathlib import Path
 
 import pytest
 
+# The scenarios start simulators and generators from a pool of threads. Under load, exec after
+# vfork failed now and then with EFAULT on the interpreter's own path, so plain fork is used.
+subprocess._USE_VFORK = False
+
 ROOT = Path(__file__).resolve().parents[1]
 TOOLS = ROOT / "tools"
 CASES = ROOT / "tests" / "cases" / "top"
