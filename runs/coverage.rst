@@ -2,10 +2,36 @@
 Line coverage and netlist smoke test
 =======================================
 
-The CI scenarios of the top-level testbench cover 98.6 % (2,575 of 2,611) of the RTL's lines
-that are counted, against the 90 % of the release, and 96.3 % (2,586 of 2,686) with every line
-counted. The mixed scenario passes on the synthesized netlist. Both runs are on commit b688199,
-whose RTL is that of 3e7c326.
+On commit aa4f63d the CI scenarios of the top-level testbench cover 98.8 % (2,684 of 2,717) of
+the RTL's lines that are counted, against the 90 % of the release, and 96.5 % (2,695 of 2,792)
+with every line counted (section Commit aa4f63d). The first run, on commit b688199 (RTL of
+3e7c326), gave 98.6 % and 96.3 %, and the sections after it give that run. The mixed scenario
+passes on the synthesized netlist, in CI since commit d7adc58.
+
+Commit aa4f63d
+==============
+
+``make coverage`` ran 89 scenarios in 8 min 3 s, all passing, on a machine shared with place and
+route. Per unit, from ``build/coverage/summary.txt``:
+
+=========================  ======  =======  =========  ========
+Unit                       Lines   Covered  Share      Excluded
+=========================  ======  =======  =========  ========
+pos_counter_bank.sv            28       28  100.0 %           0
+pos_regs.sv                    82       82  100.0 %           0
+pos_rx_decoder.sv             124      117  94.4 %            7
+pos_rx_lane.sv                173      169  97.7 %            0
+pos_rx_monitor.sv              65       63  96.9 %            0
+pos_scheduler.sv              931      920  98.8 %            5
+pos_tx_start.sv                32       32  100.0 %           0
+pos_writer.sv                 327      318  97.2 %           14
+17 other units                955      955  100.0 %          49
+total                        2717     2684  98.8 %           75
+=========================  ======  =======  =========  ========
+
+The 75 lines left out are the same kinds as below: 64 in functions called only for a localparam
+and 11 simulation-only checks. ``pos_clocks``, ``pos_pkg``, ``pos_rx_path``, ``pos_stuffer`` and
+``pos_tx_path`` have no coverage points.
 
 Line coverage
 =============
