@@ -276,7 +276,7 @@ shown with the tx path (magenta) in its region at the bottom right.
 After this run only the lead constants of ``rtl/pos_pkg.sv`` changed in the RTL (floor 36 and
 default 44 words, commit 6182a7e); run 8 places and routes that commit.
 
-Run 8: the final RTL
+Run 8: first closure
 ====================
 
 Source: commit 7a4c184, the RTL of run 7 with the lead's floor and default raised to 36 and 44
@@ -310,3 +310,45 @@ in the decoder's header check, and the worst tx path, 4.4 to 4.7 ns, in the lane
 register. The placement of seed 1 is in ``full/placement_seed1.png``: rx lanes red, rx deskew,
 decoder and link FIFO green, buffer yellow, writer blue, scheduler orange, CRC slots purple,
 stuffer cyan, tx path magenta, registers and counters lime, other grey.
+
+
+Trial runs between runs 8 and 9
+===============================
+
+Two single-seed runs were made while the RTL below was being merged. Seed 1 of commit 372396b
+(counter bank reset fix, before the crossing fixes), in sign-off mode, met every clock (clk_core
+109.7 MHz) and failed only the new crossing check on the counter bank (1,620 bundle paths and 314
+paths matching no single row). Seed 1 of commit 5c9874d (the crossing fixes alone), in figures
+mode, met every crossing rule but missed ``clk_core`` at 89.8 MHz and ``clk_rx`` at 149.5 MHz, in
+the writer and the deskew, which that commit does not touch (runs/crossings.rst). Its seed 2 was
+stopped unrouted. Run 9 shows that miss to belong to that seed and placement.
+
+Run 9: abort at once, training words, crossing fixes
+====================================================
+
+Source: commit e0aca8f, with the abort at once on loss, the writer's early pad, the egress
+training words, the counter bank reset and crossing fixes, and the sign-off checks of IOLOGIC
+timing and of every crossing path in ``flow/full.sh``. ``make pnr`` in sign-off mode from a clean
+clone with an empty build folder, seeds 1 to 4 side by side on a machine shared with simulations.
+The bitstreams packed. The RTL of the later commits differs from it only in a comment.
+
+=================  =========  =========
+Resource           Used       Available
+=================  =========  =========
+TRELLIS_COMB       34,702     83,640
+TRELLIS_FF         21,793     83,640
+DP16KD             116        208
+=================  =========  =========
+
+======  ==========  ==========  ==========  ==========  ===========  ===========  ==========
+Seed    clk_core    clk_rx      clk_tx      clk_reg     Hold,        Hold,        Router1
+                                                        fabric       IOLOGIC
+======  ==========  ==========  ==========  ==========  ===========  ===========  ==========
+1       104.3 MHz   160.5 MHz   216.7 MHz   152.5 MHz   0.349 ns     0.502 ns     3,042 s
+2       99.5 MHz    158.0 MHz   213.8 MHz   154.3 MHz   0.349 ns     0.569 ns     2,792 s
+3       104.2 MHz   161.1 MHz   224.0 MHz   147.0 MHz   0.349 ns     0.611 ns     2,106 s
+SEED4
+target  90 MHz      150 MHz     150 MHz     50 MHz      0 ns         0 ns
+======  ==========  ==========  ==========  ==========  ===========  ===========  ==========
+
+SUMMARY9
