@@ -226,7 +226,14 @@ CI     ad4cfbf  rows marked ci        15 caught, 2 equivalent, 936 s
 full   2484325  every row             57 caught, 1 missed (M068), 9 equivalent, 1 retired, 3,423 s
 3      846c7b6  M068                  caught, 144 s
 CI     846c7b6  rows marked ci        15 caught, 2 equivalent, 1,002 s
+full   aa4f63d  every row             58 caught, 9 equivalent, 1 retired, 1,150 s on four jobs
 =====  =======  ====================  =============================================================
+
+The last full run is the one of release 1.0 (runs/release.rst), on the RTL with the abort at once,
+the writer's early pad, the egress training words and the counter bank fixes. Each row followed its
+line through those changes and was caught, among them M016 (scheduler), M017 (writer) and M018
+(buffer), which a failing unit test had turned into errors in a trial of ``make ci`` before the header-only abort
+was allowed in the unit test's frame model.
 
 The four errors of run 1 (M020, M040 to M042) came from the tool's own build check, which could
 not find the DELAYF model for ``pos_rx_lane.sv`` and rejected the unmodified file. The build check

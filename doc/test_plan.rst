@@ -756,8 +756,15 @@ with other runs. The new scenarios ``cut_behind_*``, ``cut_shared_first_word`` a
 latency was 1,080 ns (``dr4_idle_line``), and the aborts of the scenarios that time them reached
 the line 388 to 838 ns after the last rx edge.
 
-The full-length scenarios were last run on commit 75be04e with ``make long`` (full-length rates
-record), and every one passed. ``long_all_escape`` passes since the writer pads the last frame of a
+On release 1.0 (commit aa4f63d, runs/release.rst) ``make ci`` from a clean clone gave 665 tests
+passed, 70 skipped and 2 expected failures (the coverage tool's function return and the installed
+DP16KD black box), every scenario of this file passing, the training payload scenarios and every
+CI sweep cut among them, and the netlist smoke test. ``make long`` on the same clone passed all 69
+selected tests: the seven full-length scenarios and the 61 sweep cuts outside CI, worst abort
+557 ns (``abort_sweep_jumbo_lead44_word48``), and the sweep report.
+
+Before that, the full-length scenarios were run on commit 75be04e with ``make long`` (full-length
+rates record), and every one passed. ``long_all_escape`` passes since the writer pads the last frame of a
 backlog before the scheduler reaches it, and the CI scenario ``backlog_last_frame`` covers that
 case.
 

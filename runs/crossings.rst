@@ -1,6 +1,6 @@
-=================================
-Clock crossings of runs 7 and 8
-=================================
+========================================
+Clock crossings of runs 7, 8, 9 and 10
+========================================
 
 ``flow/crossings.py`` at commit 94b3ca7 was first run on the routed designs of a build folder that
 was taken to hold run 8 but holds run 7 (commit bb8caa9; its clock figures and its 34,419 LUTs are
@@ -191,6 +191,17 @@ The check of commit 5cff7b9 was also run on the routed design of run 8, seed 1, 
 change keeps the old figures: gearing control is met (3.474 of 177.776 ns), and the clear index
 (1,600 paths) and the snapshot paths (334, now under no row because the table names the new
 capture synchronizers) fail as before.
+
+Runs 9 and 10
+=============
+
+``flow/full.sh`` runs the check in sign-off mode. On run 9 (commit e0aca8f) and on release 1.0
+(run 10, commit aa4f63d, runs/release.rst), seeds 1 to 3, every crossing path is of its kind and
+within its bound, 0 failing: 39 gray pointer paths (worst 1.331 to 1.402 ns of 6.666 ns, skew
+0.475 to 0.524 ns), 394 bundle paths (1.559 to 1.678 ns of 6.666 ns), 34 reset paths (4.585 to
+4.982 ns of 6.666 ns), 18 level paths (2.317 to 2.861 ns of 6.666 ns) and 37 gearing control paths
+(2.905 to 3.240 ns against one step of the start sequence, 177.8 ns on rx and 320 ns on tx), with all 13 worst paths of nextpnr's report found in the
+list. Seed 4 did not finish routing in either run and was not checked.
 
 Not checked
 ===========

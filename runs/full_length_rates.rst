@@ -4,10 +4,32 @@ Full-length rates
 
 The full-length runs put each kind of traffic through the whole design in Verilator, at the
 ingress link's full rate and with a backlog in the buffer, and compare every frame on the egress
-lanes, de-stuffed by ``tools/destuff.py``, with the reference model. No run counted an underrun,
-every frame of the six runs below was whole and bit-exact, and the worst first-octet latency was
-900 ns against the 2 µs budget. Four runs fail the full line check, because the line carried a
-few idle octets between two frames while the second was already in the buffer.
+lanes, de-stuffed by ``tools/destuff.py``, with the reference model. On release 1.0 every run
+passes: every frame whole and bit-exact, no underrun, no idle octet between two frames while the
+second is in the buffer, and a worst first-octet latency of 1,130 ns against the 2 µs budget. The
+first runs, further below, had idle gaps in four runs and a worst latency of 900 ns at the lead of
+that time.
+
+Release 1.0
+===========
+
+On commit aa4f63d, from a clean clone with an empty build folder, ``make long`` passed all 69
+selected tests in 14 min 56 s (runs/release.rst), on a machine shared with place and route.
+
+=================  ===========  =========  ========  ===========  ===============
+Run                Frames       Whole      Underrun  Idle gaps    Latency, worst
+=================  ===========  =========  ========  ===========  ===============
+long_backlog       20,252       20,252     0         0 of 3,281   1,067 ns
+long_after_stop    365          365        0         0 of 363     1,067 ns
+long_all_escape    6,040        6,040      0         0 of 6,009   1,130 ns
+long_shortest      70,320       70,320     0         0 of 70,212  1,067 ns
+long_jumbo         1,270        1,270      0         0 of 1,255   1,073 ns
+long_mixed         12,400       12,400     0         0 of 12,300  1,085 ns
+=================  ===========  =========  ========  ===========  ===============
+
+``long_after_stop`` spent at most 4,061 words after stop. ``long_dr5_pulls`` passed with 11 of 18
+frames whole, 6 aborted and 1 dropped, aborts 285 to 543 ns after the last rx edge. The 61 abort
+sweep cuts outside CI passed, worst 557 ns. The sections below give the earlier runs.
 
 Run
 ===

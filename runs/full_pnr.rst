@@ -321,7 +321,7 @@ Two single-seed runs were made while the RTL below was being merged. Seed 1 of c
 paths matching no single row). Seed 1 of commit 5c9874d (the crossing fixes alone), in figures
 mode, met every crossing rule but missed ``clk_core`` at 89.8 MHz and ``clk_rx`` at 149.5 MHz, in
 the writer and the deskew, which that commit does not touch (runs/crossings.rst). Its seed 2 was
-stopped unrouted. Run 9 shows that miss to belong to that seed and placement.
+stopped unrouted. In run 9, on the merged RTL, seed 1 meets both clocks.
 
 Run 9: abort at once, training words, crossing fixes
 ====================================================
@@ -347,8 +347,23 @@ Seed    clk_core    clk_rx      clk_tx      clk_reg     Hold,        Hold,      
 1       104.3 MHz   160.5 MHz   216.7 MHz   152.5 MHz   0.349 ns     0.502 ns     3,042 s
 2       99.5 MHz    158.0 MHz   213.8 MHz   154.3 MHz   0.349 ns     0.569 ns     2,792 s
 3       104.2 MHz   161.1 MHz   224.0 MHz   147.0 MHz   0.349 ns     0.611 ns     2,106 s
-SEED4
+4       unrouted    unrouted    unrouted    unrouted                              stopped
 target  90 MHz      150 MHz     150 MHz     50 MHz      0 ns         0 ns
 ======  ==========  ==========  ==========  ==========  ===========  ===========  ==========
 
-SUMMARY9
+Seeds 1 to 3 passed sign-off: every clock, hold on every fabric endpoint and on every connection
+to and from the IOLOGIC cells, and every crossing path within its bound (0 failing of 39 gray
+pointer, 394 bundle, 34 reset, 18 level and 37 gearing paths on each). The core margin is smaller
+than in run 8. The worst core path, 9.6 to 10.1 ns, now runs through the writer's fill counter
+and into the scheduler, with 7.5 to 8.6 ns of routing. Seed 4 was still in router1 after more
+than 100 minutes, with about 50,000 of 148,424 arcs left, when it was stopped. Its placement had
+estimated clk_core at 89.2 MHz and clk_rx at 133.3 MHz, against 71.8 and 159.7 MHz for seed 1,
+which routed to 104.3 and 160.5 MHz.
+
+Run 10: release 1.0
+===================
+
+Source: commit aa4f63d, whose RTL differs from run 9 only in a comment. ``make pnr`` in sign-off
+mode from a clean clone with an empty build folder, with the other release targets (runs/release.rst).
+Seeds 1 to 3 gave exactly the figures of run 9 and passed sign-off, and seed 4 again did not
+finish routing. ``full/placement_seed1.png`` is now the placement of seed 1 of this run.

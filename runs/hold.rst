@@ -10,6 +10,11 @@ The worst IOLOGIC hold slack is 0.611 ns and the worst IOLOGIC setup slack 2.671
 has no figure an assumption is used, and the summary and the section on IOLOGIC cells below mark
 each one. The method was first run on run 4 (commit 77e68cf), whose figures are kept below.
 
+On release 1.0 (commit aa4f63d, run 10, seeds 1 to 3, runs/release.rst) the same check gives the
+same fabric slack of 0.349 ns on every clock, and IOLOGIC worst slacks of 3.458 ns for setup (seed 2) and
+0.502 ns for hold (seed 1, ``rx_clk``, IOLOGIC to the lane's bit register), with every one of the
+181 IOLOGIC endpoints accounted for. Seed 4 did not finish routing and has no hold figures.
+
 What nextpnr-ecp5 reports
 =========================
 

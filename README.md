@@ -62,11 +62,24 @@ Python packages that the tests use and runs `make ci`.
 
 ## Status
 
-RELEASE_LINE
+**Release 1.0 is commit aa4f63d.** Its release runs (`make ci`, `make pnr`, `make long`,
+`make mutants` and `make model`) were made from a clean clone of that commit with an empty build
+folder and are recorded in runs/release.rst; every figure below names its commit. Later commits
+change documents and run records only. Seed 4 of the place and route did not finish routing
+(known issues).
 
 Met:
 
-- **Every clock at full size, hold and crossings included.** PNR_LINE
+- **Every clock at full size, hold and crossings included.** `make pnr` in sign-off mode on commit
+  aa4f63d passes on seeds 1 (the committed seed), 2 and 3: clk_core 99.5 to 104.3 MHz against 90,
+  clk_rx 158.0 to 161.1 MHz against 150, clk_tx 213.8 to 224.0 MHz against 150 and clk_reg 147.0
+  to 154.3 MHz against 50. Hold meets on every fabric endpoint (0.349 ns) and on every connection
+  to and from the 181 IOLOGIC cells, timed with the speed grade 8 cell timing table of the Trellis
+  database (worst hold 0.502 ns, runs/hold.rst). Every crossing path of the routed design is listed
+  by `flow/crossings.py`, matched to the specification's crossing table and within its bound, 0
+  failing on each seed. 34,702 LUT sites, 21,793 flip-flops and 116 block RAMs; the bitstreams
+  packed (runs/release.rst, runs/full_pnr.rst, run 10). The tx domain is placed in a region beside
+  bank 3 (doc/floorplan.rst).
 - Every core unit times at 120 MHz or more out of context and every rx and tx unit at 200 MHz or
   more (runs/ooc_*.rst); the scheduler, writer and stuffer again on seed 1 of commit 1ed7bd5.
 - Every port of the interface manual is on its pin with its I/O standard; the LPF checker passes
@@ -103,12 +116,20 @@ Met:
 - The Murphi models of the link FIFO replay rules and the line credit loop, the tx reset drain and
   the abort at once included, pass, and each of their fault switches gives its counterexample
   (`make model`, commit aa4f63d).
-- MUTANTS_LINE
+- The planted-fault table has rows in every design unit, the constraints and the flow. `make
+  mutants` on commit aa4f63d caught all 58 active rows, with 9 shown equivalent and 1 retired, and
+  CI runs at least one row per unit (doc/mutation.rst).
 - The review table (doc/design_review.rst) names every finding, DR-1 to DR-41, with its scenario
   or run and its state; DR-29 to DR-36 come from a review of the abort at once.
 
 ## Known issues
 
+- **Seed 4 does not finish routing.** In runs 9 and 10 router1 was still working on seed 4 after
+  more than 100 minutes, with about 50,000 of 148,424 arcs left, when the runs were stopped at the
+  end of the working session; seeds 1 to 3 took 2,187 to 3,172 s. Seed 4 is reported without
+  figures or bitstream (runs/release.rst). Its placement estimated clk_core at 89.2 MHz, higher
+  than the other seeds' estimates, so the cause is taken to be routing congestion of that
+  placement, which was not examined.
 - **Core clock margin.** Run 9 meets `clk_core` at 99.5 to 104.3 MHz against 90, less than the
   110.0 to 118.5 MHz of run 8. The worst core paths are in the writer's fill counter and its path
   into the scheduler, 80 % routing. The out-of-context target of 120 MHz for the core units is met.
