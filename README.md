@@ -99,8 +99,8 @@ Met:
   838 ns after the last rx edge (`lead_60_pull`, LEAD 60 with the credit window full), and about
   899 ns with the slowest clock monitor by the specification's arithmetic (Sizes, Abort on loss).
   The abort sweep of 68 cuts across link words 40 to 62 of a jumbo frame (to 68 at LEAD 60) and
-  across the last words of a 696-octet frame, at the default lead and at LEAD 60, gives 491 to 557 ns, worst
-  `abort_sweep_jumbo_lead44_word48` (`make long`, commit aa4f63d). No frame leaves with a good FCS
+  across the last words of a 696-octet frame, at the default lead and at LEAD 60, gives 491 to
+  557 ns, worst `abort_sweep_jumbo_lead44_word48` (`make long`, commit aa4f63d). No frame leaves with a good FCS
   on damaged content in any scenario.
 - The full-length runs (`make long`, commit aa4f63d, 14 min 56 s) carry all-escape, shortest,
   jumbo and mixed traffic and the source's full 64 KiB after stop with every frame bit-exact, no
@@ -127,9 +127,9 @@ Met:
 - **Seed 4 does not finish routing.** In runs 9 and 10 router1 was still working on seed 4 after
   more than 100 minutes, with about 50,000 of 148,424 arcs left, when the runs were stopped at the
   end of the working session; seeds 1 to 3 took 2,187 to 3,172 s. Seed 4 is reported without
-  figures or bitstream (runs/release.rst). Its placement estimated clk_core at 89.2 MHz, higher
-  than the other seeds' estimates, so the cause is taken to be routing congestion of that
-  placement, which was not examined.
+  figures or bitstream (runs/release.rst). Its placement estimate (clk_core 89.2 MHz, clk_rx
+  133.3 MHz) shows no timing problem that routing would not usually recover, and why router1 slows
+  on this placement was not examined.
 - **Core clock margin.** Run 9 meets `clk_core` at 99.5 to 104.3 MHz against 90, less than the
   110.0 to 118.5 MHz of run 8. The worst core paths are in the writer's fill counter and its path
   into the scheduler, 80 % routing. The out-of-context target of 120 MHz for the core units is met.
