@@ -99,37 +99,43 @@ route of 4.58 ns from the egress line beside bank 3 to a tx counter, and ``clk_t
 placed in this region is the specification's Floorplan section.
 
 
-Placement of run 8
-==================
+Placement of release 1.0
+========================
 
-``tools/io_figures.py placement`` gives where the placer put each unit in run 8, seed 1, by the
-unit names of ``flow/placement_png.py``. The columns and rows are the 5th and 95th percentiles of
-the unit's cell sites, so a few stray cells fall outside them.
+``tools/io_figures.py placement`` gives where the placer put each unit in seed 1 of release 1.0
+(run 10, commit aa4f63d), by the unit names of ``flow/placement_png.py``. The columns and rows are
+the 5th and 95th percentiles of the unit's cell sites, so a few stray cells fall outside them.
 
-=============================  ======  =========  ========  ===========================
-Unit                           Cells   Columns    Rows      Block RAMs by row
-=============================  ======  =========  ========  ===========================
-rx lanes                       1,262   2 to 16    30 to 56  none
-rx deskew, decoder, link FIFO  5,078   3 to 22    23 to 61  4 in 22
-buffer                         6,861   20 to 99   19 to 49  48 in 22, 46 in 46, 2 in 70
-writer                         4,354   21 to 90   15 to 42  none
-scheduler                      10,129  20 to 64   33 to 67  none
-CRC slots                      6,202   53 to 84   25 to 63  none
-stuffer                        16,695  52 to 114  53 to 91  none
-tx path                        1,853   96 to 124  57 to 81  10 in 70, 6 in 82
-registers and counters         774     84 to 96   36 to 60  none
-other                          2,993   6 to 120   35 to 73  none
-=============================  ======  =========  ========  ===========================
+=============================  ======  ==========  ========  ============================
+Unit                           Cells   Columns     Rows      Block RAMs by row
+=============================  ======  ==========  ========  ============================
+rx lanes                       1,241   4 to 19     53 to 76  none
+rx deskew, decoder, link FIFO  5,125   4 to 35     53 to 76  4 in 70
+buffer                         6,859   12 to 58    18 to 61  42 in 22, 43 in 46, 11 in 70
+writer                         4,486   22 to 115   33 to 62  none
+scheduler                      10,271  42 to 68    20 to 75  none
+CRC slots                      6,216   60 to 92    8 to 35   none
+stuffer                        16,739  72 to 115   31 to 86  none
+tx path                        1,923   102 to 124  59 to 90  3 in 70, 13 in 82
+registers and counters         1,058   109 to 123  45 to 62  none
+other                          3,058   5 to 123    41 to 90  none
+=============================  ======  ==========  ========  ============================
 
 The picture of the same placement is ``runs/full/placement_seed1.png`` (one pixel block a tile,
 row 0 at the top), coloured as ``flow/placement_png.py`` prints in its legend: rx lanes red, rx
 deskew, decoder and link FIFO green, buffer yellow, writer blue, scheduler orange, CRC slots
 purple, stuffer cyan, tx path magenta, registers and counters lime, other grey.
 
-The ingress logic sits at the left edge between rows 23 and 61, beside bank 6. The buffer's blocks
-and register trees span the upper half of the die around block RAM rows 22 and 46, the writer lies
-across the same rows, and the scheduler below them, between the ingress logic and the CRC slots.
-The CRC slots take the centre, the stuffer the lower right quarter, and the tx path its region at
-the right edge. The registers and counters are near the centre right, away from the SPI pins in
-bank 0 at the top left, which reach their synchronizers in 4.4 to 5.0 ns (interface manual, I/O
-timing). Run 8 met every clock on all four seeds with this placement.
+The ingress logic sits at the left edge between rows 53 and 76, beside bank 6. The buffer's blocks
+and register trees span the upper left of the die around block RAM rows 22 and 46, and the
+scheduler lies to their right, between the buffer and the stuffer. The CRC slots take the top
+centre, the stuffer the right half below them, and the tx path its region at the right edge. The
+writer is spread from column 22 to column 115, and its fill counter and the path from it into the
+scheduler are the worst core paths of this seed (9.6 ns, about 80 % routing). The registers and
+counters are at the right edge, away from the SPI pins in bank 0 at the top left (interface
+manual, I/O timing). Seeds 1 to 3 met every clock with their placements, and seed 4 did not finish
+routing (runs/release.rst).
+
+Run 8 (commit 7a4c184) placed the units differently, with the ingress logic between rows 23 and
+61, the buffer and writer across the upper half and the CRC slots in the centre, and met every
+clock on all four seeds.

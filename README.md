@@ -12,7 +12,7 @@ framer on a second 16-lane LVDS link.
 | [doc/interface.rst](doc/interface.rst) | ports, pins, I/O timing budgets, SPI and register map |
 | [doc/pins.rst](doc/pins.rst) | pin and bank plan, generated from the LPF |
 | [doc/clocking.rst](doc/clocking.rst) | clock and reset plan: PLLs, edge clocks, resets, gearing start |
-| [doc/floorplan.rst](doc/floorplan.rst) | banks, clock resources, block RAM rows, tx region, placement of run 8 |
+| [doc/floorplan.rst](doc/floorplan.rst) | banks, clock resources, block RAM rows, tx region, placement of release 1.0 |
 | [doc/design_review.rst](doc/design_review.rst) | review findings, fixes and the tests that cover them |
 | [doc/test_plan.rst](doc/test_plan.rst) | top-level testbench scenarios and their state |
 | [doc/design/](doc/design/) | notes on each unit |
