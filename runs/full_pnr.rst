@@ -355,8 +355,8 @@ Seeds 1 to 3 passed sign-off: every clock, hold on every fabric endpoint and on 
 to and from the IOLOGIC cells, and every crossing path within its bound (0 failing of 39 gray
 pointer, 394 bundle, 34 reset, 18 level and 37 gearing paths on each). The core margin is smaller
 than in run 8. The worst core path, 9.6 to 10.1 ns, now runs through the writer's fill counter
-and into the scheduler, with 7.5 to 8.6 ns of routing. Seed 4 was still in router1 after more
-than 100 minutes, with about 50,000 of 148,424 arcs left, when it was stopped. Its placement had
+and into the scheduler, with 7.5 to 8.6 ns of routing. Seed 4 was still in router1 after
+7,247 s, with 46,435 of 148,424 arcs left, when it was stopped at the end of the session. Its placement had
 estimated clk_core at 89.2 MHz and clk_rx at 133.3 MHz, against 71.8 and 159.7 MHz for seed 1,
 which routed to 104.3 and 160.5 MHz.
 

@@ -3,7 +3,7 @@ Release 1.0
 =============
 
 Release 1.0 is commit aa4f63d. Every run below was made from a clean clone of that commit with an
-empty build folder, on 2026-12-21 between 22:11 and 23:59 UTC, on a machine shared with other
+empty build folder, on 2026-12-21 between 22:11 and 23:35 UTC, on a machine shared with other
 runs. Later commits change documents and run records only.
 
 ======================  ==========================================================  ===============
@@ -12,8 +12,8 @@ Target                  Result                                                  
 ``make ci``             passed: lint, 665 tests passed, 70 skipped (full-length     12 min 53 s
                         runs and abort sweep cuts outside CI), 2 expected
                         failures, netlist smoke test, synthesis, packing
-``make pnr``            seeds 1, 2 and 3 pass sign-off; seed 4 had not finished     over 100 min
-                        routing when the run was stopped (below)
+``make pnr``            seeds 1, 2 and 3 pass sign-off; seed 4 had not finished     stopped after
+                        routing when the run was stopped (below)                    84 min
 ``make long``           passed: 69 of 69, the seven full-length runs, 61 abort      14 min 56 s
                         sweep cuts and the sweep report
 ``make mutants``        passed: 58 planted faults caught, 9 equivalent, 1 retired   19 min 10 s
@@ -61,12 +61,13 @@ target  90 MHz     150 MHz    150 MHz    50 MHz     0 ns       0 ns       0 ns
 Seeds 1, 2 and 3 pass sign-off: every clock, hold on every fabric endpoint and on every
 connection to and from the 181 IOLOGIC cells (96 timed, 33 reached from another clock, 36 tied
 to a constant, 16 data inputs on the edge clock judged in the link budget), and every crossing
-path within its bound. Seed 4 was still in router1 when the run was stopped at
-the end of the working session, with SEED4_ARCS of 148,424 arcs left to route after SEED4_TIME s, and
-gave no figures or bitstream. Its placement estimated clk_core at 89.2 MHz and clk_rx at 133.3 MHz,
-against 71.8 and 159.7 MHz for seed 1, which routed to 104.3 and 160.5 MHz. Seed 4 of run 9
-(the same netlist) took the same course, SEED4_OLD. The figures of seeds 1 to 3 equal those of run 9 (commit
-e0aca8f, whose RTL differs only in a comment), so place and route is repeatable on this netlist.
+path within its bound. Seed 4 was still in router1 when the run was stopped at the end of the
+working session, with 59,261 of 148,424 arcs still to route after 4,552 s of router1, and gave
+no figures or bitstream. Its placement estimated clk_core at 89.2 MHz and clk_rx at 133.3 MHz,
+against 71.8 and 159.7 MHz for seed 1, which routed to 104.3 and 160.5 MHz. Seed 4 of run 9 (the
+same netlist) took the same course, with 46,435 arcs left after 7,247 s. The figures of seeds 1
+to 3 equal those of run 9 (commit e0aca8f, whose RTL differs only in a comment), so place and
+route is repeatable on this netlist.
 
 The crossing part of the summary of seed 1::
 

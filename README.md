@@ -124,9 +124,9 @@ Met:
 
 ## Known issues
 
-- **Seed 4 does not finish routing.** In runs 9 and 10 router1 was still working on seed 4 after
-  more than 100 minutes, with about 50,000 of 148,424 arcs left, when the runs were stopped at the
-  end of the working session; seeds 1 to 3 took 2,187 to 3,172 s. Seed 4 is reported without
+- **Seed 4 does not finish routing.** In runs 9 and 10 router1 was still working on seed 4 when
+  the runs were stopped at the end of the working session, with 46,435 of 148,424 arcs left after
+  7,247 s (run 9) and 59,261 after 4,552 s (run 10); seeds 1 to 3 took 2,187 to 3,172 s. Seed 4 is reported without
   figures or bitstream (runs/release.rst). Its placement estimate (clk_core 89.2 MHz, clk_rx
   133.3 MHz) shows no timing problem that routing would not usually recover, and why router1 slows
   on this placement was not examined.
