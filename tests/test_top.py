@@ -3125,3 +3125,312 @@ def test_meeting_checks_catch_planted_faults(tmp_path):
                                               {"stops": stops}, raw, times)}
     for name, errors in planted.items():
         assert errors[0], f"planted combined fault '{name}' passed"
+
+
+# Review rows of the credit loop and the abort at once. The testbench checks C, the fill words
+# and the two terms of the fill limit in every scenario; these scenarios add the cases that the
+# review found without a run, and check each against the specification.
+
+def credit_figures(result):
+    """The testbench's credit checks, by name, with their details."""
+    figures = {name: detail for name, verdict, detail in result["checks"]
+               if name in ("credit_range", "credit_quiet", "fill_while_waiting", "unreturned_reads", "pending_ends")}
+    return figures
+
+
+def read_figures(path):
+    """Figures that the testbench reports without checking them."""
+    figures = {}
+    for line in Path(path).read_text().splitlines():
+        fields = line.split()
+        if fields and fields[0] == "figure":
+            figures[fields[1]] = " ".join(fields[2:])
+    return figures
+
+
+def read_cut_halts(path):
+    """Each halt of a cut: time, whether the cut frame was open, and the core cycles since the last
+    frame start was issued."""
+    halts = []
+    for line in Path(path).read_text().splitlines():
+        fields = line.split()
+        if fields and fields[0] == "cuthalt":
+            halts.append((int(fields[1]), int(fields[2]), int(fields[3])))
+    return halts
+
+
+def received_octets(item):
+    return unescaped_length(item.received.escaped[:-1]) if item.received is not None else 0
+
+
+def check_full_backlog(outcome, result):
+    """Frames stored whole 2 us before the frame ahead of them has left follow it on the line with
+    one flag, or with the abort's 0x7E and one flag, whether they end with an FCS or an abort."""
+    arrived = [item for item in outcome.expected if item.received is not None]
+    gaps, pairs = 0, 0
+    errors = []
+    for before, after in zip(arrived, arrived[1:]):
+        if after.eof_ps is None or after.eof_ps + 2_000_000 >= before.received.end_ps:
+            continue
+        pairs += 1
+        idle = after.received.start - before.received.end - (2 if before.received.state == "abort" else 1)
+        if idle:
+            gaps += 1
+            if gaps <= 3:
+                errors.append(f"line idle for {idle} octets between frames {before.ordinal} and {after.ordinal} "
+                              "of the backlog")
+    aborted = sum(1 for item in arrived if item.received.state == "abort")
+    if pairs < 100:
+        errors.append(f"only {pairs} backlogged pairs")
+    return errors, [f"backlog gaps {gaps} of {pairs} pairs, {aborted} aborted frames on the line"]
+
+
+def check_closed_start(scenario, folder, outcome, result):
+    """The frame closed on a fault and cut by the loss behind it ends with the abort within 1 us,
+    and each halt is logged with the cycles since the frame started."""
+    log = read_source_log(folder / "source.log")
+    halts = read_cut_halts(folder / "result.txt")
+    errors, notes = [], []
+    last_edge = log["pulls"][0]["last_edge"]
+    frame = outcome.expected[0]
+    if frame.received is None or frame.received.state != "abort":
+        return [f"source frame 0, closed on its EOF fault, is {frame.outcome or 'missing'}"], notes
+    abort = frame.received.end_ps - last_edge
+    notes.append(f"frame 0 aborted after {received_octets(frame)} octets, {abort / 1000:.0f} ns after the last "
+                 "rx edge")
+    if abort > ABORT_LIMIT_NS * 1000:
+        errors.append(f"abort {abort / 1000:.0f} ns after the last rx edge")
+    if not halts:
+        errors.append("no halt of a cut logged")
+    for when, open_frame, since in halts:
+        notes.append(f"halt {(when - last_edge) / 1000:.0f} ns after the last edge, frame "
+                     f"{'open, started ' + str(since) + ' cycles before' if open_frame else 'not started'}")
+    wanted = scenario.plusargs.get("closed_start")
+    if wanted is not None and not any(open_frame and since == wanted for _, open_frame, since in halts):
+        errors.append(f"no halt found the cut frame started {wanted} cycles before it")
+    return errors, notes
+
+
+def check_second_loss(scenario, folder, outcome, result):
+    """A second loss replaces the cut number of a frame still waiting behind stored frames, so that
+    frame goes out with all its stored octets and its stored abort, and the second cut frame goes
+    out as its first unit and the abort."""
+    log = read_source_log(folder / "source.log")
+    if len(log["pulls"]) != 2:
+        return [f"{len(log['pulls'])} pulls in the run, two expected"], []
+    errors, notes = [], []
+    cut = []
+    for pull in log["pulls"]:
+        begun = [item for item in outcome.expected if item.sof_ps < pull["last_edge"]]
+        cut.append(begun[-1])
+    first, second = cut
+    for name, item in (("first", first), ("second", second)):
+        if item.received is None or item.received.state != "abort":
+            errors.append(f"{name} cut frame {item.ordinal} is {item.outcome or 'missing'}, not aborted")
+    if errors:
+        return errors, notes
+    # words at the pins before the last edge, less the SOF and up to 8 words in the ingress
+    # pipeline and link FIFO
+    pulled = scenario.plusargs["pull0"].split(":")
+    stored = 16 * (int(pulled[1]) - 9)
+    notes.append(f"first cut frame {first.ordinal} sent with {received_octets(first)} octets, at least {stored} "
+                 f"stored; second cut frame {second.ordinal} with {received_octets(second)} octets")
+    if received_octets(first) < stored:
+        errors.append(f"first cut frame sent with {received_octets(first)} octets before its abort, its "
+                      f"{stored} or more stored octets expected")
+    # the second cut frame is aborted at the issue point, after at most the unit that reached the
+    # count and the one issued while the comparison took it in
+    if received_octets(second) > 32:
+        errors.append(f"second cut frame sent with {received_octets(second)} octets, at most two units expected")
+    release = max(end for kind, _, end in result["events"] if kind == "soft_reset_tx")
+    if first.received.start_ps < release or second.received.start_ps < release:
+        errors.append("a cut frame reached the line before the tx reset ended")
+    return errors, notes
+
+
+def check_pull_in_tx_reset(scenario, folder, outcome, result):
+    """A pull during a tx reset: the cut frame, not yet started at the reset, goes out after the
+    resume as its first unit and the abort, behind the training. With the frame open at the reset,
+    the drain's abort ended it and it does not reach the line again."""
+    log = read_source_log(folder / "source.log")
+    if len(log["pulls"]) != 1:
+        return [f"{len(log['pulls'])} pulls in the run, one expected"], []
+    last_edge = log["pulls"][0]["last_edge"]
+    resets = [(start, end) for kind, start, end in result["events"] if kind == "soft_reset_tx"]
+    if len(resets) != 1:
+        return [f"{len(resets)} tx resets in the run, one expected"], []
+    start, end = resets[0]
+    if not start < last_edge < end:
+        return [f"the pull at {last_edge} ps is not inside the tx reset from {start} to {end} ps"], []
+    cut = [item for item in outcome.expected if item.sof_ps < last_edge][-1]
+    errors, notes = [], []
+    if scenario.plusargs.get("cut_open"):
+        if cut.received is not None and cut.received.start_ps > end:
+            errors.append(f"cut frame {cut.ordinal}, open at the tx reset, reached the line again after it")
+        notes.append(f"cut frame {cut.ordinal} {'not on the line' if cut.received is None else 'cut by the reset'}")
+        return errors, notes
+    if cut.received is None or cut.received.state != "abort":
+        return [f"cut frame {cut.ordinal} is {cut.outcome or 'missing'}, not aborted"], notes
+    if cut.received.start_ps < end:
+        errors.append(f"cut frame {cut.ordinal} reached the line before the tx reset ended")
+    if received_octets(cut) > 16:
+        errors.append(f"cut frame {cut.ordinal} sent with {received_octets(cut)} octets, its first unit expected")
+    notes.append(f"cut frame {cut.ordinal} sent with {received_octets(cut)} octets, abort "
+                 f"{(cut.received.end_ps - last_edge) / 1e6:.1f} us after the last rx edge and "
+                 f"{(cut.received.end_ps - end) / 1e6:.1f} us after the tx reset ended")
+    return errors, notes
+
+
+ROW_CHECKS = {
+    "full_backlog": lambda scenario, folder, outcome, result: check_full_backlog(outcome, result),
+    "closed_start": check_closed_start,
+    "second_loss": check_second_loss,
+    "pull_in_tx_reset": check_pull_in_tx_reset,
+}
+
+ROW_CONTROLS = {}
+
+
+def row_scenario(name, covers, parts, plusargs, checks=(), **options):
+    ROW_CONTROLS[name] = checks
+    return Scenario(name, covers, parts, plusargs, **options)
+
+
+TX_RESET_REPEAT_PARTS = ["--length 300 --count {count} --gap 40 --seed 210",
+                         "--length 1500 --all-escape --count 2 --gap 40 --seed 211"]
+
+ROW_SCENARIOS = [
+    row_scenario("credit_escape_jumbo_pull", "DR-22: an all-escape jumbo frame, credit-bound, cut by a pull in its "
+                 "word 300, abort within 1 us",
+                 ["--length 9216 --all-escape --protocol 0021 --count 1 --gap 200 --seed 200",
+                  "--mix --count 10 --seed 201"],
+                 {**CLOCKS, **AFTER_EVENT, "pull0": "0:300:3:4000:0", "fill_check": None}, abort_time=True,
+                 controls=("cut_abort",)),
+    row_scenario("aborted_shortest_backlog", "DR-25: 400 shortest frames, each closed on a link CRC fault, queued "
+                 "behind two all-escape jumbo frames and sent back to back",
+                 ["--jumbo --all-escape --count 2 --seed 202",
+                  "--shortest-b2b --count 400 --seed 203 " + " ".join(f"--bad-crc {index}" for index in range(400))],
+                 {**CLOCKS, "fill_check": None}, checks=("full_backlog",)),
+    row_scenario("tx_reset_repeat_10", "DR-26: 10 tx resets 30 us apart in traffic, C checked every cycle",
+                 [TX_RESET_REPEAT_PARTS[0].format(count=400), TX_RESET_REPEAT_PARTS[1]],
+                 {**CLOCKS, "tx_reset_repeat": 10, "tx_reset_first_ns": 5000, "tx_reset_period_ns": 30000},
+                 limit_us=800, controls=("tx_resume",)),
+    row_scenario("cut_wrap_lead44", "DR-36: the frame count starts at 65,535, so a frame cut behind a whole "
+                 "720-octet frame waits with its number 0 while the count is 65,535",
+                 ["--length 720 --escape-share 0 --protocol 0021 --count 1 --seed 180",
+                  "--length 1000 --escape-share 0 --protocol 0021 --count 1 --gap 200 --seed 181",
+                  "--mix --count 10 --seed 182"],
+                 {**CLOCKS, **AFTER_EVENT, "frame_count_start": 65535, "pull0": "1:6:3:4000:0", "fill_check": None},
+                 controls=("cut_behind",)),
+    row_scenario("second_loss_behind_backlog", "Two pulls: a second loss while the first cut frame waits behind "
+                 "stored frames in a 250 us tx reset; the first goes out with its stored octets and abort",
+                 ["--length 1000 --escape-share 0 --protocol 0021 --count 14 --gap 100 --seed 230"],
+                 {**CLOCKS, **AFTER_EVENT, "soft_reset": "tx", "soft_reset_at_ns": 1000, "soft_reset_ns": 250000,
+                  "pull0": "4:30:3:4000:0", "pull1": "9:30:3:4000:0", "fill_check": None},
+                 checks=("second_loss",), limit_us=900),
+    row_scenario("pull_in_tx_reset", "DR-34: a pull 2 us into a 20 us tx reset; the cut frame goes out after "
+                 "training as its first unit and the abort",
+                 ["--length 1500 --escape-share 0 --protocol 0021 --count 30 --gap 20 --seed 240"],
+                 {**CLOCKS, **AFTER_EVENT, "soft_reset": "tx", "soft_reset_at_ns": 20000, "soft_reset_ns": 20000,
+                  "pull0": "at27000:4000:0", "fill_check": None},
+                 checks=("pull_in_tx_reset",), limit_us=600),
+    row_scenario("pull_in_tx_reset_open", "DR-34: a pull 1 us into a tx reset that cut an unescaped jumbo frame "
+                 "on the line; the drain ended the frame and the cut is dropped",
+                 ["--length 200 --escape-share 0 --protocol 0021 --count 2 --gap 100 --seed 241",
+                  "--length 9216 --escape-share 0 --protocol 0021 --count 1 --gap 100 --seed 242",
+                  "--mix --count 10 --seed 243"],
+                 {**CLOCKS, **AFTER_EVENT, "soft_reset": "tx", "soft_reset_at_ns": 1000, "soft_reset_ns": 20000,
+                  "pull0": "at6500:4000:0", "cut_open": 1, "fill_check": None},
+                 checks=("pull_in_tx_reset",), limit_us=600),
+]
+
+# After a tx reset C starts again from 0 with frames waiting, and the scheduler issues a word a
+# cycle until the window fills, so a closed frame shorter than the prefetch queue can wait a few
+# cycles for the parse of its last word while C is under the fill limit.
+ROW_SCENARIOS += [
+    row_scenario("fill_after_tx_reset", "DR-23: 300-octet frames held by a 40 us tx reset, no fill word while a "
+                 "closed frame waits",
+                 ["--length 300 --escape-share 0 --protocol 0021 --count 200 --gap 4 --seed 212"],
+                 {**CLOCKS, "soft_reset": "tx", "soft_reset_at_ns": 1000, "soft_reset_ns": 40000, "fill_check": None},
+                 full_line=True,
+                 xfail="DR-23: 1 of 11 fill words had closed frames waiting (172), 2.1 us after the release of the "
+                       "tx reset, while C was under the fill limit"),
+]
+
+# A frame closed on its EOF fault starts on its closed rule, and the loss behind it, GAP IDLE words
+# and BIT bits later, cuts it. The sweep finds where the frame started a cycle or a few before the
+# halt. The frame may then go out as a prefix and the abort (Scheduler, Abort at once on loss),
+# which the frame matching would take for a frame that should have been sent whole or dropped.
+CLOSED_START_CUTS = [(gap, 3) for gap in range(0, 25)] + [(gap, bit) for gap in (4, 5) for bit in (0, 1, 2, 4, 5, 6, 7)]
+
+
+def closed_start_scenario(gap, bit, wanted=None):
+    plusargs = {**CLOCKS, **AFTER_EVENT, "pull0": f"1:0:{bit}:4000:0", "fill_check": None}
+    if wanted is not None:
+        plusargs["closed_start"] = wanted
+    return row_scenario(f"closed_start_gap{gap}_bit{bit}", f"closed rule: a 600-octet frame closed on its EOF fault, "
+                        f"cut by a loss {gap} IDLE words and {bit} bits behind its EOF",
+                        [f"--length 600 --escape-share 0 --protocol 0021 --count 1 --bad-crc 0 --gap {gap} "
+                         "--seed 220",
+                         "--length 600 --escape-share 0 --protocol 0021 --count 1 --gap 200 --seed 221",
+                         "--mix --count 10 --seed 222"],
+                        plusargs, checks=("closed_start",), abort_time=True)
+
+
+# in CI: the first cut found started, 4 cycles before the halt, and the last found not started,
+# which the scheduler starts and halts again a cycle later
+CLOSED_START_IN_CI = {(5, 3): 4, (5, 2): 1}
+CLOSED_START = {cut: closed_start_scenario(*cut, CLOSED_START_IN_CI.get(cut)) for cut in CLOSED_START_CUTS}
+ROW_SCENARIOS += [scenario for cut, scenario in CLOSED_START.items() if cut in CLOSED_START_IN_CI]
+CLOSED_START_ACCEPTS = re.compile(r"^source frame 0 aborted on the line after \d+ of \d+ octets")
+
+LONG_ROW_SCENARIOS = [
+    row_scenario("long_tx_reset_repeat_100", "DR-26: 100 tx resets 30 us apart in traffic, C checked every cycle",
+                 [TX_RESET_REPEAT_PARTS[0].format(count=3800), TX_RESET_REPEAT_PARTS[1]],
+                 {**CLOCKS, "tx_reset_repeat": 100, "tx_reset_first_ns": 5000, "tx_reset_period_ns": 30000},
+                 limit_us=4000, wall_s=7200, controls=("tx_resume",)),
+] + [scenario for cut, scenario in CLOSED_START.items() if cut not in CLOSED_START_IN_CI]
+
+
+def row_outcome(request, simulator, posmodel, scenario):
+    outcome = scenario_outcome(request, simulator, posmodel, scenario)
+    folder = BUILD / scenario.name
+    errors, notes = list(outcome.errors), []
+    if "closed_start" in ROW_CONTROLS.get(scenario.name, ()):
+        errors = [error for error in errors if not CLOSED_START_ACCEPTS.match(error)]
+    if (folder / "result.txt").exists() and outcome.expected:
+        result = read_result(folder / "result.txt")
+        for name in ROW_CONTROLS.get(scenario.name, ()):
+            found, said = ROW_CHECKS[name](scenario, folder, outcome, result)
+            errors += found
+            notes += said
+        figures = {**credit_figures(result), **read_figures(folder / "result.txt")}
+        notes += [f"{name}: {detail}" for name, detail in figures.items()]
+        halts = read_cut_halts(folder / "result.txt")
+        if halts and "closed_start" not in ROW_CONTROLS.get(scenario.name, ()):
+            notes += [f"cut halt, frame {'open, started ' + str(since) + ' cycles before' if open_frame else 'not started'}"
+                      for _, open_frame, since in halts]
+    base = outcome.line.split("; first error:")[0]
+    base = base.replace(": FAIL ", ": PASS ", 1) if not errors else base.replace(": PASS ", ": FAIL ", 1)
+    line = base + ("; " + "; ".join(notes) if notes else "")
+    if errors:
+        line += f"; first error: {errors[0]}"
+    (folder / "rows.txt").write_text(line + "\n" + "\n".join(errors) + "\n")
+    return errors, line
+
+
+@pytest.mark.parametrize("scenario", scenario_params(ROW_SCENARIOS))
+def test_scenario_rows(request, capsys, simulator, posmodel, scenario):
+    errors, line = row_outcome(request, simulator, posmodel, scenario)
+    with capsys.disabled():
+        print("\n" + line)
+    assert not errors, "\n".join(errors[:20])
+
+
+@pytest.mark.skipif(not LONG, reason="full-length run, set POS_LONG=1")
+@pytest.mark.parametrize("scenario", scenario_params(LONG_ROW_SCENARIOS))
+def test_long_scenario_rows(request, capsys, simulator, posmodel, scenario):
+    errors, line = row_outcome(request, simulator, posmodel, scenario)
+    with capsys.disabled():
+        print("\n" + line)
+    assert not errors, "\n".join(errors[:20])

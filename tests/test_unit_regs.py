@@ -201,3 +201,33 @@ def test_planted_fault_is_caught(fault):
         log = icarus("tb_regs", directory, [f"+test={section}", "+short"], replace={name: copy})
         assert not verdict(log, section), f"{fault} was not caught"
     assert re.search(r"^FAIL", log, re.M), log[-3000:]
+
+
+# Requests that meet on the thresholds and stop, with the register block driving the core. The
+# bench steps the fill one word at a time and compares stop with the fill of three cycles before.
+STOP_SECTIONS = ["lag", "write"]
+
+
+@pytest.fixture(scope="module")
+def stop_simulator():
+    work = BUILD / "stop"
+    work.mkdir(parents=True, exist_ok=True)
+    files = [RTL_DIR / name for name in UNIT + RECEIVERS] + [TB_DIR / "tb_regs_host.sv", TB_DIR / "tb_regs_stop.sv"]
+    with open(work / "build.lock", "w") as lock:
+        fcntl.flock(lock, fcntl.LOCK_EX)
+        code, log = run([tool("verilator"), "--binary", "--timing", "--timescale", "1ps/1ps", *TB_WAIVERS,
+                         "-Wno-fatal", "-j", "2", "-CFLAGS", "-O1", "--top-module", "tb_regs_stop", "-Mdir",
+                         work / "obj", "-o", "tb", *files], work, 900)
+        (work / "build.log").write_text(log)
+    binary = work / "obj" / "tb"
+    if code != 0 or not binary.exists():
+        pytest.fail(f"verilator build failed:\n{log[-3000:]}")
+    return binary
+
+
+@pytest.mark.parametrize("section", STOP_SECTIONS)
+def test_stop_meeting(stop_simulator, section):
+    code, log = run([stop_simulator, f"+test={section}"], stop_simulator.parent.parent, 600)
+    (stop_simulator.parent.parent / f"{section}.log").write_text(log)
+    assert code == 0, log[-3000:]
+    assert verdict(log, section), log[-3000:]

@@ -15,7 +15,7 @@ TB = ROOT / "tb" / "unit" / "tb_writer_sched.sv"
 TB_RESET = ROOT / "tb" / "unit" / "tb_writer_sched_reset.sv"
 
 TESTS = ["basic", "shortest", "badcrc", "seqjump", "overflow", "cutthrough", "dr3", "dr3gap",
-         "txreset", "loss", "cut_header", "length", "mix", "isolated"]
+         "txreset", "loss", "cut_header", "length", "mix", "isolated", "length_after_short", "overflow_inverted"]
 
 
 def tool(name):

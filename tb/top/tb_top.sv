@@ -515,6 +515,7 @@ module tb_top;
   endtask
 
   task automatic finish(input string reason);
+    credit_report();
     note($sformatf("end %s %0d failures %0d words %0d", reason, longint'($realtime), failures, framer.words_written));
     framer.close();
     if (result_file != 0)
@@ -638,6 +639,251 @@ module tb_top;
     polling = poll_us > 0;
     if (polling)
       poll();
+  end
+
+  // line credit, fill and cut monitors
+  // C is 768 less the scheduler's room. It must stay in 0 to 768 while the scheduler runs and be
+  // exactly 0 once the loop has been quiet for 16 cycles, because every octet issued has then
+  // been read by the line, refunded or charged. A charge or refund lost at a tx reset would leave
+  // C off from then on, and shows at the next quiet point.
+`ifndef NETLIST
+  localparam int WINDOW = 768;
+  localparam int QUIET_CYCLES = 16;
+  // a fill is judged against frames whose end mark was written 2 us (180 cycles) before the
+  // starved cycle, so that they wait in a backlog as the full line check counts one
+  localparam int CLOSED_AGE = 180;
+  // the starved cycle is 13 cycles ahead of the packer's fill: the issue decision, the
+  // issue_starved register and the 12-stage delay line
+  localparam int STARVED_LAG = 13;
+  localparam int HISTORY = 256;
+  localparam int READ_TERM = 75;
+  localparam int END_TERM = 132;
+
+  integer frame_count_start = -1;
+  bit fill_check = 1'b0;
+  longint core_cycle = 0;
+  int credit = 0, credit_min = WINDOW, credit_max = 0, credit_range_faults = 0;
+  int quiet = 0, quiet_points = 0, quiet_faults = 0, quiet_worst = 0;
+  int closed_ends = 0, issued_ends = 0;
+  int closed_history[HISTORY];
+  int started_history[HISTORY];
+  bit running_history[HISTORY];
+  int fills = 0, fills_waiting = 0;
+  longint tx_pops = 0, core_returns = 0;
+  int unreturned_max = 0;
+  // refunds pending, accumulated over the cycles from each issue to the room's update and
+  // judged once no word in flight can still add to a cycle
+  localparam int REFUND_SPAN = 48;
+  longint refund_issue[$];
+  int refund_sum[HISTORY];
+  int pending_max = 0, refund_flight_max = 0;
+  longint last_start_cycle = -1000;
+  bit halt_seen = 1'b0;
+
+  initial begin
+    void'($value$plusargs("frame_count_start=%d", frame_count_start));
+    fill_check = $test$plusargs("fill_check");
+    for (int i = 0; i < HISTORY; i++) begin
+      closed_history[i] = 0;
+      started_history[i] = 0;
+      refund_sum[i] = 0;
+      running_history[i] = 1'b0;
+    end
+  end
+
+  // frame numbers from a chosen start, set in the writer and the scheduler together before traffic
+  initial begin
+    wait (traffic_started === 1'b1);
+    if (frame_count_start >= 0) begin
+      @(negedge dut.clk_core);
+      force dut.core.writer.frame_ends = 16'(frame_count_start);
+      force dut.core.scheduler.ended = 16'(frame_count_start);
+      @(posedge dut.clk_core);
+      #1;
+      release dut.core.writer.frame_ends;
+      release dut.core.scheduler.ended;
+      note($sformatf("frame count set to %0d", frame_count_start));
+    end
+  end
+
+  always @(posedge dut.clk_tx)
+    if (dut.tx_path.fifo.tx_reset === 1'b0 && dut.tx_path.fifo.pop === 1'b1)
+      tx_pops++;
+
+  always @(posedge dut.clk_core) begin
+    int ends, slot, started;
+    bit running;
+    core_cycle++;
+    slot = int'(core_cycle % HISTORY);
+    if (dut.rst_core !== 1'b0) begin
+      quiet = 0;
+      closed_ends = 0;
+      issued_ends = 0;
+      refund_issue = {};
+      tx_pops = 0;
+      core_returns = 0;
+      closed_history[slot] = 0;
+      started_history[slot] = 0;
+      running_history[slot] = 1'b0;
+    end else begin
+      running = dut.core.scheduler.tx_state[0] === 1'b1;
+      credit = WINDOW - int'(dut.core.scheduler.room);
+
+      // range while running, and exact at quiet points
+      if (running) begin
+        if (credit < credit_min) credit_min = credit;
+        if (credit > credit_max) credit_max = credit;
+        if (credit < 0 || credit > WINDOW) begin
+          if (credit_range_faults < 5)
+            $display("%0d ps: line credit C %0d out of range", longint'($realtime), credit);
+          credit_range_faults++;
+        end
+      end
+      if (running && dut.core.scheduler.out_valid === 1'b0 && dut.core.pipe_empty === 1'b1 &&
+          dut.tx_path.fifo.level === 7'd0 && dut.core.stuffer.packer.count === 7'd0)
+        quiet++;
+      else
+        quiet = 0;
+      if (quiet == QUIET_CYCLES) begin
+        quiet_points++;
+        if (credit != 0) begin
+          if (quiet_faults < 5)
+            $display("%0d ps: line credit C %0d with the loop quiet", longint'($realtime), credit);
+          quiet_faults++;
+          if ((credit < 0 ? -credit : credit) > (quiet_worst < 0 ? -quiet_worst : quiet_worst))
+            quiet_worst = credit;
+        end
+      end
+
+      // frame ends stored and frames started at the issue point
+      if (dut.core.writer.buf_we === 1'b1)
+        closed_ends += int'(dut.core.writer.buf_wdata[132]) + int'(dut.core.writer.buf_wdata[138]);
+      ends = 0;
+      if (dut.core.scheduler.out_valid === 1'b1)
+        for (int k = 0; k < 16; k++)
+          if (dut.core.scheduler.out_word[k].valid === 1'b1 && dut.core.scheduler.out_word[k].last === 1'b1)
+            ends++;
+      issued_ends += ends;
+      started = issued_ends + int'(dut.core.scheduler.in_frame === 1'b1);
+      closed_history[slot] = closed_ends;
+      started_history[slot] = started;
+      running_history[slot] = running;
+
+      // a fill with a frame that was closed long enough to be issued still waiting
+      if (dut.core.stuffer.packer.flush === 1'b1 && core_cycle > HISTORY) begin
+        int starved_slot, closed_slot;
+        starved_slot = int'((core_cycle - STARVED_LAG) % HISTORY);
+        closed_slot = int'((core_cycle - STARVED_LAG - CLOSED_AGE) % HISTORY);
+        if (running_history[starved_slot]) begin
+          fills++;
+          if (closed_history[closed_slot] > started_history[starved_slot]) begin
+            if (fills_waiting < 5)
+              $display("%0d ps: fill word with %0d closed frames waiting", longint'($realtime),
+                       closed_history[closed_slot] - started_history[starved_slot]);
+            fills_waiting++;
+          end
+        end
+      end
+
+      // line reads not yet returned to the credit, and end reservations not yet refunded
+      if (!running) begin
+        tx_pops = 0;
+        core_returns = 0;
+      end else begin
+        core_returns += longint'(7'(dut.core.scheduler.fifo_rd_ptr - dut.core.scheduler.fifo_seen));
+        if (16 * (tx_pops - core_returns) > unreturned_max)
+          unreturned_max = int'(16 * (tx_pops - core_returns));
+      end
+      // a word seen here was issued in the cycle before, and C holds its reservation from this
+      // cycle on; the refund reaches the room two cycles after refund_valid
+      if (ends != 0)
+        refund_issue.push_back(core_cycle);
+      if (dut.core.refund_valid === 1'b1 && refund_issue.size() > 0) begin
+        longint issued;
+        issued = refund_issue.pop_front();
+        if (core_cycle + 1 - issued > refund_flight_max)
+          refund_flight_max = int'(core_cycle + 1 - issued);
+        for (longint c = issued; c <= core_cycle + 1; c++)
+          refund_sum[int'(c % HISTORY)] += int'(dut.core.refund);
+      end
+      if (dut.core.scheduler.tx_state[4] === 1'b1)
+        refund_issue = {};
+      begin
+        int done_slot;
+        done_slot = int'((core_cycle + HISTORY - REFUND_SPAN) % HISTORY);
+        if (refund_sum[done_slot] > pending_max)
+          pending_max = refund_sum[done_slot];
+        refund_sum[done_slot] = 0;
+      end
+
+      // each halt of a cut, with the frame's state and the cycles since the last frame start issued
+      if (dut.core.scheduler.out_valid === 1'b1)
+        for (int k = 0; k < 16; k++)
+          if (dut.core.scheduler.out_word[k].valid === 1'b1 && dut.core.scheduler.out_word[k].start === 1'b1 &&
+              !(dut.core.scheduler.out_word[k].last === 1'b1 && dut.core.scheduler.out_word[k].abort === 1'b1))
+            last_start_cycle = core_cycle - 1;
+      if (dut.core.scheduler.tx_state[1] === 1'b1 && dut.core.scheduler.cutting === 1'b1) begin
+        if (!halt_seen)
+          note($sformatf("cuthalt %0d %0d %0d", longint'($realtime), dut.core.scheduler.frame_open,
+                         core_cycle - last_start_cycle));
+        halt_seen = 1'b1;
+      end else
+        halt_seen = 1'b0;
+    end
+  end
+
+  task automatic credit_report();
+    check("credit_range", credit_range_faults == 0,
+          $sformatf("C %0d to %0d while running, %0d cycles out of range", credit_min, credit_max,
+                    credit_range_faults));
+    check("credit_quiet", quiet_points > 0 && quiet_faults == 0,
+          $sformatf("C 0 at %0d of %0d quiet points, worst %0d", quiet_points - quiet_faults, quiet_points,
+                    quiet_worst));
+    // the fill check runs where a scenario asks for it; other runs report the figure
+    if (fill_check)
+      check("fill_while_waiting", fills_waiting == 0,
+            $sformatf("%0d of %0d fill words with a closed frame waiting", fills_waiting, fills));
+    else
+      note($sformatf("figure fill_while_waiting %0d of %0d fill words with a closed frame waiting", fills_waiting,
+                     fills));
+    check("unreturned_reads", unreturned_max <= READ_TERM,
+          $sformatf("at most %0d octets of line reads not yet returned, limit %0d", unreturned_max, READ_TERM));
+    check("pending_ends", pending_max <= END_TERM,
+          $sformatf("at most %0d octets of refunds pending, limit %0d, at most %0d cycles from issue to room",
+                    pending_max, END_TERM, refund_flight_max));
+  endtask
+`else
+  task automatic credit_report();
+  endtask
+`endif
+
+  // repeated tx resets, +tx_reset_repeat=N from +tx_reset_first_ns, one every +tx_reset_period_ns;
+  // each holds the bus as a poll does, so the final reads wait for it
+  integer tx_reset_repeat = 0;
+  integer tx_reset_first_ns = 0;
+  integer tx_reset_period_ns = 30000;
+
+  initial begin
+    real start;
+    void'($value$plusargs("tx_reset_repeat=%d", tx_reset_repeat));
+    void'($value$plusargs("tx_reset_first_ns=%d", tx_reset_first_ns));
+    void'($value$plusargs("tx_reset_period_ns=%d", tx_reset_period_ns));
+    wait (traffic_started === 1'b1);
+    for (int i = 0; i < tx_reset_repeat; i++) begin
+      real due;
+      due = traffic_start + (tx_reset_first_ns + real'(i) * tx_reset_period_ns) * 1000.0;
+      if (due > $realtime)
+        #(longint'(due - $realtime));
+      if (source_done)
+        break;
+      poll_busy = 1'b1;
+      spi.write(SOFT_RESET, 32'h4);
+      start = spi.last_rise;
+      spi.write(SOFT_RESET, 32'h0);
+      note($sformatf("event soft_reset_tx %0d %0d", longint'(start), longint'(spi.last_rise)));
+      poll_busy = 1'b0;
+    end
+    note($sformatf("tx resets %0d", tx_reset_repeat));
   end
 
 endmodule

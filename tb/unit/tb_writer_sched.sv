@@ -923,6 +923,91 @@ module tb_writer_sched;
     frame_id++;
   endtask
 
+  // stored octets written from a given word on, for frames written after the line went idle
+  task automatic write_stream_from(input int first);
+    int words, e;
+    mark_t m;
+    words = (stream.size() + 15) / 16;
+    e = 0;
+    while (e < stream_ends.size() && stream_ends[e] / 16 < first)
+      e++;
+    direct = 1'b1;
+    for (int w = first; w < words; w++) begin
+      @(negedge clk);
+      m = '0;
+      while (e < stream_ends.size() && stream_ends[e] / 16 == w) begin
+        if (!m.first_valid) begin
+          m.first_valid = 1'b1;
+          m.first_pos   = 4'(stream_ends[e] % 16);
+          m.first_abort = stream_abort[e];
+        end else begin
+          m.second_valid = 1'b1;
+          m.second_pos   = 4'(stream_ends[e] % 16);
+          m.second_abort = stream_abort[e];
+        end
+        e++;
+      end
+      if (w == words - 1 && stream.size() % 16 != 0)
+        m.pad = 1'b1;
+      d_we    = 1'b1;
+      d_waddr = 14'(w);
+      for (int k = 0; k < 16; k++)
+        d_wdata[8*k +: 8] = (16 * w + k < stream.size()) ? stream[16 * w + k] : 8'h00;
+      d_wdata[143:128] = m;
+      @(negedge clk);
+      d_we     = 1'b0;
+      d_wr_ptr = 15'(w + 1);
+      d_closed = d_closed + 16'(m.first_valid) + 16'(m.second_valid);
+    end
+  endtask
+
+  // issued words without a valid octet
+  int empty_words = 0;
+
+  always @(negedge clk) begin
+    bit any;
+    any = 1'b0;
+    for (int k = 0; k < 16; k++)
+      any |= out_word[k].valid;
+    if (out_valid && !any)
+      empty_words++;
+  end
+
+  // stop and the overflow drop against the fill, cycle by cycle: stop shows the comparison of the
+  // fill two cycles before, and a drop ends only in the cycle after the fill is below the release
+  // level
+  bit      watch_stop = 1'b0;
+  int      fill_back[3];
+  bit      drop_back[3];
+  int      stop_faults = 0, drop_faults = 0, stored_in_stop = 0;
+
+  always @(posedge clk) begin
+    if (watch_stop) begin
+      bit level, expected;
+      level = fill_back[1] > int'(stop_words);
+      expected = level || drop_back[0] || stop_force;
+      if (stop !== expected) begin
+        stop_faults++;
+        if (stop_faults <= 5)
+          fail($sformatf("stop %b with the fill %0d two cycles before and the drop %b", stop, fill_back[1],
+                         drop_back[0]));
+      end
+      if (drop_back[0] && !u_writer.drop_mode && fill_back[0] >= int'(release_words)) begin
+        drop_faults++;
+        fail($sformatf("drop ended with the fill at %0d", fill_back[0]));
+      end
+      if (drop_back[0] && u_writer.drop_mode && fill_back[0] < int'(release_words) && !ev_overflow_drop) begin
+        drop_faults++;
+        fail($sformatf("drop held with the fill at %0d", fill_back[0]));
+      end
+      if (ev_frame_stored && stop)
+        stored_in_stop++;
+    end
+    fill_back[1] = fill_back[0];
+    fill_back[0] = int'(u_writer.used);
+    drop_back[0] = u_writer.drop_mode;
+  end
+
   // tests
   string test_name;
   int    seed;
@@ -1326,6 +1411,75 @@ module tb_writer_sched;
           fail($sformatf("%0d length errors, expected 4", n_length));
         if (frames_good != 4 || frames_abort != 4)
           fail($sformatf("%0d good, %0d aborted", frames_good, frames_abort));
+      end
+
+      "overflow_inverted": begin
+        // RELEASE_LEVEL above STOP_LEVEL: stop follows the stop level alone, and after an overflow
+        // the writer drops frames until the fill is below the release level, while stop holds
+        int stored_before;
+        stop_words    = 14'd256;
+        release_words = 14'd8000;
+        watch_stop    = 1'b1;
+        egress_run    = 1'b0;
+        for (int n = 0; n < 230; n++) begin
+          logic [7:0] p[$];
+          make_payload(p, 1000, 0);
+          add_frame(16'h0021, p, 0, 0, 1, n >= 150, n >= 150);
+        end
+        while (items.size() > 0)
+          @(negedge clk);
+        wait_cycles(200);
+        if (n_overflow == 0)
+          fail("no overflow drop");
+        // the line drains the buffer, and frames sent once the fill is under the release level but
+        // over the stop level are stored
+        egress_run = 1'b1;
+        while (u_writer.used >= 14'd7000)
+          @(negedge clk);
+        if (u_writer.drop_mode)
+          fail("still dropping with the fill under the release level");
+        stored_before  = n_stored;
+        stored_in_stop = 0;
+        for (int n = 0; n < 20; n++)
+          add_good(1000, 0, 0);
+        drain(400000);
+        $display("overflow drops %0d, frames stored after the drop %0d, %0d of them with stop asserted, %s %0d, %s %0d",
+                 n_overflow, n_stored - stored_before, stored_in_stop, "frames good", frames_good, "aborted",
+                 frames_abort);
+        if (n_stored - stored_before != 20)
+          fail($sformatf("%0d of 20 frames stored after the drop ended", n_stored - stored_before));
+        if (stored_in_stop == 0)
+          fail("no frame stored with the fill between the two levels");
+        if (stop_faults != 0 || drop_faults != 0)
+          fail($sformatf("%0d stop and %0d drop cycles off the rule", stop_faults, drop_faults));
+      end
+
+      "length_after_short": begin
+        // a 3-word frame alone on an idle line, then a frame with a length error, once with the
+        // end mark past the prefix length and once short of it; no word goes out without a valid octet
+        stream_frame(44, 48, 0);
+        expect_stream(44, 44, 1);
+        write_stream_from(0);
+        drain(20000);
+        stream_frame(20, 80, 0);
+        expect_stream(20, 20, 0);
+        write_stream_from(3);
+        drain(20000);
+        stream_frame(44, 48, 0);
+        expect_stream(44, 44, 1);
+        write_stream_from(8);
+        drain(20000);
+        stream_frame(60, 30, 0);
+        expect_stream(60, 26, 0);
+        write_stream_from(11);
+        drain(20000);
+        $display("length errors %0d, words with no valid octet %0d", n_length, empty_words);
+        if (n_length != 2)
+          fail($sformatf("%0d length errors, expected 2", n_length));
+        if (frames_good != 2 || frames_abort != 2)
+          fail($sformatf("%0d good, %0d aborted", frames_good, frames_abort));
+        if (empty_words != 0)
+          fail($sformatf("%0d words issued without a valid octet", empty_words));
       end
 
       "mix": begin
