@@ -3392,8 +3392,30 @@ LONG_ROW_SCENARIOS = [
 ] + [scenario for cut, scenario in CLOSED_START.items() if cut not in CLOSED_START_IN_CI]
 
 
+# The row scenarios run in a pool of their own, all submitted at the first row test, so that they
+# never queue behind the full-length runs that the shared pool takes up once the CI scenarios are done.
+_row_runs = {}
+_row_pool = None
+
+
+def row_simulation(request, simulator, posmodel, scenario):
+    global _row_pool
+    if _row_pool is None:
+        _row_pool = ThreadPoolExecutor(max_workers=max(PARALLEL, 1))
+        request.session.config.add_cleanup(lambda: _row_pool.shutdown(cancel_futures=True))
+        for item in request.session.items:
+            callspec = getattr(item, "callspec", None)
+            chosen = callspec.params.get("row") if callspec else None
+            runnable = not item.get_closest_marker("skipif") or LONG
+            if isinstance(chosen, Scenario) and chosen.name not in _row_runs and runnable:
+                _row_runs[chosen.name] = _row_pool.submit(simulate, simulator, posmodel, chosen)
+    if scenario.name not in _row_runs:
+        _row_runs[scenario.name] = _row_pool.submit(simulate, simulator, posmodel, scenario)
+    return _row_runs[scenario.name].result()
+
+
 def row_outcome(request, simulator, posmodel, scenario):
-    outcome = scenario_outcome(request, simulator, posmodel, scenario)
+    outcome = row_simulation(request, simulator, posmodel, scenario)
     folder = BUILD / scenario.name
     errors, notes = list(outcome.errors), []
     if "closed_start" in ROW_CONTROLS.get(scenario.name, ()):
@@ -3419,18 +3441,18 @@ def row_outcome(request, simulator, posmodel, scenario):
     return errors, line
 
 
-@pytest.mark.parametrize("scenario", scenario_params(ROW_SCENARIOS))
-def test_scenario_rows(request, capsys, simulator, posmodel, scenario):
-    errors, line = row_outcome(request, simulator, posmodel, scenario)
+@pytest.mark.parametrize("row", scenario_params(ROW_SCENARIOS))
+def test_scenario_rows(request, capsys, simulator, posmodel, row):
+    errors, line = row_outcome(request, simulator, posmodel, row)
     with capsys.disabled():
         print("\n" + line)
     assert not errors, "\n".join(errors[:20])
 
 
 @pytest.mark.skipif(not LONG, reason="full-length run, set POS_LONG=1")
-@pytest.mark.parametrize("scenario", scenario_params(LONG_ROW_SCENARIOS))
-def test_long_scenario_rows(request, capsys, simulator, posmodel, scenario):
-    errors, line = row_outcome(request, simulator, posmodel, scenario)
+@pytest.mark.parametrize("row", scenario_params(LONG_ROW_SCENARIOS))
+def test_long_scenario_rows(request, capsys, simulator, posmodel, row):
+    errors, line = row_outcome(request, simulator, posmodel, row)
     with capsys.disabled():
         print("\n" + line)
     assert not errors, "\n".join(errors[:20])

@@ -679,6 +679,13 @@ module tb_top;
   int pending_max = 0, refund_flight_max = 0;
   longint last_start_cycle = -1000;
   bit halt_seen = 1'b0;
+  // the credit loop: cycles from a word issued with C at 0 to the first line read returned to C
+  longint loop_start = -1;
+  int loop_min = 1000, loop_max = 0;
+  bit quiet_before = 1'b0;
+  // cycles from the last octets that reached the packer to its fill of the word they end
+  longint last_arrival = -1;
+  int fill_after_min = 1000, fill_after_max = 0;
 
   initial begin
     void'($value$plusargs("frame_count_start=%d", frame_count_start));
@@ -769,6 +776,13 @@ module tb_top;
       started_history[slot] = started;
       running_history[slot] = running;
 
+      if (dut.core.stuffer.packer.flush === 1'b1 && last_arrival >= 0) begin
+        if (int'(core_cycle - last_arrival) < fill_after_min) fill_after_min = int'(core_cycle - last_arrival);
+        if (int'(core_cycle - last_arrival) > fill_after_max) fill_after_max = int'(core_cycle - last_arrival);
+      end
+      if (dut.core.stuffer.packer.in_count !== 6'd0)
+        last_arrival = core_cycle;
+
       // a fill with a frame that was closed long enough to be issued still waiting
       if (dut.core.stuffer.packer.flush === 1'b1 && core_cycle > HISTORY) begin
         int starved_slot, closed_slot;
@@ -784,6 +798,19 @@ module tb_top;
           end
         end
       end
+
+      // a word seen here was issued in the cycle before, with C at 0 before it
+      if (running && loop_start < 0 && dut.core.scheduler.out_valid === 1'b1 && quiet_before)
+        loop_start = core_cycle - 1;
+      if (loop_start >= 0 && running && 7'(dut.core.scheduler.fifo_rd_ptr - dut.core.scheduler.fifo_seen) != 0) begin
+        // the return is added to C at the next edge
+        if (int'(core_cycle + 1 - loop_start) < loop_min) loop_min = int'(core_cycle + 1 - loop_start);
+        if (int'(core_cycle + 1 - loop_start) > loop_max) loop_max = int'(core_cycle + 1 - loop_start);
+        loop_start = -1;
+      end
+      if (!running)
+        loop_start = -1;
+      quiet_before = quiet >= QUIET_CYCLES && credit == 0;
 
       // line reads not yet returned to the credit, and end reservations not yet refunded
       if (!running) begin
@@ -839,6 +866,10 @@ module tb_top;
     check("credit_quiet", quiet_points > 0 && quiet_faults == 0,
           $sformatf("C 0 at %0d of %0d quiet points, worst %0d", quiet_points - quiet_faults, quiet_points,
                     quiet_worst));
+    note($sformatf("figure credit_loop %0d to %0d cycles from an issue on a quiet loop to its first line read in C",
+                   loop_min, loop_max));
+    note($sformatf("figure fill_after_arrival %0d to %0d cycles from the last octets in the packer to the fill",
+                   fill_after_min, fill_after_max));
     // the fill check runs where a scenario asks for it; other runs report the figure
     if (fill_check)
       check("fill_while_waiting", fills_waiting == 0,
