@@ -189,14 +189,15 @@ names another commit.
        a residual that ends in frame data never drains (Line credit, Tx reset, Packer, Flush, and
        the reset table).
      - serious
-     - Fixed in the RTL, text open. After the halt the scheduler issues an abort word for an open
-       frame without a credit check, so the residual ends in a flag and is filled during the
-       drain. The Line credit and Egress FIFO sections, the reset table and Model checking still
-       describe the drain differently.
+     - Fixed. After the halt the scheduler issues an abort word for an open frame without a credit
+       check, so the residual ends in a flag and is filled during the drain. The reset table, Line
+       credit (Tx reset) and Egress FIFO now give that drain and the stopped FIFO's level of zero,
+       as Model checking did.
      - Top-level ``tx_reset_instant_00`` to ``tx_reset_instant_15`` (resets 78 ns apart across most
        of the issue of one 1,500-octet frame in a backlog) pass, each sending its 15 or 16 waiting frames
        within 37 µs of the release. On the RTL of commit a37c9a4 all 16 lose every frame behind
-       the reset. The packer residual at each reset was not observed.
+       the reset. ``tx_reset_repeat_10`` passes on commit 7156e4d with C checked every cycle (DR-26).
+       The packer residual at each reset was not observed.
    * - DR-20
      - A closed frame issues its first word only when all its words are read or the 22-word
        prefetch queue is full. If those 22 words were the reads outstanding, only 3 parsed words
@@ -224,46 +225,72 @@ names another commit.
        of the abort word. Recomputed, the abort limit allows about 790 octets with the 89 ns monitor
        and 718 with 150 ns, against the window of 768 (Sizes, Line credit window).
      - minor
-     - Open. The window still meets the rate floor. Sizes, Line credit window no longer gives the
-       950-octet ceiling. Since the abort is issued at once, without the read and parse of an
+     - Fixed in the text. Since the abort is issued at once, without the read and parse of an
        abort word, Sizes, Abort on loss bounds the abort by the full window, at most about 899 ns
-       with the slowest monitor, but derives no ceiling for the window.
+       with the slowest monitor, and Sizes, Line credit window derives the ceiling from it: each
+       octet of window adds 0.83 ns, so about 889 octets meet 1 µs. C counts escapes, so the
+       ceiling holds for escape-dense frames too.
      - At commit 1ed7bd5 ``lead_60_pull``, an unescaped frame with the window full, passes at
-       838 ns. An escape-dense frame long enough to make the scheduler credit-bound, cut by a
-       pull, is not a scenario.
+       838 ns. ``credit_escape_jumbo_pull``, an all-escape jumbo frame with C up to 764 cut by a
+       pull in its word 300, passes on commit 7156e4d at 811 ns.
    * - DR-23
      - No word is to be filled with flags while frames wait, but that holds only while the
        scheduler is credit-bound. After a tx reset C restarts at 0 with frames waiting, and a cycle
        without an issue is then starved (Packer, Flush).
      - minor
-     - Unfounded in the RTL for the traffic run.
-     - Top-level ``tx_reset_lengths_backlog`` and ``tx_reset_escape_short`` (300 40-octet and 12
-       mixed all-escape frames behind a tx reset) pass with no idle octet in 383 and 221
-       backlogged pairs. A fill would show as flags between them. The testbench assertion on
-       fill words that the finding proposes is not written.
+     - Confirmed and open. The scheduler issues a word a cycle after the resume, and a closed frame
+       shorter than the prefetch queue waits a few cycles for its last word's parse, so a fill
+       word with frames waiting was written about 2 µs after the release of every tx reset, while
+       the line still trained. It puts up to 15 flags between two frames of the backlog and never
+       underruns (Packer, Flush).
+     - The testbench assertion ``fill_while_waiting`` (no fill word while a frame stored whole 2 µs
+       before waits) fails in ``fill_after_tx_reset``, a strict expected failure on commit
+       7156e4d (1 of 11 fills, 172 frames waiting), and passes in the other scenarios that check
+       it. As a figure it is 2 of 37 in ``tx_reset_lengths_backlog``, 4 of 13 in
+       ``tx_retrain_in_reset``, 9 of 43 in ``tx_reset_repeat_10`` and 0 in every CI scenario
+       without a tx reset. ``tx_reset_lengths_backlog`` and ``tx_reset_escape_short`` pass with no
+       idle octet in 383 and 221 backlogged pairs, because the full line check leaves out the pairs
+       around the reset.
    * - DR-24
      - Three terms of the 512-octet fill limit are asserted, not derived: 200 ns from the starved
        cycle to the line, 61 octets of unreturned reads (up to 75 with the read register and a
        metastable cycle) and 72 octets of pending refunds. The credit model has the old fill
        condition and checks no underrun (Packer, Flush).
      - minor
-     - Open. By the finding's own counts the sum still keeps its margin.
-     - None written.
+     - Fixed. Packer, Flush derives 178 ns from the starved cycle to the line, and bounds the
+       refunds pending at 132 octets (11 cycles from the issue to C, two ends a word, 6 octets an
+       aborted end) and the reads not yet returned at 75. The refunds reached 96 octets with
+       shortest aborted frames, over the 72 assumed. The sum, 462 octets, keeps 50 octets under the
+       limit. The credit model is unchanged, with the old fill condition and no underrun check.
+     - Testbench assertions ``unreturned_reads`` and ``pending_ends`` in every cycle of every
+       top-level scenario: at most 48 and 52 octets in the 89 CI scenarios on commit 33d0f24, 96
+       octets in ``aborted_shortest_backlog`` on commit 7156e4d. Each failed on a planted delay
+       (80 and 180 octets).
    * - DR-25
      - The credit loop of about 35 cycles is not broken down, and the window is checked against
        back-to-back shortest good frames only. Shortest aborted frames reserve 34 octets for 22
        and need about 722 of the 768 (Sizes, Line credit window).
      - minor
-     - Open. Give the loop by stage and the aborted case.
-     - None written.
+     - Fixed in the text. Sizes, Line credit window gives the loop by stage, 20 to 24 cycles for a
+       word the line takes as soon as it is visible, and the aborted case, which needs about 722
+       octets of the 768.
+     - The testbench measures 24 to 25 cycles from an issue on a quiet loop to its first line read
+       in C. ``aborted_shortest_backlog`` (400 shortest frames, each closed on a link CRC fault,
+       queued behind two all-escape jumbo frames) passes on commit 7156e4d with no idle octet in
+       400 backlogged pairs and C up to 765.
    * - DR-26
      - The restore of C after a tx reset is exact only if no flush charge or refund lands after C
        is cleared, and the charge latency is not given. A late charge leaves C up to 15 octets high
        for good, and repeated tx resets add up (Line credit, Tx reset).
      - minor
-     - Open in the text.
-     - The credit model checks the count of C across one tx reset with the latencies it models. A
-       top-level run of 100 tx resets with C checked every cycle is not written.
+     - Fixed in the text. Line credit, Tx reset gives the latencies: the last charge reaches C a
+       cycle before the clear, every refund comes before the classifier reports empty, and no line
+       read is returned while the FIFO's core side is in reset.
+     - The credit model checks the count of C across one tx reset with the latencies it models.
+       The testbench checks C in every cycle and requires C = 0 at every quiet point.
+       ``tx_reset_repeat_10`` passes on commit 7156e4d (0 at 32 of 32 quiet points) and
+       ``long_tx_reset_repeat_100`` (100 resets, ``make long``) passes on the same commit, 0 at
+       112 of 112. A clear planted to leave C at 15 fails at every quiet point.
    * - DR-27
      - The lead floor of 20 words rounded down. 17 + 1 + 2 words and 0.12 words of clock tolerance
        make 20.12, so the floor was 21 words at least (Sizes, Cut-through lead).
@@ -280,9 +307,15 @@ names another commit.
        Latency paragraph, whose 34 cycles already hold the read and parse and whose figures name
        no run after the change.
      - minor
-     - Open.
-     - None written. A unit test of a length error on the frame after a 3-word frame on an idle
-       line is proposed for the words with no valid octets.
+     - Fixed in the text. The monitor time, Abort and discard, the egress FIFO blocks and edge
+       count were already consistent after DR-32 and later changes. Egress FIFO now gives the
+       stopped FIFO's level of zero and the packer's writes, Scheduler the queue as 20 entries and
+       two head registers and that a unit without a valid octet is never issued, and Latency the
+       figures of a run after the change. The fill comes in the cycle after the last octets as
+       stated: the testbench measures 1 cycle at least.
+     - Writer and scheduler unit test ``length_after_short`` (a 3-word frame alone on an idle line,
+       then a length error past and short of the prefix length) passes with no word issued
+       without a valid octet, and fails with 3 such words when the scheduler sends empty units.
 
    * - DR-29
      - A jumbo frame that starts on its lead is cut a few words later (pulled at link word 50 or 51,
@@ -352,7 +385,10 @@ names another commit.
      - minor
      - Fixed in the text. The 1 µs is not kept then (Scheduler, Abort at once on loss, and Loss
        of the ingress link).
-     - None written. A pull during a tx reset is not a scenario.
+     - ``pull_in_tx_reset`` passes on commit 7156e4d: the cut frame, which arrived during the
+       reset, went out as 16 octets and the abort 16.7 µs after the reset ended.
+       ``pull_in_tx_reset_open`` passes: the frame open at the reset was ended by the drain and the
+       cut dropped.
    * - DR-35
      - The Clock domain crossings section was taken for part of the change.
      - none
@@ -365,7 +401,9 @@ names another commit.
      - Fixed in the text. The difference is taken as a signed 16-bit number, which the RTL does
        with the sign bit of ``cut_ahead``. The buffer holds at most 24,576 frames, so the sign
        decides.
-     - None written. No scenario wraps the count with a cut pending.
+     - ``cut_wrap_lead44`` starts the frame count at 65,535 in the testbench, so that the cut frame
+       is number 0 while the count is 65,535, and passes on commit 7156e4d with the times of
+       ``cut_behind_720_lead44``.
    * - DR-37
      - With ``SCRAMBLE`` clear, a frame whose payload holds the egress training word (0x2B, then
        three words of 0x35) reaches the line as that word, and a framer built to the egress link

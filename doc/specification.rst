@@ -200,11 +200,12 @@ reg          The register file returns to its defaults, SPI transfers in progres
              (scrambler enable at the next word). Traffic continues. Counters in other domains are not
              cleared.
 tx           The egress FIFO's tx side and the egress line are reset. The egress lanes send training
-             words from release on. On the core side the scheduler ends its current frame at once and
-             discards the rest of it, no further word is issued until the pipeline and packer have
-             drained, the packer residual is cleared, full line credit is restored, and then the FIFO's
-             core side resumes. A frame cut on the line by the reset shows as a frame
-             without a valid end, which the framer drops. Stored frames wait in the buffer and are sent
+             words from release on. On the core side the scheduler halts for a cycle, ends its open
+             frame with an abort word issued without a credit check and discards the rest of that
+             frame. No further word is issued until the pipeline and packer have drained, the
+             packer's last partial word ending in the abort's flag. C and B are then cleared, and the
+             FIFO's core side resumes a cycle later. A frame cut on the line by the reset shows as a
+             frame without a valid end, which the framer drops. Stored frames wait in the buffer and are sent
              after training.
 ===========  ======================================================================================
 
@@ -506,9 +507,9 @@ register in words. Its default is 44 words (704 octets) and values below the flo
 cycle while credit and the backlog counter allow, up to its end, or for a frame started by the lead
 as long as the writer keeps ahead. A frame that starts because it is closed therefore issues its
 first word only when every one of its words has been read from the buffer, or, for a frame longer
-than the scheduler's prefetch queue of 22 words, when that queue is full. The egress line starts a
-frame with two words visible and needs each later word 13.33 ns after the one before, so a gap of a
-few cycles inside a short frame underruns it.
+than the scheduler's prefetch queue of 22 words (20 entries and two head registers), when that
+queue is full. The egress line starts a frame with two words visible and needs each later word
+13.33 ns after the one before, so a gap of a few cycles inside a short frame underruns it.
 
 Header. The prefix becomes the PPP header in place: octets 0xFF, 0x03 and the protocol, so no octet
 moves.
@@ -547,6 +548,10 @@ Abort and discard. A frame whose end mark is an abort is sent up to the mark and
 abort. A frame that the writer closes on a loss is ended at once instead, and the rest of it is
 discarded (see Abort at once on loss).
 
+Empty units. A unit with no valid octet, such as the part of a word after a length error or a
+discarded rest, is taken from the queue without being issued, so no core word leaves the scheduler
+without a valid octet. The abort word is no exception, because its octet 0 is valid.
+
 Word limits. A core word holds at most three frames and two ends. Words read from the buffer meet
 this because no stored frame is under 8 octets. The scheduler splits any word that would exceed it.
 
@@ -580,12 +585,13 @@ residual never exceeds ``B + 15``, so the residual and the octets arriving in on
 64. B ignores refunds, which only makes it larger than needed, and it still lets through 32
 reserved octets a cycle, well above the line's 13.33 octets a cycle.
 
-Tx reset. When the core sees the tx side of the egress FIFO in reset, the scheduler stops issuing.
-If a frame is open behind the last word issued, the scheduler issues one abort word for it and
-discards the rest of that frame as it comes from the buffer, which may go on after the resume. It
-then waits until the pipeline and the packer are empty, clears C and B, and lets the core side of
-the egress FIFO resume. Nothing is written to the FIFO in the meantime, because its core side is
-stopped.
+Tx reset. When the core sees the tx side of the egress FIFO in reset, the scheduler halts the issue
+for one cycle, in which the open state takes in every unit issued before. If a frame is open behind
+the last word issued, the scheduler then issues one abort word for it without a credit check, so C
+may pass the window by up to 9 octets until the clear, and discards the rest of that frame as it
+comes from the buffer, which may go on after the resume. It then waits until the pipeline and the
+packer are empty, clears C and B, and lets the core side of the egress FIFO resume a cycle later.
+Nothing is written to the FIFO in the meantime, because its core side is stopped (see Egress FIFO).
 
 The packer is empty only once its last partial word, if there is one, has been flushed. That word
 holds the end of the last frame issued, either its closing flag or the 0x7D 0x7E and flag of the
@@ -594,6 +600,16 @@ an issue is starved (see Packer). A starved state taken from the buffer is never
 wait there, so with a backlog the drain would not end and the stored frames would stay in the
 buffer. Clearing C and B after the flush also drops the flush charge and the return that the core
 computes when its copy of the tx read pointer is reset to zero.
+
+The clear must come after every charge and refund of the drain, or C stays off by that amount from
+then on. The packer empties its ring in the cycle of the fill, registers the charge a cycle later
+and the scheduler adds it to C in the cycle after, a cycle ahead of the clear, which waits for the
+registered empty state of the packer and the classifier and for five cycles without an issue. Every
+refund comes from the classifier, which counts as busy until it has sent it. A line read returned
+after the clear is impossible, because the FIFO's core side is in reset and its copy of the read
+pointer stays at zero until the FIFO resumes. The top-level testbench checks that C is exactly 0
+whenever the loop has been quiet for 16 cycles (Top test plan, Review rows and credit checks), and
+``long_tx_reset_repeat_100`` runs 100 tx resets with that check.
 
 The frame that the scheduler was issuing counts in ``ABORTS_SENT``, although its abort word never
 reaches the line. A frame whose end had been issued counts in ``FRAMES_SENT``. Either can be cut
@@ -625,11 +641,14 @@ The scheduler compares its count with the cut number in every cycle. Both wrap a
 number less the count is taken as a signed 16-bit number. Zero means the cut frame is at the issue
 point, a negative value that the count is past the cut number and a positive one that it is below.
 The buffer holds at most 196,608 / 8 = 24,576 frames, so the true difference always lies between
--32,768 and 32,767 and its sign decides. A register holds the cut number less the count, which lags
-the issue by one unit, and is compared with 0, 1 and 2 at once, so that the ends of the unit issued
-in the cycle before only pick a result. When the count reaches the cut number the scheduler halts
-the issue for one cycle, in which the comparison and the open state take in every unit issued before
-the halt, and then acts as below.
+-32,768 and 32,767 and its sign decides. ``cut_wrap_lead44`` starts the frame count at 65,535 in
+the testbench, so that the cut frame, number 0, waits while the count is 65,535. It gave the close
+and abort times of ``cut_behind_720_lead44``, which has no wrap.
+
+A register holds the cut number less the count, which lags the issue by one unit, and is compared
+with 0, 1 and 2 at once, so that the ends of the unit issued in the cycle before only pick a result.
+When the count reaches the cut number the scheduler halts the issue for one cycle, in which the
+comparison and the open state take in every unit issued before the halt, and then acts as below.
 
 ================================  ====================================================================
 At the end of the halt            Action
@@ -687,7 +706,12 @@ A tx reset during the halt or the abort of a cut turns the sequence into the dra
 abort word is issued for the open frame, and the drain follows it. The 1 µs is not kept when a tx
 reset overlaps a pull. A frame open on the line at the reset is cut there and ends without the
 abort sequence, and a cut frame started after the resume goes out only behind the egress link's
-training of at least 1,024 words and a flag word, about 13.7 µs (see Egress line).
+training of at least 1,024 words and a flag word, about 13.7 µs (see Egress line). In
+``pull_in_tx_reset`` a frame that arrived during a 20 µs tx reset was cut, and went out as its first
+unit (16 octets) and the abort 16.7 µs after the reset ended, 52.3 µs after the last rx edge. In
+``pull_in_tx_reset_open`` the pull came 0.5 µs after a tx reset had cut an unescaped jumbo frame on
+the line. The drain ended that frame, the cut was dropped and the frame did not reach the line
+again.
 
 Egress start rule. A cut frame started by the rule has one word on the line and waits for a second
 one. The word with the abort and its flag follows two cycles later and closes the frame, so the line
@@ -705,11 +729,23 @@ written only after the close that passes the cut number, and reaches the start r
 number reaches the comparison, so the frame is found not started and takes the path above. That
 order is read from the cycle counts of the two paths and is not checked by a scenario of its own.
 
+A frame closed on a fault starts on its closed rule and can be cut by a LOSS a few cycles later.
+The sweep ``closed_start_gapG_bitB`` (a 600-octet frame closed on its EOF fault on an idle line, the
+clock pulled G IDLE words and B bits behind its EOF, 39 cuts) found the frame either not started at
+the halt, so that it took the path above, or started 4 to 26 cycles before the halt. With 4 cycles
+it had 64 line octets ahead of the abort, and no cut of the sweep underran, with the abort 477 to
+544 ns after the last edge. A start 1 to 3 cycles before the halt was not reached on an idle line.
+Behind whole frames on a running line, ``second_loss_behind_backlog`` cut a frame that had started 2
+cycles before its halt, and it went out as 28 octets and the abort with no underrun.
+
 Two pulls. After a loss the writer takes every entry as a LOSS until the link has trained again,
 about 130 µs later, so a second pull in that time closes no frame and passes no number. A later loss
 can find the first cut frame still waiting behind more than 130 µs of stored frames. Its number then
 replaces the first, and the first cut frame goes out with all its stored octets and its stored
-abort, as a frame closed on a fault with no loss behind it does.
+abort, as a frame closed on a fault with no loss behind it does. ``second_loss_behind_backlog``
+pulls twice while a 250 µs tx reset holds every frame in the buffer. The first cut frame went out
+with 388 octets and its stored abort (at least 336 octets had been stored), and the second as 28
+octets and the abort.
 
 
 CRC slots, classifier and expansion
@@ -751,13 +787,36 @@ nothing in the cycle after them. A frame issued in that cycle shares the word an
 
 A frame that follows a cycle or more later must not share the word while the line is close to it.
 The egress line starts a frame with two words visible and needs each later word 13.33 ns after the
-one before, so a last word held back for a few cycles underruns a short frame. The fill takes 200
-ns from the starved cycle to being visible to the egress line (12 cycles to the packer, the FIFO
-write and the pointer crossing), in which the line takes 240 octets. C counts more than the octets
-really ahead of the word: line reads not yet returned (about 61 octets), end reservations not yet
-refunded (up to 72) and the word's own octets (up to 15). A word is therefore held only when C is at
-least 240 + 61 + 72 + 15 = 388 octets, and the limit of 512 keeps 124 octets (100 ns) of margin. In a
-backlog C stays near the window, so no word is filled with flags while frames wait.
+one before, so a last word held back for a few cycles underruns a short frame. The fill reaches
+the egress line at most 178 ns after the starved cycle: 12 cycles to the packer (133 ns), the FIFO
+write (11 ns) and up to 5 ``tx_clk`` cycles until the word is visible (33 ns, see Egress FIFO).
+The rule allows 200 ns, in which the line takes 240 octets. C counts more than the octets really
+ahead of the word.
+
+=========================================  ==============  ===========================================
+Term                                       Octets          Bound
+=========================================  ==============  ===========================================
+line reads not yet returned                at most 75      the read pointer's crossing into C, about
+                                                           62 ns at line rate, asserted in the top
+                                                           testbench
+refunds not yet returned                   at most 132     11 cycles from the issue to C (output
+                                                           register, five CRC slot stages, four
+                                                           classifier stages, return register), two
+                                                           ends a word, 6 octets an aborted end
+the word's own octets                      at most 15
+=========================================  ==============  ===========================================
+
+A word is therefore held only when C is at least 240 + 75 + 132 + 15 = 462 octets, and the limit of
+512 keeps 50 octets (42 ns) of margin. The testbench asserts the first two terms in every cycle of
+every scenario. The first run with them measured at most 48 octets of reads (three reads) and at most
+96 octets of refunds, with shortest aborted frames back to back, over the 72 octets assumed before.
+In a backlog C stays near the window, so no word is filled with flags while frames wait. After a tx
+reset that does not hold: C starts again from 0 with frames waiting, the scheduler issues a word a
+cycle until the window fills, and a closed frame shorter than the prefetch queue can wait a few
+cycles for the parse of its last word while C is under the limit. The testbench saw one fill word
+with closed frames waiting about 2 µs after the release of each tx reset, while the egress line was
+still training. The line then sends up to 15 flags between two frames of the backlog, and never
+underruns.
 
 The rule must not wait for the egress FIFO to run low. By the time a low FIFO level had crossed back
 to the core, the fill been written and the write pointer crossed to tx, the line would have run past
@@ -784,9 +843,12 @@ about how a block orders the halves of a wider port. The tx side sees up to thre
 more. The line credit keeps at most 48 words of it in use. The other 16 cover flush charges in
 flight.
 
-A word taken from the packer is written to its block on the core edge that takes it, with its
-flag marks, and the bank's gray pointer counts it on that same edge. The pointer crosses through
-two synchronizer flip-flops, so the tx side never sees a pointer ahead of the data.
+While its core side is stopped, after a reset until the scheduler's drain has ended, the FIFO takes
+no word and shows the core a level of zero. The packer writes nothing to it then, and the fill word
+of the drain is dropped with the clear. A word taken from the packer is written to its block on the
+core edge that takes it, with its flag marks, and the bank's gray pointer counts it on that same
+edge. The pointer crosses through two synchronizer flip-flops, so the tx side never sees a pointer
+ahead of the data.
 
 A write is seen on the tx side after four ``tx_clk`` edges, counted from the first edge that samples
 the new write pointer: two synchronizer flip-flops, a decode register and a registered compare with
@@ -1041,12 +1103,42 @@ of ``lead_default_plain_jumbo`` and ``LEAD`` 36, also had no underrun.
 Line credit window
 ------------------
 
-The loop from issue through the packer, the egress FIFO and the tx read pointer back to the
-scheduler is about 35 core cycles, in which the line takes 467 octets. The buffer read and the parse
-come before the issue and are not part of it. Back-to-back shortest frames
-reserve 34 octets for every 26 they use until the refunds return, which raises that to about 610
-octets. Everything issued and not yet sent goes out ahead of an abort, so the window also bounds
-the abort time on loss (Abort on loss). The window is 768 octets (48 words).
+The loop runs from the issue through the packer, the egress FIFO and the tx read pointer back to
+C. For a word that the line reads as soon as it is visible it takes the steps below, in
+``core_clk`` (core) and ``tx_clk`` (tx) cycles. The buffer read and the parse come before the issue
+and are not part of it.
+
+=============================================================  ===========  ===========
+Step                                                           Cycles       Time
+=============================================================  ===========  ===========
+issue to the packer (output register, CRC slots, classifier    12 core      133 ns
+and expansion)
+packer to the FIFO write                                       1 core       11 ns
+write visible on the tx side (Egress FIFO)                     3 to 5 tx    20 to 33 ns
+the line's next read, every second cycle, and its request      up to 3 tx   up to 20 ns
+register
+read pointer through two synchronizer flip-flops, a cycle      3 to 4 core  33 to 44 ns
+more when the first resolves late, and the decode register
+return register and C                                          2 core       22 ns
+total                                                          20 to 24     219 to 263
+                                                               core         ns
+=============================================================  ===========  ===========
+
+The testbench measures 24 to 25 cycles from an issue on a quiet loop to its first line read in C,
+the upper end of the table and a cycle more where the line's start rule waits for a second visible
+word. The window was sized on an estimate of about 35 cycles (467 line octets), which leaves about
+10 cycles of margin over the measured loop. Back-to-back shortest frames reserve 34 octets for every
+26 they use until the refunds return, which raises the 467 octets to about 610. Shortest aborted
+frames reserve the same 34 octets for every 22, so they need about 722. ``aborted_shortest_backlog``
+sends 400 of them back to back with no idle octet between any two and C up to 765. The window is
+768 octets (48 words).
+
+Everything issued and not yet sent goes out ahead of an abort, so the window also bounds the abort
+time on loss (Abort on loss). C counts each escape, so the bound holds for escape-dense frames
+too, and ``credit_escape_jumbo_pull`` (an all-escape jumbo frame, C up to 764) measured 811 ns.
+With the slowest monitor the full window gives at most about 899 ns, and each further octet of
+window adds 0.83 ns, so the abort limit puts the ceiling of the window at about
+768 + 101 x 1.2 = 889 octets.
 
 Latency
 -------
@@ -1076,13 +1168,13 @@ A closed frame of up to 22 words waits for its last word to be read and parsed a
 (233 ns) after that word is written, but its EOF arrives at link word 23 or earlier, so it starts
 sooner. The requirement is 2 µs, which leaves 845 ns to spare. At commit 3af0fad the top-level
 testbench measured a worst first-octet latency of 1,080 ns over the 15 frames of ``dr4_idle_line``
-(idle line, drifting clocks) and 1,072 ns for the jumbo frames of ``lead_default_plain_jumbo``,
-both started on the lead. No scenario holds a frame just short of the default lead. One run at that
-commit, made outside the test suite, of four 696-octet unescaped frames on an idle line with the
-clocks of ``dr4_idle_line`` measured 1,146 ns.
-The rx path's unit test measured 86.7 to 96.7 ns from the pins to the link FIFO write and 33.3 to
-44.4 ns from there to the writer, against the first two rows' 100 ns and 60 ns (the interface
-manual gives the arithmetic).
+(idle line, drifting clocks) and 1,072 ns for the jumbo frames of ``lead_default_plain_jumbo``, both
+started on the lead, and the run of the CI scenarios on commit 33d0f24 measured the same two figures
+and 965 ns for ``lead_floor_plain_4000``. No scenario holds a frame just short of the default lead.
+One run at commit 3af0fad, made outside the test suite, of four 696-octet unescaped frames on an
+idle line with the clocks of ``dr4_idle_line`` measured 1,146 ns. The rx path's unit test measured
+86.7 to 96.7 ns from the pins to the link FIFO write and 33.3 to 44.4 ns from there to the writer,
+against the first two rows' 100 ns and 60 ns (the interface manual gives the arithmetic).
 
 Abort on loss
 -------------

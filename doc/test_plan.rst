@@ -577,13 +577,8 @@ was raised to a default of 44 and a floor of 36 words (commit d74d4dc). On the R
 a37c9a4 the ``tx_resume`` check failed in all 16 instant scenarios, with no frame sent after the
 release.
 
-Not run: the testbench assertion of DR-23 on fill words written while a closed frame waits (the
-full line check sees only fills between frames of the backlog), 100 tx resets with C checked
-every cycle (DR-26), an escape-dense credit-bound frame cut by a pull (DR-22), the unit test
-of DR-28 on words with no valid octets, a cut frame that starts on its closed rule a cycle or two
-before its halt, a second loss while an earlier cut frame still waits behind stored frames
-(specification, Scheduler, Abort at once on loss), a pull during a tx reset (DR-34) and a cut
-pending across the wrap of the frame count (DR-36).
+The cases that this section left without a run, the assertion of DR-23 among them, are run under
+Review rows and credit checks.
 
 The cut checks added with DR-30 to DR-33 read the writer's ``cut`` pulses, which the testbench
 logs with their frame number and time (``cut`` lines of ``result.txt``), and the lap jump
@@ -596,6 +591,151 @@ that breaks it: a frame ahead that is cut or a cut frame that is whole, a close 
 two closes, an abort 400 ns after the frame ahead, no pull, fill octets or a wrong protocol octet
 before the abort, and a cut before the lap jump or no jump.
 
+
+Review rows and credit checks
+=============================
+
+The testbench watches the scheduler's line credit C (768 less its ``room``) in every core cycle of
+every scenario and adds these checks to the result. A planted fault, each a temporary edit of one
+RTL file run once and reverted, made each of them fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 50 32
+
+   * - Check
+     - Rule
+     - Planted fault, result
+   * - ``credit_range``
+     - C stays in 0 to 768 while the scheduler runs
+     - (covered by the fault below)
+   * - ``credit_quiet``
+     - C is exactly 0 once the loop has been quiet for 16 cycles: no issue, pipeline and packer
+       empty, egress FIFO level 0
+     - the tx reset's clear leaves C at 15, as a late charge would: 0 of 32 quiet points in
+       ``tx_reset_repeat_10``
+   * - ``unreturned_reads``
+     - line reads made on the tx side and not yet added to C stay at 75 octets or less
+     - two more registers on the read pointer in the core: 80 octets
+   * - ``pending_ends``
+     - refunds not yet added to C, counted from the issue to the room's update, stay at 132
+       octets or less
+     - the refund delayed by 12 cycles: 180 octets
+   * - ``fill_while_waiting``
+     - no fill word while a frame whose end mark was written 2 µs before the starved cycle waits
+       to start; checked with ``fill_check``, reported as a figure otherwise
+     - ``FILL_CREDIT`` 768: 10 of 13 fills in ``aborted_shortest_backlog``
+
+The testbench also reports, without a check, each halt of a cut (``cuthalt`` lines: whether the cut
+frame was open and the cycles since it started), the credit loop (cycles from an issue on a quiet
+loop to the first line read in C) and the cycles from the last octets in the packer to its fill.
+``+frame_count_start`` sets the writer's and the scheduler's frame count before traffic, and
+``+tx_reset_repeat``, ``+tx_reset_first_ns`` and ``+tx_reset_period_ns`` repeat a tx reset, each a
+write of ``SOFT_RESET`` 4 and one of 0.
+
+In the run of the 89 CI scenarios of ``test_scenario`` on commit 33d0f24 all of them passed with
+these checks: C ran from 0 to 768, it was 0 at every one of 382 quiet points, at most 48 octets of
+reads and 52 octets of refunds were pending, and fill words with a closed frame waiting were seen
+only in ``tx_reset_lengths_backlog`` (2 of 37) and ``tx_retrain_in_reset`` (4 of 13), both behind
+a tx reset.
+
+The scenarios below run through ``test_scenario_rows``, in a pool of their own. Their states are
+from the run of commit 7156e4d. ``closed_start`` asks that the frame closed on its EOF fault end
+with the abort within 1 µs of the last rx edge; the frame matching would take its cut for a
+fault, so that one error is accepted there. ``second_loss`` asks that the first cut frame carry at
+least the 16 octets of each word at the pins before the pull less 9 words in flight, and the second
+at most two units. ``pull_in_tx_reset`` asks that the cut frame reach the line only after the tx
+reset, as its first unit and the abort, or, when it was open at the reset, not again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 38 14 32
+
+   * - Scenario
+     - Traffic and stimulus
+     - Covers
+     - State
+   * - credit_escape_jumbo_pull
+     - an all-escape jumbo frame on an idle line, the clock pulled at bit 3 of its link word 300,
+       then 10 mixed frames; abort time, ``cut_abort``, ``fill_check``
+     - DR-22
+     - passing: C up to 764, abort 811 ns after the last rx edge after 4,508 line octets
+   * - aborted_shortest_backlog
+     - two all-escape jumbo frames, then 400 shortest frames back to back, each with a bad link
+       CRC in its EOF, so that each is stored as 8 octets and an abort; ``full_backlog`` (frames
+       stored 2 µs before the frame ahead has left share a flag, or follow the abort's 0x7E with
+       one), ``fill_check``
+     - DR-25, DR-24
+     - passing: no idle octet in 400 backlogged pairs, C up to 765, refunds pending up to 96
+       octets
+   * - tx_reset_repeat_10
+     - 400 frames of 300 octets 40 IDLE words apart and 2 all-escape 1,500-octet frames, 10 tx
+       resets 30 µs apart from 5 µs; ``tx_resume``
+     - DR-26, DR-19
+     - passing: C 0 at 32 of 32 quiet points, 7 or 8 waiting frames sent within 17.6 µs of each
+       release; fill words with closed frames waiting 9 of 43 (figure)
+   * - long_tx_reset_repeat_100
+     - the same with 3,800 frames and 100 tx resets (``make long``)
+     - DR-26
+     - passing on commit 7156e4d in ``make long`` (3.3 ms of traffic in 74 s): C from 0 to 768, 0
+       at 112 of 112 quiet points; fill words with closed frames waiting 92 of 218 (figure)
+   * - fill_after_tx_reset
+     - 200 unescaped 300-octet frames 4 IDLE words apart, held by a 40 µs tx reset;
+       ``full_line``, ``fill_check``
+     - DR-23
+     - expected failure: 1 of 11 fill words had 172 closed frames waiting, 2.1 µs after the release
+       while the line was training; no idle octet in 181 backlogged pairs
+   * - cut_wrap_lead44
+     - ``cut_behind_720_lead44`` with the frame count started at 65,535, so that the cut frame is
+       number 0 and waits while the count is 65,535; ``cut_behind``
+     - DR-36
+     - passing: closed 219 ns and abort 957 ns after the last rx edge, 13 ns after the frame
+       ahead, as without the wrap
+   * - second_loss_behind_backlog
+     - 14 unescaped 1,000-octet frames, a 250 µs tx reset from 1 µs, the clock pulled at bit 3 of
+       link word 30 of frames 4 and 9; ``second_loss``
+     - specification, Two pulls
+     - passing: frame 4 sent with 388 octets and its stored abort (336 at least), frame 9 with 28
+       octets and the abort; its halt came 2 cycles after it started
+   * - pull_in_tx_reset
+     - 30 unescaped 1,500-octet frames 20 IDLE words apart, a 20 µs tx reset from 20 µs, the clock
+       pulled 27 µs after the start of traffic; ``pull_in_tx_reset``
+     - DR-34
+     - passing: the cut frame sent as 16 octets and the abort, 16.7 µs after the reset ended and
+       52.3 µs after the last rx edge
+   * - pull_in_tx_reset_open
+     - two 200-octet frames and an unescaped jumbo frame on the line when a tx reset comes at
+       about 6 µs, the clock pulled 0.5 µs later; ``pull_in_tx_reset``
+     - DR-34
+     - passing: the jumbo frame cut by the reset and not sent again, no halt of the cut
+   * - closed_start_gap5_bit3, closed_start_gap5_bit2
+     - a 600-octet frame with a bad link CRC in its EOF, 5 IDLE words, and the clock pulled at bit
+       3 or 2 of the next frame's SOF, then a 600-octet frame and 10 mixed frames; abort time,
+       ``closed_start`` with the cycles from the start to the halt that the case must show
+     - specification, Egress start rule
+     - passing: bit 3 started 4 cycles before the halt, 64 octets and the abort 491 ns after the
+       last rx edge; bit 2 not started at the first halt, started and halted again a cycle later,
+       16 octets and the abort at 519 ns
+
+The sweep of ``closed_start_gapG_bitB`` runs in ``make long`` with G from 0 to 24 at bit 3 and bits
+0 to 7 at G 4 and 5, 37 cuts besides the two in CI. On commit 7156e4d every one of the 39 passed
+with no underrun and the abort 477 to 544 ns after the last rx edge.
+
+=============================  =====================================  ======================
+Cut                            Cut frame at the halt                  Octets before the abort
+=============================  =====================================  ======================
+G 0 to 4, and G 5 bits 0 to 2  not started, started and halted again  16
+                               a cycle later
+G 5 bits 3 to 7, G 6           started 4 cycles before                64
+G 7 to 24                      started 7 to 26 cycles before          112 to 416
+=============================  =====================================  ======================
+
+No cut found the frame started 1 to 3 cycles before the halt on this idle line. Behind whole frames
+on a running line, ``second_loss_behind_backlog`` found its cut frame started 2 cycles before.
+
+Shortest aborted frames put two 8-octet frames and their two ends in a word, which reserves 34
+octets for the 22 that they send with their aborts. ``aborted_shortest_backlog`` kept the line full
+with the 768-octet window, with C up to 765.
 
 Abort sweep
 ===========
@@ -767,6 +907,15 @@ Before that, the full-length scenarios were run on commit 75be04e with ``make lo
 rates record), and every one passed. ``long_all_escape`` passes since the writer pads the last frame of a
 backlog before the scheduler reaches it, and the CI scenario ``backlog_last_frame`` covers that
 case.
+
+With the credit checks of Review rows and credit checks, commit 33d0f24 ran the 89 CI scenarios of
+``test_scenario`` with ``POS_TB_JOBS=3 POS_TB_PARALLEL=3`` on a machine shared with other runs, and
+all 89 passed. That session also started the full-length scenarios once the CI ones were done,
+because the shared pool takes every selected scenario, skipped ones too, and was stopped there. The
+other tests of the file, the CI sweep report and the checks on planted faults, then gave 11 passed
+in 101 s on commit 7156e4d (``-k "not test_scenario and not long and not four_state"``), and
+``test_scenario_rows`` gave 9 passed and the expected failure in 67 s, and
+``test_long_scenario_rows`` 38 passed in 121 s (``POS_LONG=1``). The four-state run passed in 9 s.
 
 The first runs of this testbench found underruns at the last word of isolated frames, which led
 to three fixes: the packer fills a frame's last word with flags on the scheduler's starved state
@@ -1108,8 +1257,8 @@ Not covered
 * DR-12 is covered by the link generator's own tests and by the jumbo payload rate on the ingress
   link that the full-length runs report, not by a check here.
 * ``RELEASE_LEVEL`` 0 and ``STOP_LEVEL`` above 7,616 are not driven (see Registers, control bits
-  and reset edges), nor an overflow with ``RELEASE_LEVEL`` above ``STOP_LEVEL``, in which the
-  interface manual has the writer drop frames until the fill is below ``RELEASE_LEVEL``.
+  and reset edges). An overflow with ``RELEASE_LEVEL`` above ``STOP_LEVEL`` is driven only in the
+  writer and scheduler unit test ``overflow_inverted``.
 
 
 Running
@@ -1277,6 +1426,48 @@ run in Icarus Verilog with fewer addresses (``+short``), so that an unknown ``sp
 value is seen.
 The settings testbench runs in Icarus Verilog only.
 
+The stop testbench ``tb/unit/tb_regs_stop.sv`` drives ``pos_regs`` and ``pos_core`` together, with
+the link FIFO entries of one jumbo frame let through one DATA word at a time, so that the fill
+steps by one word, and the egress FIFO read back at once when the buffer is to drain. In every core
+cycle it compares the core's ``stop`` with a model of the stop level on the fill and the thresholds
+of three cycles before. ``test_stop_meeting`` runs its two cases in Verilator:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Case
+     - Stimulus and check
+     - State
+   * - ``lag``
+     - ``STOP_LEVEL`` 100 and ``RELEASE_LEVEL`` 60, the fill stepped over 100, then read down below
+       60; stop must rise and fall exactly three cycles after the fill crosses
+     - passing on commit 7156e4d: 3 cycles both ways, no cycle off the model
+   * - ``write``
+     - 24 trials of ``STOP_LEVEL`` written from 200 to 300 with the fill at 200, its step to 201
+       placed 0 to 7 cycles after the register block's resend count reaches 13; the thresholds the
+       writer holds must be the whole old or the whole new value in every cycle, stop must follow
+       the model, and the steps must fall in the cycle the new level arrives and on both sides of it
+     - passing on commit 7156e4d: steps from 4 cycles before to 4 after the arrival, 23,234
+       comparisons, none off the model
+
+Two faults, each a temporary edit, made both cases fail once: ``>=`` for ``>`` in the writer's
+stop comparison (stop high with the fill at the level), and a second stop register in the core
+(lag 4 cycles both ways).
+
+The writer and scheduler unit testbench (``tests/test_unit_writer_sched.py``) has two further
+scenarios for the rows of the interface manual and the design review. ``overflow_inverted`` holds
+the line with ``STOP_LEVEL`` 256 and ``RELEASE_LEVEL`` 8,000 until the buffer overflows, then lets
+it drain. In every cycle stop must be the stop level's comparison of the fill two cycles before or
+the drop, and the drop may end only, and must end, once the fill is below 8,000. 20 frames sent
+with the fill under 7,000 must all be stored, with stop still asserted. It passes on commit 7156e4d
+(34 overflow drops, 20 frames stored, all with stop asserted) and fails when the drop ends on the
+stop level (drop held at 7,999 words). ``length_after_short`` writes a 3-word frame alone on an
+idle line, then a frame whose end mark lies past its prefix length, and again with the end mark
+short of it. Both frames must be aborted at the length error, with 2 length errors counted and no
+word issued without a valid octet. It passes on commit 7156e4d and fails with 3 such words when
+the scheduler sends empty units.
+
 Planted faults, each in a copy of one RTL file, must make their section fail:
 
 ==============================  ========================  ==================================================
@@ -1415,3 +1606,10 @@ reset and a lost tx lock through ``pos_tx_start`` (the testbench resets the tx d
 gearing sequence), a tx clock that stops while the lock is lost, and a frame that uses the settings
 after a domain reset, which needs traffic and is left to the top-level testbench.
 
+
+On commit 7156e4d, with the stop testbench added, ``python3 -m pytest -q -p no:cacheprovider -n 3
+tests/test_unit_regs.py`` gave 39 passed in 72 s, ``test_stop_meeting[lag]`` and
+``test_stop_meeting[write]`` among them, and ``tests/test_unit_writer_sched.py`` with
+``tests/test_unit_writer_sched_events.py`` gave 35 passed in 57 s, ``overflow_inverted`` and
+``length_after_short`` among them. Every planted fault of the register table was caught in that
+run (``test_planted_fault_is_caught``).
