@@ -813,10 +813,10 @@ every scenario. The first run with them measured at most 48 octets of reads (thr
 In a backlog C stays near the window, so no word is filled with flags while frames wait. After a tx
 reset that does not hold: C starts again from 0 with frames waiting, the scheduler issues a word a
 cycle until the window fills, and a closed frame shorter than the prefetch queue can wait a few
-cycles for the parse of its last word while C is under the limit. The testbench saw one fill word
-with closed frames waiting about 2 µs after the release of each tx reset, while the egress line was
-still training. The line then sends up to 15 flags between two frames of the backlog, and never
-underruns.
+cycles for the parse of its last word while C is under the limit. The testbench counted 92 fill
+words with closed frames waiting in the 100 tx resets of ``long_tx_reset_repeat_100``, and those
+it logged came about 2 µs after a release, while the egress line was still training. Each puts up
+to 15 flags between two frames of the backlog, and none made the line underrun.
 
 The rule must not wait for the egress FIFO to run low. By the time a low FIFO level had crossed back
 to the core, the fill been written and the write pointer crossed to tx, the line would have run past

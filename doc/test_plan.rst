@@ -910,7 +910,7 @@ case.
 
 With the credit checks of Review rows and credit checks, commit 33d0f24 ran the 89 CI scenarios of
 ``test_scenario`` with ``POS_TB_JOBS=3 POS_TB_PARALLEL=3`` on a machine shared with other runs, and
-all 89 passed. That session also started the full-length scenarios once the CI ones were done,
+all 89 passed. That run also started the full-length scenarios once the CI ones were done,
 because the shared pool takes every selected scenario, skipped ones too, and was stopped there. The
 other tests of the file, the CI sweep report and the checks on planted faults, then gave 11 passed
 in 101 s on commit 7156e4d (``-k "not test_scenario and not long and not four_state"``), and
