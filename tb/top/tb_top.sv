@@ -683,6 +683,10 @@ module tb_top;
   longint loop_start = -1;
   int loop_min = 1000, loop_max = 0;
   bit quiet_before = 1'b0;
+  // the packer's ring when the core sees each tx reset: octets held and whether the last is a flag
+  string residuals = "";
+  bit stopped_seen = 1'b0;
+
   // cycles from the last octets that reached the packer to its fill of the word they end
   longint last_arrival = -1;
   int fill_after_min = 1000, fill_after_max = 0;
@@ -783,6 +787,11 @@ module tb_top;
       if (dut.core.stuffer.packer.in_count !== 6'd0)
         last_arrival = core_cycle;
 
+      if (dut.core.fifo_stopped === 1'b1 && !stopped_seen && running)
+        residuals = {residuals, $sformatf(" %0d%s", dut.core.stuffer.packer.count,
+                                          dut.core.stuffer.packer.last_flag === 1'b1 ? "f" : "d")};
+      stopped_seen = dut.core.fifo_stopped === 1'b1;
+
       // a fill with a frame that was closed long enough to be issued still waiting
       if (dut.core.stuffer.packer.flush === 1'b1 && core_cycle > HISTORY) begin
         int starved_slot, closed_slot;
@@ -868,6 +877,9 @@ module tb_top;
                     quiet_worst));
     note($sformatf("figure credit_loop %0d to %0d cycles from an issue on a quiet loop to its first line read in C",
                    loop_min, loop_max));
+    if (residuals != "")
+      note($sformatf("figure tx_reset_residual%s (packer octets at each tx reset, the last a flag f or data d)",
+                     residuals));
     note($sformatf("figure fill_after_arrival %0d to %0d cycles from the last octets in the packer to the fill",
                    fill_after_min, fill_after_max));
     // the fill check runs where a scenario asks for it; other runs report the figure
