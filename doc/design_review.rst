@@ -197,7 +197,9 @@ names another commit.
        of the issue of one 1,500-octet frame in a backlog) pass, each sending its 15 or 16 waiting frames
        within 37 µs of the release. On the RTL of commit a37c9a4 all 16 lose every frame behind
        the reset. ``tx_reset_repeat_10`` passes on commit 7156e4d with C checked every cycle (DR-26).
-       The packer residual at each reset was not observed.
+       The testbench now logs the packer's ring at each tx reset. In the 16 instant scenarios it
+       held 7 to 32 octets ending in frame data, 12 of the 16 partial-word lengths among them, and
+       every drain ended (run of commit 5769f1b).
    * - DR-20
      - A closed frame issues its first word only when all its words are read or the 22-word
        prefetch queue is full. If those 22 words were the reads outstanding, only 3 parsed words

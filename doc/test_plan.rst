@@ -628,7 +628,10 @@ RTL file run once and reverted, made each of them fail.
 
 The testbench also reports, without a check, each halt of a cut (``cuthalt`` lines: whether the cut
 frame was open and the cycles since it started), the credit loop (cycles from an issue on a quiet
-loop to the first line read in C) and the cycles from the last octets in the packer to its fill.
+loop to the first line read in C), the cycles from the last octets in the packer to its fill and
+the packer's ring at each tx reset. In ``tx_reset_instant_00`` to ``tx_reset_instant_15`` the ring
+held 7 to 32 octets at the reset, each time ending in frame data, so that every drain needed the
+abort word's flag, and 12 of the 16 partial-word lengths 0 to 15 were met (run of commit 5769f1b).
 ``+frame_count_start`` sets the writer's and the scheduler's frame count before traffic, and
 ``+tx_reset_repeat``, ``+tx_reset_first_ns`` and ``+tx_reset_period_ns`` repeat a tx reset, each a
 write of ``SOFT_RESET`` 4 and one of 0.
