@@ -38,9 +38,10 @@ File               Line format
 ``*.frames``       ``PPPP HEX`` (protocol and payload), optionally followed by ``abort=N`` (the frame
                    is cut after N payload octets, N up to the length, and aborted) and ``fcs16`` (the frame was
                    stored in FCS-16 mode)
-``*.lineframes``   ``ok HEX`` or ``abort HEX``: every octet between a frame's opening flag and the
-                   0x7E that ends it, descrambled but still escaped; a decoder may also give ``fcs``
-                   (FCS bad) and ``short`` (under 8 octets after removing escapes)
+``*.lineframes``   ``ok HEX``, ``ok16 HEX`` or ``abort HEX``: every octet between a frame's opening flag
+                   and the 0x7E that ends it, descrambled but still escaped; ``ok`` is a good FCS-32
+                   and ``ok16`` a bad FCS-32 with a good FCS-16; a decoder may also give ``fcs``
+                   (both bad) and ``short`` (under 8 octets after removing escapes)
 =================  ====================================================================================
 
 
@@ -372,7 +373,8 @@ and raises the link-lost flag to the core, which retrains the link (see Loss of 
 link).
 
 The decoder passes SOF, DATA, CHECK and EOF words through the link FIFO with their type. The
-link CRC and the sequence number are checked by the buffer writer.
+link CRC and the sequence number are checked by the buffer writer. Octets 0 and 1 of an EOF entry
+hold the frame's FCS-16 in place of the signature (see FCS-16 option).
 
 Link FIFO
 ---------
@@ -411,7 +413,8 @@ Frames are packed back to back. Each frame is a 4-octet prefix followed by its p
 ======  ==============================================================================
 Octets  Prefix
 ======  ==============================================================================
-0-1     bits 13 to 0 payload length L, bit 14 FCS-16 mode, bit 15 zero
+0-1     bits 13 to 0 stored length (payload length L, plus 2 in FCS-16 mode), bit 14 FCS-16
+        mode, bit 15 zero
 2-3     PPP protocol number
 ======  ==============================================================================
 
@@ -445,7 +448,8 @@ The writer reads the link FIFO, one entry per core cycle, and keeps the running 
 * On SOF it checks the sequence number. It accepts the next number, or any number for the first
   SOF after training. Any other number drops the frame whole (its words are not stored, a sequence
   error is counted) and the next expected number becomes the one that follows it. If a frame was
-  still open, it is closed with an abort first.
+  still open, it is closed with an abort first. A SOF that opens a frame takes the FCS mode from
+  the core's copy of ``CONTROL.FCS16`` into the prefix.
 * DATA octets are packed behind the prefix. CHECK words are compared with the running CRC and
   count. EOF is compared with the CRC and length. A mismatch closes the open frame with an abort
   after its last stored octet and counts a link CRC error, so a frame that fails its EOF shows on
@@ -464,6 +468,9 @@ The writer reads the link FIFO, one entry per core cycle, and keeps the running 
   register, a lead of one ``rx_clk`` and one ``core_clk`` cycle against crossing delays bounded
   at one destination period each. The Murphi model (see Model checking) has no such order and
   therefore never opens the window on a LOSS.
+
+A good EOF of an FCS-16 frame adds octets 0 and 1 of the EOF entry, the frame's FCS-16, behind
+the payload in the same cycle, and the end mark falls on the second of them.
 
 The last buffer word of a frame is written only after the EOF check, so no frame that fails it can
 leave with a good FCS.
@@ -521,7 +528,8 @@ Field      Meaning
 data       octet value
 valid      octet is part of a frame that is sent
 start      first octet of a frame (the 0xFF)
-last       last octet of a frame's payload; the FCS and flag follow it
+last       last octet of a frame; the FCS and flag follow it
+fcs16      with last: the frame ends with its flag alone, its FCS-16 being its last two octets
 abort      with end: the frame ends with an abort instead of FCS and flag
 slot       CRC slot of the octet's frame, 0 to 2
 =========  ===================================================================================
@@ -565,7 +573,8 @@ Event                                          Change of C
 =============================================  ============
 word issued                                    ``+ r``
 classifier finds the real size of an end       ``- (9 - s)``, s the octets of FCS and flag
-                                               after escaping, or 3 for an abort
+                                               after escaping, 1 for an FCS-16 end or 3 for an
+                                               abort
 packer fills a word with n flags (flush)       ``+ n``
 egress line reads words (tx pointer crossed)   ``- 16`` per word
 =============================================  ============
@@ -729,7 +738,8 @@ octets and two flags) into at most 48 output octets. A word with two ends holds 
 0xFF 0x03 never escape, so 14 escapable octets plus 18 octets of FCS and flags are the most.
 
 The CRC slots hand the classifier two FCS values with each word, for the first and second end of
-the word that is not an abort, counted by octet index. The classifier returns the unused part of
+the word that is not an abort, counted by octet index. An end whose last octet carries ``fcs16``
+gets only its flag, and its FCS value is not used (see FCS-16 option). The classifier returns the unused part of
 each end's 9 reserved octets to the credit counter, once for every word with at least one end, as a
 single sum that may be zero.
 
@@ -1174,20 +1184,94 @@ counters           0       registers
 =================  ======  =================================================
 
 
-Later change: FCS-16
-====================
+FCS-16 option
+=============
 
-A per-link FCS-16 option is selected by a register and taken at the SOF of each frame. The mode is
-stored with the frame in bit 14 of its prefix length, and the header unit and CRC slots follow that
-bit, never the register, so frames already in the buffer keep the FCS with which they were stored.
-A CRC-16 unit on link words ahead of the buffer, where a word never holds two frames, stores the two
-FCS-16 octets behind the payload. The slots select it in place of their CRC-32 and the header unit
-shortens the FCS to two octets. The shortest frame on the line becomes 11 octets, which keeps the
-limit of three frames and two ends per word. A CRC-16 network beside each slot's CRC-32 would cost
-about 340 LUTs for its XOR tree alone, 13 to 18 % of the slots and header unit, over the tenth that
-is allowed.
+A frame leaves with the 32-bit FCS or, where the link is set to FCS-16, with the 16-bit FCS of PPP
+in HDLC-like Framing, section on the 16-bit FCS: the generator x^16 + x^12 + x^5 + 1, an initial
+value of 0xFFFF, taken over the address, control, protocol and payload octets, and sent as its
+ones' complement, least significant octet first. A frame with a good FCS-16 leaves the residue
+0xF0B8 over its octets and its FCS.
 
-This option is not built yet.
+Mode and register
+-----------------
+
+``CONTROL.FCS16`` selects the mode. Its reset value is 0, which selects FCS-32. The bit travels to
+the core in the core settings bundle (see Clocks) and the writer samples the core's copy at the SOF
+of each frame it opens. A write therefore takes effect at the SOF of a later frame and never inside
+one, and frames already in the link FIFO or the buffer keep the mode with which they were opened.
+
+The writer stores the frame's mode in bit 14 of its prefix and adds 2 to the length in bits 13 to
+0, which counts every octet stored behind the prefix. The scheduler, the CRC slots and the
+classifier follow the stored bit, never the register, so a change of the register with frames in
+the buffer changes nothing for them.
+
+CRC-16 unit
+-----------
+
+The CRC-16 is computed once per frame on link words in the rx domain, ahead of the link FIFO, where
+a word never holds two frames. The unit ``pos_rx_fcs16`` watches the words that the decoder passes
+to the link FIFO. A SOF sets its state to the CRC-16 of 0xFF, 0x03 and the SOF's protocol octets
+from the initial value 0xFFFF, and each DATA word adds its payload octets, the zero fill of the last
+DATA word excluded. Octets of one word are taken in two halves of 8 octets in the two ``rx_clk``
+cycles of a link word, and the state of a last word that ends inside a half is taken back over the
+zero octets of that half. The unit writes the FCS-16 of the frame, as it is sent, into octets 0
+and 1 of the EOF entry (octet 0 the least significant), in place of the first two octets of the
+EOF signature, which the decoder has checked by then. Every entry passes through the unit with
+the same delay, so the order of entries in the FIFO is kept. The unit runs whatever the mode and
+is reset with the rx domain.
+
+In FCS-16 mode the writer stores octets 0 and 1 of a good EOF as the frame's last two octets, and
+the end mark falls on the second of them. A frame closed by an abort, an EOF or CHECK mismatch, a
+sequence error, an overflow or a loss stores no FCS-16 octets, and its end mark is an abort behind
+its last stored payload octet, as in FCS-32 mode, so no damaged frame can carry a good FCS-16.
+
+Scheduler and classifier
+------------------------
+
+The scheduler takes bit 14 from each frame's prefix and sets the core word field ``fcs16`` on the
+frame's last octet. The two FCS-16 octets are frame octets like the payload. They are issued, counted
+in the credit reservation and escaped like payload, and no octet moves. The CRC slots compute their
+CRC-32 over every frame as before. For an end with ``fcs16`` set, the classifier attaches no FCS
+octets, only the closing flag, so the CRC-32 of that slot is not used. An aborted end is the same
+in both modes.
+
+An FCS-16 end reserves the 9 octets of any end, and the classifier returns 8 of them, because the
+flag is its only octet. The length check compares the end mark with the stored length plus 4, as
+in FCS-32 mode, since the stored length counts the two FCS-16 octets.
+
+Frame sizes
+-----------
+
+=======================================  ==========  ==========
+Shortest frame (4-octet payload)         FCS-32      FCS-16
+=======================================  ==========  ==========
+stored, with its prefix                  8 octets    10 octets
+on the line, with one shared flag        13 octets   11 octets
+=======================================  ==========  ==========
+
+No stored frame is under 8 octets in either mode, so a buffer word still holds at most three frames
+and two ends. A word with two FCS-16 ends puts at most 16 data octets, 14 of them escaped, and two
+flags into the expansion network, 32 octets, against 48 with two FCS-32 ends. A frame cut before
+any payload was stored is filled to 8 octets as in FCS-32 mode.
+
+Resets
+------
+
+A reset of the register domain returns ``CONTROL.FCS16`` to 0, and the core takes FCS-32 for
+frames opened after the defaults have reached it. A core reset clears the writer's copy of the mode
+until the settings are sent again, and every stored frame is lost with the buffer. An rx reset
+resets the CRC-16 unit. The frame open at that moment is closed by the loss with an abort, so its
+FCS-16 is never stored. A tx reset does not touch the mode.
+
+Size
+----
+
+The customer allows the CRC slots and the header unit to grow by a tenth with this option. Each
+slot needs a 128-bit CRC-16 network beside its CRC-32 if the slots compute the FCS-16, about 340
+LUTs for its XOR tree alone and 13 to 18 % of the slots and the scheduler with loops and selection.
+The CRC-16 unit on link words is needed once, and it takes half a word a cycle, so its network is
+64 bits wide. The sizes after synthesis are given in Sizes, FCS-16 option.
 
 
 Model checking
@@ -1384,7 +1468,8 @@ status LED inputs          core, tx,   reg       level, two flip-flops  ``led_sy
 SPI pins                   pin         reg       level, two flip-flops  ``regs.spi.sync_pins``
 =========================  ==========  ========  =====================  ==========================================
 
-The core settings are the lead, the stop and release thresholds and the stop force bit, and the tx
+The core settings are the lead, the stop and release thresholds, the stop force bit and the FCS
+mode, and the tx
 settings the scrambler enable. The counter snapshot and clear requests carry the clear index as
 their bundle, which each bank loads into an index register of its own on the clear toggle and
 clears from one cycle later. The counter snapshots return with the ready toggle of each bank.
