@@ -17,6 +17,12 @@ top-level scenarios are from a run of ``tests/test_top.py`` on commit 6182a7e, a
 full-length scenarios from the run on commit 3b77dc5, which had the lead of 28 words, unless a row
 names another commit.
 
+DR-42 to DR-50 come from a review of the FCS-16 option, made before its RTL from the requirements,
+the specification and the interface manual at commit be204fc. The cases were worked by hand. The
+FCS-16 arithmetic (the residue 0xF0B8, and the half steps with the take-back over the fill against
+the octet-serial FCS-16 for L = 4 to 40 and 9,216) was checked with a short script that is not part
+of the repository. All nine findings are open, and none of the tests they name is written yet.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 30 22
@@ -417,3 +423,136 @@ names another commit.
      - Unfounded as a defect. The frame is an aborted frame as the requirement asks, and the unit
        test's frame model now accepts any prefix of the header on an aborted frame.
      - Unit scenario ``mix`` passes again; the model change has a planted fault of its own.
+   * - DR-42
+     - An FCS-16 frame started on its lead fails its EOF check, so its end mark is an abort. The
+       scheduler sets ``fcs16`` on the frame's last octet from bit 14 of the prefix, as the FCS-16
+       option says, so that octet carries last, abort and ``fcs16``, and so does the abort word of a
+       cut on loss or a tx reset inside an FCS-16 frame. The core word table gives both "ends with
+       its flag alone" and "ends with an abort", and the credit table a refund of 8 or of 6. If
+       ``fcs16`` wins, the frame ends on a plain flag and its last two stored octets pass as an
+       FCS-16 once in 65,536. If the classifier sends the abort and refunds 8, C falls 2 octets
+       below the octets in flight for every such frame and goes below zero once the line is idle
+       (Scheduler, Core word, Line credit, FCS-16 option).
+     - serious
+     - Open. The scheduler sets ``fcs16`` only on the last octet of a frame whose end mark is not an
+       abort and never on an abort word, and the core word table says that abort overrides
+       ``fcs16`` in the classifier's output and in its refund.
+     - ``fcs16_abort_ends``, not written yet: FCS-16 frames ended by an EOF mismatch, a length
+       error, a cut on loss and a tx reset, each with the abort sequence, C at 0 once idle, and an
+       assertion that ``fcs16`` and abort never meet on one octet.
+   * - DR-43
+     - Octets 0 and 1 of an EOF entry are stored as the frame's FCS-16, and no check covers them
+       between the CRC-16 unit and the buffer, while the writer compares the link CRC and length of
+       the same entry. A pull whose runt edges make the link FIFO write of an EOF entry, or the
+       unit's last state update, on a short clock pulse can change those 16 bits while the link CRC,
+       length and complement survive. A 100-octet FCS-16 frame is then stored good, counts in
+       ``FRAMES_STORED`` and ``FRAMES_SENT``, and leaves with a bad FCS-16 instead of the abort that
+       Loss of the ingress link gives a frame cut by the pull. Entries held in the unit wait for
+       edges after the decoder has completed them, so "runt edges cannot complete a legal word" no
+       longer covers them. In FCS-32 mode the same corrupted write is harmless, because octets 0 to
+       3 are unused.
+     - serious
+     - Open. The unit also writes the ones' complement of the FCS-16 into octets 2 and 3, whose
+       signature the decoder has checked by then, and the writer compares the two pairs, as the
+       decoder does with octets 8 to 15. A mismatch closes the frame with an abort and counts a link CRC error, and the LOSS
+       behind it then cuts the frame at once.
+     - ``fcs16_pull_runt_eof``, not written yet: pulled clock with runt edges and a corrupted link
+       FIFO write at the EOF entry in FCS-16 mode, every frame ``ok16`` or aborted. A writer unit
+       case with a planted error in octet 0.
+   * - DR-44
+     - A frame of L = 5 whose last DATA word has 0xAA in its fill octets 5 to 15, with the link CRC
+       taken over them, passes the decoder and the writer. The CRC-16 unit takes the first half,
+       octets 5 to 7 included, and then takes the state back over three zero octets, which is exact
+       only for a zero fill, so the frame leaves with a wrong FCS-16. Nothing checks that the fill
+       is zero, and FCS-32 mode never uses it. The script gives the wrong FCS-16 for every L from 4
+       to 40 that is not a multiple of 8 (CRC-16 unit).
+     - minor
+     - Open. The unit forces the fill octets of the last DATA word to zero before its half step, so
+       the take-back is exact whatever the source sends.
+     - ``fcs16_nonzero_fill``, not written yet, and a unit test of ``pos_rx_fcs16`` over L = 4 to
+       40 and 9,216 with zero and non-zero fill.
+   * - DR-45
+     - A buffer word with two FCS-16 ends, as three words of every five in a run of 4-octet FCS-16
+       frames, gets a refund of 8 + 8 = 16 octets. Before the option no word was refunded more than
+       12 (two aborts), so a refund sum of 4 bits, enough until now, gives 0 for such a word. C then
+       keeps 16 octets too many for each such word, and after 48 of them it stays at the window and
+       the issue stops for good. The specification gives no range for the refund (Line credit, CRC
+       slots, classifier and expansion).
+     - minor
+     - Open. Line credit gives the refund as 0 to 16 octets a word, and the testbench asserts that
+       C is 0 whenever the pipeline, the packer and the egress FIFO are empty and no line read is
+       still crossing.
+     - ``fcs16_shortest_backlog`` (DR-46) with that assertion, not written yet.
+   * - DR-46
+     - Line credit window derives the window from back-to-back shortest frames, which reserve 34
+       octets for every 26 on the line, 467 x 34 / 26 = 610 octets. Back-to-back 4-octet FCS-16
+       frames reserve 30.4 octets a word for 17.6 on the line (16 octets and 1.6 ends of 9 against
+       16 octets and 1.6 flags), and the same formula gives 467 x 1.727 = 807 octets, over the
+       window of 768. The formula holds every reservation for the whole loop. Counted over the
+       refund delay instead, at most 8 ends (72 octets, Packer) are not yet refunded, which for
+       FCS-16 ends is 64 octets of excess. With 15 more for a flush charge, 467 + 64 + 15 = 546
+       octets suffice and the window holds.
+     - minor
+     - Open, text only. The derivation counts the unrefunded excess over the refund delay, with
+       FCS-16 shortest frames as the new worst case (16 octets a word, against 12 for two aborts and
+       8 for two FCS-32 ends).
+     - ``fcs16_shortest_backlog``, not written yet: 2,000 back-to-back 4-octet FCS-16 frames from a
+       backlog with the clocks of ``dr4_idle_line``, no underrun and no idle octet between frames.
+   * - DR-47
+     - A ``CONTROL.FCS16`` write lands while the SOF of frame N is in the link FIFO and frame N - 1
+       is open in the writer. The interface manual says that frames in the ingress pipeline and the
+       link FIFO keep the mode with which they were opened, but a frame is opened only when the
+       writer reads its SOF, so frame N takes the new mode and a testbench built from the manual
+       expects the old one. The manual gives the delivery as 16 ``reg_clk`` and four ``core_clk``
+       cycles from the end of the write, which leaves out the SPI pin synchronizer and the decode
+       (3 and 2 ``reg_clk`` cycles in Resets, Counters), and its threshold row gives three
+       ``core_clk`` cycles for the same bundle. The table of requests that meet has no row for
+       ``FCS16`` (interface manual, Registers).
+     - minor
+     - Open. The manual says that each frame takes the writer's copy at the read of its SOF, that a
+       frame whose SOF is read within 21 ``reg_clk`` and four ``core_clk`` cycles (464 ns) of the
+       40th ``spi_sck`` edge of the write may take either mode, and that no frame in the old mode
+       follows one in the new mode. Rows are added for a write during traffic, a write while the
+       core is in reset and a write with ``RX_RETRAIN``.
+     - ``fcs16_mode_switch_traffic``, not written yet: a write at each link word of three frames,
+       every frame wholly ``ok`` or ``ok16`` with one switch point. ``fcs16_mode_in_core_reset``,
+       not written yet.
+   * - DR-48
+     - The stored length now counts the two FCS-16 octets, but two rules still read it as L. The
+       writer compares the EOF "with the CRC and length" without naming the length. Compared with
+       the prefix field, a 100-octet FCS-16 frame stored as 102 fails its EOF, and every FCS-16
+       frame leaves aborted with a link CRC error. Sizes, Buffer and thresholds, says that a stored
+       frame takes 4 + L octets, which is 6 + L in FCS-16 mode. The bound of 4,096 words after stop
+       still holds, because each frame also takes at least 32 + L link octets.
+     - minor
+     - Open, text only. The writer compares the EOF length with the L of the SOF, and the Sizes
+       sentence gives 6 + L for FCS-16.
+     - ``fcs16_length_sweep``, not written yet: L = 4 to 40, 9,215 and 9,216 at every octet offset,
+       each ``ok16``, with ``LINK_CRC_ERRORS`` and ``LENGTH_ERRORS`` at 0.
+   * - DR-49
+     - Every entry passes the CRC-16 unit with one delay, which the specification does not give.
+       The Latency table keeps 100 ns for the ingress lanes, deskew and decoder against a measured
+       86.7 to 96.7 ns, so one ``rx_clk`` cycle of delay already passes that row. Loss of the
+       ingress link still says that the lanes, deskew and decoder hold 5 or 6 link words, and the
+       Buffer writer gives the lead of ``trained`` over the LOSS word without the unit. The
+       first-octet latency becomes 1,155 ns plus the delay, inside 2 µs for any delay under 845
+       ns. The abort on loss, at most 899 ns, does not include the delay, because the writer closes
+       the frame on the clock monitor.
+     - minor
+     - Open, text only. The FCS-16 option gives the delay in ``rx_clk`` cycles, the Latency table
+       gets a row for it, and the other two texts count it (the lead of ``trained`` only grows).
+     - The rx path unit test measures pins to link FIFO write with the unit in place, not run.
+       ``fcs16_latency_idle``, not written yet: idle line, drifting clocks, worst first-octet
+       latency.
+   * - DR-50
+     - The FCS-16 option refers to Sizes, FCS-16 option, for the sizes after synthesis, and Sizes
+       has no such part. The requirement asks for the option in the CRC slots and the header unit,
+       grown by a tenth at most, about 1,060 of the estimate's 10,600 LUTs. The design puts the
+       FCS-16 network in a new rx unit and changes the scheduler and the classifier, so the tenth
+       can be judged only over all of them, and no figure covers that.
+     - minor
+     - Open. Sizes gets the part, with the LUTs of the rx unit, the scheduler and the classifier
+       with and without the option from one synthesis run, set against a tenth of the slots and
+       the header unit.
+     - Synthesis of the whole design with a per-unit LUT report, with and without the option. Not
+       run.
