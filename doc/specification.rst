@@ -373,8 +373,8 @@ and raises the link-lost flag to the core, which retrains the link (see Loss of 
 link).
 
 The decoder passes SOF, DATA, CHECK and EOF words through the link FIFO with their type. The
-link CRC and the sequence number are checked by the buffer writer. Octets 0 and 1 of an EOF entry
-hold the frame's FCS-16 in place of the signature (see FCS-16 option).
+link CRC and the sequence number are checked by the buffer writer. Octets 0 to 3 of an EOF entry
+hold the frame's FCS-16 and its complement in place of the signature (see FCS-16 option).
 
 Link FIFO
 ---------
@@ -449,9 +449,9 @@ The writer reads the link FIFO, one entry per core cycle, and keeps the running 
   SOF after training. Any other number drops the frame whole (its words are not stored, a sequence
   error is counted) and the next expected number becomes the one that follows it. If a frame was
   still open, it is closed with an abort first. A SOF that opens a frame takes the FCS mode from
-  the core's copy of ``CONTROL.FCS16`` into the prefix.
+  the core's copy of ``CONTROL.FCS16`` into the prefix, at the cycle in which the writer reads it.
 * DATA octets are packed behind the prefix. CHECK words are compared with the running CRC and
-  count. EOF is compared with the CRC and length. A mismatch closes the open frame with an abort
+  count. EOF is compared with the CRC and with the L of the SOF. A mismatch closes the open frame with an abort
   after its last stored octet and counts a link CRC error, so a frame that fails its EOF shows on
   the line with all its payload and then the abort if it is sent at all, and never with an FCS.
 * LOSS closes the open frame with an abort and passes the frame's number to the scheduler, which
@@ -529,7 +529,8 @@ data       octet value
 valid      octet is part of a frame that is sent
 start      first octet of a frame (the 0xFF)
 last       last octet of a frame; the FCS and flag follow it
-fcs16      with last: the frame ends with its flag alone, its FCS-16 being its last two octets
+fcs16      with last and without abort: the frame ends with its flag alone, its FCS-16 being its
+           last two octets
 abort      with end: the frame ends with an abort instead of FCS and flag
 slot       CRC slot of the octet's frame, 0 to 2
 =========  ===================================================================================
@@ -574,7 +575,7 @@ Event                                          Change of C
 word issued                                    ``+ r``
 classifier finds the real size of an end       ``- (9 - s)``, s the octets of FCS and flag
                                                after escaping, 1 for an FCS-16 end or 3 for an
-                                               abort
+                                               abort, 0 to 16 octets a word
 packer fills a word with n flags (flush)       ``+ n``
 egress line reads words (tx pointer crossed)   ``- 16`` per word
 =============================================  ============
@@ -1023,7 +1024,7 @@ release threshold            65,536        4,096
 hysteresis                   56,320        3,520
 ===========================  ============  ========
 
-A stored frame takes 4 + L octets and at least 32 + L link octets, so the 64 KiB the source may
+A stored frame takes 4 + L octets (6 + L in FCS-16 mode) and at least 32 + L link octets, so the 64 KiB the source may
 send after stop takes at most 4,096 buffer words, plus one padded word. The margin of 576 words
 covers a jumbo frame in progress, the stop latency of a few core cycles and the words in the link
 FIFO. Below the release threshold 64 KiB remain, 55 µs of line time for the source to restart.
@@ -1053,9 +1054,11 @@ Line credit window
 
 The loop from issue through the packer, the egress FIFO and the tx read pointer back to the
 scheduler is about 35 core cycles, in which the line takes 467 octets. The buffer read and the parse
-come before the issue and are not part of it. Back-to-back shortest frames
-reserve 34 octets for every 26 they use until the refunds return, which raises that to about 610
-octets. Everything issued and not yet sent goes out ahead of an abort, so the window also bounds
+come before the issue and are not part of it. Reserved octets beyond those used return with the
+refund, one stage after the issue, so at most the ends of the words between the issue and the
+refund are held in excess. Those are at most 8 ends (72 octets, see Packer), and 64 octets of
+excess when they are FCS-16 ends, whose refund of 8 is the largest. With 15 octets of a flush
+charge the loop needs 467 + 64 + 15 = 546 octets. Everything issued and not yet sent goes out ahead of an abort, so the window also bounds
 the abort time on loss (Abort on loss). The window is 768 octets (48 words).
 
 Latency
@@ -1198,8 +1201,10 @@ Mode and register
 
 ``CONTROL.FCS16`` selects the mode. Its reset value is 0, which selects FCS-32. The bit travels to
 the core in the core settings bundle (see Clocks) and the writer samples the core's copy at the SOF
-of each frame it opens. A write therefore takes effect at the SOF of a later frame and never inside
-one, and frames already in the link FIFO or the buffer keep the mode with which they were opened.
+of each frame it opens, when it reads that SOF from the link FIFO. A write therefore takes effect at
+the SOF of a later frame and never inside one. Frames already opened by the writer keep their mode,
+and a frame still in the ingress pipeline or the link FIFO takes the mode in force when its SOF is
+read.
 
 The writer stores the frame's mode in bit 14 of its prefix and adds 2 to the length in bits 13 to
 0, which counts every octet stored behind the prefix. The scheduler, the CRC slots and the
@@ -1215,14 +1220,18 @@ to the link FIFO. A SOF sets its state to the CRC-16 of 0xFF, 0x03 and the SOF's
 from the initial value 0xFFFF, and each DATA word adds its payload octets, the zero fill of the last
 DATA word excluded. Octets of one word are taken in two halves of 8 octets in the two ``rx_clk``
 cycles of a link word, and the state of a last word that ends inside a half is taken back over the
-zero octets of that half. The unit writes the FCS-16 of the frame, as it is sent, into octets 0
-and 1 of the EOF entry (octet 0 the least significant), in place of the first two octets of the
-EOF signature, which the decoder has checked by then. Every entry passes through the unit with
+zero octets of that half. The fill octets of the last DATA word are forced to zero before the step, whatever the
+source sent. The unit writes the FCS-16 of the frame, as it is sent, into octets 0 and 1 of the EOF
+entry (octet 0 the least significant), and the ones' complement of those two octets into octets 2
+and 3, in place of the EOF signature, which the decoder has checked by then. Every entry passes through the unit with
 the same delay, so the order of entries in the FIFO is kept. The unit runs whatever the mode and
 is reset with the rx domain.
 
-In FCS-16 mode the writer stores octets 0 and 1 of a good EOF as the frame's last two octets, and
-the end mark falls on the second of them. A frame closed by an abort, an EOF or CHECK mismatch, a
+In FCS-16 mode the writer takes an EOF as good only if octets 2 and 3 are also the complement of
+octets 0 and 1, and a mismatch closes the frame with an abort and counts a link CRC error, as any
+EOF mismatch does. A runt edge that corrupts the link FIFO write of an EOF entry therefore cannot
+store a frame with a wrong FCS-16. The writer stores octets 0 and 1 of a good EOF as the frame's
+last two octets, and the end mark falls on the second of them. A frame closed by an abort, an EOF or CHECK mismatch, a
 sequence error, an overflow or a loss stores no FCS-16 octets, and its end mark is an abort behind
 its last stored payload octet, as in FCS-32 mode, so no damaged frame can carry a good FCS-16.
 
@@ -1230,7 +1239,9 @@ Scheduler and classifier
 ------------------------
 
 The scheduler takes bit 14 from each frame's prefix and sets the core word field ``fcs16`` on the
-frame's last octet. The two FCS-16 octets are frame octets like the payload. They are issued, counted
+last octet of a frame whose end mark is not an abort. An end with an abort mark, a length error, and
+the abort word of a cut or a tx reset never carry ``fcs16``, so an aborted FCS-16 frame ends with
+the abort sequence and its refund is that of an abort. The two FCS-16 octets are frame octets like the payload. They are issued, counted
 in the credit reservation and escaped like payload, and no octet moves. The CRC slots compute their
 CRC-32 over every frame as before. For an end with ``fcs16`` set, the classifier attaches no FCS
 octets, only the closing flag, so the CRC-32 of that slot is not used. An aborted end is the same
