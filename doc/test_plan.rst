@@ -618,8 +618,8 @@ RTL file run once and reverted, made each of them fail.
      - line reads made on the tx side and not yet added to C stay at 75 octets or less
      - two more registers on the read pointer in the core: 80 octets
    * - ``pending_ends``
-     - refunds not yet added to C, counted from the issue to the room's update, stay at 132
-       octets or less
+     - refunds not yet added to C, counted from the issue to the room's update, stay at 176
+       octets or less, the bound with FCS-16 ends
      - the refund delayed by 12 cycles: 180 octets
    * - ``fill_while_waiting``
      - no fill word while a frame whose end mark was written 2 µs before the starved cycle waits

@@ -657,7 +657,7 @@ module tb_top;
   localparam int STARVED_LAG = 13;
   localparam int HISTORY = 256;
   localparam int READ_TERM = 75;
-  localparam int END_TERM = 132;
+  localparam int END_TERM = 176;
 
   integer frame_count_start = -1;
   bit fill_check = 1'b0;
