@@ -919,6 +919,9 @@ other tests of the file, the CI sweep report and the checks on planted faults, t
 in 101 s on commit 7156e4d (``-k "not test_scenario and not long and not four_state"``), and
 ``test_scenario_rows`` gave 9 passed and the expected failure in 67 s, and
 ``test_long_scenario_rows`` 38 passed in 121 s (``POS_LONG=1``). The four-state run passed in 9 s.
+After main was merged in (commit 1824872, documents only, with the limit of ``pending_ends`` raised
+to 176), ``-k test_scenario`` with the same settings gave 98 passed and the expected failure
+``fill_after_tx_reset`` in 355 s, with the same credit figures in the 89 CI scenarios.
 
 The first runs of this testbench found underruns at the last word of isolated frames, which led
 to three fixes: the packer fills a frame's last word with flags on the scheduler's starved state
