@@ -35,7 +35,7 @@ module camelback_pos_top (
     .rst_core(rst_core), .rst_reg(rst_reg), .rst_rx(rst_rx), .rst_tx(rst_tx));
 
   // register domain outputs
-  logic        settings_toggle, stop_force, scramble;
+  logic        settings_toggle, stop_force, fcs16, scramble;
   logic [9:0]  lead_words;
   logic [13:0] stop_words, release_words;
   logic        rx_retrain_toggle, tx_retrain_toggle;
@@ -83,7 +83,7 @@ module camelback_pos_top (
     .clk(clk_core), .rst(rst_core),
     .lf_valid(lf_valid), .lf_type(lf_type), .lf_word(lf_word), .lf_pop(lf_pop), .trained(trained),
     .settings_toggle(settings_toggle), .lead_words_in(lead_words), .stop_words_in(stop_words),
-    .release_words_in(release_words), .stop_force_in(stop_force),
+    .release_words_in(release_words), .stop_force_in(stop_force), .fcs16_in(fcs16),
     .fifo_wr_count(fifo_wr_count), .fifo_wr_data0(fifo_wr_data0), .fifo_wr_data1(fifo_wr_data1),
     .fifo_rd_ptr(fifo_rd_ptr), .fifo_stopped(fifo_stopped),
     .fifo_resume(fifo_resume),
@@ -154,7 +154,7 @@ module camelback_pos_top (
     .spi_sck(spi_sck), .spi_cs_n(spi_cs_n), .spi_mosi(spi_mosi), .spi_miso(spi_miso),
     .status(live_sync),
     .settings_toggle(settings_toggle), .lead_words(lead_words), .stop_words(stop_words),
-    .release_words(release_words), .stop_force(stop_force), .scramble(scramble),
+    .release_words(release_words), .stop_force(stop_force), .fcs16(fcs16), .scramble(scramble),
     .rx_retrain_toggle(rx_retrain_toggle), .tx_retrain_toggle(tx_retrain_toggle), .soft_reset(soft_reset),
     .snapshot_toggle(snapshot_toggle), .clear_toggle(clear_toggle), .clear_index(clear_index),
     .core_snapshot(core_snapshot), .fill_snapshot(fill_snapshot), .core_ready_toggle(core_ready_toggle),

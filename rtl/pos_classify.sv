@@ -50,7 +50,7 @@ module pos_classify (
   end
 
   // stage 1: octet classes and the first end
-  logic [15:0]      present, escape, ends, aborts, first_end;
+  logic [15:0]      present, escape, ends, aborts, short_ends, first_end;
   logic [15:0][7:0] value;
   logic [15:0][1:0] length;
   logic [3:0]       fcs_first_escape, fcs_second_escape;
@@ -64,6 +64,7 @@ module pos_classify (
       value[k]   = word[k].data ^ {2'b00, escape[k], 5'b00000};
       ends[k]    = word_valid & word[k].valid & word[k].last;
       aborts[k]  = ends[k] & word[k].abort;
+      short_ends[k] = ends[k] & word[k].fcs16 & ~word[k].abort;
       length[k]  = {escape[k], present[k] & ~escape[k]};
     end
     for (int k = 0; k < 16; k++)
@@ -81,7 +82,7 @@ module pos_classify (
   end
 
   logic             a_busy, a_last_flag;
-  logic [15:0]      a_present, a_escape, a_ends, a_aborts, a_first_end;
+  logic [15:0]      a_present, a_escape, a_ends, a_aborts, a_short_ends, a_first_end;
   logic [15:0][7:0] a_value;
   logic [15:0][1:0] a_length;
   logic [31:0]      a_fcs_first, a_fcs_second;
@@ -95,6 +96,7 @@ module pos_classify (
       a_escape    <= '0;
       a_ends      <= '0;
       a_aborts    <= '0;
+      a_short_ends <= '0;
       a_first_end <= '0;
       a_length    <= '0;
     end else begin
@@ -104,6 +106,7 @@ module pos_classify (
       a_escape    <= escape;
       a_ends      <= ends;
       a_aborts    <= aborts;
+      a_short_ends <= short_ends;
       a_first_end <= first_end;
       a_length    <= length;
     end
@@ -119,7 +122,7 @@ module pos_classify (
 
   // stage 2: the second end, end kinds, first half of the length prefix sum
   logic [15:0]      second_end;
-  logic [1:0]       have, aborted;
+  logic [1:0]       have, aborted, short;
   logic [15:0][3:0] window;
   logic [3:0]       fcs_first_size, fcs_second_size;
 
@@ -134,6 +137,8 @@ module pos_classify (
     have[1]    = |second_end;
     aborted[0] = |(a_first_end & a_aborts);
     aborted[1] = |(second_end & a_aborts);
+    short[0]   = |(a_first_end & a_short_ends);
+    short[1]   = |(second_end & a_short_ends);
 
     for (int k = 0; k < 16; k++)
       pair[k] = 3'(a_length[k]) + ((k >= 1) ? 3'(a_length[k - 1]) : 3'd0);
@@ -151,7 +156,7 @@ module pos_classify (
   logic [15:0]      b_present, b_escape, b_first_end, b_second_end;
   logic [15:0][7:0] b_value;
   logic [15:0][3:0] b_window;
-  logic [1:0]       b_have, b_aborted;
+  logic [1:0]       b_have, b_aborted, b_short;
   logic [3:0]       b_fcs_first_size, b_fcs_second_size;
   logic [31:0]      b_fcs_first, b_fcs_second;
   logic [3:0]       b_fcs_first_escape, b_fcs_second_escape;
@@ -167,6 +172,7 @@ module pos_classify (
       b_window          <= '0;
       b_have            <= '0;
       b_aborted         <= '0;
+      b_short           <= '0;
       b_fcs_first_size  <= '0;
       b_fcs_second_size <= '0;
     end else begin
@@ -179,6 +185,7 @@ module pos_classify (
       b_window          <= window;
       b_have            <= have;
       b_aborted         <= aborted;
+      b_short           <= short;
       b_fcs_first_size  <= fcs_first_size;
       b_fcs_second_size <= fcs_second_size;
     end
@@ -201,10 +208,11 @@ module pos_classify (
   logic [15:0][5:0] through;
   logic [15:0]      after_first, after_second;
 
-  // the FCS inputs follow the non-abort ends only
+  // The FCS inputs follow the non-abort ends only. An FCS-16 end carries its FCS in its own
+  // octets, so it takes its FCS input but sends the flag alone.
   always_comb begin
-    size[0] = !b_have[0] ? 4'd0 : b_aborted[0] ? 4'd3 : b_fcs_first_size;
-    size[1] = !b_have[1] ? 4'd0 : b_aborted[1] ? 4'd3
+    size[0] = !b_have[0] ? 4'd0 : b_aborted[0] ? 4'd3 : b_short[0] ? 4'd1 : b_fcs_first_size;
+    size[1] = !b_have[1] ? 4'd0 : b_aborted[1] ? 4'd3 : b_short[1] ? 4'd1
             : b_aborted[0] ? b_fcs_first_size : b_fcs_second_size;
     tail_total = 5'(size[0]) + 5'(size[1]);
     for (int t = 0; t < 2; t++) begin
@@ -229,6 +237,11 @@ module pos_classify (
           tail_present[4*t + j] = b_have[t] & (j < 2);
           tail_escape[4*t + j]  = 1'b0;
           tail_value[4*t + j]   = (j == 0) ? ESCAPE : FLAG;
+          tail_place[4*t + j]   = 3'(j);
+        end else if (b_short[t]) begin
+          tail_present[4*t + j] = 1'b0;
+          tail_escape[4*t + j]  = 1'b0;
+          tail_value[4*t + j]   = FLAG;
           tail_place[4*t + j]   = 3'(j);
         end else begin
           tail_present[4*t + j] = b_have[t];

@@ -17,6 +17,7 @@ module pos_core
   input  logic [13:0]  stop_words_in,
   input  logic [13:0]  release_words_in,
   input  logic         stop_force_in,
+  input  logic         fcs16_in,
 
   // egress FIFO core side
   output logic [1:0]   fifo_wr_count,
@@ -43,7 +44,7 @@ module pos_core
   logic       settings_sync, settings_seen;
   logic [9:0]  lead_words;
   logic [13:0] stop_words, release_words;
-  logic        stop_force;
+  logic        stop_force, fcs16;
 
   pos_sync2 settings_toggle_sync (.clk(clk), .rst(rst), .d(settings_toggle), .q(settings_sync));
 
@@ -54,6 +55,7 @@ module pos_core
       stop_words    <= 14'(STOP_DEFAULT);
       release_words <= 14'(RELEASE_DEFAULT);
       stop_force    <= 1'b0;
+      fcs16         <= 1'b0;
     end else begin
       settings_seen <= settings_sync;
       // the bundle has been stable for at least two cycles when its toggle is seen
@@ -62,6 +64,7 @@ module pos_core
         stop_words    <= stop_words_in;
         release_words <= release_words_in;
         stop_force    <= stop_force_in;
+        fcs16         <= fcs16_in;
       end
     end
   end
@@ -85,6 +88,7 @@ module pos_core
     .clk(clk), .rst(rst),
     .lf_valid(lf_valid), .lf_type(lf_type), .lf_word(lf_word), .lf_pop(lf_pop),
     .trained(trained), .stop_words(stop_words), .release_words(release_words), .stop_force(stop_force),
+    .fcs16(fcs16),
     .buf_we(buf_we), .buf_waddr(buf_waddr), .buf_wdata(buf_wdata),
     .wr_ptr(wr_ptr), .closed_count(closed_count), .cut(cut), .cut_frame(cut_frame), .rd_ptr(rd_ptr),
     .sched_starved(sched_starved), .stop(writer_stop), .fill(fill),

@@ -94,9 +94,9 @@ module pos_crc_slots
   logic [15:0]  in_end;
   logic [15:0]  in_abort;
   logic [31:0]  in_slot;
-  logic [95:0]  in_flags;
+  logic [111:0] in_flags;
   logic [127:0] out_data;
-  logic [95:0]  out_flags;
+  logic [111:0] out_flags;
 
   for (genvar k = 0; k < 16; k++) begin : octet
     assign in_data[8*k +: 8]  = in_word[k].data;
@@ -105,12 +105,12 @@ module pos_crc_slots
     assign in_end[k]          = in_word[k].last;
     assign in_abort[k]        = in_word[k].abort;
     assign in_slot[2*k +: 2]  = in_word[k].slot;
-    assign in_flags[6*k +: 6] = {in_word[k].valid, in_word[k].start, in_word[k].last,
-                                 in_word[k].abort, in_word[k].slot};
+    assign in_flags[7*k +: 7] = {in_word[k].valid, in_word[k].start, in_word[k].last,
+                                 in_word[k].fcs16, in_word[k].abort, in_word[k].slot};
 
     assign out_word[k].data = out_data[8*k +: 8];
     assign {out_word[k].valid, out_word[k].start, out_word[k].last,
-            out_word[k].abort, out_word[k].slot} = out_flags[6*k +: 6];
+            out_word[k].fcs16, out_word[k].abort, out_word[k].slot} = out_flags[7*k +: 7];
   end
 
   // slot contributions and state loops
@@ -318,7 +318,7 @@ module pos_crc_slots
   // word delay line
 
   logic [LATENCY-1:0]     valid_line;
-  logic [LATENCY*96-1:0]  flag_line;
+  logic [LATENCY*112-1:0] flag_line;
   logic [LATENCY*128-1:0] data_line;
 
   always_ff @(posedge clk or posedge rst)
@@ -327,14 +327,14 @@ module pos_crc_slots
       flag_line  <= '0;
     end else begin
       valid_line <= {valid_line[LATENCY-2:0], in_valid};
-      flag_line  <= {flag_line[(LATENCY-1)*96-1:0], in_flags};
+      flag_line  <= {flag_line[(LATENCY-1)*112-1:0], in_flags};
     end
 
   always_ff @(posedge clk)
     data_line <= {data_line[(LATENCY-1)*128-1:0], in_data};
 
   assign out_valid = valid_line[LATENCY-1];
-  assign out_flags = flag_line[(LATENCY-1)*96 +: 96];
+  assign out_flags = flag_line[(LATENCY-1)*112 +: 112];
   assign out_data  = data_line[(LATENCY-1)*128 +: 128];
 
 endmodule

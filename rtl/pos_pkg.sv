@@ -59,6 +59,7 @@ package pos_pkg;
     logic       valid;
     logic       start;
     logic       last;
+    logic       fcs16;
     logic       abort;
     logic [1:0] slot;
   } core_octet_t;

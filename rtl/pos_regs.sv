@@ -19,6 +19,7 @@ module pos_regs #(
   output logic [13:0] stop_words,
   output logic [13:0] release_words,
   output logic        stop_force,
+  output logic        fcs16,
   output logic        scramble,
   output logic        rx_retrain_toggle = 1'b0,
   output logic        tx_retrain_toggle = 1'b0,
@@ -64,7 +65,7 @@ module pos_regs #(
   logic [3:0] resend;
   logic [9:0] lead_reg;
   logic [13:0] stop_reg, release_reg;
-  logic       scramble_reg, stop_force_reg;
+  logic       scramble_reg, stop_force_reg, fcs16_reg;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -73,12 +74,14 @@ module pos_regs #(
       release_reg       <= 14'(RELEASE_DEFAULT);
       scramble_reg      <= 1'b1;
       stop_force_reg    <= 1'b0;
+      fcs16_reg         <= 1'b0;
       soft_reset        <= '0;
     end else if (write_valid) begin
       case (addr)
         ADDR_CONTROL: begin
           scramble_reg   <= write_data[0];
           stop_force_reg <= write_data[1];
+          fcs16_reg      <= write_data[4];
         end
         ADDR_RESET:   soft_reset  <= write_data[2:0];
         ADDR_LEAD:    lead_reg    <= (write_data[9:0] < 10'(LEAD_FLOOR)) ? 10'(LEAD_FLOOR) : write_data[9:0];
@@ -116,6 +119,7 @@ module pos_regs #(
       stop_words      <= 14'(STOP_DEFAULT);
       release_words   <= 14'(RELEASE_DEFAULT);
       stop_force      <= 1'b0;
+      fcs16           <= 1'b0;
       scramble        <= 1'b1;
     end else begin
       resend <= resend + 4'd1;
@@ -125,6 +129,7 @@ module pos_regs #(
         stop_words      <= stop_reg;
         release_words   <= release_reg;
         stop_force      <= stop_force_reg;
+        fcs16           <= fcs16_reg;
         scramble        <= scramble_reg;
       end
     end
@@ -175,7 +180,7 @@ module pos_regs #(
     case (addr)
       ADDR_ID:      read_data = 32'h504F5301;
       ADDR_STATUS:  read_data = 32'(status);
-      ADDR_CONTROL: read_data = {30'd0, stop_force_reg, scramble_reg};
+      ADDR_CONTROL: read_data = {27'd0, fcs16_reg, 2'b00, stop_force_reg, scramble_reg};
       ADDR_RESET:   read_data = {29'd0, soft_reset};
       ADDR_LEAD:    read_data = 32'(lead_reg);
       ADDR_STOP:    read_data = 32'(stop_reg);

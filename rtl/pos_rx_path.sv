@@ -84,6 +84,9 @@ module pos_rx_path #(
   logic         word_valid, aligned, realign;
   logic         fifo_write, fifo_ready, fifo_full;
   logic [130:0] fifo_data;
+  logic         link_write, link_ready, link_full;
+  logic [130:0] link_data;
+  logic [9:0]   link_wr_ptr, link_rd_ptr;
   logic         rx_trained, rx_link_lost;
 
   pos_rx_deskew #(.LANES(LANES)) deskew (
@@ -115,6 +118,21 @@ module pos_rx_path #(
     .link_lost (rx_link_lost)
   );
 
+  // FCS-16 of each frame into its EOF entry
+  pos_rx_fcs16 #(.DEPTH_LOG2(9)) fcs16 (
+    .clk       (clk_rx),
+    .rst       (rst_rx),
+    .in_write  (fifo_write),
+    .in_data   (fifo_data),
+    .in_ready  (fifo_ready),
+    .in_full   (fifo_full),
+    .out_write (link_write),
+    .out_data  (link_data),
+    .out_ready (link_ready),
+    .out_ptr   (link_wr_ptr),
+    .out_rd_ptr(link_rd_ptr)
+  );
+
   // link fifo
   logic [130:0] head;
   logic         head_valid;
@@ -122,12 +140,12 @@ module pos_rx_path #(
   pos_async_fifo #(.WIDTH(131), .DEPTH_LOG2(9)) link_fifo (
     .wr_clk   (clk_rx),
     .wr_rst   (rst_rx),
-    .wr_en    (fifo_write),
-    .wr_data  (fifo_data),
-    .wr_ready (fifo_ready),
-    .wr_full  (fifo_full),
-    .wr_ptr   (),
-    .wr_rd_ptr(),
+    .wr_en    (link_write),
+    .wr_data  (link_data),
+    .wr_ready (link_ready),
+    .wr_full  (link_full),
+    .wr_ptr   (link_wr_ptr),
+    .wr_rd_ptr(link_rd_ptr),
     .rd_clk   (clk_core),
     .rd_rst   (rst_core),
     .rd_en    (lf_pop && !lf_hold),

@@ -265,10 +265,16 @@ module pos_scheduler
   logic [7:0]   q_prev_last;
   logic [7:0]   len1_low, len2_low, len_tail_high, len_tail_low;
   logic         long1, long2, long_tail, long0, long_half;
+  logic         q_fcs16_1, q_fcs16_2;
 
   // a payload length of 16 or more ends beyond the word wherever the frame starts
   function automatic logic long_length(input logic [7:0] high, input logic [7:0] low);
     return high[5:0] != '0 || low[7:4] != '0;
+  endfunction
+
+  // prefix bit 14, the frame's FCS-16 mode
+  function automatic logic fcs16_bit(input logic [7:0] high);
+    return high[6];
   endfunction
 
   always_ff @(posedge clk or posedge rst) begin
@@ -307,6 +313,8 @@ module pos_scheduler
     long_tail     <= long_length(pick(p0_word, p0_high_tail), pick(p0_word, p0_low_tail));
     long0         <= long_length(octet(p0_word, 0), octet(p0_word, 1));
     long_half     <= long_length(p0_prev_last, octet(p0_word, 0));
+    q_fcs16_1     <= fcs16_bit(pick(p0_word, p0_high1));
+    q_fcs16_2     <= fcs16_bit(pick(p0_word, p0_high2));
   end
 
   // parse, end stage: expected ends of the frame starts
@@ -332,6 +340,7 @@ module pos_scheduler
   logic [4:0]   p1_x0, p1_x1, p1_x2, p1_xh;
   mode_t        p1_marked_mode;
   logic [14:0]  p1_marked_last, p1_start_last, p1_half_last;
+  logic         p1_fcs16_1, p1_fcs16_2, p1_fcs16_tail;
   logic [4:0]   tail_end;
 
   assign tail_end = end_in_word(long_tail, len_tail_low, q_tail_s);
@@ -360,6 +369,9 @@ module pos_scheduler
     p1_x1     <= q_s1 == 5'd15 ? 5'd16 : end_in_word(long1, len1_low, q_s1);
     p1_x2     <= q_s2 == 5'd15 ? 5'd16 : end_in_word(long2, len2_low, q_s2);
     p1_xh     <= half_end(long_half, octet(q_word, 0));
+    p1_fcs16_1    <= q_fcs16_1;
+    p1_fcs16_2    <= q_fcs16_2;
+    p1_fcs16_tail <= fcs16_bit(len_tail_high);
     if (!q_tail_seg)
       p1_marked_mode <= M_START;
     else if (q_tail_s == 5'd15)
@@ -386,6 +398,7 @@ module pos_scheduler
   } segment_t;
 
   mode_t        mode;
+  logic         mode_fcs16;
   logic [14:0]  rem;
   logic [4:0]   rem_end;
   logic [15:0]  marks_seen;
@@ -455,11 +468,13 @@ module pos_scheduler
   logic [15:0]  p2_at1, p2_after1, p2_at2, p2_after2;
   segment_t     p2_seg0, p2_seg1, p2_seg2;
   logic         p2_half;
+  logic [2:0]   p2_fcs16;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       p2_valid   <= 1'b0;
       mode       <= M_START;
+      mode_fcs16 <= 1'b0;
       rem        <= '0;
       rem_end    <= '0;
       marks_seen <= '0;
@@ -469,12 +484,14 @@ module pos_scheduler
         marks_seen <= marks_seen + 16'(p1_mark.first_valid) + 16'(p1_mark.first_valid && p1_mark.second_valid);
         if (p1_mark.first_valid) begin
           mode <= p1_marked_mode;
+          mode_fcs16 <= p1_fcs16_tail;
           rem     <= p1_marked_last - 15'd15;
           rem_end <= next_end(p1_marked_last);
         end else begin
           case (mode)
             M_START: begin
               mode <= mode_t'(p1_x0 <= 5'd15 ? M_SKIP : M_FRAME);
+              mode_fcs16 <= fcs16_bit(octet(p1_word, 0));
               rem     <= p1_start_last - 15'd15;
               rem_end <= next_end(p1_start_last);
             end
@@ -511,6 +528,7 @@ module pos_scheduler
     p2_seg1  <= seg1_c;
     p2_seg2  <= seg2_c;
     p2_half  <= mode == M_HALF;
+    p2_fcs16 <= {p1_fcs16_2, p1_fcs16_1, mode == M_START ? fcs16_bit(octet(p1_word, 0)) : mode_fcs16};
   end
 
   // parse, third stage: octet flags, the header in place and the CRC slots
@@ -522,7 +540,7 @@ module pos_scheduler
 
   logic         p3_valid;
   logic [127:0] p3_data;
-  logic [15:0]  p3_octet_valid, p3_start, p3_last, p3_abort, p3_escape;
+  logic [15:0]  p3_octet_valid, p3_start, p3_last, p3_fcs16, p3_abort, p3_escape;
   logic [15:0]  p3_in1, p3_in2;
   logic [31:0]  p3_slot;
   logic [14:0]  p3_index;
@@ -576,6 +594,7 @@ module pos_scheduler
       p3_octet_valid[k]  <= valid;
       p3_start[k]        <= |(own & start);
       p3_last[k]         <= |(own & ends);
+      p3_fcs16[k]        <= |(own & ends & ~abort & p2_fcs16);
       p3_abort[k]        <= |(own & abort);
       // the header octets 0xFF and 0x03 never need an escape
       p3_escape[k]       <= valid && !header && p2_escape[k];
@@ -608,7 +627,7 @@ module pos_scheduler
   // parse, reservation stage
   logic         p35_valid;
   logic [127:0] p35_data;
-  logic [15:0]  p35_octet_valid, p35_start, p35_last, p35_abort, p35_in1, p35_in2;
+  logic [15:0]  p35_octet_valid, p35_start, p35_last, p35_fcs16, p35_abort, p35_in1, p35_in2;
   logic [31:0]  p35_slot;
   logic [14:0]  p35_target;
   logic [15:0]  p35_marks;
@@ -630,6 +649,7 @@ module pos_scheduler
     p35_octet_valid <= p3_octet_valid;
     p35_start       <= p3_start;
     p35_last        <= p3_last;
+    p35_fcs16       <= p3_fcs16;
     p35_abort       <= p3_abort;
     p35_in1         <= p3_in1;
     p35_in2         <= p3_in2;
@@ -654,7 +674,7 @@ module pos_scheduler
   // parse, reservation total stage
   logic         p38_valid;
   logic [127:0] p38_data;
-  logic [15:0]  p38_octet_valid, p38_start, p38_last, p38_abort, p38_in1, p38_in2;
+  logic [15:0]  p38_octet_valid, p38_start, p38_last, p38_fcs16, p38_abort, p38_in1, p38_in2;
   logic [31:0]  p38_slot;
   logic [14:0]  p38_target;
   logic [15:0]  p38_marks;
@@ -677,6 +697,7 @@ module pos_scheduler
     p38_octet_valid <= p35_octet_valid;
     p38_start       <= p35_start;
     p38_last        <= p35_last;
+    p38_fcs16       <= p35_fcs16;
     p38_abort       <= p35_abort;
     p38_in1         <= p35_in1;
     p38_in2         <= p35_in2;
@@ -718,6 +739,7 @@ module pos_scheduler
     logic [15:0]  octet_valid;
     logic [15:0]  start;
     logic [15:0]  last;
+    logic [15:0]  fcs16;
     logic [15:0]  abort;
     logic [31:0]  slot;
     logic [31:0]  unit_of;
@@ -813,6 +835,7 @@ module pos_scheduler
     entry_c.octet_valid = p38_octet_valid;
     entry_c.start       = p38_start;
     entry_c.last        = p38_last;
+    entry_c.fcs16       = p38_fcs16;
     entry_c.abort       = p38_abort;
     entry_c.slot        = p38_slot;
     entry_c.seg0        = ~(p38_in1 | p38_in2);
@@ -1576,7 +1599,7 @@ module pos_scheduler
 
   // core word
   logic [127:0] head_data;
-  logic [15:0]  head_octet_valid, head_start, head_last, head_abort, head_seg0;
+  logic [15:0]  head_octet_valid, head_start, head_last, head_fcs16, head_abort, head_seg0;
   logic [31:0]  head_slot, head_unit_of;
   core_word_t   word_c;
 
@@ -1584,6 +1607,7 @@ module pos_scheduler
   assign head_octet_valid = head.octet_valid;
   assign head_start       = head.start;
   assign head_last        = head.last;
+  assign head_fcs16       = head.fcs16;
   assign head_abort       = head.abort;
   assign head_seg0        = head.seg0;
   assign head_slot        = head.slot;
@@ -1599,6 +1623,7 @@ module pos_scheduler
       word_c[k].valid = v;
       word_c[k].start = v && head_start[k];
       word_c[k].last  = v && head_last[k];
+      word_c[k].fcs16 = v && head_fcs16[k];
       word_c[k].abort = v && head_abort[k];
       word_c[k].slot  = head_slot[2*k +: 2];
       // An abort word ends the open frame with no octet of its own. Start and last together mark

@@ -13,6 +13,7 @@ module pos_writer
   input  logic [13:0]  stop_words,
   input  logic [13:0]  release_words,
   input  logic         stop_force,
+  input  logic         fcs16,
 
   output logic         buf_we,
   output logic [13:0]  buf_waddr,
@@ -159,6 +160,8 @@ module pos_writer
   logic         e_sof_ok, e_sof_bad, e_data, e_check_bad, e_eof_good, e_eof_bad, e_end_link, e_loss;
   logic [4:0]   e_octets;
   logic [127:0] e_word;
+  logic         e_fcs16;
+  logic [13:0]  e_stored_len;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -171,6 +174,8 @@ module pos_writer
       e_end_link  <= 1'b0;
       e_loss      <= 1'b0;
       e_octets    <= '0;
+      e_fcs16     <= 1'b0;
+      e_stored_len <= '0;
       link_crc    <= '1;
       expect_seq  <= '0;
       frame_seq   <= '0;
@@ -201,6 +206,9 @@ module pos_writer
             remaining   <= sof_len[13:0];
             check_count <= '0;
             link_crc    <= CRC_SOF_START ^ dec_crc_data;
+            // the FCS mode of the frame, and its length as stored with the FCS-16 octets
+            e_fcs16      <= fcs16;
+            e_stored_len <= sof_len[13:0] + (fcs16 ? 14'd2 : 14'd0);
           end
           LINK_DATA: begin
             e_data    <= data_octets != '0;
@@ -252,7 +260,8 @@ module pos_writer
   logic         fault_end;
 
   logic         open, near_full, closing, overflow_abort, overflow_sof;
-  logic         act_zeros, act_prefix, act_data, act_end;
+  logic         act_zeros, act_prefix, act_data, act_end, act_fcs;
+  logic         frame_fcs16;
   frame_state_t state_next;
   logic [3:0]   total_fill;
   logic [3:0]   fill_plus4, fill_plus8;
@@ -292,6 +301,7 @@ module pos_writer
     act_data       = open && e_data && !near_full;
     act_zeros      = (closing || overflow_abort) && !has_data;
     act_end        = closing || overflow_abort || (open && e_eof_good);
+    act_fcs        = open && e_eof_good && frame_fcs16;
 
     if (act_prefix)
       state_next = OPEN;
@@ -315,6 +325,10 @@ module pos_writer
       total_fill = fill_plus_data[3:0];
       over_word  = data_over_word;
       full_word  = data_full_word;
+    end else if (act_fcs) begin
+      total_fill = part_fill + 4'd2;
+      over_word  = part_fill == 4'd15;
+      full_word  = part_fill == 4'd14;
     end else begin
       total_fill = part_fill;
       over_word  = 1'b0;
@@ -339,6 +353,9 @@ module pos_writer
       if (act_end && act_zeros) begin
         end_where_c = END_CUR;
         end_pos_c   = 4'd3;
+      end else if (act_fcs) begin
+        end_where_c = END_CUR;
+        end_pos_c   = 4'd1;
       end else if (act_end) begin
         end_where_c = END_HELD;
         end_pos_c   = 4'd15;
@@ -350,10 +367,17 @@ module pos_writer
         else
           end_where_c = END_CUR;
         end_pos_c = part_fill + 4'd3;
+      end else if (act_fcs) begin
+        if (part_fill == 4'd15)
+          end_where_c = END_NEXT;
+        else
+          end_where_c = END_CUR;
+        end_pos_c = part_fill + 4'd1;
       end else if (act_end) begin
         end_where_c = END_CUR;
       end
-      if (over_word || (act_zeros && !act_prefix && part_fill == 4'd12)) begin
+      if (over_word || (act_zeros && !act_prefix && part_fill == 4'd12)
+          || (act_fcs && part_fill == 4'd14)) begin
         write_c = 1'b1;
         wsel_c  = WR_CUR;
       end else if (full_word) begin
@@ -372,8 +396,8 @@ module pos_writer
     end
 
     prefix_word = '0;
-    prefix_word[7:0]   = {2'b00, e_word[37:32]};
-    prefix_word[15:8]  = e_word[47:40];
+    prefix_word[7:0]   = {1'b0, e_fcs16, e_stored_len[13:8]};
+    prefix_word[15:8]  = e_stored_len[7:0];
     prefix_word[23:16] = e_word[55:48];
     prefix_word[31:24] = e_word[63:56];
     if (act_data)
@@ -382,6 +406,8 @@ module pos_writer
       src_c = prefix_word << 32;
     else if (act_prefix)
       src_c = prefix_word;
+    else if (act_fcs)
+      src_c = {112'd0, e_word[15:0]};
     else
       src_c = '0;
   end
@@ -398,6 +424,7 @@ module pos_writer
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       frame_state      <= IDLE;
+      frame_fcs16      <= 1'b0;
       has_data         <= 1'b0;
       held             <= 1'b0;
       part_fill        <= '0;
@@ -431,10 +458,12 @@ module pos_writer
       cut_frame        <= '0;
     end else begin
       frame_state <= state_next;
-      if (act_prefix)
-        has_data <= 1'b0;
-      else if (act_data)
+      if (act_prefix) begin
+        has_data    <= 1'b0;
+        frame_fcs16 <= e_fcs16;
+      end else if (act_data) begin
         has_data <= 1'b1;
+      end
       held      <= held_next;
       part_fill <= fill_next;
       drop_mode <= (drop_mode && used >= release_words) || overflow_abort || overflow_sof;

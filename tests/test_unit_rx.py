@@ -17,7 +17,7 @@ BENCHES = {
     "tb_rx_decoder": ["pos_rx_decoder.sv"],
     "tb_rx_deskew": ["pos_rx_lane.sv", "pos_rx_deskew.sv"],
     "tb_rx_monitor": ["pos_rx_monitor.sv"],
-    "tb_rx_path": ["pos_async_fifo.sv", "pos_rx_lane.sv", "pos_rx_deskew.sv", "pos_rx_decoder.sv",
+    "tb_rx_path": ["pos_async_fifo.sv", "pos_rx_lane.sv", "pos_rx_deskew.sv", "pos_rx_decoder.sv", "pos_rx_fcs16.sv",
                    "pos_rx_monitor.sv", "pos_rx_path.sv"],
 }
 

@@ -37,8 +37,8 @@ module tb_crc_slots;
   endfunction
 
   function automatic core_word_t random_word();
-    logic [223:0] bits;
-    for (int i = 0; i < 14; i++)
+    logic [239:0] bits;
+    for (int i = 0; i < 15; i++)
       bits[16*i +: 16] = 16'(below(1 << 16));
     return bits;
   endfunction
@@ -117,7 +117,7 @@ module tb_crc_slots;
 
   function automatic core_octet_t garbage();
     core_octet_t o;
-    o = core_octet_t'(14'(below(1 << 14)));
+    o = core_octet_t'(15'(below(1 << 15)));
     o.valid = 1'b0;
     return o;
   endfunction
@@ -136,20 +136,20 @@ module tb_crc_slots;
   int          cycle = 0;
   logic        reset_next = 1'b1;
 
-  // octet k of a word is bits 14k+13 to 14k, valid at bit 14k+5
-  function automatic logic [95:0] flags_of(input core_word_t w);
-    logic [223:0] bits;
-    logic [95:0]  f;
+  // octet k of a word is bits 15k+14 to 15k, valid at bit 15k+6
+  function automatic logic [111:0] flags_of(input core_word_t w);
+    logic [239:0] bits;
+    logic [111:0] f;
     bits = w;
     for (int k = 0; k < 16; k++)
-      f[6*k +: 6] = bits[14*k +: 6];
+      f[7*k +: 7] = bits[15*k +: 7];
     return f;
   endfunction
 
   function automatic core_word_t put(input core_word_t w, input int k, input core_octet_t o);
-    logic [223:0] bits;
+    logic [239:0] bits;
     bits = w;
-    bits[14*k +: 14] = o;
+    bits[15*k +: 15] = o;
     return bits;
   endfunction
 
@@ -165,7 +165,7 @@ module tb_crc_slots;
     if (cycle < latency || !ring_full[r]) begin
       if (out_valid !== 1'b0)
         fail("out_valid not low after reset");
-      if (flags_of(out_word) !== 96'h0)
+      if (flags_of(out_word) !== 112'h0)
         fail("octet flags not clear after reset");
       if ($isunknown(out_fcs_first) || $isunknown(out_fcs_second))
         fail("unknown fcs after reset");
@@ -289,6 +289,7 @@ module tb_crc_slots;
       next_octet.valid = 1'b1;
       next_octet.start = frame_next == 0;
       next_octet.last  = frame_next == frame_length - 1;
+      next_octet.fcs16 = 1'b0;
       next_octet.abort = frame_next == frame_length - 1 && frame_aborted;
       next_octet.slot  = frame_slot;
       w = put(w, k, next_octet);

@@ -54,7 +54,7 @@ module tb_regs;
   // units under test
   logic        spi_sck, spi_cs_n, spi_mosi, spi_miso;
   logic [6:0]  status = 7'h00;
-  logic        settings_toggle, stop_force, scramble, rx_retrain_toggle, tx_retrain_toggle;
+  logic        settings_toggle, stop_force, fcs16, scramble, rx_retrain_toggle, tx_retrain_toggle;
   logic [9:0]  lead_words;
   logic [13:0] stop_words, release_words;
   logic        snapshot_toggle, clear_toggle;
@@ -72,7 +72,7 @@ module tb_regs;
     .spi_sck(spi_sck), .spi_cs_n(spi_cs_n), .spi_mosi(spi_mosi), .spi_miso(spi_miso),
     .status(status),
     .settings_toggle(settings_toggle), .lead_words(lead_words), .stop_words(stop_words),
-    .release_words(release_words), .stop_force(stop_force), .scramble(scramble),
+    .release_words(release_words), .stop_force(stop_force), .fcs16(fcs16), .scramble(scramble),
     .rx_retrain_toggle(rx_retrain_toggle), .tx_retrain_toggle(tx_retrain_toggle), .soft_reset(soft_reset),
     .snapshot_toggle(snapshot_toggle), .clear_toggle(clear_toggle), .clear_index(clear_index),
     .core_snapshot(core_snapshot), .fill_snapshot(fill_snapshot), .core_ready_toggle(core_ready_toggle),
@@ -316,6 +316,7 @@ module tb_regs;
   // expected register file
   bit          scramble_expected;
   bit          stop_force_expected;
+  bit          fcs16_expected;
   logic [2:0]  soft_reset_expected;
   int          lead_expected, stop_expected, release_expected;
   int          rx_retrains_expected = 0, tx_retrains_expected = 0;
@@ -325,6 +326,7 @@ module tb_regs;
   task automatic defaults();
     scramble_expected = 1'b1;
     stop_force_expected = 1'b0;
+    fcs16_expected = 1'b0;
     soft_reset_expected = 3'd0;
     lead_expected = 44;
     stop_expected = 7616;
@@ -337,7 +339,7 @@ module tb_regs;
     case (address)
       ID:            return ID_VALUE;
       STATUS:        return 32'(status);
-      CONTROL:       return {30'd0, stop_force_expected, scramble_expected};
+      CONTROL:       return {27'd0, fcs16_expected, 2'b00, stop_force_expected, scramble_expected};
       SOFT_RESET:    return 32'(soft_reset_expected);
       LEAD:          return 32'(lead_expected);
       STOP_LEVEL:    return 32'(stop_expected);
@@ -357,6 +359,7 @@ module tb_regs;
           CONTROL: begin
             scramble_expected = frame[0];
             stop_force_expected = frame[1];
+            fcs16_expected = frame[4];
             if (frame[2]) rx_retrains_expected++;
             if (frame[3]) tx_retrains_expected++;
           end
@@ -380,14 +383,14 @@ module tb_regs;
   always @(tx_retrain_toggle) if (!rst_reg && $time > 0) tx_retrains++;
 
   // settings and clear bundles change only with their toggles
-  logic [39:0] bundle_last;
+  logic [40:0] bundle_last;
   logic [4:0]  clear_index_last;
   logic        settings_toggle_last, clear_toggle_last;
   bit          reg_reset_last = 1'b1;
 
   always @(negedge clk_reg) begin
-    logic [39:0] bundle;
-    bundle = {lead_words, stop_words, release_words, stop_force, scramble};
+    logic [40:0] bundle;
+    bundle = {lead_words, stop_words, release_words, stop_force, fcs16, scramble};
     if (!rst_reg && !reg_reset_last) begin
       if (bundle !== bundle_last && settings_toggle === settings_toggle_last)
         fail("settings bundle changed without its toggle");
@@ -444,6 +447,7 @@ module tb_regs;
     check(release_words === 14'(release_expected),
           $sformatf("release_words %0d, register %0d", release_words, release_expected));
     check(stop_force === stop_force_expected, "stop_force differs from the register");
+    check(fcs16 === fcs16_expected, "fcs16 differs from the register");
     check(scramble === scramble_expected, "scramble differs from the register");
     check(soft_reset === soft_reset_expected, $sformatf("soft_reset %b, register %b", soft_reset, soft_reset_expected));
     check(rx_retrains == rx_retrains_expected,

@@ -26,7 +26,7 @@ module tb_regs_map;
     for (int i = 0; i < TX_COUNTERS; i++)   tx_snapshot[32*i +: 32]   = 32'h7E57_0000 + i;
   end
 
-  logic        settings_toggle, stop_force, scramble, rx_retrain_toggle, tx_retrain_toggle;
+  logic        settings_toggle, stop_force, fcs16, scramble, rx_retrain_toggle, tx_retrain_toggle;
   logic        snapshot_toggle, clear_toggle;
   logic [9:0]  lead_words;
   logic [13:0] stop_words, release_words;
@@ -46,6 +46,7 @@ module tb_regs_map;
     .stop_words       (stop_words),
     .release_words    (release_words),
     .stop_force       (stop_force),
+    .fcs16            (fcs16),
     .scramble         (scramble),
     .rx_retrain_toggle(rx_retrain_toggle),
     .tx_retrain_toggle(tx_retrain_toggle),

@@ -28,7 +28,7 @@ module tb_regs_settings;
 
   // register block and the two domains that take its settings
   logic        spi_sck, spi_cs_n, spi_mosi, spi_miso;
-  logic        settings_toggle, stop_force, scramble, rx_retrain_toggle, tx_retrain_toggle;
+  logic        settings_toggle, stop_force, fcs16, scramble, rx_retrain_toggle, tx_retrain_toggle;
   logic [9:0]  lead_words;
   logic [13:0] stop_words, release_words;
   logic        snapshot_toggle, clear_toggle;
@@ -39,7 +39,7 @@ module tb_regs_settings;
     .spi_sck(spi_sck), .spi_cs_n(spi_cs_n), .spi_mosi(spi_mosi), .spi_miso(spi_miso),
     .status(7'd0),
     .settings_toggle(settings_toggle), .lead_words(lead_words), .stop_words(stop_words),
-    .release_words(release_words), .stop_force(stop_force), .scramble(scramble),
+    .release_words(release_words), .stop_force(stop_force), .fcs16(fcs16), .scramble(scramble),
     .rx_retrain_toggle(rx_retrain_toggle), .tx_retrain_toggle(tx_retrain_toggle), .soft_reset(soft_reset),
     .snapshot_toggle(snapshot_toggle), .clear_toggle(clear_toggle), .clear_index(clear_index),
     .core_snapshot('0), .fill_snapshot('0), .core_ready_toggle(1'b0),
@@ -56,7 +56,7 @@ module tb_regs_settings;
     .clk(clk_core), .rst(rst_core),
     .lf_valid(1'b0), .lf_type(3'd0), .lf_word(128'd0), .lf_pop(lf_pop), .trained(1'b0),
     .settings_toggle(settings_toggle), .lead_words_in(lead_words), .stop_words_in(stop_words),
-    .release_words_in(release_words), .stop_force_in(stop_force),
+    .release_words_in(release_words), .stop_force_in(stop_force), .fcs16_in(fcs16),
     .fifo_wr_count(fifo_wr_count), .fifo_wr_data0(fifo_wr_data0), .fifo_wr_data1(fifo_wr_data1),
     .fifo_rd_ptr(7'd0), .fifo_stopped(1'b0), .fifo_resume(fifo_resume),
     .stop(core_stop), .overflow(overflow), .fill(fill),

@@ -107,6 +107,14 @@ module tb_rx_path;
     return c;
   endfunction
 
+  // PPP FCS-16 over the address, control, protocol and payload octets
+  function automatic logic [15:0] fcs16_octet(input logic [15:0] fcs, input logic [7:0] value);
+    logic [15:0] c;
+    c = fcs;
+    for (int b = 0; b < 8; b++) c = {1'b0, c[15:1]} ^ ((c[0] ^ value[b]) ? 16'h8408 : 16'h0);
+    return c;
+  endfunction
+
   function automatic logic [127:0] put32(input logic [127:0] w, input int k, input logic [31:0] value);
     logic [127:0] r;
     r = w;
@@ -134,14 +142,18 @@ module tb_rx_path;
   bit           frames_on = 1'b0, corrupt_next = 1'b0, loss_allowed = 1'b0;
   int           frames_made = 0;
   logic [15:0]  seq = 16'd7;
+  localparam logic [7:0] FCS_HEADER [4] = '{8'hFF, 8'h03, 8'h00, 8'h21};
 
   function automatic void make_frame(input int length, input bit corrupt);
     logic [127:0] w;
     logic [31:0]  crc;
+    logic [15:0]  fcs;
     int           data_words, since, checks;
     bit           corrupted;
     data_words = (length + 15) / 16;
     corrupted  = 1'b0;
+    fcs        = 16'hFFFF;
+    foreach (FCS_HEADER[i]) fcs = fcs16_octet(fcs, FCS_HEADER[i]);
 
     w = '0;
     w = put32(w, 0, 32'hD50F_C639);
@@ -160,6 +172,7 @@ module tb_rx_path;
       w = {$urandom, $urandom, $urandom, $urandom};
       if (d == data_words)
         for (int k = 0; k < 16; k++) if (16 * (d - 1) + k >= length) w[8*k +: 8] = 8'h00;
+      for (int k = 0; k < 16; k++) if (16 * (d - 1) + k < length) fcs = fcs16_octet(fcs, w[8*k +: 8]);
       crc = crc_word(crc, w, 16);
       line_word[words_made++] = w;
       if (!corrupted) begin
@@ -195,6 +208,8 @@ module tb_rx_path;
     w = put32(w, 8, crc);
     w = put32(w, 12, ~crc);
     line_word[words_made++] = w;
+    // the link FIFO holds the FCS-16 as sent in octets 0 and 1 of the EOF entry
+    w[15:0] = ~fcs;
     if (!corrupted) begin
       expected[expect_count] = {T_EOF, w};
       expected_word[expect_count++] = words_made - 1;
@@ -256,6 +271,26 @@ module tb_rx_path;
     if (dut.fifo_write && dut.fifo_ready && !dut.fifo_full) write_time[dut.fifo_data[127:0]] = $realtime;
   end
 
+  // The FCS-16 unit takes a word in halves over two cycles, so the decoder's words must be at
+  // least two cycles apart (a LOSS may follow a word at once), and its delayed writes must
+  // find room in the FIFO.
+  longint rx_cycle = 0, last_word_write = -10;
+
+  always @(posedge clk_rx) begin
+    rx_cycle++;
+    if (dut.fifo_write && dut.fifo_ready && !dut.fifo_full && dut.fifo_data[130:128] != T_LOSS) begin
+      if (rx_cycle - last_word_write < 2) begin
+        $display("FAIL %t: decoder words %0d cycle apart", $time, rx_cycle - last_word_write);
+        errors++;
+      end
+      last_word_write = rx_cycle;
+    end
+    if (dut.link_write && dut.link_ready && dut.link_full) begin
+      $display("FAIL %t: link FIFO write while full", $time);
+      errors++;
+    end
+  end
+
   // core-side reader, as the buffer writer: takes every entry shown. The budget rows are
   // the pins to the FIFO write and the FIFO write to the core, the first with one bit of skew.
   realtime latency_min = 1.0e12, latency_max = 0.0;
@@ -287,15 +322,17 @@ module tb_rx_path;
         errors++;
         read_count++;
       end else begin
-        realtime latency, first_bit;
+        realtime      latency, first_bit;
+        logic [127:0] sent;
         first_bit = word_time[expected_word[expect_start + read_count]];
+        sent      = line_word[expected_word[expect_start + read_count]];
         latency   = $realtime - first_bit;
         if (latency < latency_min) latency_min = latency;
         if (latency > latency_max) latency_max = latency;
-        if (deskew_time.exists(lf_word) && write_time.exists(lf_word)) begin
-          note_stage(0, deskew_time[lf_word] - first_bit);
-          note_stage(1, write_time[lf_word] - first_bit);
-          note_stage(2, $realtime - write_time[lf_word]);
+        if (deskew_time.exists(sent) && write_time.exists(sent)) begin
+          note_stage(0, deskew_time[sent] - first_bit);
+          note_stage(1, write_time[sent] - first_bit);
+          note_stage(2, $realtime - write_time[sent]);
         end else begin
           $display("FAIL %t: entry %0d has no stage times", $time, read_count);
           errors++;

@@ -20,6 +20,7 @@ module tb_writer_sched;
   logic [13:0]  stop_words    = 14'(STOP_DEFAULT);
   logic [13:0]  release_words = 14'(RELEASE_DEFAULT);
   logic         stop_force    = 1'b0;
+  logic         fcs16         = 1'b0;
 
   // buffer write port and the direct path used by the length test
   logic         w_we, buf_we;
@@ -68,7 +69,7 @@ module tb_writer_sched;
   pos_writer u_writer (
     .clk, .rst,
     .lf_valid, .lf_type, .lf_word, .lf_pop,
-    .trained, .stop_words, .release_words, .stop_force,
+    .trained, .stop_words, .release_words, .stop_force, .fcs16,
     .buf_we(w_we), .buf_waddr(w_waddr), .buf_wdata(w_wdata),
     .wr_ptr(w_wr_ptr), .closed_count(w_closed), .cut(w_cut), .cut_frame, .rd_ptr, .sched_starved,
     .stop, .fill,
