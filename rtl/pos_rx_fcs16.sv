@@ -122,7 +122,8 @@ module pos_rx_fcs16
   end
 
   assign out_write = valid2;
-  assign out_data  = {entry2[130:16], eof2 ? fcs : entry2[15:0]};
+  // the FCS-16 and its complement in place of the EOF signature
+  assign out_data  = {entry2[130:32], eof2 ? {~fcs, fcs} : entry2[31:0]};
 
   // frame state, taken from the SOF's length
   logic        open, last_word, last_low;

@@ -109,7 +109,7 @@ module pos_writer
   logic [127:0] dec_word;
   logic [31:0]  dec_crc_data;
   logic [31:0]  crc_shifted;
-  logic         dec_complement_ok;
+  logic         dec_complement_ok, dec_fcs16_ok;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -124,6 +124,7 @@ module pos_writer
   always_ff @(posedge clk) begin
     dec_word          <= in_word;
     dec_complement_ok <= be32(in_word, 12) == ~be32(in_word, 8);
+    dec_fcs16_ok      <= in_word[31:16] == ~in_word[15:0];
   end
 
   // link checks: running CRC, sequence, CHECK count, length
@@ -221,10 +222,13 @@ module pos_writer
             check_count <= check_count + 5'd1;
           end
           LINK_EOF: begin
+            // an FCS-16 frame also needs the complement of its FCS-16 in octets 2 and 3
             e_eof_good <= crc_match && be16(dec_word, 6) == {2'b00, frame_len}
-                          && be16(dec_word, 4) == frame_seq && remaining == '0;
+                          && be16(dec_word, 4) == frame_seq && remaining == '0
+                          && (dec_fcs16_ok || !e_fcs16);
             e_eof_bad  <= !(crc_match && be16(dec_word, 6) == {2'b00, frame_len}
-                            && be16(dec_word, 4) == frame_seq && remaining == '0);
+                            && be16(dec_word, 4) == frame_seq && remaining == '0
+                            && (dec_fcs16_ok || !e_fcs16));
             e_end_link <= 1'b1;
           end
           default: begin

@@ -208,8 +208,8 @@ module tb_rx_path;
     w = put32(w, 8, crc);
     w = put32(w, 12, ~crc);
     line_word[words_made++] = w;
-    // the link FIFO holds the FCS-16 as sent in octets 0 and 1 of the EOF entry
-    w[15:0] = ~fcs;
+    // the link FIFO holds the FCS-16 as sent in octets 0 and 1 of the EOF entry, its complement in 2 and 3
+    w[31:0] = {fcs, ~fcs};
     if (!corrupted) begin
       expected[expect_count] = {T_EOF, w};
       expected_word[expect_count++] = words_made - 1;
