@@ -1076,18 +1076,19 @@ cycles remain for the start, the issue and the pipeline.
 First-octet latency, buffer empty, line idle     On the lead    Closed under it
 ===============================================  =============  ==================
 ingress lanes, deskew, decoder                   100 ns         100 ns
+CRC-16 unit, two ``rx_clk`` cycles               14 ns          14 ns
 link FIFO                                        60 ns          60 ns
 writer and buffer                                100 ns         100 ns
 link words to the lead (44 DATA, 1 CHECK)        600 ns
 link words to the EOF (44 DATA, 1 CHECK, EOF)                   613 ns
 start, issue, pipeline to the packer             167 ns         167 ns
 egress FIFO, start rule, scrambler, lanes        115 ns         115 ns
-total                                            1,142 ns       1,155 ns
+total                                            1,156 ns       1,169 ns
 ===============================================  =============  ==================
 
 A closed frame of up to 22 words waits for its last word to be read and parsed as well, 21 cycles
 (233 ns) after that word is written, but its EOF arrives at link word 23 or earlier, so it starts
-sooner. The requirement is 2 µs, which leaves 845 ns to spare. At commit 3af0fad the top-level
+sooner. The requirement is 2 µs, which leaves 831 ns to spare. At commit 3af0fad the top-level
 testbench measured a worst first-octet latency of 1,080 ns over the 15 frames of ``dr4_idle_line``
 (idle line, drifting clocks) and 1,072 ns for the jumbo frames of ``lead_default_plain_jumbo``,
 both started on the lead. No scenario holds a frame just short of the default lead. One run at that
@@ -1223,9 +1224,12 @@ cycles of a link word, and the state of a last word that ends inside a half is t
 zero octets of that half. The fill octets of the last DATA word are forced to zero before the step, whatever the
 source sent. The unit writes the FCS-16 of the frame, as it is sent, into octets 0 and 1 of the EOF
 entry (octet 0 the least significant), and the ones' complement of those two octets into octets 2
-and 3, in place of the EOF signature, which the decoder has checked by then. Every entry passes through the unit with
-the same delay, so the order of entries in the FIFO is kept. The unit runs whatever the mode and
-is reset with the rx domain.
+and 3, in place of the EOF signature, which the decoder has checked by then. Every entry passes
+through the unit with the same delay of two ``rx_clk`` cycles (13.3 ns), so the order of entries in
+the FIFO is kept. Because the unit may still hold two entries that the decoder has written, the
+decoder sees the FIFO as full while fewer than 4 entries are free. Entries still in the unit when
+the FIFO goes into reset are dropped, as the FIFO's own entries are. The unit runs whatever the mode and is reset
+with the rx domain.
 
 In FCS-16 mode the writer takes an EOF as good only if octets 2 and 3 are also the complement of
 octets 0 and 1, and a mismatch closes the frame with an abort and counts a link CRC error, as any

@@ -182,6 +182,8 @@ MUTANTS = {
                                     "if (timer == $bits(timer)'(2)) begin\n"
                                     "            timer      <= '0;\n            clkdiv_rst <= 1'b0;",
                                     "tb_rx_monitor", [], []),
+    "fcs16_no_tail_back": ("pos_rx_fcs16.sv", "result[i] <= tail[1] ? ^(back4 & ROW2) : back4[i];",
+                           "result[i] <= back4[i];", "tb_rx_path", [], ["+seed=1"]),
 }
 
 
