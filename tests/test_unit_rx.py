@@ -153,7 +153,7 @@ def test_path_bit_level(seed):
 def test_path_latency_budget(seed):
     sim = verilate("tb_rx_path", "main")
     text = check("tb_rx_path", sim, [f"+seed={seed}", "+skew_bits=1"], timeout=120)
-    assert "pins to the FIFO write" in text
+    assert "pins to the decoder's write" in text and "CRC-16 unit" in text
 
 
 def test_path_latency_budget_is_checked():
@@ -162,6 +162,8 @@ def test_path_latency_budget_is_checked():
     assert not ok and "over the 80.0 ns budget" in text, text[-2000:]
     ok, text = passes("tb_rx_path", sim, ["+seed=1", "+skew_bits=1", "+fifo_budget_ns=40"], timeout=120)
     assert not ok and "over the 40.0 ns budget" in text, text[-2000:]
+    ok, text = passes("tb_rx_path", sim, ["+seed=1", "+skew_bits=1", "+unit_budget_ns=10"], timeout=120)
+    assert not ok and "CRC-16 unit 13.3 ns over the 10.0 ns budget" in text, text[-2000:]
 
 
 # Each testbench must catch a planted fault in a copy of the RTL.

@@ -265,10 +265,12 @@ module tb_rx_path;
   // stage times of every word, by its contents
   realtime deskew_time [logic [127:0]];
   realtime write_time [logic [127:0]];
+  realtime link_time [logic [127:0]];
 
   always @(posedge clk_rx) begin
     if (dut.word_valid) deskew_time[dut.word] = $realtime;
     if (dut.fifo_write && dut.fifo_ready && !dut.fifo_full) write_time[dut.fifo_data[127:0]] = $realtime;
+    if (dut.link_write && dut.link_ready && !dut.link_full) link_time[dut.link_data[127:0]] = $realtime;
   end
 
   // The FCS-16 unit takes a word in halves over two cycles, so the decoder's words must be at
@@ -292,11 +294,13 @@ module tb_rx_path;
   end
 
   // core-side reader, as the buffer writer: takes every entry shown. The budget rows are
-  // the pins to the FIFO write and the FIFO write to the core, the first with one bit of skew.
+  // the pins to the decoder's write, the CRC-16 unit and the FIFO write to the core, the first
+  // with one bit of skew.
   realtime latency_min = 1.0e12, latency_max = 0.0;
-  realtime stage_min [3] = '{1.0e12, 1.0e12, 1.0e12};
-  realtime stage_max [3] = '{0.0, 0.0, 0.0};
+  realtime stage_min [4] = '{1.0e12, 1.0e12, 1.0e12, 1.0e12};
+  realtime stage_max [4] = '{0.0, 0.0, 0.0, 0.0};
   real     ingress_budget_ns = 100.0;
+  real     unit_budget_ns = 14.0;
   real     fifo_budget_ns = 60.0;
 
   function automatic void note_stage(input int stage, input realtime value);
@@ -329,10 +333,11 @@ module tb_rx_path;
         latency   = $realtime - first_bit;
         if (latency < latency_min) latency_min = latency;
         if (latency > latency_max) latency_max = latency;
-        if (deskew_time.exists(sent) && write_time.exists(sent)) begin
+        if (deskew_time.exists(sent) && write_time.exists(sent) && link_time.exists(lf_word)) begin
           note_stage(0, deskew_time[sent] - first_bit);
           note_stage(1, write_time[sent] - first_bit);
-          note_stage(2, $realtime - write_time[sent]);
+          note_stage(2, link_time[lf_word] - write_time[sent]);
+          note_stage(3, $realtime - link_time[lf_word]);
         end else begin
           $display("FAIL %t: entry %0d has no stage times", $time, read_count);
           errors++;
@@ -376,6 +381,7 @@ module tb_rx_path;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("skew_bits=%d", skew_bits));
     void'($value$plusargs("ingress_budget_ns=%f", ingress_budget_ns));
+    void'($value$plusargs("unit_budget_ns=%f", unit_budget_ns));
     void'($value$plusargs("fifo_budget_ns=%f", fifo_budget_ns));
     void'($urandom(seed));
     $timeformat(-9, 1, " ns", 12);
@@ -421,17 +427,22 @@ module tb_rx_path;
 
     $display("tb_rx_path: %0d frames, skew 0 to %0d bits, first-word latency from the pins to the link FIFO output %0.1f to %0.1f ns",
              frames_made, skew_bits, latency_min / 1000.0, latency_max / 1000.0);
-    $display("tb_rx_path: pins to the decoder %0.1f to %0.1f ns, pins to the FIFO write %0.1f to %0.1f ns, FIFO write to the core %0.1f to %0.1f ns",
+    $display("tb_rx_path: pins to the decoder %0.1f to %0.1f ns, pins to the decoder's write %0.1f to %0.1f ns, CRC-16 unit %0.1f to %0.1f ns, FIFO write to the core %0.1f to %0.1f ns",
              stage_min[0] / 1000.0, stage_max[0] / 1000.0, stage_min[1] / 1000.0, stage_max[1] / 1000.0,
-             stage_min[2] / 1000.0, stage_max[2] / 1000.0);
+             stage_min[2] / 1000.0, stage_max[2] / 1000.0, stage_min[3] / 1000.0, stage_max[3] / 1000.0);
     // each bit of skew beyond the one of the budget delays the latest lane by a bit time
     if (stage_max[1] > 1000.0 * ingress_budget_ns + (skew_bits > 1 ? (skew_bits - 1) * UI : 0.0)) begin
-      $display("FAIL tb_rx_path: pins to the FIFO write %0.1f ns over the %0.1f ns budget and %0d bits of skew",
+      $display("FAIL tb_rx_path: pins to the decoder's write %0.1f ns over the %0.1f ns budget and %0d bits of skew",
                stage_max[1] / 1000.0, ingress_budget_ns, skew_bits);
       errors++;
     end
-    if (stage_max[2] > 1000.0 * fifo_budget_ns) begin
-      $display("FAIL tb_rx_path: FIFO write to the core %0.1f ns over the %0.1f ns budget", stage_max[2] / 1000.0,
+    if (stage_max[2] > 1000.0 * unit_budget_ns) begin
+      $display("FAIL tb_rx_path: CRC-16 unit %0.1f ns over the %0.1f ns budget", stage_max[2] / 1000.0,
+               unit_budget_ns);
+      errors++;
+    end
+    if (stage_max[3] > 1000.0 * fifo_budget_ns) begin
+      $display("FAIL tb_rx_path: FIFO write to the core %0.1f ns over the %0.1f ns budget", stage_max[3] / 1000.0,
                fifo_budget_ns);
       errors++;
     end
