@@ -1094,9 +1094,10 @@ testbench measured a worst first-octet latency of 1,080 ns over the 15 frames of
 both started on the lead. No scenario holds a frame just short of the default lead. One run at that
 commit, made outside the test suite, of four 696-octet unescaped frames on an idle line with the
 clocks of ``dr4_idle_line`` measured 1,146 ns.
-The rx path's unit test measured 86.7 to 96.7 ns from the pins to the link FIFO write and 33.3 to
-44.4 ns from there to the writer, against the first two rows' 100 ns and 60 ns (the interface
-manual gives the arithmetic).
+At commit fc0d76d the rx path's unit test (seeds 1 to 3, one bit of skew) measured 86.7 to 96.7 ns
+from the pins to the decoder's write, 13.3 ns through the CRC-16 unit and 33.3 to 44.4 ns from the
+link FIFO write to the writer, against the first three rows' 100 ns, 14 ns and 60 ns (the
+interface manual gives the arithmetic of the first and the third).
 
 Abort on loss
 -------------

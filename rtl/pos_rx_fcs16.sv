@@ -71,10 +71,10 @@ module pos_rx_fcs16
 
   localparam logic [16*16-1:0] HALF_ROWS  = state_rows(8, 1'b0);
   localparam logic [16*16-1:0] SHORT_ROWS = state_rows(7, 1'b0);
-  localparam logic [16*16-1:0] BACK_ROWS  = state_rows(1, 1'b1);
+  localparam logic [16*16-1:0] BACK1_ROWS = state_rows(1, 1'b1);
+  localparam logic [16*16-1:0] BACK2_ROWS = state_rows(2, 1'b1);
+  localparam logic [16*16-1:0] BACK4_ROWS = state_rows(4, 1'b1);
   localparam logic [16*64-1:0] DATA_ROWS  = data_rows();
-  localparam logic [4*16*16-1:0] TAIL_ROWS = {state_rows(6, 1'b1), state_rows(4, 1'b1),
-                                              state_rows(2, 1'b1), state_rows(0, 1'b1)};
 
   // The SOF half keeps only the protocol octets, so the address, control and two zero octets
   // ahead of them are a constant start.
@@ -110,7 +110,7 @@ module pos_rx_fcs16
       valid2 <= 1'b0;
       eof2   <= 1'b0;
     end else begin
-      valid1 <= take && out_ready;
+      valid1 <= take;
       valid2 <= valid1 && out_ready;
       eof2   <= valid1 && entry1[130:128] == LINK_EOF;
     end
@@ -169,18 +169,18 @@ module pos_rx_fcs16
   // Half selection. The decoder's word gives the first half in the cycle of its write and the
   // delay line the second half in the next; writes of words are at least two cycles apart. Each
   // octet has its own select flops, which keeps the fan-out off the data tree.
-  logic       data1, last1, second;
+  logic       second, last1;
   logic [7:0] take_low, take_high;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      data1     <= 1'b0;
+      second    <= 1'b0;
       last1     <= 1'b0;
       take_low  <= SOF_KEEP;
       take_high <= '0;
     end else begin
-      data1 <= take && in_type == LINK_DATA;
-      last1 <= take && in_type == LINK_DATA && last_word;
+      second <= take && in_type == LINK_DATA;
+      last1  <= take && in_type == LINK_DATA && last_word;
       if (take && in_type == LINK_DATA) begin
         take_low  <= '0;
         take_high <= (last_word && !last_low) ? high_keep : 8'hFF;
@@ -190,8 +190,6 @@ module pos_rx_fcs16
       end
     end
   end
-
-  assign second = data1;
 
   logic [63:0] half;
 
@@ -230,7 +228,7 @@ module pos_rx_fcs16
   for (genvar i = 0; i < 16; i++) begin : state_bit
     localparam logic [15:0] HALF_ROW  = HALF_ROWS[16*i +: 16];
     localparam logic [15:0] SHORT_ROW = SHORT_ROWS[16*i +: 16];
-    localparam logic [15:0] BACK_ROW  = BACK_ROWS[16*i +: 16];
+    localparam logic [15:0] BACK_ROW  = BACK1_ROWS[16*i +: 16];
 
     always_comb begin
       if (term_sof)
@@ -249,13 +247,12 @@ module pos_rx_fcs16
     else     state <= state_next;
   end
 
-  // rest of the fill: 0, 2, 4 or 6 octets back, then the complement as sent
-  logic [15:0] result;
+  // rest of the fill: 4 and 2 octets back as the tail asks, then the complement as sent
+  logic [15:0] back4, result;
 
-  logic [15:0] back4, back6;
   for (genvar i = 0; i < 16; i++) begin : tail_bit
-    localparam logic [15:0] ROW4 = TAIL_ROWS[256*2 + 16*i +: 16];
-    localparam logic [15:0] ROW2 = TAIL_ROWS[256*1 + 16*i +: 16];
+    localparam logic [15:0] ROW4 = BACK4_ROWS[16*i +: 16];
+    localparam logic [15:0] ROW2 = BACK2_ROWS[16*i +: 16];
     assign back4[i] = tail[2] ? ^(state & ROW4) : state[i];
     always_ff @(posedge clk) result[i] <= tail[1] ? ^(back4 & ROW2) : back4[i];
   end
