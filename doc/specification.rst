@@ -1192,9 +1192,9 @@ FCS-16 option
 -------------
 
 Each unit of the option was placed out of context at release 1.0 (commit aa4f63d) and with the
-option (commit 679e143), and the figures are those of seed 1 (run record FCS-16 option,
-out-of-context size and timing). The CRC-16 unit takes 590 TRELLIS_COMB, and the other units grow
-by the amounts below.
+option (commits 679e143 and 90c47ab), and the figures are those of seed 1 (run record FCS-16
+option, out-of-context size and timing). The CRC-16 unit takes 588 TRELLIS_COMB, and the other
+units grow by the amounts below.
 
 =================================  ==============  ============
 Unit                               Release 1.0     Growth
@@ -1204,12 +1204,12 @@ scheduler                          5,965           +96
 buffer writer                      3,062           +66
 stuffer (classifier inside)        13,365          +15
 register block                     554             +14
-CRC-16 unit                                        +590
+CRC-16 unit                                        +588
 =================================  ==============  ============
 
 A tenth of the CRC slots and the scheduler at release 1.0 is 1,047 TRELLIS_COMB. The slots and the
-scheduler grow by 83, and with every other LUT of the option by 768 (7.3 %). The CRC-16 unit times
-at 204 and 210 MHz against its 200 MHz target, and every other unit above 120 MHz.
+scheduler grow by 83, and with every other LUT of the option by 766 (7.3 %). The CRC-16 unit times
+at 214 and 218 MHz on seeds 1 and 2 against its 200 MHz target, and every other unit above 120 MHz.
 
 
 FCS-16 option

@@ -4,8 +4,9 @@ FCS-16 option, out-of-context size and timing
 
 The FCS-16 option adds the CRC-16 unit ``pos_rx_fcs16`` in the rx domain and changes the buffer
 writer, the scheduler, the CRC slots, the classifier and the register block. Each changed unit was
-placed out of context at release 1.0 (commit aa4f63d) and with the option (commit 679e143), on
-seeds 1 and 2, with the flow's own script::
+placed out of context at release 1.0 (commit aa4f63d) and with the option, on seeds 1 and 2, with
+the flow's own script. The CRC-16 unit was placed at commit 90c47ab and the other units at commit
+679e143, whose RTL of those units is the same::
 
     flow/ooc.sh pos_rx_fcs16 200 DIR N rtl/pos_pkg.sv rtl/pos_rx_fcs16.sv
     flow/ooc.sh pos_writer 120 DIR N rtl/pos_pkg.sv rtl/pos_writer.sv
@@ -33,7 +34,7 @@ Unit                   1.0     After   Difference  Fmax 1.0 (MHz)  Fmax after (M
 ``pos_writer``         3,062   3,128   +66         144.2, 141.6    157.8, 158.1
 ``pos_stuffer``        13,365  13,380  +15         133.1, 133.6    130.0, 130.3
 ``pos_regs``           554     568     +14         184.2, 192.3    186.1, 188.9
-``pos_rx_fcs16``               590     +590                        204.4, 210.3
+``pos_rx_fcs16``               588     +588                        214.1, 218.9
 =====================  ======  ======  ==========  ==============  ================
 
 The target is 120 MHz for the core units and 200 MHz for ``pos_rx_fcs16``, and every run meets
@@ -46,31 +47,32 @@ slots and the scheduler take 4,509 + 5,965 = 10,474 TRELLIS_COMB, so a tenth is 
 Growth with the option, seed 1                                         TRELLIS_COMB  Of 10,474
 =====================================================================  ============  ========
 CRC slots and scheduler                                                83            0.8 %
-the same, with ``pos_rx_fcs16`` whole, writer, classifier and regs     768           7.3 %
+the same, with ``pos_rx_fcs16`` whole, writer, classifier and regs     766           7.3 %
 =====================================================================  ============  ========
 
 The slots lost 13 TRELLIS_COMB although they only carry one more flag bit down their delay line,
-which is the mapper's choice and not a saving. Counted as zero, the two sums are 96 and 781.
+which is the mapper's choice and not a saving. Counted as zero, the two sums are 96 and 779.
 
 CRC-16 unit
 ===========
 
-The unit takes 590 TRELLIS_COMB and 367 TRELLIS_FF. The data term of a half word (64 octet bits
+The unit takes 588 TRELLIS_COMB and 367 TRELLIS_FF. The data term of a half word (64 octet bits
 through the octet selects into 16 XOR trees of 22 to 35 inputs) is the larger part. The state loop,
 the take-back over one fill octet inside the loop and the take-back over 0, 2, 4 or 6 octets after
 it follow. Synthesis of an earlier version with each take-back replaced by plain wiring gave 67
 LUT4 for the one inside the loop and 82 for the one after it. The two stages of the entry delay
 line are flip-flops only.
 
-On both seeds the worst path ends in the data term, five LUT levels from a select register. From
+On both seeds the worst path ends in the data term, five LUT levels from a register of the half
+selection (its ``src`` attribute gives ``rtl/pos_rx_fcs16.sv`` line 175 at commit 90c47ab). From
 seed 1::
 
-    Info:   clk-to-q  0.40  0.40 Source state_next_LUT4_Z_12_..._TRELLIS_FF_DI_6_Q_TRELLIS_FF_Q.Q
-    Info:    routing  0.81  1.20 Net state_next_LUT4_Z_12_D_LUT4_Z_C_LUT4_D_Z_LUT4_D_Z_...
+    Info:   clk-to-q  0.40  0.40 Source state_next_LUT4_Z_13_..._TRELLIS_FF_Q_1_DI_LUT4_Z_D_LUT...
+    Info:    routing  0.95  1.34 Net state_next_LUT4_Z_13_D_LUT4_Z_1_B_LUT4_D_Z_LUT4_Z_1_D_...
     ...
-    Info:      setup  0.00  4.89 Source term_TRELLIS_FF_Q_8.DI
-    Info: 1.29 ns logic, 3.60 ns routing
-    Info: Max frequency for clock 'clk': 204.42 MHz (PASS at 200.00 MHz)
+    Info:      setup  0.00  4.67 Source term_TRELLIS_FF_Q_8.DI
+    Info: 1.29 ns logic, 3.38 ns routing
+    Info: Max frequency for clock 'clk': 214.09 MHz (PASS at 200.00 MHz)
 
 A first version that selected the half word with one shared flop in front of all 64 octet bits
 reached 206.1 and 202.1 MHz, with the fan-out of that flop as the first net of the worst path. Each
