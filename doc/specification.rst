@@ -1209,7 +1209,7 @@ CRC-16 unit                                        +588
 
 A tenth of the CRC slots and the scheduler at release 1.0 is 1,047 TRELLIS_COMB. The slots and the
 scheduler grow by 83, and with every other LUT of the option by 766 (7.3 %). The CRC-16 unit times
-at 214 and 218 MHz on seeds 1 and 2 against its 200 MHz target, and every other unit above 120 MHz.
+at 214 and 219 MHz on seeds 1 and 2 against its 200 MHz target, and every other unit above 120 MHz.
 
 
 FCS-16 option
