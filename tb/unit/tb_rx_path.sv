@@ -282,7 +282,7 @@ module tb_rx_path;
     rx_cycle++;
     if (dut.fifo_write && dut.fifo_ready && !dut.fifo_full && dut.fifo_data[130:128] != T_LOSS) begin
       if (rx_cycle - last_word_write < 2) begin
-        $display("FAIL %t: decoder words %0d cycle apart", $time, rx_cycle - last_word_write);
+        $display("FAIL %t: decoder words %0d cycles apart", $time, rx_cycle - last_word_write);
         errors++;
       end
       last_word_write = rx_cycle;
