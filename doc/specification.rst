@@ -1172,26 +1172,29 @@ cycles remain for the start, the issue and the pipeline.
 First-octet latency, buffer empty, line idle     On the lead    Closed under it
 ===============================================  =============  ==================
 ingress lanes, deskew, decoder                   100 ns         100 ns
+CRC-16 unit, two ``rx_clk`` cycles               14 ns          14 ns
 link FIFO                                        60 ns          60 ns
 writer and buffer                                100 ns         100 ns
 link words to the lead (44 DATA, 1 CHECK)        600 ns
 link words to the EOF (44 DATA, 1 CHECK, EOF)                   613 ns
 start, issue, pipeline to the packer             167 ns         167 ns
 egress FIFO, start rule, scrambler, lanes        115 ns         115 ns
-total                                            1,142 ns       1,155 ns
+total                                            1,156 ns       1,169 ns
 ===============================================  =============  ==================
 
 A closed frame of up to 22 words waits for its last word to be read and parsed as well, 21 cycles
 (233 ns) after that word is written, but its EOF arrives at link word 23 or earlier, so it starts
-sooner. The requirement is 2 µs, which leaves 845 ns to spare. At commit 3af0fad the top-level
+sooner. The requirement is 2 µs, which leaves 831 ns to spare. At commit 3af0fad the top-level
 testbench measured a worst first-octet latency of 1,080 ns over the 15 frames of ``dr4_idle_line``
 (idle line, drifting clocks) and 1,072 ns for the jumbo frames of ``lead_default_plain_jumbo``, both
 started on the lead, and the run of the CI scenarios on commit 33d0f24 measured the same two figures
 and 965 ns for ``lead_floor_plain_4000``. No scenario holds a frame just short of the default lead.
 One run at commit 3af0fad, made outside the test suite, of four 696-octet unescaped frames on an
-idle line with the clocks of ``dr4_idle_line`` measured 1,146 ns. The rx path's unit test measured
-86.7 to 96.7 ns from the pins to the link FIFO write and 33.3 to 44.4 ns from there to the writer,
-against the first two rows' 100 ns and 60 ns (the interface manual gives the arithmetic).
+idle line with the clocks of ``dr4_idle_line`` measured 1,146 ns. At commit fc0d76d the rx path's
+unit test (seeds 1 to 3, one bit of skew) measured 86.7 to 96.7 ns from the pins to the decoder's
+write, 13.3 ns through the CRC-16 unit and 33.3 to 44.4 ns from the link FIFO write to the writer,
+against the first three rows' 100 ns, 14 ns and 60 ns (the interface manual gives the arithmetic
+of the first and the third).
 
 Abort on loss
 -------------
@@ -1282,6 +1285,29 @@ egress FIFO        16      2 banks of 32 x 144 in 1,024 x 18 blocks
 counters           0       registers
 =================  ======  =================================================
 
+FCS-16 option
+-------------
+
+Each unit of the option was placed out of context at release 1.0 (commit aa4f63d) and with the
+option (commits 679e143 and 90c47ab), and the figures are those of seed 1 (run record FCS-16
+option, out-of-context size and timing). The CRC-16 unit takes 588 TRELLIS_COMB, and the other
+units grow by the amounts below.
+
+=================================  ==============  ============
+Unit                               Release 1.0     Growth
+=================================  ==============  ============
+CRC slots                          4,509           -13
+scheduler                          5,965           +96
+buffer writer                      3,062           +66
+stuffer (classifier inside)        13,365          +15
+register block                     554             +14
+CRC-16 unit                                        +588
+=================================  ==============  ============
+
+A tenth of the CRC slots and the scheduler at release 1.0 is 1,047 TRELLIS_COMB. The slots and the
+scheduler grow by 83, and with every other LUT of the option by 766 (7.3 %). The CRC-16 unit times
+at 214 and 219 MHz on seeds 1 and 2 against its 200 MHz target, and every other unit above 120 MHz.
+
 
 FCS-16 option
 =============
@@ -1319,9 +1345,12 @@ cycles of a link word, and the state of a last word that ends inside a half is t
 zero octets of that half. The fill octets of the last DATA word are forced to zero before the step, whatever the
 source sent. The unit writes the FCS-16 of the frame, as it is sent, into octets 0 and 1 of the EOF
 entry (octet 0 the least significant), and the ones' complement of those two octets into octets 2
-and 3, in place of the EOF signature, which the decoder has checked by then. Every entry passes through the unit with
-the same delay, so the order of entries in the FIFO is kept. The unit runs whatever the mode and
-is reset with the rx domain.
+and 3, in place of the EOF signature, which the decoder has checked by then. Every entry passes
+through the unit with the same delay of two ``rx_clk`` cycles (13.3 ns), so the order of entries in
+the FIFO is kept. Because the unit may still hold two entries that the decoder has written, the
+decoder sees the FIFO as full while fewer than 4 entries are free. Entries still in the unit when
+the FIFO goes into reset are dropped, as the FIFO's own entries are. The unit runs whatever the mode and is reset
+with the rx domain.
 
 In FCS-16 mode the writer takes an EOF as good only if octets 2 and 3 are also the complement of
 octets 0 and 1, and a mismatch closes the frame with an abort and counts a link CRC error, as any

@@ -107,6 +107,14 @@ module tb_rx_path;
     return c;
   endfunction
 
+  // PPP FCS-16 over the address, control, protocol and payload octets
+  function automatic logic [15:0] fcs16_octet(input logic [15:0] fcs, input logic [7:0] value);
+    logic [15:0] c;
+    c = fcs;
+    for (int b = 0; b < 8; b++) c = {1'b0, c[15:1]} ^ ((c[0] ^ value[b]) ? 16'h8408 : 16'h0);
+    return c;
+  endfunction
+
   function automatic logic [127:0] put32(input logic [127:0] w, input int k, input logic [31:0] value);
     logic [127:0] r;
     r = w;
@@ -134,14 +142,18 @@ module tb_rx_path;
   bit           frames_on = 1'b0, corrupt_next = 1'b0, loss_allowed = 1'b0;
   int           frames_made = 0;
   logic [15:0]  seq = 16'd7;
+  localparam logic [7:0] FCS_HEADER [4] = '{8'hFF, 8'h03, 8'h00, 8'h21};
 
   function automatic void make_frame(input int length, input bit corrupt);
     logic [127:0] w;
     logic [31:0]  crc;
+    logic [15:0]  fcs;
     int           data_words, since, checks;
     bit           corrupted;
     data_words = (length + 15) / 16;
     corrupted  = 1'b0;
+    fcs        = 16'hFFFF;
+    foreach (FCS_HEADER[i]) fcs = fcs16_octet(fcs, FCS_HEADER[i]);
 
     w = '0;
     w = put32(w, 0, 32'hD50F_C639);
@@ -160,6 +172,7 @@ module tb_rx_path;
       w = {$urandom, $urandom, $urandom, $urandom};
       if (d == data_words)
         for (int k = 0; k < 16; k++) if (16 * (d - 1) + k >= length) w[8*k +: 8] = 8'h00;
+      for (int k = 0; k < 16; k++) if (16 * (d - 1) + k < length) fcs = fcs16_octet(fcs, w[8*k +: 8]);
       crc = crc_word(crc, w, 16);
       line_word[words_made++] = w;
       if (!corrupted) begin
@@ -195,6 +208,8 @@ module tb_rx_path;
     w = put32(w, 8, crc);
     w = put32(w, 12, ~crc);
     line_word[words_made++] = w;
+    // the link FIFO holds the FCS-16 as sent in octets 0 and 1 of the EOF entry, its complement in 2 and 3
+    w[31:0] = {fcs, ~fcs};
     if (!corrupted) begin
       expected[expect_count] = {T_EOF, w};
       expected_word[expect_count++] = words_made - 1;
@@ -250,18 +265,42 @@ module tb_rx_path;
   // stage times of every word, by its contents
   realtime deskew_time [logic [127:0]];
   realtime write_time [logic [127:0]];
+  realtime link_time [logic [127:0]];
 
   always @(posedge clk_rx) begin
     if (dut.word_valid) deskew_time[dut.word] = $realtime;
     if (dut.fifo_write && dut.fifo_ready && !dut.fifo_full) write_time[dut.fifo_data[127:0]] = $realtime;
+    if (dut.link_write && dut.link_ready && !dut.link_full) link_time[dut.link_data[127:0]] = $realtime;
+  end
+
+  // The FCS-16 unit takes a word in halves over two cycles, so the decoder's words must be at
+  // least two cycles apart (a LOSS may follow a word at once), and its delayed writes must
+  // find room in the FIFO.
+  longint rx_cycle = 0, last_word_write = -10;
+
+  always @(posedge clk_rx) begin
+    rx_cycle++;
+    if (dut.fifo_write && dut.fifo_ready && !dut.fifo_full && dut.fifo_data[130:128] != T_LOSS) begin
+      if (rx_cycle - last_word_write < 2) begin
+        $display("FAIL %t: decoder words %0d cycles apart", $time, rx_cycle - last_word_write);
+        errors++;
+      end
+      last_word_write = rx_cycle;
+    end
+    if (dut.link_write && dut.link_ready && dut.link_full) begin
+      $display("FAIL %t: link FIFO write while full", $time);
+      errors++;
+    end
   end
 
   // core-side reader, as the buffer writer: takes every entry shown. The budget rows are
-  // the pins to the FIFO write and the FIFO write to the core, the first with one bit of skew.
+  // the pins to the decoder's write, the CRC-16 unit and the FIFO write to the core, the first
+  // with one bit of skew.
   realtime latency_min = 1.0e12, latency_max = 0.0;
-  realtime stage_min [3] = '{1.0e12, 1.0e12, 1.0e12};
-  realtime stage_max [3] = '{0.0, 0.0, 0.0};
+  realtime stage_min [4] = '{1.0e12, 1.0e12, 1.0e12, 1.0e12};
+  realtime stage_max [4] = '{0.0, 0.0, 0.0, 0.0};
   real     ingress_budget_ns = 100.0;
+  real     unit_budget_ns = 14.0;
   real     fifo_budget_ns = 60.0;
 
   function automatic void note_stage(input int stage, input realtime value);
@@ -287,15 +326,18 @@ module tb_rx_path;
         errors++;
         read_count++;
       end else begin
-        realtime latency, first_bit;
+        realtime      latency, first_bit;
+        logic [127:0] sent;
         first_bit = word_time[expected_word[expect_start + read_count]];
+        sent      = line_word[expected_word[expect_start + read_count]];
         latency   = $realtime - first_bit;
         if (latency < latency_min) latency_min = latency;
         if (latency > latency_max) latency_max = latency;
-        if (deskew_time.exists(lf_word) && write_time.exists(lf_word)) begin
-          note_stage(0, deskew_time[lf_word] - first_bit);
-          note_stage(1, write_time[lf_word] - first_bit);
-          note_stage(2, $realtime - write_time[lf_word]);
+        if (deskew_time.exists(sent) && write_time.exists(sent) && link_time.exists(lf_word)) begin
+          note_stage(0, deskew_time[sent] - first_bit);
+          note_stage(1, write_time[sent] - first_bit);
+          note_stage(2, link_time[lf_word] - write_time[sent]);
+          note_stage(3, $realtime - link_time[lf_word]);
         end else begin
           $display("FAIL %t: entry %0d has no stage times", $time, read_count);
           errors++;
@@ -339,6 +381,7 @@ module tb_rx_path;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("skew_bits=%d", skew_bits));
     void'($value$plusargs("ingress_budget_ns=%f", ingress_budget_ns));
+    void'($value$plusargs("unit_budget_ns=%f", unit_budget_ns));
     void'($value$plusargs("fifo_budget_ns=%f", fifo_budget_ns));
     void'($urandom(seed));
     $timeformat(-9, 1, " ns", 12);
@@ -384,17 +427,22 @@ module tb_rx_path;
 
     $display("tb_rx_path: %0d frames, skew 0 to %0d bits, first-word latency from the pins to the link FIFO output %0.1f to %0.1f ns",
              frames_made, skew_bits, latency_min / 1000.0, latency_max / 1000.0);
-    $display("tb_rx_path: pins to the decoder %0.1f to %0.1f ns, pins to the FIFO write %0.1f to %0.1f ns, FIFO write to the core %0.1f to %0.1f ns",
+    $display("tb_rx_path: pins to the decoder %0.1f to %0.1f ns, pins to the decoder's write %0.1f to %0.1f ns, CRC-16 unit %0.1f to %0.1f ns, FIFO write to the core %0.1f to %0.1f ns",
              stage_min[0] / 1000.0, stage_max[0] / 1000.0, stage_min[1] / 1000.0, stage_max[1] / 1000.0,
-             stage_min[2] / 1000.0, stage_max[2] / 1000.0);
+             stage_min[2] / 1000.0, stage_max[2] / 1000.0, stage_min[3] / 1000.0, stage_max[3] / 1000.0);
     // each bit of skew beyond the one of the budget delays the latest lane by a bit time
     if (stage_max[1] > 1000.0 * ingress_budget_ns + (skew_bits > 1 ? (skew_bits - 1) * UI : 0.0)) begin
-      $display("FAIL tb_rx_path: pins to the FIFO write %0.1f ns over the %0.1f ns budget and %0d bits of skew",
+      $display("FAIL tb_rx_path: pins to the decoder's write %0.1f ns over the %0.1f ns budget and %0d bits of skew",
                stage_max[1] / 1000.0, ingress_budget_ns, skew_bits);
       errors++;
     end
-    if (stage_max[2] > 1000.0 * fifo_budget_ns) begin
-      $display("FAIL tb_rx_path: FIFO write to the core %0.1f ns over the %0.1f ns budget", stage_max[2] / 1000.0,
+    if (stage_max[2] > 1000.0 * unit_budget_ns) begin
+      $display("FAIL tb_rx_path: CRC-16 unit %0.1f ns over the %0.1f ns budget", stage_max[2] / 1000.0,
+               unit_budget_ns);
+      errors++;
+    end
+    if (stage_max[3] > 1000.0 * fifo_budget_ns) begin
+      $display("FAIL tb_rx_path: FIFO write to the core %0.1f ns over the %0.1f ns budget", stage_max[3] / 1000.0,
                fifo_budget_ns);
       errors++;
     end
