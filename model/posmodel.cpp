@@ -303,12 +303,27 @@ Octets parse_words(const std::string &text)
     return stream;
 }
 
+// The *.lineframes states are read from the octets, so an fcs-16 frame whose
+// octets also happen to leave the fcs-32 residue is ok and not ok16.
+std::string line_state(const Frame &frame)
+{
+    if (frame.aborted())
+        return "abort";
+    if (!frame.fcs16)
+        return "ok";
+    Octets whole = header(frame);
+    whole.insert(whole.end(), frame.payload.begin(), frame.payload.end());
+    Octets fcs = fcs_octets(frame);
+    whole.insert(whole.end(), fcs.begin(), fcs.end());
+    return fcs32_update(fcs32_initial, whole.data(), whole.size()) == fcs32_good ? "ok" : "ok16";
+}
+
 std::string format_lineframes(const std::vector<Frame> &frames)
 {
     std::string out;
     for (const Frame &frame : frames) {
         Octets body = line_frame(frame);
-        out += frame.aborted() ? "abort " : "ok ";
+        out += line_state(frame) + " ";
         append_hex(out, body.data(), body.size());
         out += '\n';
     }

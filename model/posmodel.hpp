@@ -46,6 +46,8 @@ void append_escaped(Octets &out, const uint8_t *data, size_t length);
 // octets strictly between the opening flag and the 0x7e that ends the
 // frame, so an aborted frame ends with its 0x7d
 Octets line_frame(const Frame &frame);
+// ok, ok16 or abort, as a *.lineframes line gives it
+std::string line_state(const Frame &frame);
 
 class Scrambler {
 public:

@@ -340,6 +340,28 @@ void test_abort()
     check("aborted frame on the line ends 7D 7E 7E", line_unscrambled({aborted, next}, 0), expected);
 }
 
+// the fcs-16 frame with payload 0000F1C4F313 also leaves the fcs-32 residue
+// (solved over GF(2)), so its octets read as ok
+void test_line_states()
+{
+    Octets payload = random_octets(40);
+    check("state of an fcs-32 frame", line_state(make_frame(0x0021, payload)), std::string("ok"));
+    check("state of an fcs-16 frame", line_state(make_frame(0x0021, payload, -1, true)), std::string("ok16"));
+    check("state of an aborted fcs-16 frame", line_state(make_frame(0x0021, payload, 3, true)),
+          std::string("abort"));
+
+    Frame both = make_frame(0x0021, from_hex("0000F1C4F313"), -1, true);
+    Octets whole = concat(concat(header(both), both.payload), fcs_octets(both));
+    check("both residues good", whole, from_hex("FF0300210000F1C4F3138E1F"));
+    check("state with both residues good", line_state(both), std::string("ok"));
+
+    int ok16 = 0;
+    for (int round = 0; round < 200; ++round)
+        ok16 += line_state(make_frame(uint16_t(random_source()), random_octets(4 + random_source() % 100), -1,
+                                      true)) == "ok16";
+    check<uint64_t>("random fcs-16 frames in ok16", uint64_t(ok16), 200);
+}
+
 void test_flag_sharing()
 {
     std::vector<Frame> frames;
@@ -534,6 +556,7 @@ int main(int argc, char **argv)
         test_escaped_fcs();
         test_escape_random();
         test_abort();
+        test_line_states();
         test_flag_sharing();
         test_lengths();
         test_training();

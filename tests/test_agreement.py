@@ -16,17 +16,19 @@ ROOT = Path(__file__).resolve().parents[1]
 TOOLS = ROOT / "tools"
 MODEL = ROOT / "model"
 POSMODEL = ROOT / "build" / "model" / "posmodel"
-LONG_DIRECTORY = ROOT / "build" / "tools" / "agreement"
+LONG_DIRECTORY = ROOT / "build" / "tools"
 sys.path.insert(0, str(TOOLS))
 
 import linkgen  # noqa: E402
+from poslib.crc import FCS32_GOOD, fcs16_octets, fcs32  # noqa: E402
 from poslib.formats import read_frames, read_lineframes  # noqa: E402
 
 LONG = os.environ.get("POS_LONG") == "1"
 QUICK_FRAMES = 5000
 LONG_FRAMES = 1_000_000
 SUMMARY = re.compile(r"words (?P<words>\d+) training (?P<training>\d+) flags \d+ frames ok (?P<ok>\d+) "
-                     r"abort (?P<abort>\d+) fcs (?P<fcs>\d+) short (?P<short>\d+)")
+                     r"ok16 (?P<ok16>\d+) abort (?P<abort>\d+) fcs (?P<fcs>\d+) short (?P<short>\d+)")
+MIXED_SHARE = 0.5
 
 
 @pytest.fixture(scope="module")
@@ -47,7 +49,10 @@ def run(args, timeout):
 # traffic
 
 def agreement_frames(count, seed, fcs16=False):
-    """Yield (kind, frame): mixed lengths, all-escape, back-to-back shortest bursts and a few aborts."""
+    """Yield (kind, frame): mixed lengths, all-escape, back-to-back shortest bursts and a few aborts.
+
+    fcs16 is False, True or the share of FCS-16 frames.
+    """
     rng = random.Random(seed)
     streams = {
         "mix": linkgen.frame_stream("mix", seed, fcs16=fcs16),
@@ -82,12 +87,37 @@ def write_traffic(path, count, seed, fcs16=False):
         for kind, frame in agreement_frames(count, seed, fcs16):
             kinds[kind] += 1
             kinds["aborted"] += frame.abort is not None
+            kinds["fcs16"] += frame.fcs16
+            kinds["ok16"] += line_state(frame) == "ok16"
             payload += len(frame.payload)
             stream.write(frame.line() + "\n")
     return kinds, payload
 
 
 # comparison
+
+def both_residues(frame):
+    """True for an FCS-16 frame whose octets also leave the FCS-32 residue, which the line shows as ok."""
+    body = b"\xff\x03" + frame.protocol.to_bytes(2, "big") + frame.payload
+    return fcs32(body + fcs16_octets(body)) == FCS32_GOOD
+
+
+def line_state(frame):
+    if frame.abort is not None:
+        return "abort"
+    if frame.fcs16 and not both_residues(frame):
+        return "ok16"
+    return "ok"
+
+
+def line_view(frame):
+    """The frame as a de-stuffer can decode it from the line: the mode of an abort does not show."""
+    if frame.abort is not None:
+        return frame.protocol, frame.payload[:frame.abort], frame.abort, False
+    if frame.fcs16 and both_residues(frame):
+        return frame.protocol, frame.payload[:-2], None, False
+    return frame.protocol, frame.payload, None, frame.fcs16
+
 
 def compare_lineframes(expected_path, actual_path, limit=5):
     count = 0
@@ -105,10 +135,7 @@ def compare_decoded(input_path, decoded_path, limit=5):
     mismatches = []
     for index, (sent, got) in enumerate(zip_longest(read_frames(input_path), read_frames(decoded_path))):
         count += 1
-        want = None
-        if sent is not None:
-            kept = sent.payload if sent.abort is None else sent.payload[:sent.abort]
-            want = (sent.protocol, kept, sent.abort, sent.fcs16)
+        want = None if sent is None else line_view(sent)
         have = None if got is None else (got.protocol, got.payload, got.abort, got.fcs16)
         if want != have and len(mismatches) < limit:
             mismatches.append((index, want, have))
@@ -140,9 +167,8 @@ def agreement_run(directory, posmodel, count, seed, line_options=(), destuff_opt
 
     match = SUMMARY.match(result.stdout)
     assert match, f"no summary from destuff.py: {result.stdout!r}"
-    words, training, ok, aborted, fcs, short = (int(match[name]) for name in
-                                                ("words", "training", "ok", "abort", "fcs", "short"))
-    states = {"ok": ok, "abort": aborted, "fcs": fcs, "short": short}
+    words, training = int(match["words"]), int(match["training"])
+    states = {name: int(match[name]) for name in ("ok", "ok16", "abort", "fcs", "short")}
     report = {"frames": count, "kinds": dict(kinds), "payload_octets": payload, "line_words": words,
               "line_octets": 16 * words, "training_words": training, "states": states,
               "summary": result.stdout.strip(), "seconds": {name: round(value, 1) for name, value in times.items()},
@@ -150,7 +176,8 @@ def agreement_run(directory, posmodel, count, seed, line_options=(), destuff_opt
     assert not line_mismatches, f"model and de-stuffer disagree: {line_mismatches}"
     assert not frame_mismatches, f"decoded frames differ from the input: {frame_mismatches}"
     assert line_count == frame_count == count
-    assert states == {"ok": count - kinds["aborted"], "abort": kinds["aborted"], "fcs": 0, "short": 0}, report
+    assert states == {"ok": count - kinds["aborted"] - kinds["ok16"], "ok16": kinds["ok16"],
+                      "abort": kinds["aborted"], "fcs": 0, "short": 0}, report
     return report
 
 
@@ -178,14 +205,40 @@ def test_agreement_quick_unscrambled(tmp_path, posmodel):
 
 
 def test_agreement_quick_fcs16(tmp_path, posmodel):
-    agreement_run(tmp_path, posmodel, 2000, 19, ["--train", 1024, "--gap", 2, "--seed", 6], ["--fcs16"], fcs16=True)
+    report = agreement_run(tmp_path, posmodel, 2000, 19, ["--train", 1024, "--gap", 2, "--seed", 6], fcs16=True)
+    assert report["states"]["ok"] == 0 and report["kinds"]["fcs16"] == 2000
+
+
+def test_agreement_quick_mixed(tmp_path, posmodel):
+    report = agreement_run(tmp_path, posmodel, 3000, 20, ["--train", 1024, "--gap", 1, "--seed", 8],
+                           fcs16=MIXED_SHARE)
+    assert 1300 < report["states"]["ok16"] < 1700 and report["kinds"]["shortest"] > 300
+
+
+def test_line_view_of_both_residues():
+    frame = linkgen.Frame(0x0021, bytes.fromhex("0000F1C4F313"), fcs16=True)
+    assert both_residues(frame) and line_state(frame) == "ok"
+    assert line_view(frame) == (0x0021, bytes.fromhex("0000F1C4"), None, False)
+    frame.abort = 3
+    assert line_view(frame) == (0x0021, bytes.fromhex("0000F1"), 3, False)
+
+
+def test_wrong_mode_is_a_difference(tmp_path):
+    (tmp_path / "a.frames").write_text("0021 01020304 fcs16\n0021 01020304 fcs16 abort=2\n")
+    (tmp_path / "b.frames").write_text("0021 01020304\n0021 0102 abort=2\n")
+    assert compare_decoded(tmp_path / "a.frames", tmp_path / "b.frames")[1] == [
+        (0, (0x0021, bytes.fromhex("01020304"), None, True), (0x0021, bytes.fromhex("01020304"), None, False))]
 
 
 @pytest.mark.skipif(not LONG, reason="long run: set POS_LONG=1")
-def test_agreement_long(posmodel):
+@pytest.mark.parametrize("name, seed, fcs16", [("long", 23, False), ("long_fcs16", 29, True),
+                                               ("long_mixed", 31, MIXED_SHARE)])
+def test_agreement_long(posmodel, name, seed, fcs16):
     began = time.monotonic()
-    report = agreement_run(LONG_DIRECTORY, posmodel, LONG_FRAMES, 23, ["--train", 1024, "--gap", 3, "--seed", 7])
+    directory = LONG_DIRECTORY / f"agreement_{name}"
+    report = agreement_run(directory, posmodel, LONG_FRAMES, seed, ["--train", 1024, "--gap", 3, "--seed", 7],
+                           fcs16=fcs16)
     report["seconds"]["total"] = round(time.monotonic() - began, 1)
-    (LONG_DIRECTORY.parent / "agreement_long.json").write_text(json.dumps(report, indent=2) + "\n")
+    (LONG_DIRECTORY / f"agreement_{name}.json").write_text(json.dumps(report, indent=2) + "\n")
     print(json.dumps(report, indent=2))
-    shutil.rmtree(LONG_DIRECTORY)
+    shutil.rmtree(directory)

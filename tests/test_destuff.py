@@ -95,7 +95,7 @@ def test_fcs16_check_value_and_residue():
 # hand cases
 
 @pytest.mark.parametrize("case, options", [("escape", ["--no-scramble"]), ("abort", ["--no-scramble"]),
-                                           ("fcs16", ["--no-scramble", "--fcs16"])])
+                                           ("fcs16", ["--no-scramble"])])
 def test_hand_case(tmp_path, case, options):
     result = run_destuff(CASES / f"{case}.words", *options, "-o", tmp_path / "out.lineframes",
                          "--decode", tmp_path / "out.frames")
@@ -106,8 +106,13 @@ def test_hand_case(tmp_path, case, options):
 
 def test_abort_case_summary(tmp_path):
     result = run_destuff(CASES / "abort.words", "--no-scramble", "-o", tmp_path / "out.lineframes")
-    assert result.stdout.split() == ("words 13 training 4 flags 66 frames ok 1 abort 4 fcs 2 short 1 "
+    assert result.stdout.split() == ("words 13 training 4 flags 66 frames ok 1 ok16 0 abort 4 fcs 2 short 1 "
                                      "before-first-flag 2 open-at-end 4").split()
+
+
+def test_fcs16_case_summary(tmp_path):
+    result = run_destuff(CASES / "fcs16.words", "--no-scramble", "-o", tmp_path / "out.lineframes")
+    assert result.stdout.split() == "words 8 training 0 flags 61 frames ok 1 ok16 3 abort 1 fcs 1 short 1".split()
 
 
 def test_escape_before_flag_is_not_an_abort():
@@ -126,6 +131,83 @@ def test_bad_fcs_gives_fcs(tmp_path):
     assert result.returncode == 0, result.stderr
     states = [state for state, _ in read_lineframes(tmp_path / "out.lineframes")]
     assert states == ["fcs", "ok", "ok", "ok", "ok"]
+
+
+# fcs-16 frames
+
+def line_frame16(protocol, payload):
+    body = b"\xff\x03" + protocol.to_bytes(2, "big") + payload
+    check = fcs_bitwise(body, 0xFFFF, 0x8408, 16) ^ 0xFFFF
+    return escape(body + check.to_bytes(2, "little"))
+
+
+def destuffed(*frames):
+    found = []
+    destuffer = destuff.Destuffer(scramble=False, on_frame=found.append)
+    stream = b"\x7e" + b"\x7e".join(frames) + b"\x7e"
+    destuffer.feed(stream + b"\x7e" * (-len(stream) % 16))
+    return [(frame.state, frame.escaped) for frame in found], destuffer
+
+
+def test_mixed_modes_frame_by_frame():
+    rng = random.Random(31)
+    frames = []
+    for _ in range(400):
+        payload = bytes(rng.choice((0x7E, 0x7D, rng.randrange(256))) for _ in range(rng.choice((4, 5, 17, 300))))
+        fcs16_mode = rng.random() < 0.5
+        frames.append(("ok16" if fcs16_mode else "ok",
+                       (line_frame16 if fcs16_mode else line_frame)(rng.randrange(65536), payload)))
+    states, destuffer = destuffed(*(frame for _, frame in frames))
+    assert states == frames
+    assert destuffer.counts["ok16"] == sum(state == "ok16" for state, _ in frames) > 150
+
+
+@pytest.mark.parametrize("bit", range(16))
+def test_flipped_fcs16_bit_gives_fcs(bit):
+    good = bytes.fromhex("FF03002101020304AE77")
+    bad = good[:8] + (int.from_bytes(good[8:], "big") ^ 1 << bit).to_bytes(2, "big")
+    states, _ = destuffed(good, bad)
+    assert states == [("ok16", good), ("fcs", bad)]
+
+
+def test_flipped_payload_bit_of_an_fcs16_frame_gives_fcs():
+    good = line_frame16(0x0021, bytes(range(100)))
+    bad = good[:50] + bytes([good[50] ^ 0x10]) + good[51:]
+    assert destuffed(good, bad)[0] == [("ok16", good), ("fcs", bad)]
+
+
+def test_good_fcs32_wins_over_good_fcs16():
+    # six payload octets solved over GF(2) so that the fcs-16 frame also leaves the fcs-32 residue
+    body = bytes.fromhex("FF0300210000F1C4F313")
+    frame = line_frame16(0x0021, body[4:])
+    assert frame == body + bytes.fromhex("8E1F")
+    assert fcs_bitwise(frame, 0xFFFFFFFF, 0xEDB88320, 32) == FCS32_GOOD
+    assert fcs_bitwise(frame, 0xFFFF, 0x8408, 16) == FCS16_GOOD
+    assert destuffed(frame)[0] == [("ok", frame)]
+
+
+def test_short_rule_against_the_shortest_frames():
+    # the shortest frames of either mode are well clear of the 8-octet limit
+    shortest16 = line_frame16(0x0021, bytes(4))
+    shortest32 = line_frame(0x0021, bytes(4))
+    assert (len(shortest16), len(shortest32)) == (10, 12)
+    short = line_frame16(0x0021, bytes(1))
+    least = line_frame16(0x0021, bytes(2))
+    states, _ = destuffed(shortest16, shortest32, short, least)
+    assert states == [("ok16", shortest16), ("ok", shortest32), ("short", short), ("ok16", least)]
+
+
+def test_decoded_fcs16_frames(tmp_path):
+    frames = [line_frame16(0x0057, bytes([0x7E, 0x7D]) * 3), line_frame(0x0021, bytes(5)),
+              line_frame16(0xC021, bytes(4))[:8] + b"\x7d"]
+    stream = b"\x7e" * 16 + b"\x7e".join(frames) + b"\x7e\x7e"
+    write_words(tmp_path / "mixed.words", stream + b"\x7e" * (-len(stream) % 16))
+    result = run_destuff(tmp_path / "mixed.words", "--no-scramble", "-o", tmp_path / "out.lineframes",
+                         "--decode", tmp_path / "out.frames")
+    assert result.returncode == 0, result.stderr
+    assert [state for state, _ in read_lineframes(tmp_path / "out.lineframes")] == ["ok16", "ok", "abort"]
+    assert [frame.line() for frame in read_frames(tmp_path / "out.frames")] == [
+        "0057 7E7D7E7D7E7D fcs16", "0021 0000000000", "C021 00000000 abort=4"]
 
 
 def test_training_cuts_open_frame(tmp_path):

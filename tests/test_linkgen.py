@@ -1,6 +1,7 @@
 import random
 import subprocess
 import sys
+from itertools import islice
 from pathlib import Path
 
 import pytest
@@ -265,6 +266,36 @@ def test_link_matches_frames_file(tmp_path):
 def test_fcs16_marks(tmp_path):
     run_linkgen(tmp_path / "f16", "--count", 3, "--fcs16")
     assert all(frame.fcs16 for frame in read_frames(tmp_path / "f16.frames"))
+
+
+def test_fcs16_share_leaves_the_link_words_alone(tmp_path):
+    for name, options in (("f32", []), ("f16", ["--fcs16"]), ("half", ["--fcs16-share", 0.5])):
+        result = run_linkgen(tmp_path / name, "--count", 400, "--seed", 9, *options)
+        assert result.returncode == 0, result.stderr
+    words = {name: [line for line in (tmp_path / f"{name}.link").read_text().splitlines()[1:]]
+             for name in ("f32", "f16", "half")}
+    assert words["f32"] == words["f16"] == words["half"]
+    marks = {name: [frame.fcs16 for frame in read_frames(tmp_path / f"{name}.frames")]
+             for name in ("f32", "f16", "half")}
+    assert marks["f32"] == [False] * 400 and marks["f16"] == [True] * 400
+    assert 150 < sum(marks["half"]) < 250
+    assert "fcs16" in (tmp_path / "half.frames").read_text()
+
+
+def test_fcs16_share_in_the_api():
+    frames = list(islice(linkgen.frame_stream("mix", 4, fcs16=0.25), 2000))
+    plain = list(islice(linkgen.frame_stream("mix", 4), 2000))
+    assert [(frame.protocol, frame.payload) for frame in frames] == [(frame.protocol, frame.payload)
+                                                                     for frame in plain]
+    assert 400 < sum(frame.fcs16 for frame in frames) < 600
+    with pytest.raises(ValueError):
+        next(linkgen.frame_stream("mix", 4, fcs16=1.5))
+
+
+@pytest.mark.parametrize("share", ["-0.1", "1.5"])
+def test_fcs16_share_out_of_range(tmp_path, share):
+    result = run_linkgen(tmp_path / "bad", "--count", 3, "--fcs16-share", share)
+    assert result.returncode != 0 and "--fcs16-share" in result.stderr
 
 
 # faults

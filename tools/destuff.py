@@ -13,6 +13,8 @@ from poslib.formats import LINE_FILLER, LINE_MARKER, WORD_OCTETS, Frame, FormatE
 FLAG = 0x7E
 ESCAPE = 0x7D
 HEADER_OCTETS = 4
+# header and a 32-bit FCS, in either FCS mode
+SHORT_OCTETS = 8
 
 _NOT_FLAG = re.compile(rb"[^\x7e]+")
 _UNESCAPED = [bytes([value ^ 0x20]) for value in range(256)]
@@ -47,15 +49,13 @@ def unescape(escaped):
 
 
 class Destuffer:
-    def __init__(self, scramble=True, fcs16_mode=False, on_frame=None):
+    def __init__(self, scramble=True, on_frame=None):
         self.scramble = scramble
-        self.fcs16_mode = fcs16_mode
         self.on_frame = on_frame
-        self.fcs_octets = 2 if fcs16_mode else 4
         self.words = 0
         self.training = 0
         self.flags = 0
-        self.counts = {"ok": 0, "abort": 0, "fcs": 0, "short": 0}
+        self.counts = {"ok": 0, "ok16": 0, "abort": 0, "fcs": 0, "short": 0}
         self.hunted = 0
         self.bad_address = 0
         self._history = bytes(6)
@@ -139,12 +139,14 @@ class Destuffer:
         decoded, open_escape = unescape(escaped)
         if cut or open_escape:
             state = "abort"
-        elif len(decoded) < HEADER_OCTETS + self.fcs_octets:
+        elif len(decoded) < SHORT_OCTETS:
             state = "short"
-        elif self.fcs16_mode:
-            state = "ok" if fcs16(decoded) == FCS16_GOOD else "fcs"
+        elif fcs32(decoded) == FCS32_GOOD:
+            state = "ok"
+        elif fcs16(decoded) == FCS16_GOOD:
+            state = "ok16"
         else:
-            state = "ok" if fcs32(decoded) == FCS32_GOOD else "fcs"
+            state = "fcs"
         self.counts[state] += 1
         if decoded[:2] != b"\xff\x03"[:len(decoded)]:
             self.bad_address += 1
@@ -152,20 +154,26 @@ class Destuffer:
             self.on_frame(LineFrame(state, escaped, decoded))
 
     def decoded_frame(self, frame):
-        """Return the *.frames line of a line frame, or a comment for one without a payload."""
+        """Return the *.frames line of a line frame, or a comment for one without a payload.
+
+        The line does not show the FCS mode of an aborted frame, so its line never has fcs16.
+        """
         octets = frame.decoded
+        protocol = int.from_bytes(octets[2:4], "big")
         if frame.state == "ok":
-            payload = octets[HEADER_OCTETS:-self.fcs_octets]
-            return Frame(int.from_bytes(octets[2:4], "big"), payload, fcs16=self.fcs16_mode).line()
+            return Frame(protocol, octets[HEADER_OCTETS:-4]).line()
+        if frame.state == "ok16":
+            return Frame(protocol, octets[HEADER_OCTETS:-2], fcs16=True).line()
         if frame.state == "abort" and len(octets) >= HEADER_OCTETS:
             payload = octets[HEADER_OCTETS:]
-            return Frame(int.from_bytes(octets[2:4], "big"), payload, abort=len(payload), fcs16=self.fcs16_mode).line()
+            return Frame(protocol, payload, abort=len(payload)).line()
         return f"# {frame.state} {frame.escaped.hex().upper()}"
 
     def summary(self, tail=0):
         counts = self.counts
         text = (f"words {self.words} training {self.training} flags {self.flags} "
-                f"frames ok {counts['ok']} abort {counts['abort']} fcs {counts['fcs']} short {counts['short']}")
+                f"frames ok {counts['ok']} ok16 {counts['ok16']} abort {counts['abort']} fcs {counts['fcs']} "
+                f"short {counts['short']}")
         if self.hunted:
             text += f" before-first-flag {self.hunted}"
         if tail:
@@ -182,7 +190,6 @@ def main(argv=None):
     parser.add_argument("-o", "--output", required=True, help="output *.lineframes file, - for standard output")
     parser.add_argument("--decode", metavar="FILE", help="also write the decoded frames as a *.frames file")
     parser.add_argument("--no-scramble", action="store_true", help="the line was sent without the x^43+1 scrambler")
-    parser.add_argument("--fcs16", action="store_true", help="frames carry the 16-bit FCS")
     args = parser.parse_args(argv)
 
     command = "destuff.py " + " ".join(sys.argv[1:] if argv is None else argv)
@@ -197,7 +204,7 @@ def main(argv=None):
         if decode:
             decode.write(destuffer.decoded_frame(frame) + "\n")
 
-    destuffer = Destuffer(scramble=not args.no_scramble, fcs16_mode=args.fcs16, on_frame=on_frame)
+    destuffer = Destuffer(scramble=not args.no_scramble, on_frame=on_frame)
     try:
         for block in read_words(args.words):
             destuffer.feed(block)

@@ -117,9 +117,26 @@ def mix_length(rng):
     return 9216
 
 
+def fcs16_marks(seed, fcs16):
+    """Endless FCS-16 marks: fcs16 is False, True or the share of marked frames.
+
+    A share strictly between 0 and 1 draws from a generator of its own, so the frames of a seed
+    are the same whatever the share.
+    """
+    if not 0 <= fcs16 <= 1:
+        raise ValueError(f"FCS-16 share {fcs16} outside 0 to 1")
+    if fcs16 in (0, 1):
+        while True:
+            yield bool(fcs16)
+    rng = random.Random(f"fcs16 {seed}")
+    while True:
+        yield rng.random() < fcs16
+
+
 def frame_stream(kind="mix", seed=1, length=None, share=ESCAPE_SHARE, protocol=None, fcs16=False):
     """Endless frames of one kind: mix, shortest, jumbo or fixed (with length)."""
     rng = random.Random(seed)
+    marks = fcs16_marks(seed, fcs16)
     while True:
         if kind == "mix":
             size = mix_length(rng)
@@ -130,7 +147,7 @@ def frame_stream(kind="mix", seed=1, length=None, share=ESCAPE_SHARE, protocol=N
         else:
             size = length
         chosen = protocol if protocol is not None else rng.choice(PROTOCOLS)
-        yield Frame(chosen, random_payload(rng, size, share), fcs16=fcs16)
+        yield Frame(chosen, random_payload(rng, size, share), fcs16=next(marks))
 
 
 @dataclass
@@ -143,9 +160,11 @@ def traffic(kind="mix", count=None, total=None, after_stop=False, gap=0, random_
             length=None, share=ESCAPE_SHARE, protocol=None, fcs16=False, backlog_every=None):
     """Return a list of entries, each a frame and the IDLE words after it."""
     rng = random.Random(seed + 1)
+    marks = fcs16_marks(seed + 1, fcs16)
     entries = []
     if kind == "pattern-13":
-        jumbo = Frame(protocol if protocol is not None else 0x0021, random_payload(rng, MAX_PAYLOAD, 1.0), fcs16=fcs16)
+        jumbo = Frame(protocol if protocol is not None else 0x0021, random_payload(rng, MAX_PAYLOAD, 1.0),
+                      fcs16=next(marks))
         entries.append(Entry(jumbo, 0))
         frames = frame_stream("fixed", seed, 13, share, protocol, fcs16)
         gap, random_gap = 1, False
@@ -168,7 +187,7 @@ def traffic(kind="mix", count=None, total=None, after_stop=False, gap=0, random_
         # few frames keeps a backlog in the buffer
         if backlog_every and made % backlog_every == 0:
             chosen = protocol if protocol is not None else 0x0021
-            added.append(Entry(Frame(chosen, random_payload(rng, MAX_PAYLOAD, 1.0), fcs16=fcs16), 0))
+            added.append(Entry(Frame(chosen, random_payload(rng, MAX_PAYLOAD, 1.0), fcs16=next(marks)), 0))
         frame = next(frames)
         added.append(Entry(frame, rng.randint(0, gap) if random_gap else gap))
         for entry in added:
@@ -316,7 +335,8 @@ def main(argv=None):
         epilog="In PREFIX.frames a comment line '# may-abort' before a frame means the line may show it whole, "
                "cut by an abort or not at all, and '# may-drop' means whole or not at all. Both follow a "
                "header check error, whose outcome depends on the link FIFO timing and the source's stop "
-               "response.")
+               "response. The link words do not carry the FCS mode: a frame marked fcs16 must be opened "
+               "with CONTROL.FCS16 set.")
     parser.add_argument("prefix", help="output path without suffix")
     kinds = parser.add_mutually_exclusive_group()
     kinds.add_argument("--mix", action="store_const", dest="kind", const="mix",
@@ -344,7 +364,11 @@ def main(argv=None):
     parser.add_argument("--seq-start", type=int, default=0, metavar="N", help="sequence number of the first frame")
     parser.add_argument("--protocol", type=lambda text: int(text, 16), metavar="PPPP",
                         help="protocol number in hex (default random)")
-    parser.add_argument("--fcs16", action="store_true", help="mark every frame for the 16-bit FCS")
+    modes = parser.add_mutually_exclusive_group()
+    modes.add_argument("--fcs16", action="store_const", const=1.0, default=0.0,
+                       help="mark every frame for the 16-bit FCS")
+    modes.add_argument("--fcs16-share", type=float, dest="fcs16", metavar="P",
+                       help="mark each frame for the 16-bit FCS with probability P")
     for name, text in (("bad-crc", "frame K's EOF carries a wrong link CRC"),
                        ("bad-check", "frame K's first CHECK word carries a wrong link CRC"),
                        ("bad-header", "frame K's SOF carries a wrong header check"),
@@ -363,6 +387,8 @@ def main(argv=None):
         parser.error("--seq-start must be 0 to 65535")
     if not 0.0 <= args.escape_share <= 1.0 or args.gap < 0:
         parser.error("--escape-share must be 0 to 1 and --gap at least 0")
+    if not 0.0 <= args.fcs16 <= 1.0:
+        parser.error("--fcs16-share must be 0 to 1")
     if args.backlog_every is not None and (args.backlog_every < 1 or kind == "pattern-13"):
         parser.error("--backlog-every must be at least 1 and does not go with --pattern-13")
 

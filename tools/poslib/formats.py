@@ -136,7 +136,7 @@ def read_frames(path):
 
 # lineframes files
 
-LINE_STATES = ("ok", "abort", "fcs", "short")
+LINE_STATES = ("ok", "ok16", "abort", "fcs", "short")
 
 
 def read_lineframes(path):
@@ -145,5 +145,5 @@ def read_lineframes(path):
             continue
         fields = text.split()
         if len(fields) != 2 or fields[0] not in LINE_STATES or not re.fullmatch(r"(?:[0-9A-Fa-f]{2})+", fields[1]):
-            raise FormatError(path, line_number, f"expected 'ok|abort|fcs|short HEX', got {text[:60]!r}")
+            raise FormatError(path, line_number, f"expected 'ok|ok16|abort|fcs|short HEX', got {text[:60]!r}")
         yield fields[0], bytes.fromhex(fields[1])
