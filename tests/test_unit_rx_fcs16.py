@@ -12,6 +12,7 @@ ROOT = Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT / "tools"))
 
 import linkgen  # noqa: E402
+from poslib.crc import link_crc  # noqa: E402
 
 # POS_FCS16_RTL points the test at another folder of RTL, read only
 RTL = Path(os.environ.get("POS_FCS16_RTL", ROOT / "rtl"))
@@ -59,8 +60,11 @@ def fcs16_octets(protocol, payload):
     return (register ^ 0xFFFF).to_bytes(2, "little")
 
 
-def link_entries(protocol, payload, sequence):
-    """The decoder's FIFO entries of one frame, as (type, word) with octet 0 first."""
+def link_entries(protocol, payload, sequence, fill=b""):
+    """The decoder's FIFO entries of one frame, as (type, word) with octet 0 first.
+
+    A fill replaces the zero octets of the last DATA word, and the link CRC of the EOF covers it.
+    """
     words = linkgen.link_words(protocol, payload, sequence)
     data_words = linkgen.data_words(len(payload))
     kinds = [SOF]
@@ -70,7 +74,19 @@ def link_entries(protocol, payload, sequence):
             kinds.append(CHECK)
     kinds.append(EOF)
     assert len(kinds) == len(words)
+
+    used = len(payload) - 16 * (data_words - 1)
+    if fill and used < 16:
+        words[-2] = words[-2][:used] + fill[:16 - used]
+        crc = link_crc(b"".join(word for kind, word in zip(kinds, words) if kind in (SOF, DATA)))
+        words[-1] = words[-1][:8] + crc.to_bytes(4, "big") + (crc ^ 0xFFFFFFFF).to_bytes(4, "big")
     return list(zip(kinds, words))
+
+
+def eof_out(protocol, payload, word):
+    """The EOF entry as the unit must pass it: the FCS-16 and its complement in octets 0 to 3."""
+    fcs = fcs16_octets(protocol, payload)
+    return fcs + bytes(octet ^ 0xFF for octet in fcs) + word[4:]
 
 
 class Stimulus:
@@ -95,15 +111,15 @@ class Stimulus:
         self.lines.append(f"w {self.gap()} {kind} {int.from_bytes(word, 'little'):032X}")
         self.expected.append((kind, word if out is None else out))
 
-    def frame(self, length, cut=None):
-        """Write a frame, or its first cut entries only."""
+    def frame(self, length, cut=None, fill=False):
+        """Write a frame, or its first cut entries only, with a zero or a random non-zero fill."""
         protocol = self.rng.choice((0x0021, 0x0057, 0xC021, 0x7E7D, self.rng.randrange(65536)))
         payload = self.rng.randbytes(length)
-        entries = link_entries(protocol, payload, self.sequence)
+        octets = bytes(self.rng.randrange(1, 256) for _ in range(15)) if fill else b""
+        entries = link_entries(protocol, payload, self.sequence, octets)
         self.sequence = (self.sequence + 1) % 65536
         for kind, word in entries[:cut]:
-            out = fcs16_octets(protocol, payload) + word[2:] if kind == EOF else None
-            self.write(kind, word, out)
+            self.write(kind, word, eof_out(protocol, payload, word) if kind == EOF else None)
         self.frames += cut is None
         return len(entries)
 
@@ -206,6 +222,16 @@ def test_every_length_to_300(verilated):
     for length in range(4, 301):
         stimulus.frame(length)
     assert check(verilated, stimulus, "every_length") <= stimulus.resets
+
+
+def test_fill_not_zero(verilated):
+    stimulus = Stimulus(10)
+    for length in [*range(4, 41), 9215, 9216]:
+        stimulus.frame(length, fill=True)
+        stimulus.frame(length)
+    data = [word for kind, word in stimulus.expected if kind == DATA]
+    assert sum(word[15] != 0 for word in data) >= 35
+    assert check(verilated, stimulus, "fill") <= stimulus.resets
 
 
 def test_loss_in_mid_frame(verilated):
