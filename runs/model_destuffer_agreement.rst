@@ -108,3 +108,69 @@ is unchanged::
 
 All 1,000,000 line frames and decoded frames compared equal, in 429.2 s. The training words count
 as 1,024 again, so none of the 66,750,890 scrambled line words after training was taken for one.
+
+FCS-16 and mixed modes
+======================
+
+The de-stuffer now reads the FCS mode of every frame from its octets. A frame is ``ok`` when it
+leaves the FCS-32 residue, otherwise ``ok16`` when it leaves the FCS-16 residue 0xF0B8, otherwise
+``fcs``, and the ``short`` and ``abort`` rules are unchanged. The model writes ``ok16`` for its FCS-16
+frames. The link generator marks a share of the frames for FCS-16 with a random generator of its
+own, so a seed gives the same frames whatever the share. Two more long runs were made on a clean
+tree at commit e4cc2c7, from 00:54 to 01:00 UTC on 2026-12-22, side by side on one core each::
+
+    POS_LONG=1 python3 -m pytest -q -s -p no:cacheprovider tests/test_agreement.py \
+        -k "test_agreement_long and long_fcs16"
+    POS_LONG=1 python3 -m pytest -q -s -p no:cacheprovider tests/test_agreement.py \
+        -k "test_agreement_long and long_mixed"
+
+The first marks every frame for FCS-16 (seed 29), the second each frame with probability 0.5
+(seed 31). Both use the traffic mix and the line options of the first run
+(``--train 1024 --gap 3 --seed 7``), and the test writes its figures to
+``build/tools/agreement_long_fcs16.json`` and ``build/tools/agreement_long_mixed.json``. An aborted
+frame shows no FCS mode on the line, so the decoded frames are compared with the input without
+the ``fcs16`` field for aborted frames. The test also expects ``ok`` for an FCS-16 frame whose
+octets happen to leave the FCS-32 residue as well. No frame of either run did.
+
+==================================  ============  ============
+Frames                              FCS-16        mixed
+==================================  ============  ============
+mixed lengths (4 to 9,216)          683,619       682,099
+all-escape, mixed lengths           61,060        60,677
+all-escape jumbo (9,216)            3,758         3,710
+shortest (4), back-to-back bursts   251,563       253,514
+total                               1,000,000     1,000,000
+of which aborted (``abort=N``)      1,976         2,030
+of which marked ``fcs16``           1,000,000     500,099
+payload octets                      910,560,147   912,611,773
+line words                          66,633,376    66,664,658
+==================================  ============  ============
+
+The de-stuffer's summary lines were::
+
+    words 66633376 training 1024 flags 2503083 frames ok 0 ok16 998024 abort 1976 fcs 0 short 0
+    words 66664658 training 1024 flags 2503129 frames ok 498873 ok16 499097 abort 2030 fcs 0 short 0
+
+===========================================  ======================  ======================
+Check                                        FCS-16                  mixed
+===========================================  ======================  ======================
+line frames compared with the model          1,000,000, all equal    1,000,000, all equal
+decoded frames compared with the input       1,000,000, all equal    1,000,000, all equal
+``ok16`` frames                              998,024                 499,097
+``fcs`` or ``short`` frames                  0                       0
+total time                                   345.1 s                 337.6 s
+===========================================  ======================  ======================
+
+The mixed run's 499,097 ``ok16`` frames are its 500,099 FCS-16 frames less the 1,002 of them
+that were aborted, a count taken again from the same seed after the run. As in the first run, the
+line has no underrun, tx reset or training inside a frame. The quick runs in CI compare 2,000
+FCS-16 frames and 3,000 frames in mixed modes.
+
+The FCS-32 run of seed 23 was repeated with the new de-stuffer at commit defb134, whose model and
+tools are those of e4cc2c7 (``-k "test_agreement_long and long-"``, 01:06 to 01:12 UTC). The
+frames and the line are those of the run with the new egress training words, and the summary line
+differs only in the new count::
+
+    words 66750890 training 1024 flags 2503170 frames ok 997936 ok16 0 abort 2064 fcs 0 short 0
+
+All 1,000,000 line frames and decoded frames compared equal, in 335.7 s.
