@@ -381,3 +381,15 @@ Testbench              What it checks
                        budget rows, with 12 bits of skew and with 1 (``+skew_bits``), and once
                        with tighter budgets that it must fail
 =====================  ===========================================================================
+
+``tests/test_unit_rx_fcs16.py`` runs ``tb_rx_fcs16``, in which the testbench plays the decoder
+and the write side of the link FIFO around ``pos_rx_fcs16``. The test writes SOF, DATA, CHECK, EOF
+and LOSS entries at least two ``rx_clk`` cycles apart, and compares every entry that leaves with
+the one sent, except EOF octets 0 to 3, which must hold the FCS-16 of the frame, computed bit by
+bit in the test, and its complement. The cases are L = 4, 5, 7, 8, 9, 15, 16, 17, 31, 32, 33, 512,
+513 and 9,216 with 40 random lengths for three seeds, every L from 4 to 300, L = 4 to 40, 9,215
+and 9,216 with a non-zero fill, LOSS in mid-frame, rx resets in mid-frame with a write in the
+first cycle after each, and a 16-entry FIFO whose reader stalls. The testbench checks one delay
+for every entry, no write to a FIFO without room and no write or ready during reset. One case
+runs in Icarus Verilog for the four-state check, and a copy of the unit with an initial value of
+0xFFFE must fail. ``POS_FCS16_RTL`` points the test at another RTL folder.
