@@ -467,7 +467,8 @@ The writer reads the link FIFO, one entry per core cycle, and keeps the running 
   read. The decoder drops ``trained`` a cycle before it writes that word, and ``trained`` crosses
   through two flip-flops where the word needs the FIFO write, two pointer flip-flops and the read
   register, a lead of one ``rx_clk`` and one ``core_clk`` cycle against crossing delays bounded
-  at one destination period each. The Murphi model (see Model checking) has no such order and
+  at one destination period each. The CRC-16 unit delays the word by two more ``rx_clk`` cycles
+  and not ``trained``, so it only lengthens that lead. The Murphi model (see Model checking) has no such order and
   therefore never opens the window on a LOSS.
 
 A good EOF of an FCS-16 frame adds octets 0 and 1 of the EOF entry, the frame's FCS-16, behind
@@ -1042,8 +1043,10 @@ frame with an abort, stop is asserted, and the core asserts ``rx_rst``. When the
 the core restarts the rx gearing (ECLKSYNCB STOP, CLKDIVF RST, then the ``rx_rst`` release) with
 the monitor masked, the lanes train, and stop is released. No host access is needed.
 
-The lanes, the deskew and the decoder hold 5 or 6 link words that only the forwarded clock moves
-on, and runt edges cannot complete a legal word. A pull therefore cuts the frame whose EOF has not
+The lanes, the deskew, the decoder and the CRC-16 unit hold 6 or 7 link words that only the
+forwarded clock moves on, and runt edges cannot complete a legal word. Entries already complete in
+the CRC-16 unit can still be written on runt edges, and an EOF entry written wrongly that way
+fails the writer's checks, its FCS-16 pair included (FCS-16 option). A pull therefore cuts the frame whose EOF has not
 reached the link FIFO at the last regular clock edge, which includes a frame whose EOF ends just
 before the pull. That frame is missing if its SOF had not reached the FIFO either, and otherwise it
 ends with an abort. A frame cut before any of its payload was stored goes out as its header, the
