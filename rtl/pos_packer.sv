@@ -35,31 +35,41 @@ module pos_packer (
   // decision short
   logic [1:0]   words;
   logic         partial, arriving;
-  logic         flush;
+  logic         flush, flush_behind;
   logic [127:0] word0, word1;
 
   always_comb begin
     words = (count >= 7'd32) ? 2'd2 : (count >= 7'd16) ? 2'd1 : 2'd0;
     flush = partial && last_flag && !arriving && starved && !clear;
+    // A partial word behind a full one is filled and written beside it in the same cycle. A cycle
+    // later the flush would follow the wrong starved cycle, and a frame issued one cycle behind
+    // would complete the word too late for the line.
+    flush_behind = flush && count[4];
     case (head)
       2'd0:    begin word0 = ring[15:0];  word1 = ring[31:16]; end
       2'd1:    begin word0 = ring[31:16]; word1 = ring[47:32]; end
       2'd2:    begin word0 = ring[47:32]; word1 = ring[63:48]; end
       default: begin word0 = ring[63:48]; word1 = ring[15:0];  end
     endcase
-    for (int k = 0; k < 16; k++)
-      if (flush && 4'(k) >= count[3:0])
+    for (int k = 0; k < 16; k++) begin
+      if (flush && !flush_behind && 4'(k) >= count[3:0])
         word0[8*k +: 8] = FLAG;
+      if (flush_behind && 4'(k) >= count[3:0])
+        word1[8*k +: 8] = FLAG;
+    end
   end
 
   // ring state
   logic [6:0]             count_next;
   logic [COPIES-1:0][5:0] tail_next;
+  logic [1:0]             head_after_flush;
+
+  assign head_after_flush = head + 2'd1 + 2'(count[4]);
 
   always_comb begin
     count_next = (clear || flush) ? 7'd0 : count - {words, 4'd0} + 7'(in_count);
     for (int c = 0; c < COPIES; c++)
-      tail_next[c] = clear ? 6'd0 : flush ? {head + 2'd1, 4'd0} : tail[c] + 6'(in_count);
+      tail_next[c] = clear ? 6'd0 : flush ? {head_after_flush, 4'd0} : tail[c] + 6'(in_count);
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -73,13 +83,14 @@ module pos_packer (
     end else begin
       count    <= count_next;
       tail     <= tail_next;
-      partial  <= (count_next[6:4] == 3'd0) && (count_next[3:0] != 4'd0);
+      // 1 to 15 octets left once the head words of the next cycle are written
+      partial  <= (count_next[6:5] == 2'd0) && (count_next[3:0] != 4'd0);
       arriving <= next_count != 6'd0;
       if (clear) begin
         head      <= 2'd0;
         last_flag <= 1'b0;
       end else if (flush) begin
-        head      <= head + 2'd1;
+        head      <= head_after_flush;
       end else begin
         head      <= head + words;
         if (in_count != 6'd0)
@@ -97,7 +108,7 @@ module pos_packer (
   logic [6:0]        stop_jump;
 
   assign jump      = clear || flush;
-  assign tail_jump = clear ? 6'd0 : {head + 2'd1, 4'd0};
+  assign tail_jump = clear ? 6'd0 : {head_after_flush, 4'd0};
   assign stop_jump = 7'(tail_jump) + 7'(next_count);
 
   for (genvar c = 0; c < COPIES; c++) begin : windows
@@ -144,7 +155,7 @@ module pos_packer (
       charge_valid  <= 1'b0;
       charge        <= 4'd0;
     end else begin
-      fifo_wr_count <= (!fifo_enable || clear) ? 2'd0 : flush ? 2'd1 : words;
+      fifo_wr_count <= (!fifo_enable || clear) ? 2'd0 : flush ? 2'd1 + 2'(flush_behind) : words;
       charge_valid  <= flush;
       charge        <= 4'd0 - count[3:0];
     end

@@ -527,6 +527,18 @@ SCENARIOS += [
     for lead in (44, 80)
 ]
 
+# Short frames back to back on a line without backlog, whose last line word the packer must fill
+# in the cycle after their last octets when the next frame follows a cycle later.
+SWEEP_B2B_LENGTHS = range(20, 41)
+SCENARIOS += [
+    Scenario("b2b_36_octets", "DR-4: back-to-back 36-octet frames on a line without backlog, no underrun",
+             ["--length 36 --count 2700 --seed 219", "--mix --count 20 --gap 4 --seed 220"], dict(CLOCKS)),
+    Scenario("b2b_length_sweep", "DR-4: 200 back-to-back frames of each length from 20 to 40 octets, "
+             "no underrun",
+             [f"--length {length} --count 200 --seed {230 + length}" for length in SWEEP_B2B_LENGTHS] +
+             ["--mix --count 20 --gap 4 --seed 229"], dict(CLOCKS)),
+]
+
 # Overflow and lane limits. Poll reads go on the SPI port in traffic, so these scenarios have no
 # SPI events; the end read adds LINK_LOSSES, FILL and STATUS to the usual counters.
 LIMIT_READS = {"poll_us": 10, "end_counters": "5FE"}
