@@ -1058,7 +1058,7 @@ module pos_scheduler
       slot_b <= queue[queue_rp[4:0]];
   end
 
-  // start rule, a cycle late per slot, so a slot just loaded is not ready yet
+  // start rule, a cycle late per slot
   logic [2:0] ok_a, ok_b, start_ok;
   logic       fresh_a, fresh_b, head_fresh;
   logic       cut_force;
@@ -1091,6 +1091,13 @@ module pos_scheduler
     return flags;
   endfunction
 
+  // The entry being loaded is judged as it leaves the queue. A slot reaches the head a cycle
+  // after its load at one word a cycle, and a closed frame that starts behind the end in its
+  // first unit would otherwise wait a cycle there.
+  logic [2:0] ok_load;
+
+  assign ok_load = start_flags(queue[queue_rp[4:0]], closed_back, queued_back, queue_full, wr_seen);
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       ok_a    <= '0;
@@ -1099,10 +1106,10 @@ module pos_scheduler
       fresh_b <= 1'b0;
     end else begin
       // a cut frame waiting at the head starts whatever its rule says
-      ok_a    <= load_a ? 3'd0 : start_flags(slot_a, closed_back, queued_back, queue_full, wr_seen)
-                                 | {3{cut_force && !head_sel}};
-      ok_b    <= load_b ? 3'd0 : start_flags(slot_b, closed_back, queued_back, queue_full, wr_seen)
-                                 | {3{cut_force && head_sel}};
+      ok_a    <= load_a ? ok_load : start_flags(slot_a, closed_back, queued_back, queue_full, wr_seen)
+                                    | {3{cut_force && !head_sel}};
+      ok_b    <= load_b ? ok_load : start_flags(slot_b, closed_back, queued_back, queue_full, wr_seen)
+                                    | {3{cut_force && head_sel}};
       fresh_a <= load_a;
       fresh_b <= load_b;
     end
