@@ -23,6 +23,9 @@ FCS-16 arithmetic (the residue 0xF0B8, and the half steps with the take-back ove
 the octet-serial FCS-16 for L = 4 to 40 and 9,216) was checked with a short script that is not part
 of the repository. All nine findings are open, and none of the tests they name is written yet.
 
+DR-51 was found by a top-level scenario of back-to-back short frames, and its cause by a trace of
+the top-level testbench.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 30 22
@@ -597,3 +600,17 @@ of the repository. All nine findings are open, and none of the tests they name i
        the header unit.
      - Synthesis of the whole design with a per-unit LUT report, with and without the option. Not
        run.
+   * - DR-51
+     - Back-to-back frames of 20 to 40 octets on a line without backlog underrun at their last line
+       word. A frame's last unit completes a word and leaves 1 to 15 octets, the flag last, and the
+       packer sees them as a partial word only after the complete word has left, a cycle late, on
+       the starved state of the second cycle after the end. The scheduler issues the next frame in
+       that cycle, because its first unit shares the buffer word that ends the frame and the start
+       rule of a newly loaded slot came a cycle late. The next frame's octets complete the word 3
+       cycles after the word ahead (Packer, Scheduler).
+     - serious
+     - Fixed. The packer fills a partial word behind one complete word in the cycle after the last
+       octets and writes both words. The scheduler judges a word's closed frames as it loads the
+       word into a head register, so such a frame follows the end in the next cycle.
+     - ``b2b_36_octets`` and ``b2b_length_sweep`` pass with no underrun. They gave 84 and 236
+       underruns on commit c8259f0.

@@ -519,6 +519,12 @@ than the scheduler's prefetch queue of 22 words (20 entries and two head registe
 queue is full. The egress line starts a frame with two words visible and needs each later word
 13.33 ns after the one before, so a gap of a few cycles inside a short frame underruns it.
 
+The start rule of a buffer word's units is judged as the word is loaded into one of the two head
+registers and again in every later cycle. A closed frame that starts inside a word, behind the end
+of the frame before, is therefore issued in the cycle after that end even when the word reaches the
+head in the cycle after its load, as it does when words are issued one per cycle. It then shares
+the word and the closing flag (see Packer).
+
 Header. The prefix becomes the PPP header in place: octets 0xFF, 0x03 and the protocol, so no octet
 moves.
 
@@ -790,12 +796,25 @@ The packer holds a ring of 64 octets (four words). Each cycle it writes the expa
 two words. Each octet 0x7E in the packed stream is a flag, because 0x7E in data is always escaped.
 
 Flush. The scheduler marks a cycle as starved when it issues no core word in it and either C is
-below 512 octets or a tx reset has stopped it (see Line credit). When the ring holds 1 to 15 octets,
-the last of them a flag, no octets arrive in the cycle and the cycle 12 cycles earlier was starved,
-the packer fills the word with flags and writes it, and returns the number of fill flags to the
-credit counter as a charge. The pipeline from the scheduler to the packer is 12 cycles, so a frame's
-last word is filled in the cycle after its last octets arrive exactly when the scheduler issued
-nothing in the cycle after them. A frame issued in that cycle shares the word and the closing flag.
+below 512 octets or a tx reset has stopped it (see Line credit). The packer registers whether the
+ring will hold 1 to 15 octets once the complete words at its head have left, with at most one
+complete word ahead of them. When it does, the last octet is a flag, no octets arrive in the cycle
+and the cycle 12 cycles earlier was starved, the packer fills the partial word with flags and
+writes it, beside the complete word ahead of it if there is one, and returns the number of fill
+flags to the credit counter as a charge. The two words of such a flush are the two writes that the
+egress FIFO takes in a cycle. The pipeline from the scheduler to the packer is 12 cycles, so a
+frame's last word is filled in the cycle after its last octets arrive exactly when the scheduler
+issued nothing in the cycle after them. A frame issued in that cycle shares the word and the
+closing flag.
+
+The complete word ahead matters for short frames. When a frame's last unit completes a word and
+leaves 1 to 15 octets behind it, a flush judged only after that word had left would come a cycle
+later, on the starved state of the second cycle after the frame's end. A next frame issued in that
+cycle, one cycle after the end, would then complete the word with its own octets, 3 cycles after the
+word ahead when its first unit holds 8 octets, and the egress line underruns a frame of three or four
+line words at it (see Egress line). When two complete words lie ahead of the partial word, the
+packer writes them first and judges the flush a cycle later. That needs more than 32 octets in the
+ring after the last unit, and the partial word then follows two words written in one cycle.
 
 A frame that follows a cycle or more later must not share the word while the line is close to it.
 The egress line starts a frame with two words visible and needs each later word 13.33 ns after the

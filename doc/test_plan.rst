@@ -210,6 +210,15 @@ pass shows as an unexpected pass.
        too late for the egress line's start rule
      - DR-4, DR-6
      - passing
+   * - b2b_36_octets
+     - 2,700 back-to-back 36-octet payloads on a line without backlog, then 20 mixed frames
+     - DR-4, DR-51
+     - passing, no underrun. 84 underruns before the packer and scheduler fixes
+   * - b2b_length_sweep
+     - 200 back-to-back payloads of each length from 20 to 40 octets, then 20 mixed frames
+     - DR-4, DR-51
+     - passing, no underrun. 236 underruns before the fixes, in every length from 20 to 32 octets
+       except 28, and at 39 and 40 octets
    * - idle_error
      - mixed frames, one corrupt IDLE word from ``tests/cases/top/idle_error.link``, retraining
        without the host, then mixed frames

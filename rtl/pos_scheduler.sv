@@ -966,6 +966,8 @@ module pos_scheduler
     logic       empty;
     logic       cont_first;
     logic       single;
+    logic [15:0]      frame_no;
+    logic [2:0][1:0]  offset;
   } first_t;
 
   first_t     queue_first [RAM_SIZE];
@@ -978,7 +980,9 @@ module pos_scheduler
                                      p4_entry.unit1.r,
                                      p4_entry.pair_in, p4_entry.pair_first, p4_entry.pair_cont,
                                      p4_entry.unit0.check, p4_entry.unit0.start, p4_entry.unit0.empty,
-                                     p4_entry.cont_first, p4_entry.last_unit == 2'd0};
+                                     p4_entry.cont_first, p4_entry.last_unit == 2'd0, p4_entry.frame_no,
+                                     p4_entry.unit2.frame_offset, p4_entry.unit1.frame_offset,
+                                     p4_entry.unit0.frame_offset};
     first_ahead <= queue_first[5'(queue_rp + 6'(load_a || load_b))];
   end
 
@@ -1066,24 +1070,32 @@ module pos_scheduler
   // a closed frame starts once its end mark is in the queue, or once the queue is full when it is
   // longer, so that its words go back to back; the lead is reached once the write pointer is at or
   // past the entry's target
+  function automatic logic [2:0] closed_flags(input logic [15:0] frame_no, input logic [2:0][1:0] offset,
+                                              input logic [2:0][15:0] closed,
+                                              input logic [2:0][15:0] queued, input logic full);
+    logic [2:0] closed_ok, queued_other, closed_other;
+    // each count is compared for every offset, and the offset of a unit then picks a result
+    for (int j = 0; j < 3; j++) begin
+      queued_other[j] = queued[j] != frame_no;
+      closed_other[j] = closed[j] != frame_no;
+    end
+    for (int u = 0; u < 3; u++)
+      closed_ok[u] = queued_other[offset[u]] || (full && closed_other[offset[u]]);
+    return closed_ok;
+  endfunction
+
   function automatic logic [2:0] start_flags(input entry_t e, input logic [2:0][15:0] closed,
                                              input logic [2:0][15:0] queued, input logic full,
                                              input logic [14:0] written);
     logic        reached, beyond;
-    logic [2:0]  flags, closed_ok, queued_other, closed_other;
-    // each count is compared for every offset, and the offset of a unit then picks a result
-    for (int j = 0; j < 3; j++) begin
-      queued_other[j] = queued[j] != e.frame_no;
-      closed_other[j] = closed[j] != e.frame_no;
-    end
+    logic [2:0]  flags, closed_ok;
     if (written[14] == e.lead_target[14])
       reached = written[13:0] >= e.lead_target[13:0];
     else
       reached = written[13:0] < e.lead_target[13:0];
     beyond = reached && written != e.lead_target;
-    closed_ok[0] = queued_other[e.unit0.frame_offset] || (full && closed_other[e.unit0.frame_offset]);
-    closed_ok[1] = queued_other[e.unit1.frame_offset] || (full && closed_other[e.unit1.frame_offset]);
-    closed_ok[2] = queued_other[e.unit2.frame_offset] || (full && closed_other[e.unit2.frame_offset]);
+    closed_ok = closed_flags(e.frame_no, {e.unit2.frame_offset, e.unit1.frame_offset, e.unit0.frame_offset},
+                             closed, queued, full);
     // a unit after the first starts inside the word, so its frame needs one word more
     flags[0] = closed_ok[0] || reached;
     flags[1] = closed_ok[1] || beyond;
@@ -1091,12 +1103,13 @@ module pos_scheduler
     return flags;
   endfunction
 
-  // The entry being loaded is judged as it leaves the queue. A slot reaches the head a cycle
-  // after its load at one word a cycle, and a closed frame that starts behind the end in its
-  // first unit would otherwise wait a cycle there.
+  // The entry being loaded is judged closed or not from its look-ahead copy. At one word a cycle
+  // a slot reaches the head a cycle after its load, and a closed frame that starts behind the end
+  // in its first unit would otherwise wait a cycle there. The lead is judged a cycle later.
   logic [2:0] ok_load;
 
-  assign ok_load = start_flags(queue[queue_rp[4:0]], closed_back, queued_back, queue_full, wr_seen);
+  assign ok_load = first_ahead_valid ? closed_flags(first_ahead.frame_no, first_ahead.offset, closed_back,
+                                                    queued_back, queue_full) : 3'd0;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
