@@ -968,6 +968,7 @@ module pos_scheduler
     logic       single;
     logic [15:0]      frame_no;
     logic [2:0][1:0]  offset;
+    logic [14:0]      lead_target;
   } first_t;
 
   first_t     queue_first [RAM_SIZE];
@@ -981,8 +982,7 @@ module pos_scheduler
                                      p4_entry.pair_in, p4_entry.pair_first, p4_entry.pair_cont,
                                      p4_entry.unit0.check, p4_entry.unit0.start, p4_entry.unit0.empty,
                                      p4_entry.cont_first, p4_entry.last_unit == 2'd0, p4_entry.frame_no,
-                                     p4_entry.unit2.frame_offset, p4_entry.unit1.frame_offset,
-                                     p4_entry.unit0.frame_offset};
+                                     offsets(p4_entry), p4_entry.lead_target};
     first_ahead <= queue_first[5'(queue_rp + 6'(load_a || load_b))];
   end
 
@@ -1070,32 +1070,24 @@ module pos_scheduler
   // a closed frame starts once its end mark is in the queue, or once the queue is full when it is
   // longer, so that its words go back to back; the lead is reached once the write pointer is at or
   // past the entry's target
-  function automatic logic [2:0] closed_flags(input logic [15:0] frame_no, input logic [2:0][1:0] offset,
-                                              input logic [2:0][15:0] closed,
-                                              input logic [2:0][15:0] queued, input logic full);
-    logic [2:0] closed_ok, queued_other, closed_other;
+  function automatic logic [2:0] start_flags(input logic [15:0] frame_no, input logic [2:0][1:0] offset,
+                                             input logic [14:0] lead_target, input logic [2:0][15:0] closed,
+                                             input logic [2:0][15:0] queued, input logic full,
+                                             input logic [14:0] written);
+    logic        reached, beyond;
+    logic [2:0]  flags, closed_ok, queued_other, closed_other;
     // each count is compared for every offset, and the offset of a unit then picks a result
     for (int j = 0; j < 3; j++) begin
       queued_other[j] = queued[j] != frame_no;
       closed_other[j] = closed[j] != frame_no;
     end
+    if (written[14] == lead_target[14])
+      reached = written[13:0] >= lead_target[13:0];
+    else
+      reached = written[13:0] < lead_target[13:0];
+    beyond = reached && written != lead_target;
     for (int u = 0; u < 3; u++)
       closed_ok[u] = queued_other[offset[u]] || (full && closed_other[offset[u]]);
-    return closed_ok;
-  endfunction
-
-  function automatic logic [2:0] start_flags(input entry_t e, input logic [2:0][15:0] closed,
-                                             input logic [2:0][15:0] queued, input logic full,
-                                             input logic [14:0] written);
-    logic        reached, beyond;
-    logic [2:0]  flags, closed_ok;
-    if (written[14] == e.lead_target[14])
-      reached = written[13:0] >= e.lead_target[13:0];
-    else
-      reached = written[13:0] < e.lead_target[13:0];
-    beyond = reached && written != e.lead_target;
-    closed_ok = closed_flags(e.frame_no, {e.unit2.frame_offset, e.unit1.frame_offset, e.unit0.frame_offset},
-                             closed, queued, full);
     // a unit after the first starts inside the word, so its frame needs one word more
     flags[0] = closed_ok[0] || reached;
     flags[1] = closed_ok[1] || beyond;
@@ -1103,13 +1095,18 @@ module pos_scheduler
     return flags;
   endfunction
 
-  // The entry being loaded is judged closed or not from its look-ahead copy. At one word a cycle
-  // a slot reaches the head a cycle after its load, and a closed frame that starts behind the end
-  // in its first unit would otherwise wait a cycle there. The lead is judged a cycle later.
+  function automatic logic [2:0][1:0] offsets(input entry_t e);
+    return {e.unit2.frame_offset, e.unit1.frame_offset, e.unit0.frame_offset};
+  endfunction
+
+  // The entry being loaded is judged from its look-ahead copy. At one word a cycle a slot reaches
+  // the head a cycle after its load, and a frame that starts behind the end in its first unit
+  // would otherwise wait a cycle there.
   logic [2:0] ok_load;
 
-  assign ok_load = first_ahead_valid ? closed_flags(first_ahead.frame_no, first_ahead.offset, closed_back,
-                                                    queued_back, queue_full) : 3'd0;
+  assign ok_load = first_ahead_valid ? start_flags(first_ahead.frame_no, first_ahead.offset,
+                                                   first_ahead.lead_target, closed_back, queued_back,
+                                                   queue_full, wr_seen) : 3'd0;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -1119,10 +1116,12 @@ module pos_scheduler
       fresh_b <= 1'b0;
     end else begin
       // a cut frame waiting at the head starts whatever its rule says
-      ok_a    <= load_a ? ok_load : start_flags(slot_a, closed_back, queued_back, queue_full, wr_seen)
-                                    | {3{cut_force && !head_sel}};
-      ok_b    <= load_b ? ok_load : start_flags(slot_b, closed_back, queued_back, queue_full, wr_seen)
-                                    | {3{cut_force && head_sel}};
+      ok_a    <= load_a ? ok_load : start_flags(slot_a.frame_no, offsets(slot_a), slot_a.lead_target,
+                                            closed_back, queued_back, queue_full, wr_seen)
+                                | {3{cut_force && !head_sel}};
+      ok_b    <= load_b ? ok_load : start_flags(slot_b.frame_no, offsets(slot_b), slot_b.lead_target,
+                                            closed_back, queued_back, queue_full, wr_seen)
+                                | {3{cut_force && head_sel}};
       fresh_a <= load_a;
       fresh_b <= load_b;
     end

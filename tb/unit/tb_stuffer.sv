@@ -415,15 +415,15 @@ module tb_stuffer;
       end
       if (fifo_wr_count == 2'd2) double_writes++;
 
-      // an isolated frame's last word goes out within 2 cycles of its last octets entering the
-      // ring, or in the cycle after its last full word when more than two full words are left,
-      // because the packer writes at most two words a cycle and a flush writes one
+      // an isolated frame's last word goes out in the cycle after its last octets enter the ring
+      // when at most one full word is left ahead of it, and otherwise in the cycle after its last
+      // full word, because the packer writes at most two words a cycle
       if (end_pending) begin
         if (cycle == end_ring + 1) begin
           int full;
           full = (end_target - (16 * int'(written) - int'(charged))) / 16;
           if (full > 2) end_deep++;
-          end_deadline = end_ring + 2 + (full + 1) / 2;
+          end_deadline = end_ring + 2 + (full > 1 ? (full + 1) / 2 : 0);
         end
         if (16 * written - charged >= end_target) begin
           if (end_deadline <= 3 + end_ring) end_delays[cycle - end_ring - 1]++;
