@@ -610,7 +610,11 @@ the top-level testbench.
        cycles after the word ahead (Packer, Scheduler).
      - serious
      - Fixed. The packer fills a partial word behind one complete word in the cycle after the last
-       octets and writes both words. The scheduler judges a word's closed frames as it loads the
-       word into a head register, so such a frame follows the end in the next cycle.
+       octets and writes both words. The scheduler judges the start rule of a word as it loads the
+       word into a head register, from a look-ahead copy of its queue entry, so such a frame
+       follows the end in the next cycle. With the packer fix alone, ``tx_reset`` had 3 fill words
+       between backlogged frames after the reset.
      - ``b2b_36_octets`` and ``b2b_length_sweep`` pass with no underrun. They gave 84 and 236
-       underruns on commit c8259f0.
+       underruns on commit c8259f0. The stuffer unit test checks that an isolated frame's last
+       word behind at most one full word is written in the cycle after its last octets, and fails
+       with the packer of commit c8259f0 (seeds 1 to 3).

@@ -520,10 +520,11 @@ queue is full. The egress line starts a frame with two words visible and needs e
 13.33 ns after the one before, so a gap of a few cycles inside a short frame underruns it.
 
 The start rule of a buffer word's units is judged as the word is loaded into one of the two head
-registers and again in every later cycle. A closed frame that starts inside a word, behind the end
-of the frame before, is therefore issued in the cycle after that end even when the word reaches the
-head in the cycle after its load, as it does when words are issued one per cycle. It then shares
-the word and the closing flag (see Packer).
+registers, from a copy of its queue entry read a cycle ahead, and again in every later cycle. A
+frame that may start inside a word, behind the end of the frame before, is therefore issued in the
+cycle after that end even when the word reaches the head in the cycle after its load, as it does
+when words are issued one per cycle. It then shares the word and the closing flag (see Packer). An
+entry written to the queue in the cycle of that read is judged only from the cycle after its load.
 
 Header. The prefix becomes the PPP header in place: octets 0xFF, 0x03 and the protocol, so no octet
 moves.

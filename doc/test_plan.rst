@@ -932,6 +932,14 @@ After main was merged in (commit 1824872, documents only, with the limit of ``pe
 to 176), ``-k test_scenario`` with the same settings gave 98 passed and the expected failure
 ``fill_after_tx_reset`` in 355 s, with the same credit figures in the 89 CI scenarios.
 
+The run of ``-k test_scenario`` with ``POS_TB_JOBS=3 POS_TB_PARALLEL=3`` on commit 5bcb3dd, with
+the packer and scheduler fixes of DR-51, gave 94 passed, 6 failed and the expected failure
+``fill_after_tx_reset`` in 271 s. ``b2b_36_octets`` and ``b2b_length_sweep`` passed with no
+underrun. The failures were ``cut_behind_720_lead44``, ``cut_behind_696_lead44``,
+``cut_behind_1000_lead60``, ``cut_shared_first_word`` and ``cut_wrap_lead44``, each with the cut
+frame dropped instead of aborted, and ``closed_start_gap5_bit3``, whose halt did not find the cut
+frame. The same six failed with the RTL and tests of commit c8259f0, before the fixes.
+
 The first runs of this testbench found underruns at the last word of isolated frames, which led
 to three fixes: the packer fills a frame's last word with flags on the scheduler's starved state
 of 12 cycles earlier instead of a low FIFO level, a frame that starts because it is closed
