@@ -609,7 +609,8 @@ the top-level testbench.
        rule of a newly loaded slot came a cycle late. The next frame's octets complete the word 3
        cycles after the word ahead (Packer, Scheduler).
      - serious
-     - Fixed. The packer fills a partial word behind one complete word in the cycle after the last
+     - Fixed for a partial word behind at most one complete word, open behind two. The packer
+       fills a partial word behind one complete word in the cycle after the last
        octets and writes both words. The scheduler judges the start rule of a word as it loads the
        word into a head register, from a look-ahead copy of its queue entry, so such a frame
        follows the end in the next cycle. With the packer fix alone, ``tx_reset`` had 3 fill words
@@ -617,4 +618,6 @@ the top-level testbench.
      - ``b2b_36_octets`` and ``b2b_length_sweep`` pass with no underrun. They gave 84 and 236
        underruns on commit c8259f0. The stuffer unit test checks that an isolated frame's last
        word behind at most one full word is written in the cycle after its last octets, and fails
-       with the packer of commit c8259f0 (seeds 1 to 3).
+       with the packer of commit c8259f0 (seeds 1 to 3). ``b2b_escape_sweep`` (all-escape frames
+       of 4 to 48 octets) is an expected failure with 3 underruns in 2,700 frames, 5 on commit
+       c8259f0, where an escaped last unit leaves two complete words ahead of the partial word.

@@ -815,7 +815,11 @@ cycle, one cycle after the end, would then complete the word with its own octets
 word ahead when its first unit holds 8 octets, and the egress line underruns a frame of three or four
 line words at it (see Egress line). When two complete words lie ahead of the partial word, the
 packer writes them first and judges the flush a cycle later. That needs more than 32 octets in the
-ring after the last unit, and the partial word then follows two words written in one cycle.
+ring after the last unit, which escapes can give a short frame. A next frame issued one cycle after
+the end then still completes the word late, and back-to-back all-escape frames of 4 to 48 octets
+underrun at it 3 times in 2,700 (``b2b_escape_sweep``, an expected failure). A flush in that cycle
+would have to place the next frame's arriving octets in the word after the fill, which the ring's
+write window, decoded a cycle ahead, does not allow.
 
 A frame that follows a cycle or more later must not share the word while the line is close to it.
 The egress line starts a frame with two words visible and needs each later word 13.33 ns after the

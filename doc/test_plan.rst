@@ -219,6 +219,11 @@ pass shows as an unexpected pass.
      - DR-4, DR-51
      - passing, no underrun. 236 underruns before the fixes, in every length from 20 to 32 octets
        except 28, and at 39 and 40 octets
+   * - b2b_escape_sweep
+     - 60 back-to-back all-escape payloads of each length from 4 to 48 octets
+     - DR-51
+     - expected failure: 3 underruns in 2,700 frames, 5 before the fixes. An escaped last unit
+       leaves two complete words ahead of the partial last word, whose flush is judged a cycle late
    * - idle_error
      - mixed frames, one corrupt IDLE word from ``tests/cases/top/idle_error.link``, retraining
        without the host, then mixed frames
@@ -934,7 +939,7 @@ to 176), ``-k test_scenario`` with the same settings gave 98 passed and the expe
 
 The run of ``-k test_scenario`` with ``POS_TB_JOBS=3 POS_TB_PARALLEL=3`` on commit 5bcb3dd, with
 the packer and scheduler fixes of DR-51, gave 94 passed, 6 failed and the expected failure
-``fill_after_tx_reset`` in 271 s. ``b2b_36_octets`` and ``b2b_length_sweep`` passed with no
+``fill_after_tx_reset`` in 271 s, before ``b2b_escape_sweep`` was added. ``b2b_36_octets`` and ``b2b_length_sweep`` passed with no
 underrun. The failures were ``cut_behind_720_lead44``, ``cut_behind_696_lead44``,
 ``cut_behind_1000_lead60``, ``cut_shared_first_word`` and ``cut_wrap_lead44``, each with the cut
 frame dropped instead of aborted, and ``closed_start_gap5_bit3``, whose halt did not find the cut

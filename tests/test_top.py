@@ -537,6 +537,13 @@ SCENARIOS += [
              "no underrun",
              [f"--length {length} --count 200 --seed {230 + length}" for length in SWEEP_B2B_LENGTHS] +
              ["--mix --count 20 --gap 4 --seed 229"], dict(CLOCKS)),
+    Scenario("b2b_escape_sweep", "DR-51: 60 back-to-back all-escape frames of each length from 4 to 48 octets, "
+             "no underrun",
+             [f"--length {length} --all-escape --count 60 --seed {300 + length}" for length in range(4, 49)],
+             dict(CLOCKS),
+             xfail="DR-51: 3 underruns in 2,700 frames. An escaped last unit leaves two full words ahead of the "
+                   "partial last word, whose flush is then judged a cycle late, and the next frame issued a "
+                   "cycle after the end completes the word 3 cycles after the words ahead"),
 ]
 
 # Overflow and lane limits. Poll reads go on the SPI port in traffic, so these scenarios have no
