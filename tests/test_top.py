@@ -580,6 +580,8 @@ def make_traffic(scenario, folder, posmodel):
             shutil.copy(source.with_suffix(".frames"), prefix.with_suffix(".frames"))
         elif part.startswith("payload "):
             pattern_part(prefix, part, sequence)
+        elif part.startswith("escaped-fcs16 "):
+            escaped_fcs16_part(prefix, part, sequence)
         else:
             args = part.split()
             if "--seq-start" not in args:
@@ -598,6 +600,8 @@ def make_traffic(scenario, folder, posmodel):
     result = run([posmodel, "frames", traffic.with_suffix(".frames"), "-o", traffic.with_suffix(".lineframes")],
                  timeout=600)
     assert result.returncode == 0, f"posmodel failed\n{result.stderr}"
+    if uses_fcs16(scenario):
+        mode_lineframes(traffic, posmodel)
     return traffic
 
 
@@ -774,6 +778,7 @@ class Expected:
     outcome: str = ""
     received: LineFrame = None
     windows: list = field(default_factory=list)
+    alternatives: list = field(default_factory=list)
 
 
 def unescaped_length(escaped):
@@ -827,6 +832,7 @@ def match(expected, received, resets=(), damaged=()):
                               f"{len(frame.escaped)} octets at {frame.start_ps} ps")
                 break
             target = expected[index]
+            take_alternative(target, frame)
             if frame.state == target.state and frame.escaped == target.escaped and target.tolerance != "cut":
                 target.outcome, target.received = "whole", frame
                 index += 1
@@ -848,7 +854,7 @@ def match(expected, received, resets=(), damaged=()):
                      or is_prefix_abort(frame, expected[position])]
             earlier = [item.ordinal for item in expected[:index]
                        if item.escaped == frame.escaped and item.outcome == "whole"]
-            if frame.state == "ok" and earlier:
+            if frame.state in GOOD_STATES and earlier:
                 errors.append(f"line frame {number} at {frame.start_ps} ps: duplicate of source frame {earlier[-1]}")
                 break
             if later:
@@ -1006,6 +1012,8 @@ def analyse(scenario, folder, traffic, scramble=True):
             expected.append(item)
             position += 1
     assert position == len(listed), "link and frames files do not correspond"
+    if uses_fcs16(scenario):
+        fcs16_expected(traffic, sent, listed, expected, mode_changes(mode_writes(folder / "result.txt")))
 
     # a lane without an eye in traffic acts as a corrupt link word where it starts
     faults = [lane["start"] for lane in log["lanes"] if not lane["power_on"]]
@@ -1092,7 +1100,7 @@ def analyse(scenario, folder, traffic, scramble=True):
     for name in ("OVERFLOW_DROPS", "LENGTH_ERRORS"):
         if register(name) and not (name == "OVERFLOW_DROPS" and scenario.overflow):
             errors.append(f"{name} {register(name)}")
-    whole = sum(1 for item in expected if item.outcome == "whole" and item.state == "ok")
+    whole = sum(1 for item in expected if item.outcome == "whole" and item.state in GOOD_STATES)
     aborts = sum(1 for frame in received if frame.state == "abort")
     if not [event for event in result["events"] if event[0] != "power_on"] and not log["pulls"] and not log["lanes"]:
         options = " ".join(scenario.parts).split()
@@ -1108,6 +1116,10 @@ def analyse(scenario, folder, traffic, scramble=True):
     found, said = control_checks(scenario, folder, traffic, result, log, expected, raw, times, changes)
     errors += found
     notes += said
+    if uses_fcs16(scenario):
+        found, said = fcs16_checks(scenario, folder, traffic, result, expected)
+        errors += found
+        notes += said
 
     # first-octet latency of frames that arrive on an idle line
     if scenario.latency:
@@ -1627,7 +1639,7 @@ def check_counters(scenario, folder, result, log, expected, raw, times):
                     times_ps.append(record["eof"] or record["sof"])
         return times_ps
 
-    good = [item for item in expected if item.outcome == "whole" and item.state == "ok"]
+    good = [item for item in expected if item.outcome == "whole" and item.state in GOOD_STATES]
     aborted = [item for item in expected if item.received is not None and item.received.state == "abort"
                and item not in cut]
     events = {
@@ -2399,6 +2411,381 @@ def limit_checks(scenario, folder, log, expected, registers):
         if scenario.link_losses >= 0 and losses != scenario.link_losses:
             errors.append(f"LINK_LOSSES {losses}, {scenario.link_losses} expected")
     return errors, notes
+
+
+# FCS-16 option
+
+GOOD_STATES = ("ok", "ok16")
+FCS16_BIT = 0x10
+# A frame takes the mode of the writer's copy of CONTROL.FCS16 at its SOF. Its SOF reaches the
+# writer at most INGRESS_REACH_PS after the pins. A write reaches the writer within 16 reg_clk and
+# four core_clk cycles of the register update, which follows the 40th spi_sck edge by the SPI pin
+# synchronizer and the decode, 5 reg_clk cycles. A frame whose SOF is at the pins between these
+# bounds around the 40th edge may take either mode.
+MODE_CROSS_PS = (5 + 16) * 20_000 + 4 * 11_112
+DR16_BACKLOG_OCTETS = 100 * 1024
+# frames that must show the new mode after a write or reset
+MODE_SHOWN_FRAMES = 3
+
+
+def control_values(scenario):
+    """Values of the CONTROL writes that a scenario's plusargs make."""
+    for key, value in scenario.plusargs.items():
+        if key.startswith("write") or key in ("soft_reset_write", "after_reset_write"):
+            fields = str(value).split(":")
+            if int(fields[-2], 16) == 0x02:
+                yield int(fields[-1], 16)
+
+
+def uses_fcs16(scenario):
+    return "fcs16" in scenario.plusargs or any(value & FCS16_BIT for value in control_values(scenario))
+
+
+def escaped_fcs16_frame(rng, length):
+    """An all-escape frame whose two FCS-16 octets are each 0x7E or 0x7D. About one draw in
+    16,384 fits, so a long payload keeps its head and only its last 24 octets are drawn again.
+    0x7E and 0x7D differ by x + 1, a factor of the generator, so the payload alone cannot change
+    the parity of the FCS-16, and a protocol that gives the wrong parity is replaced after a
+    number of draws."""
+    import linkgen
+    from poslib.crc import fcs16
+
+    escapes = (0x7D, 0x7E)
+    tail_octets = min(length, 24)
+    head = linkgen.random_payload(rng, length - tail_octets, 1.0)
+    while True:
+        protocol = rng.randrange(1 << 16)
+        state = fcs16(b"\xff\x03" + protocol.to_bytes(2, "big") + head)
+        for _ in range(1 << 16):
+            tail = linkgen.random_payload(rng, tail_octets, 1.0)
+            if all(octet in escapes for octet in (fcs16(tail, state) ^ 0xFFFF).to_bytes(2, "little")):
+                return linkgen.Frame(protocol, head + tail, fcs16=True)
+
+
+def escaped_fcs16_part(prefix, part, sequence):
+    """A jumbo frame, then frames of mixed length, every one all-escape with escaped FCS-16 octets."""
+    import linkgen
+
+    fields = part.split()
+    options = dict(zip(fields[1::2], map(int, fields[2::2])))
+    assert set(options) == {"--count", "--gap", "--seed"}, f"cannot read part '{part}'"
+    rng = random.Random(options["--seed"])
+    lengths = [9216] + [linkgen.mix_length(rng) for _ in range(options["--count"] - 1)]
+    entries = [linkgen.Entry(escaped_fcs16_frame(rng, length), options["--gap"]) for length in lengths]
+    link = linkgen.build(entries, sequence)
+    command = f"test_top.py {part}"
+    linkgen.write_link(prefix.with_suffix(".link"), link, command)
+    linkgen.write_frames(prefix.with_suffix(".frames"), link, command)
+
+
+def mode_lineframes(traffic, posmodel):
+    """The model's line frames of the traffic with every frame stored in FCS-32 and in FCS-16 mode."""
+    frames = list(read_frames(traffic.with_suffix(".frames")))
+    for fcs16 in (False, True):
+        path = traffic.parent / f"traffic.fcs{16 if fcs16 else 32}.frames"
+        for frame in frames:
+            frame.fcs16 = fcs16
+        path.write_text("".join("\n".join(frame.lines()) + "\n" for frame in frames))
+        result = run([posmodel, "frames", path, "-o", path.with_suffix(".lineframes")], timeout=600)
+        assert result.returncode == 0, f"posmodel failed on {path.name}\n{result.stderr}"
+
+
+def mode_writes(path):
+    """CONTROL.FCS16 as the testbench set it, from reset: (time, bit, source) in time order."""
+    writes = [(0, 0, "power_on")]
+    for line in Path(path).read_text().splitlines():
+        fields = line.split()
+        if fields and fields[0] == "fcs16":
+            if len(fields) != 4 or fields[2] not in ("0", "1"):
+                raise ValueError(f"unparsed mode line: {line}")
+            writes.append((int(fields[1]), int(fields[2]), fields[3]))
+    return sorted(writes, key=lambda write: write[0])
+
+
+def mode_changes(writes):
+    """The writes and resets that change the mode: (time, old, new, source)."""
+    changes, mode = [], 0
+    for time_ps, bit, source in writes:
+        if bit != mode:
+            changes.append((time_ps, mode, bit, source))
+            mode = bit
+    return changes
+
+
+def mode_range(changes, time_ps):
+    """How many changes the writer has surely taken, and at most, for a SOF at the pins then."""
+    low = sum(1 for when, *_ in changes if when + MODE_CROSS_PS < time_ps)
+    high = sum(1 for when, *_ in changes if when - INGRESS_REACH_PS < time_ps)
+    return low, high
+
+
+def mode_after(changes, count):
+    return changes[count - 1][2] if count else 0
+
+
+def frame_mode(item):
+    return 1 if item.state == "ok16" else 0
+
+
+def take_alternative(target, frame):
+    """A frame that may take either mode is due in the one it arrived in."""
+    for state, escaped in target.alternatives:
+        if (frame.state, frame.escaped) == (state, escaped):
+            target.alternatives = [(target.state, target.escaped)] + \
+                [other for other in target.alternatives if other != (state, escaped)]
+            target.state, target.escaped = state, escaped
+            return
+
+
+def fcs16_expected(traffic, sent, listed, expected, changes):
+    """Give each expected frame the model's line frame in the mode its SOF takes, and in the other
+    mode as an alternative where the SOF is inside a write's window."""
+    variants = {}
+    for bit in (0, 1):
+        path = traffic.parent / f"traffic.fcs{16 if bit else 32}.lineframes"
+        variants[bit] = [("ok16" if bit and state == "ok" else state, escaped)
+                         for state, escaped in read_lineframes(path)]
+        assert len(variants[bit]) == len(listed), f"posmodel gave a different number of frames in {path.name}"
+    positions, position = {}, 0
+    for ordinal, frame in enumerate(sent):
+        if position < len(listed) and (listed[position].protocol, listed[position].payload) == \
+                (frame["protocol"], frame["payload"]):
+            positions[ordinal] = position
+            position += 1
+    for item in expected:
+        low, high = mode_range(changes, item.sof_ps)
+        modes = [mode_after(changes, count) for count in range(low, high + 1)]
+        item.state, item.escaped = variants[modes[0]][positions[item.ordinal]]
+        item.alternatives = [variants[bit][positions[item.ordinal]] for bit in sorted(set(modes) - {modes[0]})]
+
+
+def check_mode_order(changes, expected):
+    """Every whole frame carries the mode of a change the writer may have taken at its SOF, and
+    in source order the frames take the changes one after another, never going back."""
+    errors, notes = [], []
+    taken = 0
+    counts = [0, 0]
+    for item in expected:
+        if item.outcome != "whole" or item.state not in GOOD_STATES:
+            continue
+        bit = frame_mode(item)
+        counts[bit] += 1
+        low, high = mode_range(changes, item.sof_ps)
+        found = next((count for count in range(max(taken, low), high + 1) if mode_after(changes, count) == bit),
+                     None)
+        if found is None:
+            errors.append(f"source frame {item.ordinal} (SOF at {item.sof_ps} ps) left with FCS-{16 if bit else 32}, "
+                          f"which no write taken in source order gives it")
+            continue
+        taken = found
+    notes.append(f"FCS-32 frames {counts[0]}, FCS-16 frames {counts[1]}")
+    for when, old, new, source in changes:
+        first = next((item for item in expected if item.outcome == "whole" and item.state in GOOD_STATES
+                      and item.sof_ps > when - INGRESS_REACH_PS and frame_mode(item) == new), None)
+        if first is not None and first.sof_ps < when + MODE_CROSS_PS + 1_000_000:
+            notes.append(f"FCS-{16 if new else 32} from a SOF {(first.sof_ps - when) / 1000:.0f} ns after the "
+                         f"{source} write")
+    return errors, notes
+
+
+def check_mode_shown(changes, expected, source):
+    """Each change from the given source is followed by frames in its new mode."""
+    errors, notes = [], []
+    chosen = [number for number, change in enumerate(changes) if change[3] == source]
+    if not chosen:
+        return [f"no change of CONTROL.FCS16 by {source}"], notes
+    for number in chosen:
+        when, old, new, _ = changes[number]
+        until = changes[number + 1][0] - INGRESS_REACH_PS if number + 1 < len(changes) else float("inf")
+        shown = [item for item in expected if item.outcome == "whole" and item.state in GOOD_STATES
+                 and when + MODE_CROSS_PS < item.sof_ps < until]
+        wrong = [item.ordinal for item in shown if frame_mode(item) != new]
+        notes.append(f"{len(shown)} frames after the {source} change to FCS-{16 if new else 32}")
+        if len(shown) < MODE_SHOWN_FRAMES:
+            errors.append(f"{len(shown)} whole frames after the {source} change at {when} ps, "
+                          f"{MODE_SHOWN_FRAMES} needed to show it")
+        if wrong:
+            errors.append(f"frames {wrong[:5]} after the {source} change at {when} ps not in FCS-{16 if new else 32}")
+    return errors, notes
+
+
+def check_stored_backlog(changes, expected, lengths, traffic_ps):
+    """DR-16: at one write of the run, the buffer holds at least 100 KiB of frames stored in the
+    mode before it, which then leave in that mode."""
+    errors, notes = [], []
+    best = 0
+    for when, old, new, source in changes:
+        if when < traffic_ps:
+            continue
+        held = [item for item in expected if item.outcome == "whole" and item.eof_ps is not None
+                and item.eof_ps + INGRESS_REACH_PS < when and item.received.start_ps > when]
+        stored = sum(4 + lengths[item.ordinal] + 2 * old for item in held)
+        wrong = [item.ordinal for item in held if frame_mode(item) != old]
+        notes.append(f"{stored} octets stored in FCS-{16 if old else 32} at the write at {when / 1e6:.1f} us")
+        if wrong:
+            errors.append(f"frames {wrong[:5]} stored before the write at {when} ps not in FCS-{16 if old else 32}")
+        best = max(best, stored)
+    if best < DR16_BACKLOG_OCTETS:
+        errors.append(f"at most {best} octets stored in the old mode at a write, not the {DR16_BACKLOG_OCTETS} "
+                      f"of the case")
+    return errors, notes
+
+
+def check_stored_modes(changes, expected):
+    """Frames that left the line while CONTROL.FCS16 surely held the other mode, so that they show
+    the stored bit and not the register."""
+    behind = [item for item in expected if item.outcome == "whole" and item.state in GOOD_STATES
+              and len(set(mode_range(changes, item.received.start_ps))) == 1
+              and mode_after(changes, mode_range(changes, item.received.start_ps)[0]) != frame_mode(item)]
+    notes = [f"{len(behind)} frames sent while the register held the other mode"]
+    if len(behind) < MODE_SHOWN_FRAMES:
+        return [f"{len(behind)} frames sent while the register held the other mode, the stored bit was not "
+                f"shown"], notes
+    return [], notes
+
+
+def check_three_in_word(expected):
+    """Back-to-back shortest frames put the end of one frame, a whole frame and the start of a
+    third into one line word."""
+    whole = [item for item in expected if item.outcome == "whole"]
+    found = sum(1 for first, middle, last in zip(whole, whole[1:], whole[2:])
+                if last.ordinal == first.ordinal + 2 and (first.received.end - 1) // 16 == last.received.start // 16)
+    notes = [f"{found} line words with three frames"]
+    return ([] if found else ["no line word holds parts of three frames"]), notes
+
+
+def check_escaped_fcs(expected):
+    """Every frame of the part ends in two escaped FCS-16 octets on the line."""
+    whole = [item for item in expected if item.outcome == "whole"]
+    escaped = [item for item in whole if item.state == "ok16" and item.received.escaped[-4] == 0x7D
+               and item.received.escaped[-2] == 0x7D]
+    notes = [f"{len(escaped)} of {len(whole)} frames with both FCS-16 octets escaped"]
+    if not whole or len(escaped) != len(whole):
+        return [f"{len(whole) - len(escaped)} frames without two escaped FCS-16 octets"], notes
+    return [], notes
+
+
+FCS16_CONTROLS = {}
+
+
+def fcs16_checks(scenario, folder, traffic, result, expected):
+    changes = mode_changes(mode_writes(folder / "result.txt"))
+    errors, notes = check_mode_order(changes, expected)
+    lengths = {index: len(frame["payload"]) for index, frame in enumerate(parse_link(traffic.with_suffix(".link")))}
+    for name in FCS16_CONTROLS.get(scenario.name, ()):
+        if name.startswith("shown:"):
+            found, said = check_mode_shown(changes, expected, name[6:])
+        elif name == "stored_backlog":
+            found, said = check_stored_backlog(changes, expected, lengths, result["traffic"] or 0)
+        elif name == "stored_modes":
+            found, said = check_stored_modes(changes, expected)
+        elif name == "three_in_word":
+            found, said = check_three_in_word(expected)
+        elif name == "escaped_fcs":
+            found, said = check_escaped_fcs(expected)
+        else:
+            raise AssertionError(f"unknown FCS-16 check {name}")
+        errors += found
+        notes += said
+    return errors, notes
+
+
+FCS16_CLOCKS = {**CLOCKS, "fcs16": None}
+
+
+def flips(first_ns, step_ns, count, fcs16_first=True):
+    """Writes of CONTROL that set and clear FCS16 in turn, SCRAMBLE kept."""
+    return {f"write{index}": f"{first_ns + step_ns * index}:02:{0x11 if (index % 2 == 0) == fcs16_first else 0x01:08x}"
+            for index in range(count)}
+
+
+# Each all-escape jumbo frame takes twice its link time on the line, so the buffer fills at about
+# 560 MB/s and holds 100 KiB about 190 us into the traffic.
+DR16_PARTS = ["--jumbo --all-escape --count 36 --seed 230", "--mix --count 40 --gap 4 --seed 231"]
+
+SCENARIOS += [
+    Scenario("fcs16_mixed", "FCS-16 option: frames of mixed length bit-exact with the 16-bit FCS",
+             ["--mix --count 24 --random-gap --gap 6 --seed 211"], dict(FCS16_CLOCKS)),
+    Scenario("fcs16_shortest_b2b", "FCS-16 option, DR-9: back-to-back shortest frames of 11 line octets, three "
+             "frames in a line word", ["--shortest-b2b --count 600 --seed 212"], dict(FCS16_CLOCKS)),
+    Scenario("fcs16_escaped_fcs", "FCS-16 option, DR-13: all-escape frames whose two FCS-16 octets are 0x7E or "
+             "0x7D", ["escaped-fcs16 --count 24 --gap 0 --seed 213"], dict(FCS16_CLOCKS), full_line=True),
+    Scenario("fcs16_jumbo", "FCS-16 option, DR-1: jumbo frames cut through",
+             ["--jumbo --count 4 --seed 214"], dict(FCS16_CLOCKS)),
+    Scenario("fcs16_pulled_clock", "FCS-16 option, DR-5: rx clock pulled mid-frame with runts, abort within 1 us, "
+             "never a good FCS on the damaged frame",
+             ["--length 3000 --count 2 --gap 200 --seed 215", "--mix --count 10 --seed 216"],
+             {**FCS16_CLOCKS, **AFTER_EVENT, "pull0": "1:120:3:4000:3"}, abort_time=True),
+    Scenario("fcs16_pull_eof", "FCS-16 option: rx clock pulled at the EOF word, which carries the FCS-16, of an "
+             "all-escape frame on an idle line, abort within 1 us",
+             ["--length 432 --all-escape --protocol 0021 --count 1 --gap 200 --seed 217", "--mix --count 10 --seed 218"],
+             {**FCS16_CLOCKS, **AFTER_EVENT, "pull0": "0:28:0:4000:0"}, abort_time=True),
+    Scenario("fcs16_flips", "FCS-16 option: FCS16 set and cleared three times each in back-to-back shortest "
+             "frames, modes change once per write within the crossing window",
+             ["--shortest-b2b --count 3000 --seed 219", "--mix --count 20 --gap 4 --seed 220"],
+             {**CLOCKS, **flips(8000, 12000, 6)}),
+    Scenario("fcs16_dr16_to16", "DR-16: FCS16 set with over 100 KiB of all-escape frames stored in FCS-32 mode, "
+             "then cleared and set again with the buffer full, every frame in the mode it was stored in",
+             DR16_PARTS, {**CLOCKS, **flips(210000, 40000, 3)}, full_line=True, limit_us=1500),
+    Scenario("fcs16_dr16_to32", "DR-16: FCS16 cleared with over 100 KiB of all-escape frames stored in FCS-16 "
+             "mode, every frame in the mode it was stored in",
+             DR16_PARTS, {**FCS16_CLOCKS, **flips(210000, 40000, 1, fcs16_first=False)}, full_line=True,
+             limit_us=1500),
+    Scenario("fcs16_rx_reset", "FCS-16 option, resets: rx reset alone in FCS-16 traffic, FCS16 cleared in the "
+             "first access after the release, later frames FCS-32",
+             ["--mix --count 40 --gap 2 --seed 232"],
+             {**FCS16_CLOCKS, **AFTER_EVENT, "soft_reset": "rx", "soft_reset_at_ns": 4000,
+              "after_reset_write": "02:00000001"}),
+    Scenario("fcs16_core_reset_in", "FCS-16 option, resets: FCS16 set while the core alone is in reset, frames "
+             "after the release FCS-16",
+             ["--mix --count 12 --gap 4 --seed 233", "--mix --count 20 --gap 4 --seed 234"],
+             {**CLOCKS, **AFTER_EVENT, "soft_reset": "core", "soft_reset_at_ns": 4000,
+              "soft_reset_write": "02:00000011"}),
+    Scenario("fcs16_core_reset_after", "FCS-16 option, resets: FCS16 set in the first access after a core reset "
+             "alone, frames after it FCS-16",
+             ["--mix --count 12 --gap 4 --seed 233", "--mix --count 20 --gap 4 --seed 234"],
+             {**CLOCKS, **AFTER_EVENT, "soft_reset": "core", "soft_reset_at_ns": 4000,
+              "after_reset_write": "02:00000011"}),
+    Scenario("fcs16_tx_reset", "FCS-16 option, DR-15, DR-16: tx reset alone with FCS-16 frames queued, FCS16 "
+             "cleared in the first access after the release, queued frames FCS-16 and later ones FCS-32",
+             ["--mix --count 20 --gap 2 --seed 235", "--jumbo --count 2 --seed 236", "--shortest-b2b --count 300 "
+              "--seed 237", "--mix --count 20 --gap 40 --seed 238"],
+             {**FCS16_CLOCKS, "soft_reset": "tx", "soft_reset_at_ns": 3000, "after_reset_write": "02:00000001"},
+             full_line=True),
+    Scenario("fcs16_board_reset", "FCS-16 option, resets: reset_n in FCS-16 traffic returns FCS16 to 0, frames "
+             "after it FCS-32", ["--mix --count 30 --gap 2 --seed 239"],
+             {**FCS16_CLOCKS, **AFTER_EVENT, "board_reset_at_ns": 9000}),
+    Scenario("fcs16_board_reset_write", "FCS-16 option, resets: FCS16 set in the first register clock cycle after "
+             "reset_n, frames after it FCS-16", ["--mix --count 30 --gap 2 --seed 240"],
+             {**FCS16_CLOCKS, **AFTER_EVENT, "board_reset_at_ns": 9000, "after_reset_write": "02:00000011"}),
+]
+
+FCS16_CONTROLS.update({
+    "fcs16_shortest_b2b": ("three_in_word",),
+    "fcs16_escaped_fcs": ("escaped_fcs",),
+    "fcs16_flips": ("shown:write",),
+    "fcs16_dr16_to16": ("stored_backlog", "stored_modes", "shown:write"),
+    "fcs16_dr16_to32": ("stored_backlog", "stored_modes"),
+    "fcs16_rx_reset": ("shown:after_soft_reset_rx",),
+    "fcs16_core_reset_in": ("shown:reset_write",),
+    "fcs16_core_reset_after": ("shown:after_soft_reset_core",),
+    "fcs16_tx_reset": ("shown:after_soft_reset_tx", "stored_modes"),
+    "fcs16_board_reset": ("shown:board_reset",),
+    "fcs16_board_reset_write": ("shown:after_board_reset",),
+})
+
+LONG_SCENARIOS += [
+    Scenario("long_fcs16_all_escape", "FCS-16 option, DR-1, DR-13: all-escape frames at full line rate",
+             ["--mix --all-escape --count 6000 --seed 260", "--mix --all-escape --count 40 --gap 1500 --seed 261"],
+             dict(FCS16_CLOCKS), full_line=True, latency=True, limit_us=30000, wall_s=7200),
+    Scenario("long_fcs16_shortest", "FCS-16 option, DR-1, DR-2, DR-9: back-to-back shortest frames at full line "
+             "rate", ["--shortest-b2b --count 70000 --backlog-every 250 --seed 262",
+                      "--length 4 --count 40 --gap 300 --seed 263"],
+             dict(FCS16_CLOCKS), full_line=True, latency=True, limit_us=15000, wall_s=7200),
+    Scenario("long_fcs16_after_stop", "FCS-16 option, requirement: the source spends its 64 KiB after stop",
+             ["--after-stop --mix --all-escape --seed 264"], dict(FCS16_CLOCKS), full_line=True, after_stop=True,
+             latency=True, limit_us=8000, wall_s=7200),
+]
 
 
 def plusarg_list(scenario, folder, traffic):

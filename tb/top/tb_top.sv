@@ -82,6 +82,8 @@ module tb_top;
   integer tx_retrain_at_ns = -1;
   integer spi_reset_at_ns = -1;
   string soft_reset_write = "";
+  string after_reset_write = "";
+  bit fcs16 = 1'b0;
 
   // scheduled register writes, +writeN=TIME_NS:ADDRESS:VALUE with address and value in hex
   localparam int WRITES = 16;
@@ -155,7 +157,18 @@ module tb_top;
     check({"write_", name}, back === expected, $sformatf("wrote %0d read %0d expected %0d", value, back, expected));
   endtask
 
+  // every CONTROL write and register reset, for the FCS mode of each frame
+  task automatic note_mode(input real time_ps, input logic [31:0] value, input string source);
+    fcs16 = value[4];
+    note($sformatf("fcs16 %0d %0d %s", longint'(time_ps), value[4], source));
+  endtask
+
+  function automatic logic [31:0] control_value();
+    return {27'd0, fcs16, 3'd0, scramble};
+  endfunction
+
   task automatic configure();
+    logic [31:0] back;
     lead_value = 44;
     if (lead >= 0) begin
       write_checked("LEAD", LEAD, lead, lead < 36 ? 36 : lead);
@@ -165,8 +178,30 @@ module tb_top;
       write_checked("STOP_LEVEL", STOP_LEVEL, stop_level, stop_level);
     if (release_level >= 0)
       write_checked("RELEASE_LEVEL", RELEASE_LEVEL, release_level, release_level);
-    if (!scramble)
-      write_checked("CONTROL", CONTROL, 32'h0, 32'h0);
+    if (!scramble || fcs16) begin
+      spi.write(CONTROL, control_value());
+      note_mode(spi.last_rise, control_value(), "configure");
+      spi.read(CONTROL, back);
+      check("write_CONTROL", back === control_value(),
+            $sformatf("wrote %0d read %0d expected %0d", control_value(), back, control_value()));
+    end
+  endtask
+
+  // the first access after a reset ends, +after_reset_write=ADDRESS:VALUE in hex
+  task automatic write_after_reset(input string name);
+    logic [6:0] address;
+    logic [31:0] value;
+    if (after_reset_write == "")
+      return;
+    if ($sscanf(after_reset_write, "%h:%h", address, value) != 2) begin
+      check("after_reset_write", 1'b0, after_reset_write);
+      return;
+    end
+    spi.write(address, value);
+    note($sformatf("event after_reset_write_%02h_%08h %0d %0d", address, value, longint'(spi.last_rise),
+                   longint'(spi.last_rise)));
+    if (address == CONTROL)
+      note_mode(spi.last_rise, value, {"after_", name});
   endtask
 
   // the port must answer at once, with the register values of before the reset
@@ -194,11 +229,23 @@ module tb_top;
     real start;
     start = $realtime;
     reset_n = 1'b0;
+    note_mode(start, 32'h0, "board_reset");
     #(longint'(board_reset_ns) * 1000);
     reset_n = 1'b1;
     note($sformatf("event board_reset %0d %0d", longint'(start), longint'($realtime)));
-    // first access a few register clock cycles after the release
+    // first access a few register clock cycles after the release, or with +after_reset_write
+    // in the first register clock cycle after it
+`ifndef NETLIST
+    if (after_reset_write != "") begin
+      wait (dut.rst_reg === 1'b0);
+      @(posedge dut.clk_reg);
+      write_after_reset("board_reset");
+    end else
+      #(100000);
+`else
     #(100000);
+    write_after_reset("board_reset");
+`endif
     access_after_reset("board_reset", 1'b0);
     configure();
   endtask
@@ -233,6 +280,7 @@ module tb_top;
         if (address == CONTROL) begin
           scramble = value[0];
           framer.descramble = value[0];
+          note_mode(spi.last_rise, value, "reset_write");
         end
       end
     end
@@ -251,6 +299,7 @@ module tb_top;
     end
     spi.write(SOFT_RESET, 32'h0);
     note($sformatf("event soft_reset_%s %0d %0d", soft_reset_domain, longint'(start), longint'(spi.last_rise)));
+    write_after_reset({"soft_reset_", soft_reset_domain});
     access_after_reset({"soft_reset_", soft_reset_domain}, 1'b1);
   endtask
 
@@ -267,6 +316,7 @@ module tb_top;
     #(pulse_delay_ps);
     pulse_start = $realtime;
     reset_n = 1'b0;
+    note_mode(pulse_start, 32'h0, "board_reset");
     #(pulse_width_ps);
     reset_n = 1'b1;
     pulse_stop = $realtime;
@@ -310,7 +360,7 @@ module tb_top;
   endtask
 
   task automatic tx_retrain();
-    spi.write(CONTROL, scramble ? 32'h9 : 32'h8);
+    spi.write(CONTROL, control_value() | 32'h8);
     note($sformatf("event tx_retrain %0d %0d", longint'(spi.last_rise), longint'(spi.last_rise)));
   endtask
 
@@ -324,6 +374,7 @@ module tb_top;
     if (write_address[index] == CONTROL) begin
       scramble = write_value[index][0];
       framer.descramble = write_value[index][0];
+      note_mode(spi.last_rise, write_value[index], "write");
       if (write_value[index][2])
         note($sformatf("event rx_retrain %0d %0d", longint'(spi.last_rise), longint'(spi.last_rise)));
       if (write_value[index][3])
@@ -545,6 +596,8 @@ module tb_top;
     void'($value$plusargs("tx_retrain_at_ns=%d", tx_retrain_at_ns));
     void'($value$plusargs("spi_reset_at_ns=%d", spi_reset_at_ns));
     void'($value$plusargs("soft_reset_write=%s", soft_reset_write));
+    void'($value$plusargs("after_reset_write=%s", after_reset_write));
+    fcs16 = $test$plusargs("fcs16");
     for (int i = 0; i < WRITES; i++) begin
       string text;
       if (!$value$plusargs($sformatf("write%0d=%%s", i), text))
