@@ -672,6 +672,12 @@ module tb_top;
     note($sformatf("drained %0d", longint'($realtime)));
     read_counters("end");
     check_ports();
+`ifndef NETLIST
+    // line credit and backlog with the line idle and the buffer empty
+    if ($test$plusargs("credit_idle"))
+      check("credit_idle", dut.core.scheduler.room == 12'sd768 && dut.core.scheduler.backlog == 5'd0,
+            $sformatf("room %0d backlog %0d", dut.core.scheduler.room, dut.core.scheduler.backlog));
+`endif
     check("spi_miso_known", spi.unknown_bits == 0, $sformatf("%0d unknown bits", spi.unknown_bits));
     finish("done");
   end
