@@ -634,6 +634,37 @@ def draw(root, table, seed, count, patterns, check, ci):
     return new_rows
 
 
+def pick(root, table, name, line_number, operator, variant, check, ci, reason):
+    """Append one row for a named line and operator, for a fault aimed at a given piece of logic.
+    The line is given by its number and must take the operator."""
+    rows = read_table(table)
+    kind = kind_of(name)
+    if kind is None or operator not in OPERATORS[kind]:
+        raise MutateError(f"operator {operator} does not apply to {name}")
+    path = root / name
+    if not path.is_file():
+        raise MutateError(f"{name} does not exist")
+    lines = path.read_text().splitlines()
+    index = line_number - 1
+    if not 0 <= index < len(lines):
+        raise MutateError(f"{name} has no line {line_number}")
+    if (name, lines[index].strip()) in {(row["file"], row["text"]) for row in rows}:
+        raise MutateError(f"{name}:{line_number} already has a row")
+    edits = edits_for(kind, operator, lines, index, root)
+    if not edits:
+        raise MutateError(f"{operator} does not apply to {name}:{line_number}: {lines[index].strip()}")
+    if not 0 <= variant < len(edits):
+        raise MutateError(f"{operator} has {len(edits)} changes on {name}:{line_number}, not a change {variant}")
+    row = {
+        "id": f"M{next_id(rows):03d}", "file": name, "line": str(line_number), "text": lines[index].strip(),
+        **neighbours(lines, index), "operator": operator, "variant": str(variant),
+        "detail": edits[variant].detail, "check": check, "ci": "yes" if ci else "no",
+        "status": "active", "note": f"picked: {reason}",
+    }
+    append_rows(table, [row])
+    return row
+
+
 # run
 
 @dataclass
@@ -956,6 +987,15 @@ def main(argv=None):
     drawing.add_argument("--check", required=True, help="pytest node id or command that must catch each fault")
     drawing.add_argument("--ci", action="store_true", help="mark the drawn rows for CI")
 
+    picking = commands.add_parser("pick", help="append a row for one named line and operator")
+    picking.add_argument("--file", required=True, help="file name under ROOT")
+    picking.add_argument("--line", type=int, required=True, help="line number in the current file")
+    picking.add_argument("--operator", required=True)
+    picking.add_argument("--variant", type=int, default=0, help="which change of the operator on the line")
+    picking.add_argument("--check", required=True, help="pytest node id or command that must catch the fault")
+    picking.add_argument("--ci", action="store_true", help="mark the row for CI")
+    picking.add_argument("--reason", required=True, help="the logic the fault aims at")
+
     running = commands.add_parser("run", help="plant each fault in a copy and run its check")
     running.add_argument("--ids", nargs="+", help="rows to run (default: all)")
     running.add_argument("--ci", action="store_true", help="only the rows marked for CI")
@@ -981,6 +1021,11 @@ def main(argv=None):
                 raise MutateError("--count must be at least 1")
             for row in draw(root, table, args.seed, args.count, args.files, args.check, args.ci):
                 print(f"{row['id']} {row['file']}:{row['line']} {row['operator']} ({row['detail']}): {row['text']}")
+            return 0
+        if args.command == "pick":
+            row = pick(root, table, args.file, args.line, args.operator, args.variant, args.check, args.ci,
+                       args.reason)
+            print(f"{row['id']} {row['file']}:{row['line']} {row['operator']} ({row['detail']}): {row['text']}")
             return 0
         if args.command == "run":
             return run(root, table, args.ids, args.ci, args.timeout, max(args.jobs, 1), args.keep)
