@@ -2615,7 +2615,7 @@ def check_mode_order(changes, expected):
                       and item.sof_ps > when - INGRESS_REACH_PS and frame_mode(item) == new), None)
         if first is not None and first.sof_ps < when + MODE_CROSS_PS + 1_000_000:
             notes.append(f"FCS-{16 if new else 32} from a SOF {(first.sof_ps - when) / 1000:.0f} ns after the "
-                         f"{source} write")
+                         f"change by {source}")
     return errors, notes
 
 
