@@ -584,6 +584,8 @@ def make_traffic(scenario, folder, posmodel):
             escaped_fcs16_part(prefix, part, sequence)
         elif part.startswith("length-sweep "):
             length_sweep_part(prefix, part, sequence)
+        elif part.startswith("nonzero-fill "):
+            nonzero_fill_part(prefix, part, sequence)
         else:
             args = part.split()
             if "--seq-start" not in args:
@@ -1015,7 +1017,7 @@ def analyse(scenario, folder, traffic, scramble=True):
             position += 1
     assert position == len(listed), "link and frames files do not correspond"
     if uses_fcs16(scenario):
-        fcs16_expected(traffic, sent, listed, expected, mode_changes(mode_writes(folder / "result.txt")))
+        fcs16_expected(folder, traffic, sent, listed, expected)
 
     # a lane without an eye in traffic acts as a corrupt link word where it starts
     faults = [lane["start"] for lane in log["lanes"] if not lane["power_on"]]
@@ -2568,9 +2570,34 @@ def take_alternative(target, frame):
             return
 
 
-def fcs16_expected(traffic, sent, listed, expected, changes):
+def eof_corruptions(path):
+    """Times at which the testbench flipped a bit of an EOF entry's FCS-16 in the link FIFO."""
+    times = []
+    for line in Path(path).read_text().splitlines():
+        fields = line.split()
+        if fields and fields[0] == "eofcorrupt":
+            if len(fields) != 2:
+                raise ValueError(f"unparsed corruption line: {line}")
+            times.append(int(fields[1]))
+    return times
+
+
+def corrupted_frame(expected, time_ps):
+    """The frame whose EOF entry was written to the link FIFO at that time: the last one whose EOF
+    had left the pins before it."""
+    return max((item for item in expected if item.eof_ps is not None and item.eof_ps < time_ps),
+               key=lambda item: item.eof_ps, default=None)
+
+
+def fcs16_expected(folder, traffic, sent, listed, expected):
     """Give each expected frame the model's line frame in the mode its SOF takes, and in the other
-    mode as an alternative where the SOF is inside a write's window."""
+    mode as an alternative where the SOF is inside a write's window. A frame whose EOF entry was
+    corrupted may end with an abort after its payload or be missing."""
+    changes = mode_changes(mode_writes(folder / "result.txt"))
+    for time_ps in eof_corruptions(folder / "result.txt"):
+        item = corrupted_frame(expected, time_ps)
+        if item is not None:
+            item.tolerance = "may-abort"
     variants = {}
     for bit in (0, 1):
         path = traffic.parent / f"traffic.fcs{16 if bit else 32}.lineframes"
@@ -2705,6 +2732,55 @@ def check_length_sweep(expected, lengths):
     return ([f"lengths {short[:8]} not whole 16 times"] if short else []), notes
 
 
+def check_eof_corrupt(folder, result, expected):
+    """DR-43: the frame whose EOF entry lost its FCS-16 complement leaves with its payload and the
+    abort, or not at all, and counts as a link CRC error."""
+    errors, notes = [], []
+    times = eof_corruptions(folder / "result.txt")
+    if len(times) != 1:
+        return [f"{len(times)} EOF entries corrupted, one expected"], notes
+    item = corrupted_frame(expected, times[0])
+    if item is None:
+        return ["no frame ended before the corrupted EOF entry"], notes
+    notes.append(f"frame {item.ordinal} with a corrupted EOF entry {item.outcome}")
+    if item.outcome == "whole":
+        errors.append(f"source frame {item.ordinal} left whole although its EOF entry was corrupted")
+    elif item.outcome == "abort" and unescaped_length(item.received.escaped[:-1]) < \
+            unescaped_length(item.escaped) - 2:
+        errors.append(f"source frame {item.ordinal} aborted before the end of its payload")
+    errors += [] if result["registers"].get(("end", "LINK_CRC_ERRORS")) == 1 else \
+        [f"LINK_CRC_ERRORS {result['registers'].get(('end', 'LINK_CRC_ERRORS'))}, 1 expected"]
+    return errors, notes
+
+
+def nonzero_fill_part(prefix, part, sequence):
+    """Frames of 4 to 40 octets and of mixed length whose last DATA word carries 0xAA in its fill
+    octets, with the link CRC of the EOF taken over them."""
+    import linkgen
+    from poslib.crc import link_crc
+
+    fields = part.split()
+    options = dict(zip(fields[1::2], map(int, fields[2::2])))
+    assert set(options) == {"--count", "--gap", "--seed"}, f"cannot read part '{part}'"
+    rng = random.Random(options["--seed"])
+    lengths = list(range(4, 41)) + [linkgen.mix_length(rng) for _ in range(options["--count"])]
+    entries = [linkgen.Entry(linkgen.Frame(rng.choice(linkgen.PROTOCOLS), linkgen.random_payload(rng, length, 0.05),
+                                           fcs16=True), options["--gap"]) for length in lengths]
+    link = linkgen.build(entries, sequence)
+    for record in link.records:
+        if isinstance(record, int):
+            continue
+        length = int.from_bytes(record[0][4:6], "big")
+        data = [index for index in range(1, len(record) - 1) if (index - 1) % 33 != 32]
+        used = length - 16 * (len(data) - 1)
+        record[data[-1]] = record[data[-1]][:used] + b"\xaa" * (16 - used)
+        running = link_crc(b"".join([record[0]] + [record[index] for index in data]))
+        record[-1] = record[-1][:8] + running.to_bytes(4, "big") + (running ^ 0xFFFFFFFF).to_bytes(4, "big")
+    command = f"test_top.py {part}"
+    linkgen.write_link(prefix.with_suffix(".link"), link, command)
+    linkgen.write_frames(prefix.with_suffix(".frames"), link, command)
+
+
 def check_abort_ends(expected):
     """The aborts of the run reach the line as the abort sequence, at least one for each planned
     cause besides the tx reset, whose abort word the reset keeps off the line."""
@@ -2735,6 +2811,8 @@ def fcs16_checks(scenario, folder, traffic, result, expected):
             found, said = check_length_sweep(expected, lengths)
         elif name == "abort_ends":
             found, said = check_abort_ends(expected)
+        elif name == "eof_corrupt":
+            found, said = check_eof_corrupt(folder, result, expected)
         else:
             raise AssertionError(f"unknown FCS-16 check {name}")
         errors += found
@@ -2803,6 +2881,16 @@ SCENARIOS += [
               "--length 3000 --count 2 --gap 200 --seed 245", "--mix --count 10 --seed 246"],
              {**FCS16_CLOCKS, **AFTER_EVENT, "soft_reset": "tx", "soft_reset_at_ns": 20000,
               "pull0": "9:120:3:4000:3", "credit_idle": None}, abort_time=True),
+    Scenario("fcs16_pull_runt_eof", "DR-43: one bit of the FCS-16 in an EOF entry flipped in the link FIFO write, "
+             "and the clock pulled with runts at the EOF word of a 432-octet frame: the corrupted frame aborted "
+             "after its payload or missing, abort within 1 us, never a bad FCS-16",
+             ["--mix --count 10 --gap 20 --seed 251", "--length 432 --protocol 0021 --count 1 --gap 200 --seed 252",
+              "--mix --count 10 --seed 253"],
+             {**FCS16_CLOCKS, **AFTER_EVENT, "eof_corrupt_at_ns": 2000, "pull0": "10:28:0:4000:3",
+              "write0": "1000:04:0000002c"}, abort_time=True),
+    Scenario("fcs16_nonzero_fill", "DR-44: FCS-16 frames of 4 to 40 octets and of mixed length with 0xAA in the "
+             "fill octets of the last DATA word", ["nonzero-fill --count 20 --gap 2 --seed 254"],
+             dict(FCS16_CLOCKS)),
     Scenario("fcs16_mode_switch_traffic", "DR-47: FCS16 set and cleared 15 times in back-to-back 36-octet frames, "
              "the writes ending at every link word of three frames, modes change once per write within 464 ns",
              ["--length 36 --count 2700 --seed 219", "--mix --count 20 --gap 4 --seed 220"],
@@ -2866,6 +2954,7 @@ FCS16_CONTROLS.update({
     "fcs16_escaped_fcs": ("escaped_fcs",),
     "fcs16_length_sweep": ("length_sweep",),
     "fcs16_abort_ends": ("abort_ends",),
+    "fcs16_pull_runt_eof": ("eof_corrupt",),
     "fcs16_mode_switch_traffic": ("shown:write",),
     "fcs16_mode_switch_shortest": ("shown:write",),
     "fcs16_dr16_to16": ("stored_backlog", "stored_modes", "shown:write"),

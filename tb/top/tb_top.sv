@@ -456,6 +456,24 @@ module tb_top;
       note($sformatf("lap %0d", longint'($realtime)));
     end
 
+  // With +eof_corrupt_at_ns the first EOF entry written to the link FIFO that long after the start
+  // of traffic has one bit of its FCS-16 flipped, as a runt edge could leave it.
+  integer eof_corrupt_at_ns = -1;
+  bit eof_corrupted = 1'b0;
+  logic [130:0] eof_corrupt_value;
+
+  always @(negedge dut.clk_rx)
+    if (eof_corrupt_at_ns >= 0 && !eof_corrupted && traffic_started &&
+        $realtime > traffic_start + eof_corrupt_at_ns * 1000.0 &&
+        dut.rx_path.link_write === 1'b1 && dut.rx_path.link_data[130:128] === 3'd4) begin
+      eof_corrupted = 1'b1;
+      eof_corrupt_value = dut.rx_path.link_data ^ 131'h1;
+      force dut.rx_path.link_data = eof_corrupt_value;
+      note($sformatf("eofcorrupt %0d", longint'($realtime)));
+      @(negedge dut.clk_rx);
+      release dut.rx_path.link_data;
+    end
+
   // every close of a frame on a loss, and every fault close, with its frame number
   always @(posedge dut.clk_core)
     if (dut.core.writer.cut === 1'b1)
@@ -613,6 +631,7 @@ module tb_top;
     early_traffic = $test$plusargs("early_traffic");
 `ifndef NETLIST
     pull_lap = $test$plusargs("pull_lap");
+    void'($value$plusargs("eof_corrupt_at_ns=%d", eof_corrupt_at_ns));
 `endif
     scramble = !$test$plusargs("no_scramble");
     if (result_path != "") begin
