@@ -3706,3 +3706,86 @@ def test_meeting_checks_catch_planted_faults(tmp_path):
                                               {"stops": stops}, raw, times)}
     for name, errors in planted.items():
         assert errors[0], f"planted combined fault '{name}' passed"
+
+
+def test_fcs16_checks_catch_planted_faults(tmp_path):
+    """The FCS-16 mode checks pass made-up runs that keep the mode rules and fail runs that break
+    them."""
+    write_ps = 10_000_000
+    changes = mode_changes([(0, 0, "power_on"), (write_ps, 1, "write")])
+
+    def frames(modes, step_ps=100_000, first_ps=write_ps - 1_000_000, start_ps=50_000_000):
+        items = []
+        for ordinal, bit in enumerate(modes):
+            sof = first_ps + ordinal * step_ps
+            item = Expected(ordinal, "ok16" if bit else "ok", bytes(12), sof_ps=sof, eof_ps=sof + 40_000,
+                            outcome="whole")
+            item.received = LineFrame(item.state, item.escaped, 16 * ordinal, 16 * ordinal + 12,
+                                      start_ps + ordinal * step_ps, start_ps + ordinal * step_ps + 10_000)
+            items.append(item)
+        return items
+
+    # SOFs 1 us before the write to 1 us after it, 100 ns apart: frames 0 to 6 old, 7 to 14 open,
+    # 15 to 20 new
+    good = [0] * 9 + [1] * 12
+    assert not check_mode_order(changes, frames(good))[0]
+    planted = {
+        "new mode before the window": [0] * 5 + [1] + [0] * 3 + [1] * 12,
+        "old mode after the window": [0] * 9 + [1] * 7 + [0] + [1] * 4,
+        "back to the old mode in the window": [0] * 8 + [1, 0] + [1] * 11,
+    }
+    for name, modes in planted.items():
+        assert check_mode_order(changes, frames(modes))[0], f"planted mode fault '{name}' passed"
+
+    assert not check_mode_shown(changes, frames(good), "write")[0]
+    assert check_mode_shown(changes, frames(good[:17]), "write")[0], "a change shown by two frames passed"
+    assert check_mode_shown(changes, frames([0] * 9 + [1] * 7 + [0] * 5), "write")[0]
+    assert check_mode_shown(changes, frames(good), "after_board_reset")[0]
+
+    # a frame in the window may arrive in either mode, and an abort after its FCS-16 is its prefix
+    target = Expected(0, "ok", b"\xff\x03\x00\x21abcdWXYZ", sof_ps=0, eof_ps=0,
+                      alternatives=[("ok16", b"\xff\x03\x00\x21abcdQR")])
+    take_alternative(target, LineFrame("ok16", b"\xff\x03\x00\x21abcdQR", 0, 0))
+    assert (target.state, target.escaped) == ("ok16", b"\xff\x03\x00\x21abcdQR")
+    target = Expected(0, "ok", b"\xff\x03\x00\x21abcdWXYZ", sof_ps=0, eof_ps=0,
+                      alternatives=[("ok16", b"\xff\x03\x00\x21abcdQR")])
+    take_alternative(target, LineFrame("abort", b"\xff\x03\x00\x21abcdQ\x7d", 0, 0))
+    assert target.state == "ok16"
+    take_alternative(target, LineFrame("ok16", b"\xff\x03\x00\x21abcdQS", 0, 0))
+    assert target.escaped.endswith(b"QR")
+
+    # 100 KiB stored in the old mode at the write
+    held = frames([0] * 12, step_ps=10_000, first_ps=0)
+    lengths = {item.ordinal: 9216 for item in held}
+    assert not check_stored_backlog(changes, held, lengths, 0)[0]
+    assert check_stored_backlog(changes, held[:10], lengths, 0)[0], "90 KiB stored passed"
+    assert check_stored_backlog(changes, frames([1] * 12, step_ps=10_000, first_ps=0), lengths, 0)[0]
+    assert not check_stored_modes(changes, held)[0]
+    assert check_stored_modes(changes, frames([1] * 12, step_ps=10_000, first_ps=0))[0]
+
+    # three frames in one line word, and escaped FCS-16 octets
+    packed = frames([1, 1, 1])
+    for item, (start, end) in zip(packed, ((0, 7), (8, 12), (13, 20))):
+        item.received.start, item.received.end = start, end
+    assert not check_three_in_word(packed)[0]
+    assert check_three_in_word(frames([1, 1, 1]))[0]
+    escaped = frames([1, 1])
+    for item in escaped:
+        item.received.escaped = b"\xff\x03\x00\x21\x7d\x5e\x7d\x5d\x7d\x5e"
+    assert not check_escaped_fcs(escaped)[0]
+    escaped[1].received.escaped = b"\xff\x03\x00\x21\x7d\x5e\x7d\x5d\x33\x7e"
+    assert check_escaped_fcs(escaped)[0]
+
+    # the frame behind a corrupted EOF entry must not leave whole, and counts as a CRC error
+    (tmp_path / "result.txt").write_text(f"eofcorrupt {write_ps}\n")
+    run_result = {"registers": {("end", "LINK_CRC_ERRORS"): 1}}
+    cut = frames([1] * 3, first_ps=write_ps - 1_000_000, step_ps=400_000)
+    cut[2].outcome = "abort"
+    cut[2].received.escaped = cut[2].escaped[:-2] + b"\x7d"
+    assert not check_eof_corrupt(tmp_path, run_result, cut)[0]
+    assert check_eof_corrupt(tmp_path, run_result, frames([1] * 3, first_ps=write_ps - 1_000_000,
+                                                             step_ps=400_000))[0]
+    assert check_eof_corrupt(tmp_path, {"registers": {("end", "LINK_CRC_ERRORS"): 0}}, cut)[0]
+    (tmp_path / "result.txt").write_text("fcs16 5 2 write\n")
+    with pytest.raises(ValueError):
+        mode_writes(tmp_path / "result.txt")
