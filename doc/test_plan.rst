@@ -1101,10 +1101,215 @@ register unit tests, and the table's hazard of a tx PLL loss of lock at the end 
 simulated.
 
 
+FCS-16 option
+=============
+
+These scenarios run the FCS-16 option of the specification through the pins. ``+fcs16`` sets
+``CONTROL.FCS16`` before traffic, ``+writeN`` writes ``CONTROL`` during traffic,
+``+soft_reset_write`` while a domain alone is in reset, and ``+after_reset_write`` in the first
+access after a reset ends. After a ``SOFT_RESET`` release that access is the next SPI transaction,
+whose 40th edge comes about 5.4 µs after the release. After ``reset_n`` its ``spi_cs_n`` falls in the
+first ``reg_clk`` cycle after the register domain leaves reset, found from the net ``rst_reg``. Every
+``CONTROL`` write of the testbench, and every register reset, leaves a line ``fcs16 TIME BIT
+SOURCE`` in the result, TIME being the 40th ``spi_sck`` edge or the reset edge. ``+credit_idle``
+checks at the end of the run, through the scheduler's nets, that the line credit is back at the
+768-octet window and the backlog counter at 0.
+
+The runner makes the model's line frames of the traffic twice, once with every frame stored in
+FCS-32 mode and once in FCS-16 mode. The de-stuffer reports a frame with a good FCS-32 as ``ok``
+and one with a bad FCS-32 and a good FCS-16 as ``ok16``, and both count as good frames. A frame
+takes the mode in force when the writer reads its SOF, and a frame whose SOF is read within 464 ns
+of the 40th edge of a write may take either mode. The writer reads a SOF at most 400 ns after it is
+at the pins (the reach of the ingress pipeline used for resets), so a frame whose SOF is at the pins
+from 400 ns before to 464 ns after a change may arrive in either mode, earlier frames must arrive
+in the old mode and later ones in the new. Such a frame is paired with either line frame, and an
+abort with a true prefix of either. In source order the whole frames must then take the changes one
+after another and never return to a mode they have left, so that no frame in the old mode follows
+one in the new mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 14 34
+
+   * - Scenario
+     - Traffic and stimulus
+     - Covers
+     - State
+   * - fcs16_mixed
+     - 24 frames of mixed length with 0 to 6 IDLE words between them, FCS-16
+     - FCS-16 option
+     - passing
+   * - fcs16_shortest_b2b
+     - an all-escape jumbo frame, then 600 back-to-back 4-octet payloads queued behind it, so that
+       11-octet line frames put parts of three frames in one line word
+     - DR-9, DR-13
+     - passing, 45 line words with three frames
+   * - fcs16_shortest_backlog
+     - 2,000 back-to-back 4-octet payloads with an all-escape jumbo frame ahead of every 250, with
+       the drifting clocks of ``dr4_idle_line``; line credit back to 0 when idle
+     - DR-45, DR-46
+     - passing, no idle octet in 1,711 backlogged pairs, 299 line words with three frames
+   * - fcs16_escaped_fcs
+     - an all-escape jumbo frame and 23 all-escape frames of mixed length, each payload and protocol
+       drawn until both FCS-16 octets are 0x7E or 0x7D
+     - DR-13
+     - passing, both FCS-16 octets escaped in 24 of 24 frames
+   * - fcs16_jumbo
+     - 4 back-to-back 9,216-octet frames, cut through
+     - DR-1
+     - passing
+   * - fcs16_latency_idle
+     - the traffic and drifting clocks of ``dr4_idle_line``; latency
+     - DR-49, 2 µs latency
+     - passing, worst first-octet latency 1,094 ns
+   * - fcs16_length_sweep
+     - every length from 4 to 40 and 9,215 and 9,216 octets 16 times, each frame followed by a
+       4- or 5-octet frame that makes the pair's stored size odd, so that each length starts at every
+       octet offset of a buffer word
+     - DR-48
+     - expected failure: 41 underruns in frames of 23 to 35 octets, cut after 32 line octets; the
+       other 1,207 frames whole with a good FCS-16
+   * - fcs16_nonzero_fill
+     - frames of 4 to 40 octets and 20 of mixed length with 0xAA in the fill octets of the last DATA
+       word and the link CRC of the EOF taken over them
+     - DR-44
+     - passing
+   * - fcs16_pulled_clock
+     - ``pulled_clock`` in FCS-16 mode; abort time
+     - DR-5, 1 µs abort
+     - passing, abort 494 ns after the last rx edge
+   * - fcs16_pull_eof
+     - a 432-octet all-escape frame on an idle line, the clock pulled at its EOF word, which carries
+       the FCS-16; abort time
+     - 1 µs abort
+     - passing, abort 522 ns after the last rx edge
+   * - fcs16_pull_runt_eof
+     - one bit of the FCS-16 flipped in the link FIFO write of an EOF entry, forced on the net
+       ``rx_path.link_data``, then the clock pulled with 3 runts at the EOF word of a 432-octet
+       frame; the corrupted frame must end with an abort after its payload or be missing, and
+       ``LINK_CRC_ERRORS`` must read 1; abort time
+     - DR-43
+     - passing, the corrupted frame aborted, abort 287 ns after the last rx edge
+   * - fcs16_abort_ends
+     - a tx reset inside an all-escape jumbo frame, a CHECK and an EOF mismatch and a cut on loss
+       in FCS-16 frames; every abort with the abort sequence, line credit back to 0 when idle; abort
+       time
+     - DR-42
+     - passing, 4 aborts on the line, abort 482 ns after the last rx edge
+   * - fcs16_mode_switch_shortest
+     - 9 writes that set and clear ``FCS16`` in back-to-back 4-octet payloads, 10 µs and one link
+       word apart, so that the writes end at every link word of three frames
+     - DR-47
+     - passing, each change shown by 228 or 229 frames; the first frame in the new mode had its SOF
+       at the pins 21 ns before to 245 ns after the write
+   * - fcs16_mode_switch_traffic
+     - the same with 15 writes in back-to-back 36-octet frames of 5 link words
+     - DR-47
+     - expected failure: 22 underruns, frames cut after 48 line octets; every frame that arrived is
+       in a mode the writes allow
+   * - fcs16_dr16_to16
+     - 36 all-escape jumbo frames, then 40 mixed frames, so that the buffer fills; ``FCS16`` set with
+       117 KiB stored in FCS-32 mode, cleared 30 µs later and set again after the source resumes
+     - DR-16
+     - passing, 119,860 octets stored in FCS-32 at the first write, 42 frames sent while the
+       register held the other mode
+   * - fcs16_dr16_to32
+     - the same traffic in FCS-16 mode, ``FCS16`` cleared with the buffer full
+     - DR-16
+     - passing, 119,886 octets stored in FCS-16 at the write
+   * - fcs16_write_after_resets_rx
+     - 40 mixed frames in FCS-16, rx reset alone 4 µs into traffic, ``FCS16`` cleared in the first
+       access after the release
+     - resets
+     - passing, 33 frames in FCS-32 after it
+   * - fcs16_write_after_resets_core
+     - 32 mixed frames, core reset alone 4 µs into traffic, ``FCS16`` set in the first access after
+       the release
+     - resets
+     - expected failure: the ports check counts one egress FIFO write accepted while its core side
+       is in reset; 18 frames in FCS-16 after the write
+   * - fcs16_write_after_resets_tx
+     - the traffic of ``tx_reset`` in FCS-16 with 20 more mixed frames, tx reset alone 3 µs into
+       traffic, ``FCS16`` cleared in the first access after the release
+     - DR-15, DR-16, resets
+     - passing, 6 frames stored during the reset sent in FCS-16 after the write, 323 later ones in
+       FCS-32
+   * - fcs16_write_after_resets_board
+     - 30 mixed frames in FCS-16, ``reset_n`` low for 1 µs 9 µs into traffic, ``FCS16`` set in the
+       first ``reg_clk`` cycle after the register domain leaves reset
+     - resets
+     - passing, 24 frames in FCS-16 after it
+   * - fcs16_board_reset
+     - the same without the write, so ``FCS16`` keeps its reset value 0
+     - resets
+     - passing, 13 frames in FCS-32 after the reset
+   * - fcs16_mode_in_core_reset
+     - the traffic of ``fcs16_write_after_resets_core``, ``FCS16`` set while the core is in reset
+     - resets
+     - expected failure, as ``fcs16_write_after_resets_core``; 18 frames in FCS-16 after the release
+   * - fcs16_mode_in_core_reset_late
+     - the traffic of ``core_reset_lead`` ahead of 20 mixed frames, core reset 9 µs into traffic,
+       ``FCS16`` set while the core is in reset
+     - resets
+     - passing, 14 frames in FCS-16 after the release
+
+Further checks of these scenarios: three frames in one line word (the end of one frame, a whole
+frame and the start of a third), both FCS-16 octets escaped on the line, at least 100 KiB (102,400
+octets, 4 + L a frame in FCS-32 and 6 + L in FCS-16) stored in the old mode at one write of the run,
+counting the frames whose EOF was at the pins 400 ns before the write and whose first octet reached
+the line after it, at least three frames that left the line while the register surely held the
+other mode, and at least three whole frames in the new mode after each change that the scenario
+names. ``test_fcs16_checks_catch_planted_faults`` shows each of these checks and the mode order
+failing on made-up runs: a frame in the new mode before the window, one in the old mode after it,
+a return to the old mode inside it, a change shown by two frames, 90 KiB stored, frames all in the
+register's mode, no word with three frames, one FCS-16 octet unescaped, and a corrupted frame that
+leaves whole or is not counted.
+
+``POS_LONG=1`` adds three full-length runs in FCS-16 mode, with the traffic of ``long_all_escape``,
+``long_shortest`` and ``long_after_stop``: ``long_fcs16_all_escape``, ``long_fcs16_shortest`` and
+``long_fcs16_after_stop``.
+
+Planted faults
+--------------
+
+Five faults were picked by line in the FCS-16 logic with ``tools/mutate.py pick``, which appends a
+row for a named line and an operator of the fixed list, and run with ``tools/mutate.py run --ids``.
+
+====  ==========================  ================  =========================================  =============================  =======
+Row   Line                        Operator          Fault                                      Check                          Verdict
+====  ==========================  ================  =========================================  =============================  =======
+M069  pos_rx_fcs16.sv:22          literal_plus_one  CRC-16 polynomial 0x8409, CI row           ``fcs16_mixed``                caught
+M070  pos_rx_fcs16.sv:81          zero_constant     CRC-16 initial value 0                     ``fcs16_mixed``                caught
+M071  pos_scheduler.sv:277        bit_index         mode taken from prefix bit 13, not 14      ``fcs16_dr16_to16``            caught
+M072  pos_classify.sv:109         reset_value       ``fcs16`` field never seen, so an FCS-16   ``fcs16_mixed``                caught
+                                                    end gets the four FCS-32 octets
+M073  pos_writer.sv:228           drop_not          FCS-16 EOF good without its complement     ``fcs16_pull_runt_eof``        caught
+====  ==========================  ================  =========================================  =============================  =======
+
+Findings
+--------
+
+Back-to-back frames of 36 octets, and the frames of 23 to 35 octets of the length sweep, underrun
+on a line without a backlog: the egress line sends two or three words of the frame and then aborts
+it. The same traffic in FCS-32 mode gave 84 underruns in 2,720 frames on this RTL and 86 on the RTL
+of be204fc, run outside the test suite, so the FCS-16 option does not cause it.
+
+A core reset 4 µs into traffic (``fcs16_write_after_resets_core``, ``fcs16_mode_in_core_reset``)
+makes the ports check count one egress FIFO write accepted while its core side is in reset. The
+same scenario without any ``FCS16`` write, and on the RTL of be204fc, gives the same count.
+
+Not covered: an FCS-16 frame ended by a length error, because the writer stores lengths that match
+and no pin can make one that does not, and the abort word of a tx reset, which the reset keeps off
+the line. The write in the first cycle after an rx, core or tx reset is the first SPI transaction
+after the release, not the first core cycle. The interface manual names
+``test_scenario[fcs16_write_after_resets]``, which is the four scenarios
+``fcs16_write_after_resets_*`` here.
+
+
 Not covered
 ===========
 
-* DR-7 and DR-16 (FCS-16), because the option is not built.
+* DR-7, the sizes of the FCS-16 option, which are not a test of this testbench.
 * DR-12 is covered by the link generator's own tests and by the jumbo payload rate on the ingress
   link that the full-length runs report, not by a check here.
 * ``RELEASE_LEVEL`` 0 and ``STOP_LEVEL`` above 7,616 are not driven (see Registers, control bits
