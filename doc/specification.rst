@@ -1094,9 +1094,10 @@ testbench measured a worst first-octet latency of 1,080 ns over the 15 frames of
 both started on the lead. No scenario holds a frame just short of the default lead. One run at that
 commit, made outside the test suite, of four 696-octet unescaped frames on an idle line with the
 clocks of ``dr4_idle_line`` measured 1,146 ns.
-The rx path's unit test measured 86.7 to 96.7 ns from the pins to the link FIFO write and 33.3 to
-44.4 ns from there to the writer, against the first two rows' 100 ns and 60 ns (the interface
-manual gives the arithmetic).
+At commit fc0d76d the rx path's unit test (seeds 1 to 3, one bit of skew) measured 86.7 to 96.7 ns
+from the pins to the decoder's write, 13.3 ns through the CRC-16 unit and 33.3 to 44.4 ns from the
+link FIFO write to the writer, against the first three rows' 100 ns, 14 ns and 60 ns (the
+interface manual gives the arithmetic of the first and the third).
 
 Abort on loss
 -------------
@@ -1186,6 +1187,29 @@ link FIFO          4       512 x 131
 egress FIFO        16      2 banks of 32 x 144 in 1,024 x 18 blocks
 counters           0       registers
 =================  ======  =================================================
+
+FCS-16 option
+-------------
+
+Each unit of the option was placed out of context at release 1.0 (commit aa4f63d) and with the
+option (commits 679e143 and 90c47ab), and the figures are those of seed 1 (run record FCS-16
+option, out-of-context size and timing). The CRC-16 unit takes 588 TRELLIS_COMB, and the other
+units grow by the amounts below.
+
+=================================  ==============  ============
+Unit                               Release 1.0     Growth
+=================================  ==============  ============
+CRC slots                          4,509           -13
+scheduler                          5,965           +96
+buffer writer                      3,062           +66
+stuffer (classifier inside)        13,365          +15
+register block                     554             +14
+CRC-16 unit                                        +588
+=================================  ==============  ============
+
+A tenth of the CRC slots and the scheduler at release 1.0 is 1,047 TRELLIS_COMB. The slots and the
+scheduler grow by 83, and with every other LUT of the option by 766 (7.3 %). The CRC-16 unit times
+at 214 and 219 MHz on seeds 1 and 2 against its 200 MHz target, and every other unit above 120 MHz.
 
 
 FCS-16 option
