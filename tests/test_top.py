@@ -2421,12 +2421,10 @@ def limit_checks(scenario, folder, log, expected, registers):
 
 GOOD_STATES = ("ok", "ok16")
 FCS16_BIT = 0x10
-# A frame takes the mode of the writer's copy of CONTROL.FCS16 at its SOF. Its SOF reaches the
-# writer at most INGRESS_REACH_PS after the pins. A write reaches the writer within 16 reg_clk and
-# four core_clk cycles of the register update, which follows the 40th spi_sck edge by the SPI pin
-# synchronizer and the decode, 5 reg_clk cycles. A frame whose SOF is at the pins between these
-# bounds around the 40th edge may take either mode.
-MODE_CROSS_PS = (5 + 16) * 20_000 + 4 * 11_112
+# A frame whose SOF the writer reads within 21 reg_clk and four core_clk cycles of the 40th spi_sck
+# edge of a write may take either mode. The writer reads a SOF at most INGRESS_REACH_PS after the
+# pins, so the window at the pins opens that much earlier.
+MODE_CROSS_PS = 21 * 20_000 + 4 * 11_112
 DR16_BACKLOG_OCTETS = 100 * 1024
 # frames that must show the new mode after a write or reset
 MODE_SHOWN_FRAMES = 3
@@ -2460,7 +2458,7 @@ def escaped_fcs16_frame(rng, length):
     while True:
         protocol = rng.randrange(1 << 16)
         state = fcs16(b"\xff\x03" + protocol.to_bytes(2, "big") + head)
-        for _ in range(1 << 16):
+        for _ in range(min(1 << 16, 4 << tail_octets)):
             tail = linkgen.random_payload(rng, tail_octets, 1.0)
             if all(octet in escapes for octet in (fcs16(tail, state) ^ 0xFFFF).to_bytes(2, "little")):
                 return linkgen.Frame(protocol, head + tail, fcs16=True)
