@@ -1265,9 +1265,23 @@ a return to the old mode inside it, a change shown by two frames, 90 KiB stored,
 register's mode, no word with three frames, one FCS-16 octet unescaped, and a corrupted frame that
 leaves whole or is not counted.
 
-``POS_LONG=1`` adds three full-length runs in FCS-16 mode, with the traffic of ``long_all_escape``,
-``long_shortest`` and ``long_after_stop``: ``long_fcs16_all_escape``, ``long_fcs16_shortest`` and
-``long_fcs16_after_stop``.
+``POS_LONG=1`` adds three full-length runs in FCS-16 mode with the traffic of ``long_all_escape``,
+``long_shortest`` and ``long_after_stop``. They passed on commit 8623c79 (``POS_LONG=1`` with
+``-k long_fcs16``, two and one simulations side by side), every frame whole with a good FCS-16 and no
+underrun.
+
+=========================  =======  ===========  ===========  ========  =======  ===============  ======
+Scenario                   Frames   Payload      Line         Backlog   Worst    Simulated        Wall
+                                    octets       octets       pairs     latency                   time
+=========================  =======  ===========  ===========  ========  =======  ===============  ======
+long_fcs16_all_escape      6,040    7,274,514    14,587,117   6,008     1,096    12,918 µs        264 s
+long_fcs16_shortest        70,320   2,860,640    5,898,194    59,839    1,081    5,372 µs         122 s
+long_fcs16_after_stop      377      376,647      755,663      374       1,081    823 µs           17 s
+=========================  =======  ===========  ===========  ========  =======  ===============  ======
+
+Line octets are those between flags, escapes included, latencies are in nanoseconds and no
+backlogged pair had an idle octet between its frames. In ``long_fcs16_after_stop`` the source spent
+4,058 words after stop rose, against the 3,501 the check asks for.
 
 Planted faults
 --------------
