@@ -1200,7 +1200,7 @@ one in the new mode.
      - 9 writes that set and clear ``FCS16`` in back-to-back 4-octet payloads, 10 µs and one link
        word apart, so that the writes end at every link word of three frames
      - DR-47
-     - passing, each change shown by 228 or 229 frames; the first frame in the new mode had its SOF
+     - passing, each change shown by 228 to 680 frames; the first frame in the new mode had its SOF
        at the pins 21 ns before to 245 ns after the write
    * - fcs16_mode_switch_traffic
      - the same with 15 writes in back-to-back 36-octet frames of 5 link words
@@ -1252,6 +1252,14 @@ one in the new mode.
        ``FCS16`` set while the core is in reset
      - resets
      - passing, 14 frames in FCS-16 after the release
+
+The states are from one run of the whole file on commit b6fea5b (``POS_TB_JOBS=3
+POS_TB_PARALLEL=3``), which gave 117 passed, the 4 expected failures above, 72 skipped and 4
+failed in 343 s. The failures are ``cut_behind_720_lead44``, ``cut_behind_1000_lead60``,
+``cut_behind_696_lead44`` and ``cut_shared_first_word``, whose frame cut by the pull in its
+sixth link word is now dropped instead of aborted. They fail in the same way with the testbench and
+runner of be204fc on this RTL, whose CRC-16 unit delays every link FIFO entry by two ``rx_clk``
+cycles, so the pull now stops the SOF of that frame in the ingress pipeline.
 
 Further checks of these scenarios: three frames in one line word (the end of one frame, a whole
 frame and the start of a third), both FCS-16 octets escaped on the line, at least 100 KiB (102,400
