@@ -1408,13 +1408,15 @@ one in the new mode.
      - resets
      - passing, 14 frames in FCS-16 after the release
 
-The states are from one run of the whole file on commit b6fea5b (``POS_TB_JOBS=3
-POS_TB_PARALLEL=3``), which gave 117 passed, the 4 expected failures above, 72 skipped and 4
-failed in 343 s. The failures are ``cut_behind_720_lead44``, ``cut_behind_1000_lead60``,
-``cut_behind_696_lead44`` and ``cut_shared_first_word``, whose frame cut by the pull in its
-sixth link word is now dropped instead of aborted. They fail in the same way with the testbench and
-runner of be204fc on this RTL, whose CRC-16 unit delays every link FIFO entry by two ``rx_clk``
-cycles, so the pull now stops the SOF of that frame in the ingress pipeline.
+The states are from one run of the whole file on commit 5a28c33 (``POS_TB_JOBS=3
+POS_TB_PARALLEL=3``), which gave 124 passed, 5 expected failures (the four above and
+``fill_after_tx_reset``), 110 skipped and 6 failed in 454 s. The failures are
+``cut_behind_720_lead44``, ``cut_behind_1000_lead60``, ``cut_behind_696_lead44``,
+``cut_shared_first_word``, ``cut_wrap_lead44`` and ``closed_start_gap5_bit3``, whose frame cut
+by the pull is dropped instead of aborted. They fail in the same way with the testbench and runner
+of main on this RTL, whose CRC-16 unit delays every link FIFO entry by two ``rx_clk`` cycles, so a
+pull a few words into a frame now stops its SOF in the ingress pipeline. The 23 FCS-16 scenarios
+took 198 s of simulation in all, about 66 s of wall time three at a time.
 
 Further checks of these scenarios: three frames in one line word (the end of one frame, a whole
 frame and the start of a third), both FCS-16 octets escaped on the line, at least 100 KiB (102,400
