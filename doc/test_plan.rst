@@ -1416,7 +1416,7 @@ POS_TB_PARALLEL=3``), which gave 124 passed, 5 expected failures (the four above
 by the pull is dropped instead of aborted. They fail in the same way with the testbench and runner
 of main on this RTL, whose CRC-16 unit delays every link FIFO entry by two ``rx_clk`` cycles, so a
 pull a few words into a frame now stops its SOF in the ingress pipeline. The 23 FCS-16 scenarios
-took 198 s of simulation in all, about 66 s of wall time three at a time.
+took 202 s of simulation in all, about 67 s of wall time three at a time.
 
 Further checks of these scenarios: three frames in one line word (the end of one frame, a whole
 frame and the start of a third), both FCS-16 octets escaped on the line, at least 100 KiB (102,400
