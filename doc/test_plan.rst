@@ -1452,7 +1452,11 @@ Planted faults
 --------------
 
 Five faults were picked by line in the FCS-16 logic with ``tools/mutate.py pick``, which appends a
-row for a named line and an operator of the fixed list, and run with ``tools/mutate.py run --ids``.
+row for a named line and an operator of the fixed list, and refuses a line that already has a row or
+to which the operator does not apply. The fixed list has no operator that makes the scheduler read
+the register, so M071 makes it read another prefix bit. The rows were run on commit 5a28c33 with
+``tools/mutate.py run --ids M069 M070 M071 M072 M073 --jobs 3`` and ``POS_TB_JOBS=1``, in 4 minutes,
+each check 71 to 90 s with its testbench build. Both checks passed on the unmodified tree.
 
 ====  ==========================  ================  =========================================  =============================  =======
 Row   Line                        Operator          Fault                                      Check                          Verdict
