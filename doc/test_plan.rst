@@ -1456,7 +1456,8 @@ row for a named line and an operator of the fixed list, and refuses a line that 
 to which the operator does not apply. The fixed list has no operator that makes the scheduler read
 the register, so M071 makes it read another prefix bit. The rows were run on commit 5a28c33 with
 ``tools/mutate.py run --ids M069 M070 M071 M072 M073 --jobs 3`` and ``POS_TB_JOBS=1``, in 4 minutes,
-each check 71 to 90 s with its testbench build. Both checks passed on the unmodified tree.
+each check 71 to 90 s with its testbench build. Each of the three checks passed on the unmodified
+tree.
 
 ====  ==========================  ================  =========================================  =============================  =======
 Row   Line                        Operator          Fault                                      Check                          Verdict
