@@ -1263,7 +1263,7 @@ These scenarios run the FCS-16 option of the specification through the pins. ``+
 ``CONTROL.FCS16`` before traffic, ``+writeN`` writes ``CONTROL`` during traffic,
 ``+soft_reset_write`` while a domain alone is in reset, and ``+after_reset_write`` in the first
 access after a reset ends. After a ``SOFT_RESET`` release that access is the next SPI transaction,
-whose 40th edge comes about 5.4 µs after the release. After ``reset_n`` its ``spi_cs_n`` falls in the
+whose 40th edge comes 5.2 µs after the release. After ``reset_n`` its ``spi_cs_n`` falls in the
 first ``reg_clk`` cycle after the register domain leaves reset, found from the net ``rst_reg``. Every
 ``CONTROL`` write of the testbench, and every register reset, leaves a line ``fcs16 TIME BIT
 SOURCE`` in the result, TIME being the 40th ``spi_sck`` edge or the reset edge. ``+credit_idle``
