@@ -1475,8 +1475,10 @@ Findings
 
 Back-to-back frames of 36 octets, and the frames of 23 to 35 octets of the length sweep, underrun
 on a line without a backlog: the egress line sends two or three words of the frame and then aborts
-it. The same traffic in FCS-32 mode gave 84 underruns in 2,720 frames on this RTL and 86 on the RTL
-of be204fc, run outside the test suite, so the FCS-16 option does not cause it.
+it. Each such frame is cut at the start of its last line word, which holds its last octets and its
+flag. The same traffic in FCS-32 mode gave 84 underruns in 2,720 frames on this RTL and 86 on the RTL
+of be204fc, so the FCS-16 option does not cause it. ``b2b_36_octets`` keeps the FCS-32 case in CI
+as an expected failure.
 
 A core reset 4 µs into traffic (``fcs16_write_after_resets_core``, ``fcs16_mode_in_core_reset``)
 makes the ports check count one egress FIFO write accepted while its core side is in reset. The

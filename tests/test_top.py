@@ -2946,6 +2946,14 @@ SCENARIOS += [
              {**FCS16_CLOCKS, **AFTER_EVENT, "board_reset_at_ns": 9000, "after_reset_write": "02:00000011"}),
 ]
 
+# The same traffic in FCS-32 mode, found while the FCS-16 runs underran
+SCENARIOS += [
+    Scenario("b2b_36_octets", "DR-4: back-to-back 36-octet frames on a line without backlog, no underrun",
+             ["--length 36 --count 2700 --seed 219", "--mix --count 20 --gap 4 --seed 220"], dict(CLOCKS),
+             xfail="84 underruns in 2,720 frames, each frame cut at the start of its last line word, which holds "
+                   "its last octets and flag; 86 on the RTL of be204fc"),
+]
+
 FCS16_CONTROLS.update({
     "fcs16_shortest_b2b": ("three_in_word",),
     "fcs16_shortest_backlog": ("three_in_word",),
