@@ -1457,7 +1457,8 @@ to which the operator does not apply. The fixed list has no operator that makes 
 the register, so M071 makes it read another prefix bit. The rows were run on commit 5a28c33 with
 ``tools/mutate.py run --ids M069 M070 M071 M072 M073 --jobs 3`` and ``POS_TB_JOBS=1``, in 4 minutes,
 each check 71 to 90 s with its testbench build. Each of the three checks passed on the unmodified
-tree.
+tree. With M069 among the CI rows, ``test_ci_faults_caught`` passed on commit 433ed70 in 621 s with
+``POS_MUTANT_JOBS=3``.
 
 ====  ==========================  ================  =========================================  =============================  =======
 Row   Line                        Operator          Fault                                      Check                          Verdict
