@@ -66,6 +66,16 @@ same files and table gives the same rows. New rows are appended with the next fr
 rows already in the table are never rewritten. ``--ci`` marks the new rows for CI at the draw, so
 the CI set is not chosen after the results are known.
 
+A fault that the specification names in advance, rather than one drawn at random, is added with
+``tools/mutate.py pick``, which takes the file, the line's text and the operator, still one of the
+fixed list, and appends its row in the same way. It refuses a line that already has a row and an
+operator that does not apply to the line. The five faults of the FCS-16 option (M069 to M073) were
+picked so, before they were run: a wrong bit of the CRC-16 polynomial, a wrong initial value, the
+scheduler reading another prefix bit than the stored mode, the classifier never seeing the
+``fcs16`` field, and the writer taking an FCS-16 EOF without its complement. The operator list has
+no operator that rewires the scheduler to the register, and that unit has no register input, so
+reading prefix bit 13 instead of bit 14 stands in for it.
+
 Table
 -----
 

@@ -53,6 +53,7 @@ UNITS = {
     "ingress lanes": ["rtl/pos_rx_lane.sv"],
     "deskew": ["rtl/pos_rx_deskew.sv"],
     "decoder": ["rtl/pos_rx_decoder.sv"],
+    "CRC-16 unit": ["rtl/pos_rx_fcs16.sv"],
     "clock monitor": ["rtl/pos_rx_monitor.sv"],
     "egress FIFO": ["rtl/pos_egress_fifo.sv"],
     "egress line": ["rtl/pos_egress_line.sv"],
