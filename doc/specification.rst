@@ -1275,6 +1275,9 @@ Frame ahead                                                         Close     Ab
 
 In every run the abort reached the line 13 ns after the closing flag of the frame ahead, with 0 to
 15 flags between them. Behind a frame started on its lead the abort passes 1 µs above ``LEAD`` 47.
+With the CRC-16 unit in the ingress path the same runs, their pulls moved one link word later so
+that the cut frame's SOF is again the last word stored, gave aborts of 957, 1,131, 1,184 and
+1,051 ns for the first four rows (top test plan, FCS-16 option).
 
 FIFOs and memories
 ------------------

@@ -711,18 +711,22 @@ reset, as its first unit and the abort, or, when it was open at the reset, not a
        about 6 µs, the clock pulled 0.5 µs later; ``pull_in_tx_reset``
      - DR-34
      - passing: the jumbo frame cut by the reset and not sent again, no halt of the cut
-   * - closed_start_gap5_bit3, closed_start_gap5_bit2
-     - a 600-octet frame with a bad link CRC in its EOF, 5 IDLE words, and the clock pulled at bit
+   * - closed_start_gap6_bit3, closed_start_gap6_bit2
+     - a 600-octet frame with a bad link CRC in its EOF, 6 IDLE words, and the clock pulled at bit
        3 or 2 of the next frame's SOF, then a 600-octet frame and 10 mixed frames; abort time,
        ``closed_start`` with the cycles from the start to the halt that the case must show
      - specification, Egress start rule
-     - passing: bit 3 started 4 cycles before the halt, 64 octets and the abort 491 ns after the
-       last rx edge; bit 2 not started at the first halt, started and halted again a cycle later,
-       16 octets and the abort at 519 ns
+     - passing with the CRC-16 unit in the ingress path (commit after e081716): bit 3 started 3
+       cycles before the halt, 48 octets and the abort 477 ns after the last rx edge; bit 2 not
+       started at the first halt, started and halted again a cycle later, 16 octets and the abort
+       at 532 ns. Before the unit (commit 7156e4d) the same pair was at 5 IDLE words, bit 3 started
+       4 cycles before (64 octets, 491 ns) and bit 2 gave 519 ns
 
 The sweep of ``closed_start_gapG_bitB`` runs in ``make long`` with G from 0 to 24 at bit 3 and bits
-0 to 7 at G 4 and 5, 37 cuts besides the two in CI. On commit 7156e4d every one of the 39 passed
-with no underrun and the abort 477 to 544 ns after the last rx edge.
+0 to 7 at G 4, 5 and 6, 44 cuts besides the two in CI. On commit 7156e4d, before the CRC-16 unit
+delayed every link word by two ``rx_clk`` cycles, every one of the 39 cuts of that time passed with
+no underrun and the abort 477 to 544 ns after the last rx edge, and the table below is from that
+run. The unit moves each cut about one IDLE word later.
 
 =============================  =====================================  ======================
 Cut                            Cut frame at the halt                  Octets before the abort
@@ -733,7 +737,8 @@ G 5 bits 3 to 7, G 6           started 4 cycles before                64
 G 7 to 24                      started 7 to 26 cycles before          112 to 416
 =============================  =====================================  ======================
 
-No cut found the frame started 1 to 3 cycles before the halt on this idle line. Behind whole frames
+No cut of that run found the frame started 1 to 3 cycles before the halt on this idle line. With
+the unit in place, G 6 bit 3 found it started 3 cycles before. Behind whole frames
 on a running line, ``second_loss_behind_backlog`` found its cut frame started 2 cycles before.
 
 Shortest aborted frames put two 8-octet frames and their two ends in a word, which reserves 34
@@ -1415,7 +1420,10 @@ POS_TB_PARALLEL=3``), which gave 124 passed, 5 expected failures (the four above
 ``cut_shared_first_word``, ``cut_wrap_lead44`` and ``closed_start_gap5_bit3``, whose frame cut
 by the pull is dropped instead of aborted. They fail in the same way with the testbench and runner
 of main on this RTL, whose CRC-16 unit delays every link FIFO entry by two ``rx_clk`` cycles, so a
-pull a few words into a frame now stops its SOF in the ingress pipeline. The 23 FCS-16 scenarios
+pull a few words into a frame now stops its SOF in the ingress pipeline. Their pulls were then
+moved one link word later (word 7 of the cut frame instead of 6, and 6 IDLE words instead of 5 for
+the closed-rule pair), so that the cut frame's SOF is again the last word stored, and all six
+passed: abort 957, 1,184, 1,131, 1,051 and 957 ns after the last rx edge for the first five. The 23 FCS-16 scenarios
 took 202 s of simulation in all, about 67 s of wall time three at a time.
 
 Further checks of these scenarios: three frames in one line word (the end of one frame, a whole

@@ -494,7 +494,7 @@ SCENARIOS += [
              [f"--length {length} --escape-share 0 --protocol 0021 --count 1 --seed {seed}",
               f"--length 1000 --escape-share 0 --protocol 0021 --count 1 --gap 200 --seed {seed + 1}",
               f"--mix --count 10 --seed {seed + 2}"],
-             {**CLOCKS, **AFTER_EVENT, "lead": lead, "pull0": "1:6:3:4000:0"}, controls=("cut_behind",))
+             {**CLOCKS, **AFTER_EVENT, "lead": lead, "pull0": "1:7:3:4000:0"}, controls=("cut_behind",))
     for lead, length, seed in ((44, 720, 180), (60, 1000, 183), (44, 696, 193))
 ]
 
@@ -507,7 +507,7 @@ SCENARIOS += [
              ["--length 600 --escape-share 0 --protocol 0021 --count 1 --seed 186",
               "--length 600 --escape-share 0 --protocol 0021 --count 1 --gap 200 --seed 187",
               "--mix --count 10 --seed 188"],
-             {**CLOCKS, **AFTER_EVENT, "pull0": "1:6:3:4000:0"},
+             {**CLOCKS, **AFTER_EVENT, "pull0": "1:7:3:4000:0"},
              controls=("cut_abort", "cut_behind", "shared_first_word")),
 ]
 
@@ -3990,7 +3990,7 @@ ROW_SCENARIOS = [
                  ["--length 720 --escape-share 0 --protocol 0021 --count 1 --seed 180",
                   "--length 1000 --escape-share 0 --protocol 0021 --count 1 --gap 200 --seed 181",
                   "--mix --count 10 --seed 182"],
-                 {**CLOCKS, **AFTER_EVENT, "frame_count_start": 65535, "pull0": "1:6:3:4000:0", "fill_check": None},
+                 {**CLOCKS, **AFTER_EVENT, "frame_count_start": 65535, "pull0": "1:7:3:4000:0", "fill_check": None},
                  controls=("cut_behind",)),
     row_scenario("second_loss_behind_backlog", "Two pulls: a second loss while the first cut frame waits behind "
                  "stored frames in a 250 us tx reset; the first goes out with its stored octets and abort",
@@ -4031,7 +4031,7 @@ ROW_SCENARIOS += [
 # and BIT bits later, cuts it. The sweep finds where the frame started a cycle or a few before the
 # halt. The frame may then go out as a prefix and the abort (Scheduler, Abort at once on loss),
 # which the frame matching would take for a frame that should have been sent whole or dropped.
-CLOSED_START_CUTS = [(gap, 3) for gap in range(0, 25)] + [(gap, bit) for gap in (4, 5) for bit in (0, 1, 2, 4, 5, 6, 7)]
+CLOSED_START_CUTS = [(gap, 3) for gap in range(0, 25)] + [(gap, bit) for gap in (4, 5, 6) for bit in (0, 1, 2, 4, 5, 6, 7)]
 
 
 def closed_start_scenario(gap, bit, wanted=None):
@@ -4047,9 +4047,9 @@ def closed_start_scenario(gap, bit, wanted=None):
                         plusargs, checks=("closed_start",), abort_time=True)
 
 
-# in CI: the first cut found started, 4 cycles before the halt, and the last found not started,
+# in CI: the first cut found started, 3 cycles before the halt, and the last found not started,
 # which the scheduler starts and halts again a cycle later
-CLOSED_START_IN_CI = {(5, 3): 4, (5, 2): 1}
+CLOSED_START_IN_CI = {(6, 3): 3, (6, 2): 1}
 CLOSED_START = {cut: closed_start_scenario(*cut, CLOSED_START_IN_CI.get(cut)) for cut in CLOSED_START_CUTS}
 ROW_SCENARIOS += [scenario for cut, scenario in CLOSED_START.items() if cut in CLOSED_START_IN_CI]
 CLOSED_START_ACCEPTS = re.compile(r"^source frame 0 aborted on the line after \d+ of \d+ octets")
