@@ -1386,8 +1386,8 @@ one in the new mode.
      - 32 mixed frames, core reset alone 4 µs into traffic, ``FCS16`` set in the first access after
        the release
      - resets
-     - expected failure: the ports check counts one egress FIFO write accepted while its core side
-       is in reset; 18 frames in FCS-16 after the write
+     - passing since the egress FIFO refuses a read request in reset (below); 18 frames in FCS-16
+       after the write
    * - fcs16_write_after_resets_tx
      - the traffic of ``tx_reset`` in FCS-16 with 20 more mixed frames, tx reset alone 3 µs into
        traffic, ``FCS16`` cleared in the first access after the release
@@ -1490,15 +1490,17 @@ of be204fc, so the FCS-16 option does not cause it. ``b2b_36_octets`` keeps the 
 as an expected failure.
 
 A core reset 4 µs into traffic (``fcs16_write_after_resets_core``, ``fcs16_mode_in_core_reset``)
-makes the ports check count one egress FIFO write accepted while its core side is in reset. The
-same scenario without any ``FCS16`` write, and on the RTL of be204fc, gives the same count.
+made the ports check count one fault on the egress FIFO, also without any ``FCS16`` write and on
+the RTL of be204fc. The fault was a read, not a write: the egress line's read request is two
+registers behind the FIFO head it saw, so a request made just before a core reset put the FIFO's
+tx side in reset reached the FIFO in its second reset cycle. The FIFO held its pointers and ignored
+it, but the port took the request. The FIFO now refuses a read request while its tx side is in
+reset, and both scenarios pass.
 
 Not covered: an FCS-16 frame ended by a length error, because the writer stores lengths that match
 and no pin can make one that does not, and the abort word of a tx reset, which the reset keeps off
 the line. The write in the first cycle after an rx, core or tx reset is the first SPI transaction
-after the release, not the first core cycle. The interface manual names
-``test_scenario[fcs16_write_after_resets]``, which is the four scenarios
-``fcs16_write_after_resets_*`` here.
+after the release, not the first core cycle.
 
 
 Not covered

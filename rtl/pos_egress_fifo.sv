@@ -225,7 +225,9 @@ module pos_egress_fifo (
   // The read request comes from a register in the line and takes the head
   // shown in the cycle before, which must have been valid. It is not checked
   // here, because it selects the head word for the line in the same cycle.
-  assign pop  = rd_en;
+  // the line's read request is two registers behind the head it saw, so it can reach a fifo
+  // that a core reset has just put in reset, and is refused there
+  assign pop  = rd_en && !tx_reset;
   assign pop0 = pop && !rd_ptr[0];
   assign pop1 = pop && rd_ptr[0];
 

@@ -2916,9 +2916,7 @@ SCENARIOS += [
              "into traffic, frames after the release FCS-16",
              ["--mix --count 12 --gap 4 --seed 233", "--mix --count 20 --gap 4 --seed 234"],
              {**CLOCKS, **AFTER_EVENT, "soft_reset": "core", "soft_reset_at_ns": 4000,
-              "soft_reset_write": "02:00000011"}, underruns=1,
-             xfail="the ports check finds one egress FIFO write accepted while its core side is in reset, with "
-                   "FCS-32 traffic and on the RTL of be204fc too; the FCS-16 checks pass"),
+              "soft_reset_write": "02:00000011"}, underruns=1),
     Scenario("fcs16_mode_in_core_reset_late", "FCS-16 option, resets: FCS16 set while the core alone is in reset "
              "9 us into traffic, frames after the release FCS-16",
              ["--mix --count 10 --gap 4 --seed 76", "--length 100 --count 1 --gap 3000 --seed 79",
@@ -2929,9 +2927,7 @@ SCENARIOS += [
              "reset alone, frames after it FCS-16",
              ["--mix --count 12 --gap 4 --seed 233", "--mix --count 20 --gap 4 --seed 234"],
              {**CLOCKS, **AFTER_EVENT, "soft_reset": "core", "soft_reset_at_ns": 4000,
-              "after_reset_write": "02:00000011"}, underruns=1,
-             xfail="the ports check finds one egress FIFO write accepted while its core side is in reset, with "
-                   "FCS-32 traffic and on the RTL of be204fc too; the FCS-16 checks pass"),
+              "after_reset_write": "02:00000011"}, underruns=1),
     Scenario("fcs16_write_after_resets_tx", "FCS-16 option, DR-15, DR-16: tx reset alone with FCS-16 frames queued, "
              "FCS16 cleared in the first access after the release, queued frames FCS-16 and later ones FCS-32",
              ["--mix --count 20 --gap 2 --seed 235", "--jumbo --count 2 --seed 236", "--shortest-b2b --count 300 "
