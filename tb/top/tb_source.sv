@@ -21,7 +21,7 @@ module tb_source (
   real ppm = 0.0;
   real drift_ppm = 0.0;
   real drift_us = 20.0;
-  integer skew_seed = 0;
+  integer skew_seed;
   integer skew_max_ps = 0;
   integer skew_step_ps = 1;
   integer skew_fixed_ps = -1;
@@ -48,7 +48,7 @@ module tb_source (
   real fault_start = -1.0;
   real fault_end = -1.0;
   bit fault_active = 1'b0;
-  integer fault_seed = 5;
+  integer fault_seed;
 
   // pulls of the forwarded clock, in order: +pullN=FRAME:WORD:BIT:NS:RUNTS (WORD may be the
   // frame's word count, for a pull after its EOF) or +pullN=atTIME:NS:RUNTS, TIME in ns
@@ -62,7 +62,7 @@ module tb_source (
   integer pull_at_ns[PULLS];
   integer pull_ns[PULLS];
   integer pull_runts[PULLS];
-  integer pull_seed = 1;
+  integer pull_seed;
   event runt_edge;
 
   // link records
@@ -400,6 +400,13 @@ module tb_source (
     rx_clk = 1'b0;
     rx_data = 16'h0000;
     done = 1'b0;
+
+    // The seeds are set here and not where they are declared. Verilator 5.046 moves a variable
+    // that only this process uses into the process and starts it at 0, dropping its declared
+    // value, unless coverage is on, so the pulls of the two builds drew different runts.
+    skew_seed = 0;
+    fault_seed = 5;
+    pull_seed = 1;
 
     void'($value$plusargs("link=%s", link_path));
     void'($value$plusargs("source_log=%s", log_path));
