@@ -63,9 +63,13 @@ module camelback_pos_top (
 
   assign rx_retrain = rx_retrain_sync != rx_retrain_seen;
 
+  logic rx_soft_reset;
+
+  pos_sync2 rx_soft_reset_sync (.clk(clk_core), .rst(rst_core), .d(soft_reset[0]), .q(rx_soft_reset));
+
   pos_rx_monitor rx_monitor (
     .clk_rx(clk_rx), .clk_core(clk_core), .rst_core(rst_core),
-    .link_lost(link_lost), .retrain(rx_retrain), .clock_present(clock_present),
+    .link_lost(link_lost), .retrain(rx_retrain), .soft_reset(rx_soft_reset), .clock_present(clock_present),
     .lf_hold(lf_hold), .rx_rst_req(rx_reset_request), .eclk_stop(rx_eclk_stop), .clkdiv_rst(rx_gearing_reset));
 
   // core
@@ -97,7 +101,8 @@ module camelback_pos_top (
     else          lf_hold_seen <= lf_hold;
   end
 
-  assign ev_link_loss = lf_hold && !lf_hold_seen;
+  // the hold of an rx soft reset is no link loss
+  assign ev_link_loss = lf_hold && !lf_hold_seen && !rx_soft_reset;
   assign stop_p       = core_stop;
 
   // egress

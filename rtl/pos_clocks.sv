@@ -86,8 +86,8 @@ module pos_clocks (
 
   pos_reset_sync reg_reset  (.clk(clk_reg),  .rst_in(board_reset),                   .rst_out(rst_reg));
   pos_reset_sync core_reset (.clk(clk_core), .rst_in(board_reset || soft_reset[1]),  .rst_out(rst_core));
-  pos_reset_sync rx_reset   (.clk(clk_rx),   .rst_in(board_reset || soft_reset[0] || rx_reset_request),
-                             .rst_out(rst_rx));
+  // SOFT_RESET.RX reaches the rx reset through the rx sequencer, which adds the gearing restart
+  pos_reset_sync rx_reset   (.clk(clk_rx),   .rst_in(board_reset || rx_reset_request), .rst_out(rst_rx));
   // the register domain has only the board reset, so a core reset alone leaves tx running
   pos_tx_start tx_start (
     .clk(clk_reg), .rst(rst_reg), .tx_lock(tx_lock), .soft_reset(soft_reset[2]),

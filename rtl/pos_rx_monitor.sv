@@ -9,6 +9,7 @@ module pos_rx_monitor #(
   input  logic rst_core,
   input  logic link_lost,
   input  logic retrain,
+  input  logic soft_reset,
   output logic clock_present,
   output logic lf_hold,
   output logic rx_rst_req,
@@ -52,6 +53,8 @@ module pos_rx_monitor #(
   end
 
   // gearing restart sequencer, monitor ignored outside RUN
+  // SOFT_RESET.RX stops reading and resets rx as a loss does, holds the sequencer in HOLD while it
+  // is set and leaves it through the same gearing restart.
   typedef enum logic [2:0] {HOLD, STOP, DIVIDER_RESET, DIVIDER_RELEASE, START, RUN, HALT} state_t;
 
   state_t state;
@@ -71,7 +74,7 @@ module pos_rx_monitor #(
       case (state)
         HOLD: begin
           timer <= '0;
-          if (clock_present) begin
+          if (clock_present && !soft_reset) begin
             eclk_stop <= 1'b1;
             state     <= STOP;
           end
@@ -103,7 +106,9 @@ module pos_rx_monitor #(
 
         // the divided clock must come back before the rx reset is released
         START: begin
-          if (timer >= $bits(timer)'(STEP_CYCLES - 1) && clock_present) begin
+          if (soft_reset) begin
+            state <= HOLD;
+          end else if (timer >= $bits(timer)'(STEP_CYCLES - 1) && clock_present) begin
             rx_rst_req <= 1'b0;
             lf_hold    <= 1'b0;
             state      <= RUN;
@@ -113,7 +118,7 @@ module pos_rx_monitor #(
         end
 
         RUN: begin
-          if (!clock_present || link_lost || retrain) begin
+          if (!clock_present || link_lost || retrain || soft_reset) begin
             lf_hold <= 1'b1;
             state   <= HALT;
           end

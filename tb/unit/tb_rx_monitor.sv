@@ -13,7 +13,7 @@ module tb_rx_monitor;
   logic clk_rx = 1'b0;
 
   logic rst_core = 1'b1;
-  logic link_lost = 1'b0, retrain = 1'b0;
+  logic link_lost = 1'b0, retrain = 1'b0, soft_reset = 1'b0;
   logic clock_present, lf_hold, rx_rst_req, eclk_stop, clkdiv_rst;
 
   always #1.6667 if (source_on && !eclk_stop) eclk = ~eclk;
@@ -214,6 +214,39 @@ module tb_rx_monitor;
     source_on = 1'b1;
     expect_running("clock back after the restart", 5000.0);
 
+    // rx soft reset: held without touching the gearing while set, then the restart
+    soft_reset <= 1'b1;
+    repeat (2) @(posedge clk_core);
+    #1;
+    if (!lf_hold) begin
+      $display("FAIL: soft reset did not stop reading");
+      errors++;
+    end
+    @(posedge clk_core);
+    #1;
+    if (!rx_rst_req) begin
+      $display("FAIL: soft reset did not reset rx a cycle after the hold");
+      errors++;
+    end
+    expect_held("soft reset", 20000.0);
+    if (eclk_stop || clkdiv_rst) begin
+      $display("FAIL: gearing touched while the soft reset is set");
+      errors++;
+    end
+    soft_reset <= 1'b0;
+    expect_running("soft reset", 5000.0);
+
+    // soft reset set while a retraining waits for the clock to come back
+    retrain <= 1'b1;
+    @(posedge clk_core);
+    retrain <= 1'b0;
+    wait (eclk_stop);
+    wait (!eclk_stop);
+    soft_reset <= 1'b1;
+    expect_held("soft reset in the restart", 10000.0);
+    soft_reset <= 1'b0;
+    expect_running("soft reset in the restart", 5000.0);
+
     // core reset alone
     #3.3;
     rst_core = 1'b1;
@@ -228,8 +261,8 @@ module tb_rx_monitor;
     expect_running("core reset", 5000.0);
     repeat (4) @(posedge clk_core);
 
-    if (restarts != 6) begin
-      $display("FAIL: %0d gearing restarts, expected 6", restarts);
+    if (restarts != 8) begin
+      $display("FAIL: %0d gearing restarts, expected 8", restarts);
       errors++;
     end
     $display("tb_rx_monitor: %0d gearing restarts checked", restarts);
