@@ -527,6 +527,18 @@ SCENARIOS += [
     for lead in (44, 80)
 ]
 
+# SOFT_RESET.RX set inside the second of two jumbo frames cuts it as a loss does, and its end runs
+# the rx gearing restart. The access after the write that clears the bit starts as soon as the
+# port can see chip select high, and the frames behind wait for the retrained link.
+SCENARIOS += [
+    Scenario("rx_reset_gearing", "DR-5: rx soft reset inside a frame, the gearing restart at its end, an SPI "
+             "access right after it, no duplicate, reordered or damaged frame, traffic whole after retraining",
+             ["--length 9216 --escape-share 0 --protocol 0021 --count 2 --gap 4 --seed 200",
+              "--mix --count 20 --gap 2 --seed 201"],
+             {**CLOCKS, **AFTER_EVENT, **ALL_COUNTERS, "soft_reset": "rx", "soft_reset_at_ns": 4000,
+              "soft_reset_follow": None}, controls=("counters",)),
+]
+
 # Overflow and lane limits. Poll reads go on the SPI port in traffic, so these scenarios have no
 # SPI events; the end read adds LINK_LOSSES, FILL and STATUS to the usual counters.
 LIMIT_READS = {"poll_us": 10, "end_counters": "5FE"}

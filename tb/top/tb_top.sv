@@ -82,6 +82,9 @@ module tb_top;
   integer tx_retrain_at_ns = -1;
   integer spi_reset_at_ns = -1;
   string soft_reset_write = "";
+  bit soft_reset_follow = 1'b0;
+  real soft_reset_clear = 0.0;
+  real rx_release = 0.0;
 
   // scheduled register writes, +writeN=TIME_NS:ADDRESS:VALUE with address and value in hex
   localparam int WRITES = 16;
@@ -251,6 +254,20 @@ module tb_top;
     end
     spi.write(SOFT_RESET, 32'h0);
     note($sformatf("event soft_reset_%s %0d %0d", soft_reset_domain, longint'(start), longint'(spi.last_rise)));
+`ifndef NETLIST
+    // the next access starts in the first register clock cycle after the rx reset is released,
+    // at the end of the gearing restart that follows the clear
+    if (soft_reset_follow) begin
+      while (dut.rst_rx !== 1'b0 && $realtime - soft_reset_clear < 10.0e6)
+        @(posedge dut.clk_reg);
+      start = $realtime;
+      spi.read(STATUS, value);
+      check("access_after_rx_release", dut.rst_rx === 1'b0 && rx_release > soft_reset_clear &&
+            start - rx_release <= 20000.0 && value[1:0] === 2'b01,
+            $sformatf("rx reset released %0d ps after the bit cleared, spi_cs_n fell %0d ps later, read 0x%02h",
+                      longint'(rx_release - soft_reset_clear), longint'(start - rx_release), value));
+    end
+`endif
     access_after_reset({"soft_reset_", soft_reset_domain}, 1'b1);
   endtask
 
@@ -462,6 +479,153 @@ module tb_top;
   end
 `endif
 
+  // An rx soft reset touches no gearing control while its bit is set, and after it clears the rx
+  // sequencer raises STOP, pulses the divider reset inside it and drops STOP, in that order, before
+  // the rx reset is released.
+  integer gearing_step = 0;
+  integer gearing_faults = 0;
+  integer gearing_restarts = 0;
+
+`ifndef NETLIST
+  always @(negedge dut.soft_reset[0]) soft_reset_clear = $realtime;
+  always @(negedge dut.rst_rx) rx_release = $realtime;
+
+  always @(posedge dut.clk_core) begin
+    case (gearing_step)
+      0: if (dut.soft_reset[0] === 1'b1) gearing_step = 1;
+      1: begin
+        if (dut.rx_eclk_stop !== 1'b0 || dut.rx_gearing_reset !== 1'b0)
+          gearing_faults++;
+        if (dut.soft_reset[0] !== 1'b1) begin
+          if (dut.rst_rx !== 1'b1)
+            gearing_faults++;
+          gearing_step = 2;
+        end
+      end
+      2: if (dut.rst_rx !== 1'b1) begin
+        gearing_faults++;
+        gearing_step = 0;
+      end else if (dut.rx_eclk_stop === 1'b1) begin
+        gearing_step = 3;
+      end
+      3: if (dut.rx_gearing_reset === 1'b1) gearing_step = 4;
+         else if (dut.rx_eclk_stop !== 1'b1 || dut.rst_rx !== 1'b1) begin
+           gearing_faults++;
+           gearing_step = 0;
+         end
+      4: if (dut.rx_eclk_stop !== 1'b1 || dut.rst_rx !== 1'b1) begin
+           gearing_faults++;
+           gearing_step = 0;
+         end else if (dut.rx_gearing_reset !== 1'b1) begin
+           gearing_step = 5;
+         end
+      5: if (dut.rx_gearing_reset !== 1'b0 || dut.rst_rx !== 1'b1) begin
+           gearing_faults++;
+           gearing_step = 0;
+         end else if (dut.rx_eclk_stop !== 1'b1) begin
+           gearing_step = 6;
+         end
+      6: if (dut.rst_rx !== 1'b1) begin
+           gearing_restarts++;
+           note($sformatf("event rx_gearing_restart %0d %0d", longint'($realtime), longint'($realtime)));
+           gearing_step = 0;
+         end
+      default: gearing_step = 0;
+    endcase
+  end
+
+  // Premise of the writer's early pad (specification, Buffer writer): the prefetch reads at most
+  // 22 words ahead of the read pointer, a word reaches the parse stage that judges a frame closed
+  // at least 13 cycles after its read, and a pad word reaches that count at most 6 cycles after
+  // the writer decides to pad.
+  localparam int PREFETCH_WORDS = 22;
+  localparam int PARSE_CYCLES = 13;
+  localparam int PAD_COUNT_CYCLES = 6;
+
+  longint core_cycle = 0;
+  integer prefetch_max = 0;
+  integer parse_min = -1;
+  integer parse_max = -1;
+  integer pad_max = -1;
+  integer pads = 0;
+  integer near_pads = 0;
+  longint read_cycle[$];
+  logic [14:0] read_index[$];
+  longint pad_cycle = -1;
+  logic [15:0] pad_closed;
+
+  function automatic integer words_ahead(input logic [14:0] from, input logic [14:0] to);
+    integer distance;
+    distance = int'(to[13:0]) - int'(from[13:0]);
+    if (to[14] != from[14])
+      distance += 12288;
+    return distance;
+  endfunction
+
+  always @(posedge dut.clk_core) begin
+    integer depth;
+    integer delay;
+    if (dut.rst_core !== 1'b0) begin
+      read_cycle.delete();
+      read_index.delete();
+      pad_cycle = -1;
+    end else begin
+      core_cycle++;
+      depth = words_ahead(dut.core.scheduler.rd_ptr, dut.core.scheduler.fetch_ptr);
+      if (depth > prefetch_max)
+        prefetch_max = depth;
+
+      // words read and not yet parsed, oldest first; a word that leaves no parse is dropped
+      if (dut.core.scheduler.p3_valid === 1'b1) begin
+        while (read_index.size() > 0 && read_index[0] !== dut.core.scheduler.p3_index) begin
+          void'(read_index.pop_front());
+          void'(read_cycle.pop_front());
+        end
+        if (read_index.size() > 0) begin
+          delay = int'(core_cycle - read_cycle[0]);
+          if (parse_min < 0 || delay < parse_min)
+            parse_min = delay;
+          if (delay > parse_max)
+            parse_max = delay;
+          void'(read_index.pop_front());
+          void'(read_cycle.pop_front());
+        end
+      end
+      if (dut.core.scheduler.fetch === 1'b1) begin
+        read_cycle.push_back(core_cycle);
+        read_index.push_back(dut.core.scheduler.fetch_ptr);
+      end
+
+      if (pad_cycle >= 0 && dut.core.scheduler.closed_back[0] !== pad_closed) begin
+        delay = int'(core_cycle - pad_cycle);
+        if (delay > pad_max)
+          pad_max = delay;
+        pad_cycle = -1;
+      end
+      if (dut.core.writer.flush_c === 1'b1) begin
+        pads++;
+        if (dut.core.writer.reader_near === 1'b1 && dut.core.writer.sched_starved !== 1'b1)
+          near_pads++;
+        pad_cycle = core_cycle;
+        pad_closed = dut.core.scheduler.closed_back[0];
+      end
+    end
+  end
+`endif
+
+  task automatic check_premises();
+`ifndef NETLIST
+    check("early_pad_premise", prefetch_max <= PREFETCH_WORDS && parse_min >= PARSE_CYCLES &&
+          pad_max >= 0 && pad_max <= PAD_COUNT_CYCLES,
+          $sformatf("prefetch %0d words (at most %0d), parse %0d to %0d cycles after the read (at least %0d), pad counted %0d cycles after it (at most %0d), %0d pads, %0d on reader_near",
+                    prefetch_max, PREFETCH_WORDS, parse_min, parse_max, PARSE_CYCLES, pad_max, PAD_COUNT_CYCLES,
+                    pads, near_pads));
+    if (soft_reset_domain == "rx")
+      check("rx_soft_reset_gearing", gearing_faults == 0 && gearing_restarts >= 1 && gearing_step == 0,
+            $sformatf("%0d restarts after the soft reset, %0d faults", gearing_restarts, gearing_faults));
+`endif
+  endtask
+
   task automatic check_ports();
 `ifndef NETLIST
     check("ports_closed_in_reset", link_faults + stop_faults + line_faults + spi_faults == 0,
@@ -545,6 +709,7 @@ module tb_top;
     void'($value$plusargs("tx_retrain_at_ns=%d", tx_retrain_at_ns));
     void'($value$plusargs("spi_reset_at_ns=%d", spi_reset_at_ns));
     void'($value$plusargs("soft_reset_write=%s", soft_reset_write));
+    soft_reset_follow = $test$plusargs("soft_reset_follow");
     for (int i = 0; i < WRITES; i++) begin
       string text;
       if (!$value$plusargs($sformatf("write%0d=%%s", i), text))
@@ -619,6 +784,7 @@ module tb_top;
     note($sformatf("drained %0d", longint'($realtime)));
     read_counters("end");
     check_ports();
+    check_premises();
     check("spi_miso_known", spi.unknown_bits == 0, $sformatf("%0d unknown bits", spi.unknown_bits));
     finish("done");
   end
