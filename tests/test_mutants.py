@@ -14,6 +14,8 @@ import mutate  # noqa: E402
 
 # checks side by side in the CI run; CI gives the tests 6 workers, and this test outlasts the others
 JOBS = os.environ.get("POS_MUTANT_JOBS", "6")
+# a work folder apart from the one of make mutants, so that both can run at once
+CI_WORK = "build/mutants_ci"
 CI_BUDGET = 1800
 
 
@@ -76,7 +78,7 @@ def test_unit_rule_sees_a_missing_unit():
 
 def test_ci_faults_caught():
     rows = [row for row in mutate.read_table(TABLE) if row["ci"] == "yes"]
-    result = run("run", "--ci", "--jobs", JOBS)
+    result = run("run", "--ci", "--jobs", JOBS, "--work", CI_WORK)
     seen = verdicts(result.stdout)
     expected = {row["id"]: "caught" if row["status"] == "active" else row["status"] for row in rows}
     assert {row["id"]: seen.get(row["id"]) for row in rows} == expected, result.stdout + result.stderr

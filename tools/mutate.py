@@ -841,7 +841,7 @@ def baseline_check(root, work, index, check, timeout):
     return outcome, time.monotonic() - start
 
 
-def run(root, table, ids, ci_only, timeout, jobs, keep):
+def run(root, table, ids, ci_only, timeout, jobs, keep, work=WORK):
     rows = read_table(table)
     if ids:
         unknown = sorted(set(ids) - {row["id"] for row in rows})
@@ -853,7 +853,7 @@ def run(root, table, ids, ci_only, timeout, jobs, keep):
     if not rows:
         raise MutateError("no row selected")
 
-    work = root / WORK
+    work = root / work
     work.mkdir(parents=True, exist_ok=True)
     active = [row for row in rows if row["status"] == "active"]
     skipped = [Result(row, row["status"], row["file"], row["note"]) for row in rows if row["status"] != "active"]
@@ -961,7 +961,8 @@ def main(argv=None):
     running.add_argument("--ci", action="store_true", help="only the rows marked for CI")
     running.add_argument("--timeout", type=float, default=900, help="seconds per check (default: %(default)s)")
     running.add_argument("--jobs", type=int, default=1, help="checks run at once (default: %(default)s)")
-    running.add_argument("--keep", action="store_true", help="keep each faulty copy under build/mutants")
+    running.add_argument("--keep", action="store_true", help="keep each faulty copy in the work folder")
+    running.add_argument("--work", default=WORK, help="work folder under ROOT (default: %(default)s)")
 
     marking = commands.add_parser("mark", help="set a row's status with its reason")
     marking.add_argument("id")
@@ -983,7 +984,7 @@ def main(argv=None):
                 print(f"{row['id']} {row['file']}:{row['line']} {row['operator']} ({row['detail']}): {row['text']}")
             return 0
         if args.command == "run":
-            return run(root, table, args.ids, args.ci, args.timeout, max(args.jobs, 1), args.keep)
+            return run(root, table, args.ids, args.ci, args.timeout, max(args.jobs, 1), args.keep, args.work)
         if args.command == "mark":
             mark(table, args.id, args.status, args.note)
             return 0
