@@ -69,7 +69,7 @@ coverage:
 netlist:
 	POS_NETLIST=1 $(PYTHON) -m pytest -q -p no:cacheprovider -rsxX tests/test_netlist.py
 
-# every planted fault, those that CI runs included
+# every planted fault, those that CI runs included, in build/mutants (the CI rows work in build/mutants_ci)
 MUTANT_JOBS ?= 2
 
 mutants:

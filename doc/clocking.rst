@@ -117,8 +117,8 @@ Reset           Clock            Set by
 ==============  ===============  ==========================================================================
 ``rst_reg``     ``reg_clk``      ``reset_n`` low, core PLL not locked
 ``rst_core``    ``core_clk``     ``reset_n`` low, core PLL not locked, ``SOFT_RESET.CORE``
-``rst_rx``      ``rx_clk``       ``reset_n`` low, core PLL not locked, ``SOFT_RESET.RX``, the rx
-                                 sequencer's reset request (clock lost, link lost, retraining, or the
+``rst_rx``      ``rx_clk``       ``reset_n`` low, core PLL not locked, the rx sequencer's reset
+                                 request (clock lost, link lost, retraining, ``SOFT_RESET.RX``, or the
                                  sequencer itself in reset with the core)
 ``rst_tx``      ``tx_clk``       ``reset_n`` low, tx PLL not locked, ``SOFT_RESET.TX``, the tx
                                  sequencer's reset request
@@ -127,7 +127,8 @@ Reset           Clock            Set by
 The board reset and the core PLL lock are joined into one board reset before the synchronizers of
 the register, core and rx domains. The tx reset takes ``reset_n`` and the tx PLL lock directly,
 and the core PLL lock through the register domain, which holds the tx sequencer in reset. The
-soft reset bits are register outputs in ``reg_clk``. Each asynchronous FIFO side is further reset
+soft reset bits are register outputs in ``reg_clk``. ``SOFT_RESET.RX`` reaches the rx sequencer
+through two ``core_clk`` flip-flops and does not drive the rx reset synchronizer itself. Each asynchronous FIFO side is further reset
 by the other side's domain, as the specification's Resets section gives.
 
 Release order
@@ -163,8 +164,9 @@ Step                              rx side, ``pos_rx_monitor``         tx side, `
 ================================  ==================================  ==================================
 sequencer clock                   ``core_clk``, 11.1 ns               ``reg_clk``, 20 ns
 starts when                       the clock monitor reports the       the tx PLL lock, less
-                                  clock present                       ``SOFT_RESET.TX``, is high after
-                                                                      two flip-flops
+                                  clock present and                   ``SOFT_RESET.TX``, is high after
+                                  ``SOFT_RESET.RX`` is clear after    two flip-flops
+                                  two flip-flops
 wait before STOP                  none                                1 to 16 cycles
 ECLKSYNCB STOP raised             16 cycles                           16 cycles
 CLKDIVF and gearbox RST raised    16 cycles                           16 cycles
@@ -186,10 +188,13 @@ cycles (45.5 µs) of the release of STOP, the rx sequencer returns to its first 
 the clock again.
 
 The rx side runs the sequence after every rx reset that the core requests: at the release of the
-core reset, after a lost clock returns, after a link loss and on ``RX_RETRAIN``. In its running
-state a lost clock, a link loss or a retraining request makes the rx sequencer stop reading the
-link FIFO, and one core cycle later raise the rx reset request. ``SOFT_RESET.RX`` resets the rx
-domain without the sequence, and the CLKDIVF and gearboxes keep running in step. The tx side runs
+core reset, after a lost clock returns, after a link loss, on ``RX_RETRAIN`` and at the end of
+``SOFT_RESET.RX``. In its running state a lost clock, a link loss, a retraining request or the
+soft reset bit makes the rx sequencer stop reading the link FIFO, and one core cycle later raise
+the rx reset request. While the bit is set the sequencer waits in its first state with the rx
+reset requested and STOP and the divider reset low, and a bit set during the sequence sends it
+back there at its last step. Once the bit is clear the sequence runs as after a loss, and in
+``rx_reset_gearing`` the rx reset was released 1.04 µs after the bit cleared. The tx side runs
 the sequence when the tx PLL locks and at the end of a tx soft reset. A loss of the tx PLL lock, or ``SOFT_RESET.TX``, returns it at once to
 its first state with the tx reset requested and STOP and the gearbox reset low.
 

@@ -11,6 +11,11 @@ CI, at least one of them is in the constraints or the flow settings, and every d
 under Checks has at least one active row marked for CI. ``make mutants`` runs every row outside CI,
 ``MUTANT_JOBS`` (2) checks at a time.
 
+Each run works in a folder of its own, which ``tools/mutate.py run --work`` names under the
+repository. ``make mutants`` uses ``build/mutants`` and the CI rows of ``tests/test_mutants.py`` use
+``build/mutants_ci``, so ``make mutants`` and ``make ci`` can run at the same time in one checkout.
+The folder names below are those of ``make mutants``.
+
 Operators
 ---------
 

@@ -121,7 +121,8 @@ link clocks: ``core_clk`` for rx and ``reg_clk`` for tx, whose only reset is the
 core reset alone leaves tx running. ECLKSYNCB STOP is raised, then the CLKDIVF RST and the RST of every IDDRX2F or
 ODDRX2F of that side are raised and released together while the edge clock is stopped, then STOP is
 released, and only then is the domain reset released. The rx side runs it after a lost clock
-returns and on every retraining. The tx side runs it when the tx PLL locks and on a tx soft reset.
+returns, on every retraining and at the end of an rx soft reset. The tx side runs it when the tx
+PLL locks and on a tx soft reset.
 Without it an IDDRX2F or ODDRX2F can leave reset out of step with its CLKDIVF and move its words by
 one edge-clock cycle. The cycle counts of each step are given in the clock and reset plan, Gearing
 start.
@@ -161,7 +162,7 @@ the domains leave reset are given in the clock and reset plan, Resets.
 Reset           Asserted by
 ==============  ====================================================================================
 ``rx_rst``      board reset, core PLL not locked, rx clock monitor, retraining request from the core,
-                soft reset bit
+                soft reset bit through the rx sequencer
 ``core_rst``    board reset, core PLL not locked, soft reset bit
 ``reg_rst``     board reset, core PLL not locked
 ``tx_rst``      board reset, tx PLL not locked, soft reset bit
@@ -187,7 +188,9 @@ union of the rows.
 Reset alone  Effect on traffic and ports
 ===========  ======================================================================================
 rx           The link FIFO is flushed. The writer closes its open frame with an abort. Stop is
-             asserted until the link has retrained. Frames already closed in the buffer are sent
+             asserted until the link has retrained. The soft reset bit acts as a retraining
+             request held while the bit is set: the core stops reading the link FIFO, the rx reset
+             follows a cycle later, and the rx gearing start runs once the bit is clear. Frames already closed in the buffer are sent
              normally. After release the lanes train, and the first SOF is accepted with any sequence
              number.
 core         The buffer, the scheduler, the core pipeline and both FIFOs' core sides are cleared, so
@@ -280,9 +283,11 @@ least 1,000 ns after the 8th at 8 MHz, and sees that edge two ``reg_clk`` cycles
 earliest, so the load comes at least 1,040 ns after the edge that starts the count. The capture is
 done at least 815 ns before it.
 
-The core domain leaves reset two ``core_clk`` cycles after its ``SOFT_RESET`` bit is written 0, and
-the rx domain two ``rx_clk`` cycles after. The tx domain leaves reset only after ``reg_clk`` has run
-the gearing start, up to 1.7 µs after the write. At the top level every source of ``reg_rst`` also
+The core domain leaves reset two ``core_clk`` cycles after its ``SOFT_RESET`` bit is written 0. The
+rx domain enters reset within five ``core_clk`` cycles after its bit is set, through two flip-flops
+and the rx sequencer, and leaves it after the rx gearing start, about 1.0 µs after the bit clears
+with the forwarded clock running (1.04 µs in ``rx_reset_gearing``). The tx domain leaves reset only
+after ``reg_clk`` has run the gearing start, up to 1.7 µs after the write. At the top level every source of ``reg_rst`` also
 resets the core and rx domains, so the reg column is seen alone only in the register block's unit
 test.
 
@@ -476,10 +481,14 @@ therefore written only when the reader is close to the frame that ends in it, an
 behind that frame is made of full words.
 
 The second condition lets the last frame of a backlog count as closed when its first word is
-parsed, so that it follows the frame before it with no wait. The scheduler's prefetch reads up to
-22 words ahead of the read pointer and parses a word about 13 cycles after its read, and a pad
-word takes 6 cycles to reach the scheduler's count of closed frames, so 32 words leave 10 words to
-spare. A frame that waits for the scheduler instead starts only once the pad word has been
+parsed, so that it follows the frame before it with no wait. The scheduler's prefetch fetches at
+most 22 words ahead of its read pointer, a word reaches the parse stage that judges a frame closed
+13 cycles after its fetch, and a pad word reaches the scheduler's count of closed frames at most 6
+cycles after the writer decides to pad (4 in simulation). When the pad waits only for this
+condition, 31 words at most are unread ahead of the frame's first word, so at least 9 more words
+must be read before that word can be fetched, and the pad is counted at least 16 cycles before the
+word is parsed. The top-level testbench measures the three figures in every run and fails when the
+prefetch exceeds 22 words, the parse comes sooner than 13 cycles or the count later than 6. A frame that waits for the scheduler instead starts only once the pad word has been
 written, read and parsed, about 23 cycles after the wait begins. After all-escape frames such a
 wait can let the octets in flight fall below the packer's fill limit, and the previous frame's last
 word then goes out filled with flags (see Packer).
@@ -1354,8 +1363,8 @@ rx training done           rx          core      level, two flip-flops  ``rx_pat
 rx clock monitor divider   rx          core      level, two flip-flops  ``rx_monitor.divider_sync``
 rx gearing start           core        rx_eclk,  gearing control        ``clocks.rx_eclk_sync``, ``clocks.rx_divider``,
                                        rx                               ``rx_data_p``
-rx reset                   core, reg,  rx        asynchronous assert,   ``clocks.rx_reset``
-                           pin, lock             two-flop release
+rx reset                   core, pin,  rx        asynchronous assert,   ``clocks.rx_reset``
+                           lock                  two-flop release
 core reset                 reg, pin,   core      asynchronous assert,   ``clocks.core_reset``
                            lock                  two-flop release
 register reset             pin, lock   reg       asynchronous assert,   ``clocks.reg_reset``
@@ -1374,6 +1383,7 @@ tx PLL lock                lock        reg       level, two flip-flops  ``clocks
 core settings              reg         core      bundle with toggle     ``core.settings_toggle_sync``
 tx settings, tx retrain    reg         tx        bundle with toggle     ``tx_path.line.settings_sync``
 rx retrain request         reg         core      level, two flip-flops  ``rx_retrain_toggle_sync``
+rx soft reset              reg         core      level, two flip-flops  ``rx_soft_reset_sync``
 counter snapshot, clear    reg         core, tx  bundle with toggle     ``core_counters``, ``tx_counters``
 counter snapshots          core, tx    reg       bundle with toggle     ``regs.core_snapshot_sync``,
                                                                         ``regs.tx_snapshot_sync``

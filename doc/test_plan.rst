@@ -118,6 +118,17 @@ Further checks, per scenario:
   and ``status[0]`` shows the link trained.
 * Spend after stop: in the run after stop, one stop episode must see at least 3,501 words
   (4,096 less a jumbo frame) of frames started while ``stop_p`` was high.
+* Rx soft reset (``rx_soft_reset_gearing``, every run with ``+soft_reset=rx``): while
+  ``SOFT_RESET.RX`` is set, STOP and the divider reset stay low and the rx reset stays on. After
+  the bit clears, STOP must rise, the divider reset must pulse inside it and STOP must fall, in that
+  order and with the rx reset on, before the rx reset is released.
+* Early pad premise (``early_pad_premise``, every run): the scheduler fetches at most 22 words
+  ahead of its read pointer, every fetched word reaches the parse stage that judges a frame closed
+  at least 13 cycles after its fetch, and the closed count that the scheduler compares there changes
+  at most 6 cycles after the writer decides to pad. These are the figures from which the
+  specification (Buffer writer) derives the writer's 32-word reach. A run in which no word is
+  parsed fails the check. Some runs make no pad (``dr10_lead_floor`` and
+  ``tx_reset_lengths_backlog`` among them), and their result line gives 0 pads and no pad delay.
 
 A scenario fails when the simulation does not finish, a tool or file is missing, or any log line
 cannot be parsed. ``test_checks_catch_planted_faults`` runs the same checks on line streams made
@@ -221,6 +232,13 @@ pass shows as an unexpected pass.
        the frame cut by the reset
      - DR-5, resets
      - passing
+   * - rx_reset_gearing
+     - two unescaped jumbo frames and 20 mixed frames, ``SOFT_RESET.RX`` written 4 µs into
+       traffic so that it cuts the second jumbo frame; STATUS read in the first ``reg_clk`` cycle
+       after the rx reset is released; the gearing restart check, every counter at the end
+     - DR-5, resets, gearing start
+     - passing on commit 41e843d: the cut frame aborted, 21 of 22 frames whole, the rx reset
+       released 1.04 µs after the bit cleared, the STATUS access 2 ns later, ``LINK_LOSSES`` 0
    * - core_reset
      - an all-escape jumbo frame with protocol 0x7E21 on an idle line (every word ends in 0x7D),
        core soft reset while it is on the line, then 12 mixed frames; one underrun allowed

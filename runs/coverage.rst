@@ -206,6 +206,8 @@ What was not checked
 * The coverage build gives other abort times than the CI build in the three scenarios with runt
   pulses on a pulled clock (``pulled_clock`` 837 against 788 ns, ``dr5_pulls`` 667, 645 and 807
   against 664, 748 and 870 ns, ``pull_first_data_word`` 552 and 649 against 545 and 615 ns, on
-  commits b688199 and dcceb6c). The other 61 scenarios give the same summaries. The outcome of a
-  pull therefore depends on the order in which Verilator evaluates events at one time step, which
-  was not traced. Every abort time stays under 1 µs in both builds.
+  commits b688199 and dcceb6c). The other 61 scenarios give the same summaries. Every abort time
+  stays under 1 µs in both builds. The cause was traced later to the testbench and not to event
+  order: the plain build started the source's runt seed at 0 instead of its declared 1, so the two
+  builds drew different runts. Since commit a4117e6 both builds give the same figures (test plan,
+  Line coverage).

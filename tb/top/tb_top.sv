@@ -615,8 +615,9 @@ module tb_top;
 
   task automatic check_premises();
 `ifndef NETLIST
+    // a run without a pad leaves the pad delay unmeasured, and one without a parse fails
     check("early_pad_premise", prefetch_max <= PREFETCH_WORDS && parse_min >= PARSE_CYCLES &&
-          pad_max >= 0 && pad_max <= PAD_COUNT_CYCLES,
+          pad_max <= PAD_COUNT_CYCLES,
           $sformatf("prefetch %0d words (at most %0d), parse %0d to %0d cycles after the read (at least %0d), pad counted %0d cycles after it (at most %0d), %0d pads, %0d on reader_near",
                     prefetch_max, PREFETCH_WORDS, parse_min, parse_max, PARSE_CYCLES, pad_max, PAD_COUNT_CYCLES,
                     pads, near_pads));
