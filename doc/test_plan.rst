@@ -1013,6 +1013,22 @@ wraps of the buffer pointers, which Verilator never counts even when they run
 every missed line. The first coverage run found that no scenario sent a frame out as its header
 and the zero fill of a stored abort, which ``pull_first_data_word`` now does.
 
+Up to commit 290339e the scenarios that pull the clock with runt pulses gave other abort times in
+the coverage build than in the plain build (``pulled_clock`` 557 against 508 ns). The cause lay in
+the stimulus, not in the order of events. Verilator 5.046 had moved ``pull_seed``, ``skew_seed``
+and ``fault_seed``, which only the source's main process uses, into that process and started them
+at 0 in the plain build, dropping their declared values, while the coverage build kept them. The
+runts therefore came at other times in the two builds: the last rx edge of ``pulled_clock`` was at
+146,874,608 ps in the plain build and 146,824,798 ps in the coverage build, and the plain build
+given ``+pull_seed=1`` reproduced the coverage build's run. In ``pulled_clock`` and ``dr5_pulls``
+the line output of the two builds was the same bit for bit, and only the last runt edge, from which
+the abort time is measured, had moved. In ``pull_first_data_word`` the other runts also changed the
+line output, with the same frames whole, aborted and dropped. Builds with ``--trace`` kept the
+declared seeds in both cases, so VCD traces could not show the difference, and the source logs and
+line outputs were compared instead. The seeds are now set in the process (commit a4117e6), so the
+plain build draws the runts that the scenarios were written with, and every pull scenario of CI
+gives the same summary line in both builds (Results).
+
 
 Netlist smoke test
 ==================

@@ -209,5 +209,5 @@ What was not checked
   commits b688199 and dcceb6c). The other 61 scenarios give the same summaries. Every abort time
   stays under 1 µs in both builds. The cause was traced later to the testbench and not to event
   order: the plain build started the source's runt seed at 0 instead of its declared 1, so the two
-  builds drew different runts. Since commit a4117e6 both builds give the same figures (test plan,
+  builds drew different runts and measured the abort from another last rx edge. Since commit a4117e6 both builds give the same figures (test plan,
   Line coverage).

@@ -536,7 +536,7 @@ module tb_top;
 
   // Premise of the writer's early pad (specification, Buffer writer): the prefetch reads at most
   // 22 words ahead of the read pointer, a word reaches the parse stage that judges a frame closed
-  // at least 13 cycles after its read, and a pad word reaches that count at most 6 cycles after
+  // at least 13 cycles after its fetch, and a pad word reaches that count at most 6 cycles after
   // the writer decides to pad.
   localparam int PREFETCH_WORDS = 22;
   localparam int PARSE_CYCLES = 13;
@@ -618,7 +618,7 @@ module tb_top;
     // a run without a pad leaves the pad delay unmeasured, and one without a parse fails
     check("early_pad_premise", prefetch_max <= PREFETCH_WORDS && parse_min >= PARSE_CYCLES &&
           pad_max <= PAD_COUNT_CYCLES,
-          $sformatf("prefetch %0d words (at most %0d), parse %0d to %0d cycles after the read (at least %0d), pad counted %0d cycles after it (at most %0d), %0d pads, %0d on reader_near",
+          $sformatf("prefetch %0d words (at most %0d), parse %0d to %0d cycles after the fetch (at least %0d), pad counted %0d cycles after it (at most %0d), %0d pads, %0d on reader_near",
                     prefetch_max, PREFETCH_WORDS, parse_min, parse_max, PARSE_CYCLES, pad_max, PAD_COUNT_CYCLES,
                     pads, near_pads));
     if (soft_reset_domain == "rx")
