@@ -257,7 +257,8 @@ pass shows as an unexpected pass.
      - two 3,000-octet frames on an idle line, the clock pulled for 4 µs in word 120 of the second,
        with 3 runt pulses, then 10 mixed frames after retraining; abort time
      - DR-5, DR-6, 1 µs abort
-     - passing, abort on the line 788 ns after the last rx edge, 508 ns at commit 1ed7bd5
+     - passing, abort on the line 788 ns after the last rx edge, 508 ns at commit 1ed7bd5, 557 ns
+       at commit 16b0643 with the runts the scenario was written with (Line coverage)
    * - dr5_pulls
      - twelve 600-octet frames with 300 IDLE words between them, and one pull of 3 µs with 2 or 3
        runt pulses each between frames, at the SOF, in DATA word 10, at the CHECK word and at the
@@ -265,7 +266,7 @@ pass shows as an unexpected pass.
      - DR-5, DR-6, 1 µs abort
      - passing: the SOF pull drops its frame, and the DATA, CHECK and EOF pulls put their aborts
        on the line 664, 748 and 870 ns after the last rx edge, 464, 388 and 430 ns at commit
-       1ed7bd5
+       1ed7bd5, 467, 285 and 367 ns at commit 16b0643 with the runts the scenario was written with
    * - pull_first_data_word
      - ten 600-octet frames with 300 IDLE words between them, then 10 mixed frames, and pulls of
        3 µs with 2 runt pulses in words 5, 6 and 7 of three frames, which the ingress pipeline
@@ -273,7 +274,8 @@ pass shows as an unexpected pass.
        as its header, 4 octets of zero fill and the abort; abort time
      - DR-5, Abort on loss
      - passing on commit dcceb6c: the word 5 pull drops its frame, the word 6 pull sends header and
-       zero fill, and the aborts are on the line 545 and 615 ns after the last rx edge
+       zero fill, and the aborts are on the line 545 and 615 ns after the last rx edge, 552 and 555 ns
+       on commit 16b0643
    * - late_rx_clock
      - forwarded clock starting 30 µs after power-on
      - DR-6
@@ -303,7 +305,7 @@ been run at the lead of 44 words.
      - pulls with runts at SOF, DATA, CHECK, last DATA, EOF and between frames, the last one 50 µs
      - DR-5, DR-6
      - passing, at commit 032e120 (RTL of commit 368f9bf) with aborts 285 to 543 ns after the
-       last rx edge
+       last rx edge, and at commit aac7743 with 232 to 574 ns (Results)
 
 The four-state run (``test_four_state_after_reset``, marked ``four_state``) builds the testbench
 in Icarus Verilog with the installed ``cells_sim.v`` and runs 12 µs after reset. No change of
@@ -785,6 +787,36 @@ Before that, the full-length scenarios were run on commit 75be04e with ``make lo
 rates record), and every one passed. ``long_all_escape`` passes since the writer pads the last frame of a
 backlog before the scheduler reaches it, and the CI scenario ``backlog_last_frame`` covers that
 case.
+
+On commit aac7743 (RTL and testbench as on 16b0643 but for the text of one check) the test suites
+ran as ``make ci`` runs them but on two workers::
+
+    POS_NETLIST=1 POS_TB_JOBS=2 POS_TB_PARALLEL=2 POS_MUTANT_JOBS=2 \
+        python3 -m pytest -q -p no:cacheprovider -rxX -n 2 --dist loadfile tests
+
+It gave 668 passed, 70 skipped and the 2 expected failures of release 1.0 in 1,463 s, on a machine
+shared with other runs, ``rx_reset_gearing`` and the CI rows of the planted faults among the
+passes. ``make lint`` and ``make pack`` passed. The early-pad premise held in all 90 CI scenarios:
+the prefetch reached 22 words (4 in ``shortest_b2b`` and ``dr2_sequence_wrap``), every parse came
+13 cycles after its fetch, and the 560 pads (229 of them on ``reader_near`` with the scheduler not
+waiting) were counted 4 cycles after the writer's decision. ``dr10_lead_floor``,
+``jumbo_cut_through``, ``shortest_b2b`` and ``tx_reset_lengths_backlog`` made no pad. The
+scenario pool of ``tests/test_top.py`` starts every scenario of the session, the skipped
+full-length scenarios and sweep cuts included, so this run also simulated those 68 without
+reporting them. Their result files show all of them passing with the same premise figures,
+the sweep's aborts at 491 to 557 ns and ``long_dr5_pulls`` at 232 to 574 ns. On commit
+16b0643 the 23 CI scenarios that pull the clock ran in the plain and in the coverage build
+(``POS_COVERAGE=1``) with ``-k`` on their names, and each gave the same summary line and the same
+``line.words`` in both, from ``pulled_clock`` at 557 ns to ``cut_behind_1000_lead60`` at 1,171 ns.
+``make coverage`` as a whole was not run.
+
+Two planted faults, each made by hand in the RTL, run once and reverted before the commit, show the
+new checks failing. With ``RAM_DEPTH`` of ``pos_scheduler`` raised from 20 to 24, ``mixed`` and
+``backlog_last_frame`` failed ``early_pad_premise`` with a prefetch of 26 words, although both
+still sent every frame whole and ``backlog_last_frame`` had no backlog gap. With the rx soft reset
+wired as in release 1.0 (the bit into the rx reset synchronizer, the sequencer not told),
+``rx_reset_gearing`` failed ``rx_soft_reset_gearing`` (0 restarts, 1 fault) and
+``access_after_rx_release`` (the rx reset released 8 ns after the bit cleared).
 
 The first runs of this testbench found underruns at the last word of isolated frames, which led
 to three fixes: the packer fills a frame's last word with flags on the scheduler's starved state
