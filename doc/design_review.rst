@@ -68,7 +68,8 @@ names another commit.
      - Whole-FIFO reset handshake, rx resets requested from the core after the reader stops, the
        reader stops on a lost clock, sequence checks, flush handled as underrun.
      - Murphi model ``formal/link_fifo.m``; FIFO unit test of one-sided resets; top-level
-       ``rx_reset``, ``core_reset``, ``pulled_clock`` (abort after 788 ns) and ``dr5_pulls``
+       ``rx_reset``, ``rx_reset_gearing`` (the rx soft reset, since commit a6be6db also requested
+       through the rx sequencer after the reader stops), ``core_reset``, ``pulled_clock`` (abort after 788 ns) and ``dr5_pulls``
        (pulls with runts between frames and at SOF, DATA, CHECK and EOF, aborts after 664, 748
        and 870 ns) pass. The full-length ``long_dr5_pulls`` (eight pulls with runts at each point
        of a frame) passes.
