@@ -575,7 +575,7 @@ module tb_top;
       if (depth > prefetch_max)
         prefetch_max = depth;
 
-      // words read and not yet parsed, oldest first; a word that leaves no parse is dropped
+      // words fetched and not yet parsed, oldest first, less any that never reach the parse
       if (dut.core.scheduler.p3_valid === 1'b1) begin
         while (read_index.size() > 0 && read_index[0] !== dut.core.scheduler.p3_index) begin
           void'(read_index.pop_front());
