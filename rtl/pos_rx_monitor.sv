@@ -106,8 +106,9 @@ module pos_rx_monitor #(
 
         // the divided clock must come back before the rx reset is released
         START: begin
+          // a soft reset waits out the step, so that STOP cannot rise again within 16 cycles
           if (soft_reset) begin
-            state <= HOLD;
+            if (timer >= $bits(timer)'(STEP_CYCLES - 1)) state <= HOLD;
           end else if (timer >= $bits(timer)'(STEP_CYCLES - 1) && clock_present) begin
             rx_rst_req <= 1'b0;
             lf_hold    <= 1'b0;
