@@ -193,7 +193,7 @@ core reset, after a lost clock returns, after a link loss, on ``RX_RETRAIN`` and
 soft reset bit makes the rx sequencer stop reading the link FIFO, and one core cycle later raise
 the rx reset request. While the bit is set the sequencer waits in its first state with the rx
 reset requested and STOP and the divider reset low, and a bit set during the sequence sends it
-back there at its last step. Once the bit is clear the sequence runs as after a loss, and in
+back there once its last step has lasted 16 cycles. Once the bit is clear the sequence runs as after a loss, and in
 ``rx_reset_gearing`` the rx reset was released 1.04 µs after the bit cleared. The tx side runs
 the sequence when the tx PLL locks and at the end of a tx soft reset. A loss of the tx PLL lock, or ``SOFT_RESET.TX``, returns it at once to
 its first state with the tx reset requested and STOP and the gearbox reset low.

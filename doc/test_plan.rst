@@ -810,6 +810,12 @@ the sweep's aborts at 491 to 557 ns and ``long_dr5_pulls`` at 232 to 574 ns. On 
 ``line.words`` in both, from ``pulled_clock`` at 557 ns to ``cut_behind_1000_lead60`` at 1,171 ns.
 ``make coverage`` as a whole was not run.
 
+Commit 91878c4 then made the rx sequencer wait out its last step before it returns to its first
+state on a soft reset. On that commit the monitor's unit tests and ``rx_reset``,
+``rx_reset_gearing``, ``rx_retrain``, ``rx_retrain_in_restart``, ``core_reset``,
+``core_reset_lead``, ``pulled_clock`` and ``late_rx_clock`` were run again and passed, with the
+same figures. The whole suite was not run again.
+
 Two planted faults, each made by hand in the RTL, run once and reverted before the commit, show the
 new checks failing. With ``RAM_DEPTH`` of ``pos_scheduler`` raised from 20 to 24, ``mixed`` and
 ``backlog_last_frame`` failed ``early_pad_premise`` with a prefetch of 26 words, although both
