@@ -17,6 +17,12 @@ top-level scenarios are from a run of ``tests/test_top.py`` on commit 6182a7e, a
 full-length scenarios from the run on commit 3b77dc5, which had the lead of 28 words, unless a row
 names another commit.
 
+DR-42 to DR-50 come from a review of the FCS-16 option, made before its RTL from the requirements,
+the specification and the interface manual at commit be204fc. The cases were worked by hand. The
+FCS-16 arithmetic (the residue 0xF0B8, and the half steps with the take-back over the fill against
+the octet-serial FCS-16 for L = 4 to 40 and 9,216) was checked with a short script that is not part
+of the repository. All nine findings are open, and none of the tests they name is written yet.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 30 22
@@ -190,14 +196,17 @@ names another commit.
        a residual that ends in frame data never drains (Line credit, Tx reset, Packer, Flush, and
        the reset table).
      - serious
-     - Fixed in the RTL, text open. After the halt the scheduler issues an abort word for an open
-       frame without a credit check, so the residual ends in a flag and is filled during the
-       drain. The Line credit and Egress FIFO sections, the reset table and Model checking still
-       describe the drain differently.
+     - Fixed. After the halt the scheduler issues an abort word for an open frame without a credit
+       check, so the residual ends in a flag and is filled during the drain. The reset table, Line
+       credit (Tx reset) and Egress FIFO now give that drain and the stopped FIFO's level of zero,
+       as Model checking did.
      - Top-level ``tx_reset_instant_00`` to ``tx_reset_instant_15`` (resets 78 ns apart across most
        of the issue of one 1,500-octet frame in a backlog) pass, each sending its 15 or 16 waiting frames
        within 37 µs of the release. On the RTL of commit a37c9a4 all 16 lose every frame behind
-       the reset. The packer residual at each reset was not observed.
+       the reset. ``tx_reset_repeat_10`` passes on commit 7156e4d with C checked every cycle (DR-26).
+       The testbench now logs the packer's ring at each tx reset. In the 16 instant scenarios it
+       held 7 to 32 octets ending in frame data, 12 of the 16 partial-word lengths among them, and
+       every drain ended (run of commit 5769f1b).
    * - DR-20
      - A closed frame issues its first word only when all its words are read or the 22-word
        prefetch queue is full. If those 22 words were the reads outstanding, only 3 parsed words
@@ -225,46 +234,73 @@ names another commit.
        of the abort word. Recomputed, the abort limit allows about 790 octets with the 89 ns monitor
        and 718 with 150 ns, against the window of 768 (Sizes, Line credit window).
      - minor
-     - Open. The window still meets the rate floor. Sizes, Line credit window no longer gives the
-       950-octet ceiling. Since the abort is issued at once, without the read and parse of an
+     - Fixed in the text. Since the abort is issued at once, without the read and parse of an
        abort word, Sizes, Abort on loss bounds the abort by the full window, at most about 899 ns
-       with the slowest monitor, but derives no ceiling for the window.
+       with the slowest monitor, and Sizes, Line credit window derives the ceiling from it: each
+       octet of window adds 0.83 ns, so about 889 octets meet 1 µs. C counts escapes, so the
+       ceiling holds for escape-dense frames too.
      - At commit 1ed7bd5 ``lead_60_pull``, an unescaped frame with the window full, passes at
-       838 ns. An escape-dense frame long enough to make the scheduler credit-bound, cut by a
-       pull, is not a scenario.
+       838 ns. ``credit_escape_jumbo_pull``, an all-escape jumbo frame with C up to 764 cut by a
+       pull in its word 300, passes on commit 7156e4d at 811 ns.
    * - DR-23
      - No word is to be filled with flags while frames wait, but that holds only while the
        scheduler is credit-bound. After a tx reset C restarts at 0 with frames waiting, and a cycle
        without an issue is then starved (Packer, Flush).
      - minor
-     - Unfounded in the RTL for the traffic run.
-     - Top-level ``tx_reset_lengths_backlog`` and ``tx_reset_escape_short`` (300 40-octet and 12
-       mixed all-escape frames behind a tx reset) pass with no idle octet in 383 and 221
-       backlogged pairs. A fill would show as flags between them. The testbench assertion on
-       fill words that the finding proposes is not written.
+     - Confirmed and open. The scheduler issues a word a cycle after the resume, and a closed frame
+       shorter than the prefetch queue waits a few cycles for its last word's parse, so fill words
+       with frames waiting are written after a tx reset, 92 in 100 resets, those logged about 2 µs
+       after the release while the line still trained. Each puts up to 15 flags between two frames
+       of the backlog, and none caused an underrun (Packer, Flush).
+     - The testbench assertion ``fill_while_waiting`` (no fill word while a frame stored whole 2 µs
+       before waits) fails in ``fill_after_tx_reset``, a strict expected failure on commit
+       7156e4d (1 of 11 fills, 172 frames waiting), and passes in the other scenarios that check
+       it. As a figure it is 2 of 37 in ``tx_reset_lengths_backlog``, 4 of 13 in
+       ``tx_retrain_in_reset``, 9 of 43 in ``tx_reset_repeat_10`` and 0 in every CI scenario
+       without a tx reset. ``tx_reset_lengths_backlog`` and ``tx_reset_escape_short`` pass with no
+       idle octet in 383 and 221 backlogged pairs, because the full line check leaves out the pairs
+       around the reset.
    * - DR-24
      - Three terms of the 512-octet fill limit are asserted, not derived: 200 ns from the starved
        cycle to the line, 61 octets of unreturned reads (up to 75 with the read register and a
        metastable cycle) and 72 octets of pending refunds. The credit model has the old fill
        condition and checks no underrun (Packer, Flush).
      - minor
-     - Open. By the finding's own counts the sum still keeps its margin.
-     - None written.
+     - Fixed. Packer, Flush derives 178 ns from the starved cycle to the line, and bounds the
+       refunds pending at 132 octets (11 cycles from the issue to C, two ends a word, 6 octets an
+       aborted end), 176 with FCS-16 ends (8 octets), and the reads not yet returned at 75. The
+       refunds reached 96 octets with shortest aborted frames, over the 72 assumed here and in
+       DR-46. The sum, 506 octets with FCS-16 ends and 462 without, keeps 6 and 50 octets under the
+       limit. The credit model is unchanged, with the old fill condition and no underrun check.
+     - Testbench assertions ``unreturned_reads`` and ``pending_ends`` in every cycle of every
+       top-level scenario: at most 48 and 52 octets in the 89 CI scenarios on commit 33d0f24, 96
+       octets in ``aborted_shortest_backlog`` on commit 7156e4d. Each failed on a planted delay
+       (80 and 180 octets).
    * - DR-25
      - The credit loop of about 35 cycles is not broken down, and the window is checked against
        back-to-back shortest good frames only. Shortest aborted frames reserve 34 octets for 22
        and need about 722 of the 768 (Sizes, Line credit window).
      - minor
-     - Open. Give the loop by stage and the aborted case.
-     - None written.
+     - Fixed in the text. Sizes, Line credit window gives the loop by stage, 20 to 24 cycles for a
+       word the line takes as soon as it is visible, and the aborted case, which needs about 722
+       octets of the 768.
+     - The testbench measures 24 to 25 cycles from an issue on a quiet loop to its first line read
+       in C. ``aborted_shortest_backlog`` (400 shortest frames, each closed on a link CRC fault,
+       queued behind two all-escape jumbo frames) passes on commit 7156e4d with no idle octet in
+       400 backlogged pairs and C up to 765.
    * - DR-26
      - The restore of C after a tx reset is exact only if no flush charge or refund lands after C
        is cleared, and the charge latency is not given. A late charge leaves C up to 15 octets high
        for good, and repeated tx resets add up (Line credit, Tx reset).
      - minor
-     - Open in the text.
-     - The credit model checks the count of C across one tx reset with the latencies it models. A
-       top-level run of 100 tx resets with C checked every cycle is not written.
+     - Fixed in the text. Line credit, Tx reset gives the latencies: the last charge reaches C a
+       cycle before the clear, every refund comes before the classifier reports empty, and no line
+       read is returned while the FIFO's core side is in reset.
+     - The credit model checks the count of C across one tx reset with the latencies it models.
+       The testbench checks C in every cycle and requires C = 0 at every quiet point.
+       ``tx_reset_repeat_10`` passes on commit 7156e4d (0 at 32 of 32 quiet points) and
+       ``long_tx_reset_repeat_100`` (100 resets, ``make long``) passes on the same commit, 0 at
+       112 of 112. A clear planted to leave C at 15 fails at every quiet point.
    * - DR-27
      - The lead floor of 20 words rounded down. 17 + 1 + 2 words and 0.12 words of clock tolerance
        make 20.12, so the floor was 21 words at least (Sizes, Cut-through lead).
@@ -281,9 +317,15 @@ names another commit.
        Latency paragraph, whose 34 cycles already hold the read and parse and whose figures name
        no run after the change.
      - minor
-     - Open.
-     - None written. A unit test of a length error on the frame after a 3-word frame on an idle
-       line is proposed for the words with no valid octets.
+     - Fixed in the text. The monitor time, Abort and discard, the egress FIFO blocks and edge
+       count were already consistent after DR-32 and later changes. Egress FIFO now gives the
+       stopped FIFO's level of zero and the packer's writes, Scheduler the queue as 20 entries and
+       two head registers and that a unit without a valid octet is never issued, and Latency the
+       figures of a run after the change. The fill comes in the cycle after the last octets as
+       stated: the testbench measures 1 cycle at least.
+     - Writer and scheduler unit test ``length_after_short`` (a 3-word frame alone on an idle line,
+       then a length error past and short of the prefix length) passes with no word issued
+       without a valid octet, and fails with 3 such words when the scheduler sends empty units.
 
    * - DR-29
      - A jumbo frame that starts on its lead is cut a few words later (pulled at link word 50 or 51,
@@ -353,7 +395,10 @@ names another commit.
      - minor
      - Fixed in the text. The 1 µs is not kept then (Scheduler, Abort at once on loss, and Loss
        of the ingress link).
-     - None written. A pull during a tx reset is not a scenario.
+     - ``pull_in_tx_reset`` passes on commit 7156e4d: the cut frame, which arrived during the
+       reset, went out as 16 octets and the abort 16.7 µs after the reset ended.
+       ``pull_in_tx_reset_open`` passes: the frame open at the reset was ended by the drain and the
+       cut dropped.
    * - DR-35
      - The Clock domain crossings section was taken for part of the change.
      - none
@@ -366,7 +411,9 @@ names another commit.
      - Fixed in the text. The difference is taken as a signed 16-bit number, which the RTL does
        with the sign bit of ``cut_ahead``. The buffer holds at most 24,576 frames, so the sign
        decides.
-     - None written. No scenario wraps the count with a cut pending.
+     - ``cut_wrap_lead44`` starts the frame count at 65,535 in the testbench, so that the cut frame
+       is number 0 while the count is 65,535, and passes on commit 7156e4d with the times of
+       ``cut_behind_720_lead44``.
    * - DR-37
      - With ``SCRAMBLE`` clear, a frame whose payload holds the egress training word (0x2B, then
        three words of 0x35) reaches the line as that word, and a framer built to the egress link
@@ -418,3 +465,136 @@ names another commit.
      - Unfounded as a defect. The frame is an aborted frame as the requirement asks, and the unit
        test's frame model now accepts any prefix of the header on an aborted frame.
      - Unit scenario ``mix`` passes again; the model change has a planted fault of its own.
+   * - DR-42
+     - An FCS-16 frame started on its lead fails its EOF check, so its end mark is an abort. The
+       scheduler sets ``fcs16`` on the frame's last octet from bit 14 of the prefix, as the FCS-16
+       option says, so that octet carries last, abort and ``fcs16``, and so does the abort word of a
+       cut on loss or a tx reset inside an FCS-16 frame. The core word table gives both "ends with
+       its flag alone" and "ends with an abort", and the credit table a refund of 8 or of 6. If
+       ``fcs16`` wins, the frame ends on a plain flag and its last two stored octets pass as an
+       FCS-16 once in 65,536. If the classifier sends the abort and refunds 8, C falls 2 octets
+       below the octets in flight for every such frame and goes below zero once the line is idle
+       (Scheduler, Core word, Line credit, FCS-16 option).
+     - serious
+     - Open. The scheduler sets ``fcs16`` only on the last octet of a frame whose end mark is not an
+       abort and never on an abort word, and the core word table says that abort overrides
+       ``fcs16`` in the classifier's output and in its refund.
+     - ``fcs16_abort_ends``, not written yet: FCS-16 frames ended by an EOF mismatch, a length
+       error, a cut on loss and a tx reset, each with the abort sequence, C at 0 once idle, and an
+       assertion that ``fcs16`` and abort never meet on one octet.
+   * - DR-43
+     - Octets 0 and 1 of an EOF entry are stored as the frame's FCS-16, and no check covers them
+       between the CRC-16 unit and the buffer, while the writer compares the link CRC and length of
+       the same entry. A pull whose runt edges make the link FIFO write of an EOF entry, or the
+       unit's last state update, on a short clock pulse can change those 16 bits while the link CRC,
+       length and complement survive. A 100-octet FCS-16 frame is then stored good, counts in
+       ``FRAMES_STORED`` and ``FRAMES_SENT``, and leaves with a bad FCS-16 instead of the abort that
+       Loss of the ingress link gives a frame cut by the pull. Entries held in the unit wait for
+       edges after the decoder has completed them, so "runt edges cannot complete a legal word" no
+       longer covers them. In FCS-32 mode the same corrupted write is harmless, because octets 0 to
+       3 are unused.
+     - serious
+     - Open. The unit also writes the ones' complement of the FCS-16 into octets 2 and 3, whose
+       signature the decoder has checked by then, and the writer compares the two pairs, as the
+       decoder does with octets 8 to 15. A mismatch closes the frame with an abort and counts a link CRC error, and the LOSS
+       behind it then cuts the frame at once.
+     - ``fcs16_pull_runt_eof``, not written yet: pulled clock with runt edges and a corrupted link
+       FIFO write at the EOF entry in FCS-16 mode, every frame ``ok16`` or aborted. A writer unit
+       case with a planted error in octet 0.
+   * - DR-44
+     - A frame of L = 5 whose last DATA word has 0xAA in its fill octets 5 to 15, with the link CRC
+       taken over them, passes the decoder and the writer. The CRC-16 unit takes the first half,
+       octets 5 to 7 included, and then takes the state back over three zero octets, which is exact
+       only for a zero fill, so the frame leaves with a wrong FCS-16. Nothing checks that the fill
+       is zero, and FCS-32 mode never uses it. The script gives the wrong FCS-16 for every L from 4
+       to 40 that is not a multiple of 8 (CRC-16 unit).
+     - minor
+     - Open. The unit forces the fill octets of the last DATA word to zero before its half step, so
+       the take-back is exact whatever the source sends.
+     - ``fcs16_nonzero_fill``, not written yet, and a unit test of ``pos_rx_fcs16`` over L = 4 to
+       40 and 9,216 with zero and non-zero fill.
+   * - DR-45
+     - A buffer word with two FCS-16 ends, as three words of every five in a run of 4-octet FCS-16
+       frames, gets a refund of 8 + 8 = 16 octets. Before the option no word was refunded more than
+       12 (two aborts), so a refund sum of 4 bits, enough until now, gives 0 for such a word. C then
+       keeps 16 octets too many for each such word, and after 48 of them it stays at the window and
+       the issue stops for good. The specification gives no range for the refund (Line credit, CRC
+       slots, classifier and expansion).
+     - minor
+     - Open. Line credit gives the refund as 0 to 16 octets a word, and the testbench asserts that
+       C is 0 whenever the pipeline, the packer and the egress FIFO are empty and no line read is
+       still crossing.
+     - ``fcs16_shortest_backlog`` (DR-46) with that assertion, not written yet.
+   * - DR-46
+     - Line credit window derives the window from back-to-back shortest frames, which reserve 34
+       octets for every 26 on the line, 467 x 34 / 26 = 610 octets. Back-to-back 4-octet FCS-16
+       frames reserve 30.4 octets a word for 17.6 on the line (16 octets and 1.6 ends of 9 against
+       16 octets and 1.6 flags), and the same formula gives 467 x 1.727 = 807 octets, over the
+       window of 768. The formula holds every reservation for the whole loop. Counted over the
+       refund delay instead, at most 8 ends (72 octets, Packer) are not yet refunded, which for
+       FCS-16 ends is 64 octets of excess. With 15 more for a flush charge, 467 + 64 + 15 = 546
+       octets suffice and the window holds.
+     - minor
+     - Open, text only. The derivation counts the unrefunded excess over the refund delay, with
+       FCS-16 shortest frames as the new worst case (16 octets a word, against 12 for two aborts and
+       8 for two FCS-32 ends).
+     - ``fcs16_shortest_backlog``, not written yet: 2,000 back-to-back 4-octet FCS-16 frames from a
+       backlog with the clocks of ``dr4_idle_line``, no underrun and no idle octet between frames.
+   * - DR-47
+     - A ``CONTROL.FCS16`` write lands while the SOF of frame N is in the link FIFO and frame N - 1
+       is open in the writer. The interface manual says that frames in the ingress pipeline and the
+       link FIFO keep the mode with which they were opened, but a frame is opened only when the
+       writer reads its SOF, so frame N takes the new mode and a testbench built from the manual
+       expects the old one. The manual gives the delivery as 16 ``reg_clk`` and four ``core_clk``
+       cycles from the end of the write, which leaves out the SPI pin synchronizer and the decode
+       (3 and 2 ``reg_clk`` cycles in Resets, Counters), and its threshold row gives three
+       ``core_clk`` cycles for the same bundle. The table of requests that meet has no row for
+       ``FCS16`` (interface manual, Registers).
+     - minor
+     - Open. The manual says that each frame takes the writer's copy at the read of its SOF, that a
+       frame whose SOF is read within 21 ``reg_clk`` and four ``core_clk`` cycles (464 ns) of the
+       40th ``spi_sck`` edge of the write may take either mode, and that no frame in the old mode
+       follows one in the new mode. Rows are added for a write during traffic, a write while the
+       core is in reset and a write with ``RX_RETRAIN``.
+     - ``fcs16_mode_switch_traffic``, not written yet: a write at each link word of three frames,
+       every frame wholly ``ok`` or ``ok16`` with one switch point. ``fcs16_mode_in_core_reset``,
+       not written yet.
+   * - DR-48
+     - The stored length now counts the two FCS-16 octets, but two rules still read it as L. The
+       writer compares the EOF "with the CRC and length" without naming the length. Compared with
+       the prefix field, a 100-octet FCS-16 frame stored as 102 fails its EOF, and every FCS-16
+       frame leaves aborted with a link CRC error. Sizes, Buffer and thresholds, says that a stored
+       frame takes 4 + L octets, which is 6 + L in FCS-16 mode. The bound of 4,096 words after stop
+       still holds, because each frame also takes at least 32 + L link octets.
+     - minor
+     - Open, text only. The writer compares the EOF length with the L of the SOF, and the Sizes
+       sentence gives 6 + L for FCS-16.
+     - ``fcs16_length_sweep``, not written yet: L = 4 to 40, 9,215 and 9,216 at every octet offset,
+       each ``ok16``, with ``LINK_CRC_ERRORS`` and ``LENGTH_ERRORS`` at 0.
+   * - DR-49
+     - Every entry passes the CRC-16 unit with one delay, which the specification does not give.
+       The Latency table keeps 100 ns for the ingress lanes, deskew and decoder against a measured
+       86.7 to 96.7 ns, so one ``rx_clk`` cycle of delay already passes that row. Loss of the
+       ingress link still says that the lanes, deskew and decoder hold 5 or 6 link words, and the
+       Buffer writer gives the lead of ``trained`` over the LOSS word without the unit. The
+       first-octet latency becomes 1,155 ns plus the delay, inside 2 µs for any delay under 845
+       ns. The abort on loss, at most 899 ns, does not include the delay, because the writer closes
+       the frame on the clock monitor.
+     - minor
+     - Open, text only. The FCS-16 option gives the delay in ``rx_clk`` cycles, the Latency table
+       gets a row for it, and the other two texts count it (the lead of ``trained`` only grows).
+     - The rx path unit test measures pins to link FIFO write with the unit in place, not run.
+       ``fcs16_latency_idle``, not written yet: idle line, drifting clocks, worst first-octet
+       latency.
+   * - DR-50
+     - The FCS-16 option refers to Sizes, FCS-16 option, for the sizes after synthesis, and Sizes
+       has no such part. The requirement asks for the option in the CRC slots and the header unit,
+       grown by a tenth at most, about 1,060 of the estimate's 10,600 LUTs. The design puts the
+       FCS-16 network in a new rx unit and changes the scheduler and the classifier, so the tenth
+       can be judged only over all of them, and no figure covers that.
+     - minor
+     - Open. Sizes gets the part, with the LUTs of the rx unit, the scheduler and the classifier
+       with and without the option from one synthesis run, set against a tenth of the slots and
+       the header unit.
+     - Synthesis of the whole design with a per-unit LUT report, with and without the option. Not
+       run.

@@ -38,9 +38,10 @@ File               Line format
 ``*.frames``       ``PPPP HEX`` (protocol and payload), optionally followed by ``abort=N`` (the frame
                    is cut after N payload octets, N up to the length, and aborted) and ``fcs16`` (the frame was
                    stored in FCS-16 mode)
-``*.lineframes``   ``ok HEX`` or ``abort HEX``: every octet between a frame's opening flag and the
-                   0x7E that ends it, descrambled but still escaped; a decoder may also give ``fcs``
-                   (FCS bad) and ``short`` (under 8 octets after removing escapes)
+``*.lineframes``   ``ok HEX``, ``ok16 HEX`` or ``abort HEX``: every octet between a frame's opening flag
+                   and the 0x7E that ends it, descrambled but still escaped; ``ok`` is a good FCS-32
+                   and ``ok16`` a bad FCS-32 with a good FCS-16; a decoder may also give ``fcs``
+                   (both bad) and ``short`` (under 8 octets after removing escapes)
 =================  ====================================================================================
 
 
@@ -203,11 +204,12 @@ reg          The register file returns to its defaults, SPI transfers in progres
              (scrambler enable at the next word). Traffic continues. Counters in other domains are not
              cleared.
 tx           The egress FIFO's tx side and the egress line are reset. The egress lanes send training
-             words from release on. On the core side the scheduler ends its current frame at once and
-             discards the rest of it, no further word is issued until the pipeline and packer have
-             drained, the packer residual is cleared, full line credit is restored, and then the FIFO's
-             core side resumes. A frame cut on the line by the reset shows as a frame
-             without a valid end, which the framer drops. Stored frames wait in the buffer and are sent
+             words from release on. On the core side the scheduler halts for a cycle, ends its open
+             frame with an abort word issued without a credit check and discards the rest of that
+             frame. No further word is issued until the pipeline and packer have drained, the
+             packer's last partial word ending in the abort's flag. C and B are then cleared, and the
+             FIFO's core side resumes a cycle later. A frame cut on the line by the reset shows as a
+             frame without a valid end, which the framer drops. Stored frames wait in the buffer and are sent
              after training.
 ===========  ======================================================================================
 
@@ -377,7 +379,8 @@ and raises the link-lost flag to the core, which retrains the link (see Loss of 
 link).
 
 The decoder passes SOF, DATA, CHECK and EOF words through the link FIFO with their type. The
-link CRC and the sequence number are checked by the buffer writer.
+link CRC and the sequence number are checked by the buffer writer. Octets 0 to 3 of an EOF entry
+hold the frame's FCS-16 and its complement in place of the signature (see FCS-16 option).
 
 Link FIFO
 ---------
@@ -416,7 +419,8 @@ Frames are packed back to back. Each frame is a 4-octet prefix followed by its p
 ======  ==============================================================================
 Octets  Prefix
 ======  ==============================================================================
-0-1     bits 13 to 0 payload length L, bit 14 FCS-16 mode, bit 15 zero
+0-1     bits 13 to 0 stored length (payload length L, plus 2 in FCS-16 mode), bit 14 FCS-16
+        mode, bit 15 zero
 2-3     PPP protocol number
 ======  ==============================================================================
 
@@ -450,9 +454,10 @@ The writer reads the link FIFO, one entry per core cycle, and keeps the running 
 * On SOF it checks the sequence number. It accepts the next number, or any number for the first
   SOF after training. Any other number drops the frame whole (its words are not stored, a sequence
   error is counted) and the next expected number becomes the one that follows it. If a frame was
-  still open, it is closed with an abort first.
+  still open, it is closed with an abort first. A SOF that opens a frame takes the FCS mode from
+  the core's copy of ``CONTROL.FCS16`` into the prefix, at the cycle in which the writer reads it.
 * DATA octets are packed behind the prefix. CHECK words are compared with the running CRC and
-  count. EOF is compared with the CRC and length. A mismatch closes the open frame with an abort
+  count. EOF is compared with the CRC and with the L of the SOF. A mismatch closes the open frame with an abort
   after its last stored octet and counts a link CRC error, so a frame that fails its EOF shows on
   the line with all its payload and then the abort if it is sent at all, and never with an FCS.
 * LOSS closes the open frame with an abort and passes the frame's number to the scheduler, which
@@ -467,8 +472,12 @@ The writer reads the link FIFO, one entry per core cycle, and keeps the running 
   read. The decoder drops ``trained`` a cycle before it writes that word, and ``trained`` crosses
   through two flip-flops where the word needs the FIFO write, two pointer flip-flops and the read
   register, a lead of one ``rx_clk`` and one ``core_clk`` cycle against crossing delays bounded
-  at one destination period each. The Murphi model (see Model checking) has no such order and
+  at one destination period each. The CRC-16 unit delays the word by two more ``rx_clk`` cycles
+  and not ``trained``, so it only lengthens that lead. The Murphi model (see Model checking) has no such order and
   therefore never opens the window on a LOSS.
+
+A good EOF of an FCS-16 frame adds octets 0 and 1 of the EOF entry, the frame's FCS-16, behind
+the payload in the same cycle, and the end mark falls on the second of them.
 
 The last buffer word of a frame is written only after the EOF check, so no frame that fails it can
 leave with a good FCS.
@@ -515,9 +524,9 @@ register in words. Its default is 44 words (704 octets) and values below the flo
 cycle while credit and the backlog counter allow, up to its end, or for a frame started by the lead
 as long as the writer keeps ahead. A frame that starts because it is closed therefore issues its
 first word only when every one of its words has been read from the buffer, or, for a frame longer
-than the scheduler's prefetch queue of 22 words, when that queue is full. The egress line starts a
-frame with two words visible and needs each later word 13.33 ns after the one before, so a gap of a
-few cycles inside a short frame underruns it.
+than the scheduler's prefetch queue of 22 words (20 entries and two head registers), when that
+queue is full. The egress line starts a frame with two words visible and needs each later word
+13.33 ns after the one before, so a gap of a few cycles inside a short frame underruns it.
 
 Header. The prefix becomes the PPP header in place: octets 0xFF, 0x03 and the protocol, so no octet
 moves.
@@ -530,7 +539,9 @@ Field      Meaning
 data       octet value
 valid      octet is part of a frame that is sent
 start      first octet of a frame (the 0xFF)
-last       last octet of a frame's payload; the FCS and flag follow it
+last       last octet of a frame; the FCS and flag follow it
+fcs16      with last and without abort: the frame ends with its flag alone, its FCS-16 being its
+           last two octets
 abort      with end: the frame ends with an abort instead of FCS and flag
 slot       CRC slot of the octet's frame, 0 to 2
 =========  ===================================================================================
@@ -556,6 +567,10 @@ Abort and discard. A frame whose end mark is an abort is sent up to the mark and
 abort. A frame that the writer closes on a loss is ended at once instead, and the rest of it is
 discarded (see Abort at once on loss).
 
+Empty units. A unit with no valid octet, such as the part of a word after a length error or a
+discarded rest, is taken from the queue without being issued, so no core word leaves the scheduler
+without a valid octet. The abort word is no exception, because its octet 0 is valid.
+
 Word limits. A core word holds at most three frames and two ends. Words read from the buffer meet
 this because no stored frame is under 8 octets. The scheduler splits any word that would exceed it.
 
@@ -574,7 +589,8 @@ Event                                          Change of C
 =============================================  ============
 word issued                                    ``+ r``
 classifier finds the real size of an end       ``- (9 - s)``, s the octets of FCS and flag
-                                               after escaping, or 3 for an abort
+                                               after escaping, 1 for an FCS-16 end or 3 for an
+                                               abort, 0 to 16 octets a word
 packer fills a word with n flags (flush)       ``+ n``
 egress line reads words (tx pointer crossed)   ``- 16`` per word
 =============================================  ============
@@ -589,12 +605,13 @@ residual never exceeds ``B + 15``, so the residual and the octets arriving in on
 64. B ignores refunds, which only makes it larger than needed, and it still lets through 32
 reserved octets a cycle, well above the line's 13.33 octets a cycle.
 
-Tx reset. When the core sees the tx side of the egress FIFO in reset, the scheduler stops issuing.
-If a frame is open behind the last word issued, the scheduler issues one abort word for it and
-discards the rest of that frame as it comes from the buffer, which may go on after the resume. It
-then waits until the pipeline and the packer are empty, clears C and B, and lets the core side of
-the egress FIFO resume. Nothing is written to the FIFO in the meantime, because its core side is
-stopped.
+Tx reset. When the core sees the tx side of the egress FIFO in reset, the scheduler halts the issue
+for one cycle, in which the open state takes in every unit issued before. If a frame is open behind
+the last word issued, the scheduler then issues one abort word for it without a credit check, so C
+may pass the window by up to 9 octets until the clear, and discards the rest of that frame as it
+comes from the buffer, which may go on after the resume. It then waits until the pipeline and the
+packer are empty, clears C and B, and lets the core side of the egress FIFO resume a cycle later.
+Nothing is written to the FIFO in the meantime, because its core side is stopped (see Egress FIFO).
 
 The packer is empty only once its last partial word, if there is one, has been flushed. That word
 holds the end of the last frame issued, either its closing flag or the 0x7D 0x7E and flag of the
@@ -603,6 +620,16 @@ an issue is starved (see Packer). A starved state taken from the buffer is never
 wait there, so with a backlog the drain would not end and the stored frames would stay in the
 buffer. Clearing C and B after the flush also drops the flush charge and the return that the core
 computes when its copy of the tx read pointer is reset to zero.
+
+The clear must come after every charge and refund of the drain, or C stays off by that amount from
+then on. The packer empties its ring in the cycle of the fill, registers the charge a cycle later
+and the scheduler adds it to C in the cycle after, a cycle ahead of the clear, which waits for the
+registered empty state of the packer and the classifier and for five cycles without an issue. Every
+refund comes from the classifier, which counts as busy until it has sent it. A line read returned
+after the clear is impossible, because the FIFO's core side is in reset and its copy of the read
+pointer stays at zero until the FIFO resumes. The top-level testbench checks that C is exactly 0
+whenever the loop has been quiet for 16 cycles (Top test plan, Review rows and credit checks), and
+``long_tx_reset_repeat_100`` runs 100 tx resets with that check.
 
 The frame that the scheduler was issuing counts in ``ABORTS_SENT``, although its abort word never
 reaches the line. A frame whose end had been issued counts in ``FRAMES_SENT``. Either can be cut
@@ -634,11 +661,14 @@ The scheduler compares its count with the cut number in every cycle. Both wrap a
 number less the count is taken as a signed 16-bit number. Zero means the cut frame is at the issue
 point, a negative value that the count is past the cut number and a positive one that it is below.
 The buffer holds at most 196,608 / 8 = 24,576 frames, so the true difference always lies between
--32,768 and 32,767 and its sign decides. A register holds the cut number less the count, which lags
-the issue by one unit, and is compared with 0, 1 and 2 at once, so that the ends of the unit issued
-in the cycle before only pick a result. When the count reaches the cut number the scheduler halts
-the issue for one cycle, in which the comparison and the open state take in every unit issued before
-the halt, and then acts as below.
+-32,768 and 32,767 and its sign decides. ``cut_wrap_lead44`` starts the frame count at 65,535 in
+the testbench, so that the cut frame, number 0, waits while the count is 65,535. It gave the close
+and abort times of ``cut_behind_720_lead44``, which has no wrap.
+
+A register holds the cut number less the count, which lags the issue by one unit, and is compared
+with 0, 1 and 2 at once, so that the ends of the unit issued in the cycle before only pick a result.
+When the count reaches the cut number the scheduler halts the issue for one cycle, in which the
+comparison and the open state take in every unit issued before the halt, and then acts as below.
 
 ================================  ====================================================================
 At the end of the halt            Action
@@ -696,7 +726,12 @@ A tx reset during the halt or the abort of a cut turns the sequence into the dra
 abort word is issued for the open frame, and the drain follows it. The 1 µs is not kept when a tx
 reset overlaps a pull. A frame open on the line at the reset is cut there and ends without the
 abort sequence, and a cut frame started after the resume goes out only behind the egress link's
-training of at least 1,024 words and a flag word, about 13.7 µs (see Egress line).
+training of at least 1,024 words and a flag word, about 13.7 µs (see Egress line). In
+``pull_in_tx_reset`` a frame that arrived during a 20 µs tx reset was cut, and went out as its first
+unit (16 octets) and the abort 16.7 µs after the reset ended, 52.3 µs after the last rx edge. In
+``pull_in_tx_reset_open`` the pull came 0.5 µs after a tx reset had cut an unescaped jumbo frame on
+the line. The drain ended that frame, the cut was dropped and the frame did not reach the line
+again.
 
 Egress start rule. A cut frame started by the rule has one word on the line and waits for a second
 one. The word with the abort and its flag follows two cycles later and closes the frame, so the line
@@ -714,11 +749,23 @@ written only after the close that passes the cut number, and reaches the start r
 number reaches the comparison, so the frame is found not started and takes the path above. That
 order is read from the cycle counts of the two paths and is not checked by a scenario of its own.
 
+A frame closed on a fault starts on its closed rule and can be cut by a LOSS a few cycles later.
+The sweep ``closed_start_gapG_bitB`` (a 600-octet frame closed on its EOF fault on an idle line, the
+clock pulled G IDLE words and B bits behind its EOF, 39 cuts) found the frame either not started at
+the halt, so that it took the path above, or started 4 to 26 cycles before the halt. With 4 cycles
+it had 64 line octets ahead of the abort, and no cut of the sweep underran, with the abort 477 to
+544 ns after the last edge. A start 1 to 3 cycles before the halt was not reached on an idle line.
+Behind whole frames on a running line, ``second_loss_behind_backlog`` cut a frame that had started 2
+cycles before its halt, and it went out as 28 octets and the abort with no underrun.
+
 Two pulls. After a loss the writer takes every entry as a LOSS until the link has trained again,
 about 130 µs later, so a second pull in that time closes no frame and passes no number. A later loss
 can find the first cut frame still waiting behind more than 130 µs of stored frames. Its number then
 replaces the first, and the first cut frame goes out with all its stored octets and its stored
-abort, as a frame closed on a fault with no loss behind it does.
+abort, as a frame closed on a fault with no loss behind it does. ``second_loss_behind_backlog``
+pulls twice while a 250 µs tx reset holds every frame in the buffer. The first cut frame went out
+with 388 octets and its stored abort (at least 336 octets had been stored), and the second as 28
+octets and the abort.
 
 
 CRC slots, classifier and expansion
@@ -738,7 +785,8 @@ octets and two flags) into at most 48 output octets. A word with two ends holds 
 0xFF 0x03 never escape, so 14 escapable octets plus 18 octets of FCS and flags are the most.
 
 The CRC slots hand the classifier two FCS values with each word, for the first and second end of
-the word that is not an abort, counted by octet index. The classifier returns the unused part of
+the word that is not an abort, counted by octet index. An end whose last octet carries ``fcs16``
+gets only its flag, and its FCS value is not used (see FCS-16 option). The classifier returns the unused part of
 each end's 9 reserved octets to the credit counter, once for every word with at least one end, as a
 single sum that may be zero.
 
@@ -760,13 +808,39 @@ nothing in the cycle after them. A frame issued in that cycle shares the word an
 
 A frame that follows a cycle or more later must not share the word while the line is close to it.
 The egress line starts a frame with two words visible and needs each later word 13.33 ns after the
-one before, so a last word held back for a few cycles underruns a short frame. The fill takes 200
-ns from the starved cycle to being visible to the egress line (12 cycles to the packer, the FIFO
-write and the pointer crossing), in which the line takes 240 octets. C counts more than the octets
-really ahead of the word: line reads not yet returned (about 61 octets), end reservations not yet
-refunded (up to 72) and the word's own octets (up to 15). A word is therefore held only when C is at
-least 240 + 61 + 72 + 15 = 388 octets, and the limit of 512 keeps 124 octets (100 ns) of margin. In a
-backlog C stays near the window, so no word is filled with flags while frames wait.
+one before, so a last word held back for a few cycles underruns a short frame. The fill reaches
+the egress line at most 178 ns after the starved cycle: 12 cycles to the packer (133 ns), the FIFO
+write (11 ns) and up to 5 ``tx_clk`` cycles until the word is visible (33 ns, see Egress FIFO).
+The rule allows 200 ns, in which the line takes 240 octets. C counts more than the octets really
+ahead of the word.
+
+=========================================  ==============  ===========================================
+Term                                       Octets          Bound
+=========================================  ==============  ===========================================
+line reads not yet returned                at most 75      the read pointer's crossing into C, about
+                                                           62 ns at line rate, asserted in the top
+                                                           testbench
+refunds not yet returned                   at most 176     11 cycles from the issue to C (output
+                                                           register, five CRC slot stages, four
+                                                           classifier stages, return register), two
+                                                           ends a word, 6 octets an aborted end and
+                                                           8 an FCS-16 end
+the word's own octets                      at most 15
+=========================================  ==============  ===========================================
+
+A word is therefore held only when C is at least 240 + 75 + 176 + 15 = 506 octets, and the limit of
+512 keeps 6 octets (5 ns) of margin, or 50 octets (42 ns) without FCS-16 ends, whose refunds are at
+most 132 octets. The testbench asserts the first two terms in every cycle of every scenario. The
+first run with them, without FCS-16 traffic, measured at most 48 octets of reads (three reads) and
+at most 96 octets of refunds, with shortest aborted frames back to back, over the 72 octets assumed
+before.
+In a backlog C stays near the window, so no word is filled with flags while frames wait. After a tx
+reset that does not hold: C starts again from 0 with frames waiting, the scheduler issues a word a
+cycle until the window fills, and a closed frame shorter than the prefetch queue can wait a few
+cycles for the parse of its last word while C is under the limit. The testbench counted 92 fill
+words with closed frames waiting in the 100 tx resets of ``long_tx_reset_repeat_100``, and those
+it logged came about 2 µs after a release, while the egress line was still training. Each puts up
+to 15 flags between two frames of the backlog, and none made the line underrun.
 
 The rule must not wait for the egress FIFO to run low. By the time a low FIFO level had crossed back
 to the core, the fill been written and the write pointer crossed to tx, the line would have run past
@@ -793,9 +867,12 @@ about how a block orders the halves of a wider port. The tx side sees up to thre
 more. The line credit keeps at most 48 words of it in use. The other 16 cover flush charges in
 flight.
 
-A word taken from the packer is written to its block on the core edge that takes it, with its
-flag marks, and the bank's gray pointer counts it on that same edge. The pointer crosses through
-two synchronizer flip-flops, so the tx side never sees a pointer ahead of the data.
+While its core side is stopped, after a reset until the scheduler's drain has ended, the FIFO takes
+no word and shows the core a level of zero. The packer writes nothing to it then, and the fill word
+of the drain is dropped with the clear. A word taken from the packer is written to its block on the
+core edge that takes it, with its flag marks, and the bank's gray pointer counts it on that same
+edge. The pointer crosses through two synchronizer flip-flops, so the tx side never sees a pointer
+ahead of the data.
 
 A write is seen on the tx side after four ``tx_clk`` edges, counted from the first edge that samples
 the new write pointer: two synchronizer flip-flops, a decode register and a registered compare with
@@ -975,8 +1052,10 @@ frame with an abort, stop is asserted, and the core asserts ``rx_rst``. When the
 the core restarts the rx gearing (ECLKSYNCB STOP, CLKDIVF RST, then the ``rx_rst`` release) with
 the monitor masked, the lanes train, and stop is released. No host access is needed.
 
-The lanes, the deskew and the decoder hold 5 or 6 link words that only the forwarded clock moves
-on, and runt edges cannot complete a legal word. A pull therefore cuts the frame whose EOF has not
+The lanes, the deskew, the decoder and the CRC-16 unit hold 6 or 7 link words that only the
+forwarded clock moves on, and runt edges cannot complete a legal word. Entries already complete in
+the CRC-16 unit can still be written on runt edges, and an EOF entry written wrongly that way
+fails the writer's checks, its FCS-16 pair included (FCS-16 option). A pull therefore cuts the frame whose EOF has not
 reached the link FIFO at the last regular clock edge, which includes a frame whose EOF ends just
 before the pull. That frame is missing if its SOF had not reached the FIFO either, and otherwise it
 ends with an abort. A frame cut before any of its payload was stored goes out as its header, the
@@ -1022,7 +1101,7 @@ release threshold            65,536        4,096
 hysteresis                   56,320        3,520
 ===========================  ============  ========
 
-A stored frame takes 4 + L octets and at least 32 + L link octets, so the 64 KiB the source may
+A stored frame takes 4 + L octets (6 + L in FCS-16 mode) and at least 32 + L link octets, so the 64 KiB the source may
 send after stop takes at most 4,096 buffer words, plus one padded word. The margin of 576 words
 covers a jumbo frame in progress, the stop latency of a few core cycles and the words in the link
 FIFO. Below the release threshold 64 KiB remain, 55 µs of line time for the source to restart.
@@ -1050,12 +1129,45 @@ of ``lead_default_plain_jumbo`` and ``LEAD`` 36, also had no underrun.
 Line credit window
 ------------------
 
-The loop from issue through the packer, the egress FIFO and the tx read pointer back to the
-scheduler is about 35 core cycles, in which the line takes 467 octets. The buffer read and the parse
-come before the issue and are not part of it. Back-to-back shortest frames
-reserve 34 octets for every 26 they use until the refunds return, which raises that to about 610
-octets. Everything issued and not yet sent goes out ahead of an abort, so the window also bounds
-the abort time on loss (Abort on loss). The window is 768 octets (48 words).
+The loop runs from the issue through the packer, the egress FIFO and the tx read pointer back to
+C. For a word that the line reads as soon as it is visible it takes the steps below, in
+``core_clk`` (core) and ``tx_clk`` (tx) cycles. The buffer read and the parse come before the issue
+and are not part of it.
+
+=============================================================  ===========  ===========
+Step                                                           Cycles       Time
+=============================================================  ===========  ===========
+issue to the packer (output register, CRC slots, classifier    12 core      133 ns
+and expansion)
+packer to the FIFO write                                       1 core       11 ns
+write visible on the tx side (Egress FIFO)                     3 to 5 tx    20 to 33 ns
+the line's next read, every second cycle, and its request      up to 3 tx   up to 20 ns
+register
+read pointer through two synchronizer flip-flops, a cycle      3 to 4 core  33 to 44 ns
+more when the first resolves late, and the decode register
+return register and C                                          2 core       22 ns
+total                                                          20 to 24     219 to 263
+                                                               core         ns
+=============================================================  ===========  ===========
+
+The testbench measures 24 to 25 cycles from an issue on a quiet loop to its first line read in C,
+the upper end of the table and a cycle more where the line's start rule waits for a second visible
+word. The window was sized on an estimate of about 35 cycles (467 line octets), which leaves about
+10 cycles of margin over the measured loop. Back-to-back shortest frames reserve 34 octets for every
+26 they use until the refunds return, which raises the 467 octets to about 610. Shortest aborted
+frames reserve the same 34 octets for every 22, so they need about 722. ``aborted_shortest_backlog``
+sends 400 of them back to back with no idle octet between any two and C up to 765. Reserved octets
+beyond those used return with the refund 11 cycles after the issue, so the loop also holds the
+refunds pending, at most 132 octets of aborted ends and 176 of FCS-16 ends, whose refund of 8 is
+the largest (see Packer). With 15 octets of a flush charge the loop needs at most
+467 + 176 + 15 = 658 octets. The window is 768 octets (48 words).
+
+Everything issued and not yet sent goes out ahead of an abort, so the window also bounds the abort
+time on loss (Abort on loss). C counts each escape, so the bound holds for escape-dense frames
+too, and ``credit_escape_jumbo_pull`` (an all-escape jumbo frame, C up to 764) measured 811 ns.
+With the slowest monitor the full window gives at most about 899 ns, and each further octet of
+window adds 0.83 ns, so the abort limit puts the ceiling of the window at about
+768 + 101 x 1.2 = 889 octets.
 
 Latency
 -------
@@ -1072,26 +1184,29 @@ cycles remain for the start, the issue and the pipeline.
 First-octet latency, buffer empty, line idle     On the lead    Closed under it
 ===============================================  =============  ==================
 ingress lanes, deskew, decoder                   100 ns         100 ns
+CRC-16 unit, two ``rx_clk`` cycles               14 ns          14 ns
 link FIFO                                        60 ns          60 ns
 writer and buffer                                100 ns         100 ns
 link words to the lead (44 DATA, 1 CHECK)        600 ns
 link words to the EOF (44 DATA, 1 CHECK, EOF)                   613 ns
 start, issue, pipeline to the packer             167 ns         167 ns
 egress FIFO, start rule, scrambler, lanes        115 ns         115 ns
-total                                            1,142 ns       1,155 ns
+total                                            1,156 ns       1,169 ns
 ===============================================  =============  ==================
 
 A closed frame of up to 22 words waits for its last word to be read and parsed as well, 21 cycles
 (233 ns) after that word is written, but its EOF arrives at link word 23 or earlier, so it starts
-sooner. The requirement is 2 µs, which leaves 845 ns to spare. At commit 3af0fad the top-level
+sooner. The requirement is 2 µs, which leaves 831 ns to spare. At commit 3af0fad the top-level
 testbench measured a worst first-octet latency of 1,080 ns over the 15 frames of ``dr4_idle_line``
-(idle line, drifting clocks) and 1,072 ns for the jumbo frames of ``lead_default_plain_jumbo``,
-both started on the lead. No scenario holds a frame just short of the default lead. One run at that
-commit, made outside the test suite, of four 696-octet unescaped frames on an idle line with the
-clocks of ``dr4_idle_line`` measured 1,146 ns.
-The rx path's unit test measured 86.7 to 96.7 ns from the pins to the link FIFO write and 33.3 to
-44.4 ns from there to the writer, against the first two rows' 100 ns and 60 ns (the interface
-manual gives the arithmetic).
+(idle line, drifting clocks) and 1,072 ns for the jumbo frames of ``lead_default_plain_jumbo``, both
+started on the lead, and the run of the CI scenarios on commit 33d0f24 measured the same two figures
+and 965 ns for ``lead_floor_plain_4000``. No scenario holds a frame just short of the default lead.
+One run at commit 3af0fad, made outside the test suite, of four 696-octet unescaped frames on an
+idle line with the clocks of ``dr4_idle_line`` measured 1,146 ns. At commit fc0d76d the rx path's
+unit test (seeds 1 to 3, one bit of skew) measured 86.7 to 96.7 ns from the pins to the decoder's
+write, 13.3 ns through the CRC-16 unit and 33.3 to 44.4 ns from the link FIFO write to the writer,
+against the first three rows' 100 ns, 14 ns and 60 ns (the interface manual gives the arithmetic
+of the first and the third).
 
 Abort on loss
 -------------
@@ -1182,21 +1297,129 @@ egress FIFO        16      2 banks of 32 x 144 in 1,024 x 18 blocks
 counters           0       registers
 =================  ======  =================================================
 
+FCS-16 option
+-------------
 
-Later change: FCS-16
-====================
+Each unit of the option was placed out of context at release 1.0 (commit aa4f63d) and with the
+option (commits 679e143 and 90c47ab), and the figures are those of seed 1 (run record FCS-16
+option, out-of-context size and timing). The CRC-16 unit takes 588 TRELLIS_COMB, and the other
+units grow by the amounts below.
 
-A per-link FCS-16 option is selected by a register and taken at the SOF of each frame. The mode is
-stored with the frame in bit 14 of its prefix length, and the header unit and CRC slots follow that
-bit, never the register, so frames already in the buffer keep the FCS with which they were stored.
-A CRC-16 unit on link words ahead of the buffer, where a word never holds two frames, stores the two
-FCS-16 octets behind the payload. The slots select it in place of their CRC-32 and the header unit
-shortens the FCS to two octets. The shortest frame on the line becomes 11 octets, which keeps the
-limit of three frames and two ends per word. A CRC-16 network beside each slot's CRC-32 would cost
-about 340 LUTs for its XOR tree alone, 13 to 18 % of the slots and header unit, over the tenth that
-is allowed.
+=================================  ==============  ============
+Unit                               Release 1.0     Growth
+=================================  ==============  ============
+CRC slots                          4,509           -13
+scheduler                          5,965           +96
+buffer writer                      3,062           +66
+stuffer (classifier inside)        13,365          +15
+register block                     554             +14
+CRC-16 unit                                        +588
+=================================  ==============  ============
 
-This option is not built yet.
+A tenth of the CRC slots and the scheduler at release 1.0 is 1,047 TRELLIS_COMB. The slots and the
+scheduler grow by 83, and with every other LUT of the option by 766 (7.3 %). The CRC-16 unit times
+at 214 and 219 MHz on seeds 1 and 2 against its 200 MHz target, and every other unit above 120 MHz.
+
+
+FCS-16 option
+=============
+
+A frame leaves with the 32-bit FCS or, where the link is set to FCS-16, with the 16-bit FCS of PPP
+in HDLC-like Framing, section on the 16-bit FCS: the generator x^16 + x^12 + x^5 + 1, an initial
+value of 0xFFFF, taken over the address, control, protocol and payload octets, and sent as its
+ones' complement, least significant octet first. A frame with a good FCS-16 leaves the residue
+0xF0B8 over its octets and its FCS.
+
+Mode and register
+-----------------
+
+``CONTROL.FCS16`` selects the mode. Its reset value is 0, which selects FCS-32. The bit travels to
+the core in the core settings bundle (see Clocks) and the writer samples the core's copy at the SOF
+of each frame it opens, when it reads that SOF from the link FIFO. A write therefore takes effect at
+the SOF of a later frame and never inside one. Frames already opened by the writer keep their mode,
+and a frame still in the ingress pipeline or the link FIFO takes the mode in force when its SOF is
+read.
+
+The writer stores the frame's mode in bit 14 of its prefix and adds 2 to the length in bits 13 to
+0, which counts every octet stored behind the prefix. The scheduler, the CRC slots and the
+classifier follow the stored bit, never the register, so a change of the register with frames in
+the buffer changes nothing for them.
+
+CRC-16 unit
+-----------
+
+The CRC-16 is computed once per frame on link words in the rx domain, ahead of the link FIFO, where
+a word never holds two frames. The unit ``pos_rx_fcs16`` watches the words that the decoder passes
+to the link FIFO. A SOF sets its state to the CRC-16 of 0xFF, 0x03 and the SOF's protocol octets
+from the initial value 0xFFFF, and each DATA word adds its payload octets, the zero fill of the last
+DATA word excluded. Octets of one word are taken in two halves of 8 octets in the two ``rx_clk``
+cycles of a link word, and the state of a last word that ends inside a half is taken back over the
+zero octets of that half. The fill octets of the last DATA word are forced to zero before the step, whatever the
+source sent. The unit writes the FCS-16 of the frame, as it is sent, into octets 0 and 1 of the EOF
+entry (octet 0 the least significant), and the ones' complement of those two octets into octets 2
+and 3, in place of the EOF signature, which the decoder has checked by then. Every entry passes
+through the unit with the same delay of two ``rx_clk`` cycles (13.3 ns), so the order of entries in
+the FIFO is kept. Because the unit may still hold two entries that the decoder has written, the
+decoder sees the FIFO as full while fewer than 4 entries are free. Entries still in the unit when
+the FIFO goes into reset are dropped, as the FIFO's own entries are. The unit runs whatever the mode and is reset
+with the rx domain.
+
+In FCS-16 mode the writer takes an EOF as good only if octets 2 and 3 are also the complement of
+octets 0 and 1, and a mismatch closes the frame with an abort and counts a link CRC error, as any
+EOF mismatch does. A runt edge that corrupts the link FIFO write of an EOF entry therefore cannot
+store a frame with a wrong FCS-16. The writer stores octets 0 and 1 of a good EOF as the frame's
+last two octets, and the end mark falls on the second of them. A frame closed by an abort, an EOF or CHECK mismatch, a
+sequence error, an overflow or a loss stores no FCS-16 octets, and its end mark is an abort behind
+its last stored payload octet, as in FCS-32 mode, so no damaged frame can carry a good FCS-16.
+
+Scheduler and classifier
+------------------------
+
+The scheduler takes bit 14 from each frame's prefix and sets the core word field ``fcs16`` on the
+last octet of a frame whose end mark is not an abort. An end with an abort mark, a length error, and
+the abort word of a cut or a tx reset never carry ``fcs16``, so an aborted FCS-16 frame ends with
+the abort sequence and its refund is that of an abort. The two FCS-16 octets are frame octets like the payload. They are issued, counted
+in the credit reservation and escaped like payload, and no octet moves. The CRC slots compute their
+CRC-32 over every frame as before. For an end with ``fcs16`` set, the classifier attaches no FCS
+octets, only the closing flag, so the CRC-32 of that slot is not used. An aborted end is the same
+in both modes.
+
+An FCS-16 end reserves the 9 octets of any end, and the classifier returns 8 of them, because the
+flag is its only octet. The length check compares the end mark with the stored length plus 4, as
+in FCS-32 mode, since the stored length counts the two FCS-16 octets.
+
+Frame sizes
+-----------
+
+=======================================  ==========  ==========
+Shortest frame (4-octet payload)         FCS-32      FCS-16
+=======================================  ==========  ==========
+stored, with its prefix                  8 octets    10 octets
+on the line, with one shared flag        13 octets   11 octets
+=======================================  ==========  ==========
+
+No stored frame is under 8 octets in either mode, so a buffer word still holds at most three frames
+and two ends. A word with two FCS-16 ends puts at most 16 data octets, 14 of them escaped, and two
+flags into the expansion network, 32 octets, against 48 with two FCS-32 ends. A frame cut before
+any payload was stored is filled to 8 octets as in FCS-32 mode.
+
+Resets
+------
+
+A reset of the register domain returns ``CONTROL.FCS16`` to 0, and the core takes FCS-32 for
+frames opened after the defaults have reached it. A core reset clears the writer's copy of the mode
+until the settings are sent again, and every stored frame is lost with the buffer. An rx reset
+resets the CRC-16 unit. The frame open at that moment is closed by the loss with an abort, so its
+FCS-16 is never stored. A tx reset does not touch the mode.
+
+Size
+----
+
+The customer allows the CRC slots and the header unit to grow by a tenth with this option. Each
+slot needs a 128-bit CRC-16 network beside its CRC-32 if the slots compute the FCS-16, about 340
+LUTs for its XOR tree alone and 13 to 18 % of the slots and the scheduler with loops and selection.
+The CRC-16 unit on link words is needed once, and it takes half a word a cycle, so its network is
+64 bits wide. The sizes after synthesis are given in Sizes, FCS-16 option.
 
 
 Model checking
@@ -1394,7 +1617,8 @@ status LED inputs          core, tx,   reg       level, two flip-flops  ``led_sy
 SPI pins                   pin         reg       level, two flip-flops  ``regs.spi.sync_pins``
 =========================  ==========  ========  =====================  ==========================================
 
-The core settings are the lead, the stop and release thresholds and the stop force bit, and the tx
+The core settings are the lead, the stop and release thresholds, the stop force bit and the FCS
+mode, and the tx
 settings the scrambler enable. The counter snapshot and clear requests carry the clear index as
 their bundle, which each bank loads into an index register of its own on the clear toggle and
 clears from one cycle later. The counter snapshots return with the ready toggle of each bank.

@@ -17,7 +17,7 @@ BENCHES = {
     "tb_rx_decoder": ["pos_rx_decoder.sv"],
     "tb_rx_deskew": ["pos_rx_lane.sv", "pos_rx_deskew.sv"],
     "tb_rx_monitor": ["pos_rx_monitor.sv"],
-    "tb_rx_path": ["pos_async_fifo.sv", "pos_rx_lane.sv", "pos_rx_deskew.sv", "pos_rx_decoder.sv",
+    "tb_rx_path": ["pos_async_fifo.sv", "pos_rx_lane.sv", "pos_rx_deskew.sv", "pos_rx_decoder.sv", "pos_rx_fcs16.sv",
                    "pos_rx_monitor.sv", "pos_rx_path.sv"],
 }
 
@@ -153,7 +153,7 @@ def test_path_bit_level(seed):
 def test_path_latency_budget(seed):
     sim = verilate("tb_rx_path", "main")
     text = check("tb_rx_path", sim, [f"+seed={seed}", "+skew_bits=1"], timeout=120)
-    assert "pins to the FIFO write" in text
+    assert "pins to the decoder's write" in text and "CRC-16 unit" in text
 
 
 def test_path_latency_budget_is_checked():
@@ -162,6 +162,8 @@ def test_path_latency_budget_is_checked():
     assert not ok and "over the 80.0 ns budget" in text, text[-2000:]
     ok, text = passes("tb_rx_path", sim, ["+seed=1", "+skew_bits=1", "+fifo_budget_ns=40"], timeout=120)
     assert not ok and "over the 40.0 ns budget" in text, text[-2000:]
+    ok, text = passes("tb_rx_path", sim, ["+seed=1", "+skew_bits=1", "+unit_budget_ns=10"], timeout=120)
+    assert not ok and "CRC-16 unit 13.3 ns over the 10.0 ns budget" in text, text[-2000:]
 
 
 # Each testbench must catch a planted fault in a copy of the RTL.
@@ -186,6 +188,8 @@ MUTANTS = {
                                     "if (timer == $bits(timer)'(2)) begin\n"
                                     "            timer      <= '0;\n            clkdiv_rst <= 1'b0;",
                                     "tb_rx_monitor", [], []),
+    "fcs16_no_tail_back": ("pos_rx_fcs16.sv", "result[i] <= tail[1] ? ^(back4 & ROW2) : back4[i];",
+                           "result[i] <= back4[i];", "tb_rx_path", [], ["+seed=1"]),
 }
 
 
