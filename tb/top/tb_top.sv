@@ -542,7 +542,7 @@ module tb_top;
   localparam int PARSE_CYCLES = 13;
   localparam int PAD_COUNT_CYCLES = 6;
 
-  longint core_cycle = 0;
+  longint premise_cycle = 0;
   integer prefetch_max = 0;
   integer parse_min = -1;
   integer parse_max = -1;
@@ -570,7 +570,7 @@ module tb_top;
       read_index.delete();
       pad_cycle = -1;
     end else begin
-      core_cycle++;
+      premise_cycle++;
       depth = words_ahead(dut.core.scheduler.rd_ptr, dut.core.scheduler.fetch_ptr);
       if (depth > prefetch_max)
         prefetch_max = depth;
@@ -582,7 +582,7 @@ module tb_top;
           void'(read_cycle.pop_front());
         end
         if (read_index.size() > 0) begin
-          delay = int'(core_cycle - read_cycle[0]);
+          delay = int'(premise_cycle - read_cycle[0]);
           if (parse_min < 0 || delay < parse_min)
             parse_min = delay;
           if (delay > parse_max)
@@ -592,12 +592,12 @@ module tb_top;
         end
       end
       if (dut.core.scheduler.fetch === 1'b1) begin
-        read_cycle.push_back(core_cycle);
+        read_cycle.push_back(premise_cycle);
         read_index.push_back(dut.core.scheduler.fetch_ptr);
       end
 
       if (pad_cycle >= 0 && dut.core.scheduler.closed_back[0] !== pad_closed) begin
-        delay = int'(core_cycle - pad_cycle);
+        delay = int'(premise_cycle - pad_cycle);
         if (delay > pad_max)
           pad_max = delay;
         pad_cycle = -1;
@@ -606,7 +606,7 @@ module tb_top;
         pads++;
         if (dut.core.writer.reader_near === 1'b1 && dut.core.writer.sched_starved !== 1'b1)
           near_pads++;
-        pad_cycle = core_cycle;
+        pad_cycle = premise_cycle;
         pad_closed = dut.core.scheduler.closed_back[0];
       end
     end
