@@ -971,6 +971,16 @@ state on a soft reset. On that commit the monitor's unit tests and ``rx_reset``,
 ``core_reset_lead``, ``pulled_clock`` and ``late_rx_clock`` were run again and passed, with the
 same figures. The whole suite was not run again.
 
+After main (commit c8259f0, with the FCS-16 option) was merged in, commit a82702b ran the 23 pull
+scenarios, ``rx_reset``, ``rx_reset_gearing``, ``mixed``, ``backlog_last_frame`` and
+``test_scenario_rows`` with ``POS_TB_JOBS=1 POS_TB_PARALLEL=1``. 30 passed, ``fill_after_tx_reset``
+failed as expected, and six failed: ``cut_behind_720_lead44``, ``cut_behind_1000_lead60``,
+``cut_behind_696_lead44``, ``cut_shared_first_word`` and the rows ``cut_wrap_lead44`` and
+``closed_start_gap5_bit3``, the first four because the frame cut by the pull was dropped instead of
+aborted. ``cut_behind_720_lead44`` and ``closed_start_gap5_bit3`` fail in the same way on a copy of
+main at c8259f0 without this branch's changes. The early-pad premise and the rx soft reset checks
+passed wherever they ran, with the figures above.
+
 Two planted faults, each made by hand in the RTL, run once and reverted before the commit, show the
 new checks failing. With ``RAM_DEPTH`` of ``pos_scheduler`` raised from 20 to 24, ``mixed`` and
 ``backlog_last_frame`` failed ``early_pad_premise`` with a prefetch of 26 words, although both
