@@ -232,7 +232,15 @@ full   2484325  every row             57 caught, 1 missed (M068), 9 equivalent, 
 3      846c7b6  M068                  caught, 144 s
 CI     846c7b6  rows marked ci        15 caught, 2 equivalent, 1,002 s
 full   aa4f63d  every row             58 caught, 9 equivalent, 1 retired, 1,150 s on four jobs
+CI     aac7743  rows marked ci        15 caught, 2 equivalent, in ``build/mutants_ci``, within the
+                                      test suite on two workers
+full   16b0643  every row             58 caught, 9 equivalent, 1 retired, 2,187 s on two jobs in
+                                      ``build/mutants``, on a machine shared with other runs
 =====  =======  ====================  =============================================================
+
+The runs on aac7743 and 16b0643 have the rx sequencer's soft reset input, and the rows of
+``pos_rx_monitor`` (M023, M049, M050, M051) followed their lines through it and were caught. The
+two runs were made one after the other, not at the same time.
 
 The last full run is the one of release 1.0 (runs/release.rst), on the RTL with the abort at once,
 the writer's early pad, the egress training words and the counter bank fixes. Each row followed its
