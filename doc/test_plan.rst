@@ -979,7 +979,10 @@ failed as expected, and six failed: ``cut_behind_720_lead44``, ``cut_behind_1000
 ``closed_start_gap5_bit3``, the first four because the frame cut by the pull was dropped instead of
 aborted. ``cut_behind_720_lead44`` and ``closed_start_gap5_bit3`` fail in the same way on a copy of
 main at c8259f0 without this branch's changes. The early-pad premise and the rx soft reset checks
-passed wherever they ran, with the figures above.
+passed wherever they ran, with the figures above. On commit d825194 (the same design and tests)
+``tests/test_unit_rx.py``, ``test_unit_rx_fcs16.py``, ``test_unit_regs.py``, ``test_crossings.py``,
+``test_clocking_plan.py`` and ``test_mutants.py``, the CI rows of the planted faults included, gave
+140 passed in 805 s on two workers.
 
 Two planted faults, each made by hand in the RTL, run once and reverted before the commit, show the
 new checks failing. With ``RAM_DEPTH`` of ``pos_scheduler`` raised from 20 to 24, ``mixed`` and
