@@ -118,6 +118,17 @@ Further checks, per scenario:
   and ``status[0]`` shows the link trained.
 * Spend after stop: in the run after stop, one stop episode must see at least 3,501 words
   (4,096 less a jumbo frame) of frames started while ``stop_p`` was high.
+* Rx soft reset (``rx_soft_reset_gearing``, every run with ``+soft_reset=rx``): while
+  ``SOFT_RESET.RX`` is set, STOP and the divider reset stay low and the rx reset stays on. After
+  the bit clears, STOP must rise, the divider reset must pulse inside it and STOP must fall, in that
+  order and with the rx reset on, before the rx reset is released.
+* Early pad premise (``early_pad_premise``, every run): the scheduler fetches at most 22 words
+  ahead of its read pointer, every fetched word reaches the parse stage that judges a frame closed
+  at least 13 cycles after its fetch, and the closed count that the scheduler compares there changes
+  at most 6 cycles after the writer decides to pad. These are the figures from which the
+  specification (Buffer writer) derives the writer's 32-word reach. A run in which no word is
+  parsed fails the check. Some runs make no pad (``dr10_lead_floor`` and
+  ``tx_reset_lengths_backlog`` among them), and their result line gives 0 pads and no pad delay.
 
 A scenario fails when the simulation does not finish, a tool or file is missing, or any log line
 cannot be parsed. ``test_checks_catch_planted_faults`` runs the same checks on line streams made
@@ -221,6 +232,13 @@ pass shows as an unexpected pass.
        the frame cut by the reset
      - DR-5, resets
      - passing
+   * - rx_reset_gearing
+     - two unescaped jumbo frames and 20 mixed frames, ``SOFT_RESET.RX`` written 4 µs into
+       traffic so that it cuts the second jumbo frame; STATUS read in the first ``reg_clk`` cycle
+       after the rx reset is released; the gearing restart check, every counter at the end
+     - DR-5, resets, gearing start
+     - passing on commit 41e843d: the cut frame aborted, 21 of 22 frames whole, the rx reset
+       released 1.04 µs after the bit cleared, the STATUS access 2 ns later, ``LINK_LOSSES`` 0
    * - core_reset
      - an all-escape jumbo frame with protocol 0x7E21 on an idle line (every word ends in 0x7D),
        core soft reset while it is on the line, then 12 mixed frames; one underrun allowed
@@ -239,7 +257,8 @@ pass shows as an unexpected pass.
      - two 3,000-octet frames on an idle line, the clock pulled for 4 µs in word 120 of the second,
        with 3 runt pulses, then 10 mixed frames after retraining; abort time
      - DR-5, DR-6, 1 µs abort
-     - passing, abort on the line 788 ns after the last rx edge, 508 ns at commit 1ed7bd5
+     - passing, abort on the line 788 ns after the last rx edge, 508 ns at commit 1ed7bd5, 557 ns
+       at commit 16b0643 with the runts the scenario was written with (Line coverage)
    * - dr5_pulls
      - twelve 600-octet frames with 300 IDLE words between them, and one pull of 3 µs with 2 or 3
        runt pulses each between frames, at the SOF, in DATA word 10, at the CHECK word and at the
@@ -247,7 +266,7 @@ pass shows as an unexpected pass.
      - DR-5, DR-6, 1 µs abort
      - passing: the SOF pull drops its frame, and the DATA, CHECK and EOF pulls put their aborts
        on the line 664, 748 and 870 ns after the last rx edge, 464, 388 and 430 ns at commit
-       1ed7bd5
+       1ed7bd5, 467, 285 and 367 ns at commit 16b0643 with the runts the scenario was written with
    * - pull_first_data_word
      - ten 600-octet frames with 300 IDLE words between them, then 10 mixed frames, and pulls of
        3 µs with 2 runt pulses in words 5, 6 and 7 of three frames, which the ingress pipeline
@@ -255,7 +274,8 @@ pass shows as an unexpected pass.
        as its header, 4 octets of zero fill and the abort; abort time
      - DR-5, Abort on loss
      - passing on commit dcceb6c: the word 5 pull drops its frame, the word 6 pull sends header and
-       zero fill, and the aborts are on the line 545 and 615 ns after the last rx edge
+       zero fill, and the aborts are on the line 545 and 615 ns after the last rx edge, 552 and 555 ns
+       on commit 16b0643
    * - late_rx_clock
      - forwarded clock starting 30 µs after power-on
      - DR-6
@@ -285,7 +305,7 @@ been run at the lead of 44 words.
      - pulls with runts at SOF, DATA, CHECK, last DATA, EOF and between frames, the last one 50 µs
      - DR-5, DR-6
      - passing, at commit 032e120 (RTL of commit 368f9bf) with aborts 285 to 543 ns after the
-       last rx edge
+       last rx edge, and at commit aac7743 with 232 to 574 ns (Results)
 
 The four-state run (``test_four_state_after_reset``, marked ``four_state``) builds the testbench
 in Icarus Verilog with the installed ``cells_sim.v`` and runs 12 µs after reset. No change of
@@ -928,6 +948,55 @@ After main was merged in (commit 1824872, documents only, with the limit of ``pe
 to 176), ``-k test_scenario`` with the same settings gave 98 passed and the expected failure
 ``fill_after_tx_reset`` in 355 s, with the same credit figures in the 89 CI scenarios.
 
+On commit aac7743 (RTL and testbench as on 16b0643 but for the text of one check) the test suites
+ran as ``make ci`` runs them but on two workers::
+
+    POS_NETLIST=1 POS_TB_JOBS=2 POS_TB_PARALLEL=2 POS_MUTANT_JOBS=2 \
+        python3 -m pytest -q -p no:cacheprovider -rxX -n 2 --dist loadfile tests
+
+It gave 668 passed, 70 skipped and the 2 expected failures of release 1.0 in 1,463 s, on a machine
+shared with other runs, ``rx_reset_gearing`` and the CI rows of the planted faults among the
+passes. ``make lint`` and ``make pack`` passed. The early-pad premise held in all 90 CI scenarios:
+the prefetch reached 22 words (4 in ``shortest_b2b`` and ``dr2_sequence_wrap``), every parse came
+13 cycles after its fetch, and the 560 pads (229 of them on ``reader_near`` with the scheduler not
+waiting) were counted 4 cycles after the writer's decision. ``dr10_lead_floor``,
+``jumbo_cut_through``, ``shortest_b2b`` and ``tx_reset_lengths_backlog`` made no pad. The
+scenario pool of ``tests/test_top.py`` starts every scenario of the session, the skipped
+full-length scenarios and sweep cuts included, so this run also simulated those 68 without
+reporting them. Their result files show all of them passing with the same premise figures,
+the sweep's aborts at 491 to 557 ns and ``long_dr5_pulls`` at 232 to 574 ns. On commit
+16b0643 the 23 CI scenarios that pull the clock ran in the plain and in the coverage build
+(``POS_COVERAGE=1``) with ``-k`` on their names, and each gave the same summary line and the same
+``line.words`` in both, from ``pulled_clock`` at 557 ns to ``cut_behind_1000_lead60`` at 1,171 ns.
+``make coverage`` as a whole was not run.
+
+Commit 91878c4 then made the rx sequencer wait out its last step before it returns to its first
+state on a soft reset. On that commit the monitor's unit tests and ``rx_reset``,
+``rx_reset_gearing``, ``rx_retrain``, ``rx_retrain_in_restart``, ``core_reset``,
+``core_reset_lead``, ``pulled_clock`` and ``late_rx_clock`` were run again and passed, with the
+same figures. The whole suite was not run again.
+
+After main (commit c8259f0, with the FCS-16 option) was merged in, commit a82702b ran the 23 pull
+scenarios, ``rx_reset``, ``rx_reset_gearing``, ``mixed``, ``backlog_last_frame`` and
+``test_scenario_rows`` with ``POS_TB_JOBS=1 POS_TB_PARALLEL=1``. 30 passed, ``fill_after_tx_reset``
+failed as expected, and six failed: ``cut_behind_720_lead44``, ``cut_behind_1000_lead60``,
+``cut_behind_696_lead44``, ``cut_shared_first_word`` and the rows ``cut_wrap_lead44`` and
+``closed_start_gap5_bit3``, the first four because the frame cut by the pull was dropped instead of
+aborted. ``cut_behind_720_lead44`` and ``closed_start_gap5_bit3`` fail in the same way on a copy of
+main at c8259f0 without this branch's changes. The early-pad premise and the rx soft reset checks
+passed wherever they ran, with the figures above. On commit d825194 (the same design and tests)
+``tests/test_unit_rx.py``, ``test_unit_rx_fcs16.py``, ``test_unit_regs.py``, ``test_crossings.py``,
+``test_clocking_plan.py`` and ``test_mutants.py``, the CI rows of the planted faults included, gave
+140 passed in 805 s on two workers.
+
+Two planted faults, each made by hand in the RTL, run once and reverted before the commit, show the
+new checks failing. With ``RAM_DEPTH`` of ``pos_scheduler`` raised from 20 to 24, ``mixed`` and
+``backlog_last_frame`` failed ``early_pad_premise`` with a prefetch of 26 words, although both
+still sent every frame whole and ``backlog_last_frame`` had no backlog gap. With the rx soft reset
+wired as in release 1.0 (the bit into the rx reset synchronizer, the sequencer not told),
+``rx_reset_gearing`` failed ``rx_soft_reset_gearing`` (0 restarts, 1 fault) and
+``access_after_rx_release`` (the rx reset released 8 ns after the bit cleared).
+
 The first runs of this testbench found underruns at the last word of isolated frames, which led
 to three fixes: the packer fills a frame's last word with flags on the scheduler's starved state
 of 12 cycles earlier instead of a low FIFO level, a frame that starts because it is closed
@@ -1154,6 +1223,22 @@ wraps of the buffer pointers, which Verilator never counts even when they run
 (``test_early_return_is_counted_when_it_runs``, an expected failure). The coverage record lists
 every missed line. The first coverage run found that no scenario sent a frame out as its header
 and the zero fill of a stored abort, which ``pull_first_data_word`` now does.
+
+Up to commit 290339e the scenarios that pull the clock with runt pulses gave other abort times in
+the coverage build than in the plain build (``pulled_clock`` 557 against 508 ns). The cause lay in
+the stimulus, not in the order of events. Verilator 5.046 had moved ``pull_seed``, ``skew_seed``
+and ``fault_seed``, which only the source's main process uses, into that process and started them
+at 0 in the plain build, dropping their declared values, while the coverage build kept them. The
+runts therefore came at other times in the two builds: the last rx edge of ``pulled_clock`` was at
+146,874,608 ps in the plain build and 146,824,798 ps in the coverage build, and the plain build
+given ``+pull_seed=1`` reproduced the coverage build's run. In ``pulled_clock`` and ``dr5_pulls``
+the line output of the two builds was the same bit for bit, and only the last runt edge, from which
+the abort time is measured, had moved. In ``pull_first_data_word`` the other runts also changed the
+line output, with the same frames whole, aborted and dropped. Builds with ``--trace`` kept the
+declared seeds in both cases, so VCD traces could not show the difference, and the source logs and
+line outputs were compared instead. The seeds are now set in the process (commit a4117e6), so the
+plain build draws the runts that the scenarios were written with, and every pull scenario of CI
+gives the same summary line in both builds (Results).
 
 
 Netlist smoke test
