@@ -3061,7 +3061,8 @@ def scenario_outcome(request, simulator, posmodel, scenario):
         for item in request.session.items:
             callspec = getattr(item, "callspec", None)
             chosen = callspec.params.get("scenario") if callspec else None
-            if isinstance(chosen, Scenario) and chosen.name not in _runs:
+            runnable = not item.get_closest_marker("skipif") or LONG
+            if isinstance(chosen, Scenario) and chosen.name not in _runs and runnable:
                 _runs[chosen.name] = _pool.submit(simulate, simulator, posmodel, chosen)
     if scenario.name not in _runs:
         _runs[scenario.name] = _pool.submit(simulate, simulator, posmodel, scenario)
