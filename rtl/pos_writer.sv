@@ -506,7 +506,14 @@ module pos_writer
 
   always_ff @(posedge clk) st_src <= src_c;
 
-  assign fill = used;
+  // The gauge copy is registered, so that the counter stays beside the store control and only
+  // the copy is drawn towards the counter bank.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      fill <= '0;
+    else
+      fill <= used;
+  end
 
   // data path: rotate the new octets behind the partial word and merge
   logic [127:0] part_data, held_data;
