@@ -16,7 +16,7 @@ allow=--timing-allow-fail
 placed=0
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
   --lpf constraints/camelback_pos.lpf --json "$out/$top.json" \
-  --placer static --seed "$seed" --pre-place flow/floorplan.py $allow \
+  --placer static --seed "$seed" --threads 1 --pre-place flow/floorplan.py $allow \
   --report "$dir/report.json" --detailed-timing-report \
   --write "$dir/routed.json" --textcfg "$dir/$top.config" -l "$dir/pnr.log" || placed=$?
 if [ ! -f "$dir/routed.json" ] || [ ! -f "$dir/$top.config" ]; then
