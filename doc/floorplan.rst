@@ -7,7 +7,8 @@ nextpnr names its sites (``X`` column, ``Y`` row). The I/O banks lie around the 
 column 126, row 0 and row 95, and four rows of block RAM cross the logic at rows 22, 46, 70 and 82.
 The network processor is on the left of the board and the framer on the right, so the ingress link
 and the stop pair take the left banks and the egress link and the framer reference the right banks.
-Only the tx domain is held in a region. Every other unit is placed freely.
+The tx domain is held in a region and the overflow buffer's blocks are placed by the floorplan.
+Every other unit is placed freely.
 
 
 I/O banks
@@ -66,16 +67,53 @@ plan.
 Block RAM
 =========
 
-The four block RAM rows hold 208 blocks, of which the image uses 116. The placer chose their rows
-in run 8, seed 1.
+The four block RAM rows hold 52 sites each, 208 in all, of which the image uses 116.
 
 ==================  ======  ==================================================
-Memory              Blocks  Rows
+Memory              Blocks  Sites
 ==================  ======  ==================================================
-overflow buffer     96      48 in row 22 (columns 6 to 120), 46 in row 46 (columns 4 to
-                            107), 2 in row 70
-link FIFO           4       row 22, columns 4 to 69
-egress FIFO         16      10 in row 70, 6 in row 82, columns 100 to 120, inside the tx region
+overflow buffer     96      48 in row 22 and 48 in row 46, columns 8 to 116,
+                            fixed by ``flow/floorplan.py``
+link FIFO           4       placed freely, columns 4 to 28
+egress FIFO         16      rows 70 and 82, columns 96 to 120, inside the tx
+                            region
+==================  ======  ==================================================
+
+The buffer's blocks span two rows and most of their width, which is why its address, write data
+and read multiplexer are pipelined (specification, Overflow buffer). The link and egress FIFO
+sites are those of the run recorded in runs/routing.rst, seed 1.
+
+
+Overflow buffer blocks
+======================
+
+The buffer is built of 6 groups of 4 banks, and each bank of 4 blocks side by side (512 words of
+144 bits, 36 bits a block). A group has its own copy of the address and write data, and ORs the
+read data of its four banks before the last level of the word multiplexer. ``flow/floorplan.py``
+puts every group on 16 adjacent sites, its banks in order and the blocks of a bank side by side,
+in the middle 48 sites of a row. The four sites left at the ends of each row are free for the link
+FIFO.
+
+=====  ===  ===============
+Group  Row  Columns
+=====  ===  ===============
+0      22   8 to 42
+1      22   44 to 80
+2      22   82 to 116
+3      46   8 to 42
+4      46   44 to 80
+5      46   82 to 116
+=====  ===  ===============
+
+Left to the static placer, the blocks were placed by its block RAM legalisation, which raised the
+estimated wirelength by 135,000 to 169,000 tiles on the four seeds of release 1.0, and the four
+blocks of a bank spanned 55 columns on average (seed 1). The buffer's nets then made 44 % of the design's half-perimeter
+wirelength, crossed the scheduler, CRC slots and stuffer, and the routing overuse gathered around
+rows 22 and 46. With the blocks fixed a bank spans 7 columns, and every seed routes in less time
+(runs/routing.rst).
+
+
+tx region
 ==================  ======  ==================================================
 
 The buffer's blocks are spread across two rows and most of their width, which is why its address,
@@ -97,6 +135,37 @@ route of 4.58 ns from the egress line beside bank 3 to a tx counter, and ``clk_t
 150 MHz. With the region the worst tx path fell to under 4.8 ns, and ``clk_tx`` reached at least
 209 MHz on every seed of runs 7 and 8 (runs/full_pnr.rst). The rule that the tx domain is
 placed in this region is the specification's Floorplan section.
+
+
+Placement with the buffer blocks fixed
+======================================
+
+``tools/io_figures.py placement`` gives where the placer put each unit in seed 1 of the run in
+runs/routing.rst (commit 6e0ad07, the first with the buffer blocks fixed), by the unit names of
+``flow/placement_png.py``. The columns and rows are the 5th and 95th percentiles of the unit's cell
+sites, so a few stray cells fall outside them.
+
+=============================  ======  =========  ========  =========================
+Unit                           Cells   Columns    Rows      Block RAMs by row
+=============================  ======  =========  ========  =========================
+rx lanes                       1,240   3 to 18    40 to 64  none
+rx deskew, decoder, link FIFO  5,087   3 to 29    36 to 67  2 in 22, 1 in 46, 1 in 70
+buffer                         6,858   19 to 105  20 to 47  48 in 22, 48 in 46
+writer                         4,507   25 to 112  17 to 53  none
+scheduler                      10,291  60 to 113  18 to 47  none
+CRC slots                      6,226   35 to 73   33 to 59  none
+stuffer                        16,780  49 to 110  55 to 91  none
+tx path                        1,921   96 to 123  57 to 85  4 in 70, 12 in 82
+registers and counters         1,063   78 to 100  47 to 61  none
+other                          3,100   6 to 119   26 to 68  none
+=============================  ======  =========  ========  =========================
+
+The picture of this placement is ``runs/full/placement_routing_seed1.png``, coloured as below. The
+buffer's blocks and the registers beside them lie along rows 22 and 46, the scheduler above row 46
+on the right, the CRC slots between the two rows in the centre and the stuffer below row 46, with
+the tx path in its region. The writer's data path lies beside the ingress logic between columns 16
+and 55, and its frame control is drawn towards the scheduler, so its 95th percentile reaches
+column 112. All four seeds of that run routed and met every clock.
 
 
 Placement of release 1.0

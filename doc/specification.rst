@@ -1395,7 +1395,12 @@ Floorplan
 The tx domain (egress FIFO, egress line, egress lanes, tx counters and the tx error stretch) is
 placed in a region of columns 92 to 125 and rows 56 to 94, beside the egress pins of bank 3 on the
 right edge and with block RAM rows 70 and 82 inside it for the egress FIFO. ``flow/floorplan.py``
-sets the region before placement. Every other unit is placed freely. Without the region the placer
-drew the egress line and the tx counters towards the register block at the top of the die and the
-tx clock missed (runs/full_pnr.rst, runs 5 and 6). The banks, clock resources and block RAM rows,
-and where each unit was placed in run 8, are given in the floorplan document.
+sets the region before placement. Without the region the placer drew the egress line and the tx
+counters towards the register block at the top of the die and the tx clock missed
+(runs/full_pnr.rst, runs 5 and 6).
+
+The 96 blocks of the overflow buffer are placed by ``flow/floorplan.py`` as well, each group of four
+banks on 16 adjacent sites, groups 0 to 2 in block RAM row 22 and groups 3 to 5 in row 46. Left to
+the placer, the four blocks of a bank spanned 55 columns on average (release 1.0, seed 1) and the
+design did not route on every seed (runs/routing.rst). Every other unit is placed freely. The banks, clock resources and
+block RAM rows, and where each unit was placed, are given in the floorplan document.

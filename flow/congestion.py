@@ -102,12 +102,13 @@ def main():
 
     # units
     print(f"placement by unit, {args.design}")
-    print(f"  {'unit':30s} {'cells':>6s} {'columns':>9s} {'rows':>9s} {'fill':>5s} {'nets':>6s} {'span':>5s}"
+    print(f"  {'unit':30s} {'cells':>6s} {'columns':>9s} {'rows':>9s} {'fill':>5s} {'nets':>6s} {'span':>5s} {'share':>6s}"
           + ("  wires x0/x1  x2     x6" if routed else ""))
     by_unit = defaultdict(list)
     for name in logic:
         by_unit[unit_of(name)].append(site[name])
     order = [unit for unit, _ in UNITS] + ["other"]
+    total_span = max(1, sum(unit_span.values()))
     for unit in order:
         places = by_unit.get(unit)
         if not places:
@@ -117,13 +118,35 @@ def main():
         unit_luts = sum(1 for n in logic if unit_of(n) == unit and cells[n]["type"] == "TRELLIS_COMB")
         box = (right - left + 1) * (bottom - top + 1) * LUTS_PER_TILE
         line = (f"  {unit:30s} {len(places):6d} {left:4d}-{right:<4d} {top:4d}-{bottom:<4d} "
-                f"{100 * unit_luts / box:4.0f}% {unit_nets[unit]:6d} {unit_span[unit] / max(1, unit_nets[unit]):5.1f}")
+                f"{100 * unit_luts / box:4.0f}% {unit_nets[unit]:6d} {unit_span[unit] / max(1, unit_nets[unit]):5.1f}"
+                f" {100 * unit_span[unit] / total_span:5.1f}%")
         if routed:
             kinds = unit_wires[unit]
             line += f"  {kinds['00'] + kinds['01']:7d} {kinds['02']:6d} {kinds['06']:6d}"
         print(line)
     print("  fill: the unit's LUTs over the LUT sites of its 5 to 95 % box; span: mean half-perimeter of its nets"
-          " in tiles")
+          " in tiles;"
+          " share: the unit's part of the design's half-perimeter wirelength")
+
+    # block RAM: blocks of one memory (same name up to the block index) and the columns they span
+    memories = defaultdict(list)
+    for name, cell in cells.items():
+        if cell["type"] == "DP16KD" and name in site:
+            memories[name.rsplit(".", 2)[0]].append(site[name])
+    if memories:
+        print()
+        print("block RAM by unit: blocks, rows, memories and the mean column span of a memory's blocks")
+        by_unit_memories = defaultdict(list)
+        for memory, places in memories.items():
+            by_unit_memories[unit_of(memory + ".")].append(places)
+        for unit in order:
+            groups = by_unit_memories.get(unit)
+            if not groups:
+                continue
+            rows = sorted({p[1] for places in groups for p in places})
+            spans = [max(p[0] for p in places) - min(p[0] for p in places) for places in groups]
+            print(f"  {unit:30s} {sum(len(g) for g in groups):4d}  rows {', '.join(map(str, rows))}"
+                  f"  {len(groups)} memories, span {sum(spans) / len(spans):.1f} columns")
 
     # overuse from router2: by tile (a row a column), by net and by wire type
     overuse = Counter()
@@ -170,7 +193,9 @@ def main():
     used_tiles = len(luts)
     print()
     print(f"device: {total_luts} LUTs in {used_tiles} tiles, {total_luts / used_tiles:.2f} a used tile;"
-          f" {sum(1 for v in luts.values() if v == LUTS_PER_TILE)} tiles with all {LUTS_PER_TILE} LUTs")
+          f" {sum(1 for v in luts.values() if v == LUTS_PER_TILE)} tiles with all {LUTS_PER_TILE} LUTs;"
+          f" half-perimeter wirelength {sum(unit_span.values())} tiles"
+          + (f"; {sum(wires.values())} routed wires" if routed else ""))
     print(f"hottest {size}x{size}-tile regions by {'router2 overuse' if overuse else 'routed wires' if routed else 'input pins'}")
     print(f"  {'columns':>9s} {'rows':>9s} {'fill':>5s} {'pins/tile':>9s}"
           + (f" {'wires/tile':>10s}" if routed else "") + (f" {'overuse':>8s}" if overuse else "") + "  units")

@@ -18,7 +18,7 @@ if constrained == 0:
 
 # Overflow buffer blocks, each group of four banks on 16 adjacent sites, groups 0 to 2 in block
 # RAM row 22 and groups 3 to 5 in row 46. The placer otherwise scatters the four blocks of a bank
-# over the whole row, and the group's address, write data and read multiplexer cross the die.
+# over both rows, and the group's address, write data and read multiplexer cross the die.
 BUFFER_ROWS = (22, 46)
 BUFFER_GROUPS = 6
 BANKS_PER_GROUP = 4
@@ -34,9 +34,23 @@ for bel in list(ctx.getBels()):
 cells = {}
 for name, cell in ctx.cells:
     cells[name] = cell
+
+buffer_blocks = 0
+core_cells = 0
+for name, cell in cells.items():
+    if name.startswith("core."):
+        core_cells += 1
+        if name.startswith("core.buffer.") and cell.type == "DP16KD":
+            buffer_blocks += 1
+
+# the small designs of the flow's own tests have a tx unit but no core
+groups = BUFFER_GROUPS if core_cells else 0
+if groups == 0:
+    print("floorplan: no core in this design, no buffer blocks placed")
+
 per_row = BUFFER_GROUPS // len(BUFFER_ROWS) * BANKS_PER_GROUP * BLOCKS_PER_BANK
 placed = 0
-for group in range(BUFFER_GROUPS):
+for group in range(groups):
     row = sorted(sites[BUFFER_ROWS[group // 3]])
     # the row's middle sites, leaving its ends to the link and egress FIFOs
     margin = (len(row) - per_row) // 2
@@ -49,10 +63,7 @@ for group in range(BUFFER_GROUPS):
             cells[name].setAttr("BEL", row[index][1])
             placed += 1
 
-buffer_blocks = 0
-for name, cell in cells.items():
-    if name.startswith("core.buffer.") and cell.type == "DP16KD":
-        buffer_blocks += 1
-print(f"floorplan: {placed} buffer blocks on rows {BUFFER_ROWS[0]} and {BUFFER_ROWS[1]}")
+if core_cells:
+    print(f"floorplan: {placed} buffer blocks on rows {BUFFER_ROWS[0]} and {BUFFER_ROWS[1]}")
 if placed != buffer_blocks:
     raise SystemExit(f"floorplan: {buffer_blocks} buffer blocks in the design, {placed} placed")

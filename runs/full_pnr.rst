@@ -367,3 +367,11 @@ Source: commit aa4f63d, whose RTL differs from run 9 only in a comment. ``make p
 mode from a clean clone with an empty build folder, with the other release targets (runs/release.rst).
 Seeds 1 to 3 gave exactly the figures of run 9 and passed sign-off, and seed 4 again did not
 finish routing. ``full/placement_seed1.png`` is now the placement of seed 1 of this run.
+
+Run 11: buffer blocks fixed
+===========================
+
+Source: commit 6e0ad07, with the overflow buffer's blocks placed by ``flow/floorplan.py`` and the
+writer's gauge output registered. ``make pnr`` in sign-off mode, seeds 1 to 4. Every seed passed
+sign-off, seed 4 included, with router1 taking 1,222 to 1,760 s and ``clk_core`` at 106.6 to
+117.3 MHz. The cause, the fix and the figures are in runs/routing.rst.
