@@ -437,7 +437,7 @@ module pos_writer
         has_data <= 1'b1;
       held      <= held_next;
       part_fill <= fill_next;
-      drop_mode <= (drop_mode && fill >= release_words) || overflow_abort || overflow_sof;
+      drop_mode <= (drop_mode && used >= release_words) || overflow_abort || overflow_sof;
       rd_seen   <= rd_ptr;
       if (write_c)
         wcount <= next_ptr(wcount);
@@ -465,11 +465,9 @@ module pos_writer
         ahead <= ahead - 14'd1;
       reader_near <= ahead[13:5] == '0;
 
-      // the thresholds compare the gauge copy, a cycle late, so that the counter has no load
-      // towards the register block
-      if (fill > stop_words)
+      if (used > stop_words)
         stop_level <= 1'b1;
-      else if (fill < release_words)
+      else if (used < release_words)
         stop_level <= 1'b0;
       stop <= stop_level || drop_mode || stop_force;
 
