@@ -15,8 +15,8 @@ The release netlist (``/var/cache/camelback-pos/release/full``) was placed again
 with the flow's options and routed with ``--router router2 --router2-heatmap``, whose heatmaps
 count the overused wires by tile, net and wire type after each iteration. Router2 did not converge
 either. Its overuse, the excess use summed over every wire, fell from 71,055 and 70,868 after the
-first iteration to 14,507 and 18,516 after the tenth, then stayed there, and the runs were stopped after 14 and 15 iterations
-(16,007 and 21,448). The router is therefore not the cause: neither router can resolve this
+first iteration to 14,507 and 18,516 after the tenth, then stayed there, and the runs were stopped
+after 14 and 15 iterations (16,007 and 21,448). The router is therefore not the cause: neither router can resolve this
 placement. ``flow/congestion.py`` gives the figures below from the seed 1 heatmap of iteration 9
 and the routed design of the release run (the same placement, since the static placer is
 deterministic)::
@@ -50,8 +50,8 @@ The buffer holds 24 banks of 4 blocks, and the four blocks of a bank, which shar
 write data copy and a read OR, lay on average 55 columns apart. The static placer's block RAM
 legalisation raised its wirelength estimate by 135,000 to 169,000 tiles on the four seeds, about
 half of the final total. The buffer's nets made 44 % of the design's half-perimeter wirelength and
-used 26,138 of the 59,939 six-tile wires, all of them crossing the rows where the stuffer and
-the CRC slots were densest.
+used 26,138 of the 59,939 six-tile wires, across the rows where the stuffer and the CRC slots were
+densest.
 
 Fix
 ===
@@ -66,12 +66,13 @@ The writer's ``fill`` output, which feeds only the core counter bank's gauge reg
 registered copy of the fill counter ``used``. The counter itself had been drawn towards the counter
 bank at the right edge (column 109 on seed 1, 106 on seed 2) while the store control it feeds
 through ``flush_c`` and ``write_c`` sat at columns 37 to 48, and the worst core path crossed that
-distance twice. The copy
-adds 14 flip-flops and one cycle to ``FILL``, which is read through a snapshot in any case.
+distance twice. The copy adds 14 flip-flops and one cycle to ``FILL``, which is read through a
+snapshot in any case.
 
-Two floorplan alternatives were tried on seed 4 of the fixed netlist and dropped. A region for the
-writer (columns 10 to 60, rows 26 to 68) slowed router1 on every run that had it: with the buffer
-blocks fixed, 122,443 arcs were left after 247 s against 83,804 after 325 s without it. Sites on
+Two floorplan alternatives were tried on the fixed netlist in figures mode and dropped. A region
+for the writer (columns 10 to 60, rows 26 to 68) slowed router1 on every run that had it. With the
+buffer blocks fixed, seed 4 had 122,443 arcs left after 247 s against 83,804 after 325 s without
+the region, and seed 1 had 119,212 left after 275 s against 106,356 after 216 s. Sites on
 three rows of every four for the stuffer (with the writer region, buffer blocks free) left 5,828
 arcs after 2,135 s, better than release 1.0 but slower than the buffer blocks alone, and made the
 placer's refinement slower, so it was not kept. ``flow/full.sh`` now gives nextpnr ``--threads 1``,
@@ -85,7 +86,10 @@ Results
 seeds side by side on a machine loaded by other simulations (load average 10 to 32 on 15 cores).
 Every seed passed sign-off: every clock, hold on every fabric and IOLOGIC endpoint and every
 crossing path within its bound (0 failing of 39 gray pointer, 394 bundle, 34 reset, 18 level and
-37 gearing paths on each), and every bitstream packed.
+37 gearing paths on each), and every bitstream packed. The branch's later commits change the
+floorplan script only for designs without a core (it gives the same 96 buffer sites on this
+netlist, compared before and after) and revert a trial RTL change, so this run stands for the
+branch.
 
 =================  =========  =========
 Resource           Used       Available
@@ -119,7 +123,7 @@ held 0.219 ns, and the worst IOLOGIC setup slack 3.271 to 3.396 ns.
 The worst core path of each seed:
 
 ====  =======  =======  ====================================================================
-Seed  Path     Routing  From, to
+Seed  Path     Routing  Start and end
 ====  =======  =======  ====================================================================
 1     8.52 ns  6.33 ns  packer write data ``fifo_wr_data1`` to an egress FIFO block
 2     8.85 ns  6.69 ns  writer store control (``hold_c``, ``flush_c``) at columns 40 to 53,
@@ -132,9 +136,9 @@ Seed  Path     Routing  From, to
 
 On seeds 1 and 4 the worst core path is again the packer's write into the egress FIFO, as in run 8.
 On seeds 2 and 3 it is still the writer's store control ahead of the fill counter, shorter than in
-release 1.0 but with routes of 1.0 to 2.0 ns across it, because the writer's control
-is still drawn towards the scheduler (columns 72 to 119 on seed 1) while its data path lies at
-columns 16 to 55.
+release 1.0 but with routes of 1.0 to 2.0 ns across it, because the writer's control is still
+drawn towards the scheduler (columns 72 to 119 on seed 1) while its data path lies at columns 16
+to 55.
 
 The router's figures for the fixed placement of seed 4 come from the same placement routed again
 with router2 and its heatmap. After iteration 10 its overuse was 8,410 against 18,516 on the
@@ -148,6 +152,17 @@ against 40 % in rows 19 to 25 and 43 to 49::
 Router2 still did not converge on it (an overuse of 7,884 after 18 iterations, when it was
 stopped), so router1 stays the flow's router. The congestion left is around row 46 between columns
 48 and 71, where the CRC slots now sit beside the buffer's registers.
+
+One more change was tried after this run and reverted. With the stop and drop thresholds compared
+against the registered copy ``fill`` instead of ``used`` (commit 1b87012), so that the counter would
+have no load towards the register block, the unit tests and 14 top-level scenarios (``thresholds``,
+``stop``, ``overflow``, ``mixed``, ``backlog``) passed, but the counter stayed at columns 72 to 74
+beside the scheduler. The four sign-off seeds routed in 823 to 986 s on a less loaded machine, with
+``clk_core`` at 102.8, 107.3, 104.6 and 107.7 MHz, the writer path still worst on seeds 2 and 4
+(9.32 and 9.28 ns), and seed 4 missed ``clk_rx`` at 147.3 MHz in the deskew to decoder path, so
+the sign-off run failed. A writer region of columns 14 to 64 and rows 10 to 58 with the buffer
+blocks fixed left 91,857 and 94,082 arcs after 586 and 550 s on seeds 3 and 2, against 18,156 to
+31,661 after about 530 s in the run above, and was stopped.
 
 ``flow/congestion.py`` on seed 1 of this run::
 
@@ -175,8 +190,9 @@ What was not checked
 ====================
 
 - The worst core path of seeds 2 and 3 still runs through the writer's store control ahead of its
-  fill counter. A writer region that also holds its control was being tried when this record was
-  written (Fix, last paragraph, for the earlier region).
+  fill counter, with routes of up to 2 ns between the control and the counter. The threshold
+  change above did not remove it, the writer region slowed routing and was stopped before its
+  paths were known, and the store control itself was left alone.
 - Router1 times were taken on a machine shared with simulations of other work (load average 10 to
   32 on 15 cores). They compare with release 1.0's, which were taken under load as well, but are
   not reproducible to the second.
