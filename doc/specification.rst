@@ -1402,5 +1402,6 @@ counters towards the register block at the top of the die and the tx clock misse
 The 96 blocks of the overflow buffer are placed by ``flow/floorplan.py`` as well, each group of four
 banks on 16 adjacent sites, groups 0 to 2 in block RAM row 22 and groups 3 to 5 in row 46. Left to
 the placer, the four blocks of a bank spanned 55 columns on average (release 1.0, seed 1) and the
-design did not route on every seed (runs/routing.rst). Every other unit is placed freely. The banks, clock resources and
-block RAM rows, and where each unit was placed, are given in the floorplan document.
+design did not route on every seed (runs/routing.rst). Every other unit is placed freely. The
+banks, clock resources and block RAM rows, and where each unit was placed, are given in the
+floorplan document.
