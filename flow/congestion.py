@@ -128,7 +128,7 @@ def main():
           " in tiles;"
           " share: the unit's part of the design's half-perimeter wirelength")
 
-    # block RAM: blocks of one memory (same name up to the block index) and the columns they span
+    # block RAM by memory, the blocks that share a name up to the block index
     memories = defaultdict(list)
     for name, cell in cells.items():
         if cell["type"] == "DP16KD" and name in site:
@@ -148,7 +148,7 @@ def main():
             print(f"  {unit:30s} {sum(len(g) for g in groups):4d}  rows {', '.join(map(str, rows))}"
                   f"  {len(groups)} memories, span {sum(spans) / len(spans):.1f} columns")
 
-    # overuse from router2: by tile (a row a column), by net and by wire type
+    # router2 overuse by tile, net and wire type, its tile table a line for each column
     overuse = Counter()
     unit_over = Counter()
     kind_over = Counter()
