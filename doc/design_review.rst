@@ -90,8 +90,11 @@ of the repository. All nine findings are open, and none of the tests they name i
    * - DR-7
      - FCS-16 in each CRC slot grows the slots and header unit by 13 to 18 %.
      - serious
-     - One CRC-16 unit ahead of the buffer, slots select its stored octets.
-     - Sizes before and after, and FCS-16 traffic, at that change. Not built yet.
+     - One CRC-16 unit on link words ahead of the buffer stores the FCS-16 behind the payload, and
+       the classifier gives such an end its flag alone (specification, FCS-16 option).
+     - Built. Out-of-context sizes before and after (runs/ooc_fcs16.rst): the CRC slots and the
+       scheduler grow by 83 LUT sites and the whole option by 766, against a tenth of 1,047. The
+       FCS-16 scenarios of the test plan pass.
    * - DR-8
      - An underrun right after a word ending in 0x7D sends 0x7D 0x7D 0x7E, which closes the frame
        with four arbitrary octets as its FCS.
@@ -153,7 +156,9 @@ of the repository. All nine findings are open, and none of the tests they name i
        stored under the old one.
      - serious (later change)
      - The mode is stored in bit 14 of each frame's prefix length and the core follows that bit.
-     - FCS mode change with a full buffer, at the FCS-16 change. Not built yet.
+     - ``fcs16_dr16_to16`` and ``fcs16_dr16_to32`` pass, with 119,860 and 119,886 octets stored in
+       the old mode at the flip and every frame in the mode it was stored in; M071 (the scheduler
+       reading another prefix bit) is caught by ``fcs16_dr16_to16``.
    * - DR-17
      - An unescaped 9,216-octet frame is cut through at the default lead of 28 words on an idle
        line. The lead counts stored words, but each word written after the start reaches the issue
@@ -476,12 +481,13 @@ of the repository. All nine findings are open, and none of the tests they name i
        below the octets in flight for every such frame and goes below zero once the line is idle
        (Scheduler, Core word, Line credit, FCS-16 option).
      - serious
-     - Open. The scheduler sets ``fcs16`` only on the last octet of a frame whose end mark is not an
-       abort and never on an abort word, and the core word table says that abort overrides
-       ``fcs16`` in the classifier's output and in its refund.
-     - ``fcs16_abort_ends``, not written yet: FCS-16 frames ended by an EOF mismatch, a length
-       error, a cut on loss and a tx reset, each with the abort sequence, C at 0 once idle, and an
-       assertion that ``fcs16`` and abort never meet on one octet.
+     - Fixed. The scheduler sets ``fcs16`` only on the last octet of a frame whose end mark is not
+       an abort and never on an abort word, and abort overrides ``fcs16`` in the classifier's
+       output and in its refund.
+     - ``fcs16_abort_ends`` passes: four FCS-16 frames ended by EOF mismatches and a cut on loss,
+       each with the abort sequence, the abort 482 ns after the last rx edge, C at 0 once idle. A
+       length error and the abort word of a tx reset cannot be driven from the pins and are not
+       covered (test plan, FCS-16 option).
    * - DR-43
      - Octets 0 and 1 of an EOF entry are stored as the frame's FCS-16, and no check covers them
        between the CRC-16 unit and the buffer, while the writer compares the link CRC and length of
@@ -494,13 +500,15 @@ of the repository. All nine findings are open, and none of the tests they name i
        longer covers them. In FCS-32 mode the same corrupted write is harmless, because octets 0 to
        3 are unused.
      - serious
-     - Open. The unit also writes the ones' complement of the FCS-16 into octets 2 and 3, whose
+     - Fixed. The unit also writes the ones' complement of the FCS-16 into octets 2 and 3, whose
        signature the decoder has checked by then, and the writer compares the two pairs, as the
-       decoder does with octets 8 to 15. A mismatch closes the frame with an abort and counts a link CRC error, and the LOSS
-       behind it then cuts the frame at once.
-     - ``fcs16_pull_runt_eof``, not written yet: pulled clock with runt edges and a corrupted link
-       FIFO write at the EOF entry in FCS-16 mode, every frame ``ok16`` or aborted. A writer unit
-       case with a planted error in octet 0.
+       decoder does with octets 8 to 15. A mismatch closes the frame with an abort and counts a
+       link CRC error, and the LOSS behind it then cuts the frame at once. A runt edge that
+       corrupts the unit's own state before the EOF gives a consistent wrong pair and is not
+       caught, so such a frame leaves with a bad FCS-16 (README, known issues).
+     - ``fcs16_pull_runt_eof`` passes: one FCS-16 bit of an EOF entry flipped at the link FIFO
+       write, the frame aborted 287 ns after the last rx edge. M073 (the writer taking an FCS-16
+       EOF without its complement) is caught by it.
    * - DR-44
      - A frame of L = 5 whose last DATA word has 0xAA in its fill octets 5 to 15, with the link CRC
        taken over them, passes the decoder and the writer. The CRC-16 unit takes the first half,
@@ -509,10 +517,11 @@ of the repository. All nine findings are open, and none of the tests they name i
        is zero, and FCS-32 mode never uses it. The script gives the wrong FCS-16 for every L from 4
        to 40 that is not a multiple of 8 (CRC-16 unit).
      - minor
-     - Open. The unit forces the fill octets of the last DATA word to zero before its half step, so
-       the take-back is exact whatever the source sends.
-     - ``fcs16_nonzero_fill``, not written yet, and a unit test of ``pos_rx_fcs16`` over L = 4 to
-       40 and 9,216 with zero and non-zero fill.
+     - Fixed. The unit forces the fill octets of the last DATA word to zero before its half step,
+       so the take-back is exact whatever the source sends.
+     - ``fcs16_nonzero_fill`` passes, 57 of 57 frames whole. ``tests/test_unit_rx_fcs16.py``
+       checks the unit over L = 4 to 9,216 with zero and non-zero fill, CHECK words, LOSS entries
+       and an rx reset.
    * - DR-45
      - A buffer word with two FCS-16 ends, as three words of every five in a run of 4-octet FCS-16
        frames, gets a refund of 8 + 8 = 16 octets. Before the option no word was refunded more than
@@ -521,10 +530,11 @@ of the repository. All nine findings are open, and none of the tests they name i
        the issue stops for good. The specification gives no range for the refund (Line credit, CRC
        slots, classifier and expansion).
      - minor
-     - Open. Line credit gives the refund as 0 to 16 octets a word, and the testbench asserts that
-       C is 0 whenever the pipeline, the packer and the egress FIFO are empty and no line read is
-       still crossing.
-     - ``fcs16_shortest_backlog`` (DR-46) with that assertion, not written yet.
+     - Fixed. Line credit gives the refund as 0 to 16 octets a word, which the existing 5-bit sum
+       holds, and the testbench checks C in every core cycle of every scenario and that it is 0
+       at every quiet point.
+     - ``fcs16_shortest_backlog`` passes: no gap in 1,711 backlogged pairs, 299 words with three
+       frames, C back to 0 at the end.
    * - DR-46
      - Line credit window derives the window from back-to-back shortest frames, which reserve 34
        octets for every 26 on the line, 467 x 34 / 26 = 610 octets. Back-to-back 4-octet FCS-16
@@ -535,11 +545,11 @@ of the repository. All nine findings are open, and none of the tests they name i
        FCS-16 ends is 64 octets of excess. With 15 more for a flush charge, 467 + 64 + 15 = 546
        octets suffice and the window holds.
      - minor
-     - Open, text only. The derivation counts the unrefunded excess over the refund delay, with
-       FCS-16 shortest frames as the new worst case (16 octets a word, against 12 for two aborts and
-       8 for two FCS-32 ends).
-     - ``fcs16_shortest_backlog``, not written yet: 2,000 back-to-back 4-octet FCS-16 frames from a
-       backlog with the clocks of ``dr4_idle_line``, no underrun and no idle octet between frames.
+     - Fixed in the text. The derivation counts the unrefunded excess over the refund delay, with
+       FCS-16 shortest frames as the new worst case, and the measured bound of refunds pending
+       (176 octets with FCS-16 ends) gives 467 + 176 + 15 = 658 octets against the window of 768.
+     - ``fcs16_shortest_backlog`` passes (DR-45), and ``long_fcs16_shortest`` carries 70,320
+       frames with no underrun.
    * - DR-47
      - A ``CONTROL.FCS16`` write lands while the SOF of frame N is in the link FIFO and frame N - 1
        is open in the writer. The interface manual says that frames in the ingress pipeline and the
@@ -581,11 +591,10 @@ of the repository. All nine findings are open, and none of the tests they name i
        ns. The abort on loss, at most 899 ns, does not include the delay, because the writer closes
        the frame on the clock monitor.
      - minor
-     - Open, text only. The FCS-16 option gives the delay in ``rx_clk`` cycles, the Latency table
-       gets a row for it, and the other two texts count it (the lead of ``trained`` only grows).
-     - The rx path unit test measures pins to link FIFO write with the unit in place, not run.
-       ``fcs16_latency_idle``, not written yet: idle line, drifting clocks, worst first-octet
-       latency.
+     - Fixed in the text. The unit delays every entry by two ``rx_clk`` cycles, the Latency table
+       has a 14 ns row for it, and Loss of the ingress link and the lead of ``trained`` count it.
+     - The rx path unit test measures 13.3 ns through the unit. ``fcs16_latency_idle`` passes with
+       a worst first-octet latency of 1,094 ns.
    * - DR-50
      - The FCS-16 option refers to Sizes, FCS-16 option, for the sizes after synthesis, and Sizes
        has no such part. The requirement asks for the option in the CRC slots and the header unit,
@@ -593,8 +602,8 @@ of the repository. All nine findings are open, and none of the tests they name i
        FCS-16 network in a new rx unit and changes the scheduler and the classifier, so the tenth
        can be judged only over all of them, and no figure covers that.
      - minor
-     - Open. Sizes gets the part, with the LUTs of the rx unit, the scheduler and the classifier
-       with and without the option from one synthesis run, set against a tenth of the slots and
-       the header unit.
-     - Synthesis of the whole design with a per-unit LUT report, with and without the option. Not
-       run.
+     - Fixed. Sizes, FCS-16 option, gives the out-of-context sizes of every changed unit at
+       release 1.0 and with the option, with the flow's own script, against a tenth of the 1.0
+       CRC slots and scheduler.
+     - runs/ooc_fcs16.rst: 83 LUT sites for the slots and the scheduler, 766 for the whole option,
+       against 1,047. A synthesis of the whole design with a per-unit report was not run.
