@@ -11,6 +11,11 @@ CI, at least one of them is in the constraints or the flow settings, and every d
 under Checks has at least one active row marked for CI. ``make mutants`` runs every row outside CI,
 ``MUTANT_JOBS`` (2) checks at a time.
 
+Each run works in a folder of its own, which ``tools/mutate.py run --work`` names under the
+repository. ``make mutants`` uses ``build/mutants`` and the CI rows of ``tests/test_mutants.py`` use
+``build/mutants_ci``, so ``make mutants`` and ``make ci`` can run at the same time in one checkout.
+The folder names below are those of ``make mutants``.
+
 Operators
 ---------
 
@@ -65,6 +70,16 @@ changes on the line (``variant``), all from a generator seeded with ``--seed``. 
 same files and table gives the same rows. New rows are appended with the next free id, and the
 rows already in the table are never rewritten. ``--ci`` marks the new rows for CI at the draw, so
 the CI set is not chosen after the results are known.
+
+A fault that the specification names in advance, rather than one drawn at random, is added with
+``tools/mutate.py pick``, which takes the file, the line's text and the operator, still one of the
+fixed list, and appends its row in the same way. It refuses a line that already has a row and an
+operator that does not apply to the line. The five faults of the FCS-16 option (M069 to M073) were
+picked so, before they were run: a wrong bit of the CRC-16 polynomial, a wrong initial value, the
+scheduler reading another prefix bit than the stored mode, the classifier never seeing the
+``fcs16`` field, and the writer taking an FCS-16 EOF without its complement. The operator list has
+no operator that rewires the scheduler to the register, and that unit has no register input, so
+reading prefix bit 13 instead of bit 14 stands in for it.
 
 Table
 -----
@@ -227,7 +242,15 @@ full   2484325  every row             57 caught, 1 missed (M068), 9 equivalent, 
 3      846c7b6  M068                  caught, 144 s
 CI     846c7b6  rows marked ci        15 caught, 2 equivalent, 1,002 s
 full   aa4f63d  every row             58 caught, 9 equivalent, 1 retired, 1,150 s on four jobs
+CI     aac7743  rows marked ci        15 caught, 2 equivalent, in ``build/mutants_ci``, within the
+                                      test suite on two workers
+full   16b0643  every row             58 caught, 9 equivalent, 1 retired, 2,187 s on two jobs in
+                                      ``build/mutants``, on a machine shared with other runs
 =====  =======  ====================  =============================================================
+
+The runs on aac7743 and 16b0643 have the rx sequencer's soft reset input, and the rows of
+``pos_rx_monitor`` (M023, M049, M050, M051) followed their lines through it and were caught. The
+two runs were made one after the other, not at the same time.
 
 The last full run is the one of release 1.0 (runs/release.rst), on the RTL with the abort at once,
 the writer's early pad, the egress training words and the counter bank fixes. Each row followed its

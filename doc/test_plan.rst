@@ -118,6 +118,17 @@ Further checks, per scenario:
   and ``status[0]`` shows the link trained.
 * Spend after stop: in the run after stop, one stop episode must see at least 3,501 words
   (4,096 less a jumbo frame) of frames started while ``stop_p`` was high.
+* Rx soft reset (``rx_soft_reset_gearing``, every run with ``+soft_reset=rx``): while
+  ``SOFT_RESET.RX`` is set, STOP and the divider reset stay low and the rx reset stays on. After
+  the bit clears, STOP must rise, the divider reset must pulse inside it and STOP must fall, in that
+  order and with the rx reset on, before the rx reset is released.
+* Early pad premise (``early_pad_premise``, every run): the scheduler fetches at most 22 words
+  ahead of its read pointer, every fetched word reaches the parse stage that judges a frame closed
+  at least 13 cycles after its fetch, and the closed count that the scheduler compares there changes
+  at most 6 cycles after the writer decides to pad. These are the figures from which the
+  specification (Buffer writer) derives the writer's 32-word reach. A run in which no word is
+  parsed fails the check. Some runs make no pad (``dr10_lead_floor`` and
+  ``tx_reset_lengths_backlog`` among them), and their result line gives 0 pads and no pad delay.
 
 A scenario fails when the simulation does not finish, a tool or file is missing, or any log line
 cannot be parsed. ``test_checks_catch_planted_faults`` runs the same checks on line streams made
@@ -235,6 +246,13 @@ pass shows as an unexpected pass.
        the frame cut by the reset
      - DR-5, resets
      - passing
+   * - rx_reset_gearing
+     - two unescaped jumbo frames and 20 mixed frames, ``SOFT_RESET.RX`` written 4 µs into
+       traffic so that it cuts the second jumbo frame; STATUS read in the first ``reg_clk`` cycle
+       after the rx reset is released; the gearing restart check, every counter at the end
+     - DR-5, resets, gearing start
+     - passing on commit 41e843d: the cut frame aborted, 21 of 22 frames whole, the rx reset
+       released 1.04 µs after the bit cleared, the STATUS access 2 ns later, ``LINK_LOSSES`` 0
    * - core_reset
      - an all-escape jumbo frame with protocol 0x7E21 on an idle line (every word ends in 0x7D),
        core soft reset while it is on the line, then 12 mixed frames; one underrun allowed
@@ -253,7 +271,8 @@ pass shows as an unexpected pass.
      - two 3,000-octet frames on an idle line, the clock pulled for 4 µs in word 120 of the second,
        with 3 runt pulses, then 10 mixed frames after retraining; abort time
      - DR-5, DR-6, 1 µs abort
-     - passing, abort on the line 788 ns after the last rx edge, 508 ns at commit 1ed7bd5
+     - passing, abort on the line 788 ns after the last rx edge, 508 ns at commit 1ed7bd5, 557 ns
+       at commit 16b0643 with the runts the scenario was written with (Line coverage)
    * - dr5_pulls
      - twelve 600-octet frames with 300 IDLE words between them, and one pull of 3 µs with 2 or 3
        runt pulses each between frames, at the SOF, in DATA word 10, at the CHECK word and at the
@@ -261,7 +280,7 @@ pass shows as an unexpected pass.
      - DR-5, DR-6, 1 µs abort
      - passing: the SOF pull drops its frame, and the DATA, CHECK and EOF pulls put their aborts
        on the line 664, 748 and 870 ns after the last rx edge, 464, 388 and 430 ns at commit
-       1ed7bd5
+       1ed7bd5, 467, 285 and 367 ns at commit 16b0643 with the runts the scenario was written with
    * - pull_first_data_word
      - ten 600-octet frames with 300 IDLE words between them, then 10 mixed frames, and pulls of
        3 µs with 2 runt pulses in words 5, 6 and 7 of three frames, which the ingress pipeline
@@ -269,7 +288,8 @@ pass shows as an unexpected pass.
        as its header, 4 octets of zero fill and the abort; abort time
      - DR-5, Abort on loss
      - passing on commit dcceb6c: the word 5 pull drops its frame, the word 6 pull sends header and
-       zero fill, and the aborts are on the line 545 and 615 ns after the last rx edge
+       zero fill, and the aborts are on the line 545 and 615 ns after the last rx edge, 552 and 555 ns
+       on commit 16b0643
    * - late_rx_clock
      - forwarded clock starting 30 µs after power-on
      - DR-6
@@ -299,7 +319,7 @@ been run at the lead of 44 words.
      - pulls with runts at SOF, DATA, CHECK, last DATA, EOF and between frames, the last one 50 µs
      - DR-5, DR-6
      - passing, at commit 032e120 (RTL of commit 368f9bf) with aborts 285 to 543 ns after the
-       last rx edge
+       last rx edge, and at commit aac7743 with 232 to 574 ns (Results)
 
 The four-state run (``test_four_state_after_reset``, marked ``four_state``) builds the testbench
 in Icarus Verilog with the installed ``cells_sim.v`` and runs 12 µs after reset. No change of
@@ -725,18 +745,22 @@ reset, as its first unit and the abort, or, when it was open at the reset, not a
        about 6 µs, the clock pulled 0.5 µs later; ``pull_in_tx_reset``
      - DR-34
      - passing: the jumbo frame cut by the reset and not sent again, no halt of the cut
-   * - closed_start_gap5_bit3, closed_start_gap5_bit2
-     - a 600-octet frame with a bad link CRC in its EOF, 5 IDLE words, and the clock pulled at bit
+   * - closed_start_gap6_bit3, closed_start_gap6_bit2
+     - a 600-octet frame with a bad link CRC in its EOF, 6 IDLE words, and the clock pulled at bit
        3 or 2 of the next frame's SOF, then a 600-octet frame and 10 mixed frames; abort time,
        ``closed_start`` with the cycles from the start to the halt that the case must show
      - specification, Egress start rule
-     - passing: bit 3 started 4 cycles before the halt, 64 octets and the abort 491 ns after the
-       last rx edge; bit 2 not started at the first halt, started and halted again a cycle later,
-       16 octets and the abort at 519 ns
+     - passing with the CRC-16 unit in the ingress path (commit after e081716): bit 3 started 3
+       cycles before the halt, 48 octets and the abort 477 ns after the last rx edge; bit 2 not
+       started at the first halt, started and halted again a cycle later, 16 octets and the abort
+       at 532 ns. Before the unit (commit 7156e4d) the same pair was at 5 IDLE words, bit 3 started
+       4 cycles before (64 octets, 491 ns) and bit 2 gave 519 ns
 
 The sweep of ``closed_start_gapG_bitB`` runs in ``make long`` with G from 0 to 24 at bit 3 and bits
-0 to 7 at G 4 and 5, 37 cuts besides the two in CI. On commit 7156e4d every one of the 39 passed
-with no underrun and the abort 477 to 544 ns after the last rx edge.
+0 to 7 at G 4, 5 and 6, 44 cuts besides the two in CI. On commit 7156e4d, before the CRC-16 unit
+delayed every link word by two ``rx_clk`` cycles, every one of the 39 cuts of that time passed with
+no underrun and the abort 477 to 544 ns after the last rx edge, and the table below is from that
+run. The unit moves each cut about one IDLE word later.
 
 =============================  =====================================  ======================
 Cut                            Cut frame at the halt                  Octets before the abort
@@ -747,7 +771,8 @@ G 5 bits 3 to 7, G 6           started 4 cycles before                64
 G 7 to 24                      started 7 to 26 cycles before          112 to 416
 =============================  =====================================  ======================
 
-No cut found the frame started 1 to 3 cycles before the halt on this idle line. Behind whole frames
+No cut of that run found the frame started 1 to 3 cycles before the halt on this idle line. With
+the unit in place, G 6 bit 3 found it started 3 cycles before. Behind whole frames
 on a running line, ``second_loss_behind_backlog`` found its cut frame started 2 cycles before.
 
 Shortest aborted frames put two 8-octet frames and their two ends in a word, which reserves 34
@@ -936,6 +961,55 @@ in 101 s on commit 7156e4d (``-k "not test_scenario and not long and not four_st
 After main was merged in (commit 1824872, documents only, with the limit of ``pending_ends`` raised
 to 176), ``-k test_scenario`` with the same settings gave 98 passed and the expected failure
 ``fill_after_tx_reset`` in 355 s, with the same credit figures in the 89 CI scenarios.
+
+On commit aac7743 (RTL and testbench as on 16b0643 but for the text of one check) the test suites
+ran as ``make ci`` runs them but on two workers::
+
+    POS_NETLIST=1 POS_TB_JOBS=2 POS_TB_PARALLEL=2 POS_MUTANT_JOBS=2 \
+        python3 -m pytest -q -p no:cacheprovider -rxX -n 2 --dist loadfile tests
+
+It gave 668 passed, 70 skipped and the 2 expected failures of release 1.0 in 1,463 s, on a machine
+shared with other runs, ``rx_reset_gearing`` and the CI rows of the planted faults among the
+passes. ``make lint`` and ``make pack`` passed. The early-pad premise held in all 90 CI scenarios:
+the prefetch reached 22 words (4 in ``shortest_b2b`` and ``dr2_sequence_wrap``), every parse came
+13 cycles after its fetch, and the 560 pads (229 of them on ``reader_near`` with the scheduler not
+waiting) were counted 4 cycles after the writer's decision. ``dr10_lead_floor``,
+``jumbo_cut_through``, ``shortest_b2b`` and ``tx_reset_lengths_backlog`` made no pad. The
+scenario pool of ``tests/test_top.py`` starts every scenario of the session, the skipped
+full-length scenarios and sweep cuts included, so this run also simulated those 68 without
+reporting them. Their result files show all of them passing with the same premise figures,
+the sweep's aborts at 491 to 557 ns and ``long_dr5_pulls`` at 232 to 574 ns. On commit
+16b0643 the 23 CI scenarios that pull the clock ran in the plain and in the coverage build
+(``POS_COVERAGE=1``) with ``-k`` on their names, and each gave the same summary line and the same
+``line.words`` in both, from ``pulled_clock`` at 557 ns to ``cut_behind_1000_lead60`` at 1,171 ns.
+``make coverage`` as a whole was not run.
+
+Commit 91878c4 then made the rx sequencer wait out its last step before it returns to its first
+state on a soft reset. On that commit the monitor's unit tests and ``rx_reset``,
+``rx_reset_gearing``, ``rx_retrain``, ``rx_retrain_in_restart``, ``core_reset``,
+``core_reset_lead``, ``pulled_clock`` and ``late_rx_clock`` were run again and passed, with the
+same figures. The whole suite was not run again.
+
+After main (commit c8259f0, with the FCS-16 option) was merged in, commit a82702b ran the 23 pull
+scenarios, ``rx_reset``, ``rx_reset_gearing``, ``mixed``, ``backlog_last_frame`` and
+``test_scenario_rows`` with ``POS_TB_JOBS=1 POS_TB_PARALLEL=1``. 30 passed, ``fill_after_tx_reset``
+failed as expected, and six failed: ``cut_behind_720_lead44``, ``cut_behind_1000_lead60``,
+``cut_behind_696_lead44``, ``cut_shared_first_word`` and the rows ``cut_wrap_lead44`` and
+``closed_start_gap5_bit3``, the first four because the frame cut by the pull was dropped instead of
+aborted. ``cut_behind_720_lead44`` and ``closed_start_gap5_bit3`` fail in the same way on a copy of
+main at c8259f0 without this branch's changes. The early-pad premise and the rx soft reset checks
+passed wherever they ran, with the figures above. On commit d825194 (the same design and tests)
+``tests/test_unit_rx.py``, ``test_unit_rx_fcs16.py``, ``test_unit_regs.py``, ``test_crossings.py``,
+``test_clocking_plan.py`` and ``test_mutants.py``, the CI rows of the planted faults included, gave
+140 passed in 805 s on two workers.
+
+Two planted faults, each made by hand in the RTL, run once and reverted before the commit, show the
+new checks failing. With ``RAM_DEPTH`` of ``pos_scheduler`` raised from 20 to 24, ``mixed`` and
+``backlog_last_frame`` failed ``early_pad_premise`` with a prefetch of 26 words, although both
+still sent every frame whole and ``backlog_last_frame`` had no backlog gap. With the rx soft reset
+wired as in release 1.0 (the bit into the rx reset synchronizer, the sequencer not told),
+``rx_reset_gearing`` failed ``rx_soft_reset_gearing`` (0 restarts, 1 fault) and
+``access_after_rx_release`` (the rx reset released 8 ns after the bit cleared).
 
 The run of ``-k test_scenario`` with ``POS_TB_JOBS=3 POS_TB_PARALLEL=3`` on commit 5bcb3dd, with
 the packer and scheduler fixes of DR-51, gave 94 passed, 6 failed and the expected failure
@@ -1172,6 +1246,22 @@ wraps of the buffer pointers, which Verilator never counts even when they run
 every missed line. The first coverage run found that no scenario sent a frame out as its header
 and the zero fill of a stored abort, which ``pull_first_data_word`` now does.
 
+Up to commit 290339e the scenarios that pull the clock with runt pulses gave other abort times in
+the coverage build than in the plain build (``pulled_clock`` 557 against 508 ns). The cause lay in
+the stimulus, not in the order of events. Verilator 5.046 had moved ``pull_seed``, ``skew_seed``
+and ``fault_seed``, which only the source's main process uses, into that process and started them
+at 0 in the plain build, dropping their declared values, while the coverage build kept them. The
+runts therefore came at other times in the two builds: the last rx edge of ``pulled_clock`` was at
+146,874,608 ps in the plain build and 146,824,798 ps in the coverage build, and the plain build
+given ``+pull_seed=1`` reproduced the coverage build's run. In ``pulled_clock`` and ``dr5_pulls``
+the line output of the two builds was the same bit for bit, and only the last runt edge, from which
+the abort time is measured, had moved. In ``pull_first_data_word`` the other runts also changed the
+line output, with the same frames whole, aborted and dropped. Builds with ``--trace`` kept the
+declared seeds in both cases, so VCD traces could not show the difference, and the source logs and
+line outputs were compared instead. The seeds are now set in the process (commit a4117e6), so the
+plain build draws the runts that the scenarios were written with, and every pull scenario of CI
+gives the same summary line in both builds (Results).
+
 
 Netlist smoke test
 ==================
@@ -1278,10 +1368,252 @@ register unit tests, and the table's hazard of a tx PLL loss of lock at the end 
 simulated.
 
 
+FCS-16 option
+=============
+
+These scenarios run the FCS-16 option of the specification through the pins. ``+fcs16`` sets
+``CONTROL.FCS16`` before traffic, ``+writeN`` writes ``CONTROL`` during traffic,
+``+soft_reset_write`` while a domain alone is in reset, and ``+after_reset_write`` in the first
+access after a reset ends. After a ``SOFT_RESET`` release that access is the next SPI transaction,
+whose 40th edge comes 5.2 µs after the release. After ``reset_n`` its ``spi_cs_n`` falls in the
+first ``reg_clk`` cycle after the register domain leaves reset, found from the net ``rst_reg``. Every
+``CONTROL`` write of the testbench, and every register reset, leaves a line ``fcs16 TIME BIT
+SOURCE`` in the result, TIME being the 40th ``spi_sck`` edge or the reset edge. ``+credit_idle``
+checks at the end of the run, through the scheduler's nets, that the line credit is back at the
+768-octet window and the backlog counter at 0.
+
+The runner makes the model's line frames of the traffic twice, once with every frame stored in
+FCS-32 mode and once in FCS-16 mode. The de-stuffer reports a frame with a good FCS-32 as ``ok``
+and one with a bad FCS-32 and a good FCS-16 as ``ok16``, and both count as good frames. A frame
+takes the mode in force when the writer reads its SOF, and a frame whose SOF is read within 464 ns
+of the 40th edge of a write may take either mode. The writer reads a SOF at most 400 ns after it is
+at the pins (the reach of the ingress pipeline used for resets), so a frame whose SOF is at the pins
+from 400 ns before to 464 ns after a change may arrive in either mode, earlier frames must arrive
+in the old mode and later ones in the new. Such a frame is paired with either line frame, and an
+abort with a true prefix of either. In source order the whole frames must then take the changes one
+after another and never return to a mode they have left, so that no frame in the old mode follows
+one in the new mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 14 34
+
+   * - Scenario
+     - Traffic and stimulus
+     - Covers
+     - State
+   * - fcs16_mixed
+     - 24 frames of mixed length with 0 to 6 IDLE words between them, FCS-16
+     - FCS-16 option
+     - passing
+   * - fcs16_shortest_b2b
+     - an all-escape jumbo frame, then 600 back-to-back 4-octet payloads queued behind it, so that
+       11-octet line frames put parts of three frames in one line word
+     - DR-9, DR-13
+     - passing, 45 line words with three frames
+   * - fcs16_shortest_backlog
+     - 2,000 back-to-back 4-octet payloads with an all-escape jumbo frame ahead of every 250, with
+       the drifting clocks of ``dr4_idle_line``; line credit back to 0 when idle
+     - DR-45, DR-46
+     - passing, no idle octet in 1,711 backlogged pairs, 299 line words with three frames
+   * - fcs16_escaped_fcs
+     - an all-escape jumbo frame and 23 all-escape frames of mixed length, each payload and protocol
+       drawn until both FCS-16 octets are 0x7E or 0x7D
+     - DR-13
+     - passing, both FCS-16 octets escaped in 24 of 24 frames
+   * - fcs16_jumbo
+     - 4 back-to-back 9,216-octet frames, cut through
+     - DR-1
+     - passing
+   * - fcs16_latency_idle
+     - the traffic and drifting clocks of ``dr4_idle_line``; latency
+     - DR-49, 2 µs latency
+     - passing, worst first-octet latency 1,094 ns
+   * - fcs16_length_sweep
+     - every length from 4 to 40 and 9,215 and 9,216 octets 16 times, each frame followed by a
+       4- or 5-octet frame that makes the pair's stored size odd, so that each length starts at every
+       octet offset of a buffer word
+     - DR-48
+     - expected failure: 41 underruns in frames of 23 to 35 octets, cut after 32 line octets; the
+       other 1,207 frames whole with a good FCS-16
+   * - fcs16_nonzero_fill
+     - frames of 4 to 40 octets and 20 of mixed length with 0xAA in the fill octets of the last DATA
+       word and the link CRC of the EOF taken over them
+     - DR-44
+     - passing
+   * - fcs16_pulled_clock
+     - ``pulled_clock`` in FCS-16 mode; abort time
+     - DR-5, 1 µs abort
+     - passing, abort 494 ns after the last rx edge
+   * - fcs16_pull_eof
+     - a 432-octet all-escape frame on an idle line, the clock pulled at its EOF word, which carries
+       the FCS-16; abort time
+     - 1 µs abort
+     - passing, abort 522 ns after the last rx edge
+   * - fcs16_pull_runt_eof
+     - one bit of the FCS-16 flipped in the link FIFO write of an EOF entry, forced on the net
+       ``rx_path.link_data``, then the clock pulled with 3 runts at the EOF word of a 432-octet
+       frame; the corrupted frame must end with an abort after its payload or be missing, and
+       ``LINK_CRC_ERRORS`` must read 1; abort time
+     - DR-43
+     - passing, the corrupted frame aborted, abort 287 ns after the last rx edge
+   * - fcs16_abort_ends
+     - a tx reset inside an all-escape jumbo frame, a CHECK and an EOF mismatch and a cut on loss
+       in FCS-16 frames; every abort with the abort sequence, line credit back to 0 when idle; abort
+       time
+     - DR-42
+     - passing, 4 aborts on the line, abort 482 ns after the last rx edge
+   * - fcs16_mode_switch_shortest
+     - 9 writes that set and clear ``FCS16`` in back-to-back 4-octet payloads, 10 µs and one link
+       word apart, so that the writes end at every link word of three frames
+     - DR-47
+     - passing, each change shown by 228 to 680 frames; the first frame in the new mode had its SOF
+       at the pins 21 ns before to 245 ns after the write
+   * - fcs16_mode_switch_traffic
+     - the same with 15 writes in back-to-back 36-octet frames of 5 link words
+     - DR-47
+     - expected failure: 22 underruns, frames cut after 48 line octets; every frame that arrived is
+       in a mode the writes allow
+   * - fcs16_dr16_to16
+     - 36 all-escape jumbo frames, then 40 mixed frames, so that the buffer fills; ``FCS16`` set with
+       117 KiB stored in FCS-32 mode, cleared 30 µs later and set again after the source resumes
+     - DR-16
+     - passing, 119,860 octets stored in FCS-32 at the first write, 42 frames sent while the
+       register held the other mode
+   * - fcs16_dr16_to32
+     - the same traffic in FCS-16 mode, ``FCS16`` cleared with the buffer full
+     - DR-16
+     - passing, 119,886 octets stored in FCS-16 at the write
+   * - fcs16_write_after_resets_rx
+     - 40 mixed frames in FCS-16, rx reset alone 4 µs into traffic, ``FCS16`` cleared in the first
+       access after the release
+     - resets
+     - passing, 33 frames in FCS-32 after it
+   * - fcs16_write_after_resets_core
+     - 32 mixed frames, core reset alone 4 µs into traffic, ``FCS16`` set in the first access after
+       the release
+     - resets
+     - passing since the egress FIFO refuses a read request in reset (below); 18 frames in FCS-16
+       after the write
+   * - fcs16_write_after_resets_tx
+     - the traffic of ``tx_reset`` in FCS-16 with 20 more mixed frames, tx reset alone 3 µs into
+       traffic, ``FCS16`` cleared in the first access after the release
+     - DR-15, DR-16, resets
+     - passing, 6 frames stored during the reset sent in FCS-16 after the write, 323 later ones in
+       FCS-32
+   * - fcs16_write_after_resets_board
+     - 30 mixed frames in FCS-16, ``reset_n`` low for 1 µs 9 µs into traffic, ``FCS16`` set in the
+       first ``reg_clk`` cycle after the register domain leaves reset
+     - resets
+     - passing, 24 frames in FCS-16 after it
+   * - fcs16_board_reset
+     - the same without the write, so ``FCS16`` keeps its reset value 0
+     - resets
+     - passing, 13 frames in FCS-32 after the reset
+   * - fcs16_mode_in_core_reset
+     - the traffic of ``fcs16_write_after_resets_core``, ``FCS16`` set while the core is in reset
+     - resets
+     - expected failure, as ``fcs16_write_after_resets_core``; 18 frames in FCS-16 after the release
+   * - fcs16_mode_in_core_reset_late
+     - the traffic of ``core_reset_lead`` ahead of 20 mixed frames, core reset 9 µs into traffic,
+       ``FCS16`` set while the core is in reset
+     - resets
+     - passing, 14 frames in FCS-16 after the release
+
+The states are from one run of the whole file on commit 5a28c33 (``POS_TB_JOBS=3
+POS_TB_PARALLEL=3``), which gave 124 passed, 5 expected failures (the four above and
+``fill_after_tx_reset``), 110 skipped and 6 failed in 454 s. The failures are
+``cut_behind_720_lead44``, ``cut_behind_1000_lead60``, ``cut_behind_696_lead44``,
+``cut_shared_first_word``, ``cut_wrap_lead44`` and ``closed_start_gap5_bit3``, whose frame cut
+by the pull is dropped instead of aborted. They fail in the same way with the testbench and runner
+of main on this RTL, whose CRC-16 unit delays every link FIFO entry by two ``rx_clk`` cycles, so a
+pull a few words into a frame now stops its SOF in the ingress pipeline. Their pulls were then
+moved one link word later (word 7 of the cut frame instead of 6, and 6 IDLE words instead of 5 for
+the closed-rule pair), so that the cut frame's SOF is again the last word stored, and all six
+passed: abort 957, 1,184, 1,131, 1,051 and 957 ns after the last rx edge for the first five. The 23 FCS-16 scenarios
+took 202 s of simulation in all, about 67 s of wall time three at a time.
+
+Further checks of these scenarios: three frames in one line word (the end of one frame, a whole
+frame and the start of a third), both FCS-16 octets escaped on the line, at least 100 KiB (102,400
+octets, 4 + L a frame in FCS-32 and 6 + L in FCS-16) stored in the old mode at one write of the run,
+counting the frames whose EOF was at the pins 400 ns before the write and whose first octet reached
+the line after it, at least three frames that left the line while the register surely held the
+other mode, and at least three whole frames in the new mode after each change that the scenario
+names. ``test_fcs16_checks_catch_planted_faults`` shows each of these checks and the mode order
+failing on made-up runs: a frame in the new mode before the window, one in the old mode after it,
+a return to the old mode inside it, a change shown by two frames, 90 KiB stored, frames all in the
+register's mode, no word with three frames, one FCS-16 octet unescaped, and a corrupted frame that
+leaves whole or is not counted.
+
+``POS_LONG=1`` adds three full-length runs in FCS-16 mode with the traffic of ``long_all_escape``,
+``long_shortest`` and ``long_after_stop``. They passed on commit 8623c79 (``POS_LONG=1`` with
+``-k long_fcs16``, two and one simulations side by side), every frame whole with a good FCS-16 and no
+underrun.
+
+=========================  =======  ===========  ===========  ========  =======  ===============  ======
+Scenario                   Frames   Payload      Line         Backlog   Worst    Simulated        Wall
+                                    octets       octets       pairs     latency                   time
+=========================  =======  ===========  ===========  ========  =======  ===============  ======
+long_fcs16_all_escape      6,040    7,274,514    14,587,117   6,008     1,096    12,918 µs        264 s
+long_fcs16_shortest        70,320   2,860,640    5,898,194    59,839    1,081    5,372 µs         122 s
+long_fcs16_after_stop      377      376,647      755,663      374       1,081    823 µs           17 s
+=========================  =======  ===========  ===========  ========  =======  ===============  ======
+
+Line octets are those between flags, escapes included, latencies are in nanoseconds and no
+backlogged pair had an idle octet between its frames. In ``long_fcs16_after_stop`` the source spent
+4,058 words after stop rose, against the 3,501 the check asks for.
+
+Planted faults
+--------------
+
+Five faults were picked by line in the FCS-16 logic with ``tools/mutate.py pick``, which appends a
+row for a named line and an operator of the fixed list, and refuses a line that already has a row or
+to which the operator does not apply. The fixed list has no operator that makes the scheduler read
+the register, so M071 makes it read another prefix bit. The rows were run on commit 5a28c33 with
+``tools/mutate.py run --ids M069 M070 M071 M072 M073 --jobs 3`` and ``POS_TB_JOBS=1``, in 4 minutes,
+each check 71 to 90 s with its testbench build. Each of the three checks passed on the unmodified
+tree. With M069 among the CI rows, ``test_ci_faults_caught`` passed on commit 433ed70 in 621 s with
+``POS_MUTANT_JOBS=3``.
+
+====  ==========================  ================  =========================================  =============================  =======
+Row   Line                        Operator          Fault                                      Check                          Verdict
+====  ==========================  ================  =========================================  =============================  =======
+M069  pos_rx_fcs16.sv:22          literal_plus_one  CRC-16 polynomial 0x8409, CI row           ``fcs16_mixed``                caught
+M070  pos_rx_fcs16.sv:81          zero_constant     CRC-16 initial value 0                     ``fcs16_mixed``                caught
+M071  pos_scheduler.sv:277        bit_index         mode taken from prefix bit 13, not 14      ``fcs16_dr16_to16``            caught
+M072  pos_classify.sv:109         reset_value       ``fcs16`` field never seen, so an FCS-16   ``fcs16_mixed``                caught
+                                                    end gets the four FCS-32 octets
+M073  pos_writer.sv:228           drop_not          FCS-16 EOF good without its complement     ``fcs16_pull_runt_eof``        caught
+====  ==========================  ================  =========================================  =============================  =======
+
+Findings
+--------
+
+Back-to-back frames of 36 octets, and the frames of 23 to 35 octets of the length sweep, underrun
+on a line without a backlog: the egress line sends two or three words of the frame and then aborts
+it. Each such frame is cut at the start of its last line word, which holds its last octets and its
+flag. The same traffic in FCS-32 mode gave 84 underruns in 2,720 frames on this RTL and 86 on the RTL
+of be204fc, so the FCS-16 option does not cause it. ``b2b_36_octets`` keeps the FCS-32 case in CI
+as an expected failure.
+
+A core reset 4 µs into traffic (``fcs16_write_after_resets_core``, ``fcs16_mode_in_core_reset``)
+made the ports check count one fault on the egress FIFO, also without any ``FCS16`` write and on
+the RTL of be204fc. The fault was a read, not a write: the egress line's read request is two
+registers behind the FIFO head it saw, so a request made just before a core reset put the FIFO's
+tx side in reset reached the FIFO in its second reset cycle. The FIFO held its pointers and ignored
+it, but the port took the request. The FIFO now refuses a read request while its tx side is in
+reset, and both scenarios pass.
+
+Not covered: an FCS-16 frame ended by a length error, because the writer stores lengths that match
+and no pin can make one that does not, and the abort word of a tx reset, which the reset keeps off
+the line. The write in the first cycle after an rx, core or tx reset is the first SPI transaction
+after the release, not the first core cycle.
+
+
 Not covered
 ===========
 
-* DR-7 and DR-16 (FCS-16), because the option is not built.
+* DR-7, the sizes of the FCS-16 option, which are not a test of this testbench.
 * DR-12 is covered by the link generator's own tests and by the jumbo payload rate on the ingress
   link that the full-length runs report, not by a check here.
 * ``RELEASE_LEVEL`` 0 and ``STOP_LEVEL`` above 7,616 are not driven (see Registers, control bits

@@ -494,7 +494,7 @@ SCENARIOS += [
              [f"--length {length} --escape-share 0 --protocol 0021 --count 1 --seed {seed}",
               f"--length 1000 --escape-share 0 --protocol 0021 --count 1 --gap 200 --seed {seed + 1}",
               f"--mix --count 10 --seed {seed + 2}"],
-             {**CLOCKS, **AFTER_EVENT, "lead": lead, "pull0": "1:6:3:4000:0"}, controls=("cut_behind",))
+             {**CLOCKS, **AFTER_EVENT, "lead": lead, "pull0": "1:7:3:4000:0"}, controls=("cut_behind",))
     for lead, length, seed in ((44, 720, 180), (60, 1000, 183), (44, 696, 193))
 ]
 
@@ -507,7 +507,7 @@ SCENARIOS += [
              ["--length 600 --escape-share 0 --protocol 0021 --count 1 --seed 186",
               "--length 600 --escape-share 0 --protocol 0021 --count 1 --gap 200 --seed 187",
               "--mix --count 10 --seed 188"],
-             {**CLOCKS, **AFTER_EVENT, "pull0": "1:6:3:4000:0"},
+             {**CLOCKS, **AFTER_EVENT, "pull0": "1:7:3:4000:0"},
              controls=("cut_abort", "cut_behind", "shared_first_word")),
 ]
 
@@ -544,6 +544,18 @@ SCENARIOS += [
              xfail="DR-51: 3 underruns in 2,700 frames. An escaped last unit leaves two full words ahead of the "
                    "partial last word, whose flush is then judged a cycle late, and the next frame issued a "
                    "cycle after the end completes the word 3 cycles after the words ahead"),
+]
+
+# SOFT_RESET.RX set inside the second of two jumbo frames cuts it as a loss does, and its end runs
+# the rx gearing restart. The access after the write that clears the bit starts as soon as the
+# port can see chip select high, and the frames behind wait for the retrained link.
+SCENARIOS += [
+    Scenario("rx_reset_gearing", "DR-5: rx soft reset inside a frame, the gearing restart at its end, an SPI "
+             "access right after it, no duplicate, reordered or damaged frame, traffic whole after retraining",
+             ["--length 9216 --escape-share 0 --protocol 0021 --count 2 --gap 4 --seed 200",
+              "--mix --count 20 --gap 2 --seed 201"],
+             {**CLOCKS, **AFTER_EVENT, **ALL_COUNTERS, "soft_reset": "rx", "soft_reset_at_ns": 4000,
+              "soft_reset_follow": None}, controls=("counters",)),
 ]
 
 # Overflow and lane limits. Poll reads go on the SPI port in traffic, so these scenarios have no
@@ -599,6 +611,12 @@ def make_traffic(scenario, folder, posmodel):
             shutil.copy(source.with_suffix(".frames"), prefix.with_suffix(".frames"))
         elif part.startswith("payload "):
             pattern_part(prefix, part, sequence)
+        elif part.startswith("escaped-fcs16 "):
+            escaped_fcs16_part(prefix, part, sequence)
+        elif part.startswith("length-sweep "):
+            length_sweep_part(prefix, part, sequence)
+        elif part.startswith("nonzero-fill "):
+            nonzero_fill_part(prefix, part, sequence)
         else:
             args = part.split()
             if "--seq-start" not in args:
@@ -617,6 +635,8 @@ def make_traffic(scenario, folder, posmodel):
     result = run([posmodel, "frames", traffic.with_suffix(".frames"), "-o", traffic.with_suffix(".lineframes")],
                  timeout=600)
     assert result.returncode == 0, f"posmodel failed\n{result.stderr}"
+    if uses_fcs16(scenario):
+        mode_lineframes(traffic, posmodel)
     return traffic
 
 
@@ -793,6 +813,7 @@ class Expected:
     outcome: str = ""
     received: LineFrame = None
     windows: list = field(default_factory=list)
+    alternatives: list = field(default_factory=list)
 
 
 def unescaped_length(escaped):
@@ -846,6 +867,7 @@ def match(expected, received, resets=(), damaged=()):
                               f"{len(frame.escaped)} octets at {frame.start_ps} ps")
                 break
             target = expected[index]
+            take_alternative(target, frame)
             if frame.state == target.state and frame.escaped == target.escaped and target.tolerance != "cut":
                 target.outcome, target.received = "whole", frame
                 index += 1
@@ -867,7 +889,7 @@ def match(expected, received, resets=(), damaged=()):
                      or is_prefix_abort(frame, expected[position])]
             earlier = [item.ordinal for item in expected[:index]
                        if item.escaped == frame.escaped and item.outcome == "whole"]
-            if frame.state == "ok" and earlier:
+            if frame.state in GOOD_STATES and earlier:
                 errors.append(f"line frame {number} at {frame.start_ps} ps: duplicate of source frame {earlier[-1]}")
                 break
             if later:
@@ -1025,6 +1047,8 @@ def analyse(scenario, folder, traffic, scramble=True):
             expected.append(item)
             position += 1
     assert position == len(listed), "link and frames files do not correspond"
+    if uses_fcs16(scenario):
+        fcs16_expected(folder, traffic, sent, listed, expected)
 
     # a lane without an eye in traffic acts as a corrupt link word where it starts
     faults = [lane["start"] for lane in log["lanes"] if not lane["power_on"]]
@@ -1111,7 +1135,7 @@ def analyse(scenario, folder, traffic, scramble=True):
     for name in ("OVERFLOW_DROPS", "LENGTH_ERRORS"):
         if register(name) and not (name == "OVERFLOW_DROPS" and scenario.overflow):
             errors.append(f"{name} {register(name)}")
-    whole = sum(1 for item in expected if item.outcome == "whole" and item.state == "ok")
+    whole = sum(1 for item in expected if item.outcome == "whole" and item.state in GOOD_STATES)
     aborts = sum(1 for frame in received if frame.state == "abort")
     if not [event for event in result["events"] if event[0] != "power_on"] and not log["pulls"] and not log["lanes"]:
         options = " ".join(scenario.parts).split()
@@ -1127,6 +1151,10 @@ def analyse(scenario, folder, traffic, scramble=True):
     found, said = control_checks(scenario, folder, traffic, result, log, expected, raw, times, changes)
     errors += found
     notes += said
+    if uses_fcs16(scenario):
+        found, said = fcs16_checks(scenario, folder, traffic, result, expected)
+        errors += found
+        notes += said
 
     # first-octet latency of frames that arrive on an idle line
     if scenario.latency:
@@ -1646,7 +1674,7 @@ def check_counters(scenario, folder, result, log, expected, raw, times):
                     times_ps.append(record["eof"] or record["sof"])
         return times_ps
 
-    good = [item for item in expected if item.outcome == "whole" and item.state == "ok"]
+    good = [item for item in expected if item.outcome == "whole" and item.state in GOOD_STATES]
     aborted = [item for item in expected if item.received is not None and item.received.state == "abort"
                and item not in cut]
     events = {
@@ -2420,6 +2448,573 @@ def limit_checks(scenario, folder, log, expected, registers):
     return errors, notes
 
 
+# FCS-16 option
+
+GOOD_STATES = ("ok", "ok16")
+FCS16_BIT = 0x10
+# A frame whose SOF the writer reads within 21 reg_clk and four core_clk cycles of the 40th spi_sck
+# edge of a write may take either mode. The writer reads a SOF at most INGRESS_REACH_PS after the
+# pins, so the window at the pins opens that much earlier.
+MODE_CROSS_PS = 21 * 20_000 + 4 * 11_112
+DR16_BACKLOG_OCTETS = 100 * 1024
+# frames that must show the new mode after a write or reset
+MODE_SHOWN_FRAMES = 3
+
+
+def control_values(scenario):
+    """Values of the CONTROL writes that a scenario's plusargs make."""
+    for key, value in scenario.plusargs.items():
+        if key.startswith("write") or key in ("soft_reset_write", "after_reset_write"):
+            fields = str(value).split(":")
+            if int(fields[-2], 16) == 0x02:
+                yield int(fields[-1], 16)
+
+
+def uses_fcs16(scenario):
+    return "fcs16" in scenario.plusargs or any(value & FCS16_BIT for value in control_values(scenario))
+
+
+def escaped_fcs16_frame(rng, length):
+    """An all-escape frame whose two FCS-16 octets are each 0x7E or 0x7D. About one draw in
+    16,384 fits, so a long payload keeps its head and only its last 24 octets are drawn again.
+    0x7E and 0x7D differ by x + 1, a factor of the generator, so the payload alone cannot change
+    the parity of the FCS-16, and a protocol that gives the wrong parity is replaced after a
+    number of draws."""
+    import linkgen
+    from poslib.crc import fcs16
+
+    escapes = (0x7D, 0x7E)
+    tail_octets = min(length, 24)
+    head = linkgen.random_payload(rng, length - tail_octets, 1.0)
+    while True:
+        protocol = rng.randrange(1 << 16)
+        state = fcs16(b"\xff\x03" + protocol.to_bytes(2, "big") + head)
+        for _ in range(min(1 << 16, 4 << tail_octets)):
+            tail = linkgen.random_payload(rng, tail_octets, 1.0)
+            if all(octet in escapes for octet in (fcs16(tail, state) ^ 0xFFFF).to_bytes(2, "little")):
+                return linkgen.Frame(protocol, head + tail, fcs16=True)
+
+
+def escaped_fcs16_part(prefix, part, sequence):
+    """A jumbo frame, then frames of mixed length, every one all-escape with escaped FCS-16 octets."""
+    import linkgen
+
+    fields = part.split()
+    options = dict(zip(fields[1::2], map(int, fields[2::2])))
+    assert set(options) == {"--count", "--gap", "--seed"}, f"cannot read part '{part}'"
+    rng = random.Random(options["--seed"])
+    lengths = [9216] + [linkgen.mix_length(rng) for _ in range(options["--count"] - 1)]
+    entries = [linkgen.Entry(escaped_fcs16_frame(rng, length), options["--gap"]) for length in lengths]
+    link = linkgen.build(entries, sequence)
+    command = f"test_top.py {part}"
+    linkgen.write_link(prefix.with_suffix(".link"), link, command)
+    linkgen.write_frames(prefix.with_suffix(".frames"), link, command)
+
+
+SWEEP_LENGTHS = list(range(4, 41)) + [9215, 9216]
+
+
+def length_sweep_part(prefix, part, sequence):
+    """FCS-16 frames of each sweep length, each followed by a spacer frame that makes the stored
+    size of the pair odd (6 + L octets a frame), so that 16 pairs start the length at every octet
+    offset of a buffer word while the writer packs them back to back."""
+    import linkgen
+
+    fields = part.split()
+    options = dict(zip(fields[1::2], map(int, fields[2::2])))
+    assert set(options) == {"--seed"}, f"cannot read part '{part}'"
+    rng = random.Random(options["--seed"])
+    entries = []
+    for length in SWEEP_LENGTHS:
+        for _ in range(16):
+            for size in (length, 4 + (length % 2 == 0)):
+                frame = linkgen.Frame(rng.choice(linkgen.PROTOCOLS), linkgen.random_payload(rng, size, 0.05),
+                                      fcs16=True)
+                entries.append(linkgen.Entry(frame, 0))
+    link = linkgen.build(entries, sequence)
+    command = f"test_top.py {part}"
+    linkgen.write_link(prefix.with_suffix(".link"), link, command)
+    linkgen.write_frames(prefix.with_suffix(".frames"), link, command)
+
+
+def mode_lineframes(traffic, posmodel):
+    """The model's line frames of the traffic with every frame stored in FCS-32 and in FCS-16 mode."""
+    frames = list(read_frames(traffic.with_suffix(".frames")))
+    for fcs16 in (False, True):
+        path = traffic.parent / f"traffic.fcs{16 if fcs16 else 32}.frames"
+        for frame in frames:
+            frame.fcs16 = fcs16
+        path.write_text("".join("\n".join(frame.lines()) + "\n" for frame in frames))
+        result = run([posmodel, "frames", path, "-o", path.with_suffix(".lineframes")], timeout=600)
+        assert result.returncode == 0, f"posmodel failed on {path.name}\n{result.stderr}"
+
+
+def mode_writes(path):
+    """CONTROL.FCS16 as the testbench set it, from reset: (time, bit, source) in time order."""
+    writes = [(0, 0, "power_on")]
+    for line in Path(path).read_text().splitlines():
+        fields = line.split()
+        if fields and fields[0] == "fcs16":
+            if len(fields) != 4 or fields[2] not in ("0", "1"):
+                raise ValueError(f"unparsed mode line: {line}")
+            writes.append((int(fields[1]), int(fields[2]), fields[3]))
+    return sorted(writes, key=lambda write: write[0])
+
+
+def mode_changes(writes):
+    """The writes and resets that change the mode: (time, old, new, source)."""
+    changes, mode = [], 0
+    for time_ps, bit, source in writes:
+        if bit != mode:
+            changes.append((time_ps, mode, bit, source))
+            mode = bit
+    return changes
+
+
+def mode_range(changes, time_ps):
+    """How many changes the writer has surely taken, and at most, for a SOF at the pins then."""
+    low = sum(1 for when, *_ in changes if when + MODE_CROSS_PS < time_ps)
+    high = sum(1 for when, *_ in changes if when - INGRESS_REACH_PS < time_ps)
+    return low, high
+
+
+def mode_after(changes, count):
+    return changes[count - 1][2] if count else 0
+
+
+def frame_mode(item):
+    return 1 if item.state == "ok16" else 0
+
+
+def take_alternative(target, frame):
+    """A frame that may take either mode is due in the one it arrived in. An abort cut after the
+    FCS-16 octets is a true prefix of the frame in that mode only."""
+    for state, escaped in target.alternatives:
+        other = Expected(target.ordinal, state, escaped, target.sof_ps, target.eof_ps)
+        if (frame.state, frame.escaped) == (state, escaped) or \
+                (is_prefix_abort(frame, other) and not is_prefix_abort(frame, target)):
+            target.alternatives = [(target.state, target.escaped)] + \
+                [other for other in target.alternatives if other != (state, escaped)]
+            target.state, target.escaped = state, escaped
+            return
+
+
+def eof_corruptions(path):
+    """Times at which the testbench flipped a bit of an EOF entry's FCS-16 in the link FIFO."""
+    times = []
+    for line in Path(path).read_text().splitlines():
+        fields = line.split()
+        if fields and fields[0] == "eofcorrupt":
+            if len(fields) != 2:
+                raise ValueError(f"unparsed corruption line: {line}")
+            times.append(int(fields[1]))
+    return times
+
+
+def corrupted_frame(expected, time_ps):
+    """The frame whose EOF entry was written to the link FIFO at that time: the last one whose EOF
+    had left the pins before it."""
+    return max((item for item in expected if item.eof_ps is not None and item.eof_ps < time_ps),
+               key=lambda item: item.eof_ps, default=None)
+
+
+def fcs16_expected(folder, traffic, sent, listed, expected):
+    """Give each expected frame the model's line frame in the mode its SOF takes, and in the other
+    mode as an alternative where the SOF is inside a write's window. A frame whose EOF entry was
+    corrupted may end with an abort after its payload or be missing."""
+    changes = mode_changes(mode_writes(folder / "result.txt"))
+    for time_ps in eof_corruptions(folder / "result.txt"):
+        item = corrupted_frame(expected, time_ps)
+        if item is not None:
+            item.tolerance = "may-abort"
+    variants = {}
+    for bit in (0, 1):
+        path = traffic.parent / f"traffic.fcs{16 if bit else 32}.lineframes"
+        variants[bit] = [("ok16" if bit and state == "ok" else state, escaped)
+                         for state, escaped in read_lineframes(path)]
+        assert len(variants[bit]) == len(listed), f"posmodel gave a different number of frames in {path.name}"
+    positions, position = {}, 0
+    for ordinal, frame in enumerate(sent):
+        if position < len(listed) and (listed[position].protocol, listed[position].payload) == \
+                (frame["protocol"], frame["payload"]):
+            positions[ordinal] = position
+            position += 1
+    for item in expected:
+        low, high = mode_range(changes, item.sof_ps)
+        modes = [mode_after(changes, count) for count in range(low, high + 1)]
+        item.state, item.escaped = variants[modes[0]][positions[item.ordinal]]
+        item.alternatives = [variants[bit][positions[item.ordinal]] for bit in sorted(set(modes) - {modes[0]})]
+
+
+def check_mode_order(changes, expected):
+    """Every whole frame carries the mode of a change the writer may have taken at its SOF, and
+    in source order the frames take the changes one after another, never going back."""
+    errors, notes = [], []
+    taken = 0
+    counts = [0, 0]
+    for item in expected:
+        if item.outcome != "whole" or item.state not in GOOD_STATES:
+            continue
+        bit = frame_mode(item)
+        counts[bit] += 1
+        low, high = mode_range(changes, item.sof_ps)
+        found = next((count for count in range(max(taken, low), high + 1) if mode_after(changes, count) == bit),
+                     None)
+        if found is None:
+            errors.append(f"source frame {item.ordinal} (SOF at {item.sof_ps} ps) left with FCS-{16 if bit else 32}, "
+                          f"which no write taken in source order gives it")
+            continue
+        taken = found
+    notes.append(f"FCS-32 frames {counts[0]}, FCS-16 frames {counts[1]}")
+    for when, old, new, source in changes:
+        first = next((item for item in expected if item.outcome == "whole" and item.state in GOOD_STATES
+                      and item.sof_ps > when - INGRESS_REACH_PS and frame_mode(item) == new), None)
+        if first is not None and first.sof_ps < when + MODE_CROSS_PS + 1_000_000:
+            notes.append(f"FCS-{16 if new else 32} from a SOF {(first.sof_ps - when) / 1000:.0f} ns after the "
+                         f"change by {source}")
+    return errors, notes
+
+
+def check_mode_shown(changes, expected, source):
+    """Each change from the given source is followed by frames in its new mode."""
+    errors, notes = [], []
+    chosen = [number for number, change in enumerate(changes) if change[3] == source]
+    if not chosen:
+        return [f"no change of CONTROL.FCS16 by {source}"], notes
+    for number in chosen:
+        when, old, new, _ = changes[number]
+        until = changes[number + 1][0] - INGRESS_REACH_PS if number + 1 < len(changes) else float("inf")
+        shown = [item for item in expected if item.outcome == "whole" and item.state in GOOD_STATES
+                 and when + MODE_CROSS_PS < item.sof_ps < until]
+        wrong = [item.ordinal for item in shown if frame_mode(item) != new]
+        notes.append(f"{len(shown)} frames after the {source} change to FCS-{16 if new else 32}")
+        if len(shown) < MODE_SHOWN_FRAMES:
+            errors.append(f"{len(shown)} whole frames after the {source} change at {when} ps, "
+                          f"{MODE_SHOWN_FRAMES} needed to show it")
+        if wrong:
+            errors.append(f"frames {wrong[:5]} after the {source} change at {when} ps not in FCS-{16 if new else 32}")
+    return errors, notes
+
+
+def check_stored_backlog(changes, expected, lengths, traffic_ps):
+    """DR-16: at one write of the run, the buffer holds at least 100 KiB of frames stored in the
+    mode before it, which then leave in that mode."""
+    errors, notes = [], []
+    best = 0
+    for when, old, new, source in changes:
+        if when < traffic_ps:
+            continue
+        held = [item for item in expected if item.outcome == "whole" and item.state in GOOD_STATES
+                and frame_mode(item) == old and item.eof_ps is not None
+                and item.eof_ps + INGRESS_REACH_PS < when and item.received.start_ps > when]
+        stored = sum(4 + lengths[item.ordinal] + 2 * old for item in held)
+        notes.append(f"{stored} octets stored in FCS-{16 if old else 32} at the write at {when / 1e6:.1f} us")
+        best = max(best, stored)
+    if best < DR16_BACKLOG_OCTETS:
+        errors.append(f"at most {best} octets stored in the old mode at a write, not the {DR16_BACKLOG_OCTETS} "
+                      f"of the case")
+    return errors, notes
+
+
+def check_stored_modes(changes, expected):
+    """Frames that left the line while CONTROL.FCS16 surely held the other mode, so that they show
+    the stored bit and not the register."""
+    behind = [item for item in expected if item.outcome == "whole" and item.state in GOOD_STATES
+              and len(set(mode_range(changes, item.received.start_ps))) == 1
+              and mode_after(changes, mode_range(changes, item.received.start_ps)[0]) != frame_mode(item)]
+    notes = [f"{len(behind)} frames sent while the register held the other mode"]
+    if len(behind) < MODE_SHOWN_FRAMES:
+        return [f"{len(behind)} frames sent while the register held the other mode, the stored bit was not "
+                f"shown"], notes
+    return [], notes
+
+
+def check_three_in_word(expected):
+    """Back-to-back shortest frames put the end of one frame, a whole frame and the start of a
+    third into one line word."""
+    whole = [item for item in expected if item.outcome == "whole"]
+    found = sum(1 for first, middle, last in zip(whole, whole[1:], whole[2:])
+                if last.ordinal == first.ordinal + 2 and (first.received.end - 1) // 16 == last.received.start // 16)
+    notes = [f"{found} line words with three frames"]
+    return ([] if found else ["no line word holds parts of three frames"]), notes
+
+
+def check_escaped_fcs(expected):
+    """Every frame of the part ends in two escaped FCS-16 octets on the line."""
+    whole = [item for item in expected if item.outcome == "whole"]
+    escaped = [item for item in whole if item.state == "ok16" and item.received.escaped[-4] == 0x7D
+               and item.received.escaped[-2] == 0x7D]
+    notes = [f"{len(escaped)} of {len(whole)} frames with both FCS-16 octets escaped"]
+    if not whole or len(escaped) != len(whole):
+        return [f"{len(whole) - len(escaped)} frames without two escaped FCS-16 octets"], notes
+    return [], notes
+
+
+def check_length_sweep(expected, lengths):
+    """Every sweep length leaves whole with its FCS-16 16 times."""
+    counts = {length: 0 for length in SWEEP_LENGTHS}
+    for item in expected:
+        if item.outcome == "whole" and item.state == "ok16" and lengths[item.ordinal] in counts:
+            counts[lengths[item.ordinal]] += 1
+    short = [length for length, count in counts.items() if count < 16]
+    notes = [f"{len(SWEEP_LENGTHS) - len(short)} of {len(SWEEP_LENGTHS)} lengths 16 times whole"]
+    return ([f"lengths {short[:8]} not whole 16 times"] if short else []), notes
+
+
+def check_eof_corrupt(folder, result, expected):
+    """DR-43: the frame whose EOF entry lost its FCS-16 complement leaves with its payload and the
+    abort, or not at all, and counts as a link CRC error."""
+    errors, notes = [], []
+    times = eof_corruptions(folder / "result.txt")
+    if len(times) != 1:
+        return [f"{len(times)} EOF entries corrupted, one expected"], notes
+    item = corrupted_frame(expected, times[0])
+    if item is None:
+        return ["no frame ended before the corrupted EOF entry"], notes
+    notes.append(f"frame {item.ordinal} with a corrupted EOF entry {item.outcome}")
+    if item.outcome == "whole":
+        errors.append(f"source frame {item.ordinal} left whole although its EOF entry was corrupted")
+    elif item.outcome == "abort" and unescaped_length(item.received.escaped[:-1]) < \
+            unescaped_length(item.escaped) - 2:
+        errors.append(f"source frame {item.ordinal} aborted before the end of its payload")
+    errors += [] if result["registers"].get(("end", "LINK_CRC_ERRORS")) == 1 else \
+        [f"LINK_CRC_ERRORS {result['registers'].get(('end', 'LINK_CRC_ERRORS'))}, 1 expected"]
+    return errors, notes
+
+
+def nonzero_fill_part(prefix, part, sequence):
+    """Frames of 4 to 40 octets and of mixed length whose last DATA word carries 0xAA in its fill
+    octets, with the link CRC of the EOF taken over them."""
+    import linkgen
+    from poslib.crc import link_crc
+
+    fields = part.split()
+    options = dict(zip(fields[1::2], map(int, fields[2::2])))
+    assert set(options) == {"--count", "--gap", "--seed"}, f"cannot read part '{part}'"
+    rng = random.Random(options["--seed"])
+    lengths = list(range(4, 41)) + [linkgen.mix_length(rng) for _ in range(options["--count"])]
+    entries = [linkgen.Entry(linkgen.Frame(rng.choice(linkgen.PROTOCOLS), linkgen.random_payload(rng, length, 0.05),
+                                           fcs16=True), options["--gap"]) for length in lengths]
+    link = linkgen.build(entries, sequence)
+    for record in link.records:
+        if isinstance(record, int):
+            continue
+        length = int.from_bytes(record[0][4:6], "big")
+        data = [index for index in range(1, len(record) - 1) if (index - 1) % 33 != 32]
+        used = length - 16 * (len(data) - 1)
+        record[data[-1]] = record[data[-1]][:used] + b"\xaa" * (16 - used)
+        running = link_crc(b"".join([record[0]] + [record[index] for index in data]))
+        record[-1] = record[-1][:8] + running.to_bytes(4, "big") + (running ^ 0xFFFFFFFF).to_bytes(4, "big")
+    command = f"test_top.py {part}"
+    linkgen.write_link(prefix.with_suffix(".link"), link, command)
+    linkgen.write_frames(prefix.with_suffix(".frames"), link, command)
+
+
+def check_abort_ends(expected):
+    """The aborts of the run reach the line as the abort sequence, at least one for each planned
+    cause besides the tx reset, whose abort word the reset keeps off the line."""
+    aborted = [item.ordinal for item in expected if item.received is not None and item.received.state == "abort"]
+    notes = [f"frames {aborted} aborted"]
+    return ([] if len(aborted) >= 3 else [f"{len(aborted)} aborts on the line, 3 planned"]), notes
+
+
+FCS16_CONTROLS = {}
+
+
+def fcs16_checks(scenario, folder, traffic, result, expected):
+    changes = mode_changes(mode_writes(folder / "result.txt"))
+    errors, notes = check_mode_order(changes, expected)
+    lengths = {index: len(frame["payload"]) for index, frame in enumerate(parse_link(traffic.with_suffix(".link")))}
+    for name in FCS16_CONTROLS.get(scenario.name, ()):
+        if name.startswith("shown:"):
+            found, said = check_mode_shown(changes, expected, name[6:])
+        elif name == "stored_backlog":
+            found, said = check_stored_backlog(changes, expected, lengths, result["traffic"] or 0)
+        elif name == "stored_modes":
+            found, said = check_stored_modes(changes, expected)
+        elif name == "three_in_word":
+            found, said = check_three_in_word(expected)
+        elif name == "escaped_fcs":
+            found, said = check_escaped_fcs(expected)
+        elif name == "length_sweep":
+            found, said = check_length_sweep(expected, lengths)
+        elif name == "abort_ends":
+            found, said = check_abort_ends(expected)
+        elif name == "eof_corrupt":
+            found, said = check_eof_corrupt(folder, result, expected)
+        else:
+            raise AssertionError(f"unknown FCS-16 check {name}")
+        errors += found
+        notes += said
+    return errors, notes
+
+
+FCS16_CLOCKS = {**CLOCKS, "fcs16": None}
+
+
+def flips(first_ns, step_ns, count, fcs16_first=True):
+    """Writes of CONTROL that set and clear FCS16 in turn, SCRAMBLE kept."""
+    return {f"write{index}": f"{first_ns + step_ns * index}:02:{0x11 if (index % 2 == 0) == fcs16_first else 0x01:08x}"
+            for index in range(count)}
+
+
+# Each all-escape jumbo frame takes twice its link time on the line, so the buffer fills at about
+# 560 MB/s and holds 100 KiB about 190 us into the traffic. Stop rises near 217 us, and the source
+# spends its allowance up to about 262 us and resumes near 414 us.
+DR16_PARTS = ["--jumbo --all-escape --count 36 --seed 230", "--mix --count 40 --gap 4 --seed 231"]
+
+# Writes one link word apart, each 10 us after the one before, end at every link word of three frames:
+# 9 for shortest frames of 3 link words, 15 for 36-octet frames of 5.
+SHORTEST_SWITCH_WRITES = {f"write{index}": f"{8000 + 10000 * index + round(index * 40000 / 3000)}:02:"
+                                            f"{0x11 if index % 2 == 0 else 0x01:08x}" for index in range(9)}
+MODE_SWITCH_WRITES = {f"write{index}": f"{8000 + 10000 * index + round(index * 40000 / 3000)}:02:"
+                                        f"{0x11 if index % 2 == 0 else 0x01:08x}" for index in range(15)}
+
+SCENARIOS += [
+    Scenario("fcs16_mixed", "FCS-16 option: frames of mixed length bit-exact with the 16-bit FCS",
+             ["--mix --count 24 --random-gap --gap 6 --seed 211"], dict(FCS16_CLOCKS)),
+    Scenario("fcs16_shortest_b2b", "FCS-16 option, DR-9: back-to-back shortest frames of 11 line octets behind an "
+             "all-escape jumbo frame, three frames in a line word",
+             ["--jumbo --all-escape --count 1 --seed 241", "--shortest-b2b --count 600 --seed 212"],
+             dict(FCS16_CLOCKS), full_line=True),
+    Scenario("fcs16_shortest_backlog", "DR-45, DR-46: 2,000 back-to-back shortest FCS-16 frames from a backlog with "
+             "drifting clocks, no idle octet between frames, line credit back to 0 when idle",
+             ["--shortest-b2b --count 2000 --backlog-every 250 --seed 242"],
+             {**DRIFT, "fcs16": None, "credit_idle": None}, full_line=True),
+    Scenario("fcs16_escaped_fcs", "FCS-16 option, DR-13: all-escape frames whose two FCS-16 octets are 0x7E or "
+             "0x7D", ["escaped-fcs16 --count 24 --gap 0 --seed 213"], dict(FCS16_CLOCKS), full_line=True),
+    Scenario("fcs16_jumbo", "FCS-16 option, DR-1: jumbo frames cut through",
+             ["--jumbo --count 4 --seed 214"], dict(FCS16_CLOCKS)),
+    Scenario("fcs16_latency_idle", "DR-49, requirement: 2 us first-octet latency of FCS-16 frames on an idle line "
+             "with drifting clocks",
+             ["--length 40 --count 4 --gap 120 --seed 20", "--length 1500 --count 4 --gap 120 --seed 21",
+              "--length 9216 --count 1 --gap 120 --seed 22", "--mix --count 6 --gap 160 --seed 23"],
+             {**DRIFT, "fcs16": None}, latency=True),
+    Scenario("fcs16_length_sweep", "DR-48: FCS-16 frames of 4 to 40, 9,215 and 9,216 octets, each length at every "
+             "octet offset of a buffer word", ["length-sweep --seed 247"], dict(FCS16_CLOCKS),
+             xfail="41 underruns in frames of 23 to 35 octets, each cut after 32 line octets or at its flag, as in "
+                   "FCS-32 mode (76); 1,207 of 1,248 frames whole with a good FCS-16"),
+    Scenario("fcs16_pulled_clock", "FCS-16 option, DR-5: rx clock pulled mid-frame with runts, abort within 1 us, "
+             "never a good FCS on the damaged frame",
+             ["--length 3000 --count 2 --gap 200 --seed 215", "--mix --count 10 --seed 216"],
+             {**FCS16_CLOCKS, **AFTER_EVENT, "pull0": "1:120:3:4000:3"}, abort_time=True),
+    Scenario("fcs16_pull_eof", "FCS-16 option: rx clock pulled at the EOF word, which carries the FCS-16, of an "
+             "all-escape frame on an idle line, abort within 1 us",
+             ["--length 432 --all-escape --protocol 0021 --count 1 --gap 200 --seed 217", "--mix --count 10 --seed 218"],
+             {**FCS16_CLOCKS, **AFTER_EVENT, "pull0": "0:28:0:4000:0"}, abort_time=True),
+    Scenario("fcs16_abort_ends", "DR-42: FCS-16 frames ended by a tx reset inside an all-escape jumbo frame, a CHECK "
+             "and an EOF mismatch and a cut on loss, each with the abort sequence, line credit back to 0 when idle",
+             ["--jumbo --all-escape --count 3 --gap 40 --seed 243",
+              "--length 1000 --count 4 --gap 4 --bad-check 1 --bad-crc 2 --seed 244",
+              "--length 100 --count 1 --gap 6000 --seed 248",
+              "--length 3000 --count 2 --gap 200 --seed 245", "--mix --count 10 --seed 246"],
+             {**FCS16_CLOCKS, **AFTER_EVENT, "soft_reset": "tx", "soft_reset_at_ns": 20000,
+              "pull0": "9:120:3:4000:3", "credit_idle": None}, abort_time=True),
+    Scenario("fcs16_pull_runt_eof", "DR-43: one bit of the FCS-16 in an EOF entry flipped in the link FIFO write, "
+             "and the clock pulled with runts at the EOF word of a 432-octet frame: the corrupted frame aborted "
+             "after its payload or missing, abort within 1 us, never a bad FCS-16",
+             ["--mix --count 10 --gap 20 --seed 251", "--length 432 --protocol 0021 --count 1 --gap 200 --seed 252",
+              "--mix --count 10 --seed 253"],
+             {**FCS16_CLOCKS, **AFTER_EVENT, "eof_corrupt_at_ns": 2000, "pull0": "10:28:0:4000:3",
+              "write0": "1000:04:0000002c"}, abort_time=True),
+    Scenario("fcs16_nonzero_fill", "DR-44: FCS-16 frames of 4 to 40 octets and of mixed length with 0xAA in the "
+             "fill octets of the last DATA word", ["nonzero-fill --count 20 --gap 2 --seed 254"],
+             dict(FCS16_CLOCKS)),
+    Scenario("fcs16_mode_switch_traffic", "DR-47: FCS16 set and cleared 15 times in back-to-back 36-octet frames, "
+             "the writes ending at every link word of three frames, modes change once per write within 464 ns",
+             ["--length 36 --count 2700 --seed 219", "--mix --count 20 --gap 4 --seed 220"],
+             {**CLOCKS, **MODE_SWITCH_WRITES},
+             xfail="22 underruns: back-to-back 36-octet frames on a line without backlog lose the third line word "
+                   "of a frame, as in FCS-32 mode (84 underruns) and on the RTL of be204fc (86)"),
+    Scenario("fcs16_mode_switch_shortest", "DR-47: FCS16 set and cleared 9 times in back-to-back shortest frames, "
+             "the writes ending at every link word of three frames, modes change once per write within 464 ns",
+             ["--shortest-b2b --count 3000 --seed 249", "--mix --count 20 --gap 4 --seed 250"],
+             {**CLOCKS, **SHORTEST_SWITCH_WRITES}),
+    Scenario("fcs16_dr16_to16", "DR-16: FCS16 set with over 100 KiB of all-escape frames stored in FCS-32 mode, "
+             "then cleared and set again, every frame in the mode it was stored in",
+             DR16_PARTS, {**CLOCKS, **flips(210000, 30000, 2), "write2": "450000:02:00000011"}, full_line=True,
+             limit_us=1500),
+    Scenario("fcs16_dr16_to32", "DR-16: FCS16 cleared with over 100 KiB of all-escape frames stored in FCS-16 "
+             "mode, every frame in the mode it was stored in",
+             DR16_PARTS, {**FCS16_CLOCKS, **flips(210000, 40000, 1, fcs16_first=False)}, full_line=True,
+             limit_us=1500),
+    Scenario("fcs16_write_after_resets_rx", "FCS-16 option, resets: rx reset alone in FCS-16 traffic, FCS16 cleared "
+             "in the first access after the release, later frames FCS-32",
+             ["--mix --count 40 --gap 2 --seed 232"],
+             {**FCS16_CLOCKS, **AFTER_EVENT, "soft_reset": "rx", "soft_reset_at_ns": 4000,
+              "after_reset_write": "02:00000001"}),
+    Scenario("fcs16_mode_in_core_reset", "FCS-16 option, resets: FCS16 set while the core alone is in reset 4 us "
+             "into traffic, frames after the release FCS-16",
+             ["--mix --count 12 --gap 4 --seed 233", "--mix --count 20 --gap 4 --seed 234"],
+             {**CLOCKS, **AFTER_EVENT, "soft_reset": "core", "soft_reset_at_ns": 4000,
+              "soft_reset_write": "02:00000011"}, underruns=1),
+    Scenario("fcs16_mode_in_core_reset_late", "FCS-16 option, resets: FCS16 set while the core alone is in reset "
+             "9 us into traffic, frames after the release FCS-16",
+             ["--mix --count 10 --gap 4 --seed 76", "--length 100 --count 1 --gap 3000 --seed 79",
+              "--mix --count 20 --gap 4 --seed 234"],
+             {**CLOCKS, **AFTER_EVENT, "soft_reset": "core", "soft_reset_at_ns": 9000,
+              "soft_reset_write": "02:00000011"}, underruns=1),
+    Scenario("fcs16_write_after_resets_core", "FCS-16 option, resets: FCS16 set in the first access after a core "
+             "reset alone, frames after it FCS-16",
+             ["--mix --count 12 --gap 4 --seed 233", "--mix --count 20 --gap 4 --seed 234"],
+             {**CLOCKS, **AFTER_EVENT, "soft_reset": "core", "soft_reset_at_ns": 4000,
+              "after_reset_write": "02:00000011"}, underruns=1),
+    Scenario("fcs16_write_after_resets_tx", "FCS-16 option, DR-15, DR-16: tx reset alone with FCS-16 frames queued, "
+             "FCS16 cleared in the first access after the release, queued frames FCS-16 and later ones FCS-32",
+             ["--mix --count 20 --gap 2 --seed 235", "--jumbo --count 2 --seed 236", "--shortest-b2b --count 300 "
+              "--seed 237", "--mix --count 20 --gap 40 --seed 238"],
+             {**FCS16_CLOCKS, "soft_reset": "tx", "soft_reset_at_ns": 3000, "after_reset_write": "02:00000001"},
+             full_line=True),
+    Scenario("fcs16_board_reset", "FCS-16 option, resets: reset_n in FCS-16 traffic returns FCS16 to 0, frames "
+             "after it FCS-32", ["--mix --count 30 --gap 2 --seed 239"],
+             {**FCS16_CLOCKS, **AFTER_EVENT, "board_reset_at_ns": 9000}),
+    Scenario("fcs16_write_after_resets_board", "FCS-16 option, resets: FCS16 set in the first register clock cycle "
+             "after reset_n, frames after it FCS-16", ["--mix --count 30 --gap 2 --seed 240"],
+             {**FCS16_CLOCKS, **AFTER_EVENT, "board_reset_at_ns": 9000, "after_reset_write": "02:00000011"}),
+]
+
+# The same traffic in FCS-32 mode, found while the FCS-16 runs underran
+SCENARIOS += [
+    Scenario("b2b_36_octets", "DR-4: back-to-back 36-octet frames on a line without backlog, no underrun",
+             ["--length 36 --count 2700 --seed 219", "--mix --count 20 --gap 4 --seed 220"], dict(CLOCKS),
+             xfail="84 underruns in 2,720 frames, each frame cut at the start of its last line word, which holds "
+                   "its last octets and flag; 86 on the RTL of be204fc"),
+]
+
+FCS16_CONTROLS.update({
+    "fcs16_shortest_b2b": ("three_in_word",),
+    "fcs16_shortest_backlog": ("three_in_word",),
+    "fcs16_escaped_fcs": ("escaped_fcs",),
+    "fcs16_length_sweep": ("length_sweep",),
+    "fcs16_abort_ends": ("abort_ends",),
+    "fcs16_pull_runt_eof": ("eof_corrupt",),
+    "fcs16_mode_switch_traffic": ("shown:write",),
+    "fcs16_mode_switch_shortest": ("shown:write",),
+    "fcs16_dr16_to16": ("stored_backlog", "stored_modes", "shown:write"),
+    "fcs16_dr16_to32": ("stored_backlog", "stored_modes"),
+    "fcs16_write_after_resets_rx": ("shown:after_soft_reset_rx",),
+    "fcs16_mode_in_core_reset": ("shown:reset_write",),
+    "fcs16_mode_in_core_reset_late": ("shown:reset_write",),
+    "fcs16_write_after_resets_core": ("shown:after_soft_reset_core",),
+    "fcs16_write_after_resets_tx": ("shown:after_soft_reset_tx", "stored_modes"),
+    "fcs16_board_reset": ("shown:board_reset",),
+    "fcs16_write_after_resets_board": ("shown:after_board_reset",),
+})
+
+LONG_SCENARIOS += [
+    Scenario("long_fcs16_all_escape", "FCS-16 option, DR-1, DR-13: all-escape frames at full line rate",
+             ["--mix --all-escape --count 6000 --seed 260", "--mix --all-escape --count 40 --gap 1500 --seed 261"],
+             dict(FCS16_CLOCKS), full_line=True, latency=True, limit_us=30000, wall_s=7200),
+    Scenario("long_fcs16_shortest", "FCS-16 option, DR-1, DR-2, DR-9: back-to-back shortest frames at full line "
+             "rate", ["--shortest-b2b --count 70000 --backlog-every 250 --seed 262",
+                      "--length 4 --count 40 --gap 300 --seed 263"],
+             dict(FCS16_CLOCKS), full_line=True, latency=True, limit_us=15000, wall_s=7200),
+    Scenario("long_fcs16_after_stop", "FCS-16 option, requirement: the source spends its 64 KiB after stop",
+             ["--after-stop --mix --all-escape --seed 264"], dict(FCS16_CLOCKS), full_line=True, after_stop=True,
+             latency=True, limit_us=8000, wall_s=7200),
+]
+
+
 def plusarg_list(scenario, folder, traffic):
     args = {"link": traffic.with_suffix(".link"), "source_log": folder / "source.log",
             "words": folder / "line.words", "times": folder / "line.times", "result": folder / "result.txt",
@@ -2485,7 +3080,8 @@ def scenario_outcome(request, simulator, posmodel, scenario):
         for item in request.session.items:
             callspec = getattr(item, "callspec", None)
             chosen = callspec.params.get("scenario") if callspec else None
-            if isinstance(chosen, Scenario) and chosen.name not in _runs:
+            runnable = not item.get_closest_marker("skipif") or LONG
+            if isinstance(chosen, Scenario) and chosen.name not in _runs and runnable:
                 _runs[chosen.name] = _pool.submit(simulate, simulator, posmodel, chosen)
     if scenario.name not in _runs:
         _runs[scenario.name] = _pool.submit(simulate, simulator, posmodel, scenario)
@@ -3146,6 +3742,89 @@ def test_meeting_checks_catch_planted_faults(tmp_path):
         assert errors[0], f"planted combined fault '{name}' passed"
 
 
+def test_fcs16_checks_catch_planted_faults(tmp_path):
+    """The FCS-16 mode checks pass made-up runs that keep the mode rules and fail runs that break
+    them."""
+    write_ps = 10_000_000
+    changes = mode_changes([(0, 0, "power_on"), (write_ps, 1, "write")])
+
+    def frames(modes, step_ps=100_000, first_ps=write_ps - 1_000_000, start_ps=50_000_000):
+        items = []
+        for ordinal, bit in enumerate(modes):
+            sof = first_ps + ordinal * step_ps
+            item = Expected(ordinal, "ok16" if bit else "ok", bytes(12), sof_ps=sof, eof_ps=sof + 40_000,
+                            outcome="whole")
+            item.received = LineFrame(item.state, item.escaped, 16 * ordinal, 16 * ordinal + 12,
+                                      start_ps + ordinal * step_ps, start_ps + ordinal * step_ps + 10_000)
+            items.append(item)
+        return items
+
+    # SOFs 1 us before the write to 1 us after it, 100 ns apart: frames 0 to 6 old, 7 to 14 open,
+    # 15 to 20 new
+    good = [0] * 9 + [1] * 12
+    assert not check_mode_order(changes, frames(good))[0]
+    planted = {
+        "new mode before the window": [0] * 5 + [1] + [0] * 3 + [1] * 12,
+        "old mode after the window": [0] * 9 + [1] * 7 + [0] + [1] * 4,
+        "back to the old mode in the window": [0] * 8 + [1, 0] + [1] * 11,
+    }
+    for name, modes in planted.items():
+        assert check_mode_order(changes, frames(modes))[0], f"planted mode fault '{name}' passed"
+
+    assert not check_mode_shown(changes, frames(good), "write")[0]
+    assert check_mode_shown(changes, frames(good[:17]), "write")[0], "a change shown by two frames passed"
+    assert check_mode_shown(changes, frames([0] * 9 + [1] * 7 + [0] * 5), "write")[0]
+    assert check_mode_shown(changes, frames(good), "after_board_reset")[0]
+
+    # a frame in the window may arrive in either mode, and an abort after its FCS-16 is its prefix
+    target = Expected(0, "ok", b"\xff\x03\x00\x21abcdWXYZ", sof_ps=0, eof_ps=0,
+                      alternatives=[("ok16", b"\xff\x03\x00\x21abcdQR")])
+    take_alternative(target, LineFrame("ok16", b"\xff\x03\x00\x21abcdQR", 0, 0))
+    assert (target.state, target.escaped) == ("ok16", b"\xff\x03\x00\x21abcdQR")
+    target = Expected(0, "ok", b"\xff\x03\x00\x21abcdWXYZ", sof_ps=0, eof_ps=0,
+                      alternatives=[("ok16", b"\xff\x03\x00\x21abcdQR")])
+    take_alternative(target, LineFrame("abort", b"\xff\x03\x00\x21abcdQ\x7d", 0, 0))
+    assert target.state == "ok16"
+    take_alternative(target, LineFrame("ok16", b"\xff\x03\x00\x21abcdQS", 0, 0))
+    assert target.escaped.endswith(b"QR")
+
+    # 100 KiB stored in the old mode at the write
+    held = frames([0] * 12, step_ps=10_000, first_ps=0)
+    lengths = {item.ordinal: 9216 for item in held}
+    assert not check_stored_backlog(changes, held, lengths, 0)[0]
+    assert check_stored_backlog(changes, held[:10], lengths, 0)[0], "90 KiB stored passed"
+    assert check_stored_backlog(changes, frames([1] * 12, step_ps=10_000, first_ps=0), lengths, 0)[0]
+    assert not check_stored_modes(changes, held)[0]
+    assert check_stored_modes(changes, frames([1] * 12, step_ps=10_000, first_ps=0))[0]
+
+    # three frames in one line word, and escaped FCS-16 octets
+    packed = frames([1, 1, 1])
+    for item, (start, end) in zip(packed, ((0, 7), (8, 12), (13, 20))):
+        item.received.start, item.received.end = start, end
+    assert not check_three_in_word(packed)[0]
+    assert check_three_in_word(frames([1, 1, 1]))[0]
+    escaped = frames([1, 1])
+    for item in escaped:
+        item.received.escaped = b"\xff\x03\x00\x21\x7d\x5e\x7d\x5d\x7d\x5e"
+    assert not check_escaped_fcs(escaped)[0]
+    escaped[1].received.escaped = b"\xff\x03\x00\x21\x7d\x5e\x7d\x5d\x33\x7e"
+    assert check_escaped_fcs(escaped)[0]
+
+    # the frame behind a corrupted EOF entry must not leave whole, and counts as a CRC error
+    (tmp_path / "result.txt").write_text(f"eofcorrupt {write_ps}\n")
+    run_result = {"registers": {("end", "LINK_CRC_ERRORS"): 1}}
+    cut = frames([1] * 3, first_ps=write_ps - 1_000_000, step_ps=400_000)
+    cut[2].outcome = "abort"
+    cut[2].received.escaped = cut[2].escaped[:-2] + b"\x7d"
+    assert not check_eof_corrupt(tmp_path, run_result, cut)[0]
+    assert check_eof_corrupt(tmp_path, run_result, frames([1] * 3, first_ps=write_ps - 1_000_000,
+                                                             step_ps=400_000))[0]
+    assert check_eof_corrupt(tmp_path, {"registers": {("end", "LINK_CRC_ERRORS"): 0}}, cut)[0]
+    (tmp_path / "result.txt").write_text("fcs16 5 2 write\n")
+    with pytest.raises(ValueError):
+        mode_writes(tmp_path / "result.txt")
+
+
 # Review rows of the credit loop and the abort at once. The testbench checks C, the fill words
 # and the two terms of the fill limit in every scenario; these scenarios add the cases that the
 # review found without a run, and check each against the specification.
@@ -3339,7 +4018,7 @@ ROW_SCENARIOS = [
                  ["--length 720 --escape-share 0 --protocol 0021 --count 1 --seed 180",
                   "--length 1000 --escape-share 0 --protocol 0021 --count 1 --gap 200 --seed 181",
                   "--mix --count 10 --seed 182"],
-                 {**CLOCKS, **AFTER_EVENT, "frame_count_start": 65535, "pull0": "1:6:3:4000:0", "fill_check": None},
+                 {**CLOCKS, **AFTER_EVENT, "frame_count_start": 65535, "pull0": "1:7:3:4000:0", "fill_check": None},
                  controls=("cut_behind",)),
     row_scenario("second_loss_behind_backlog", "Two pulls: a second loss while the first cut frame waits behind "
                  "stored frames in a 250 us tx reset; the first goes out with its stored octets and abort",
@@ -3380,7 +4059,7 @@ ROW_SCENARIOS += [
 # and BIT bits later, cuts it. The sweep finds where the frame started a cycle or a few before the
 # halt. The frame may then go out as a prefix and the abort (Scheduler, Abort at once on loss),
 # which the frame matching would take for a frame that should have been sent whole or dropped.
-CLOSED_START_CUTS = [(gap, 3) for gap in range(0, 25)] + [(gap, bit) for gap in (4, 5) for bit in (0, 1, 2, 4, 5, 6, 7)]
+CLOSED_START_CUTS = [(gap, 3) for gap in range(0, 25)] + [(gap, bit) for gap in (4, 5, 6) for bit in (0, 1, 2, 4, 5, 6, 7)]
 
 
 def closed_start_scenario(gap, bit, wanted=None):
@@ -3396,9 +4075,9 @@ def closed_start_scenario(gap, bit, wanted=None):
                         plusargs, checks=("closed_start",), abort_time=True)
 
 
-# in CI: the first cut found started, 4 cycles before the halt, and the last found not started,
+# in CI: the first cut found started, 3 cycles before the halt, and the last found not started,
 # which the scheduler starts and halts again a cycle later
-CLOSED_START_IN_CI = {(5, 3): 4, (5, 2): 1}
+CLOSED_START_IN_CI = {(6, 3): 3, (6, 2): 1}
 CLOSED_START = {cut: closed_start_scenario(*cut, CLOSED_START_IN_CI.get(cut)) for cut in CLOSED_START_CUTS}
 ROW_SCENARIOS += [scenario for cut, scenario in CLOSED_START.items() if cut in CLOSED_START_IN_CI]
 CLOSED_START_ACCEPTS = re.compile(r"^source frame 0 aborted on the line after \d+ of \d+ octets")

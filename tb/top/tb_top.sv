@@ -82,6 +82,11 @@ module tb_top;
   integer tx_retrain_at_ns = -1;
   integer spi_reset_at_ns = -1;
   string soft_reset_write = "";
+  string after_reset_write = "";
+  bit fcs16 = 1'b0;
+  bit soft_reset_follow = 1'b0;
+  real soft_reset_clear = 0.0;
+  real rx_release = 0.0;
 
   // scheduled register writes, +writeN=TIME_NS:ADDRESS:VALUE with address and value in hex
   localparam int WRITES = 16;
@@ -155,7 +160,18 @@ module tb_top;
     check({"write_", name}, back === expected, $sformatf("wrote %0d read %0d expected %0d", value, back, expected));
   endtask
 
+  // every CONTROL write and register reset, for the FCS mode of each frame
+  task automatic note_mode(input real time_ps, input logic [31:0] value, input string source);
+    fcs16 = value[4];
+    note($sformatf("fcs16 %0d %0d %s", longint'(time_ps), value[4], source));
+  endtask
+
+  function automatic logic [31:0] control_value();
+    return {27'd0, fcs16, 3'd0, scramble};
+  endfunction
+
   task automatic configure();
+    logic [31:0] back;
     lead_value = 44;
     if (lead >= 0) begin
       write_checked("LEAD", LEAD, lead, lead < 36 ? 36 : lead);
@@ -165,8 +181,30 @@ module tb_top;
       write_checked("STOP_LEVEL", STOP_LEVEL, stop_level, stop_level);
     if (release_level >= 0)
       write_checked("RELEASE_LEVEL", RELEASE_LEVEL, release_level, release_level);
-    if (!scramble)
-      write_checked("CONTROL", CONTROL, 32'h0, 32'h0);
+    if (!scramble || fcs16) begin
+      spi.write(CONTROL, control_value());
+      note_mode(spi.last_rise, control_value(), "configure");
+      spi.read(CONTROL, back);
+      check("write_CONTROL", back === control_value(),
+            $sformatf("wrote %0d read %0d expected %0d", control_value(), back, control_value()));
+    end
+  endtask
+
+  // the first access after a reset ends, +after_reset_write=ADDRESS:VALUE in hex
+  task automatic write_after_reset(input string name);
+    logic [6:0] address;
+    logic [31:0] value;
+    if (after_reset_write == "")
+      return;
+    if ($sscanf(after_reset_write, "%h:%h", address, value) != 2) begin
+      check("after_reset_write", 1'b0, after_reset_write);
+      return;
+    end
+    spi.write(address, value);
+    note($sformatf("event after_reset_write_%02h_%08h %0d %0d", address, value, longint'(spi.last_rise),
+                   longint'(spi.last_rise)));
+    if (address == CONTROL)
+      note_mode(spi.last_rise, value, {"after_", name});
   endtask
 
   // the port must answer at once, with the register values of before the reset
@@ -194,11 +232,23 @@ module tb_top;
     real start;
     start = $realtime;
     reset_n = 1'b0;
+    note_mode(start, 32'h0, "board_reset");
     #(longint'(board_reset_ns) * 1000);
     reset_n = 1'b1;
     note($sformatf("event board_reset %0d %0d", longint'(start), longint'($realtime)));
-    // first access a few register clock cycles after the release
+    // first access a few register clock cycles after the release, or with +after_reset_write
+    // in the first register clock cycle after it
+`ifndef NETLIST
+    if (after_reset_write != "") begin
+      wait (dut.rst_reg === 1'b0);
+      @(posedge dut.clk_reg);
+      write_after_reset("board_reset");
+    end else
+      #(100000);
+`else
     #(100000);
+    write_after_reset("board_reset");
+`endif
     access_after_reset("board_reset", 1'b0);
     configure();
   endtask
@@ -233,6 +283,7 @@ module tb_top;
         if (address == CONTROL) begin
           scramble = value[0];
           framer.descramble = value[0];
+          note_mode(spi.last_rise, value, "reset_write");
         end
       end
     end
@@ -251,6 +302,21 @@ module tb_top;
     end
     spi.write(SOFT_RESET, 32'h0);
     note($sformatf("event soft_reset_%s %0d %0d", soft_reset_domain, longint'(start), longint'(spi.last_rise)));
+`ifndef NETLIST
+    // the next access starts in the first register clock cycle after the rx reset is released,
+    // at the end of the gearing restart that follows the clear
+    if (soft_reset_follow) begin
+      while (dut.rst_rx !== 1'b0 && $realtime - soft_reset_clear < 10.0e6)
+        @(posedge dut.clk_reg);
+      start = $realtime;
+      spi.read(STATUS, value);
+      check("access_after_rx_release", dut.rst_rx === 1'b0 && rx_release > soft_reset_clear &&
+            start - rx_release <= 20000.0 && value[1:0] === 2'b01,
+            $sformatf("rx reset released %0d ps after the bit cleared, spi_cs_n fell %0d ps later, read 0x%02h",
+                      longint'(rx_release - soft_reset_clear), longint'(start - rx_release), value));
+    end
+`endif
+    write_after_reset({"soft_reset_", soft_reset_domain});
     access_after_reset({"soft_reset_", soft_reset_domain}, 1'b1);
   endtask
 
@@ -267,6 +333,7 @@ module tb_top;
     #(pulse_delay_ps);
     pulse_start = $realtime;
     reset_n = 1'b0;
+    note_mode(pulse_start, 32'h0, "board_reset");
     #(pulse_width_ps);
     reset_n = 1'b1;
     pulse_stop = $realtime;
@@ -310,7 +377,7 @@ module tb_top;
   endtask
 
   task automatic tx_retrain();
-    spi.write(CONTROL, scramble ? 32'h9 : 32'h8);
+    spi.write(CONTROL, control_value() | 32'h8);
     note($sformatf("event tx_retrain %0d %0d", longint'(spi.last_rise), longint'(spi.last_rise)));
   endtask
 
@@ -324,6 +391,7 @@ module tb_top;
     if (write_address[index] == CONTROL) begin
       scramble = write_value[index][0];
       framer.descramble = write_value[index][0];
+      note_mode(spi.last_rise, write_value[index], "write");
       if (write_value[index][2])
         note($sformatf("event rx_retrain %0d %0d", longint'(spi.last_rise), longint'(spi.last_rise)));
       if (write_value[index][3])
@@ -405,6 +473,24 @@ module tb_top;
       note($sformatf("lap %0d", longint'($realtime)));
     end
 
+  // With +eof_corrupt_at_ns the first EOF entry written to the link FIFO that long after the start
+  // of traffic has one bit of its FCS-16 flipped, as a runt edge could leave it.
+  integer eof_corrupt_at_ns = -1;
+  bit eof_corrupted = 1'b0;
+  logic [130:0] eof_corrupt_value;
+
+  always @(negedge dut.clk_rx)
+    if (eof_corrupt_at_ns >= 0 && !eof_corrupted && traffic_started &&
+        $realtime > traffic_start + eof_corrupt_at_ns * 1000.0 &&
+        dut.rx_path.link_write === 1'b1 && dut.rx_path.link_data[130:128] === 3'd4) begin
+      eof_corrupted = 1'b1;
+      eof_corrupt_value = dut.rx_path.link_data ^ 131'h1;
+      force dut.rx_path.link_data = eof_corrupt_value;
+      note($sformatf("eofcorrupt %0d", longint'($realtime)));
+      @(negedge dut.clk_rx);
+      release dut.rx_path.link_data;
+    end
+
   // every close of a frame on a loss, and every fault close, with its frame number
   always @(posedge dut.clk_core)
     if (dut.core.writer.cut === 1'b1)
@@ -461,6 +547,154 @@ module tb_top;
     tx_retrain_pending_last = dut.tx_path.line.retrain_pending === 1'b1;
   end
 `endif
+
+  // An rx soft reset touches no gearing control while its bit is set, and after it clears the rx
+  // sequencer raises STOP, pulses the divider reset inside it and drops STOP, in that order, before
+  // the rx reset is released.
+  integer gearing_step = 0;
+  integer gearing_faults = 0;
+  integer gearing_restarts = 0;
+
+`ifndef NETLIST
+  always @(negedge dut.soft_reset[0]) soft_reset_clear = $realtime;
+  always @(negedge dut.rst_rx) rx_release = $realtime;
+
+  always @(posedge dut.clk_core) begin
+    case (gearing_step)
+      0: if (dut.soft_reset[0] === 1'b1) gearing_step = 1;
+      1: begin
+        if (dut.rx_eclk_stop !== 1'b0 || dut.rx_gearing_reset !== 1'b0)
+          gearing_faults++;
+        if (dut.soft_reset[0] !== 1'b1) begin
+          if (dut.rst_rx !== 1'b1)
+            gearing_faults++;
+          gearing_step = 2;
+        end
+      end
+      2: if (dut.rst_rx !== 1'b1) begin
+        gearing_faults++;
+        gearing_step = 0;
+      end else if (dut.rx_eclk_stop === 1'b1) begin
+        gearing_step = 3;
+      end
+      3: if (dut.rx_gearing_reset === 1'b1) gearing_step = 4;
+         else if (dut.rx_eclk_stop !== 1'b1 || dut.rst_rx !== 1'b1) begin
+           gearing_faults++;
+           gearing_step = 0;
+         end
+      4: if (dut.rx_eclk_stop !== 1'b1 || dut.rst_rx !== 1'b1) begin
+           gearing_faults++;
+           gearing_step = 0;
+         end else if (dut.rx_gearing_reset !== 1'b1) begin
+           gearing_step = 5;
+         end
+      5: if (dut.rx_gearing_reset !== 1'b0 || dut.rst_rx !== 1'b1) begin
+           gearing_faults++;
+           gearing_step = 0;
+         end else if (dut.rx_eclk_stop !== 1'b1) begin
+           gearing_step = 6;
+         end
+      6: if (dut.rst_rx !== 1'b1) begin
+           gearing_restarts++;
+           note($sformatf("event rx_gearing_restart %0d %0d", longint'($realtime), longint'($realtime)));
+           gearing_step = 0;
+         end
+      default: gearing_step = 0;
+    endcase
+  end
+
+  // Premise of the writer's early pad (specification, Buffer writer): the prefetch reads at most
+  // 22 words ahead of the read pointer, a word reaches the parse stage that judges a frame closed
+  // at least 13 cycles after its fetch, and a pad word reaches that count at most 6 cycles after
+  // the writer decides to pad.
+  localparam int PREFETCH_WORDS = 22;
+  localparam int PARSE_CYCLES = 13;
+  localparam int PAD_COUNT_CYCLES = 6;
+
+  longint premise_cycle = 0;
+  integer prefetch_max = 0;
+  integer parse_min = -1;
+  integer parse_max = -1;
+  integer pad_max = -1;
+  integer pads = 0;
+  integer near_pads = 0;
+  longint read_cycle[$];
+  logic [14:0] read_index[$];
+  longint pad_cycle = -1;
+  logic [15:0] pad_closed;
+
+  function automatic integer words_ahead(input logic [14:0] from, input logic [14:0] to);
+    integer distance;
+    distance = int'(to[13:0]) - int'(from[13:0]);
+    if (to[14] != from[14])
+      distance += 12288;
+    return distance;
+  endfunction
+
+  always @(posedge dut.clk_core) begin
+    integer depth;
+    integer delay;
+    if (dut.rst_core !== 1'b0) begin
+      read_cycle.delete();
+      read_index.delete();
+      pad_cycle = -1;
+    end else begin
+      premise_cycle++;
+      depth = words_ahead(dut.core.scheduler.rd_ptr, dut.core.scheduler.fetch_ptr);
+      if (depth > prefetch_max)
+        prefetch_max = depth;
+
+      // words fetched and not yet parsed, oldest first, less any that never reach the parse
+      if (dut.core.scheduler.p3_valid === 1'b1) begin
+        while (read_index.size() > 0 && read_index[0] !== dut.core.scheduler.p3_index) begin
+          void'(read_index.pop_front());
+          void'(read_cycle.pop_front());
+        end
+        if (read_index.size() > 0) begin
+          delay = int'(premise_cycle - read_cycle[0]);
+          if (parse_min < 0 || delay < parse_min)
+            parse_min = delay;
+          if (delay > parse_max)
+            parse_max = delay;
+          void'(read_index.pop_front());
+          void'(read_cycle.pop_front());
+        end
+      end
+      if (dut.core.scheduler.fetch === 1'b1) begin
+        read_cycle.push_back(premise_cycle);
+        read_index.push_back(dut.core.scheduler.fetch_ptr);
+      end
+
+      if (pad_cycle >= 0 && dut.core.scheduler.closed_back[0] !== pad_closed) begin
+        delay = int'(premise_cycle - pad_cycle);
+        if (delay > pad_max)
+          pad_max = delay;
+        pad_cycle = -1;
+      end
+      if (dut.core.writer.flush_c === 1'b1) begin
+        pads++;
+        if (dut.core.writer.reader_near === 1'b1 && dut.core.writer.sched_starved !== 1'b1)
+          near_pads++;
+        pad_cycle = premise_cycle;
+        pad_closed = dut.core.scheduler.closed_back[0];
+      end
+    end
+  end
+`endif
+
+  task automatic check_premises();
+`ifndef NETLIST
+    // a run without a pad leaves the pad delay unmeasured, and one without a parse fails
+    check("early_pad_premise", prefetch_max <= PREFETCH_WORDS && parse_min >= PARSE_CYCLES &&
+          pad_max <= PAD_COUNT_CYCLES,
+          $sformatf("prefetch %0d words (at most %0d), parse %0d to %0d cycles after the fetch (at least %0d), pad counted %0d cycles after it (at most %0d), %0d pads, %0d on reader_near",
+                    prefetch_max, PREFETCH_WORDS, parse_min, parse_max, PARSE_CYCLES, pad_max, PAD_COUNT_CYCLES,
+                    pads, near_pads));
+    if (soft_reset_domain == "rx")
+      check("rx_soft_reset_gearing", gearing_faults == 0 && gearing_restarts >= 1 && gearing_step == 0,
+            $sformatf("%0d restarts after the soft reset, %0d faults", gearing_restarts, gearing_faults));
+`endif
+  endtask
 
   task automatic check_ports();
 `ifndef NETLIST
@@ -546,6 +780,9 @@ module tb_top;
     void'($value$plusargs("tx_retrain_at_ns=%d", tx_retrain_at_ns));
     void'($value$plusargs("spi_reset_at_ns=%d", spi_reset_at_ns));
     void'($value$plusargs("soft_reset_write=%s", soft_reset_write));
+    void'($value$plusargs("after_reset_write=%s", after_reset_write));
+    fcs16 = $test$plusargs("fcs16");
+    soft_reset_follow = $test$plusargs("soft_reset_follow");
     for (int i = 0; i < WRITES; i++) begin
       string text;
       if (!$value$plusargs($sformatf("write%0d=%%s", i), text))
@@ -561,6 +798,7 @@ module tb_top;
     early_traffic = $test$plusargs("early_traffic");
 `ifndef NETLIST
     pull_lap = $test$plusargs("pull_lap");
+    void'($value$plusargs("eof_corrupt_at_ns=%d", eof_corrupt_at_ns));
 `endif
     scramble = !$test$plusargs("no_scramble");
     if (result_path != "") begin
@@ -620,6 +858,13 @@ module tb_top;
     note($sformatf("drained %0d", longint'($realtime)));
     read_counters("end");
     check_ports();
+`ifndef NETLIST
+    // line credit and backlog with the line idle and the buffer empty
+    if ($test$plusargs("credit_idle"))
+      check("credit_idle", dut.core.scheduler.room == 12'sd768 && dut.core.scheduler.backlog == 5'd0,
+            $sformatf("room %0d backlog %0d", dut.core.scheduler.room, dut.core.scheduler.backlog));
+`endif
+    check_premises();
     check("spi_miso_known", spi.unknown_bits == 0, $sformatf("%0d unknown bits", spi.unknown_bits));
     finish("done");
   end
