@@ -1011,13 +1011,13 @@ wired as in release 1.0 (the bit into the rx reset synchronizer, the sequencer n
 ``rx_reset_gearing`` failed ``rx_soft_reset_gearing`` (0 restarts, 1 fault) and
 ``access_after_rx_release`` (the rx reset released 8 ns after the bit cleared).
 
-The run of ``-k test_scenario`` with ``POS_TB_JOBS=3 POS_TB_PARALLEL=3`` on commit 5bcb3dd, with
-the packer and scheduler fixes of DR-51, gave 94 passed, 6 failed and the expected failure
-``fill_after_tx_reset`` in 271 s, before ``b2b_escape_sweep`` was added. ``b2b_36_octets`` and ``b2b_length_sweep`` passed with no
-underrun. The failures were ``cut_behind_720_lead44``, ``cut_behind_696_lead44``,
-``cut_behind_1000_lead60``, ``cut_shared_first_word`` and ``cut_wrap_lead44``, each with the cut
-frame dropped instead of aborted, and ``closed_start_gap5_bit3``, whose halt did not find the cut
-frame. The same six failed with the RTL and tests of commit c8259f0, before the fixes.
+After the packer and scheduler fixes of DR-51 and a merge of main, ``-k test_scenario`` with
+``POS_TB_JOBS=3 POS_TB_PARALLEL=3`` on commit 35753d0 gave 122 passed, the expected failures
+``b2b_escape_sweep``, ``fcs16_length_sweep`` (5 underruns) and ``fill_after_tx_reset``, and two
+strict unexpected passes, ``fcs16_mode_switch_traffic`` and a second, expected-failure copy of
+``b2b_36_octets``, in 389 s. The next commit drops the copy and that expected failure, and the
+scenarios ``b2b``, ``fcs16_mode_switch_traffic`` and ``fcs16_length_sweep`` then gave 5 passed and
+the 2 expected failures. ``b2b_36_octets`` and ``b2b_length_sweep`` had no underrun.
 
 The first runs of this testbench found underruns at the last word of isolated frames, which led
 to three fixes: the packer fills a frame's last word with flags on the scheduler's starved state
@@ -1434,8 +1434,8 @@ one in the new mode.
        4- or 5-octet frame that makes the pair's stored size odd, so that each length starts at every
        octet offset of a buffer word
      - DR-48
-     - expected failure: 41 underruns in frames of 23 to 35 octets, cut after 32 line octets; the
-       other 1,207 frames whole with a good FCS-16
+     - expected failure: 5 underruns in frames of 4 to 36 octets, 41 of 23 to 35 octets before the
+       fixes of DR-51; the other 1,243 frames whole with a good FCS-16
    * - fcs16_nonzero_fill
      - frames of 4 to 40 octets and 20 of mixed length with 0xAA in the fill octets of the last DATA
        word and the link CRC of the EOF taken over them
@@ -1472,8 +1472,8 @@ one in the new mode.
    * - fcs16_mode_switch_traffic
      - the same with 15 writes in back-to-back 36-octet frames of 5 link words
      - DR-47
-     - expected failure: 22 underruns, frames cut after 48 line octets; every frame that arrived is
-       in a mode the writes allow
+     - passing since the fixes of DR-51, 22 underruns before (frames cut after 48 line octets);
+       every frame that arrived is in a mode the writes allow
    * - fcs16_dr16_to16
      - 36 all-escape jumbo frames, then 40 mixed frames, so that the buffer fills; ``FCS16`` set with
        117 KiB stored in FCS-32 mode, cleared 30 µs later and set again after the source resumes
@@ -1593,8 +1593,8 @@ Back-to-back frames of 36 octets, and the frames of 23 to 35 octets of the lengt
 on a line without a backlog: the egress line sends two or three words of the frame and then aborts
 it. Each such frame is cut at the start of its last line word, which holds its last octets and its
 flag. The same traffic in FCS-32 mode gave 84 underruns in 2,720 frames on this RTL and 86 on the RTL
-of be204fc, so the FCS-16 option does not cause it. ``b2b_36_octets`` keeps the FCS-32 case in CI
-as an expected failure.
+of be204fc, so the FCS-16 option does not cause it. The cause and its fix are DR-51, and
+``b2b_36_octets`` passes since.
 
 A core reset 4 µs into traffic (``fcs16_write_after_resets_core``, ``fcs16_mode_in_core_reset``)
 made the ports check count one fault on the egress FIFO, also without any ``FCS16`` write and on

@@ -2892,8 +2892,8 @@ SCENARIOS += [
              {**DRIFT, "fcs16": None}, latency=True),
     Scenario("fcs16_length_sweep", "DR-48: FCS-16 frames of 4 to 40, 9,215 and 9,216 octets, each length at every "
              "octet offset of a buffer word", ["length-sweep --seed 247"], dict(FCS16_CLOCKS),
-             xfail="41 underruns in frames of 23 to 35 octets, each cut after 32 line octets or at its flag, as in "
-                   "FCS-32 mode (76); 1,207 of 1,248 frames whole with a good FCS-16"),
+             xfail="5 underruns (41 before the fixes of DR-51), in frames of 4 to 36 octets; 1,243 of 1,248 frames "
+                   "whole with a good FCS-16"),
     Scenario("fcs16_pulled_clock", "FCS-16 option, DR-5: rx clock pulled mid-frame with runts, abort within 1 us, "
              "never a good FCS on the damaged frame",
              ["--length 3000 --count 2 --gap 200 --seed 215", "--mix --count 10 --seed 216"],
@@ -2923,9 +2923,7 @@ SCENARIOS += [
     Scenario("fcs16_mode_switch_traffic", "DR-47: FCS16 set and cleared 15 times in back-to-back 36-octet frames, "
              "the writes ending at every link word of three frames, modes change once per write within 464 ns",
              ["--length 36 --count 2700 --seed 219", "--mix --count 20 --gap 4 --seed 220"],
-             {**CLOCKS, **MODE_SWITCH_WRITES},
-             xfail="22 underruns: back-to-back 36-octet frames on a line without backlog lose the third line word "
-                   "of a frame, as in FCS-32 mode (84 underruns) and on the RTL of be204fc (86)"),
+             {**CLOCKS, **MODE_SWITCH_WRITES}),
     Scenario("fcs16_mode_switch_shortest", "DR-47: FCS16 set and cleared 9 times in back-to-back shortest frames, "
              "the writes ending at every link word of three frames, modes change once per write within 464 ns",
              ["--shortest-b2b --count 3000 --seed 249", "--mix --count 20 --gap 4 --seed 250"],
@@ -2971,14 +2969,6 @@ SCENARIOS += [
     Scenario("fcs16_write_after_resets_board", "FCS-16 option, resets: FCS16 set in the first register clock cycle "
              "after reset_n, frames after it FCS-16", ["--mix --count 30 --gap 2 --seed 240"],
              {**FCS16_CLOCKS, **AFTER_EVENT, "board_reset_at_ns": 9000, "after_reset_write": "02:00000011"}),
-]
-
-# The same traffic in FCS-32 mode, found while the FCS-16 runs underran
-SCENARIOS += [
-    Scenario("b2b_36_octets", "DR-4: back-to-back 36-octet frames on a line without backlog, no underrun",
-             ["--length 36 --count 2700 --seed 219", "--mix --count 20 --gap 4 --seed 220"], dict(CLOCKS),
-             xfail="84 underruns in 2,720 frames, each frame cut at the start of its last line word, which holds "
-                   "its last octets and flag; 86 on the RTL of be204fc"),
 ]
 
 FCS16_CONTROLS.update({
