@@ -1017,7 +1017,8 @@ After the packer and scheduler fixes of DR-51 and a merge of main, ``-k test_sce
 strict unexpected passes, ``fcs16_mode_switch_traffic`` and a second, expected-failure copy of
 ``b2b_36_octets``, in 389 s. The next commit drops the copy and that expected failure, and the
 scenarios ``b2b``, ``fcs16_mode_switch_traffic`` and ``fcs16_length_sweep`` then gave 5 passed and
-the 2 expected failures. ``b2b_36_octets`` and ``b2b_length_sweep`` had no underrun.
+the 2 expected failures. ``b2b_36_octets`` and ``b2b_length_sweep`` had no underrun. The whole
+set on commit 4ae0acb gave 123 passed and the 3 expected failures in 357 s.
 
 The first runs of this testbench found underruns at the last word of isolated frames, which led
 to three fixes: the packer fills a frame's last word with flags on the scheduler's starved state
