@@ -564,14 +564,14 @@ the top-level testbench.
        ``core_clk`` cycles for the same bundle. The table of requests that meet has no row for
        ``FCS16`` (interface manual, Registers).
      - minor
-     - Open. The manual says that each frame takes the writer's copy at the read of its SOF, that a
+     - Fixed. The manual says that each frame takes the writer's copy at the read of its SOF, that a
        frame whose SOF is read within 21 ``reg_clk`` and four ``core_clk`` cycles (464 ns) of the
        40th ``spi_sck`` edge of the write may take either mode, and that no frame in the old mode
        follows one in the new mode. Rows are added for a write during traffic, a write while the
        core is in reset and a write with ``RX_RETRAIN``.
-     - ``fcs16_mode_switch_traffic``, not written yet: a write at each link word of three frames,
-       every frame wholly ``ok`` or ``ok16`` with one switch point. ``fcs16_mode_in_core_reset``,
-       not written yet.
+     - ``fcs16_mode_switch_shortest``, ``fcs16_mode_switch_traffic`` (since the DR-51 fix) and
+       ``fcs16_mode_in_core_reset`` pass, every frame wholly ``ok`` or ``ok16`` with one switch point
+       a write, the first new-mode SOF at the pins 21 ns before to 245 ns after the write.
    * - DR-48
      - The stored length now counts the two FCS-16 octets, but two rules still read it as L. The
        writer compares the EOF "with the CRC and length" without naming the length. Compared with
@@ -580,10 +580,11 @@ the top-level testbench.
        frame takes 4 + L octets, which is 6 + L in FCS-16 mode. The bound of 4,096 words after stop
        still holds, because each frame also takes at least 32 + L link octets.
      - minor
-     - Open, text only. The writer compares the EOF length with the L of the SOF, and the Sizes
+     - Fixed in the text. The writer compares the EOF length with the L of the SOF, and the Sizes
        sentence gives 6 + L for FCS-16.
-     - ``fcs16_length_sweep``, not written yet: L = 4 to 40, 9,215 and 9,216 at every octet offset,
-       each ``ok16``, with ``LINK_CRC_ERRORS`` and ``LENGTH_ERRORS`` at 0.
+     - ``fcs16_length_sweep`` (L = 4 to 40, 9,215 and 9,216) has no length or link CRC error, and
+       every frame that is not cut leaves with a good FCS-16. It stays a strict expected failure
+       because 5 frames underrun, the remainder of DR-51.
    * - DR-49
      - Every entry passes the CRC-16 unit with one delay, which the specification does not give.
        The Latency table keeps 100 ns for the ingress lanes, deskew and decoder against a measured
