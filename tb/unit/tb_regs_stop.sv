@@ -198,7 +198,8 @@ module tb_regs_stop;
     int slot;
     cycle++;
     slot = int'(cycle % HISTORY);
-    used_at[slot]    = int'(core.fill);
+    // the fill counter itself, since the writer registers its fill output
+    used_at[slot]    = int'(core.writer.used);
     stop_at[slot]    = int'(core.stop_words);
     release_at[slot] = int'(core.release_words);
     pin_at[slot]     = core_stop;
@@ -291,7 +292,7 @@ module tb_regs_stop;
     while (rise_pin < 0) begin
       @(posedge clk_core);
       #1;
-      if (rise_fill < 0 && fill > 14'd100)
+      if (rise_fill < 0 && core.writer.used > 14'd100)
         rise_fill = cycle;
       if (rise_fill >= 0 && core_stop === 1'b1)
         rise_pin = cycle;
@@ -303,7 +304,7 @@ module tb_regs_stop;
     while (fall_pin < 0) begin
       @(posedge clk_core);
       #1;
-      if (fall_fill < 0 && fill < 14'd60)
+      if (fall_fill < 0 && core.writer.used < 14'd60)
         fall_fill = cycle;
       if (fall_fill >= 0 && core_stop === 1'b0)
         fall_pin = cycle;
