@@ -19,8 +19,11 @@ ci: export POS_NETLIST := 1
 lint:
 	verilator --lint-only --timing --timescale 1ps/1ps -Wno-MULTITOP -Wno-SYMRSVDWORD --top-module $(TOP) $(MODELS) $(RTL)
 
+# the top-level scenarios run on one pytest worker, with six simulations side by side
+TB_PARALLEL ?= 6
+
 test:
-	$(PYTHON) -m pytest -q -p no:cacheprovider -n 6 --dist loadfile tests
+	POS_TB_PARALLEL=$(TB_PARALLEL) $(PYTHON) -m pytest -q -p no:cacheprovider -n 6 --dist loadfile tests
 
 synth: $(BUILD)/full/$(TOP).json
 
