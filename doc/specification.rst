@@ -1347,6 +1347,11 @@ A tenth of the CRC slots and the scheduler at release 1.0 is 1,047 TRELLIS_COMB.
 scheduler grow by 83, and with every other LUT of the option by 766 (7.3 %). The CRC-16 unit times
 at 214 and 219 MHz on seeds 1 and 2 against its 200 MHz target, and every other unit above 120 MHz.
 
+Release 1.1 (commit 609e9fb) also judges the start rule of each scheduler entry from a look-ahead
+copy as it is loaded (Scheduler, DR-51), which is not part of the option and takes 276 more. There
+the CRC slots take 4,496 and the scheduler 6,337, 359 above release 1.0, and with the rest of the
+option 1,042, still within the tenth of 1,047.
+
 
 FCS-16 option
 =============

@@ -375,3 +375,16 @@ Source: commit 6e0ad07, with the overflow buffer's blocks placed by ``flow/floor
 writer's gauge output registered. ``make pnr`` in sign-off mode, seeds 1 to 4. Every seed passed
 sign-off, seed 4 included, with router1 taking 1,222 to 1,760 s and ``clk_core`` at 106.6 to
 117.3 MHz. The cause, the fix and the figures are in runs/routing.rst.
+
+Run 12: FCS-16 option, before release 1.1
+=========================================
+
+Source: commit 245de49, the FCS-16 option with the floorplan of run 11, before the DR-51 fix of
+the scheduler and packer. ``make pnr`` in sign-off mode, seeds 1 to 4, on a machine loaded with
+the release's other runs (load 17 to 27 on 15 cores). Seed 1 passed sign-off with router1 taking
+1,172 s: ``clk_core`` 115.9, ``clk_rx`` 163.7, ``clk_tx`` 193.2 and ``clk_reg`` 152.8 MHz. Its worst
+``clk_tx`` path is new, from the egress FIFO's tx reset flip-flop, which now gates the read request,
+to a block RAM, 5.17 ns. Seeds 2 to 4 still had 4,440 to 5,646 arcs to route after about 2,150 s of
+router1 when they were stopped to free the machine for the release run, so they gave no figures.
+The run showed that the FCS-16 option fits the floorplan and meets every clock on the committed
+seed before the release was started.

@@ -53,6 +53,27 @@ the same, with ``pos_rx_fcs16`` whole, writer, classifier and regs     766      
 The slots lost 13 TRELLIS_COMB although they only carry one more flag bit down their delay line,
 which is the mapper's choice and not a saving. Counted as zero, the two sums are 96 and 779.
 
+The release commit
+==================
+
+Release 1.1 (commit 609e9fb) adds a fix that is not part of the option: the scheduler judges the
+start rule of each entry from a look-ahead copy as it is loaded, and the packer flushes a last
+partial word behind a full word at once (DR-51). The same script on seed 1 of that commit gave:
+
+=====================  ======  ==============  ===========
+Unit                   1.1     Since 1.0       Fmax (MHz)
+=====================  ======  ==============  ===========
+``pos_crc_slots``      4,496   -13             159.9
+``pos_scheduler``      6,337   +372            142.1
+``pos_writer``         3,134   +72             146.4
+=====================  ======  ==============  ===========
+
+Counted at the release commit, the CRC slots and the scheduler have grown by 359 and, with the
+CRC-16 unit and the option's share of the writer, classifier and register block (683), by 1,042,
+within the tenth of 1,047 although the DR-51 part of the scheduler is not the option's. The packer
+change of DR-51 is in neither sum. The writer's 6 further sites come from its registered fill
+output (runs/routing.rst).
+
 CRC-16 unit
 ===========
 
