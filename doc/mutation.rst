@@ -108,7 +108,12 @@ The rules of the table:
 
 * A row leaves the active set only if its faulty copy does not build or its logic is deleted, and
   it then stays in the table with status ``retired`` and the reason.
-* If its line is renamed, moved or rewritten, the same fault follows the line.
+* If its line is renamed, moved or rewritten, the same fault follows the line. Where two copies
+  of the drawn text have the same nearest neighbours, the copy with more of the row's neighbours
+  within four lines is taken, and only then the one nearer the drawn line number. The first
+  ``make mutants`` of release 1.1 took the wrong copy of M033 (the reset branch's
+  ``e_eof_bad <= 1'b0``, which lines added above it had brought nearer) and missed it, which is
+  why this rule was added.
 * A fault shown to be equivalent to the design stays listed with status ``equivalent`` and the
   argument in its note, and another row is drawn in its place.
 * Later draws only add rows.

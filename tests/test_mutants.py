@@ -282,3 +282,16 @@ def test_reset_value_takes_the_reset_branch():
              "    count <= count + 4'd1;"]
     edits = mutate.edits_for("sv", "reset_value", lines, 4, ROOT)
     assert [edit.apply(lines[4]) for edit in edits] == ["    count <= 4'd0;"]
+
+
+def test_tie_between_copies_goes_to_the_copy_whose_wider_context_matches():
+    # two copies of a line with the same nearest neighbours, the drawn one further from the line
+    # hint after insertions above it; its third neighbour, pushed there by an insertion, decides
+    lines = ["if (rst) begin", "a <= 1'b0;", "b <= 1'b0;", "c <= 1'b0;", "x <= 1'b0;", "y <= '0;",
+             "extra <= 1'b0;", "more <= '0;", "end else begin", "a <= 1'b0;", "b <= 1'b0;",
+             "c <= 1'b0;", "x <= 1'b0;", "y <= next;", "end"]
+    row = {"text": "b <= 1'b0;", "line": "3", "before1": "a <= 1'b0;", "before2": "",
+           "after1": "c <= 1'b0;", "after2": "y <= next;"}
+    assert mutate.locate(lines, row).index == 10
+    row["after2"] = "y <= '0;"
+    assert mutate.locate(lines, row).index == 2

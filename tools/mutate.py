@@ -529,6 +529,15 @@ def context_score(lines, index, row):
     return sum(1 for key in NEIGHBOURS if row[key] and found[key] == row[key])
 
 
+def nearby_context_score(lines, index, row, reach=4):
+    # a neighbour that a later insertion pushed a line or two away still counts, which settles a
+    # tie between two copies of a line whose nearest neighbours are the same
+    before = [lines[i].strip() for i in range(index - 1, -1, -1) if lines[i].strip()][:reach]
+    after = [lines[i].strip() for i in range(index + 1, len(lines)) if lines[i].strip()][:reach]
+    return (sum(1 for key in ("before1", "before2") if row[key] and row[key] in before) +
+            sum(1 for key in ("after1", "after2") if row[key] and row[key] in after))
+
+
 def similar_context_score(lines, index, row, threshold=0.7):
     found = [text for text in neighbours(lines, index).values() if text]
     score = 0
@@ -554,7 +563,8 @@ def locate(lines, row):
     hint = int(row["line"]) - 1 if row["line"].isdigit() else 0
     exact = [i for i, text in enumerate(texts) if text == row["text"]]
     if exact:
-        best = max(exact, key=lambda i: (context_score(lines, i, row), -abs(i - hint)))
+        best = max(exact, key=lambda i: (context_score(lines, i, row), nearby_context_score(lines, i, row),
+                                         -abs(i - hint)))
         return Located(best, "in place" if best == hint else f"moved from line {hint + 1}")
 
     # rewritten: a similar line, kept only if its neighbours agree or it is nearly the same text
