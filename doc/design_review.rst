@@ -257,7 +257,7 @@ the top-level testbench.
      - minor
      - Confirmed and open. The scheduler issues a word a cycle after the resume, and a closed frame
        shorter than the prefetch queue waits a few cycles for its last word's parse, so fill words
-       with frames waiting are written after a tx reset, 92 in 100 resets, those logged about 2 µs
+       with frames waiting are written after a tx reset, 92 in 100 resets (42 at release 1.1), those logged about 2 µs
        after the release while the line still trained. Each puts up to 15 flags between two frames
        of the backlog, and none caused an underrun (Packer, Flush).
      - The testbench assertion ``fill_while_waiting`` (no fill word while a frame stored whole 2 µs

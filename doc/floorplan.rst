@@ -137,6 +137,36 @@ route of 4.58 ns from the egress line beside bank 3 to a tx counter, and ``clk_t
 placed in this region is the specification's Floorplan section.
 
 
+Placement of release 1.1
+========================
+
+``tools/io_figures.py placement`` gives where the placer put each unit in seed 1 of release 1.1
+(commit d7d11ea, runs/release_1_1.rst), with the FCS-16 option and the buffer blocks fixed as in
+the next section. The columns and rows are the 5th and 95th percentiles of the unit's cell sites.
+
+=============================  ======  ==========  ========  ==================
+Unit                           Cells   Columns     Rows      Block RAMs by row
+=============================  ======  ==========  ========  ==================
+rx lanes                       1,247   5 to 24     33 to 61  none
+rx deskew, decoder, link FIFO  6,029   5 to 48     27 to 59  4 in 70
+buffer                         6,859   18 to 104   20 to 48  48 in 22, 48 in 46
+writer                         4,497   50 to 111   9 to 45   none
+scheduler                      10,939  58 to 110   18 to 49  none
+CRC slots                      6,350   32 to 80    39 to 63  none
+stuffer                        16,866  50 to 110   56 to 91  none
+tx path                        1,897   100 to 123  56 to 85  5 in 70, 11 in 82
+registers and counters         1,101   96 to 114   39 to 57  none
+other                          3,203   8 to 121    24 to 67  none
+=============================  ======  ==========  ========  ==================
+
+The picture of this placement is ``runs/full/placement_seed1.png``, coloured as in Placement of
+release 1.0 below. The buffer's blocks lie along rows 22 and 46 as before. The writer now sits
+above row 22 between columns 50 and 111, beside the scheduler, and the rx deskew, decoder and the
+new CRC-16 unit fill the left side between the rx lanes and the buffer. The worst core path of
+seeds 1, 2 and 4 lies inside the writer's store control, and that of seed 3 runs from the packer
+into the egress FIFO.
+
+
 Placement with the buffer blocks fixed
 ======================================
 
@@ -160,7 +190,7 @@ registers and counters         1,063   78 to 100  47 to 61  none
 other                          3,100   6 to 119   26 to 68  none
 =============================  ======  =========  ========  =========================
 
-The picture of this placement is ``runs/full/placement_routing_seed1.png``, coloured as below. The
+The picture of this placement was ``runs/full/placement_routing_seed1.png`` at commit 75a2eee. The
 buffer's blocks and the registers beside them lie along rows 22 and 46, the scheduler above row 46
 on the right, the CRC slots between the two rows in the centre and the stuffer below row 46, with
 the tx path in its region. The writer's data path lies beside the ingress logic between columns 16
@@ -190,7 +220,7 @@ registers and counters         1,058   109 to 123  45 to 62  none
 other                          3,058   5 to 123    41 to 90  none
 =============================  ======  ==========  ========  ============================
 
-The picture of the same placement is ``runs/full/placement_seed1.png`` (one pixel block a tile,
+The picture of the same placement was ``runs/full/placement_seed1.png`` at commit 290339e (one pixel block a tile,
 row 0 at the top), coloured as ``flow/placement_png.py`` prints in its legend: rx lanes red, rx
 deskew, decoder and link FIFO green, buffer yellow, writer blue, scheduler orange, CRC slots
 purple, stuffer cyan, tx path magenta, registers and counters lime, other grey.

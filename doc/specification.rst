@@ -862,7 +862,8 @@ In a backlog C stays near the window, so no word is filled with flags while fram
 reset that does not hold: C starts again from 0 with frames waiting, the scheduler issues a word a
 cycle until the window fills, and a closed frame shorter than the prefetch queue can wait a few
 cycles for the parse of its last word while C is under the limit. The testbench counted 92 fill
-words with closed frames waiting in the 100 tx resets of ``long_tx_reset_repeat_100``, and those
+words with closed frames waiting in the 100 tx resets of ``long_tx_reset_repeat_100`` at commit
+7156e4d and 42 of 171 at release 1.1 (commit d7d11ea, after the DR-51 start rule), and those
 it logged came about 2 µs after a release, while the egress line was still training. Each puts up
 to 15 flags between two frames of the backlog, and none made the line underrun.
 
@@ -1347,10 +1348,11 @@ A tenth of the CRC slots and the scheduler at release 1.0 is 1,047 TRELLIS_COMB.
 scheduler grow by 83, and with every other LUT of the option by 766 (7.3 %). The CRC-16 unit times
 at 214 and 219 MHz on seeds 1 and 2 against its 200 MHz target, and every other unit above 120 MHz.
 
-Release 1.1 (commit 609e9fb) also judges the start rule of each scheduler entry from a look-ahead
-copy as it is loaded (Scheduler, DR-51), which is not part of the option and takes 276 more. There
-the CRC slots take 4,496 and the scheduler 6,337, 359 above release 1.0, and with the rest of the
-option 1,042, still within the tenth of 1,047.
+Release 1.1 (commit d7d11ea, whose RTL is that of 609e9fb, where the units were placed) also judges
+the start rule of each scheduler entry from a look-ahead copy as it is loaded (Scheduler, DR-51),
+which is not part of the option and takes 276 more. There the CRC slots take 4,496 and the scheduler
+6,337, 359 above release 1.0, and with the rest of the option 1,042, still within the tenth of
+1,047.
 
 
 FCS-16 option

@@ -715,7 +715,8 @@ reset, as its first unit and the abort, or, when it was open at the reset, not a
      - the same with 3,800 frames and 100 tx resets (``make long``)
      - DR-26
      - passing on commit 7156e4d in ``make long`` (3.3 ms of traffic in 74 s): C from 0 to 768, 0
-       at 112 of 112 quiet points; fill words with closed frames waiting 92 of 218 (figure)
+       at 112 of 112 quiet points; fill words with closed frames waiting 92 of 218 (figure); at
+       release 1.1 (commit d7d11ea) C 0 at 112 of 112 quiet points and 42 of 171 fill words
    * - fill_after_tx_reset
      - 200 unescaped 300-octet frames 4 IDLE words apart, held by a 40 µs tx reset;
        ``full_line``, ``fill_check``
@@ -975,9 +976,9 @@ the prefetch reached 22 words (4 in ``shortest_b2b`` and ``dr2_sequence_wrap``),
 13 cycles after its fetch, and the 560 pads (229 of them on ``reader_near`` with the scheduler not
 waiting) were counted 4 cycles after the writer's decision. ``dr10_lead_floor``,
 ``jumbo_cut_through``, ``shortest_b2b`` and ``tx_reset_lengths_backlog`` made no pad. The
-scenario pool of ``tests/test_top.py`` starts every scenario of the session, the skipped
+scenario pool of ``tests/test_top.py`` then started every selected scenario, the skipped
 full-length scenarios and sweep cuts included, so this run also simulated those 68 without
-reporting them. Their result files show all of them passing with the same premise figures,
+reporting them (the pool has since left out skipped scenarios outside ``make long``). Their result files show all of them passing with the same premise figures,
 the sweep's aborts at 491 to 557 ns and ``long_dr5_pulls`` at 232 to 574 ns. On commit
 16b0643 the 23 CI scenarios that pull the clock ran in the plain and in the coverage build
 (``POS_COVERAGE=1``) with ``-k`` on their names, and each gave the same summary line and the same

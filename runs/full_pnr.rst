@@ -356,7 +356,7 @@ to and from the IOLOGIC cells, and every crossing path within its bound (0 faili
 pointer, 394 bundle, 34 reset, 18 level and 37 gearing paths on each). The core margin is smaller
 than in run 8. The worst core path, 9.6 to 10.1 ns, now runs through the writer's fill counter
 and into the scheduler, with 7.5 to 8.6 ns of routing. Seed 4 was still in router1 after
-7,247 s, with 46,435 of 148,424 arcs left, when it was stopped at the end of the session. Its placement had
+7,247 s, with 46,435 of 148,424 arcs left, when it was stopped. Its placement had
 estimated clk_core at 89.2 MHz and clk_rx at 133.3 MHz, against 71.8 and 159.7 MHz for seed 1,
 which routed to 104.3 and 160.5 MHz.
 
@@ -388,3 +388,12 @@ to a block RAM, 5.17 ns. Seeds 2 to 4 still had 4,440 to 5,646 arcs to route aft
 router1 when they were stopped to free the machine for the release run, so they gave no figures.
 The run showed that the FCS-16 option fits the floorplan and meets every clock on the committed
 seed before the release was started.
+
+Run 13: release 1.1
+===================
+
+Source: commit d7d11ea. ``make pnr`` in sign-off mode from a clean clone with an empty build
+folder, with the other release targets, after a first set on commit 609e9fb, whose RTL is the same
+and whose summaries were identical line for line. Every seed passed sign-off, with ``clk_core``
+at 112.7 to 122.7 MHz and router1 taking 1,100 to 1,562 s. The figures are in
+runs/release_1_1.rst, and ``full/placement_seed1.png`` is now the placement of seed 1 of this run.

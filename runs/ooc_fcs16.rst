@@ -56,9 +56,10 @@ which is the mapper's choice and not a saving. Counted as zero, the two sums are
 The release commit
 ==================
 
-Release 1.1 (commit 609e9fb) adds a fix that is not part of the option: the scheduler judges the
-start rule of each entry from a look-ahead copy as it is loaded, and the packer flushes a last
-partial word behind a full word at once (DR-51). The same script on seed 1 of that commit gave:
+Release 1.1 (commit d7d11ea, whose RTL is that of commit 609e9fb) adds a fix that is not part of the
+option: the scheduler judges the start rule of each entry from a look-ahead copy as it is loaded,
+and the packer flushes a last partial word behind a full word at once (DR-51). The same script on
+seed 1 of commit 609e9fb gave:
 
 =====================  ======  ==============  ===========
 Unit                   1.1     Since 1.0       Fmax (MHz)

@@ -61,8 +61,7 @@ target  90 MHz     150 MHz    150 MHz    50 MHz     0 ns       0 ns       0 ns
 Seeds 1, 2 and 3 pass sign-off: every clock, hold on every fabric endpoint and on every
 connection to and from the 181 IOLOGIC cells (96 timed, 33 reached from another clock, 36 tied
 to a constant, 16 data inputs on the edge clock judged in the link budget), and every crossing
-path within its bound. Seed 4 was still in router1 when the run was stopped at the end of the
-working session, with 59,261 of 148,424 arcs still to route after 4,552 s of router1, and gave
+path within its bound. Seed 4 was still in router1 when the run was stopped, with 59,261 of 148,424 arcs still to route after 4,552 s of router1, and gave
 no figures or bitstream. Its placement estimated clk_core at 89.2 MHz and clk_rx at 133.3 MHz,
 against 71.8 and 159.7 MHz for seed 1, which routed to 104.3 and 160.5 MHz. Seed 4 of run 9 (the
 same netlist) took the same course, with 46,435 arcs left after 7,247 s. The figures of seeds 1
@@ -99,8 +98,8 @@ The IOLOGIC part of seed 1::
 
 The worst core path, 9.6 to 10.1 ns of the 11.1 ns period, runs through the writer's fill counter
 into the scheduler and is about 80 % routing. The worst rx path, 6.2 ns, ends in the decoder and
-the worst tx path, 4.5 ns, in the lanes' nibble register. The placement of seed 1 is
-``full/placement_seed1.png``, coloured as in runs/full_pnr.rst.
+the worst tx path, 4.5 ns, in the lanes' nibble register. The placement of seed 1 was
+``full/placement_seed1.png`` at commit 290339e, coloured as in runs/full_pnr.rst.
 
 Not checked
 ===========

@@ -176,7 +176,8 @@ blocks fixed left 91,857 and 94,082 arcs after 586 and 550 s on seeds 3 and 2, a
     half-perimeter wirelength 291039 tiles; 252750 routed wires
 
 against 309,470 tiles and 263,787 routed wires on release 1.0, seed 1. The placement of seed 1 is
-``full/placement_routing_seed1.png``, coloured as in runs/full_pnr.rst. The buffer's blocks and
+``full/placement_routing_seed1.png`` at commit 75a2eee, coloured as in runs/full_pnr.rst; the
+committed picture is now that of release 1.1 (runs/release_1_1.rst). The buffer's blocks and
 registers lie along rows 22 and 46, the scheduler above row 46 on the right, the CRC slots between
 the rows in the centre and the stuffer below row 46.
 
