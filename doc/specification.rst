@@ -1311,7 +1311,8 @@ In every run the abort reached the line 13 ns after the closing flag of the fram
 15 flags between them. Behind a frame started on its lead the abort passes 1 µs above ``LEAD`` 47.
 With the CRC-16 unit in the ingress path the same runs, their pulls moved one link word later so
 that the cut frame's SOF is again the last word stored, gave aborts of 957, 1,131, 1,184 and
-1,051 ns for the first four rows (top test plan, FCS-16 option).
+1,051 ns for the first four rows (top test plan, FCS-16 option), and at release 1.1 (commit
+d7d11ea, coverage run) 957, 1,117, 1,171 and 1,037 ns, closed 199 to 221 ns after the last edge.
 
 FIFOs and memories
 ------------------

@@ -191,6 +191,17 @@ takes 18 s. The whole target took 6 min 33 s with the netlist already synthesize
 CI. With the synthesis that it needs first it would take about 10 minutes on one pytest worker,
 and its effect on the 15 minutes of ``make ci`` was not measured.
 
+Release 1.1
+===========
+
+``make coverage`` on a clean clone of commit d7d11ea, with the FCS-16 option, merged 126
+scenario runs (123 passed, 3 expected failures) in 11 min 24 s and gave 2,841 of 2,875 counted
+lines, 98.8 %, and 2,852 of 2,984 with every line counted, 95.6 %. The new CRC-16 unit
+``pos_rx_fcs16`` has every one of its 85 counted lines run. The missed lines are in the decoder (7,
+its link-error path on a full FIFO), the rx lanes (4), the clock monitor (4), the scheduler (11)
+and the writer (8), the pointer wraps among them, which Verilator does not count (README, known
+issues).
+
 What was not checked
 ====================
 
