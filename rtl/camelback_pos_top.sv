@@ -90,7 +90,7 @@ module camelback_pos_top (
     .release_words_in(release_words), .stop_force_in(stop_force), .fcs16_in(fcs16),
     .fifo_wr_count(fifo_wr_count), .fifo_wr_data0(fifo_wr_data0), .fifo_wr_data1(fifo_wr_data1),
     .fifo_rd_ptr(fifo_rd_ptr), .fifo_stopped(fifo_stopped),
-    .fifo_resume(fifo_resume),
+    .fifo_resume(fifo_resume), .line_training(tx_train_hold),
     .stop(core_stop), .overflow(overflow), .fill(fill),
     .ev_frame_stored(ev_frame_stored), .ev_seq_error(ev_seq_error), .ev_crc_error(ev_crc_error),
     .ev_overflow_drop(ev_overflow_drop), .ev_frame_sent(ev_frame_sent), .ev_abort_sent(ev_abort_sent),
@@ -106,7 +106,7 @@ module camelback_pos_top (
   assign stop_p       = core_stop;
 
   // egress
-  logic tx_training, tx_frame_open, ev_underrun, ev_training;
+  logic tx_training, tx_train_hold, tx_frame_open, ev_underrun, ev_training;
 
   pos_tx_path tx_path (
     .clk_core(clk_core), .rst_core(rst_core),
@@ -115,7 +115,7 @@ module camelback_pos_top (
     .clk_tx(clk_tx), .clk_tx_eclk(clk_tx_eclk), .rst_tx(rst_tx), .gear_rst(tx_gearing_reset),
     .settings_toggle(settings_toggle), .scramble(scramble), .retrain_toggle(tx_retrain_toggle),
     .tx_data(tx_data_p), .tx_clk_out(tx_clk_p),
-    .training(tx_training), .frame_open(tx_frame_open),
+    .training(tx_training), .train_hold(tx_train_hold), .frame_open(tx_frame_open),
     .ev_underrun(ev_underrun), .ev_training(ev_training));
 
   // counters

@@ -26,6 +26,7 @@ module pos_core
   input  logic [6:0]   fifo_rd_ptr,
   input  logic         fifo_stopped,
   output logic         fifo_resume,
+  input  logic         line_training,
 
   output logic         stop,
   output logic         overflow,
@@ -80,7 +81,7 @@ module pos_core
   logic [15:0]  closed_count;
   logic         cut;
   logic [15:0]  cut_frame;
-  logic         sched_starved, issue_starved;
+  logic         sched_starved, line_near;
   logic         writer_stop;
   logic         ev_abort_closed, writer_dropping;
 
@@ -114,7 +115,7 @@ module pos_core
     .clk(clk), .rst(rst),
     .rd_en(buf_re), .rd_addr(buf_raddr), .rd_data(buf_rdata),
     .wr_ptr(wr_ptr), .closed_count(closed_count), .cut(cut), .cut_frame(cut_frame), .rd_ptr(rd_ptr),
-    .sched_starved(sched_starved), .issue_starved(issue_starved), .lead_words(lead_words),
+    .sched_starved(sched_starved), .line_near(line_near), .lead_words(lead_words),
     .fifo_rd_ptr(fifo_rd_ptr), .refund_valid(refund_valid), .refund(refund),
     .charge_valid(charge_valid), .charge(charge),
     .tx_stopped(fifo_stopped), .pipe_empty(pipe_empty), .pipe_clear(pipe_clear),
@@ -124,16 +125,22 @@ module pos_core
     .ev_discard());
 
   // The packer holds octets issued 12 cycles earlier (5 in the CRC slots, 7 in the classifier and
-  // expansion), so it must see whether the scheduler issued anything in the cycle after them. With
-  // the current value, a frame's last partial word waits for the next frame's octets and underruns.
-  localparam int STARVED_DELAY = 12;
+  // expansion) and decides a cycle ahead whether to fill the word they leave, so it takes the credit
+  // state of the cycle after their issue.
+  localparam int NEAR_DELAY = 11;
 
-  logic [STARVED_DELAY-1:0] starved_line;
+  logic [NEAR_DELAY-1:0] near_line;
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) starved_line <= '0;
-    else     starved_line <= {starved_line[STARVED_DELAY-2:0], issue_starved};
+    if (rst) near_line <= '1;
+    else     near_line <= {near_line[NEAR_DELAY-2:0], line_near};
   end
+
+  // egress line still training, from the tx domain
+  logic line_training_seen;
+
+  pos_sync2 #(.RESET_VALUE(1'b1)) training_sync (
+    .clk(clk), .rst(rst), .d(line_training), .q(line_training_seen));
 
   pos_crc_slots crc_slots (
     .clk(clk), .rst(rst),
@@ -145,7 +152,8 @@ module pos_core
     .clk(clk), .rst(rst),
     .in_valid(crc_valid), .in_word(crc_word), .in_fcs_first(fcs_first), .in_fcs_second(fcs_second),
     .refund_valid(refund_valid), .refund(refund), .charge_valid(charge_valid), .charge(charge),
-    .starved(starved_line[STARVED_DELAY-1]), .fifo_enable(!fifo_stopped), .clear(pipe_clear), .empty(pipe_empty),
+    .near(near_line[NEAR_DELAY-1]), .fifo_rd_ptr(fifo_rd_ptr), .line_training(line_training_seen),
+    .fifo_enable(!fifo_stopped), .clear(pipe_clear), .empty(pipe_empty),
     .fifo_wr_count(fifo_wr_count), .fifo_wr_data0(fifo_wr_data0), .fifo_wr_data1(fifo_wr_data1));
 
   // stop is high in reset and until the link has trained; the initial value is the one the

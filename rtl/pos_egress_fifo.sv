@@ -84,7 +84,7 @@ module pos_egress_fifo (
 
   // core side
 
-  // after a reset the core side waits until the scheduler has drained its pipeline
+  // after a reset the core side waits until the scheduler has drained its pipeline and resumes it
   always_ff @(posedge clk_core or posedge core_reset) begin
     if (core_reset)       core_stopped <= 1'b1;
     else if (core_resume) core_stopped <= 1'b0;
@@ -120,18 +120,24 @@ module pos_egress_fifo (
   assign write_word[1] = wr_ptr[0] ? {flag_seen(wr_data0[127:0]), wr_data0}
                                    : {flag_seen(wr_data1[127:0]), wr_data1};
 
-  // tx read pointer
+  // Only the core domain's own reset clears the read pointer's synchronizer and its copy. A tx
+  // reset sets core_stopped asynchronously to clk_core, so the scheduler and the packer see the stop
+  // through two flip-flops, and the copy follows the tx pointer to zero through its synchronizer.
+  // The jump to zero is not a gray step and can give a false value for two cycles. Any credit it
+  // returns is dropped by the clear that the scheduler makes before the fifo resumes.
   pos_sync2 #(.WIDTH(7)) rd_ptr_sync (
-    .clk(clk_core), .rst(core_reset), .d(rd_ptr_gray_tx), .q(rd_ptr_gray_core));
+    .clk(clk_core), .rst(rst_core), .d(rd_ptr_gray_tx), .q(rd_ptr_gray_core));
 
-  always_ff @(posedge clk_core or posedge core_reset) begin
-    if (core_reset) rd_ptr_seen <= '0;
-    else            rd_ptr_seen <= binary7(rd_ptr_gray_core);
+  always_ff @(posedge clk_core or posedge rst_core) begin
+    if (rst_core) rd_ptr_seen <= '0;
+    else          rd_ptr_seen <= binary7(rd_ptr_gray_core);
   end
 
+  pos_sync2 #(.RESET_VALUE(1'b1)) stop_sync (
+    .clk(clk_core), .rst(rst_core), .d(core_stopped), .q(stopped));
+
   assign rd_ptr_core = rd_ptr_seen;
-  assign level       = core_stopped ? 7'd0 : wr_ptr - rd_ptr_seen;
-  assign stopped     = core_stopped;
+  assign level       = stopped ? 7'd0 : wr_ptr - rd_ptr_seen;
 
 
   // blocks

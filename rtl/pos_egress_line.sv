@@ -18,6 +18,7 @@ module pos_egress_line (
   output logic         word_plain,
 
   output logic         training,
+  output logic         train_hold,
   output logic         frame_open,
   output logic         ev_underrun,
   output logic         ev_training
@@ -150,6 +151,7 @@ module pos_egress_line (
       word         <= '0;
       word_plain   <= 1'b1;
       training     <= 1'b1;
+      train_hold   <= 1'b1;
       frame_open   <= 1'b0;
       ev_underrun  <= 1'b0;
       ev_training  <= 1'b0;
@@ -184,6 +186,8 @@ module pos_egress_line (
         word_plain  <= training_word || !scramble_on;
         last_escape <= !training_word && take_octet[15] && look_escape;
         training    <= training_word;
+        // training with more than eight words to go, for the packer's fill rule
+        train_hold  <= training_word && !(in_train && train_left < 10'd8);
         frame_open  <= !training_word && next_open;
 
         // a frame cut by training is dropped after it, unless a flush ended it

@@ -16,7 +16,7 @@ module pos_scheduler
   input  logic [15:0]  cut_frame,
   output logic [14:0]  rd_ptr,
   output logic         sched_starved,
-  output logic         issue_starved,
+  output logic         line_near,
 
   input  logic [9:0]   lead_words,
 
@@ -1451,7 +1451,7 @@ module pos_scheduler
       ev_length_error   <= '0;
       ev_discard        <= 1'b0;
       sched_starved     <= 1'b0;
-      issue_starved     <= 1'b1;
+      line_near         <= 1'b1;
       ended             <= '0;
       cut_valid         <= 1'b0;
       cut_ahead         <= '0;
@@ -1534,85 +1534,89 @@ module pos_scheduler
       if (!cut_valid)
         cut_force <= 1'b0;
 
-      // a tx stop first halts the issue for a cycle so that the open frame is known
-      case (1'b1)
-        tx_state[0]: begin
-          if (tx_stopped) begin
-            tx_ready_for_fifo <= 1'b0;
-            tx_state          <= S_HALT;
-          end else if (cut_force ? take : cut_here) begin
-            // a forced start halts behind its first unit, so that the abort follows it
-            tx_state  <= S_HALT;
-            cutting   <= 1'b1;
-            cut_force <= 1'b0;
-          end
-          if (cut_passed && !cut)
-            cut_valid <= 1'b0;
-        end
-        tx_state[1]: begin
-          if (tx_stopped)
-            tx_ready_for_fifo <= 1'b0;
-          // a cut halts for a cycle, after which cut_here and frame_open take in every unit
-          // issued before the halt
-          if (cutting && !tx_stopped) begin
-            if (!cut_here) begin
-              cutting  <= 1'b0;
-              tx_state <= S_RUN;
-            end else if (!frame_open) begin
-              cutting   <= 1'b0;
-              cut_force <= 1'b1;
-              tx_state  <= S_RUN;
-            end else if (covers(room, 7'(CUT_ROOM))) begin
-              cutting    <= 1'b0;
-              cut_abort  <= 1'b1;
-              cut_valid  <= 1'b0;
-              tx_state   <= S_ABORT;
-              discard    <= 1'b1;
-              ev_discard <= 1'b1;
+      // A tx stop first halts the issue for a cycle so that the open frame is known. The fifo
+      // resumes only from S_READY, so a stop that comes and goes is still seen, and a state that is
+      // not one-hot starts the sequence again.
+      if (!$onehot(tx_state)) begin
+        tx_ready_for_fifo <= 1'b0;
+        tx_state          <= tx_stopped ? S_HALT : S_RUN;
+      end else begin
+        case (1'b1)
+          tx_state[0]: begin
+            if (tx_stopped) begin
+              tx_state <= S_HALT;
+            end else if (cut_force ? take : cut_here) begin
+              // a forced start halts behind its first unit, so that the abort follows it
+              tx_state  <= S_HALT;
+              cutting   <= 1'b1;
+              cut_force <= 1'b0;
             end
-          end else begin
-            cutting <= 1'b0;
-            if (frame_open) begin
-              tx_state   <= S_ABORT;
-              discard    <= 1'b1;
-              ev_discard <= 1'b1;
+            if (cut_passed && !cut)
+              cut_valid <= 1'b0;
+          end
+          tx_state[1]: begin
+            // a cut halts for a cycle, after which cut_here and frame_open take in every unit
+            // issued before the halt
+            if (cutting && !tx_stopped) begin
+              if (!cut_here) begin
+                cutting  <= 1'b0;
+                tx_state <= S_RUN;
+              end else if (!frame_open) begin
+                cutting   <= 1'b0;
+                cut_force <= 1'b1;
+                tx_state  <= S_RUN;
+              end else if (covers(room, 7'(CUT_ROOM))) begin
+                cutting    <= 1'b0;
+                cut_abort  <= 1'b1;
+                cut_valid  <= 1'b0;
+                tx_state   <= S_ABORT;
+                discard    <= 1'b1;
+                ev_discard <= 1'b1;
+              end
             end else begin
-              tx_state <= S_DRAIN;
+              cutting <= 1'b0;
+              if (frame_open) begin
+                tx_state   <= S_ABORT;
+                discard    <= 1'b1;
+                ev_discard <= 1'b1;
+              end else begin
+                tx_state <= S_DRAIN;
+              end
             end
           end
-        end
-        tx_state[2]: begin
-          in_frame  <= 1'b0;
-          cut_abort <= 1'b0;
-          if (tx_stopped)
-            tx_ready_for_fifo <= 1'b0;
-          if (cut_abort && !tx_stopped)
-            tx_state <= S_RUN;
-          else
-            tx_state <= S_DRAIN;
-        end
-        tx_state[3]: begin
-          if (settle == 3'(SETTLE) && pipe_empty_seen) begin
-            pipe_clear <= 1'b1;
-            tx_state   <= S_CLEAR;
+          tx_state[2]: begin
+            in_frame  <= 1'b0;
+            cut_abort <= 1'b0;
+            if (cut_abort && !tx_stopped)
+              tx_state <= S_RUN;
+            else
+              tx_state <= S_DRAIN;
           end
-        end
-        tx_state[4]: begin
-          tx_ready_for_fifo <= 1'b1;
-          tx_state          <= S_READY;
-        end
-        default: begin
-          if (!tx_stopped)
-            tx_state <= S_RUN;
-        end
-      endcase
+          tx_state[3]: begin
+            if (settle == 3'(SETTLE) && pipe_empty_seen) begin
+              pipe_clear <= 1'b1;
+              tx_state   <= S_CLEAR;
+            end
+          end
+          tx_state[4]: begin
+            tx_ready_for_fifo <= 1'b1;
+            tx_state          <= S_READY;
+          end
+          default: begin
+            if (!tx_stopped) begin
+              tx_ready_for_fifo <= 1'b0;
+              tx_state          <= S_RUN;
+            end
+          end
+        endcase
+      end
 
       sched_starved <= fetch_ptr == wr_seen
                        || (head_valid && !head_fresh && unit.check && !start_ok[pos]);
-      // The packer fills a frame's last word when nothing is issued in the next cycle and fewer
-      // than FILL_CREDIT octets are on their way to the line ahead of it. With more, the next
-      // frame may come a few cycles later before the line reaches that word, as in a backlog.
-      issue_starved <= !(send || abort_word) && (!run || room > $signed(12'(CREDIT_WINDOW - FILL_CREDIT)));
+      // The packer may fill a frame's last word with flags only while fewer than FILL_CREDIT
+      // octets are on their way to the line ahead of it. With more, as in a backlog, the next frame
+      // shares the word and its closing flag.
+      line_near <= !run || room > $signed(12'(CREDIT_WINDOW - FILL_CREDIT));
     end
   end
 

@@ -21,6 +21,7 @@ module pos_tx_path (
   input  logic         retrain_toggle,
 
   output logic         training,
+  output logic         train_hold,
   output logic         frame_open,
   output logic         ev_underrun,
   output logic         ev_training,
@@ -49,7 +50,7 @@ module pos_tx_path (
     .fifo_count(fifo_count), .fifo_flushed(fifo_flushed), .fifo_read(fifo_read),
     .settings_toggle(settings_toggle), .scramble(scramble), .retrain_toggle(retrain_toggle),
     .word_load(plain_load), .word(plain_word), .word_plain(plain),
-    .training(training), .frame_open(frame_open), .ev_underrun(ev_underrun), .ev_training(ev_training));
+    .training(training), .train_hold(train_hold), .frame_open(frame_open), .ev_underrun(ev_underrun), .ev_training(ev_training));
 
   pos_scrambler scrambler (
     .clk(clk_tx), .rst(rst_tx),

@@ -540,10 +540,7 @@ SCENARIOS += [
     Scenario("b2b_escape_sweep", "DR-51: 60 back-to-back all-escape frames of each length from 4 to 48 octets, "
              "no underrun",
              [f"--length {length} --all-escape --count 60 --seed {300 + length}" for length in range(4, 49)],
-             dict(CLOCKS),
-             xfail="DR-51: 3 underruns in 2,700 frames. An escaped last unit leaves two full words ahead of the "
-                   "partial last word, whose flush is then judged a cycle late, and the next frame issued a "
-                   "cycle after the end completes the word 3 cycles after the words ahead"),
+             dict(CLOCKS)),
 ]
 
 # SOFT_RESET.RX set inside the second of two jumbo frames cuts it as a loss does, and its end runs
@@ -2891,9 +2888,7 @@ SCENARIOS += [
               "--length 9216 --count 1 --gap 120 --seed 22", "--mix --count 6 --gap 160 --seed 23"],
              {**DRIFT, "fcs16": None}, latency=True),
     Scenario("fcs16_length_sweep", "DR-48: FCS-16 frames of 4 to 40, 9,215 and 9,216 octets, each length at every "
-             "octet offset of a buffer word", ["length-sweep --seed 247"], dict(FCS16_CLOCKS),
-             xfail="5 underruns (41 before the fixes of DR-51), in frames of 4 to 36 octets; 1,243 of 1,248 frames "
-                   "whole with a good FCS-16"),
+             "octet offset of a buffer word", ["length-sweep --seed 247"], dict(FCS16_CLOCKS)),
     Scenario("fcs16_pulled_clock", "FCS-16 option, DR-5: rx clock pulled mid-frame with runts, abort within 1 us, "
              "never a good FCS on the damaged frame",
              ["--length 3000 --count 2 --gap 200 --seed 215", "--mix --count 10 --seed 216"],

@@ -67,15 +67,15 @@ def test_output_bound_assertion(verilated):
 
 
 def test_backlog_flush_check(verilated):
-    # an issuer that reports starved while it waits for credit makes the packer flush in a backlog
-    code, log = run([verilated, "+directed", "+force_starved=1"], timeout=60)
+    # an issuer that reports the line near while it waits for credit makes the packer flush in a backlog
+    code, log = run([verilated, "+directed", "+force_near=1"], timeout=60)
     assert code != 0, log
     assert "flush in a backlog" in log, log
 
 
 def test_isolated_flush_check(verilated):
-    # an issuer that never reports starved leaves the last word of an isolated frame in the ring
-    code, log = run([verilated, "+directed", "+force_starved=0"], timeout=60)
+    # an issuer that never reports the line near leaves the last word of an isolated frame in the ring
+    code, log = run([verilated, "+directed", "+force_near=0"], timeout=60)
     assert code != 0, log
     assert "last word not written within" in log, log
 

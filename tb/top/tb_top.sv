@@ -895,11 +895,11 @@ module tb_top;
   localparam int WINDOW = 768;
   localparam int QUIET_CYCLES = 16;
   // a fill is judged against frames whose end mark was written 2 us (180 cycles) before the
-  // starved cycle, so that they wait in a backlog as the full line check counts one
+  // cycle whose credit state it took, so that they wait in a backlog as the full line check counts one
   localparam int CLOSED_AGE = 180;
-  // the starved cycle is 13 cycles ahead of the packer's fill: the issue decision, the
-  // issue_starved register and the 12-stage delay line
-  localparam int STARVED_LAG = 13;
+  // the packer's fill decision takes the credit state of 12 cycles before: the line_near register
+  // and the 11-stage delay line
+  localparam int NEAR_LAG = 12;
   localparam int HISTORY = 256;
   localparam int READ_TERM = 75;
   localparam int END_TERM = 176;
@@ -1025,12 +1025,12 @@ module tb_top;
       started_history[slot] = started;
       running_history[slot] = running;
 
-      if (dut.core.stuffer.packer.flush === 1'b1 && last_arrival >= 0) begin
+      if (dut.core.stuffer.packer.in_count !== 6'd0)
+        last_arrival = core_cycle;
+      if (dut.core.stuffer.packer.fill === 1'b1 && last_arrival >= 0) begin
         if (int'(core_cycle - last_arrival) < fill_after_min) fill_after_min = int'(core_cycle - last_arrival);
         if (int'(core_cycle - last_arrival) > fill_after_max) fill_after_max = int'(core_cycle - last_arrival);
       end
-      if (dut.core.stuffer.packer.in_count !== 6'd0)
-        last_arrival = core_cycle;
 
       if (dut.core.fifo_stopped === 1'b1 && !stopped_seen && running)
         residuals = {residuals, $sformatf(" %0d%s", dut.core.stuffer.packer.count,
@@ -1038,16 +1038,16 @@ module tb_top;
       stopped_seen = dut.core.fifo_stopped === 1'b1;
 
       // a fill with a frame that was closed long enough to be issued still waiting
-      if (dut.core.stuffer.packer.flush === 1'b1 && core_cycle > HISTORY) begin
-        int starved_slot, closed_slot;
-        starved_slot = int'((core_cycle - STARVED_LAG) % HISTORY);
-        closed_slot = int'((core_cycle - STARVED_LAG - CLOSED_AGE) % HISTORY);
-        if (running_history[starved_slot]) begin
+      if (dut.core.stuffer.packer.fill === 1'b1 && core_cycle > HISTORY) begin
+        int near_slot, closed_slot;
+        near_slot = int'((core_cycle - NEAR_LAG) % HISTORY);
+        closed_slot = int'((core_cycle - NEAR_LAG - CLOSED_AGE) % HISTORY);
+        if (running_history[near_slot]) begin
           fills++;
-          if (closed_history[closed_slot] > started_history[starved_slot]) begin
+          if (closed_history[closed_slot] > started_history[near_slot]) begin
             if (fills_waiting < 5)
               $display("%0d ps: fill word with %0d closed frames waiting", longint'($realtime),
-                       closed_history[closed_slot] - started_history[starved_slot]);
+                       closed_history[closed_slot] - started_history[near_slot]);
             fills_waiting++;
           end
         end

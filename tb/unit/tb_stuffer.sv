@@ -12,7 +12,8 @@ module tb_stuffer;
   logic [4:0]   refund;
   logic         charge_valid;
   logic [3:0]   charge;
-  logic         starved;
+  logic         near;
+  logic [6:0]   fifo_rd_ptr = '0;
   logic         fifo_enable;
   logic         clear;
   logic         empty;
@@ -30,7 +31,9 @@ module tb_stuffer;
     .refund        (refund),
     .charge_valid  (charge_valid),
     .charge        (charge),
-    .starved       (starved),
+    .near          (near),
+    .fifo_rd_ptr   (fifo_rd_ptr),
+    .line_training (1'b0),
     .fifo_enable   (fifo_enable),
     .clear         (clear),
     .empty         (empty),
@@ -75,14 +78,16 @@ module tb_stuffer;
   int     probe_end = -1;
   int     probe_refund = -1;
 
-  // issuer state as the scheduler registers it: starved when it has no word, held when a word
-  // waits for credit or the backlog rule
-  bit     starved_next = 1'b1;
+  // issuer state as the scheduler registers it: near while fewer than 512 octets of credit are
+  // in use (the scheduler's fill limit), held when a word waits for credit or the backlog rule,
+  // and a fill is a fault only while a word waits for credit
   bit     held_next = 1'b0;
   bit     held = 1'b0;
-  bit     starved_seen = 1'b0;
+  bit     credit_held_next = 1'b0;
+  bit     credit_held = 1'b0;
+  bit     near_seen = 1'b0;
   bit     held_seen = 1'b0;
-  int     force_starved = -1;
+  int     force_near = -1;
   int     credit_holds = 0;
   int     backlog_holds = 0;
 
@@ -98,6 +103,8 @@ module tb_stuffer;
   int     end_delays[4];
   int     end_deep = 0;
   int     backlog_flushes = 0;
+  int     ramp_flushes = 0;
+  bit     backlog_steady = 1'b0;
 
   localparam int PLAIN = 0, ESCAPES = 1, MIXED = 2;
 
@@ -249,9 +256,9 @@ module tb_stuffer;
     end
     if (gap_left > 0) begin
       gap_left--;
-      in_valid     = 1'b0;
-      starved_next = 1'b1;
-      held_next    = 1'b0;
+      in_valid  = 1'b0;
+      held_next = 1'b0;
+      credit_held_next = 1'b0;
       backlog = (backlog > 32) ? backlog - 32 : 0;
       return;
     end
@@ -285,8 +292,8 @@ module tb_stuffer;
       end
     end
 
-    starved_next = 1'b0;
     held_next    = !(backlog + reserve <= backlog_limit && credit + reserve <= CREDIT_WINDOW);
+    credit_held_next = credit + reserve > CREDIT_WINDOW;
     if (!held_next) begin
       in_valid      =  1'b1;
       in_word       =  word;
@@ -307,11 +314,13 @@ module tb_stuffer;
 
   always @(posedge clk or posedge rst)
     if (rst) begin
-      starved <= 1'b0;
-      held    <= 1'b0;
+      near <= 1'b1;
+      held <= 1'b0;
+      credit_held <= 1'b0;
     end else begin
-      starved <= (force_starved >= 0) ? 1'(force_starved) : starved_next;
-      held    <= held_next;
+      near <= (force_near >= 0) ? 1'(force_near) : credit < 512;
+      held <= held_next;
+      credit_held <= credit_held_next;
     end
 
   task automatic drive();
@@ -320,9 +329,9 @@ module tb_stuffer;
       issue_word();
     end
     @(negedge clk);
-    in_valid     = 1'b0;
-    starved_next = 1'b1;
-    held_next    = 1'b0;
+    in_valid  = 1'b0;
+    held_next = 1'b0;
+    credit_held_next = 1'b0;
   endtask
 
   task automatic settle();
@@ -395,8 +404,9 @@ module tb_stuffer;
       end
       if (charge_valid) begin
         if (held_seen) fail("flush in a backlog");
-        else if (!starved_seen) fail("flush while not starved");
-        if (backlog_phase) backlog_flushes++;
+        else if (!near_seen) fail("flush while the line is not near");
+        if (backlog_phase && backlog_steady) backlog_flushes++;
+        else if (backlog_phase)             ramp_flushes++;
         charged += charge;
         credit  += charge;
         flushes++;
@@ -458,10 +468,13 @@ module tb_stuffer;
       if (level > 0 && cycle % 6 != 5) begin
         level--;
         credit -= 16;
+        fifo_rd_ptr <= fifo_rd_ptr + 7'd1;
       end
+      if (clear) fifo_rd_ptr <= '0;
     end
-    starved_seen = starved;
-    held_seen    = held;
+    if (backlog_phase && !near_seen) backlog_steady = 1'b1;
+    near_seen    = near;
+    held_seen    = credit_held;
   end
 
   // isolated frames on an idle line, each issued alone up to a word boundary
@@ -494,13 +507,16 @@ module tb_stuffer;
     compare("isolated");
   endtask
 
-  // back-to-back shortest frames with the issuer held for credit, never starved
+  // back-to-back shortest frames with the issuer held for credit. Fills are allowed only while the
+  // backlog builds up, until C first reaches the scheduler's fill limit of 512 octets.
   task automatic backlog_frames();
     int holds, rule_holds;
     holds      = credit_holds;
     rule_holds = backlog_holds;
     for (int i = 0; i < 800; i++) add_frame(4, PLAIN, -1, 0, 0);
     backlog_flushes = 0;
+    ramp_flushes    = 0;
+    backlog_steady  = 1'b0;
     backlog_phase   = 1'b1;
     drive();
     backlog_phase   = 1'b0;
@@ -508,8 +524,8 @@ module tb_stuffer;
     if (credit_holds - holds < 50)
       fail($sformatf("backlog: only %0d cycles held for credit", credit_holds - holds));
     if (backlog_flushes != 0) fail($sformatf("backlog: %0d flushes", backlog_flushes));
-    $display("backlog: %0d cycles held for credit, %0d for the backlog rule, %0d flushes",
-             credit_holds - holds, backlog_holds - rule_holds, backlog_flushes);
+    $display("backlog: %0d cycles held for credit, %0d for the backlog rule, %0d flushes while C rose to 512, %0d after",
+             credit_holds - holds, backlog_holds - rule_holds, ramp_flushes, backlog_flushes);
     compare("backlog");
   endtask
 
@@ -519,7 +535,7 @@ module tb_stuffer;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     oversize = $test$plusargs("oversize");
     quick    = $test$plusargs("quick");
-    if (!$value$plusargs("force_starved=%d", force_starved)) force_starved = -1;
+    if (!$value$plusargs("force_near=%d", force_near)) force_near = -1;
     if (!$value$plusargs("backlog_limit=%d", backlog_limit))
       backlog_limit = (oversize != 0) ? 64 : BACKLOG_LIMIT;
     void'($urandom(seed));
