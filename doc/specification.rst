@@ -174,9 +174,12 @@ is reset as a whole. Each side of it is reset by its own domain's reset or the o
 asserted asynchronously in both domains at once and released synchronously to each side's clock
 through two flip-flops. Both pointers and both synchronizer chains are therefore cleared in the
 same instant, and a side that leaves reset first only ever moves its pointer by gray steps from
-zero, so no side samples a pointer in the middle of a multi-bit jump. The core side of the egress
-FIFO also stays stopped after its release until the scheduler has drained the pipeline (see Line
-credit). A write pointer corrupted by a runt clock edge before the clock monitor trips can still
+zero, so no side samples a pointer in the middle of a multi-bit jump. The egress FIFO's core side
+is the exception: a tx reset sets its stop flag asynchronously, and the scheduler and the packer
+see the flag through two flip-flops, while its copy of the read pointer is cleared only by the
+core domain's reset and follows the tx pointer to zero through its synchronizer (see Egress FIFO).
+That core side also stays stopped after its release until the scheduler has drained the pipeline
+(see Line credit). A write pointer corrupted by a runt clock edge before the clock monitor trips can still
 make the core read entries of an earlier lap. Those words are refused by the writer's checks: a SOF
 with a stale sequence number is dropped, and stale DATA inside an open frame fails its CHECK or EOF
 and aborts the frame, so no replayed frame leaves with a good FCS. A frame closed on such a fault
@@ -598,12 +601,12 @@ word issued                                    ``+ r``
 classifier finds the real size of an end       ``- (9 - s)``, s the octets of FCS and flag
                                                after escaping, 1 for an FCS-16 end or 3 for an
                                                abort, 0 to 16 octets a word
-packer fills a word with n flags (flush)       ``+ n``
+packer fills a word with n flags               ``+ n``
 egress line reads words (tx pointer crossed)   ``- 16`` per word
 =============================================  ============
 
 Every word written to the egress FIFO therefore costs exactly the 16 octets that its read returns,
-and C is never below the real occupancy by more than the flush charges still in flight.
+and C is never below the real occupancy by more than the fill charges still in flight.
 
 The backlog counter B bounds the packer residual. Each core cycle
 ``B = max(B + r - 32, 0)``, with r zero when no word is issued, and a word may be issued only when
@@ -612,29 +615,35 @@ residual never exceeds ``B + 15``, so the residual and the octets arriving in on
 64. B ignores refunds, which only makes it larger than needed, and it still lets through 32
 reserved octets a cycle, well above the line's 13.33 octets a cycle.
 
-Tx reset. When the core sees the tx side of the egress FIFO in reset, the scheduler halts the issue
-for one cycle, in which the open state takes in every unit issued before. If a frame is open behind
+Tx reset. When the scheduler sees the egress FIFO's stop flag, two core cycles after a tx reset
+asserts, it halts the issue for one cycle, in which the open state takes in every unit issued before. If a frame is open behind
 the last word issued, the scheduler then issues one abort word for it without a credit check, so C
 may pass the window by up to 9 octets until the clear, and discards the rest of that frame as it
 comes from the buffer, which may go on after the resume. It then waits until the pipeline and the
 packer are empty, clears C and B, and lets the core side of the egress FIFO resume a cycle later.
 Nothing is written to the FIFO in the meantime, because its core side is stopped (see Egress FIFO).
+The FIFO resumes only while the scheduler waits in its ready state, so a stop that is set and
+resumed before the scheduler has seen it cannot occur. The states of this sequence are one-hot, and
+a state that is not one-hot starts the sequence again at the halt while the stop flag is set, or
+returns to issuing otherwise.
 
-The packer is empty only once its last partial word, if there is one, has been flushed. That word
+The packer is empty only once its last partial word, if there is one, has been filled. That word
 holds the end of the last frame issued, either its closing flag or the 0x7D 0x7E and flag of the
-abort word. The flush needs a starved cycle, and while the scheduler is stopped every cycle without
-an issue is starved (see Packer). A starved state taken from the buffer is never set while frames
-wait there, so with a backlog the drain would not end and the stored frames would stay in the
-buffer. Clearing C and B after the flush also drops the flush charge and the return that the core
-computes when its copy of the tx read pointer is reset to zero.
+abort word. The fill needs the line near, and the line counts as near while the scheduler is
+stopped (see Packer). A state taken from the buffer, such as the fetch-based starved state, is
+never set while frames wait there, so with a backlog the drain would not end and the stored frames
+would stay in the buffer. Clearing C and B after the fill also drops the fill charge and any false
+return that the core computes while its copy of the tx read pointer follows the tx pointer to zero.
 
 The clear must come after every charge and refund of the drain, or C stays off by that amount from
-then on. The packer empties its ring in the cycle of the fill, registers the charge a cycle later
-and the scheduler adds it to C in the cycle after, a cycle ahead of the clear, which waits for the
-registered empty state of the packer and the classifier and for five cycles without an issue. Every
+then on. The packer registers the charge in the cycle that decides the fill, empties its ring
+with the filled word's write one or two cycles later, and the scheduler adds the charge to C a
+cycle after it is registered, ahead of the clear, which waits for the registered empty state of
+the packer and the classifier and for five cycles without an issue. Every
 refund comes from the classifier, which counts as busy until it has sent it. A line read returned
-after the clear is impossible, because the FIFO's core side is in reset and its copy of the read
-pointer stays at zero until the FIFO resumes. The top-level testbench checks that C is exactly 0
+after the clear is impossible, because the tx side has nothing to read until the FIFO resumes, and
+the copy of the read pointer reaches zero within three cycles of the tx reset, long before the
+drain ends. The top-level testbench checks that C is exactly 0
 whenever the loop has been quiet for 16 cycles (Top test plan, Review rows and credit checks), and
 ``long_tx_reset_repeat_100`` runs 100 tx resets with that check.
 
@@ -681,7 +690,7 @@ comparison and the open state take in every unit issued before the halt, and the
 At the end of the halt            Action
 ================================  ====================================================================
 cut frame open                    The abort word is issued once C is at most 744 octets (the window
-                                  less 9 for the abort word and 15 for a flush charge). The rest of
+                                  less 9 for the abort word and 15 for a fill charge). The rest of
                                   the frame is discarded as it comes from the buffer, up to and
                                   including its stored end mark, and issue then goes on with the
                                   frame after it.
@@ -744,7 +753,7 @@ Egress start rule. A cut frame started by the rule has one word on the line and 
 one. The word with the abort and its flag follows two cycles later and closes the frame, so the line
 starts the frame once that word is visible (see Egress line). A frame already running on the line
 has had some number n of words issued before the halt. The abort word follows them after the halt of
-one cycle, and the flush writes its last FIFO word about (n + 2) x 11.11 ns after the first. The
+one cycle, and the fill writes its last FIFO word about (n + 2) x 11.11 ns after the first. The
 line starts on the second word and needs word n + 1 no earlier than 11.11 + 13.33n ns after the
 first, plus the crossing into the tx domain, so the abort comes in time for n of 5 or more. For a
 frame that starts on its lead, the start follows the store of the lead word, while the cut number
@@ -805,37 +814,46 @@ The packer holds a ring of 64 octets (four words). Each cycle it writes the expa
 48 octets, at the ring's tail and writes to the egress FIFO every complete word at the head, up to
 two words. Each octet 0x7E in the packed stream is a flag, because 0x7E in data is always escaped.
 
-Flush. The scheduler marks a cycle as starved when it issues no core word in it and either C is
-below 512 octets or a tx reset has stopped it (see Line credit). The packer registers whether the
-ring will hold 1 to 15 octets once the complete words at its head have left, with at most one
-complete word ahead of them. When it does, the last octet is a flag, no octets arrive in the cycle
-and the cycle 12 cycles earlier was starved, the packer fills the partial word with flags and
-writes it, beside the complete word ahead of it if there is one, and returns the number of fill
-flags to the credit counter as a charge. The two words of such a flush are the two writes that the
-egress FIFO takes in a cycle. The pipeline from the scheduler to the packer is 12 cycles, so a
-frame's last word is filled in the cycle after its last octets arrive exactly when the scheduler
-issued nothing in the cycle after them. A frame issued in that cycle shares the word and the
-closing flag.
+Fill. The egress line cannot tell frames apart inside a word. A word that holds the end of one
+frame and the start of the next keeps the line's frame open, and every later word is then due at
+line rate (see Egress line). The packer therefore completes a partial word with flags, instead of
+sharing it with the next frame, when nothing follows it or when it would reach a running line
+late. The fill is decided a cycle ahead, from registers, for the partial word that the cycle's
+input leaves. That word is filled when its last octet is a flag, at most two complete words lie
+ahead of it, the line is near, and either of these holds:
 
-The complete word ahead matters for short frames. When a frame's last unit completes a word and
-leaves 1 to 15 octets behind it, a flush judged only after that word had left would come a cycle
-later, on the starved state of the second cycle after the frame's end. A next frame issued in that
-cycle, one cycle after the end, would then complete the word with its own octets, 3 cycles after the
-word ahead when its first unit holds 8 octets, and the egress line underruns a frame of three or four
-line words at it (see Egress line). When two complete words lie ahead of the partial word, the
-packer writes them first and judges the flush a cycle later. That needs more than 32 octets in the
-ring after the last unit, which escapes can give a short frame. A next frame issued one cycle after
-the end then still completes the word late, and back-to-back all-escape frames of 4 to 48 octets
-underrun at it 3 times in 2,700 (``b2b_escape_sweep``, an expected failure). A flush in that cycle
-would have to place the next frame's arriving octets in the word after the fill, which the ring's
-write window, decoded a cycle ahead, does not allow.
+* no octets arrive in the next cycle;
+* the FIFO is low, and either no complete word lies ahead of the partial word or the next cycle's
+  octets would not complete it.
 
-A frame that follows a cycle or more later must not share the word while the line is close to it.
-The egress line starts a frame with two words visible and needs each later word 13.33 ns after the
-one before, so a last word held back for a few cycles underruns a short frame. The fill reaches
-the egress line at most 178 ns after the starved cycle: 12 cycles to the packer (133 ns), the FIFO
-write (11 ns) and up to 5 ``tx_clk`` cycles until the word is visible (33 ns, see Egress FIFO).
-The rule allows 200 ns, in which the line takes 240 octets. C counts more than the octets really
+The octets of the next cycle then start the word after it. The filled word is written beside the
+complete word ahead of it, if there is one, in the cycle after its last octets arrived, or a cycle
+later behind two complete words. The packer returns the number of fill flags to the credit counter
+as a charge in the cycle it decides the fill.
+
+The line is near while C is under 512 octets, or while a tx reset has stopped the scheduler, taken
+in the cycle after the issue of the octets that leave the partial word (see Line credit). The FIFO
+is low while fewer than 14 words have been written and not read by the line as far as the crossed
+read pointer shows, unless the egress line has more than eight training words left to send. A
+training line reads nothing, so the level says nothing about when it needs its next word, and a
+fill there would only put idle octets between frames that waited in the buffer across a tx reset.
+
+A partial word that is shared is complete at most four cycles after the decision, because the
+units of a started frame follow back to back and frames of at least 11 line octets complete any
+partial word within four units. The FIFO takes it two cycles later and shows it to the line at
+most 33 ns after that (see Egress FIFO), 100 ns after the decision. The count of 14 lags the
+line's reads by up to four of them (the read pointer's synchronizer, its copy and the low register),
+so at least 10 words, 133 ns of line, are ahead of the shared word. A word that is filled reaches
+the FIFO one cycle after its last octets, which is what the egress line needs inside a frame. Fills decided on a low FIFO cost the line up to 15 idle
+octets a frame while the buffer builds up a backlog from an idle line with frames that were cut
+through, and none once 14 words are queued.
+
+A last word with nothing behind it must not wait for the FIFO to run low. By the time a low level
+had crossed back to the core, the fill been written and the write pointer crossed to tx, the line
+would have run past the frame's last word. The near rule allows 200 ns from the cycle it takes C
+from to the line, in which the line takes 240 octets. The fill reaches the egress line at most 178
+ns after that cycle: 12 cycles to the packer (133 ns), the FIFO write (11 ns) and up to 5 ``tx_clk``
+cycles until the word is visible (33 ns, see Egress FIFO). C counts more than the octets really
 ahead of the word.
 
 =========================================  ==============  ===========================================
@@ -858,6 +876,7 @@ most 132 octets. The testbench asserts the first two terms in every cycle of eve
 first run with them, without FCS-16 traffic, measured at most 48 octets of reads (three reads) and
 at most 96 octets of refunds, with shortest aborted frames back to back, over the 72 octets assumed
 before.
+
 In a backlog C stays near the window, so no word is filled with flags while frames wait. After a tx
 reset that does not hold: C starts again from 0 with frames waiting, the scheduler issues a word a
 cycle until the window fills, and a closed frame shorter than the prefetch queue can wait a few
@@ -866,10 +885,6 @@ words with closed frames waiting in the 100 tx resets of ``long_tx_reset_repeat_
 7156e4d and 42 of 171 at release 1.1 (commit d7d11ea, after the DR-51 start rule), and those
 it logged came about 2 µs after a release, while the egress line was still training. Each puts up
 to 15 flags between two frames of the backlog, and none made the line underrun.
-
-The rule must not wait for the egress FIFO to run low. By the time a low FIFO level had crossed back
-to the core, the fill been written and the write pointer crossed to tx, the line would have run past
-the frame's last word.
 
 Each FIFO word carries an open mark, set when its last octet is not 0x7E, which means a frame
 continues into the next word.
@@ -889,11 +904,15 @@ is eight blocks in the 18-bit mode, written on one port and read on the other, w
 register of the read port in use, so a block shows a word two ``tx_clk`` cycles after its address
 is set. Both ports have the same width, so the bit order of the stored word needs no assumption
 about how a block orders the halves of a wider port. The tx side sees up to three words and no
-more. The line credit keeps at most 48 words of it in use. The other 16 cover flush charges in
+more. The line credit keeps at most 48 words of it in use. The other 16 cover fill charges in
 flight.
 
 While its core side is stopped, after a reset until the scheduler's drain has ended, the FIFO takes
-no word and shows the core a level of zero. The packer writes nothing to it then, and the fill word
+no word and shows the core a level of zero. A tx reset stops it asynchronously, and the scheduler
+and the packer see the stop through two flip-flops (``stop_sync``), which only the core domain's
+reset clears. The read pointer's synchronizer and its copy are cleared by the core domain's reset
+alone, so the copy reaches zero after a tx reset through the synchronizer, and may show a false
+value for two cycles on the way because the jump to zero is not a gray step. The packer writes nothing to it then, and the fill word
 of the drain is dropped with the clear. A word taken from the packer is written to its block on the
 core edge that takes it, with its flag marks, and the bank's gray pointer counts it on that same
 edge. The pointer crosses through two synchronizer flip-flops, so the tx side never sees a pointer
@@ -939,8 +958,8 @@ The egress line runs on ``tx_clk`` and sends one line word every two cycles.
   first. Training words are sent as they are but still feed the state. At tx reset the state is all
   zeros. The scrambler enable register bit, when clear, sends data as it is.
 
-The start rule covers the crossing jitter. Inside a frame the core writes a word at least every
-11.11 ns, 1.67 ``tx_clk`` cycles, and a word becomes visible within the spread of one sampling
+The start rule covers the crossing jitter. Inside a frame, while fewer than 14 words are queued,
+the packer writes a word at least every 11.11 ns, 1.67 ``tx_clk`` cycles (see Packer, Fill), and a word becomes visible within the spread of one sampling
 edge and one synchronizer cycle given under Egress FIFO. Word k + m is therefore visible at most
 ``ceil(1.67 m) + 1`` cycles after word k. The line decides on a word every second cycle from the
 head it registered in the cycle before. A frame started with one visible word needs the second
@@ -1184,7 +1203,7 @@ frames reserve the same 34 octets for every 22, so they need about 722. ``aborte
 sends 400 of them back to back with no idle octet between any two and C up to 765. Reserved octets
 beyond those used return with the refund 11 cycles after the issue, so the loop also holds the
 refunds pending, at most 132 octets of aborted ends and 176 of FCS-16 ends, whose refund of 8 is
-the largest (see Packer). With 15 octets of a flush charge the loop needs at most
+the largest (see Packer). With 15 octets of a fill charge the loop needs at most
 467 + 176 + 15 = 658 octets. The window is 768 octets (48 words).
 
 Everything issued and not yet sent goes out ahead of an abort, so the window also bounds the abort
@@ -1495,7 +1514,7 @@ cycles counts as a drain that never ends.
 
 The model flushes the packer's last partial word when the FIFO level is at most one word, and a
 stopped FIFO reports a level of zero. The RTL fills on its own rule instead (Packer section), which
-counts every cycle of a stopped scheduler as starved, so the drain ends as in the model. A fill rule
+counts the line of a stopped scheduler as near, so the drain ends as in the model. A fill rule
 that followed the fetch-based starved state alone would never end the drain while frames wait: a
 word of one octet issued just before the reset reaches the packer after the halt, closes its frame
 and stays in the ring, so the packer is never empty and the FIFO never resumes. The

@@ -63,7 +63,7 @@ module pos_packer (
 
   // words in the egress fifo, as far as the crossed read pointer shows them; a line that trains
   // reads none, and a low fifo then says nothing about the word the line needs next
-  localparam int LOW_WORDS = 9;
+  localparam int LOW_WORDS = 14;
 
   logic [6:0] written;
   logic       fifo_low;
@@ -130,10 +130,10 @@ module pos_packer (
         fill_valid <= '0;
       end else begin
         head <= head + words;
+        if (in_count != 6'd0)
+          last_flag <= in_last_flag;
         if (fill)
           last_flag <= 1'b1;
-        else if (in_count != 6'd0)
-          last_flag <= in_last_flag;
         for (int w = 0; w < 4; w++)
           if ((words != 2'd0 && 2'(w) == head) || (words == 2'd2 && 2'(w) == head + 2'd1))
             fill_valid[w] <= 1'b0;

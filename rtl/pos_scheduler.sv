@@ -1537,7 +1537,7 @@ module pos_scheduler
       // A tx stop first halts the issue for a cycle so that the open frame is known. The fifo
       // resumes only from S_READY, so a stop that comes and goes is still seen, and a state that is
       // not one-hot starts the sequence again.
-      if (!$onehot(tx_state)) begin
+      if (tx_state == '0 || (tx_state & (tx_state - 6'd1)) != '0) begin
         tx_ready_for_fifo <= 1'b0;
         tx_state          <= tx_stopped ? S_HALT : S_RUN;
       end else begin
