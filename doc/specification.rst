@@ -399,8 +399,9 @@ Stop
 The stop pair is a level, high for stop. It is asserted while the buffer fill is above the stop
 threshold until it falls below the release threshold, while the link is not trained, while the
 rx or core domain is in reset, and while the stop-force register bit is set. After stop is
-asserted the source may still send 64 KiB of SOF, DATA, CHECK and EOF words. It finishes each frame
-it starts and then sends IDLE until stop is released.
+asserted the source may still send 64 KiB of SOF, DATA, CHECK and EOF words, counted over every
+word it sends after stop. It finishes each frame it starts, so a frame started within the 64 KiB
+may end beyond them, and then sends IDLE until stop is released.
 
 
 Overflow buffer
@@ -459,9 +460,10 @@ The writer reads the link FIFO, one entry per core cycle, and keeps the running 
   error is counted) and the next expected number becomes the one that follows it. If a frame was
   still open, it is closed with an abort first. A SOF that opens a frame takes the FCS mode from
   the core's copy of ``CONTROL.FCS16`` into the prefix, at the cycle in which the writer reads it.
-* DATA octets are packed behind the prefix. CHECK words are compared with the running CRC and
-  count. EOF is compared with the CRC and with the L of the SOF. A mismatch closes the open frame with an abort
-  after its last stored octet and counts a link CRC error, so a frame that fails its EOF shows on
+* DATA octets are packed behind the prefix. CHECK words are compared with the running CRC, the
+  count and the SOF's sequence number. EOF is compared with the CRC, the L of the SOF and the SOF's
+  sequence number. A mismatch closes the open frame with an abort after its last stored octet and
+  counts a link CRC error, so a frame that fails its EOF shows on
   the line with all its payload and then the abort if it is sent at all, and never with an FCS.
 * LOSS closes the open frame with an abort and passes the frame's number to the scheduler, which
   ends the frame on the line at once (see Abort at once on loss). With no frame open, the first
@@ -1145,10 +1147,13 @@ release threshold            65,536        4,096
 hysteresis                   56,320        3,520
 ===========================  ============  ========
 
-A stored frame takes 4 + L octets (6 + L in FCS-16 mode) and at least 32 + L link octets, so the 64 KiB the source may
-send after stop takes at most 4,096 buffer words, plus one padded word. The margin of 576 words
-covers a jumbo frame in progress, the stop latency of a few core cycles and the words in the link
-FIFO. Below the release threshold 64 KiB remain, 55 µs of line time for the source to restart.
+A stored frame takes 4 + L octets (6 + L in FCS-16 mode) in the buffer and 2 + ceil(L/16) +
+floor((ceil(L/16) - 1)/32) link words. A jumbo frame stores the most per link word, 577 buffer
+words from 595 link words. After stop the source sends at most the 4,096 link words of its 64 KiB
+and the rest of a frame started in the last of them, 594 link words of a jumbo frame, so 4,690 link
+words. They store at most 4,690 x 577/595 = 4,548 buffer words, and one padded word, which leaves
+122 of the 4,672 words above stop for the stop latency of a few core cycles and the words in the
+link FIFO. Below the release threshold 64 KiB remain, 55 µs of line time for the source to restart.
 
 Cut-through lead
 ----------------
@@ -1240,7 +1245,10 @@ total                                            1,156 ns       1,169 ns
 
 A closed frame of up to 22 words waits for its last word to be read and parsed as well, 21 cycles
 (233 ns) after that word is written, but its EOF arrives at link word 23 or earlier, so it starts
-sooner. The requirement is 2 µs, which leaves 831 ns to spare. At commit 3af0fad the top-level
+sooner. The requirement is 2 µs, which leaves 831 ns to spare. Each word of lead adds a DATA link
+word and, every 32 DATA words, a CHECK word. The closed column is the longer one, 556 ns and 13.33
+ns for each of N + floor((N - 1)/32) + 1 link words at a lead of N words, so the 2 µs holds up to a
+lead of 104 words (1,996 ns). A larger ``LEAD`` is outside the latency budget. At commit 3af0fad the top-level
 testbench measured a worst first-octet latency of 1,080 ns over the 15 frames of ``dr4_idle_line``
 (idle line, drifting clocks) and 1,072 ns for the jumbo frames of ``lead_default_plain_jumbo``, both
 started on the lead, and the run of the CI scenarios on commit 33d0f24 measured the same two figures
