@@ -1,6 +1,9 @@
 module pos_egress_fifo (
   input  logic         clk_core,
+  // the core domain's reset also crosses to tx as a level, in flush_sync
+  /* verilator lint_off SYNCASYNCNET */
   input  logic         rst_core,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic [1:0]   wr_count,
   input  logic [128:0] wr_data0,
   input  logic [128:0] wr_data1,
@@ -137,7 +140,7 @@ module pos_egress_fifo (
     .clk(clk_core), .rst(rst_core), .d(core_stopped), .q(stopped));
 
   assign rd_ptr_core = rd_ptr_seen;
-  assign level       = stopped ? 7'd0 : wr_ptr - rd_ptr_seen;
+  assign level       = core_stopped ? 7'd0 : wr_ptr - rd_ptr_seen;
 
 
   // blocks

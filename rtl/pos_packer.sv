@@ -61,8 +61,7 @@ module pos_packer (
     end
   end
 
-  // words in the egress fifo, as far as the crossed read pointer shows them; a line that trains
-  // reads none, and a low fifo then says nothing about the word the line needs next
+  // words in the egress fifo, as far as the crossed read pointer shows them
   localparam int LOW_WORDS = 14;
 
   logic [6:0] written;
@@ -74,7 +73,7 @@ module pos_packer (
       fifo_low <= 1'b1;
     end else begin
       written  <= clear ? 7'd0 : written + 7'(fifo_wr_count);
-      fifo_low <= 7'(written - fifo_rd_ptr) < 7'(LOW_WORDS) && !line_training;
+      fifo_low <= 7'(written - fifo_rd_ptr) < 7'(LOW_WORDS);
     end
   end
 
@@ -85,14 +84,17 @@ module pos_packer (
   // tell frames apart inside a word, so a word shared with a frame that follows a cycle late would
   // keep the line's frame open and underrun it. At most two complete words may lie ahead, so that
   // the filled word never adds to the ring's peak.
-  logic       flagged, fill;
+  logic       flagged, fill, fill_near;
   logic [1:0] fill_word;
   logic [5:0] fill_sum;
 
+  // A training line reads nothing, so a word filled then only puts idle octets between frames that
+  // wait in the buffer. A stopped fifo still counts as near, or the drain of a tx reset would not end.
+  assign fill_near = near && !(line_training && fifo_enable);
   assign flagged   = (in_count != 6'd0) ? in_last_flag : last_flag;
   assign fill_sum  = 6'(held[3:0]) + next_count;
   assign fill_word = 2'((tail[0] + 6'(in_count)) >> 4);
-  assign fill      = near && flagged && !clear && held[3:0] != 4'd0 && held < 7'd48
+  assign fill      = fill_near && flagged && !clear && held[3:0] != 4'd0 && held < 7'd48
                      && (next_count == 6'd0 || (fifo_low && (held < 7'd16 || fill_sum < 6'd16)));
 
   // ring state

@@ -50,7 +50,7 @@ module pos_scheduler
   // pipe_empty is taken through a register, so the drain waits one cycle more than the 4 in which
   // the pipeline must report a new word
   localparam int SETTLE    = 5;
-  localparam int FILL_CREDIT = 512;
+  localparam int FILL_CREDIT = 560;
   // an abort word for a cut waits for room for itself and one flush charge
   localparam int CUT_ROOM = END_RESERVE + 15;
 
@@ -1539,7 +1539,8 @@ module pos_scheduler
       // not one-hot starts the sequence again.
       if (tx_state == '0 || (tx_state & (tx_state - 6'd1)) != '0) begin
         tx_ready_for_fifo <= 1'b0;
-        tx_state          <= tx_stopped ? S_HALT : S_RUN;
+        if (tx_stopped) tx_state <= S_HALT;
+        else            tx_state <= S_RUN;
       end else begin
         case (1'b1)
           tx_state[0]: begin

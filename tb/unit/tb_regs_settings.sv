@@ -73,7 +73,7 @@ module tb_regs_settings;
     .fifo_read(fifo_read),
     .settings_toggle(settings_toggle), .scramble(scramble), .retrain_toggle(tx_retrain_toggle),
     .word_load(word_load), .word(word), .word_plain(word_plain),
-    .training(training), .frame_open(frame_open), .ev_underrun(ev_underrun), .ev_training(ev_training));
+    .training(training), .train_hold(), .frame_open(frame_open), .ev_underrun(ev_underrun), .ev_training(ev_training));
 
   tb_regs_host host (.sck(spi_sck), .cs_n(spi_cs_n), .mosi(spi_mosi), .miso(spi_miso));
 

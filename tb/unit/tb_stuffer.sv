@@ -78,7 +78,7 @@ module tb_stuffer;
   int     probe_end = -1;
   int     probe_refund = -1;
 
-  // issuer state as the scheduler registers it: near while fewer than 512 octets of credit are
+  // issuer state as the scheduler registers it: near while fewer than 560 octets of credit are
   // in use (the scheduler's fill limit), held when a word waits for credit or the backlog rule,
   // and a fill is a fault only while a word waits for credit
   bit     held_next = 1'b0;
@@ -318,7 +318,7 @@ module tb_stuffer;
       held <= 1'b0;
       credit_held <= 1'b0;
     end else begin
-      near <= (force_near >= 0) ? 1'(force_near) : credit < 512;
+      near <= (force_near >= 0) ? 1'(force_near) : credit < 560;
       held <= held_next;
       credit_held <= credit_held_next;
     end
@@ -508,7 +508,7 @@ module tb_stuffer;
   endtask
 
   // back-to-back shortest frames with the issuer held for credit. Fills are allowed only while the
-  // backlog builds up, until C first reaches the scheduler's fill limit of 512 octets.
+  // backlog builds up, until C first reaches the scheduler's fill limit of 560 octets.
   task automatic backlog_frames();
     int holds, rule_holds;
     holds      = credit_holds;
@@ -524,7 +524,7 @@ module tb_stuffer;
     if (credit_holds - holds < 50)
       fail($sformatf("backlog: only %0d cycles held for credit", credit_holds - holds));
     if (backlog_flushes != 0) fail($sformatf("backlog: %0d flushes", backlog_flushes));
-    $display("backlog: %0d cycles held for credit, %0d for the backlog rule, %0d flushes while C rose to 512, %0d after",
+    $display("backlog: %0d cycles held for credit, %0d for the backlog rule, %0d flushes while C rose to 560, %0d after",
              credit_holds - holds, backlog_holds - rule_holds, ramp_flushes, backlog_flushes);
     compare("backlog");
   endtask

@@ -159,6 +159,7 @@ module tb_tx_fifo;
   // core side: writer and credit check, driven on the falling edge
   int  previous_pointer = 0;
   bit  was_stopped = 1'b1;
+  int  stopped_seen = 0;
   bit  in_reset_core = 1'b1;
   int  resume_delay = 0;
 
@@ -182,10 +183,15 @@ module tb_tx_fifo;
       if ((^{stopped, level, rd_ptr_core}) === 1'bx) fail("unknown core-side output after reset");
 
       // credit: the tx pointer in words, mod 128
-      if (stopped) begin
+      // A tx reset sets the stop flag at once and the core sees it two cycles later through
+      // stop_sync, as the scheduler does, which drops the returns of those cycles with its clear.
+      // The read pointer's copy follows the tx pointer to zero through its synchronizer.
+      if (stopped || dut.core_stopped) begin
         if (!was_stopped) epoch++;
         previous_pointer = 0;
-        if (rd_ptr_core != 7'd0 || level != 7'd0) fail("pointer or level not zero while stopped");
+        if (level != 7'd0) fail("level not zero while stopped");
+        if (stopped && was_stopped && stopped_seen > 1 && rd_ptr_core != 7'd0)
+          fail("pointer not zero two cycles after the stop");
         if (resume_delay > 0) resume_delay--;
         core_resume = resume_delay == 0;
       end else begin
@@ -201,9 +207,10 @@ module tb_tx_fifo;
           fail($sformatf("level %0d, written %0d, credited %0d", level, written[epoch], credited[epoch]));
         if (level > 7'd64) fail($sformatf("level %0d above 64", level));
       end
-      was_stopped = stopped;
+      stopped_seen = stopped ? stopped_seen + 1 : 0;
+      was_stopped = stopped || dut.core_stopped;
 
-      if ((traffic || single_writes > 0) && !stopped && !(in_reset_core && rogue_write)) begin
+      if ((traffic || single_writes > 0) && !stopped && !dut.core_stopped && !(in_reset_core && rogue_write)) begin
         n = next_random(CORE, 100) < write_percent ? 1 + next_random(CORE, 2) : 0;
         if (single_writes > 0) begin
           n = 1;

@@ -44,7 +44,7 @@ module tb_tx_line;
     .fifo_count(fifo_count), .fifo_flushed(fifo_flushed), .fifo_read(fifo_read),
     .settings_toggle(settings_toggle), .scramble(scramble), .retrain_toggle(retrain_toggle),
     .word_load(plain_load), .word(plain_word), .word_plain(plain),
-    .training(training), .frame_open(frame_open), .ev_underrun(ev_underrun), .ev_training(ev_training));
+    .training(training), .train_hold(), .frame_open(frame_open), .ev_underrun(ev_underrun), .ev_training(ev_training));
 
   pos_scrambler scrambler (
     .clk(clk), .rst(rst),

@@ -43,7 +43,7 @@ module tb_tx_path;
     .core_resume(1'b1),
     .clk_tx(clk_tx), .clk_tx_eclk(clk_tx_eclk), .rst_tx(rst_tx), .gear_rst(gear_rst),
     .settings_toggle(1'b0), .scramble(1'b1), .retrain_toggle(1'b0),
-    .training(training), .frame_open(frame_open), .ev_underrun(ev_underrun), .ev_training(ev_training),
+    .training(training), .train_hold(), .frame_open(frame_open), .ev_underrun(ev_underrun), .ev_training(ev_training),
     .tx_data(tx_data), .tx_clk_out(tx_clk_out));
 
   int errors = 0;

@@ -51,6 +51,6 @@ module tb_tx_probe (
     .clk_tx(clk_tx), .clk_tx_eclk(clk_tx_eclk), .rst_tx(rst_tx), .gear_rst(tx_gearing_reset),
     .settings_toggle(1'b0), .scramble(1'b1), .retrain_toggle(1'b0),
     .tx_data(tx_data_p), .tx_clk_out(tx_clk_p),
-    .training(status[0]), .frame_open(status[1]), .ev_underrun(status[2]), .ev_training(status[3]));
+    .training(status[0]), .train_hold(), .frame_open(status[1]), .ev_underrun(status[2]), .ev_training(status[3]));
 
 endmodule

@@ -85,7 +85,7 @@ module tb_writer_sched;
   pos_scheduler #(.READ_LATENCY(READ_LATENCY)) u_sched (
     .clk, .rst,
     .rd_en, .rd_addr, .rd_data,
-    .wr_ptr, .closed_count, .cut, .cut_frame, .rd_ptr, .sched_starved, .issue_starved(),
+    .wr_ptr, .closed_count, .cut, .cut_frame, .rd_ptr, .sched_starved, .line_near(),
     .lead_words,
     .fifo_rd_ptr, .refund_valid, .refund, .charge_valid, .charge,
     .tx_stopped, .pipe_empty, .pipe_clear, .tx_ready_for_fifo,

@@ -11,7 +11,7 @@ module tb_writer_sched_reset;
   logic         lf_valid = 1'b0;
   logic [2:0]   lf_type  = LINK_DATA;
   logic [127:0] lf_word  = '0;
-  logic         lf_pop, buf_we, sched_starved, issue_starved, stop;
+  logic         lf_pop, buf_we, sched_starved, line_near, stop;
   logic [13:0]  buf_waddr, fill, rd_addr;
   logic [143:0] buf_wdata, rd_data;
   logic [14:0]  wr_ptr, rd_ptr;
@@ -42,7 +42,7 @@ module tb_writer_sched_reset;
   pos_scheduler u_sched (
     .clk, .rst,
     .rd_en, .rd_addr, .rd_data,
-    .wr_ptr, .closed_count, .cut, .cut_frame, .rd_ptr, .sched_starved, .issue_starved,
+    .wr_ptr, .closed_count, .cut, .cut_frame, .rd_ptr, .sched_starved, .line_near,
     .lead_words(10'(LEAD_DEFAULT)),
     .fifo_rd_ptr(7'd0), .refund_valid(1'b0), .refund(5'd0), .charge_valid(1'b0), .charge(4'd0),
     .tx_stopped(1'b0), .pipe_empty(1'b1), .pipe_clear, .tx_ready_for_fifo,
@@ -69,7 +69,7 @@ module tb_writer_sched_reset;
     known("wr_ptr", 16'(wr_ptr), when);
     known("closed_count", closed_count, when);
     known("sched_starved", 16'(sched_starved), when);
-    known("issue_starved", 16'(issue_starved), when);
+    known("line_near", 16'(line_near), when);
     known("stop", 16'(stop), when);
     known("fill", 16'(fill), when);
     known("writer events", 16'({ev_frame_stored, ev_seq_error, ev_crc_error, ev_abort_closed,
