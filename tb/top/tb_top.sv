@@ -750,6 +750,7 @@ module tb_top;
 
   task automatic finish(input string reason);
     credit_report();
+    tx_state_report();
     note($sformatf("end %s %0d failures %0d words %0d", reason, longint'($realtime), failures, framer.words_written));
     framer.close();
     if (result_file != 0)
@@ -1173,5 +1174,144 @@ module tb_top;
     end
     note($sformatf("tx resets %0d", tx_reset_repeat));
   end
+
+  // tx PLL loss of lock, +tx_lock_loss_repeat=N from +tx_lock_loss_first_ns, one every
+  // +tx_lock_loss_period_ns and +tx_lock_loss_ns long. Loss i starts i times +tx_lock_loss_step_ps
+  // after a rising core_clk edge, so that the tx reset's assertion steps across the core period,
+  // which a SOFT_RESET write cannot do: the register clock shares the core PLL and gives five phases.
+  integer tx_lock_loss_repeat = 0;
+  integer tx_lock_loss_first_ns = 0;
+  integer tx_lock_loss_period_ns = 40000;
+  integer tx_lock_loss_ns = 2000;
+  integer tx_lock_loss_step_ps = 1000;
+
+`ifndef NETLIST
+  initial begin
+    real start;
+    void'($value$plusargs("tx_lock_loss_repeat=%d", tx_lock_loss_repeat));
+    void'($value$plusargs("tx_lock_loss_first_ns=%d", tx_lock_loss_first_ns));
+    void'($value$plusargs("tx_lock_loss_period_ns=%d", tx_lock_loss_period_ns));
+    void'($value$plusargs("tx_lock_loss_ns=%d", tx_lock_loss_ns));
+    void'($value$plusargs("tx_lock_loss_step_ps=%d", tx_lock_loss_step_ps));
+    wait (traffic_started === 1'b1);
+    for (int i = 0; i < tx_lock_loss_repeat; i++) begin
+      real due;
+      due = traffic_start + (tx_lock_loss_first_ns + real'(i) * tx_lock_loss_period_ns) * 1000.0;
+      if (due > $realtime)
+        #(longint'(due - $realtime));
+      if (source_done)
+        break;
+      @(posedge dut.clk_core);
+      #(i * tx_lock_loss_step_ps);
+      start = $realtime;
+      force dut.tx_lock = 1'b0;
+      #(longint'(tx_lock_loss_ns) * 1000);
+      release dut.tx_lock;
+      note($sformatf("event tx_lock_loss %0d %0d", longint'(start), longint'($realtime)));
+    end
+    note($sformatf("tx lock losses %0d", tx_lock_loss_repeat));
+  end
+
+  // phase of each tx reset against core_clk and the buffer fill then
+  real core_edge = 0.0;
+  always @(posedge dut.clk_core) core_edge = $realtime;
+  always @(posedge dut.rst_tx)
+    if (traffic_started === 1'b1)
+      note($sformatf("txphase %0d %0d %0d", longint'($realtime), longint'($realtime - core_edge),
+                     dut.core.writer.used));
+
+  // octet of its buffer word at which each stored frame's prefix begins, with +frame_starts
+  bit frame_starts = 1'b0;
+  int stored_ends = 0;
+  initial frame_starts = $test$plusargs("frame_starts");
+
+  always @(posedge dut.clk_core)
+    if (frame_starts && traffic_started === 1'b1 && dut.rst_core === 1'b0 && dut.core.writer.buf_we === 1'b1) begin
+      logic [15:0] marks;
+      int next;
+      marks = dut.core.writer.buf_wdata[143:128];
+      for (int e = 0; e < 2; e++)
+        if (marks[4 + 6 * e]) begin
+          stored_ends++;
+          next = (int'(marks[6 * e +: 4]) + 1) % 16;
+          if (marks[12] && (e == 1 || !marks[10]))
+            next = 0;
+          note($sformatf("start %0d %0d", stored_ends, next));
+        end
+    end
+
+  // With +inject_tx_state, the first core_clk edge at which the scheduler in S_RUN sees the FIFO
+  // stopped leaves tx_state at zero and tx_ready_for_fifo low, as a stop flag that reaches some
+  // flip-flops of the one-hot state and not others can. The scheduler must leave that state and
+  // run the whole tx reset sequence.
+  bit inject_tx_state = 1'b0;
+  bit injected = 1'b0;
+  real inject_time = 0.0;
+  longint illegal_cycles = 0;
+  localparam int VISITS = 32;
+  logic [5:0] last_tx_state = 6'b0;
+  logic [5:0] visited[VISITS];
+  int visits = 0;
+  initial inject_tx_state = $test$plusargs("inject_tx_state");
+
+  // Icarus wants a cast to the scheduler's own enumeration, which the testbench cannot name, so the
+  // injection runs in Verilator only and fails its check elsewhere.
+`ifdef VERILATOR
+  always @(posedge dut.clk_core)
+    if (inject_tx_state && !injected && dut.rst_core === 1'b0 && dut.core.scheduler.tx_state === 6'b000001 &&
+        dut.core.scheduler.tx_stopped === 1'b1) begin
+      injected = 1'b1;
+      #1;
+      /* verilator lint_off ENUMVALUE */
+      force dut.core.scheduler.tx_state = 6'b000000;
+      /* verilator lint_on ENUMVALUE */
+      force dut.core.scheduler.tx_ready_for_fifo = 1'b0;
+      inject_time = $realtime;
+      note($sformatf("inject tx_state 000000 %0d", longint'($realtime)));
+      @(posedge dut.clk_core);
+      #1;
+      release dut.core.scheduler.tx_state;
+      release dut.core.scheduler.tx_ready_for_fifo;
+    end
+`endif
+
+  always @(posedge dut.clk_core)
+    if (injected && dut.rst_core === 1'b0) begin
+      if (!$onehot(dut.core.scheduler.tx_state))
+        illegal_cycles++;
+      if (dut.core.scheduler.tx_state !== last_tx_state && visits < VISITS) begin
+        visited[visits] = dut.core.scheduler.tx_state;
+        visits++;
+      end
+      last_tx_state = dut.core.scheduler.tx_state;
+    end
+
+  // the sequence after the injection must pass S_DRAIN, S_CLEAR, S_READY and S_RUN in that order
+  task automatic tx_state_report();
+    logic [5:0] wanted[4];
+    int step;
+    string states;
+    if (!inject_tx_state)
+      return;
+    wanted[0] = 6'b001000;
+    wanted[1] = 6'b010000;
+    wanted[2] = 6'b100000;
+    wanted[3] = 6'b000001;
+    step = 0;
+    states = "";
+    for (int i = 0; i < visits; i++) begin
+      if (step < 4 && visited[i] === wanted[step])
+        step++;
+      states = {states, $sformatf(" %b", visited[i])};
+    end
+    check("tx_state_injected", injected, "a tx stop seen in S_RUN");
+    check("tx_state_recovered", injected && step == 4,
+          $sformatf("tx_state %b, %0d cycles outside one-hot since %0d ps, states after the injection:%s",
+                    dut.core.scheduler.tx_state, illegal_cycles, longint'(inject_time), states));
+  endtask
+`else
+  task automatic tx_state_report();
+  endtask
+`endif
 
 endmodule
