@@ -617,6 +617,10 @@ def make_traffic(scenario, folder, posmodel):
             length_sweep_part(prefix, part, sequence)
         elif part.startswith("nonzero-fill "):
             nonzero_fill_part(prefix, part, sequence)
+        elif part.startswith("shared-word-fcs16 "):
+            shared_word_part(prefix, part, sequence)
+        elif part.startswith("short-escaped-fcs16 "):
+            short_escaped_fcs16_part(prefix, part, sequence)
         else:
             args = part.split()
             if "--seq-start" not in args:
@@ -1753,6 +1757,41 @@ def check_tx_resume(result, expected):
     return errors, notes
 
 
+def read_frame_starts(path):
+    """Octet of its buffer word at which each stored frame begins, by its order in the buffer. The
+    first frame after reset begins at octet 0."""
+    starts = {0: 0}
+    for line in Path(path).read_text().splitlines():
+        fields = line.split()
+        if fields and fields[0] == "start":
+            if len(fields) != 3:
+                raise ValueError(f"unparsed frame start line: {line}")
+            starts[int(fields[1])] = int(fields[2])
+    return starts
+
+
+def check_shared_word(folder, lengths):
+    """Each 44-octet frame of the shared-word groups is stored from octet 0, and in at least half of
+    the groups the 4-octet frame and the 5-octet frame's prefix begin at octets 2 and 12 of its fourth
+    word. In the others the writer pads that word before the 5-octet frame arrives, because the
+    scheduler is already waiting on it."""
+    starts = read_frame_starts(folder / "result.txt")
+    groups = [ordinal for ordinal, length in lengths.items()
+              if length == SHARED_WORD_LENGTHS[0] and tuple(lengths.get(ordinal + k) for k in range(3)) ==
+              SHARED_WORD_LENGTHS]
+    if not groups:
+        return ["no group of 44-, 4- and 5-octet frames in the traffic"], []
+    misplaced = [ordinal for ordinal in groups if starts.get(ordinal) != 0]
+    shared = [ordinal for ordinal in groups if tuple(starts.get(ordinal + k) for k in range(3)) == (0, 2, 12)]
+    errors = []
+    if misplaced:
+        errors.append(f"{len(misplaced)} of {len(groups)} 44-octet frames not stored from octet 0, the first "
+                      f"frame {misplaced[0]} from octet {starts.get(misplaced[0])}")
+    if 2 * len(shared) < len(groups):
+        errors.append(f"{len(shared)} of {len(groups)} groups stored at octets 0, 2 and 12, half wanted")
+    return errors, [f"{len(shared)} of {len(groups)} groups stored at octets 0, 2 and 12"]
+
+
 def check_cut_abort(log, expected, stream):
     """The frame a pull cuts ends with 0x7D 0x7E and only flags follow it up to the next frame."""
     errors, notes = [], []
@@ -2239,6 +2278,7 @@ def control_checks(scenario, folder, traffic, result, log, expected, raw, times,
         "rx_retrain": lambda: check_rx_retrain(result, folder, log, expected),
         "rx_retrain_dropped": lambda: check_rx_retrain_dropped(result, log),
         "combined": lambda: check_combined(result, folder, log, raw, times),
+        "shared_word": lambda: check_shared_word(folder, lengths),
     }
     for name in scenario.controls:
         found, said = checks[name]()
@@ -2535,6 +2575,68 @@ def length_sweep_part(prefix, part, sequence):
     command = f"test_top.py {part}"
     linkgen.write_link(prefix.with_suffix(".link"), link, command)
     linkgen.write_frames(prefix.with_suffix(".frames"), link, command)
+
+
+def unescaped_fcs16_frame(rng, length, escaped_fcs, protocol=0x0021):
+    """An FCS-16 frame with no 0x7E or 0x7D in its header or payload. Its FCS-16 holds one of
+    them, or none, as asked."""
+    import linkgen
+    from poslib.crc import fcs16_octets
+
+    while True:
+        payload = linkgen.random_payload(rng, length, 0.0)
+        found = any(octet in (0x7D, 0x7E) for octet in fcs16_octets(b"\xff\x03" + protocol.to_bytes(2, "big") + payload))
+        if found == escaped_fcs:
+            return linkgen.Frame(protocol, payload, fcs16=True)
+
+
+def part_options(part, allowed):
+    fields = part.split()
+    options = dict(zip(fields[1::2], map(int, fields[2::2])))
+    assert set(options) == set(allowed) and len(fields) == 1 + 2 * len(allowed), f"cannot read part '{part}'"
+    return options
+
+
+def write_part(prefix, part, entries, sequence):
+    import linkgen
+
+    link = linkgen.build(entries, sequence)
+    command = f"test_top.py {part}"
+    linkgen.write_link(prefix.with_suffix(".link"), link, command)
+    linkgen.write_frames(prefix.with_suffix(".frames"), link, command)
+
+
+# A 44-octet frame stored from octet 0 of a buffer word takes 50 octets in FCS-16 mode, so its last
+# two share a word with a whole 4-octet frame (10 octets) and the prefix of a 5-octet frame.
+SHARED_WORD_LENGTHS = (44, 4, 5)
+
+
+def shared_word_part(prefix, part, sequence):
+    """Groups of three unescaped FCS-16 frames, one IDLE word apart, with GAP to GAP + 14 IDLE words
+    after each group, so that the writer pads the group's last word and the next group starts at
+    octet 0. Each IDLE word moves the group by 2.2 ns against core_clk, and the random gap lets the
+    groups meet every phase of core_clk against the link clocks."""
+    import linkgen
+
+    options = part_options(part, ("--count", "--gap", "--seed"))
+    rng = random.Random(options["--seed"])
+    entries = []
+    for _ in range(options["--count"]):
+        for number, length in enumerate(SHARED_WORD_LENGTHS):
+            gap = options["--gap"] + rng.randrange(15) if number == len(SHARED_WORD_LENGTHS) - 1 else 1
+            entries.append(linkgen.Entry(unescaped_fcs16_frame(rng, length, False), gap))
+    write_part(prefix, part, entries, sequence)
+
+
+def short_escaped_fcs16_part(prefix, part, sequence):
+    """Back-to-back FCS-16 frames of 10 to 16 unescaped octets whose FCS-16 holds 0x7E or 0x7D."""
+    import linkgen
+
+    options = part_options(part, ("--count", "--seed"))
+    rng = random.Random(options["--seed"])
+    entries = [linkgen.Entry(unescaped_fcs16_frame(rng, rng.randint(10, 16), True), 0)
+               for _ in range(options["--count"])]
+    write_part(prefix, part, entries, sequence)
 
 
 def mode_lineframes(traffic, posmodel):
@@ -2971,6 +3073,19 @@ SCENARIOS += [
              {**FCS16_CLOCKS, **AFTER_EVENT, "board_reset_at_ns": 9000, "after_reset_write": "02:00000011"}),
 ]
 
+# DR-51 on a line without backlog. The egress line starts a frame on two visible words and cannot
+# tell frames apart inside a word, so a line word that holds one frame's end and the next frame's
+# start keeps the first frame open until the next word.
+SCENARIOS += [
+    Scenario("b2b_fcs16_shared_word", "DR-51: FCS-16, LEAD 44, idle line: a 44-octet frame stored from octet 0, "
+             "a 4-octet frame and a 5-octet frame one IDLE word apart share its fourth buffer word; every frame "
+             "whole, no underrun", ["shared-word-fcs16 --count 150 --gap 100 --seed 270"],
+             {**FCS16_CLOCKS, "lead": 44, "frame_starts": None}, controls=("shared_word",)),
+    Scenario("b2b_fcs16_escaped_fcs", "DR-51: back-to-back FCS-16 frames of 10 to 16 unescaped octets whose "
+             "FCS-16 holds 0x7E or 0x7D, idle line; every frame whole, no underrun",
+             ["short-escaped-fcs16 --count 3000 --seed 271"], dict(FCS16_CLOCKS)),
+]
+
 FCS16_CONTROLS.update({
     "fcs16_shortest_b2b": ("three_in_word",),
     "fcs16_shortest_backlog": ("three_in_word",),
@@ -3375,6 +3490,27 @@ def test_tx_reset_reach_check():
     assert not window_errors(frames(["abort", "dropped", "whole"], 949))
     assert window_errors(frames(["abort", "dropped", "whole"], 300))
     assert window_errors(frames(["abort", "dropped", "dropped", "whole"], 1500))
+
+
+def test_shared_word_check(tmp_path):
+    """The check finds a 44-octet frame stored off octet 0 and groups that mostly miss the shared
+    layout, and passes the layout of the scenario."""
+    lengths = {ordinal: SHARED_WORD_LENGTHS[ordinal % 3] for ordinal in range(12)}
+
+    def run_check(starts):
+        (tmp_path / "result.txt").write_text("".join(f"start {ordinal} {offset}\n"
+                                                     for ordinal, offset in enumerate(starts) if ordinal))
+        return check_shared_word(tmp_path, lengths)[0]
+
+    good = [0, 2, 12] * 4
+    assert not run_check(good)
+    assert not run_check([0, 2, 0] + [0, 2, 12] * 3)
+    assert run_check([0, 2, 12, 3, 5, 15] + [0, 2, 12] * 2)
+    assert run_check([0, 2, 0] * 3 + [0, 2, 12])
+    assert check_shared_word(tmp_path, {0: 4, 1: 5})[0]
+    (tmp_path / "result.txt").write_text("start 1\n")
+    with pytest.raises(ValueError):
+        check_shared_word(tmp_path, lengths)
 
 
 def test_zero_fill_check():
