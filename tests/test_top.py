@@ -46,6 +46,8 @@ INGRESS_REACH_PS = 30 * WORD_PS
 # and the words issued while the reset crosses into the core
 TX_RESET_REACH_OCTETS = 768 + 64 + 128
 SOF_SIGNATURE = bytes.fromhex("D50FC639")
+# events that reset the tx domain alone: the SOFT_RESET bit and a loss of the tx PLL lock
+TX_RESET_KINDS = ("soft_reset_tx", "tx_lock_loss")
 
 
 # design and build
@@ -309,6 +311,26 @@ SCENARIOS += [
              {**CLOCKS, "soft_reset": "tx", "soft_reset_at_ns": 36000 + 78 * index}, limit_us=400,
              controls=("tx_resume",))
     for index in range(16)
+]
+
+# Tx resets alone at each phase of core_clk, in a backlog of 1,500-octet frames that each tx reset
+# renews. SOFT_RESET writes 40,020 ns apart move the register clock edge that sets the bit by one
+# register cycle each, 8.9 ns of the core period, and lock losses step by 1 ns.
+TX_PHASE_PARTS = ["--jumbo --all-escape --count 1 --seed 272", "--length 1500 --count 220 --gap 80 --seed 273"]
+SCENARIOS += [
+    Scenario("tx_reset_phase_soft", "DR-15, DR-19: SOFT_RESET.TX written 10 times in a backlog, at the five "
+             "phases of the register clock against core_clk; stored frames sent after training, C 0 when quiet",
+             TX_PHASE_PARTS, {**CLOCKS, "tx_reset_repeat": 10, "tx_reset_first_ns": 20000,
+                              "tx_reset_period_ns": 40020}, limit_us=900, controls=("tx_resume", "tx_reset_phases")),
+    Scenario("tx_reset_phase_lock", "DR-15, DR-19: tx PLL lock lost 12 times for 4 us in a backlog, each 1 ns "
+             "later in the core_clk period; stored frames sent after training, C 0 when quiet",
+             TX_PHASE_PARTS, {**CLOCKS, "tx_lock_loss_repeat": 12, "tx_lock_loss_first_ns": 20000,
+                              "tx_lock_loss_period_ns": 40000, "tx_lock_loss_ns": 4000}, limit_us=900,
+             controls=("tx_resume", "tx_reset_phases")),
+    Scenario("tx_reset_illegal_state", "DR-15: a tx reset in a backlog whose stop leaves the scheduler's one-hot "
+             "tx_state at zero (injected); it must run the whole tx reset sequence and send the stored frames",
+             TX_RESET_BACKLOG_PARTS, {**CLOCKS, "soft_reset": "tx", "soft_reset_at_ns": 36000,
+                                      "inject_tx_state": None}, limit_us=300, controls=("tx_resume",)),
 ]
 
 SCENARIOS += [
@@ -936,7 +958,7 @@ def apply_windows(expected, events, pulls, stops, raws=()):
                             (item.eof_ps or item.sof_ps) > s - INGRESS_REACH_PS and item.sof_ps < r))
         elif kind in ("soft_reset_core", "board_reset"):
             windows.append((kind, start, end, lambda item, r=resume: item.sof_ps < r))
-        elif kind == "soft_reset_tx":
+        elif kind in TX_RESET_KINDS:
             windows.append((kind, start, end, lambda item, s=start: item.sof_ps < s + 1_000_000))
         elif kind == "rx_retrain":
             windows.append((kind, start, end, lambda item, s=start, r=resume:
@@ -989,7 +1011,7 @@ def window_errors(expected):
                 reasons.append(f"aborted at {item.received.end_ps} ps, before the {kind}")
             else:
                 reasons = []
-                if kind == "soft_reset_tx" and len(item.windows) == 1:
+                if kind in TX_RESET_KINDS and len(item.windows) == 1:
                     tx_affected.append(item)
                 break
         if reasons:
@@ -1098,7 +1120,7 @@ def analyse(scenario, folder, traffic, scramble=True):
     received = locate(list(read_lineframes(destuffed)), stream, times)
 
     resets = [(start, end + 30_000_000) for kind, start, end in result["events"]
-              if kind in ("soft_reset_tx", "board_reset")]
+              if kind in (*TX_RESET_KINDS, "board_reset")]
     damaged = [(lane["start"] - INGRESS_REACH_PS, first_fall(log["stops"], lane["start"]) or float("inf"))
                for lane in log["lanes"] if not lane["power_on"]]
     errors += match(expected, received, resets, damaged)
@@ -1110,7 +1132,7 @@ def analyse(scenario, folder, traffic, scramble=True):
         elif len(after) < 3 or any(item.outcome != "whole" for item in after):
             errors.append(f"{len(after)} frames sent after the link retrained, not all of them whole")
     for kind, start, end, _ in windows:
-        if kind in ("soft_reset_tx", "tx_retrain"):
+        if kind in (*TX_RESET_KINDS, "tx_retrain"):
             continue
         resume = first_fall(log["stops"], end)
         # a frame that a later event reaches is judged by that event
@@ -1407,7 +1429,7 @@ def scramble_changes(result, raw, times, scramble):
     the line must have switched."""
     changes, state = [], scramble
     runs = training_runs(raw)
-    tx_resets = [(start, end) for kind, start, end in result["events"] if kind in ("soft_reset_tx", "board_reset")]
+    tx_resets = [(start, end) for kind, start, end in result["events"] if kind in (*TX_RESET_KINDS, "board_reset")]
     for write in register_writes(result, 0x02):
         on = bool(write["value"] & 1)
         if on == state:
@@ -1658,13 +1680,13 @@ def check_counters(scenario, folder, result, log, expected, raw, times):
     errors, notes = [], []
     registers = result["registers"]
     resets = {"core": [end for kind, _, end in result["events"] if kind in ("soft_reset_core", "board_reset")],
-              "tx": [end for kind, _, end in result["events"] if kind in ("soft_reset_tx", "board_reset")]}
-    tx_windows = [(start, end) for kind, start, end in result["events"] if kind in ("soft_reset_tx", "board_reset")]
+              "tx": [end for kind, _, end in result["events"] if kind in (*TX_RESET_KINDS, "board_reset")]}
+    tx_windows = [(start, end) for kind, start, end in result["events"] if kind in (*TX_RESET_KINDS, "board_reset")]
     runs = training_runs(raw)
     cut = [item for item in expected if item.outcome == "abort" and item.received is not None
            and raw[item.received.end:item.received.end + 16] in TRAINING_WORDS]
     uncertain = [item for item in expected if item.outcome != "whole" and item not in cut and item.tolerance != "cut"
-                 and any(window[0] in ("soft_reset_tx", "board_reset") for window in item.windows)]
+                 and any(window[0] in (*TX_RESET_KINDS, "board_reset") for window in item.windows)]
     faults = part_faults(scenario, folder)
     by_ordinal = {item.ordinal: item for item in expected}
 
@@ -1674,7 +1696,7 @@ def check_counters(scenario, folder, result, log, expected, raw, times):
             for ordinal in faults.get(option, []):
                 record = log["frames"].get(ordinal)
                 if record is not None and not (ordinal in by_ordinal and any(
-                        window[0] not in ("soft_reset_tx", "tx_retrain") for window in by_ordinal[ordinal].windows)):
+                        window[0] not in (*TX_RESET_KINDS, "tx_retrain") for window in by_ordinal[ordinal].windows)):
                     times_ps.append(record["eof"] or record["sof"])
         return times_ps
 
@@ -1740,7 +1762,7 @@ def check_tx_resume(result, expected):
     """Frames that waited in the buffer through a tx reset are sent, the last within 50 us of the
     release."""
     errors, notes = [], []
-    resets = [(start, end) for kind, start, end in result["events"] if kind == "soft_reset_tx"]
+    resets = [(start, end) for kind, start, end in result["events"] if kind in TX_RESET_KINDS]
     if not resets:
         return ["no tx reset in the run"], notes
     for start, end in resets:
@@ -1790,6 +1812,59 @@ def check_shared_word(folder, lengths):
     if 2 * len(shared) < len(groups):
         errors.append(f"{len(shared)} of {len(groups)} groups stored at octets 0, 2 and 12, half wanted")
     return errors, [f"{len(shared)} of {len(groups)} groups stored at octets 0, 2 and 12"]
+
+
+# distinct phases of core_clk, to the nanosecond, that the tx resets of a phase scenario must meet
+TX_RESET_PHASES = {"tx_reset_phase_soft": 5, "tx_reset_phase_lock": 11}
+
+
+def check_tx_reset_phases(scenario, folder, result, expected):
+    """Every tx reset in traffic found frames stored in the buffer, the resets met the phases of
+    core_clk that the scenario steps through, and each took at most the frame on the line and the
+    frame being issued (specification, Resets)."""
+    resets = []
+    for line in (folder / "result.txt").read_text().splitlines():
+        fields = line.split()
+        if fields and fields[0] == "txphase":
+            if len(fields) != 4:
+                raise ValueError(f"unparsed tx reset phase line: {line}")
+            resets.append(tuple(map(int, fields[1:])))
+    events = [start for kind, start, _ in result["events"] if kind in TX_RESET_KINDS]
+    errors = []
+    if len(resets) < len(events) or not events:
+        errors.append(f"{len(resets)} tx reset assertions seen for {len(events)} tx reset events")
+    phases = sorted({round(phase / 1000) for _, phase, _ in resets})
+    wanted = TX_RESET_PHASES.get(scenario.name, 1)
+    if len(phases) < wanted:
+        errors.append(f"tx resets met {len(phases)} phases of core_clk, {wanted} wanted")
+    empty = [time_ps for time_ps, _, fill in resets if fill == 0]
+    if empty:
+        errors.append(f"{len(empty)} tx resets met an empty buffer, the first at {empty[0]} ps")
+    fills = [fill for _, _, fill in resets]
+    notes = [f"tx resets at core_clk phases {', '.join(str(phase) for phase in phases)} ns, "
+             f"buffer fill {min(fills, default=0)} to {max(fills, default=0)} words"]
+
+    # each frame not whole goes to the first reset after the whole frame ahead of it left the line
+    taken = {start: [] for start in events}
+    last_end = 0
+    for item in expected:
+        if item.outcome == "whole" and item.received is not None:
+            last_end = item.received.end_ps
+            continue
+        reset = min((start for start in events if start > last_end), default=None)
+        if reset is None:
+            errors.append(f"source frame {item.ordinal} {item.outcome or 'missing'} with no tx reset behind it")
+        else:
+            taken[reset].append(item)
+    counts = [len(items) for items in taken.values()]
+    over = [(start, [item.ordinal for item in items]) for start, items in taken.items() if len(items) > 2]
+    if over:
+        errors.append(f"the tx reset at {over[0][0]} ps took frames {over[0][1]}, more than the frame on the line "
+                      "and the frame being issued")
+    notes.append(f"frames taken by each tx reset {min(counts, default=0)} to {max(counts, default=0)}, "
+                 f"{sum(1 for items in taken.values() for item in items if item.outcome == 'abort')} of them "
+                 "aborts on the line")
+    return errors, notes
 
 
 def check_cut_abort(log, expected, stream):
@@ -2279,6 +2354,7 @@ def control_checks(scenario, folder, traffic, result, log, expected, raw, times,
         "rx_retrain_dropped": lambda: check_rx_retrain_dropped(result, log),
         "combined": lambda: check_combined(result, folder, log, raw, times),
         "shared_word": lambda: check_shared_word(folder, lengths),
+        "tx_reset_phases": lambda: check_tx_reset_phases(scenario, folder, result, expected),
     }
     for name in scenario.controls:
         found, said = checks[name]()
@@ -3511,6 +3587,36 @@ def test_shared_word_check(tmp_path):
     (tmp_path / "result.txt").write_text("start 1\n")
     with pytest.raises(ValueError):
         check_shared_word(tmp_path, lengths)
+
+
+def test_tx_reset_phase_check(tmp_path):
+    """The check finds too few phases, a reset on an empty buffer, a reset that took three frames
+    and a missing assertion line."""
+    scenario = Scenario("tx_reset_phase_lock", "", [])
+    starts = [10_000_000 * (index + 1) for index in range(11)]
+    result = {"events": [("tx_lock_loss", start, start + 2_000_000) for start in starts]}
+
+    def frames(lost):
+        items = []
+        for ordinal in range(30):
+            item = Expected(ordinal, "ok", b"\x01" * 20, sof_ps=ordinal * 3_000_000, eof_ps=0)
+            item.outcome = "dropped" if ordinal in lost else "whole"
+            if item.outcome == "whole":
+                item.received = LineFrame("ok", item.escaped, 0, 0, ordinal * 3_000_000 + 500_000,
+                                          ordinal * 3_000_000 + 600_000)
+            items.append(item)
+        return items
+
+    def run_check(phases, fills, lost=(3, 4)):
+        (tmp_path / "result.txt").write_text("".join(f"txphase {start + 5} {phase} {fill}\n"
+                                                     for start, phase, fill in zip(starts, phases, fills)))
+        return check_tx_reset_phases(scenario, tmp_path, result, frames(lost))[0]
+
+    assert not run_check([1000 * index for index in range(11)], [10] * 11)
+    assert run_check([1000 * (index % 5) for index in range(11)], [10] * 11)
+    assert run_check([1000 * index for index in range(11)], [10] * 10 + [0])
+    assert run_check([1000 * index for index in range(11)], [10] * 11, lost=(3, 4, 5))
+    assert run_check([1000 * index for index in range(10)], [10] * 10)
 
 
 def test_zero_fill_check():
