@@ -2659,9 +2659,10 @@ def unescaped_fcs16_frame(rng, length, escaped_fcs, protocol=0x0021):
     import linkgen
     from poslib.crc import fcs16_octets
 
+    header = b"\xff\x03" + protocol.to_bytes(2, "big")
     while True:
         payload = linkgen.random_payload(rng, length, 0.0)
-        found = any(octet in (0x7D, 0x7E) for octet in fcs16_octets(b"\xff\x03" + protocol.to_bytes(2, "big") + payload))
+        found = any(octet in (0x7D, 0x7E) for octet in fcs16_octets(header + payload))
         if found == escaped_fcs:
             return linkgen.Frame(protocol, payload, fcs16=True)
 
