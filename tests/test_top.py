@@ -643,6 +643,10 @@ def make_traffic(scenario, folder, posmodel):
             shared_word_part(prefix, part, sequence)
         elif part.startswith("short-escaped-fcs16 "):
             short_escaped_fcs16_part(prefix, part, sequence)
+        elif part.startswith("shared-word-pairs "):
+            shared_word_pairs_part(prefix, part, sequence)
+        elif part.startswith("escape-groups "):
+            escape_groups_part(prefix, part, sequence)
         else:
             args = part.split()
             if "--seq-start" not in args:
@@ -1814,6 +1818,47 @@ def check_shared_word(folder, lengths):
     return errors, [f"{len(shared)} of {len(groups)} groups stored at octets 0, 2 and 12"]
 
 
+def stored_sizes(lengths, fcs16):
+    return {ordinal: length + (6 if fcs16 else 4) for ordinal, length in lengths.items()}
+
+
+def check_shared_words(folder, lengths, fcs16):
+    """At least one pair in five has its short frame stored whole in the buffer word that holds
+    the end of the frame ahead and the start of the frame behind."""
+    starts = read_frame_starts(folder / "result.txt")
+    sizes = stored_sizes(lengths, fcs16)
+    shared = 0
+    for ordinal in range(1, len(lengths) - 1):
+        start = starts.get(ordinal)
+        if start is None or ordinal - 1 not in starts or ordinal + 1 not in starts:
+            return [f"no stored start of frame {ordinal} or of a frame beside it"], []
+        follows = start == (starts[ordinal - 1] + sizes[ordinal - 1]) % 16 != 0
+        if follows and start + sizes[ordinal] < 16 and starts[ordinal + 1] == start + sizes[ordinal]:
+            shared += 1
+    notes = [f"{shared} frames stored whole between two frames in one buffer word"]
+    return ([] if 5 * shared >= len(lengths) // 2 else [f"{shared} frames of {len(lengths)} stored whole "
+                                                          "between two frames in one buffer word, a fifth of the "
+                                                          "pairs wanted"]), notes
+
+
+ESCAPE_OFFSET_MINIMUM = 30
+
+
+def check_stored_offsets(folder, lengths, length, offsets):
+    """Frames of the given length stored from each of the given octets of a buffer word, at least
+    ESCAPE_OFFSET_MINIMUM times each."""
+    starts = read_frame_starts(folder / "result.txt")
+    counts = {offset: 0 for offset in offsets}
+    for ordinal, size in lengths.items():
+        if size == length and starts.get(ordinal) in counts:
+            counts[starts[ordinal]] += 1
+    short = [offset for offset, count in counts.items() if count < ESCAPE_OFFSET_MINIMUM]
+    notes = [f"{length}-octet frames stored from octets " + ", ".join(f"{offset} {count} times"
+                                                                    for offset, count in counts.items())]
+    return ([f"{length}-octet frames stored from octets {short} fewer than {ESCAPE_OFFSET_MINIMUM} times"]
+            if short else []), notes
+
+
 # distinct phases of core_clk, to the nanosecond, that the tx resets of a phase scenario must meet
 TX_RESET_PHASES = {"tx_reset_phase_soft": 5, "tx_reset_phase_lock": 11}
 
@@ -2354,6 +2399,8 @@ def control_checks(scenario, folder, traffic, result, log, expected, raw, times,
         "rx_retrain_dropped": lambda: check_rx_retrain_dropped(result, log),
         "combined": lambda: check_combined(result, folder, log, raw, times),
         "shared_word": lambda: check_shared_word(folder, lengths),
+        "shared_words": lambda: check_shared_words(folder, lengths, uses_fcs16(scenario)),
+        "escape_offsets": lambda: check_stored_offsets(folder, lengths, *ESCAPE_OFFSETS[scenario.name]),
         "tx_reset_phases": lambda: check_tx_reset_phases(scenario, folder, result, expected),
     }
     for name in scenario.controls:
@@ -2713,6 +2760,53 @@ def short_escaped_fcs16_part(prefix, part, sequence):
     rng = random.Random(options["--seed"])
     entries = [linkgen.Entry(unescaped_fcs16_frame(rng, rng.randint(10, 16), True), 0)
                for _ in range(options["--count"])]
+    write_part(prefix, part, entries, sequence)
+
+
+def unescaped_frame(rng, length, fcs16):
+    """A frame with no 0x7E or 0x7D in its header, payload or FCS."""
+    import linkgen
+    from poslib.crc import fcs16_octets, fcs32_octets
+
+    header = b"\xff\x03\x00\x21"
+    while True:
+        payload = linkgen.random_payload(rng, length, 0.0)
+        check = fcs16_octets(header + payload) if fcs16 else fcs32_octets(header + payload)
+        if not any(octet in (0x7D, 0x7E) for octet in check):
+            return linkgen.Frame(0x0021, payload, fcs16=fcs16)
+
+
+def shared_word_pairs_part(prefix, part, sequence):
+    """Back-to-back pairs of an unescaped L-octet frame and an unescaped spacer frame of SPACER or
+    SPACER + 1 octets, whichever makes the stored size of the pair odd, as in the length sweep.
+    Every 16 pairs start the L-octet frame once at each octet of a buffer word."""
+    import linkgen
+
+    options = part_options(part, ("--length", "--spacer", "--count", "--fcs16", "--seed"))
+    rng = random.Random(options["--seed"])
+    length = options["--length"]
+    spacer = options["--spacer"] + ((length + options["--spacer"]) % 2 == 0)
+    sizes = [size for _ in range(options["--count"]) for size in (length, spacer)]
+    entries = [linkgen.Entry(unescaped_frame(rng, size, bool(options["--fcs16"])), 0) for size in sizes]
+    write_part(prefix, part, entries, sequence)
+
+
+# FCS-16 all-escape frames of 12 octets take 18 buffer octets and of 13 octets 19, so five of the
+# first and two of the second fill whole buffer words, and every first 13-octet frame of a group is
+# stored from octet 8 behind a 12-octet frame stored from octet 6.
+ESCAPE_GROUP_LENGTHS = [13, 13] + [12] * 5
+
+
+def escape_groups_part(prefix, part, sequence):
+    """Back-to-back FCS-16 all-escape frames, four of 12 octets and then COUNT groups of two of 13
+    octets and five of 12 octets."""
+    import linkgen
+
+    options = part_options(part, ("--count", "--seed"))
+    rng = random.Random(options["--seed"])
+    sizes = [12] * 4 + ESCAPE_GROUP_LENGTHS * options["--count"]
+    entries = [linkgen.Entry(linkgen.Frame(rng.choice(linkgen.PROTOCOLS), linkgen.random_payload(rng, size, 1.0),
+                                           fcs16=True), 0) for size in sizes]
     write_part(prefix, part, entries, sequence)
 
 
@@ -3163,6 +3257,35 @@ SCENARIOS += [
              ["short-escaped-fcs16 --count 3000 --seed 271"], dict(FCS16_CLOCKS)),
 ]
 
+# DR-51 on a line without backlog, with the layouts of the underruns of fcs16_length_sweep and
+# b2b_escape_sweep repeated, so that they meet many phases of core_clk against the line. In the
+# first two a short frame lies whole in the buffer word that holds the end of the frame ahead and
+# the start of the frame behind. In the last two an all-escape frame's last unit leaves two full
+# words ahead of its partial last word, and the next frame follows a cycle later.
+SHARED_WORD_PAIR_LENGTHS = (25, 28, 29, 30, 40)
+ESCAPE_OFFSETS = {"b2b_escape_13_octets": (13, (11, 14)), "b2b_fcs16_escape_12_13_octets": (13, (8, 11))}
+SCENARIOS += [
+    Scenario("b2b_fcs16_shared_word_pairs", "DR-51: back-to-back unescaped FCS-16 pairs of a 25-, 28-, 29-, 30- or "
+             "40-octet frame and a 4- or 5-octet frame, 96 pairs of each length, idle line; every frame whole, "
+             "no underrun",
+             [f"shared-word-pairs --length {length} --spacer 4 --count 96 --fcs16 1 --seed {400 + length}"
+              for length in SHARED_WORD_PAIR_LENGTHS], {**FCS16_CLOCKS, "frame_starts": None},
+             controls=("shared_words",)),
+    Scenario("b2b_shared_word_pairs", "DR-51: the stored layout of b2b_fcs16_shared_word_pairs with FCS-32, every "
+             "frame 2 octets longer; every frame whole, no underrun",
+             [f"shared-word-pairs --length {length + 2} --spacer 6 --count 96 --fcs16 0 --seed {400 + length}"
+              for length in SHARED_WORD_PAIR_LENGTHS], {**CLOCKS, "frame_starts": None},
+             controls=("shared_words",)),
+    Scenario("b2b_escape_13_octets", "DR-51: 600 back-to-back all-escape 13-octet frames, 37 or 38 stored from "
+             "each octet of a buffer word, idle line; every frame whole, no underrun",
+             ["--length 13 --all-escape --count 600 --seed 313"], {**CLOCKS, "frame_starts": None},
+             controls=("escape_offsets",)),
+    Scenario("b2b_fcs16_escape_12_13_octets", "DR-51: back-to-back FCS-16 all-escape frames, 170 groups of two of "
+             "13 octets stored from octets 8 and 11 and five of 12 octets, idle line; every frame whole, no underrun",
+             ["escape-groups --count 170 --seed 314"], {**FCS16_CLOCKS, "frame_starts": None},
+             controls=("escape_offsets",)),
+]
+
 FCS16_CONTROLS.update({
     "fcs16_shortest_b2b": ("three_in_word",),
     "fcs16_shortest_backlog": ("three_in_word",),
@@ -3588,6 +3711,46 @@ def test_shared_word_check(tmp_path):
     (tmp_path / "result.txt").write_text("start 1\n")
     with pytest.raises(ValueError):
         check_shared_word(tmp_path, lengths)
+
+
+def write_starts(folder, sizes, pad_after=()):
+    """Frame start lines of frames of the given stored sizes packed back to back, with the word
+    padded after the given ordinals."""
+    offset, lines = 0, []
+    for ordinal, size in enumerate(sizes):
+        offset = 0 if ordinal - 1 in pad_after else (offset + (sizes[ordinal - 1] if ordinal else 0)) % 16
+        if ordinal:
+            lines.append(f"start {ordinal} {offset}\n")
+    (folder / "result.txt").write_text("".join(lines))
+
+
+def test_shared_words_check(tmp_path):
+    """The check passes pairs of 29 and 4 octets packed back to back in FCS-16 mode and finds the
+    same pairs with every word padded, pairs whose short frame never fits in one word and a
+    missing start."""
+    lengths = {ordinal: (29, 4)[ordinal % 2] for ordinal in range(64)}
+    sizes = list(stored_sizes(lengths, True).values())
+    write_starts(tmp_path, sizes)
+    assert not check_shared_words(tmp_path, lengths, True)[0]
+    write_starts(tmp_path, sizes, pad_after=range(64))
+    assert check_shared_words(tmp_path, lengths, True)[0]
+    long_pairs = {ordinal: (29, 14)[ordinal % 2] for ordinal in range(64)}
+    write_starts(tmp_path, list(stored_sizes(long_pairs, False).values()))
+    assert check_shared_words(tmp_path, long_pairs, False)[0]
+    write_starts(tmp_path, sizes[:40])
+    assert check_shared_words(tmp_path, lengths, True)[0]
+
+
+def test_stored_offsets_check(tmp_path):
+    """The check passes 13-octet FCS-32 frames back to back, which start every octet in turn,
+    and finds too few of them and frames of another length."""
+    lengths = {ordinal: 13 for ordinal in range(16 * ESCAPE_OFFSET_MINIMUM)}
+    write_starts(tmp_path, list(stored_sizes(lengths, False).values()))
+    assert not check_stored_offsets(tmp_path, lengths, 13, (11, 14))[0]
+    assert check_stored_offsets(tmp_path, lengths, 12, (11, 14))[0]
+    fewer = {ordinal: 13 for ordinal in range(16 * ESCAPE_OFFSET_MINIMUM - 16)}
+    write_starts(tmp_path, list(stored_sizes(fewer, False).values()))
+    assert check_stored_offsets(tmp_path, fewer, 13, (11, 14))[0]
 
 
 def test_tx_reset_phase_check(tmp_path):
