@@ -46,6 +46,8 @@ INGRESS_REACH_PS = 30 * WORD_PS
 # and the words issued while the reset crosses into the core
 TX_RESET_REACH_OCTETS = 768 + 64 + 128
 SOF_SIGNATURE = bytes.fromhex("D50FC639")
+# events that reset the tx domain alone: the SOFT_RESET bit and a loss of the tx PLL lock
+TX_RESET_KINDS = ("soft_reset_tx", "tx_lock_loss")
 
 
 # design and build
@@ -309,6 +311,26 @@ SCENARIOS += [
              {**CLOCKS, "soft_reset": "tx", "soft_reset_at_ns": 36000 + 78 * index}, limit_us=400,
              controls=("tx_resume",))
     for index in range(16)
+]
+
+# Tx resets alone at each phase of core_clk, in a backlog of 1,500-octet frames that each tx reset
+# renews. SOFT_RESET writes 40,020 ns apart move the register clock edge that sets the bit by one
+# register cycle each, 8.9 ns of the core period, and lock losses step by 1 ns.
+TX_PHASE_PARTS = ["--jumbo --all-escape --count 1 --seed 272", "--length 1500 --count 220 --gap 80 --seed 273"]
+SCENARIOS += [
+    Scenario("tx_reset_phase_soft", "DR-15, DR-19: SOFT_RESET.TX written 10 times in a backlog, at the five "
+             "phases of the register clock against core_clk; stored frames sent after training, C 0 when quiet",
+             TX_PHASE_PARTS, {**CLOCKS, "tx_reset_repeat": 10, "tx_reset_first_ns": 20000,
+                              "tx_reset_period_ns": 40020}, limit_us=900, controls=("tx_resume", "tx_reset_phases")),
+    Scenario("tx_reset_phase_lock", "DR-15, DR-19: tx PLL lock lost 12 times for 4 us in a backlog, each 1 ns "
+             "later in the core_clk period; stored frames sent after training, C 0 when quiet",
+             TX_PHASE_PARTS, {**CLOCKS, "tx_lock_loss_repeat": 12, "tx_lock_loss_first_ns": 20000,
+                              "tx_lock_loss_period_ns": 40000, "tx_lock_loss_ns": 4000}, limit_us=900,
+             controls=("tx_resume", "tx_reset_phases")),
+    Scenario("tx_reset_illegal_state", "DR-15: a tx reset in a backlog whose stop leaves the scheduler's one-hot "
+             "tx_state at zero (injected); it must run the whole tx reset sequence and send the stored frames",
+             TX_RESET_BACKLOG_PARTS, {**CLOCKS, "soft_reset": "tx", "soft_reset_at_ns": 36000,
+                                      "inject_tx_state": None}, limit_us=300, controls=("tx_resume",)),
 ]
 
 SCENARIOS += [
@@ -614,6 +636,14 @@ def make_traffic(scenario, folder, posmodel):
             length_sweep_part(prefix, part, sequence)
         elif part.startswith("nonzero-fill "):
             nonzero_fill_part(prefix, part, sequence)
+        elif part.startswith("shared-word-fcs16 "):
+            shared_word_part(prefix, part, sequence)
+        elif part.startswith("short-escaped-fcs16 "):
+            short_escaped_fcs16_part(prefix, part, sequence)
+        elif part.startswith("shared-word-pairs "):
+            shared_word_pairs_part(prefix, part, sequence)
+        elif part.startswith("escape-groups "):
+            escape_groups_part(prefix, part, sequence)
         else:
             args = part.split()
             if "--seq-start" not in args:
@@ -929,7 +959,7 @@ def apply_windows(expected, events, pulls, stops, raws=()):
                             (item.eof_ps or item.sof_ps) > s - INGRESS_REACH_PS and item.sof_ps < r))
         elif kind in ("soft_reset_core", "board_reset"):
             windows.append((kind, start, end, lambda item, r=resume: item.sof_ps < r))
-        elif kind == "soft_reset_tx":
+        elif kind in TX_RESET_KINDS:
             windows.append((kind, start, end, lambda item, s=start: item.sof_ps < s + 1_000_000))
         elif kind == "rx_retrain":
             windows.append((kind, start, end, lambda item, s=start, r=resume:
@@ -982,7 +1012,7 @@ def window_errors(expected):
                 reasons.append(f"aborted at {item.received.end_ps} ps, before the {kind}")
             else:
                 reasons = []
-                if kind == "soft_reset_tx" and len(item.windows) == 1:
+                if kind in TX_RESET_KINDS and len(item.windows) == 1:
                     tx_affected.append(item)
                 break
         if reasons:
@@ -1091,7 +1121,7 @@ def analyse(scenario, folder, traffic, scramble=True):
     received = locate(list(read_lineframes(destuffed)), stream, times)
 
     resets = [(start, end + 30_000_000) for kind, start, end in result["events"]
-              if kind in ("soft_reset_tx", "board_reset")]
+              if kind in (*TX_RESET_KINDS, "board_reset")]
     damaged = [(lane["start"] - INGRESS_REACH_PS, first_fall(log["stops"], lane["start"]) or float("inf"))
                for lane in log["lanes"] if not lane["power_on"]]
     errors += match(expected, received, resets, damaged)
@@ -1103,7 +1133,7 @@ def analyse(scenario, folder, traffic, scramble=True):
         elif len(after) < 3 or any(item.outcome != "whole" for item in after):
             errors.append(f"{len(after)} frames sent after the link retrained, not all of them whole")
     for kind, start, end, _ in windows:
-        if kind in ("soft_reset_tx", "tx_retrain"):
+        if kind in (*TX_RESET_KINDS, "tx_retrain"):
             continue
         resume = first_fall(log["stops"], end)
         # a frame that a later event reaches is judged by that event
@@ -1400,7 +1430,7 @@ def scramble_changes(result, raw, times, scramble):
     the line must have switched."""
     changes, state = [], scramble
     runs = training_runs(raw)
-    tx_resets = [(start, end) for kind, start, end in result["events"] if kind in ("soft_reset_tx", "board_reset")]
+    tx_resets = [(start, end) for kind, start, end in result["events"] if kind in (*TX_RESET_KINDS, "board_reset")]
     for write in register_writes(result, 0x02):
         on = bool(write["value"] & 1)
         if on == state:
@@ -1651,13 +1681,13 @@ def check_counters(scenario, folder, result, log, expected, raw, times):
     errors, notes = [], []
     registers = result["registers"]
     resets = {"core": [end for kind, _, end in result["events"] if kind in ("soft_reset_core", "board_reset")],
-              "tx": [end for kind, _, end in result["events"] if kind in ("soft_reset_tx", "board_reset")]}
-    tx_windows = [(start, end) for kind, start, end in result["events"] if kind in ("soft_reset_tx", "board_reset")]
+              "tx": [end for kind, _, end in result["events"] if kind in (*TX_RESET_KINDS, "board_reset")]}
+    tx_windows = [(start, end) for kind, start, end in result["events"] if kind in (*TX_RESET_KINDS, "board_reset")]
     runs = training_runs(raw)
     cut = [item for item in expected if item.outcome == "abort" and item.received is not None
            and raw[item.received.end:item.received.end + 16] in TRAINING_WORDS]
     uncertain = [item for item in expected if item.outcome != "whole" and item not in cut and item.tolerance != "cut"
-                 and any(window[0] in ("soft_reset_tx", "board_reset") for window in item.windows)]
+                 and any(window[0] in (*TX_RESET_KINDS, "board_reset") for window in item.windows)]
     faults = part_faults(scenario, folder)
     by_ordinal = {item.ordinal: item for item in expected}
 
@@ -1667,7 +1697,7 @@ def check_counters(scenario, folder, result, log, expected, raw, times):
             for ordinal in faults.get(option, []):
                 record = log["frames"].get(ordinal)
                 if record is not None and not (ordinal in by_ordinal and any(
-                        window[0] not in ("soft_reset_tx", "tx_retrain") for window in by_ordinal[ordinal].windows)):
+                        window[0] not in (*TX_RESET_KINDS, "tx_retrain") for window in by_ordinal[ordinal].windows)):
                     times_ps.append(record["eof"] or record["sof"])
         return times_ps
 
@@ -1733,7 +1763,7 @@ def check_tx_resume(result, expected):
     """Frames that waited in the buffer through a tx reset are sent, the last within 50 us of the
     release."""
     errors, notes = [], []
-    resets = [(start, end) for kind, start, end in result["events"] if kind == "soft_reset_tx"]
+    resets = [(start, end) for kind, start, end in result["events"] if kind in TX_RESET_KINDS]
     if not resets:
         return ["no tx reset in the run"], notes
     for start, end in resets:
@@ -1747,6 +1777,135 @@ def check_tx_resume(result, expected):
         if last - end > TX_RESUME_LIMIT_PS:
             errors.append(f"the last of {len(waiting)} frames waiting at the tx reset release ended on the line "
                           f"{(last - end) / 1e6:.1f} us after it, not within 50 us")
+    return errors, notes
+
+
+def read_frame_starts(path):
+    """Octet of its buffer word at which each stored frame begins, by its order in the buffer. The
+    first frame after reset begins at octet 0."""
+    starts = {0: 0}
+    for line in Path(path).read_text().splitlines():
+        fields = line.split()
+        if fields and fields[0] == "start":
+            if len(fields) != 3:
+                raise ValueError(f"unparsed frame start line: {line}")
+            starts[int(fields[1])] = int(fields[2])
+    return starts
+
+
+def check_shared_word(folder, lengths):
+    """Each 44-octet frame of the shared-word groups is stored from octet 0, and in at least half of
+    the groups the 4-octet frame and the 5-octet frame's prefix begin at octets 2 and 12 of its fourth
+    word. In the others the writer pads that word before the 5-octet frame arrives, because the
+    scheduler is already waiting on it."""
+    starts = read_frame_starts(folder / "result.txt")
+    groups = [ordinal for ordinal, length in lengths.items()
+              if length == SHARED_WORD_LENGTHS[0] and tuple(lengths.get(ordinal + k) for k in range(3)) ==
+              SHARED_WORD_LENGTHS]
+    if not groups:
+        return ["no group of 44-, 4- and 5-octet frames in the traffic"], []
+    misplaced = [ordinal for ordinal in groups if starts.get(ordinal) != 0]
+    shared = [ordinal for ordinal in groups if tuple(starts.get(ordinal + k) for k in range(3)) == (0, 2, 12)]
+    errors = []
+    if misplaced:
+        errors.append(f"{len(misplaced)} of {len(groups)} 44-octet frames not stored from octet 0, the first "
+                      f"frame {misplaced[0]} from octet {starts.get(misplaced[0])}")
+    if 2 * len(shared) < len(groups):
+        errors.append(f"{len(shared)} of {len(groups)} groups stored at octets 0, 2 and 12, half wanted")
+    return errors, [f"{len(shared)} of {len(groups)} groups stored at octets 0, 2 and 12"]
+
+
+def stored_sizes(lengths, fcs16):
+    return {ordinal: length + (6 if fcs16 else 4) for ordinal, length in lengths.items()}
+
+
+def check_shared_words(folder, lengths, fcs16):
+    """At least one pair in five has its short frame stored whole in the buffer word that holds
+    the end of the frame ahead and the start of the frame behind."""
+    starts = read_frame_starts(folder / "result.txt")
+    sizes = stored_sizes(lengths, fcs16)
+    shared = 0
+    for ordinal in range(1, len(lengths) - 1):
+        start = starts.get(ordinal)
+        if start is None or ordinal - 1 not in starts or ordinal + 1 not in starts:
+            return [f"no stored start of frame {ordinal} or of a frame beside it"], []
+        follows = start == (starts[ordinal - 1] + sizes[ordinal - 1]) % 16 != 0
+        if follows and start + sizes[ordinal] < 16 and starts[ordinal + 1] == start + sizes[ordinal]:
+            shared += 1
+    notes = [f"{shared} frames stored whole between two frames in one buffer word"]
+    return ([] if 5 * shared >= len(lengths) // 2 else [f"{shared} frames of {len(lengths)} stored whole "
+                                                          "between two frames in one buffer word, a fifth of the "
+                                                          "pairs wanted"]), notes
+
+
+ESCAPE_OFFSET_MINIMUM = 30
+
+
+def check_stored_offsets(folder, lengths, length, offsets):
+    """Frames of the given length stored from each of the given octets of a buffer word, at least
+    ESCAPE_OFFSET_MINIMUM times each."""
+    starts = read_frame_starts(folder / "result.txt")
+    counts = {offset: 0 for offset in offsets}
+    for ordinal, size in lengths.items():
+        if size == length and starts.get(ordinal) in counts:
+            counts[starts[ordinal]] += 1
+    short = [offset for offset, count in counts.items() if count < ESCAPE_OFFSET_MINIMUM]
+    notes = [f"{length}-octet frames stored from octets " + ", ".join(f"{offset} {count} times"
+                                                                    for offset, count in counts.items())]
+    return ([f"{length}-octet frames stored from octets {short} fewer than {ESCAPE_OFFSET_MINIMUM} times"]
+            if short else []), notes
+
+
+# distinct phases of core_clk, to the nanosecond, that the tx resets of a phase scenario must meet
+TX_RESET_PHASES = {"tx_reset_phase_soft": 5, "tx_reset_phase_lock": 11}
+
+
+def check_tx_reset_phases(scenario, folder, result, expected):
+    """Every tx reset in traffic found frames stored in the buffer, the resets met the phases of
+    core_clk that the scenario steps through, and each took at most the frame on the line and the
+    frame being issued (specification, Resets)."""
+    resets = []
+    for line in (folder / "result.txt").read_text().splitlines():
+        fields = line.split()
+        if fields and fields[0] == "txphase":
+            if len(fields) != 4:
+                raise ValueError(f"unparsed tx reset phase line: {line}")
+            resets.append(tuple(map(int, fields[1:])))
+    events = [start for kind, start, _ in result["events"] if kind in TX_RESET_KINDS]
+    errors = []
+    if len(resets) < len(events) or not events:
+        errors.append(f"{len(resets)} tx reset assertions seen for {len(events)} tx reset events")
+    phases = sorted({round(phase / 1000) for _, phase, _ in resets})
+    wanted = TX_RESET_PHASES.get(scenario.name, 1)
+    if len(phases) < wanted:
+        errors.append(f"tx resets met {len(phases)} phases of core_clk, {wanted} wanted")
+    empty = [time_ps for time_ps, _, fill in resets if fill == 0]
+    if empty:
+        errors.append(f"{len(empty)} tx resets met an empty buffer, the first at {empty[0]} ps")
+    fills = [fill for _, _, fill in resets]
+    notes = [f"tx resets at core_clk phases {', '.join(str(phase) for phase in phases)} ns, "
+             f"buffer fill {min(fills, default=0)} to {max(fills, default=0)} words"]
+
+    # each frame not whole goes to the first reset after the whole frame ahead of it left the line
+    taken = {start: [] for start in events}
+    last_end = 0
+    for item in expected:
+        if item.outcome == "whole" and item.received is not None:
+            last_end = item.received.end_ps
+            continue
+        reset = min((start for start in events if start > last_end), default=None)
+        if reset is None:
+            errors.append(f"source frame {item.ordinal} {item.outcome or 'missing'} with no tx reset behind it")
+        else:
+            taken[reset].append(item)
+    counts = [len(items) for items in taken.values()]
+    over = [(start, [item.ordinal for item in items]) for start, items in taken.items() if len(items) > 2]
+    if over:
+        errors.append(f"the tx reset at {over[0][0]} ps took frames {over[0][1]}, more than the frame on the line "
+                      "and the frame being issued")
+    notes.append(f"frames taken by each tx reset {min(counts, default=0)} to {max(counts, default=0)}, "
+                 f"{sum(1 for items in taken.values() for item in items if item.outcome == 'abort')} of them "
+                 "aborts on the line")
     return errors, notes
 
 
@@ -2236,6 +2395,10 @@ def control_checks(scenario, folder, traffic, result, log, expected, raw, times,
         "rx_retrain": lambda: check_rx_retrain(result, folder, log, expected),
         "rx_retrain_dropped": lambda: check_rx_retrain_dropped(result, log),
         "combined": lambda: check_combined(result, folder, log, raw, times),
+        "shared_word": lambda: check_shared_word(folder, lengths),
+        "shared_words": lambda: check_shared_words(folder, lengths, uses_fcs16(scenario)),
+        "escape_offsets": lambda: check_stored_offsets(folder, lengths, *ESCAPE_OFFSETS[scenario.name]),
+        "tx_reset_phases": lambda: check_tx_reset_phases(scenario, folder, result, expected),
     }
     for name in scenario.controls:
         found, said = checks[name]()
@@ -2532,6 +2695,116 @@ def length_sweep_part(prefix, part, sequence):
     command = f"test_top.py {part}"
     linkgen.write_link(prefix.with_suffix(".link"), link, command)
     linkgen.write_frames(prefix.with_suffix(".frames"), link, command)
+
+
+def unescaped_fcs16_frame(rng, length, escaped_fcs, protocol=0x0021):
+    """An FCS-16 frame with no 0x7E or 0x7D in its header or payload. Its FCS-16 holds one of
+    them, or none, as asked."""
+    import linkgen
+    from poslib.crc import fcs16_octets
+
+    header = b"\xff\x03" + protocol.to_bytes(2, "big")
+    while True:
+        payload = linkgen.random_payload(rng, length, 0.0)
+        found = any(octet in (0x7D, 0x7E) for octet in fcs16_octets(header + payload))
+        if found == escaped_fcs:
+            return linkgen.Frame(protocol, payload, fcs16=True)
+
+
+def part_options(part, allowed):
+    fields = part.split()
+    options = dict(zip(fields[1::2], map(int, fields[2::2])))
+    assert set(options) == set(allowed) and len(fields) == 1 + 2 * len(allowed), f"cannot read part '{part}'"
+    return options
+
+
+def write_part(prefix, part, entries, sequence):
+    import linkgen
+
+    link = linkgen.build(entries, sequence)
+    command = f"test_top.py {part}"
+    linkgen.write_link(prefix.with_suffix(".link"), link, command)
+    linkgen.write_frames(prefix.with_suffix(".frames"), link, command)
+
+
+# A 44-octet frame stored from octet 0 of a buffer word takes 50 octets in FCS-16 mode, so its last
+# two share a word with a whole 4-octet frame (10 octets) and the prefix of a 5-octet frame.
+SHARED_WORD_LENGTHS = (44, 4, 5)
+
+
+def shared_word_part(prefix, part, sequence):
+    """Groups of three unescaped FCS-16 frames, one IDLE word apart, with GAP to GAP + 14 IDLE words
+    after each group, so that the writer pads the group's last word and the next group starts at
+    octet 0. Each IDLE word moves the group by 2.2 ns against core_clk, and the random gap lets the
+    groups meet every phase of core_clk against the link clocks."""
+    import linkgen
+
+    options = part_options(part, ("--count", "--gap", "--seed"))
+    rng = random.Random(options["--seed"])
+    entries = []
+    for _ in range(options["--count"]):
+        for number, length in enumerate(SHARED_WORD_LENGTHS):
+            gap = options["--gap"] + rng.randrange(15) if number == len(SHARED_WORD_LENGTHS) - 1 else 1
+            entries.append(linkgen.Entry(unescaped_fcs16_frame(rng, length, False), gap))
+    write_part(prefix, part, entries, sequence)
+
+
+def short_escaped_fcs16_part(prefix, part, sequence):
+    """Back-to-back FCS-16 frames of 10 to 16 unescaped octets whose FCS-16 holds 0x7E or 0x7D."""
+    import linkgen
+
+    options = part_options(part, ("--count", "--seed"))
+    rng = random.Random(options["--seed"])
+    entries = [linkgen.Entry(unescaped_fcs16_frame(rng, rng.randint(10, 16), True), 0)
+               for _ in range(options["--count"])]
+    write_part(prefix, part, entries, sequence)
+
+
+def unescaped_frame(rng, length, fcs16):
+    """A frame with no 0x7E or 0x7D in its header, payload or FCS."""
+    import linkgen
+    from poslib.crc import fcs16_octets, fcs32_octets
+
+    header = b"\xff\x03\x00\x21"
+    while True:
+        payload = linkgen.random_payload(rng, length, 0.0)
+        check = fcs16_octets(header + payload) if fcs16 else fcs32_octets(header + payload)
+        if not any(octet in (0x7D, 0x7E) for octet in check):
+            return linkgen.Frame(0x0021, payload, fcs16=fcs16)
+
+
+def shared_word_pairs_part(prefix, part, sequence):
+    """Back-to-back pairs of an unescaped L-octet frame and an unescaped spacer frame of SPACER or
+    SPACER + 1 octets, whichever makes the stored size of the pair odd, as in the length sweep.
+    Every 16 pairs start the L-octet frame once at each octet of a buffer word."""
+    import linkgen
+
+    options = part_options(part, ("--length", "--spacer", "--count", "--fcs16", "--seed"))
+    rng = random.Random(options["--seed"])
+    length = options["--length"]
+    spacer = options["--spacer"] + ((length + options["--spacer"]) % 2 == 0)
+    sizes = [size for _ in range(options["--count"]) for size in (length, spacer)]
+    entries = [linkgen.Entry(unescaped_frame(rng, size, bool(options["--fcs16"])), 0) for size in sizes]
+    write_part(prefix, part, entries, sequence)
+
+
+# FCS-16 all-escape frames of 12 octets take 18 buffer octets and of 13 octets 19, so five of the
+# first and two of the second fill whole buffer words, and every first 13-octet frame of a group is
+# stored from octet 8 behind a 12-octet frame stored from octet 6.
+ESCAPE_GROUP_LENGTHS = [13, 13] + [12] * 5
+
+
+def escape_groups_part(prefix, part, sequence):
+    """Back-to-back FCS-16 all-escape frames, four of 12 octets and then COUNT groups of two of 13
+    octets and five of 12 octets."""
+    import linkgen
+
+    options = part_options(part, ("--count", "--seed"))
+    rng = random.Random(options["--seed"])
+    sizes = [12] * 4 + ESCAPE_GROUP_LENGTHS * options["--count"]
+    entries = [linkgen.Entry(linkgen.Frame(rng.choice(linkgen.PROTOCOLS), linkgen.random_payload(rng, size, 1.0),
+                                           fcs16=True), 0) for size in sizes]
+    write_part(prefix, part, entries, sequence)
 
 
 def mode_lineframes(traffic, posmodel):
@@ -2966,6 +3239,48 @@ SCENARIOS += [
              {**FCS16_CLOCKS, **AFTER_EVENT, "board_reset_at_ns": 9000, "after_reset_write": "02:00000011"}),
 ]
 
+# DR-51 on a line without backlog. The egress line starts a frame on two visible words and cannot
+# tell frames apart inside a word, so a line word that holds one frame's end and the next frame's
+# start keeps the first frame open until the next word.
+SCENARIOS += [
+    Scenario("b2b_fcs16_shared_word", "DR-51: FCS-16, LEAD 44, idle line: a 44-octet frame stored from octet 0, "
+             "a 4-octet frame and a 5-octet frame one IDLE word apart share its fourth buffer word; every frame "
+             "whole, no underrun", ["shared-word-fcs16 --count 150 --gap 100 --seed 270"],
+             {**FCS16_CLOCKS, "lead": 44, "frame_starts": None}, controls=("shared_word",)),
+    Scenario("b2b_fcs16_escaped_fcs", "DR-51: back-to-back FCS-16 frames of 10 to 16 unescaped octets whose "
+             "FCS-16 holds 0x7E or 0x7D, idle line; every frame whole, no underrun",
+             ["short-escaped-fcs16 --count 3000 --seed 271"], dict(FCS16_CLOCKS)),
+]
+
+# DR-51 on a line without backlog, with the layouts of the underruns of fcs16_length_sweep and
+# b2b_escape_sweep repeated, so that they meet many phases of core_clk against the line. In the
+# first two a short frame lies whole in the buffer word that holds the end of the frame ahead and
+# the start of the frame behind. In the last two an all-escape frame's last unit leaves two full
+# words ahead of its partial last word, and the next frame follows a cycle later.
+SHARED_WORD_PAIR_LENGTHS = (25, 28, 29, 30, 40)
+ESCAPE_OFFSETS = {"b2b_escape_13_octets": (13, (11, 14)), "b2b_fcs16_escape_12_13_octets": (13, (8, 11))}
+SCENARIOS += [
+    Scenario("b2b_fcs16_shared_word_pairs", "DR-51: back-to-back unescaped FCS-16 pairs of a 25-, 28-, 29-, 30- or "
+             "40-octet frame and a 4- or 5-octet frame, 96 pairs of each length, idle line; every frame whole, "
+             "no underrun",
+             [f"shared-word-pairs --length {length} --spacer 4 --count 96 --fcs16 1 --seed {400 + length}"
+              for length in SHARED_WORD_PAIR_LENGTHS], {**FCS16_CLOCKS, "frame_starts": None},
+             controls=("shared_words",)),
+    Scenario("b2b_shared_word_pairs", "DR-51: the stored layout of b2b_fcs16_shared_word_pairs with FCS-32, every "
+             "frame 2 octets longer; every frame whole, no underrun",
+             [f"shared-word-pairs --length {length + 2} --spacer 6 --count 96 --fcs16 0 --seed {400 + length}"
+              for length in SHARED_WORD_PAIR_LENGTHS], {**CLOCKS, "frame_starts": None},
+             controls=("shared_words",)),
+    Scenario("b2b_escape_13_octets", "DR-51: 600 back-to-back all-escape 13-octet frames, 37 or 38 stored from "
+             "each octet of a buffer word, idle line; every frame whole, no underrun",
+             ["--length 13 --all-escape --count 600 --seed 313"], {**CLOCKS, "frame_starts": None},
+             controls=("escape_offsets",)),
+    Scenario("b2b_fcs16_escape_12_13_octets", "DR-51: back-to-back FCS-16 all-escape frames, 170 groups of two of "
+             "13 octets stored from octets 8 and 11 and five of 12 octets, idle line; every frame whole, no underrun",
+             ["escape-groups --count 170 --seed 314"], {**FCS16_CLOCKS, "frame_starts": None},
+             controls=("escape_offsets",)),
+]
+
 FCS16_CONTROLS.update({
     "fcs16_shortest_b2b": ("three_in_word",),
     "fcs16_shortest_backlog": ("three_in_word",),
@@ -3370,6 +3685,97 @@ def test_tx_reset_reach_check():
     assert not window_errors(frames(["abort", "dropped", "whole"], 949))
     assert window_errors(frames(["abort", "dropped", "whole"], 300))
     assert window_errors(frames(["abort", "dropped", "dropped", "whole"], 1500))
+
+
+def test_shared_word_check(tmp_path):
+    """The check finds a 44-octet frame stored off octet 0 and groups that mostly miss the shared
+    layout, and passes the layout of the scenario."""
+    lengths = {ordinal: SHARED_WORD_LENGTHS[ordinal % 3] for ordinal in range(12)}
+
+    def run_check(starts):
+        (tmp_path / "result.txt").write_text("".join(f"start {ordinal} {offset}\n"
+                                                     for ordinal, offset in enumerate(starts) if ordinal))
+        return check_shared_word(tmp_path, lengths)[0]
+
+    good = [0, 2, 12] * 4
+    assert not run_check(good)
+    assert not run_check([0, 2, 0] + [0, 2, 12] * 3)
+    assert run_check([0, 2, 12, 3, 5, 15] + [0, 2, 12] * 2)
+    assert run_check([0, 2, 0] * 3 + [0, 2, 12])
+    assert check_shared_word(tmp_path, {0: 4, 1: 5})[0]
+    (tmp_path / "result.txt").write_text("start 1\n")
+    with pytest.raises(ValueError):
+        check_shared_word(tmp_path, lengths)
+
+
+def write_starts(folder, sizes, pad_after=()):
+    """Frame start lines of frames of the given stored sizes packed back to back, with the word
+    padded after the given ordinals."""
+    offset, lines = 0, []
+    for ordinal, size in enumerate(sizes):
+        offset = 0 if ordinal - 1 in pad_after else (offset + (sizes[ordinal - 1] if ordinal else 0)) % 16
+        if ordinal:
+            lines.append(f"start {ordinal} {offset}\n")
+    (folder / "result.txt").write_text("".join(lines))
+
+
+def test_shared_words_check(tmp_path):
+    """The check passes pairs of 29 and 4 octets packed back to back in FCS-16 mode and finds the
+    same pairs with every word padded, pairs whose short frame never fits in one word and a
+    missing start."""
+    lengths = {ordinal: (29, 4)[ordinal % 2] for ordinal in range(64)}
+    sizes = list(stored_sizes(lengths, True).values())
+    write_starts(tmp_path, sizes)
+    assert not check_shared_words(tmp_path, lengths, True)[0]
+    write_starts(tmp_path, sizes, pad_after=range(64))
+    assert check_shared_words(tmp_path, lengths, True)[0]
+    long_pairs = {ordinal: (29, 14)[ordinal % 2] for ordinal in range(64)}
+    write_starts(tmp_path, list(stored_sizes(long_pairs, False).values()))
+    assert check_shared_words(tmp_path, long_pairs, False)[0]
+    write_starts(tmp_path, sizes[:40])
+    assert check_shared_words(tmp_path, lengths, True)[0]
+
+
+def test_stored_offsets_check(tmp_path):
+    """The check passes 13-octet FCS-32 frames back to back, which start every octet in turn,
+    and finds too few of them and frames of another length."""
+    lengths = {ordinal: 13 for ordinal in range(16 * ESCAPE_OFFSET_MINIMUM)}
+    write_starts(tmp_path, list(stored_sizes(lengths, False).values()))
+    assert not check_stored_offsets(tmp_path, lengths, 13, (11, 14))[0]
+    assert check_stored_offsets(tmp_path, lengths, 12, (11, 14))[0]
+    fewer = {ordinal: 13 for ordinal in range(16 * ESCAPE_OFFSET_MINIMUM - 16)}
+    write_starts(tmp_path, list(stored_sizes(fewer, False).values()))
+    assert check_stored_offsets(tmp_path, fewer, 13, (11, 14))[0]
+
+
+def test_tx_reset_phase_check(tmp_path):
+    """The check finds too few phases, a reset on an empty buffer, a reset that took three frames
+    and a missing assertion line."""
+    scenario = Scenario("tx_reset_phase_lock", "", [])
+    starts = [10_000_000 * (index + 1) for index in range(11)]
+    result = {"events": [("tx_lock_loss", start, start + 2_000_000) for start in starts]}
+
+    def frames(lost):
+        items = []
+        for ordinal in range(30):
+            item = Expected(ordinal, "ok", b"\x01" * 20, sof_ps=ordinal * 3_000_000, eof_ps=0)
+            item.outcome = "dropped" if ordinal in lost else "whole"
+            if item.outcome == "whole":
+                item.received = LineFrame("ok", item.escaped, 0, 0, ordinal * 3_000_000 + 500_000,
+                                          ordinal * 3_000_000 + 600_000)
+            items.append(item)
+        return items
+
+    def run_check(phases, fills, lost=(3, 4)):
+        (tmp_path / "result.txt").write_text("".join(f"txphase {start + 5} {phase} {fill}\n"
+                                                     for start, phase, fill in zip(starts, phases, fills)))
+        return check_tx_reset_phases(scenario, tmp_path, result, frames(lost))[0]
+
+    assert not run_check([1000 * index for index in range(11)], [10] * 11)
+    assert run_check([1000 * (index % 5) for index in range(11)], [10] * 11)
+    assert run_check([1000 * index for index in range(11)], [10] * 10 + [0])
+    assert run_check([1000 * index for index in range(11)], [10] * 11, lost=(3, 4, 5))
+    assert run_check([1000 * index for index in range(10)], [10] * 10)
 
 
 def test_zero_fill_check():
