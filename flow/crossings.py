@@ -6,7 +6,7 @@ import json
 import os
 import re
 import sys
-from collections import defaultdict
+from collections import Counter, defaultdict
 from pathlib import Path
 
 SPEC = Path(__file__).resolve().parents[1] / "doc" / "specification.rst"
@@ -24,6 +24,9 @@ ALLOWED = {GRAY: {"synchronizer"}, LEVEL: {"synchronizer"}, BUNDLE: {"synchroniz
 
 # sources without a launch clock
 PIN, LOCK = "pin", "lock"
+
+# summary line of the paths of asynchronously asserted resets
+RESET_CROSSINGS = "reset crossings"
 
 TRIPLE = r"\(([-\d.]*):([-\d.]*):([-\d.]*)\)"
 INTERCONNECT_RE = re.compile(r"\(INTERCONNECT (\S+) (\S+) " + TRIPLE + " " + TRIPLE + r"\)")
@@ -371,6 +374,7 @@ class Judge:
     def __init__(self, design, table, periods, step_cycles):
         self.design, self.table, self.periods, self.step_cycles = design, table, periods, step_cycles
         self.domain_memo, self.cone_memo = {}, {}
+        self.trigger_memo, self.domain_triggers, self.domain_resets = {}, {}, {}
 
     def is_sync_stage(self, name):
         cell = self.design.cells[name]
@@ -467,6 +471,176 @@ class Judge:
                 return "gearing", self.instance(name), None
         return None, name, f"{kind} pin {port} is not a synchronizer input"
 
+    # driver of a flip-flop's asynchronous set or reset, behind any global buffer, or None
+    def reset_driver(self, name):
+        design = self.design
+        cell = design.cells[name]
+        if cell["type"] != "TRELLIS_FF" or cell["parameters"].get("SRMODE") != "ASYNC":
+            return None
+        bit = design.net(name, "LSR")
+        if bit is None or design.constant(bit):
+            return None
+        driver = design.driver.get(bit)
+        while driver is not None and design.cells[driver[0]]["type"] == "DCCA":
+            driver = design.driver.get(design.net(driver[0], "CLKI"))
+        if driver is None:
+            raise CheckError(f"reset pin {name}/LSR has no driver")
+        return driver
+
+    # Launch points outside a register's clock that set or clear it at once. The walk goes back
+    # from its reset pin through logic, and on through the reset pins of registers of its own clock
+    # that are themselves set or cleared asynchronously, such as the first stages of a reset
+    # synchronizer. A register of its own clock without an asynchronous reset ends the walk,
+    # because its changes follow the clock.
+    def triggers(self, name):
+        if name in self.trigger_memo:
+            return self.trigger_memo[name]
+        self.trigger_memo[name] = frozenset()
+        design, found = self.design, set()
+        driver = self.reset_driver(name)
+        own = design.launches.get((name, "Q"), (None,))[0]
+        if driver is not None and own is not None:
+            for launch in design.cone(driver, self.cone_memo):
+                if design.launches[launch][0] != own:
+                    found.add(launch)
+                elif launch[1] == "Q" and self.reset_driver(launch[0]) is not None:
+                    found |= self.triggers(launch[0])
+        self.trigger_memo[name] = frozenset(found)
+        return self.trigger_memo[name]
+
+    # The triggers of a clock's own reset are those that most of its asynchronously reset
+    # registers share. A register without an asynchronous reset is taken to belong to that reset.
+    def find_domain_resets(self):
+        design, counts = self.design, defaultdict(Counter)
+        for name in sorted(design.cells):
+            if (name, "Q") in design.launches and self.reset_driver(name) is not None:
+                counts[design.launches[(name, "Q")][0]][self.triggers(name)] += 1
+        self.domain_resets = {}
+        for domain, sets in sorted(counts.items()):
+            triggers, registers = max(sets.items(), key=lambda item: (item[1], sorted(item[0])))
+            self.domain_triggers[domain] = triggers
+            self.domain_resets[domain] = {"registers": registers, "of": sum(sets.values()),
+                                          "triggers": sorted(f"{cell}/{port}" for cell, port in triggers)}
+
+    def cleared_by(self, name, domain):
+        if self.reset_driver(name) is not None:
+            return self.triggers(name)
+        return self.domain_triggers.get(domain, frozenset())
+
+    # (clock, triggers) of every asynchronously reset register in the logic ahead of an output pin
+    def reset_keys(self, pin, memo):
+        if pin in memo:
+            return memo[pin]
+        memo[pin] = frozenset()
+        design, found = self.design, set()
+        if pin in design.launches and pin[1] == "Q" and self.reset_driver(pin[0]) is not None:
+            triggers = self.triggers(pin[0])
+            if triggers:
+                found.add((design.launches[pin][0], triggers))
+        for port, _ in design.into.get(pin, []):
+            bit = design.net(pin[0], port)
+            if bit is not None and bit in design.driver and not design.constant(bit):
+                found |= self.reset_keys(design.driver[bit], memo)
+        memo[pin] = frozenset(found)
+        return memo[pin]
+
+    # reset synchronizers that set or clear a register, or that it belongs to
+    def reset_instances(self, name):
+        design = self.design
+        cells = [name]
+        driver = self.reset_driver(name)
+        if driver is not None:
+            cells += [launch[0] for launch in design.cone(driver, self.cone_memo)]
+        return sorted({self.instance(cell) for cell in cells if design.source_file(cell).endswith("pos_reset_sync.sv")})
+
+    # A reset asserted asynchronously from outside a clock changes the registers that it sets or
+    # clears at any point of that clock's cycle. Their paths to registers of the same clock that the
+    # reset does not clear are crossings, one for each domain that such a reset comes from.
+    def reset_run(self):
+        design = self.design
+        self.find_domain_resets()
+        paths, key_memo, arrival_memo = [], {}, {}
+        for (name, port), (sink_domain, setup) in sorted(design.captures.items()):
+            kind = design.cells[name]["type"]
+            if (kind == "TRELLIS_FF" and port == "LSR" and self.reset_driver(name) is not None) or (
+                    kind == "IOLOGIC" and port in PAD_PORTS):
+                continue
+            bit = design.net(name, port)
+            if bit is None or bit not in design.driver or design.constant(bit):
+                continue
+            driver = design.driver[bit]
+            cleared = self.cleared_by(name, sink_domain)
+            if not any(domain == sink_domain and triggers - cleared
+                       for domain, triggers in self.reset_keys(driver, key_memo)):
+                continue
+            wire = design.route(driver, (name, port))
+            for launch, (time, levels) in sorted(design.arrivals(driver, None, arrival_memo).items()):
+                if (design.launches[launch][0] != sink_domain or launch[1] != "Q"
+                        or self.reset_driver(launch[0]) is None):
+                    continue
+                by_domain = defaultdict(list)
+                for trigger in self.triggers(launch[0]) - cleared:
+                    by_domain[design.launches[trigger][0]].append(f"{trigger[0]}/{trigger[1]}")
+                for source_domain, triggers in sorted(by_domain.items()):
+                    paths.append({
+                        "source": f"{launch[0]}/{launch[1]}", "source_domain": source_domain,
+                        "destination": f"{name}/{port}", "destination_domain": sink_domain,
+                        "delay_ns": None if time is None else round(time + wire + setup, 3),
+                        "levels": levels, "cone_domains": [sink_domain], "pad": False, "cell": name, "port": port,
+                        "reset": sorted(triggers), "reset_instances": self.reset_instances(launch[0]),
+                        "source_rtl": design.source_location(launch[0]),
+                        "destination_rtl": design.source_location(name)})
+        return paths
+
+    def is_block(self, name):
+        cell = self.design.cells[name]
+        return cell["type"] == "DP16KD" or (cell["type"] == "TRELLIS_COMB" and cell["parameters"].get("MODE") == "DPRAM")
+
+    # the first flip-flop of a synchronizer, or a block RAM of the fifo whose reset strikes the source
+    def reset_destination(self, path):
+        design, name, port = self.design, path["cell"], path["port"]
+        if self.is_block(name):
+            fifos = [reset.rsplit(".", 1)[0] for reset in path["reset_instances"] if "." in reset]
+            if any(name.startswith(fifo + ".") for fifo in fifos):
+                return "storage", name, None
+            return None, name, "is a block RAM outside the FIFO whose reset strikes the source"
+        if (design.cells[name]["type"] == "TRELLIS_FF" and port == self.data_port(name) and self.is_sync_stage(name)
+                and self.second_stage(name)):
+            return "synchronizer", self.instance(name), None
+        return None, name, (f"not cleared by the reset from {path['source_domain']}, and neither a synchronizer "
+                            "nor the storage of the same FIFO")
+
+    def judge_reset(self, path):
+        klass, instance, reason = self.reset_destination(path)
+        path["class"], path["instance"] = klass, instance
+        if self.is_block(path["cell"]):
+            rows = [row for row in self.table if row["kind"] == STORAGE
+                    and any(instance.startswith(item) for item in row["destinations"])]
+        else:
+            rows = self.match(path["source_domain"], path["destination_domain"], instance, path["cell"])
+        if len(rows) != 1:
+            path["row"], path["kind"] = None, None
+            path["failures"].append("no row of the crossing table" if not rows else
+                                    "rows " + ", ".join(repr(row["signal"]) for row in rows))
+        else:
+            path["row"], path["kind"] = rows[0]["signal"], rows[0]["kind"]
+        if klass is None:
+            path["failures"].append(f"destination {reason}")
+        elif klass == "synchronizer" and path["kind"] not in (None, LEVEL):
+            path["failures"].append(f"reset crossing into a synchronizer of {path['kind']}, not {LEVEL}")
+
+        # a word written while its fifo goes into reset is never read, so storage has no bound
+        period = self.periods.get(path["destination_domain"]) if klass != "storage" else None
+        path["bound_ns"] = None if period is None else round(period, 3)
+        if klass == "storage":
+            return
+        if period is None:
+            path["failures"].append(f"no period for {path['destination_domain']}")
+        elif path["delay_ns"] is None:
+            path["failures"].append("a step of the path has no delay figure")
+        elif path["delay_ns"] > period:
+            path["failures"].append("routed delay over one destination period")
+
     def match(self, source_domain, sink_domain, name, cell):
         source = os.path.basename(self.design.source_file(cell))
         return [row for row in self.table
@@ -508,6 +682,9 @@ class Judge:
                 # a lane's pad is captured on the edge clock forwarded with it, timed by the link budget
                 if path["source_domain"] != PIN:
                     path["failures"].append("pad input of an IOLOGIC driven from the fabric")
+                continue
+            if path.get("reset"):
+                self.judge_reset(path)
                 continue
             name, port = path["cell"], path["port"]
             klass, instance, reason = self.destination(name, port, path["source_domain"])
@@ -638,7 +815,8 @@ def compare_report(report, paths):
 def summarize(paths, skews, blocks, table):
     kinds = {}
     for path in paths:
-        entry = kinds.setdefault(path.get("kind") or "no row", {"paths": 0, "failing": 0})
+        key = RESET_CROSSINGS if path.get("reset") else path.get("kind") or "no row"
+        entry = kinds.setdefault(key, {"paths": 0, "failing": 0})
         entry["paths"] += 1
         entry["failing"] += bool(path["failures"])
         if path["delay_ns"] is None:
@@ -682,7 +860,7 @@ def main():
         design = Design(routed, read_sdf(directory / "routed.sdf"))
         periods = periods_of(report, design)
         judge = Judge(design, table, periods, step_cycles)
-        paths = judge.run()
+        paths = judge.run() + judge.reset_run()
         skews, failures = judge.judge(paths)
         blocks = block_crossings(design, table)
         compared, problems = compare_report(report, paths)
@@ -703,6 +881,7 @@ def main():
     kinds = summarize(crossings, skews, blocks, table)
     result = {"periods_ns": {name: round(value, 3) for name, value in sorted(periods.items())},
               "kinds": kinds, "skews": skews, "blocks": blocks, "pads": len(pads),
+              "domain_resets": judge.domain_resets,
               "report_comparison": {"compared": compared, "problems": problems},
               "failures": failures, "paths": crossings}
     temporary = output.with_suffix(".tmp")
@@ -714,7 +893,8 @@ def main():
                                                     path["source"])):
         delay = "      -" if path["delay_ns"] is None else f"{path['delay_ns']:7.3f}"
         bound = "      -" if path["bound_ns"] is None else f"{path['bound_ns']:7.3f}"
-        print(f"{path.get('row') or 'no row'} | {path['source_domain']} -> {path['destination_domain']} |"
+        reset = " reset" if path.get("reset") else ""
+        print(f"{path.get('row') or 'no row'} | {path['source_domain']}{reset} -> {path['destination_domain']} |"
               f"{delay} {bound} | {path['source']} ({path['source_rtl']}) -> {path['destination']}"
               f" ({path['destination_rtl']})"
               + (f" | FAILS: {'; '.join(path['failures'])}" if path["failures"] else ""))

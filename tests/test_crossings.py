@@ -5,6 +5,7 @@ import re
 import shutil
 import subprocess
 import sys
+import types
 from pathlib import Path
 
 import pytest
@@ -64,7 +65,7 @@ def good(tmp_path_factory):
     return place_and_route(tmp_path_factory.mktemp("good"))
 
 
-@pytest.fixture(scope="module", params=["PLANT_DIRECT", "PLANT_MIXED", "PLANT_GRAY_LOGIC"])
+@pytest.fixture(scope="module", params=["PLANT_DIRECT", "PLANT_MIXED", "PLANT_GRAY_LOGIC", "PLANT_RESET_LEAK"])
 def planted(request, tmp_path_factory):
     return request.param, place_and_route(tmp_path_factory.mktemp(request.param.lower()), "-D", request.param)
 
@@ -78,10 +79,34 @@ def test_good_design_passes(good):
     assert kinds["gray FIFO pointers"]["paths"] == 4
     assert kinds["level, two flip-flops"]["paths"] == 3
     assert kinds["bundle with toggle"]["paths"] == 5
-    assert kinds["asynchronous assert, two-flop release"]["paths"] == 2
+    # two flip-flops in each of the three reset synchronizers, ref_clk_p's, osc_clk's and the stop flag's
+    assert kinds["asynchronous assert, two-flop release"]["paths"] == 6
     assert crossings["report_comparison"]["compared"] >= 1
     assert kinds["gray FIFO pointers"]["skew"]["bits"] == 4
     assert "flag | osc_clk -> ref_clk_p |" in result.stdout
+
+
+# The stop flag is set by osc_clk's reset and by ref_clk_p's own reset. Only the first is a crossing
+# into stop_sync, which ref_clk_p's reset clears, and status, which has no reset, takes the flag
+# only behind stop_sync.
+def test_reset_crossing_is_listed(good):
+    assert check(good).returncode == 0
+    crossings = json.loads((good / "crossings.json").read_text())
+    assert crossings["kinds"]["reset crossings"]["paths"] == 1
+    assert crossings["kinds"]["reset crossings"]["failing"] == 0
+    path = next(path for path in crossings["paths"] if path.get("reset"))
+    assert (path["row"], path["kind"], path["class"]) == ("stop flag", "level, two flip-flops", "synchronizer")
+    assert (path["source_domain"], path["destination_domain"]) == ("osc_clk", "ref_clk_p")
+    assert path["source_rtl"] == f"two_clocks.sv:{line_of('stopped <= 1')}"
+    assert path["reset_instances"] == ["stop_reset"]
+    resets = crossings["domain_resets"]
+    assert resets["ref_clk_p"]["triggers"] == resets["osc_clk"]["triggers"] == ["reset_n$tr_io/O"]
+
+
+def line_of(text):
+    lines = DESIGN.read_text().splitlines()
+    index = next(i for i, line in enumerate(lines) if text in line)
+    return next(i for i in range(index, -1, -1) if "always_ff" in lines[i]) + 1
 
 
 # each planted fault must be named with its reason and fail the check
@@ -95,6 +120,10 @@ def test_planted_crossing_fails(planted):
         "PLANT_MIXED": r"data bit: logic from osc_clk, pin ahead of the destination, 1 path, "
                        r"for example data\S* \(two_clocks.sv:\d+\) -> mixed_sync.meta_TRELLIS_FF_Q/DI",
         "PLANT_GRAY_LOGIC": r"count pointer: 1 cells of logic between pointer and synchronizer, \d paths",
+        "PLANT_RESET_LEAK": r"no row: destination not cleared by the reset from osc_clk, and neither a synchronizer nor "
+                            r"the storage of the same FIFO, 1 path, for example \S+/Q \(two_clocks.sv:"
+                            + str(line_of("stopped <= 1")) + r"\) -> \S+/M \(two_clocks.sv:"
+                            + str(line_of("leak <= stopped")) + r"\)",
     }[name]
     assert re.search(expected, result.stderr), result.stderr
     assert "FAILS" in result.stdout
@@ -250,6 +279,29 @@ def test_gearing_bound_is_one_step():
     assert any("routed delay over one step of the gearing start, 1 path" in failure for failure in failures)
 
 
+def reset_into_block(instances):
+    module = load_check()
+    block = "tx_path.fifo.bank_blocks[0].ram[0].ebr"
+    table = [{"signal": "egress FIFO storage", "from": {"core"}, "to": {"tx"}, "kind": module.STORAGE,
+              "destinations": ["tx_path.fifo.bank_blocks"]}]
+    design = types.SimpleNamespace(cells={block: {"type": "DP16KD", "parameters": {}}})
+    judge = module.Judge(design, table, {"core": 11.111}, 16)
+    path = {"cell": block, "port": "WEA", "source_domain": "tx", "destination_domain": "core", "delay_ns": 2.0,
+            "reset": ["clocks.tx_reset/Q"], "reset_instances": instances, "failures": []}
+    judge.judge_reset(path)
+    return path
+
+
+# a reset crossing may end in the block RAM of the fifo whose own reset strikes the source, and no other
+def test_reset_into_storage_of_its_fifo():
+    path = reset_into_block(["tx_path.fifo.core_side_reset"])
+    assert (path["class"], path["row"], path["bound_ns"], path["failures"]) == (
+        "storage", "egress FIFO storage", None, [])
+    for instances in (["clocks.core_reset"], ["core_reset"]):
+        path = reset_into_block(instances)
+        assert path["failures"] == ["destination is a block RAM outside the FIFO whose reset strikes the source"]
+
+
 def test_table_without_gearing_step_cannot_run(good, tmp_path):
     table = tmp_path / "table.rst"
     table.write_text(TABLE.read_text().replace("one step of the gearing start", "one gearing step"))
@@ -302,7 +354,9 @@ def test_sign_off_run_fails_on_crossings(tmp_path):
     result = run(["sh", "flow/full.sh", tmp_path, "1", "signoff"])
     assert result.returncode == 1, result.stdout + result.stderr
     summary = (tmp_path / "seed1" / "summary.txt").read_text()
-    assert "no row: no row of the crossing table, 14 paths" in summary
+    # 18 paths of the small design and the reset crossing into stop_sync
+    assert "no row: no row of the crossing table, 19 paths" in summary
+    assert re.search(r"^  reset crossings +1 paths .* 1 failing  MISSED$", summary, re.MULTILINE)
     assert "row 'SPI pins' of the crossing table matches no path  MISSED" in summary
     assert re.search(r"^clock crossings.*\n(  .*\n)+hold", summary, re.MULTILINE)
     assert "MISSED" not in summary.split("clock crossings")[0] + summary.split("\nhold")[1]

@@ -8,7 +8,9 @@ module two_clocks (
 
   // osc_clk side
   logic [3:0] count, count_next, pointer, data;
-  logic       mosi, flag, toggle;
+  logic       mosi, flag, toggle, osc_reset;
+
+  pos_reset_sync osc_reset_sync (.clk(osc_clk), .rst_in(!reset_n), .rst_out(osc_reset));
 
   pos_sync2 mosi_sync (.clk(osc_clk), .rst(1'b0), .d(spi_mosi), .q(mosi));
 
@@ -32,6 +34,7 @@ module two_clocks (
 
   // ref_clk_p side
   logic       reset, level_seen, mixed_seen, toggle_seen, toggle_last, plain;
+  logic       stop, stopped, stopped_seen, leak;
   logic [3:0] pointer_seen, captured;
 
   pos_reset_sync reset_sync (.clk(ref_clk_p), .rst_in(!reset_n), .rst_out(reset));
@@ -56,12 +59,32 @@ module two_clocks (
     end
   end
 
+  // Either domain's reset sets the stop flag at once, as on one side of a fifo, so the flag
+  // changes asynchronously to ref_clk_p when osc_clk's reset asserts alone.
+  pos_reset_sync stop_reset (.clk(ref_clk_p), .rst_in(reset || osc_reset), .rst_out(stop));
+
+  always_ff @(posedge ref_clk_p or posedge stop) begin
+    if (stop)            stopped <= 1'b1;
+    else if (level_seen) stopped <= 1'b0;
+  end
+
+  pos_sync2 #(.RESET_VALUE(1'b1)) stop_sync (.clk(ref_clk_p), .rst(reset), .d(stopped), .q(stopped_seen));
+
+`ifdef PLANT_RESET_LEAK
+  always_ff @(posedge ref_clk_p or posedge reset) begin
+    if (reset) leak <= 1'b0;
+    else       leak <= stopped;
+  end
+`else
+  assign leak = 1'b0;
+`endif
+
 `ifdef PLANT_DIRECT
   always_ff @(posedge ref_clk_p) plain <= data[1];
 `else
   assign plain = 1'b0;
 `endif
 
-  always_ff @(posedge ref_clk_p) status <= {^pointer_seen, level_seen ^ plain, ^captured, mixed_seen};
+  always_ff @(posedge ref_clk_p) status <= {^pointer_seen ^ leak, level_seen ^ plain, ^captured, mixed_seen ^ stopped_seen};
 
 endmodule
