@@ -1589,6 +1589,8 @@ from this sentence. It fails when one of these holds for a path.
   by more than one destination period. This bound is the same as the delay's, so a spread over it
   always comes with a delay over it, and the spread is given as a figure.
 * It matches no row of the table below, or more than one. A row that matches no path fails too.
+* It is a reset crossing that ends elsewhere than at the first flip-flop of a ``pos_sync2`` of a
+  level row or in a block RAM of the same FIFO.
 
 A capture register of a bundle counts only if it has a clock enable, that enable is driven from its
 own domain alone, and the logic of the enable includes the second flip-flop of a ``pos_sync2``
@@ -1596,12 +1598,36 @@ whose input comes from the bundle's source domain. The bundle's data may reach t
 on its data input. A block RAM written on one clock and read on another crosses inside the block,
 so it is listed without a delay. The ingress pads reach their IDDRX2F on the edge clock forwarded
 with them and are timed by the link budget of the interface manual, so they are counted apart and
-are not crossings. As a check on the walk, nextpnr's own worst path of each clock pair must be in
+are not crossings.
+
+A reset asserted asynchronously from another domain, a pin or a lock output also makes crossings
+inside the clock that it resets. For every flip-flop with an asynchronous set or reset, the check
+finds the launch points outside its clock that assert it. The walk goes back from the reset pin
+through logic and global buffers, and on through flip-flops of the same clock that are themselves
+set or cleared asynchronously, such as those of a reset synchronizer. Every path from such a
+flip-flop to a register or block RAM of its clock whose reset does not come from the same launch
+point is a reset crossing from that launch point's domain. A reset that clears both ends of a path
+makes no crossing, because the destination is held in reset while the source changes, and both are
+released on their clock. The core reset, for example, clears the egress FIFO's core side and the
+scheduler alike, while the tx reset sets the FIFO's stop flag and clears no core register behind
+it. A register without an asynchronous reset is judged as if it had its clock's own reset, taken to
+be the reset shared by most flip-flops of that clock, because its value after that reset is
+undefined anyway. A reset crossing must end at the first flip-flop of a ``pos_sync2`` named by a
+row of kind level, two flip-flops, or in a block RAM inside the instance that holds the source's
+reset synchronizer, which is the storage of the same FIFO. Its delay to a synchronizer is bounded
+by one period of the clock and starts with the clock to output of the source, in place of the set
+or reset to output that the routed delays do not give. The summary counts reset crossings apart
+from the other kinds.
+
+As a check on the walk, nextpnr's own worst path of each clock pair must be in
 the list with at least nextpnr's delay. A netlist input without a timing arc, an unparsed line or
 a missing file stops the check with an error.
 
 The check does not prove that a pointer is gray-coded, that a bundle is held stable until it is
-captured, or the hold time of a crossing, and the IOLOGIC has only stand-in timing in nextpnr.
+captured, or the hold time of a crossing, and the IOLOGIC has only stand-in timing in nextpnr. A
+register without a reset that must keep its value through its own clock's reset, such as a request
+toggle, is not checked against that reset, and the reset of an IOLOGIC is gearing control and is
+not followed into the fabric.
 
 In the table, domains are named by their clock without the ``clk_`` prefix, and the last column
 gives the instance of the synchronizer at the destination. The capture registers of a bundle are
@@ -1635,6 +1661,7 @@ egress FIFO storage        core        tx        FIFO storage           ``tx_pat
 egress FIFO reset          core, tx    tx, core  asynchronous assert,   ``tx_path.fifo.core_side_reset``,
                                                  two-flop release       ``tx_path.fifo.tx_side_reset``
 egress FIFO flush          core        tx        level, two flip-flops  ``tx_path.fifo.flush_sync``
+egress FIFO stop flag      tx          core      level, two flip-flops  ``tx_path.fifo.stop_sync``
 tx gearing start           reg         tx_eclk,  gearing control        ``clocks.tx_eclk_sync``, ``clocks.tx_divider``,
                                        tx                               ``tx_data_p``, ``tx_clk_p``
 tx PLL lock                lock        reg       level, two flip-flops  ``clocks.tx_start.lock_sync``
@@ -1652,6 +1679,9 @@ status LED inputs          core, tx,   reg       level, two flip-flops  ``led_sy
 SPI pins                   pin         reg       level, two flip-flops  ``regs.spi.sync_pins``
 =========================  ==========  ========  =====================  ==========================================
 
+The egress FIFO's stop flag is set at once by a reset of either domain, so a tx reset alone sets
+it asynchronously to ``core_clk``. The scheduler and the packer take it through ``stop_sync``. Only
+the core reset clears ``stop_sync``, the read pointer's synchronizer and its binary copy.
 The core settings are the lead, the stop and release thresholds, the stop force bit and the FCS
 mode, and the tx
 settings the scrambler enable. The counter snapshot and clear requests carry the clear index as
