@@ -1609,15 +1609,16 @@ flip-flop to a register or block RAM of its clock whose reset does not come from
 point is a reset crossing from that launch point's domain. A reset that clears both ends of a path
 makes no crossing, because the destination is held in reset while the source changes, and both are
 released on their clock. The core reset, for example, clears the egress FIFO's core side and the
-scheduler alike, while the tx reset sets the FIFO's stop flag and clears no core register behind
-it. A register without an asynchronous reset is judged as if it had its clock's own reset, taken to
-be the reset shared by most flip-flops of that clock, because its value after that reset is
-undefined anyway. A reset crossing must end at the first flip-flop of a ``pos_sync2`` named by a
-row of kind level, two flip-flops, or in a block RAM inside the instance that holds the source's
-reset synchronizer, which is the storage of the same FIFO. Its delay to a synchronizer is bounded
-by one period of the clock and starts with the clock to output of the source, in place of the set
-or reset to output that the routed delays do not give. The summary counts reset crossings apart
-from the other kinds.
+scheduler alike, while the tx reset sets the FIFO's stop flag and clears no core register behind it.
+A register without an asynchronous reset is judged as if it had its clock's own reset, which is made
+of the launch points shared by every flip-flop of that clock that is reset from outside it. Its
+value after that reset is undefined anyway, whereas a reset of only part of the clock, such as one
+side of a FIFO, leaves it in use. A reset crossing must end at the first flip-flop of a
+``pos_sync2`` named by a row of kind level, two flip-flops, or in a block RAM inside the instance
+that holds the source's reset synchronizer, which is the storage of the same FIFO. Its delay to a
+synchronizer is bounded by one period of the clock and starts with the clock to output of the
+source, in place of the set or reset to output that the routed delays do not give. The summary
+counts reset crossings apart from the other kinds.
 
 As a check on the walk, nextpnr's own worst path of each clock pair must be in
 the list with at least nextpnr's delay. A netlist input without a timing arc, an unparsed line or

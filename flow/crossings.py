@@ -6,7 +6,7 @@ import json
 import os
 import re
 import sys
-from collections import Counter, defaultdict
+from collections import defaultdict
 from pathlib import Path
 
 SPEC = Path(__file__).resolve().parents[1] / "doc" / "specification.rst"
@@ -508,19 +508,19 @@ class Judge:
         self.trigger_memo[name] = frozenset(found)
         return self.trigger_memo[name]
 
-    # The triggers of a clock's own reset are those that most of its asynchronously reset
-    # registers share. A register without an asynchronous reset is taken to belong to that reset.
+    # A clock's own reset is the set of triggers that every flip-flop of the clock reset from outside
+    # it shares, because it resets the whole domain. A register without an asynchronous reset is
+    # taken to belong to that reset, and to no reset that covers only part of its clock.
     def find_domain_resets(self):
-        design, counts = self.design, defaultdict(Counter)
+        design, sets = self.design, defaultdict(list)
         for name in sorted(design.cells):
-            if (name, "Q") in design.launches and self.reset_driver(name) is not None:
-                counts[design.launches[(name, "Q")][0]][self.triggers(name)] += 1
-        self.domain_resets = {}
-        for domain, sets in sorted(counts.items()):
-            triggers, registers = max(sets.items(), key=lambda item: (item[1], sorted(item[0])))
-            self.domain_triggers[domain] = triggers
-            self.domain_resets[domain] = {"registers": registers, "of": sum(sets.values()),
-                                          "triggers": sorted(f"{cell}/{port}" for cell, port in triggers)}
+            if (name, "Q") in design.launches and self.reset_driver(name) is not None and self.triggers(name):
+                sets[design.launches[(name, "Q")][0]].append(self.triggers(name))
+        for domain, members in sorted(sets.items()):
+            shared = frozenset.intersection(*members)
+            self.domain_triggers[domain] = shared
+            self.domain_resets[domain] = {"registers": len(members), "only_shared": members.count(shared),
+                                          "triggers": sorted(f"{cell}/{port}" for cell, port in shared)}
 
     def cleared_by(self, name, domain):
         if self.reset_driver(name) is not None:
@@ -610,27 +610,27 @@ class Judge:
         return None, name, (f"not cleared by the reset from {path['source_domain']}, and neither a synchronizer "
                             "nor the storage of the same FIFO")
 
+    # A plain register is never a proper end, so it is not matched to a row, whose name it may share
+    # by chance. A word written while its fifo goes into reset is never read, so storage has no bound.
     def judge_reset(self, path):
         klass, instance, reason = self.reset_destination(path)
-        path["class"], path["instance"] = klass, instance
-        if self.is_block(path["cell"]):
+        path["class"], path["instance"], path["row"], path["kind"] = klass, instance, None, None
+        if klass is None:
+            path["failures"].append(f"destination {reason}")
+        elif klass == "storage":
             rows = [row for row in self.table if row["kind"] == STORAGE
                     and any(instance.startswith(item) for item in row["destinations"])]
         else:
             rows = self.match(path["source_domain"], path["destination_domain"], instance, path["cell"])
-        if len(rows) != 1:
-            path["row"], path["kind"] = None, None
+        if klass is not None and len(rows) != 1:
             path["failures"].append("no row of the crossing table" if not rows else
                                     "rows " + ", ".join(repr(row["signal"]) for row in rows))
-        else:
+        elif klass is not None:
             path["row"], path["kind"] = rows[0]["signal"], rows[0]["kind"]
-        if klass is None:
-            path["failures"].append(f"destination {reason}")
-        elif klass == "synchronizer" and path["kind"] not in (None, LEVEL):
+        if klass == "synchronizer" and path["kind"] not in (None, LEVEL):
             path["failures"].append(f"reset crossing into a synchronizer of {path['kind']}, not {LEVEL}")
 
-        # a word written while its fifo goes into reset is never read, so storage has no bound
-        period = self.periods.get(path["destination_domain"]) if klass != "storage" else None
+        period = None if klass == "storage" else self.periods.get(path["destination_domain"])
         path["bound_ns"] = None if period is None else round(period, 3)
         if klass == "storage":
             return
@@ -822,6 +822,8 @@ def summarize(paths, skews, blocks, table):
         if path["delay_ns"] is None:
             continue
         if path["bound_ns"] is None:
+            if path.get("reset"):
+                continue
             if path["delay_ns"] > entry.get("unbounded_ns", -1.0):
                 entry["unbounded_ns"] = path["delay_ns"]
             continue
