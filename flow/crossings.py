@@ -555,7 +555,9 @@ class Judge:
 
     # A reset asserted asynchronously from outside a clock changes the registers that it sets or
     # clears at any point of that clock's cycle. Their paths to registers of the same clock that the
-    # reset does not clear are crossings, one for each domain that such a reset comes from.
+    # reset does not clear are crossings, one for each domain that such a reset comes from. A reset
+    # that clears the destination too, such as a board reset, makes none, because the destination is
+    # held in reset while the source changes and both leave it on their clock.
     def reset_run(self):
         design = self.design
         self.find_domain_resets()
