@@ -203,6 +203,70 @@ within its bound, 0 failing: 39 gray pointer paths (worst 1.331 to 1.402 ns of 6
 (2.905 to 3.240 ns against one step of the start sequence, 177.8 ns on rx and 320 ns on tx), with all 13 worst paths of nextpnr's report found in the
 list. Seed 4 did not finish routing in either run and was not checked.
 
+Reset crossings
+===============
+
+``flow/crossings.py`` ended a reset crossing at the reset pin of a reset synchronizer and did not
+follow the reset into the registers that it sets or clears. The egress FIFO's core side is reset by
+``core_side_reset``, whose input is ``rst_core || rst_tx``, so a tx reset alone sets
+``core_stopped`` and clears ``rd_ptr_seen`` at any point of a ``core_clk`` cycle, and both reach the
+scheduler, the packer and the core register ``fifo_seen`` without a synchronizer. The tx side is
+reset by ``tx_side_reset`` from ``rst_tx || rst_core`` in the same way. No such path was listed,
+so the statement that every crossing path is listed did not hold.
+
+The check now finds, for every flip-flop with an asynchronous set or reset, the launch points
+outside its clock that assert it, and lists each path from it to a register of its clock whose reset
+does not come from the same launch point (specification, Clock domain crossings). A reset that
+clears both ends, such as the core reset for the FIFO's core side and the scheduler, gives no path.
+A register without reset is judged against the launch points that every reset flip-flop of its
+clock shares. A reset crossing may end only at the first flip-flop of a ``pos_sync2`` of a level row
+or in a block RAM of the same FIFO. The table gains the row of the egress FIFO's stop flag, tx to
+core through ``tx_path.fifo.stop_sync``.
+
+Small designs
+-------------
+
+The small design of the crossing tests gains a stop flag in ``ref_clk_p`` that ``osc_clk``'s reset
+sets, taken through ``stop_sync``. It passes with one reset crossing, matched to its row, and six
+reset synchronizer paths instead of two, because ``osc_clk`` now has a reset synchronizer of its
+own and the flag another. The planted fault ``PLANT_RESET_LEAK`` feeds the flag into a register of
+``ref_clk_p`` that only ``ref_clk_p``'s reset clears, and fails::
+
+  FAILS: no row: destination not cleared by the reset from osc_clk, and neither a synchronizer nor the storage of the same FIFO, 1 path, for example stopped_TRELLIS_FF_Q/Q (two_clocks.sv:66) -> stopped_TRELLIS_FF_DI/M (two_clocks.sv:74)
+
+The check of commit 66134a2 passes that netlist apart from the new table row, which it cannot
+match. ``tests/test_crossings.py`` passes, 29 tests.
+
+The egress FIFO of commit 66134a2 was also placed and routed alone in a wrapper with a core and a
+tx reset and a few registers of each clock standing for the scheduler and the egress line, and
+once more with ``stop_sync`` added and ``rd_ptr_sync`` and ``rd_ptr_seen`` cleared by ``rst_core``
+alone. The wrapper stays outside the repository. In it ``osc_clk`` plays ``core_clk`` and
+``ref_clk_p`` plays ``tx_clk``.
+
+=====================================================  ==============  ==================
+Reset crossing paths in the wrapper                    Commit 66134a2  With ``stop_sync``
+=====================================================  ==============  ==================
+core side into the blocks' write ports, allowed        400             400
+tx side into the blocks' read addresses, allowed       320             320
+``core_stopped`` to ``stop_sync``, allowed             0               1
+``core_stopped`` to core registers, failing            2               0
+``rd_ptr_seen`` to core registers, failing             14              0
+``wr_ptr`` through ``level`` to a core register,       7               7
+failing
+tx side to tx registers, failing                       14              14
+=====================================================  ==============  ==================
+
+``level`` is left open at the top level, so its seven paths belong to the wrapper alone. With
+``stop_sync`` the core side has no other failing path, and the stop flag reaches its synchronizer
+in 0.939 ns (the copy of the FIFO was read as ``mended_fifo.sv``)::
+
+  stop flag | ref_clk_p reset -> osc_clk |  0.939  40.000 | fifo.core_stopped_TRELLIS_FF_Q/Q (mended_fifo.sv:88) -> fifo.stop_sync.meta_TRELLIS_FF_Q/M (pos_sync2.sv:13)
+
+The tx side fails in both. A core reset alone sets ``tx_reset`` and clears ``rd_ptr``, ``at_read``,
+``at_next`` and ``popped`` at any point of a ``tx_clk`` cycle, and ``rd_valid``, ``rd_count`` and
+``rd_data`` (through ``head_bank``) and the read request gate ``pop`` go straight into registers of
+the egress line that only the tx reset clears.
+
 Not checked
 ===========
 
@@ -213,3 +277,7 @@ Not checked
   an edge clock and its divided clock inside each IDDRX2F and ODDRX2F is not listed.
 - Any run other than runs 7 and 8 and seed 1 of commit 5c9874d. Seed 2 of that commit was stopped
   before routing ended, and seeds 3 and 4 and the sign-off mode were not run.
+- The reset crossings of the full design. Its routing was not finished when this record was
+  written.
+- A register without reset that must keep its value through its own clock's reset, such as a
+  request toggle, against that reset, and the reset of an IOLOGIC beyond the gearing control.
