@@ -267,6 +267,38 @@ The tx side fails in both. A core reset alone sets ``tx_reset`` and clears ``rd_
 ``rd_data`` (through ``head_bank``) and the read request gate ``pop`` go straight into registers of
 the egress line that only the tx reset clears.
 
+Full design, placed only
+------------------------
+
+The full place and route of commit 66134a2 (``flow/full.sh``, seed 1) was still routing when this
+record was written, on a loaded machine, with about 5,900 arcs left after 93 minutes of router1.
+Its synthesized netlist was placed instead with the same floorplan and ``--no-route``, and nextpnr
+wrote an SDF of estimated delays. The report of an unrouted design has no clock figures, so the
+check stops in its summary, and the reset crossings were taken from its functions directly. They
+show which paths exist; their delays are estimates and no bound was judged.
+
+==========================================================  =====  =======
+Reset crossings, commit 66134a2                             Paths  Failing
+==========================================================  =====  =======
+tx reset: ``rd_ptr_seen`` to the scheduler                  42     42
+tx reset: ``core_stopped`` to the scheduler and the packer  17     17
+tx reset: egress FIFO core side into its blocks             400    0
+core reset: egress FIFO tx side to the egress line          311    311
+core reset: egress FIFO tx side into its blocks             320    0
+core reset: link FIFO write side to the decoder and the     83     83
+CRC-16 unit
+rx reset: link FIFO read side to the writer                 1      1
+rx reset: link FIFO read side into its blocks               120    0
+core reset: link FIFO write side into its blocks            66     0
+Total                                                       1,360  454
+==========================================================  =====  =======
+
+The failing classes are the egress FIFO's core side, which the stop flag row fixes, its tx side, and
+both sides of the link FIFO, which is reset the same way (``rd_rst | wr_rst`` on each side). Each
+clock's own reset was found as the reset pin, the lock of a PLL (the tx PLL for tx, the core PLL
+for the others) and the registers of other domains that request that reset (one for core and rx,
+two for tx, none for reg).
+
 Not checked
 ===========
 
@@ -277,7 +309,7 @@ Not checked
   an edge clock and its divided clock inside each IDDRX2F and ODDRX2F is not listed.
 - Any run other than runs 7 and 8 and seed 1 of commit 5c9874d. Seed 2 of that commit was stopped
   before routing ended, and seeds 3 and 4 and the sign-off mode were not run.
-- The reset crossings of the full design. Its routing was not finished when this record was
-  written.
+- The reset crossings of the routed full design and their delays, and the check's summary on
+  the full design. Only the placed netlist was checked.
 - A register without reset that must keep its value through its own clock's reset, such as a
   request toggle, against that reset, and the reset of an IOLOGIC beyond the gearing control.
