@@ -267,15 +267,23 @@ The tx side fails in both. A core reset alone sets ``tx_reset`` and clears ``rd_
 ``rd_data`` (through ``head_bank``) and the read request gate ``pop`` go straight into registers of
 the egress line that only the tx reset clears.
 
-Full design, placed only
-------------------------
+Full design, seed 1
+-------------------
 
-The full place and route of commit 66134a2 (``flow/full.sh``, seed 1) was still routing when this
-record was written, on a loaded machine, with about 5,900 arcs left after 93 minutes of router1.
-Its synthesized netlist was placed instead with the same floorplan and ``--no-route``, and nextpnr
-wrote an SDF of estimated delays. The report of an unrouted design has no clock figures, so the
-check stops in its summary, and the reset crossings were taken from its functions directly. They
-show which paths exist; their delays are estimates and no bound was judged.
+The check was run on a copy of the routed design of ``flow/full.sh build/full 1 figures`` on commit
+66134a2, whose own list (the check of that commit) has 0 failing paths. Router1 took about 95
+minutes on a loaded machine. The check fails with 454 reset crossing paths and the new row, which
+the RTL of that commit cannot match. Every other kind is as before::
+
+  level, two flip-flops                    19 paths  worst 2.349 of 6.666 ns  from pins 6.057 ns  0 failing  met
+  reset crossings                        1360 paths  worst 5.877 of 6.666 ns  454 failing  MISSED
+  FAILS: row 'egress FIFO stop flag' of the crossing table matches no path
+  FAILS: no row: destination not cleared by the reset from tx, and neither a synchronizer nor the storage of the same FIFO, 59 paths, for example tx_path.fifo.rd_ptr_seen_TRELLIS_FF_Q_1/Q (pos_egress_fifo.sv:127) -> core.scheduler.issue_starved_TRELLIS_FF_Q_DI_LUT4_Z_C_LUT4_Z_A_TRELLIS_FF_Q/DI (pos_scheduler.sv:1139)
+  FAILS: no row: destination not cleared by the reset from core, and neither a synchronizer nor the storage of the same FIFO, 394 paths, for example tx_path.fifo.tx_reset_TRELLIS_FF_Q/Q (pos_reset_sync.sv:9) -> tx_path.fifo.flushed_LUT4_C_Z_TRELLIS_FF_CE_Q_TRELLIS_FF_Q/DI (pos_egress_line.sv:97)
+  FAILS: no row: destination not cleared by the reset from rx, and neither a synchronizer nor the storage of the same FIFO, 1 path, for example rx_monitor.lf_hold_LUT4_B_Z_TRELLIS_FF_CE/Q (pos_async_fifo.sv:93) -> core.writer.in_valid_TRELLIS_FF_Q/DI (pos_writer.sv:94)
+
+Before the routing ended, the same netlist was placed with ``--no-route`` and checked on estimated
+delays, which gave the same 1,360 paths and 454 failing ones.
 
 ==========================================================  =====  =======
 Reset crossings, commit 66134a2                             Paths  Failing
@@ -309,7 +317,7 @@ Not checked
   an edge clock and its divided clock inside each IDDRX2F and ODDRX2F is not listed.
 - Any run other than runs 7 and 8 and seed 1 of commit 5c9874d. Seed 2 of that commit was stopped
   before routing ended, and seeds 3 and 4 and the sign-off mode were not run.
-- The reset crossings of the routed full design and their delays, and the check's summary on
-  the full design. Only the placed netlist was checked.
+- Seeds 2 to 4, the sign-off mode, and the full design with ``stop_sync``, which was routed only
+  in the wrapper above.
 - A register without reset that must keep its value through its own clock's reset, such as a
   request toggle, against that reset, and the reset of an IOLOGIC beyond the gearing control.
