@@ -1690,6 +1690,7 @@ egress FIFO reset          core, tx    tx, core  asynchronous assert,   ``tx_pat
                                                  two-flop release       ``tx_path.fifo.tx_side_reset``
 egress FIFO flush          core        tx        level, two flip-flops  ``tx_path.fifo.flush_sync``
 egress FIFO stop flag      tx          core      level, two flip-flops  ``tx_path.fifo.stop_sync``
+egress line training       tx          core      level, two flip-flops  ``core.training_sync``
 tx gearing start           reg         tx_eclk,  gearing control        ``clocks.tx_eclk_sync``, ``clocks.tx_divider``,
                                        tx                               ``tx_data_p``, ``tx_clk_p``
 tx PLL lock                lock        reg       level, two flip-flops  ``clocks.tx_start.lock_sync``
