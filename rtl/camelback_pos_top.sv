@@ -83,6 +83,9 @@ module camelback_pos_top (
   logic [1:0]   ev_frame_sent, ev_abort_sent, ev_length_error;
   logic         lf_hold_seen, ev_link_loss;
 
+  // egress line training hold, read by the packer's fill rule
+  logic tx_train_hold;
+
   pos_core core (
     .clk(clk_core), .rst(rst_core),
     .lf_valid(lf_valid), .lf_type(lf_type), .lf_word(lf_word), .lf_pop(lf_pop), .trained(trained),
@@ -106,7 +109,7 @@ module camelback_pos_top (
   assign stop_p       = core_stop;
 
   // egress
-  logic tx_training, tx_train_hold, tx_frame_open, ev_underrun, ev_training;
+  logic tx_training, tx_frame_open, ev_underrun, ev_training;
 
   pos_tx_path tx_path (
     .clk_core(clk_core), .rst_core(rst_core),
