@@ -820,9 +820,10 @@ Fill. The egress line cannot tell frames apart inside a word. A word that holds 
 frame and the start of the next keeps the line's frame open, and every later word is then due at
 line rate (see Egress line). The packer therefore completes a partial word with flags, instead of
 sharing it with the next frame, when nothing follows it or when it would reach a running line
-late. The fill is decided a cycle ahead, from registers, for the partial word that the cycle's
-input leaves. That word is filled when its last octet is a flag, at most two complete words lie
-ahead of it, the line is near, and either of these holds:
+late. The fill is judged in every cycle, from registers and a cycle ahead, for the partial word at
+the end of the ring once the cycle's words are written and its input is placed. That word is
+filled when its last octet is a flag, at most two complete words lie ahead of it, the line is near,
+and either of these holds:
 
 * no octets arrive in the next cycle;
 * the FIFO is low, and either no complete word lies ahead of the partial word or the next cycle's
@@ -831,32 +832,40 @@ ahead of it, the line is near, and either of these holds:
 The octets of the next cycle then start the word after it. The filled word is written beside the
 complete word ahead of it, if there is one, in the cycle after its last octets arrived, or a cycle
 later behind two complete words. The packer returns the number of fill flags to the credit counter
-as a charge in the cycle it decides the fill.
+as a charge in the cycle it decides the fill. A fill can leave the ring above ``B + 15`` octets for
+a cycle (a fill at 33 octets held with 14 arriving leaves 30 with B at 0), but because at most two
+complete words lie ahead of a filled word and it is written with them or a cycle later, the ring
+still never holds more than 64 octets, which the packer asserts in every cycle of every simulation.
 
-The line is near while C is under 512 octets, or while a tx reset has stopped the scheduler, taken
-in the cycle after the issue of the octets that leave the partial word (see Line credit). The FIFO
-is low while fewer than 14 words have been written and not read by the line as far as the crossed
-read pointer shows, unless the egress line has more than eight training words left to send. A
-training line reads nothing, so the level says nothing about when it needs its next word, and a
-fill there would only put idle octets between frames that waited in the buffer across a tx reset.
+The line is near while C is under 560 octets and the egress line does not have more than eight
+training words left to send, or while a tx reset has stopped the egress FIFO. C is taken in the
+cycle after the issue of the octets that leave the partial word (see Line credit). A training line
+reads nothing, so a fill there would only put idle octets between frames that wait in the buffer
+across a tx reset, while a drain must still fill its last word. The core sees the end of the
+training hold through two flip-flops, within 33 ns, and the line sends a word of flags after its
+last training word, so the rule is back 87 ns before the line can read a frame word. The FIFO is
+low while fewer than 14 words have been written and not read by the line as far as the crossed
+read pointer shows.
 
-A partial word that is shared is complete at most four cycles after the decision, because the
-units of a started frame follow back to back and frames of at least 11 line octets complete any
-partial word within four units. The FIFO takes it two cycles later and shows it to the line at
-most 33 ns after that (see Egress FIFO), 100 ns after the decision. The count of 14 lags the
-line's reads by up to four of them (the read pointer's synchronizer, its copy and the low register),
-so at least 10 words, 133 ns of line, are ahead of the shared word. A word that is filled reaches
-the FIFO one cycle after its last octets, which is what the egress line needs inside a frame. Fills decided on a low FIFO cost the line up to 15 idle
-octets a frame while the buffer builds up a backlog from an idle line with frames that were cut
-through, and none once 14 words are queued.
+A partial word that is shared is complete at most three units after the decision, because the
+units of a started frame follow back to back, a unit that the backlog counter holds back would
+complete the word itself, and FCS-16 frames give the smallest units (1, 10 and 7 octets). The
+FIFO takes it at most 7 cycles after the decision and shows it to the line 33 ns later (see Egress
+FIFO), 111 ns after the decision. The count of 14 lags the line's reads by up to four of them (the
+read pointer's synchronizer, its copy and the low register, 51 ns with the read itself), so at
+least 10 words are ahead of the shared word, which the line takes 126.7 ns to send once the cycle
+in which it registers its head is counted. A word that is filled reaches the FIFO one cycle after
+its last octets, which is what the egress line needs inside a frame. Fills decided on a low FIFO
+cost the line up to 15 idle octets a frame while a backlog builds up from an idle line with frames
+that were cut through, and none once 14 words are queued.
 
 A last word with nothing behind it must not wait for the FIFO to run low. By the time a low level
 had crossed back to the core, the fill been written and the write pointer crossed to tx, the line
-would have run past the frame's last word. The near rule allows 200 ns from the cycle it takes C
-from to the line, in which the line takes 240 octets. The fill reaches the egress line at most 178
-ns after that cycle: 12 cycles to the packer (133 ns), the FIFO write (11 ns) and up to 5 ``tx_clk``
-cycles until the word is visible (33 ns, see Egress FIFO). C counts more than the octets really
-ahead of the word.
+would have run past the frame's last word. A word is held rather than filled only when C is at
+least 560 octets in the cycle the rule takes it from, and it then reaches the line at most 211 ns
+after that cycle: 12 cycles to the packer (133 ns), the FIFO write (11 ns), up to 5 ``tx_clk``
+cycles until the word is visible (33 ns, see Egress FIFO) and up to three more units when the word
+is shared (33 ns). C counts more than the octets really ahead of the word.
 
 =========================================  ==============  ===========================================
 Term                                       Octets          Bound
@@ -872,12 +881,13 @@ refunds not yet returned                   at most 176     11 cycles from the is
 the word's own octets                      at most 15
 =========================================  ==============  ===========================================
 
-A word is therefore held only when C is at least 240 + 75 + 176 + 15 = 506 octets, and the limit of
-512 keeps 6 octets (5 ns) of margin, or 50 octets (42 ns) without FCS-16 ends, whose refunds are at
-most 132 octets. The testbench asserts the first two terms in every cycle of every scenario. The
-first run with them, without FCS-16 traffic, measured at most 48 octets of reads (three reads) and
-at most 96 octets of refunds, with shortest aborted frames back to back, over the 72 octets assumed
-before.
+At C of 560 at least 560 - 75 - 176 - 15 = 294 octets are ahead of the word, 245 ns of line, which
+keeps 34 ns of margin over the 211 ns, or 71 ns without FCS-16 ends, whose refunds are at most 132
+octets. The testbench asserts the first two terms in every cycle of every scenario. The first run
+with them, without FCS-16 traffic, measured at most 48 octets of reads (three reads) and at most 96
+octets of refunds, with shortest aborted frames back to back, over the 72 octets assumed before.
+The read term holds in simulation, whose synchronizers never take an extra cycle. In hardware a
+late sample can add a read, about 88 octets in all, which the margin covers.
 
 In a backlog C stays near the window, so no word is filled with flags while frames wait. After a tx
 reset that does not hold: C starts again from 0 with frames waiting, the scheduler issues a word a
@@ -960,9 +970,10 @@ The egress line runs on ``tx_clk`` and sends one line word every two cycles.
   first. Training words are sent as they are but still feed the state. At tx reset the state is all
   zeros. The scrambler enable register bit, when clear, sends data as it is.
 
-The start rule covers the crossing jitter. Inside a frame, while fewer than 14 words are queued,
-the packer writes a word at least every 11.11 ns, 1.67 ``tx_clk`` cycles (see Packer, Fill), and a word becomes visible within the spread of one sampling
-edge and one synchronizer cycle given under Egress FIFO. Word k + m is therefore visible at most
+The start rule covers the crossing jitter. Inside a frame the packer writes a word at least every
+11.11 ns, 1.67 ``tx_clk`` cycles, except a word that it shares with the next frame while at least
+14 words are queued, which those words cover (see Packer, Fill). A word becomes visible within the
+spread of one sampling edge and one synchronizer cycle given under Egress FIFO. Word k + m is therefore visible at most
 ``ceil(1.67 m) + 1`` cycles after word k. The line decides on a word every second cycle from the
 head it registered in the cycle before. A frame started with one visible word needs the second
 within 2 cycles of the first but may see it only after 3. Started with two visible words, word
@@ -1522,7 +1533,8 @@ cycles counts as a drain that never ends.
 
 The model flushes the packer's last partial word when the FIFO level is at most one word, and a
 stopped FIFO reports a level of zero. The RTL fills on its own rule instead (Packer section), which
-counts the line of a stopped scheduler as near, so the drain ends as in the model. A fill rule
+counts the line of a stopped FIFO as near, so the drain ends as in the model. The model's result
+therefore does not cover fills at other levels or in consecutive cycles. A fill rule
 that followed the fetch-based starved state alone would never end the drain while frames wait: a
 word of one octet issued just before the reset reaches the packer after the halt, closes its frame
 and stays in the ring, so the packer is never empty and the FIFO never resumes. The
