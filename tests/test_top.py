@@ -4441,9 +4441,7 @@ ROW_SCENARIOS += [
                  "closed frame waits",
                  ["--length 300 --escape-share 0 --protocol 0021 --count 200 --gap 4 --seed 212"],
                  {**CLOCKS, "soft_reset": "tx", "soft_reset_at_ns": 1000, "soft_reset_ns": 40000, "fill_check": None},
-                 full_line=True,
-                 xfail="DR-23: 1 of 11 fill words had closed frames waiting (172), 2.1 us after the release of the "
-                       "tx reset, while C was under the fill limit"),
+                 full_line=True),
 ]
 
 # A frame closed on its EOF fault starts on its closed rule, and the loss behind it, GAP IDLE words
