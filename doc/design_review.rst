@@ -24,7 +24,11 @@ the octet-serial FCS-16 for L = 4 to 40 and 9,216) was checked with a short scri
 of the repository. All nine findings are open, and none of the tests they name is written yet.
 
 DR-51 was found by a top-level scenario of back-to-back short frames, and its cause by a trace of
-the top-level testbench.
+the top-level testbench. DR-52 was found by reading the RTL against the crossing rules. DR-53 to
+DR-56 come from a review of the packer's fill rule and of the egress FIFO's stop flag, made from
+the requirements and the specification at commit c0e4c9f, with the cases worked by hand and a short
+search of the packer's arrival patterns that is not part of the repository. DR-57 was found by the
+crossing check once it followed asynchronously asserted resets into their destination domain.
 
 .. list-table::
    :header-rows: 1
@@ -255,15 +259,15 @@ the top-level testbench.
        scheduler is credit-bound. After a tx reset C restarts at 0 with frames waiting, and a cycle
        without an issue is then starved (Packer, Flush).
      - minor
-     - Confirmed and open. The scheduler issues a word a cycle after the resume, and a closed frame
-       shorter than the prefetch queue waits a few cycles for its last word's parse, so fill words
-       with frames waiting are written after a tx reset, 92 in 100 resets (42 at release 1.1), those logged about 2 µs
-       after the release while the line still trained. Each puts up to 15 flags between two frames
-       of the backlog, and none caused an underrun (Packer, Flush).
+     - Fixed. A word is filled only while the line is near, and the line is not near while the
+       egress line has more than eight training words left to send (Packer, Fill). The fills with
+       frames waiting all came while the line trained after the release: 92 in 100 resets on commit
+       7156e4d and 42 at release 1.1, each up to 15 flags between two frames of the backlog, and
+       none caused an underrun.
      - The testbench assertion ``fill_while_waiting`` (no fill word while a frame stored whole 2 µs
-       before waits) fails in ``fill_after_tx_reset``, a strict expected failure on commit
-       7156e4d (1 of 11 fills, 172 frames waiting), and passes in the other scenarios that check
-       it. As a figure it is 2 of 37 in ``tx_reset_lengths_backlog``, 4 of 13 in
+       before waits) passes in ``fill_after_tx_reset``, an ordinary scenario since commit bdd3b39,
+       which was a strict expected failure on commit 7156e4d (1 of 11 fills, 172 frames waiting),
+       and in the other scenarios that check it. The figures that follow are from commit 7156e4d. As a figure it is 2 of 37 in ``tx_reset_lengths_backlog``, 4 of 13 in
        ``tx_retrain_in_reset``, 9 of 43 in ``tx_reset_repeat_10`` and 0 in every CI scenario
        without a tx reset. ``tx_reset_lengths_backlog`` and ``tx_reset_escape_short`` pass with no
        idle octet in 383 and 221 backlogged pairs, because the full line check leaves out the pairs
@@ -583,8 +587,8 @@ the top-level testbench.
      - Fixed in the text. The writer compares the EOF length with the L of the SOF, and the Sizes
        sentence gives 6 + L for FCS-16.
      - ``fcs16_length_sweep`` (L = 4 to 40, 9,215 and 9,216) has no length or link CRC error, and
-       every frame that is not cut leaves with a good FCS-16. It stays a strict expected failure
-       because 5 frames underrun, the remainder of DR-51.
+       every frame that is not cut leaves with a good FCS-16. It passes with no underrun since the
+       fill rule of DR-51 (commit bdd3b39), and had 5 underruns before it.
    * - DR-49
      - Every entry passes the CRC-16 unit with one delay, which the specification does not give.
        The Latency table keeps 100 ns for the ingress lanes, deskew and decoder against a measured
@@ -612,23 +616,91 @@ the top-level testbench.
      - runs/ooc_fcs16.rst: 83 LUT sites for the slots and the scheduler, 766 for the whole option,
        against 1,047. A synthesis of the whole design with a per-unit report was not run.
    * - DR-51
-     - Back-to-back frames of 20 to 40 octets on a line without backlog underrun at their last line
-       word. A frame's last unit completes a word and leaves 1 to 15 octets, the flag last, and the
-       packer sees them as a partial word only after the complete word has left, a cycle late, on
-       the starved state of the second cycle after the end. The scheduler issues the next frame in
-       that cycle, because its first unit shares the buffer word that ends the frame and the start
-       rule of a newly loaded slot came a cycle late. The next frame's octets complete the word 3
-       cycles after the word ahead (Packer, Scheduler).
+     - Back-to-back short frames on a line without backlog underrun. The egress line cannot tell
+       frames apart inside a word, so a word that holds one frame's end and the next frame's start
+       keeps the line's frame open, and every later word is due at line rate. The packer wrote a
+       partial word only once complete or on a flush in a cycle with no arriving octets, and the
+       next frame's first units are short when its start shares a buffer word with the end before
+       (a split at a start not closed when parsed), so the shared word reached the egress FIFO 2 or
+       3 cycles after the word ahead: unescaped FCS-16 pairs (case 1), all-escape frames behind two
+       complete words (case 2) and escaped FCS-16 octets (case 3) (Packer, Egress line).
      - serious
-     - Fixed for a partial word behind at most one complete word, open behind two. The packer
-       fills a partial word behind one complete word in the cycle after the last
-       octets and writes both words. The scheduler judges the start rule of a word as it loads the
-       word into a head register, from a look-ahead copy of its queue entry, so such a frame
-       follows the end in the next cycle. With the packer fix alone, ``tx_reset`` had 3 fill words
-       between backlogged frames after the reset.
-     - ``b2b_36_octets`` and ``b2b_length_sweep`` pass with no underrun. They gave 84 and 236
-       underruns on commit c8259f0. The stuffer unit test checks that an isolated frame's last
-       word behind at most one full word is written in the cycle after its last octets, and fails
-       with the packer of commit c8259f0 (seeds 1 to 3). ``b2b_escape_sweep`` (all-escape frames
-       of 4 to 48 octets) is an expected failure with 3 underruns in 2,700 frames, 5 on commit
-       c8259f0, where an escaped last unit leaves two complete words ahead of the partial word.
+     - Fixed. The packer judges a fill every cycle, a cycle ahead, and places the next cycle's
+       octets behind the filled word. It fills a flag-ended partial word while the line is near
+       when no octets follow, or when the egress FIFO holds fewer than 14 words and the word would
+       reach it a cycle or more after the word ahead (Packer, Fill). A shared word with 14 or more
+       words queued comes at most 111 ns after the decision, against 126.7 ns of line ahead of it.
+     - Scenarios built from the underruns of the two sweeps underrun on commit 66134a2 and pass
+       since commit bdd3b39: ``b2b_fcs16_shared_word_pairs`` (20 underruns in 960 frames before),
+       ``b2b_shared_word_pairs`` (11 in 960), ``b2b_escape_13_octets`` (30 in 600) and
+       ``b2b_fcs16_escape_12_13_octets`` (85 in 1,194). ``b2b_escape_sweep`` (3 in 2,700 before)
+       and ``fcs16_length_sweep`` (5 in 1,248 before) pass as ordinary scenarios.
+       ``b2b_fcs16_shared_word`` and ``b2b_fcs16_escaped_fcs``, written from the cases as first
+       described, passed before the fix as well, because the line read each word at least 40 ns
+       after its write there. ``b2b_36_octets`` and ``b2b_length_sweep`` gave 84 and 236 underruns
+       on commit c8259f0 and pass.
+   * - DR-52
+     - A tx reset sets the egress FIFO's stop flag and clears the core's copy of the tx read pointer
+       asynchronously to ``core_clk``, and both reached the scheduler's one-hot tx sequence and
+       line credit, and the packer, with no synchronizer. If the flag reached ``tx_state[0]`` but
+       not ``tx_state[1]`` on one edge, the state became 6'b000000, the resume never came and the
+       stored frames stayed in the buffer until a core reset (Resets, Line credit, Tx reset).
+     - serious
+     - Fixed. The scheduler and the packer see the stop flag through ``stop_sync``, the pointer's
+       synchronizer and copy are cleared by the core domain's reset alone, the FIFO resumes only
+       while the scheduler waits in its ready state, and a state that is not one-hot starts the
+       sequence again (Resets, Egress FIFO, Line credit, Tx reset).
+     - ``tx_reset_illegal_state`` forces the split state on the first edge that sees the flag. On
+       commit 66134a2 the scheduler stayed in 6'b000000 and 16 of 26 frames never left the buffer.
+       It passes since commit bdd3b39, as do ``tx_reset_phase_soft`` (10 resets at 5 phases of
+       ``core_clk``) and ``tx_reset_phase_lock`` (12 lock losses at phases 0 to 11 ns). The crossing
+       check lists 59 failing paths of this kind on the routed base of commit 66134a2 (runs/crossings.rst).
+   * - DR-53
+     - Fills after a tx reset still put idle octets between frames that waited across it. C
+       restarts at 0, so the line counts as near, and with shortest frames the backlog counter
+       holds the issue every ninth word, a cycle with no octets, in which a flag-ended partial word
+       is filled (Packer, Fill).
+     - minor
+     - Fixed. The line is not near while the egress line has more than eight training words left,
+       unless the FIFO is stopped, so the drain still fills its last word.
+     - ``fill_after_tx_reset`` and ``tx_reset`` pass with no idle octet between backlogged frames.
+   * - DR-54
+     - Read as written, the fill was decided once for the partial word that a cycle's input leaves,
+       so a word held because the line was not near at that moment, with nothing behind it, was never
+       filled, and a drain behind it never ended (Packer, Fill).
+     - minor
+     - Fixed in the text. The rule is judged in every cycle, as the RTL does.
+     - The tx reset scenarios, ``tx_reset_repeat_10`` and ``long_tx_reset_repeat_100`` end every
+       drain. The RTL was not changed.
+   * - DR-55
+     - Line credit says that the packer's residual never exceeds B + 15. A fill at 33 octets held
+       with 14 arriving leaves 30 with B at 0, so the argument no longer gives the ring bound
+       (Line credit, Packer).
+     - minor
+     - Fixed in the text. At most two complete words lie ahead of a filled word and it is written
+       with them or a cycle later, so the ring still holds at most 64 octets.
+     - The packer's ring bound assertion holds in every scenario of the test suite and of make long.
+   * - DR-56
+     - A word held because the line was not near can be shared and completed up to three units
+       later, 211 ns after the cycle the rule took C from, against the 200 ns that the 512-octet
+       limit covered, so the margin of 6 octets with FCS-16 ends became negative (Packer).
+     - minor
+     - Fixed. The limit is 560 octets, which leaves 245 ns of line ahead of a held word, 34 ns over
+       the 211 ns.
+     - The testbench asserts the read and refund terms in every cycle of every scenario.
+   * - DR-57
+     - The reset of one side of an asynchronous FIFO asserts the other side's reset asynchronously
+       to that side's clock, and registers of the other domain that this reset does not clear take
+       the FIFO's outputs: a core reset reaches the egress line's head registers through the egress
+       FIFO's ``rd_valid``, ``rd_count`` and ``rd_data``, and the rx decoder and CRC-16 unit through
+       the link FIFO's write side, and an rx reset reaches the writer through the link FIFO's read
+       side (Resets, Clock domain crossings).
+     - minor
+     - Open. The FIFO is reset as a whole so that no side can read a pointer of an earlier lap
+       (DR-5), and a synchronized reset of the other side would open that window again. The egress
+       line ends an open frame with an abort at the flush that follows, so a word taken in the
+       reset cycle goes out only inside an aborted frame, and the writer does not read the link FIFO
+       while an rx reset it requested is held. No register of the destination is known to be left
+       in an illegal state, but this is argued, not checked.
+     - The crossing check lists these paths as failing on every seed (311, 83 and 1 on the routed
+       base of commit 66134a2), so the sign-off run reports its crossing check as failed.

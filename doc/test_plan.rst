@@ -129,6 +129,16 @@ Further checks, per scenario:
   specification (Buffer writer) derives the writer's 32-word reach. A run in which no word is
   parsed fails the check. Some runs make no pad (``dr10_lead_floor`` and
   ``tx_reset_lengths_backlog`` among them), and their result line gives 0 pads and no pad delay.
+* Layout (``shared_word``, ``escape_offsets``): the buffer layout that a DR-51 scenario is built
+  for must occur, from the frame starts that the testbench reads off the buffer marks: at least one
+  group in two (``b2b_fcs16_shared_word``) or one pair in five (the pair scenarios) with its short
+  frame whole in the buffer word that holds the end before it and the start after it, or at least
+  30 frames stored from each named octet.
+* Tx reset phases (``tx_reset_phases``): the tx resets of the scenario must meet the phases of
+  ``core_clk`` that it names, as logged at every rise of the tx reset, and the stored frames must
+  leave after each training.
+* Illegal state (``tx_state_recovered``): after the forced zero state the scheduler must pass
+  through S_DRAIN, S_CLEAR, S_READY and S_RUN in that order.
 
 A scenario fails when the simulation does not finish, a tool or file is missing, or any log line
 cannot be parsed. ``test_checks_catch_planted_faults`` runs the same checks on line streams made
@@ -233,8 +243,38 @@ pass shows as an unexpected pass.
    * - b2b_escape_sweep
      - 60 back-to-back all-escape payloads of each length from 4 to 48 octets
      - DR-51
-     - expected failure: 3 underruns in 2,700 frames, 5 before the fixes. An escaped last unit
-       leaves two complete words ahead of the partial last word, whose flush is judged a cycle late
+     - passing, no underrun. 3 underruns in 2,700 frames before the fill rule (commit 66134a2),
+       where an escaped last unit left two complete words ahead of the partial last word
+   * - b2b_fcs16_shared_word
+     - FCS-16, ``LEAD`` 44, 150 groups on an idle line: a 44-octet frame stored from octet 0, then a
+       4-octet and a 5-octet frame one IDLE word apart that share its fourth buffer word;
+       ``shared_word`` checks the layout
+     - DR-51
+     - passing, no underrun; passed before the fill rule as well
+   * - b2b_fcs16_escaped_fcs
+     - 3,000 back-to-back FCS-16 frames of 10 to 16 unescaped octets whose FCS-16 holds 0x7E or 0x7D
+     - DR-51
+     - passing, no underrun; passed before the fill rule as well
+   * - b2b_fcs16_shared_word_pairs
+     - 96 back-to-back unescaped FCS-16 pairs of each length 25, 28, 29, 30 and 40 octets with a 4- or
+       5-octet frame, so that the short frame lies whole in the buffer word that holds the end
+       before it and the start after it; ``shared_word`` checks the layout
+     - DR-51
+     - passing, no underrun. 20 underruns in 960 frames before the fill rule (commit 66134a2)
+   * - b2b_shared_word_pairs
+     - the stored layout of ``b2b_fcs16_shared_word_pairs`` with FCS-32, every frame 2 octets longer
+     - DR-51
+     - passing, no underrun. 11 underruns in 960 frames before the fill rule
+   * - b2b_escape_13_octets
+     - 600 back-to-back all-escape 13-octet frames, 37 or 38 stored from each octet of a buffer word;
+       ``escape_offsets`` checks the layout
+     - DR-51
+     - passing, no underrun. 30 underruns in 600 frames before the fill rule
+   * - b2b_fcs16_escape_12_13_octets
+     - 170 groups of back-to-back FCS-16 all-escape frames, two of 13 octets stored from octets 8
+       and 11 and five of 12 octets; ``escape_offsets``
+     - DR-51
+     - passing, no underrun. 85 underruns in 1,194 frames before the fill rule
    * - idle_error
      - mixed frames, one corrupt IDLE word from ``tests/cases/top/idle_error.link``, retraining
        without the host, then mixed frames
@@ -263,6 +303,22 @@ pass shows as an unexpected pass.
        frames queued during training, then a backlog at full line rate
      - DR-11, DR-15, resets
      - passing
+   * - tx_reset_phase_soft
+     - ``SOFT_RESET.TX`` written 10 times in a backlog, 40,020 ns apart, so that the writes meet the
+       five phases of the register clock against ``core_clk``; ``tx_resume``, ``tx_reset_phases``
+     - DR-15, DR-19, DR-52
+     - passing: the stored frames leave after each training and C is 0 at every quiet point
+   * - tx_reset_phase_lock
+     - the tx PLL lock lost 12 times for 4 µs in a backlog, each loss 1 ns later in the ``core_clk``
+       period; ``tx_resume``, ``tx_reset_phases``
+     - DR-15, DR-19, DR-52
+     - passing, as above. The lock net alone is forced, so the tx clock keeps running
+   * - tx_reset_illegal_state
+     - a tx reset in a backlog, with the scheduler's ``tx_state`` and ``tx_ready_for_fifo`` forced
+       to zero on the first edge that sees the stop (Verilator only); ``tx_state_recovered``
+     - DR-52
+     - passing since commit bdd3b39. On commit 66134a2 ``tx_state`` stayed zero for good and 16 of
+       26 frames never left the buffer
    * - board_reset
      - 30 mixed frames, ``reset_n`` low for 1 µs, 9 µs into traffic, SPI access 100 ns after it
      - resets
@@ -721,8 +777,9 @@ reset, as its first unit and the abort, or, when it was open at the reset, not a
      - 200 unescaped 300-octet frames 4 IDLE words apart, held by a 40 µs tx reset;
        ``full_line``, ``fill_check``
      - DR-23
-     - expected failure: 1 of 11 fill words had 172 closed frames waiting, 2.1 µs after the release
-       while the line was training; no idle octet in 181 backlogged pairs
+     - passing since the line counts as near only once it has trained (commit bdd3b39). Before,
+       1 of 11 fill words had 172 closed frames waiting, 2.1 µs after the release while the line
+       was training
    * - cut_wrap_lead44
      - ``cut_behind_720_lead44`` with the frame count started at 65,535, so that the cut frame is
        number 0 and waits while the count is 65,535; ``cut_behind``
@@ -1435,9 +1492,9 @@ one in the new mode.
      - every length from 4 to 40 and 9,215 and 9,216 octets 16 times, each frame followed by a
        4- or 5-octet frame that makes the pair's stored size odd, so that each length starts at every
        octet offset of a buffer word
-     - DR-48
-     - expected failure: 5 underruns in frames of 4 to 36 octets, 41 of 23 to 35 octets before the
-       fixes of DR-51; the other 1,243 frames whole with a good FCS-16
+     - DR-48, DR-51
+     - passing, every frame whole with a good FCS-16. 5 underruns before the fill rule (commit
+       66134a2), 41 of 23 to 35 octets before the earlier fixes of DR-51
    * - fcs16_nonzero_fill
      - frames of 4 to 40 octets and 20 of mixed length with 0xAA in the fill octets of the last DATA
        word and the link CRC of the EOF taken over them
