@@ -346,6 +346,14 @@ backlogged frame pairs, in 54 s of wall time at 0c169d1 and again at ba6e4ee. ``
 passes, and ``long_dr5_pulls`` still fails as before (5 of 14 frames aborted, 1 dropped). Both expected failures, ``all_escape``
 and ``long_backlog``, were removed.
 
+Tx reset sequence
+=================
+
+The scheduler's tx reset sequence now resumes the egress FIFO only from its ready state and leaves
+any state that is not one-hot, and its fill output became ``line_near`` (DR-52, DR-51). Placed on
+commit 1fdd184 with the flow's own script, seed 1 only: 6,341 TRELLIS_COMB, 4,499 TRELLIS_FF, 250
+TRELLIS_RAMW and 148.0 MHz against 120.
+
 Not checked
 ===========
 

@@ -97,12 +97,35 @@ the rotation into the ring (7.55 ns, 1.48 ns logic and 6.08 ns routing). The pac
 limited by the write window on both seeds (6.98 ns and 7.23 ns). The stuffer router finished in
 187 s and 249 s.
 
+Fill rule
+=========
+
+The packer's flush gave way to the fill rule of DR-51 (specification, Packer, Fill), which decides a
+cycle ahead and lets the next cycle's octets start the word after the fill. The units were placed
+again on commit 1fdd184 with the flow's own script, on a machine loaded with the full-size runs.
+
+===============  ====  ============  ==========  ==========
+Unit             Seed  TRELLIS_COMB  TRELLIS_FF  Fmax (MHz)
+===============  ====  ============  ==========  ==========
+``pos_stuffer``  1     13,625        4,297       118.4
+``pos_stuffer``  2     13,625        4,297       122.5
+``pos_packer``   1     5,462         1,005       137.6
+``pos_packer``   2     5,462         1,005       138.1
+===============  ====  ============  ==========  ==========
+
+The packer alone is 344 LUT sites smaller than with the flush. The stuffer misses its 120 MHz
+target at seed 1 by 1.6 MHz. Its worst path (8.44 ns) runs from the classifier's ``out_busy``
+through the expansion's ``next_count`` into the fill decision, whose 6-bit sum of the held octets
+and ``next_count`` is compared with 16, and from the decision into the tail copies and the write
+window. The same comparison can be made on 4 bits (``next_count`` below 16 and its low bits at most
+the complement of the held octets), which was not tried. Seed 3 was not run.
+
 Not checked
 ===========
 
-These runs time register-to-register paths inside the unit only. ``starved`` comes from a
-register in the scheduler, and its path through the flush decision into the window registers and
-the ring count is timed only in the full design. Seed 3 was not run again after the flush change.
+These runs time register-to-register paths inside the unit only. ``near``, ``fifo_rd_ptr`` and
+``line_training`` come from registers outside it, and their paths into the fill decision are timed
+only in the full design.
 Routing was congested in the stuffer runs. At seed 1 the router needed 57,220 rip-up re-routes for
 46,949 arcs and took 317 s, where the packer alone needed 5,619. The full design may
 make this worse.
