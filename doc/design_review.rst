@@ -702,5 +702,5 @@ crossing check once it followed asynchronously asserted resets into their destin
        reset cycle goes out only inside an aborted frame, and the writer does not read the link FIFO
        while an rx reset it requested is held. No register of the destination is known to be left
        in an illegal state, but this is argued, not checked.
-     - The crossing check lists these paths as failing on every seed (311, 83 and 1 on the routed
+     - The crossing check lists these paths as failing on every routed seed (311, 83 and 1 on the routed
        base of commit 66134a2), so the sign-off run reports its crossing check as failed.

@@ -137,6 +137,34 @@ route of 4.58 ns from the egress line beside bank 3 to a tx counter, and ``clk_t
 placed in this region is the specification's Floorplan section.
 
 
+Placement with the fill rule
+============================
+
+``tools/io_figures.py placement`` gives where the placer put each unit in seed 1 of commit 1fdd184
+(runs/fill_rule_closure.rst), with the packer's fill rule and the stop flag's synchronizer. The
+columns and rows are the 5th and 95th percentiles of the unit's cell sites.
+
+=============================  ======  ==========  ========  ==================
+Unit                           Cells   Columns     Rows      Block RAMs by row
+=============================  ======  ==========  ========  ==================
+rx lanes                       1,238   4 to 22     31 to 59  none
+rx deskew, decoder, link FIFO  6,018   4 to 45     25 to 59  2 in 46, 2 in 70
+buffer                         6,860   19 to 102   20 to 48  48 in 22, 48 in 46
+writer                         5,501   51 to 110   11 to 49  none
+scheduler                      9,984   61 to 111   20 to 52  none
+CRC slots                      6,324   29 to 74    33 to 60  none
+stuffer                        16,985  43 to 108   55 to 89  none
+tx path                        1,959   101 to 121  56 to 77  13 in 70, 3 in 82
+registers and counters         1,065   101 to 116  37 to 57  none
+other                          3,202   7 to 118    23 to 92  none
+=============================  ======  ==========  ========  ==================
+
+The picture of this placement is ``runs/full/placement_seed1.png``, coloured as in Placement of
+release 1.0 below. The units lie where they lay at release 1.1. About 1,000 more cells are counted
+as the writer's, in the same area beside the scheduler, although the writer's RTL did not change;
+the cause was not traced.
+
+
 Placement of release 1.1
 ========================
 
@@ -159,8 +187,8 @@ registers and counters         1,101   96 to 114   39 to 57  none
 other                          3,203   8 to 121    24 to 67  none
 =============================  ======  ==========  ========  ==================
 
-The picture of this placement is ``runs/full/placement_seed1.png``, coloured as in Placement of
-release 1.0 below. The buffer's blocks lie along rows 22 and 46 as before. The writer now sits
+The picture of this placement was ``runs/full/placement_seed1.png`` at commit 091303d, coloured as
+in Placement of release 1.0 below. The buffer's blocks lie along rows 22 and 46 as before. The writer now sits
 above row 22 between columns 50 and 111, beside the scheduler, and the rx deskew, decoder and the
 new CRC-16 unit fill the left side between the rx lanes and the buffer. The worst core path of
 seeds 1, 2 and 4 lies inside the writer's store control, and that of seed 3 runs from the packer

@@ -307,6 +307,21 @@ clock's own reset was found as the reset pin, the lock of a PLL (the tx PLL for 
 for the others) and the registers of other domains that request that reset (one for core and rx,
 two for tx, none for reg).
 
+Full design with the stop flag synchronizer
+-------------------------------------------
+
+``make pnr`` in sign-off mode on commit 1fdd184 ran the extended check on seeds 1, 2 and 4
+(runs/fill_rule_closure.rst). On each of them the stop flag (``tx_path.fifo.stop_sync``) and the
+egress line's training hold (``core.training_sync``) match their rows, the 59 paths from the tx
+reset into the scheduler and the packer are gone, and 1,302 reset crossing paths remain, of which
+the 395 of the core and rx resets fail as on the base run (DR-57)::
+
+  reset crossings                        1302 paths  worst 4.913 of 6.666 ns  395 failing  MISSED
+  no row: destination not cleared by the reset from core, and neither a synchronizer nor the storage of the same FIFO, 394 paths
+  no row: destination not cleared by the reset from rx, and neither a synchronizer nor the storage of the same FIFO, 1 path
+
+The worst reset crossing was 4.913, 5.319 and 5.252 ns on seeds 1, 2 and 4 against 6.666 ns.
+
 Not checked
 ===========
 
@@ -317,7 +332,6 @@ Not checked
   an edge clock and its divided clock inside each IDDRX2F and ODDRX2F is not listed.
 - Any run other than runs 7 and 8 and seed 1 of commit 5c9874d. Seed 2 of that commit was stopped
   before routing ended, and seeds 3 and 4 and the sign-off mode were not run.
-- Seeds 2 to 4, the sign-off mode, and the full design with ``stop_sync``, which was routed only
-  in the wrapper above.
+- Seed 3 of commit 1fdd184 (see runs/fill_rule_closure.rst).
 - A register without reset that must keep its value through its own clock's reset, such as a
   request toggle, against that reset, and the reset of an IOLOGIC beyond the gearing control.

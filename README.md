@@ -62,146 +62,158 @@ Python packages that the tests use and runs `make ci`.
 
 ## Status
 
-**Release 1.1 is commit d7d11ea.** It adds the FCS-16 option, routes on every seed, settles the
-open review rows and fixes the defects of release 1.0 listed below. Its release runs (`make ci`,
-`make pnr` with seeds 1 to 4, `make long` in both FCS modes, `make mutants`, `make model` and
-`make coverage`) were made from clean clones of that commit with empty build folders and are
-recorded in runs/release_1_1.rst beside those of release 1.0 (commit aa4f63d, runs/release.rst); every figure below
-names its commit or run. Later commits change documents and run records only.
+**The image is closed again at commit bdd3b39** (RTL, constraints and flow of 1fdd184) with the fill
+rule of DR-51, which ends the underruns of short frames on a line without a backlog, and the egress
+FIFO's stop flag taken into `core_clk` through a synchronizer (DR-52). Its runs (`make ci`, `make
+pnr` on seeds 1 to 4, `make long` in both FCS modes and `make coverage`) were made from clean clones
+with empty build folders and are recorded in runs/fill_rule_closure.rst, with the commit each was
+made on; those commits differ from bdd3b39 in documents and run records only. `make mutants` and
+`make model` were not run again and stand at release 1.1. The crossing check now follows an
+asynchronously asserted reset into its destination domain, and on every routed seed it fails on paths that
+a core or rx reset takes into the other side of an asynchronous FIFO (DR-57, known issues), so the
+sign-off run does not pass on that line.
+
+**Release 1.1 is commit d7d11ea** (runs/release_1_1.rst), release 1.0 commit aa4f63d
+(runs/release.rst). Figures below name their commit or run.
 
 Met:
 
-- **Every clock at full size on all four seeds, hold and crossings included.** `make pnr` in
-  sign-off mode on commit d7d11ea passes on seeds 1 (the committed seed) to 4: clk_core 112.7 to
-  122.7 MHz against 90, clk_rx 161.2 to 168.1 MHz against 150, clk_tx 165.0 to 192.3 MHz against
-  150 and clk_reg 145.5 to 149.9 MHz against 50. Hold meets on every fabric endpoint (worst
-  0.219 ns) and on every connection to and from the 181 IOLOGIC cells, timed with the speed grade
-  8 cell timing table of the Trellis database (worst setup 2.951 ns, hold 0.219 ns).
-  Every crossing path of the routed design is listed by `flow/crossings.py`, matched to the
-  specification's crossing table and within its bound, 0 failing on each seed. 36,002 LUT sites,
-  22,479 flip-flops and 116 block RAMs; the bitstreams packed (runs/release_1_1.rst). The tx
-  domain is placed in a region beside bank 3 and the buffer's blocks in rows 22 and 46
-  (doc/floorplan.rst).
-- **Routing.** The congestion of release 1.0 came from the overflow buffer's 96 block RAMs, which
-  the static placer scattered across the die, so that the buffer's nets took 44 % of the
-  wirelength through the densest areas. `flow/floorplan.py` now places each group of four banks
-  on adjacent sites of rows 22 and 46, and `flow/congestion.py` gives the figures by unit and
-  region (runs/routing.rst). Router1 takes 1,100 to 1,562 s a seed at release 1.1, against
-  2,187 to 3,172 s and seed 4 unrouted at release 1.0.
-- **FCS-16 option.** `CONTROL.FCS16` selects FCS-16 (PPP in HDLC-like Framing, 16-bit FCS) for
-  the frames whose SOF the writer reads after the write, and every frame leaves with the FCS of the
-  mode it was stored in (specification, FCS-16 option). A CRC-16 unit on link words in the rx
-  domain writes the FCS-16 and its complement into the EOF entry, and the writer stores it behind
-  the payload. Out of context (runs/ooc_fcs16.rst) the CRC slots and the scheduler grow by 83 LUT
-  sites and the whole option by 766, against a tenth of the two units' 1.0 size, 1,047. Counted at
-  the release commit, with the DR-51 fix of the scheduler that is not part of the option, they are
-  359 and 1,042. The CRC-16 unit times at 214 and 219 MHz against 200 and every changed core unit
-  above 120 MHz. The design review of the option (DR-42 to DR-50) was made from the requirements
-  and the specification before the RTL, and each finding is fixed and has its scenario.
-- **Tests of the option.** The C++ model and the de-stuffer agree on 1,000,000 frames in FCS-16
-  mode and 1,000,000 in mixed modes (runs/model_destuffer_agreement.rst). CI runs FCS-16 scenarios
-  of back-to-back shortest frames with three frames in a word, all-escape frames with both FCS-16
-  octets escaped, a jumbo frame, mixed lengths, pulls mid-frame (aborts 494 and 522 ns), a
-  corrupted FCS-16 in the EOF entry, mode flips with about 120 KB stored in the other mode, flips
-  during traffic, and writes after each domain's reset. `make long` runs all-escape, shortest and
-  the source's full 64 KiB after stop in FCS-16 mode. Five planted faults in the option (M069 to
-  M073) are caught, M069 in CI.
-- **The core's worst path** no longer runs from the writer's fill counter into the scheduler: the
-  writer's gauge output is a register, and `clk_core` is 112.7 to 122.7 MHz against 99.5 to
-  104.3 MHz at release 1.0. On seeds 1, 2 and 4 the worst core path is inside the writer's store
-  control (known issues), and on seed 3 from the packer into the egress FIFO.
+- **Every clock at full size, hold included, on seeds 1 (the committed seed), 2 and 4.** `make
+  pnr` in sign-off mode on commit 1fdd184 (seed 3 did not finish routing, known issues): clk_core 103.5 to 108.8 MHz
+  against 90, clk_rx 161.8 to 170.7 MHz against 150, clk_tx 188.0 to 203.5 MHz against 150 and
+  clk_reg 137.7 to 148.3 MHz against 50. Hold meets on every fabric endpoint (worst 0.219 ns) and
+  on every connection to and from the 181 IOLOGIC cells, timed with the speed grade 8 cell timing
+  table of the Trellis database. 36,113 LUT sites, 22,516 flip-flops and 116 block RAMs; the
+  bitstreams packed. The tx domain is placed in a region beside bank 3 and the buffer's blocks in
+  rows 22 and 46 (doc/floorplan.rst).
+- **Crossings.** `flow/crossings.py` lists every crossing path of the routed design and matches it
+  to the specification's crossing table. Every path of the gray pointer, level, bundle, gearing
+  and reset synchronizer kinds meets its bound on each seed, the egress FIFO's stop flag and the
+  egress line's training hold among them. The check now also follows an asynchronously asserted
+  reset into the registers of its destination domain that it does not clear. On the routed base of
+  commit 66134a2 that found the 59 paths of DR-52 and the 395 of DR-57, and on commit 1fdd184 only
+  those of DR-57 are left (known issues; runs/crossings.rst).
+- **No underrun of short frames (DR-51).** The packer fills a flag-ended partial word while the
+  line is near when nothing follows it, or when the egress FIFO holds fewer than 14 words and the
+  word would reach it a cycle or more after the word ahead, and places the next octets behind the
+  fill (specification, Packer, Fill). Scenarios built from the underruns of the two sweeps
+  underran on commit 66134a2 (20, 11, 30 and 85 underruns) and pass, and so do `b2b_escape_sweep`
+  and `fcs16_length_sweep`, expected failures before. A shared word with 14 or more words queued
+  comes at most 111 ns after the decision, against 126.7 ns of line ahead of it. While the egress
+  line trains no word is filled, so a tx reset no longer puts fill words between the frames that
+  waited across it (DR-23, DR-53), and the fill limit of 560 octets leaves 34 ns of margin with
+  FCS-16 ends (DR-56).
+- **A tx reset at any phase of `core_clk` (DR-52).** The scheduler and the packer see the egress
+  FIFO's stop flag through `stop_sync`, the core's copy of the tx read pointer is cleared by the
+  core domain's reset alone, the FIFO resumes only while the scheduler waits in its ready state,
+  and a tx sequence state that is not one-hot starts the sequence again. `tx_reset_illegal_state`
+  forces the split state that the race could leave: on commit 66134a2 16 of 26 frames never left
+  the buffer, and it passes now, as do 10 soft resets and 12 lock losses stepped across the
+  `core_clk` period.
+- **The FCS-16 option** (release 1.1): `CONTROL.FCS16` selects FCS-16 for the frames whose SOF the
+  writer reads after the write, and every frame leaves with the FCS of the mode it was stored in.
+  The CRC slots and the scheduler grew by 83 LUT sites and the whole option by 766 out of context,
+  against a tenth of the two units' 1.0 size, 1,047 (runs/ooc_fcs16.rst).
 - Every core unit times at 120 MHz or more out of context and every rx and tx unit at 200 MHz or
-  more (runs/ooc_*.rst).
+  more (runs/ooc_*.rst), except the stuffer at seed 1 with the fill rule (known issues).
 - Every port of the interface manual is on its pin with its I/O standard; the LPF checker passes
-  and fails on 17 bad copies. Every external interface has a timing budget in the interface
-  manual (I/O timing), with the Trellis database's figures where it has them and every other
-  figure marked as assumed. The clock and reset plan (doc/clocking.rst), the pin and bank plan
+  and fails on 17 bad copies. Every external interface has a timing budget in the interface manual
+  (I/O timing), with the Trellis database's figures where it has them and every other figure
+  marked as assumed. The clock and reset plan (doc/clocking.rst), the pin and bank plan
   (doc/pins.rst) and the floorplan (doc/floorplan.rst) are the hand-off documents.
 - CI (`make ci`: lint, every pytest suite with the netlist smoke test, synthesis, packing) passes
-  from a clean clone in 13 min 18 s on commit d7d11ea, on a machine shared with the other release
-  runs: 751 passed, 120 skipped (full-length runs and sweep cuts outside CI), 5 expected failures.
-  The top-level testbench passes its CI scenarios, among them every DR case, resets of every
-  domain, pulled clocks with runt edges at every point of a frame, the abort sweep's CI cuts, the
+  from a clean clone of commit 719bee4 in 30 min 12 s, beside two place and route seeds: 771
+  passed, 120 skipped (full-length runs and sweep cuts outside CI), 2 expected failures. The
+  top-level testbench passes its CI scenarios, among them every DR case, resets of every domain,
+  pulled clocks with runt edges at every point of a frame, the abort sweep's CI cuts, the
   review-row scenarios, every request meeting of the interface manual, overflow, lane skew and a
   dead lane, and checks line credit, refunds, reads and the early pad's premise in every cycle.
-- **Abort on loss within 1 µs.** The scheduler ends a cut frame at once behind the octets already
-  issued and discards its rest. The worst measured abort is 838 ns after the last rx edge
+- **Abort on loss within 1 µs.** The worst measured abort is 838 ns after the last rx edge
   (`lead_60_pull`), and 824 ns for an escape-dense credit-bound frame
-  (`credit_escape_jumbo_pull`), both in the coverage run of commit d7d11ea, which since the
-  testbench seed fix gives the figures of the plain build. The abort sweep's 61 cuts outside CI give 491 to 557 ns, worst
-  `abort_sweep_jumbo_lead44_word48`, and the 44 cuts of the closed-rule sweep outside CI 471 to
-  544 ns (`make long`, commit d7d11ea). No frame leaves with a good FCS on damaged content in
-  any scenario.
-- The full-length runs (`make long`, commit d7d11ea, 23 min 10 s, 117 of 117) carry all-escape,
+  (`credit_escape_jumbo_pull`), both in the coverage run of commit a7dfb89. The abort sweep's cuts
+  outside CI give 491 to 557 ns, and the closed-rule sweep's 471 to 544 ns (`make long`, commit
+  a7dfb89). No frame leaves with a good FCS on damaged content in any scenario.
+- The full-length runs (`make long`, commit a7dfb89, 51 min 50 s, 117 of 117) carry all-escape,
   shortest, jumbo and mixed traffic and the source's full 64 KiB after stop in FCS-32 mode, and
   all-escape, shortest and 64 KiB after stop in FCS-16 mode, with every frame bit-exact, no
-  underrun and no idle octet between backlogged frames (0 gaps in 6,009 all-escape pairs), worst
-  first-octet latency 1,130 ns; `long_dr5_pulls` passes with aborts 232 to 364 ns and
-  `long_tx_reset_repeat_100` with C at 0 at every quiet point of 100 tx resets
-  (runs/release_1_1.rst).
-- Line coverage of the RTL by the CI scenarios: 98.8 % of the counted lines, 95.6 % with every
-  line counted, every line of the CRC-16 unit among them (`make coverage`, commit d7d11ea,
-  runs/coverage.rst). The netlist smoke test passes the mixed scenario on the synthesized netlist in CI,
-  and the four-state Icarus run shows no unknown control output after reset.
+  underrun and no idle octet between backlogged frames, worst first-octet latency 1,130 ns;
+  `long_tx_reset_repeat_100` passes with C at 0 at every quiet point of 100 tx resets.
+- Line coverage of the RTL by the CI scenarios: 98.8 % of the counted lines (2,860 of 2,895), 95.6 %
+  with every line counted (`make coverage`, commit a7dfb89, 135 runs merged). The netlist smoke
+  test passes the mixed scenario on the synthesized netlist in CI, and the four-state Icarus run
+  shows no unknown control output after reset.
 - The C++ model and the independent de-stuffer agree on 1,000,000 random, all-escape and shortest
   frames in each of FCS-32, FCS-16 and mixed modes (runs/model_destuffer_agreement.rst).
-- The Murphi models of the link FIFO replay rules and the line credit loop, the tx reset drain and
-  the abort at once included, pass, and each of their nine fault switches gives its
-  counterexample (`make model`, commit d7d11ea). The FCS-16 option changes no ordering or replay
-  rule, so it has no model of its own.
-- The planted-fault table has rows in every design unit, the CRC-16 unit, the constraints and the
-  flow. `make mutants` on commit d7d11ea caught all 63 active rows, with 9 shown equivalent and 1
-  retired, in 40 min 7 s, and CI runs at least one row per unit (doc/mutation.rst).
-- The review table (doc/design_review.rst) names every finding, DR-1 to DR-51, with its scenario
-  or run and its state. DR-19, DR-22, DR-24 to DR-26 and DR-28 are settled with tests, runs or
-  specification changes. The test plan's scenarios that were not run have run (a cut frame started
-  a cycle or a few before its halt, a second loss behind stored frames, a pull during a tx reset, a
-  cut across the wrap of the frame count), and the three request meetings without a test have one.
-- Fixed since release 1.0: the pull scenarios give the same figures in the coverage and plain
-  builds (the testbench's seeds were not set alike); `SOFT_RESET.RX` runs the gearing restart as a
-  retraining does; the writer's early pad has a testbench check of its premise; `make mutants` and
-  CI use their own work folders; the egress FIFO refuses a read request while a core reset holds
-  its tx side; back-to-back frames of 20 to 40 octets no longer underrun on a line without a
-  backlog (DR-51, 84 underruns in 2,720 36-octet frames before).
+- The Murphi models of the link FIFO replay rules and the line credit loop pass, and each of their
+  nine fault switches gives its counterexample (`make model`, commit d7d11ea). The credit model
+  keeps the old fill condition and does not cover the fill rule.
+- The planted-fault table has rows in every design unit, the constraints and the flow. `make
+  mutants` on commit d7d11ea caught all 63 active rows, with 9 shown equivalent and 1 retired; on
+  the fill rule only the CI rows ran (every one caught, M002 in the packer among them). The
+  crossing check's planted reset leak fails it.
+- The review table (doc/design_review.rst) names every finding, DR-1 to DR-57, with its scenario
+  or run and its state. DR-53 to DR-56 come from a review of the fill rule and the stop flag made
+  from the requirements and the specification before the last RTL change.
 
 ## Known issues
 
-- **Underrun of short escaped frames (DR-51, not all fixed).** A frame whose escaped last unit
-  leaves two complete words ahead of its partial word in the packer gets that word flushed a cycle
-  late, and on a line without a backlog the egress line can underrun there. `b2b_escape_sweep`
-  (all-escape frames of 4 to 48 octets) gives 3 underruns in 2,700 frames and `fcs16_length_sweep`
-  5 in 1,248, both strict expected failures in CI. The fix needs the packer to take arriving octets
-  in a flush cycle, which its write window, decoded a cycle ahead, does not allow. This breaks the
-  requirement never to underrun the line for that traffic. No backlogged run underran.
-- **Core worst path inside the writer.** On seeds 1, 2 and 4 of release 1.1 the worst core
-  path runs inside the writer's store control (its SOF decode or end position into the fill
-  counter `used`), 8.15 to 8.87 ns with 6.0 to 6.7 ns of routing, because the store control is
-  drawn towards the scheduler while the data path sits beside the ingress logic. A floorplan
-  region for the writer slowed the router on every seed it was tried on (runs/routing.rst), and
-  a register stage in the store control was not tried. The clock meets with 25 % margin or more.
+- **Reset crossings into the other side of an asynchronous FIFO (DR-57).** A core reset asserts
+  the egress FIFO's tx side reset and the link FIFO's write side reset asynchronously to `tx_clk`
+  and `rx_clk`, and an rx reset the link FIFO's read side reset to `core_clk`, and registers of
+  that domain that the reset does not clear take the FIFO's outputs: the egress line's head
+  registers (311 paths), the rx decoder and the CRC-16 unit (83) and the writer (1). The crossing
+  check fails on them on every routed seed, so `make pnr` in sign-off mode ends in error on its crossing
+  line. The FIFOs are reset as a whole so that no side reads a pointer of an earlier lap (DR-5),
+  and a synchronized reset of the other side would open that window again. The egress line aborts
+  an open frame at the flush that follows, and the writer does not read the link FIFO while an rx
+  reset it requested is held, so no damaged frame is known to leave with a good FCS, but no
+  register is checked against an illegal state there.
+- **DR-51 scenarios as first described.** `b2b_fcs16_shared_word` and `b2b_fcs16_escaped_fcs`,
+  written from the two cases as described (a 44-octet frame followed by 4- and 5-octet frames, and
+  escaped FCS-16 octets), passed on the RTL before the fix too, because the line read each word at
+  least 40 ns after its write there. The scenarios that show the defect were built from the
+  sweeps' underruns instead.
+- **Out-of-context stuffer at seed 1.** With the fill rule the stuffer times at 118.4 MHz at seed
+  1 against its 120 MHz target (122.5 at seed 2; runs/ooc_stuffer.rst). The fill decision adds a
+  6-bit sum of the held octets and the expansion's next count to the write window's select. A
+  4-bit comparison would do the same and was not tried.
+- **Seed 3 does not route.** On commit 1fdd184 router1 of seed 3 still had 12,118 overused wires
+  after 7,527 s, gaining more and more slowly, and the run was stopped. Seeds 1, 2 and 4 routed in
+  3,804 to 6,109 s, three to four times the router times of release 1.1, on a more loaded machine.
+  The cause of the longer routing was not traced.
+- **Core worst path inside the writer.** On seed 4 of commit 1fdd184 the worst core path runs
+  inside the writer's store control (its fill counter `used`), 9.66 ns with 7.27 ns of routing,
+  and clk_core fell from 122.7 to 103.5 MHz on that seed against release 1.1, with longer routing.
+  On seed 1 the worst core path is the packer's fill decision, as in the stuffer out of context
+  above, and on seed 2 it runs from the packer into the egress FIFO. A floorplan region for the
+  writer slowed the router on every seed it was tried on (runs/routing.rst), and a register stage
+  in the store control was not tried.
 - **Abort behind whole frames.** The specification reads the requirement so that whole frames
-  stored ahead of a cut frame go out whole and the cut frame's abort follows them. The cut frame is
-  closed within 1 µs (199 to 221 ns), but its abort reaches the line after the frames ahead: 957 ns
-  behind a 720-octet frame at the default lead, 1,117 ns behind a 696-octet frame just under it,
-  and 1,171 ns behind a 1,000-octet frame at LEAD 60 (commit d7d11ea; specification, Sizes, Abort
-  on loss). This
-  reading is the project's and is not confirmed by the customer. A pull during a tx reset does not
-  keep the 1 µs (the cut frame leaves 16.7 µs after the reset ends, `pull_in_tx_reset`), and a
-  second loss while an earlier cut still waits replaces it.
-- **Fill words after a tx reset (DR-23).** After a tx reset C starts again from 0 with frames
-  waiting, and a closed frame can wait a few cycles for its parse while C is under the fill limit,
-  so the packer fills a word with flags between two backlogged frames: 42 of 171 fills in 100
-  resets (`long_tx_reset_repeat_100`, release 1.1),
-  `fill_after_tx_reset` a strict expected failure. Up to 15 flags sit between two frames, and the
-  line never underran.
-- **The 512-octet fill limit** rests on bounds asserted in the testbench (reads 75 and refunds 176
-  octets) and keeps 6 octets of margin with FCS-16 ends, 50 without. The Murphi credit model still
-  has the old fill condition and does not cover the rule's effect on underruns.
+  stored ahead of a cut frame go out whole and the cut frame's abort follows them. The cut frame
+  is closed within 1 µs (199 to 219 ns), but its abort reaches the line after the frames ahead:
+  957 ns behind a 720-octet frame at the default lead, 1,131 ns behind a 696-octet frame just
+  under it, and 1,171 ns behind a 1,000-octet frame at LEAD 60 (coverage run, commit a7dfb89;
+  specification, Sizes, Abort on loss). This reading is the project's and is not confirmed by the
+  customer. A pull during a tx reset does not keep the 1 µs (`pull_in_tx_reset`), and a second
+  loss while an earlier cut still waits replaces it.
+- **Fills while a backlog builds up.** While fewer than 14 words are queued and the line is near,
+  a frame's last word is filled with flags when the next frame's first unit would not complete it
+  or no complete word lies ahead of it. A backlog that builds up from an idle line with frames
+  whose starts were split from the end before (starts not closed when parsed) therefore carries up
+  to 15 idle flags between such frames until 14 words are queued. The full-line check passes in
+  every scenario and full-length run.
+- **The 560-octet fill limit** rests on bounds asserted in the testbench (reads 75 and refunds 176 octets
+  ). The read bound holds in simulation, whose synchronizers never take an extra cycle, and
+  about 88 octets in hardware, which the 34 ns of margin covers. The Murphi credit model has the
+  old fill condition and does not cover the fill rule.
+- **Tx reset phases in simulation.** The phase scenarios are zero-delay, so they cannot show a
+  flag reaching some flip-flops and not others; the injected illegal state stands in for it. The
+  lock loss scenario forces only the lock net, so the tx clock keeps running.
 - **FCS-16 after runt edges in the CRC-16 unit.** The complement in EOF octets 2 and 3 catches a
   corrupted link FIFO write, but a runt edge that corrupts the unit's own state before the EOF
-  gives a consistent wrong pair, and that complete frame leaves with a bad FCS-16, which the framer
-  drops. No frame with damaged content can get a good FCS-16, because the link CRC is checked in
-  the core.
+  gives a consistent wrong pair, and that complete frame leaves with a bad FCS-16, which the
+  framer drops. No frame with damaged content can get a good FCS-16, because the link CRC is
+  checked in the core.
 - **FCS-16 checks not made.** An FCS-16 frame ended by a length error and the abort word of a tx
   reset in FCS-16 mode cannot be driven from the pins and are not covered. The write "in the first
   cycle after each domain's reset" is the first SPI transaction after the release (about 5.2 µs)
@@ -215,34 +227,31 @@ Met:
   times the fabric-to-IOLOGIC and IOLOGIC-to-fabric connections with the speed grade 8 cell timing
   table of the Trellis database. The table has no arc for the DELAYF controls or the gearbox
   reset, which take its largest IOLOGIC setup and hold as an assumption, and no figure for
-  ECLKSYNCB, CLKDIVF, ECLKBRIDGECS or the edge-clock routes, so the IDDRX2F data inputs on the edge
-  clock, the CLK-to-ECLK alignment in each gearbox and the 300 MHz edge clocks are not timed. The
-  egress clock-to-data skew through the bank 2 to bank 3 bridge keeps an assumed 300 ps term, and
-  the DELAYF tap step of 25 ps is assumed (interface manual, I/O timing). The new crossing of the
-  rx soft reset bit into the core was first listed by `flow/crossings.py` in the release run.
+  ECLKSYNCB, CLKDIVF, ECLKBRIDGECS or the edge-clock routes, so the IDDRX2F data inputs on the
+  edge clock, the CLK-to-ECLK alignment in each gearbox and the 300 MHz edge clocks are not timed.
+  The egress clock-to-data skew through the bank 2 to bank 3 bridge keeps an assumed 300 ps term,
+  and the DELAYF tap step of 25 ps is assumed (interface manual, I/O timing). The new crossing of
+  the rx soft reset bit into the core was first listed by `flow/crossings.py` in the release run.
 - **Counter read at a tx PLL loss of lock.** A loss of lock within the setup and hold window of
-  the `tx_clk` edge that takes a snapshot can load a counter that the reset is clearing
-  (interface manual, Behaviour where requests meet). RTL simulation cannot show it, and the
-  threshold test cannot show a metastable read of a threshold.
-- **Egress FIFO blocks are instantiated DP16KD.** The installed Yosys simulation library has DP16KD
-  as an empty black box, so sim/ecp5/ebr.v models it, in the modes used, and the four-state Icarus
-  and netlist runs load a copy of cells_sim.v without that black box. Its 36-bit mode follows the
-  Yosys mapping, not the vendor's memory guide. The netlist run is zero-delay and before place and
-  route.
-- **Coverage blind spot.** Verilator never counts a `return` inside a branch of a function, so
-  the buffer pointer wraps show as missed lines although they run.
+  the `tx_clk` edge that takes a snapshot can load a counter that the reset is clearing (interface
+  manual, Behaviour where requests meet). RTL simulation cannot show it, and the threshold test
+  cannot show a metastable read of a threshold.
+- **Egress FIFO blocks are instantiated DP16KD.** The installed Yosys simulation library has
+  DP16KD as an empty black box, so sim/ecp5/ebr.v models it, in the modes used, and the four-state
+  Icarus and netlist runs load a copy of cells_sim.v without that black box. Its 36-bit mode
+  follows the Yosys mapping, not the vendor's memory guide. The netlist run is zero-delay and
+  before place and route.
+- **Coverage blind spot.** Verilator never counts a `return` inside a branch of a function, so the
+  buffer pointer wraps show as missed lines although they run.
 - **Sizes differ from the customer's estimate.** The scheduler takes about 6,340 LUT sites against
   2,800 and the writer and buffer about 4,200 against 2,500; the buffer's registered block outputs
-  add 3,456 flip-flops. The whole design is 36,002 LUT sites against 45,800.
-- **Out-of-context placement of the egress FIFO** with the static placer does not finish on seeds 1
-  and 2; its figures come from nextpnr's HeAP placer (runs/ooc_tx.rst).
+  add 3,456 flip-flops. The whole design is 36,113 LUT sites against 45,800.
+- **Out-of-context placement of the egress FIFO** with the static placer does not finish on seeds
+  1 and 2; its figures come from nextpnr's HeAP placer (runs/ooc_tx.rst).
 - **Testbench seeds.** Verilator 5.046 moved the declared values of the source's seed variables
   into its initial process and zeroed them in the plain build only; they are now set in that
   process, and nothing guards other testbench variables against the same behaviour.
 - **Rx soft reset** now asserts the rx reset within about five core cycles of the bit, through the
   sequencer, instead of at once.
-- **Jumbo frame after stop.** The design review of the FCS-16 option noted that a stored jumbo
-  frame takes 577 words against a 576-word term of the buffer bound unless the 64 KiB after stop
-  includes the frame in progress; it was not examined further.
-- **Rx training** takes about 130 µs, and one lane without an eye restarts all 16
-  (specification, Ingress lanes and training).
+- **Rx training** takes about 130 µs, and one lane without an eye restarts all 16 (specification,
+  Ingress lanes and training).
