@@ -69,9 +69,9 @@ pnr` on seeds 1 to 4, `make long` in both FCS modes and `make coverage`) were ma
 with empty build folders and are recorded in runs/fill_rule_closure.rst, with the commit each was
 made on; those commits differ from bdd3b39 in documents and run records only. `make mutants` and
 `make model` were not run again and stand at release 1.1. The crossing check now follows an
-asynchronously asserted reset into its destination domain, and on every routed seed it fails on paths that
-a core or rx reset takes into the other side of an asynchronous FIFO (DR-57, known issues), so the
-sign-off run does not pass on that line.
+asynchronously asserted reset into its destination domain, and on every routed seed it fails on
+paths that a core or rx reset takes into the other side of an asynchronous FIFO (DR-57, known
+issues), so the sign-off run does not pass on that line.
 
 **Release 1.1 is commit d7d11ea** (runs/release_1_1.rst), release 1.0 commit aa4f63d
 (runs/release.rst). Figures below name their commit or run.
@@ -79,9 +79,9 @@ sign-off run does not pass on that line.
 Met:
 
 - **Every clock at full size, hold included, on seeds 1 (the committed seed), 2 and 4.** `make
-  pnr` in sign-off mode on commit 1fdd184 (seed 3 did not finish routing, known issues): clk_core 103.5 to 108.8 MHz
-  against 90, clk_rx 161.8 to 170.7 MHz against 150, clk_tx 188.0 to 203.5 MHz against 150 and
-  clk_reg 137.7 to 148.3 MHz against 50. Hold meets on every fabric endpoint (worst 0.219 ns) and
+  pnr` in sign-off mode on commit 1fdd184 (seed 3 did not finish routing, known issues): clk_core
+  103.5 to 108.8 MHz against 90, clk_rx 161.8 to 170.7 MHz against 150, clk_tx 188.0 to 203.5 MHz
+  against 150 and clk_reg 137.7 to 148.3 MHz against 50. Hold meets on every fabric endpoint (worst 0.219 ns) and
   on every connection to and from the 181 IOLOGIC cells, timed with the speed grade 8 cell timing
   table of the Trellis database. 36,113 LUT sites, 22,516 flip-flops and 116 block RAMs; the
   bitstreams packed. The tx domain is placed in a region beside bank 3 and the buffer's blocks in
@@ -162,8 +162,8 @@ Met:
   and `rx_clk`, and an rx reset the link FIFO's read side reset to `core_clk`, and registers of
   that domain that the reset does not clear take the FIFO's outputs: the egress line's head
   registers (311 paths), the rx decoder and the CRC-16 unit (83) and the writer (1). The crossing
-  check fails on them on every routed seed, so `make pnr` in sign-off mode ends in error on its crossing
-  line. The FIFOs are reset as a whole so that no side reads a pointer of an earlier lap (DR-5),
+  check fails on them on every routed seed, so `make pnr` in sign-off mode ends in error on its
+  crossing line. The FIFOs are reset as a whole so that no side reads a pointer of an earlier lap (DR-5),
   and a synchronized reset of the other side would open that window again. The egress line aborts
   an open frame at the flush that follows, and the writer does not read the link FIFO while an rx
   reset it requested is held, so no damaged frame is known to leave with a good FCS, but no
@@ -202,10 +202,10 @@ Met:
   whose starts were split from the end before (starts not closed when parsed) therefore carries up
   to 15 idle flags between such frames until 14 words are queued. The full-line check passes in
   every scenario and full-length run.
-- **The 560-octet fill limit** rests on bounds asserted in the testbench (reads 75 and refunds 176 octets
-  ). The read bound holds in simulation, whose synchronizers never take an extra cycle, and
-  about 88 octets in hardware, which the 34 ns of margin covers. The Murphi credit model has the
-  old fill condition and does not cover the fill rule.
+- **The 560-octet fill limit** rests on bounds asserted in the testbench (reads 75 and refunds
+  176 octets). The read bound holds in simulation, whose synchronizers never take an extra cycle,
+  and is about 88 octets in hardware, which the 34 ns of margin covers. The Murphi credit model
+  has the old fill condition and does not cover the fill rule.
 - **Tx reset phases in simulation.** The phase scenarios are zero-delay, so they cannot show a
   flag reaching some flip-flops and not others; the injected illegal state stands in for it. The
   lock loss scenario forces only the lock net, so the tx clock keeps running.
