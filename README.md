@@ -78,70 +78,70 @@ issues), so the sign-off run does not pass on that line.
 
 Met:
 
-- **Every clock at full size, hold included, on seeds 1 (the committed seed), 2 and 4.** `make
-  pnr` in sign-off mode on commit 1fdd184 (seed 3 did not finish routing, known issues): clk_core
-  103.5 to 108.8 MHz against 90, clk_rx 161.8 to 170.7 MHz against 150, clk_tx 188.0 to 203.5 MHz
-  against 150 and clk_reg 137.7 to 148.3 MHz against 50. Hold meets on every fabric endpoint (worst 0.219 ns) and
-  on every connection to and from the 181 IOLOGIC cells, timed with the speed grade 8 cell timing
-  table of the Trellis database. 36,113 LUT sites, 22,516 flip-flops and 116 block RAMs; the
+- **Every clock at full size, hold included, on seeds 1 (the committed seed), 2 and 4.** `make pnr`
+  in sign-off mode on commit 1fdd184 (seed 3 did not finish routing, known issues): clk_core 103.5
+  to 108.8 MHz against 90, clk_rx 161.8 to 170.7 MHz against 150, clk_tx 188.0 to 203.5 MHz against
+  150 and clk_reg 137.7 to 148.3 MHz against 50. Hold meets on every fabric endpoint (worst 0.219
+  ns) and on every connection to and from the 181 IOLOGIC cells, timed with the speed grade 8 cell
+  timing table of the Trellis database. 36,113 LUT sites, 22,516 flip-flops and 116 block RAMs; the
   bitstreams packed. The tx domain is placed in a region beside bank 3 and the buffer's blocks in
   rows 22 and 46 (doc/floorplan.rst).
 - **Crossings.** `flow/crossings.py` lists every crossing path of the routed design and matches it
-  to the specification's crossing table. Every path of the gray pointer, level, bundle, gearing
-  and reset synchronizer kinds meets its bound on each seed, the egress FIFO's stop flag and the
-  egress line's training hold among them. The check now also follows an asynchronously asserted
-  reset into the registers of its destination domain that it does not clear. On the routed base of
-  commit 66134a2 that found the 59 paths of DR-52 and the 395 of DR-57, and on commit 1fdd184 only
-  those of DR-57 are left (known issues; runs/crossings.rst).
-- **No underrun of short frames (DR-51).** The packer fills a flag-ended partial word while the
-  line is near when nothing follows it, or when the egress FIFO holds fewer than 14 words and the
-  word would reach it a cycle or more after the word ahead, and places the next octets behind the
-  fill (specification, Packer, Fill). Scenarios built from the underruns of the two sweeps
-  underran on commit 66134a2 (20, 11, 30 and 85 underruns) and pass, and so do `b2b_escape_sweep`
-  and `fcs16_length_sweep`, expected failures before. A shared word with 14 or more words queued
-  comes at most 111 ns after the decision, against 126.7 ns of line ahead of it. While the egress
-  line trains no word is filled, so a tx reset no longer puts fill words between the frames that
-  waited across it (DR-23, DR-53), and the fill limit of 560 octets leaves 34 ns of margin with
-  FCS-16 ends (DR-56).
+  to the specification's crossing table. Every path of the gray pointer, level, bundle, gearing and
+  reset synchronizer kinds meets its bound on each seed, the egress FIFO's stop flag and the egress
+  line's training hold among them. The check now also follows an asynchronously asserted reset into
+  the registers of its destination domain that it does not clear. On the routed base of commit
+  66134a2 that found the 59 paths of DR-52 and the 395 of DR-57, and on commit 1fdd184 only those of
+  DR-57 are left (known issues; runs/crossings.rst).
+- **No underrun of short frames (DR-51).** The packer fills a flag-ended partial word while the line
+  is near when nothing follows it, or when the egress FIFO holds fewer than 14 words and the word
+  would reach it a cycle or more after the word ahead, and places the next octets behind the fill
+  (specification, Packer, Fill). Scenarios built from the underruns of the two sweeps underran on
+  commit 66134a2 (20, 11, 30 and 85 underruns) and pass, and so do `b2b_escape_sweep` and
+  `fcs16_length_sweep`, expected failures before. A shared word with 14 or more words queued comes
+  at most 111 ns after the decision, against 126.7 ns of line ahead of it. While the egress line
+  trains no word is filled, so a tx reset no longer puts fill words between the frames that waited
+  across it (DR-23, DR-53), and the fill limit of 560 octets leaves 34 ns of margin with FCS-16 ends
+  (DR-56).
 - **A tx reset at any phase of `core_clk` (DR-52).** The scheduler and the packer see the egress
   FIFO's stop flag through `stop_sync`, the core's copy of the tx read pointer is cleared by the
-  core domain's reset alone, the FIFO resumes only while the scheduler waits in its ready state,
-  and a tx sequence state that is not one-hot starts the sequence again. `tx_reset_illegal_state`
-  forces the split state that the race could leave: on commit 66134a2 16 of 26 frames never left
-  the buffer, and it passes now, as do 10 soft resets and 12 lock losses stepped across the
-  `core_clk` period.
+  core domain's reset alone, the FIFO resumes only while the scheduler waits in its ready state, and
+  a tx sequence state that is not one-hot starts the sequence again. `tx_reset_illegal_state` forces
+  the split state that the race could leave: on commit 66134a2 16 of 26 frames never left the
+  buffer, and it passes now, as do 10 soft resets and 12 lock losses stepped across the `core_clk`
+  period.
 - **The FCS-16 option** (release 1.1): `CONTROL.FCS16` selects FCS-16 for the frames whose SOF the
   writer reads after the write, and every frame leaves with the FCS of the mode it was stored in.
   The CRC slots and the scheduler grew by 83 LUT sites and the whole option by 766 out of context,
   against a tenth of the two units' 1.0 size, 1,047 (runs/ooc_fcs16.rst).
 - Every core unit times at 120 MHz or more out of context and every rx and tx unit at 200 MHz or
   more (runs/ooc_*.rst), except the stuffer at seed 1 with the fill rule (known issues).
-- Every port of the interface manual is on its pin with its I/O standard; the LPF checker passes
-  and fails on 17 bad copies. Every external interface has a timing budget in the interface manual
-  (I/O timing), with the Trellis database's figures where it has them and every other figure
-  marked as assumed. The clock and reset plan (doc/clocking.rst), the pin and bank plan
-  (doc/pins.rst) and the floorplan (doc/floorplan.rst) are the hand-off documents.
+- Every port of the interface manual is on its pin with its I/O standard; the LPF checker passes and
+  fails on 17 bad copies. Every external interface has a timing budget in the interface manual (I/O
+  timing), with the Trellis database's figures where it has them and every other figure marked as
+  assumed. The clock and reset plan (doc/clocking.rst), the pin and bank plan (doc/pins.rst) and the
+  floorplan (doc/floorplan.rst) are the hand-off documents.
 - CI (`make ci`: lint, every pytest suite with the netlist smoke test, synthesis, packing) passes
-  from a clean clone of commit 719bee4 in 30 min 12 s, beside two place and route seeds: 771
-  passed, 120 skipped (full-length runs and sweep cuts outside CI), 2 expected failures. The
-  top-level testbench passes its CI scenarios, among them every DR case, resets of every domain,
-  pulled clocks with runt edges at every point of a frame, the abort sweep's CI cuts, the
-  review-row scenarios, every request meeting of the interface manual, overflow, lane skew and a
-  dead lane, and checks line credit, refunds, reads and the early pad's premise in every cycle.
+  from a clean clone of commit 719bee4 in 30 min 12 s, beside two place and route seeds: 771 passed,
+  120 skipped (full-length runs and sweep cuts outside CI), 2 expected failures. The top-level
+  testbench passes its CI scenarios, among them every DR case, resets of every domain, pulled clocks
+  with runt edges at every point of a frame, the abort sweep's CI cuts, the review-row scenarios,
+  every request meeting of the interface manual, overflow, lane skew and a dead lane, and checks
+  line credit, refunds, reads and the early pad's premise in every cycle.
 - **Abort on loss within 1 µs.** The worst measured abort is 838 ns after the last rx edge
-  (`lead_60_pull`), and 824 ns for an escape-dense credit-bound frame
-  (`credit_escape_jumbo_pull`), both in the coverage run of commit a7dfb89. The abort sweep's cuts
-  outside CI give 491 to 557 ns, and the closed-rule sweep's 471 to 544 ns (`make long`, commit
-  a7dfb89). No frame leaves with a good FCS on damaged content in any scenario.
+  (`lead_60_pull`), and 824 ns for an escape-dense credit-bound frame (`credit_escape_jumbo_pull`),
+  both in the coverage run of commit a7dfb89. The abort sweep's cuts outside CI give 491 to 557 ns,
+  and the closed-rule sweep's 471 to 544 ns (`make long`, commit a7dfb89). No frame leaves with a
+  good FCS on damaged content in any scenario.
 - The full-length runs (`make long`, commit a7dfb89, 51 min 50 s, 117 of 117) carry all-escape,
   shortest, jumbo and mixed traffic and the source's full 64 KiB after stop in FCS-32 mode, and
-  all-escape, shortest and 64 KiB after stop in FCS-16 mode, with every frame bit-exact, no
-  underrun and no idle octet between backlogged frames, worst first-octet latency 1,130 ns;
+  all-escape, shortest and 64 KiB after stop in FCS-16 mode, with every frame bit-exact, no underrun
+  and no idle octet between backlogged frames, worst first-octet latency 1,130 ns;
   `long_tx_reset_repeat_100` passes with C at 0 at every quiet point of 100 tx resets.
 - Line coverage of the RTL by the CI scenarios: 98.8 % of the counted lines (2,860 of 2,895), 95.6 %
-  with every line counted (`make coverage`, commit a7dfb89, 135 runs merged). The netlist smoke
-  test passes the mixed scenario on the synthesized netlist in CI, and the four-state Icarus run
-  shows no unknown control output after reset.
+  with every line counted (`make coverage`, commit a7dfb89, 135 runs merged). The netlist smoke test
+  passes the mixed scenario on the synthesized netlist in CI, and the four-state Icarus run shows no
+  unknown control output after reset.
 - The C++ model and the independent de-stuffer agree on 1,000,000 random, all-escape and shortest
   frames in each of FCS-32, FCS-16 and mixed modes (runs/model_destuffer_agreement.rst).
 - The Murphi models of the link FIFO replay rules and the line credit loop pass, and each of their
@@ -149,108 +149,107 @@ Met:
   keeps the old fill condition and does not cover the fill rule.
 - The planted-fault table has rows in every design unit, the constraints and the flow. `make
   mutants` on commit d7d11ea caught all 63 active rows, with 9 shown equivalent and 1 retired; on
-  the fill rule only the CI rows ran (every one caught, M002 in the packer among them). The
-  crossing check's planted reset leak fails it.
-- The review table (doc/design_review.rst) names every finding, DR-1 to DR-57, with its scenario
-  or run and its state. DR-53 to DR-56 come from a review of the fill rule and the stop flag made
-  from the requirements and the specification before the last RTL change.
+  the fill rule only the CI rows ran (every one caught, M002 in the packer among them). The crossing
+  check's planted reset leak fails it.
+- The review table (doc/design_review.rst) names every finding, DR-1 to DR-57, with its scenario or
+  run and its state. DR-53 to DR-56 come from a review of the fill rule and the stop flag made from
+  the requirements and the specification before the last RTL change.
 
 ## Known issues
 
-- **Reset crossings into the other side of an asynchronous FIFO (DR-57).** A core reset asserts
-  the egress FIFO's tx side reset and the link FIFO's write side reset asynchronously to `tx_clk`
-  and `rx_clk`, and an rx reset the link FIFO's read side reset to `core_clk`, and registers of
-  that domain that the reset does not clear take the FIFO's outputs: the egress line's head
-  registers (311 paths), the rx decoder and the CRC-16 unit (83) and the writer (1). The crossing
-  check fails on them on every routed seed, so `make pnr` in sign-off mode ends in error on its
-  crossing line. The FIFOs are reset as a whole so that no side reads a pointer of an earlier lap (DR-5),
-  and a synchronized reset of the other side would open that window again. The egress line aborts
-  an open frame at the flush that follows, and the writer does not read the link FIFO while an rx
-  reset it requested is held, so no damaged frame is known to leave with a good FCS, but no
-  register is checked against an illegal state there.
+- **Reset crossings into the other side of an asynchronous FIFO (DR-57).** A core reset asserts the
+  egress FIFO's tx side reset and the link FIFO's write side reset asynchronously to `tx_clk` and
+  `rx_clk`, and an rx reset the link FIFO's read side reset to `core_clk`, and registers of that
+  domain that the reset does not clear take the FIFO's outputs: the egress line's head registers
+  (311 paths), the rx decoder and the CRC-16 unit (83) and the writer (1). The crossing check fails
+  on them on every routed seed, so `make pnr` in sign-off mode ends in error on its crossing line.
+  The FIFOs are reset as a whole so that no side reads a pointer of an earlier lap (DR-5), and a
+  synchronized reset of the other side would open that window again. The egress line aborts an open
+  frame at the flush that follows, and the writer does not read the link FIFO while an rx reset it
+  requested is held, so no damaged frame is known to leave with a good FCS, but no register is
+  checked against an illegal state there.
 - **DR-51 scenarios as first described.** `b2b_fcs16_shared_word` and `b2b_fcs16_escaped_fcs`,
   written from the two cases as described (a 44-octet frame followed by 4- and 5-octet frames, and
   escaped FCS-16 octets), passed on the RTL before the fix too, because the line read each word at
-  least 40 ns after its write there. The scenarios that show the defect were built from the
-  sweeps' underruns instead.
-- **Out-of-context stuffer at seed 1.** With the fill rule the stuffer times at 118.4 MHz at seed
-  1 against its 120 MHz target (122.5 at seed 2; runs/ooc_stuffer.rst). The fill decision adds a
-  6-bit sum of the held octets and the expansion's next count to the write window's select. A
-  4-bit comparison would do the same and was not tried.
+  least 40 ns after its write there. The scenarios that show the defect were built from the sweeps'
+  underruns instead.
+- **Out-of-context stuffer at seed 1.** With the fill rule the stuffer times at 118.4 MHz at seed 1
+  against its 120 MHz target (122.5 at seed 2; runs/ooc_stuffer.rst). The fill decision adds a 6-bit
+  sum of the held octets and the expansion's next count to the write window's select. A 4-bit
+  comparison would do the same and was not tried.
 - **Seed 3 does not route.** On commit 1fdd184 router1 of seed 3 still had 12,118 overused wires
   after 7,527 s, gaining more and more slowly, and the run was stopped. Seeds 1, 2 and 4 routed in
   3,804 to 6,109 s, three to four times the router times of release 1.1, on a more loaded machine.
   The cause of the longer routing was not traced.
-- **Core worst path inside the writer.** On seed 4 of commit 1fdd184 the worst core path runs
-  inside the writer's store control (its fill counter `used`), 9.66 ns with 7.27 ns of routing,
-  and clk_core fell from 122.7 to 103.5 MHz on that seed against release 1.1, with longer routing.
-  On seed 1 the worst core path is the packer's fill decision, as in the stuffer out of context
-  above, and on seed 2 it runs from the packer into the egress FIFO. A floorplan region for the
-  writer slowed the router on every seed it was tried on (runs/routing.rst), and a register stage
-  in the store control was not tried.
-- **Abort behind whole frames.** The specification reads the requirement so that whole frames
-  stored ahead of a cut frame go out whole and the cut frame's abort follows them. The cut frame
-  is closed within 1 µs (199 to 219 ns), but its abort reaches the line after the frames ahead:
-  957 ns behind a 720-octet frame at the default lead, 1,131 ns behind a 696-octet frame just
-  under it, and 1,171 ns behind a 1,000-octet frame at LEAD 60 (coverage run, commit a7dfb89;
-  specification, Sizes, Abort on loss). This reading is the project's and is not confirmed by the
-  customer. A pull during a tx reset does not keep the 1 µs (`pull_in_tx_reset`), and a second
-  loss while an earlier cut still waits replaces it.
-- **Fills while a backlog builds up.** While fewer than 14 words are queued and the line is near,
-  a frame's last word is filled with flags when the next frame's first unit would not complete it
-  or no complete word lies ahead of it. A backlog that builds up from an idle line with frames
-  whose starts were split from the end before (starts not closed when parsed) therefore carries up
-  to 15 idle flags between such frames until 14 words are queued. The full-line check passes in
-  every scenario and full-length run.
-- **The 560-octet fill limit** rests on bounds asserted in the testbench (reads 75 and refunds
-  176 octets). The read bound holds in simulation, whose synchronizers never take an extra cycle,
-  and is about 88 octets in hardware, which the 34 ns of margin covers. The Murphi credit model
-  has the old fill condition and does not cover the fill rule.
-- **Tx reset phases in simulation.** The phase scenarios are zero-delay, so they cannot show a
-  flag reaching some flip-flops and not others; the injected illegal state stands in for it. The
-  lock loss scenario forces only the lock net, so the tx clock keeps running.
+- **Core worst path inside the writer.** On seed 4 of commit 1fdd184 the worst core path runs inside
+  the writer's store control (its fill counter `used`), 9.66 ns with 7.27 ns of routing, and
+  clk_core fell from 122.7 to 103.5 MHz on that seed against release 1.1, with longer routing. On
+  seed 1 the worst core path is the packer's fill decision, as in the stuffer out of context above,
+  and on seed 2 it runs from the packer into the egress FIFO. A floorplan region for the writer
+  slowed the router on every seed it was tried on (runs/routing.rst), and a register stage in the
+  store control was not tried.
+- **Abort behind whole frames.** The specification reads the requirement so that whole frames stored
+  ahead of a cut frame go out whole and the cut frame's abort follows them. The cut frame is closed
+  within 1 µs (199 to 219 ns), but its abort reaches the line after the frames ahead: 957 ns behind
+  a 720-octet frame at the default lead, 1,131 ns behind a 696-octet frame just under it, and 1,171
+  ns behind a 1,000-octet frame at LEAD 60 (coverage run, commit a7dfb89; specification, Sizes,
+  Abort on loss). This reading is the project's and is not confirmed by the customer. A pull during
+  a tx reset does not keep the 1 µs (`pull_in_tx_reset`), and a second loss while an earlier cut
+  still waits replaces it.
+- **Fills while a backlog builds up.** While fewer than 14 words are queued and the line is near, a
+  frame's last word is filled with flags when the next frame's first unit would not complete it or
+  no complete word lies ahead of it. A backlog that builds up from an idle line with frames whose
+  starts were split from the end before (starts not closed when parsed) therefore carries up to 15
+  idle flags between such frames until 14 words are queued. The full-line check passes in every
+  scenario and full-length run.
+- **The 560-octet fill limit** rests on bounds asserted in the testbench (reads 75 and refunds 176
+  octets). The read bound holds in simulation, whose synchronizers never take an extra cycle, and is
+  about 88 octets in hardware, which the 34 ns of margin covers. The Murphi credit model has the old
+  fill condition and does not cover the fill rule.
+- **Tx reset phases in simulation.** The phase scenarios are zero-delay, so they cannot show a flag
+  reaching some flip-flops and not others; the injected illegal state stands in for it. The lock
+  loss scenario forces only the lock net, so the tx clock keeps running.
 - **FCS-16 after runt edges in the CRC-16 unit.** The complement in EOF octets 2 and 3 catches a
-  corrupted link FIFO write, but a runt edge that corrupts the unit's own state before the EOF
-  gives a consistent wrong pair, and that complete frame leaves with a bad FCS-16, which the
-  framer drops. No frame with damaged content can get a good FCS-16, because the link CRC is
-  checked in the core.
+  corrupted link FIFO write, but a runt edge that corrupts the unit's own state before the EOF gives
+  a consistent wrong pair, and that complete frame leaves with a bad FCS-16, which the framer drops.
+  No frame with damaged content can get a good FCS-16, because the link CRC is checked in the core.
 - **FCS-16 checks not made.** An FCS-16 frame ended by a length error and the abort word of a tx
   reset in FCS-16 mode cannot be driven from the pins and are not covered. The write "in the first
-  cycle after each domain's reset" is the first SPI transaction after the release (about 5.2 µs)
-  for rx, core and tx resets, and the first `reg_clk` cycle only after the board reset and in
+  cycle after each domain's reset" is the first SPI transaction after the release (about 5.2 µs) for
+  rx, core and tx resets, and the first `reg_clk` cycle only after the board reset and in
   `rx_reset_gearing`. The mode window of 400 ns from the pins to the writer is taken from the
-  existing tests' ingress reach, not measured with the unit in place. The CRC-16 unit's reserve of
-  4 FIFO entries is argued, and its FIFO-full case and a reset with entries inside it are not
+  existing tests' ingress reach, not measured with the unit in place. The CRC-16 unit's reserve of 4
+  FIFO entries is argued, and its FIFO-full case and a reset with entries inside it are not
   exercised. The planted fault "the slots reading the register" is stood in for by the scheduler
   reading prefix bit 13, because the fixed operator list cannot rewire a unit to the register.
-- **IOLOGIC timing rests on assumed figures where the timing table has none.** `flow/hold.py`
-  times the fabric-to-IOLOGIC and IOLOGIC-to-fabric connections with the speed grade 8 cell timing
-  table of the Trellis database. The table has no arc for the DELAYF controls or the gearbox
-  reset, which take its largest IOLOGIC setup and hold as an assumption, and no figure for
-  ECLKSYNCB, CLKDIVF, ECLKBRIDGECS or the edge-clock routes, so the IDDRX2F data inputs on the
-  edge clock, the CLK-to-ECLK alignment in each gearbox and the 300 MHz edge clocks are not timed.
-  The egress clock-to-data skew through the bank 2 to bank 3 bridge keeps an assumed 300 ps term,
-  and the DELAYF tap step of 25 ps is assumed (interface manual, I/O timing). The new crossing of
-  the rx soft reset bit into the core was first listed by `flow/crossings.py` in the release run.
-- **Counter read at a tx PLL loss of lock.** A loss of lock within the setup and hold window of
-  the `tx_clk` edge that takes a snapshot can load a counter that the reset is clearing (interface
+- **IOLOGIC timing rests on assumed figures where the timing table has none.** `flow/hold.py` times
+  the fabric-to-IOLOGIC and IOLOGIC-to-fabric connections with the speed grade 8 cell timing table
+  of the Trellis database. The table has no arc for the DELAYF controls or the gearbox reset, which
+  take its largest IOLOGIC setup and hold as an assumption, and no figure for ECLKSYNCB, CLKDIVF,
+  ECLKBRIDGECS or the edge-clock routes, so the IDDRX2F data inputs on the edge clock, the
+  CLK-to-ECLK alignment in each gearbox and the 300 MHz edge clocks are not timed. The egress
+  clock-to-data skew through the bank 2 to bank 3 bridge keeps an assumed 300 ps term, and the
+  DELAYF tap step of 25 ps is assumed (interface manual, I/O timing). The new crossing of the rx
+  soft reset bit into the core was first listed by `flow/crossings.py` in the release run.
+- **Counter read at a tx PLL loss of lock.** A loss of lock within the setup and hold window of the
+  `tx_clk` edge that takes a snapshot can load a counter that the reset is clearing (interface
   manual, Behaviour where requests meet). RTL simulation cannot show it, and the threshold test
   cannot show a metastable read of a threshold.
-- **Egress FIFO blocks are instantiated DP16KD.** The installed Yosys simulation library has
-  DP16KD as an empty black box, so sim/ecp5/ebr.v models it, in the modes used, and the four-state
-  Icarus and netlist runs load a copy of cells_sim.v without that black box. Its 36-bit mode
-  follows the Yosys mapping, not the vendor's memory guide. The netlist run is zero-delay and
-  before place and route.
+- **Egress FIFO blocks are instantiated DP16KD.** The installed Yosys simulation library has DP16KD
+  as an empty black box, so sim/ecp5/ebr.v models it, in the modes used, and the four-state Icarus
+  and netlist runs load a copy of cells_sim.v without that black box. Its 36-bit mode follows the
+  Yosys mapping, not the vendor's memory guide. The netlist run is zero-delay and before place and
+  route.
 - **Coverage blind spot.** Verilator never counts a `return` inside a branch of a function, so the
   buffer pointer wraps show as missed lines although they run.
 - **Sizes differ from the customer's estimate.** The scheduler takes about 6,340 LUT sites against
   2,800 and the writer and buffer about 4,200 against 2,500; the buffer's registered block outputs
   add 3,456 flip-flops. The whole design is 36,113 LUT sites against 45,800.
-- **Out-of-context placement of the egress FIFO** with the static placer does not finish on seeds
-  1 and 2; its figures come from nextpnr's HeAP placer (runs/ooc_tx.rst).
-- **Testbench seeds.** Verilator 5.046 moved the declared values of the source's seed variables
-  into its initial process and zeroed them in the plain build only; they are now set in that
-  process, and nothing guards other testbench variables against the same behaviour.
+- **Out-of-context placement of the egress FIFO** with the static placer does not finish on seeds 1
+  and 2; its figures come from nextpnr's HeAP placer (runs/ooc_tx.rst).
+- **Testbench seeds.** Verilator 5.046 moved the declared values of the source's seed variables into
+  its initial process and zeroed them in the plain build only; they are now set in that process, and
+  nothing guards other testbench variables against the same behaviour.
 - **Rx soft reset** now asserts the rx reset within about five core cycles of the bit, through the
   sequencer, instead of at once.
 - **Rx training** takes about 130 µs, and one lane without an eye restarts all 16 (specification,
