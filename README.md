@@ -81,8 +81,8 @@ Met:
 - **Every clock at full size, hold included, on seeds 1 (the committed seed), 2 and 4.** `make pnr`
   in sign-off mode on commit 1fdd184 (seed 3 did not finish routing, known issues): clk_core 103.5
   to 108.8 MHz against 90, clk_rx 161.8 to 170.7 MHz against 150, clk_tx 188.0 to 203.5 MHz against
-  150 and clk_reg 137.7 to 148.3 MHz against 50. Hold meets on every fabric endpoint (worst 0.219
-  ns) and on every connection to and from the 181 IOLOGIC cells, timed with the speed grade 8 cell
+  150 and clk_reg 137.7 to 148.3 MHz against 50. Hold meets on every fabric endpoint (worst
+  0.219 ns) and on every connection to and from the 181 IOLOGIC cells, timed with the speed grade 8 cell
   timing table of the Trellis database. 36,113 LUT sites, 22,516 flip-flops and 116 block RAMs; the
   bitstreams packed. The tx domain is placed in a region beside bank 3 and the buffer's blocks in
   rows 22 and 46 (doc/floorplan.rst).
@@ -191,8 +191,8 @@ Met:
 - **Abort behind whole frames.** The specification reads the requirement so that whole frames stored
   ahead of a cut frame go out whole and the cut frame's abort follows them. The cut frame is closed
   within 1 µs (199 to 219 ns), but its abort reaches the line after the frames ahead: 957 ns behind
-  a 720-octet frame at the default lead, 1,131 ns behind a 696-octet frame just under it, and 1,171
-  ns behind a 1,000-octet frame at LEAD 60 (coverage run, commit a7dfb89; specification, Sizes,
+  a 720-octet frame at the default lead, 1,131 ns behind a 696-octet frame just under it, and
+  1,171 ns behind a 1,000-octet frame at LEAD 60 (coverage run, commit a7dfb89; specification, Sizes,
   Abort on loss). This reading is the project's and is not confirmed by the customer. A pull during
   a tx reset does not keep the 1 µs (`pull_in_tx_reset`), and a second loss while an earlier cut
   still waits replaces it.
@@ -202,8 +202,8 @@ Met:
   starts were split from the end before (starts not closed when parsed) therefore carries up to 15
   idle flags between such frames until 14 words are queued. The full-line check passes in every
   scenario and full-length run.
-- **The 560-octet fill limit** rests on bounds asserted in the testbench (reads 75 and refunds 176
-  octets). The read bound holds in simulation, whose synchronizers never take an extra cycle, and is
+- **The 560-octet fill limit** rests on bounds asserted in the testbench (reads 75 and refunds
+  176 octets). The read bound holds in simulation, whose synchronizers never take an extra cycle, and is
   about 88 octets in hardware, which the 34 ns of margin covers. The Murphi credit model has the old
   fill condition and does not cover the fill rule.
 - **Tx reset phases in simulation.** The phase scenarios are zero-delay, so they cannot show a flag
