@@ -170,12 +170,24 @@ Reset           Asserted by
 ==============  ====================================================================================
 
 No port or FIFO side accepts a transfer while the logic behind it is in reset. An asynchronous FIFO
-is reset as a whole. Each side of it is reset by its own domain's reset or the other domain's,
-asserted asynchronously in both domains at once and released synchronously to each side's clock
-through two flip-flops. Both pointers and both synchronizer chains are therefore cleared in the
-same instant, and a side that leaves reset first only ever moves its pointer by gray steps from
-zero, so no side samples a pointer in the middle of a multi-bit jump. The egress FIFO's core side
-is the exception: a tx reset sets its stop flag asynchronously, and the scheduler and the packer
+is reset as a whole. Each side of it is stopped at once by its own domain's reset, and by the other
+domain's reset through two flip-flops of its own clock, so that it stops within three of its cycles
+and every register behind it sees the stop on its own clock. Each side leaves its stop two of its
+own cycles after both resets are released, and a side that leaves reset first only ever moves its
+pointer by gray steps from zero. The other side's pointer also crosses through two flip-flops, so a
+side can see that pointer jump to zero one edge before its own stop rises, never earlier. The link
+FIFO takes the jumped pointer into the compare of that edge's read or write, and what the edge
+loads is cleared by the stop one clock to output later, before a register behind the side takes
+it, since every output of a side is a register. The egress FIFO's tx side takes the write pointers
+through one more register, so the jump reaches its compares no earlier than its stop. This holds
+only if a side stops before the other side leaves reset: a reset of one domain alone must last at
+least three periods of the other side's clock. The rx sequencer holds the rx reset for at least 48
+``core_clk`` cycles, a soft reset bit is held for at least one SPI write, and the board reset and a
+loss of the core PLL's lock reset both sides of the link FIFO and the egress FIFO's core side at
+once, while the core reset lasts at least two ``core_clk`` cycles beyond its cause, 3.3 cycles of
+``tx_clk``. In simulation each FIFO stops with an error when a side leaves its stop and the other
+side has not stopped since that stop began. The egress FIFO's core side is the exception to the
+synchronized stop: a tx reset sets its stop flag asynchronously, and the scheduler and the packer
 see the flag through two flip-flops, while its copy of the read pointer is cleared only by the
 core domain's reset and follows the tx pointer to zero through its synchronizer (see Egress FIFO).
 That core side also stays stopped after its release until the scheduler has drained the pipeline
@@ -1680,8 +1692,8 @@ Signal                     From        To        Kind                   Destinat
 link FIFO write pointer    rx          core      gray FIFO pointers     ``rx_path.link_fifo.wr_to_rd``
 link FIFO read pointer     core        rx        gray FIFO pointers     ``rx_path.link_fifo.rd_to_wr``
 link FIFO storage          rx          core      FIFO storage           ``rx_path.link_fifo.mem``
-link FIFO reset            rx, core    core, rx  asynchronous assert,   ``rx_path.link_fifo.rd_reset_sync``,
-                                                 two-flop release       ``rx_path.link_fifo.wr_reset_sync``
+link FIFO rx reset         rx          core      level, two flip-flops  ``rx_path.link_fifo.rd_reset_sync``
+link FIFO core reset       core        rx        level, two flip-flops  ``rx_path.link_fifo.wr_reset_sync``
 link-lost flag             rx          core      level, two flip-flops  ``rx_path.link_lost_sync``
 rx training done           rx          core      level, two flip-flops  ``rx_path.trained_sync``
 rx clock monitor divider   rx          core      level, two flip-flops  ``rx_monitor.divider_sync``
@@ -1698,8 +1710,9 @@ tx reset                   reg, pin,   tx        asynchronous assert,   ``clocks
 egress FIFO write pointer  core        tx        gray FIFO pointers     ``tx_path.fifo.wr_ptr_sync``
 egress FIFO read pointer   tx          core      gray FIFO pointers     ``tx_path.fifo.rd_ptr_sync``
 egress FIFO storage        core        tx        FIFO storage           ``tx_path.fifo.bank_blocks``
-egress FIFO reset          core, tx    tx, core  asynchronous assert,   ``tx_path.fifo.core_side_reset``,
-                                                 two-flop release       ``tx_path.fifo.tx_side_reset``
+egress FIFO tx reset       tx          core      asynchronous assert,   ``tx_path.fifo.core_side_reset``
+                                                 two-flop release
+egress FIFO core reset     core        tx        level, two flip-flops  ``tx_path.fifo.tx_side_reset``
 egress FIFO flush          core        tx        level, two flip-flops  ``tx_path.fifo.flush_sync``
 egress FIFO stop flag      tx          core      level, two flip-flops  ``tx_path.fifo.stop_sync``
 egress line training       tx          core      level, two flip-flops  ``core.training_sync``

@@ -35,12 +35,17 @@ module pos_async_fifo #(
     return value;
   endfunction
 
-  // whole-fifo reset: either reset stops both sides at once, each side
-  // leaves its stop two of its own cycles after both resets are released
+  // Whole-fifo reset. A side's own reset stops it at once. The other side's reset reaches it
+  // through two flip-flops of its own clock, so that every register this side feeds changes on
+  // its clock. Each side leaves its stop two of its own cycles after both resets are released.
+  // The other side's pointer reaches this side through two flip-flops too, so this side can see
+  // it jump to zero at most one edge before its stop. What it loads at that edge is cleared by
+  // the stop a clock to output later, before any register behind it takes it. Every output of a
+  // side is a register.
   logic wr_stop, rd_stop;
 
-  pos_reset_sync wr_reset_sync (.clk(wr_clk), .rst_in(wr_rst | rd_rst), .rst_out(wr_stop));
-  pos_reset_sync rd_reset_sync (.clk(rd_clk), .rst_in(rd_rst | wr_rst), .rst_out(rd_stop));
+  pos_sync2 #(.RESET_VALUE(1'b1)) wr_reset_sync (.clk(wr_clk), .rst(wr_rst), .d(rd_rst), .q(wr_stop));
+  pos_sync2 #(.RESET_VALUE(1'b1)) rd_reset_sync (.clk(rd_clk), .rst(rd_rst), .d(wr_rst), .q(rd_stop));
 
   logic [WIDTH-1:0] mem [DEPTH];
   logic [PW-1:0]    wr_bin, wr_gray, wr_bin_ahead, wr_gray_ahead, wr_rd_gray, wr_full_mark;
@@ -113,5 +118,21 @@ module pos_async_fifo #(
   always_ff @(posedge rd_clk) begin
     if (rd_fetch) rd_data <= mem[rd_bin[DEPTH_LOG2-1:0]];
   end
+
+`ifndef SYNTHESIS
+  // A side may leave its stop only once the other side has stopped since this side's stop began,
+  // or the other side would take a pointer that jumped to zero for a gray step (Resets). Both
+  // stops rise together under a reset of both domains, and a reset of one domain alone must last
+  // until the other side has seen it.
+  logic rd_stopped_since_wr = 1'b1, wr_stopped_since_rd = 1'b1;
+
+  always @(posedge wr_stop or posedge rd_stop) rd_stopped_since_wr = rd_stop;
+  always @(posedge wr_stop or posedge rd_stop) wr_stopped_since_rd = wr_stop;
+
+  always @(negedge wr_stop)
+    assert (rd_stopped_since_wr) else $fatal(1, "fifo write side left its stop before the read side stopped");
+  always @(negedge rd_stop)
+    assert (wr_stopped_since_rd) else $fatal(1, "fifo read side left its stop before the write side stopped");
+`endif
 
 endmodule

@@ -1,6 +1,6 @@
 module pos_egress_fifo (
   input  logic         clk_core,
-  // the core domain's reset also crosses to tx as a level, in flush_sync
+  // the core domain's reset also crosses to tx as a level, in flush_sync and tx_side_reset
   /* verilator lint_off SYNCASYNCNET */
   input  logic         rst_core,
   /* verilator lint_on SYNCASYNCNET */
@@ -78,11 +78,15 @@ module pos_egress_fifo (
   logic [1:0][4:0]   write_address, read_address;
   logic [1:0][143:0] write_word, read_word;
 
-  // The fifo is reset as a whole: either domain's reset clears both sides at
-  // once, and each side leaves reset two of its own cycles after both are
-  // released, so a pointer only ever moves by gray steps from zero.
+  // The fifo is reset as a whole: either domain's reset stops both sides, and each side leaves
+  // reset two of its own cycles after both are released, so a pointer only ever moves by gray
+  // steps from zero. A tx reset stops the core side at once, and the scheduler and the packer see
+  // the stop through stop_sync. A core reset reaches the tx side through two flip-flops of clk_tx,
+  // so that the egress line's registers behind the fifo see every change on their clock. The
+  // write pointers cross through two flip-flops and one more register, so the tx side is stopped
+  // no later than the edge at which a write pointer that jumped to zero reaches its compares.
   pos_reset_sync core_side_reset (.clk(clk_core), .rst_in(rst_core || rst_tx), .rst_out(core_reset));
-  pos_reset_sync tx_side_reset (.clk(clk_tx), .rst_in(rst_tx || rst_core), .rst_out(tx_reset));
+  pos_sync2 #(.RESET_VALUE(1'b1)) tx_side_reset (.clk(clk_tx), .rst(rst_tx), .d(rst_core), .q(tx_reset));
 
 
   // core side
@@ -315,6 +319,21 @@ module pos_egress_fifo (
 
   assign rd_valid = valid;
   assign {rd_flag_seen, rd_data} = read_word[head_bank];
+
+`ifndef SYNTHESIS
+  // A side may leave its reset only once the other side has been stopped since this side's reset
+  // began (Resets). A tx reset stops the core side at once; a core reset alone must last until
+  // the tx side has seen it.
+  logic tx_stopped_since_core = 1'b1, core_stopped_since_tx = 1'b1;
+
+  always @(posedge core_reset or posedge tx_reset) tx_stopped_since_core = tx_reset;
+  always @(posedge core_reset or posedge tx_reset) core_stopped_since_tx = core_reset;
+
+  always @(negedge core_reset)
+    assert (tx_stopped_since_core) else $fatal(1, "egress fifo core side left reset before the tx side stopped");
+  always @(negedge tx_reset)
+    assert (core_stopped_since_tx) else $fatal(1, "egress fifo tx side left reset before the core side stopped");
+`endif
 
 endmodule
 

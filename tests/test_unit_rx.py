@@ -168,7 +168,7 @@ def test_path_latency_budget_is_checked():
 
 # Each testbench must catch a planted fault in a copy of the RTL.
 MUTANTS = {
-    "fifo_one_sided_reset": ("pos_async_fifo.sv", "rst_in(rd_rst | wr_rst)", "rst_in(rd_rst)",
+    "fifo_one_sided_reset": ("pos_async_fifo.sv", ".d(wr_rst), .q(rd_stop)", ".d(1'b0), .q(rd_stop)",
                              "tb_rx_fifo", ["DEPTH_LOG2=9", "WIDTH=131"], ["+seed=1", "+run_us=1000"]),
     "decoder_no_header_check": ("pos_rx_decoder.sv", "length_ok1 && syndrome1 == '0",
                                 "length_ok1", "tb_rx_decoder", [], ["+seed=1"]),

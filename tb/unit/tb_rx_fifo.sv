@@ -47,9 +47,18 @@ module tb_rx_fifo;
 
   assign wr_data = pattern(wr_seq);
 
+  // A side stops at once on its own reset and within three of its cycles on the other side's
+  // (Resets), so its ready flag must be low from the fourth edge of its clock in such a reset on.
+  int wr_edges_in_rd_reset = 0, rd_edges_in_wr_reset = 0;
+
   always @(posedge wr_clk) begin
-    if ((wr_rst || rd_rst) && wr_ready) begin
-      $display("FAIL %t: write side ready during a reset", $time);
+    wr_edges_in_rd_reset = rd_rst ? wr_edges_in_rd_reset + 1 : 0;
+    if (wr_rst && wr_ready) begin
+      $display("FAIL %t: write side ready during its reset", $time);
+      errors++;
+    end
+    if (wr_edges_in_rd_reset > 3 && wr_ready) begin
+      $display("FAIL %t: write side ready %0d cycles into a read-side reset", $time, wr_edges_in_rd_reset);
       errors++;
     end
     if (wr_full) full_cycles++;
@@ -73,8 +82,13 @@ module tb_rx_fifo;
   int          rd_busy = 90;
 
   always @(posedge rd_clk) begin
-    if ((wr_rst || rd_rst) && (rd_valid || rd_ready)) begin
-      $display("FAIL %t: read side active during a reset", $time);
+    rd_edges_in_wr_reset = wr_rst ? rd_edges_in_wr_reset + 1 : 0;
+    if (rd_rst && (rd_valid || rd_ready)) begin
+      $display("FAIL %t: read side active during its reset", $time);
+      errors++;
+    end
+    if (rd_edges_in_wr_reset > 3 && (rd_valid || rd_ready)) begin
+      $display("FAIL %t: read side active %0d cycles into a write-side reset", $time, rd_edges_in_wr_reset);
       errors++;
     end
     if (rd_valid && rd_en) begin
@@ -106,11 +120,14 @@ module tb_rx_fifo;
     rd_en <= ($urandom_range(99) < rd_busy) || force_cycles > 0;
   end
 
-  // every reset flushes the fifo as a whole
-  always @(posedge wr_rst or posedge rd_rst) begin
-    accepted_since_reset = 1'b0;
-    reset_since_read     = 1'b1;
-    reads_since_reset    = 0;
+  // Every reset flushes the fifo as a whole. Each side stops when its ready flag falls: words
+  // accepted before the write side stopped and not read before the read side stopped are lost,
+  // and the read side may still read words in order until it stops.
+  always @(negedge wr_ready) accepted_since_reset = 1'b0;
+
+  always @(negedge rd_ready) begin
+    reset_since_read  = 1'b1;
+    reads_since_reset = 0;
   end
 
   initial begin
@@ -121,7 +138,12 @@ module tb_rx_fifo;
 
   int resets_wr = 0, resets_rd = 0, resets_both = 0;
 
+  // a reset of one side alone lasts three periods of the slowest clock, 42 ns, so that the other
+  // side sees it (Resets); a reset of both may be of any length
+  localparam int ONE_SIDED_PS = 42000;
+
   task automatic pulse_reset(input int side, input int length_ps);
+    if (side != 2 && length_ps < ONE_SIDED_PS) length_ps = ONE_SIDED_PS;
     if (side != 1) wr_rst_req = 1'b1;
     if (side != 0) rd_rst_req = 1'b1;
     #(real'(length_ps) / 1000.0);
