@@ -156,7 +156,8 @@ the first module of the changed RTL file, with the other RTL files and the ECP5 
 ``sim/ecp5`` as library files, ``sh -n`` of a script, ``make -n`` of the Makefile). Library files
 are given one by one because a file may hold several modules, as ``pos_rx_lane.sv`` does, and a
 model file is not named after its module. It then runs the check in the copy with its
-output in ``check.log``.
+output in ``check.log``. A pytest check of a faulty copy is run with ``-x``, so that it stops at
+its first failing test, while the baseline runs every test of the check.
 
 ==========  ======================================================================================
 Verdict     Meaning
@@ -173,7 +174,10 @@ The run prints one line per row and ends with ``N passed, N failed``, where caug
 missed and error rows fail. Retired and equivalent rows are counted on a line of their own. The
 exit status is 1 if any row is missed or in error, and 2 if the table cannot be read or no row is
 selected. ``--ids`` selects rows, ``--ci`` the rows marked for CI, ``--jobs`` runs checks side by
-side and ``--keep`` keeps each faulty copy.
+side and ``--keep`` keeps each faulty copy. ``--no-baseline`` leaves out the baselines and says so
+on the line before the count. CI uses it, because the suite that holds ``test_ci_faults_caught``
+runs every test of those checks on the unmodified tree in the same run and fails if one of them
+fails. ``make mutants`` keeps the baselines.
 
 Checks
 ------

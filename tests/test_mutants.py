@@ -79,7 +79,9 @@ def test_unit_rule_sees_a_missing_unit():
 
 def test_ci_faults_caught():
     rows = [row for row in mutate.read_table(TABLE) if row["ci"] == "yes"]
-    result = run("run", "--ci", "--jobs", JOBS, "--work", CI_WORK)
+    # The suite that holds this test runs every test of these checks on the unmodified tree, so
+    # the run skips its own clean-tree checks, which would double the time of the longest one.
+    result = run("run", "--ci", "--no-baseline", "--jobs", JOBS, "--work", CI_WORK)
     seen = verdicts(result.stdout)
     expected = {row["id"]: "caught" if row["status"] == "active" else row["status"] for row in rows}
     assert {row["id"]: seen.get(row["id"]) for row in rows} == expected, result.stdout + result.stderr
@@ -178,6 +180,26 @@ def test_check_failing_on_clean_tree_is_an_error(tree):
     assert verdicts(result.stdout) == {"M001": "error"}
     assert "unmodified tree" in result.stdout
     assert result.returncode == 1
+
+
+# the run skips the clean-tree check only when asked, and says so; CI asks because its own suite runs those tests
+def test_no_baseline_is_stated(tree):
+    table = draw_one(tree, check="python3 -c \"raise SystemExit(1)\"")
+    result = run("run", "--no-baseline", root=tree, table=table)
+    assert verdicts(result.stdout) == {"M001": "caught"}, result.stdout + result.stderr
+    assert result.stdout.splitlines()[-2] == "checks not run on the unmodified tree (--no-baseline)"
+
+
+# a faulty copy's pytest run stops at its first failing test, the clean copy's runs them all
+def test_faulty_copy_stops_at_first_failure():
+    command, style = mutate.check_command("tests/test_x.py::test_y", first_failure=True)
+    assert style == "pytest" and command[1:4] == ["-m", "pytest", "-x"]
+    command, style = mutate.check_command('python3 -m pytest -q tests -k "a or b"', first_failure=True)
+    assert style == "command" and command[1:5] == ["-m", "pytest", "-x", "-q"]
+    command, _ = mutate.check_command('python3 -m pytest -q tests -k "a or b"')
+    assert "-x" not in command
+    command, _ = mutate.check_command("python3 tools/check_flow.py", first_failure=True)
+    assert command[1:] == ["tools/check_flow.py"]
 
 
 def test_time_out_is_an_error(tree):

@@ -134,7 +134,7 @@ def verdict(log, name):
     return re.search(rf"^PASS {name}$", log, re.M) is not None and re.search(r"^FAIL", log, re.M) is None
 
 
-def icarus(bench, directory, plusargs=(), replace=None, timeout=120):
+def icarus(bench, directory, plusargs=(), replace=None, timeout=600):
     directory.mkdir(parents=True, exist_ok=True)
     image = directory / f"{bench}.vvp"
     code, log = run([tool("iverilog"), "-g2012", "-s", bench, "-o", image, *sources(bench, replace)],

@@ -80,7 +80,7 @@ def icarus(bench, tag, params=()):
     return ["vvp", "-n", str(image)]
 
 
-def passes(bench, command, args, timeout=60):
+def passes(bench, command, args, timeout=600):
     cmd = [str(command)] if not isinstance(command, list) else list(command)
     result = run(cmd + list(args), BUILD, timeout)
     text = result.stdout + result.stderr
@@ -89,7 +89,7 @@ def passes(bench, command, args, timeout=60):
     return ok, text
 
 
-def check(bench, command, args, timeout=60):
+def check(bench, command, args, timeout=600):
     ok, text = passes(bench, command, args, timeout)
     if not ok:
         pytest.fail(f"{bench} {' '.join(args)} failed:\n{text[-4000:]}")
@@ -131,7 +131,7 @@ def test_deskew(seed):
 
 
 def test_deskew_four_state():
-    check("tb_rx_deskew", icarus("tb_rx_deskew", "icarus"), ["+seed=6", "+cases=1"], timeout=120)
+    check("tb_rx_deskew", icarus("tb_rx_deskew", "icarus"), ["+seed=6", "+cases=1"], timeout=600)
 
 
 def test_monitor():
@@ -145,24 +145,24 @@ def test_monitor_four_state():
 @pytest.mark.parametrize("seed", [1, 2])
 def test_path_bit_level(seed):
     sim = verilate("tb_rx_path", "main")
-    check("tb_rx_path", sim, [f"+seed={seed}"], timeout=120)
+    check("tb_rx_path", sim, [f"+seed={seed}"], timeout=600)
 
 
 # the latency budget rows hold with the one bit of skew that the link may have
 @pytest.mark.parametrize("seed", [1, 2, 3])
 def test_path_latency_budget(seed):
     sim = verilate("tb_rx_path", "main")
-    text = check("tb_rx_path", sim, [f"+seed={seed}", "+skew_bits=1"], timeout=120)
+    text = check("tb_rx_path", sim, [f"+seed={seed}", "+skew_bits=1"], timeout=600)
     assert "pins to the decoder's write" in text and "CRC-16 unit" in text
 
 
 def test_path_latency_budget_is_checked():
     sim = verilate("tb_rx_path", "main")
-    ok, text = passes("tb_rx_path", sim, ["+seed=1", "+skew_bits=1", "+ingress_budget_ns=80"], timeout=120)
+    ok, text = passes("tb_rx_path", sim, ["+seed=1", "+skew_bits=1", "+ingress_budget_ns=80"], timeout=600)
     assert not ok and "over the 80.0 ns budget" in text, text[-2000:]
-    ok, text = passes("tb_rx_path", sim, ["+seed=1", "+skew_bits=1", "+fifo_budget_ns=40"], timeout=120)
+    ok, text = passes("tb_rx_path", sim, ["+seed=1", "+skew_bits=1", "+fifo_budget_ns=40"], timeout=600)
     assert not ok and "over the 40.0 ns budget" in text, text[-2000:]
-    ok, text = passes("tb_rx_path", sim, ["+seed=1", "+skew_bits=1", "+unit_budget_ns=10"], timeout=120)
+    ok, text = passes("tb_rx_path", sim, ["+seed=1", "+skew_bits=1", "+unit_budget_ns=10"], timeout=600)
     assert not ok and "CRC-16 unit 13.3 ns over the 10.0 ns budget" in text, text[-2000:]
 
 

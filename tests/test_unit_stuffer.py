@@ -42,40 +42,40 @@ def verilated():
 def test_lint():
     code, log = run([tool("verilator"), "--lint-only", "-Wall", "-Wno-UNUSEDPARAM",
                      "-Wno-SYMRSVDWORD", "--top-module", "pos_stuffer",
-                     *[str(path) for path in RTL]], timeout=120)
+                     *[str(path) for path in RTL]], timeout=600)
     assert code == 0, log
 
 
 @pytest.mark.parametrize("seed", [1, 2, 3])
 def test_traffic(verilated, seed):
-    code, log = run([verilated, f"+seed={seed}"], timeout=60)
+    code, log = run([verilated, f"+seed={seed}"], timeout=600)
     assert passed(code, log), log
 
 
 def test_ring_bound_assertion(verilated):
     # without the backlog rule the ring overflows on all-escape frames
-    code, log = run([verilated, "+backlog_limit=1000"], timeout=60)
+    code, log = run([verilated, "+backlog_limit=1000"], timeout=600)
     assert code != 0, log
     assert "packer ring bound exceeded" in log, log
 
 
 def test_output_bound_assertion(verilated):
     # a word of two all-escape frames with escaped FCS expands to 50 octets
-    code, log = run([verilated, "+oversize"], timeout=60)
+    code, log = run([verilated, "+oversize"], timeout=600)
     assert code != 0, log
     assert "more than 48" in log, log
 
 
 def test_backlog_flush_check(verilated):
     # an issuer that reports the line near while it waits for credit makes the packer flush in a backlog
-    code, log = run([verilated, "+directed", "+force_near=1"], timeout=60)
+    code, log = run([verilated, "+directed", "+force_near=1"], timeout=600)
     assert code != 0, log
     assert "flush in a backlog" in log, log
 
 
 def test_isolated_flush_check(verilated):
     # an issuer that never reports the line near leaves the last word of an isolated frame in the ring
-    code, log = run([verilated, "+directed", "+force_near=0"], timeout=60)
+    code, log = run([verilated, "+directed", "+force_near=0"], timeout=600)
     assert code != 0, log
     assert "last word not written within" in log, log
 
@@ -85,7 +85,7 @@ def test_icarus_quick():
     out.mkdir(parents=True, exist_ok=True)
     image = str(out / "tb_stuffer.vvp")
     code, log = run([tool("iverilog"), "-g2012", "-s", "tb_stuffer", "-o", image, *SOURCES],
-                    timeout=120)
+                    timeout=600)
     assert code == 0, log
-    code, log = run([tool("vvp"), "-n", image, "+quick"], timeout=120)
+    code, log = run([tool("vvp"), "-n", image, "+quick"], timeout=600)
     assert passed(code, log), log

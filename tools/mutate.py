@@ -695,18 +695,22 @@ def copy_tree(root, destination):
     shutil.copytree(root, destination, ignore=ignore, symlinks=True)
 
 
-def check_command(check):
+def check_command(check, first_failure=False):
+    # a faulty copy needs only one failing test, so its pytest run stops at the first
+    stop = ["-x"] if first_failure else []
     if re.match(r"^tests/\S+\.py(::\S+)?$", check):
-        return [sys.executable, "-m", "pytest", "-q", "-p", "no:cacheprovider", check], "pytest"
+        return [sys.executable, "-m", "pytest", *stop, "-q", "-p", "no:cacheprovider", check], "pytest"
     words = shlex.split(check)
     if words and words[0] in ("python3", "python"):
         words[0] = sys.executable
+    if words[1:3] == ["-m", "pytest"]:
+        words[3:3] = stop
     return words, "command"
 
 
-def run_check(check, tree, log, timeout):
+def run_check(check, tree, log, timeout, first_failure=False):
     try:
-        command, style = check_command(check)
+        command, style = check_command(check, first_failure)
     except ValueError as exc:
         log.write_text(f"$ {check}\n{exc}\n")
         return "cannot parse the check"
@@ -841,7 +845,7 @@ def attempt(root, row, builds, timeout, folder, tree, log):
         broken = build_check(row | {"file": where.rsplit(":", 1)[0]}, tree, folder / "build.log")
         if broken:
             return Result(row, "retired", where, f"does not build: {broken}")
-        outcome = run_check(row["check"], tree, log, timeout)
+        outcome = run_check(row["check"], tree, log, timeout, first_failure=True)
         note = f"{how}, {detail}"
         if outcome == "fail":
             return Result(row, "caught", where, note)
@@ -882,7 +886,7 @@ def baseline_check(root, work, index, check, timeout):
     return outcome, time.monotonic() - start
 
 
-def run(root, table, ids, ci_only, timeout, jobs, keep, work=WORK):
+def run(root, table, ids, ci_only, timeout, jobs, keep, work=WORK, baseline=True):
     rows = read_table(table)
     if ids:
         unknown = sorted(set(ids) - {row["id"] for row in rows})
@@ -910,11 +914,14 @@ def run(root, table, ids, ci_only, timeout, jobs, keep, work=WORK):
         with ThreadPoolExecutor(max_workers=jobs) as pool:
             baselines, futures = {}, {}
             for index, check in enumerate(checks):
-                baselines[check] = pool.submit(baseline_check, snapshot, work, index, check, timeout)
+                if baseline:
+                    baselines[check] = pool.submit(baseline_check, snapshot, work, index, check, timeout)
                 for row in active:
                     if row["check"] == check:
                         futures[row["id"]] = pool.submit(run_row, snapshot, work, row, builds, timeout, keep)
             outcomes = {check: future.result() for check, future in baselines.items()}
+            if not baseline:
+                outcomes = {check: ("not run", 0.0) for check in checks}
             results = [futures[row["id"]].result() for row in active]
     finally:
         if not keep:
@@ -928,7 +935,7 @@ def run(root, table, ids, ci_only, timeout, jobs, keep, work=WORK):
             handle.write(f"build.log {outcome} {name}\n")
     for number, result in enumerate(results):
         outcome = outcomes[result.row["check"]][0]
-        if result.verdict in ("caught", "missed") and outcome != "pass":
+        if result.verdict in ("caught", "missed") and outcome != "pass" and baseline:
             results[number] = Result(result.row, "error", result.where,
                                      f"the check does not pass on the unmodified tree ({outcome})", result.seconds)
 
@@ -946,6 +953,8 @@ def run(root, table, ids, ci_only, timeout, jobs, keep, work=WORK):
     others = [result.verdict for result in results + skipped if result.verdict not in ("caught", "missed", "error")]
     if others:
         print(", ".join(f"{others.count(kind)} {kind}" for kind in sorted(set(others))) + " (not counted)")
+    if not baseline:
+        print("checks not run on the unmodified tree (--no-baseline)")
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
 
@@ -1013,6 +1022,8 @@ def main(argv=None):
     running.add_argument("--jobs", type=int, default=1, help="checks run at once (default: %(default)s)")
     running.add_argument("--keep", action="store_true", help="keep each faulty copy in the work folder")
     running.add_argument("--work", default=WORK, help="work folder under ROOT (default: %(default)s)")
+    running.add_argument("--no-baseline", action="store_true",
+                         help="skip the checks on the unmodified tree, for a caller that runs those tests itself")
 
     marking = commands.add_parser("mark", help="set a row's status with its reason")
     marking.add_argument("id")
@@ -1039,7 +1050,8 @@ def main(argv=None):
             print(f"{row['id']} {row['file']}:{row['line']} {row['operator']} ({row['detail']}): {row['text']}")
             return 0
         if args.command == "run":
-            return run(root, table, args.ids, args.ci, args.timeout, max(args.jobs, 1), args.keep, args.work)
+            return run(root, table, args.ids, args.ci, args.timeout, max(args.jobs, 1), args.keep, args.work,
+                       not args.no_baseline)
         if args.command == "mark":
             mark(table, args.id, args.status, args.note)
             return 0
