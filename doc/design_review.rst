@@ -696,11 +696,17 @@ crossing check once it followed asynchronously asserted resets into their destin
        the link FIFO's write side, and an rx reset reaches the writer through the link FIFO's read
        side (Resets, Clock domain crossings).
      - minor
-     - Open. The FIFO is reset as a whole so that no side can read a pointer of an earlier lap
-       (DR-5), and a synchronized reset of the other side would open that window again. The egress
-       line ends an open frame with an abort at the flush that follows, so a word taken in the
-       reset cycle goes out only inside an aborted frame, and the writer does not read the link FIFO
-       while an rx reset it requested is held. No register of the destination is known to be left
-       in an illegal state, but this is argued, not checked.
-     - The crossing check lists these paths as failing on every routed seed (311, 83 and 1 on the routed
-       base of commit 66134a2), so the sign-off run reports its crossing check as failed.
+     - Fixed. Each such side takes the other domain's reset through a ``pos_sync2`` of its own
+       clock, set by its own reset, so it stops within three of its cycles and every output it
+       gives changes on its clock. The other side's pointer reaches it through two flip-flops too,
+       so it can see the pointer's jump to zero one edge before its stop at most, and what it loads
+       at that edge is cleared before a register behind it takes it (Resets). A reset of one
+       domain alone must last three periods of the other clock, and each FIFO stops a simulation
+       in which a side leaves its stop before the other side has stopped.
+     - ``test_unit_fifo_reset.py`` resets one domain alone at swept phases with the other side's
+       pointer synchronizer forced one edge ahead of its stop, one edge behind and in step, and
+       checks every word at the ports. It catches a read side deaf to the write reset, a tx side
+       deaf to the core reset and a stop one edge late, and the FIFOs' assertion fires on a reset
+       shorter than one period of the other clock. The crossing check finds 311, 83 and 1 failing
+       paths on the routed base of commit 66134a2 and none on a routed design with the fix
+       (runs/crossings.rst).
