@@ -126,8 +126,8 @@ module pos_async_fifo #(
   // until the other side has seen it.
   logic rd_stopped_since_wr = 1'b1, wr_stopped_since_rd = 1'b1;
 
-  always @(posedge wr_stop or posedge rd_stop) rd_stopped_since_wr = rd_stop;
-  always @(posedge wr_stop or posedge rd_stop) wr_stopped_since_rd = wr_stop;
+  always @(posedge wr_stop or posedge rd_stop) rd_stopped_since_wr <= rd_stop;
+  always @(posedge wr_stop or posedge rd_stop) wr_stopped_since_rd <= wr_stop;
 
   always @(negedge wr_stop)
     assert (rd_stopped_since_wr) else $fatal(1, "fifo write side left its stop before the read side stopped");

@@ -326,8 +326,8 @@ module pos_egress_fifo (
   // the tx side has seen it.
   logic tx_stopped_since_core = 1'b1, core_stopped_since_tx = 1'b1;
 
-  always @(posedge core_reset or posedge tx_reset) tx_stopped_since_core = tx_reset;
-  always @(posedge core_reset or posedge tx_reset) core_stopped_since_tx = core_reset;
+  always @(posedge core_reset or posedge tx_reset) tx_stopped_since_core <= tx_reset;
+  always @(posedge core_reset or posedge tx_reset) core_stopped_since_tx <= core_reset;
 
   always @(negedge core_reset)
     assert (tx_stopped_since_core) else $fatal(1, "egress fifo core side left reset before the tx side stopped");

@@ -166,7 +166,11 @@ def verilate(bench, directory):
     return directory / "obj" / "tb"
 
 
-def icarus(bench, directory, plusargs=(), replace=None):
+# the egress FIFO's own reset assertion stops a run with this message (specification, Resets)
+FIFO_STOP_ERROR = "side left reset before the"
+
+
+def icarus(bench, directory, plusargs=(), replace=None, fifo_stop_ok=False):
     directory.mkdir(parents=True, exist_ok=True)
     image = directory / f"{bench}.vvp"
     result = run([tool("iverilog"), "-g2012", "-s", bench, "-o", str(image), *map(str, sources(bench, replace))],
@@ -174,6 +178,8 @@ def icarus(bench, directory, plusargs=(), replace=None):
     assert result.returncode == 0, result.stdout + result.stderr
     result = run([tool("vvp"), "-n", str(image), *plusargs], directory, 120)
     (directory / f"{bench}.log").write_text(result.stdout + result.stderr)
+    if fifo_stop_ok and result.returncode != 0 and FIFO_STOP_ERROR in result.stdout + result.stderr:
+        return result.stdout + result.stderr
     assert result.returncode == 0, result.stderr
     return result.stdout
 
@@ -225,7 +231,7 @@ def test_planted_fault_is_caught(fault):
     directory.mkdir(parents=True, exist_ok=True)
     copy = directory / name
     copy.write_text(source.replace(original, faulty))
-    output = icarus(bench, directory, ["+short"], replace={name: copy})
+    output = icarus(bench, directory, ["+short"], replace={name: copy}, fifo_stop_ok=True)
     assert not verdict(output), f"{fault} was not caught"
     if fault in SHORT_STEPS:
         assert SHORT_STEPS[fault] in output, output[-3000:]
