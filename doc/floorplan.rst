@@ -137,32 +137,34 @@ route of 4.58 ns from the egress line beside bank 3 to a tx counter, and ``clk_t
 placed in this region is the specification's Floorplan section.
 
 
-Placement with the fill rule
-============================
+Placement with the synchronized FIFO stops
+==========================================
 
-``tools/io_figures.py placement`` gives where the placer put each unit in seed 1 of commit 1fdd184
-(runs/fill_rule_closure.rst), with the packer's fill rule and the stop flag's synchronizer. The
-columns and rows are the 5th and 95th percentiles of the unit's cell sites.
+``tools/io_figures.py placement`` gives where the placer put each unit in seed 1 of commit 05b59ae
+(runs/reset_crossing_closure.rst), with the packer's fill rule, the stop flag's synchronizer and
+the FIFO sides that take the other domain's reset through two flip-flops. The columns and rows are
+the 5th and 95th percentiles of the unit's cell sites.
 
 =============================  ======  ==========  ========  ==================
 Unit                           Cells   Columns     Rows      Block RAMs by row
 =============================  ======  ==========  ========  ==================
-rx lanes                       1,238   4 to 22     31 to 59  none
-rx deskew, decoder, link FIFO  6,018   4 to 45     25 to 59  2 in 46, 2 in 70
-buffer                         6,860   19 to 102   20 to 48  48 in 22, 48 in 46
-writer                         5,501   51 to 110   11 to 49  none
-scheduler                      9,984   61 to 111   20 to 52  none
-CRC slots                      6,324   29 to 74    33 to 60  none
-stuffer                        16,985  43 to 108   55 to 89  none
-tx path                        1,959   101 to 121  56 to 77  13 in 70, 3 in 82
-registers and counters         1,065   101 to 116  37 to 57  none
-other                          3,202   7 to 118    23 to 92  none
+rx lanes                       1,242   4 to 22     31 to 63  none
+rx deskew, decoder, link FIFO  6,029   4 to 44     26 to 63  1 in 22, 3 in 70
+buffer                         6,857   19 to 102   20 to 48  48 in 22, 48 in 46
+writer                         4,429   48 to 113   9 to 45   none
+scheduler                      11,011  60 to 114   18 to 48  none
+CRC slots                      6,329   29 to 87    36 to 61  none
+stuffer                        17,010  47 to 108   53 to 89  none
+tx path                        1,961   101 to 122  56 to 80  9 in 70, 7 in 82
+registers and counters         1,661   101 to 115  38 to 57  none
+other                          2,596   5 to 121    21 to 92  none
 =============================  ======  ==========  ========  ==================
 
 The picture of this placement is ``runs/full/placement_seed1.png``, coloured as in Placement of
-release 1.0 below. The units lie where they lay at release 1.1. About 1,000 more cells are counted
-as the writer's, in the same area beside the scheduler, although the writer's RTL did not change;
-the cause was not traced.
+release 1.0 below. The units lie where they lay at release 1.1. Seed 1 of commit 1fdd184 counted
+5,501 cells for the writer and 9,984 for the scheduler, with the RTL of both as here. Units are told
+apart by the names of their cells, and the cause of the shift was not traced. The worst core path of seed 1 runs from the packer's write data into the egress FIFO's
+block RAMs in rows 70 and 82, across the tx path's region boundary.
 
 
 Placement of release 1.1

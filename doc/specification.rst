@@ -1608,8 +1608,9 @@ Check                                       Result           States       Time  
 ==========================================  ===============  ===========  =======  ===================================
 
 The whole run took 11 minutes 29 s. The credit model without a switch, and with ``CUT_UNCHECKED``,
-come within 40 s of the five-minute limit of ``flow/murphi.sh`` on that machine, so a more loaded
-machine can make them time out, which the script reports as a failure. ``CUT_UNCHECKED`` finds its
+came within 40 s of the five-minute limit that ``flow/murphi.sh`` then had, and a slower machine
+made the first of them time out, so the limit is now 30 minutes a check. A time-out is reported
+as a failure. ``CUT_UNCHECKED`` finds its
 counterexample of 12 cycles only after exploring about the whole state space. The state count of
 the credit model without a switch is the same as at commit edb67e4, before the switch was added.
 Without the tx reset, at commit 3f9eefe, it had 1,352,440 states.

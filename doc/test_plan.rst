@@ -139,6 +139,10 @@ Further checks, per scenario:
   leave after each training.
 * Illegal state (``tx_state_recovered``): after the forced zero state the scheduler must pass
   through S_DRAIN, S_CLEAR, S_READY and S_RUN in that order.
+* FIFO stops (every run): the link FIFO and the egress FIFO stop the simulation when a side leaves
+  its stop before the other side has stopped since that stop began (specification, Resets). The
+  assertion lies in the RTL, outside synthesis, and ``test_unit_fifo_reset.py`` shows it firing on
+  a one-domain reset shorter than a period of the other clock.
 
 A scenario fails when the simulation does not finish, a tool or file is missing, or any log line
 cannot be parsed. ``test_checks_catch_planted_faults`` runs the same checks on line streams made

@@ -10,7 +10,7 @@ check() {
   rumur "$source" --threads 2 --output "$out/$name.c" > "$out/$name.rumur.log" 2>&1
   gcc -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread
   result=0
-  timeout 300 "$out/$name" > "$out/$name.log" 2>&1 || result=$?
+  timeout 1800 "$out/$name" > "$out/$name.log" 2>&1 || result=$?
   if [ "$result" -eq 124 ]; then
     echo "$name: time-out"; status=1; return
   fi
