@@ -708,5 +708,5 @@ crossing check once it followed asynchronously asserted resets into their destin
        checks every word at the ports. It catches a read side deaf to the write reset, a tx side
        deaf to the core reset and a stop one edge late, and the FIFOs' assertion fires on a reset
        shorter than one period of the other clock. The crossing check finds 311, 83 and 1 failing
-       paths on the routed base of commit 66134a2 and none on a routed design with the fix
-       (runs/crossings.rst).
+       paths on the routed base of commit 66134a2 and none on the four routed seeds of commit
+       05b59ae (runs/crossings.rst).

@@ -322,6 +322,19 @@ the 395 of the core and rx resets fail as on the base run (DR-57)::
 
 The worst reset crossing was 4.913, 5.319 and 5.252 ns on seeds 1, 2 and 4 against 6.666 ns.
 
+Full design with the synchronized FIFO stops
+--------------------------------------------
+
+``make pnr`` in sign-off mode on commit 05b59ae ran the check on all four seeds
+(runs/reset_crossing_closure.rst), where each FIFO side takes the other domain's reset through a
+``pos_sync2``. Every path meets its rule on every seed. The rows of the link FIFO's and the egress
+FIFO's core and rx resets each match one level path, and the reset crossings fell to 401 paths, of
+which 400 run from the tx reset into the egress FIFO's block RAMs and none fails::
+
+  reset crossings                         401 paths  worst 0.915 of 11.111 ns  0 failing  met
+
+The worst reset crossing was 0.915, 1.009, 1.388 and 1.616 ns on seeds 1 to 4.
+
 Not checked
 ===========
 
@@ -332,6 +345,6 @@ Not checked
   an edge clock and its divided clock inside each IDDRX2F and ODDRX2F is not listed.
 - Any run other than runs 7 and 8 and seed 1 of commit 5c9874d. Seed 2 of that commit was stopped
   before routing ended, and seeds 3 and 4 and the sign-off mode were not run.
-- Seed 3 of commit 1fdd184 (see runs/fill_rule_closure.rst).
+- Seed 3 of commit 1fdd184 (see runs/fill_rule_closure.rst), which did not finish routing.
 - A register without reset that must keep its value through its own clock's reset, such as a
   request toggle, against that reset, and the reset of an IOLOGIC beyond the gearing control.

@@ -37,7 +37,8 @@ with x^43+1 and leave for the SONET framer on a second 16-lane LVDS link.
 ## Build and test
 
 The tools are Yosys 0.69 with read_slang, nextpnr-ecp5 0.11.1, ecppack, Verilator 5.046,
-Icarus Verilog 13, Python 3.11 with pytest and pytest-xdist, g++, and rumur for the model check.
+Icarus Verilog 13, Python 3.11 with pytest and pytest-xdist, g++, and rumur (Debian package
+`rumur`) for the model check.
 
 ```
 make ci        # the test command that .ci/run calls: lint, every pytest suite with the netlist
@@ -48,12 +49,12 @@ make pnr       # full-size place and route, seeds 1 to 4 in sign-off mode, with 
                # past a missed clock)
 make depth     # logic depth per clock and unit of the synthesized netlist
 make long      # full-length top-level runs in both FCS modes, the whole abort sweep and the
-               # closed-rule sweep in Verilator (outside CI, about 25 minutes)
+               # closed-rule sweep in Verilator (outside CI, about an hour)
 make coverage  # line coverage of rtl/ by the CI top-level scenarios, per unit and in total
-               # (outside CI, about 9 minutes)
+               # (outside CI, about half an hour)
 make netlist   # the mixed top-level scenario on the synthesized netlist, as CI runs it
-make mutants   # every planted fault, not only the CI rows (outside CI, about 40 minutes on
-               # two jobs; its work folder is build/mutants and CI's is build/mutants_ci)
+make mutants   # every planted fault, not only the CI rows (outside CI, 40 minutes on two jobs
+               # at release 1.1; its work folder is build/mutants and CI's is build/mutants_ci)
 make model     # Murphi model checks (outside CI)
 ```
 
@@ -62,37 +63,42 @@ Python packages that the tests use and runs `make ci`.
 
 ## Status
 
-**The image is closed again at commit bdd3b39** (RTL, constraints and flow of 1fdd184) with the fill
-rule of DR-51, which ends the underruns of short frames on a line without a backlog, and the egress
-FIFO's stop flag taken into `core_clk` through a synchronizer (DR-52). Its runs (`make ci`, `make
-pnr` on seeds 1 to 4, `make long` in both FCS modes and `make coverage`) were made from clean clones
-with empty build folders and are recorded in runs/fill_rule_closure.rst, with the commit each was
-made on; those commits differ from bdd3b39 in documents and run records only. `make mutants` and
-`make model` were not run again and stand at release 1.1. The crossing check now follows an
-asynchronously asserted reset into its destination domain, and on every routed seed it fails on
-paths that a core or rx reset takes into the other side of an asynchronous FIFO (DR-57, known
-issues), so the sign-off run does not pass on that line.
+**The image is closed again at commit 05b59ae** (RTL, constraints and flow), whose FIFO sides
+take the other domain's reset through two flip-flops of their own clock (DR-57), on top of the fill
+rule of DR-51 and the egress FIFO's stop flag synchronizer (DR-52). `make pnr` passes sign-off on
+all four seeds, the crossing check included. Its runs (`make ci`, `make pnr`, `make long` in both
+FCS modes and `make coverage`) were made from clean clones with empty build folders and are
+recorded in runs/reset_crossing_closure.rst, with the commit each was made on. Later commits add
+tests, the planted-fault CI change and documents, and leave the RTL, constraints and flow as they
+are. `make mutants` was not run again and stands at release 1.1.
 
 **Release 1.1 is commit d7d11ea** (runs/release_1_1.rst), release 1.0 commit aa4f63d
 (runs/release.rst). Figures below name their commit or run.
 
 Met:
 
-- **Every clock at full size, hold included, on seeds 1 (the committed seed), 2 and 4.** `make pnr`
-  in sign-off mode on commit 1fdd184 (seed 3 did not finish routing, known issues): clk_core 103.5
-  to 108.8 MHz against 90, clk_rx 161.8 to 170.7 MHz against 150, clk_tx 188.0 to 203.5 MHz against
-  150 and clk_reg 137.7 to 148.3 MHz against 50. Hold meets on every fabric endpoint (worst
-  0.219 ns) and on every connection to and from the 181 IOLOGIC cells, timed with the speed grade 8 cell
-  timing table of the Trellis database. 36,113 LUT sites, 22,516 flip-flops and 116 block RAMs; the
-  bitstreams packed. The tx domain is placed in a region beside bank 3 and the buffer's blocks in
-  rows 22 and 46 (doc/floorplan.rst).
-- **Crossings.** `flow/crossings.py` lists every crossing path of the routed design and matches it
-  to the specification's crossing table. Every path of the gray pointer, level, bundle, gearing and
-  reset synchronizer kinds meets its bound on each seed, the egress FIFO's stop flag and the egress
-  line's training hold among them. The check now also follows an asynchronously asserted reset into
-  the registers of its destination domain that it does not clear. On the routed base of commit
-  66134a2 that found the 59 paths of DR-52 and the 395 of DR-57, and on commit 1fdd184 only those of
-  DR-57 are left (known issues; runs/crossings.rst).
+- **Every clock at full size, hold included, on seeds 1 (the committed seed) to 4.** `make pnr` in
+  sign-off mode on commit 05b59ae: clk_core 99.7 to 107.1 MHz against 90, clk_rx 158.0 to
+  174.9 MHz against 150, clk_tx 181.8 to 212.9 MHz against 150 and clk_reg 138.0 to 153.7 MHz
+  against 50. Hold meets on every fabric endpoint (worst 0.219 ns) and on every connection to and
+  from the 181 IOLOGIC cells, timed with the speed grade 8 cell timing table of the Trellis
+  database. 36,102 LUT sites, 22,516 flip-flops and 116 block RAMs; the bitstreams packed. The tx
+  domain is placed in a region beside bank 3 and the buffer's blocks in rows 22 and 46
+  (doc/floorplan.rst).
+- **Crossings.** `flow/crossings.py` lists every crossing path of the routed design, matches it to
+  the specification's crossing table and follows every asynchronously asserted reset into the
+  registers of its domain that it does not clear. On every seed of commit 05b59ae every path meets
+  its rule and bound, 0 failing, among them 401 reset crossing paths, of which 400 end in the
+  egress FIFO's own block RAMs. On the routed base of commit 66134a2 the check found the 59 paths of
+  DR-52 and the 395 of DR-57 (runs/crossings.rst).
+- **Each FIFO side stops on the other domain's reset on its own clock (DR-57).** The link FIFO's two
+  sides and the egress FIFO's tx side take the other domain's reset through a `pos_sync2`, so the
+  egress line, the rx decoder, the CRC-16 unit and the writer see every change of a FIFO output on
+  their clock. `test_unit_fifo_reset.py` resets one domain alone at swept phases with the other
+  side's pointer synchronizer forced one edge ahead of its stop, one edge behind and in step, and
+  every word at the ports is checked; it catches a side deaf to the other reset and a stop one
+  edge late. Each FIFO stops a simulation in which a side leaves its stop before the other has
+  stopped, and no top-level scenario does.
 - **No underrun of short frames (DR-51).** The packer fills a flag-ended partial word while the line
   is near when nothing follows it, or when the egress FIFO holds fewer than 14 words and the word
   would reach it a cycle or more after the word ahead, and places the next octets behind the fill
@@ -122,24 +128,23 @@ Met:
   assumed. The clock and reset plan (doc/clocking.rst), the pin and bank plan (doc/pins.rst) and the
   floorplan (doc/floorplan.rst) are the hand-off documents.
 - CI (`make ci`: lint, every pytest suite with the netlist smoke test, synthesis, packing) passes
-  from a clean clone of commit 719bee4 in 30 min 12 s, beside two place and route seeds: 771 passed,
-  120 skipped (full-length runs and sweep cuts outside CI), 2 expected failures. The top-level
+  from a clean clone of commit CI_COMMIT in CI_TIME: CI_COUNTS. The top-level
   testbench passes its CI scenarios, among them every DR case, resets of every domain, pulled clocks
   with runt edges at every point of a frame, the abort sweep's CI cuts, the review-row scenarios,
   every request meeting of the interface manual, overflow, lane skew and a dead lane, and checks
   line credit, refunds, reads and the early pad's premise in every cycle.
 - **Abort on loss within 1 µs.** The worst measured abort is 838 ns after the last rx edge
   (`lead_60_pull`), and 824 ns for an escape-dense credit-bound frame (`credit_escape_jumbo_pull`),
-  both in the coverage run of commit a7dfb89. The abort sweep's cuts outside CI give 491 to 557 ns,
-  and the closed-rule sweep's 471 to 544 ns (`make long`, commit a7dfb89). No frame leaves with a
+  both in the coverage run of commit 1808d98. The abort sweep's cuts outside CI give 491 to 557 ns,
+  and the closed-rule sweep's 471 to 544 ns (`make long`, commit 1808d98). No frame leaves with a
   good FCS on damaged content in any scenario.
-- The full-length runs (`make long`, commit a7dfb89, 51 min 50 s, 117 of 117) carry all-escape,
+- The full-length runs (`make long`, commit 1808d98, 58 min 31 s, 117 of 117) carry all-escape,
   shortest, jumbo and mixed traffic and the source's full 64 KiB after stop in FCS-32 mode, and
   all-escape, shortest and 64 KiB after stop in FCS-16 mode, with every frame bit-exact, no underrun
   and no idle octet between backlogged frames, worst first-octet latency 1,130 ns;
   `long_tx_reset_repeat_100` passes with C at 0 at every quiet point of 100 tx resets.
 - Line coverage of the RTL by the CI scenarios: 98.8 % of the counted lines (2,860 of 2,895), 95.6 %
-  with every line counted (`make coverage`, commit a7dfb89, 135 runs merged). The netlist smoke test
+  with every line counted (`make coverage`, commit 1808d98, 135 runs merged). The netlist smoke test
   passes the mixed scenario on the synthesized netlist in CI, and the four-state Icarus run shows no
   unknown control output after reset.
 - The C++ model and the independent de-stuffer agree on 1,000,000 random, all-escape and shortest
@@ -157,17 +162,13 @@ Met:
 
 ## Known issues
 
-- **Reset crossings into the other side of an asynchronous FIFO (DR-57).** A core reset asserts the
-  egress FIFO's tx side reset and the link FIFO's write side reset asynchronously to `tx_clk` and
-  `rx_clk`, and an rx reset the link FIFO's read side reset to `core_clk`, and registers of that
-  domain that the reset does not clear take the FIFO's outputs: the egress line's head registers
-  (311 paths), the rx decoder and the CRC-16 unit (83) and the writer (1). The crossing check fails
-  on them on every routed seed, so `make pnr` in sign-off mode ends in error on its crossing line.
-  The FIFOs are reset as a whole so that no side reads a pointer of an earlier lap (DR-5), and a
-  synchronized reset of the other side would open that window again. The egress line aborts an open
-  frame at the flush that follows, and the writer does not read the link FIFO while an rx reset it
-  requested is held, so no damaged frame is known to leave with a good FCS, but no register is
-  checked against an illegal state there.
+- **The FIFO stops rest on two untimed points (DR-57).** A reset of one domain alone must last
+  three periods of the other side's clock, so that the other side stops before this one leaves
+  reset. The reset sources are argued to hold it (specification, Resets) and each FIFO asserts it
+  in simulation, but no hardware check exists. A side can see the other side's pointer jump to zero
+  one edge before its own stop, and what it loads at that edge is then cleared asynchronously. The
+  routed delays give no reset-to-output arc, so that clear is not timed against the next edge, and
+  the skew benches are zero-delay. The Murphi link FIFO model still resets both sides in one step.
 - **DR-51 scenarios as first described.** `b2b_fcs16_shared_word` and `b2b_fcs16_escaped_fcs`,
   written from the two cases as described (a 44-octet frame followed by 4- and 5-octet frames, and
   escaped FCS-16 octets), passed on the RTL before the fix too, because the line read each word at
@@ -177,22 +178,26 @@ Met:
   against its 120 MHz target (122.5 at seed 2; runs/ooc_stuffer.rst). The fill decision adds a 6-bit
   sum of the held octets and the expansion's next count to the write window's select. A 4-bit
   comparison would do the same and was not tried.
-- **Seed 3 does not route.** On commit 1fdd184 router1 of seed 3 still had 12,118 overused wires
-  after 7,527 s, gaining more and more slowly, and the run was stopped. Seeds 1, 2 and 4 routed in
-  3,804 to 6,109 s, three to four times the router times of release 1.1, on a more loaded machine.
-  The cause of the longer routing was not traced.
-- **Core worst path inside the writer.** On seed 4 of commit 1fdd184 the worst core path runs inside
-  the writer's store control (its fill counter `used`), 9.66 ns with 7.27 ns of routing, and
-  clk_core fell from 122.7 to 103.5 MHz on that seed against release 1.1, with longer routing. On
-  seed 1 the worst core path is the packer's fill decision, as in the stuffer out of context above,
-  and on seed 2 it runs from the packer into the egress FIFO. A floorplan region for the writer
-  slowed the router on every seed it was tried on (runs/routing.rst), and a register stage in the
-  store control was not tried.
+- **Router time.** Router1 took 3,006 to 4,194 s a seed on commit 05b59ae, against 1,100 to 1,562 s
+  at release 1.1. CI, the long runs and coverage also took two to three times as long on this
+  machine as at release 1.1, so the machine accounts for much of it, but the release 1.1 netlist
+  was not routed on this machine to separate the two.
+- **Core margin and worst path.** clk_core is 99.7 MHz on seed 1 of commit 05b59ae, against 108.8
+  on the same core RTL in the fill rule closure, so the margin moves by about 10 % with the
+  placement. Its worst path runs from the packer's write data into the egress FIFO's block RAMs,
+  10.03 ns with 7.66 ns of routing. On seeds 2 to 4 the worst core path lies in the writer's store
+  control (its fill counter `used`). A floorplan region for the writer slowed the router on every
+  seed it was tried on (runs/routing.rst), and a register stage on the packer's write data or in
+  the store control was not tried.
+- **CI time.** `make ci` takes CI_TIME on this machine (commit CI_COMMIT), above the 20 minutes
+  aimed at and within the 180-minute limit. Its longest item is the netlist smoke test, whose
+  synthesis of the whole design runs on one core for about 17 minutes beside the other workers. At
+  release 1.1 the same suite took 13 min 18 s on another machine.
 - **Abort behind whole frames.** The specification reads the requirement so that whole frames stored
   ahead of a cut frame go out whole and the cut frame's abort follows them. The cut frame is closed
   within 1 µs (199 to 219 ns), but its abort reaches the line after the frames ahead: 957 ns behind
   a 720-octet frame at the default lead, 1,131 ns behind a 696-octet frame just under it, and
-  1,171 ns behind a 1,000-octet frame at LEAD 60 (coverage run, commit a7dfb89; specification, Sizes,
+  1,171 ns behind a 1,000-octet frame at LEAD 60 (coverage run, commit 1808d98; specification, Sizes,
   Abort on loss). This reading is the project's and is not confirmed by the customer. A pull during
   a tx reset does not keep the 1 µs (`pull_in_tx_reset`), and a second loss while an earlier cut
   still waits replaces it.
@@ -244,7 +249,7 @@ Met:
   buffer pointer wraps show as missed lines although they run.
 - **Sizes differ from the customer's estimate.** The scheduler takes about 6,340 LUT sites against
   2,800 and the writer and buffer about 4,200 against 2,500; the buffer's registered block outputs
-  add 3,456 flip-flops. The whole design is 36,113 LUT sites against 45,800.
+  add 3,456 flip-flops. The whole design is 36,102 LUT sites against 45,800.
 - **Out-of-context placement of the egress FIFO** with the static placer does not finish on seeds 1
   and 2; its figures come from nextpnr's HeAP placer (runs/ooc_tx.rst).
 - **Testbench seeds.** Verilator 5.046 moved the declared values of the source's seed variables into
