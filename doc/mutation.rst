@@ -423,6 +423,12 @@ therefore adds about 5.5 minutes at best, slightly more than the 5 minutes aimed
 measured on six workers, because the runs here were held to two cores. The test's own time limit is
 1,800 s.
 
+Inside a whole ``make ci`` run the baselines doubled the longest check. On commit e4d8a7c the
+register block's check (M026, 72 tests) passed its 900 s time-out in CI, and the test took 731 s
+in a passing run of the same commit. CI now runs the rows with ``--no-baseline`` and each faulty
+copy with ``-x``, and the test took 304 s inside ``make ci`` on commit 1808d98
+(runs/reset_crossing_closure.rst).
+
 CI rows after timing closure
 ----------------------------
 

@@ -143,3 +143,11 @@ Not run here: the full-size place and route, so clk_rx on four seeds is still to
 LUT level counts come from a script that is not part of the repository. The 6-level paths of the
 flattened netlist are ABC's mapping of logic that is 4 levels out of context, and no flow setting
 was changed to hold them there.
+
+Synchronized FIFO stops
+=======================
+
+Commit 05b59ae stops each side of ``pos_async_fifo`` on the other domain's reset through a
+``pos_sync2`` of its own clock. The FIFO at the link size, run with the command above on seeds 1 and
+2, takes 97 TRELLIS_COMB, 125 TRELLIS_FF and 4 DP16KD and times at 324.3 / 335.8 MHz on the write
+clock and 259.8 / 266.7 MHz on the read clock against 200.

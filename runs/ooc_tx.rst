@@ -277,3 +277,24 @@ What was not checked
   "OUTREG", so it reports the FIFO's read paths 3 levels deeper than they are (6.5 instead of 3.5)
   because REGMODE_A, the unused read port, is "NOREG".
 * The scrambler was not changed and not run again (503.8 to 507.9 MHz on three seeds before).
+
+Synchronized tx side stop
+=========================
+
+Commit 05b59ae stops the egress FIFO's tx side on a core reset through ``tx_side_reset``, a
+``pos_sync2`` of ``clk_tx``, in place of a reset synchronizer that a core reset set at once.
+``pos_tx_path`` was run again with the commands above, and on its parent commit 1fdd184 for
+comparison.
+
+==========  ============  ==========  ===================  ===================
+Commit      TRELLIS_COMB  TRELLIS_FF  clk_core, seeds 1/2  clk_tx, seeds 1/2
+==========  ============  ==========  ===================  ===================
+1fdd184     1,192         678         241.7 / 247.4        202.7 / 184.2
+05b59ae     1,192         678         236.6 / 251.3        178.1 / 202.7
+==========  ============  ==========  ===================  ===================
+
+One seed misses the 200 MHz target on both commits. The worst tx path of 05b59ae at seed 1 runs
+from a register at an input of ``pop`` (the line's read request or the tx side's stop) through the
+head bank select into ``look_escape`` of the line, 5.62 ns with 4.32 ns of routing, across 22 columns. The full design meets ``clk_tx`` at 181.8
+to 212.9 MHz against 150 (runs/reset_crossing_closure.rst). The FIFO alone was not run again,
+because the project script's static placer does not finish on it.

@@ -7,8 +7,11 @@ every routed seed, where a core or rx reset asserted the other side of an asynch
 asynchronously to that side's clock (DR-57). Commit 05b59ae gives each such side the other
 domain's reset through a ``pos_sync2`` of its own clock (specification, Resets), and the image was
 closed again on it. Every run below was made from a clean clone with an empty build folder on one
-machine, on 2026-12-23. The RTL, constraints and flow are those of 05b59ae in every run. Commit
-1808d98 adds the tests of the change, the planted-fault CI change and documents.
+machine, on 2026-12-23. The constraints and the synthesized RTL are those of 05b59ae in every run.
+Commit 1808d98 adds the tests of the change, the planted-fault CI change and documents. Commit
+4e1a85c changes the FIFOs' reset assertions, which lie outside synthesis, and its synthesized
+netlist equals that of 05b59ae once the source-line attributes are left out (compared with a short
+script that is not part of the repository). Commit e6aa7dd raises the model check's time limit.
 
 ======================  =========  =====================================================  ===========
 Target                  Commit     Result                                                 Time
@@ -23,6 +26,15 @@ Target                  Commit     Result                                       
 ``make long``           1808d98    passed: 117 of 117                                     58 min 31 s
 ``make coverage``       1808d98    passed: 135 scenario runs merged, 98.8 % of the        32 min 28 s
                                    counted lines (95.6 % of every line)
+``make model``          1808d98    failed: rumur not installed on the machine             0 s
+``make model``          1808d98    failed: ``credit_loop`` past the 300 s limit, every    14 min 26 s
+                                   other check as expected
+``make model``          e6aa7dd    passed: both models without error, each of the nine    20 min 21 s
+                                   fault switches with its counterexample
+``make ci``             1808d98    failed: 785 passed, 3 failed (two lint runs and a      26 min 35 s
+                                   planted fault of the tx unit tests)
+``make ci``             651db6a    passed: 788 passed, 120 skipped, 2 expected            31 min 12 s
+                                   failures, netlist smoke test, synthesis, packing
 ======================  =========  =====================================================  ===========
 
 The first ``make ci`` is the CI run of commit e4d8a7c. Its planted-fault test ran the register
@@ -35,6 +47,20 @@ because the suite runs every test of those checks on the unmodified tree itself,
 faulty copy's pytest run at its first failing test. The test then took 376 s alone beside the four
 place and route seeds. The same commit raises the unit tests' simulation time-outs of 60 and
 120 s, which a loaded machine had passed twice before, to 600 s.
+
+The ``make ci`` run of commit 1808d98 failed on the FIFOs' new reset assertions. Verilator's
+``-Wall`` lint of the tx units rejected their blocking assignments in an edge-triggered process
+(BLKSEQ), and the planted fault ``core_side_not_reset_by_tx`` of the tx unit tests now stopped the
+run with the egress FIFO's assertion before the bench's own check could fail it. Commit 4e1a85c
+gives the assertions nonblocking updates and counts that stop, with its message, as the fault
+caught. ``make ci`` then passed on 651db6a, beside ``make model``. The netlist smoke test's
+synthesis took 1,001 s in the failed run and was again its longest item.
+
+``make model`` needs rumur, which this machine did not have until the Debian package was
+installed. The credit model without a switch then took longer than the five-minute limit of
+``flow/murphi.sh``, beside ``make ci``. It had taken 260 s on the machine of its record
+(specification, Model checking), and took 519 s with the same 1,581,375 states once the limit was
+30 minutes (e6aa7dd).
 
 Place and route
 ===============
@@ -110,6 +136,6 @@ Not checked
 - The asynchronous clear of a FIFO side's output registers at the edge where the stop rises. The
   routed delays give no reset-to-output arc, so the time from the stop to a register behind the
   side is not timed, and the skew benches are zero-delay.
-- ``make mutants`` and ``make model`` on this commit (see the README).
+- ``make mutants``; see the README for the run that stands.
 - Place and route of the release 1.1 netlist on this machine, which would separate the machine's
   share of the router time from the design's.

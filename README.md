@@ -69,8 +69,10 @@ rule of DR-51 and the egress FIFO's stop flag synchronizer (DR-52). `make pnr` p
 all four seeds, the crossing check included. Its runs (`make ci`, `make pnr`, `make long` in both
 FCS modes and `make coverage`) were made from clean clones with empty build folders and are
 recorded in runs/reset_crossing_closure.rst, with the commit each was made on. Later commits add
-tests, the planted-fault CI change and documents, and leave the RTL, constraints and flow as they
-are. `make mutants` was not run again and stands at release 1.1.
+tests, the planted-fault CI change, the model check's time limit and documents. Commit 4e1a85c
+changes the FIFOs' reset assertions, which lie outside synthesis, and its synthesized netlist
+equals that of 05b59ae apart from source-line attributes. `make mutants` was not run again and
+stands at release 1.1.
 
 **Release 1.1 is commit d7d11ea** (runs/release_1_1.rst), release 1.0 commit aa4f63d
 (runs/release.rst). Figures below name their commit or run.
@@ -121,14 +123,16 @@ Met:
   The CRC slots and the scheduler grew by 83 LUT sites and the whole option by 766 out of context,
   against a tenth of the two units' 1.0 size, 1,047 (runs/ooc_fcs16.rst).
 - Every core unit times at 120 MHz or more out of context and every rx and tx unit at 200 MHz or
-  more (runs/ooc_*.rst), except the stuffer at seed 1 with the fill rule (known issues).
+  more (runs/ooc_*.rst), except the stuffer at seed 1 with the fill rule and `pos_tx_path` at one
+  seed (known issues).
 - Every port of the interface manual is on its pin with its I/O standard; the LPF checker passes and
   fails on 17 bad copies. Every external interface has a timing budget in the interface manual (I/O
   timing), with the Trellis database's figures where it has them and every other figure marked as
   assumed. The clock and reset plan (doc/clocking.rst), the pin and bank plan (doc/pins.rst) and the
   floorplan (doc/floorplan.rst) are the hand-off documents.
 - CI (`make ci`: lint, every pytest suite with the netlist smoke test, synthesis, packing) passes
-  from a clean clone of commit CI_COMMIT in CI_TIME: CI_COUNTS. The top-level
+  from a clean clone of commit 651db6a in 31 min 12 s, beside `make model`: 788 passed, 120 skipped
+  (full-length runs and sweep cuts outside CI), 2 expected failures. The top-level
   testbench passes its CI scenarios, among them every DR case, resets of every domain, pulled clocks
   with runt edges at every point of a frame, the abort sweep's CI cuts, the review-row scenarios,
   every request meeting of the interface manual, overflow, lane skew and a dead lane, and checks
@@ -150,8 +154,9 @@ Met:
 - The C++ model and the independent de-stuffer agree on 1,000,000 random, all-escape and shortest
   frames in each of FCS-32, FCS-16 and mixed modes (runs/model_destuffer_agreement.rst).
 - The Murphi models of the link FIFO replay rules and the line credit loop pass, and each of their
-  nine fault switches gives its counterexample (`make model`, commit d7d11ea). The credit model
-  keeps the old fill condition and does not cover the fill rule.
+  nine fault switches gives its counterexample (`make model`, commit e6aa7dd, with a limit of 30
+  minutes a check). The credit model keeps the old fill condition and does not cover the fill
+  rule.
 - The planted-fault table has rows in every design unit, the constraints and the flow. `make
   mutants` on commit d7d11ea caught all 63 active rows, with 9 shown equivalent and 1 retired; on
   the fill rule only the CI rows ran (every one caught, M002 in the packer among them). The crossing
@@ -178,6 +183,10 @@ Met:
   against its 120 MHz target (122.5 at seed 2; runs/ooc_stuffer.rst). The fill decision adds a 6-bit
   sum of the held octets and the expansion's next count to the write window's select. A 4-bit
   comparison would do the same and was not tried.
+- **Out-of-context tx path at one seed.** `pos_tx_path` times `clk_tx` at 178.1 and 202.7 MHz on
+  seeds 1 and 2 of commit 05b59ae against its 200 MHz target, and at 202.7 and 184.2 MHz on commit
+  1fdd184 (runs/ooc_tx.rst). The worst path runs from the FIFO's read into the head select and the
+  line's look registers, 77 % routing. The full design meets `clk_tx` with 21 % or more to spare.
 - **Router time.** Router1 took 3,006 to 4,194 s a seed on commit 05b59ae, against 1,100 to 1,562 s
   at release 1.1. CI, the long runs and coverage also took two to three times as long on this
   machine as at release 1.1, so the machine accounts for much of it, but the release 1.1 netlist
@@ -189,8 +198,8 @@ Met:
   control (its fill counter `used`). A floorplan region for the writer slowed the router on every
   seed it was tried on (runs/routing.rst), and a register stage on the packer's write data or in
   the store control was not tried.
-- **CI time.** `make ci` takes CI_TIME on this machine (commit CI_COMMIT), above the 20 minutes
-  aimed at and within the 180-minute limit. Its longest item is the netlist smoke test, whose
+- **CI time.** `make ci` took 31 min 12 s on this machine (commit 651db6a, beside `make model`),
+  above the 20 minutes aimed at and within the 180-minute limit. Its longest item is the netlist smoke test, whose
   synthesis of the whole design runs on one core for about 17 minutes beside the other workers. At
   release 1.1 the same suite took 13 min 18 s on another machine.
 - **Abort behind whole frames.** The specification reads the requirement so that whole frames stored
