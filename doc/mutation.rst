@@ -427,7 +427,9 @@ Inside a whole ``make ci`` run the baselines doubled the longest check. On commi
 register block's check (M026, 72 tests) passed its 900 s time-out in CI, and the test took 731 s
 in a passing run of the same commit. CI now runs the rows with ``--no-baseline`` and each faulty
 copy with ``-x``, and the test took 304 s inside ``make ci`` on commit 1808d98
-(runs/reset_crossing_closure.rst).
+(runs/reset_crossing_closure.rst). The whole table ran again with its baselines on commit 651db6a,
+four checks at a time, in 25 min 39 s, and gave the verdicts of release 1.1: 63 caught, 9
+equivalent and 1 retired.
 
 CI rows after timing closure
 ----------------------------

@@ -35,6 +35,8 @@ Target                  Commit     Result                                       
                                    planted fault of the tx unit tests)
 ``make ci``             651db6a    passed: 788 passed, 120 skipped, 2 expected            31 min 12 s
                                    failures, netlist smoke test, synthesis, packing
+``make mutants``        651db6a    passed: 63 planted faults caught, 9 equivalent, 1      25 min 39 s
+                                   retired (``MUTANT_JOBS=4``)
 ======================  =========  =====================================================  ===========
 
 The first ``make ci`` is the CI run of commit e4d8a7c. Its planted-fault test ran the register
@@ -61,6 +63,10 @@ installed. The credit model without a switch then took longer than the five-minu
 ``flow/murphi.sh``, beside ``make ci``. It had taken 260 s on the machine of its record
 (specification, Model checking), and took 519 s with the same 1,581,375 states once the limit was
 30 minutes (e6aa7dd).
+
+``make mutants`` ran every row with its baseline, four checks at a time. Each faulty copy's pytest
+run now stops at its first failure. The longest baselines were the register block's check
+(610 s) and the rx lane check (454 s), within the 900 s time-out of a check.
 
 Place and route
 ===============
@@ -136,6 +142,5 @@ Not checked
 - The asynchronous clear of a FIFO side's output registers at the edge where the stop rises. The
   routed delays give no reset-to-output arc, so the time from the stop to a register behind the
   side is not timed, and the skew benches are zero-delay.
-- ``make mutants``; see the README for the run that stands.
 - Place and route of the release 1.1 netlist on this machine, which would separate the machine's
   share of the router time from the design's.

@@ -53,8 +53,8 @@ make long      # full-length top-level runs in both FCS modes, the whole abort s
 make coverage  # line coverage of rtl/ by the CI top-level scenarios, per unit and in total
                # (outside CI, about half an hour)
 make netlist   # the mixed top-level scenario on the synthesized netlist, as CI runs it
-make mutants   # every planted fault, not only the CI rows (outside CI, 40 minutes on two jobs
-               # at release 1.1; its work folder is build/mutants and CI's is build/mutants_ci)
+make mutants   # every planted fault, not only the CI rows (outside CI, about half an hour with
+               # MUTANT_JOBS=4; its work folder is build/mutants and CI's is build/mutants_ci)
 make model     # Murphi model checks (outside CI)
 ```
 
@@ -71,8 +71,7 @@ FCS modes and `make coverage`) were made from clean clones with empty build fold
 recorded in runs/reset_crossing_closure.rst, with the commit each was made on. Later commits add
 tests, the planted-fault CI change, the model check's time limit and documents. Commit 4e1a85c
 changes the FIFOs' reset assertions, which lie outside synthesis, and its synthesized netlist
-equals that of 05b59ae apart from source-line attributes. `make mutants` was not run again and
-stands at release 1.1.
+equals that of 05b59ae apart from source-line attributes.
 
 **Release 1.1 is commit d7d11ea** (runs/release_1_1.rst), release 1.0 commit aa4f63d
 (runs/release.rst). Figures below name their commit or run.
@@ -158,9 +157,9 @@ Met:
   minutes a check). The credit model keeps the old fill condition and does not cover the fill
   rule.
 - The planted-fault table has rows in every design unit, the constraints and the flow. `make
-  mutants` on commit d7d11ea caught all 63 active rows, with 9 shown equivalent and 1 retired; on
-  the fill rule only the CI rows ran (every one caught, M002 in the packer among them). The crossing
-  check's planted reset leak fails it.
+  mutants` on commit 651db6a caught all 63 active rows, with 9 shown equivalent and 1 retired, in
+  25 min 39 s on four jobs (runs/reset_crossing_closure.rst). The crossing check's planted reset
+  leak fails it.
 - The review table (doc/design_review.rst) names every finding, DR-1 to DR-57, with its scenario or
   run and its state. DR-53 to DR-56 come from a review of the fill rule and the stop flag made from
   the requirements and the specification before the last RTL change.
