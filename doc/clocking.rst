@@ -128,8 +128,9 @@ The board reset and the core PLL lock are joined into one board reset before the
 the register, core and rx domains. The tx reset takes ``reset_n`` and the tx PLL lock directly,
 and the core PLL lock through the register domain, which holds the tx sequencer in reset. The
 soft reset bits are register outputs in ``reg_clk``. ``SOFT_RESET.RX`` reaches the rx sequencer
-through two ``core_clk`` flip-flops and does not drive the rx reset synchronizer itself. Each asynchronous FIFO side is further reset
-by the other side's domain, as the specification's Resets section gives.
+through two ``core_clk`` flip-flops and does not drive the rx reset synchronizer itself. Each
+asynchronous FIFO side is also stopped by the other side's domain reset, as the specification's
+Resets section gives.
 
 Release order
 -------------

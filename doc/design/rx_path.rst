@@ -196,14 +196,16 @@ sets ``wr_full`` and which gray value is sent. The read side shows its head entr
 ``rd_en`` from the block RAM's output register. ``wr_full`` is a register computed from the
 pointer after the current write, so it may clear one cycle late but never sets late.
 
-Each side's stop is a ``pos_reset_sync`` whose input is the OR of both resets. Either reset
-therefore stops and clears both sides in the same instant: pointers, synchronizer chains,
-``wr_ready``, ``rd_valid``. Each side leaves its stop two of its own cycles after both resets are
-released, and the side that leaves first only moves its pointer by gray steps from zero. No side
-ever samples a pointer during a multi-bit jump, so a reset of either side alone cannot make the
-reader replay a lap of old words. The async set path from the other domain must reach the stopping
-flip-flops within one destination clock period of the pointer clear, the same bound as the other
-crossings.
+Each side's stop is a ``pos_sync2`` of its own clock, set at once by its own reset and taking the
+other side's reset at its input, so a side stops within three of its cycles of the other reset and
+every output it gives (``wr_ready``, ``wr_full``, ``rd_valid``, ``rd_data``) changes on its clock.
+Each side leaves its stop two of its own cycles after both resets are released, and the side that
+leaves first only moves its pointer by gray steps from zero. The other side's pointer reaches a
+side through two flip-flops too, so it can show the jump to zero at most one edge before that
+side's stop. The read or write that this edge makes is cleared by the stop a clock to output later,
+before the writer or the decoder takes it. A reset of one side alone must last three periods of the
+other clock, and the FIFO stops a simulation in which a side leaves its stop before the other side
+has stopped (specification, Resets).
 
 Clock monitor and gearing restart
 =================================

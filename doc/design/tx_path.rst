@@ -55,8 +55,8 @@ Port                 Dir  Width  Meaning
 
 The scheduler counts credit from ``rd_ptr_core``: every step of it is one word read by the line,
 16 octets. The pointer moves by gray steps, so a core cycle can see it advance by more than one.
-It is zero while the core side is stopped, and the scheduler's own copy must restart from zero
-with it.
+The core reset clears it. After a tx reset it follows the tx pointer to zero through its
+synchronizer, and the scheduler clears its own copy and its credit before the core side resumes.
 
 FIFO read side
 --------------
@@ -155,19 +155,23 @@ after a write of the same word.
 Reset
 -----
 
-The FIFO is reset as a whole, as the specification requires. ``rst_core`` and ``rst_tx`` are
-ORed into one ``pos_reset_sync`` on each side, so either reset clears both sides' pointers and
-synchronizers in the same instant, and each side leaves reset two of its own cycles after both
-are released. The side that leaves first moves its pointer by gray steps from zero while the other
-is still in reset.
+The FIFO is reset as a whole, as the specification requires. The core side's stop is a
+``pos_reset_sync`` of ``rst_core`` or ``rst_tx``, so a tx reset stops it at once. The tx side's
+stop, ``tx_side_reset``, is a ``pos_sync2`` of ``clk_tx`` set by ``rst_tx`` that takes ``rst_core``
+at its input, so the egress line sees every change of ``rd_valid``, ``rd_count`` and ``rd_data`` on
+its clock. The write pointers reach the tx side through two flip-flops and a decode register, so a
+pointer that jumped to zero reaches the compares no earlier than the stop. Each side leaves reset
+two of its own cycles after both are released, and the side that leaves first moves its pointer
+by gray steps from zero while the other is still in reset.
 
 After its reset ends the core side stays stopped until ``core_resume`` is high, so the scheduler
-can drain its pipeline first. ``stopped`` rises with the reset, at once and asynchronously, and
-falls on the first ``clk_core`` edge after the release with ``core_resume`` high. While stopped,
-writes are dropped and ``level`` and ``rd_ptr_core`` read zero.
+can drain its pipeline first. ``core_stopped`` rises with the reset, at once, and falls on the first
+``clk_core`` edge after the release with ``core_resume`` high. The ``stopped`` output is
+``core_stopped`` through ``stop_sync``, two ``clk_core`` flip-flops cleared by the core reset only.
+While the core side is stopped, writes are dropped and ``level`` reads zero.
 
-``flushed`` is the rising edge of ``rst_core`` seen through two ``clk_tx`` flip-flops, so it comes
-two or three cycles after ``rd_valid`` has already dropped. It also pulses after a tx reset that
+``flushed`` is the rising edge of ``rst_core`` seen through two ``clk_tx`` flip-flops
+(``flush_sync``), so it comes within a cycle of the tx side's stop. It also pulses after a tx reset that
 ends while the core is still in reset, which the egress line ignores because it is training.
 
 
