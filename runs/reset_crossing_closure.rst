@@ -37,6 +37,7 @@ Target                  Commit     Result                                       
                                    failures, netlist smoke test, synthesis, packing
 ``make mutants``        651db6a    passed: 63 planted faults caught, 9 equivalent, 1      25 min 39 s
                                    retired (``MUTANT_JOBS=4``)
+``make ci``             7cc9b4a    passed as on 651db6a, with nothing else running        31 min 56 s
 ======================  =========  =====================================================  ===========
 
 The first ``make ci`` is the CI run of commit e4d8a7c. Its planted-fault test ran the register

@@ -130,8 +130,9 @@ Met:
   assumed. The clock and reset plan (doc/clocking.rst), the pin and bank plan (doc/pins.rst) and the
   floorplan (doc/floorplan.rst) are the hand-off documents.
 - CI (`make ci`: lint, every pytest suite with the netlist smoke test, synthesis, packing) passes
-  from a clean clone of commit 651db6a in 31 min 12 s, beside `make model`: 788 passed, 120 skipped
-  (full-length runs and sweep cuts outside CI), 2 expected failures. The top-level
+  from a clean clone of commit 7cc9b4a in 31 min 56 s with nothing else running, and of 651db6a in
+  31 min 12 s beside `make model`: 788 passed, 120 skipped (full-length runs and sweep cuts outside
+  CI), 2 expected failures. The top-level
   testbench passes its CI scenarios, among them every DR case, resets of every domain, pulled clocks
   with runt edges at every point of a frame, the abort sweep's CI cuts, the review-row scenarios,
   every request meeting of the interface manual, overflow, lane skew and a dead lane, and checks
@@ -197,8 +198,8 @@ Met:
   control (its fill counter `used`). A floorplan region for the writer slowed the router on every
   seed it was tried on (runs/routing.rst), and a register stage on the packer's write data or in
   the store control was not tried.
-- **CI time.** `make ci` took 31 min 12 s on this machine (commit 651db6a, beside `make model`),
-  above the 20 minutes aimed at and within the 180-minute limit. Its longest item is the netlist smoke test, whose
+- **CI time.** `make ci` took 31 min 56 s on this machine with nothing else running (commit
+  7cc9b4a), above the 20 minutes aimed at and within the 180-minute limit. Its longest item is the netlist smoke test, whose
   synthesis of the whole design runs on one core for about 17 minutes beside the other workers. At
   release 1.1 the same suite took 13 min 18 s on another machine.
 - **Abort behind whole frames.** The specification reads the requirement so that whole frames stored
