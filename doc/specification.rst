@@ -480,18 +480,15 @@ The writer reads the link FIFO, one entry per core cycle, and keeps the running 
 * LOSS closes the open frame with an abort and passes the frame's number to the scheduler, which
   ends the frame on the line at once (see Abort at once on loss). With no frame open, the first
   LOSS passes the number of the last frame stored instead if a fault closed that frame and no
-  frame has opened since. While ``trained`` is low the writer takes every FIFO entry as a LOSS, so
-  it ignores every entry after a loss until the link has trained again, which happens only after
-  the rx reset has reset the FIFO.
+  frame has opened since. While reading is stopped and ``trained`` is low the writer takes a LOSS
+  in every cycle. Entries already in the FIFO are then never read, because the rx reset resets the
+  FIFO before the link trains again.
 * A LOSS entry opens the window for any sequence number, which serves the first SOF after
-  training. No word of an earlier lap can use it, because none is taken between the loss and the
-  FIFO reset. That holds only if ``trained`` falls in the core before the decoder's LOSS word is
-  read. The decoder drops ``trained`` a cycle before it writes that word, and ``trained`` crosses
-  through two flip-flops where the word needs the FIFO write, two pointer flip-flops and the read
-  register, a lead of one ``rx_clk`` and one ``core_clk`` cycle against crossing delays bounded
-  at one destination period each. The CRC-16 unit delays the word by two more ``rx_clk`` cycles
-  and not ``trained``, so it only lengthens that lead. The Murphi model (see Model checking) has no such order and
-  therefore never opens the window on a LOSS.
+  training. No word of an earlier lap can use it, because none is taken between the LOSS and the
+  FIFO reset. The core stops reading in the cycle after it reads a LOSS word, on a lost clock it has
+  stopped before the writer takes its first LOSS, and both hold whatever a runt edge has done to
+  the write pointer. The Murphi model (see Model checking) therefore never opens the window on a
+  LOSS.
 
 A good EOF of an FCS-16 frame adds octets 0 and 1 of the EOF entry, the frame's FCS-16, behind
 the payload in the same cycle, and the end mark falls on the second of them.
@@ -502,12 +499,15 @@ leave with a good FCS.
 The writer keeps a partial word open for the next frame. It pads that word and writes it when no
 frame is open in the writer, the partial word holds at least one octet, no word has been written
 for 6 cycles, and either the scheduler is waiting on it (every complete word has been read) or
-fewer than 32 unread words lie ahead of the first word of the last frame stored. A padded word is
-therefore written only when the reader is close to the frame that ends in it, and a backlog built
-behind that frame is made of full words.
+fewer than 32 unread words lie ahead of the first word of the earliest frame that ends in the
+partial word. A padded word is therefore written only when the reader is close to a frame that ends
+in it, and a backlog built behind those frames is made of full words.
 
-The second condition lets the last frame of a backlog count as closed when its first word is
-parsed, so that it follows the frame before it with no wait. The scheduler's prefetch fetches at
+The second condition lets every frame that ends in the partial word count as closed when its first
+word is parsed, so that each follows the frame before it with no wait. Several short frames can end
+in one partial word, and a frame shorter than the lead that ends there can begin up to the lead
+ahead of it, so the distance is taken from the first word of the first of them and not from the
+last frame stored. The scheduler's prefetch fetches at
 most 22 words ahead of its read pointer, a word reaches the parse stage that judges a frame closed
 13 cycles after its fetch, and a pad word reaches the scheduler's count of closed frames at most 6
 cycles after the writer decides to pad (4 in simulation). When the pad waits only for this
@@ -1114,9 +1114,16 @@ divider in the rx domain, which is 89 to 150 ns after the last rx edge once the 
 period and the synchronizer are counted. That divider has no reset, so an rx reset cannot look like a lost clock.
 The monitor declares the clock present after 16 toggles in a row.
 
-On a lost clock or a link error the core stops reading the link FIFO at once, so a good frame
-whose EOF is still in the FIFO is aborted too. Words after a runt edge cannot be told from good
-ones, so the core never drains the FIFO up to the LOSS word. The writer closes its open
+On a link error the decoder writes a LOSS word behind the last word it passed and stops. The core
+reads the link FIFO on up to that word and stops reading in the cycle after the writer takes it.
+Every word that the decoder passed therefore reaches the writer, so a frame whose SOF it passed
+ends with an abort, and a frame whose EOF it passed arrives whole. If the LOSS word has not been
+read within 8 core cycles (89 ns) of the loss reaching the core, or the clock is lost first, the
+core stops reading at once, as on a lost clock.
+
+On a lost clock the core stops reading the link FIFO at once, because words written on runt edges
+cannot be told from good ones and the stopped decoder may never write its LOSS word. A good frame
+whose EOF is still in the FIFO is then aborted too. In either case the writer closes its open
 frame with an abort, stop is asserted, and the core asserts ``rx_rst``. When the clock is present,
 the core restarts the rx gearing (ECLKSYNCB STOP, CLKDIVF RST, then the ``rx_rst`` release) with
 the monitor masked, the lanes train, and stop is released. No host access is needed.
@@ -1315,6 +1322,10 @@ case for any lead, stored length and escapes and keeps about 100 ns inside 1 µs
 
 A frame that a stale word of an earlier lap closes on a fault after a runt edge is cut by the first
 LOSS behind it, so it takes the same steps, counted from the runt edge.
+
+After a link error the steps are counted from the bad word. The loss crosses into the core in 2 or
+3 cycles, and the read up to the LOSS word ends within the 8-cycle limit, so these two take at most
+11 cycles (122 ns) in place of the monitor row, and the bounds above hold.
 
 At commit 76a4d34 the top-level testbench measured these times from the last rx edge to the abort
 on the line, the same as at commit 1ed7bd5 for the rows that ran there.

@@ -43,7 +43,7 @@ module camelback_pos_top (
   logic [4:0]  clear_index;
 
   // ingress
-  logic         lf_hold, lf_pop, lf_valid, trained, link_lost, clock_present;
+  logic         lf_hold, lf_pop, lf_valid, trained, link_lost, clock_present, loss_read;
   logic [2:0]   lf_type;
   logic [127:0] lf_word;
   logic         rx_retrain_sync, rx_retrain_seen, rx_retrain;
@@ -67,9 +67,12 @@ module camelback_pos_top (
 
   pos_sync2 rx_soft_reset_sync (.clk(clk_core), .rst(rst_core), .d(soft_reset[0]), .q(rx_soft_reset));
 
+  // the decoder's LOSS word, taken by the writer
+  assign loss_read = lf_valid && lf_type == pos_pkg::LINK_LOSS;
+
   pos_rx_monitor rx_monitor (
     .clk_rx(clk_rx), .clk_core(clk_core), .rst_core(rst_core),
-    .link_lost(link_lost), .retrain(rx_retrain), .soft_reset(rx_soft_reset), .clock_present(clock_present),
+    .link_lost(link_lost), .loss_read(loss_read), .retrain(rx_retrain), .soft_reset(rx_soft_reset), .clock_present(clock_present),
     .lf_hold(lf_hold), .rx_rst_req(rx_reset_request), .eclk_stop(rx_eclk_stop), .clkdiv_rst(rx_gearing_reset));
 
   // core
@@ -89,6 +92,7 @@ module camelback_pos_top (
   pos_core core (
     .clk(clk_core), .rst(rst_core),
     .lf_valid(lf_valid), .lf_type(lf_type), .lf_word(lf_word), .lf_pop(lf_pop), .trained(trained),
+    .lf_hold(lf_hold),
     .settings_toggle(settings_toggle), .lead_words_in(lead_words), .stop_words_in(stop_words),
     .release_words_in(release_words), .stop_force_in(stop_force), .fcs16_in(fcs16),
     .fifo_wr_count(fifo_wr_count), .fifo_wr_data0(fifo_wr_data0), .fifo_wr_data1(fifo_wr_data1),

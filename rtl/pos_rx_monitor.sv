@@ -2,12 +2,14 @@ module pos_rx_monitor #(
   parameter int LOST_CYCLES     = 8,
   parameter int PRESENT_TOGGLES = 16,
   parameter int STEP_CYCLES     = 16,
-  parameter int START_TIMEOUT   = 4096
+  parameter int START_TIMEOUT   = 4096,
+  parameter int DRAIN_CYCLES    = 8
 ) (
   input  logic clk_rx,
   input  logic clk_core,
   input  logic rst_core,
   input  logic link_lost,
+  input  logic loss_read,
   input  logic retrain,
   input  logic soft_reset,
   output logic clock_present,
@@ -55,7 +57,7 @@ module pos_rx_monitor #(
   // gearing restart sequencer, monitor ignored outside RUN
   // SOFT_RESET.RX stops reading and resets rx as a loss does, holds the sequencer in HOLD while it
   // is set and leaves it through the same gearing restart.
-  typedef enum logic [2:0] {HOLD, STOP, DIVIDER_RESET, DIVIDER_RELEASE, START, RUN, HALT} state_t;
+  typedef enum logic [2:0] {HOLD, STOP, DIVIDER_RESET, DIVIDER_RELEASE, START, RUN, DRAIN, HALT} state_t;
 
   state_t state;
   logic [$clog2(START_TIMEOUT)-1:0] timer;
@@ -119,7 +121,20 @@ module pos_rx_monitor #(
         end
 
         RUN: begin
-          if (!clock_present || link_lost || retrain || soft_reset) begin
+          timer <= '0;
+          if (!clock_present || loss_read || retrain || soft_reset) begin
+            lf_hold <= 1'b1;
+            state   <= HALT;
+          end else if (link_lost) begin
+            state <= DRAIN;
+          end
+        end
+
+        // After a link error the words ahead of the decoder's LOSS word are good, so reading goes
+        // on until the writer takes that word. A lost clock or the limit stops it at once.
+        DRAIN: begin
+          if (!clock_present || loss_read || retrain || soft_reset
+              || timer == $bits(timer)'(DRAIN_CYCLES - 1)) begin
             lf_hold <= 1'b1;
             state   <= HALT;
           end

@@ -10,6 +10,7 @@ module pos_writer
   output logic         lf_pop,
 
   input  logic         trained,
+  input  logic         hold,
   input  logic [13:0]  stop_words,
   input  logic [13:0]  release_words,
   input  logic         stop_force,
@@ -84,20 +85,22 @@ module pos_writer
 
   localparam logic [31:0] CRC_SOF_START = link_crc_word(32'hFFFFFFFF, 128'h0);
 
-  // link FIFO entry, taken every cycle, and LOSS while the link is not trained
+  // link FIFO entry, taken every cycle, and LOSS while reading is stopped and the link is down
   logic         in_valid;
   logic [2:0]   in_type;
   logic [127:0] in_word;
+  logic         link_down;
 
-  assign lf_pop = lf_valid;
+  assign lf_pop    = lf_valid;
+  assign link_down = hold && !trained;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       in_valid <= 1'b0;
       in_type  <= LINK_LOSS;
     end else begin
-      in_valid <= lf_valid || !trained;
-      in_type  <= trained ? lf_type : LINK_LOSS;
+      in_valid <= lf_valid || link_down;
+      in_type  <= link_down ? LINK_LOSS : lf_type;
     end
   end
 
@@ -257,7 +260,9 @@ module pos_writer
   logic [13:0]  used;
   logic [14:0]  rd_seen;
   logic [3:0]   quiet;
-  logic [13:0]  ahead;
+  logic [13:0]  frame_ahead, end_ahead;
+  logic         read;
+  logic         end_pending;
   logic         reader_near;
   logic         stop_level;
   logic [15:0]  frame_ends, fault_frame;
@@ -273,7 +278,7 @@ module pos_writer
   logic         over_word, full_word, data_over_word, data_full_word;
   logic [13:0]  used_up, used_down;
   logic [2:0]   used_ge;
-  logic         write_c, hold_c, flush_c;
+  logic         write_c, hold_c, flush_c, part_out_c, end_in_part_c;
   write_sel_t   wsel_c;
   end_where_t   end_where_c;
   logic [3:0]   end_pos_c;
@@ -286,6 +291,7 @@ module pos_writer
   assign fill_plus_data = 6'(part_fill) + 6'(e_octets);
   assign data_over_word = fill_plus_data > 6'd16;
   assign data_full_word = fill_plus_data == 6'd16;
+  assign read           = rd_ptr != rd_seen;
   assign used_up        = used + 14'd1;
   assign used_down      = used - 14'd1;
   assign used_ge[0]     = used >= 14'(BUF_WORDS - 2);
@@ -399,6 +405,10 @@ module pos_writer
       fill_next = '0;
     end
 
+    // whether the partial word left by this step holds the end of a frame
+    part_out_c    = write_c && (wsel_c == WR_CUR || wsel_c == WR_FLUSH);
+    end_in_part_c = act_end && (end_where_c == END_NEXT || (end_where_c == END_CUR && !part_out_c));
+
     prefix_word = '0;
     prefix_word[7:0]   = {1'b0, e_fcs16, e_stored_len[13:8]};
     prefix_word[15:8]  = e_stored_len[7:0];
@@ -438,7 +448,9 @@ module pos_writer
       near_full        <= 1'b0;
       rd_seen          <= '0;
       quiet            <= '0;
-      ahead            <= '0;
+      frame_ahead      <= '0;
+      end_ahead        <= '0;
+      end_pending      <= 1'b0;
       reader_near      <= 1'b1;
       stop_level       <= 1'b0;
       stop             <= 1'b1;
@@ -475,7 +487,7 @@ module pos_writer
       if (write_c)
         wcount <= next_ptr(wcount);
       // near_full is used >= 12,287 for the value being written
-      case ({write_c, rd_ptr != rd_seen})
+      case ({write_c, read})
         2'b10: begin
           used      <= used_up;
           near_full <= used_ge[0];
@@ -488,15 +500,24 @@ module pos_writer
       endcase
       quiet <= write_c ? 4'd0 : (quiet == 4'(QUIET_CYCLES) ? quiet : quiet + 4'd1);
 
-      // The partial word is also padded once fewer than 32 words are unread ahead of the last
-      // frame stored, so that a frame ending in it counts as closed when its first word is parsed.
-      // The prefetch reads up to 22 words ahead of rd_ptr and parses a word about 13 cycles after
-      // its read, and the pad takes 6 cycles to be counted.
+      // The partial word is also padded once fewer than 32 words are unread ahead of the first
+      // frame that ends in it, so that every frame ending there counts as closed when its first
+      // word is parsed. The prefetch reads up to 22 words ahead of rd_ptr and parses a word about
+      // 13 cycles after its read, and the pad takes 6 cycles to be counted. reader_near is taken
+      // from the value being loaded, so that it holds in the first cycle with no frame open.
       if (act_prefix)
-        ahead <= used;
-      else if (rd_ptr != rd_seen && ahead != '0)
-        ahead <= ahead - 14'd1;
-      reader_near <= ahead[13:5] == '0;
+        frame_ahead <= used;
+      else if (read && frame_ahead != '0)
+        frame_ahead <= frame_ahead - 14'd1;
+      if (part_out_c || (end_in_part_c && !end_pending)) begin
+        end_pending <= end_in_part_c;
+        end_ahead   <= (read && frame_ahead != '0) ? frame_ahead - 14'd1 : frame_ahead;
+        reader_near <= read ? (frame_ahead <= 14'd32) : (frame_ahead < 14'd32);
+      end else begin
+        if (read && end_ahead != '0)
+          end_ahead <= end_ahead - 14'd1;
+        reader_near <= read ? (end_ahead <= 14'd32) : (end_ahead < 14'd32);
+      end
 
       if (used > stop_words)
         stop_level <= 1'b1;
@@ -538,6 +559,14 @@ module pos_writer
   end
 
   always_ff @(posedge clk) st_src <= src_c;
+
+`ifndef SYNTHESIS
+  // a pad is only ever decided for a partial word that holds a frame's end
+  always_ff @(posedge clk) begin
+    if (!rst && flush_c && !end_pending)
+      $fatal(1, "pos_writer: pad of a partial word with no frame end in it");
+  end
+`endif
 
   // The gauge copy is registered, so that the counter stays beside the store control and only
   // the copy is drawn towards the counter bank.
