@@ -12,8 +12,9 @@ Buffer writer
 =============
 
 The writer takes one link FIFO entry every cycle (``lf_pop`` is ``lf_valid``) and never stalls
-the FIFO. While ``trained`` is low every cycle acts as a LOSS entry and the FIFO output is
-discarded.
+the FIFO. While ``hold`` is high and ``trained`` is low every cycle acts as a LOSS entry. While
+only ``trained`` is low, after a link error, the entries are taken as they come, up to the
+decoder's LOSS word.
 
 =====  ==================  ====================================================================
 Stage  Registers           Work
@@ -50,9 +51,14 @@ is the ``dropping`` output, which ``STATUS.OVERFLOW`` shows.
 
 The partial word is padded and written when no frame is open, it holds an octet, 6 cycles have
 passed since the last write, which is how long a write takes to reach the scheduler's flag, and
-either ``sched_starved`` is high or ``reader_near`` is set. ``ahead`` takes the fill when a frame's
-prefix is stored and counts down with each read, so it holds the unread words in front of the last
-frame, and ``reader_near`` is registered from ``ahead`` below 32. ``stop`` is registered and is high in reset, while the
+either ``sched_starved`` is high or ``reader_near`` is set. ``frame_ahead`` takes the fill when a
+frame's prefix is stored and counts down with each read, so it holds the unread words in front of
+the open frame. When the first end mark goes into the partial word, ``end_ahead`` takes that
+frame's ``frame_ahead`` and ``end_pending`` is set, and a later end in the same word leaves both
+alone. Writing the partial word clears ``end_pending``, unless the end of the frame being closed
+spills into the next word, which then loads ``end_ahead`` again. ``reader_near`` is registered
+from the value of ``end_ahead`` after each cycle, below 32. A simulation stops if a pad is decided
+while ``end_pending`` is low. ``stop`` is registered and is high in reset, while the
 fill is above ``stop_words`` until it falls below ``release_words``, in drop mode and while
 ``stop_force`` is set.
 
@@ -77,6 +83,7 @@ lf_type            in   3      entry type, ``pos_pkg::LINK_*``
 lf_word            in   128    entry word
 lf_pop             out  1      entry taken, equal to ``lf_valid``
 trained            in   1      link trained, synchronized
+hold               in   1      the rx monitor's ``lf_hold``, reading stopped
 stop_words         in   14     stop threshold in words
 release_words      in   14     release threshold in words
 stop_force         in   1      stop-force register bit

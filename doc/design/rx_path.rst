@@ -59,6 +59,7 @@ Port               Dir  Width  Meaning
 ``clk_core``       in   1      core clock, which runs everything else in the module
 ``rst_core``       in   1      core domain reset
 ``link_lost``      in   1      ``pos_rx_path`` output
+``loss_read``      in   1      the writer takes a LOSS entry in this cycle
 ``retrain``        in   1      one-cycle request to retrain the link
 ``clock_present``  out  1      the rx clock is present
 ``lf_hold``        out  1      the core must not read the link FIFO
@@ -228,12 +229,19 @@ DIVIDER_RELEASE      ``rx_rst_req``, ``lf_hold``,            16 cycles
                      ``eclk_stop``
 START                ``rx_rst_req``, ``lf_hold``             clock present after at least 16
                                                              cycles, or 4,096 cycles back to HOLD
-RUN                  none                                    lost clock, ``link_lost`` or
-                                                             ``retrain``
+RUN                  none                                    lost clock, ``loss_read``,
+                                                             ``retrain`` or soft reset, to HALT;
+                                                             ``link_lost``, to DRAIN
+DRAIN                none                                    lost clock, ``loss_read``,
+                                                             ``retrain``, soft reset or 8 cycles
 HALT                 ``lf_hold``                             1 cycle, to HOLD
 ===================  ======================================  ==================================
 
-The monitor is ignored outside RUN. ``lf_hold`` rises one cycle before ``rx_rst_req``. The core
+The monitor is ignored outside RUN and DRAIN. ``lf_hold`` rises one cycle before ``rx_rst_req``.
+DRAIN lets the core read every word that the decoder wrote ahead of its LOSS word after a link
+error, and ``lf_hold`` rises in the cycle after the writer takes that word, so no entry behind a
+LOSS is ever read. After 8 cycles it stops reading anyway, which no link error reaches in
+simulation, since the LOSS word comes 2 or 3 cycles into DRAIN. The core
 reset puts the sequencer in HOLD, so the rx domain is held for the whole core reset and retrains
 after it. At power-up with no forwarded clock it waits in HOLD.
 
