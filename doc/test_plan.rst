@@ -80,13 +80,16 @@ of its line frame, so that a damaged frame can never leave with a good FCS.
 Event               Frames that may be aborted or missing
 ==================  ===========================================================================
 rx reset, pull,     frames that end less than 30 words before the reset, the last clock edge or
-corrupt link word   the corrupt word, up to the first fall of ``stop_p`` after it
+corrupt link word   the corrupt word, up to the first fall of ``stop_p`` after it. A corrupt EOF
+                    signature or complement counts as a corrupt word at the end of the EOF.
 core reset,         every frame that starts before the first fall of ``stop_p`` after the
 board reset         release
 tx reset            frames that start before 1 µs after the reset, at most 960 line octets of
                     them (the credit window, the packer ring and the words in flight), not
                     counting the head of the first one that reached the line before the cut
 pulled frame        the frame the pull cut must be aborted or missing, never whole
+EOF link error      the frame whose EOF word the decoder takes as a link error must be aborted
+                    or missing, never whole
 ==================  ===========================================================================
 
 The lanes may carry anything while the tx side is in reset, so an abort that overlaps a tx or
@@ -94,9 +97,10 @@ board reset may end in octets that belong to no frame. It counts as the due fram
 it starts with that frame's header and is ignored otherwise.
 
 A lost or aborted frame must not lie before a frame that had left the line before the event.
-Frames that ``linkgen.py`` marks ``may-abort`` or ``may-drop`` (after a header check error) are
-taken as marked. A frame that fails its EOF check must show its whole payload and the abort, or
-nothing.
+Frames that ``linkgen.py`` marks ``may-abort`` or ``may-drop`` (around a header check error or an
+EOF link error) are taken as marked, except that the frame with the EOF link error is judged from
+its link words as in the row above. A frame that fails its EOF check must show its whole payload
+and the abort, or nothing.
 
 Further checks, per scenario:
 
@@ -110,9 +114,26 @@ Further checks, per scenario:
 * Abort time: after a pull, the abort that ends the cut frame must be on the line within 1 µs of
   the last edge of the forwarded clock.
 * Full line: when a frame's EOF reached the ingress pins 2 µs or more before the previous frame
-  ended on the line, the two frames must share one flag.
+  ended on the line, the two frames must share one flag. Both must be whole, and a pair is not
+  judged when an event (a reset, a register write, a retrain request or a pull) lies between the
+  first frame's SOF and the end of the second on the line. The scenario fails if no pair is judged.
 * Split escape: the core reset must end a frame whose words end in 0x7D with a single 0x7E after
   such a word.
+* EOF link error (``eof_loss``): every frame whose EOF word has a wrong signature or complement
+  must reach the line within 1 µs of the end of that word at the pins, as its own first octets
+  followed by 0x7D 0x7E, with only flags behind it up to the next frame. The decoder passed its SOF
+  and DATA words before the error, so the frame is stored whole, from octet 0 behind the pad of the
+  frame ahead on an idle line, and a frame not yet started goes out as its first buffer word. The
+  abort must therefore follow the header and the first 12 payload octets, or all of them in a
+  shorter frame, and zero fill in their place fails. ``ABORTS_SENT`` must count every such frame
+  and ``LINK_LOSSES`` every such error, which must be the only losses of the run.
+* Shared end word (``shared_end_backlogs``, with ``+frame_starts``): a backlog is the frames sent
+  back to back at the pins up to a 4-octet frame. It must arrive during a run of training words on
+  the line that follows a ``TX_RETRAIN`` or a loss of the tx PLL lock, and its last frame must be
+  stored from octet 1 to 7 of the buffer word in which the frame before it ends. On the line the
+  frame before last must follow the frame ahead of it, and the last frame must follow it, with one
+  shared flag. The full-line check fails any idle octet between these frames as well, and this
+  check adds the layout and the training of the case and gives the idle octets of each backlog.
 * Retraining: after every reset, pull and corrupt link word, ``stop_p`` must fall again and at
   least three frames sent after that must appear whole. The run ends only once ``stop_p`` is low
   and ``status[0]`` shows the link trained.
@@ -198,6 +219,20 @@ pass shows as an unexpected pass.
      - passing on commit 75be04e, no idle octet in 9 backlogged pairs. The same traffic on the RTL
        of commit 3e7c326, run outside the test suite, left 12, 10 and 11 idle octets ahead of the
        three short frames.
+   * - backlog_shared_end_word
+     - a 100-octet frame, then 24 slots of 40 µs. Each slot starts with a ``TX_RETRAIN`` write on an
+       idle line (even slots) or a 2 µs loss of the tx PLL lock from 3 µs in (odd slots), and 8 µs
+       into it, inside the 1,024 training words, the source sends 12 to 24 frames of 40 to 600
+       octets back to back, some with dense escapes, then a frame of 150 to 670 octets whose last
+       stored octet falls at octet 0 to 6 of its buffer word, and a 4-octet frame, whose 8 stored
+       octets follow it whole in that word. The clocks drift as in ``dr4_idle_line``; full line,
+       ``shared_end_backlogs``
+     - flag sharing in a backlog
+     - fails on the RTL of commit 7cfdd01: 1 to 14 idle octets ahead of the frame before last in 14
+       of the 24 backlogs (7 after ``TX_RETRAIN``, 7 after a lock loss) and none ahead of the last
+       frame. That frame is under the lead and starts only once its last word has been parsed, and
+       the writer pads the word only when fewer than 32 unread words lie ahead of the first word of
+       the last frame stored, which is that same word. 74 s of wall time for 1.15 ms
    * - dr14_isolated_then_backlog
      - 100 isolated 20-octet frames, then an all-escape jumbo frame and 300 shortest frames
      - DR-14
@@ -284,6 +319,20 @@ pass shows as an unexpected pass.
        without the host, then mixed frames
      - DR-6
      - passing
+   * - eof_loss_short_frames
+     - 13 frames of 4 to 16 octets (a SOF, one DATA word and the EOF), one of each length, each on
+       an idle line with the buffer empty behind three 100-octet frames and 300 to 312 IDLE words.
+       One bit of the EOF signature is wrong, or in every second frame one bit of its complement
+       (``linkgen.py --bad-eof-signature``, ``--bad-eof-complement`` and ``--eof-bit``). The clocks
+       drift as in ``dr4_idle_line``, and the source sends no frame while stop is asserted
+       (``+allowance_words=0``), so the three frames behind each error wait for the retraining;
+       ``eof_loss``
+     - 1 µs abort on a link error, retraining
+     - fails on the RTL of commit 7cfdd01: 10 of the 13 frames are missing from the line and the
+       other three go out as their header, 4 octets of zero fill and the abort, with ``ABORTS_SENT``
+       3 and ``LINK_LOSSES`` 13. The core takes the cleared ``trained`` before the SOF and DATA
+       entries have crossed the link FIFO, and the writer takes them as LOSS entries. The retraining
+       and the frames behind it pass. 109 s of wall time for 2.1 ms
    * - rx_reset
      - 40 mixed frames, rx soft reset 4 µs into traffic, SPI access after it; every counter read
        at the end against the traffic, so ``LINK_LOSSES`` must stay 0 and ``ABORTS_SENT`` must count

@@ -336,6 +336,30 @@ def test_bad_header(tmp_path):
     assert "# may-abort\n" in text and "# may-drop\n" in text and "header check error" in text
 
 
+@pytest.mark.parametrize("option, first", [("--bad-eof-signature", 0), ("--bad-eof-complement", 12)])
+def test_bad_eof(tmp_path, option, first):
+    common = ("--length", 10, "--count", 3, "--gap", 40, "--seed", 8)
+    run_linkgen(tmp_path / "good", *common)
+    assert run_linkgen(tmp_path / "bad", *common, option, 1, "--eof-bit", 9).returncode == 0
+    good, bad = (read_link(tmp_path / f"{name}.link") for name in ("good", "bad"))
+    changed = [(record, index) for record, (kind, words) in enumerate(good) if kind == "words"
+               for index, word in enumerate(words) if word != bad[record][1][index]]
+    # frame 1 is the second words record, and its EOF its third word
+    assert changed == [(2, 2)]
+    field = int.from_bytes(good[2][1][2][first:first + 4], "big") ^ int.from_bytes(bad[2][1][2][first:first + 4], "big")
+    assert field == 1 << 9
+    listed = list(read_frames(tmp_path / "bad.frames"))
+    assert [frame.markers for frame in listed] == [(), ("may-abort",), ("may-drop",)]
+    assert [frame.abort for frame in listed] == [None] * 3
+    assert "link error in the EOF" in (tmp_path / "bad.frames").read_text()
+
+
+def test_bad_eof_options_checked(tmp_path):
+    assert run_linkgen(tmp_path / "x", "--count", 3, "--bad-eof-signature", 1, "--eof-bit", 32).returncode != 0
+    assert run_linkgen(tmp_path / "x", "--length", 10, "--count", 3, "--bad-eof-complement", 0,
+                       "--bad-crc", 1).returncode != 0
+
+
 def test_skip_seq(tmp_path):
     run_linkgen(tmp_path / "skip", "--count", 6, "--skip-seq", 3, "--seed", 4)
     sent = link_frames(tmp_path / "skip.link")

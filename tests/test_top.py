@@ -46,6 +46,7 @@ INGRESS_REACH_PS = 30 * WORD_PS
 # and the words issued while the reset crosses into the core
 TX_RESET_REACH_OCTETS = 768 + 64 + 128
 SOF_SIGNATURE = bytes.fromhex("D50FC639")
+EOF_SIGNATURE = bytes.fromhex("B8472DD2")
 # events that reset the tx domain alone: the SOFT_RESET bit and a loss of the tx PLL lock
 TX_RESET_KINDS = ("soft_reset_tx", "tx_lock_loss")
 
@@ -375,6 +376,24 @@ SCENARIOS += [
              abort_time=True, limit_us=1200, controls=("zero_fill",)),
 ]
 
+# Link errors in the EOF word of a short frame (SOF, one DATA word, EOF) on an idle line with the
+# buffer empty, one length from 4 to 16 octets each, the signature and the complement in turn. Each
+# short frame waits 300 + k IDLE words behind three 100-octet frames, so that the tries meet the
+# core clock at phases 2.2 ns apart on top of the drift, and the source sends nothing more until
+# the link has trained again, because frames in its allowance would only be lost to the retraining.
+EOF_LOSS_LENGTHS = range(4, 17)
+EOF_LOSS_PARTS = [part for index, length in enumerate(EOF_LOSS_LENGTHS) for part in (
+    f"--length 100 --count 3 --gap {300 + index} --seed {500 + 2 * index}",
+    f"--length {length} --count 1 --bad-eof-{'complement' if index % 2 else 'signature'} 0 "
+    f"--eof-bit {7 * index % 32} --gap 300 --seed {501 + 2 * index}")]
+EOF_LOSS_PARTS.append("--length 100 --count 3 --gap 300 --seed 530")
+SCENARIOS += [
+    Scenario("eof_loss_short_frames", "requirement: a short frame on an idle line whose EOF word is a link error "
+             "ends on the line with the abort within 1 us, ABORTS_SENT and LINK_LOSSES count it, the link retrains",
+             EOF_LOSS_PARTS, {**DRIFT, **ALL_COUNTERS, "allowance_words": 0}, limit_us=3000,
+             controls=("eof_loss",)),
+]
+
 # Requests that meet on one register or resource (interface manual, Behaviour where requests meet).
 # Writes are timed from the start of traffic and take effect 5 us later, at their 40th edge.
 SCENARIOS += [
@@ -644,6 +663,9 @@ def make_traffic(scenario, folder, posmodel):
             shared_word_pairs_part(prefix, part, sequence)
         elif part.startswith("escape-groups "):
             escape_groups_part(prefix, part, sequence)
+        elif part.startswith("shared-end-backlogs "):
+            assert number == 0, "shared-end-backlogs is timed from the start of traffic and must be the first part"
+            shared_end_part(prefix, part, sequence)
         else:
             args = part.split()
             if "--seq-start" not in args:
@@ -705,6 +727,12 @@ def last_sequence(link_text):
     return sequence
 
 
+def eof_error(word):
+    """The decoder takes an EOF word whose signature or complement is wrong as a link error."""
+    complement = (int.from_bytes(word[8:12], "big") ^ 0xFFFFFFFF).to_bytes(4, "big")
+    return word[:4] != EOF_SIGNATURE or word[12:16] != complement
+
+
 def parse_link(path):
     """Frames of a *.link file split as the source splits them, with protocol and payload."""
     frames = []
@@ -724,8 +752,9 @@ def parse_link(path):
         data = -(-length // 16)
         count = 2 + data + (data - 1) // 32
         body = [w for offset, w in enumerate(words[index + 1:index + count - 1]) if offset % 33 != 32]
+        eof = words[index + count - 1] if index + count - 1 < len(words) else bytes(16)
         frames.append({"protocol": int.from_bytes(word[6:8], "big"), "sequence": int.from_bytes(word[8:10], "big"),
-                       "payload": b"".join(body)[:length], "words": count})
+                       "payload": b"".join(body)[:length], "words": count, "eof_error": eof_error(eof)})
         index += count
     return frames
 
@@ -939,6 +968,12 @@ def match(expected, received, resets=(), damaged=()):
     return errors
 
 
+def eof_error_times(sent, log):
+    """End at the pins of every EOF word that the decoder takes as a link error."""
+    return [log["frames"][ordinal]["eof"] for ordinal, frame in enumerate(sent) if frame["eof_error"]
+            and log["frames"].get(ordinal, {}).get("eof") is not None]
+
+
 def first_fall(stops, after):
     return min((time_ps for time_ps, level in stops if level == 0 and time_ps >= after), default=None)
 
@@ -1069,7 +1104,8 @@ def analyse(scenario, folder, traffic, scramble=True):
             # a frame that fails its EOF check need not be sent at all
             if listed[position].abort == len(listed[position].payload):
                 item.tolerance = "may-drop"
-            if record["cut"] is not None:
+            # a link error in the EOF word ends the frame as a pull does, with an abort or not at all
+            if record["cut"] is not None or frame["eof_error"]:
                 item.tolerance = "cut"
             expected.append(item)
             position += 1
@@ -1077,8 +1113,10 @@ def analyse(scenario, folder, traffic, scramble=True):
     if uses_fcs16(scenario):
         fcs16_expected(folder, traffic, sent, listed, expected)
 
-    # a lane without an eye in traffic acts as a corrupt link word where it starts
+    # a lane without an eye in traffic acts as a corrupt link word where it starts, and so does a
+    # corrupt EOF word at its end
     faults = [lane["start"] for lane in log["lanes"] if not lane["power_on"]]
+    faults += eof_error_times(sent, log)
     windows = apply_windows(expected, result["events"], log["pulls"], log["stops"], log["raws"] + faults)
 
     # frames marked after a header check error are due again once the link has retrained
@@ -1713,7 +1751,8 @@ def check_counters(scenario, folder, result, log, expected, raw, times):
         "LINK_CRC_ERRORS": (fault_times("--bad-check", "--bad-crc"), 0),
         "OVERFLOW_DROPS": ([], 0),
         "LENGTH_ERRORS": ([], 0),
-        "LINK_LOSSES": ([pull["last_edge"] for pull in log["pulls"]] + fault_times("--bad-header") + log["raws"], 0),
+        "LINK_LOSSES": ([pull["last_edge"] for pull in log["pulls"]] + fault_times("--bad-header") + log["raws"] +
+                        eof_error_times(parse_link(folder / "traffic.link"), log), 0),
         "UNDERRUNS": ([], 0),
         "TX_TRAININGS": ([times[start] for start, _ in runs], 0),
     }
@@ -1958,6 +1997,120 @@ def check_no_retrain(raw, scramble, sim_log=""):
     if len(starts) > 1:
         return [f"the de-stuffer saw training again at line words {starts[1:6]}"], notes
     return [], notes
+
+
+def check_eof_loss(result, log, expected, sent, stream):
+    """Every frame whose EOF word the decoder takes as a link error reaches the line within 1 us of
+    that word's end at the pins, as its own first octets followed by 0x7D 0x7E, with only flags
+    behind it up to the next frame. Its SOF and DATA words were passed before the error, so it is
+    stored whole, from octet 0 behind the pad of the frame ahead on an idle line, and a frame not
+    yet started goes out as its first buffer word: the header and up to 12 payload octets, never
+    the zero fill of a frame stored without payload. These errors must be the only losses of the
+    run, so that ABORTS_SENT and LINK_LOSSES count one for each."""
+    errors, notes = [], []
+    corrupt = [ordinal for ordinal, frame in enumerate(sent) if frame["eof_error"]]
+    if not corrupt:
+        return ["no EOF word with a link error in the traffic"], notes
+    if log["pulls"] or log["raws"] or log["lanes"]:
+        return ["a pull, corrupt word or lane fault besides the EOF errors, the counts cannot be judged"], notes
+    by_ordinal = {item.ordinal: item for item in expected}
+    delays, octets, missing = [], [], []
+    for ordinal in corrupt:
+        item = by_ordinal.get(ordinal)
+        error_ps = log["frames"].get(ordinal, {}).get("eof")
+        length = len(sent[ordinal]["payload"])
+        if item is None or error_ps is None:
+            errors.append(f"source frame {ordinal} with the corrupt EOF word was not sent up to that word")
+            continue
+        if item.outcome != "abort" or item.received is None:
+            missing.append(ordinal)
+            errors.append(f"source frame {ordinal} of {length} octets, whose EOF word is a link error, is "
+                          f"{item.outcome or 'missing'} on the line, not ended with an abort")
+            continue
+        content = item.received.escaped
+        if not content.endswith(b"\x7d") or stream[item.received.end:item.received.end + 1] != b"\x7e":
+            errors.append(f"source frame {ordinal} does not end with the abort sequence")
+        own = content[:-1] if content.endswith(b"\x7d") else content
+        kept = unescaped_length(own) - 4
+        octets.append(kept)
+        if not item.escaped.startswith(own):
+            errors.append(f"source frame {ordinal} went out as {unescaped_length(own)} octets and the abort, not "
+                          f"its own header and payload (0x{own[:24].hex()})")
+        elif kept < min(length, 12):
+            errors.append(f"source frame {ordinal} of {length} octets went out as its header, {max(kept, 0)} payload "
+                          f"octets and the abort, not its first buffer word")
+        delay = item.received.end_ps - error_ps
+        delays.append(delay)
+        if delay > ABORT_LIMIT_NS * 1000:
+            errors.append(f"abort of source frame {ordinal} on the line {delay / 1000:.0f} ns after its EOF word, "
+                          "not within 1 us")
+        later = [other.received.start for other in expected if other.received is not None
+                 and other.received.start > item.received.end]
+        following = stream[item.received.end:min(later, default=len(stream) + 1) - 1]
+        odd = next((index for index, value in enumerate(following) if value != 0x7E), None)
+        if odd is not None:
+            errors.append(f"octet 0x{following[odd]:02x} {odd} octets after the abort of source frame {ordinal}, "
+                          "flags expected")
+    notes.append(f"{len(corrupt) - len(missing)} of {len(corrupt)} frames with a corrupt EOF word aborted on the "
+                 "line" + (f", frames {missing} not" if missing else ""))
+    if delays:
+        notes.append(f"abort {min(delays) / 1000:.0f} to {max(delays) / 1000:.0f} ns after the EOF word, "
+                     f"{min(octets)} to {max(octets)} octets after the header before it")
+    others = sum(1 for item in expected if item.ordinal not in corrupt and item.received is not None
+                 and item.received.state == "abort")
+    for name, wanted in (("ABORTS_SENT", len(corrupt) + others), ("LINK_LOSSES", len(corrupt))):
+        value = end_register(result, name, errors)
+        if value is not None and value != wanted:
+            errors.append(f"{name} {value}, {wanted} expected for {len(corrupt)} EOF link errors")
+    return errors, notes
+
+
+def check_shared_end_backlogs(folder, result, expected, lengths, raw, times):
+    """Each backlog, the frames sent back to back at the pins up to a 4-octet frame B, arrives
+    during a training of the egress line and ends in a frame A and B, stored whole in A's last
+    buffer word. On the line A follows the frame ahead of it, and B follows A, with one shared
+    flag."""
+    errors, notes = [], []
+    starts = read_frame_starts(folder / "result.txt")
+    runs = [(times[start], times[min(start + count, len(times) - 1)]) for start, count in training_runs(raw)]
+    causes = sorted((start, kind) for kind, start, _ in result["events"] if kind in ("tx_retrain", "tx_lock_loss"))
+    by_ordinal = {item.ordinal: item for item in expected}
+    ends = [ordinal for ordinal, length in sorted(lengths.items()) if length == 4 and ordinal >= 2]
+    if not ends:
+        return ["no backlog ending in a 4-octet frame in the traffic"], notes
+    idle = {"tx_retrain": [], "tx_lock_loss": []}
+    for last in ends:
+        ahead, shared = last - 2, last - 1
+        begun = ahead
+        while begun - 1 in by_ordinal and by_ordinal[begun - 1].eof_ps is not None and \
+                by_ordinal[begun].sof_ps - by_ordinal[begun - 1].eof_ps < WORD_PS / 2:
+            begun -= 1
+        items = [by_ordinal.get(ordinal) for ordinal in (begun, ahead, shared, last)]
+        if any(item is None or item.outcome != "whole" for item in items):
+            errors.append(f"frames {begun} to {last} of a backlog are not all whole on the line")
+            continue
+        head, before, frame_a, frame_b = items
+        start_a, start_b = starts.get(shared), starts.get(last)
+        if start_a is None or start_b is None or start_b != (start_a + 4 + lengths[shared]) % 16 or \
+                not 1 <= start_b <= 7:
+            errors.append(f"frame {last} not stored whole in the last buffer word of frame {shared} (stored from "
+                          f"octets {start_a} and {start_b})")
+        if not any(begin < head.sof_ps and frame_b.eof_ps < end for begin, end in runs):
+            errors.append(f"frames {begun} to {last} did not arrive during a training of the egress line")
+        cause = max((event for event in causes if event[0] < head.sof_ps), default=(0, None))[1]
+        if cause not in idle:
+            errors.append(f"no TX_RETRAIN or tx PLL loss of lock ahead of frames {begun} to {last}")
+            continue
+        gaps = (frame_a.received.start - before.received.end - 1, frame_b.received.start - frame_a.received.end - 1)
+        idle[cause].append(gaps[0])
+        for gap, (one, two) in zip(gaps, ((ahead, shared), (shared, last))):
+            if gap:
+                errors.append(f"{gap} idle octets between frames {one} and {two} of the backlog after the {cause} "
+                              f"(frame {shared} of {lengths[shared]} octets, frame {one} of {lengths[one]})")
+    for cause, counts in idle.items():
+        notes.append(f"idle octets ahead of the frame before last after each {cause}: "
+                     + " ".join(str(count) for count in counts))
+    return errors, notes
 
 
 def check_zero_fill(expected):
@@ -2383,6 +2536,9 @@ def control_checks(scenario, folder, traffic, result, log, expected, raw, times,
         "scramble": lambda: (check_scramble(changes, times) if changes else ["no change of SCRAMBLE in the run"], []),
         "tx_resume": lambda: check_tx_resume(result, expected),
         "cut_abort": lambda: check_cut_abort(log, expected, switched_stream(raw, [], scramble)),
+        "eof_loss": lambda: check_eof_loss(result, log, expected, parse_link(traffic.with_suffix(".link")),
+                                           switched_stream(raw, [], scramble)),
+        "shared_end_backlogs": lambda: check_shared_end_backlogs(folder, result, expected, lengths, raw, times),
         "no_retrain": lambda: check_no_retrain(raw, scramble, (folder / "sim.log").read_text()),
         "zero_fill": lambda: check_zero_fill(expected),
         "cut_behind": lambda: check_cut_behind(result, log, expected),
@@ -2804,6 +2960,60 @@ def escape_groups_part(prefix, part, sequence):
     sizes = [12] * 4 + ESCAPE_GROUP_LENGTHS * options["--count"]
     entries = [linkgen.Entry(linkgen.Frame(rng.choice(linkgen.PROTOCOLS), linkgen.random_payload(rng, size, 1.0),
                                            fcs16=True), 0) for size in sizes]
+    write_part(prefix, part, entries, sequence)
+
+
+# Backlogs built while the egress line trains. Slot k starts SHARED_END_FIRST_NS + k slots after the
+# start of traffic with a TX_RETRAIN write (even k), whose 40th edge comes 5 us later, or a 2 us loss
+# of the tx PLL lock from 3 us in (odd k), and the backlog's first SOF comes 8 us into the slot, within
+# the training that follows either. A backlog takes at most SHARED_END_WORDS link words after its
+# twelfth frame, 8 us, so that it has arrived before the training ends, and the line has sent it all
+# long before the next slot, all-escape frames included.
+SHARED_END_SLOT_NS = 40000
+SHARED_END_FIRST_NS = 8000
+SHARED_END_DELAY_NS = 8000
+SHARED_END_WORDS = 600
+SHARED_END_SHARES = (0.0, 0.05, 0.05, 0.3, 1.0)
+
+
+def shared_end_part(prefix, part, sequence):
+    """A 100-octet frame, then COUNT backlogs of 12 to 24 frames of 40 to 600 octets back to back,
+    each ending in a frame A of 150 to 670 octets and a 4-octet frame B. Every backlog starts at
+    octet 0 of a buffer word, behind the pad of the frame before it, so A's length is chosen to put
+    its last stored octet at octet 0 to 6 of its word: B's 8 stored octets then follow it whole in
+    that word, which stays partial. The frame ahead of A takes dense escapes now and then."""
+    import linkgen
+
+    options = part_options(part, ("--count", "--seed"))
+    rng = random.Random(options["--seed"])
+
+    # The source sends IDLE records before traffic starts, so a frame at the start of traffic sets
+    # the time from which the slots are counted.
+    entries = [linkgen.Entry(linkgen.Frame(0x0021, linkgen.random_payload(rng, 100, linkgen.ESCAPE_SHARE)), 0)]
+    position = linkgen.word_count(100)
+    for backlog in range(options["--count"]):
+        due = round((SHARED_END_FIRST_NS + SHARED_END_DELAY_NS + backlog * SHARED_END_SLOT_NS) * 1000 / WORD_PS)
+        assert due > position, f"backlog {backlog} does not fit its slot"
+        entries[-1].gap = due - position
+        position = due
+        frames, words = [], 0
+        for number in range(rng.randint(12, 24)):
+            length = rng.randint(40, 600)
+            if number >= 12 and words + linkgen.word_count(length) > SHARED_END_WORDS:
+                break
+            share = rng.choice(SHARED_END_SHARES) if number else 0.05
+            frames.append(linkgen.Frame(rng.choice(linkgen.PROTOCOLS), linkgen.random_payload(rng, length, share)))
+            words += linkgen.word_count(length)
+        frames[-1].payload = linkgen.random_payload(rng, len(frames[-1].payload), rng.choice((0.05, 0.3, 1.0)))
+
+        # stored sizes are the 4-octet prefix and the payload
+        stored = sum(4 + len(frame.payload) for frame in frames)
+        choices = [length for length in range(150, 671) if (stored + 4 + length - 1) % 16 <= 6]
+        frames.append(linkgen.Frame(0x0021, linkgen.random_payload(rng, rng.choice(choices), linkgen.ESCAPE_SHARE)))
+        frames.append(linkgen.Frame(0x0021, linkgen.random_payload(rng, 4, linkgen.ESCAPE_SHARE)))
+        entries += [linkgen.Entry(frame, 0) for frame in frames]
+        position += sum(linkgen.word_count(len(frame.payload)) for frame in frames)
+    entries[-1].gap = 300
     write_part(prefix, part, entries, sequence)
 
 
@@ -3279,6 +3489,23 @@ SCENARIOS += [
              "13 octets stored from octets 8 and 11 and five of 12 octets, idle line; every frame whole, no underrun",
              ["escape-groups --count 170 --seed 314"], {**FCS16_CLOCKS, "frame_starts": None},
              controls=("escape_offsets",)),
+]
+
+# Flag sharing in a backlog whose last two frames share the partial last buffer word of the first,
+# 12 backlogs after TX_RETRAIN and 12 after a tx PLL loss of lock, in alternate slots.
+SHARED_END_EVENTS = 12
+SHARED_END_PLUSARGS = {
+    **{f"write{index}": f"{SHARED_END_FIRST_NS + 2 * index * SHARED_END_SLOT_NS}:02:00000009"
+       for index in range(SHARED_END_EVENTS)},
+    "tx_lock_loss_repeat": SHARED_END_EVENTS, "tx_lock_loss_first_ns": SHARED_END_FIRST_NS + SHARED_END_SLOT_NS + 3000,
+    "tx_lock_loss_period_ns": 2 * SHARED_END_SLOT_NS, "tx_lock_loss_ns": 2000}
+SCENARIOS += [
+    Scenario("backlog_shared_end_word", "flag sharing: 24 backlogs built while the egress line trains after "
+             "TX_RETRAIN or a tx PLL loss of lock, each ending in a frame under the lead and a 4-octet frame stored "
+             "whole in its last buffer word; one shared flag between every two backlogged frames",
+             [f"shared-end-backlogs --count {2 * SHARED_END_EVENTS} --seed 600"],
+             {**DRIFT, **SHARED_END_PLUSARGS, "frame_starts": None}, full_line=True, limit_us=1100,
+             controls=("shared_end_backlogs",)),
 ]
 
 FCS16_CONTROLS.update({
@@ -3967,6 +4194,96 @@ def test_cut_behind_checks_catch_planted_faults():
     assert not check_stale_lap({"laps": [100], "cuts": [(3, 200)]})[0]
     assert check_stale_lap({"laps": [100], "cuts": [(3, 50)]})[0]
     assert check_stale_lap({"laps": [], "cuts": [(3, 200)]})[0]
+
+
+def test_eof_error_words():
+    import linkgen
+    words = linkgen.link_words(0x0021, bytes(range(1, 11)), 7)
+    spoiled = linkgen._spoil_crc(words[-1])
+    assert not eof_error(words[-1]) and not eof_error(spoiled)
+    assert eof_error(linkgen._flip_bit(words[-1], 0, 31)) and eof_error(linkgen._flip_bit(words[-1], 12, 0))
+
+
+def test_eof_loss_check_catches_planted_faults():
+    header = b"\xff\x03\x00\x21"
+    payload = bytes(range(1, 11))
+    content = header + payload
+    behind = header + bytes(range(40, 90))
+    start = 16
+    following = start + len(content) + 42
+    error_ps = 5_000_000
+
+    def judge(outcome="abort", escaped=content + b"\x7d", stream=None, abort_ps=600_000, counters=(1, 1),
+              corrupt=True, pulls=()):
+        stream = stream or b"\x7e" * start + content + b"\x7d" + b"\x7e" * 40 + behind + b"\x7e" * 20
+        cut = Expected(0, "ok", content + bytes(4), sof_ps=4_960_000, eof_ps=error_ps, tolerance="cut",
+                       outcome=outcome, received=LineFrame("abort", escaped, start, start + len(escaped),
+                                                           error_ps + 400_000, error_ps + abort_ps))
+        later = Expected(1, "ok", behind, sof_ps=150_000_000, eof_ps=151_000_000, outcome="whole",
+                         received=LineFrame("ok", behind, following, following + len(behind)))
+        sent = [{"payload": payload, "eof_error": corrupt}, {"payload": behind[4:], "eof_error": False}]
+        log = {"pulls": list(pulls), "raws": [], "lanes": [], "frames": {0: {"eof": error_ps}, 1: {"eof": 151_000_000}}}
+        result = {"registers": {("end", "ABORTS_SENT"): counters[0], ("end", "LINK_LOSSES"): counters[1]}}
+        return check_eof_loss(result, log, [cut, later], sent, stream)[0]
+
+    assert not judge()
+    line = bytearray(b"\x7e" * start + content + b"\x7d" + b"\x7e" * 40 + behind + b"\x7e" * 20)
+    line[start + len(content) + 9] = 0x21
+    planted = {
+        "frame missing": judge(outcome="dropped"),
+        "frame whole": judge(outcome="whole"),
+        "header and zero fill": judge(escaped=header + bytes(4) + b"\x7d"),
+        "part of the first word": judge(escaped=content[:9] + b"\x7d"),
+        "no abort sequence": judge(escaped=content),
+        "abort after 1 us": judge(abort_ps=1_050_000),
+        "octet among the flags": judge(stream=bytes(line)),
+        "ABORTS_SENT 0": judge(counters=(0, 1)),
+        "LINK_LOSSES 2": judge(counters=(1, 2)),
+        "no corrupt EOF": judge(corrupt=False),
+        "a pull besides": judge(pulls=[{"last_edge": 1}]),
+    }
+    for name, errors in planted.items():
+        assert errors, f"planted EOF loss fault '{name}' passed"
+
+
+def test_shared_end_check_catches_planted_faults(tmp_path):
+    header = b"\xff\x03\x00\x21"
+    # stored sizes 44, 54, 159 and 8 from octet 0: frame 2 ends at octet 0 and frame 3 fills 1 to 8
+    lengths = {0: 40, 1: 50, 2: 155, 3: 4}
+    times = [1_000_000 + 2_000_000 * index for index in range(40)]
+    training = (LINE_MARKER + LINE_FILLER) * 5 + b"\x7e" * 16 * 30
+
+    def judge(idle=(0, 0, 0), stored=(12, 2, 1), raw=training, cause="tx_retrain", outcome="whole",
+              sizes=None):
+        (tmp_path / "result.txt").write_text("".join(f"start {number} {octet}\n"
+                                                     for number, octet in enumerate(stored, 1)))
+        expected, position = [], 200
+        for ordinal, length in (sizes or lengths).items():
+            octets = header + bytes(length)
+            position += 1 + idle[ordinal - 1] if ordinal else 0
+            expected.append(Expected(ordinal, "ok", octets, sof_ps=4_000_000 + 1_000_000 * ordinal,
+                                     eof_ps=5_000_000 + 1_000_000 * ordinal,
+                                     outcome=outcome if ordinal == 3 else "whole",
+                                     received=LineFrame("ok", octets, position, position + len(octets))))
+            position += len(octets)
+        result = {"events": [(cause, 2_000_000, 2_000_000)]}
+        return check_shared_end_backlogs(tmp_path, result, expected, sizes or lengths, raw, times)
+
+    errors, notes = judge()
+    assert not errors and notes[0].endswith("tx_retrain: 0"), notes
+    planted = {
+        "flags ahead of the frame before last": judge(idle=(0, 7, 0)),
+        "flags ahead of the last frame": judge(idle=(0, 0, 3)),
+        "last frame not in the shared word": judge(stored=(12, 2, 0)),
+        "shared word full": judge(sizes={0: 40, 1: 50, 2: 162, 3: 4}, stored=(12, 2, 8)),
+        "no training": judge(raw=b"\x7e" * 16 * 40),
+        "no retrain or lock loss": judge(cause="tx_reset"),
+        "last frame aborted": judge(outcome="abort"),
+        "no 4-octet frame": judge(sizes={0: 40, 1: 50, 2: 155, 3: 5}),
+    }
+    for name, (errors, _) in planted.items():
+        assert errors, f"planted shared-end fault '{name}' passed"
+
 
 def test_no_retrain_check_catches_planted_faults(tmp_path):
     from poslib import formats

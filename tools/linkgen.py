@@ -79,6 +79,12 @@ def _spoil_crc(word):
     return word[:8] + _crc_pair(value)
 
 
+def _flip_bit(word, first, bit):
+    """Flip bit BIT, counted from the lsb, of the 32-bit field at octets FIRST to FIRST + 3."""
+    field = int.from_bytes(word[first:first + 4], "big") ^ (1 << bit)
+    return word[:first] + field.to_bytes(4, "big") + word[first + 4:]
+
+
 # payloads
 
 def _escape_tables():
@@ -207,10 +213,14 @@ class Faults:
     bad_header: set = field(default_factory=set)
     skip_seq: set = field(default_factory=set)
     replay: set = field(default_factory=set)
+    bad_eof_signature: set = field(default_factory=set)
+    bad_eof_complement: set = field(default_factory=set)
+    eof_bit: int = 0
 
     def by_frame(self):
         found = {}
-        for name in ("bad_crc", "bad_check", "bad_header", "skip_seq", "replay"):
+        for name in ("bad_crc", "bad_check", "bad_header", "skip_seq", "replay", "bad_eof_signature",
+                     "bad_eof_complement"):
             for index in getattr(self, name):
                 if index in found:
                     raise ValueError(f"frame {index} has two faults")
@@ -229,6 +239,8 @@ class Link:
 def build(entries, seq_start=0, faults=None):
     """Make the link records (word lists and IDLE counts) and the frames the line must show."""
     faults = faults or Faults()
+    if not 0 <= faults.eof_bit < 32:
+        raise ValueError(f"EOF bit {faults.eof_bit} outside 0 to 31")
     fault_of = faults.by_frame()
     for index in fault_of:
         if not 0 <= index < len(entries):
@@ -264,6 +276,11 @@ def build(entries, seq_start=0, faults=None):
         elif fault == "bad_header":
             shown = None
             notes.append(f"frame {index} dropped: header check error, the link retrains")
+        elif fault in ("bad_eof_signature", "bad_eof_complement"):
+            first, part = (0, "signature") if fault == "bad_eof_signature" else (12, "complement")
+            words[-1] = _flip_bit(words[-1], first, faults.eof_bit)
+            notes.append(f"link error in the EOF {part}: the frame ends with an abort or is missing, the link "
+                         "retrains")
         elif fault == "skip_seq" and index == 0:
             notes.append("sequence number skipped, taken as the first SOF after training")
         elif fault == "skip_seq":
@@ -285,11 +302,14 @@ def build(entries, seq_start=0, faults=None):
             idle_words += entry.gap
         expected.append((notes, shown))
 
+    # a header check error is a loss at the SOF, and an EOF signature or complement error one at the EOF
     markers = [set() for _ in entries]
     drop_reach = ALLOWANCE_OCTETS // WORD_OCTETS + STOP_LATENCY_WORDS
-    for index in faults.bad_header:
+    losses = {index: first_word[index] for index in faults.bad_header}
+    losses.update({index: last_word[index] for index in faults.bad_eof_signature | faults.bad_eof_complement})
+    for index, word in losses.items():
         for other in range(index - 1, -1, -1):
-            if last_word[other] < first_word[index] - LOSS_REACH_WORDS:
+            if last_word[other] < word - LOSS_REACH_WORDS:
                 break
             markers[other].add("may-abort")
         for other in range(index + 1, len(entries)):
@@ -298,7 +318,9 @@ def build(entries, seq_start=0, faults=None):
             markers[other].add("may-drop")
     for index, fault in fault_of.items():
         if markers[index]:
-            raise ValueError(f"fault on frame {index} lies within the reach of a header check error")
+            raise ValueError(f"fault on frame {index} lies within the reach of a link error")
+    for index in losses:
+        markers[index].add("may-abort")
 
     listed = []
     for (notes, shown), marks in zip(expected, markers):
@@ -336,7 +358,8 @@ def main(argv=None):
                "cut by an abort or not at all, and '# may-drop' means whole or not at all. Both follow a "
                "header check error, whose outcome depends on the link FIFO timing and the source's stop "
                "response. The link words do not carry the FCS mode: a frame marked fcs16 must be opened "
-               "with CONTROL.FCS16 set.")
+               "with CONTROL.FCS16 set. A frame whose EOF signature or complement is corrupt is listed may-abort, "
+               "although the line must never show it whole.")
     parser.add_argument("prefix", help="output path without suffix")
     kinds = parser.add_mutually_exclusive_group()
     kinds.add_argument("--mix", action="store_const", dest="kind", const="mix",
@@ -373,9 +396,14 @@ def main(argv=None):
                        ("bad-check", "frame K's first CHECK word carries a wrong link CRC"),
                        ("bad-header", "frame K's SOF carries a wrong header check"),
                        ("skip-seq", "frame K's sequence number jumps by one, as if a frame were lost"),
-                       ("replay", "frame K's words are sent twice")):
+                       ("replay", "frame K's words are sent twice"),
+                       ("bad-eof-signature", "one bit of frame K's EOF signature (octets 0 to 3) is wrong"),
+                       ("bad-eof-complement", "one bit of frame K's EOF complement (octets 12 to 15) is wrong")):
         parser.add_argument(f"--{name}", type=int, action="append", default=[], metavar="K",
                             help=text + " (frames count from 0, may be repeated)")
+    parser.add_argument("--eof-bit", type=int, default=0, metavar="B",
+                        help="bit that --bad-eof-signature and --bad-eof-complement flip, 0 (lsb of the field's "
+                             "last octet, default) to 31")
     args = parser.parse_args(argv)
 
     kind = "fixed" if args.length is not None else args.kind or "mix"
@@ -396,7 +424,7 @@ def main(argv=None):
                       args.length, 1.0 if args.all_escape else args.escape_share, args.protocol, args.fcs16,
                       args.backlog_every)
     faults = Faults(set(args.bad_crc), set(args.bad_check), set(args.bad_header), set(args.skip_seq),
-                    set(args.replay))
+                    set(args.replay), set(args.bad_eof_signature), set(args.bad_eof_complement), args.eof_bit)
     try:
         link = build(entries, args.seq_start, faults)
     except ValueError as error:
