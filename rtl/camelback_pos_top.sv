@@ -67,9 +67,6 @@ module camelback_pos_top (
 
   pos_sync2 rx_soft_reset_sync (.clk(clk_core), .rst(rst_core), .d(soft_reset[0]), .q(rx_soft_reset));
 
-  // the decoder's LOSS word, taken by the writer
-  assign loss_read = lf_valid && lf_type == pos_pkg::LINK_LOSS;
-
   pos_rx_monitor rx_monitor (
     .clk_rx(clk_rx), .clk_core(clk_core), .rst_core(rst_core),
     .link_lost(link_lost), .loss_read(loss_read), .retrain(rx_retrain), .soft_reset(rx_soft_reset), .clock_present(clock_present),
@@ -92,7 +89,7 @@ module camelback_pos_top (
   pos_core core (
     .clk(clk_core), .rst(rst_core),
     .lf_valid(lf_valid), .lf_type(lf_type), .lf_word(lf_word), .lf_pop(lf_pop), .trained(trained),
-    .lf_hold(lf_hold),
+    .lf_hold(lf_hold), .loss_read(loss_read),
     .settings_toggle(settings_toggle), .lead_words_in(lead_words), .stop_words_in(stop_words),
     .release_words_in(release_words), .stop_force_in(stop_force), .fcs16_in(fcs16),
     .fifo_wr_count(fifo_wr_count), .fifo_wr_data0(fifo_wr_data0), .fifo_wr_data1(fifo_wr_data1),

@@ -11,6 +11,7 @@ module pos_core
   output logic         lf_pop,
   input  logic         trained,
   input  logic         lf_hold,
+  output logic         loss_read,
 
   // settings bundle from the register domain
   input  logic         settings_toggle,
@@ -89,7 +90,7 @@ module pos_core
   pos_writer writer (
     .clk(clk), .rst(rst),
     .lf_valid(lf_valid), .lf_type(lf_type), .lf_word(lf_word), .lf_pop(lf_pop),
-    .trained(trained), .hold(lf_hold), .stop_words(stop_words), .release_words(release_words), .stop_force(stop_force),
+    .trained(trained), .hold(lf_hold), .loss_read(loss_read), .stop_words(stop_words), .release_words(release_words), .stop_force(stop_force),
     .fcs16(fcs16),
     .buf_we(buf_we), .buf_waddr(buf_waddr), .buf_wdata(buf_wdata),
     .wr_ptr(wr_ptr), .closed_count(closed_count), .cut(cut), .cut_frame(cut_frame), .rd_ptr(rd_ptr),

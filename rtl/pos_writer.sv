@@ -11,6 +11,7 @@ module pos_writer
 
   input  logic         trained,
   input  logic         hold,
+  output logic         loss_read,
   input  logic [13:0]  stop_words,
   input  logic [13:0]  release_words,
   input  logic         stop_force,
@@ -89,18 +90,23 @@ module pos_writer
   logic         in_valid;
   logic [2:0]   in_type;
   logic [127:0] in_word;
-  logic         link_down;
+  logic         force_loss;
 
-  assign lf_pop    = lf_valid;
-  assign link_down = hold && !trained;
+  assign lf_pop = lf_valid;
+
+  // Reading stops two cycles after a LOSS word is read, and the entry read in between is taken
+  // as a LOSS too, so that no word behind a LOSS reaches the checks.
+  assign force_loss = (hold && !trained) || loss_read;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      in_valid <= 1'b0;
-      in_type  <= LINK_LOSS;
+      in_valid  <= 1'b0;
+      in_type   <= LINK_LOSS;
+      loss_read <= 1'b0;
     end else begin
-      in_valid <= lf_valid || link_down;
-      in_type  <= link_down ? LINK_LOSS : lf_type;
+      in_valid  <= lf_valid || force_loss;
+      in_type   <= force_loss ? LINK_LOSS : lf_type;
+      loss_read <= lf_valid && lf_type == LINK_LOSS;
     end
   end
 
@@ -260,7 +266,8 @@ module pos_writer
   logic [13:0]  used;
   logic [14:0]  rd_seen;
   logic [3:0]   quiet;
-  logic [13:0]  frame_ahead, end_ahead;
+  logic [13:0]  frame_ahead, st_frame_ahead, end_ahead;
+  logic         st_part_out, st_end_in_part;
   logic         read;
   logic         end_pending;
   logic         reader_near;
@@ -278,13 +285,22 @@ module pos_writer
   logic         over_word, full_word, data_over_word, data_full_word;
   logic [13:0]  used_up, used_down;
   logic [2:0]   used_ge;
-  logic         write_c, hold_c, flush_c, part_out_c, end_in_part_c;
+  logic         write_c, hold_c, flush_c;
   write_sel_t   wsel_c;
   end_where_t   end_where_c;
   logic [3:0]   end_pos_c;
   logic [3:0]   fill_next;
   logic         held_next;
   logic [127:0] prefix_word, src_c;
+
+  // data path stage registers
+  logic         st_write, st_hold, st_abort;
+  write_sel_t   st_wsel;
+  end_where_t   st_end_where;
+  logic [3:0]   st_end_pos;
+  logic [3:0]   st_fill;
+  logic [127:0] st_src;
+  logic [13:0]  st_addr;
 
   assign fill_plus4     = part_fill + 4'd4;
   assign fill_plus8     = part_fill + 4'd8;
@@ -396,18 +412,16 @@ module pos_writer
       end
     end
 
-    // pad the partial word when the scheduler waits on it or is about to read its frame
-    flush_c = !open && !e_sof_ok && part_fill != '0 && (sched_starved || reader_near)
+    // pad the partial word when the scheduler waits on it or is about to read its frame; the
+    // distance of a frame that ended in the step before is not yet in reader_near
+    flush_c = !open && !e_sof_ok && part_fill != '0
+              && (sched_starved || (reader_near && st_end_where == END_NONE))
               && quiet == 4'(QUIET_CYCLES) && !(used[13] && used[12]);
     if (flush_c) begin
       write_c   = 1'b1;
       wsel_c    = WR_FLUSH;
       fill_next = '0;
     end
-
-    // whether the partial word left by this step holds the end of a frame
-    part_out_c    = write_c && (wsel_c == WR_CUR || wsel_c == WR_FLUSH);
-    end_in_part_c = act_end && (end_where_c == END_NEXT || (end_where_c == END_CUR && !part_out_c));
 
     prefix_word = '0;
     prefix_word[7:0]   = {1'b0, e_fcs16, e_stored_len[13:8]};
@@ -426,15 +440,6 @@ module pos_writer
       src_c = '0;
   end
 
-  // data path stage registers
-  logic         st_write, st_hold, st_abort;
-  write_sel_t   st_wsel;
-  end_where_t   st_end_where;
-  logic [3:0]   st_end_pos;
-  logic [3:0]   st_fill;
-  logic [127:0] st_src;
-  logic [13:0]  st_addr;
-
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       frame_state      <= IDLE;
@@ -449,6 +454,7 @@ module pos_writer
       rd_seen          <= '0;
       quiet            <= '0;
       frame_ahead      <= '0;
+      st_frame_ahead   <= '0;
       end_ahead        <= '0;
       end_pending      <= 1'b0;
       reader_near      <= 1'b1;
@@ -503,16 +509,17 @@ module pos_writer
       // The partial word is also padded once fewer than 32 words are unread ahead of the first
       // frame that ends in it, so that every frame ending there counts as closed when its first
       // word is parsed. The prefetch reads up to 22 words ahead of rd_ptr and parses a word about
-      // 13 cycles after its read, and the pad takes 6 cycles to be counted. reader_near is taken
-      // from the value being loaded, so that it holds in the first cycle with no frame open.
+      // 13 cycles after its read, and the pad takes 6 cycles to be counted. The ends are followed
+      // a cycle late from the stage registers, to keep this off the store control's paths.
       if (act_prefix)
         frame_ahead <= used;
       else if (read && frame_ahead != '0)
         frame_ahead <= frame_ahead - 14'd1;
-      if (part_out_c || (end_in_part_c && !end_pending)) begin
-        end_pending <= end_in_part_c;
-        end_ahead   <= (read && frame_ahead != '0) ? frame_ahead - 14'd1 : frame_ahead;
-        reader_near <= read ? (frame_ahead <= 14'd32) : (frame_ahead < 14'd32);
+      st_frame_ahead <= (read && frame_ahead != '0) ? frame_ahead - 14'd1 : frame_ahead;
+      if (st_part_out || (st_end_in_part && !end_pending)) begin
+        end_pending <= st_end_in_part;
+        end_ahead   <= (read && st_frame_ahead != '0) ? st_frame_ahead - 14'd1 : st_frame_ahead;
+        reader_near <= read ? (st_frame_ahead <= 14'd32) : (st_frame_ahead < 14'd32);
       end else begin
         if (read && end_ahead != '0)
           end_ahead <= end_ahead - 14'd1;
@@ -560,10 +567,14 @@ module pos_writer
 
   always_ff @(posedge clk) st_src <= src_c;
 
+  // whether the partial word left by the step before holds the end of a frame
+  assign st_part_out    = st_write && (st_wsel == WR_CUR || st_wsel == WR_FLUSH);
+  assign st_end_in_part = st_end_where == END_NEXT || (st_end_where == END_CUR && !st_part_out);
+
 `ifndef SYNTHESIS
   // a pad is only ever decided for a partial word that holds a frame's end
   always_ff @(posedge clk) begin
-    if (!rst && flush_c && !end_pending)
+    if (!rst && flush_c && !(end_pending || st_end_in_part))
       $fatal(1, "pos_writer: pad of a partial word with no frame end in it");
   end
 `endif
