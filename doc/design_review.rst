@@ -29,6 +29,8 @@ DR-56 come from a review of the packer's fill rule and of the egress FIFO's stop
 the requirements and the specification at commit c0e4c9f, with the cases worked by hand and a short
 search of the packer's arrival patterns that is not part of the repository. DR-57 was found by the
 crossing check once it followed asynchronously asserted resets into their destination domain.
+DR-58 and DR-59 were found in traces of the top-level testbench, of a short frame cut by a link
+error on an idle line and of backlogs built while the egress line trained.
 
 .. list-table::
    :header-rows: 1
@@ -710,3 +712,26 @@ crossing check once it followed asynchronously asserted resets into their destin
        shorter than one period of the other clock. The crossing check finds 311, 83 and 1 failing
        paths on the routed base of commit 66134a2 and none on the four routed seeds of commit
        05b59ae (runs/crossings.rst).
+   * - DR-58
+     - A frame of 4 to 16 octets whose EOF word is a link error never reaches the line. The decoder
+       has passed its SOF and DATA words, but the core takes the cleared ``trained`` through two
+       flip-flops before those entries have crossed the link FIFO, and the writer takes them as
+       LOSS entries, so no frame opens and no abort is sent (Loss of the ingress link).
+     - serious
+     - Fixed. On a link error the core reads on up to the decoder's LOSS word, at most 8 cycles,
+       and stops in the cycle after the writer takes it. The writer makes LOSS entries of its own
+       only while reading is stopped and the link is down, and a lost clock still stops reading at
+       once.
+     - ``eof_loss_short_frames`` (13 short frames with a corrupt EOF signature or complement on an
+       idle line, the abort within 1 µs), and the rx monitor's unit test of the drain.
+   * - DR-59
+     - A frame under the lead that ends in the same partial buffer word as the last frame of a
+       backlog waits at the head, and its predecessor's last word is filled with up to 16 flags.
+       The writer pads that word once fewer than 32 unread words lie ahead of the last frame
+       stored, but the frame before it begins up to the lead earlier and was parsed as not closed
+       (Buffer writer, Packer).
+     - minor
+     - Fixed. The pad distance is taken from the first word of the earliest frame that ends in the
+       partial word.
+     - ``backlog_shared_end_word`` (24 backlogs built during egress training, each ending in such a
+       pair), and the writer's unit test of the pad distance.

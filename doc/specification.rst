@@ -485,8 +485,9 @@ The writer reads the link FIFO, one entry per core cycle, and keeps the running 
   FIFO before the link trains again.
 * A LOSS entry opens the window for any sequence number, which serves the first SOF after
   training. No word of an earlier lap can use it, because none is taken between the LOSS and the
-  FIFO reset. The core stops reading in the cycle after it reads a LOSS word, on a lost clock it has
-  stopped before the writer takes its first LOSS, and both hold whatever a runt edge has done to
+  FIFO reset. The core stops reading two cycles after it reads a LOSS word and the writer takes the
+  entry read in between as a LOSS, on a lost clock reading has stopped before the writer takes its
+  first LOSS, and both hold whatever a runt edge has done to
   the write pointer. The Murphi model (see Model checking) therefore never opens the window on a
   LOSS.
 
@@ -1115,8 +1116,8 @@ period and the synchronizer are counted. That divider has no reset, so an rx res
 The monitor declares the clock present after 16 toggles in a row.
 
 On a link error the decoder writes a LOSS word behind the last word it passed and stops. The core
-reads the link FIFO on up to that word and stops reading in the cycle after the writer takes it.
-Every word that the decoder passed therefore reaches the writer, so a frame whose SOF it passed
+reads the link FIFO on up to that word and stops reading two cycles after it reads it, and the
+writer takes an entry read in between as a LOSS. Every word that the decoder passed therefore reaches the writer, so a frame whose SOF it passed
 ends with an abort, and a frame whose EOF it passed arrives whole. If the LOSS word has not been
 read within 8 core cycles (89 ns) of the loss reaching the core, or the clock is lost first, the
 core stops reading at once, as on a lost clock.
@@ -1324,8 +1325,8 @@ A frame that a stale word of an earlier lap closes on a fault after a runt edge 
 LOSS behind it, so it takes the same steps, counted from the runt edge.
 
 After a link error the steps are counted from the bad word. The loss crosses into the core in 2 or
-3 cycles, and the read up to the LOSS word ends within the 8-cycle limit, so these two take at most
-11 cycles (122 ns) in place of the monitor row, and the bounds above hold.
+3 cycles, and reading stops at most 9 cycles later, after the LOSS word or the 8-cycle limit, so
+these take at most 12 cycles (133 ns) in place of the monitor row, and the bounds above hold.
 
 At commit 76a4d34 the top-level testbench measured these times from the last rx edge to the abort
 on the line, the same as at commit 1ed7bd5 for the rows that ran there.

@@ -14,7 +14,9 @@ Buffer writer
 The writer takes one link FIFO entry every cycle (``lf_pop`` is ``lf_valid``) and never stalls
 the FIFO. While ``hold`` is high and ``trained`` is low every cycle acts as a LOSS entry. While
 only ``trained`` is low, after a link error, the entries are taken as they come, up to the
-decoder's LOSS word.
+decoder's LOSS word. ``loss_read`` is registered from that word at the FIFO output and tells the
+rx monitor to stop reading, and the entry shown in the cycle after the LOSS word is taken as a
+LOSS as well.
 
 =====  ==================  ====================================================================
 Stage  Registers           Work
@@ -56,9 +58,12 @@ frame's prefix is stored and counts down with each read, so it holds the unread 
 the open frame. When the first end mark goes into the partial word, ``end_ahead`` takes that
 frame's ``frame_ahead`` and ``end_pending`` is set, and a later end in the same word leaves both
 alone. Writing the partial word clears ``end_pending``, unless the end of the frame being closed
-spills into the next word, which then loads ``end_ahead`` again. ``reader_near`` is registered
-from the value of ``end_ahead`` after each cycle, below 32. A simulation stops if a pad is decided
-while ``end_pending`` is low. ``stop`` is registered and is high in reset, while the
+spills into the next word, which then loads ``end_ahead`` again. These updates are made a cycle
+late from the stage registers (``st_wsel``, ``st_end_where`` and ``st_frame_ahead``), so that they
+add nothing to the store control's paths. ``reader_near`` is registered from the value of
+``end_ahead`` after each cycle, below 32, and a pad that waits on it is not made in the cycle
+after an end, whose distance is not yet in it. A simulation stops if a pad is decided for a
+partial word that holds no end. ``stop`` is registered and is high in reset, while the
 fill is above ``stop_words`` until it falls below ``release_words``, in drop mode and while
 ``stop_force`` is set.
 
@@ -84,6 +89,7 @@ lf_word            in   128    entry word
 lf_pop             out  1      entry taken, equal to ``lf_valid``
 trained            in   1      link trained, synchronized
 hold               in   1      the rx monitor's ``lf_hold``, reading stopped
+loss_read          out  1      a LOSS word was read from the FIFO in the cycle before
 stop_words         in   14     stop threshold in words
 release_words      in   14     release threshold in words
 stop_force         in   1      stop-force register bit

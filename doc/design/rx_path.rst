@@ -59,7 +59,7 @@ Port               Dir  Width  Meaning
 ``clk_core``       in   1      core clock, which runs everything else in the module
 ``rst_core``       in   1      core domain reset
 ``link_lost``      in   1      ``pos_rx_path`` output
-``loss_read``      in   1      the writer takes a LOSS entry in this cycle
+``loss_read``      in   1      the writer took a LOSS word from the link FIFO in the cycle before
 ``retrain``        in   1      one-cycle request to retrain the link
 ``clock_present``  out  1      the rx clock is present
 ``lf_hold``        out  1      the core must not read the link FIFO
@@ -239,9 +239,10 @@ HALT                 ``lf_hold``                             1 cycle, to HOLD
 
 The monitor is ignored outside RUN and DRAIN. ``lf_hold`` rises one cycle before ``rx_rst_req``.
 DRAIN lets the core read every word that the decoder wrote ahead of its LOSS word after a link
-error, and ``lf_hold`` rises in the cycle after the writer takes that word, so no entry behind a
-LOSS is ever read. After 8 cycles it stops reading anyway, which no link error reaches in
-simulation, since the LOSS word comes 2 or 3 cycles into DRAIN. The core
+error. ``loss_read`` is a register of the writer, so ``lf_hold`` rises two cycles after the LOSS
+word was read, and the writer takes the one entry that can be read in between as a LOSS. No word
+behind a LOSS reaches the writer's checks. After 8 cycles DRAIN stops reading anyway, which no
+link error reaches in simulation, since ``loss_read`` comes 3 or 4 cycles into DRAIN. The core
 reset puts the sequencer in HOLD, so the rx domain is held for the whole core reset and retrains
 after it. At power-up with no forwarded clock it waits in HOLD.
 
