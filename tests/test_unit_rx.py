@@ -176,10 +176,26 @@ MUTANTS = {
                               "tb_rx_deskew", [], ["+seed=3"]),
     "lane_eye_edge": ("pos_rx_lane.sv", "target      <= best_end - 7'((best_length - 1'b1) >> 1);",
                       "target      <= best_end;", "tb_rx_deskew", [], ["+seed=1", "+cases=1"]),
-    "monitor_ignores_loss": ("pos_rx_monitor.sv", "if (!clock_present || link_lost || retrain || soft_reset)",
-                             "if (link_lost || retrain || soft_reset)", "tb_rx_monitor", [], []),
-    "monitor_ignores_soft_reset": ("pos_rx_monitor.sv", "link_lost || retrain || soft_reset)",
-                                   "link_lost || retrain)", "tb_rx_monitor", [], []),
+    "monitor_ignores_loss": ("pos_rx_monitor.sv", "if (!clock_present || loss_read || retrain || soft_reset) begin",
+                             "if (loss_read || retrain || soft_reset) begin", "tb_rx_monitor", [], []),
+    "monitor_ignores_soft_reset": ("pos_rx_monitor.sv", "loss_read || retrain || soft_reset) begin",
+                                   "loss_read || retrain) begin", "tb_rx_monitor", [], []),
+    "monitor_ignores_loss_word": ("pos_rx_monitor.sv", "if (!clock_present || loss_read || retrain || soft_reset) begin",
+                                  "if (!clock_present || retrain || soft_reset) begin", "tb_rx_monitor", [], []),
+    "monitor_holds_on_link_error": ("pos_rx_monitor.sv",
+                                    "if (!clock_present || loss_read || retrain || soft_reset) begin",
+                                    "if (!clock_present || loss_read || link_lost || retrain || soft_reset) begin",
+                                    "tb_rx_monitor", [], []),
+    "drain_ignores_loss_word": ("pos_rx_monitor.sv", "loss_read || retrain || soft_reset\n",
+                                "retrain || soft_reset\n", "tb_rx_monitor", [], []),
+    "drain_ignores_lost_clock": ("pos_rx_monitor.sv", "if (!clock_present || loss_read || retrain || soft_reset\n",
+                                 "if (loss_read || retrain || soft_reset\n", "tb_rx_monitor", [], []),
+    "drain_ignores_retrain": ("pos_rx_monitor.sv", "loss_read || retrain || soft_reset\n",
+                              "loss_read || soft_reset\n", "tb_rx_monitor", [], []),
+    "drain_ignores_soft_reset": ("pos_rx_monitor.sv", "loss_read || retrain || soft_reset\n",
+                                 "loss_read || retrain\n", "tb_rx_monitor", [], []),
+    "drain_without_limit": ("pos_rx_monitor.sv", "\n              || timer == $bits(timer)'(DRAIN_CYCLES - 1)) begin",
+                            ") begin", "tb_rx_monitor", [], []),
     "monitor_restarts_in_soft_reset": ("pos_rx_monitor.sv", "if (clock_present && !soft_reset) begin",
                                        "if (clock_present) begin", "tb_rx_monitor", [], []),
     "monitor_short_divider_reset": ("pos_rx_monitor.sv",
@@ -209,3 +225,17 @@ def test_planted_fault_is_caught(name):
     assert not ok, f"{bench} passed with the planted fault {name}"
     if name == "monitor_short_divider_reset":
         assert "FAIL" in output and "gearing step of 3 core cycles, stop 1, divider reset 1" in output, output[-3000:]
+    if name in DRAIN_FAILURES:
+        assert DRAIN_FAILURES[name] in output, output[-3000:]
+
+
+# the drain case that each planted fault of the drain must fail
+DRAIN_FAILURES = {
+    "monitor_ignores_loss_word": "LOSS word alone: last read 32 edges after the first, expected 0",
+    "monitor_holds_on_link_error": "LOSS word 3 cycles on: last read 0 edges after the first, expected 3",
+    "drain_ignores_loss_word": "LOSS word 3 cycles on: last read 8 edges after the first, expected 3",
+    "drain_ignores_lost_clock": "clock lost in the drain: last read 8 edges after the first, expected 4",
+    "drain_ignores_retrain": "retrain in the drain: last read 8 edges after the first, expected 2",
+    "drain_ignores_soft_reset": "soft reset in the drain: last read 8 edges after the first, expected 4",
+    "drain_without_limit": "no LOSS word: last read 32 edges after the first, expected 8",
+}

@@ -54,7 +54,7 @@ module tb_regs_settings;
 
   pos_core core (
     .clk(clk_core), .rst(rst_core),
-    .lf_valid(1'b0), .lf_type(3'd0), .lf_word(128'd0), .lf_pop(lf_pop), .trained(1'b0),
+    .lf_valid(1'b0), .lf_type(3'd0), .lf_word(128'd0), .lf_pop(lf_pop), .trained(1'b0), .lf_hold(1'b1),
     .settings_toggle(settings_toggle), .lead_words_in(lead_words), .stop_words_in(stop_words),
     .release_words_in(release_words), .stop_force_in(stop_force), .fcs16_in(fcs16),
     .fifo_wr_count(fifo_wr_count), .fifo_wr_data0(fifo_wr_data0), .fifo_wr_data1(fifo_wr_data1),

@@ -55,7 +55,7 @@ module tb_regs_stop;
 
   pos_core core (
     .clk(clk_core), .rst(rst_core),
-    .lf_valid(lf_valid), .lf_type(lf_type), .lf_word(lf_word), .lf_pop(lf_pop), .trained(1'b1),
+    .lf_valid(lf_valid), .lf_type(lf_type), .lf_word(lf_word), .lf_pop(lf_pop), .trained(1'b1), .lf_hold(1'b0),
     .settings_toggle(settings_toggle), .lead_words_in(lead_words), .stop_words_in(stop_words),
     .release_words_in(release_words), .stop_force_in(stop_force),
     .fifo_wr_count(fifo_wr_count), .fifo_wr_data0(fifo_wr_data0), .fifo_wr_data1(fifo_wr_data1),

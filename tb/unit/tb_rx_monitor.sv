@@ -13,7 +13,7 @@ module tb_rx_monitor;
   logic clk_rx = 1'b0;
 
   logic rst_core = 1'b1;
-  logic link_lost = 1'b0, retrain = 1'b0, soft_reset = 1'b0;
+  logic link_lost = 1'b0, loss_read = 1'b0, retrain = 1'b0, soft_reset = 1'b0;
   logic clock_present, lf_hold, rx_rst_req, eclk_stop, clkdiv_rst;
 
   always #1.6667 if (source_on && !eclk_stop) eclk = ~eclk;
@@ -142,6 +142,86 @@ module tb_rx_monitor;
     end
   endtask
 
+  // After a link error the reader goes on until the writer takes the LOSS word, and stops at once
+  // on that word, a lost clock, a retrain or a soft reset. With none of them its last read is 8
+  // cycles after the edge that first sees the error. Each case counts the edges after that one at
+  // which the reader may still take an entry.
+  localparam int DRAIN_CYCLES = 8;
+
+  typedef enum int {BY_LOSS_WORD, BY_LIMIT, BY_RETRAIN, BY_SOFT_RESET, BY_LOST_CLOCK} drain_end_t;
+
+  task automatic after_stop(input string what);
+    @(posedge clk_core);
+    #1;
+    if (!rx_rst_req) begin
+      $display("FAIL %t: %s: rx reset not requested a cycle after the hold", $time, what);
+      errors++;
+    end
+    link_lost = 1'b0;
+    if (soft_reset) begin
+      expect_held(what, 2000.0);
+      soft_reset <= 1'b0;
+    end
+    if (!source_on) begin
+      expect_held(what, 2000.0);
+      source_on = 1'b1;
+    end
+    expect_running(what, 5000.0);
+    expect_held_off(2000.0);
+  endtask
+
+  task automatic link_error(input string what, input bit error, input drain_end_t cause, input int at_edge);
+    int reads, expected_reads, lost_edge;
+    int count;
+    @(posedge clk_core);
+    #1;
+    if (lf_hold || !clock_present) begin
+      $display("FAIL %t: %s: not running at the start", $time, what);
+      errors++;
+    end
+
+    // a link error that follows a pulled clock, so the monitor trips inside the drain
+    if (cause == BY_LOST_CLOCK) begin
+      source_on = 1'b0;
+      while ($realtime - last_rx_edge < 60.0) @(posedge clk_core);
+      #1;
+    end
+
+    link_lost = error;
+    reads     = -1;
+    lost_edge = -1;
+    for (count = 0; count <= 4 * DRAIN_CYCLES && !lf_hold; count++) begin
+      if (count == at_edge) begin
+        case (cause)
+          BY_LOSS_WORD:  loss_read = 1'b1;
+          BY_RETRAIN:    retrain = 1'b1;
+          BY_SOFT_RESET: soft_reset = 1'b1;
+          default: ;
+        endcase
+      end
+      if (lost_edge < 0 && !clock_present) lost_edge = count;
+      @(posedge clk_core);
+      reads++;
+      #1;
+      loss_read = 1'b0;
+      retrain   = 1'b0;
+    end
+
+    expected_reads = cause == BY_LIMIT ? DRAIN_CYCLES : cause == BY_LOST_CLOCK ? lost_edge : at_edge;
+    if (cause == BY_LOST_CLOCK && (lost_edge < 1 || lost_edge >= DRAIN_CYCLES)) begin
+      $display("FAIL %t: %s: clock lost at drain edge %0d, not inside the drain", $time, what, lost_edge);
+      errors++;
+    end
+    if (!lf_hold || reads != expected_reads) begin
+      $display("FAIL %t: %s: last read %0d edges after the first, expected %0d, hold %0d", $time, what,
+               reads, expected_reads, lf_hold);
+      errors++;
+    end
+    $display("%s: last read %0d edges after the first", what, reads);
+
+    after_stop(what);
+  endtask
+
   initial begin
     $timeformat(-9, 1, " ns", 12);
 
@@ -181,18 +261,17 @@ module tb_rx_monitor;
     expect_running("clock back", 5000.0);
     expect_held_off(5000.0);
 
-    // link lost, then a retrain request
-    link_lost = 1'b1;
-    @(posedge clk_core);
-    @(posedge clk_core);
-    #1;
-    if (!lf_hold) begin
-      $display("FAIL: link loss did not stop reading");
-      errors++;
-    end
-    repeat (4) @(posedge clk_core);
-    link_lost = 1'b0;
-    expect_running("link loss", 5000.0);
+    // link errors: reading goes on up to the LOSS word, the limit, or whatever comes first
+    link_error("LOSS word with the link error", 1'b1, BY_LOSS_WORD, 0);
+    link_error("LOSS word 3 cycles on", 1'b1, BY_LOSS_WORD, 3);
+    link_error("LOSS word 7 cycles on", 1'b1, BY_LOSS_WORD, DRAIN_CYCLES - 1);
+    link_error("no LOSS word", 1'b1, BY_LIMIT, -1);
+    link_error("retrain in the drain", 1'b1, BY_RETRAIN, 2);
+    link_error("soft reset in the drain", 1'b1, BY_SOFT_RESET, 4);
+    link_error("clock lost in the drain", 1'b1, BY_LOST_CLOCK, -1);
+    link_error("LOSS word alone", 1'b0, BY_LOSS_WORD, 0);
+
+    // retrain request
     @(posedge clk_core);
     retrain <= 1'b1;
     @(posedge clk_core);
@@ -261,8 +340,8 @@ module tb_rx_monitor;
     expect_running("core reset", 5000.0);
     repeat (4) @(posedge clk_core);
 
-    if (restarts != 8) begin
-      $display("FAIL: %0d gearing restarts, expected 8", restarts);
+    if (restarts != 15) begin
+      $display("FAIL: %0d gearing restarts, expected 15", restarts);
       errors++;
     end
     $display("tb_rx_monitor: %0d gearing restarts checked", restarts);

@@ -11,7 +11,7 @@ module tb_rx_monitor_count;
 
   logic clk_rx = 1'b0;
   logic rst_core = 1'b1;
-  logic link_lost = 1'b0, retrain = 1'b0, soft_reset = 1'b0;
+  logic link_lost = 1'b0, loss_read = 1'b0, retrain = 1'b0, soft_reset = 1'b0;
   logic clock_present, lf_hold, rx_rst_req, eclk_stop, clkdiv_rst;
 
   pos_rx_monitor dut (.*);

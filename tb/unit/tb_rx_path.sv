@@ -80,6 +80,7 @@ module tb_rx_path;
     .clk_core     (clk_core),
     .rst_core     (rst_core),
     .link_lost    (link_lost),
+    .loss_read    (lf_valid && lf_type == T_LOSS),
     .retrain      (retrain),
     .clock_present(clock_present),
     .lf_hold      (lf_hold),
@@ -140,6 +141,8 @@ module tb_rx_path;
   realtime      word_time [MAX_WORDS];
   int           expect_start = 0, expect_count = 0, read_count = 0;
   bit           frames_on = 1'b0, corrupt_next = 1'b0, loss_allowed = 1'b0;
+  int           error_expect = -1;
+  bit           loss_seen = 1'b0;
   int           frames_made = 0;
   logic [15:0]  seq = 16'd7;
   localparam logic [7:0] FCS_HEADER [4] = '{8'hFF, 8'h03, 8'h00, 8'h21};
@@ -225,6 +228,7 @@ module tb_rx_path;
           make_frame($urandom_range(2000, 600), 1'b1);
           corrupt_next = 1'b0;
           loss_allowed = 1'b1;
+          error_expect = expect_count;
         end else begin
           make_frame($urandom_range(1200, 4), 1'b0);
         end
@@ -347,8 +351,32 @@ module tb_rx_path;
     end
   end
 
-  // an rx reset starts a new epoch: what was not read is flushed
+  int drain_edges = -1;
+
+  always @(posedge clk_core) begin
+    if (!link_lost)      drain_edges = -1;
+    else if (!loss_seen) drain_edges++;
+    if (lf_valid && lf_type == T_LOSS && !loss_seen) begin
+      loss_seen = 1'b1;
+      $display("link error: LOSS word read %0d edges after the first that saw the error", drain_edges);
+    end
+  end
+
+  // After a link error the reader goes on up to the decoder's LOSS word, so every entry ahead of
+  // the bad word is read before the rx reset. An rx reset starts a new epoch, and what was not read
+  // is flushed.
   always @(posedge rx_rst_req) begin
+    if (error_expect >= 0) begin
+      if (expect_start + read_count != error_expect || !loss_seen) begin
+        $display("FAIL %t: link error: %0d of %0d entries ahead of the bad word read, LOSS word read %0d",
+                 $time, read_count, error_expect - expect_start, loss_seen);
+        errors++;
+      end else begin
+        $display("link error: every entry ahead of the bad word and the LOSS word read before the rx reset");
+      end
+      error_expect = -1;
+    end
+    loss_seen    = 1'b0;
     expect_start = expect_count;
     read_count   = 0;
   end

@@ -5,6 +5,7 @@ module tb_writer_sched;
 
   localparam int READ_LATENCY = 6;
   localparam int PIPE_DELAY   = 20;
+  localparam int PAD_DELAY    = 4;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -17,6 +18,7 @@ module tb_writer_sched;
   logic [127:0] lf_word  = '0;
   logic         lf_pop;
   logic         trained = 1'b1;
+  logic         hold    = 1'b0;
   logic [13:0]  stop_words    = 14'(STOP_DEFAULT);
   logic [13:0]  release_words = 14'(RELEASE_DEFAULT);
   logic         stop_force    = 1'b0;
@@ -69,7 +71,7 @@ module tb_writer_sched;
   pos_writer u_writer (
     .clk, .rst,
     .lf_valid, .lf_type, .lf_word, .lf_pop,
-    .trained, .stop_words, .release_words, .stop_force, .fcs16,
+    .trained, .hold, .stop_words, .release_words, .stop_force, .fcs16,
     .buf_we(w_we), .buf_waddr(w_waddr), .buf_wdata(w_wdata),
     .wr_ptr(w_wr_ptr), .closed_count(w_closed), .cut(w_cut), .cut_frame, .rd_ptr, .sched_starved,
     .stop, .fill,
@@ -299,18 +301,24 @@ module tb_writer_sched;
           link_fifo.push_back(it);
       end
     end
-    if (!trained)
+    // reading stops on hold, and the rx reset that drops trained then empties the FIFO
+    if (hold && !trained)
       link_fifo = {};
-    lf_valid = link_fifo.size() > 0;
+    lf_valid = link_fifo.size() > 0 && !hold;
     if (lf_valid) begin
       lf_type = link_fifo[0].kind;
       lf_word = link_fifo[0].word;
     end
   end
 
+  // entries taken by type while trained is low
+  int taken_untrained[8];
+
   always @(posedge clk) begin
     if (!rst && lf_valid && !lf_pop)
       fail("writer did not take a link FIFO entry");
+    if (!rst && lf_valid && !trained)
+      taken_untrained[lf_type]++;
   end
 
   // egress model: pipeline delay, packer ring, FIFO read every 1.2 cycles
@@ -746,6 +754,7 @@ module tb_writer_sched;
   int n_stored = 0, n_seq = 0, n_crc = 0, n_abort_closed = 0, n_overflow = 0;
   int n_sent = 0, n_abort_sent = 0, n_length = 0, n_discard = 0;
   int pad_words = 0, pads_in_backlog = 0, max_fill = 0;
+  int n_cut = 0;
   bit watch_pads = 0;
   bit stop_seen = 0;
 
@@ -759,6 +768,7 @@ module tb_writer_sched;
     n_abort_sent   += int'(ev_abort_sent);
     n_length       += int'(ev_length_error);
     n_discard      += int'(ev_discard);
+    n_cut          += int'(w_cut);
     if (buffer_fill() > max_fill)
       max_fill = buffer_fill();
     if (stop)
@@ -1008,6 +1018,47 @@ module tb_writer_sched;
     fill_back[0] = int'(u_writer.used);
     drop_back[0] = u_writer.drop_mode;
   end
+
+  // The monitor's side of the link FIFO: hold and trained change just after a clock edge, so
+  // the source sees them at the next falling edge.
+  task automatic set_link(input bit new_hold, input bit new_trained);
+    @(posedge clk);
+    #1;
+    hold    = new_hold;
+    trained = new_trained;
+  endtask
+
+  // a frame cut after its SOF and 9 DATA words, with the decoder's LOSS word behind it or not
+  task automatic add_cut_frame(input int length, input bit loss_word);
+    logic [7:0] p[$];
+    int         first;
+    make_payload(p, length, 0);
+    first = items.size();
+    add_frame(16'h0021, p, 0, 0, 0, 1, 0);
+    while (items.size() > first + 10)
+      void'(items.pop_back());
+    if (loss_word)
+      add_entry(LINK_LOSS, '0);
+  endtask
+
+  // pad words and the unread words ahead of a given buffer word, from the read pointer
+  task automatic watch_pad(input int first_word, input int limit, output int near_cycle,
+                           output int pad_cycle, output int pad_ahead, output mark_t pad_mark);
+    int ahead;
+    near_cycle = -1;
+    pad_cycle  = -1;
+    for (int t = 0; t < limit && pad_cycle < 0; t++) begin
+      @(negedge clk);
+      ahead = first_word - int'(rd_ptr[13:0]);
+      if (near_cycle < 0 && ahead < 32)
+        near_cycle = cycle;
+      if (buf_we && buf_wdata[140]) begin
+        pad_cycle = cycle;
+        pad_ahead = ahead;
+        pad_mark  = buf_wdata[143:128];
+      end
+    end
+  endtask
 
   // tests
   string test_name;
@@ -1310,7 +1361,7 @@ module tb_writer_sched;
       end
 
       "loss": begin
-        // LOSS and a dropped training both close the open frame, and the next SOF takes any number
+        // LOSS and a lost clock both close the open frame, and the next SOF takes any number
         add_good(64, 0, 2);
         begin
           logic [7:0] p[$];
@@ -1335,11 +1386,16 @@ module tb_writer_sched;
           while (items.size() > cut)
             void'(items.pop_back());
         end
+        // the clock is lost: reading stops, the rx reset drops trained, and the link retrains
         while (items.size() > 0)
           @(negedge clk);
         wait_cycles(20);
+        hold = 1'b1;
+        wait_cycles(3);
         trained = 1'b0;
         wait_cycles(10);
+        hold = 1'b0;
+        wait_cycles(5);
         trained  = 1'b1;
         next_seq = 16'h0005;
         add_good(90, 0, 0);
@@ -1363,6 +1419,128 @@ module tb_writer_sched;
             fail($sformatf("aborted frame of %0d octets, more than its first buffer word",
                            abort_sizes[i]));
         end
+      end
+
+      "loss_drain": begin
+        // After a link error trained is low and reading goes on up to the decoder's LOSS word, so
+        // the entries ahead of it are taken as they are: the frame whose EOF is there arrives
+        // whole, and the frame after it ends with an abort and a cut. Reading stops in the cycle
+        // after the LOSS word, and the link retrains.
+        int ahead, rest;
+        add_good(64, 0, 2);
+        ahead = items.size();
+        add_good(100, 0, 0);
+        add_cut_frame(500, 1);
+        rest = items.size() - ahead;
+        // trained falls while the last IDLE slot behind the first frame is waiting
+        while (items.size() > rest + 1)
+          @(negedge clk);
+        set_link(1'b0, 1'b0);
+        while (!(lf_valid && lf_type == LINK_LOSS))
+          @(negedge clk);
+        set_link(1'b1, 1'b0);
+        wait_cycles(20);
+        set_link(1'b0, 1'b0);
+        wait_cycles(10);
+        set_link(1'b0, 1'b1);
+        next_seq = 16'h7777;
+        add_good(90, 0, 0);
+        add_good(91, 0, 0);
+        drain(20000);
+        if (n_abort_closed != 1 || n_cut != 1 || n_seq != 0 || n_crc != 0)
+          fail($sformatf("%0d frames closed with an abort, %0d cuts, %0d sequence and %0d CRC errors, expected 1, 1, 0, 0",
+                         n_abort_closed, n_cut, n_seq, n_crc));
+        if (frames_good != 4 || frames_abort != 1)
+          fail($sformatf("%0d good, %0d aborted, expected 4 and 1", frames_good, frames_abort));
+        $display("taken with trained low: %0d SOF, %0d DATA, %0d EOF, %0d LOSS", taken_untrained[LINK_SOF],
+                 taken_untrained[LINK_DATA], taken_untrained[LINK_EOF], taken_untrained[LINK_LOSS]);
+        if (taken_untrained[LINK_SOF] != 2 || taken_untrained[LINK_EOF] != 1 || taken_untrained[LINK_LOSS] != 1)
+          fail("the drain did not take both frames' words and the LOSS word with trained low");
+        foreach (abort_delays[i]) begin
+          $display("drain abort: %0d cycles after the close, %0d octets", abort_delays[i], abort_sizes[i]);
+          if (abort_delays[i] > abort_limit)
+            fail($sformatf("abort %0d cycles after the close, more than %0d", abort_delays[i], abort_limit));
+        end
+      end
+
+      "loss_hold": begin
+        // A lost clock: reading stops with trained still high, and the writer waits. Once the rx
+        // reset drops trained it takes a LOSS of its own, which closes the open frame with an
+        // abort and a cut and lets the first SOF after training take any number.
+        int closed_at, stops;
+        add_good(64, 0, 2);
+        add_cut_frame(500, 0);
+        while (items.size() > 0)
+          @(negedge clk);
+        wait_cycles(20);
+        set_link(1'b1, 1'b1);
+        stops = n_abort_closed + n_cut;
+        wait_cycles(12);
+        if (n_abort_closed + n_cut != stops)
+          fail("frame closed while reading is stopped and trained is high");
+        set_link(1'b1, 1'b0);
+        closed_at = -1;
+        for (int t = 0; t < 12 && closed_at < 0; t++) begin
+          @(negedge clk);
+          if (ev_abort_closed)
+            closed_at = t;
+        end
+        $display("lost clock: frame closed %0d cycles after trained fell", closed_at);
+        if (closed_at < 0 || closed_at > 9)
+          fail($sformatf("frame not closed within 9 cycles of trained falling with reading stopped (%0d)", closed_at));
+        wait_cycles(60);
+        if (n_abort_closed != 1 || n_cut != 1)
+          fail($sformatf("%0d frames closed with an abort and %0d cuts after the lost clock, expected 1 and 1",
+                         n_abort_closed, n_cut));
+        set_link(1'b0, 1'b0);
+        wait_cycles(10);
+        set_link(1'b0, 1'b1);
+        next_seq = 16'h4321;
+        add_good(90, 0, 0);
+        add_good(91, 0, 0);
+        drain(20000);
+        if (n_seq != 0)
+          fail($sformatf("%0d sequence errors after the lost clock", n_seq));
+        if (frames_good != 3 || frames_abort != 1)
+          fail($sformatf("%0d good, %0d aborted, expected 3 and 1", frames_good, frames_abort));
+      end
+
+      "pad_first": begin
+        // A backlog of four 94-word frames, then a 62-word frame and a shortest frame that both end
+        // in one partial word (stored octets 996 and 8, so the word holds 12). The pad is due once
+        // fewer than 32 unread words lie ahead of the first word of the long frame, word 376, and
+        // never while 32 or more do. The writer takes 3 cycles from the read pointer to the pad
+        // write, and PAD_DELAY allows one more, where the distance from the shortest frame, which
+        // starts in the partial word 438, would hold the pad for another 62 words of reading.
+        int near_cycle, pad_cycle, pad_ahead;
+        mark_t pad_mark;
+        egress_run = 1'b0;
+        for (int n = 0; n < 4; n++)
+          add_good(1500, 0, 0);
+        add_good(992, 0, 0);
+        add_good(4, 0, 0);
+        while (items.size() > 0 || link_fifo.size() > 0)
+          @(negedge clk);
+        wait_cycles(100);
+        if (pad_words != 0)
+          fail($sformatf("%0d pad words with the reader at word %0d", pad_words, rd_ptr));
+        egress_run = 1'b1;
+        watch_pad(376, 2000, near_cycle, pad_cycle, pad_ahead, pad_mark);
+        $display("pad: fewer than 32 words ahead at cycle %0d, pad written at %0d with %0d words ahead",
+                 near_cycle, pad_cycle, pad_ahead);
+        if (pad_cycle < 0)
+          fail("no pad word written");
+        else if (pad_ahead >= 32)
+          fail($sformatf("pad written with %0d unread words ahead of the first frame", pad_ahead));
+        else if (pad_cycle - near_cycle > PAD_DELAY)
+          fail($sformatf("pad written %0d cycles after fewer than 32 words lay ahead, more than %0d",
+                         pad_cycle - near_cycle, PAD_DELAY));
+        if (pad_cycle >= 0 && (!pad_mark.first_valid || !pad_mark.second_valid || pad_mark.first_pos != 4'd3
+                               || pad_mark.second_pos != 4'd11))
+          fail($sformatf("pad word marks %04x, expected ends on octets 3 and 11", pad_mark));
+        drain(40000);
+        if (frames_good != 6 || pad_words != 1)
+          fail($sformatf("%0d good frames and %0d pad words, expected 6 and 1", frames_good, pad_words));
       end
 
       "cut_header": begin

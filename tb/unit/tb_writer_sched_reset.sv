@@ -25,7 +25,7 @@ module tb_writer_sched_reset;
   pos_writer u_writer (
     .clk, .rst,
     .lf_valid, .lf_type, .lf_word, .lf_pop,
-    .trained(1'b1), .stop_words(14'(STOP_DEFAULT)), .release_words(14'(RELEASE_DEFAULT)),
+    .trained(1'b1), .hold(1'b0), .stop_words(14'(STOP_DEFAULT)), .release_words(14'(RELEASE_DEFAULT)),
     .stop_force(1'b0), .fcs16(1'b0),
     .buf_we, .buf_waddr, .buf_wdata,
     .wr_ptr, .closed_count, .cut, .cut_frame, .rd_ptr, .sched_starved,
