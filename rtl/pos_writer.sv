@@ -574,7 +574,7 @@ module pos_writer
 `ifndef SYNTHESIS
   // a pad is only ever decided for a partial word that holds a frame's end
   always_ff @(posedge clk) begin
-    if (!rst && flush_c && !(end_pending || st_end_in_part))
+    if (flush_c && !(end_pending || st_end_in_part))
       $fatal(1, "pos_writer: pad of a partial word with no frame end in it");
   end
 `endif

@@ -15,24 +15,24 @@ TB = ROOT / "tb" / "unit" / "tb_writer_sched.sv"
 # name: (original text, faulty text, scenario, a line of its failure)
 FAULTS = {
     "pad_from_last_frame": (
-        "if (part_out_c || (end_in_part_c && !end_pending)) begin",
-        "if (part_out_c || end_in_part_c) begin",
+        "if (st_part_out || (st_end_in_part && !end_pending)) begin",
+        "if (st_part_out || st_end_in_part) begin",
         "pad_first", "cycles after fewer than 32 words lay ahead, more than 4"),
     "pad_at_40_words": (
         "reader_near <= read ? (end_ahead <= 14'd32) : (end_ahead < 14'd32);",
         "reader_near <= read ? (end_ahead <= 14'd40) : (end_ahead < 14'd40);",
         "pad_first", "unread words ahead of the first frame"),
     "loss_on_trained_low": (
-        "assign link_down = hold && !trained;",
-        "assign link_down = !trained;",
+        "assign force_loss = (hold && !trained) || loss_read;",
+        "assign force_loss = !trained || loss_read;",
         "loss_drain", "matches no expected frame"),
     "loss_on_hold": (
-        "assign link_down = hold && !trained;",
-        "assign link_down = hold;",
+        "assign force_loss = (hold && !trained) || loss_read;",
+        "assign force_loss = hold || loss_read;",
         "loss_hold", "frame closed while reading is stopped and trained is high"),
     "no_loss_of_its_own": (
-        "assign link_down = hold && !trained;",
-        "assign link_down = 1'b0;",
+        "assign force_loss = (hold && !trained) || loss_read;",
+        "assign force_loss = loss_read;",
         "loss_hold", "frame not closed within 9 cycles of trained falling"),
 }
 

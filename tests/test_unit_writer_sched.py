@@ -146,14 +146,7 @@ def test_four_state_reset():
     assert code == 0 and "PASS reset" in log, log[-3000:]
 
 
-# The writer's simulation check of pad decisions samples rst in a clocked block, while every other
-# use of rst is asynchronous, and -Wall reports the mix as SYNCASYNCNET.
-LINT_MISSES = {"pos_writer": "SYNCASYNCNET: rst used both synchronously and asynchronously"}
-
-
-@pytest.mark.parametrize("top", [
-    pytest.param(name, marks=pytest.mark.xfail(strict=True, reason=LINT_MISSES[name])) if name in LINT_MISSES
-    else name for name in ("pos_writer", "pos_buffer", "pos_scheduler")])
+@pytest.mark.parametrize("top", ["pos_writer", "pos_buffer", "pos_scheduler"])
 def test_lint(top):
     verilator = tool("verilator")
     work = BUILD / "lint"

@@ -75,12 +75,20 @@ module tb_rx_path;
     .link_lost  (link_lost)
   );
 
+  // registered as in the writer
+  logic loss_read;
+
+  always_ff @(posedge clk_core or posedge rst_core) begin
+    if (rst_core) loss_read <= 1'b0;
+    else          loss_read <= lf_valid && lf_type == T_LOSS;
+  end
+
   pos_rx_monitor monitor (
     .clk_rx       (clk_rx),
     .clk_core     (clk_core),
     .rst_core     (rst_core),
     .link_lost    (link_lost),
-    .loss_read    (lf_valid && lf_type == T_LOSS),
+    .loss_read    (loss_read),
     .retrain      (retrain),
     .clock_present(clock_present),
     .lf_hold      (lf_hold),

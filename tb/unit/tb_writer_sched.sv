@@ -287,10 +287,20 @@ module tb_writer_sched;
     add_frame(16'(16'h0021 + 2 * (frame_id % 5)), p, 0, gap, 1, 0, 0);
   endtask
 
+  // The core stops reading after a LOSS word, so entries behind one are shown only after a
+  // pause, and stand for the frames after retraining.
+  int loss_pause_cycles = 2;
+  int loss_pause;
+
   // source: one link word per 1.2 core cycles unless slowed
   always @(negedge clk) begin
-    if (lf_valid)
+    if (lf_valid) begin
+      if (link_fifo[0].kind == LINK_LOSS)
+        loss_pause = loss_pause_cycles;
       void'(link_fifo.pop_front());
+    end else if (loss_pause > 0) begin
+      loss_pause--;
+    end
     link_acc = link_acc + link_num;
     if (link_acc >= link_den) begin
       link_acc = link_acc - link_den;
@@ -304,7 +314,7 @@ module tb_writer_sched;
     // reading stops on hold, and the rx reset that drops trained then empties the FIFO
     if (hold && !trained)
       link_fifo = {};
-    lf_valid = link_fifo.size() > 0 && !hold;
+    lf_valid = link_fifo.size() > 0 && !hold && loss_pause == 0;
     if (lf_valid) begin
       lf_type = link_fifo[0].kind;
       lf_word = link_fifo[0].word;
