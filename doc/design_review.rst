@@ -718,10 +718,10 @@ error on an idle line and of backlogs built while the egress line trained.
        flip-flops before those entries have crossed the link FIFO, and the writer takes them as
        LOSS entries, so no frame opens and no abort is sent (Loss of the ingress link).
      - serious
-     - Fixed. On a link error the core reads on up to the decoder's LOSS word, at most 8 cycles,
-       and stops in the cycle after the writer takes it. The writer makes LOSS entries of its own
-       only while reading is stopped and the link is down, and a lost clock still stops reading at
-       once.
+     - Fixed. On a link error the core reads on up to the decoder's LOSS word, for at most 9
+       cycles, and stops two cycles after reading it, taking the entry between as a LOSS. The
+       writer makes LOSS entries of its own only while reading is stopped and the link is down,
+       and a lost clock still stops reading at once.
      - ``eof_loss_short_frames`` (13 short frames with a corrupt EOF signature or complement on an
        idle line, the abort within 1 µs), and the rx monitor's unit test of the drain.
    * - DR-59

@@ -1119,8 +1119,8 @@ On a link error the decoder writes a LOSS word behind the last word it passed an
 reads the link FIFO on up to that word and stops reading two cycles after it reads it, and the
 writer takes an entry read in between as a LOSS. Every word that the decoder passed therefore reaches the writer, so a frame whose SOF it passed
 ends with an abort, and a frame whose EOF it passed arrives whole. If the LOSS word has not been
-read within 8 core cycles (89 ns) of the loss reaching the core, or the clock is lost first, the
-core stops reading at once, as on a lost clock.
+read in the 9 core cycles (100 ns) from the first edge that sees the loss, or the clock is lost
+first, the core stops reading then, as on a lost clock.
 
 On a lost clock the core stops reading the link FIFO at once, because words written on runt edges
 cannot be told from good ones and the stopped decoder may never write its LOSS word. A good frame
@@ -1325,7 +1325,7 @@ A frame that a stale word of an earlier lap closes on a fault after a runt edge 
 LOSS behind it, so it takes the same steps, counted from the runt edge.
 
 After a link error the steps are counted from the bad word. The loss crosses into the core in 2 or
-3 cycles, and reading stops at most 9 cycles later, after the LOSS word or the 8-cycle limit, so
+3 cycles, and reading stops at most 9 cycles later, after the LOSS word or at the limit, so
 these take at most 12 cycles (133 ns) in place of the monitor row, and the bounds above hold.
 
 At commit 76a4d34 the top-level testbench measured these times from the last rx edge to the abort

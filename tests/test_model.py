@@ -2,7 +2,6 @@ import os
 import random
 import re
 import subprocess
-import time
 from pathlib import Path
 
 import pytest
@@ -163,10 +162,12 @@ def test_speed(built, tmp_path):
     assert total >= 20_000_000
     words = tmp_path / "large.words"
 
-    start = time.monotonic()
+    # processor time of the model, which other work on the machine does not stretch
+    start = os.times()
     result = run([built, "line", frames, "-o", words])
-    elapsed = time.monotonic() - start
+    end = os.times()
+    elapsed = (end.children_user + end.children_system) - (start.children_user + start.children_system)
     assert result.returncode == 0, result.stderr
     count = sum(1 for line in open(words) if not line.startswith("#"))
     assert count * 16 >= 20_000_000
-    assert elapsed < 5.0, f"{elapsed:.1f} s for {count} words"
+    assert elapsed < 5.0, f"{elapsed:.1f} s of processor time for {count} words"
