@@ -228,7 +228,8 @@ pass shows as an unexpected pass.
        octets follow it whole in that word. The clocks drift as in ``dr4_idle_line``; full line,
        ``shared_end_backlogs``
      - flag sharing in a backlog
-     - fails on the RTL of commit 7cfdd01: 1 to 14 idle octets ahead of the frame before last in 14
+     - passing in the coverage run of commit 1563041, 0 idle octets in every backlog, 0 gaps in
+       446 pairs. Fails on the RTL of commit 7cfdd01: 1 to 14 idle octets ahead of the frame before last in 14
        of the 24 backlogs (7 after ``TX_RETRAIN``, 7 after a lock loss) and none ahead of the last
        frame. That frame is under the lead and starts only once its last word has been parsed, and
        the writer pads the word only when fewer than 32 unread words lie ahead of the first word of
@@ -328,7 +329,9 @@ pass shows as an unexpected pass.
        (``+allowance_words=0``), so the three frames behind each error wait for the retraining;
        ``eof_loss``
      - 1 µs abort on a link error, retraining
-     - fails on the RTL of commit 7cfdd01: 10 of the 13 frames are missing from the line and the
+     - passing in the coverage run of commit 1563041, 13 of 13 aborted 680 to 693 ns after the EOF
+       word, 4 to 12 octets after the header. Fails on the RTL of commit 7cfdd01: 10 of the 13
+       frames are missing from the line and the
        other three go out as their header, 4 octets of zero fill and the abort, with ``ABORTS_SENT``
        3 and ``LINK_LOSSES`` 13. The core takes the cleared ``trained`` before the SOF and DATA
        entries have crossed the link FIFO, and the writer takes them as LOSS entries. The retraining
@@ -1939,6 +1942,22 @@ idle line, then a frame whose end mark lies past its prefix length, and again wi
 short of it. Both frames must be aborted at the length error, with 2 length errors counted and no
 word issued without a valid octet. It passes on commit 7156e4d and fails with 3 such words when
 the scheduler sends empty units.
+
+Three scenarios of the same testbench cover the link-error drain and the pad distance.
+``loss_drain`` lets ``trained`` fall with ``hold`` low before a frame's SOF: the entries must be
+taken as they come, the frame whose EOF was in the FIFO must be whole, the next one closed with
+an abort and one cut, and the first SOF after training takes any sequence number. ``loss_hold``
+raises ``hold`` with ``trained`` high, so no frame may be closed until ``trained`` falls, and then
+within 9 cycles. ``pad_first`` ends a 62-word frame and a shortest frame in one partial word
+behind a backlog, and the pad must be written within 4 cycles of fewer than 32 unread words
+lying ahead of the first frame's first word, and not before. The testbench shows no entry for two
+cycles after a LOSS word, as the core reads none, so no scenario shows the writer taking the entry
+behind a LOSS as a LOSS. ``tests/test_unit_writer_faults.py`` plants five faults in the writer
+(the pad distance from the last frame stored, a 40-word distance, a LOSS of its own on ``trained``
+low alone, on ``hold`` alone, and none at all), and each must fail its scenario. The rx monitor's
+testbench times the drain edge by edge (a LOSS word at once, 3 and 7 cycles on, the limit with no
+LOSS word, a retrain, a soft reset and a lost clock inside the drain, and a LOSS word with no link
+error), and seven planted faults in ``tests/test_unit_rx.py`` must fail it.
 
 Planted faults, each in a copy of one RTL file, must make their section fail:
 

@@ -63,15 +63,16 @@ Python packages that the tests use and runs `make ci`.
 
 ## Status
 
-**The image is closed again at commit 05b59ae** (RTL, constraints and flow), whose FIFO sides
-take the other domain's reset through two flip-flops of their own clock (DR-57), on top of the fill
-rule of DR-51 and the egress FIFO's stop flag synchronizer (DR-52). `make pnr` passes sign-off on
-all four seeds, the crossing check included. Its runs (`make ci`, `make pnr`, `make long` in both
-FCS modes and `make coverage`) were made from clean clones with empty build folders and are
-recorded in runs/reset_crossing_closure.rst, with the commit each was made on. Later commits add
-tests, the planted-fault CI change, the model check's time limit and documents. Commit 4e1a85c
-changes the FIFOs' reset assertions, which lie outside synthesis, and its synthesized netlist
-equals that of 05b59ae apart from source-line attributes.
+**The image is closed again at commit 4ad02d7** (RTL, constraints and flow). After a link error
+the core reads the link FIFO up to the decoder's LOSS word, so a short frame whose SOF was passed
+ends with its abort (DR-58), and the writer pads a partial word by the distance to the first frame
+that ends in it, so every frame of a backlog shares a flag with the one before (DR-59). These come
+on top of the synchronized FIFO stops (DR-57), the fill rule (DR-51) and the stop flag
+synchronizer (DR-52). `make pnr` passes sign-off on all four seeds, the crossing check included.
+Its runs (`make ci`, `make pnr`, `make long` in both FCS modes and `make coverage`) were made from
+clean clones with empty build folders and are recorded in runs/link_error_closure.rst, with the
+commit each was made on. Later commits change the writer's simulation-only check, tests and
+documents, and none changes the synthesized logic.
 
 **Release 1.1 is commit d7d11ea** (runs/release_1_1.rst), release 1.0 commit aa4f63d
 (runs/release.rst). Figures below name their commit or run.
@@ -79,19 +80,30 @@ equals that of 05b59ae apart from source-line attributes.
 Met:
 
 - **Every clock at full size, hold included, on seeds 1 (the committed seed) to 4.** `make pnr` in
-  sign-off mode on commit 05b59ae: clk_core 99.7 to 107.1 MHz against 90, clk_rx 158.0 to
-  174.9 MHz against 150, clk_tx 181.8 to 212.9 MHz against 150 and clk_reg 138.0 to 153.7 MHz
-  against 50. Hold meets on every fabric endpoint (worst 0.219 ns) and on every connection to and
-  from the 181 IOLOGIC cells, timed with the speed grade 8 cell timing table of the Trellis
-  database. 36,102 LUT sites, 22,516 flip-flops and 116 block RAMs; the bitstreams packed. The tx
+  sign-off mode on commit 4ad02d7: clk_core 98.6 to 105.5 MHz against 90, clk_rx 160.5 to 180.7 MHz
+  against 150, clk_tx 186.5 to 193.8 MHz against 150 and clk_reg 134.4 to 145.4 MHz against 50. Hold meets
+  on every fabric endpoint (worst 0.349 ns) and on every connection to and from the 181 IOLOGIC
+  cells, timed with the speed grade 8 cell timing table of the Trellis database. 36,213 LUT sites,
+  22,548 flip-flops and 116 block RAMs; the bitstreams packed. The tx
   domain is placed in a region beside bank 3 and the buffer's blocks in rows 22 and 46
   (doc/floorplan.rst).
 - **Crossings.** `flow/crossings.py` lists every crossing path of the routed design, matches it to
   the specification's crossing table and follows every asynchronously asserted reset into the
-  registers of its domain that it does not clear. On every seed of commit 05b59ae every path meets
+  registers of its domain that it does not clear. On every seed of commit 4ad02d7 every path meets
   its rule and bound, 0 failing, among them 401 reset crossing paths, of which 400 end in the
   egress FIFO's own block RAMs. On the routed base of commit 66134a2 the check found the 59 paths of
   DR-52 and the 395 of DR-57 (runs/crossings.rst).
+- **A link error ends every frame the decoder started (DR-58).** On a link error the rx monitor
+  keeps reading up to the decoder's LOSS word, for at most 9 core cycles, and stops two cycles
+  after it, and a lost clock still stops reading at once (specification, Loss of the ingress
+  link). `eof_loss_short_frames` sends 13 frames of 4 to 16 octets with a corrupt EOF signature or
+  complement on an idle line: on commit 7cfdd01 10 were missing and 3 went out as header and zero
+  fill, and now all 13 go out as their own octets and the abort, 680 to 693 ns after the EOF word.
+- **Every frame of a backlog shares a flag with the one before (DR-59).** The writer pads a
+  partial word once fewer than 32 unread words lie ahead of the first frame that ends in it
+  (specification, Buffer writer). `backlog_shared_end_word` builds 24 backlogs while the egress
+  line trains, each ending in a frame under the lead and a 4-octet frame stored in its last word:
+  on commit 7cfdd01 14 of them put 1 to 14 flags ahead of the frame before last, and now none does.
 - **Each FIFO side stops on the other domain's reset on its own clock (DR-57).** The link FIFO's two
   sides and the egress FIFO's tx side take the other domain's reset through a `pos_sync2`, so the
   egress line, the rx decoder, the CRC-16 unit and the writer see every change of a FIFO output on
@@ -130,25 +142,25 @@ Met:
   assumed. The clock and reset plan (doc/clocking.rst), the pin and bank plan (doc/pins.rst) and the
   floorplan (doc/floorplan.rst) are the hand-off documents.
 - CI (`make ci`: lint, every pytest suite with the netlist smoke test, synthesis, packing) passes
-  from a clean clone of commit 7cc9b4a in 31 min 56 s with nothing else running, and of 651db6a in
-  31 min 12 s beside `make model`: 788 passed, 120 skipped (full-length runs and sweep cuts outside
-  CI), 2 expected failures. The top-level
+  from a clean clone of commit b4fe09e in 21 min 58 s, beside `make long` and a place and route
+  seed: 813 passed, 120 skipped (full-length runs and sweep cuts outside CI), 2 expected failures. The top-level
   testbench passes its CI scenarios, among them every DR case, resets of every domain, pulled clocks
   with runt edges at every point of a frame, the abort sweep's CI cuts, the review-row scenarios,
   every request meeting of the interface manual, overflow, lane skew and a dead lane, and checks
   line credit, refunds, reads and the early pad's premise in every cycle.
 - **Abort on loss within 1 µs.** The worst measured abort is 838 ns after the last rx edge
   (`lead_60_pull`), and 824 ns for an escape-dense credit-bound frame (`credit_escape_jumbo_pull`),
-  both in the coverage run of commit 1808d98. The abort sweep's cuts outside CI give 491 to 557 ns,
-  and the closed-rule sweep's 471 to 544 ns (`make long`, commit 1808d98). No frame leaves with a
+  both in the coverage run of commit 1563041, and 680 to 693 ns after a corrupt EOF word. The abort
+  sweep's cuts outside CI give 491 to 557 ns, and the closed-rule sweep's 471 to 544 ns (`make long`,
+  commit 1563041). No frame leaves with a
   good FCS on damaged content in any scenario.
-- The full-length runs (`make long`, commit 1808d98, 58 min 31 s, 117 of 117) carry all-escape,
+- The full-length runs (`make long`, commit 1563041, 61 min 19 s, 117 of 117) carry all-escape,
   shortest, jumbo and mixed traffic and the source's full 64 KiB after stop in FCS-32 mode, and
   all-escape, shortest and 64 KiB after stop in FCS-16 mode, with every frame bit-exact, no underrun
   and no idle octet between backlogged frames, worst first-octet latency 1,130 ns;
   `long_tx_reset_repeat_100` passes with C at 0 at every quiet point of 100 tx resets.
-- Line coverage of the RTL by the CI scenarios: 98.8 % of the counted lines (2,860 of 2,895), 95.6 %
-  with every line counted (`make coverage`, commit 1808d98, 135 runs merged). The netlist smoke test
+- Line coverage of the RTL by the CI scenarios: 98.8 % of the counted lines (2,881 of 2,916), 95.6 %
+  with every line counted (`make coverage`, commit 1563041, 137 runs merged). The netlist smoke test
   passes the mixed scenario on the synthesized netlist in CI, and the four-state Icarus run shows no
   unknown control output after reset.
 - The C++ model and the independent de-stuffer agree on 1,000,000 random, all-escape and shortest
@@ -161,7 +173,7 @@ Met:
   mutants` on commit 651db6a caught all 63 active rows, with 9 shown equivalent and 1 retired, in
   25 min 39 s on four jobs (runs/reset_crossing_closure.rst). The crossing check's planted reset
   leak fails it.
-- The review table (doc/design_review.rst) names every finding, DR-1 to DR-57, with its scenario or
+- The review table (doc/design_review.rst) names every finding, DR-1 to DR-59, with its scenario or
   run and its state. DR-53 to DR-56 come from a review of the fill rule and the stop flag made from
   the requirements and the specification before the last RTL change.
 
@@ -174,6 +186,17 @@ Met:
   one edge before its own stop, and what it loads at that edge is then cleared asynchronously. The
   routed delays give no reset-to-output arc, so that clear is not timed against the next edge, and
   the skew benches are zero-delay. The Murphi link FIFO model still resets both sides in one step.
+- **The link-error drain is not in the Murphi model, and one of its cases has no scenario.** The
+  link FIFO model has no link error, drain or registered LOSS flag. Its bound of reads after a
+  runt edge still holds, because a drain that a runt-edge error starts ends no later than the
+  monitor's trip. The writer takes the entry read behind a LOSS word as a LOSS, but the core reads
+  none behind it on a link error, and no scenario makes a runt edge leave a stale entry there. A
+  clock lost after the error cannot end a drain before its 9-cycle limit, since the monitor needs 8
+  cycles without a toggle to see it. The writer's unit test sees only the first of the LOSS
+  entries it makes while reading is stopped. `eof_loss` takes each frame to be stored from octet 0
+  of a buffer word, which holds on the idle line of its scenario, and does not read the layout.
+- **`make mutants` and `make model` were not rerun** on the link-error fix. Every CI row of the
+  planted-fault table ran in `make ci`, and the new unit faults ran in the unit tests.
 - **DR-51 scenarios as first described.** `b2b_fcs16_shared_word` and `b2b_fcs16_escaped_fcs`,
   written from the two cases as described (a 44-octet frame followed by 4- and 5-octet frames, and
   escaped FCS-16 octets), passed on the RTL before the fix too, because the line read each word at
@@ -187,19 +210,20 @@ Met:
   seeds 1 and 2 of commit 05b59ae against its 200 MHz target, and at 202.7 and 184.2 MHz on commit
   1fdd184 (runs/ooc_tx.rst). The worst path runs from the FIFO's read into the head select and the
   line's look registers, 77 % routing. The full design meets `clk_tx` with 21 % or more to spare.
-- **Router time.** Router1 took 3,006 to 4,194 s a seed on commit 05b59ae, against 1,100 to 1,562 s
+- **Router time.** Router1 took 3,339 to 5,755 s a seed on commit 4ad02d7, against 1,100 to 1,562 s
   at release 1.1. CI, the long runs and coverage also took two to three times as long on this
   machine as at release 1.1, so the machine accounts for much of it, but the release 1.1 netlist
   was not routed on this machine to separate the two.
-- **Core margin and worst path.** clk_core is 99.7 MHz on seed 1 of commit 05b59ae, against 108.8
-  on the same core RTL in the fill rule closure, so the margin moves by about 10 % with the
-  placement. Its worst path runs from the packer's write data into the egress FIFO's block RAMs,
-  10.03 ns with 7.66 ns of routing. On seeds 2 to 4 the worst core path lies in the writer's store
-  control (its fill counter `used`). A floorplan region for the writer slowed the router on every
-  seed it was tried on (runs/routing.rst), and a register stage on the packer's write data or in
-  the store control was not tried.
-- **CI time.** `make ci` took 31 min 56 s on this machine with nothing else running (commit
-  7cc9b4a), above the 20 minutes aimed at and within the 180-minute limit. Its longest item is the netlist smoke test, whose
+- **Core margin and worst path.** clk_core is 98.6 to 105.5 MHz on the four seeds of commit 4ad02d7,
+  and was 89.5 MHz on seed 3 of the first form of the link-error fix (dca5c58), so the margin moves
+  by about 10 % with the placement and the writer's small changes. The worst core path of seed 1
+  runs from the stuffer's classify stage into the packer's tail count (10.14 ns), and those of
+  seeds 2 to 4 lie in the writer's store control (into the fill counter `used` or `e_sof_bad`),
+  with 70 to 80 % routing. A floorplan region for the writer slowed the router on every seed it
+  was tried on (runs/routing.rst), and a register stage in the store control was not tried.
+- **CI time.** `make ci` took 21 min 58 s on commit b4fe09e beside `make long` and a place and
+  route seed, 31 min 56 s on commit 7cc9b4a with nothing else running, and 25 min 56 s in the CI
+  run of the previous landing, above the 20 minutes aimed at and within the 180-minute limit. Its longest item is the netlist smoke test, whose
   synthesis of the whole design runs on one core for about 17 minutes beside the other workers. At
   release 1.1 the same suite took 13 min 18 s on another machine.
 - **Abort behind whole frames.** The specification reads the requirement so that whole frames stored
